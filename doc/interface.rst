@@ -1,0 +1,537 @@
+Enforcement engine interface
+============================
+
+The enforcement engine (top level ``enforcer``) sits between the four port MACs
+and the switch core. It takes each frame with a tag from the rule engine, holds
+the frame, inspects Modbus/TCP and EtherNet/IP headers when the tag asks for it,
+and then forwards the frame, forwards it with rewritten TCP numbers, or drops it.
+A blocked request is answered with an exception reply in the reverse direction.
+This note gives everything that can be seen at the ports and registers, and is
+the reference for the testbench and its model.
+
+All synchronous ports are sampled and driven on the rising edge of ``clk``
+(125 MHz), except the AXI4-Lite ports, which use ``axil_clk`` (62.5 MHz, rising
+edges aligned with every other rising edge of ``clk``).
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ===== ===== =====================================================
+Port               Dir   Width Description
+================== ===== ===== =====================================================
+``clk``            in    1     core clock, 8.0 ns
+``axil_clk``       in    1     AXI4-Lite clock, 16.0 ns, ``clk`` divided by two
+``rst_n``          in    1     reset of the ``clk`` domain, asserted low, asynchronous
+``axil_rst_n``     in    1     reset of the ``axil_clk`` domain, asserted low, asynchronous
+``test_mode``      in    1     static; 1 selects scan, forces clock gates open
+``scan_en``        in    1     scan shift enable
+``scan_in``        in    8     chain inputs; [3:0] always-on chains, [7:4] switched chains
+``scan_out``       out   8     chain outputs, 0 whenever ``test_mode`` is 0
+``mbist_en``       in    1     asynchronous; 1 requests memory BIST
+``mbist_done``     out   1     BIST finished (``clk`` domain, level)
+``mbist_fail``     out   1     BIST found a fault or a memory was not tested
+================== ===== ===== =====================================================
+
+Board power handshake
+~~~~~~~~~~~~~~~~~~~~~
+
+All four are asynchronous. Inputs pass two-stage synchronizers, outputs come
+from registers.
+
+====================== ===== =========================================================
+Port                   Dir   Description
+====================== ===== =========================================================
+``pwr_bypass_req``     in    1 requests pass-through; 0 requests inspection
+``pwr_rail_good``      in    1 while VDD_SW is within its limits
+``pwr_rail_release``   out   1 when VDD_SW may be cut (domain clamped, clock stopped,
+                             partition in reset)
+``pwr_inspect_active`` out   1 while frames are inspected (domain on and cleared)
+====================== ===== =========================================================
+
+Streams
+~~~~~~~
+
+There are four AXI4-Stream interfaces of the same shape. ``mac_rx`` and
+``core_tx`` are inputs to the block, ``core_rx`` and ``mac_tx`` are outputs.
+Frames received on the ports (rx) enter at ``mac_rx`` and leave at ``core_rx``.
+Frames for the ports (tx) enter at ``core_tx`` and leave at ``mac_tx``.
+
+================ ===== ============================================================
+Signal           Width Description
+================ ===== ============================================================
+``*_tdata``      32    frame bytes, first byte in [7:0]
+``*_tkeep``      4     byte enables, all ones except on the last word, contiguous
+                       from bit 0
+``*_tlast``      1     last word of a frame
+``*_tuser``      8     [1:0] port number, [2] error flag (meaningful on the last
+                       word only), [3] start of frame (first word only), [7:4]
+                       frame number
+``*_tvalid``     1
+``*_tready``     1
+================ ===== ============================================================
+
+A frame is an Ethernet II frame without FCS, 60 to 1518 bytes (1522 with a
+VLAN tag). Every word of a frame carries the same port and frame number. The
+source increments the frame number by one (modulo 16) for each frame of its
+direction. The error flag on the last word marks a frame that the MAC or the
+switch core found bad (FCS or length).
+
+On the output streams the port, frame number, start flag and error flag of a
+forwarded frame are those it arrived with. An exception reply carries the port
+and frame number of the request that caused it, the start flag on its first
+word and a clear error flag.
+
+Verdict tags
+~~~~~~~~~~~~
+
+One tag interface per direction (``vd_rx_`` for frames at ``mac_rx``,
+``vd_tx_`` for frames at ``core_tx``).
+
+================== ===== =====================================================
+Signal             Width Description
+================== ===== =====================================================
+``vd_*_valid``     1     in
+``vd_*_ready``     1     out
+``vd_*_session``   9     in, session index (0 to 511)
+``vd_*_verdict``   2     in, see below
+``vd_*_frame``     4     in, frame number of the frame that the tag belongs to
+================== ===== =====================================================
+
+The rule engine sends exactly one tag per frame, in frame order, no later than
+the frame's first word. The block takes the tag of a frame in the same cycle
+as the frame's first word, or earlier.
+
+======= ============ ==============================================================
+Verdict Name         Action
+======= ============ ==============================================================
+0       ``FORWARD``  forwarded unchanged, not inspected
+1       ``DROP``     dropped and counted
+2       ``ENFORCE``  inspected; requests of the write class are blocked
+3       ``MONITOR``  inspected; every request is forwarded, writes are counted
+======= ============ ==============================================================
+
+AXI4-Lite
+~~~~~~~~~
+
+A standard AXI4-Lite slave without ``*prot`` signals: ``axil_awaddr[11:0]``,
+``axil_awvalid``, ``axil_awready``, ``axil_wdata[31:0]``, ``axil_wstrb[3:0]``,
+``axil_wvalid``, ``axil_wready``, ``axil_bresp[1:0]``, ``axil_bvalid``,
+``axil_bready``, ``axil_araddr[11:0]``, ``axil_arvalid``, ``axil_arready``,
+``axil_rdata[31:0]``, ``axil_rresp[1:0]``, ``axil_rvalid``, ``axil_rready``.
+
+The slave handles one write and one read at a time. Write address and write
+data may arrive in either order or together. Addresses are byte addresses of
+32-bit registers; bits [1:0] are ignored. A write with some ``wstrb`` bits
+clear updates only the enabled bytes. An access to an address outside the map
+completes with SLVERR (2) and reads as 0. All other accesses complete with
+OKAY.
+
+Frame handling
+--------------
+
+Pairing tags with frames
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block holds a frame's first word (``mac_rx_tready`` or ``core_tx_tready``
+low) until it has a tag for it. At the first word it compares the tag's frame
+number with the word's:
+
+- equal: the tag belongs to the frame;
+- tag ahead by 1 to 7 (modulo 16): the frame's tag was lost, so the frame is
+  discarded and counted (``ORPHAN_FRAMES``), and the tag is kept;
+- otherwise the tag is stale; it is discarded and counted (``STALE_TAGS``), and
+  the next tag is compared.
+
+After any reset the block discards words until a word with the start flag, so
+the rest of a frame cut by the reset is never forwarded. In normal operation
+no frame or tag is discarded. Tags are taken in every mode, including
+pass-through, so tags and frames stay paired across power cycles.
+
+Inspection
+~~~~~~~~~~
+
+A frame is inspected when its verdict is ``ENFORCE`` or ``MONITOR`` and the
+switched domain is active (``pwr_inspect_active`` = 1 when its first word is
+taken). A frame with verdict ``FORWARD`` or ``DROP`` is handled by its verdict
+alone, in every mode. In pass-through every frame is forwarded unchanged,
+``DROP`` verdicts included.
+
+The parser reads: Ethernet II with at most one VLAN tag (0x8100); IPv4
+(EtherType 0x0800) with options; TCP with options. A frame is Modbus/TCP when
+the TCP destination or source port is 502, and EtherNet/IP when it is 44818.
+Destination port 502 or 44818 marks a request, source port a response. Other
+frames, including non-IPv4 and non-TCP frames, are forwarded unchanged.
+
+The last header word is the word that holds:
+
+=========================================== ==================================
+Frame                                       Last header word
+=========================================== ==================================
+Modbus/TCP with payload                     function code
+EtherNet/IP SendRRData or SendUnitData      CIP service code
+EtherNet/IP, other commands                 last byte of the encapsulation header
+TCP 502 or 44818 without payload            last byte of the TCP header
+other IPv4/TCP                              last byte of the TCP header
+other frames                                word 3 (byte 12 to 15)
+verdict ``FORWARD`` or ``DROP``             first word
+=========================================== ==================================
+
+A frame whose ``tlast`` comes before its last header word is decided at
+``tlast``.
+
+Malformed frames
+~~~~~~~~~~~~~~~~
+
+An inspected frame is dropped and counted as malformed, without a reply, when:
+
+- it ends before its last header word (``SHORT``);
+- it is an IPv4 fragment (MF set or a nonzero fragment offset) (``FRAGMENT``);
+- IHL is below 5 or the TCP data offset is below 5 (``MALFORMED``);
+- it is Modbus/TCP with a TCP payload that is not exactly one ADU, that is, the
+  payload length (IP total length minus both header lengths) is nonzero and
+  differs from the MBAP length field plus 6, or the protocol identifier is not
+  0 (``MALFORMED``);
+- it is EtherNet/IP with a TCP payload that is nonzero and differs from 24
+  plus the encapsulation length field (``MALFORMED``).
+
+Function classes
+~~~~~~~~~~~~~~~~
+
+A request's class comes from its Modbus function code or CIP service code.
+
+=========== ============================================= ===============================
+Class       Modbus function codes                          CIP service codes (requests)
+=========== ============================================= ===============================
+read        1 2 3 4 7 11 12 17 20 24 43                    0x01 0x03 0x0E 0x4C 0x52 0x54
+                                                           0x5B
+write       5 6 15 16 21 22 23                             0x02 0x04 0x05 0x06 0x07 0x08
+                                                           0x09 0x10 0x4D 0x4E 0x53
+other       all other codes                                all other codes
+=========== ============================================= ===============================
+
+EtherNet/IP commands other than SendRRData (0x006F) and SendUnitData (0x0070)
+carry no service and are of the read class. For SendUnitData the service
+follows the connected data item's sequence count.
+
+Decisions
+~~~~~~~~~
+
+For an inspected request, in this order:
+
+1. malformed: drop, no reply;
+2. class write, or class other with ``CTRL.BLOCK_OTHER`` = 1, and verdict
+   ``ENFORCE``: blocked (drop, and a reply as described below);
+3. otherwise forward, and insert the request into the pending table.
+
+For an inspected response: a lookup in the pending table gives a hit or a
+miss. A miss is counted as unsolicited, and the response is dropped if
+``CTRL.DROP_UNSOLICITED`` = 1, else forwarded. A response that passes its
+entry's age limit is a miss.
+
+Every forwarded TCP segment of an inspected session (any payload, pure
+acknowledgments included) is rewritten as described under Sequence rewrite.
+
+A frame with the error flag on its last word is forwarded or dropped as
+decided, with the error flag passed on, but it changes no session record,
+allocates no reply and inserts or clears no pending entry (see Commit point).
+
+Decision latency
+~~~~~~~~~~~~~~~~
+
+With the output idle and ready, the first word of a forwarded inspected frame
+leaves the block at most 10 cycles after its last header word was taken at
+the input. The testbench reports the largest such delay as
+``decision_latency_max``.
+
+Pending table
+~~~~~~~~~~~~~
+
+The table has 512 rows (one per session) of NUM_WAYS entries (8). An entry
+holds a 16-bit key, the function code or CIP service, a 5-bit age, the
+direction and protocol of the request, and whether it has been answered.
+
+========== ====================================================================
+Protocol   Key
+========== ====================================================================
+Modbus     MBAP transaction identifier
+CIP        unconnected: bytes 0 and 1 of the sender context; connected: the
+           sequence count of the connected data item
+========== ====================================================================
+
+A forwarded request inserts an entry into its session's row: into a free way,
+else into an answered entry, else into the oldest entry (an eviction, counted).
+A response hits an entry of the same session with the same key and protocol,
+of the opposite direction, that is not expired, and marks it answered. The
+response then counts as solicited only if its code matches the entry's: the
+same Modbus function code, or that code with bit 7 set (an exception); for CIP
+the request's service with bit 7 set. Any other response is unsolicited. A
+retransmitted response hits the answered entry again.
+
+Ageing: a sweep pass starts every ``AGE_TICK`` cycles and steps through the
+512 rows, adding one to the age of every valid entry. An entry whose age
+reaches 31 is expired and freed (counted). The response timeout is therefore
+between 30 and 31 times ``AGE_TICK`` cycles. ``AGE_TICK`` below 8192 is
+treated as 8192, the time of one pass.
+
+Order: the table takes operations in the order they arrive; of two that arrive
+in one cycle, rx goes first, then tx, then a sweep step. Every operation sees
+the effects of all earlier ones on its row. The table sustains one operation
+per direction and one sweep step every 16 cycles.
+
+Sequence rewrite
+~~~~~~~~~~~~~~~~
+
+For each session and each direction the block keeps a record of the sender's
+stream. All fields are 16 bits, modulo 2^16:
+
+========== ========================================================================
+Field      Meaning
+========== ========================================================================
+``nxt``    sender's next sequence number (low 16 bits), in the sender's numbering
+``shift``  signed number of bytes that the block has added to the stream (replies)
+           or removed from it (blocked requests), for bytes at or after ``edge``
+``edge``   the sender's sequence number at which ``shift`` last changed
+``prev``   the shift for bytes before ``edge``
+========== ========================================================================
+
+A record that equals ``prev`` = ``shift`` is settled. After a clear every field
+is 0.
+
+In the sender's numbering ``s``, the receiver sees ``s + shift`` where
+``s - edge`` (as a signed 16-bit number) is 0 or more, and ``s + prev`` before
+it. A forwarded segment of direction d gets:
+
+- ``seq' = seq + shift_d(seq)``;
+- ``ack' = ack - shift_o(ack)``, where o is the other direction and the side of
+  ``edge_o`` is chosen with ``ack - shift_o`` (``ack`` is in the receiver's
+  numbering of o);
+- the TCP checksum updated as in RFC 1624 for the changed words.
+
+Record updates of a forwarded segment with TCP length ``L`` (payload plus SYN
+and FIN):
+
+- ``nxt_d`` advances to ``seq + L`` if that is later (serial comparison);
+- if ``ack'`` is at or after ``edge_o``, record o becomes settled (``prev_o``
+  takes ``shift_o``).
+
+A blocked request of direction d (client d, server o), at its commit point:
+
+- if both records are settled and ``seq + L`` is after ``edge_d``: ``prev_d``
+  takes ``shift_d``, ``shift_d`` falls by ``L``, ``edge_d`` becomes ``seq + L``;
+  the reply is inserted at ``P = nxt_o``: ``prev_o`` takes ``shift_o``,
+  ``shift_o`` grows by the reply's payload length and ``edge_o`` becomes ``P``.
+  The reply is sent with ``seq = P + prev_o`` (the shift before the reply) and
+  ``ack = seq + L`` of the request;
+- if record d is unsettled and the request ends exactly at ``edge_d``, it is a
+  retransmission of the last blocked request: it is dropped and its reply sent
+  again with the same sequence number, and no record changes;
+- otherwise the request is dropped without a reply and no record changes
+  (``DEFERRED``). The client's TCP sends it again after the earlier change has
+  been acknowledged.
+
+The upper 16 bits of a number taken from a record come from the frame's own
+32-bit number nearest to it. Sequence numbers are therefore correct while the
+sender's stream stays within 32 KiB of ``edge``, which holds for Modbus/TCP and
+EtherNet/IP windows. If a shift would leave the range -32768 to 32767, the
+request is dropped without a reply and ``SHIFT_LIMIT`` counts it.
+
+Commit point
+~~~~~~~~~~~~
+
+The record read, the translation and the advance of ``nxt`` for a frame are
+one indivisible pass, taken once the frame's TCP sequence number and length
+are known. Settling and the effects of a blocked request are taken at the
+frame's ``tlast`` without the error flag, in a second pass. A frame with the
+error flag restores ``nxt`` if no other frame has moved it since. The pending
+table's insert or lookup is taken at the last header word; a frame with the
+error flag may therefore leave an entry that later ages out.
+
+Exception replies
+~~~~~~~~~~~~~~~~~
+
+A reply leaves on the reverse direction's output (a blocked request from
+``mac_rx`` is answered on ``mac_tx``), between two frames of that output, with
+the request's port. The reply swaps the Ethernet addresses, keeps the VLAN tag
+if the request had one, swaps the IPv4 addresses and the TCP ports, and has:
+
+============= ===================================================================
+Field         Value
+============= ===================================================================
+IPv4          version 4, IHL 5, DSCP 0, total length, identification 0, DF set,
+              TTL 64, protocol 6, header checksum
+TCP           seq and ack as above, data offset 5, flags ACK and PSH, window
+              ``TCP_WINDOW``, urgent pointer 0, checksum
+Modbus        MBAP with the request's transaction and unit identifiers, protocol
+              0, length 3; function code with bit 7 set; exception code
+              ``MB_EXC_CODE``
+CIP           encapsulation header with the request's command, session handle and
+              sender context, status 0, options 0. CPF with two items. For
+              SendRRData: interface handle 0, timeout 0, null address item, and
+              an unconnected data item. For SendUnitData: interface handle 0,
+              timeout 0, a connected address item with the session's stored
+              T-to-O connection ID, and a connected data item with the request's
+              sequence count. The data is the service with bit 7 set, a reserved
+              byte 0, general status ``CIP_STATUS`` and additional status size 0
+============= ===================================================================
+
+Replies are 63 bytes for Modbus, 98 bytes for unconnected and 104 bytes for
+connected CIP (4 bytes more with a VLAN tag). The block holds up to two replies
+per direction. A blocked request that finds both slots full is dropped without
+a reply and counted as ``DEFERRED``, with no record change.
+
+The T-to-O connection ID of a session is learnt from every Forward_Open reply
+(service 0xD4, success) and every SendUnitData frame sent by the target (the
+source of port 44818). A session with several CIP connections at once keeps only
+the latest ID.
+
+Buffering and flow control
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each direction holds up to 16 frames or 512 words, whichever fills first.
+When it is full, the input ``tready`` falls. The order of frames is kept.
+Replies are inserted only between frames. A frame never waits longer than its
+header plus the decision latency for its own decision, so frames leave at the
+input rate whenever the output is ready.
+
+Modes and resets
+----------------
+
+Power sequence
+~~~~~~~~~~~~~~
+
+============================ ===================================================
+Event                        Behaviour
+============================ ===================================================
+``pwr_bypass_req`` rises     frames whose first word comes later are not
+                             inspected; waiting frames get their decisions and
+                             replies in progress complete; then the clamps close,
+                             the switched clock stops, the partition's reset is
+                             asserted and ``pwr_rail_release`` rises
+``pwr_bypass_req`` falls     ``pwr_rail_release`` falls; once ``pwr_rail_good``
+                             is 1, the clock starts, the partition leaves reset,
+                             the clamps open and the partition clears its 512
+                             rows; then ``pwr_inspect_active`` rises
+``pwr_rail_good`` falls      clamps close at once; frames waiting for a decision
+while active                 are dropped and counted (``LOST_DECISIONS``); the
+                             block then acts as in pass-through until the board
+                             requests bypass and inspection again
+============================ ===================================================
+
+While the domain is off or clearing, every frame is forwarded unchanged.
+Records are lost at power-down: a session that had a nonzero shift breaks at
+the next power cycle.
+
+Resets
+~~~~~~
+
+================= ==============================================================
+Reset             Effect
+================= ==============================================================
+``rst_n``         every register of the ``clk`` domain: buffers emptied, frames
+                  in flight lost, counters cleared, partition reset and cleared
+                  again. Input ``tready`` and tag ``ready`` stay low until the
+                  clear is done, unless pass-through is requested
+``axil_rst_n``    the AXI4-Lite slave and the configuration registers return to
+                  their reset values; frame handling continues with those values
+partition reset   (asserted by ``CTRL.INSPECT_RESET`` or the power sequence)
+                  clears the records and the pending table; frames waiting for a
+                  decision are dropped and counted as ``LOST_DECISIONS``; inputs
+                  wait as after ``rst_n``
+================= ==============================================================
+
+No port accepts a transfer while the logic behind it is in reset: stream inputs
+and tags while the ``clk`` domain is in reset or (outside pass-through) until the
+clear is done; the AXI4-Lite slave while either domain is in reset.
+
+Memory BIST
+~~~~~~~~~~~
+
+A rising ``mbist_en`` stops the inputs, lets both buffers drain, runs a March
+C- test of every memory whose domain is on, then resets the buffer pointers,
+reruns the clear and raises ``mbist_done``. ``mbist_fail`` is 1 if any memory
+failed, or if the switched domain was off (its memories are then untested).
+``mbist_en`` falling clears both outputs and resumes traffic.
+
+Registers
+---------
+
+============ ================== ==== ==========================================
+Offset       Name               Type Description
+============ ================== ==== ==========================================
+0x000        ``ID``             RO   0x454E_0100
+0x004        ``CTRL``           RW   [0] ``MODBUS_EN`` (1), [1] ``CIP_EN`` (1),
+                                     [2] ``BLOCK_OTHER`` (0), [3]
+                                     ``DROP_UNSOLICITED`` (0), [4]
+                                     ``INSPECT_RESET`` (0)
+0x008        ``STATUS``         RO   [0] inspect active, [1] clear done, [2]
+                                     pass-through, [3] BIST running, [4] BIST
+                                     done, [5] BIST fail, [6] rail fault
+                                     (sticky, cleared by writing 1 to
+                                     ``FAULT_CLEAR``)
+0x00C        ``FAULT_CLEAR``    WO   [0] clears the rail fault
+0x010        ``MB_EXC_CODE``    RW   [7:0] Modbus exception code (0x01)
+0x014        ``CIP_STATUS``     RW   [7:0] CIP general status (0x0F)
+0x018        ``TCP_WINDOW``     RW   [15:0] reply window (0x2000)
+0x01C        ``AGE_TICK``       RW   [23:0] cycles between sweep passes
+                                     (0x0F_4240, 1,000,000 cycles)
+0x020        ``BIST_RESULT``    RO   [12:0] fail per memory, [13] switched
+                                     memories untested
+0x100-0x13C  rx counters        RC   16 counters, see below
+0x180-0x1BC  tx counters        RC   16 counters
+============ ================== ==== ==========================================
+
+With ``MODBUS_EN`` = 0 (or ``CIP_EN`` = 0) frames of that protocol are
+forwarded as other TCP, with the sequence rewrite. Writes to ``CTRL`` take
+effect for frames whose first word comes later.
+
+Counters are 32 bits, count in the ``clk`` domain and wrap. A write of any
+value clears a counter. When an event falls in the same ``clk`` cycle as that
+write, the event is counted after the clear (the counter reads 1).
+
+====== ===================== ===========================================
+Index  Name                  Counts
+====== ===================== ===========================================
+0      ``FRAMES``            frames taken at the input
+1      ``INSPECTED``         frames inspected
+2      ``VERDICT_DROPS``     frames dropped by a ``DROP`` verdict
+3      ``BLOCKED``           blocked requests
+4      ``REPLIES``           replies sent (on this direction's output)
+5      ``MALFORMED``         malformed frames (all reasons)
+6      ``SHORT``             frames ending before their last header word
+7      ``FRAGMENTS``         IPv4 fragments
+8      ``UNSOLICITED``       responses that missed the pending table
+9      ``EVICTIONS``         pending entries replaced while valid
+10     ``EXPIRED``           pending entries expired
+11     ``DEFERRED``          blocked requests dropped without a reply
+12     ``ERROR_FRAMES``      frames with the error flag
+13     ``LOST_DECISIONS``    frames dropped by a rail fault or reset
+14     ``ORPHAN_FRAMES``     frames discarded for a missing tag
+15     ``STALE_TAGS``        tags discarded
+====== ===================== ===========================================
+
+Counters 9 and 10 count entries inserted by requests of the counter's
+direction. Counter 4 counts replies leaving on this direction's output.
+
+Where requests meet
+-------------------
+
+================================ ==============================================
+Case                             Outcome
+================================ ==============================================
+AXI4-Lite write and an event on  event counted after the clear (reads 1)
+one counter in one cycle
+AXI4-Lite read and an event      read returns the value before the event
+Write of ``CTRL`` during a frame applies from the next frame's first word
+Both directions on one session   passes are taken in arrival order at the
+record                           record; one that starts in the same cycle
+                                 goes rx first, then tx; each pass sees the
+                                 effects of every earlier one
+Two operations and a sweep step  arrival order, and rx, tx, sweep within one
+on one table row                 cycle, each seeing the earlier ones
+A reply and held frames at one   the reply goes out after the frame being sent,
+output                           ahead of frames not yet started
+Tag and frame                    see Pairing tags with frames
+================================ ==============================================
