@@ -32,20 +32,18 @@ module inspect
   output logic        tx_in_ready,
 
   // RX DECISIONS, ONE PER INSPECTED FRAME IN ORDER
-  output logic        rx_dec_valid,
+  output logic        rx_dec_valid,         // the egress updates the TCP checksum itself
   output logic [1:0]  rx_dec_action,
   output logic [6:0]  rx_dec_tcp_offset,
-  output logic [31:0] rx_dec_seq,
-  output logic [31:0] rx_dec_ack,
-  output logic [15:0] rx_dec_checksum,
+  output logic [15:0] rx_dec_seq_delta,   // added to seq, signed
+  output logic [15:0] rx_dec_ack_delta,   // added to ack, signed
 
   // TX DECISIONS
   output logic        tx_dec_valid,
   output logic [1:0]  tx_dec_action,
   output logic [6:0]  tx_dec_tcp_offset,
-  output logic [31:0] tx_dec_seq,
-  output logic [31:0] tx_dec_ack,
-  output logic [15:0] tx_dec_checksum,
+  output logic [15:0] tx_dec_seq_delta,   // added to seq, signed
+  output logic [15:0] tx_dec_ack_delta,   // added to ack, signed
 
   // REPLIES FOR THE RX OUTPUT (ANSWERS TO TX REQUESTS)
   output logic        rx_rep_valid,

@@ -49,6 +49,8 @@ package inspect_pkg;
     // tag
     logic [1:0]  verdict;
     logic [8:0]  session;
+    logic [1:0]  port;
+    logic [3:0]  frame;
     // outcome of parsing
     logic [1:0]  proto;
     logic        request;        // destination port 502 or 44818
