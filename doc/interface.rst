@@ -155,7 +155,8 @@ Inspection
 
 A frame is inspected when its verdict is ``ENFORCE`` or ``MONITOR`` and the
 switched domain is active (``pwr_inspect_active`` = 1 when its first word is
-taken). A frame with verdict ``FORWARD`` or ``DROP`` is handled by its verdict
+taken). Only inspected frames are passed to the switched domain, and each gets
+exactly one decision. A frame with verdict ``FORWARD`` or ``DROP`` is handled by its verdict
 alone, in every mode. In pass-through every frame is forwarded unchanged,
 ``DROP`` verdicts included.
 
@@ -271,10 +272,11 @@ the request's service with bit 7 set. Any other response is unsolicited. A
 retransmitted response hits the answered entry again.
 
 Ageing: a sweep pass starts every ``AGE_TICK`` cycles and steps through the
-512 rows, adding one to the age of every valid entry. An entry whose age
-reaches 31 is expired and freed (counted). The response timeout is therefore
-between 30 and 31 times ``AGE_TICK`` cycles. ``AGE_TICK`` below 8192 is
-treated as 8192, the time of one pass.
+512 rows, adding one to the age of every valid entry that is not answered. An
+entry whose age reaches 30 is expired and freed (counted). The response timeout
+is therefore between 29 and 30 times ``AGE_TICK`` cycles. ``AGE_TICK`` below
+8192 is treated as 8192, the time of one pass. An answered entry holds the
+reserved age 31, does not age, and stays until an insert reuses it.
 
 Order: the table takes operations in the order they arrive; of two that arrive
 in one cycle, rx goes first, then tx, then a sweep step. Every operation sees
