@@ -236,8 +236,8 @@ Every forwarded TCP segment of an inspected session (any payload, pure
 acknowledgments included) is rewritten as described under Sequence rewrite.
 
 A frame with the error flag on its last word is forwarded or dropped as
-decided, with the error flag passed on, but it changes no session record,
-allocates no reply and inserts or clears no pending entry (see Commit point).
+decided, with the error flag passed on, but it settles no record and allocates
+no reply. Its pending-table operation stands (see Commit point).
 
 Decision latency
 ~~~~~~~~~~~~~~~~
@@ -312,12 +312,12 @@ it. A forwarded segment of direction d gets:
   numbering of o);
 - the TCP checksum updated as in RFC 1624 for the changed words.
 
-Record updates of a forwarded segment with TCP length ``L`` (payload plus SYN
-and FIN):
+Record updates of a segment with TCP length ``L`` (payload plus SYN and FIN):
 
-- ``nxt_d`` advances to ``seq + L`` if that is later (serial comparison);
+- ``nxt_d`` advances to ``seq + L`` if that is later (serial comparison). This
+  is taken at pass 1 for every inspected segment;
 - if ``ack'`` is at or after ``edge_o``, record o becomes settled (``prev_o``
-  takes ``shift_o``).
+  takes ``shift_o``). This is taken at pass 2, for a forwarded segment only.
 
 A blocked request of direction d (client d, server o), at its commit point:
 
@@ -348,8 +348,11 @@ one indivisible pass, taken once the frame's TCP sequence number and length
 are known. Settling and the effects of a blocked request are taken at the
 frame's ``tlast`` without the error flag, in a second pass. A frame with the
 error flag restores ``nxt`` if no other frame has moved it since. The pending
-table's insert or lookup is taken at the last header word; a frame with the
-error flag may therefore leave an entry that later ages out.
+table's insert is taken at the last header word, and a response's lookup at the
+word that completes its key, one or two words earlier. A frame with the error
+flag may therefore leave an entry that later ages out, and a response that
+later proves malformed, short or bad may already have marked its entry
+answered.
 
 Exception replies
 ~~~~~~~~~~~~~~~~~
@@ -422,7 +425,9 @@ while active                 are dropped and counted (``LOST_DECISIONS``); the
                              requests bypass and inspection again
 ============================ ===================================================
 
-While the domain is off or clearing, every frame is forwarded unchanged.
+While the domain is off or clearing, frames that would be inspected are
+forwarded unchanged. In pass-through and after a rail fault every frame is,
+``DROP`` verdicts included.
 Records are lost at power-down: a session that had a nonzero shift breaks at
 the next power cycle.
 
@@ -479,8 +484,10 @@ Offset       Name               Type Description
 0x018        ``TCP_WINDOW``     RW   [15:0] reply window (0x2000)
 0x01C        ``AGE_TICK``       RW   [23:0] cycles between sweep passes
                                      (0x0F_4240, 1,000,000 cycles)
-0x020        ``BIST_RESULT``    RO   [12:0] fail per memory, [13] switched
-                                     memories untested
+0x020        ``BIST_RESULT``    RO   [7:0] ``u_way``, [8] ``u_conn``, [9]
+                                     ``u_sess_rx``, [10] ``u_sess_tx``, [11]
+                                     ``u_hold_rx``, [12] ``u_hold_tx``, [13]
+                                     switched memories untested
 0x100-0x13C  rx counters        RC   16 counters, see below
 0x180-0x1BC  tx counters        RC   16 counters
 ============ ================== ==== ==========================================

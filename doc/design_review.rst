@@ -1,0 +1,199 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the statement of work and the plan. Each finding below is
+a failing case that was worked through the plan step by step. Findings R1 to
+R11 come from the review of the first plan, and S1 to S6 from a later review
+of the same plan. Every fix is in doc/plan.rst or doc/interface.rst, and no
+requirement was eased. No test has run yet, so every status is planned.
+
+Budgets recomputed and found sound: macro areas from the LEF files, the
+utilization of both regions, the table block and the channel between the
+session stores, the pin counts on every edge, the SRAM read paths (7.21 ns
+worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 10 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - Tags were taken in the switched domain, so their ready was clamped low
+       while off and the rule engine kept the tags of passed frames. After
+       power-up each inspected frame took an older frame's tag, so a blocked
+       write could pass and an allowed one be dropped.
+     - high
+     - Tags are taken in the always-on region, one per frame in every mode, and
+       discarded for frames that pass through.
+     - +test=power
+     - planned
+   * - R2
+     - A segment with two Modbus ADUs passed as the first one's class, an IP
+       fragment holding the MBAP header passed as non-Modbus, and a frame that
+       ended before its last header word got no decision and stalled its
+       direction.
+     - high
+     - A payload that is not exactly one ADU or encapsulation message, a
+       fragment to port 502 or 44818, and a short frame are malformed, dropped
+       and counted. A short frame is decided at ``tlast``.
+     - +test=malformed
+     - planned
+   * - R3
+     - After ``rst_n`` alone, the input registers took words a few cycles after
+       release while the partition was still clearing its 512 rows, so about
+       23 frames, forbidden writes among them, passed uninspected.
+     - high
+     - Unless pass-through is requested, input ``tready`` and tag ``ready``
+       stay low until the partition reports its clear done.
+     - +test=resets
+     - planned
+   * - R4
+     - Entering BIST broke the macros' rule of no access one cycle either side
+       of a BIST enable change, the descriptors still described old frames
+       after the test, the tables held test patterns, and a clamped fail bit
+       read as a pass with the domain off.
+     - medium
+     - ``pwr_ctrl`` synchronizes ``mbist_en``, stops the inputs, drains, keeps
+       the guard cycles, resets the buffers and reruns the clear on exit.
+       Switched memories read as untested while off.
+     - +test=bist
+     - planned
+   * - R5
+     - A scan chain could end on a way read register, which is unknown while
+       the domain is off and for 512 cycles after power-up, and the open
+       clamp passed it to ``scan_out`` in functional mode.
+     - medium
+     - Every ``scan_out`` bit is ANDed with ``test_mode`` in the always-on
+       region.
+     - +test=power, scan shift simulation
+     - planned
+   * - R6
+     - After a 12-byte write was dropped and answered with a 9-byte exception,
+       the client's next request passed with its old numbers. The server saw
+       data it had never acknowledged and the session looped on duplicate
+       acknowledgments.
+     - high
+     - The session store keeps per session and direction the sender's next
+       number and the shift, and the egress rewrites sequence and
+       acknowledgment numbers with an incremental checksum update. A
+       retransmitted blocked write does not shift twice.
+     - +test=tcp_rewrite
+     - planned
+   * - R7
+     - A session record read at the first word missed the update of the frame
+       ahead, written seven cycles later, and a reply took a sequence number
+       that a server segment in flight was also using.
+     - high
+     - One read-modify-write pipeline over both macros serves both
+       directions, forwards every update in flight, and allocates the reply's
+       range. It is model-checked with the table pipeline.
+     - +test=tcp_rewrite, model check
+     - planned
+   * - R8
+     - A CIP error reply to a connected request needs the target-to-originator
+       connection ID, which the request does not carry and the plan stored
+       nowhere, so the originator discarded the reply and timed out.
+     - high
+     - ``conn_store`` (``u_conn``, one more 512x32) keeps the latest ID of
+       each session. Several connections on one session is a listed
+       limitation.
+     - +test=cip
+     - planned
+   * - R9
+     - The descriptor kept no port number, so a held frame left on no
+       particular port, and in the off mode nothing could supply it.
+     - high
+     - The descriptor carries the port, and a reply carries its request's
+       port.
+     - +test=ports
+     - planned
+   * - R10
+     - The top grid could not be drawn on TopMetal1 alone. The north VDD_SW
+       bus shut in the north VSS taps and the AON straps crossed it, so the
+       grid shorted or left taps unconnected.
+     - medium
+     - A planar grid with two full-height VSS trunks, bus segments that each
+       have a tap, straps that stop at the domain boundary and VSS spread on
+       Metal5. The partition reaches the north edge, and the north bus is
+       also cut where the verdict nets come down.
+     - layout sign-off run, floorplan check
+     - planned
+   * - R11
+     - A minimum Modbus write is 17 words, so the back-to-back workload asked
+       the table for an operation every 17 cycles, and a table that needed 17
+       cycles still met the frame-rate goal.
+     - medium
+     - A phase of back-to-back 16-word requests and responses measures inserts
+       and matches per 1,000 cycles, and every run reports the longest
+       decision latency.
+     - +test=table_rate, +test=workload
+     - planned
+   * - S1
+     - A forwarded read was lost beyond the block, and a later write was
+       blocked. The read's retransmission was shifted back by 12 bytes and
+       discarded as old data, and an old server acknowledgment was shifted
+       forward, so the client believed the read delivered.
+     - high
+     - Each record also holds ``edge`` and ``prev``, and a number is
+       translated by its side of ``edge``. A further blocked request waits,
+       unanswered, until the last change is acknowledged.
+     - +test=tcp_rewrite
+     - planned
+   * - S2
+     - ``rst_n`` alone in the middle of a frame lost the frame state, so the
+       remaining words were taken as a new frame with the next tag, and every
+       later frame carried its successor's verdict and session.
+     - high
+     - A start flag and a 4-bit frame number in ``tuser`` and the tags. After
+       a reset, words are discarded until a start flag, and tags pair with
+       frames by number.
+     - +test=resets
+     - planned
+   * - S3
+     - A server segment read its record at the first word, and a reply
+       allocated on the other direction three cycles later moved the shift.
+       The segment left with the old shift over the reply's bytes, and its
+       later write erased the new shift.
+     - high
+     - Pass 1 reads and updates the record in one indivisible pass once the
+       sequence number and length are known, and its deltas come from that
+       pass. The reply is placed at ``nxt`` of the other sender in the same
+       pipeline.
+     - +test=tcp_rewrite
+     - planned
+   * - S4
+     - A read with a bit error arrived as a forbidden write. It was blocked at
+       its function code, answered and counted in the shift before its bad
+       FCS was flagged at ``tlast``, so TCP never resent the read.
+     - high
+     - Settling, blocked-request effects and replies are committed by pass 2
+       only at a ``tlast`` without the error flag, and pass 1's advance is
+       undone. The drop keeps its timing.
+     - +test=malformed, +test=tcp_rewrite
+     - planned
+   * - S5
+     - A response cleared its pending entry and was then lost beyond the
+       block. The server's retransmission missed the table and, with
+       unsolicited responses dropped, was discarded each time, so the
+       connection hung.
+     - medium
+     - A hit marks the entry answered (reserved age 31) instead of clearing
+       it. A retransmission hits it again, and inserts reuse answered entries
+       after free ones.
+     - +test=review
+     - planned
+   * - S6
+     - The sweep ran in idle cycles with no timer, so an entry expired after
+       about 2 ms under load, or sooner when idle, and a device answering in
+       20 ms had its response marked unsolicited.
+     - medium
+     - A sweep pass starts every ``AGE_TICK`` cycles (at least 8,192), so the
+       timeout is 29 to 30 times ``AGE_TICK`` whatever the traffic.
+     - +test=review
+     - planned
