@@ -176,7 +176,12 @@ EtherNet/IP SendRRData or SendUnitData      CIP service code
 EtherNet/IP, other commands                 last byte of the encapsulation header
 TCP 502 or 44818 without payload            last byte of the TCP header
 other IPv4/TCP                              last byte of the TCP header
-other frames                                word 3 (byte 12 to 15)
+IPv4 that is not TCP, or a fragment         IP protocol byte (word 5, or 6
+                                            with a VLAN tag)
+IHL below 5                                 the IHL byte
+TCP data offset below 5                     the data offset byte
+other frames                                EtherType (word 3, or 4 with a
+                                            VLAN tag)
 verdict ``FORWARD`` or ``DROP``             first word
 =========================================== ==================================
 
@@ -196,7 +201,17 @@ An inspected frame is dropped and counted as malformed, without a reply, when:
   differs from the MBAP length field plus 6, or the protocol identifier is not
   0 (``MALFORMED``);
 - it is EtherNet/IP with a TCP payload that is nonzero and differs from 24
-  plus the encapsulation length field (``MALFORMED``).
+  plus the encapsulation length field (``MALFORMED``);
+- the IP total length is below the sum of both header lengths, the MBAP length
+  is below 2, or a SendRRData or SendUnitData message ends before its service
+  byte (``MALFORMED``);
+- its CPF holds an address item other than null (0x0000, length 0) or
+  connected (0x00A1, length 4), a data item other than 0x00B1 or 0x00B2, or a
+  SendUnitData without a connected data item (``MALFORMED``).
+
+Without the last three rules the function code or service would be read from
+the wrong byte. Every IPv4 fragment is malformed, whatever its ports, because
+the ports of a later fragment are not in it.
 
 Function classes
 ~~~~~~~~~~~~~~~~
@@ -214,8 +229,11 @@ other       all other codes                                all other codes
 =========== ============================================= ===============================
 
 EtherNet/IP commands other than SendRRData (0x006F) and SendUnitData (0x0070)
-carry no service and are of the read class. For SendUnitData the service
-follows the connected data item's sequence count.
+carry no service and are of the read class. The CPF layout follows the item
+types: 0x00A1 adds a 4-byte connection ID, 0x00B1 a 2-byte sequence count
+ahead of the service. When both TCP ports are 502 or 44818, the destination
+port decides, and the frame is a request. ``MODBUS_EN`` and ``CIP_EN`` are
+sampled at a frame's first word.
 
 Decisions
 ~~~~~~~~~
@@ -258,8 +276,8 @@ direction and protocol of the request, and whether it has been answered.
 Protocol   Key
 ========== ====================================================================
 Modbus     MBAP transaction identifier
-CIP        unconnected: bytes 0 and 1 of the sender context; connected: the
-           sequence count of the connected data item
+CIP        SendUnitData: the sequence count of the connected data item; every
+           other command: bytes 0 and 1 of the sender context (little-endian)
 ========== ====================================================================
 
 A forwarded request inserts an entry into its session's row: into a free way,
@@ -268,7 +286,8 @@ A response hits an entry of the same session with the same key and protocol,
 of the opposite direction, that is not expired, and marks it answered. The
 response then counts as solicited only if its code matches the entry's: the
 same Modbus function code, or that code with bit 7 set (an exception); for CIP
-the request's service with bit 7 set. Any other response is unsolicited. A
+the request's service with bit 7 set, or any response to a command that
+carries no service. Any other response is unsolicited. A
 retransmitted response hits the answered entry again.
 
 Ageing: a sweep pass starts every ``AGE_TICK`` cycles and steps through the
@@ -338,7 +357,7 @@ The upper 16 bits of a number taken from a record come from the frame's own
 32-bit number nearest to it. Sequence numbers are therefore correct while the
 sender's stream stays within 32 KiB of ``edge``, which holds for Modbus/TCP and
 EtherNet/IP windows. If a shift would leave the range -32768 to 32767, the
-request is dropped without a reply and ``SHIFT_LIMIT`` counts it.
+request is dropped without a reply and counted as ``DEFERRED``.
 
 Commit point
 ~~~~~~~~~~~~
@@ -387,9 +406,10 @@ connected CIP (4 bytes more with a VLAN tag). The block holds up to two replies
 per direction. A blocked request that finds both slots full is dropped without
 a reply and counted as ``DEFERRED``, with no record change.
 
-The T-to-O connection ID of a session is learnt from every Forward_Open reply
-(service 0xD4, success) and every SendUnitData frame sent by the target (the
-source of port 44818). A session with several CIP connections at once keeps only
+The T-to-O connection ID of a session is learnt, at a good ``tlast``, from
+every Forward_Open reply (service 0xD4, general status 0, additional status
+size 0, in an unconnected data item long enough to hold the ID) and every
+SendUnitData frame sent by the target (the source of port 44818). A session with several CIP connections at once keeps only
 the latest ID.
 
 Buffering and flow control
@@ -506,7 +526,8 @@ Index  Name                  Counts
 0      ``FRAMES``            frames taken at the input
 1      ``INSPECTED``         frames inspected
 2      ``VERDICT_DROPS``     frames dropped by a ``DROP`` verdict
-3      ``BLOCKED``           blocked requests
+3      ``BLOCKED``           blocked requests, and under ``MONITOR`` the
+                             requests that ``ENFORCE`` would block
 4      ``REPLIES``           replies sent (on this direction's output)
 5      ``MALFORMED``         malformed frames (all reasons)
 6      ``SHORT``             frames ending before their last header word
@@ -515,6 +536,8 @@ Index  Name                  Counts
 9      ``EVICTIONS``         pending entries replaced while valid
 10     ``EXPIRED``           pending entries expired
 11     ``DEFERRED``          blocked requests dropped without a reply
+                             (unsettled record, no free reply slot, or a
+                             shift out of range)
 12     ``ERROR_FRAMES``      frames with the error flag
 13     ``LOST_DECISIONS``    frames dropped by a rail fault or reset
 14     ``ORPHAN_FRAMES``     frames discarded for a missing tag
