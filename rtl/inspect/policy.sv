@@ -132,7 +132,7 @@ module policy
   assign hdr_request     = hdr_table_proto && hdr.request && hdr_payload && !hdr_bad;
   assign hdr_write       = (hdr.fclass == CLASS_WRITE) || ((hdr.fclass == CLASS_OTHER) && cfg_block_other);
   assign hdr_blocked     = hdr_request && hdr_write && (hdr.verdict == VERDICT_ENFORCE);
-  assign hdr_carries_key = (hdr.proto == PROTO_MODBUS) || (hdr.encap_command == 16'h006F) || (hdr.encap_command == 16'h0070);
+  assign hdr_carries_key = (hdr.proto == PROTO_MODBUS) || (hdr.proto == PROTO_CIP);
   assign hdr_insert      = hdr_request && !hdr_blocked && hdr_carries_key;
 
   logic        hdr_monitor_write;
@@ -172,6 +172,11 @@ module policy
   logic        slot_q;
   logic        learn_q;
   logic [31:0] learn_id_q;
+  logic        learn_now;
+  logic [31:0] learn_id_now;
+
+  assign learn_now    = end_valid ? (hdr.conn_learn && (hdr.proto == PROTO_CIP)) : learn_q;
+  assign learn_id_now = end_valid ? hdr.conn_id : learn_id_q;
   logic [8:0]  session_q;
 
   // OPERATION QUEUES
@@ -234,10 +239,11 @@ module policy
   assign hit_now       = lookup_have ? lookup_hit_q : res_hit;
   assign hit_code_now  = lookup_have ? lookup_code_q : res_code;
 
-  // Modbus answers with the same code or the code with bit 7 set, CIP always with bit 7 set.
+  // Modbus answers with the same code or the code with bit 7 set, CIP with bit 7 set. CIP commands
+  // without a service are stored with code 0 and accept any answer.
   always_comb begin
     if (cip_q) begin
-      code_match = (code_q == (hit_code_now | 8'h80));
+      code_match = (hit_code_now == 8'h00) || (code_q == (hit_code_now | 8'h80));
     end else begin
       code_match = (code_q == hit_code_now) || (code_q == (hit_code_now | 8'h80));
     end
@@ -376,7 +382,10 @@ module policy
       lookup_code_q <= res_code;
     end
 
+    // A Forward_Open reply's connection ID follows its service byte, so it is final only at the end.
     if (end_valid) begin
+      learn_q    <= hdr.conn_learn && (hdr.proto == PROTO_CIP);
+      learn_id_q <= hdr.conn_id;
       end_err_q <= end_err;
     end
 
@@ -398,8 +407,6 @@ module policy
       connected_q     <= hdr.connected;
       slot_ok_q       <= rep_slot_free;
       slot_q          <= rep_free_slot;
-      learn_q         <= hdr.conn_learn && (hdr.proto == PROTO_CIP);
-      learn_id_q      <= hdr.conn_id;
       session_q       <= hdr.session;
     end
   end
@@ -555,7 +562,7 @@ module policy
       end else if (read_ready) begin
         read_pending <= 1'b0;
       end
-      learn_valid <= close_good && learn_q;
+      learn_valid <= close_good && learn_now;
     end
   end
 
@@ -567,7 +574,7 @@ module policy
     end
     if (close) begin
       learn_session <= session_q;
-      learn_conn_id <= learn_id_q;
+      learn_conn_id <= learn_id_now;
     end
   end
 
