@@ -1,0 +1,28 @@
+# TOOLS
+GATESYN := gatesyn
+LAYPNR := laypnr
+EQCHECK := eqcheck
+OPENROAD := openroad
+
+# SYNTHESIS
+# $(call synthesize,LEVEL): the level's netlist from the file list beside it.
+synthesize = TMPDIR=/tmp $(GATESYN) tools/synth.tcl $(1) build/$(1)/synth.v constraints/$(1)/on.sdc \
+  build/$(1)/synth_stages build/$(1)/rtl.f "$($(1)_resets)" $($(1)_blackbox) > build/$(1)/synth.log 2>&1 \
+  || { tail -20 build/$(1)/synth.log; exit 1; }
+
+# LAYOUT
+# $(call layout,LEVEL,SCRIPT,LOG): one stage of the flow in a fresh session.
+layout = LEVEL=$(1) $(LAYPNR) -exit $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
+# PICTURE
+picture = LEVEL=$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > build/$(1)/picture.log 2>&1 \
+  || { tail -20 build/$(1)/picture.log; exit 1; }
+
+# EQUIVALENCE
+# $(call equivalence,LEVEL): the placed netlist, scan chains and all, against the RTL.
+equivalence = bash tools/lec.sh $(1) "$($(1)_clocks)" "$($(1)_resets)" "$($(1)_blackbox)"
+
+# FLOORPLAN CHECK
+# $(call check_floorplan,LEVEL,LOG,CASES): the placed level against the floorplan, after the case scripts.
+check_floorplan = LEVEL=$(1) CHECK_CASES='$(3)' $(OPENROAD) -exit scripts/check_floorplan.tcl > $(2) 2>&1; \
+  status=$$?; grep -E '^(FAIL|chains|utilization|check_floorplan)' $(2); test $$status -eq 0
