@@ -1,0 +1,2 @@
+set sdc_mode off
+source constraints/enforcer/common.sdc

@@ -1,0 +1,2 @@
+set sdc_mode on
+source constraints/enforcer/common.sdc

@@ -1,0 +1,2 @@
+set sdc_mode on
+source constraints/inspect/common.sdc

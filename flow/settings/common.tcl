@@ -1,0 +1,41 @@
+# LEVEL
+set level $::env(LEVEL)
+set build build/$level
+set_thread_count 6
+
+# KIT
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# The platform's technology LEF names the TopVia1 rule as the sign-off reads it.
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# MACROS
+set table_way RM_IHPSG13_1P_512x32_c2_bm_bist
+set session_store RM_IHPSG13_1P_512x64_c2_bm_bist
+set hold_buffer RM_IHPSG13_2P_512x32_c2_bm_bist
+set kit_macros [list $table_way $session_store $hold_buffer]
+
+# CORNERS
+# The flow times the slow corner; the partition's views are written for each.
+set corner slow
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+set cell_corners {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C}
+set macro_corners {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C}
+set corner_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib]
+foreach macro $kit_macros {
+  lappend corner_libs $kit/sg13g2_sram/lib/${macro}_[dict get $macro_corners $corner].lib
+}
+
+# ROUTING LAYERS
+# TopMetal1 over the partition carries the top level's grid and the verdict nets.
+if {$level eq "inspect"} {
+  set top_routing_layer Metal5
+} else {
+  set top_routing_layer TopMetal1
+}

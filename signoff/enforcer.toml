@@ -1,0 +1,82 @@
+include = "signoff/enforcer.limits.toml"
+design = "design.json"
+
+# axil_clk is clk divided by two outside the block, with rising edges aligned.
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/enforcer/synth.v"
+def = "build/enforcer/placed.def"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "inspect"
+lef = "build/inspect/inspect.lef"
+gds = "build/inspect/inspect.gds"
+lib = { slow = "build/inspect/inspect_slow.lib", typical = "build/inspect/inspect_typical.lib", fast = "build/inspect/inspect_fast.lib" }
+
+# MODES
+[[mode]]
+name = "on"
+sdc = ["constraints/enforcer/on.sdc"]
+
+[[mode]]
+name = "off"
+sdc = ["constraints/enforcer/off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/enforcer/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/enforcer/mbist.sdc"]
+
+# TEST PORT BUDGETS
+# Scan ports and the BIST results are timed against clk with half a functional cycle outside; the shift
+# mode's SDC gives the scan ports half of its 40 ns cycle.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["on", "off", "shift", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["mbist_done", "mbist_fail"]
+modes = ["on", "off", "shift", "mbist"]
+output_ns = [0.0, 4.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_bypass_req", "pwr_rail_good", "mbist_en"]
+reason = "board handshake and BIST request, asynchronous at the pins"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["on", "off", "mbist"]
+reason = "asserted asynchronously, released through reset synchronizers"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after the first placement"
+
+# POWER
+# Each rail enters at four TopMetal2 taps of the chip, which land on the TopMetal1 buses and trunks.
+[power]
+sources.VDD_SW = [["TopMetal1", 290.34, 1270.42], ["TopMetal1", 871.02, 1270.42], ["TopMetal1", 1451.70, 1270.42], ["TopMetal1", 2032.38, 1270.42]]
+sources.VDD_AON = [["TopMetal1", 290.34, 11.0], ["TopMetal1", 871.02, 11.0], ["TopMetal1", 1451.70, 11.0], ["TopMetal1", 2032.38, 11.0]]
+sources.VSS = [["TopMetal1", 580.68, 1270.42], ["TopMetal1", 1742.04, 1270.42], ["TopMetal1", 580.68, 11.0], ["TopMetal1", 1742.04, 11.0]]

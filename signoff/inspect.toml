@@ -1,0 +1,44 @@
+include = "signoff/inspect.limits.toml"
+design = "designs/inspect.json"
+
+[files]
+synth = "build/inspect/synth.v"
+def = "build/inspect/placed.def"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "on"
+sdc = ["constraints/inspect/on.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/inspect/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/inspect/mbist.sdc"]
+
+# PORT BUDGETS
+# Every port of the partition is registered on both sides of its edge, so each level takes half of the
+# 8 ns cycle, counted from the mean clock arrival as at the top level's ports.
+[[timing.port]]
+name = ["*"]
+modes = ["on", "shift", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after the first placement"
