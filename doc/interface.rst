@@ -157,7 +157,7 @@ A frame is inspected when its verdict is ``ENFORCE`` or ``MONITOR`` and the
 switched domain is active (``pwr_inspect_active`` = 1 when its first word is
 taken). Only inspected frames are passed to the switched domain, and each gets
 exactly one decision. A frame with verdict ``FORWARD`` or ``DROP`` is handled by its verdict
-alone, in every mode. In pass-through every frame is forwarded unchanged,
+alone, in every mode except pass-through. In pass-through every frame is forwarded unchanged,
 ``DROP`` verdicts included.
 
 The parser reads: Ethernet II with at most one VLAN tag (0x8100); IPv4
@@ -402,7 +402,9 @@ CIP           encapsulation header with the request's command, session handle an
 ============= ===================================================================
 
 Replies are 63 bytes for Modbus, 98 bytes for unconnected and 104 bytes for
-connected CIP (4 bytes more with a VLAN tag). The block holds up to two replies
+connected CIP (4 bytes more with a VLAN tag). A reply that is being sent when a
+rail fault or a partition reset cuts it off ends at once with a word that
+carries ``tlast`` and the error flag. The block holds up to two replies
 per direction. A blocked request that finds both slots full is dropped without
 a reply and counted as ``DEFERRED``, with no record change.
 
@@ -480,7 +482,11 @@ A rising ``mbist_en`` stops the inputs, lets both buffers drain, runs a March
 C- test of every memory whose domain is on, then resets the buffer pointers,
 reruns the clear and raises ``mbist_done``. ``mbist_fail`` is 1 if any memory
 failed, or if the switched domain was off (its memories are then untested).
-``mbist_en`` falling clears both outputs and resumes traffic.
+``mbist_en`` falling clears both outputs and resumes traffic. The inputs stop
+at a frame boundary, so no frame is cut.
+
+In scan shift (``test_mode`` = 1) the clamps are open, the switched clock runs
+and the partition's reset follows ``rst_n``.
 
 Registers
 ---------
@@ -545,7 +551,10 @@ Index  Name                  Counts
 ====== ===================== ===========================================
 
 Counters 9 and 10 count entries inserted by requests of the counter's
-direction. Counter 4 counts replies leaving on this direction's output.
+direction. Counter 4 counts replies leaving on this direction's output. A
+clear takes effect in the first ``clk`` cycle after the ``axil_clk`` edge that
+completes the write. A read returns the counter as it stood at the ``axil_clk``
+edge after the read address was taken.
 
 Where requests meet
 -------------------
