@@ -1,4 +1,4 @@
-// Single-port 512x64 SRAM with its BIST port, A_DLY tied as the datasheet asks.
+// Single-port 512x64 SRAM with its BIST port, A_DLY tied high as the datasheet asks.
 module sram_1p_512x64 (
   input  logic        clk,
   input  logic        men,
@@ -16,5 +16,28 @@ module sram_1p_512x64 (
   input  logic [8:0]  bist_addr,
   input  logic [63:0] bist_din
 );
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (men),
+    .A_WEN       (wen),
+    .A_REN       (ren),
+    .A_ADDR      (addr),
+    .A_DIN       (din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_din),
+    .A_BIST_BM   ({64{1'b1}})
+  );
+
+  // The macro allows no access in the cycle before or after a change of A_BIST_EN.
+  bist_guard: assert property (@(posedge clk) (bist_en != $past(bist_en)) |-> !(men || bist_men) && !$past(men || bist_men));
 
 endmodule

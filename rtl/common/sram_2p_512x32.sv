@@ -27,4 +27,44 @@ module sram_2p_512x32 (
   input  logic [31:0] bist_b_din
 );
 
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (a_men),
+    .A_WEN       (1'b1),
+    .A_REN       (1'b0),
+    .A_ADDR      (a_addr),
+    .A_DIN       (a_din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (bist_a_dout),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_a_men),
+    .A_BIST_WEN  (bist_a_wen),
+    .A_BIST_REN  (bist_a_ren),
+    .A_BIST_ADDR (bist_a_addr),
+    .A_BIST_DIN  (bist_a_din),
+    .A_BIST_BM   ({32{1'b1}}),
+    .B_CLK       (clk),
+    .B_MEN       (b_men),
+    .B_WEN       (1'b0),
+    .B_REN       (1'b1),
+    .B_ADDR      (b_addr),
+    .B_DIN       (32'h0),
+    .B_DLY       (1'b1),
+    .B_DOUT      (b_dout),
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (clk),
+    .B_BIST_EN   (bist_en),
+    .B_BIST_MEN  (bist_b_men),
+    .B_BIST_WEN  (bist_b_wen),
+    .B_BIST_REN  (bist_b_ren),
+    .B_BIST_ADDR (bist_b_addr),
+    .B_BIST_DIN  (bist_b_din),
+    .B_BIST_BM   ({32{1'b1}})
+  );
+
+  // The macro allows no access in the cycle before or after a change of the BIST enable.
+  bist_guard: assert property (@(posedge clk) (bist_en != $past(bist_en)) |-> !(a_men || b_men || bist_a_men || bist_b_men) && !$past(a_men || b_men || bist_a_men || bist_b_men));
+
 endmodule

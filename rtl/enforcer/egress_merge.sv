@@ -1,0 +1,376 @@
+// Egress of one direction: releases or drops held frames, rewrites TCP numbers and inserts replies.
+module egress_merge (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // HOLD BUFFER READ
+  input  logic        read_ready,
+  output logic        read_issue,
+  input  logic        rd_valid,
+  input  logic [31:0] rd_data,
+  input  logic        rd_first,
+  input  logic        rd_last,
+  input  logic [3:0]  rd_roles,
+
+  // HEAD FRAME
+  input  logic        head_decided,
+  input  logic [1:0]  head_action,
+  input  logic        head_lost,
+  input  logic [1:0]  head_port,
+  input  logic [3:0]  head_frame,
+  input  logic        head_err,
+  input  logic [3:0]  head_keep,
+  input  logic [15:0] head_seq_delta,
+  input  logic [15:0] head_ack_delta,
+  output logic        head_done,
+
+  // REPLIES, CLAMPED
+  input  logic        rep_valid,
+  input  logic [31:0] rep_data,
+  input  logic [3:0]  rep_keep,
+  input  logic        rep_last,
+  input  logic [1:0]  rep_port,
+  input  logic [3:0]  rep_frame,
+  output logic        rep_ready,
+  input  logic        lose_decisions,      // a reply in progress is cut
+
+  // OUTPUT PINS
+  output logic [31:0] m_tdata,
+  output logic [3:0]  m_tkeep,
+  output logic        m_tlast,
+  output logic [7:0]  m_tuser,
+  output logic        m_tvalid,
+  input  logic        m_tready,
+
+  // EVENTS
+  output logic        event_reply,
+  output logic        event_lost
+);
+
+  localparam logic [1:0] ACTION_DROP = 2'd1;
+  localparam int         DEPTH       = 5;
+
+  // WORD QUEUE AFTER THE READ REGISTER
+  // A word leaves only once the word behind it has been taken in, so a sequence or acknowledgment
+  // number split over two words is complete, and its sum registered, before its first half leaves.
+  logic [31:0] queue_data [DEPTH];
+  logic        queue_first[DEPTH];
+  logic        queue_last [DEPTH];
+  logic [3:0]  queue_roles[DEPTH];
+  logic        queue_aged [DEPTH];
+  logic [2:0]  queue_write;
+  logic [2:0]  queue_read;
+  logic [2:0]  queue_count;
+  logic        issued;
+
+  logic        pop;
+  logic [31:0] head_data;
+  logic        head_first;
+  logic        head_last;
+  logic [3:0]  head_roles;
+  logic        head_ripe;
+
+  assign head_data  = queue_data[queue_read];
+  assign head_first = queue_first[queue_read];
+  assign head_last  = queue_last[queue_read];
+  assign head_roles = queue_roles[queue_read];
+  assign head_ripe  = (queue_count >= 3'd2) || ((queue_count == 3'd1) && head_last && queue_aged[queue_read]);
+  assign read_issue = read_ready && ((queue_count + {2'd0, issued} + {2'd0, rd_valid}) <= 3'(DEPTH - 1));
+
+  function automatic logic [2:0] next_slot(input logic [2:0] slot);
+    return (slot == 3'(DEPTH - 1)) ? 3'd0 : slot + 3'd1;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      queue_count <= '0;
+      issued      <= 1'b0;
+      for (int i = 0; i < DEPTH; i++) begin
+        queue_aged[i] <= 1'b0;
+      end
+    end else begin
+      issued      <= read_issue;
+      queue_count <= queue_count + {2'd0, rd_valid} - {2'd0, pop};
+
+      for (int i = 0; i < DEPTH; i++) begin
+        queue_aged[i] <= 1'b1;
+      end
+
+      if (rd_valid) begin
+        queue_aged[queue_write] <= 1'b0;
+        queue_write             <= next_slot(queue_write);
+      end
+
+      if (pop) begin
+        queue_read <= next_slot(queue_read);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_valid) begin
+      queue_data[queue_write]  <= rd_data;
+      queue_first[queue_write] <= rd_first;
+      queue_last[queue_write]  <= rd_last;
+      queue_roles[queue_write] <= rd_roles;
+    end
+  end
+
+  // SEQUENCE AND ACKNOWLEDGMENT NUMBERS
+  // Bytes are in network order from bit 0, and the TCP header starts in lane 2.
+  logic [15:0] old_seq_high;
+  logic [15:0] old_seq_low;
+  logic [15:0] old_ack_high;
+  logic [15:0] old_ack_low;
+  logic [15:0] old_checksum;
+  logic [31:0] new_seq;
+  logic [31:0] new_ack;
+  logic [15:0] rd_low_half;
+  logic [15:0] rd_high_half;
+
+  assign rd_low_half  = {rd_data[7:0], rd_data[15:8]};
+  assign rd_high_half = {rd_data[23:16], rd_data[31:24]};
+
+  always_ff @(posedge clk) begin
+    if (rd_valid && rd_roles[0]) begin
+      old_seq_high <= rd_high_half;
+    end
+
+    if (rd_valid && rd_roles[1]) begin
+      old_seq_low  <= rd_low_half;
+      old_ack_high <= rd_high_half;
+      new_seq      <= {old_seq_high, rd_low_half} + {{16{head_seq_delta[15]}}, head_seq_delta};
+    end
+
+    if (rd_valid && rd_roles[2]) begin
+      old_ack_low <= rd_low_half;
+      new_ack     <= {old_ack_high, rd_low_half} + {{16{head_ack_delta[15]}}, head_ack_delta};
+    end
+
+    if (rd_valid && rd_roles[3]) begin
+      old_checksum <= rd_high_half;
+    end
+  end
+
+  // CHECKSUM UPDATE, RFC 1624 EQUATION 3
+  function automatic logic [15:0] fold(input logic [17:0] sum);
+    logic [16:0] once;
+    once = {1'b0, sum[15:0]} + {15'd0, sum[17:16]};
+    return once[15:0] + {15'd0, once[16]};
+  endfunction
+
+  logic [15:0] seq_sum;
+  logic [15:0] ack_sum;
+  logic [15:0] new_checksum;
+
+  always_ff @(posedge clk) begin
+    seq_sum      <= fold({2'd0, ~old_seq_high} + {2'd0, ~old_seq_low} + {2'd0, new_seq[31:16]} + {2'd0, new_seq[15:0]});
+    ack_sum      <= fold({2'd0, ~old_ack_high} + {2'd0, ~old_ack_low} + {2'd0, new_ack[31:16]} + {2'd0, new_ack[15:0]});
+    new_checksum <= ~fold({2'd0, ~old_checksum} + {2'd0, seq_sum} + {2'd0, ack_sum});
+  end
+
+  // SUBSTITUTION
+  logic [31:0] frame_word;
+
+  always_comb begin
+    frame_word = head_data;
+    if (head_roles[0]) begin
+      frame_word[31:16] = {new_seq[23:16], new_seq[31:24]};
+    end
+    if (head_roles[1]) begin
+      frame_word[15:0]  = {new_seq[7:0], new_seq[15:8]};
+      frame_word[31:16] = {new_ack[23:16], new_ack[31:24]};
+    end
+    if (head_roles[2]) begin
+      frame_word[15:0] = {new_ack[7:0], new_ack[15:8]};
+    end
+    if (head_roles[3]) begin
+      frame_word[31:16] = {new_checksum[7:0], new_checksum[15:8]};
+    end
+  end
+
+  // REPLY QUEUE
+  logic [31:0] reply_data [2];
+  logic [3:0]  reply_keep [2];
+  logic        reply_last [2];
+  logic [1:0]  reply_port [2];
+  logic [3:0]  reply_frame[2];
+  logic        reply_write;
+  logic        reply_read;
+  logic [1:0]  reply_count;
+  logic        reply_accept;
+  logic        reply_pop;
+  logic [1:0]  reply_count_next;
+
+  assign reply_accept     = rep_valid && rep_ready;
+  assign reply_count_next = lose_decisions ? 2'd0 : reply_count + {1'b0, reply_accept} - {1'b0, reply_pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reply_write <= 1'b0;
+      reply_read  <= 1'b0;
+      reply_count <= '0;
+      rep_ready   <= 1'b0;
+    end else begin
+      reply_count <= reply_count_next;
+      rep_ready   <= reply_count_next != 2'd2;
+      if (lose_decisions) begin
+        reply_write <= 1'b0;
+        reply_read  <= 1'b0;
+      end else begin
+        if (reply_accept) begin
+          reply_write <= !reply_write;
+        end
+        if (reply_pop) begin
+          reply_read <= !reply_read;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reply_accept) begin
+      reply_data[reply_write]  <= rep_data;
+      reply_keep[reply_write]  <= rep_keep;
+      reply_last[reply_write]  <= rep_last;
+      reply_port[reply_write]  <= rep_port;
+      reply_frame[reply_write] <= rep_frame;
+    end
+  end
+
+  // OUTPUT ARBITRATION
+  // A reply waiting at a frame boundary goes ahead of the next frame.
+  typedef enum logic [1:0] {
+    BOUNDARY,
+    IN_FRAME,
+    IN_REPLY
+  } mode_t;
+
+  mode_t       mode;
+  logic        cut_pending;                // a cut reply still needs its closing word
+  logic [1:0]  cut_port;
+  logic [3:0]  cut_frame;
+  logic        space;
+  logic        reply_available;
+  logic        head_drop;
+  logic        drop_pop;
+  logic        frame_go;
+  logic        reply_go;
+  logic        cut_go;
+  logic        push;
+  logic [31:0] push_data;
+  logic [3:0]  push_keep;
+  logic        push_last;
+  logic [7:0]  push_user;
+
+  assign reply_available = reply_count != 2'd0;
+  assign head_drop       = head_decided && (head_action == ACTION_DROP);
+  assign drop_pop        = (queue_count != 3'd0) && head_drop && (mode != IN_FRAME);
+  assign frame_go        = head_ripe && head_decided && !head_drop && space
+                        && ((mode == IN_FRAME) || ((mode == BOUNDARY) && !reply_available && !cut_pending));
+  assign reply_go        = reply_available && space && !cut_pending && !lose_decisions
+                        && ((mode == IN_REPLY) || (mode == BOUNDARY));
+  assign cut_go          = cut_pending && space;
+  assign pop             = drop_pop || frame_go;
+  assign reply_pop       = reply_go;
+  assign push            = frame_go || reply_go || cut_go;
+  assign head_done       = pop && head_last;
+
+  always_comb begin
+    if (cut_go) begin
+      push_data = '0;
+      push_keep = 4'h1;
+      push_last = 1'b1;
+      push_user = {cut_frame, 1'b0, 1'b1, cut_port};
+    end else if (reply_go) begin
+      push_data = reply_data[reply_read];
+      push_keep = reply_keep[reply_read];
+      push_last = reply_last[reply_read];
+      push_user = {reply_frame[reply_read], mode == BOUNDARY, 1'b0, reply_port[reply_read]};
+    end else begin
+      push_data = frame_word;
+      push_keep = head_last ? head_keep : 4'hF;
+      push_last = head_last;
+      push_user = {head_frame, head_first, head_last && head_err, head_port};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode        <= BOUNDARY;
+      cut_pending <= 1'b0;
+      cut_port    <= '0;
+      cut_frame   <= '0;
+    end else begin
+      if (lose_decisions && (mode == IN_REPLY)) begin
+        cut_pending <= 1'b1;
+        mode        <= BOUNDARY;
+      end else if (cut_go) begin
+        cut_pending <= 1'b0;
+      end else if (frame_go) begin
+        mode <= head_last ? BOUNDARY : IN_FRAME;
+      end else if (reply_go) begin
+        mode <= reply_last[reply_read] ? BOUNDARY : IN_REPLY;
+      end
+
+      if (reply_go) begin
+        cut_port  <= reply_port[reply_read];
+        cut_frame <= reply_frame[reply_read];
+      end
+    end
+  end
+
+  // OUTPUT REGISTER AND SKID REGISTER
+  logic        skid_valid;
+  logic [31:0] skid_data;
+  logic [3:0]  skid_keep;
+  logic        skid_last;
+  logic [7:0]  skid_user;
+
+  assign space = !skid_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_tvalid   <= 1'b0;
+      m_tdata    <= '0;
+      m_tkeep    <= '0;
+      m_tlast    <= 1'b0;
+      m_tuser    <= '0;
+      skid_valid <= 1'b0;
+      skid_data  <= '0;
+      skid_keep  <= '0;
+      skid_last  <= 1'b0;
+      skid_user  <= '0;
+    end else if (!m_tvalid || m_tready) begin
+      if (skid_valid) begin
+        m_tvalid   <= 1'b1;
+        m_tdata    <= skid_data;
+        m_tkeep    <= skid_keep;
+        m_tlast    <= skid_last;
+        m_tuser    <= skid_user;
+        skid_valid <= 1'b0;
+      end else begin
+        m_tvalid <= push;
+        if (push) begin
+          m_tdata <= push_data;
+          m_tkeep <= push_keep;
+          m_tlast <= push_last;
+          m_tuser <= push_user;
+        end
+      end
+    end else if (push) begin
+      skid_valid <= 1'b1;
+      skid_data  <= push_data;
+      skid_keep  <= push_keep;
+      skid_last  <= push_last;
+      skid_user  <= push_user;
+    end
+  end
+
+  // EVENTS
+  assign event_reply = reply_go && (mode == BOUNDARY);
+  assign event_lost  = drop_pop && head_first && head_lost;
+
+endmodule

@@ -1,0 +1,359 @@
+// Hold buffer of one direction: frame words in a two-port SRAM and a queue of frame descriptors.
+module hold_buf (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        flush,               // empty the buffer after memory BIST
+  input  logic        bist_hold,           // no functional SRAM access
+
+  // WRITE SIDE
+  input  logic        wr_valid,
+  input  logic [31:0] wr_data,
+  input  logic [3:0]  wr_keep,
+  input  logic        wr_last,
+  input  logic        wr_sof,
+  input  logic        wr_err,
+  input  logic [1:0]  wr_port,
+  input  logic [3:0]  wr_frame,
+  input  logic        wr_inspected,        // valid with wr_sof
+  output logic        word_room,
+  output logic        frame_room,
+
+  // DECISIONS, CLAMPED
+  input  logic        dec_valid,
+  input  logic [1:0]  dec_action,
+  input  logic [6:0]  dec_tcp_offset,
+  input  logic [15:0] dec_seq_delta,
+  input  logic [15:0] dec_ack_delta,
+  input  logic        lose_decisions,      // every frame waiting for a decision is dropped
+
+  // READ SIDE
+  output logic        read_ready,
+  input  logic        read_issue,
+  output logic        rd_valid,
+  output logic [31:0] rd_data,
+  output logic        rd_first,
+  output logic        rd_last,
+  output logic [3:0]  rd_roles,            // seq high, seq low and ack high, ack low, checksum
+
+  // HEAD FRAME
+  output logic        head_valid,
+  output logic        head_decided,
+  output logic [1:0]  head_action,
+  output logic        head_lost,
+  output logic [1:0]  head_port,
+  output logic [3:0]  head_frame,
+  output logic        head_err,            // valid at the last word
+  output logic [3:0]  head_keep,           // valid at the last word
+  output logic [15:0] head_seq_delta,      // registered, valid from the word after the first
+  output logic [15:0] head_ack_delta,
+  input  logic        head_done,
+
+  // STATUS
+  output logic        empty,
+  output logic        awaiting_decision,
+
+  // MEMORY BIST
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic [31:0] bist_din,
+  output logic [31:0] bist_rdata
+);
+
+  localparam logic [1:0] ACTION_DROP    = 2'd1;
+  localparam logic [1:0] ACTION_REWRITE = 2'd2;
+
+  // SRAM
+  logic [8:0]  write_pointer;
+  logic [8:0]  read_pointer;
+  logic [31:0] read_bus;
+  logic [31:0] bist_read_bus;
+  logic        write_enable;
+
+  assign write_enable = wr_valid && !bist_hold;
+
+  sram_2p_512x32 u_sram (
+    .clk         (clk),
+    .a_men       (write_enable),
+    .a_addr      (write_pointer),
+    .a_din       (wr_data),
+    .b_men       (read_issue),
+    .b_addr      (read_pointer),
+    .b_dout      (read_bus),
+    .bist_en     (bist_en),
+    .bist_a_men  (bist_men),
+    .bist_a_wen  (bist_wen),
+    .bist_a_ren  (bist_ren),
+    .bist_a_addr (bist_addr),
+    .bist_a_din  (bist_din),
+    .bist_a_dout (bist_read_bus),
+    .bist_b_men  (1'b0),
+    .bist_b_wen  (1'b0),
+    .bist_b_ren  (1'b0),
+    .bist_b_addr (9'd0),
+    .bist_b_din  (32'd0)
+  );
+
+  // READ REGISTERS AT THE MACRO
+  always_ff @(posedge clk) begin
+    rd_data    <= read_bus;
+    bist_rdata <= bist_read_bus;
+  end
+
+  // DESCRIPTORS
+  logic        desc_complete  [16];
+  logic [8:0]  desc_last_index[16];
+  logic [3:0]  desc_keep      [16];
+  logic        desc_err       [16];
+  logic [1:0]  desc_port      [16];
+  logic [3:0]  desc_frame     [16];
+  logic        desc_inspected [16];
+  logic        desc_decided   [16];
+  logic        desc_lost      [16];
+  logic [1:0]  desc_action    [16];
+  logic [4:0]  desc_word      [16];    // word holding the TCP header's first byte (offset is 2 mod 4)
+  logic [15:0] desc_seq_delta [16];
+  logic [15:0] desc_ack_delta [16];
+
+  // POINTERS AND COUNTS
+  logic [9:0]  word_count;             // written, not yet read
+  logic [4:0]  desc_write;
+  logic [4:0]  desc_head;
+  logic [3:0]  desc_read;
+  logic [3:0]  current_desc;           // frame being written
+  logic [8:0]  write_index;
+  logic [8:0]  read_index;
+  logic [4:0]  frame_count;
+
+  // INSPECTED FRAMES IN DECISION ORDER
+  logic [3:0]  order_queue[16];
+  logic [4:0]  order_write;
+  logic [4:0]  order_read;
+  logic        order_nonempty;
+
+  // DECISION FROM THE CLAMP
+  logic [4:0]  decision_word;
+
+  assign decision_word = dec_tcp_offset[6:2];
+
+  logic [3:0]  write_desc;
+  logic [8:0]  word_index;
+  logic [3:0]  head_index;
+  logic [3:0]  decision_desc;
+  logic        decision_apply;
+
+  // The TCP header starts 2 bytes into a word, after 14 bytes of Ethernet header, an optional
+  // 4-byte VLAN tag and a whole number of IPv4 header words, so the low offset bits are known.
+  logic unused_offset_bits;
+
+  assign unused_offset_bits = ^dec_tcp_offset[1:0];
+
+  assign frame_count    = desc_write - desc_head;
+  assign order_nonempty = order_write != order_read;
+  assign write_desc     = wr_sof ? desc_write[3:0] : current_desc;
+  assign word_index     = wr_sof ? 9'd0 : write_index;
+  assign head_index     = desc_head[3:0];
+  assign decision_desc  = order_queue[order_read[3:0]];
+  assign decision_apply = dec_valid && order_nonempty && !lose_decisions;
+
+  assign word_room  = (word_count != 10'd512) && !bist_hold;
+  assign frame_room = frame_count != 5'd16;
+  assign read_ready = (word_count != 10'd0) && !bist_hold && !flush;
+
+  // READ ISSUE AND WORD ROLES
+  logic [8:0]  relative_index;
+  logic        rewrite_frame;
+  logic        issue_last;
+  logic [3:0]  issue_roles;
+  logic        issued_valid;
+  logic        issued_first;
+  logic        issued_last;
+  logic [3:0]  issued_roles;
+
+  assign relative_index = read_index - {4'd0, desc_word[desc_read]};
+  assign rewrite_frame  = desc_decided[desc_read] && (desc_action[desc_read] == ACTION_REWRITE);
+  assign issue_last     = desc_complete[desc_read] && (read_index == desc_last_index[desc_read]);
+  assign issue_roles[0] = rewrite_frame && (relative_index == 9'd1);
+  assign issue_roles[1] = rewrite_frame && (relative_index == 9'd2);
+  assign issue_roles[2] = rewrite_frame && (relative_index == 9'd3);
+  assign issue_roles[3] = rewrite_frame && (relative_index == 9'd4);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued_valid <= 1'b0;
+      issued_first <= 1'b0;
+      issued_last  <= 1'b0;
+      issued_roles <= '0;
+      rd_valid     <= 1'b0;
+      rd_first     <= 1'b0;
+      rd_last      <= 1'b0;
+      rd_roles     <= '0;
+    end else begin
+      issued_valid <= read_issue;
+      issued_first <= read_index == 9'd0;
+      issued_last  <= issue_last;
+      issued_roles <= issue_roles;
+      rd_valid     <= issued_valid;
+      rd_first     <= issued_first;
+      rd_last      <= issued_last;
+      rd_roles     <= issued_roles;
+    end
+  end
+
+  // POINTER UPDATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      word_count    <= '0;
+      desc_write    <= '0;
+      desc_head     <= '0;
+      desc_read     <= '0;
+      current_desc  <= '0;
+      write_index   <= '0;
+      read_index    <= '0;
+      order_write   <= '0;
+      order_read    <= '0;
+    end else if (flush) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      word_count    <= '0;
+      desc_write    <= '0;
+      desc_head     <= '0;
+      desc_read     <= '0;
+      current_desc  <= '0;
+      write_index   <= '0;
+      read_index    <= '0;
+      order_write   <= '0;
+      order_read    <= '0;
+    end else begin
+      word_count <= word_count + {9'd0, write_enable} - {9'd0, read_issue};
+
+      if (write_enable) begin
+        write_pointer <= write_pointer + 9'd1;
+        write_index   <= word_index + 9'd1;
+        if (wr_sof) begin
+          desc_write   <= desc_write + 5'd1;
+          current_desc <= desc_write[3:0];
+        end
+      end
+
+      if (read_issue) begin
+        read_pointer <= read_pointer + 9'd1;
+        if (issue_last) begin
+          read_index <= '0;
+          desc_read  <= desc_read + 4'd1;
+        end else begin
+          read_index <= read_index + 9'd1;
+        end
+      end
+
+      if (head_done) begin
+        desc_head <= desc_head + 5'd1;
+      end
+
+      if (lose_decisions) begin
+        order_read <= order_write + {4'd0, write_enable && wr_sof && wr_inspected};
+      end else if (decision_apply) begin
+        order_read <= order_read + 5'd1;
+      end
+
+      if (write_enable && wr_sof && wr_inspected) begin
+        order_write <= order_write + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_enable && wr_sof && wr_inspected) begin
+      order_queue[order_write[3:0]] <= desc_write[3:0];
+    end
+  end
+
+  // DESCRIPTOR FLAGS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 16; i++) begin
+        desc_complete[i]  <= 1'b0;
+        desc_inspected[i] <= 1'b0;
+        desc_decided[i]   <= 1'b0;
+        desc_lost[i]      <= 1'b0;
+        desc_action[i]    <= '0;
+      end
+    end else begin
+      if (write_enable && wr_sof) begin
+        desc_complete[write_desc]  <= 1'b0;
+        desc_inspected[write_desc] <= wr_inspected;
+        desc_decided[write_desc]   <= !wr_inspected;
+        desc_lost[write_desc]      <= 1'b0;
+        desc_action[write_desc]    <= '0;
+      end
+
+      if (write_enable && wr_last) begin
+        desc_complete[write_desc] <= 1'b1;
+      end
+
+      if (decision_apply) begin
+        desc_decided[decision_desc] <= 1'b1;
+        desc_action[decision_desc]  <= dec_action;
+      end
+
+      if (lose_decisions) begin
+        for (int i = 0; i < 16; i++) begin
+          if (desc_inspected[i] && !desc_decided[i]) begin
+            desc_decided[i] <= 1'b1;
+            desc_lost[i]    <= 1'b1;
+            desc_action[i]  <= ACTION_DROP;
+          end
+        end
+      end
+    end
+  end
+
+  // DESCRIPTOR FIELDS
+  always_ff @(posedge clk) begin
+    if (write_enable && wr_sof) begin
+      desc_port[write_desc]  <= wr_port;
+      desc_frame[write_desc] <= wr_frame;
+    end
+
+    if (write_enable && wr_last) begin
+      desc_last_index[write_desc] <= word_index;
+      desc_keep[write_desc]       <= wr_keep;
+      desc_err[write_desc]        <= wr_err;
+    end
+
+    if (decision_apply) begin
+      desc_word[decision_desc]      <= decision_word;
+      desc_seq_delta[decision_desc] <= dec_seq_delta;
+      desc_ack_delta[decision_desc] <= dec_ack_delta;
+    end
+  end
+
+  // HEAD FRAME
+  // The head frame's decision is used in the cycle it leaves the clamp, ahead of its write into
+  // the descriptor, so that the first word can leave one cycle later.
+  logic head_bypass;
+
+  assign head_bypass  = decision_apply && (decision_desc == head_index);
+  assign head_valid   = frame_count != 5'd0;
+  assign head_decided = desc_decided[head_index] || head_bypass;
+  assign head_action  = desc_decided[head_index] ? desc_action[head_index] : dec_action;
+  assign head_lost    = desc_lost[head_index];
+  assign head_port    = desc_port[head_index];
+  assign head_frame   = desc_frame[head_index];
+  assign head_err     = desc_err[head_index];
+  assign head_keep    = desc_keep[head_index];
+
+  always_ff @(posedge clk) begin
+    head_seq_delta <= desc_seq_delta[head_index];
+    head_ack_delta <= desc_ack_delta[head_index];
+  end
+
+  // STATUS
+  assign empty             = (frame_count == 5'd0) && (word_count == 10'd0);
+  assign awaiting_decision = order_nonempty;
+
+endmodule
