@@ -318,8 +318,10 @@ Field      Meaning
 ``prev``   the shift for bytes before ``edge``
 ========== ========================================================================
 
-A record that equals ``prev`` = ``shift`` is settled. After a clear every field
-is 0.
+A record with ``prev`` = ``shift`` is settled. After a clear every field is 0,
+and a record that is all zero is fresh: its first pass 1 sets ``nxt`` to
+``seq + L`` whatever the serial comparison says, and a reply against a fresh
+record is inserted at the request's acknowledgment number.
 
 In the sender's numbering ``s``, the receiver sees ``s + shift`` where
 ``s - edge`` (as a signed 16-bit number) is 0 or more, and ``s + prev`` before
@@ -346,15 +348,17 @@ A blocked request of direction d (client d, server o), at its commit point:
   ``shift_o`` grows by the reply's payload length and ``edge_o`` becomes ``P``.
   The reply is sent with ``seq = P + prev_o`` (the shift before the reply) and
   ``ack = seq + L`` of the request;
-- if record d is unsettled and the request ends exactly at ``edge_d``, it is a
-  retransmission of the last blocked request: it is dropped and its reply sent
-  again with the same sequence number, and no record changes;
+- if both records are unsettled and the request ends exactly at ``edge_d``, it
+  is a retransmission of the last blocked request: it is dropped and its reply
+  is sent again with the same sequence number (``edge_o + prev_o``), and no
+  record changes;
 - otherwise the request is dropped without a reply and no record changes
   (``DEFERRED``). The client's TCP sends it again after the earlier change has
   been acknowledged.
 
 The upper 16 bits of a number taken from a record come from the frame's own
-32-bit number nearest to it. Sequence numbers are therefore correct while the
+32-bit number nearest to it (for a reply's sequence number, the request's
+acknowledgment number). Sequence numbers are therefore correct while the
 sender's stream stays within 32 KiB of ``edge``, which holds for Modbus/TCP and
 EtherNet/IP windows. If a shift would leave the range -32768 to 32767, the
 request is dropped without a reply and counted as ``DEFERRED``.
@@ -514,22 +518,22 @@ Offset       Name               Type Description
                                      ``u_sess_rx``, [10] ``u_sess_tx``, [11]
                                      ``u_hold_rx``, [12] ``u_hold_tx``, [13]
                                      switched memories untested
-0x100-0x13C  rx counters        RC   16 counters, see below
-0x180-0x1BC  tx counters        RC   16 counters
+0x100-0x13C  rx counters        WC   16 counters, see below
+0x180-0x1BC  tx counters        WC   16 counters
 ============ ================== ==== ==========================================
 
 With ``MODBUS_EN`` = 0 (or ``CIP_EN`` = 0) frames of that protocol are
 forwarded as other TCP, with the sequence rewrite. Writes to ``CTRL`` take
 effect for frames whose first word comes later.
 
-Counters are 32 bits, count in the ``clk`` domain and wrap. A write of any
-value clears a counter. When an event falls in the same ``clk`` cycle as that
+Counters (type WC) are 32 bits, count in the ``clk`` domain and wrap. A read
+does not change them, and a write of any value clears one. When an event falls in the same ``clk`` cycle as that
 write, the event is counted after the clear (the counter reads 1).
 
 ====== ===================== ===========================================
 Index  Name                  Counts
 ====== ===================== ===========================================
-0      ``FRAMES``            frames taken at the input
+0      ``FRAMES``            frames taken at the input, orphans included
 1      ``INSPECTED``         frames inspected
 2      ``VERDICT_DROPS``     frames dropped by a ``DROP`` verdict
 3      ``BLOCKED``           blocked requests, and under ``MONITOR`` the
