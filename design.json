@@ -56,6 +56,7 @@
     "top": "enforcer_tb",
     "files": [
       "tb/frame_pkg.sv",
+      "tb/frame_builder.sv",
       "tb/tcp_endpoint.sv",
       "tb/enforcer_model.sv",
       "tb/stream_source.sv",
@@ -79,7 +80,9 @@
       "+test=tcp",
       "+test=pending",
       "+test=cip",
-      "+test=mix"
+      "+test=mix +seed=1",
+      "+test=mix +seed=2 +backpressure=30",
+      "+test=mix +seed=3 +backpressure=15"
     ]
   },
   "spec": "doc/interface.rst",

@@ -44,6 +44,7 @@
       "rtl/enforcer/pwr_ctrl.sv",
       "rtl/enforcer/stream_in.sv",
       "tb/frame_pkg.sv",
+      "tb/frame_builder.sv",
       "tb/tcp_endpoint.sv",
       "tb/enforcer_model.sv",
       "tb/stream_source.sv",
@@ -67,7 +68,9 @@
       "+test=tcp",
       "+test=pending",
       "+test=cip",
-      "+test=mix"
+      "+test=mix +seed=1",
+      "+test=mix +seed=2 +backpressure=30",
+      "+test=mix +seed=3 +backpressure=15"
     ],
     "instance": "dut.u_inspect"
   },

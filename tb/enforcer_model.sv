@@ -1,0 +1,870 @@
+package enforcer_model_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import frame_pkg::*;
+  import frame_builder_pkg::*;
+
+  // SIZES
+  localparam int NUM_WAYS = 8;
+  localparam int SESSIONS = 512;
+  localparam int AGE_PASS = 8192;
+
+  // VERDICTS
+  localparam bit [1:0] VERDICT_FORWARD = 2'd0;
+  localparam bit [1:0] VERDICT_DROP = 2'd1;
+  localparam bit [1:0] VERDICT_ENFORCE = 2'd2;
+  localparam bit [1:0] VERDICT_MONITOR = 2'd3;
+
+  // COUNTER INDICES
+  localparam int FRAMES = 0;
+  localparam int INSPECTED = 1;
+  localparam int VERDICT_DROPS = 2;
+  localparam int BLOCKED = 3;
+  localparam int REPLIES = 4;
+  localparam int MALFORMED = 5;
+  localparam int SHORT = 6;
+  localparam int FRAGMENTS = 7;
+  localparam int UNSOLICITED = 8;
+  localparam int EVICTIONS = 9;
+  localparam int EXPIRED = 10;
+  localparam int DEFERRED = 11;
+  localparam int ERROR_FRAMES = 12;
+  localparam int LOST_DECISIONS = 13;
+  localparam int ORPHAN_FRAMES = 14;
+  localparam int STALE_TAGS = 15;
+
+  // MALFORMED REASONS
+  localparam int WELL_FORMED = 0;
+  localparam int REASON_SHORT = 1;
+  localparam int REASON_FRAGMENT = 2;
+  localparam int REASON_MALFORMED = 3;
+
+  // FUNCTION CLASSES
+  localparam int CLASS_READ = 0;
+  localparam int CLASS_WRITE = 1;
+  localparam int CLASS_OTHER = 2;
+
+  typedef struct packed {
+    bit [15:0] nxt;
+    bit [15:0] shift;
+    bit [15:0] edge_seq;
+    bit [15:0] prev;
+  } record_t;
+
+  typedef struct {
+    bit [15:0] key;
+    bit [7:0] code;
+    bit direction;
+    bit cip;
+    bit answered;
+    longint inserted;
+    bit counted_high;
+  } entry_t;
+
+  typedef struct {
+    bit [8:0] session;
+    bit [1:0] verdict;
+    bit [3:0] number;
+    int index;
+    int epoch;
+  } tag_t;
+
+  typedef struct {
+    frame expected;
+    frame alternate;
+    bit optional;
+    bit recompute;
+    bit loose;
+    int group;
+    longint header_cycle;
+    bit deferrable;
+  } expectation_t;
+
+  typedef struct {
+    layout_t layout;
+    bit tcp;
+    bit modbus;
+    bit cip;
+    bit request;
+    bit response;
+    bit message;
+    int header_byte;
+    int malformed;
+    int function_class;
+    bit [15:0] key;
+    bit [7:0] code;
+    bit [15:0] command;
+    bit connected;
+    int service_offset;
+    int length;
+    bit learn;
+    bit [31:0] learnt_id;
+  } info_t;
+
+  function automatic bit later(bit [15:0] a, bit [15:0] b);
+    return $signed(a - b) > 0;
+  endfunction
+
+  function automatic bit at_or_after(bit [15:0] a, bit [15:0] b);
+    return $signed(a - b) >= 0;
+  endfunction
+
+  function automatic bit [31:0] extend(bit [15:0] value);
+    return {{16{value[15]}}, value};
+  endfunction
+
+  function automatic bit [31:0] nearest(bit [31:0] reference, bit [15:0] value);
+    return reference + extend(value - reference[15:0]);
+  endfunction
+
+  function automatic bit settled(record_t record);
+    return record.prev == record.shift;
+  endfunction
+
+  function automatic int modbus_class(bit [7:0] code);
+    case (code)
+      1, 2, 3, 4, 7, 11, 12, 17, 20, 24, 43: return CLASS_READ;
+      5, 6, 15, 16, 21, 22, 23: return CLASS_WRITE;
+      default: return CLASS_OTHER;
+    endcase
+  endfunction
+
+  function automatic int cip_class(bit [7:0] code);
+    case (code)
+      8'h01, 8'h03, 8'h0e, 8'h4c, 8'h52, 8'h54, 8'h5b: return CLASS_READ;
+      8'h02, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h10, 8'h4d, 8'h4e, 8'h53: return CLASS_WRITE;
+      default: return CLASS_OTHER;
+    endcase
+  endfunction
+
+  class enforcer_model;
+    // CONFIGURATION
+    bit modbus_enable = 1;
+    bit cip_enable = 1;
+    bit block_other = 0;
+    bit drop_unsolicited = 0;
+    bit [7:0] exception_code = 8'h01;
+    bit [7:0] cip_status = 8'h0f;
+    bit [15:0] tcp_window = 16'h2000;
+    longint age_tick = 1000000;
+
+    // STATE
+    record_t records[SESSIONS][2];
+    bit [31:0] last_reply_seq[SESSIONS][2];
+    bit [31:0] connection[SESSIONS];
+    entry_t table_rows[SESSIONS][$];
+    tag_t tags[2][$];
+    expectation_t forward_queue[2][$];
+    expectation_t reply_queue[2][$];
+    longint counter_low[2][16];
+    longint counter_high[2][16];
+    int group_matched[int];
+    int group_required[int];
+    int next_group = 1;
+    int current_group;
+    bit uncertain_mode;
+    bit lost_mode;
+    bit deferrable_mode;
+    bit racing[SESSIONS];
+    int errors;
+    int matched_frames[2];
+    int matched_replies[2];
+    int missing_optional[2];
+    int missing_deferrable[2];
+    longint now;
+
+    function new();
+      clear_state();
+      clear_counters(0);
+      clear_counters(1);
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      $display("BENCH FAIL %s", text);
+    endfunction
+
+    function void clear_state();
+      for (int session = 0; session < SESSIONS; session++) begin
+        records[session][0] = '0;
+        records[session][1] = '0;
+        connection[session] = 0;
+        table_rows[session].delete();
+      end
+    endfunction
+
+    function void clear_counters(int direction);
+      for (int index = 0; index < 16; index++) begin
+        counter_low[direction][index] = 0;
+        counter_high[direction][index] = 0;
+      end
+    endfunction
+
+    function void set_defaults();
+      modbus_enable = 1;
+      cip_enable = 1;
+      block_other = 0;
+      drop_unsolicited = 0;
+      exception_code = 8'h01;
+      cip_status = 8'h0f;
+      tcp_window = 16'h2000;
+      age_tick = 1000000;
+    endfunction
+
+    function void bump(int direction, int index);
+      counter_high[direction][index]++;
+      if (!uncertain_mode)
+        counter_low[direction][index]++;
+    endfunction
+
+    function void add_tag(int direction, tag_t tag);
+      tags[direction].push_back(tag);
+    endfunction
+
+    // EXPECTATIONS
+    function void expect_frame(int direction, frame expected, bit recompute, longint header_cycle, bit reply);
+      expectation_t item;
+      item.expected = expected;
+      item.alternate = null;
+      item.optional = uncertain_mode || lost_mode || (reply && deferrable_mode);
+      item.recompute = recompute;
+      item.loose = 0;
+      item.group = current_group;
+      item.header_cycle = header_cycle;
+      item.deferrable = reply && deferrable_mode;
+      if (lost_mode && !reply)
+        counter_high[direction][LOST_DECISIONS]++;
+      if (reply)
+        reply_queue[direction].push_back(item);
+      else
+        forward_queue[direction].push_back(item);
+    endfunction
+
+    // Every expectation still waiting may now be lost
+    function void make_pending_optional(int direction, bit forwarded, bit replies, int lost_direction);
+      if (forwarded) begin
+        foreach (forward_queue[direction][index]) begin
+          if (!forward_queue[direction][index].optional && forward_queue[direction][index].header_cycle >= 0)
+            counter_high[lost_direction][LOST_DECISIONS]++;
+          forward_queue[direction][index].optional = 1;
+        end
+      end
+      if (replies) begin
+        foreach (reply_queue[direction][index])
+          reply_queue[direction][index].optional = 1;
+      end
+    endfunction
+
+    function void drop_all_expectations();
+      for (int direction = 0; direction < 2; direction++) begin
+        forward_queue[direction].delete();
+        reply_queue[direction].delete();
+        tags[direction].delete();
+      end
+    endfunction
+
+    function bit same_frame(frame expected, frame got, bit recompute, bit loose);
+      layout_t layout;
+      int checksum_offset;
+      int numbers_offset;
+      if (expected == null)
+        return 0;
+      if (expected.data.size() != got.data.size() || expected.port != got.port
+          || expected.number != got.number || expected.error != got.error)
+        return 0;
+      checksum_offset = -10;
+      numbers_offset = -20;
+      if (recompute || loose) begin
+        layout = frame_builder::parse(expected);
+        checksum_offset = layout.tcp_offset + 16;
+        if (loose)
+          numbers_offset = layout.tcp_offset + 4;
+      end
+      foreach (expected.data[index]) begin
+        if (index != checksum_offset && index != checksum_offset + 1
+            && (index < numbers_offset || index >= numbers_offset + 8)
+            && expected.data[index] != got.data[index])
+          return 0;
+      end
+      if (recompute || loose) begin
+        layout = frame_builder::parse(got);
+        if (!frame_builder::tcp_checksum_valid(got, layout))
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    function bit match_queue(ref expectation_t queue[$], frame got, output longint header_cycle, input int direction);
+      int found;
+      found = -1;
+      foreach (queue[index]) begin
+        if (same_frame(queue[index].expected, got, queue[index].recompute, queue[index].loose)
+            || same_frame(queue[index].alternate, got, 1, 0)) begin
+          found = index;
+          break;
+        end
+        if (!queue[index].optional)
+          break;
+      end
+      if (found < 0)
+        return 0;
+      for (int index = 0; index < found; index++)
+        note_missing(direction, queue[index]);
+      header_cycle = queue[found].header_cycle;
+      if (queue[found].group != 0)
+        group_matched[queue[found].group]++;
+      for (int index = 0; index <= found; index++)
+        void'(queue.pop_front());
+      return 1;
+    endfunction
+
+    function void note_missing(int direction, expectation_t item);
+      missing_optional[direction]++;
+      if (item.deferrable)
+        missing_deferrable[direction]++;
+    endfunction
+
+    // Output frame against the model; returns the header cycle of an inspected forwarded frame, else -1
+    function longint check_output(int direction, frame got);
+      longint header_cycle;
+      string name;
+      name = direction == 0 ? "core_rx" : "mac_tx";
+      header_cycle = -1;
+      if (match_queue(forward_queue[direction], got, header_cycle, direction)) begin
+        matched_frames[direction]++;
+        return header_cycle;
+      end
+      if (match_queue(reply_queue[direction], got, header_cycle, direction)) begin
+        matched_replies[direction]++;
+        return -1;
+      end
+      fail($sformatf("unexpected frame on %s at cycle %0d: %s", name, now, got.describe()));
+      if (forward_queue[direction].size() > 0)
+        $display("  next forwarded frame expected: %s", forward_queue[direction][0].expected.describe());
+      if (reply_queue[direction].size() > 0)
+        $display("  next reply expected: %s", reply_queue[direction][0].expected.describe());
+      return -1;
+    endfunction
+
+    function int outstanding(int direction);
+      int count;
+      count = 0;
+      foreach (forward_queue[direction][index])
+        count += !forward_queue[direction][index].optional;
+      foreach (reply_queue[direction][index])
+        count += !reply_queue[direction][index].optional;
+      return count;
+    endfunction
+
+    // Every required frame seen, optional ones settled, groups consistent
+    function void final_check();
+      for (int direction = 0; direction < 2; direction++) begin
+        string name;
+        name = direction == 0 ? "core_rx" : "mac_tx";
+        foreach (forward_queue[direction][index]) begin
+          if (!forward_queue[direction][index].optional)
+            fail($sformatf("frame never left %s: %s", name, forward_queue[direction][index].expected.describe()));
+          else
+            note_missing(direction, forward_queue[direction][index]);
+        end
+        foreach (reply_queue[direction][index]) begin
+          if (!reply_queue[direction][index].optional)
+            fail($sformatf("reply never left %s: %s", name, reply_queue[direction][index].expected.describe()));
+          else
+            note_missing(direction, reply_queue[direction][index]);
+        end
+        forward_queue[direction].delete();
+        reply_queue[direction].delete();
+      end
+      foreach (group_required[group]) begin
+        int matched;
+        matched = group_matched.exists(group) ? group_matched[group] : 0;
+        if (matched > 1 || matched < group_required[group])
+          fail($sformatf("frame %0d left in %0d forms where one was due", group, matched));
+      end
+      group_required.delete();
+      group_matched.delete();
+    endfunction
+
+    // CLASSIFICATION
+    function info_t classify(frame f);
+      info_t info;
+      layout_t layout;
+      int payload;
+      info = '{default: 0};
+      layout = frame_builder::parse(f);
+      info.layout = layout;
+      info.header_byte = 12;
+      if (!layout.ipv4)
+        return info;
+      if (layout.fragment) begin
+        info.malformed = REASON_FRAGMENT;
+        info.header_byte = layout.ip_offset + 7;
+        return info;
+      end
+      if (!layout.tcp)
+        return info;
+      if (layout.ihl < 5 || layout.data_offset < 5) begin
+        info.malformed = REASON_MALFORMED;
+        info.header_byte = layout.ip_offset;
+        return info;
+      end
+      info.tcp = 1;
+      info.header_byte = layout.payload_offset - 1;
+      info.length = layout.payload_length + ((layout.flags & TCP_SYN) != 0) + ((layout.flags & TCP_FIN) != 0);
+      payload = layout.payload_offset;
+      if (modbus_enable && (layout.destination_port == MODBUS_PORT || layout.source_port == MODBUS_PORT)) begin
+        info.modbus = 1;
+        info.request = layout.destination_port == MODBUS_PORT;
+        info.response = !info.request;
+        if (layout.payload_length > 0) begin
+          info.message = 1;
+          info.header_byte = payload + 7;
+          info.key = f.get16(payload);
+          info.code = f.at(payload + 7);
+          info.function_class = modbus_class(info.code);
+          if (f.data.size() > info.header_byte
+              && (layout.payload_length != f.get16(payload + 4) + 6 || f.get16(payload + 2) != 0))
+            info.malformed = REASON_MALFORMED;
+        end
+      end else if (cip_enable && (layout.destination_port == CIP_PORT || layout.source_port == CIP_PORT)) begin
+        info.cip = 1;
+        info.request = layout.destination_port == CIP_PORT;
+        info.response = !info.request;
+        if (layout.payload_length > 0) begin
+          info.message = 1;
+          info.command = f.get16le(payload);
+          info.key = {f.at(payload + 12), f.at(payload + 13)};
+          info.header_byte = payload + 23;
+          info.function_class = CLASS_READ;
+          if (info.command == CMD_SEND_RR_DATA || info.command == CMD_SEND_UNIT_DATA) begin
+            int item;
+            int first_length;
+            int second;
+            item = payload + 24 + 8;
+            first_length = f.get16le(item + 2);
+            second = item + 4 + first_length;
+            info.connected = info.command == CMD_SEND_UNIT_DATA;
+            info.service_offset = second + 4 + (info.connected ? 2 : 0);
+            info.header_byte = info.service_offset;
+            info.code = f.at(info.service_offset);
+            info.function_class = cip_class(info.code);
+            if (info.connected)
+              info.key = f.get16le(second + 4);
+            if (info.response && info.connected) begin
+              info.learn = 1;
+              info.learnt_id = f.get32le(item + 4);
+            end
+            if (info.response && !info.connected && info.code == 8'hd4 && f.at(info.service_offset + 2) == 0) begin
+              info.learn = 1;
+              info.learnt_id = f.get32le(info.service_offset + 8);
+            end
+          end
+          if (f.data.size() > info.header_byte && layout.payload_length != 24 + f.get16le(payload + 2))
+            info.malformed = REASON_MALFORMED;
+        end
+      end
+      if (f.data.size() <= info.header_byte)
+        info.malformed = REASON_SHORT;
+      return info;
+    endfunction
+
+    // PENDING TABLE
+    function int age_state(entry_t entry, longint at);
+      longint tick;
+      longint elapsed;
+      tick = age_tick < AGE_PASS ? AGE_PASS : age_tick;
+      elapsed = at - entry.inserted;
+      if (entry.answered)
+        return 0;
+      if (elapsed >= 30 * tick + 64)
+        return 2;
+      if (elapsed > 29 * tick - 64)
+        return 1;
+      return 0;
+    endfunction
+
+    function void age_row(int session, longint at);
+      for (int index = table_rows[session].size() - 1; index >= 0; index--) begin
+        int state;
+        state = age_state(table_rows[session][index], at);
+        if (state == 2) begin
+          counter_low[table_rows[session][index].direction][EXPIRED]++;
+          if (!table_rows[session][index].counted_high)
+            counter_high[table_rows[session][index].direction][EXPIRED]++;
+          table_rows[session].delete(index);
+        end else if (state == 1 && !table_rows[session][index].counted_high) begin
+          counter_high[table_rows[session][index].direction][EXPIRED]++;
+          table_rows[session][index].counted_high = 1;
+        end
+      end
+    endfunction
+
+    function void age_all(longint at);
+      for (int session = 0; session < SESSIONS; session++) begin
+        if (table_rows[session].size() > 0)
+          age_row(session, at);
+      end
+    endfunction
+
+    function void table_insert(int session, info_t info, int direction, longint at);
+      entry_t entry;
+      int victim;
+      age_row(session, at);
+      entry = '{key: info.key, code: info.code, direction: direction[0], cip: info.cip, answered: 0,
+                inserted: at, counted_high: 0};
+      if (table_rows[session].size() < NUM_WAYS) begin
+        table_rows[session].push_back(entry);
+        return;
+      end
+      victim = -1;
+      foreach (table_rows[session][index]) begin
+        if (victim < 0 && table_rows[session][index].answered)
+          victim = index;
+      end
+      if (victim < 0) begin
+        victim = 0;
+        foreach (table_rows[session][index]) begin
+          if (table_rows[session][index].inserted < table_rows[session][victim].inserted)
+            victim = index;
+        end
+        bump(table_rows[session][victim].direction, EVICTIONS);
+      end
+      table_rows[session][victim] = entry;
+    endfunction
+
+    // 0 miss, 1 solicited, 2 uncertain
+    function int table_lookup(int session, info_t info, int direction, longint at);
+      int found;
+      age_row(session, at);
+      found = -1;
+      foreach (table_rows[session][index]) begin
+        entry_t entry;
+        entry = table_rows[session][index];
+        if (entry.key == info.key && entry.cip == info.cip && entry.direction != direction[0]) begin
+          if (found < 0 || (table_rows[session][found].answered && !entry.answered))
+            found = index;
+        end
+      end
+      if (found < 0)
+        return 0;
+      if (age_state(table_rows[session][found], at) == 1)
+        return 2;
+      table_rows[session][found].answered = 1;
+      if (info.cip)
+        return info.code == (table_rows[session][found].code | 8'h80);
+      return info.code == table_rows[session][found].code || info.code == (table_rows[session][found].code | 8'h80);
+    endfunction
+
+    // REPLY FRAME
+    function frame build_reply(frame request, info_t info, int session, bit [31:0] seq, bit [31:0] ack);
+      frame reply;
+      bytes_t buffer;
+      layout_t layout;
+      int payload;
+      int ip_offset;
+      int tcp_offset;
+      layout = info.layout;
+      payload = layout.payload_offset;
+      for (int index = 6; index < 12; index++)
+        buffer.push_back(request.at(index));
+      for (int index = 0; index < 6; index++)
+        buffer.push_back(request.at(index));
+      if (request.get16(12) == 16'h8100) begin
+        for (int index = 12; index < 16; index++)
+          buffer.push_back(request.at(index));
+      end
+      frame_builder::append16(buffer, 16'h0800);
+      ip_offset = buffer.size();
+      buffer.push_back(8'h45);
+      buffer.push_back(8'h00);
+      frame_builder::append16(buffer, 16'h0000);
+      frame_builder::append16(buffer, 16'h0000);
+      frame_builder::append16(buffer, 16'h4000);
+      buffer.push_back(8'd64);
+      buffer.push_back(8'd6);
+      frame_builder::append16(buffer, 16'h0000);
+      frame_builder::append32(buffer, request.get32(layout.ip_offset + 16));
+      frame_builder::append32(buffer, request.get32(layout.ip_offset + 12));
+      tcp_offset = buffer.size();
+      frame_builder::append16(buffer, layout.destination_port);
+      frame_builder::append16(buffer, layout.source_port);
+      frame_builder::append32(buffer, seq);
+      frame_builder::append32(buffer, ack);
+      buffer.push_back(8'h50);
+      buffer.push_back(TCP_ACK | TCP_PSH);
+      frame_builder::append16(buffer, tcp_window);
+      frame_builder::append16(buffer, 16'h0000);
+      frame_builder::append16(buffer, 16'h0000);
+      if (info.modbus) begin
+        frame_builder::append16(buffer, request.get16(payload));
+        frame_builder::append16(buffer, 16'h0000);
+        frame_builder::append16(buffer, 16'd3);
+        buffer.push_back(request.at(payload + 6));
+        buffer.push_back(info.code | 8'h80);
+        buffer.push_back(exception_code);
+      end else begin
+        frame_builder::append16le(buffer, info.command);
+        frame_builder::append16le(buffer, info.connected ? 16'd26 : 16'd20);
+        for (int index = 4; index < 8; index++)
+          buffer.push_back(request.at(payload + index));
+        frame_builder::append32le(buffer, 32'h0);
+        for (int index = 12; index < 20; index++)
+          buffer.push_back(request.at(payload + index));
+        frame_builder::append32le(buffer, 32'h0);
+        frame_builder::append32le(buffer, 32'h0);
+        frame_builder::append16le(buffer, 16'd0);
+        frame_builder::append16le(buffer, 16'd2);
+        if (info.connected) begin
+          frame_builder::append16le(buffer, 16'h00a1);
+          frame_builder::append16le(buffer, 16'd4);
+          frame_builder::append32le(buffer, connection[session]);
+          frame_builder::append16le(buffer, 16'h00b1);
+          frame_builder::append16le(buffer, 16'd6);
+          frame_builder::append16le(buffer, info.key);
+        end else begin
+          frame_builder::append16le(buffer, 16'h0000);
+          frame_builder::append16le(buffer, 16'd0);
+          frame_builder::append16le(buffer, 16'h00b2);
+          frame_builder::append16le(buffer, 16'd4);
+        end
+        buffer.push_back(info.code | 8'h80);
+        buffer.push_back(8'h00);
+        buffer.push_back(cip_status);
+        buffer.push_back(8'h00);
+      end
+      reply = new();
+      reply.data = buffer;
+      reply.put16(ip_offset + 2, 16'(buffer.size() - ip_offset));
+      reply.put16(ip_offset + 10, frame_builder::ip_checksum(reply, ip_offset, 5));
+      reply.put16(tcp_offset + 16, frame_builder::tcp_checksum(reply, ip_offset, tcp_offset, buffer.size() - tcp_offset));
+      reply.port = request.port;
+      reply.number = request.number;
+      reply.error = 0;
+      return reply;
+    endfunction
+
+    function int reply_payload(info_t info);
+      if (info.modbus)
+        return 9;
+      return info.connected ? 50 : 44;
+    endfunction
+
+    // FRAME TAKEN AT AN INPUT
+    function bit pair(int direction, frame taken, output tag_t tag);
+      while (tags[direction].size() > 0) begin
+        tag_t head;
+        bit [3:0] ahead;
+        head = tags[direction][0];
+        if (head.epoch != taken.epoch) begin
+          void'(tags[direction].pop_front());
+          continue;
+        end
+        if (head.index >= taken.tags_before)
+          break;
+        ahead = head.number - taken.number;
+        if (ahead == 0) begin
+          tag = tags[direction].pop_front();
+          return 1;
+        end
+        if (ahead <= 7)
+          return 0;
+        void'(tags[direction].pop_front());
+        bump(direction, STALE_TAGS);
+      end
+      fail($sformatf("%s frame %0d taken at cycle %0d without its tag", direction == 0 ? "rx" : "tx",
+                     taken.number, taken.cycles[0]));
+      return 0;
+    endfunction
+
+    function void take_frame(int direction, frame taken);
+      tag_t tag;
+      frame unchanged;
+      unchanged = taken.copy();
+      current_group = 0;
+      uncertain_mode = 0;
+      bump(direction, FRAMES);
+      if (taken.error)
+        bump(direction, ERROR_FRAMES);
+      if (!pair(direction, taken, tag)) begin
+        bump(direction, ORPHAN_FRAMES);
+        return;
+      end
+      if (tag.verdict == VERDICT_FORWARD) begin
+        expect_frame(direction, unchanged, 0, -1, 0);
+        return;
+      end
+      if (taken.uncertain) begin
+        current_group = next_group++;
+        uncertain_mode = 1;
+        expect_frame(direction, unchanged, 0, -1, 0);
+        group_required[current_group] = 0;
+        active_path(direction, taken, tag);
+        uncertain_mode = 0;
+        current_group = 0;
+        return;
+      end
+      if (!taken.active) begin
+        expect_frame(direction, unchanged, 0, -1, 0);
+        return;
+      end
+      active_path(direction, taken, tag);
+    endfunction
+
+    function void active_path(int direction, frame taken, tag_t tag);
+      if (tag.verdict == VERDICT_DROP) begin
+        bump(direction, VERDICT_DROPS);
+        return;
+      end
+      inspect_frame(direction, taken, tag);
+    endfunction
+
+    function void inspect_frame(int direction, frame taken, tag_t tag);
+      info_t info;
+      longint header_cycle;
+      int session;
+      int other;
+      record_t mine;
+      record_t theirs;
+      bit [31:0] new_seq;
+      bit [31:0] new_ack;
+      bit [15:0] end16;
+      frame forwarded;
+      int lookup;
+      bump(direction, INSPECTED);
+      info = classify(taken);
+      session = tag.session;
+      other = 1 - direction;
+      header_cycle = taken.cycles[taken.cycles.size() - 1];
+      if (info.header_byte / 4 < taken.cycles.size())
+        header_cycle = taken.cycles[info.header_byte / 4];
+
+      // Malformed
+      if (info.malformed != WELL_FORMED) begin
+        bump(direction, MALFORMED);
+        if (info.malformed == REASON_SHORT)
+          bump(direction, SHORT);
+        if (info.malformed == REASON_FRAGMENT)
+          bump(direction, FRAGMENTS);
+        return;
+      end
+      if (!info.tcp) begin
+        expect_frame(direction, taken.copy(), 0, header_cycle, 0);
+        return;
+      end
+
+      // Translation and advance of nxt
+      mine = records[session][direction];
+      theirs = records[session][other];
+      new_seq = info.layout.seq + extend(at_or_after(info.layout.seq[15:0], mine.edge_seq) ? mine.shift : mine.prev);
+      if (at_or_after(info.layout.ack[15:0] - theirs.shift, theirs.edge_seq))
+        new_ack = info.layout.ack - extend(theirs.shift);
+      else
+        new_ack = info.layout.ack - extend(theirs.prev);
+      end16 = info.layout.seq[15:0] + 16'(info.length);
+      if (!taken.error && later(end16, mine.nxt))
+        records[session][direction].nxt = end16;
+      forwarded = taken.copy();
+      forwarded.put32(info.layout.tcp_offset + 4, new_seq);
+      forwarded.put32(info.layout.tcp_offset + 8, new_ack);
+      forwarded.put16(info.layout.tcp_offset + 16,
+                      frame_builder::tcp_checksum(forwarded, info.layout.ip_offset, info.layout.tcp_offset,
+                                   info.layout.total_length - 4 * info.layout.ihl));
+
+      // Requests
+      if (info.request && info.message) begin
+        if (tag.verdict == VERDICT_ENFORCE
+            && (info.function_class == CLASS_WRITE || (info.function_class == CLASS_OTHER && block_other))) begin
+          bump(direction, BLOCKED);
+          if (!taken.error)
+            block(direction, taken, info, session);
+          return;
+        end
+        if (!taken.error)
+          table_insert(session, info, direction, header_cycle);
+      end
+
+      // Responses
+      if (info.response && info.message) begin
+        lookup = table_lookup(session, info, direction, header_cycle);
+        if (lookup == 2) begin
+          fail("a response fell inside the expiry window, which the test should avoid");
+          return;
+        end
+        if (lookup == 0) begin
+          bump(direction, UNSOLICITED);
+          if (drop_unsolicited)
+            return;
+        end
+      end
+
+      // Forward and settle
+      expect_frame(direction, forwarded, new_seq != info.layout.seq || new_ack != info.layout.ack, header_cycle, 0);
+      if (racing[session])
+        forward_queue[direction][forward_queue[direction].size() - 1].loose = 1;
+      if (!taken.error) begin
+        if (at_or_after(new_ack[15:0], records[session][other].edge_seq))
+          records[session][other].prev = records[session][other].shift;
+        if (info.learn)
+          connection[session] = info.learnt_id;
+      end
+    endfunction
+
+    function void block(int direction, frame taken, info_t info, int session);
+      int other;
+      int length;
+      int reply_length;
+      int new_shift;
+      int new_other_shift;
+      bit [15:0] end16;
+      bit [15:0] position;
+      bit [31:0] reply_seq;
+      record_t mine;
+      record_t theirs;
+      frame reply;
+      other = 1 - direction;
+      mine = records[session][direction];
+      theirs = records[session][other];
+      length = info.length;
+      reply_length = reply_payload(info);
+      end16 = info.layout.seq[15:0] + 16'(length);
+      if (settled(mine) && settled(theirs) && later(end16, mine.edge_seq)) begin
+        new_shift = $signed(mine.shift) - length;
+        new_other_shift = $signed(theirs.shift) + reply_length;
+        if (new_shift < -32768 || new_other_shift > 32767)
+          return;
+        position = theirs.nxt;
+        records[session][direction].prev = mine.shift;
+        records[session][direction].shift = 16'(new_shift);
+        records[session][direction].edge_seq = end16;
+        records[session][other].prev = theirs.shift;
+        records[session][other].shift = 16'(new_other_shift);
+        records[session][other].edge_seq = position;
+        reply_seq = nearest(info.layout.ack, position + theirs.shift);
+        last_reply_seq[session][direction] = reply_seq;
+      end else if (!settled(mine) && end16 == mine.edge_seq) begin
+        reply_seq = last_reply_seq[session][direction];
+      end else begin
+        bump(direction, DEFERRED);
+        return;
+      end
+      reply = build_reply(taken, info, session, reply_seq, info.layout.seq + length);
+      if (deferrable_mode)
+        counter_high[direction][DEFERRED]++;
+      expect_frame(other, reply, 0, -1, 1);
+      if (deferrable_mode)
+        counter_high[other][REPLIES]++;
+      else
+        bump(other, REPLIES);
+      if (racing[session])
+        reply_queue[other][reply_queue[other].size() - 1].loose = 1;
+    endfunction
+
+    // COUNTERS
+    function void compare_counter(int direction, int index, bit [31:0] value, string name);
+      if (value < counter_low[direction][index] || value > counter_high[direction][index])
+        fail($sformatf("%s counter %0d (%s) reads %0d, expected %0d to %0d", direction == 0 ? "rx" : "tx",
+                       index, name, value, counter_low[direction][index], counter_high[direction][index]));
+    endfunction
+  endclass
+endpackage

@@ -1,0 +1,1661 @@
+module enforcer_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import frame_pkg::*;
+  import frame_builder_pkg::*;
+  import enforcer_model_pkg::*;
+  import tcp_endpoint_pkg::*;
+
+  // REGISTER MAP
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CTRL = 12'h004;
+  localparam bit [11:0] REG_STATUS = 12'h008;
+  localparam bit [11:0] REG_FAULT_CLEAR = 12'h00c;
+  localparam bit [11:0] REG_MB_EXC_CODE = 12'h010;
+  localparam bit [11:0] REG_CIP_STATUS = 12'h014;
+  localparam bit [11:0] REG_TCP_WINDOW = 12'h018;
+  localparam bit [11:0] REG_AGE_TICK = 12'h01c;
+  localparam bit [11:0] REG_BIST_RESULT = 12'h020;
+  localparam bit [11:0] REG_COUNTERS_RX = 12'h100;
+  localparam bit [11:0] REG_COUNTERS_TX = 12'h180;
+  localparam bit [31:0] ID_VALUE = 32'h454e_0100;
+  localparam bit [31:0] CTRL_DEFAULT = 32'h0000_0003;
+  localparam bit [31:0] CTRL_BLOCK_OTHER = 32'h0000_0004;
+  localparam bit [31:0] CTRL_DROP_UNSOLICITED = 32'h0000_0008;
+  localparam bit [31:0] CTRL_INSPECT_RESET = 32'h0000_0010;
+
+  localparam int LATENCY_LIMIT = 10;
+  localparam int RX = 0;
+  localparam int TX = 1;
+
+  string counter_names[16] = '{"FRAMES", "INSPECTED", "VERDICT_DROPS", "BLOCKED", "REPLIES", "MALFORMED",
+                               "SHORT", "FRAGMENTS", "UNSOLICITED", "EVICTIONS", "EXPIRED", "DEFERRED",
+                               "ERROR_FRAMES", "LOST_DECISIONS", "ORPHAN_FRAMES", "STALE_TAGS"};
+
+  // CLOCKS AND RESETS
+  real period_ns;
+  logic clk;
+  logic axil_clk;
+  logic rst_n;
+  logic axil_rst_n;
+  longint cycle;
+
+  // DUT PORTS
+  logic [31:0] mac_rx_tdata;
+  logic [3:0]  mac_rx_tkeep;
+  logic        mac_rx_tlast;
+  logic [7:0]  mac_rx_tuser;
+  logic        mac_rx_tvalid;
+  logic        mac_rx_tready;
+  logic [31:0] mac_tx_tdata;
+  logic [3:0]  mac_tx_tkeep;
+  logic        mac_tx_tlast;
+  logic [7:0]  mac_tx_tuser;
+  logic        mac_tx_tvalid;
+  logic        mac_tx_tready;
+  logic [31:0] core_rx_tdata;
+  logic [3:0]  core_rx_tkeep;
+  logic        core_rx_tlast;
+  logic [7:0]  core_rx_tuser;
+  logic        core_rx_tvalid;
+  logic        core_rx_tready;
+  logic [31:0] core_tx_tdata;
+  logic [3:0]  core_tx_tkeep;
+  logic        core_tx_tlast;
+  logic [7:0]  core_tx_tuser;
+  logic        core_tx_tvalid;
+  logic        core_tx_tready;
+  logic        vd_rx_valid;
+  logic        vd_rx_ready;
+  logic [8:0]  vd_rx_session;
+  logic [1:0]  vd_rx_verdict;
+  logic [3:0]  vd_rx_frame;
+  logic        vd_tx_valid;
+  logic        vd_tx_ready;
+  logic [8:0]  vd_tx_session;
+  logic [1:0]  vd_tx_verdict;
+  logic [3:0]  vd_tx_frame;
+  logic [11:0] axil_awaddr;
+  logic        axil_awvalid;
+  logic        axil_awready;
+  logic [31:0] axil_wdata;
+  logic [3:0]  axil_wstrb;
+  logic        axil_wvalid;
+  logic        axil_wready;
+  logic [1:0]  axil_bresp;
+  logic        axil_bvalid;
+  logic        axil_bready;
+  logic [11:0] axil_araddr;
+  logic        axil_arvalid;
+  logic        axil_arready;
+  logic [31:0] axil_rdata;
+  logic [1:0]  axil_rresp;
+  logic        axil_rvalid;
+  logic        axil_rready;
+  logic        pwr_bypass_req;
+  logic        pwr_rail_good;
+  logic        pwr_rail_release;
+  logic        pwr_inspect_active;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+  logic        mbist_en;
+  logic        mbist_done;
+  logic        mbist_fail;
+
+  enforcer dut (
+    .clk                (clk),
+    .axil_clk           (axil_clk),
+    .rst_n              (rst_n),
+    .axil_rst_n         (axil_rst_n),
+    .mac_rx_tdata       (mac_rx_tdata),
+    .mac_rx_tkeep       (mac_rx_tkeep),
+    .mac_rx_tlast       (mac_rx_tlast),
+    .mac_rx_tuser       (mac_rx_tuser),
+    .mac_rx_tvalid      (mac_rx_tvalid),
+    .mac_rx_tready      (mac_rx_tready),
+    .mac_tx_tdata       (mac_tx_tdata),
+    .mac_tx_tkeep       (mac_tx_tkeep),
+    .mac_tx_tlast       (mac_tx_tlast),
+    .mac_tx_tuser       (mac_tx_tuser),
+    .mac_tx_tvalid      (mac_tx_tvalid),
+    .mac_tx_tready      (mac_tx_tready),
+    .core_rx_tdata      (core_rx_tdata),
+    .core_rx_tkeep      (core_rx_tkeep),
+    .core_rx_tlast      (core_rx_tlast),
+    .core_rx_tuser      (core_rx_tuser),
+    .core_rx_tvalid     (core_rx_tvalid),
+    .core_rx_tready     (core_rx_tready),
+    .core_tx_tdata      (core_tx_tdata),
+    .core_tx_tkeep      (core_tx_tkeep),
+    .core_tx_tlast      (core_tx_tlast),
+    .core_tx_tuser      (core_tx_tuser),
+    .core_tx_tvalid     (core_tx_tvalid),
+    .core_tx_tready     (core_tx_tready),
+    .vd_rx_valid        (vd_rx_valid),
+    .vd_rx_ready        (vd_rx_ready),
+    .vd_rx_session      (vd_rx_session),
+    .vd_rx_verdict      (vd_rx_verdict),
+    .vd_rx_frame        (vd_rx_frame),
+    .vd_tx_valid        (vd_tx_valid),
+    .vd_tx_ready        (vd_tx_ready),
+    .vd_tx_session      (vd_tx_session),
+    .vd_tx_verdict      (vd_tx_verdict),
+    .vd_tx_frame        (vd_tx_frame),
+    .axil_awaddr        (axil_awaddr),
+    .axil_awvalid       (axil_awvalid),
+    .axil_awready       (axil_awready),
+    .axil_wdata         (axil_wdata),
+    .axil_wstrb         (axil_wstrb),
+    .axil_wvalid        (axil_wvalid),
+    .axil_wready        (axil_wready),
+    .axil_bresp         (axil_bresp),
+    .axil_bvalid        (axil_bvalid),
+    .axil_bready        (axil_bready),
+    .axil_araddr        (axil_araddr),
+    .axil_arvalid       (axil_arvalid),
+    .axil_arready       (axil_arready),
+    .axil_rdata         (axil_rdata),
+    .axil_rresp         (axil_rresp),
+    .axil_rvalid        (axil_rvalid),
+    .axil_rready        (axil_rready),
+    .pwr_bypass_req     (pwr_bypass_req),
+    .pwr_rail_good      (pwr_rail_good),
+    .pwr_rail_release   (pwr_rail_release),
+    .pwr_inspect_active (pwr_inspect_active),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out),
+    .mbist_en           (mbist_en),
+    .mbist_done         (mbist_done),
+    .mbist_fail         (mbist_fail)
+  );
+
+  // DRIVERS AND MONITORS
+  stream_source u_mac_rx_source (
+    .clk    (clk),
+    .tdata  (mac_rx_tdata),
+    .tkeep  (mac_rx_tkeep),
+    .tlast  (mac_rx_tlast),
+    .tuser  (mac_rx_tuser),
+    .tvalid (mac_rx_tvalid),
+    .tready (mac_rx_tready)
+  );
+
+  stream_source u_core_tx_source (
+    .clk    (clk),
+    .tdata  (core_tx_tdata),
+    .tkeep  (core_tx_tkeep),
+    .tlast  (core_tx_tlast),
+    .tuser  (core_tx_tuser),
+    .tvalid (core_tx_tvalid),
+    .tready (core_tx_tready)
+  );
+
+  tag_source u_vd_rx_source (
+    .clk     (clk),
+    .valid   (vd_rx_valid),
+    .ready   (vd_rx_ready),
+    .session (vd_rx_session),
+    .verdict (vd_rx_verdict),
+    .number  (vd_rx_frame)
+  );
+
+  tag_source u_vd_tx_source (
+    .clk     (clk),
+    .valid   (vd_tx_valid),
+    .ready   (vd_tx_ready),
+    .session (vd_tx_session),
+    .verdict (vd_tx_verdict),
+    .number  (vd_tx_frame)
+  );
+
+  ingress_monitor u_rx_monitor (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cycle       (cycle),
+    .active      (pwr_inspect_active),
+    .tdata       (mac_rx_tdata),
+    .tkeep       (mac_rx_tkeep),
+    .tlast       (mac_rx_tlast),
+    .tuser       (mac_rx_tuser),
+    .tvalid      (mac_rx_tvalid),
+    .tready      (mac_rx_tready),
+    .tag_valid   (vd_rx_valid),
+    .tag_ready   (vd_rx_ready),
+    .tag_session (vd_rx_session),
+    .tag_verdict (vd_rx_verdict),
+    .tag_number  (vd_rx_frame)
+  );
+
+  ingress_monitor u_tx_monitor (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cycle       (cycle),
+    .active      (pwr_inspect_active),
+    .tdata       (core_tx_tdata),
+    .tkeep       (core_tx_tkeep),
+    .tlast       (core_tx_tlast),
+    .tuser       (core_tx_tuser),
+    .tvalid      (core_tx_tvalid),
+    .tready      (core_tx_tready),
+    .tag_valid   (vd_tx_valid),
+    .tag_ready   (vd_tx_ready),
+    .tag_session (vd_tx_session),
+    .tag_verdict (vd_tx_verdict),
+    .tag_number  (vd_tx_frame)
+  );
+
+  stream_sink u_core_rx_sink (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .cycle  (cycle),
+    .tdata  (core_rx_tdata),
+    .tkeep  (core_rx_tkeep),
+    .tlast  (core_rx_tlast),
+    .tuser  (core_rx_tuser),
+    .tvalid (core_rx_tvalid),
+    .tready (core_rx_tready)
+  );
+
+  stream_sink u_mac_tx_sink (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .cycle  (cycle),
+    .tdata  (mac_tx_tdata),
+    .tkeep  (mac_tx_tkeep),
+    .tlast  (mac_tx_tlast),
+    .tuser  (mac_tx_tuser),
+    .tvalid (mac_tx_tvalid),
+    .tready (mac_tx_tready)
+  );
+
+  axil_master u_axil (
+    .axil_clk (axil_clk),
+    .awaddr   (axil_awaddr),
+    .awvalid  (axil_awvalid),
+    .awready  (axil_awready),
+    .wdata    (axil_wdata),
+    .wstrb    (axil_wstrb),
+    .wvalid   (axil_wvalid),
+    .wready   (axil_wready),
+    .bresp    (axil_bresp),
+    .bvalid   (axil_bvalid),
+    .bready   (axil_bready),
+    .araddr   (axil_araddr),
+    .arvalid  (axil_arvalid),
+    .arready  (axil_arready),
+    .rdata    (axil_rdata),
+    .rresp    (axil_rresp),
+    .rvalid   (axil_rvalid),
+    .rready   (axil_rready)
+  );
+
+  power_driver u_power (
+    .clk                (clk),
+    .pwr_bypass_req     (pwr_bypass_req),
+    .pwr_rail_good      (pwr_rail_good),
+    .pwr_rail_release   (pwr_rail_release),
+    .pwr_inspect_active (pwr_inspect_active)
+  );
+
+  // BENCH STATE
+  enforcer_model model;
+  string test_name;
+  int seed;
+  int errors;
+  bit [3:0] next_number[2];
+  longint latency_max;
+  int latency_samples;
+  longint active_edges[$];
+  logic last_active;
+  bit track_uncertain;
+  longint lost_start;
+  longint lost_end;
+  bit clearing;
+  bit clearing_seen_low;
+  bit mbist_window;
+  bit deliver;
+  frame delivered[2][$];
+  longint output_first[2][$];
+  longint watchdog_cycles;
+
+  // Endpoints by session
+  tcp_endpoint client[int];
+  tcp_endpoint server[int];
+  int client_direction[int];
+  bit [1:0] session_verdict[int];
+  bit lose_next[int];
+
+  // CLOCK GENERATION
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.0;
+    clk = 1'b0;
+    axil_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axil_clk = !axil_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // FAILURE REPORTING
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH FAIL %s (cycle %0d)", text, cycle);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + model.errors + u_core_rx_sink.errors + u_mac_tx_sink.errors + u_axil.errors + u_power.errors;
+  endfunction
+
+  task automatic finish_run();
+    quiesce(20000);
+    service();
+    model.final_check();
+    report_endpoints();
+    $display("FIGURE decision_latency_max %0d", latency_max);
+    if (latency_samples == 0)
+      fail("no forwarded inspected frame was measured for decision latency");
+    if (total_errors() == 0) begin
+      $display("test %s: %0d cycles, %0d frames on core_rx, %0d on mac_tx", test_name, cycle,
+               model.matched_frames[RX] + model.matched_replies[RX], model.matched_frames[TX] + model.matched_replies[TX]);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL test %s: %0d errors", test_name, total_errors());
+    end
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    longint limit;
+    if (!$value$plusargs("watchdog=%d", limit))
+      limit = 400000;
+    watchdog_cycles = limit;
+    while (cycle < watchdog_cycles)
+      @(posedge clk);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // Stop early once the failures pile up
+  always @(posedge clk) begin
+    if (total_errors() >= 20) begin
+      $display("BENCH FAIL test %s: stopped after %0d errors", test_name, total_errors());
+      $finish;
+    end
+  end
+
+  // PORT RULES
+  always @(posedge clk) begin
+    if (pwr_inspect_active !== last_active) begin
+      active_edges.push_back(cycle);
+      last_active = pwr_inspect_active;
+      if (pwr_inspect_active === 1'b0)
+        clearing_seen_low = 1;
+      if (pwr_inspect_active === 1'b1 && clearing && clearing_seen_low) begin
+        clearing = 0;
+        if (lost_end < 0)
+          lost_end = cycle;
+      end
+    end
+    if (rst_n === 1'b0) begin
+      if (mac_rx_tready !== 1'b0 || core_tx_tready !== 1'b0 || vd_rx_ready !== 1'b0 || vd_tx_ready !== 1'b0)
+        fail("an input is ready while rst_n is asserted");
+    end else if (clearing && clearing_seen_low && pwr_bypass_req === 1'b0) begin
+      if (mac_rx_tready === 1'b1 || core_tx_tready === 1'b1)
+        fail("a stream input is ready before the clear is done");
+    end
+    if (mbist_window && (mac_rx_tready === 1'b1 || core_tx_tready === 1'b1))
+      fail("a stream input is ready during memory BIST");
+    if (rst_n === 1'b1 && test_mode === 1'b0 && scan_out !== 8'h00)
+      fail($sformatf("scan_out is %b outside test mode", scan_out));
+    if (rst_n === 1'b1 && $isunknown({mac_rx_tready, core_tx_tready, vd_rx_ready, vd_tx_ready, core_rx_tvalid,
+                                      mac_tx_tvalid, pwr_rail_release, pwr_inspect_active, mbist_done, mbist_fail}))
+      fail("a control output is unknown");
+  end
+
+  always @(posedge axil_clk) begin
+    if ((rst_n === 1'b0 || axil_rst_n === 1'b0)
+        && (axil_awready === 1'b1 || axil_wready === 1'b1 || axil_arready === 1'b1))
+      fail("the AXI4-Lite slave is ready while a reset is asserted");
+  end
+
+  // SCOREBOARD SERVICE
+  function automatic bit near_edge(longint at);
+    foreach (active_edges[index]) begin
+      if (active_edges[index] >= at - 4 && active_edges[index] <= at + 4)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void take_inputs();
+    forever begin
+      int direction;
+      frame taken;
+      while (u_rx_monitor.tags.size() > 0)
+        model.add_tag(RX, u_rx_monitor.tags.pop_front());
+      while (u_tx_monitor.tags.size() > 0)
+        model.add_tag(TX, u_tx_monitor.tags.pop_front());
+      if (u_rx_monitor.done.size() == 0 && u_tx_monitor.done.size() == 0)
+        break;
+      direction = RX;
+      if (u_rx_monitor.done.size() == 0)
+        direction = TX;
+      else if (u_tx_monitor.done.size() > 0)
+        direction = u_tx_monitor.done[0].cycles[$] < u_rx_monitor.done[0].cycles[$] ? TX : RX;
+      taken = direction == RX ? u_rx_monitor.done.pop_front() : u_tx_monitor.done.pop_front();
+      taken.uncertain = track_uncertain && near_edge(taken.cycles[0]);
+      model.lost_mode = lost_start >= 0 && taken.cycles[0] >= lost_start - 64 && (lost_end < 0 || taken.cycles[0] < lost_end);
+      if (model.lost_mode)
+        model.counter_high[direction][LOST_DECISIONS]++;
+      model.take_frame(direction, taken);
+      model.lost_mode = 0;
+    end
+  endfunction
+
+  function automatic void take_outputs(int direction);
+    frame got;
+    longint first;
+    longint header_cycle;
+    forever begin
+      if (direction == RX) begin
+        if (u_core_rx_sink.done.size() == 0)
+          break;
+        got = u_core_rx_sink.done.pop_front();
+        first = u_core_rx_sink.first_cycle.pop_front();
+      end else begin
+        if (u_mac_tx_sink.done.size() == 0)
+          break;
+        got = u_mac_tx_sink.done.pop_front();
+        first = u_mac_tx_sink.first_cycle.pop_front();
+      end
+      header_cycle = model.check_output(direction, got);
+      if (header_cycle >= 0 && first > header_cycle) begin
+        bit clean;
+        clean = direction == RX ? u_core_rx_sink.clean_between(header_cycle + 1, first)
+                                : u_mac_tx_sink.clean_between(header_cycle + 1, first);
+        if (clean) begin
+          latency_samples++;
+          if (first - header_cycle > latency_max)
+            latency_max = first - header_cycle;
+          if (first - header_cycle > LATENCY_LIMIT)
+            fail($sformatf("decision latency %0d cycles on %s (last header word at %0d, first word out at %0d)",
+                           first - header_cycle, direction == RX ? "core_rx" : "mac_tx", header_cycle, first));
+        end
+      end
+      output_first[direction].push_back(first);
+      if (deliver)
+        deliver_frame(direction, got);
+    end
+  endfunction
+
+  function automatic void service();
+    model.now = cycle;
+    take_inputs();
+    take_outputs(RX);
+    take_outputs(TX);
+  endfunction
+
+  always @(negedge clk)
+    service();
+
+  // ENDPOINT DELIVERY
+  function automatic int session_of(frame f);
+    layout_t layout;
+    bit [31:0] source;
+    bit [31:0] destination;
+    layout = frame_builder::parse(f);
+    source = f.get32(layout.ip_offset + 12);
+    destination = f.get32(layout.ip_offset + 16);
+    if (source[31:16] == 16'h0a01)
+      return source[8:0];
+    if (destination[31:16] == 16'h0a01)
+      return destination[8:0];
+    return -1;
+  endfunction
+
+  function automatic void deliver_frame(int direction, frame f);
+    int session;
+    layout_t layout;
+    bit to_client;
+    session = session_of(f);
+    if (session < 0 || !client.exists(session))
+      return;
+    layout = frame_builder::parse(f);
+    to_client = f.get32(layout.ip_offset + 16) == client[session].flow.client_ip;
+    if (lose_next.exists(session) && lose_next[session]) begin
+      lose_next[session] = 0;
+      return;
+    end
+    if (to_client)
+      void'(client[session].receive(f));
+    else
+      void'(server[session].receive(f));
+  endfunction
+
+  function automatic void report_endpoints();
+    foreach (client[session]) begin
+      if (client[session].errors > 0)
+        fail(client[session].last_error);
+      if (server[session].errors > 0)
+        fail(server[session].last_error);
+      if (client[session].has_hole())
+        fail($sformatf("client of session %0d holds data beyond a hole at %08x", session, client[session].receive_next));
+      if (server[session].has_hole())
+        fail($sformatf("server of session %0d holds data beyond a hole at %08x", session, server[session].receive_next));
+    end
+  endfunction
+
+  // BENCH COMMANDS
+  // Long tasks run in one worker process, so that each call site stays small.
+  typedef enum int {COMMAND_QUIESCE, COMMAND_COUNTERS, COMMAND_WRITE, COMMAND_READ} command_kind_t;
+
+  typedef struct {
+    command_kind_t kind;
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [3:0] strobe;
+    int order;
+    int limit;
+  } command_t;
+
+  command_t commands[$];
+  int commands_issued;
+  int commands_done;
+  bit [31:0] command_data;
+
+  task automatic run_command(command_kind_t kind, bit [11:0] address = 0, bit [31:0] data = 0,
+                             bit [3:0] strobe = 4'hf, int order = 0, int limit = 0);
+    command_t command;
+    int ticket;
+    command.kind = kind;
+    command.address = address;
+    command.data = data;
+    command.strobe = strobe;
+    command.order = order;
+    command.limit = limit;
+    commands.push_back(command);
+    ticket = ++commands_issued;
+    while (commands_done < ticket)
+      @(posedge clk);
+  endtask
+
+  initial begin
+    forever begin
+      command_t command;
+      bit [1:0] response;
+      while (commands.size() == 0)
+        @(posedge clk);
+      command = commands[0];
+      case (command.kind)
+        COMMAND_QUIESCE: do_quiesce(command.limit);
+        COMMAND_COUNTERS: do_check_counters();
+        COMMAND_WRITE: begin
+          u_axil.write(command.address, command.data, response, command.strobe, command.order);
+          if (response != 2'b00)
+            fail($sformatf("write of %03x answered %0d", command.address, response));
+        end
+        default: begin
+          u_axil.read(command.address, command_data, response);
+          if (response != 2'b00)
+            fail($sformatf("read of %03x answered %0d", command.address, response));
+        end
+      endcase
+      void'(commands.pop_front());
+      commands_done++;
+    end
+  end
+
+  task automatic quiesce(int limit);
+    run_command(COMMAND_QUIESCE, 0, 0, 4'hf, 0, limit);
+  endtask
+
+  task automatic check_counters();
+    run_command(COMMAND_COUNTERS);
+  endtask
+
+  // REGISTER ACCESS
+  task automatic reg_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hf, int order = 0);
+    run_command(COMMAND_WRITE, address, data, strobe, order);
+  endtask
+
+  task automatic reg_read(bit [11:0] address, output bit [31:0] data);
+    run_command(COMMAND_READ, address);
+    data = command_data;
+  endtask
+
+  task automatic reg_expect(bit [11:0] address, bit [31:0] expected, bit [31:0] mask = 32'hffff_ffff);
+    bit [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("register %03x reads %08x, expected %08x under mask %08x", address, data, expected, mask));
+  endtask
+
+  task automatic set_ctrl(bit [31:0] value);
+    reg_write(REG_CTRL, value);
+    model.modbus_enable = value[0];
+    model.cip_enable = value[1];
+    model.block_other = value[2];
+    model.drop_unsolicited = value[3];
+  endtask
+
+  task automatic set_age_tick(int value);
+    reg_write(REG_AGE_TICK, value);
+    model.age_tick = value;
+  endtask
+
+  // Counters of both directions against the model, then cleared
+  task automatic do_check_counters();
+    bit [31:0] value;
+    bit [1:0] response;
+    do_quiesce(20000);
+    service();
+    model.age_all(cycle);
+    for (int direction = 0; direction < 2; direction++) begin
+      for (int index = 0; index < 16; index++) begin
+        u_axil.read((direction == RX ? REG_COUNTERS_RX : REG_COUNTERS_TX) + 12'(4 * index), value, response);
+        model.compare_counter(direction, index, value, counter_names[index]);
+      end
+    end
+    for (int direction = 0; direction < 2; direction++) begin
+      for (int index = 0; index < 16; index++)
+        u_axil.write((direction == RX ? REG_COUNTERS_RX : REG_COUNTERS_TX) + 12'(4 * index), 32'h0, response);
+      model.clear_counters(direction);
+    end
+  endtask
+
+  // TRAFFIC
+  function automatic void send(int direction, frame f, bit [8:0] session, bit [1:0] verdict, bit [1:0] port,
+                               int gap = 0);
+    f.port = port;
+    f.number = next_number[direction];
+    next_number[direction]++;
+    if (direction == RX) begin
+      u_vd_rx_source.push(session, verdict, f.number);
+      u_mac_rx_source.push(f, gap);
+    end else begin
+      u_vd_tx_source.push(session, verdict, f.number);
+      u_core_tx_source.push(f, gap);
+    end
+  endfunction
+
+  function automatic bit inputs_idle();
+    return u_mac_rx_source.idle() && u_core_tx_source.idle();
+  endfunction
+
+  // Wait until sources are empty and every required frame has left
+  task automatic do_quiesce(int limit);
+    int cycles;
+    int calm;
+    cycles = 0;
+    calm = 0;
+    while (calm < 64) begin
+      @(posedge clk);
+      #1;
+      service();
+      if (inputs_idle() && model.outstanding(RX) == 0 && model.outstanding(TX) == 0
+          && !u_core_rx_sink.in_frame && !u_mac_tx_sink.in_frame)
+        calm++;
+      else
+        calm = 0;
+      if (++cycles > limit) begin
+        fail($sformatf("traffic did not drain within %0d cycles (%0d and %0d frames outstanding, %0d and %0d words unsent)",
+                       limit, model.outstanding(RX), model.outstanding(TX), u_mac_rx_source.pending_words(),
+                       u_core_tx_source.pending_words()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_inputs_idle(int limit);
+    int cycles;
+    cycles = 0;
+    while (!inputs_idle()) begin
+      @(posedge clk);
+      if (++cycles > limit) begin
+        fail("inputs never took the queued frames");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_active(logic level, int limit);
+    int cycles;
+    cycles = 0;
+    while (pwr_inspect_active !== level) begin
+      @(posedge clk);
+      if (++cycles > limit) begin
+        fail($sformatf("pwr_inspect_active never became %0d", level));
+        return;
+      end
+    end
+  endtask
+
+  // Endpoints of one session
+  function automatic void open_session(int session, bit [15:0] server_port, bit [1:0] verdict,
+                                       int direction = RX, bit vlan = 0);
+    flow_t flow;
+    flow = frame_builder::make_flow(session, server_port, vlan);
+    client[session] = new($sformatf("client %0d", session), flow, 1, 32'h1000_0100 + 32'(session) * 32'h0001_0000,
+                          32'h2000_0200 + 32'(session) * 32'h0001_0000);
+    server[session] = new($sformatf("server %0d", session), flow, 0, 32'h2000_0200 + 32'(session) * 32'h0001_0000,
+                          32'h1000_0100 + 32'(session) * 32'h0001_0000);
+    client_direction[session] = direction;
+    session_verdict[session] = verdict;
+    lose_next[session] = 0;
+  endfunction
+
+  function automatic void client_send(int session, frame f, int gap = 0);
+    send(client_direction[session], f, session, session_verdict[session], session[1:0], gap);
+  endfunction
+
+  function automatic void server_send(int session, frame f, int gap = 0);
+    send(1 - client_direction[session], f, session, session_verdict[session], session[1:0], gap);
+  endfunction
+
+  task automatic wait_segments(tcp_endpoint endpoint, int count, int limit = 4000);
+    int cycles;
+    cycles = 0;
+    while (endpoint.segments < count) begin
+      @(posedge clk);
+      if (++cycles > limit) begin
+        fail($sformatf("%s waited in vain for segment %0d", endpoint.name, count));
+        return;
+      end
+    end
+  endtask
+
+  // Read request, forwarded, and its response
+  task automatic exchange_read(int session, bit [15:0] transaction);
+    int client_count;
+    int server_count;
+    client_count = client[session].segments;
+    server_count = server[session].segments;
+    client_send(session, client[session].send(frame_builder::modbus_read_holding(transaction, 16'h0010, 16'd2)));
+    wait_segments(server[session], server_count + 1);
+    server_send(session, server[session].send(frame_builder::modbus_read_response(transaction, 2, transaction)));
+    wait_segments(client[session], client_count + 1);
+  endtask
+
+  // Blocked write answered by an exception reply
+  task automatic blocked_write(int session, bit [15:0] transaction);
+    int client_count;
+    client_count = client[session].segments;
+    client_send(session, client[session].send(frame_builder::modbus_write_single(transaction, 16'h0020, transaction)));
+    wait_segments(client[session], client_count + 1);
+  endtask
+
+  // COMMON START
+  task automatic start_up();
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    mbist_en = 1'b0;
+    u_core_rx_sink.name = "core_rx";
+    u_mac_tx_sink.name = "mac_tx";
+    repeat (8) @(posedge clk);
+    #2;
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    clearing = 1;
+    clearing_seen_low = 1;
+    wait_active(1'b1, 4000);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CTRL, CTRL_DEFAULT);
+    reg_expect(REG_STATUS, 32'h3, 32'h7f);
+    reg_expect(REG_MB_EXC_CODE, 32'h01);
+    reg_expect(REG_CIP_STATUS, 32'h0f);
+    reg_expect(REG_TCP_WINDOW, 32'h2000);
+    reg_expect(REG_AGE_TICK, 32'h000f_4240);
+  endtask
+
+  // TESTS
+  // PEAK WORKLOAD
+  task automatic test_workload();
+    int frames;
+    int allowed;
+    int answered;
+    longint window_start;
+    longint window_length;
+    int accepted;
+    frames = 176;
+    allowed = 0;
+    answered = 0;
+    model.deferrable_mode = 1;
+    deliver = 1;
+    for (int session = 256; session < 320; session++)
+      open_session(session, MODBUS_PORT, VERDICT_MONITOR);
+    running += 2;
+    fork
+      begin
+        for (int index = 0; index < frames; index++) begin
+          if (index % 2 == 0) begin
+            flow_t flow;
+            flow = frame_builder::make_flow(index / 2, MODBUS_PORT);
+            send(RX, frame_builder::build_tcp(flow, 1, 32'hc0de_0100 + 32'(index), 32'h5a5a_0000,
+                               frame_builder::modbus_write_single(16'(index), 16'h0040, 16'(index))),
+                 9'(index / 2), VERDICT_ENFORCE, 2'(index % 4));
+          end else begin
+            int session;
+            session = 256 + (allowed % 64);
+            allowed++;
+            client_send(session, client[session].send(frame_builder::modbus_write_single(16'(index), 16'h0041, 16'(index))));
+          end
+          while (u_mac_rx_source.pending_words() > 40)
+            @(posedge clk);
+        end
+        running--;
+      end
+      begin
+        while (answered < frames / 2) begin
+          @(posedge clk);
+          for (int session = 256; session < 320; session++) begin
+            while (server[session].payloads.size() > 0) begin
+              server_send(session, server[session].send(server[session].payloads.pop_front()));
+              answered++;
+            end
+          end
+        end
+        running--;
+      end
+    join_none
+    while (u_rx_monitor.frames_taken < 20 && cycle < 4000)
+      @(posedge clk);
+    window_start = cycle;
+    window_length = 17 * 120;
+    accepted = u_rx_monitor.frames_taken;
+    while (cycle < window_start + window_length)
+      @(posedge clk);
+    accepted = u_rx_monitor.frames_taken - accepted;
+    $display("FIGURE rx_frames_per_kcycle %0.2f", 1000.0 * accepted / window_length);
+    if (1000.0 * accepted / window_length < 47.6)
+      fail($sformatf("%0d frames taken in %0d cycles, below 47.6 per 1000", accepted, window_length));
+    wait_inputs_idle(20000);
+    while (answered < frames / 2 && cycle < window_start + 20000)
+      @(posedge clk);
+    check_counters();
+    model.final_check();
+    if (model.missing_deferrable[TX] > 0)
+      $display("workload: %0d replies deferred", model.missing_deferrable[TX]);
+  endtask
+
+  // TABLE OPERATION RATE
+  task automatic test_table_rate();
+    int requests;
+    int answered;
+    longint taken_at[$];
+    longint window_start;
+    longint window_length;
+    int inserts;
+    int match_count;
+    requests = 240;
+    answered = 0;
+    set_ctrl(CTRL_DEFAULT | CTRL_DROP_UNSOLICITED);
+    deliver = 1;
+    for (int session = 0; session < 64; session++)
+      open_session(session, MODBUS_PORT, VERDICT_MONITOR);
+    running += 2;
+    fork
+      begin
+        for (int index = 0; index < requests; index++) begin
+          int session;
+          bytes_t empty;
+          session = index % 64;
+          client_send(session, frame_builder::build_tcp(client[session].flow, 1, client[session].send_next, client[session].receive_next,
+                                         frame_builder::modbus_adu(16'(index), 8'h01, 8'd7, empty), TCP_ACK | TCP_PSH, 0, 0,
+                                         16'h4000, -1, -1, 0, 16'hfaf0, 64));
+          client[session].send_next += 8;
+          while (u_mac_rx_source.pending_words() > 48)
+            @(posedge clk);
+        end
+        running--;
+      end
+      begin
+        while (answered < requests) begin
+          @(posedge clk);
+          for (int session = 0; session < 64; session++) begin
+            while (server[session].payloads.size() > 0) begin
+              bytes_t request;
+              bytes_t status;
+              request = server[session].payloads.pop_front();
+              status.push_back(8'h5a);
+              server_send(session, frame_builder::build_tcp(server[session].flow, 0, server[session].send_next,
+                                             server[session].receive_next,
+                                             frame_builder::modbus_adu({request[0], request[1]}, 8'h01, 8'd7, status),
+                                             TCP_ACK | TCP_PSH, 0, 0, 16'h4000, -1, -1, 0, 16'hfaf0, 64));
+              server[session].send_next += 9;
+              answered++;
+            end
+          end
+        end
+        running--;
+      end
+    join_none
+    while (u_mac_tx_sink.first_cycle.size() + output_first[TX].size() < 40 && cycle < 20000)
+      @(posedge clk);
+    repeat (64) @(posedge clk);
+    window_start = cycle;
+    window_length = 16 * 40;
+    repeat (window_length) @(posedge clk);
+    wait_inputs_idle(20000);
+    while (answered < requests && cycle < window_start + 20000)
+      @(posedge clk);
+    quiesce(20000);
+    inserts = 0;
+    match_count = 0;
+    foreach (output_first[RX][index])
+      inserts += output_first[RX][index] >= window_start && output_first[RX][index] < window_start + window_length;
+    foreach (output_first[TX][index])
+      match_count += output_first[TX][index] >= window_start && output_first[TX][index] < window_start + window_length;
+    $display("FIGURE table_inserts_per_kcycle %0.2f", 1000.0 * inserts / window_length);
+    $display("FIGURE table_matches_per_kcycle %0.2f", 1000.0 * match_count / window_length);
+    if (1000.0 * inserts / window_length < 62.5 || 1000.0 * match_count / window_length < 62.5)
+      fail($sformatf("table took %0d inserts and %0d matches in %0d cycles, below one each 16 cycles",
+                     inserts, match_count, window_length));
+    check_counters();
+  endtask
+
+  // Background traffic: allowed reads, blocked writes on fresh sessions, verdict-only frames
+  int fresh_session;
+
+  function automatic void background_frame(int index, bit allow_blocked = 1);
+    int kind;
+    flow_t flow;
+    kind = $urandom_range(3);
+    if (!allow_blocked && kind == 1)
+      kind = 0;
+    case (kind)
+      0: begin
+        flow = frame_builder::make_flow(400 + index % 32, MODBUS_PORT);
+        send(RX, frame_builder::build_tcp(flow, 1, 32'h3000_0100 + 32'(index * 12), 32'h4000_0100,
+                           frame_builder::modbus_read_holding(16'(index), 16'h0001, 16'd1)),
+             9'(400 + index % 32), VERDICT_MONITOR, 2'(index % 4));
+      end
+      1: begin
+        fresh_session = (fresh_session + 1) % 200;
+        flow = frame_builder::make_flow(fresh_session, MODBUS_PORT);
+        send(RX, frame_builder::build_tcp(flow, 1, 32'hc0de_0100 + 32'(index), 32'h5a5a_0000,
+                           frame_builder::modbus_write_single(16'(index), 16'h0040, 16'(index))),
+             9'(fresh_session), VERDICT_ENFORCE, 2'(index % 4));
+      end
+      2: begin
+        flow = frame_builder::make_flow(440 + index % 8, 16'd80);
+        send(RX, frame_builder::build_tcp(flow, 1, 32'h5000_0000 + 32'(index * 100), 32'h6000_0000,
+                           frame_builder::modbus_read_holding(16'(index), 16'h0001, 16'(index))),
+             9'(440 + index % 8), $urandom_range(1) ? VERDICT_FORWARD : VERDICT_DROP, 2'(index % 4));
+      end
+      default: begin
+        send(RX, frame_builder::build_other(index, 16'h0806, 60 + 4 * $urandom_range(8)), 9'(450), VERDICT_FORWARD, 2'(index % 4));
+      end
+    endcase
+    flow = frame_builder::make_flow(460 + index % 16, 16'd443);
+    send(TX, frame_builder::build_tcp(flow, 0, 32'h7000_0100 + 32'(index * 40), 32'h7100_0100, frame_builder::modbus_read_response(16'(index), 8, index)),
+         9'(460 + index % 16), index % 3 == 0 ? VERDICT_FORWARD : VERDICT_MONITOR, 2'(index % 4));
+  endfunction
+
+  int running;   // forked traffic processes still going
+
+  task automatic start_background(int count, int pace);
+    running++;
+    fork
+      begin
+        run_background(count, pace);
+        running--;
+      end
+    join_none
+  endtask
+
+  task automatic wait_running();
+    while (running > 0 && cycle < watchdog_cycles)
+      @(posedge clk);
+  endtask
+
+  task automatic run_background(int count, int pace);
+    for (int index = 0; index < count; index++) begin
+      background_frame(index + 1000 * seed);
+      repeat ($urandom_range(pace)) @(posedge clk);
+      while (u_mac_rx_source.pending_words() > 60)
+        @(posedge clk);
+    end
+  endtask
+
+  // RESETS, EACH ALONE
+  task automatic test_resets();
+    bit [31:0] value;
+    bit [1:0] response;
+    flow_t flow;
+    // rst_n in mid-frame, with tags taken ahead
+    start_background(60, 6);
+    repeat (300) @(posedge clk);
+    while (!(mac_rx_tvalid && mac_rx_tready && !mac_rx_tuser[3]))
+      @(posedge clk);
+    #2;
+    service();
+    rst_n = 1'b0;
+    model.drop_all_expectations();
+    model.clear_state();
+    model.clear_counters(RX);
+    model.clear_counters(TX);
+    repeat (5) @(posedge clk);
+    #2;
+    rst_n = 1'b1;
+    clearing = 1;
+    clearing_seen_low = 1;
+    wait_running();
+    quiesce(20000);
+    check_counters();
+
+    // Blocked write offered in the first cycle after rst_n
+    #2;
+    rst_n = 1'b0;
+    model.clear_state();
+    model.clear_counters(RX);
+    model.clear_counters(TX);
+    repeat (4) @(posedge clk);
+    #2;
+    rst_n = 1'b1;
+    clearing = 1;
+    clearing_seen_low = 1;
+    flow = frame_builder::make_flow(300, MODBUS_PORT);
+    send(RX, frame_builder::build_tcp(flow, 1, 32'h1111_0100, 32'h2222_0000, frame_builder::modbus_write_single(16'h0bad, 16'h0001, 16'h0002)),
+         9'd300, VERDICT_ENFORCE, 2'd1);
+    quiesce(20000);
+    if (model.matched_frames[RX] > 0 && core_rx_tvalid)
+      fail("frame on core_rx after the blocked write");
+    check_counters();
+
+    // axil_rst_n alone in mid-traffic, with a read in its first cycle
+    reg_write(REG_MB_EXC_CODE, 32'h04);
+    reg_write(REG_TCP_WINDOW, 32'h1234);
+    set_ctrl(CTRL_DEFAULT | CTRL_BLOCK_OTHER);
+    start_background(30, 4);
+    repeat (200) @(posedge axil_clk);
+    #2;
+    axil_rst_n = 1'b0;
+    repeat (3) @(posedge axil_clk);
+    #2;
+    axil_rst_n = 1'b1;
+    u_axil.read(REG_ID, value, response);
+    if (value != ID_VALUE || response != 0)
+      fail($sformatf("first read after axil_rst_n returned %08x, response %0d", value, response));
+    wait_running();
+    quiesce(20000);
+    model.set_defaults();
+    reg_expect(REG_CTRL, CTRL_DEFAULT);
+    reg_expect(REG_MB_EXC_CODE, 32'h01);
+    reg_expect(REG_TCP_WINDOW, 32'h2000);
+    flow = frame_builder::make_flow(301, MODBUS_PORT);
+    send(RX, frame_builder::build_tcp(flow, 1, 32'h1111_0100, 32'h2222_0000, frame_builder::modbus_write_single(16'h0bae, 16'h0001, 16'h0002)),
+         9'd301, VERDICT_ENFORCE, 2'd2);
+    check_counters();
+
+    // Register slave rules
+    u_axil.read(12'h400, value, response);
+    if (response != 2'b10 || value != 0)
+      fail($sformatf("read outside the map returned %08x, response %0d", value, response));
+    u_axil.write(12'h404, 32'h1, response);
+    if (response != 2'b10)
+      fail($sformatf("write outside the map answered %0d", response));
+    reg_write(REG_TCP_WINDOW, 32'h0000_abcd, 4'b0001, 1);
+    reg_expect(REG_TCP_WINDOW, 32'h0000_20cd);
+    reg_write(REG_TCP_WINDOW, 32'h0000_2000, 4'hf, 2);
+    reg_expect(REG_TCP_WINDOW + 12'h2, 32'h0000_2000);
+
+    // Partition reset in mid-traffic
+    start_background(60, 6);
+    repeat (250) @(posedge clk);
+    service();
+    lost_start = cycle;
+    lost_end = -1;
+    model.make_pending_optional(RX, 1, 1, RX);
+    model.make_pending_optional(TX, 1, 1, TX);
+    clearing = 1;
+    clearing_seen_low = 0;
+    reg_write(REG_CTRL, CTRL_DEFAULT | CTRL_INSPECT_RESET);
+    repeat (4) @(posedge axil_clk);
+    reg_write(REG_CTRL, CTRL_DEFAULT);
+    wait_active(1'b0, 100);
+    wait_active(1'b1, 4000);
+    model.clear_state();
+    wait_running();
+    quiesce(20000);
+    check_counters();
+    lost_start = -1;
+    flow = frame_builder::make_flow(302, MODBUS_PORT);
+    send(RX, frame_builder::build_tcp(flow, 1, 32'h1111_0100, 32'h2222_0000, frame_builder::modbus_write_single(16'h0baf, 16'h0001, 16'h0002)),
+         9'd302, VERDICT_ENFORCE, 2'd3);
+    check_counters();
+  endtask
+
+  // POWER SEQUENCES WITH TAGS ON EVERY FRAME
+  task automatic test_power();
+    bit [31:0] value;
+    track_uncertain = 1;
+    start_background(240, 8);
+    repeat (400) @(posedge clk);
+    u_power.power_down();
+    reg_expect(REG_STATUS, 32'h4, 32'h7);
+    repeat (600) @(posedge clk);
+    u_power.power_up();
+    model.clear_state();
+    repeat (600) @(posedge clk);
+
+    // Rail failure without the handshake
+    service();
+    lost_start = cycle;
+    lost_end = cycle + 40;
+    model.make_pending_optional(RX, 1, 1, RX);
+    model.make_pending_optional(TX, 1, 1, TX);
+    u_power.rail_failure();
+    wait_active(1'b0, 100);
+    lost_end = cycle + 8;
+    repeat (300) @(posedge clk);
+    reg_expect(REG_STATUS, 32'h40, 32'h41);
+    u_power.request_bypass(1'b1);
+    u_power.wait_release(1'b1, "pwr_rail_release never rose after the rail fault");
+    repeat (50) @(posedge clk);
+    u_power.power_up();
+    model.clear_state();
+    reg_write(REG_FAULT_CLEAR, 32'h1);
+    reg_expect(REG_STATUS, 32'h01, 32'h41);
+    wait_running();
+    quiesce(20000);
+    lost_start = -1;
+    check_counters();
+    track_uncertain = 0;
+    for (int index = 0; index < 8; index++)
+      background_frame(5000 + index);
+    quiesce(20000);
+  endtask
+
+  // MALFORMED, FRAGMENTED AND SHORT FRAMES, EACH FOLLOWED AT ONCE BY A NORMAL ONE
+  task automatic test_malformed();
+    flow_t flow;
+    bytes_t adu;
+    bytes_t empty;
+    frame f;
+    flow = frame_builder::make_flow(10, MODBUS_PORT);
+    for (int kind = 0; kind < 12; kind++) begin
+      case (kind)
+        0: begin
+          f = frame_builder::build_tcp(flow, 1, 32'h1000_0100, 32'h2000_0100, frame_builder::modbus_write_single(16'h10, 16'h1, 16'h2));
+          f.data = f.data[0:59];
+        end
+        1: f = frame_builder::build_tcp(flow, 1, 32'h1000_0100, 32'h2000_0100, frame_builder::modbus_write_single(16'h11, 16'h1, 16'h2),
+                         TCP_ACK | TCP_PSH, 0, 0, 16'h2000);
+        2: f = frame_builder::build_tcp(flow, 1, 32'h1000_0100, 32'h2000_0100, frame_builder::modbus_read_holding(16'h12, 16'h1, 16'h2),
+                         TCP_ACK | TCP_PSH, 0, 0, 16'h0010);
+        3: f = frame_builder::build_tcp(flow, 1, 32'h1000_0100, 32'h2000_0100, frame_builder::modbus_read_holding(16'h13, 16'h1, 16'h2),
+                         TCP_ACK | TCP_PSH, 0, 0, 16'h4000, 4);
+        4: f = frame_builder::build_tcp(flow, 1, 32'h1000_0100, 32'h2000_0100, frame_builder::modbus_read_holding(16'h14, 16'h1, 16'h2),
+                         TCP_ACK | TCP_PSH, 0, 0, 16'h4000, -1, 4);
+        5: begin
+          adu = frame_builder::modbus_read_holding(16'h15, 16'h1, 16'h2);
+          adu[5] = adu[5] + 1;
+          f = frame_builder::build_tcp(flow, 1, 32'h1000_0100, 32'h2000_0100, adu);
+        end
+        6: begin
+          adu = frame_builder::modbus_read_holding(16'h16, 16'h1, 16'h2);
+          adu[3] = 8'h01;
+          f = frame_builder::build_tcp(flow, 1, 32'h1000_0100, 32'h2000_0100, adu);
+        end
+        7: begin
+          adu = frame_builder::modbus_read_holding(16'h17, 16'h1, 16'h2);
+          adu = {adu, frame_builder::modbus_write_single(16'h18, 16'h1, 16'h2)};
+          f = frame_builder::build_tcp(flow, 1, 32'h1000_0100, 32'h2000_0100, adu);
+        end
+        8: f = frame_builder::build_tcp(frame_builder::make_flow(11, CIP_PORT), 1, 32'h1000_0100, 32'h2000_0100,
+                         frame_builder::cip_unconnected(32'h1234, 64'h1, frame_builder::cip_request_body(8'h4c, 2, 1), 2));
+        9: begin
+          f = frame_builder::build_tcp(frame_builder::make_flow(12, 16'd80), 1, 32'h1000_0100, 32'h2000_0100, empty, TCP_ACK, 10);
+          f.data = f.data[0:59];
+        end
+        10: f = frame_builder::build_tcp(flow, 1, 32'h1000_0100, 32'h2000_0100, frame_builder::modbus_read_holding(16'h1a, 16'h1, 16'h2),
+                          TCP_ACK | TCP_PSH, 0, 0, 16'h2000, -1, -1, 0, 16'hfaf0, 60);
+        default: begin
+          adu = frame_builder::modbus_read_holding(16'h1b, 16'h1, 16'h2);
+          f = frame_builder::build_tcp(flow, 1, 32'h1000_0100, 32'h2000_0100, adu[0:6]);
+        end
+      endcase
+      send(RX, f, 9'(10 + kind), VERDICT_ENFORCE, 2'(kind % 4));
+      send(RX, frame_builder::build_tcp(frame_builder::make_flow(40 + kind, MODBUS_PORT), 1, 32'h1000_0100, 32'h2000_0100,
+                         frame_builder::modbus_read_holding(16'h20, 16'h1, 16'h2)), 9'(40 + kind), VERDICT_ENFORCE, 2'(kind % 4));
+      quiesce(4000);
+    end
+
+    // Other frames pass inspected and unchanged
+    send(RX, frame_builder::build_other(1, 16'h0806, 64), 9'd60, VERDICT_ENFORCE, 2'd0);
+    send(RX, frame_builder::build_other(2, 16'h0800, 72), 9'd61, VERDICT_MONITOR, 2'd1);
+    send(RX, frame_builder::build_tcp(frame_builder::make_flow(62, 16'd80, 1), 1, 32'h1000_0100, 32'h2000_0100, empty, TCP_ACK, 2, 3), 9'd62,
+         VERDICT_ENFORCE, 2'd2);
+    send(RX, frame_builder::build_tcp(frame_builder::make_flow(63, MODBUS_PORT, 1), 1, 32'h1000_0100, 32'h2000_0100,
+                       frame_builder::modbus_write_single(16'h30, 16'h1, 16'h2), TCP_ACK | TCP_PSH, 1, 2), 9'd63, VERDICT_ENFORCE, 2'd3);
+    quiesce(4000);
+
+    // Error flag on a write that would have been blocked, then the same write without it
+    open_session(70, MODBUS_PORT, VERDICT_ENFORCE);
+    deliver = 1;
+    exchange_read(70, 16'h0701);
+    f = client[70].send(frame_builder::modbus_write_single(16'h0702, 16'h1, 16'h2));
+    f.error = 1;
+    client_send(70, f);
+    quiesce(4000);
+    if (client[70].segments != 1)
+      fail("a write with the error flag was answered");
+    client[70].send_next -= 12;
+    blocked_write(70, 16'h0702);
+    f = client[70].send(frame_builder::modbus_read_holding(16'h0703, 16'h1, 16'h1));
+    f.error = 1;
+    client_send(70, f);
+    quiesce(4000);
+    check_counters();
+  endtask
+
+  // MEMORY BIST
+  task automatic test_mbist();
+    bit [31:0] value;
+    start_background(40, 6);
+    repeat (300) @(posedge clk);
+    #3.3;
+    mbist_en = 1'b1;
+    repeat (40) @(posedge clk);
+    mbist_window = 1;
+    while (mbist_done !== 1'b1 && cycle < 300000)
+      @(posedge clk);
+    if (mbist_fail !== 1'b0)
+      fail("memory BIST failed with the domain on");
+    reg_expect(REG_STATUS, 32'h10, 32'h38);
+    reg_expect(REG_BIST_RESULT, 32'h0, 32'h3fff);
+    model.clear_state();
+    mbist_window = 0;
+    #2.1;
+    mbist_en = 1'b0;
+    repeat (10) @(posedge clk);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+      fail("mbist_done or mbist_fail still set after mbist_en fell");
+    wait_running();
+    quiesce(20000);
+    check_counters();
+
+    // Domain off: the switched memories are untested
+    track_uncertain = 1;
+    u_power.power_down();
+    start_background(20, 6);
+    repeat (100) @(posedge clk);
+    #1.1;
+    mbist_en = 1'b1;
+    repeat (40) @(posedge clk);
+    mbist_window = 1;
+    while (mbist_done !== 1'b1 && cycle < 600000)
+      @(posedge clk);
+    if (mbist_fail !== 1'b1)
+      fail("mbist_fail is not 1 after BIST with the domain off");
+    reg_expect(REG_BIST_RESULT, 32'h2000, 32'h2000);
+    mbist_window = 0;
+    #2.1;
+    mbist_en = 1'b0;
+    wait_running();
+    quiesce(20000);
+    u_power.power_up();
+    model.clear_state();
+    track_uncertain = 0;
+    for (int index = 0; index < 12; index++)
+      background_frame(7000 + index);
+    quiesce(20000);
+    check_counters();
+  endtask
+
+  // TCP SESSION THROUGH BLOCKED WRITES
+  task automatic test_tcp();
+    int session;
+    frame lost;
+    bit [31:0] lost_seq;
+    bytes_t lost_payload;
+    frame blocked;
+    bit [31:0] blocked_seq;
+    bytes_t blocked_payload;
+    int count;
+    deliver = 1;
+    session = 20;
+    open_session(session, MODBUS_PORT, VERDICT_ENFORCE);
+    exchange_read(session, 16'h0100);
+    blocked_write(session, 16'h0101);
+    exchange_read(session, 16'h0102);
+    exchange_read(session, 16'h0103);
+
+    // Lost read, blocked write, old ACK, retransmissions
+    lost_seq = client[session].send_next;
+    lost_payload = frame_builder::modbus_read_holding(16'h0104, 16'h0002, 16'd3);
+    lose_next[session] = 1;
+    client_send(session, client[session].send(lost_payload));
+    quiesce(4000);
+    blocked_seq = client[session].send_next;
+    blocked_payload = frame_builder::modbus_write_single(16'h0105, 16'h0030, 16'h5555);
+    blocked_write(session, 16'h0105);
+    server_send(session, server[session].acknowledge(server[session].receive_next));
+    quiesce(4000);
+    count = server[session].segments;
+    client_send(session, client[session].resend(lost_seq, lost_payload, client[session].receive_next));
+    wait_segments(server[session], count + 1);
+    count = client[session].segments;
+    client_send(session, client[session].resend(blocked_seq, blocked_payload, client[session].receive_next));
+    wait_segments(client[session], count + 1);
+    count = client[session].segments;
+    server_send(session, server[session].send(frame_builder::modbus_read_response(16'h0104, 3, 4)));
+    wait_segments(client[session], count + 1);
+    exchange_read(session, 16'h0106);
+    blocked_write(session, 16'h0107);
+    exchange_read(session, 16'h0108);
+    blocked_write(session, 16'h0109);
+    exchange_read(session, 16'h010a);
+
+    // Back-to-back writes of one session, forwarded on a monitored session
+    open_session(21, MODBUS_PORT, VERDICT_MONITOR);
+    exchange_read(21, 16'h0200);
+    client_send(21, client[21].send(frame_builder::modbus_write_single(16'h0201, 16'h1, 16'h1)));
+    client_send(21, client[21].send(frame_builder::modbus_write_single(16'h0202, 16'h1, 16'h2)));
+    quiesce(4000);
+
+    // Server response racing a blocked write's reply
+    for (int offset = -40; offset <= 40; offset += 8) begin
+      session = 100 + (offset + 40) / 8;
+      open_session(session, MODBUS_PORT, VERDICT_ENFORCE);
+      exchange_read(session, 16'h0300);
+      count = server[session].segments;
+      client_send(session, client[session].send(frame_builder::modbus_read_holding(16'h0301, 16'h0001, 16'd1)));
+      wait_segments(server[session], count + 1);
+      quiesce(4000);
+      model.racing[session] = 1;
+      fork
+        begin
+          if (offset < 0)
+            repeat (-offset) @(posedge clk);
+          client_send(session, client[session].send(frame_builder::modbus_write_single(16'h0302, 16'h1, 16'h2)));
+        end
+        begin
+          if (offset > 0)
+            repeat (offset) @(posedge clk);
+          server_send(session, server[session].send(frame_builder::modbus_read_response(16'h0301, 1, 9)));
+        end
+      join
+      quiesce(4000);
+      exchange_read(session, 16'h0303);
+    end
+    check_counters();
+  endtask
+
+  // PENDING TABLE: RETRANSMISSIONS, EVICTIONS, EXPIRY
+  task automatic test_pending();
+    int session;
+    frame response;
+    int count;
+    longint inserted_first;
+    longint inserted_second;
+    set_ctrl(CTRL_DEFAULT | CTRL_DROP_UNSOLICITED);
+    set_age_tick(100);
+    deliver = 1;
+    session = 30;
+    open_session(session, MODBUS_PORT, VERDICT_MONITOR);
+    exchange_read(session, 16'h0001);
+
+    // Retransmitted response after a hit
+    count = server[session].segments;
+    client_send(session, client[session].send(frame_builder::modbus_read_holding(16'h0002, 16'h1, 16'd2)));
+    wait_segments(server[session], count + 1);
+    response = server[session].send(frame_builder::modbus_read_response(16'h0002, 2, 5));
+    server_send(session, response);
+    quiesce(4000);
+    server_send(session, response.copy());
+    quiesce(4000);
+
+    // Unknown transaction, wrong function code, exception response
+    server_send(session, server[session].send(frame_builder::modbus_read_response(16'h0777, 1, 1)));
+    client_send(session, client[session].send(frame_builder::modbus_read_holding(16'h0003, 16'h1, 16'd1)));
+    quiesce(4000);
+    server_send(session, server[session].send(frame_builder::modbus_adu(16'h0003, 8'h01, 8'h83, '{8'h02})));
+    quiesce(4000);
+
+    // Nine requests on one row: the oldest is evicted
+    open_session(31, MODBUS_PORT, VERDICT_MONITOR);
+    for (int index = 0; index < 9; index++)
+      client_send(31, client[31].send(frame_builder::modbus_read_holding(16'(16'h0900 + index), 16'h1, 16'd1)));
+    quiesce(4000);
+    server_send(31, server[31].send(frame_builder::modbus_read_response(16'h0900, 1, 1)));
+    server_send(31, server[31].send(frame_builder::modbus_read_response(16'h0908, 1, 1)));
+    quiesce(4000);
+    check_counters();
+
+    // Responses just before and just after expiry
+    open_session(32, MODBUS_PORT, VERDICT_MONITOR);
+    client_send(32, client[32].send(frame_builder::modbus_read_holding(16'h0a01, 16'h1, 16'd1)));
+    client_send(32, client[32].send(frame_builder::modbus_read_holding(16'h0a02, 16'h1, 16'd1)));
+    quiesce(4000);
+    inserted_first = u_rx_monitor.last_first_cycle - 17;
+    inserted_second = u_rx_monitor.last_first_cycle + 15;
+    while (cycle < inserted_first + 29 * AGE_PASS - 140)
+      @(posedge clk);
+    server_send(32, server[32].send(frame_builder::modbus_read_response(16'h0a01, 1, 1)));
+    while (cycle < inserted_second + 30 * AGE_PASS + 100)
+      @(posedge clk);
+    server_send(32, server[32].send(frame_builder::modbus_read_response(16'h0a02, 1, 2)));
+    quiesce(4000);
+    check_counters();
+  endtask
+
+  // ETHERNET/IP AND CIP
+  task automatic test_cip();
+    int session;
+    int count;
+    bytes_t reply_data;
+    deliver = 1;
+
+    // Unconnected read, then a blocked Write Tag
+    session = 40;
+    open_session(session, CIP_PORT, VERDICT_ENFORCE);
+    count = server[session].segments;
+    client_send(session, client[session].send(frame_builder::cip_unconnected(32'h0001_0002, 64'h1111_2222_3333_0044,
+                                                              frame_builder::cip_request_body(8'h4c, 2, 1))));
+    wait_segments(server[session], count + 1);
+    reply_data = '{8'hc3, 8'h00, 8'h2a, 8'h00};
+    server_send(session, server[session].send(frame_builder::cip_unconnected(32'h0001_0002, 64'h1111_2222_3333_0044,
+                                                              frame_builder::cip_reply_body(8'h4c, 8'h00, reply_data))));
+    wait_segments(client[session], 1);
+    count = client[session].segments;
+    client_send(session, client[session].send(frame_builder::cip_unconnected(32'h0001_0002, 64'h1111_2222_3333_0055,
+                                                              frame_builder::cip_request_body(8'h4d, 6, 2))));
+    wait_segments(client[session], count + 1);
+    quiesce(4000);
+
+    // Forward_Open reply teaches the T-to-O ID, then a connected write is blocked
+    session = 41;
+    open_session(session, CIP_PORT, VERDICT_ENFORCE, RX, 1);
+    count = server[session].segments;
+    client_send(session, client[session].send(frame_builder::cip_unconnected(32'h0002_0003, 64'h0000_0000_0000_0a0b,
+                                                              frame_builder::cip_request_body(8'h54, 30, 3))));
+    wait_segments(server[session], count + 1);
+    server_send(session, server[session].send(frame_builder::cip_unconnected(32'h0002_0003, 64'h0000_0000_0000_0a0b,
+                frame_builder::cip_reply_body(8'h54, 8'h00, frame_builder::forward_open_reply_data(32'h1a2b_3c4d, 32'h00ff_0102)))));
+    wait_segments(client[session], 1);
+    count = client[session].segments;
+    client_send(session, client[session].send(frame_builder::cip_connected(32'h0002_0003, 32'h1a2b_3c4d, 16'd7,
+                                                            frame_builder::cip_request_body(8'h4d, 4, 4))));
+    wait_segments(client[session], count + 1);
+    quiesce(4000);
+
+    // Connected traffic from the target teaches the ID
+    session = 42;
+    open_session(session, CIP_PORT, VERDICT_ENFORCE);
+    count = server[session].segments;
+    client_send(session, client[session].send(frame_builder::cip_connected(32'h0003_0004, 32'h2222_0001, 16'd5,
+                                                            frame_builder::cip_request_body(8'h4c, 2, 5))));
+    wait_segments(server[session], count + 1);
+    server_send(session, server[session].send(frame_builder::cip_connected(32'h0003_0004, 32'h00aa_0055, 16'd5,
+                                                            frame_builder::cip_reply_body(8'h4c, 8'h00, reply_data))));
+    wait_segments(client[session], 1);
+    count = client[session].segments;
+    client_send(session, client[session].send(frame_builder::cip_connected(32'h0003_0004, 32'h2222_0001, 16'd6,
+                                                            frame_builder::cip_request_body(8'h53, 4, 6))));
+    wait_segments(client[session], count + 1);
+    quiesce(4000);
+
+    // RegisterSession is of the read class; another service blocked with BLOCK_OTHER
+    session = 43;
+    open_session(session, CIP_PORT, VERDICT_ENFORCE);
+    count = server[session].segments;
+    client_send(session, client[session].send(frame_builder::cip_encapsulation(CMD_REGISTER_SESSION, 32'h0, 64'h5,
+                                                                '{8'h01, 8'h00, 8'h00, 8'h00})));
+    wait_segments(server[session], count + 1);
+    quiesce(4000);
+    set_ctrl(CTRL_DEFAULT | CTRL_BLOCK_OTHER);
+    reg_write(REG_CIP_STATUS, 32'h08);
+    model.cip_status = 8'h08;
+    count = client[session].segments;
+    client_send(session, client[session].send(frame_builder::cip_unconnected(32'h0004_0005, 64'h66, frame_builder::cip_request_body(8'h4b, 2, 7))));
+    wait_segments(client[session], count + 1);
+    quiesce(4000);
+    set_ctrl(CTRL_DEFAULT);
+
+    // Modbus disabled: port 502 passes as other TCP
+    set_ctrl(32'h2);
+    open_session(44, MODBUS_PORT, VERDICT_ENFORCE);
+    count = server[44].segments;
+    client_send(44, client[44].send(frame_builder::modbus_write_single(16'h0001, 16'h1, 16'h2)));
+    wait_segments(server[44], count + 1);
+    set_ctrl(CTRL_DEFAULT);
+    check_counters();
+  endtask
+
+  // RANDOM MIX OF SESSIONS WITH OUT-OF-ORDER RESPONSES
+  task automatic mix_session(int session, int rounds);
+    bit enforce;
+    bit cip;
+    enforce = session_verdict[session] == VERDICT_ENFORCE;
+    cip = client[session].flow.server_port == CIP_PORT;
+    for (int round = 0; round < rounds; round++) begin
+      int outstanding;
+      int client_count;
+      int server_count;
+      bit [15:0] keys[$];
+      bit [7:0] services[$];
+      outstanding = enforce ? 1 : 1 + $urandom_range(3);
+      client_count = client[session].segments;
+      server_count = server[session].segments;
+      for (int index = 0; index < outstanding; index++) begin
+        bit write;
+        bit [15:0] key;
+        write = enforce ? (round % 2 == 1) : $urandom_range(1);
+        key = 16'(session * 64 + round * 4 + index);
+        keys.push_back(key);
+        if (cip) begin
+          services.push_back(write ? 8'h4d : 8'h4c);
+          client_send(session, client[session].send(frame_builder::cip_unconnected(32'(session), {48'h0, key},
+                                                                    frame_builder::cip_request_body(services[$], $urandom_range(12), index))));
+        end else if (write) begin
+          services.push_back(8'd6);
+          client_send(session, client[session].send(frame_builder::modbus_write_single(key, 16'h0010, key)));
+        end else begin
+          services.push_back(8'd3);
+          client_send(session, client[session].send(frame_builder::modbus_read_holding(key, 16'h0010, 16'(1 + $urandom_range(40)))));
+        end
+      end
+      if (enforce && round % 2 == 1) begin
+        wait_segments(client[session], client_count + 1, 20000);
+        continue;
+      end
+      wait_segments(server[session], server_count + outstanding, 20000);
+      repeat ($urandom_range(30)) @(posedge clk);
+      keys.shuffle();
+      foreach (keys[index]) begin
+        if (cip) begin
+          bytes_t reply_data;
+          reply_data = '{8'hc3, 8'h00, 8'(index), 8'h00};
+          server_send(session, server[session].send(frame_builder::cip_unconnected(32'(session), {48'h0, keys[index]},
+                                                                    frame_builder::cip_reply_body(8'h4c, 8'h00, reply_data))));
+        end else begin
+          server_send(session, server[session].send(frame_builder::modbus_read_response(keys[index], 1 + $urandom_range(30), index)));
+        end
+        repeat ($urandom_range(8)) @(posedge clk);
+      end
+      wait_segments(client[session], client_count + outstanding, 20000);
+    end
+  endtask
+
+  task automatic test_mix();
+    int backpressure;
+    if (!$value$plusargs("backpressure=%d", backpressure))
+      backpressure = 0;
+    if (backpressure > 0) begin
+      u_core_rx_sink.ready_percent = 100 - backpressure;
+      u_mac_tx_sink.ready_percent = 100 - backpressure;
+      u_mac_rx_source.idle_percent = backpressure / 3;
+      u_core_tx_source.idle_percent = backpressure / 3;
+    end
+    deliver = 1;
+    for (int index = 0; index < 16; index++) begin
+      int session;
+      session = 128 + 8 * index + $urandom_range(7);
+      open_session(session, index % 3 == 2 ? CIP_PORT : MODBUS_PORT,
+                   index % 2 == 0 ? VERDICT_ENFORCE : VERDICT_MONITOR, index % 4 == 3 ? TX : RX, index % 5 == 4);
+    end
+    foreach (client[session]) begin
+      automatic int this_session = session;
+      running++;
+      fork
+        begin
+          mix_session(this_session, 6);
+          running--;
+        end
+      join_none
+    end
+    start_background(60, 40);
+    wait_running();
+    quiesce(20000);
+    check_counters();
+  endtask
+
+  initial begin
+    errors = 0;
+    latency_max = 0;
+    lost_start = -1;
+    lost_end = -1;
+    last_active = 1'bx;
+    model = new();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "table_rate": test_table_rate();
+      "resets": test_resets();
+      "power": test_power();
+      "malformed": test_malformed();
+      "mbist": test_mbist();
+      "tcp": test_tcp();
+      "pending": test_pending();
+      "cip": test_cip();
+      "mix": test_mix();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+endmodule
