@@ -487,7 +487,8 @@ C- test of every memory whose domain is on, then resets the buffer pointers,
 reruns the clear and raises ``mbist_done``. ``mbist_fail`` is 1 if any memory
 failed, or if the switched domain was off (its memories are then untested).
 ``mbist_en`` falling clears both outputs and resumes traffic. The inputs stop
-at a frame boundary, so no frame is cut.
+at a frame boundary, so no frame is cut, and frames taken before they stop are
+inspected as usual (``pwr_inspect_active`` stays 1 until then).
 
 In scan shift (``test_mode`` = 1) the clamps are open, the switched clock runs
 and the partition's reset follows ``rst_n``.

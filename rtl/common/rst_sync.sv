@@ -19,7 +19,8 @@ module rst_sync (
     end
   end
 
-  // Scan takes the reset straight from the pin so that the tester controls it.
-  assign rst_n_out = test_mode ? rst_n_in : held;
+  // Scan takes the reset straight from the pin so that the tester controls it. test_mode only opens
+  // an OR gate, so a change of it can release the reset but never pulse it.
+  assign rst_n_out = rst_n_in && (held || test_mode);
 
 endmodule

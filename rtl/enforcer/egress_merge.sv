@@ -68,13 +68,28 @@ module egress_merge (
   logic        head_first;
   logic        head_last;
   logic [3:0]  head_roles;
+  logic        head_aged;
   logic        head_ripe;
 
-  assign head_data  = queue_data[queue_read];
-  assign head_first = queue_first[queue_read];
-  assign head_last  = queue_last[queue_read];
-  assign head_roles = queue_roles[queue_read];
-  assign head_ripe  = (queue_count >= 3'd2) || ((queue_count == 3'd1) && head_last && queue_aged[queue_read]);
+  // The head is selected by comparing the pointer, so no read reaches past the fifth entry.
+  always_comb begin
+    head_data  = queue_data[0];
+    head_first = queue_first[0];
+    head_last  = queue_last[0];
+    head_roles = queue_roles[0];
+    head_aged  = queue_aged[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (queue_read == 3'(i)) begin
+        head_data  = queue_data[i];
+        head_first = queue_first[i];
+        head_last  = queue_last[i];
+        head_roles = queue_roles[i];
+        head_aged  = queue_aged[i];
+      end
+    end
+  end
+
+  assign head_ripe  = (queue_count >= 3'd2) || ((queue_count == 3'd1) && head_last && head_aged);
   assign read_issue = read_ready && ((queue_count + {2'd0, issued} + {2'd0, rd_valid}) <= 3'(DEPTH - 1));
 
   function automatic logic [2:0] next_slot(input logic [2:0] slot);
@@ -95,12 +110,11 @@ module egress_merge (
       queue_count <= queue_count + {2'd0, rd_valid} - {2'd0, pop};
 
       for (int i = 0; i < DEPTH; i++) begin
-        queue_aged[i] <= 1'b1;
+        queue_aged[i] <= !(rd_valid && (queue_write == 3'(i)));
       end
 
       if (rd_valid) begin
-        queue_aged[queue_write] <= 1'b0;
-        queue_write             <= next_slot(queue_write);
+        queue_write <= next_slot(queue_write);
       end
 
       if (pop) begin
@@ -110,11 +124,13 @@ module egress_merge (
   end
 
   always_ff @(posedge clk) begin
-    if (rd_valid) begin
-      queue_data[queue_write]  <= rd_data;
-      queue_first[queue_write] <= rd_first;
-      queue_last[queue_write]  <= rd_last;
-      queue_roles[queue_write] <= rd_roles;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (rd_valid && (queue_write == 3'(i))) begin
+        queue_data[i]  <= rd_data;
+        queue_first[i] <= rd_first;
+        queue_last[i]  <= rd_last;
+        queue_roles[i] <= rd_roles;
+      end
     end
   end
 
@@ -192,46 +208,50 @@ module egress_merge (
   end
 
   // REPLY QUEUE
-  logic [31:0] reply_data [2];
-  logic [3:0]  reply_keep [2];
-  logic        reply_last [2];
-  logic [1:0]  reply_port [2];
-  logic [3:0]  reply_frame[2];
-  logic        reply_write;
-  logic        reply_read;
-  logic [1:0]  reply_count;
-  logic        reply_accept;
-  logic        reply_pop;
-  logic [1:0]  reply_count_next;
+  // Every word that arrives with rep_valid is taken, since rep_ready only throttles the partition.
+  // After the edge that registers rep_ready low, up to three more words arrive (the partition's input
+  // register, its builder and its output register), so rep_ready is 1 only while at most
+  // REPLY_DEPTH - 3 words are held.
+  localparam int REPLY_DEPTH = 4;
 
-  assign reply_accept     = rep_valid && rep_ready;
-  assign reply_count_next = lose_decisions ? 2'd0 : reply_count + {1'b0, reply_accept} - {1'b0, reply_pop};
+  logic [31:0] reply_data [REPLY_DEPTH];
+  logic [3:0]  reply_keep [REPLY_DEPTH];
+  logic        reply_last [REPLY_DEPTH];
+  logic [1:0]  reply_port [REPLY_DEPTH];
+  logic [3:0]  reply_frame[REPLY_DEPTH];
+  logic [1:0]  reply_write;
+  logic [1:0]  reply_read;
+  logic [2:0]  reply_count;
+  logic        reply_pop;
+  logic [2:0]  reply_count_next;
+
+  assign reply_count_next = lose_decisions ? 3'd0 : reply_count + {2'd0, rep_valid} - {2'd0, reply_pop};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reply_write <= 1'b0;
-      reply_read  <= 1'b0;
+      reply_write <= '0;
+      reply_read  <= '0;
       reply_count <= '0;
       rep_ready   <= 1'b0;
     end else begin
       reply_count <= reply_count_next;
-      rep_ready   <= reply_count_next != 2'd2;
+      rep_ready   <= reply_count_next <= 3'(REPLY_DEPTH - 3);
       if (lose_decisions) begin
-        reply_write <= 1'b0;
-        reply_read  <= 1'b0;
+        reply_write <= '0;
+        reply_read  <= '0;
       end else begin
-        if (reply_accept) begin
-          reply_write <= !reply_write;
+        if (rep_valid) begin
+          reply_write <= reply_write + 2'd1;
         end
         if (reply_pop) begin
-          reply_read <= !reply_read;
+          reply_read <= reply_read + 2'd1;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reply_accept) begin
+    if (rep_valid) begin
       reply_data[reply_write]  <= rep_data;
       reply_keep[reply_write]  <= rep_keep;
       reply_last[reply_write]  <= rep_last;
@@ -265,7 +285,7 @@ module egress_merge (
   logic        push_last;
   logic [7:0]  push_user;
 
-  assign reply_available = reply_count != 2'd0;
+  assign reply_available = reply_count != 3'd0;
   assign head_drop       = head_decided && (head_action == ACTION_DROP);
   assign drop_pop        = (queue_count != 3'd0) && head_drop && (mode != IN_FRAME);
   assign frame_go        = head_ripe && head_decided && !head_drop && space

@@ -640,6 +640,7 @@ module enforcer (
     .clk               (clk),
     .rst_n             (clk_rst_n),
     .test_mode         (test_mode),
+    .rst_pin_n         (rst_n),
     .bypass_request    (bypass_request),
     .rail_good         (rail_good),
     .bist_request      (bist_request),

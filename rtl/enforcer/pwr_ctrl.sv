@@ -3,6 +3,7 @@ module pwr_ctrl (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        rst_pin_n,           // rst_n at the pin, for scan
 
   // SYNCHRONIZED BOARD AND TEST INPUTS
   input  logic        bypass_request,
@@ -246,7 +247,8 @@ module pwr_ctrl (
       clock_enable    <= (state_next == P_CLOCK) || release_next || (state_next == P_PRESET);
       partition_rst_q <= release_next;
       clamp_open_q    <= clamp_next;
-      inspect_active  <= (state_next == P_ACTIVE) && !bist_busy;
+      // Inspection lasts while BIST stops the inputs, so a frame that starts before they close is still enforced.
+      inspect_active  <= (state_next == P_ACTIVE) && (!bist_busy || (bist_state == B_STOP));
       rail_release    <= state_next == P_OFF;
       lose_decisions  <= entering_loss;
 
@@ -273,7 +275,9 @@ module pwr_ctrl (
     .gated_clk (partition_clk)
   );
 
-  assign partition_rst_n = test_mode ? rst_n : partition_rst_q;
+  // In function the partition's reset is one register. In scan it follows the pin, and test_mode enters
+  // only through AND and OR gates, so a change of it can release the reset but never pulse it.
+  assign partition_rst_n = partition_rst_q || (test_mode && rst_pin_n);
   assign clamp_open      = (clamp_open_q && rail_good) || test_mode;
   assign pass_through    = bypass_request || (state == P_FAULT);
 

@@ -7,10 +7,16 @@ module enforcer_unit_tb;
   logic axil_clk = 1'b0;
   longint cycle = 0;
 
-  always #4 clk = !clk;
+  // One process makes both clocks, so each rising edge of axil_clk falls in the time step of a rising
+  // edge of clk.
   initial begin
-    #4;
-    forever #8 axil_clk = !axil_clk;
+    forever begin
+      #4;
+      clk      = 1'b1;
+      axil_clk = !axil_clk;
+      #4;
+      clk = 1'b0;
+    end
   end
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -109,6 +115,8 @@ module enforcer_unit_tb;
     logic [1:0] verdict;
     logic [8:0] session;
     fate_t      fate;
+    bit         forced;                    // fate set by the test, not predicted at the first word
+    bit         inspected;                 // its first word was taken while inspection was active
     longint     header_cycle;              // input handshake of word 15
   } frame_t;
 
@@ -181,7 +189,6 @@ module enforcer_unit_tb;
   logic [3:0] tx_number = 0;
   frame_t     rx_tag_queue[$];
   frame_t     tx_tag_queue[$];
-  logic       inspecting_model = 1'b0;
   logic       pass_model = 1'b0;
   int         rx_replies_expected = 0;
   int         tx_replies_expected = 0;
@@ -194,19 +201,20 @@ module enforcer_unit_tb;
     f.err     = err;
     f.verdict = verdict;
     f.session = session;
-    f.fate    = predict(data, verdict, inspecting_model, pass_model);
+    f.fate    = FATE_FORWARD;
+    f.forced  = 0;
+    f.inspected = 0;
+    f.header_cycle = 0;
     if (rx) begin
       f.frame = rx_number;
       rx_number++;
       rx_in_queue.push_back(f);
       rx_tag_queue.push_back(f);
-      if (f.fate == FATE_BLOCK) tx_replies_expected++;
     end else begin
       f.frame = tx_number;
       tx_number++;
       tx_in_queue.push_back(f);
       tx_tag_queue.push_back(f);
-      if (f.fate == FATE_BLOCK) rx_replies_expected++;
     end
   endtask
 
@@ -263,8 +271,14 @@ module enforcer_unit_tb;
     end
   endtask
 
+  // A frame's fate follows pwr_inspect_active as its first word is taken.
   always @(posedge clk) begin
     if (mac_rx_tvalid && mac_rx_tready) begin
+      if (rx_word == 0 && !rx_in_queue[0].forced) begin
+        rx_in_queue[0].fate = predict(rx_in_queue[0].data, rx_in_queue[0].verdict, pwr_inspect_active, pass_model);
+        rx_in_queue[0].inspected = pwr_inspect_active && rx_in_queue[0].verdict[1] && !pass_model;
+        if (rx_in_queue[0].fate == FATE_BLOCK) tx_replies_expected++;
+      end
       if (rx_word == 15) rx_in_queue[0].header_cycle = cycle;
       if (mac_rx_tlast) begin
         rx_expect.push_back(rx_in_queue[0]);
@@ -275,6 +289,11 @@ module enforcer_unit_tb;
       end
     end
     if (core_tx_tvalid && core_tx_tready) begin
+      if (tx_word == 0 && !tx_in_queue[0].forced) begin
+        tx_in_queue[0].fate = predict(tx_in_queue[0].data, tx_in_queue[0].verdict, pwr_inspect_active, pass_model);
+        tx_in_queue[0].inspected = pwr_inspect_active && tx_in_queue[0].verdict[1] && !pass_model;
+        if (tx_in_queue[0].fate == FATE_BLOCK) rx_replies_expected++;
+      end
       if (tx_word == 15) tx_in_queue[0].header_cycle = cycle;
       if (core_tx_tlast) begin
         tx_expect.push_back(tx_in_queue[0]);
@@ -454,7 +473,7 @@ module enforcer_unit_tb;
   task automatic settle(input int cycles = 400);
     int quiet = 0;
     while (quiet < cycles) begin
-      @(posedge clk);
+      @(negedge clk);
       if (rx_in_queue.size() == 0 && tx_in_queue.size() == 0 && !core_rx_tvalid && !mac_tx_tvalid) quiet++;
       else quiet = 0;
     end
@@ -473,51 +492,90 @@ module enforcer_unit_tb;
     tx_expect.delete();
   endtask
 
+  // A reset drops what is buffered and any reply in progress.
+  task automatic forget_outputs();
+    rx_expect.delete();
+    tx_expect.delete();
+    rx_out.delete();
+    tx_out.delete();
+    rx_replies_seen     = 0;
+    tx_replies_seen     = 0;
+    rx_replies_expected = 0;
+    tx_replies_expected = 0;
+  endtask
+
+  function automatic void force_drop(input bit rx, input int index);
+    if (rx) begin
+      rx_in_queue[index].fate   = FATE_DROP;
+      rx_in_queue[index].forced = 1;
+    end else begin
+      tx_in_queue[index].fate   = FATE_DROP;
+      tx_in_queue[index].forced = 1;
+    end
+  endfunction
+
   // AXI4-LITE
+  // The master drives and samples half a clk cycle after a rising edge of axil_clk, where no clock
+  // changes, so a handshake seen there is taken at the next rising edge in every simulator.
+  task automatic axil_step();
+    @(posedge axil_clk);
+    @(negedge clk);
+  endtask
+
   task automatic axil_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response,
                             input logic [3:0] strobe = 4'hF, input int data_first = 0);
-    @(posedge axil_clk);
-    axil_wvalid  <= 1'b1;
-    axil_wdata   <= data;
-    axil_wstrb   <= strobe;
+    bit address_taken = 0;
+    bit data_taken    = 0;
+    bit address_now;
+    bit data_now;
+    axil_step();
+    axil_wvalid = 1'b1;
+    axil_wdata  = data;
+    axil_wstrb  = strobe;
     if (!data_first) begin
-      axil_awvalid <= 1'b1;
-      axil_awaddr  <= address;
+      axil_awvalid = 1'b1;
+      axil_awaddr  = address;
     end
-    axil_bready <= 1'b1;
-    fork
-      begin
-        do @(posedge axil_clk); while (!axil_wready);
-        axil_wvalid <= 1'b0;
+    axil_bready = 1'b1;
+    while (!(address_taken && data_taken)) begin
+      address_now = axil_awvalid && axil_awready;
+      data_now    = axil_wvalid && axil_wready;
+      axil_step();
+      if (address_now) begin
+        axil_awvalid  = 1'b0;
+        address_taken = 1;
+      end
+      if (data_now) begin
+        axil_wvalid = 1'b0;
+        data_taken  = 1;
         if (data_first) begin
-          axil_awvalid <= 1'b1;
-          axil_awaddr  <= address;
+          axil_awvalid = 1'b1;
+          axil_awaddr  = address;
         end
       end
-      begin
-        if (data_first) @(posedge axil_clk);
-        do @(posedge axil_clk); while (!(axil_awvalid && axil_awready));
-        axil_awvalid <= 1'b0;
-      end
-    join
-    while (!axil_bvalid) @(posedge axil_clk);
+    end
+    while (!axil_bvalid) axil_step();
     response = axil_bresp;
-    @(posedge axil_clk);
-    axil_bready <= 1'b0;
+    axil_step();
+    axil_bready = 1'b0;
   endtask
 
   task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
-    @(posedge axil_clk);
-    axil_arvalid <= 1'b1;
-    axil_araddr  <= address;
-    axil_rready  <= 1'b1;
-    do @(posedge axil_clk); while (!axil_arready);
-    axil_arvalid <= 1'b0;
-    while (!axil_rvalid) @(posedge axil_clk);
+    bit address_now;
+    axil_step();
+    axil_arvalid = 1'b1;
+    axil_araddr  = address;
+    axil_rready  = 1'b1;
+    do begin
+      address_now = axil_arready;
+      axil_step();
+    end while (!address_now);
+    axil_arvalid = 1'b0;
+    while (!axil_rvalid) axil_step();
     data     = axil_rdata;
     response = axil_rresp;
-    @(posedge axil_clk);
-    axil_rready <= 1'b0;
+    axil_step();
+    axil_rready = 1'b0;
   endtask
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input string what);
@@ -560,11 +618,10 @@ module enforcer_unit_tb;
   task automatic wait_active();
     int limit = 0;
     while (!pwr_inspect_active && limit < 5000) begin
-      @(posedge clk);
+      @(negedge clk);
       limit++;
     end
     if (!pwr_inspect_active) fail("inspection never became active");
-    inspecting_model = 1'b1;
   endtask
 
   // TESTS
@@ -574,19 +631,17 @@ module enforcer_unit_tb;
     int          ready_low;
 
     // RESET AND CLEAR: no transfer before the partition's clear is done
-    repeat (5) @(posedge clk);
-    rst_n      <= 1'b1;
-    axil_rst_n <= 1'b1;
+    repeat (5) @(negedge clk);
+    rst_n      = 1'b1;
+    axil_rst_n = 1'b1;
     ready_low = 0;
-    inspecting_model = 1'b1;
     send(1, modbus_frame(8'd6, 32'h100, 32'h200, 16'd1), 2'd2, 9'd7, 2'd1);
     while (!pwr_inspect_active) begin
-      @(posedge clk);
+      @(negedge clk);
       if (mac_rx_tready || vd_rx_ready || core_tx_tready || vd_tx_ready) fail("input ready before the clear is done");
       ready_low++;
       if (ready_low > 3000) break;
     end
-    inspecting_model = 1'b1;
     settle();
     $display("TEST reset_clear: blocked write waited %0d cycles, errors %0d", ready_low, errors);
 
@@ -651,7 +706,8 @@ module enforcer_unit_tb;
     send(1, other_frame(60, 8'h21), 2'd0, 9'd1, 2'd0);
     send(1, other_frame(64, 8'h22), 2'd0, 9'd1, 2'd1);
     rx_tag_queue.delete(rx_tag_queue.size() - 2);
-    rx_in_queue[rx_in_queue.size() - 2].fate = FATE_DROP;
+    rx_in_queue[rx_in_queue.size() - 2].fate   = FATE_DROP;
+    rx_in_queue[rx_in_queue.size() - 2].forced = 1;
     settle();
     expect_register(counter_address(1, 14), 32'd1, "rx ORPHAN_FRAMES");
     begin
@@ -662,6 +718,8 @@ module enforcer_unit_tb;
       stale.verdict      = 2'd0;
       stale.session      = 9'd0;
       stale.fate         = FATE_FORWARD;
+      stale.forced       = 0;
+      stale.inspected    = 0;
       stale.header_cycle = 0;
       rx_tag_queue.push_back(stale);
     end
@@ -673,43 +731,34 @@ module enforcer_unit_tb;
     // RST_N ALONE IN MID-FRAME
     mixed_traffic(6, 3);
     wait (rx_word == 7);
-    @(posedge clk);
-    rst_n <= 1'b0;
-    @(posedge clk);
-    rst_n <= 1'b1;
-    inspecting_model = 1'b0;
-    expect_register(12'h000, 32'h454E_0100, "ID in the first cycle after rst_n");
-    // Frames in flight are lost. A frame whose tag was taken before the reset is discarded as an
-    // orphan, and so is the rest of the cut frame.
-    rx_expect.delete();
-    tx_expect.delete();
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    // Frames in flight and their replies are lost. A frame whose tag was taken before the reset is
+    // discarded as an orphan, and so is the rest of the cut frame.
+    forget_outputs();
     begin
-      int rx_orphans = rx_in_queue.size() - rx_tag_queue.size();
-      int tx_orphans = tx_in_queue.size() - tx_tag_queue.size();
-      foreach (rx_in_queue[i])
-        rx_in_queue[i].fate = (i < rx_orphans || (i == 0 && rx_word != 0)) ? FATE_DROP
-                            : predict(rx_in_queue[i].data, rx_in_queue[i].verdict, 1'b1, 1'b0);
-      foreach (tx_in_queue[i])
-        tx_in_queue[i].fate = (i < tx_orphans || (i == 0 && tx_word != 0)) ? FATE_DROP
-                            : predict(tx_in_queue[i].data, tx_in_queue[i].verdict, 1'b1, 1'b0);
+      int rx_orphans;
+      int tx_orphans;
+      rx_orphans = rx_in_queue.size() - rx_tag_queue.size();
+      tx_orphans = tx_in_queue.size() - tx_tag_queue.size();
+      foreach (rx_in_queue[i]) if (i < rx_orphans || (i == 0 && rx_word != 0)) force_drop(1, i);
+      foreach (tx_in_queue[i]) if (i < tx_orphans || (i == 0 && tx_word != 0)) force_drop(0, i);
     end
+    expect_register(12'h000, 32'h454E_0100, "ID in the first cycle after rst_n");
     wait_active();
-    rx_replies_seen = 0; tx_replies_seen = 0; rx_replies_expected = 0; tx_replies_expected = 0;
-    foreach (rx_in_queue[i]) if (rx_in_queue[i].fate == FATE_BLOCK) tx_replies_expected++;
-    foreach (tx_in_queue[i]) if (tx_in_queue[i].fate == FATE_BLOCK) rx_replies_expected++;
-    rx_out.delete();
-    tx_out.delete();
     settle();
     expect_register(12'h000, 32'h454E_0100, "ID after rst_n");
     $display("TEST rst_n: errors %0d", errors);
 
     // AXIL_RST_N ALONE IN MID-TRAFFIC, ACCESS IN THE FIRST CYCLE AFTER
     mixed_traffic(10, 4);
-    repeat (40) @(posedge clk);
-    @(posedge axil_clk);
-    axil_rst_n <= 1'b0;
-    @(posedge axil_clk);
-    axil_rst_n <= 1'b1;
+    repeat (40) @(negedge clk);
+    axil_step();
+    axil_rst_n = 1'b0;
+    axil_step();
+    axil_rst_n = 1'b1;
     expect_register(12'h010, 32'h0000_0001, "MB_EXC_CODE after axil_rst_n");
     settle();
     $display("TEST axil_rst_n: errors %0d", errors);
@@ -718,42 +767,37 @@ module enforcer_unit_tb;
     mixed_traffic(4, 5);
     wait (rx_word == 16);
     axil_write(12'h004, 32'h0000_0013, response);
-    inspecting_model = 1'b0;
-    repeat (20) @(posedge clk);
+    repeat (20) @(negedge clk);
     axil_write(12'h004, 32'h0000_0003, response);
     wait_active();
-    rx_expect.delete();
-    tx_expect.delete();
-    foreach (rx_in_queue[i]) rx_in_queue[i].fate = predict(rx_in_queue[i].data, rx_in_queue[i].verdict, 1'b1, 1'b0);
-    foreach (tx_in_queue[i]) tx_in_queue[i].fate = predict(tx_in_queue[i].data, tx_in_queue[i].verdict, 1'b1, 1'b0);
-    if (rx_word != 0) rx_in_queue[0].fate = FATE_DROP;
-    if (tx_word != 0) tx_in_queue[0].fate = FATE_DROP;
-    rx_replies_seen = 0; tx_replies_seen = 0; rx_replies_expected = 0; tx_replies_expected = 0;
-    foreach (rx_in_queue[i]) if (rx_in_queue[i].fate == FATE_BLOCK) tx_replies_expected++;
-    foreach (tx_in_queue[i]) if (tx_in_queue[i].fate == FATE_BLOCK) rx_replies_expected++;
-    rx_out.delete();
-    tx_out.delete();
+    // The partition reset loses every frame taken before it, with its reply.
+    forget_outputs();
+    if (rx_word != 0) force_drop(1, 0);
+    if (tx_word != 0) force_drop(0, 0);
     settle();
     $display("TEST inspect_reset: errors %0d", errors);
 
     // POWER DOWN, PASS-THROUGH, POWER UP
     clear_counters();
-    pwr_bypass_req <= 1'b1;
-    repeat (6) @(posedge clk);
+    @(negedge clk);
+    pwr_bypass_req = 1'b1;
+    repeat (6) @(negedge clk);
     pass_model = 1'b1;
-    inspecting_model = 1'b0;
     mixed_traffic(6, 6);
     wait (pwr_rail_release);
     settle();
-    pwr_rail_good <= 1'b0;
+    @(negedge clk);
+    pwr_rail_good = 1'b0;
     mixed_traffic(10, 7);
     settle();
     expect_register(12'h008, 32'h0000_0004, "STATUS pass-through");
-    pwr_bypass_req <= 1'b0;
+    @(negedge clk);
+    pwr_bypass_req = 1'b0;
     pass_model = 1'b0;
-    repeat (30) @(posedge clk);
+    repeat (30) @(negedge clk);
     if (pwr_rail_release) fail("rail release still set after bypass fell");
-    pwr_rail_good <= 1'b1;
+    @(negedge clk);
+    pwr_rail_good = 1'b1;
     mixed_traffic(6, 8);
     settle();
     wait_active();
@@ -765,13 +809,12 @@ module enforcer_unit_tb;
     clear_counters();
     for (int i = 0; i < 4; i++) send(1, modbus_frame(8'd3, 32'h5000 + i, 32'h6000, 16'(i)), 2'd2, 9'd9, 2'd0);
     wait (rx_word == 16);
-    @(posedge clk);
-    pwr_rail_good <= 1'b0;
-    inspecting_model = 1'b0;
-    repeat (12) @(posedge clk);
-    foreach (rx_expect[i]) rx_expect[i].fate = FATE_DROP;
-    rx_in_queue[0].fate = FATE_DROP;
-    for (int i = 1; i < rx_in_queue.size(); i++) rx_in_queue[i].fate = FATE_FORWARD;
+    @(negedge clk);
+    @(negedge clk);
+    pwr_rail_good = 1'b0;
+    repeat (12) @(negedge clk);
+    foreach (rx_expect[i]) if (rx_expect[i].inspected) rx_expect[i].fate = FATE_DROP;
+    if (rx_word != 0 && rx_in_queue[0].inspected) force_drop(1, 0);
     settle();
     axil_read(counter_address(1, 13), data, response);
     if (data == 0) fail("no LOST_DECISIONS after the rail failure");
@@ -779,47 +822,55 @@ module enforcer_unit_tb;
     axil_read(12'h008, data, response);
     if (!data[6]) fail("rail fault not in STATUS");
     axil_write(12'h00C, 32'h1, response);
-    pwr_bypass_req <= 1'b1;
+    @(negedge clk);
+    pwr_bypass_req = 1'b1;
     wait (pwr_rail_release);
-    pwr_bypass_req <= 1'b0;
-    pwr_rail_good  <= 1'b1;
+    @(negedge clk);
+    pwr_bypass_req = 1'b0;
+    pwr_rail_good  = 1'b1;
     wait_active();
     expect_register(12'h008, 32'h0000_0003, "STATUS after recovery");
     $display("TEST rail_failure: errors %0d", errors);
 
     // MEMORY BIST, DOMAIN ON, IN MID-TRAFFIC
     mixed_traffic(8, 10);
-    repeat (30) @(posedge clk);
-    mbist_en <= 1'b1;
+    repeat (30) @(negedge clk);
+    @(negedge clk);
+    mbist_en = 1'b1;
     wait (mbist_done);
     if (mbist_fail) fail("BIST failed with the domain on");
     expect_register(12'h020, 32'h0000_0000, "BIST_RESULT domain on");
-    mbist_en <= 1'b0;
+    @(negedge clk);
+    mbist_en = 1'b0;
     settle();
     mixed_traffic(8, 11);
     settle();
     $display("TEST bist_on: errors %0d", errors);
 
     // MEMORY BIST, DOMAIN OFF
-    pwr_bypass_req <= 1'b1;
+    @(negedge clk);
+    pwr_bypass_req = 1'b1;
     wait (pwr_rail_release);
     pass_model = 1'b1;
-    inspecting_model = 1'b0;
-    mbist_en <= 1'b1;
+    @(negedge clk);
+    mbist_en = 1'b1;
     wait (mbist_done);
     if (!mbist_fail) fail("BIST passed with the switched memories untested");
     expect_register(12'h020, 32'h0000_2000, "BIST_RESULT domain off");
-    mbist_en <= 1'b0;
+    @(negedge clk);
+    mbist_en = 1'b0;
     mixed_traffic(6, 12);
     settle();
-    pwr_bypass_req <= 1'b0;
+    @(negedge clk);
+    pwr_bypass_req = 1'b0;
     pass_model = 1'b0;
     wait_active();
     $display("TEST bist_off: errors %0d", errors);
 
     // SCAN OUTPUTS FOLLOW THE CHAINS ONLY IN TEST MODE
-    scan_in <= 8'hA5;
-    @(posedge clk);
+    @(negedge clk);
+    scan_in = 8'hA5;
+    @(negedge clk);
     if (scan_out != 8'h00) fail("scan_out not 0 outside test mode");
 
     if (errors == 0) $display("BENCH PASS");
