@@ -1,0 +1,92 @@
+include tools/simulate.mk
+
+.PHONY: own-checks own-checks-cases scan-shift xsim flat-timing clock-tree flat-utilization \
+  scan-shift-case xsim-case flat-timing-case clock-tree-case flat-utilization-case
+
+# FILES
+# The checks read the files of both levels, the top's first, and build nothing themselves. Another stage can
+# stand in where it has the files, for example make flat-utilization CHECK_STAGE=placed.
+CHECK_STAGE ?= final
+CHECK_NETLISTS ?= build/enforcer/$(CHECK_STAGE).v build/inspect/$(CHECK_STAGE).v
+CHECK_SPEF ?= build/enforcer/$(CHECK_STAGE).spef build/inspect/$(CHECK_STAGE).spef
+CHECK_DEF ?= build/enforcer/$(CHECK_STAGE).def
+CHECK_RECORDS ?= build/enforcer/place.log build/inspect/place.log
+CHECK_MODES := on off shift mbist
+CHECK_TIMING_CORNERS := slow fast
+CHECK_TREE_CORNERS := slow typical fast
+
+# $(call check_layout,SETTINGS,SCRIPT,LOG): one timing or layout check in a session of its own.
+check_layout = mkdir -p build/checks; $(1) CHECK_NETLISTS="$(CHECK_NETLISTS)" CHECK_SPEF="$(CHECK_SPEF)" \
+  CHECK_DEF="$(CHECK_DEF)" $(LAYPNR) -exit scripts/$(2) > $(3) 2>&1
+
+# $(call scan_shift,NAME,RECORDS,NETLISTS,CASES): the chains of NETLISTS against their stitching records.
+scan_shift = tclsh scripts/scan_shift.tcl build/checks/scan_$(1) "$(2)" "$(3)" "$(4)" && \
+  $(call simulate,build/checks/scan_$(1)/files.f,scan_shift_tb,build/checks/scan_$(1).log); status=$$?; \
+  grep '^scan_shift' build/checks/scan_$(1).log; test $$status -eq 0
+
+# $(call xsim,NAME,CASES): the top with the partition and the SRAM models, its domain off for a while.
+xsim = tclsh scripts/xsim.tcl build/checks/$(1) "$(CHECK_NETLISTS)" "$(2)" && \
+  $(call simulate,build/checks/$(1)/files.f,xsim_tb,build/checks/$(1).log); status=$$?; \
+  grep '^xsim' build/checks/$(1).log | head -30; test $$status -eq 0
+
+# SCAN SHIFT
+# The partition alone, then the top with the partition's netlist inside it.
+scan-shift:
+	$(call scan_shift,inspect,$(word 2,$(CHECK_RECORDS)),$(word 2,$(CHECK_NETLISTS)))
+	$(call scan_shift,enforcer,$(CHECK_RECORDS),$(CHECK_NETLISTS))
+
+# The run must fail when the record claims one flop fewer than a chain holds.
+scan-shift-case:
+	! { $(call scan_shift,inspect_case,$(word 2,$(CHECK_RECORDS)),$(word 2,$(CHECK_NETLISTS)),tests/cases/scan_length_short.tcl); }
+	grep -q '^scan_shift: FAIL chain 1:' build/checks/scan_inspect_case.log
+
+# UNKNOWN OUTPUTS AND THE DOMAIN OFF
+xsim:
+	$(call xsim,xsim)
+
+# The run must fail when the board cuts the rail before the clamps close.
+xsim-case:
+	! { $(call xsim,xsim_case,tests/cases/xsim_early_cut.f); }
+	grep -q '^xsim: FAIL in cycle [0-9]*: .* is ' build/checks/xsim_case.log
+
+# FLAT TIMING
+# Every mode at the slow and the fast corner, each in a session of its own.
+flat-timing:
+	@status=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_TIMING_CORNERS); do \
+	  log=build/checks/flat_timing_$${mode}_$$corner.log; \
+	  $(call check_layout,CHECK_MODE=$$mode CHECK_CORNER=$$corner,flat_timing.tcl,$$log) || status=1; \
+	  grep -E '^(flat_timing|FAIL)' $$log || tail -5 $$log; done; done; test $$status -eq 0
+
+# The run must fail on a 2 ns setup uncertainty and on a register whose clock is held constant.
+flat-timing-case:
+	! { $(call check_layout,CHECK_CASES=tests/cases/flat_timing_broken.tcl,flat_timing.tcl,build/checks/flat_timing_case.log); }
+	grep -E '^(flat_timing|FAIL)' build/checks/flat_timing_case.log
+	grep -q '^FAIL setup' build/checks/flat_timing_case.log
+	grep -q '^FAIL unconstrained' build/checks/flat_timing_case.log
+
+# CLOCK TREE
+clock-tree:
+	@status=0; for corner in $(CHECK_TREE_CORNERS); do log=build/checks/clock_tree_$$corner.log; \
+	  $(call check_layout,CHECK_CORNER=$$corner,clock_tree.tcl,$$log) || status=1; \
+	  grep -E '^(clock_tree|FAIL)' $$log || tail -5 $$log; done; test $$status -eq 0
+
+# The run must fail when a buffer behind the clock gate is 1.5 ns slow.
+clock-tree-case:
+	! { $(call check_layout,CHECK_CASES=tests/cases/clock_tree_slow_buffer.tcl,clock_tree.tcl,build/checks/clock_tree_case.log); }
+	grep -E '^(clock_tree|FAIL)' build/checks/clock_tree_case.log
+	grep -q '^FAIL clk switched: insertion' build/checks/clock_tree_case.log
+
+# FLAT UTILIZATION
+flat-utilization:
+	$(call check_layout,,flat_utilization.tcl,build/checks/flat_utilization.log); status=$$?; \
+	  grep -E '^(flat_utilization|FAIL)' build/checks/flat_utilization.log || tail -5 build/checks/flat_utilization.log; \
+	  test $$status -eq 0
+
+# The run must fail on a core two thirds as tall.
+flat-utilization-case:
+	! { $(call check_layout,CHECK_CASES=tests/cases/utilization_small_core.tcl,flat_utilization.tcl,build/checks/flat_utilization_case.log); }
+	grep -q '^FAIL utilization' build/checks/flat_utilization_case.log
+
+own-checks: scan-shift xsim flat-timing clock-tree flat-utilization
+
+own-checks-cases: scan-shift-case xsim-case flat-timing-case clock-tree-case flat-utilization-case

@@ -1,0 +1,1 @@
++cut_at_request
