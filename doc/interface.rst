@@ -186,7 +186,8 @@ verdict ``FORWARD`` or ``DROP``             first word
 =========================================== ==================================
 
 A frame whose ``tlast`` comes before its last header word is decided at
-``tlast``.
+``tlast``, and is ``SHORT`` even where a missing byte, such as the TCP data
+offset, would have decided which word that is.
 
 Malformed frames
 ~~~~~~~~~~~~~~~~
@@ -243,7 +244,9 @@ For an inspected request, in this order:
 1. malformed: drop, no reply;
 2. class write, or class other with ``CTRL.BLOCK_OTHER`` = 1, and verdict
    ``ENFORCE``: blocked (drop, and a reply as described below);
-3. otherwise forward, and insert the request into the pending table.
+3. a data segment that starts after the sender's next sequence number (see
+   Sequence rewrite): drop, counted as ``DEFERRED``;
+4. otherwise forward, and insert the request into the pending table.
 
 For an inspected response: a lookup in the pending table gives a hit or a
 miss. A miss is counted as unsolicited, and the response is dropped if
@@ -254,15 +257,18 @@ Every forwarded TCP segment of an inspected session (any payload, pure
 acknowledgments included) is rewritten as described under Sequence rewrite.
 
 A frame with the error flag on its last word is forwarded or dropped as
-decided, with the error flag passed on, but it settles no record and allocates
-no reply. Its pending-table operation stands (see Commit point).
+decided, with the error flag passed on, but it settles no record, allocates no
+reply and inserts no pending entry. A response's lookup stands (see Commit
+point).
 
 Decision latency
 ~~~~~~~~~~~~~~~~
 
 With the output idle and ready, the first word of a forwarded inspected frame
 leaves the block at most 10 cycles after its last header word was taken at
-the input. The testbench reports the largest such delay as
+the input. Both instants are rising edges of ``clk`` at which a transfer
+completes: the edge that takes the last header word at the input, and the edge
+that takes the first word at the output. The testbench reports the largest such delay as
 ``decision_latency_max``.
 
 Pending table
@@ -280,8 +286,11 @@ CIP        SendUnitData: the sequence count of the connected data item; every
            other command: bytes 0 and 1 of the sender context (little-endian)
 ========== ====================================================================
 
-A forwarded request inserts an entry into its session's row: into a free way,
-else into an answered entry, else into the oldest entry (an eviction, counted).
+A forwarded request inserts an entry into its session's row at its ``tlast``
+without the error flag: into the way that holds an entry with the same key,
+protocol and direction, else into a free way, else into an answered entry, else
+into the entry with the highest age (an eviction, counted). The lowest such way
+is taken. Replacing an entry of the same key is not an eviction.
 A response hits an entry of the same session with the same key and protocol,
 of the opposite direction, that is not expired, and marks it answered. The
 response then counts as solicited only if its code matches the entry's: the
@@ -306,7 +315,8 @@ Sequence rewrite
 ~~~~~~~~~~~~~~~~
 
 For each session and each direction the block keeps a record of the sender's
-stream. All fields are 16 bits, modulo 2^16:
+stream. All fields are 16 bits, modulo 2^16, and compared as serial numbers
+(the signed 16-bit difference):
 
 ========== ========================================================================
 Field      Meaning
@@ -314,18 +324,22 @@ Field      Meaning
 ``nxt``    sender's next sequence number (low 16 bits), in the sender's numbering
 ``shift``  signed number of bytes that the block has added to the stream (replies)
            or removed from it (blocked requests), for bytes at or after ``edge``
-``edge``   the sender's sequence number at which ``shift`` last changed
+``edge``   while the record is unsettled, the sender's number at which ``shift``
+           last changed; while it is settled, the latest acknowledgment of this
+           stream that the other side has sent, in the sender's numbering
 ``prev``   the shift for bytes before ``edge``
 ========== ========================================================================
 
 A record with ``prev`` = ``shift`` is settled. After a clear every field is 0,
-and a record that is all zero is fresh: its first pass 1 sets ``nxt`` to
-``seq + L`` whatever the serial comparison says, and a reply against a fresh
-record is inserted at the request's acknowledgment number.
+and a record that is all zero is fresh. A fresh record's first update sets
+``edge`` and ``nxt`` to the number that updates it: the sender's own segment
+sets ``edge`` to ``seq`` and ``nxt`` to ``seq + L``, and an acknowledgment from
+the other side sets both to that acknowledgment. This lets a session that began
+before a clear be tracked again.
 
-In the sender's numbering ``s``, the receiver sees ``s + shift`` where
-``s - edge`` (as a signed 16-bit number) is 0 or more, and ``s + prev`` before
-it. A forwarded segment of direction d gets:
+In the sender's numbering ``s``, the receiver sees ``s + shift`` where ``s`` is
+at or after ``edge``, and ``s + prev`` before it. A forwarded segment of
+direction d gets:
 
 - ``seq' = seq + shift_d(seq)``;
 - ``ack' = ack - shift_o(ack)``, where o is the other direction and the side of
@@ -335,26 +349,34 @@ it. A forwarded segment of direction d gets:
 
 Record updates of a segment with TCP length ``L`` (payload plus SYN and FIN):
 
-- ``nxt_d`` advances to ``seq + L`` if that is later (serial comparison). This
-  is taken at pass 1 for every inspected segment;
-- if ``ack'`` is at or after ``edge_o``, record o becomes settled (``prev_o``
-  takes ``shift_o``). This is taken at pass 2, for a forwarded segment only.
+- at pass 1, for every inspected segment: ``nxt_d`` advances to ``seq + L`` if
+  ``seq`` is at or before ``nxt_d`` and ``seq + L`` is after it. A data segment
+  that starts after ``nxt_d`` is dropped (the sender's TCP sends it again once
+  the gap is filled);
+- at pass 2, for a forwarded segment with ACK: let ``t = ack - shift_o``. If
+  ``t`` is at or after ``edge_o``, an unsettled record o becomes settled
+  (``prev_o`` takes ``shift_o``) and ``edge_o`` takes ``t``; a settled record o
+  takes ``t`` into ``edge_o`` if ``t`` is later.
 
-A blocked request of direction d (client d, server o), at its commit point:
+A blocked request of direction d (client d, server o), at its commit point,
+first updates record o with its acknowledgment as above. Then:
 
-- if both records are settled and ``seq + L`` is after ``edge_d``: ``prev_d``
-  takes ``shift_d``, ``shift_d`` falls by ``L``, ``edge_d`` becomes ``seq + L``;
-  the reply is inserted at ``P = nxt_o``: ``prev_o`` takes ``shift_o``,
-  ``shift_o`` grows by the reply's payload length and ``edge_o`` becomes ``P``.
-  The reply is sent with ``seq = P + prev_o`` (the shift before the reply) and
-  ``ack = seq + L`` of the request;
-- if both records are unsettled and the request ends exactly at ``edge_d``, it
-  is a retransmission of the last blocked request: it is dropped and its reply
-  is sent again with the same sequence number (``edge_o + prev_o``), and no
-  record changes;
+- if both records are settled and ``seq`` equals ``edge_d`` (the server has
+  acknowledged every byte before the request): ``shift_d`` falls by ``L``,
+  ``prev_d`` takes the new ``shift_d``, and ``edge_d`` becomes ``seq + L``. The
+  reply is inserted at ``P = nxt_o``: ``prev_o`` takes ``shift_o``, ``shift_o``
+  grows by the reply's payload length, and ``edge_o`` becomes ``P``. The reply is
+  sent with ``seq = P + prev_o`` and ``ack = seq + L``;
+- if record o is unsettled and the request ends exactly at ``edge_d``, it is a
+  retransmission of the last blocked request: it is dropped, its reply is sent
+  again with ``seq = edge_o + prev_o``, and no record changes;
 - otherwise the request is dropped without a reply and no record changes
-  (``DEFERRED``). The client's TCP sends it again after the earlier change has
-  been acknowledged.
+  (``DEFERRED``). The client's TCP sends it again, and it is answered once the
+  server has acknowledged the bytes before it.
+
+Because record d stays settled after a block and the server had acknowledged
+every byte before the request, an older client segment sent again later is
+only ever a duplicate to the server, whatever shift it gets.
 
 The upper 16 bits of a number taken from a record come from the frame's own
 32-bit number nearest to it (for a reply's sequence number, the request's
@@ -363,19 +385,29 @@ sender's stream stays within 32 KiB of ``edge``, which holds for Modbus/TCP and
 EtherNet/IP windows. If a shift would leave the range -32768 to 32767, the
 request is dropped without a reply and counted as ``DEFERRED``.
 
+A reply lost between the block and the client is not sent again: the server's
+acknowledgment tells the client that its request arrived, so the client does not
+send it again. The client's transaction then times out. This is a limitation.
+
 Commit point
 ~~~~~~~~~~~~
 
 The record read, the translation and the advance of ``nxt`` for a frame are
 one indivisible pass, taken once the frame's TCP sequence number and length
-are known. Settling and the effects of a blocked request are taken at the
-frame's ``tlast`` without the error flag, in a second pass. A frame with the
-error flag restores ``nxt`` if no other frame has moved it since. The pending
-table's insert is taken at the last header word, and a response's lookup at the
-word that completes its key, one or two words earlier. A frame with the error
-flag may therefore leave an entry that later ages out, and a response that
-later proves malformed, short or bad may already have marked its entry
-answered.
+are known. Pass 1 is taken by every inspected TCP segment whose data offset
+byte is received and whose IP total length covers both headers, malformed ones
+included. An IPv4 fragment takes no pass. Settling and the effects of a blocked
+request are taken at the frame's ``tlast`` without the error flag, in a second
+pass. Each pass 1 is followed by exactly one pass 2 of the same direction
+(settle, block or undo). A frame with the error flag restores ``nxt`` if no
+other frame has moved it since. A blocked request's pass 2 waits for the pass 2
+of the other direction's frame of the same session whose pass 1 came before its
+own.
+
+The pending table's insert is taken at ``tlast`` without the error flag, and a
+response's lookup at the word that completes its key, one or two words before
+its last header word. A response that later proves malformed, short or bad may
+therefore already have marked its entry answered.
 
 Exception replies
 ~~~~~~~~~~~~~~~~~
@@ -406,11 +438,18 @@ CIP           encapsulation header with the request's command, session handle an
 ============= ===================================================================
 
 Replies are 63 bytes for Modbus, 98 bytes for unconnected and 104 bytes for
-connected CIP (4 bytes more with a VLAN tag). A reply that is being sent when a
-rail fault or a partition reset cuts it off ends at once with a word that
-carries ``tlast`` and the error flag. The block holds up to two replies
-per direction. A blocked request that finds both slots full is dropped without
-a reply and counted as ``DEFERRED``, with no record change.
+connected CIP (4 bytes more with a VLAN tag). A reply leaves after every frame
+of its output whose pass 1 was taken before the reply was allocated. A reply
+that is being sent when a rail fault or a partition reset cuts it off ends at
+once with a word that carries ``tlast`` and the error flag. That closing word
+holds at least one byte, and its bytes are not specified.
+
+``MB_EXC_CODE``, ``CIP_STATUS`` and ``TCP_WINDOW`` are taken once for each
+reply, and all its fields and checksums use those values. The block holds up to two replies
+per direction. A reply holds its slot from its request's last header word until
+its last word leaves the block, and a slot may free up to 8 cycles earlier. A
+blocked request that finds both slots full is dropped without a reply and
+counted as ``DEFERRED``, with no record change.
 
 The T-to-O connection ID of a session is learnt, at a good ``tlast``, from
 every Forward_Open reply (service 0xD4, general status 0, additional status
@@ -548,7 +587,8 @@ Index  Name                  Counts
 10     ``EXPIRED``           pending entries expired
 11     ``DEFERRED``          blocked requests dropped without a reply
                              (unsettled record, no free reply slot, or a
-                             shift out of range)
+                             shift out of range), and data segments dropped
+                             because they start after ``nxt``
 12     ``ERROR_FRAMES``      frames with the error flag
 13     ``LOST_DECISIONS``    frames dropped by a rail fault or reset
 14     ``ORPHAN_FRAMES``     frames discarded for a missing tag
@@ -574,9 +614,13 @@ Write of ``CTRL`` during a frame applies from the next frame's first word
 Both directions on one session   passes are taken in arrival order at the
 record                           record; one that starts in the same cycle
                                  goes rx first, then tx; each pass sees the
-                                 effects of every earlier one
+                                 effects of every earlier one, except that a
+                                 blocked request's pass 2 waits as stated
+                                 under Commit point
 Two operations and a sweep step  arrival order, and rx, tx, sweep within one
-on one table row                 cycle, each seeing the earlier ones
+on one table row                 cycle, each seeing the earlier ones; a sweep
+                                 step that has waited 3 cycles goes before
+                                 waiting operations
 A reply and held frames at one   the reply goes out after the frame being sent,
 output                           ahead of frames not yet started
 Tag and frame                    see Pairing tags with frames
