@@ -26,3 +26,19 @@ equivalence = bash tools/lec.sh $(1) "$($(1)_clocks)" "$($(1)_resets)" "$($(1)_b
 # $(call check_floorplan,LEVEL,LOG,CASES): the placed level against the floorplan, after the case scripts.
 check_floorplan = LEVEL=$(1) CHECK_CASES='$(3)' $(OPENROAD) -exit scripts/check_floorplan.tcl > $(2) 2>&1; \
   status=$$?; grep -E '^(FAIL|chains|utilization|check_floorplan)' $(2); test $$status -eq 0
+
+# GDS
+# $(call stream,LEVEL,CELLS): the routed DEF merged with the drawn cells of the kit, its SRAMs and CELLS.
+platform_dir = $(FLOW_HOME)/platforms/ihp-sg13g2
+kit_ref = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+kit_srams = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+stream = $(PYTHON_EXE) flow/stream.py --def build/$(1)/final.def --top $(1) --map $(platform_dir)/sg13g2.map \
+  --lef $(platform_dir)/lef/sg13g2_tech.lef $(platform_dir)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(kit_srams),$(kit_ref)/sg13g2_sram/lef/$(macro).lef) $(if $(2),build/inspect/inspect.lef) \
+  --gds $(kit_ref)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(kit_srams),$(kit_ref)/sg13g2_sram/gds/$(macro).gds) $(2) \
+  --out build/$(1)/final.gds > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; exit 1; }
+
+# SIGN-OFF
+# $(call sign_off,LEVEL): one whole run, with its own output folder and log.
+sign_off = signoff run signoff/$(1).toml > build/$(1)/signoff.log 2>&1; status=$$?; tail -5 build/$(1)/signoff.log; \
+  test $$status -eq 0
