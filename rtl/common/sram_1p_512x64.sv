@@ -1,4 +1,4 @@
-// Single-port 512x64 SRAM with its BIST port, A_DLY tied high as the datasheet asks.
+// Single-port 512x64 SRAM with its BIST port, A_DLY tied as the datasheet asks.
 module sram_1p_512x64 (
   input  logic        clk,
   input  logic        men,
@@ -37,7 +37,13 @@ module sram_1p_512x64 (
     .A_BIST_BM   ({64{1'b1}})
   );
 
-  // The macro allows no access in the cycle before or after a change of A_BIST_EN.
-  bist_guard: assert property (@(posedge clk) (bist_en != $past(bist_en)) |-> !(men || bist_men) && !$past(men || bist_men));
+  // BIST_EN GUARD
+  // The macro takes no access in the cycle before or after a change of A_BIST_EN.
+  logic access;
+
+  assign access = bist_en ? bist_men : men;
+
+  guard_bist_en: assert property (@(posedge clk)
+    (!$isunknown($past(bist_en)) && $changed(bist_en)) |-> (!access && !$past(access)));
 
 endmodule

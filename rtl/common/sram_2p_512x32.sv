@@ -50,7 +50,7 @@ module sram_2p_512x32 (
     .B_WEN       (1'b0),
     .B_REN       (1'b1),
     .B_ADDR      (b_addr),
-    .B_DIN       (32'h0),
+    .B_DIN       ({32{1'b0}}),
     .B_DLY       (1'b1),
     .B_DOUT      (b_dout),
     .B_BM        ({32{1'b1}}),
@@ -64,7 +64,13 @@ module sram_2p_512x32 (
     .B_BIST_BM   ({32{1'b1}})
   );
 
-  // The macro allows no access in the cycle before or after a change of the BIST enable.
-  bist_guard: assert property (@(posedge clk) (bist_en != $past(bist_en)) |-> !(a_men || b_men || bist_a_men || bist_b_men) && !$past(a_men || b_men || bist_a_men || bist_b_men));
+  // BIST_EN GUARD
+  // Neither port takes an access in the cycle before or after a change of *_BIST_EN.
+  logic access;
+
+  assign access = bist_en ? (bist_a_men || bist_b_men) : (a_men || b_men);
+
+  guard_bist_en: assert property (@(posedge clk)
+    (!$isunknown($past(bist_en)) && $changed(bist_en)) |-> (!access && !$past(access)));
 
 endmodule

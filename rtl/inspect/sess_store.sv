@@ -22,7 +22,7 @@ module sess_store
   input  logic [1:0]  rx_p2_kind,          // 0 settle, 1 block, 2 undo
   input  logic [8:0]  rx_p2_session,
   input  logic [31:0] rx_p2_seq,           // block: request seq
-  input  logic [31:0] rx_p2_ack,           // settle: translated ack; block: request ack as received
+  input  logic [31:0] rx_p2_ack,           // settle and block: ack as received
   input  logic        rx_p2_ack_flag,
   input  logic [15:0] rx_p2_len,           // block: TCP length of the request
   input  logic [7:0]  rx_p2_reply_len,     // block: reply payload bytes
@@ -76,5 +76,633 @@ module sess_store
   input  logic [63:0] bist_din,
   output logic [127:0] bist_rdata          // {u_sess_tx, u_sess_rx} read registers
 );
+
+  typedef struct packed {
+    logic [15:0] nxt;
+    logic [15:0] shift;                    // signed
+    logic [15:0] edge_;                    // while settled: the other side's latest ack
+    logic [15:0] prev;
+  } record_t;
+
+  typedef enum logic [2:0] {
+    PASS_FIRST  = 3'd0,
+    PASS_SETTLE = 3'd1,
+    PASS_BLOCK  = 3'd2,
+    PASS_UNDO   = 3'd3
+  } pass_t;
+
+  localparam logic [1:0] RESULT_NEW   = 2'd0;
+  localparam logic [1:0] RESULT_AGAIN = 2'd1;
+  localparam logic [1:0] RESULT_DEFER = 2'd2;
+  localparam logic [1:0] RESULT_LIMIT = 2'd3;
+
+  // one pass, as queued and as it moves down the pipeline
+  typedef struct packed {
+    logic        valid;
+    pass_t       pass;
+    logic        dir;                      // 1 tx
+    logic [8:0]  session;
+    logic [31:0] seq;
+    logic [31:0] ack;
+    logic        ack_flag;
+    logic [15:0] len;
+    logic [7:0]  reply_len;
+    logic [15:0] old_nxt;
+    logic [15:0] new_nxt;
+  } job_t;
+
+  // BIST INPUT REGISTERS
+  // The BIST port reaches the macros one cycle late, so that functional access can stop
+  // one cycle ahead of every change of the macros' BIST_EN.
+  logic        bist_en_q;
+  logic        bist_en_q2;
+  logic        bist_men_q;
+  logic        bist_wen_q;
+  logic        bist_ren_q;
+  logic [8:0]  bist_addr_q;
+  logic [63:0] bist_din_q;
+  logic        functional;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_q   <= 1'b0;
+      bist_en_q2  <= 1'b0;
+      bist_men_q  <= 1'b0;
+      bist_wen_q  <= 1'b0;
+      bist_ren_q  <= 1'b0;
+      bist_addr_q <= '0;
+      bist_din_q  <= '0;
+    end else begin
+      bist_en_q   <= bist_en;
+      bist_en_q2  <= bist_en_q;
+      bist_men_q  <= bist_men;
+      bist_wen_q  <= bist_wen;
+      bist_ren_q  <= bist_ren;
+      bist_addr_q <= bist_addr;
+      bist_din_q  <= bist_din;
+    end
+  end
+
+  assign functional = !bist_en && !bist_en_q && !bist_en_q2;
+
+  // CLEAR
+  logic       clear_active;
+  logic [8:0] clear_row;
+  logic       clear_write;
+
+  assign clear_write = clear_active && functional;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_active <= 1'b1;
+      clear_row    <= '0;
+    end else if (clear_start) begin
+      clear_active <= 1'b1;
+      clear_row    <= '0;
+    end else if (clear_write) begin
+      clear_row <= clear_row + 9'd1;
+      if (clear_row == 9'd511) begin
+        clear_active <= 1'b0;
+      end
+    end
+  end
+
+  assign clear_done = !clear_active;
+
+  // INPUT SLOTS
+  // One slot per direction and pass. A direction's pass 2 may arrive while its pass 1 still
+  // waits, and the next frame's pass 1 while its pass 2 waits, so the slots are ordered by
+  // their ages; rx goes first within a cycle.
+  job_t       first  [2];
+  job_t       second [2];
+  logic [2:0] first_age  [2];              // arrivals since this one
+  logic [2:0] second_age [2];
+  logic       flush;
+  logic [1:0] first_in;
+  logic [1:0] second_in;
+  logic [1:0] first_take;
+  logic [1:0] second_take;
+
+  assign flush       = clear_start || clear_active;
+  assign rx_p1_ready = !first[0].valid && !clear_active && functional;
+  assign tx_p1_ready = !first[1].valid && !clear_active && functional;
+  assign rx_p2_ready = !second[0].valid && !clear_active && functional;
+  assign tx_p2_ready = !second[1].valid && !clear_active && functional;
+  assign first_in    = {tx_p1_valid && tx_p1_ready, rx_p1_valid && rx_p1_ready};
+  assign second_in   = {tx_p2_valid && tx_p2_ready, rx_p2_valid && rx_p2_ready};
+
+  function automatic job_t first_job(input logic dir, input tcp_info_t info);
+    job_t j;
+    j          = '0;
+    j.valid    = 1'b1;
+    j.pass     = PASS_FIRST;
+    j.dir      = dir;
+    j.session  = info.session;
+    j.seq      = info.seq;
+    j.ack      = info.ack;
+    j.ack_flag = info.ack_flag;
+    j.len      = info.tcp_len;
+    return j;
+  endfunction
+
+  function automatic job_t second_job(input logic dir, input logic [1:0] kind,
+                                      input logic [8:0] session, input logic [31:0] seq,
+                                      input logic [31:0] ack, input logic ack_flag,
+                                      input logic [15:0] len, input logic [7:0] reply_len,
+                                      input logic [15:0] old_nxt, input logic [15:0] new_nxt);
+    job_t j;
+    j.valid     = 1'b1;
+    j.pass      = (kind == 2'd1) ? PASS_BLOCK : ((kind == 2'd2) ? PASS_UNDO : PASS_SETTLE);
+    j.dir       = dir;
+    j.session   = session;
+    j.seq       = seq;
+    j.ack       = ack;
+    j.ack_flag  = ack_flag;
+    j.len       = len;
+    j.reply_len = reply_len;
+    j.old_nxt   = old_nxt;
+    j.new_nxt   = new_nxt;
+    return j;
+  endfunction
+
+  // A waiting slot ages by the arrivals of the cycle. The age saturates, which can only
+  // tie two slots that have both waited through seven arrivals.
+  function automatic logic [2:0] older(input logic [2:0] age);
+    logic [3:0] sum;
+    sum = {1'b0, age} + 4'(first_in[0]) + 4'(first_in[1]) + 4'(second_in[0]) + 4'(second_in[1]);
+    return sum[3] ? 3'd7 : sum[2:0];
+  endfunction
+
+  // arrivals: rx pass 2, rx pass 1, tx pass 2, tx pass 1 in one cycle, oldest first
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int d = 0; d < 2; d++) begin
+        first[d]      <= '0;
+        second[d]     <= '0;
+        first_age[d]  <= '0;
+        second_age[d] <= '0;
+      end
+    end else if (flush) begin
+      for (int d = 0; d < 2; d++) begin
+        first[d].valid  <= 1'b0;
+        second[d].valid <= 1'b0;
+      end
+    end else begin
+      for (int d = 0; d < 2; d++) begin
+        if (first_take[d]) begin
+          first[d].valid <= 1'b0;
+        end
+        if (second_take[d]) begin
+          second[d].valid <= 1'b0;
+        end
+        first_age[d]  <= older(first_age[d]);
+        second_age[d] <= older(second_age[d]);
+      end
+      if (first_in[0]) begin
+        first[0]     <= first_job(1'b0, rx_p1_info);
+        first_age[0] <= 3'(second_in[1]) + 3'(first_in[1]);
+      end
+      if (first_in[1]) begin
+        first[1]     <= first_job(1'b1, tx_p1_info);
+        first_age[1] <= '0;
+      end
+      if (second_in[0]) begin
+        second[0]     <= second_job(1'b0, rx_p2_kind, rx_p2_session, rx_p2_seq, rx_p2_ack,
+                                    rx_p2_ack_flag, rx_p2_len, rx_p2_reply_len,
+                                    rx_p2_old_nxt, rx_p2_new_nxt);
+        second_age[0] <= 3'(first_in[0]) + 3'(second_in[1]) + 3'(first_in[1]);
+      end
+      if (second_in[1]) begin
+        second[1]     <= second_job(1'b1, tx_p2_kind, tx_p2_session, tx_p2_seq, tx_p2_ack,
+                                    tx_p2_ack_flag, tx_p2_len, tx_p2_reply_len,
+                                    tx_p2_old_nxt, tx_p2_new_nxt);
+        second_age[1] <= 3'(first_in[1]);
+      end
+    end
+  end
+
+
+  // ISSUE
+  // Passes issue oldest first. A pass waits behind a pass of the same session issued in the
+  // last cycle, and none issues while the macros are written. A blocked request's pass 2
+  // waits for the pass 2 of the other direction's frame of the same session whose pass 1
+  // came first, so that the reply is placed after that frame's bytes.
+  job_t       s1;                          // macro outputs
+  job_t       s2;                          // read registers, compare
+  job_t       s3;                          // updates
+  job_t       s4;                          // results
+  logic       write_valid;
+  logic [1:0] open;                        // pass 1 issued, pass 2 not yet
+  logic [8:0] open_session [2];
+  logic [1:0] waits;
+  logic [1:0] first_ok;
+  logic [1:0] second_ok;
+  job_t       issue;
+
+  always_comb begin
+    logic [2:0] best_age;
+    logic       found;
+
+    for (int d = 0; d < 2; d++) begin
+      // within a direction the older slot goes first, even when it waits
+      first_ok[d]  = first[d].valid && !(second[d].valid && second_age[d] > first_age[d])
+                     && !(s1.valid && s1.session == first[d].session);
+      second_ok[d] = second[d].valid && !(first[d].valid && first_age[d] > second_age[d])
+                     && !(second[d].pass == PASS_BLOCK && waits[d])
+                     && !(s1.valid && s1.session == second[d].session);
+    end
+
+    first_take  = '0;
+    second_take = '0;
+    issue       = '0;
+    found       = 1'b0;
+    best_age    = '0;
+    if (functional && !clear_active && !write_valid) begin
+      for (int d = 0; d < 2; d++) begin
+        if (second_ok[d] && (!found || second_age[d] > best_age)) begin
+          found       = 1'b1;
+          best_age    = second_age[d];
+          first_take  = '0;
+          second_take = 2'b01 << d;
+        end
+        if (first_ok[d] && (!found || first_age[d] > best_age)) begin
+          found       = 1'b1;
+          best_age    = first_age[d];
+          second_take = '0;
+          first_take  = 2'b01 << d;
+        end
+      end
+    end
+    for (int d = 0; d < 2; d++) begin
+      if (first_take[d]) begin
+        issue = first[d];
+      end
+      if (second_take[d]) begin
+        issue = second[d];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open            <= '0;
+      waits           <= '0;
+      open_session[0] <= '0;
+      open_session[1] <= '0;
+    end else if (flush) begin
+      open  <= '0;
+      waits <= '0;
+    end else begin
+      for (int d = 0; d < 2; d++) begin
+        if (first_take[d]) begin
+          open[d]         <= 1'b1;
+          open_session[d] <= first[d].session;
+          waits[d]        <= open[1-d] && (open_session[1-d] == first[d].session);
+        end
+        if (second_take[d]) begin
+          open[d]    <= 1'b0;
+          waits[1-d] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // MACROS
+  logic [1:0]  write_mask;
+  logic [8:0]  write_row;
+  record_t     write_data [2];
+  logic [1:0]  last_mask;
+  logic [8:0]  last_row;
+  record_t     last_data [2];
+  logic [63:0] dout [2];
+  record_t     read_reg [2];
+  logic        read_capture;
+
+  for (genvar d = 0; d < 2; d++) begin : u_macro_port
+    logic        men;
+    logic        wen;
+    logic [8:0]  addr;
+    logic [63:0] din;
+
+    assign wen  = clear_write || (write_valid && write_mask[d] && functional);
+    assign men  = wen || issue.valid;
+    assign addr = clear_active ? clear_row : (issue.valid ? issue.session : write_row);
+    assign din  = clear_active ? 64'd0 : write_data[d];
+
+    // read register at the macro, no logic in front of it
+    always_ff @(posedge clk) begin
+      if (read_capture) begin
+        read_reg[d] <= dout[d];
+      end
+    end
+  end
+
+  sram_1p_512x64 u_sess_rx (
+    .clk       (clk),
+    .men       (u_macro_port[0].men),
+    .wen       (u_macro_port[0].wen),
+    .ren       (issue.valid),
+    .addr      (u_macro_port[0].addr),
+    .din       (u_macro_port[0].din),
+    .dout      (dout[0]),
+    .bist_en   (bist_en_q),
+    .bist_men  (bist_men_q),
+    .bist_wen  (bist_wen_q),
+    .bist_ren  (bist_ren_q),
+    .bist_addr (bist_addr_q),
+    .bist_din  (bist_din_q)
+  );
+
+  sram_1p_512x64 u_sess_tx (
+    .clk       (clk),
+    .men       (u_macro_port[1].men),
+    .wen       (u_macro_port[1].wen),
+    .ren       (issue.valid),
+    .addr      (u_macro_port[1].addr),
+    .din       (u_macro_port[1].din),
+    .dout      (dout[1]),
+    .bist_en   (bist_en_q),
+    .bist_men  (bist_men_q),
+    .bist_wen  (bist_wen_q),
+    .bist_ren  (bist_ren_q),
+    .bist_addr (bist_addr_q),
+    .bist_din  (bist_din_q)
+  );
+
+  assign bist_rdata = {read_reg[1], read_reg[0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_capture <= 1'b0;
+    end else begin
+      read_capture <= issue.valid || (bist_en_q && bist_men_q && bist_ren_q);
+    end
+  end
+
+  // PIPELINE REGISTERS
+  logic [15:0] s1_end;                     // seq + len
+  logic [31:0] s1_reply_ack;
+  logic [15:0] s2_end;
+  logic [31:0] s2_reply_ack;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1 <= '0;
+      s2 <= '0;
+      s3 <= '0;
+      s4 <= '0;
+    end else if (flush) begin
+      s1 <= '0;
+      s2 <= '0;
+      s3 <= '0;
+      s4 <= '0;
+    end else begin
+      s1 <= issue;
+      s2 <= s1;
+      s3 <= s2;
+      s4 <= s3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_end       <= issue.seq[15:0] + issue.len;
+    s1_reply_ack <= issue.seq + {16'd0, issue.len};
+    s2_end       <= s1_end;
+    s2_reply_ack <= s1_reply_ack;
+  end
+
+  // COMPARE STAGE
+  // Writes that the macros took after this pass's read are forwarded: last cycle's write,
+  // then this cycle's. Own is the pass's direction, other the opposite one.
+  record_t     merged [2];
+  record_t     own;
+  record_t     other;
+
+  always_comb begin
+    for (int d = 0; d < 2; d++) begin
+      merged[d] = read_reg[d];
+      if (last_mask[d] && last_row == s2.session) begin
+        merged[d] = last_data[d];
+      end
+      if (write_valid && write_mask[d] && write_row == s2.session) begin
+        merged[d] = write_data[d];
+      end
+    end
+    own   = s2.dir ? merged[1] : merged[0];
+    other = s2.dir ? merged[0] : merged[1];
+  end
+
+  // first differences, all modulo 2^16
+  typedef struct packed {
+    logic [15:0] seq_edge;                 // seq - edge_own
+    logic [15:0] seq_nxt;                  // seq - nxt_own
+    logic [15:0] end_nxt;                  // end - nxt_own
+    logic        end_at_edge;              // end = edge_own
+    logic [15:0] ack_back;                 // ack - shift_other
+    logic [15:0] ack_back_prev;            // ack - prev_other
+    logic [15:0] minus_shift;              // -shift_other
+    logic [15:0] minus_prev;               // -prev_other
+    logic [16:0] removed;                  // shift_own - len, 17 bits signed
+    logic [16:0] added;                    // shift_other + reply_len, 17 bits signed
+    logic [15:0] place_new;                // nxt_other + shift_other
+    logic [15:0] place_again;              // edge_other + prev_other
+    logic        own_settled;
+    logic        other_settled;
+    logic        undo_match;               // nxt_own = new_nxt
+  } first_diff_t;
+
+  first_diff_t c1;
+
+  always_comb begin
+    c1.seq_edge      = s2.seq[15:0] - own.edge_;
+    c1.seq_nxt       = s2.seq[15:0] - own.nxt;
+    c1.end_nxt       = s2_end - own.nxt;
+    c1.end_at_edge   = s2_end == own.edge_;
+    c1.ack_back      = s2.ack[15:0] - other.shift;
+    c1.ack_back_prev = s2.ack[15:0] - other.prev;
+    c1.minus_shift   = 16'd0 - other.shift;
+    c1.minus_prev    = 16'd0 - other.prev;
+    c1.removed       = {own.shift[15], own.shift} - {1'b0, s2.len};
+    c1.added         = {other.shift[15], other.shift} + {9'd0, s2.reply_len};
+    c1.place_new     = other.nxt + other.shift;
+    c1.place_again   = other.edge_ + other.prev;
+    c1.own_settled   = own.prev == own.shift;
+    c1.other_settled = other.prev == other.shift;
+    c1.undo_match    = own.nxt == s2.new_nxt;
+  end
+
+  // UPDATE STAGE REGISTERS
+  first_diff_t u_diff;
+  record_t     u_own;
+  record_t     u_other;
+  logic [15:0] u_end;
+  logic [31:0] u_reply_ack;
+
+  always_ff @(posedge clk) begin
+    u_diff      <= c1;
+    u_own       <= own;
+    u_other     <= other;
+    u_end       <= s2_end;
+    u_reply_ack <= s2_reply_ack;
+  end
+
+  // UPDATE STAGE
+  record_t     new_own;
+  record_t     new_other;
+  logic [1:0]  new_mask;                   // own, other
+  logic [15:0] seq_delta;
+  logic [15:0] ack_delta;
+  logic [1:0]  result;
+  logic [15:0] reply_place;                // reply seq, low 16 bits
+  logic [15:0] reply_offset;               // reply seq minus the request's ack, signed
+  logic [15:0] ack_edge;
+  logic        ack_past;
+  logic        other_settled;
+
+  always_comb begin
+    new_own   = u_own;
+    new_other = u_other;
+    new_mask  = '0;
+    result    = RESULT_DEFER;
+    seq_delta = u_diff.seq_edge[15] ? u_own.prev : u_own.shift;
+
+    // the ack lies past the other record's edge, counted with its shift
+    ack_edge  = u_diff.ack_back - u_other.edge_;
+    ack_past  = s3.ack_flag && !ack_edge[15];
+    ack_delta = !s3.ack_flag ? 16'd0 : (ack_past ? u_diff.minus_shift : u_diff.minus_prev);
+
+    // settling of the other record, for pass 2 of a forwarded frame and of a blocked request
+    other_settled = u_diff.other_settled;
+    if ((s3.pass == PASS_SETTLE || s3.pass == PASS_BLOCK) && ack_past) begin
+      if (!u_diff.other_settled) begin
+        new_other.prev  = u_other.shift;
+        new_other.edge_ = u_diff.ack_back;
+        new_mask[1]     = 1'b1;
+        other_settled   = 1'b1;
+      end else if (ack_edge != 16'd0) begin
+        new_other.edge_ = u_diff.ack_back;
+        new_mask[1]     = 1'b1;
+      end
+    end
+
+    reply_place = u_diff.place_again;
+    case (s3.pass)
+      PASS_FIRST: begin
+        if ((u_diff.seq_nxt[15] || u_diff.seq_nxt == 16'd0)
+            && !u_diff.end_nxt[15] && u_diff.end_nxt != 16'd0) begin
+          new_own.nxt = u_end;
+          new_mask[0] = 1'b1;
+        end
+      end
+      PASS_BLOCK: begin
+        if (other_settled && u_diff.own_settled && u_diff.seq_edge == 16'd0) begin
+          if (u_diff.removed[16] != u_diff.removed[15] || u_diff.added[16] != u_diff.added[15]) begin
+            result = RESULT_LIMIT;
+          end else begin
+            result          = RESULT_NEW;
+            reply_place     = u_diff.place_new;
+            new_own.shift   = u_diff.removed[15:0];
+            new_own.prev    = u_diff.removed[15:0];
+            new_own.edge_   = u_end;
+            new_other.prev  = u_other.shift;
+            new_other.shift = u_diff.added[15:0];
+            new_other.edge_ = u_other.nxt;
+            new_mask        = 2'b11;
+          end
+        end else if (!other_settled && u_diff.end_at_edge) begin
+          result = RESULT_AGAIN;
+        end
+      end
+      PASS_UNDO: begin
+        if (u_diff.undo_match) begin
+          new_own.nxt = s3.old_nxt;
+          new_mask[0] = 1'b1;
+        end
+      end
+      default: ;
+    endcase
+    reply_offset = reply_place - s3.ack[15:0];
+  end
+
+  // RESULT STAGE REGISTERS AND WRITE REGISTER
+  logic [15:0] r_seq_delta;
+  logic [15:0] r_ack_delta;
+  logic [1:0]  r_result;
+  logic [15:0] r_reply_offset;
+  logic [31:0] r_reply_ack;
+  logic [15:0] r_old_nxt;
+  logic [15:0] r_new_nxt;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_mask  <= '0;
+      write_row   <= '0;
+      last_mask   <= '0;
+      last_row    <= '0;
+    end else begin
+      write_valid <= s3.valid && (new_mask != '0) && !flush;
+      write_mask  <= (s3.valid && !flush) ? (s3.dir ? {new_mask[0], new_mask[1]} : new_mask) : '0;
+      write_row   <= s3.session;
+      last_mask   <= (write_valid && !flush) ? write_mask : '0;
+      last_row    <= write_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_data[0]  <= s3.dir ? new_other : new_own;
+    write_data[1]  <= s3.dir ? new_own : new_other;
+    last_data[0]   <= write_data[0];
+    last_data[1]   <= write_data[1];
+    r_seq_delta    <= seq_delta;
+    r_ack_delta    <= ack_delta;
+    r_result       <= result;
+    r_reply_offset <= reply_offset;
+    r_reply_ack    <= u_reply_ack;
+    r_old_nxt      <= u_own.nxt;
+    r_new_nxt      <= new_own.nxt;
+  end
+
+  // RESULTS
+  logic [31:0] ack_out;
+  logic [31:0] reply_seq;
+
+  assign ack_out   = s4.ack + {{16{r_ack_delta[15]}}, r_ack_delta};
+  assign reply_seq = s4.ack + {{16{r_reply_offset[15]}}, r_reply_offset};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_p1_done <= 1'b0;
+      tx_p1_done <= 1'b0;
+      rx_p2_done <= 1'b0;
+      tx_p2_done <= 1'b0;
+    end else begin
+      rx_p1_done <= s4.valid && !s4.dir && (s4.pass == PASS_FIRST) && !flush;
+      tx_p1_done <= s4.valid && s4.dir && (s4.pass == PASS_FIRST) && !flush;
+      rx_p2_done <= s4.valid && !s4.dir && (s4.pass != PASS_FIRST) && !flush;
+      tx_p2_done <= s4.valid && s4.dir && (s4.pass != PASS_FIRST) && !flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rx_p1_seq_delta <= r_seq_delta;
+    rx_p1_ack_delta <= r_ack_delta;
+    rx_p1_ack       <= ack_out;
+    rx_p1_changed   <= (r_seq_delta != 16'd0) || (r_ack_delta != 16'd0);
+    rx_p1_old_nxt   <= r_old_nxt;
+    rx_p1_new_nxt   <= r_new_nxt;
+    rx_p2_result    <= r_result;
+    rx_p2_reply_seq <= reply_seq;
+    rx_p2_reply_ack <= r_reply_ack;
+    tx_p1_seq_delta <= r_seq_delta;
+    tx_p1_ack_delta <= r_ack_delta;
+    tx_p1_ack       <= ack_out;
+    tx_p1_changed   <= (r_seq_delta != 16'd0) || (r_ack_delta != 16'd0);
+    tx_p1_old_nxt   <= r_old_nxt;
+    tx_p1_new_nxt   <= r_new_nxt;
+    tx_p2_result    <= r_result;
+    tx_p2_reply_seq <= reply_seq;
+    tx_p2_reply_ack <= r_reply_ack;
+  end
 
 endmodule
