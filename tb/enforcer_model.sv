@@ -73,11 +73,16 @@ package enforcer_model_pkg;
     frame expected;
     frame alternate;
     bit optional;
+    bit cuttable;     // a reply that a rail fault or partition reset may cut short
     bit recompute;
     bit loose;
     int group;
     longint header_cycle;
     bit deferrable;
+    longint created;
+    int undo_session;       // a deferrable reply whose record changes stand only if it leaves
+    int undo_direction;
+    record_t undo_records[2];
   } expectation_t;
 
   typedef struct {
@@ -147,10 +152,13 @@ package enforcer_model_pkg;
     bit [7:0] cip_status = 8'h0f;
     bit [15:0] tcp_window = 16'h2000;
     longint age_tick = 1000000;
+    bit config_uncertain;       // a reply may carry either these or the alternate reply fields
+    bit [7:0] alternate_exception_code;
+    bit [7:0] alternate_cip_status;
+    bit [15:0] alternate_tcp_window;
 
     // STATE
     record_t records[SESSIONS][2];
-    bit [31:0] last_reply_seq[SESSIONS][2];
     bit [31:0] connection[SESSIONS];
     entry_t table_rows[SESSIONS][$];
     tag_t tags[2][$];
@@ -164,7 +172,8 @@ package enforcer_model_pkg;
     int current_group;
     bit uncertain_mode;
     bit lost_mode;
-    bit deferrable_mode;
+    bit slot_busy;              // the reply being expected found both reply slots possibly taken
+    longint reply_left[2][$];   // cycle of the last word of each reply seen on an output
     bit racing[SESSIONS];
     int errors;
     int matched_frames[2];
@@ -172,6 +181,7 @@ package enforcer_model_pkg;
     int missing_optional[2];
     int missing_deferrable[2];
     longint now;
+    bit trace = $test$plusargs("trace_frames");
 
     function new();
       clear_state();
@@ -226,12 +236,15 @@ package enforcer_model_pkg;
       expectation_t item;
       item.expected = expected;
       item.alternate = null;
-      item.optional = uncertain_mode || lost_mode || (reply && deferrable_mode);
+      item.optional = uncertain_mode || lost_mode || (reply && slot_busy);
+      item.cuttable = reply && lost_mode;
       item.recompute = recompute;
       item.loose = 0;
       item.group = current_group;
       item.header_cycle = header_cycle;
-      item.deferrable = reply && deferrable_mode;
+      item.deferrable = reply && slot_busy;
+      item.created = now;
+      item.undo_session = -1;
       if (lost_mode && !reply)
         counter_high[direction][LOST_DECISIONS]++;
       if (reply)
@@ -250,8 +263,10 @@ package enforcer_model_pkg;
         end
       end
       if (replies) begin
-        foreach (reply_queue[direction][index])
+        foreach (reply_queue[direction][index]) begin
           reply_queue[direction][index].optional = 1;
+          reply_queue[direction][index].cuttable = 1;
+        end
       end
     endfunction
 
@@ -299,7 +314,8 @@ package enforcer_model_pkg;
       found = -1;
       foreach (queue[index]) begin
         if (same_frame(queue[index].expected, got, queue[index].recompute, queue[index].loose)
-            || same_frame(queue[index].alternate, got, 1, 0)) begin
+            || same_frame(queue[index].alternate, got, queue[index].recompute, queue[index].loose)
+            || (queue[index].cuttable && cut_frame(queue[index].expected, got))) begin
           found = index;
           break;
         end
@@ -318,10 +334,25 @@ package enforcer_model_pkg;
       return 1;
     endfunction
 
+    // A deferred reply changed no record, so the changes made in its name are taken back
     function void note_missing(int direction, expectation_t item);
       missing_optional[direction]++;
       if (item.deferrable)
         missing_deferrable[direction]++;
+      if (item.undo_session >= 0) begin
+        records[item.undo_session][item.undo_direction] = item.undo_records[0];
+        records[item.undo_session][1 - item.undo_direction] = item.undo_records[1];
+      end
+    endfunction
+
+    // Deferrable replies of a session still unseen long after their request are taken as deferred
+    function void settle_deferred(int direction, int session);
+      for (int index = reply_queue[direction].size() - 1; index >= 0; index--) begin
+        if (reply_queue[direction][index].undo_session == session && now - reply_queue[direction][index].created > 2000) begin
+          note_missing(direction, reply_queue[direction][index]);
+          reply_queue[direction].delete(index);
+        end
+      end
     endfunction
 
     // Output frame against the model; returns the header cycle of an inspected forwarded frame, else -1
@@ -336,14 +367,54 @@ package enforcer_model_pkg;
       end
       if (match_queue(reply_queue[direction], got, header_cycle, direction)) begin
         matched_replies[direction]++;
+        reply_left[direction].push_back(got.cycles[got.cycles.size() - 1]);
+        while (reply_left[direction].size() > 8)
+          void'(reply_left[direction].pop_front());
         return -1;
       end
       fail($sformatf("unexpected frame on %s at cycle %0d: %s", name, now, got.describe()));
       if (forward_queue[direction].size() > 0)
-        $display("  next forwarded frame expected: %s", forward_queue[direction][0].expected.describe());
+        $display("  next forwarded frame expected: %s%s", forward_queue[direction][0].expected.describe(),
+                 difference(forward_queue[direction][0].expected, got));
       if (reply_queue[direction].size() > 0)
-        $display("  next reply expected: %s", reply_queue[direction][0].expected.describe());
+        $display("  next reply expected: %s%s", reply_queue[direction][0].expected.describe(),
+                 difference(reply_queue[direction][0].expected, got));
+      if (reply_queue[direction].size() > 0 && reply_queue[direction][0].alternate != null)
+        $display("  or else: %s", difference(reply_queue[direction][0].alternate, got));
       return -1;
+    endfunction
+
+    // A reply cut short ends with one closing word that carries tlast and the error flag; the
+    // words before it are the reply's own
+    function bit cut_frame(frame expected, frame got);
+      int whole;
+      if (expected == null || !got.error || got.port != expected.port || got.number != expected.number)
+        return 0;
+      whole = 4 * ((got.data.size() - 1) / 4);
+      if (whole >= expected.data.size())
+        return 0;
+      for (int index = 0; index < whole; index++) begin
+        if (got.data[index] != expected.data[index])
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    // Differing bytes of two frames of one length
+    function string difference(frame expected, frame got);
+      string text;
+      int count;
+      if (expected == null || expected.data.size() != got.data.size())
+        return "";
+      text = "\n  differs at";
+      count = 0;
+      foreach (expected.data[index]) begin
+        if (expected.data[index] != got.data[index] && count < 16) begin
+          text = {text, $sformatf(" %0d (%02x, got %02x)", index, expected.data[index], got.data[index])};
+          count++;
+        end
+      end
+      return count > 0 ? text : "\n  same bytes";
     endfunction
 
     function int outstanding(int direction);
@@ -394,23 +465,33 @@ package enforcer_model_pkg;
       info = '{default: 0};
       layout = frame_builder::parse(f);
       info.layout = layout;
-      info.header_byte = 12;
+      // Each early outcome stands only if the frame holds its last header word
+      info.header_byte = layout.ip_offset - 2;
       if (!layout.ipv4)
-        return info;
-      if (layout.fragment) begin
-        info.malformed = REASON_FRAGMENT;
-        info.header_byte = layout.ip_offset + 7;
-        return info;
-      end
-      if (!layout.tcp)
-        return info;
-      if (layout.ihl < 5 || layout.data_offset < 5) begin
+        return short_check(f, info);
+      if (layout.ihl < 5) begin
         info.malformed = REASON_MALFORMED;
         info.header_byte = layout.ip_offset;
+        return short_check(f, info);
+      end
+      info.header_byte = layout.ip_offset + 9;
+      if (layout.fragment) begin
+        info.malformed = REASON_FRAGMENT;
+        return short_check(f, info);
+      end
+      if (!layout.tcp)
+        return short_check(f, info);
+      info.header_byte = layout.tcp_offset + 12;
+      if (f.data.size() <= info.header_byte)
+        return short_check(f, info);
+      if (layout.data_offset < 5) begin
+        info.malformed = REASON_MALFORMED;
         return info;
       end
       info.tcp = 1;
       info.header_byte = layout.payload_offset - 1;
+      if (layout.total_length < 4 * layout.ihl + 4 * layout.data_offset)
+        info.malformed = REASON_MALFORMED;
       info.length = layout.payload_length + ((layout.flags & TCP_SYN) != 0) + ((layout.flags & TCP_FIN) != 0);
       payload = layout.payload_offset;
       if (modbus_enable && (layout.destination_port == MODBUS_PORT || layout.source_port == MODBUS_PORT)) begin
@@ -424,7 +505,8 @@ package enforcer_model_pkg;
           info.code = f.at(payload + 7);
           info.function_class = modbus_class(info.code);
           if (f.data.size() > info.header_byte
-              && (layout.payload_length != f.get16(payload + 4) + 6 || f.get16(payload + 2) != 0))
+              && (layout.payload_length != f.get16(payload + 4) + 6 || f.get16(payload + 2) != 0
+                  || f.get16(payload + 4) < 2))
             info.malformed = REASON_MALFORMED;
         end
       end else if (cip_enable && (layout.destination_port == CIP_PORT || layout.source_port == CIP_PORT)) begin
@@ -464,6 +546,12 @@ package enforcer_model_pkg;
             info.malformed = REASON_MALFORMED;
         end
       end
+      if (f.data.size() <= info.header_byte)
+        info.malformed = REASON_SHORT;
+      return info;
+    endfunction
+
+    function info_t short_check(frame f, info_t info);
       if (f.data.size() <= info.header_byte)
         info.malformed = REASON_SHORT;
       return info;
@@ -644,6 +732,31 @@ package enforcer_model_pkg;
       return reply;
     endfunction
 
+    // Replies that may hold a slot at a request's last header word: those not yet seen, and those whose
+    // last word left less than a few cycles before, since a slot frees as its last word enters the egress
+    function int slots_taken(int direction, longint header_cycle);
+      int count;
+      count = reply_queue[direction].size();
+      foreach (reply_left[direction][index])
+        count += reply_left[direction][index] >= header_cycle - 8;
+      return count;
+    endfunction
+
+    function void swap_reply_fields();
+      bit [7:0] code;
+      bit [7:0] status;
+      bit [15:0] window;
+      code = exception_code;
+      status = cip_status;
+      window = tcp_window;
+      exception_code = alternate_exception_code;
+      cip_status = alternate_cip_status;
+      tcp_window = alternate_tcp_window;
+      alternate_exception_code = code;
+      alternate_cip_status = status;
+      alternate_tcp_window = window;
+    endfunction
+
     function int reply_payload(info_t info);
       if (info.modbus)
         return 9;
@@ -690,6 +803,10 @@ package enforcer_model_pkg;
         bump(direction, ORPHAN_FRAMES);
         return;
       end
+      if (trace)
+        $display("%0d model: %s frame %0d taken at %0d, session %0d verdict %0d active %0d pass-through %0d uncertain %0d",
+                 now, direction == 0 ? "rx" : "tx", taken.number, taken.cycles[0], tag.session, tag.verdict,
+                 taken.active, taken.pass_through, taken.uncertain);
       if (tag.verdict == VERDICT_FORWARD) begin
         expect_frame(direction, unchanged, 0, -1, 0);
         return;
@@ -702,6 +819,10 @@ package enforcer_model_pkg;
         active_path(direction, taken, tag);
         uncertain_mode = 0;
         current_group = 0;
+        return;
+      end
+      if (tag.verdict == VERDICT_DROP && !taken.pass_through) begin
+        bump(direction, VERDICT_DROPS);
         return;
       end
       if (!taken.active) begin
@@ -732,12 +853,30 @@ package enforcer_model_pkg;
       frame forwarded;
       int lookup;
       bump(direction, INSPECTED);
+      // A decision that a rail fault or partition reset may have lost counts only at the upper bound
+      uncertain_mode = uncertain_mode || lost_mode;
       info = classify(taken);
       session = tag.session;
       other = 1 - direction;
+      settle_deferred(0, session);
+      settle_deferred(1, session);
       header_cycle = taken.cycles[taken.cycles.size() - 1];
       if (info.header_byte / 4 < taken.cycles.size())
         header_cycle = taken.cycles[info.header_byte / 4];
+
+      // Translation and advance of nxt, at pass 1, which a malformed segment takes too once its
+      // sequence number and length are known; a fresh record takes any end
+      mine = records[session][direction];
+      theirs = records[session][other];
+      new_seq = info.layout.seq + extend(at_or_after(info.layout.seq[15:0], mine.edge_seq) ? mine.shift : mine.prev);
+      if (at_or_after(info.layout.ack[15:0] - theirs.shift, theirs.edge_seq))
+        new_ack = info.layout.ack - extend(theirs.shift);
+      else
+        new_ack = info.layout.ack - extend(theirs.prev);
+      end16 = info.layout.seq[15:0] + 16'(info.length);
+      if (info.tcp && info.layout.total_length >= 4 * info.layout.ihl + 4 * info.layout.data_offset && !taken.error
+          && (mine == '0 || later(end16, mine.nxt)))
+        records[session][direction].nxt = end16;
 
       // Malformed
       if (info.malformed != WELL_FORMED) begin
@@ -752,18 +891,6 @@ package enforcer_model_pkg;
         expect_frame(direction, taken.copy(), 0, header_cycle, 0);
         return;
       end
-
-      // Translation and advance of nxt
-      mine = records[session][direction];
-      theirs = records[session][other];
-      new_seq = info.layout.seq + extend(at_or_after(info.layout.seq[15:0], mine.edge_seq) ? mine.shift : mine.prev);
-      if (at_or_after(info.layout.ack[15:0] - theirs.shift, theirs.edge_seq))
-        new_ack = info.layout.ack - extend(theirs.shift);
-      else
-        new_ack = info.layout.ack - extend(theirs.prev);
-      end16 = info.layout.seq[15:0] + 16'(info.length);
-      if (!taken.error && later(end16, mine.nxt))
-        records[session][direction].nxt = end16;
       forwarded = taken.copy();
       forwarded.put32(info.layout.tcp_offset + 4, new_seq);
       forwarded.put32(info.layout.tcp_offset + 8, new_ack);
@@ -773,12 +900,13 @@ package enforcer_model_pkg;
 
       // Requests
       if (info.request && info.message) begin
-        if (tag.verdict == VERDICT_ENFORCE
-            && (info.function_class == CLASS_WRITE || (info.function_class == CLASS_OTHER && block_other))) begin
+        if (info.function_class == CLASS_WRITE || (info.function_class == CLASS_OTHER && block_other)) begin
           bump(direction, BLOCKED);
-          if (!taken.error)
-            block(direction, taken, info, session);
-          return;
+          if (tag.verdict == VERDICT_ENFORCE) begin
+            if (!taken.error)
+              block(direction, taken, info, session, header_cycle);
+            return;
+          end
         end
         if (!taken.error)
           table_insert(session, info, direction, header_cycle);
@@ -810,7 +938,7 @@ package enforcer_model_pkg;
       end
     endfunction
 
-    function void block(int direction, frame taken, info_t info, int session);
+    function void block(int direction, frame taken, info_t info, int session, longint header_cycle);
       int other;
       int length;
       int reply_length;
@@ -831,9 +959,11 @@ package enforcer_model_pkg;
       if (settled(mine) && settled(theirs) && later(end16, mine.edge_seq)) begin
         new_shift = $signed(mine.shift) - length;
         new_other_shift = $signed(theirs.shift) + reply_length;
-        if (new_shift < -32768 || new_other_shift > 32767)
+        if (new_shift < -32768 || new_other_shift > 32767) begin
+          bump(direction, DEFERRED);
           return;
-        position = theirs.nxt;
+        end
+        position = theirs == '0 ? info.layout.ack[15:0] : theirs.nxt;
         records[session][direction].prev = mine.shift;
         records[session][direction].shift = 16'(new_shift);
         records[session][direction].edge_seq = end16;
@@ -841,21 +971,37 @@ package enforcer_model_pkg;
         records[session][other].shift = 16'(new_other_shift);
         records[session][other].edge_seq = position;
         reply_seq = nearest(info.layout.ack, position + theirs.shift);
-        last_reply_seq[session][direction] = reply_seq;
-      end else if (!settled(mine) && end16 == mine.edge_seq) begin
-        reply_seq = last_reply_seq[session][direction];
+      end else if (!settled(mine) && !settled(theirs) && end16 == mine.edge_seq) begin
+        reply_seq = nearest(info.layout.ack, theirs.edge_seq + theirs.prev);
       end else begin
         bump(direction, DEFERRED);
         return;
       end
       reply = build_reply(taken, info, session, reply_seq, info.layout.seq + length);
-      if (deferrable_mode)
+      slot_busy = slots_taken(other, header_cycle) >= 2;
+      if (trace)
+        $display("%0d model: reply for session %0d, header word at %0d, %0d slots possibly taken", now, session,
+                 header_cycle, slots_taken(other, header_cycle));
+      if (slot_busy)
         counter_high[direction][DEFERRED]++;
       expect_frame(other, reply, 0, -1, 1);
-      if (deferrable_mode)
+      if (config_uncertain) begin
+        swap_reply_fields();
+        reply_queue[other][reply_queue[other].size() - 1].alternate = build_reply(taken, info, session, reply_seq,
+                                                                                  info.layout.seq + length);
+        swap_reply_fields();
+      end
+      if (slot_busy && records[session][direction] != mine) begin
+        reply_queue[other][reply_queue[other].size() - 1].undo_session = session;
+        reply_queue[other][reply_queue[other].size() - 1].undo_direction = direction;
+        reply_queue[other][reply_queue[other].size() - 1].undo_records[0] = mine;
+        reply_queue[other][reply_queue[other].size() - 1].undo_records[1] = theirs;
+      end
+      if (slot_busy)
         counter_high[other][REPLIES]++;
       else
         bump(other, REPLIES);
+      slot_busy = 0;
       if (racing[session])
         reply_queue[other][reply_queue[other].size() - 1].loose = 1;
     endfunction

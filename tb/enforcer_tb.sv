@@ -173,6 +173,12 @@ module enforcer_tb;
     .mbist_fail         (mbist_fail)
   );
 
+  // Pass-through as the bench requests it: bypass, or a rail fault until the board requests bypass
+  logic        rail_fault_view;
+  logic        pass_through_view;
+
+  assign pass_through_view = pwr_bypass_req === 1'b1 || rail_fault_view === 1'b1;
+
   // DRIVERS AND MONITORS
   stream_source u_mac_rx_source (
     .clk    (clk),
@@ -217,6 +223,7 @@ module enforcer_tb;
     .rst_n       (rst_n),
     .cycle       (cycle),
     .active      (pwr_inspect_active),
+    .pass_through (pass_through_view),
     .tdata       (mac_rx_tdata),
     .tkeep       (mac_rx_tkeep),
     .tlast       (mac_rx_tlast),
@@ -235,6 +242,7 @@ module enforcer_tb;
     .rst_n       (rst_n),
     .cycle       (cycle),
     .active      (pwr_inspect_active),
+    .pass_through (pass_through_view),
     .tdata       (core_tx_tdata),
     .tkeep       (core_tx_tkeep),
     .tlast       (core_tx_tlast),
@@ -311,6 +319,7 @@ module enforcer_tb;
   int latency_samples;
   longint active_edges[$];
   logic last_active;
+  logic last_pass_through;
   bit track_uncertain;
   longint lost_start;
   longint lost_end;
@@ -321,6 +330,7 @@ module enforcer_tb;
   frame delivered[2][$];
   longint output_first[2][$];
   longint watchdog_cycles;
+  int running;   // forked traffic processes still going
 
   // Endpoints by session
   tcp_endpoint client[int];
@@ -400,6 +410,12 @@ module enforcer_tb;
 
   // PORT RULES
   always @(posedge clk) begin
+    if (pass_through_view !== last_pass_through) begin
+      active_edges.push_back(cycle);
+      last_pass_through = pass_through_view;
+    end
+    if (pwr_bypass_req === 1'b1)
+      rail_fault_view = 1'b0;
     if (pwr_inspect_active !== last_active) begin
       active_edges.push_back(cycle);
       last_active = pwr_inspect_active;
@@ -653,6 +669,16 @@ module enforcer_tb;
     model.drop_unsolicited = value[3];
   endtask
 
+  // Reply fields, known to the model
+  task automatic set_reply_field(bit [11:0] address, bit [31:0] value);
+    reg_write(address, value);
+    case (address)
+      REG_MB_EXC_CODE: model.exception_code = value[7:0];
+      REG_CIP_STATUS: model.cip_status = value[7:0];
+      default: model.tcp_window = value[15:0];
+    endcase
+  endtask
+
   task automatic set_age_tick(int value);
     reg_write(REG_AGE_TICK, value);
     model.age_tick = value;
@@ -668,6 +694,9 @@ module enforcer_tb;
     for (int direction = 0; direction < 2; direction++) begin
       for (int index = 0; index < 16; index++) begin
         u_axil.read((direction == RX ? REG_COUNTERS_RX : REG_COUNTERS_TX) + 12'(4 * index), value, response);
+        if ($test$plusargs("show_counters"))
+          $display("%s counter %0d (%s) reads %0d, model %0d to %0d", direction == RX ? "rx" : "tx", index,
+                   counter_names[index], value, model.counter_low[direction][index], model.counter_high[direction][index]);
         model.compare_counter(direction, index, value, counter_names[index]);
       end
     end
@@ -837,7 +866,6 @@ module enforcer_tb;
     frames = 176;
     allowed = 0;
     answered = 0;
-    model.deferrable_mode = 1;
     deliver = 1;
     for (int session = 256; session < 320; session++)
       open_session(session, MODBUS_PORT, VERDICT_MONITOR);
@@ -1009,8 +1037,6 @@ module enforcer_tb;
          9'(460 + index % 16), index % 3 == 0 ? VERDICT_FORWARD : VERDICT_MONITOR, 2'(index % 4));
   endfunction
 
-  int running;   // forked traffic processes still going
-
   task automatic start_background(int count, int pace);
     running++;
     fork
@@ -1080,10 +1106,19 @@ module enforcer_tb;
       fail("frame on core_rx after the blocked write");
     check_counters();
 
-    // axil_rst_n alone in mid-traffic, with a read in its first cycle
-    reg_write(REG_MB_EXC_CODE, 32'h04);
-    reg_write(REG_TCP_WINDOW, 32'h1234);
+    // axil_rst_n alone in mid-traffic, with a read in its first cycle. A reply built near the reset
+    // may carry the written fields or the reset values.
+    set_reply_field(REG_MB_EXC_CODE, 32'h04);
+    set_reply_field(REG_TCP_WINDOW, 32'h1234);
     set_ctrl(CTRL_DEFAULT | CTRL_BLOCK_OTHER);
+    flow = frame_builder::make_flow(303, MODBUS_PORT);
+    send(RX, frame_builder::build_tcp(flow, 1, 32'h1111_0100, 32'h2222_0000, frame_builder::modbus_write_single(16'h0bb0, 16'h0001, 16'h0002)),
+         9'd303, VERDICT_ENFORCE, 2'd0);
+    quiesce(4000);
+    model.alternate_exception_code = 8'h01;
+    model.alternate_cip_status = 8'h0f;
+    model.alternate_tcp_window = 16'h2000;
+    model.config_uncertain = 1;
     start_background(30, 4);
     repeat (200) @(posedge axil_clk);
     #2;
@@ -1094,9 +1129,12 @@ module enforcer_tb;
     u_axil.read(REG_ID, value, response);
     if (value != ID_VALUE || response != 0)
       fail($sformatf("first read after axil_rst_n returned %08x, response %0d", value, response));
+    repeat (64) @(posedge clk);
+    service();
+    model.set_defaults();
+    model.config_uncertain = 0;
     wait_running();
     quiesce(20000);
-    model.set_defaults();
     reg_expect(REG_CTRL, CTRL_DEFAULT);
     reg_expect(REG_MB_EXC_CODE, 32'h01);
     reg_expect(REG_TCP_WINDOW, 32'h2000);
@@ -1162,6 +1200,7 @@ module enforcer_tb;
     lost_end = cycle + 40;
     model.make_pending_optional(RX, 1, 1, RX);
     model.make_pending_optional(TX, 1, 1, TX);
+    rail_fault_view = 1'b1;
     u_power.rail_failure();
     wait_active(1'b0, 100);
     lost_end = cycle + 8;
@@ -1350,12 +1389,14 @@ module enforcer_tb;
     blocked_write(session, 16'h0105);
     server_send(session, server[session].acknowledge(server[session].receive_next));
     quiesce(4000);
-    count = server[session].segments;
-    client_send(session, client[session].resend(lost_seq, lost_payload, client[session].receive_next));
-    wait_segments(server[session], count + 1);
+    // The blocked write is resent while both records are unsettled, so its reply is sent again; once the
+    // lost read's resend has acknowledged that reply, a resent write would be dropped without one.
     count = client[session].segments;
     client_send(session, client[session].resend(blocked_seq, blocked_payload, client[session].receive_next));
     wait_segments(client[session], count + 1);
+    count = server[session].segments;
+    client_send(session, client[session].resend(lost_seq, lost_payload, client[session].receive_next));
+    wait_segments(server[session], count + 1);
     count = client[session].segments;
     server_send(session, server[session].send(frame_builder::modbus_read_response(16'h0104, 3, 4)));
     wait_segments(client[session], count + 1);
@@ -1424,10 +1465,13 @@ module enforcer_tb;
     server_send(session, response.copy());
     quiesce(4000);
 
-    // Unknown transaction, wrong function code, exception response
-    server_send(session, server[session].send(frame_builder::modbus_read_response(16'h0777, 1, 1)));
+    // Unknown transaction, wrong function code, exception response. A dropped unsolicited response
+    // is handed to the client as its TCP would recover it, so that its stream has no hole.
+    response = server[session].send(frame_builder::modbus_read_response(16'h0777, 1, 1));
+    server_send(session, response);
     client_send(session, client[session].send(frame_builder::modbus_read_holding(16'h0003, 16'h1, 16'd1)));
     quiesce(4000);
+    void'(client[session].receive(response));
     server_send(session, server[session].send(frame_builder::modbus_adu(16'h0003, 8'h01, 8'h83, '{8'h02})));
     quiesce(4000);
 
@@ -1436,9 +1480,11 @@ module enforcer_tb;
     for (int index = 0; index < 9; index++)
       client_send(31, client[31].send(frame_builder::modbus_read_holding(16'(16'h0900 + index), 16'h1, 16'd1)));
     quiesce(4000);
-    server_send(31, server[31].send(frame_builder::modbus_read_response(16'h0900, 1, 1)));
+    response = server[31].send(frame_builder::modbus_read_response(16'h0900, 1, 1));
+    server_send(31, response);
     server_send(31, server[31].send(frame_builder::modbus_read_response(16'h0908, 1, 1)));
     quiesce(4000);
+    void'(client[31].receive(response));
     check_counters();
 
     // Responses just before and just after expiry
@@ -1453,8 +1499,10 @@ module enforcer_tb;
     server_send(32, server[32].send(frame_builder::modbus_read_response(16'h0a01, 1, 1)));
     while (cycle < inserted_second + 30 * AGE_PASS + 100)
       @(posedge clk);
-    server_send(32, server[32].send(frame_builder::modbus_read_response(16'h0a02, 1, 2)));
+    response = server[32].send(frame_builder::modbus_read_response(16'h0a02, 1, 2));
+    server_send(32, response);
     quiesce(4000);
+    void'(client[32].receive(response));
     check_counters();
   endtask
 
@@ -1553,6 +1601,8 @@ module enforcer_tb;
       int server_count;
       bit [15:0] keys[$];
       bit [7:0] services[$];
+      bit [31:0] sent_seq;
+      bytes_t sent_payload;
       outstanding = enforce ? 1 : 1 + $urandom_range(3);
       client_count = client[session].segments;
       server_count = server[session].segments;
@@ -1564,18 +1614,20 @@ module enforcer_tb;
         keys.push_back(key);
         if (cip) begin
           services.push_back(write ? 8'h4d : 8'h4c);
-          client_send(session, client[session].send(frame_builder::cip_unconnected(32'(session), {48'h0, key},
-                                                                    frame_builder::cip_request_body(services[$], $urandom_range(12), index))));
+          sent_payload = frame_builder::cip_unconnected(32'(session), {48'h0, key},
+                                                        frame_builder::cip_request_body(services[$], $urandom_range(12), index));
         end else if (write) begin
           services.push_back(8'd6);
-          client_send(session, client[session].send(frame_builder::modbus_write_single(key, 16'h0010, key)));
+          sent_payload = frame_builder::modbus_write_single(key, 16'h0010, key);
         end else begin
           services.push_back(8'd3);
-          client_send(session, client[session].send(frame_builder::modbus_read_holding(key, 16'h0010, 16'(1 + $urandom_range(40)))));
+          sent_payload = frame_builder::modbus_read_holding(key, 16'h0010, 16'(1 + $urandom_range(40)));
         end
+        sent_seq = client[session].send_next;
+        client_send(session, client[session].send(sent_payload));
       end
       if (enforce && round % 2 == 1) begin
-        wait_segments(client[session], client_count + 1, 20000);
+        await_reply(session, client_count + 1, sent_seq, sent_payload);
         continue;
       end
       wait_segments(server[session], server_count + outstanding, 20000);
@@ -1594,6 +1646,23 @@ module enforcer_tb;
       end
       wait_segments(client[session], client_count + outstanding, 20000);
     end
+  endtask
+
+  // A blocked write's reply may be deferred for want of a reply slot, so the client resends the write
+  // as its TCP would until the reply comes
+  task automatic await_reply(int session, int count, bit [31:0] seq, bytes_t payload);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      int cycles;
+      cycles = 0;
+      while (client[session].segments < count && cycles < 3000) begin
+        @(posedge clk);
+        cycles++;
+      end
+      if (client[session].segments >= count)
+        return;
+      client_send(session, client[session].resend(seq, payload, client[session].receive_next));
+    end
+    wait_segments(client[session], count, 3000);
   endtask
 
   task automatic test_mix();
@@ -1635,6 +1704,8 @@ module enforcer_tb;
     lost_start = -1;
     lost_end = -1;
     last_active = 1'bx;
+    last_pass_through = 1'b0;
+    rail_fault_view = 1'b0;
     model = new();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";

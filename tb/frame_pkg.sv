@@ -26,6 +26,7 @@ package frame_pkg;
     int tags_before;     // tags taken up to the first word
     int epoch;           // clk-domain resets seen before the first word
     bit active;          // inspection active at the first word
+    bit pass_through;    // pass-through requested, or a rail fault, at the first word
     bit uncertain;       // inspection changed near the first word
 
     function int words();

@@ -3,6 +3,7 @@ module ingress_monitor (
   input logic        rst_n,
   input longint      cycle,
   input logic        active,
+  input logic        pass_through,
   input logic [31:0] tdata,
   input logic [3:0]  tkeep,
   input logic        tlast,
@@ -55,6 +56,7 @@ module ingress_monitor (
           current.tags_before = tag_count;
           current.epoch = epoch;
           current.active = active;
+          current.pass_through = pass_through;
           in_frame = 1;
           frames_taken++;
           last_first_cycle = cycle;

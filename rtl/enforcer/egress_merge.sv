@@ -209,21 +209,25 @@ module egress_merge (
 
   // REPLY QUEUE
   // Every word that arrives with rep_valid is taken, since rep_ready only throttles the partition.
-  // After the edge that registers rep_ready low, up to three more words arrive (the partition's input
-  // register, its builder and its output register), so rep_ready is 1 only while at most
-  // REPLY_DEPTH - 3 words are held.
-  localparam int REPLY_DEPTH = 4;
+  // The edge that registers rep_ready low has just taken the word that crossed the limit, and up to
+  // three more words follow (the partition's input register, its builder and its output register),
+  // so rep_ready is 1 only while at most REPLY_DEPTH - 4 words are held.
+  localparam int REPLY_DEPTH = 5;
 
   logic [31:0] reply_data [REPLY_DEPTH];
   logic [3:0]  reply_keep [REPLY_DEPTH];
   logic        reply_last [REPLY_DEPTH];
   logic [1:0]  reply_port [REPLY_DEPTH];
   logic [3:0]  reply_frame[REPLY_DEPTH];
-  logic [1:0]  reply_write;
-  logic [1:0]  reply_read;
+  logic [2:0]  reply_write;
+  logic [2:0]  reply_read;
   logic [2:0]  reply_count;
   logic        reply_pop;
   logic [2:0]  reply_count_next;
+
+  function automatic logic [2:0] next_reply_slot(input logic [2:0] slot);
+    return (slot == 3'(REPLY_DEPTH - 1)) ? 3'd0 : slot + 3'd1;
+  endfunction
 
   assign reply_count_next = lose_decisions ? 3'd0 : reply_count + {2'd0, rep_valid} - {2'd0, reply_pop};
 
@@ -235,28 +239,54 @@ module egress_merge (
       rep_ready   <= 1'b0;
     end else begin
       reply_count <= reply_count_next;
-      rep_ready   <= reply_count_next <= 3'(REPLY_DEPTH - 3);
+      rep_ready   <= reply_count_next <= 3'(REPLY_DEPTH - 4);
       if (lose_decisions) begin
         reply_write <= '0;
         reply_read  <= '0;
       end else begin
         if (rep_valid) begin
-          reply_write <= reply_write + 2'd1;
+          reply_write <= next_reply_slot(reply_write);
         end
         if (reply_pop) begin
-          reply_read <= reply_read + 2'd1;
+          reply_read <= next_reply_slot(reply_read);
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rep_valid) begin
-      reply_data[reply_write]  <= rep_data;
-      reply_keep[reply_write]  <= rep_keep;
-      reply_last[reply_write]  <= rep_last;
-      reply_port[reply_write]  <= rep_port;
-      reply_frame[reply_write] <= rep_frame;
+    for (int i = 0; i < REPLY_DEPTH; i++) begin
+      if (rep_valid && (reply_write == 3'(i))) begin
+        reply_data[i]  <= rep_data;
+        reply_keep[i]  <= rep_keep;
+        reply_last[i]  <= rep_last;
+        reply_port[i]  <= rep_port;
+        reply_frame[i] <= rep_frame;
+      end
+    end
+  end
+
+  // The reply head is selected by comparing the pointer, as the word queue's head is.
+  logic [31:0] reply_head_data;
+  logic [3:0]  reply_head_keep;
+  logic        reply_head_last;
+  logic [1:0]  reply_head_port;
+  logic [3:0]  reply_head_frame;
+
+  always_comb begin
+    reply_head_data  = reply_data[0];
+    reply_head_keep  = reply_keep[0];
+    reply_head_last  = reply_last[0];
+    reply_head_port  = reply_port[0];
+    reply_head_frame = reply_frame[0];
+    for (int i = 1; i < REPLY_DEPTH; i++) begin
+      if (reply_read == 3'(i)) begin
+        reply_head_data  = reply_data[i];
+        reply_head_keep  = reply_keep[i];
+        reply_head_last  = reply_last[i];
+        reply_head_port  = reply_port[i];
+        reply_head_frame = reply_frame[i];
+      end
     end
   end
 
@@ -305,10 +335,10 @@ module egress_merge (
       push_last = 1'b1;
       push_user = {cut_frame, 1'b0, 1'b1, cut_port};
     end else if (reply_go) begin
-      push_data = reply_data[reply_read];
-      push_keep = reply_keep[reply_read];
-      push_last = reply_last[reply_read];
-      push_user = {reply_frame[reply_read], mode == BOUNDARY, 1'b0, reply_port[reply_read]};
+      push_data = reply_head_data;
+      push_keep = reply_head_keep;
+      push_last = reply_head_last;
+      push_user = {reply_head_frame, mode == BOUNDARY, 1'b0, reply_head_port};
     end else begin
       push_data = frame_word;
       push_keep = head_last ? head_keep : 4'hF;
@@ -332,12 +362,12 @@ module egress_merge (
       end else if (frame_go) begin
         mode <= head_last ? BOUNDARY : IN_FRAME;
       end else if (reply_go) begin
-        mode <= reply_last[reply_read] ? BOUNDARY : IN_REPLY;
+        mode <= reply_head_last ? BOUNDARY : IN_REPLY;
       end
 
       if (reply_go) begin
-        cut_port  <= reply_port[reply_read];
-        cut_frame <= reply_frame[reply_read];
+        cut_port  <= reply_head_port;
+        cut_frame <= reply_head_frame;
       end
     end
   end

@@ -71,15 +71,18 @@ module hold_buf (
   logic [31:0] read_bus;
   logic [31:0] bist_read_bus;
   logic        write_enable;
+  logic        read_enable;
+  logic        skip_issue;             // read_issue taken by a dropped frame, no SRAM read
 
   assign write_enable = wr_valid && !bist_hold;
+  assign read_enable  = read_issue && !skip_issue;
 
   sram_2p_512x32 u_sram (
     .clk         (clk),
     .a_men       (write_enable),
     .a_addr      (write_pointer),
     .a_din       (wr_data),
-    .b_men       (read_issue),
+    .b_men       (read_enable),
     .b_addr      (read_pointer),
     .b_dout      (read_bus),
     .bist_en     (bist_en),
@@ -158,9 +161,20 @@ module hold_buf (
   assign decision_desc  = order_queue[order_read[3:0]];
   assign decision_apply = dec_valid && order_nonempty && !lose_decisions;
 
+  // DROPPED FRAME SKIP
+  // A complete frame decided as dropped takes one issue slot for all its unread words: the slot
+  // carries a single marker word with tlast, which the egress drops, and the next cycle moves the
+  // read pointer past those words. Frames behind a dropped one then leave without waiting for its
+  // words to be read one by one.
+  logic       skipping;
+  logic [8:0] skip_span;               // unread words of the skipped frame, less one
+
+  assign skip_issue = read_issue && desc_complete[desc_read] && desc_decided[desc_read]
+                   && (desc_action[desc_read] == ACTION_DROP);
+
   assign word_room  = (word_count != 10'd512) && !bist_hold;
   assign frame_room = frame_count != 5'd16;
-  assign read_ready = (word_count != 10'd0) && !bist_hold && !flush;
+  assign read_ready = (word_count != 10'd0) && !bist_hold && !flush && !skipping;
 
   // READ ISSUE AND WORD ROLES
   logic [8:0]  relative_index;
@@ -193,7 +207,7 @@ module hold_buf (
     end else begin
       issued_valid <= read_issue;
       issued_first <= read_index == 9'd0;
-      issued_last  <= issue_last;
+      issued_last  <= issue_last || skip_issue;
       issued_roles <= issue_roles;
       rd_valid     <= issued_valid;
       rd_first     <= issued_first;
@@ -216,6 +230,8 @@ module hold_buf (
       read_index    <= '0;
       order_write   <= '0;
       order_read    <= '0;
+      skipping      <= 1'b0;
+      skip_span     <= '0;
     end else if (flush) begin
       write_pointer <= '0;
       read_pointer  <= '0;
@@ -228,8 +244,13 @@ module hold_buf (
       read_index    <= '0;
       order_write   <= '0;
       order_read    <= '0;
+      skipping      <= 1'b0;
     end else begin
-      word_count <= word_count + {9'd0, write_enable} - {9'd0, read_issue};
+      if (skipping) begin
+        word_count <= word_count + {9'd0, write_enable} - {1'b0, skip_span} - 10'd1;
+      end else begin
+        word_count <= word_count + {9'd0, write_enable} - {9'd0, read_enable};
+      end
 
       if (write_enable) begin
         write_pointer <= write_pointer + 9'd1;
@@ -240,9 +261,19 @@ module hold_buf (
         end
       end
 
-      if (read_issue) begin
+      skipping <= skip_issue;
+      if (skip_issue) begin
+        skip_span <= desc_last_index[desc_read] - read_index;
+      end
+
+      if (skipping) begin
+        read_pointer <= read_pointer + skip_span + 9'd1;
+      end else if (read_enable) begin
         read_pointer <= read_pointer + 9'd1;
-        if (issue_last) begin
+      end
+
+      if (read_issue) begin
+        if (issue_last || skip_issue) begin
           read_index <= '0;
           desc_read  <= desc_read + 4'd1;
         end else begin

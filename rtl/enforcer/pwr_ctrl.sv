@@ -374,15 +374,25 @@ module pwr_ctrl (
     end
   end
 
-  // INPUT GATES, REGISTERED
+  // INPUT GATES
+  // The gates close in the cycle that enters PRESET, so the input ready registers fall at the edge that
+  // resets the partition and no word is taken while it is in reset.
+  logic words_open_q;
+  logic frames_open_q;
+  logic preset_next;
+
+  assign preset_next = state_next == P_PRESET;
+  assign words_open  = words_open_q && !preset_next;
+  assign frames_open = frames_open_q && !preset_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      words_open        <= 1'b0;
-      frames_open       <= 1'b0;
+      words_open_q      <= 1'b0;
+      frames_open_q     <= 1'b0;
       status_clear_done <= 1'b0;
     end else begin
-      words_open        <= !hold_inputs;
-      frames_open       <= !hold_inputs && !bist_stop;
+      words_open_q      <= !hold_inputs;
+      frames_open_q     <= !hold_inputs && !bist_stop;
       status_clear_done <= clear_done;
     end
   end

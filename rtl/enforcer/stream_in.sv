@@ -303,7 +303,7 @@ module stream_in (
   assign buffer_inspected = word_class == INSPECT;
 
   // EVENTS
-  assign event_frame        = tag_used;
+  assign event_frame        = tag_used || event_orphan;
   assign event_inspected    = tag_used && (start_class == INSPECT);
   assign event_verdict_drop = tag_used && (start_class == DROP);
   assign event_error_frame  = pop && head_last && head_user[2] && (word_class != DISCARD);
