@@ -1,10 +1,12 @@
 include tools/tools.mk
+include scripts/checks.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth floorplan place pictures check-floorplan check-floorplan-case early lec ci FORCE \
-  synth-inspect synth-enforcer floorplan-inspect floorplan-enforcer place-inspect place-enforcer
+.PHONY: all synth floorplan place cts groute route gds views pictures check-floorplan check-floorplan-case early lec ci \
+  signoff FORCE synth-inspect synth-enforcer floorplan-inspect floorplan-enforcer place-inspect place-enforcer \
+  cts-inspect cts-enforcer groute-inspect groute-enforcer route-inspect route-enforcer gds-inspect gds-enforcer
 
 # SOURCES
 PACKAGE := rtl/inspect/inspect_pkg.sv
@@ -17,12 +19,15 @@ enforcer_clocks := clk axil_clk
 enforcer_blackbox := inspect
 
 # FLOW INPUTS
-SETTINGS := $(sort $(wildcard flow/settings/*.tcl))
-BASE := flow/load.tcl $(SETTINGS)
+# Each stage depends on the settings of its own step alone.
+BASE := flow/load.tcl flow/settings/common.tcl
 inspect_sdc := $(sort $(wildcard constraints/inspect/*.sdc))
 enforcer_sdc := $(sort $(wildcard constraints/enforcer/*.sdc))
+CORNERS := slow typical fast
 inspect_views :=
-enforcer_views := build/inspect/inspect.lef build/inspect/inspect_slow.lib
+enforcer_views := build/inspect/inspect.lef $(foreach corner,$(CORNERS),build/inspect/inspect_$(corner).lib)
+inspect_cells :=
+enforcer_cells := build/inspect/final.gds
 
 .SECONDEXPANSION:
 
@@ -47,7 +52,8 @@ build/%/synth.v: build/%/synth.sum
 # FLOORPLAN
 # The outline of either level follows from both netlists.
 build/%/floorplan.sum: FORCE build/inspect/synth.v build/enforcer/synth.v $$($$*_views)
-	$(call stamp,build/inspect/synth.v build/enforcer/synth.v $($*_views) $(BASE) flow/outline.tcl flow/$*/floorplan.tcl $($*_sdc))
+	$(call stamp,build/inspect/synth.v build/enforcer/synth.v $($*_views) $(BASE) flow/outline.tcl flow/$*/floorplan.tcl \
+	  flow/settings/floorplan.tcl flow/settings/scan.tcl flow/settings/grid.tcl $($*_sdc))
 
 build/%/floorplan.odb: build/%/floorplan.sum
 	$(call layout,$*,flow/$*/floorplan.tcl,build/$*/floorplan.log)
@@ -55,7 +61,7 @@ build/%/floorplan.odb: build/%/floorplan.sum
 
 # SCAN FLOPS
 build/%/scan.sum: FORCE build/%/floorplan.odb
-	$(call stamp,build/$*/floorplan.odb $(BASE) $($*_sdc) flow/scan.tcl flow/scan_swap.tcl)
+	$(call stamp,build/$*/floorplan.odb $(BASE) $($*_sdc) flow/settings/scan.tcl flow/scan.tcl flow/scan_swap.tcl)
 
 build/%/scan.odb: build/%/scan.sum
 	$(call layout,$*,flow/scan_swap.tcl,build/$*/scan.log)
@@ -63,7 +69,8 @@ build/%/scan.odb: build/%/scan.sum
 
 # POWER GRID
 build/%/grid.sum: FORCE build/%/scan.odb
-	$(call stamp,build/$*/scan.odb $(BASE) $($*_sdc) flow/supply.tcl flow/$*/grid.tcl)
+	$(call stamp,build/$*/scan.odb $(BASE) $($*_sdc) flow/settings/floorplan.tcl flow/settings/grid.tcl flow/supply.tcl \
+	  flow/$*/grid.tcl)
 
 build/%/grid.odb: build/%/grid.sum
 	$(call layout,$*,flow/$*/grid.tcl,build/$*/grid.log)
@@ -71,23 +78,83 @@ build/%/grid.odb: build/%/grid.sum
 
 # PLACEMENT AND SCAN CHAINS
 build/%/placed.sum: FORCE build/%/grid.odb
-	$(call stamp,build/$*/grid.odb $(BASE) $($*_sdc) flow/scan.tcl flow/scan_stitch.tcl flow/place.tcl)
+	$(call stamp,build/$*/grid.odb $(BASE) $($*_sdc) flow/settings/place.tcl flow/settings/scan.tcl flow/scan.tcl \
+	  flow/scan_stitch.tcl flow/place.tcl)
 
-build/%/placed.def build/%/placed.odb build/%/placed.v: build/%/placed.sum
+build/%/placed.odb: build/%/placed.sum
 	$(call layout,$*,flow/place.tcl,build/$*/place.log)
 	grep -E '^(scan|tns|wns|worst|Design area)' build/$*/place.log
 
-# PARTITION VIEWS
-build/inspect/abstract.sum: FORCE build/inspect/placed.def
-	$(call stamp,build/inspect/placed.def $(BASE) $(inspect_sdc) flow/inspect/abstract.tcl)
+build/%/placed.def build/%/placed.v: build/%/placed.odb
+	@test -f $@
 
-build/inspect/inspect.lef build/inspect/inspect_slow.lib build/inspect/inspect_typical.lib build/inspect/inspect_fast.lib &: build/inspect/abstract.sum
-	CORNER=slow $(call layout,inspect,flow/inspect/abstract.tcl,build/inspect/abstract_slow.log)
-	CORNER=typical $(call layout,inspect,flow/inspect/abstract.tcl,build/inspect/abstract_typical.log)
-	CORNER=fast $(call layout,inspect,flow/inspect/abstract.tcl,build/inspect/abstract_fast.log)
+# CLOCK TREE AND TIMING REPAIR
+build/%/cts.sum: FORCE build/%/placed.odb
+	$(call stamp,build/$*/placed.odb $(BASE) $($*_sdc) flow/settings/cts.tcl flow/cts.tcl)
+
+build/%/cts.odb: build/%/cts.sum
+	$(call layout,$*,flow/cts.tcl,build/$*/cts.log)
+	grep -E '^(tns|wns|worst|Design area)' build/$*/cts.log
+
+# GLOBAL ROUTING AND ANTENNAS
+build/%/groute.sum: FORCE build/%/cts.odb
+	$(call stamp,build/$*/cts.odb $(BASE) $($*_sdc) flow/settings/route.tcl flow/groute.tcl)
+
+build/%/groute.odb: build/%/groute.sum
+	$(call layout,$*,flow/groute.tcl,build/$*/groute.log)
+	grep -E '^(antennas|tns|wns|worst|Design area)|GRT-0096|overflow' build/$*/groute.log
+
+# DETAILED ROUTING
+build/%/route.sum: FORCE build/%/groute.odb
+	$(call stamp,build/$*/groute.odb $(BASE) $($*_sdc) flow/settings/route.tcl flow/droute.tcl)
+
+# The database is written first, and the DEF, netlist and parasitics follow it in the same session.
+build/%/final.odb: build/%/route.sum
+	$(call layout,$*,flow/droute.tcl,build/$*/route.log)
+	grep -E '^(tns|wns|worst|Design area)|DRT-0199|violations' build/$*/route.log
+
+build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb
+	@test -f $@
+
+# GDS
+# The DEF with its wires, and the drawn cells of the kit, the SRAMs and, at the top, the partition.
+build/%/gds.sum: FORCE build/%/final.def $$($$*_cells)
+	$(call stamp,build/$*/final.def $($*_cells) flow/stream.py)
+
+build/%/final.gds: build/%/gds.sum
+	$(call stream,$*,$($*_cells))
+
+# VIEWS
+# The abstract and each corner's Liberty of a level, the latter from a session of its own: the partition's
+# for the top, and the top's for the chip.
+define views
+build/$(1)/abstract.sum: FORCE build/$(1)/final.odb build/$(1)/final.spef
+	$$(call stamp,build/$(1)/final.odb build/$(1)/final.spef $$(BASE) $$($(1)_sdc) flow/abstract.tcl)
+
+build/$(1)/$(1).lef: build/$(1)/abstract.sum
+	$(foreach corner,$(CORNERS),CORNER=$(corner) $$(call layout,$(1),flow/abstract.tcl,build/$(1)/abstract_$(corner).log);)
+
+$(foreach corner,$(CORNERS),build/$(1)/$(1)_$(corner).lib): build/$(1)/$(1).lef
+	@test -f $$@
+endef
+$(foreach level,inspect enforcer,$(eval $(call views,$(level))))
+
+# HAND-OFF VIEWS
+# GDS, abstract, timing views, netlist, parasitics and constraints of each level.
+handoff_files := $(foreach level,inspect enforcer,build/$(level)/final.gds build/$(level)/final.v build/$(level)/final.spef \
+  build/$(level)/$(level).lef $(foreach corner,$(CORNERS),build/$(level)/$(level)_$(corner).lib))
+
+build/handoff/manifest: $(handoff_files) $(inspect_sdc) $(enforcer_sdc) upf/enforcer.upf
+	@mkdir -p build/handoff/constraints
+	$(foreach level,inspect enforcer,cp build/$(level)/final.gds build/handoff/$(level).gds; \
+	  cp build/$(level)/final.v build/handoff/$(level).v; cp build/$(level)/final.spef build/handoff/$(level).spef; \
+	  cp build/$(level)/$(level).lef $(foreach corner,$(CORNERS),build/$(level)/$(level)_$(corner).lib) build/handoff/;)
+	cp -r constraints/inspect constraints/enforcer build/handoff/constraints/
+	cp upf/enforcer.upf build/handoff/
+	cd build/handoff && find . -type f ! -name manifest | sort | xargs sha256sum > manifest
 
 # PICTURES
-build/flow/%.png: build/%/placed.def flow/picture.tcl
+build/flow/%.png: build/%/final.def flow/picture.tcl
 	@mkdir -p build/flow
 	$(call picture,$*)
 
@@ -102,6 +169,19 @@ place-enforcer: build/enforcer/placed.def
 synth: synth-inspect synth-enforcer
 floorplan: floorplan-inspect floorplan-enforcer
 place: place-inspect place-enforcer
+cts-inspect: build/inspect/cts.odb
+cts-enforcer: build/enforcer/cts.odb
+groute-inspect: build/inspect/groute.odb
+groute-enforcer: build/enforcer/groute.odb
+route-inspect: build/inspect/final.def build/inspect/final.spef
+route-enforcer: build/enforcer/final.def build/enforcer/final.spef
+gds-inspect: build/inspect/final.gds
+gds-enforcer: build/enforcer/final.gds
+cts: cts-inspect cts-enforcer
+groute: groute-inspect groute-enforcer
+route: route-inspect route-enforcer
+gds: gds-inspect gds-enforcer
+views: build/handoff/manifest
 pictures: build/flow/inspect.png build/flow/enforcer.png
 
 check-floorplan: place
@@ -125,6 +205,11 @@ lec: place
 	$(call equivalence,enforcer)
 
 all: place pictures check-floorplan check-floorplan-case early lec
+
+# Both levels from the netlist to GDS, then one whole sign-off run a level, the partition first.
+signoff: gds
+	$(call sign_off,inspect)
+	$(call sign_off,enforcer)
 
 ci: check-floorplan check-floorplan-case early lec
 	signoff run signoff/enforcer.toml --only lock,design,bench

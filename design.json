@@ -87,7 +87,11 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/enforcer_model.sv",
-  "macros": [],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "Makefile",

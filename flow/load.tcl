@@ -1,11 +1,17 @@
 source flow/settings/common.tcl
 
 # LIBRARIES
-foreach lib $corner_libs {
-  read_liberty $lib
-}
-if {$level eq "enforcer"} {
-  read_liberty build/inspect/inspect_$corner.lib
+if {[info exists analysis_corners]} {
+  define_corners {*}$analysis_corners
+  foreach name $analysis_corners {
+    foreach lib [corner_libraries $name] {
+      read_liberty -corner $name $lib
+    }
+  }
+} else {
+  foreach lib $corner_libs {
+    read_liberty $lib
+  }
 }
 
 # DESIGN
@@ -26,5 +32,16 @@ if {[info exists stage_input]} {
 }
 
 # CONSTRAINTS
+# Behind the clock tree, port budgets count from the tree's mean arrival.
+if {[info exists clock_tree_built]} {
+  set ::clock_tree_built $clock_tree_built
+}
 read_sdc constraints/$level/on.sdc
+# The layout times scan_en free, so that the shift paths from one flop to the next get hold repair too.
+unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
+# Timing and repairs read the design as the sign-off will, with its extraction and derates. The port
+# budgets are the specification's figures, not shares of the period, so they stay as they are. The factor on
+# late data is held at that of a quiet stage: with the clock gate of the switched domain the aim otherwise
+# takes 1.15, and the top level's SRAM reads then missed by 0.6 ns where the sign-off found 0.6 ns to spare.
+set_signoff_aim -ports 0 -share 1.01

@@ -31,6 +31,14 @@ proc netlist_area {netlist} {
   list $cell_area $macro_area
 }
 
+# INSTANCES OF A MASTER IN A NETLIST
+proc netlist_count {netlist master} {
+  set channel [open $netlist]
+  set count [regexp -all -line "^\\s*$master\\s" [read $channel]]
+  close $channel
+  return $count
+}
+
 proc snap {value step} {
   expr {round(floor($value / $step + 1e-6) * $step * 1000) / 1000.0}
 }
@@ -49,7 +57,9 @@ set core_width [expr {sqrt(($switched_area + $aon_area) / $utilization * $aspect
 set way_master [[ord::get_db] findMaster $table_way]
 set way_width [expr {[$way_master getWidth] / 1000.0}]
 set way_height [expr {[$way_master getHeight] / 1000.0}]
-set table_row_width [expr {5 * $way_width + 4 * $table_gap}]
+# The ways and u_conn share the master; the north row takes half of the ways and u_conn.
+set table_row_count [expr {[netlist_count build/inspect/synth.v $table_way] / 2 + 1}]
+set table_row_width [expr {$table_row_count * $way_width + ($table_row_count - 1) * $table_gap}]
 set least_width [expr {$table_row_width + 2 * ($macro_halo + $metal4_pitch)}]
 if {$core_width < $least_width} {
   puts "outline: core width raised from [format %.1f $core_width] to [format %.1f $least_width] um by the table row"

@@ -9,7 +9,7 @@ foreach macro $kit_macros {
 if {$level eq "enforcer"} {
   read_lef build/inspect/inspect.lef
 }
-read_def $build/placed.def
+read_def $build/final.def
 gui::set_display_controls "Instances/StdCells/*" visible true
 gui::set_display_controls "Layers/*" visible false
 foreach layer {Metal4 Metal5 TopMetal1} {

@@ -122,14 +122,12 @@ proc expect_macro {pattern orient {where {}}} {
 }
 
 if {$level eq "inspect"} {
-  set north_row {}
-  foreach index {0 1 2 3} {
-    lappend north_row [expect_macro "way\\D*${index}\\M" R0 north]
+  lassign [table_rows] north_row south_row
+  foreach inst $north_row {
+    expect_macro "^[regsub -all {\W} [$inst getName] {\\&}]\$" R0 north
   }
-  lappend north_row [expect_macro {u_conn} R0 north]
-  set south_row {}
-  foreach index {4 5 6 7} {
-    lappend south_row [expect_macro "way\\D*${index}\\M" MX]
+  foreach inst $south_row {
+    expect_macro "^[regsub -all {\W} [$inst getName] {\\&}]\$" MX
   }
   expect_macro {u_sess_rx} MX {south west}
   expect_macro {u_sess_tx} MX {south east}

@@ -1,12 +1,16 @@
-include = "signoff/enforcer.limits.toml"
+include = ["signoff/enforcer.limits.toml", "signoff/enforcer_taps.toml"]
 design = "design.json"
 
 # axil_clk is clk divided by two outside the block, with rising edges aligned.
 related_clocks = [["clk", "axil_clk"]]
 
+# A design of this size needs longer than the default time-outs.
+patience = 3
+
 [files]
 synth = "build/enforcer/synth.v"
-def = "build/enforcer/placed.def"
+def = "build/enforcer/final.def"
+gds = "build/enforcer/final.gds"
 
 # MACROS
 [[macro]]
@@ -21,7 +25,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "inspect"
 lef = "build/inspect/inspect.lef"
-gds = "build/inspect/inspect.gds"
+gds = "build/inspect/final.gds"
 lib = { slow = "build/inspect/inspect_slow.lib", typical = "build/inspect/inspect_typical.lib", fast = "build/inspect/inspect_fast.lib" }
 
 # MODES
@@ -75,8 +79,8 @@ stage = "layout"
 reason = "the chains are stitched by location after the first placement"
 
 # POWER
-# Each rail enters at four TopMetal2 taps of the chip, which land on the TopMetal1 buses and trunks.
+# The feed points are the chip's TopMetal2 taps, which the grid stage writes from the outline into the
+# included file.
 [power]
-sources.VDD_SW = [["TopMetal1", 290.34, 1270.42], ["TopMetal1", 871.02, 1270.42], ["TopMetal1", 1451.70, 1270.42], ["TopMetal1", 2032.38, 1270.42]]
-sources.VDD_AON = [["TopMetal1", 290.34, 11.0], ["TopMetal1", 871.02, 11.0], ["TopMetal1", 1451.70, 11.0], ["TopMetal1", 2032.38, 11.0]]
-sources.VSS = [["TopMetal1", 580.68, 1270.42], ["TopMetal1", 1742.04, 1270.42], ["TopMetal1", 580.68, 11.0], ["TopMetal1", 1742.04, 11.0]]
+mode = "on"
+workload = "+test=workload"

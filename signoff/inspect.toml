@@ -1,9 +1,13 @@
 include = "signoff/inspect.limits.toml"
 design = "designs/inspect.json"
 
+# A design of this size needs longer than the default time-outs.
+patience = 3
+
 [files]
 synth = "build/inspect/synth.v"
-def = "build/inspect/placed.def"
+def = "build/inspect/final.def"
+gds = "build/inspect/final.gds"
 
 # MACROS
 [[macro]]
@@ -11,6 +15,10 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The partition is tested where it stands, so the bench's top level brings the hold buffers' macro.
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 # MODES
 [[mode]]
@@ -42,3 +50,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after the first placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's port list carries test_mode, but its reset bypass and clock gate sit at the top level, so nothing inside reads it"
+
+# POWER
+# The partition is fed over its Metal5 supply pins, where the top level's TopMetal1 straps and trunks cross
+# it, and its activity is that of the top level's peak workload.
+[power]
+mode = "on"
+workload = "+test=workload"

@@ -52,7 +52,10 @@ if {$sdc_mode eq "mbist"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views of the level are written without drivers, which the model would count into every arc.
+if {![info exists ::views_without_drivers]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS

@@ -39,6 +39,17 @@ foreach inst [list $hold_rx $hold_tx] {
 }
 $partition setPlacementStatus FIRM
 add_keep_out $partition $partition_halo
+
+# The top level's wires cross the partition on TopMetal1 alone. Its abstract leaves gaps between the shapes
+# that it keeps, so the layers below are closed over it, but for a strip along its south edge, where the
+# pins are reached.
+set block [ord::get_db_block]
+set box [$partition getBBox]
+set reach [expr {round($partition_pin_reach * [$block getDbUnitsPerMicron])}]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [$box xMin] [expr {[$box yMin] + $reach}] [$box xMax] [$box yMax]
+}
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
@@ -65,9 +76,21 @@ set south_start [expr {$left_margin + $hold_width + $macro_halo}]
 set south_end [expr {$left_margin + $core_width - $hold_width - $macro_halo}]
 set_io_pin_constraint -pin_names [ports_matching {mac_*}] -region left:$stream_bottom-$band_top
 set_io_pin_constraint -pin_names [ports_matching {core_*}] -region right:$stream_bottom-$band_top
-set_io_pin_constraint -pin_names [ports_matching {vd_*}] -region top:*
 set_io_pin_constraint -pin_names [ports_matching {axil_* clk rst_n pwr_* test_mode scan_* mbist_*}] \
   -region bottom:$south_start-$south_end
+
+# The verdict pins sit on TopMetal1 tracks in the middle of the north edge, in the channel that the north
+# supply bus leaves free, so their nets cross the partition on that layer.
+set verdict_pins [lsort -dictionary [ports_matching {vd_*}]]
+set first_x [expr {$die_width / 2 - ([llength $verdict_pins] - 1) * $verdict_pin_pitch / 2}]
+set first_x [expr {$topmetal_track_offset + round(($first_x - $topmetal_track_offset) / $topmetal_track_pitch) * $topmetal_track_pitch}]
+set index 0
+foreach name $verdict_pins {
+  place_pin -pin_name $name -layer $verdict_pin_layer -force_to_die_boundary \
+    -location [list [expr {$first_x + $index * $verdict_pin_pitch}] $die_height]
+  incr index
+}
+
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance $pin_spacing -min_distance_in_tracks
 
 write_db $build/floorplan.odb

@@ -28,45 +28,71 @@ set partition_box [[$block findInst u_inspect] getBBox]
 set partition_bottom [expr {[$partition_box yMin] / double($units)}]
 
 # TOPMETAL1
-# Trunks of VSS run the full height. The VDD_SW bus in the north margin and the VDD_AON bus in the south
-# margin stop short of the trunks, so each is three segments. VDD_SW straps hang from the north bus to the
-# partition's south edge, and VDD_AON straps rise from the south bus to the same edge.
+# Trunks of VSS run the full height. The south VDD_AON bus stops short of the trunks, so it is three
+# segments. The north VDD_SW bus is cut by the trunks and again at W/2, where the verdict nets come down, so
+# it is four. VDD_SW straps hang from the north bus to the partition's south edge, and VDD_AON straps rise
+# from the south bus to the partition's halo.
 lassign [trunk_centres $die_width] trunk_west trunk_east
 foreach centre [list $trunk_west $trunk_east] {
   supply_wire $vss TopMetal1 [list [expr {$centre - $trunk_width / 2}] 0 [expr {$centre + $trunk_width / 2}] $die_height]
 }
 set gap [expr {$trunk_width / 2 + $strap_clearance}]
-set segments [list \
+set south_segments [list \
   [list $core_left [expr {$trunk_west - $gap}]] \
   [list [expr {$trunk_west + $gap}] [expr {$trunk_east - $gap}]] \
   [list [expr {$trunk_east + $gap}] $core_right]]
+lassign [lindex [verdict_channels $die_width] 0] channel_centre channel_width
+set north_segments [list \
+  [list $core_left [expr {$trunk_west - $gap}]] \
+  [list [expr {$trunk_west + $gap}] [expr {$channel_centre - $channel_width / 2}]] \
+  [list [expr {$channel_centre + $channel_width / 2}] [expr {$trunk_east - $gap}]] \
+  [list [expr {$trunk_east + $gap}] $core_right]]
 set north_bus [list [expr {$die_height - $bus_inset - $bus_width}] [expr {$die_height - $bus_inset}]]
 set south_bus [list $bus_inset [expr {$bus_inset + $bus_width}]]
-foreach segment $segments {
+foreach segment $north_segments {
   lassign $segment x1 x2
   supply_wire $vdd_sw TopMetal1 [list $x1 [lindex $north_bus 0] $x2 [lindex $north_bus 1]]
+}
+foreach segment $south_segments {
+  lassign $segment x1 x2
   supply_wire $vdd_aon TopMetal1 [list $x1 [lindex $south_bus 0] $x2 [lindex $south_bus 1]]
 }
+foreach centre [strap_centres $die_width $core_left $core_right [verdict_channels $die_width]] {
+  supply_wire $vdd_sw TopMetal1 [list [expr {$centre - $strap_width / 2}] $partition_bottom \
+    [expr {$centre + $strap_width / 2}] [lindex $north_bus 1]]
+}
 foreach centre [strap_centres $die_width $core_left $core_right] {
-  set x1 [expr {$centre - $strap_width / 2}]
-  set x2 [expr {$centre + $strap_width / 2}]
-  supply_wire $vdd_sw TopMetal1 [list $x1 $partition_bottom $x2 [lindex $north_bus 1]]
-  supply_wire $vdd_aon TopMetal1 [list $x1 [lindex $south_bus 0] $x2 [expr {$partition_bottom - $partition_halo}]]
+  supply_wire $vdd_aon TopMetal1 [list [expr {$centre - $strap_width / 2}] [lindex $south_bus 0] \
+    [expr {$centre + $strap_width / 2}] [expr {$partition_bottom - $partition_halo}]]
 }
 
 # TAPS
-# Each rail enters at four TopMetal2 taps of the chip, which land on these TopMetal1 pins.
+# Each rail enters at four TopMetal2 taps of the chip, which land on these TopMetal1 pins. The sign-off's
+# feed points follow from the same outline, so this stage writes them into the file that its configuration
+# includes.
 set half [expr {$tap_size / 2}]
-foreach x [tap_centres $die_width VDD_SW] {
-  supply_pin $vdd_sw TopMetal1 [list [expr {$x - $half}] [lindex $north_bus 0] [expr {$x + $half}] [lindex $north_bus 1]]
+set north_y [expr {([lindex $north_bus 0] + [lindex $north_bus 1]) / 2}]
+set south_y [expr {([lindex $south_bus 0] + [lindex $south_bus 1]) / 2}]
+set taps [dict create \
+  VDD_SW [lmap x [tap_centres $die_width VDD_SW] { list $x $north_y }] \
+  VDD_AON [lmap x [tap_centres $die_width VDD_AON] { list $x $south_y }] \
+  VSS [concat [lmap x [tap_centres $die_width VSS] { list $x $north_y }] [lmap x [tap_centres $die_width VSS] { list $x $south_y }]]]
+dict for {name points} $taps {
+  set net [[ord::get_db_block] findNet $name]
+  foreach point $points {
+    lassign $point x y
+    supply_pin $net TopMetal1 [list [expr {$x - $half}] [expr {$y - $bus_width / 2}] [expr {$x + $half}] [expr {$y + $bus_width / 2}]]
+  }
 }
-foreach x [tap_centres $die_width VDD_AON] {
-  supply_pin $vdd_aon TopMetal1 [list [expr {$x - $half}] [lindex $south_bus 0] [expr {$x + $half}] [lindex $south_bus 1]]
+
+set channel [open signoff/enforcer_taps.toml w]
+puts $channel "# Written by flow/enforcer/grid.tcl from the outline: the TopMetal2 taps of the chip on the TopMetal1 grid."
+puts $channel "\[power\]"
+dict for {name points} $taps {
+  set entries [lmap point $points { format {["TopMetal1", %.2f, %.2f]} {*}$point }]
+  puts $channel "sources.$name = \[[join $entries {, }]\]"
 }
-foreach x [tap_centres $die_width VSS] {
-  supply_pin $vss TopMetal1 [list [expr {$x - $half}] [lindex $north_bus 0] [expr {$x + $half}] [lindex $north_bus 1]]
-  supply_pin $vss TopMetal1 [list [expr {$x - $half}] [lindex $south_bus 0] [expr {$x + $half}] [lindex $south_bus 1]]
-}
+close $channel
 
 # BAND GRID
 # Rails and straps of the always-on band; Metal5 spreads VSS and VDD_AON sideways to the TopMetal1 straps

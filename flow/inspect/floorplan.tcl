@@ -8,15 +8,9 @@ initialize_floorplan -die_area [list 0 0 $core_width $partition_height] \
 make_design_tracks
 
 # TABLE BLOCK
-# Ways 0 to 3 and u_conn face south from the north edge, ways 4 to 7 face north, and the channel between
-# the rows takes the read registers, the key compare and the hit select.
-set ways {}
-for {set index 0} {$index < 8} {incr index} {
-  dict set ways $index [find_macro $table_way "way\\D*${index}\\M"]
-}
-set connection [find_macro $table_way {u_conn}]
-set north_row [list [dict get $ways 0] [dict get $ways 1] $connection [dict get $ways 2] [dict get $ways 3]]
-set south_row [list [dict get $ways 4] [dict get $ways 5] [dict get $ways 6] [dict get $ways 7]]
+# The north row of ways and u_conn faces south from the north edge, the south row faces north, and the
+# channel between the rows takes the read registers, the key compare and the hit select.
+lassign [table_rows] north_row south_row
 
 set north_y [expr {$partition_height - $way_height}]
 set x [snap [expr {($core_width - [llength $north_row] * $way_width - ([llength $north_row] - 1) * $table_gap) / 2}] $site_width]
@@ -26,10 +20,14 @@ foreach inst $north_row {
 }
 
 set south_y [snap [expr {$north_y - $table_channel - $way_height}] $row_height]
-set x [snap [expr {($core_width - [llength $south_row] * $way_width - ([llength $south_row] - 1) * $table_gap) / 2}] $site_width]
+set west_count [expr {[llength $south_row] / 2}]
+set south_width [expr {[llength $south_row] * $way_width + ([llength $south_row] - 2) * $table_gap + $table_passage}]
+set x [snap [expr {($core_width - $south_width) / 2}] $site_width]
+set index 0
 foreach inst $south_row {
   place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation MX
-  set x [expr {$x + $way_width + $table_gap}]
+  incr index
+  set x [snap [expr {$x + $way_width + ($index == $west_count ? $table_passage : $table_gap)}] $site_width]
 }
 
 # SESSION STORES
@@ -49,11 +47,17 @@ foreach inst [concat $north_row $south_row [list $session_rx $session_tx]] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Every signal crosses the south edge between the session stores.
+# Every signal crosses the south edge between the session stores. The die is the core, so the grid's Metal4
+# straps and their via stacks reach the south edge, and pins keep clear of them.
 set channel_start [expr {$session_width + $macro_halo}]
 set channel_end [expr {$core_width - $session_width - $macro_halo}]
+set strap_keep_off [expr {$metal4_width / 2 + 1.0}]
+set strap_exclusions {}
+for {set x [expr {$metal4_pitch / 2}]} {$x < $core_width} {set x [expr {$x + $metal4_pitch}]} {
+  lappend strap_exclusions -exclude bottom:[expr {$x - $strap_keep_off}]-[expr {$x + $strap_keep_off}]
+}
 place_pins -hor_layers Metal3 -ver_layers $partition_pin_layers -min_distance $pin_spacing -min_distance_in_tracks \
   -exclude left:* -exclude right:* -exclude top:* \
-  -exclude bottom:0-$channel_start -exclude bottom:$channel_end-$core_width
+  -exclude bottom:0-$channel_start -exclude bottom:$channel_end-$core_width {*}$strap_exclusions
 
 write_db $build/floorplan.odb

@@ -31,13 +31,14 @@ pdngen -dont_add_pins
 
 # SUPPLY PINS
 # The partition's supply pins are the pieces of its Metal5 straps under the top level's TopMetal1: the VDD_SW
-# straps and the two VSS trunks.
+# straps, which leave the verdict channel free, and the two VSS trunks.
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set die_width [expr {[[[ord::get_db_block] getDieArea] dx] / double($units)}]
 set left_margin [lindex $top_core_space 2]
 set top_die_width [expr {$die_width + $left_margin + [lindex $top_core_space 3]}]
 set columns [dict create \
-  VDD_SW [lmap x [strap_centres $top_die_width $left_margin [expr {$left_margin + $die_width}]] { list [expr {$x - $left_margin}] $strap_width }] \
+  VDD_SW [lmap x [strap_centres $top_die_width $left_margin [expr {$left_margin + $die_width}] [verdict_channels $top_die_width]] \
+    { list [expr {$x - $left_margin}] $strap_width }] \
   VSS [lmap x [trunk_centres $top_die_width] { list [expr {$x - $left_margin}] $trunk_width }]]
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 dict for {name list} $columns {

@@ -1,7 +1,9 @@
 # LEVEL
 set level $::env(LEVEL)
 set build build/$level
-set_thread_count 6
+# Every stage takes at most eight threads, so that runs repeat and share the machine.
+set thread_count 8
+set_thread_count $thread_count
 
 # KIT
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -20,17 +22,28 @@ set hold_buffer RM_IHPSG13_2P_512x32_c2_bm_bist
 set kit_macros [list $table_way $session_store $hold_buffer]
 
 # CORNERS
-# The flow times the slow corner; the partition's views are written for each.
+# Floorplan and placement time the slow corner. From the clock tree on, a stage times the slow and the fast
+# corner together, so that hold is repaired where it binds, and the partition's views take one corner a
+# session.
 set corner slow
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
 set cell_corners {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C}
 set macro_corners {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C}
-set corner_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib]
-foreach macro $kit_macros {
-  lappend corner_libs $kit/sg13g2_sram/lib/${macro}_[dict get $macro_corners $corner].lib
+
+proc corner_libraries {name} {
+  global kit kit_macros cell_corners macro_corners level
+  set libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $name].lib]
+  foreach macro $kit_macros {
+    lappend libs $kit/sg13g2_sram/lib/${macro}_[dict get $macro_corners $name].lib
+  }
+  if {$level eq "enforcer"} {
+    lappend libs build/inspect/inspect_$name.lib
+  }
+  return $libs
 }
+set corner_libs [corner_libraries $corner]
 
 # ROUTING LAYERS
 # TopMetal1 over the partition carries the top level's grid and the verdict nets.

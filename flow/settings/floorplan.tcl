@@ -4,7 +4,10 @@ set aspect_ratio 1.5               ;# width over height
 set top_core_space {30.24 30.24 9.6 9.6} ;# bottom top left right; the supply buses lie in the north and south margins
 
 # TABLE BLOCK
-set table_gap 20.0                 ;# between macros of a row
+set table_gap 20.0                 ;# between macros of the north row
+# Every wire between the channel and the logic below crosses the south row upright on Metal2 and Metal4,
+# which the macros block, so the row is split into two halves with a passage below the channel's middle.
+set table_passage 300.0
 set table_channel 120.0            ;# between the two rows, for the way read registers and the hit select
 
 # KEEP-OUTS
@@ -13,15 +16,23 @@ set partition_halo 5.0             ;# no top-level cells within this distance of
 
 # PINS
 set pin_spacing 2                  ;# tracks between pins
-set partition_pin_layers {Metal2 Metal4}
+# The partition's abstract closes every layer over its die, and the top level's router reaches a pin under it
+# only on Metal2, so every partition pin is on that layer.
+set partition_pin_layers {Metal2}
+set partition_pin_reach 2.0        ;# um above the partition's south edge left open below TopMetal1
+set verdict_pin_layer TopMetal1    ;# the verdict nets cross the partition on the only layer above it
+set verdict_pin_pitch 6.56         ;# two TopMetal1 tracks
 
 # TRACKS
+set topmetal_track_offset 1.64
+set topmetal_track_pitch 3.28      ;# TopMetal1 at its width and spacing of 1.64 um
 # Metal1 to Metal5 follow the cells' grid of 0.48 by 0.42 um.
 proc make_design_tracks {} {
   foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
   }
-  make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+  make_tracks TopMetal1 -x_offset $::topmetal_track_offset -x_pitch $::topmetal_track_pitch \
+    -y_offset $::topmetal_track_offset -y_pitch $::topmetal_track_pitch
 }
 
 # MACROS BY QUERY
@@ -37,6 +48,34 @@ proc find_macro {master pattern} {
     error "find_macro: [llength $found] instances of $master match $pattern"
   }
   lindex $found 0
+}
+
+# TABLE ROWS BY QUERY
+# The ways are found and counted by name, so the rows follow the number of ways. The north row takes the
+# first half of them with u_conn in its middle, the south row the rest. Returns {north south}.
+proc table_rows {} {
+  global table_way
+  set ways {}
+  set connection {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $table_way} {
+      continue
+    }
+    if {[regexp {u_way\D*(\d+)} [$inst getName] -> index]} {
+      lappend ways [list $index $inst]
+    } elseif {[string match *u_conn* [$inst getName]]} {
+      lappend connection $inst
+    }
+  }
+  if {[llength $connection] != 1 || [llength $ways] < 2} {
+    error "table_rows: [llength $ways] ways and [llength $connection] connection stores"
+  }
+  set ways [lmap pair [lsort -integer -index 0 $ways] { lindex $pair 1 }]
+  set north_count [expr {([llength $ways] + 1) / 2}]
+  set middle [expr {$north_count / 2}]
+  set north [concat [lrange $ways 0 [expr {$middle - 1}]] $connection [lrange $ways $middle [expr {$north_count - 1}]]]
+  set south [lrange $ways $north_count end]
+  list $north $south
 }
 
 # KEEP-OUT AROUND A PLACED MACRO

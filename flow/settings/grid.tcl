@@ -15,6 +15,9 @@ set strap_width 10.0
 set strap_pitch 80.0
 set strap_clearance 6.0            ;# between shapes of different nets
 set tap_size 14.0                  ;# square landing of a TopMetal2 tap
+# The north VDD_SW bus and its straps leave a channel at W/2, where the verdict nets come down from the
+# north pins on TopMetal1: 34 pins at 6.56 um and a clearance at each side.
+set verdict_channel 240.0
 
 # The x positions of the trunks and of the straps, on the top level's die of the given width. Straps keep
 # clear of the trunks.
@@ -22,14 +25,20 @@ proc trunk_centres {die_width} {
   list [expr {$die_width / 4.0}] [expr {3 * $die_width / 4.0}]
 }
 
-proc strap_centres {die_width first last} {
+proc strap_centres {die_width first last {channels {}}} {
   global strap_pitch strap_width trunk_width strap_clearance
-  set centres {}
   set keep_off [expr {$trunk_width / 2 + $strap_clearance + $strap_width / 2}]
+  set windows [lmap trunk [trunk_centres $die_width] { list $trunk $keep_off }]
+  foreach channel $channels {
+    lassign $channel centre width
+    lappend windows [list $centre [expr {$width / 2 + $strap_width / 2}]]
+  }
+  set centres {}
   for {set x [expr {$first + $strap_width / 2}]} {$x <= $last - $strap_width / 2} {set x [expr {$x + $strap_pitch}]} {
     set clear 1
-    foreach trunk [trunk_centres $die_width] {
-      if {abs($x - $trunk) < $keep_off} {
+    foreach window $windows {
+      lassign $window centre half
+      if {abs($x - $centre) < $half} {
         set clear 0
       }
     }
@@ -38,6 +47,12 @@ proc strap_centres {die_width first last} {
     }
   }
   return $centres
+}
+
+# The channel of the verdict nets, as {centre width}, on the top level's die.
+proc verdict_channels {die_width} {
+  global verdict_channel
+  list [list [expr {$die_width / 2.0}] $verdict_channel]
 }
 
 proc tap_centres {die_width net} {

@@ -1,0 +1,44 @@
+set stage_input build/$::env(LEVEL)/groute.odb
+set clock_tree_built 1
+source flow/settings/route.tcl
+source flow/load.tcl
+set_routing_layers -signal Metal2-$top_routing_layer
+set_extraction_rules_file $platform/rcx_patterns.rules
+
+# DETAILED ROUTING
+detailed_route -output_drc $build/route_drc.rpt -top_routing_layer $top_routing_layer -or_seed $route_seed -verbose 1
+
+# REPAIR ON EXTRACTED WIRES
+# Long nets that the global routes underrated break the capacitance and slew limits once extracted. Each
+# round repairs them and timing, routes the change and extracts again.
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
+  -design_args [list -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin] \
+  -route_args [list -top_routing_layer $top_routing_layer -output_drc $build/route_drc.rpt]
+check_antennas
+
+# FILL
+# Plain fill cells only: decap cells break the kit's rule M1.b.
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -check_only -output_drc $build/route_drc.rpt
+
+# OUTPUTS
+# The database and the DEF are written before extraction, which drops the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# REPORTS
+extract_parasitics -for_timing
+write_spef $build/final.spef
+report_design_area
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format full
+report_checks -path_delay min -group_path_count 3 -format full
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_skew
+report_clock_latency

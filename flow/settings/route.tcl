@@ -1,0 +1,22 @@
+# CORNERS
+set analysis_corners {slow fast}
+
+# GLOBAL ROUTING
+# Metal2 carries most pin access beside the rails and the SRAM pins, so it keeps the most room in hand.
+set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10              ;# percent kept below the antenna ratios
+
+# TIMING REPAIR ON GLOBAL ROUTES
+# Extracted wires read up to 0.4 ns slower than global routes on the table channel's long nets.
+set setup_margin 0.30              ;# ns
+set hold_margin 0.10
+
+# REPAIR ON EXTRACTED WIRES
+set routed_setup_margin 0.10       ;# ns
+set routed_slew_margin 10          ;# percent
+set routed_cap_margin 10
+
+# DETAILED ROUTING
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} ;# no decap cells, which break M1.b
+set route_seed 0
