@@ -52,10 +52,12 @@ package enforcer_model_pkg;
   } record_t;
 
   typedef struct {
+    bit valid;
     bit [15:0] key;
     bit [7:0] code;
     bit direction;
     bit cip;
+    bit serviceless;
     bit answered;
     longint inserted;
     bit counted_high;
@@ -83,6 +85,9 @@ package enforcer_model_pkg;
     int undo_session;       // a deferrable reply whose record changes stand only if it leaves
     int undo_direction;
     record_t undo_records[2];
+    int serial;             // pass 1 of a forwarded inspected frame, else -1
+    int bound;              // a reply leaves after every frame whose pass 1 is below this
+    int session;
   } expectation_t;
 
   typedef struct {
@@ -104,6 +109,7 @@ package enforcer_model_pkg;
     int length;
     bit learn;
     bit [31:0] learnt_id;
+    bit serviceless;
   } info_t;
 
   function automatic bit later(bit [15:0] a, bit [15:0] b);
@@ -142,6 +148,38 @@ package enforcer_model_pkg;
     endcase
   endfunction
 
+  // FRAME IN PROGRESS AT AN INPUT
+  class frame_context;
+    frame taken;
+    int direction;
+    tag_t tag;
+    bit lost;
+    bit orphan;
+    bit inspected;
+    bit uncertain;
+    bit modbus_enable;
+    bit cip_enable;
+    bit pass1_done;
+    bit pass1_refused;
+    int serial;
+    longint pass1_cycle;
+    record_t earlier;
+    record_t updated;
+    bit moved;
+    bit after_nxt;
+    bit [31:0] new_seq;
+    bit [31:0] new_ack;
+    int key_byte;
+    bit lookup_done;
+    bit looked_up;
+    int hit_way;
+    entry_t hit_entry;
+    info_t info;
+    longint header_cycle;
+    bit blocked;
+    bit ended;
+  endclass
+
   class enforcer_model;
     // CONFIGURATION
     bit modbus_enable = 1;
@@ -159,8 +197,13 @@ package enforcer_model_pkg;
 
     // STATE
     record_t records[SESSIONS][2];
+    int mover[SESSIONS][2];            // pass 1 serial of the frame that last moved nxt
     bit [31:0] connection[SESSIONS];
-    entry_t table_rows[SESSIONS][$];
+    entry_t table_rows[SESSIONS][NUM_WAYS];
+    frame_context contexts[2];
+    frame_context waiting_block[2];    // a blocked request waiting for this direction's frame
+    int next_serial;
+    int reply_bound_seen[2];
     tag_t tags[2][$];
     expectation_t forward_queue[2][$];
     expectation_t reply_queue[2][$];
@@ -198,8 +241,11 @@ package enforcer_model_pkg;
       for (int session = 0; session < SESSIONS; session++) begin
         records[session][0] = '0;
         records[session][1] = '0;
+        mover[session][0] = -1;
+        mover[session][1] = -1;
         connection[session] = 0;
-        table_rows[session].delete();
+        for (int way = 0; way < NUM_WAYS; way++)
+          table_rows[session][way] = '{default: 0};
       end
     endfunction
 
@@ -245,6 +291,9 @@ package enforcer_model_pkg;
       item.deferrable = reply && slot_busy;
       item.created = now;
       item.undo_session = -1;
+      item.serial = -1;
+      item.bound = -1;
+      item.session = -1;
       if (lost_mode && !reply)
         counter_high[direction][LOST_DECISIONS]++;
       if (reply)
@@ -275,6 +324,8 @@ package enforcer_model_pkg;
         forward_queue[direction].delete();
         reply_queue[direction].delete();
         tags[direction].delete();
+        contexts[direction] = null;
+        waiting_block[direction] = null;
       end
     endfunction
 
@@ -309,7 +360,8 @@ package enforcer_model_pkg;
       return 1;
     endfunction
 
-    function bit match_queue(ref expectation_t queue[$], frame got, output longint header_cycle, input int direction);
+    function bit match_queue(ref expectation_t queue[$], frame got, output longint header_cycle, input int direction,
+                             output expectation_t matched);
       int found;
       found = -1;
       foreach (queue[index]) begin
@@ -327,6 +379,7 @@ package enforcer_model_pkg;
       for (int index = 0; index < found; index++)
         note_missing(direction, queue[index]);
       header_cycle = queue[found].header_cycle;
+      matched = queue[found];
       if (queue[found].group != 0)
         group_matched[queue[found].group]++;
       for (int index = 0; index <= found; index++)
@@ -359,14 +412,16 @@ package enforcer_model_pkg;
     function longint check_output(int direction, frame got);
       longint header_cycle;
       string name;
+      expectation_t matched;
       name = direction == 0 ? "core_rx" : "mac_tx";
       header_cycle = -1;
-      if (match_queue(forward_queue[direction], got, header_cycle, direction)) begin
+      if (match_queue(forward_queue[direction], got, header_cycle, direction, matched)) begin
         matched_frames[direction]++;
         return header_cycle;
       end
-      if (match_queue(reply_queue[direction], got, header_cycle, direction)) begin
+      if (match_queue(reply_queue[direction], got, header_cycle, direction, matched)) begin
         matched_replies[direction]++;
+        check_reply_order(direction, matched);
         reply_left[direction].push_back(got.cycles[got.cycles.size() - 1]);
         while (reply_left[direction].size() > 8)
           void'(reply_left[direction].pop_front());
@@ -458,7 +513,7 @@ package enforcer_model_pkg;
     endfunction
 
     // CLASSIFICATION
-    function info_t classify(frame f);
+    function info_t classify(frame f, bit modbus_on, bit cip_on);
       info_t info;
       layout_t layout;
       int payload;
@@ -494,7 +549,7 @@ package enforcer_model_pkg;
         info.malformed = REASON_MALFORMED;
       info.length = layout.payload_length + ((layout.flags & TCP_SYN) != 0) + ((layout.flags & TCP_FIN) != 0);
       payload = layout.payload_offset;
-      if (modbus_enable && (layout.destination_port == MODBUS_PORT || layout.source_port == MODBUS_PORT)) begin
+      if (modbus_on && (layout.destination_port == MODBUS_PORT || layout.source_port == MODBUS_PORT)) begin
         info.modbus = 1;
         info.request = layout.destination_port == MODBUS_PORT;
         info.response = !info.request;
@@ -509,14 +564,15 @@ package enforcer_model_pkg;
                   || f.get16(payload + 4) < 2))
             info.malformed = REASON_MALFORMED;
         end
-      end else if (cip_enable && (layout.destination_port == CIP_PORT || layout.source_port == CIP_PORT)) begin
+      end else if (cip_on && (layout.destination_port == CIP_PORT || layout.source_port == CIP_PORT)) begin
         info.cip = 1;
         info.request = layout.destination_port == CIP_PORT;
         info.response = !info.request;
         if (layout.payload_length > 0) begin
           info.message = 1;
           info.command = f.get16le(payload);
-          info.key = {f.at(payload + 12), f.at(payload + 13)};
+          info.key = f.get16le(payload + 12);
+          info.serviceless = 1;
           info.header_byte = payload + 23;
           info.function_class = CLASS_READ;
           if (info.command == CMD_SEND_RR_DATA || info.command == CMD_SEND_UNIT_DATA) begin
@@ -527,6 +583,7 @@ package enforcer_model_pkg;
             first_length = f.get16le(item + 2);
             second = item + 4 + first_length;
             info.connected = info.command == CMD_SEND_UNIT_DATA;
+            info.serviceless = 0;
             info.service_offset = second + 4 + (info.connected ? 2 : 0);
             info.header_byte = info.service_offset;
             info.code = f.at(info.service_offset);
@@ -558,12 +615,17 @@ package enforcer_model_pkg;
     endfunction
 
     // PENDING TABLE
+    function longint effective_tick();
+      return age_tick < AGE_PASS ? AGE_PASS : age_tick;
+    endfunction
+
+    // 0 live, 1 inside the window where the sweep may expire it, 2 expired
     function int age_state(entry_t entry, longint at);
       longint tick;
       longint elapsed;
-      tick = age_tick < AGE_PASS ? AGE_PASS : age_tick;
+      tick = effective_tick();
       elapsed = at - entry.inserted;
-      if (entry.answered)
+      if (!entry.valid || entry.answered)
         return 0;
       if (elapsed >= 30 * tick + 64)
         return 2;
@@ -573,75 +635,105 @@ package enforcer_model_pkg;
     endfunction
 
     function void age_row(int session, longint at);
-      for (int index = table_rows[session].size() - 1; index >= 0; index--) begin
+      for (int way = 0; way < NUM_WAYS; way++) begin
         int state;
-        state = age_state(table_rows[session][index], at);
+        state = age_state(table_rows[session][way], at);
         if (state == 2) begin
-          counter_low[table_rows[session][index].direction][EXPIRED]++;
-          if (!table_rows[session][index].counted_high)
-            counter_high[table_rows[session][index].direction][EXPIRED]++;
-          table_rows[session].delete(index);
-        end else if (state == 1 && !table_rows[session][index].counted_high) begin
-          counter_high[table_rows[session][index].direction][EXPIRED]++;
-          table_rows[session][index].counted_high = 1;
+          counter_low[table_rows[session][way].direction][EXPIRED]++;
+          if (!table_rows[session][way].counted_high)
+            counter_high[table_rows[session][way].direction][EXPIRED]++;
+          table_rows[session][way].valid = 0;
+        end else if (state == 1 && !table_rows[session][way].counted_high) begin
+          counter_high[table_rows[session][way].direction][EXPIRED]++;
+          table_rows[session][way].counted_high = 1;
         end
       end
     endfunction
 
     function void age_all(longint at);
-      for (int session = 0; session < SESSIONS; session++) begin
-        if (table_rows[session].size() > 0)
-          age_row(session, at);
-      end
+      for (int session = 0; session < SESSIONS; session++)
+        age_row(session, at);
     endfunction
 
+    // Insert at a good tlast: same key, else free, else answered, else the oldest (lowest way on a tie)
     function void table_insert(int session, info_t info, int direction, longint at);
       entry_t entry;
       int victim;
       age_row(session, at);
-      entry = '{key: info.key, code: info.code, direction: direction[0], cip: info.cip, answered: 0,
-                inserted: at, counted_high: 0};
-      if (table_rows[session].size() < NUM_WAYS) begin
-        table_rows[session].push_back(entry);
-        return;
-      end
+      entry = '{valid: 1, key: info.key, code: info.code, direction: direction[0], cip: info.cip,
+                serviceless: info.serviceless, answered: 0, inserted: at, counted_high: 0};
       victim = -1;
-      foreach (table_rows[session][index]) begin
-        if (victim < 0 && table_rows[session][index].answered)
-          victim = index;
+      for (int way = 0; way < NUM_WAYS && victim < 0; way++) begin
+        if (table_rows[session][way].valid && table_rows[session][way].key == info.key
+            && table_rows[session][way].cip == info.cip && table_rows[session][way].direction == direction[0])
+          victim = way;
+      end
+      for (int way = 0; way < NUM_WAYS && victim < 0; way++) begin
+        if (!table_rows[session][way].valid)
+          victim = way;
+      end
+      for (int way = 0; way < NUM_WAYS && victim < 0; way++) begin
+        if (table_rows[session][way].answered)
+          victim = way;
       end
       if (victim < 0) begin
-        victim = 0;
-        foreach (table_rows[session][index]) begin
-          if (table_rows[session][index].inserted < table_rows[session][victim].inserted)
-            victim = index;
+        longint oldest;
+        oldest = -1;
+        for (int way = 0; way < NUM_WAYS; way++) begin
+          longint age;
+          age = (at - table_rows[session][way].inserted) / effective_tick();
+          if (age > oldest) begin
+            oldest = age;
+            victim = way;
+          end
         end
         bump(table_rows[session][victim].direction, EVICTIONS);
       end
+      if (trace)
+        $display("%0d model: insert session %0d key %04x into way %0d", now, session, info.key, victim);
       table_rows[session][victim] = entry;
     endfunction
 
-    // 0 miss, 1 solicited, 2 uncertain
-    function int table_lookup(int session, info_t info, int direction, longint at);
-      int found;
+    // Way that the response hits, -1 on a miss, -2 inside the expiry window
+    function int table_lookup(int session, info_t info, int direction, longint at, output entry_t hit);
       age_row(session, at);
-      found = -1;
-      foreach (table_rows[session][index]) begin
+      for (int way = 0; way < NUM_WAYS; way++) begin
         entry_t entry;
-        entry = table_rows[session][index];
-        if (entry.key == info.key && entry.cip == info.cip && entry.direction != direction[0]) begin
-          if (found < 0 || (table_rows[session][found].answered && !entry.answered))
-            found = index;
+        entry = table_rows[session][way];
+        if (entry.valid && entry.key == info.key && entry.cip == info.cip && entry.direction != direction[0]) begin
+          if (age_state(entry, at) == 1)
+            return -2;
+          table_rows[session][way].answered = 1;
+          hit = entry;
+          if (trace)
+            $display("%0d model: lookup session %0d key %04x hits way %0d", now, session, info.key, way);
+          return way;
         end
       end
-      if (found < 0)
-        return 0;
-      if (age_state(table_rows[session][found], at) == 1)
-        return 2;
-      table_rows[session][found].answered = 1;
+      if (trace)
+        $display("%0d model: lookup session %0d key %04x misses", now, session, info.key);
+      return -1;
+    endfunction
+
+    function bit code_matches(entry_t entry, info_t info);
       if (info.cip)
-        return info.code == (table_rows[session][found].code | 8'h80);
-      return info.code == table_rows[session][found].code || info.code == (table_rows[session][found].code | 8'h80);
+        return entry.serviceless || info.code == (entry.code | 8'h80);
+      return info.code == entry.code || info.code == (entry.code | 8'h80);
+    endfunction
+
+    // A reply leaves after every frame of its output whose pass 1 came before its allocation
+    function void check_reply_order(int direction, expectation_t reply);
+      if (reply.loose || reply.bound < 0)
+        return;
+      foreach (forward_queue[direction][index]) begin
+        if (!forward_queue[direction][index].optional && !forward_queue[direction][index].loose
+            && forward_queue[direction][index].serial >= 0 && forward_queue[direction][index].serial < reply.bound)
+          fail($sformatf("reply of session %0d left %s at cycle %0d ahead of a frame of session %0d whose pass 1 came first",
+                         reply.session, direction == 0 ? "core_rx" : "mac_tx", now,
+                         forward_queue[direction][index].session));
+      end
+      if (reply.bound > reply_bound_seen[direction])
+        reply_bound_seen[direction] = reply.bound;
     endfunction
 
     // REPLY FRAME
@@ -790,218 +882,493 @@ package enforcer_model_pkg;
       return 0;
     endfunction
 
-    function void take_frame(int direction, frame taken);
+    // First word: pairing and the path the frame takes
+    function void start_frame(int direction, frame taken, bit lost);
+      frame_context progress;
       tag_t tag;
-      frame unchanged;
-      unchanged = taken.copy();
-      current_group = 0;
-      uncertain_mode = 0;
+      progress = new();
+      progress.taken = taken;
+      progress.direction = direction;
+      progress.lost = lost;
+      progress.serial = -1;
+      progress.key_byte = -1;
+      contexts[direction] = progress;
       bump(direction, FRAMES);
-      if (taken.error)
-        bump(direction, ERROR_FRAMES);
       if (!pair(direction, taken, tag)) begin
+        progress.orphan = 1;
         bump(direction, ORPHAN_FRAMES);
         return;
       end
+      progress.tag = tag;
+      progress.modbus_enable = modbus_enable;
+      progress.cip_enable = cip_enable;
       if (trace)
         $display("%0d model: %s frame %0d taken at %0d, session %0d verdict %0d active %0d pass-through %0d uncertain %0d",
                  now, direction == 0 ? "rx" : "tx", taken.number, taken.cycles[0], tag.session, tag.verdict,
                  taken.active, taken.pass_through, taken.uncertain);
-      if (tag.verdict == VERDICT_FORWARD) begin
-        expect_frame(direction, unchanged, 0, -1, 0);
+      if (tag.verdict == VERDICT_FORWARD)
+        return;
+      if (taken.uncertain) begin
+        progress.uncertain = 1;
+        progress.inspected = tag.verdict != VERDICT_DROP;
         return;
       end
-      if (taken.uncertain) begin
+      if (tag.verdict == VERDICT_DROP)
+        return;
+      progress.inspected = taken.active && !taken.pass_through;
+    endfunction
+
+    // An edge of inspection seen just after the first word
+    function void make_uncertain(int direction);
+      frame_context progress;
+      progress = contexts[direction];
+      if (progress.orphan || progress.uncertain || progress.tag.verdict == VERDICT_FORWARD || progress.pass1_done)
+        return;
+      progress.uncertain = 1;
+      progress.taken.uncertain = 1;
+      progress.inspected = progress.tag.verdict != VERDICT_DROP;
+    endfunction
+
+    // Words taken since the last call: pass 1, the response's lookup and the frame's end
+    function void advance(int direction);
+      frame_context progress;
+      progress = contexts[direction];
+      if (progress == null || progress.ended)
+        return;
+      if (progress.inspected && !progress.pass1_done && !progress.pass1_refused)
+        try_pass1(progress);
+      if (progress.inspected && progress.pass1_done && !progress.lookup_done)
+        try_lookup(progress);
+      if (progress.taken.complete) begin
+        progress.ended = 1;
+        end_frame(progress);
+      end
+    endfunction
+
+    function bit [15:0] segment_length(layout_t layout);
+      return 16'(layout.payload_length + ((layout.flags & TCP_SYN) != 0) + ((layout.flags & TCP_FIN) != 0));
+    endfunction
+
+    // Pass 1 once the data offset byte is in and the IP total length covers both headers
+    function void try_pass1(frame_context progress);
+      layout_t layout;
+      frame taken;
+      int session;
+      int direction;
+      int other;
+      record_t mine;
+      record_t theirs;
+      bit [15:0] seq16;
+      bit [15:0] end16;
+      taken = progress.taken;
+      layout = frame_builder::parse(taken);
+      if (taken.data.size() <= layout.ip_offset)
+        return;
+      if (!layout.ipv4 || (taken.at(layout.ip_offset) & 8'h0f) < 5) begin
+        progress.pass1_refused = 1;
+        return;
+      end
+      if (taken.data.size() <= layout.ip_offset + 9)
+        return;
+      if (layout.fragment || !layout.tcp) begin
+        progress.pass1_refused = 1;
+        return;
+      end
+      if (taken.data.size() <= layout.tcp_offset + 12)
+        return;
+      if (layout.data_offset < 5 || layout.total_length < 4 * layout.ihl + 4 * layout.data_offset) begin
+        progress.pass1_refused = 1;
+        return;
+      end
+      direction = progress.direction;
+      other = 1 - direction;
+      session = progress.tag.session;
+      progress.pass1_done = 1;
+      progress.serial = next_serial++;
+      progress.pass1_cycle = now;
+      mine = records[session][direction];
+      theirs = records[session][other];
+      seq16 = layout.seq[15:0];
+      end16 = seq16 + segment_length(layout);
+      progress.earlier = mine;
+      progress.new_seq = layout.seq + extend(at_or_after(seq16, mine.edge_seq) ? mine.shift : mine.prev);
+      if (at_or_after(layout.ack[15:0] - theirs.shift, theirs.edge_seq))
+        progress.new_ack = layout.ack - extend(theirs.shift);
+      else
+        progress.new_ack = layout.ack - extend(theirs.prev);
+      if (mine == '0) begin
+        // A fresh record's first update sets edge and nxt from the sender's own segment
+        mine.edge_seq = seq16;
+        mine.nxt = end16;
+        progress.moved = 1;
+      end else begin
+        if (layout.payload_length > 0 && later(seq16, mine.nxt))
+          progress.after_nxt = 1;
+        if (at_or_after(mine.nxt, seq16) && later(end16, mine.nxt)) begin
+          mine.nxt = end16;
+          progress.moved = 1;
+        end
+      end
+      if (progress.moved) begin
+        records[session][direction] = mine;
+        mover[session][direction] = progress.serial;
+      end
+      progress.updated = mine;
+      if (trace)
+        $display("%0d model: pass 1 %s session %0d seq %08x ack %08x to %08x %08x, record %04x %04x %04x %04x",
+                 now, direction == 0 ? "rx" : "tx", session, layout.seq, layout.ack, progress.new_seq,
+                 progress.new_ack, mine.nxt, mine.shift, mine.edge_seq, mine.prev);
+    endfunction
+
+    // A response's table lookup at the word that completes its key
+    function void try_lookup(frame_context progress);
+      layout_t layout;
+      frame taken;
+      bit modbus;
+      bit cip;
+      int payload;
+      int key_byte;
+      info_t info;
+      taken = progress.taken;
+      layout = frame_builder::parse(taken);
+      modbus = progress.modbus_enable && (layout.destination_port == MODBUS_PORT || layout.source_port == MODBUS_PORT);
+      cip = !modbus && progress.cip_enable && (layout.destination_port == CIP_PORT || layout.source_port == CIP_PORT);
+      if ((!modbus && !cip) || layout.payload_length <= 0
+          || (modbus && layout.destination_port == MODBUS_PORT) || (cip && layout.destination_port == CIP_PORT)) begin
+        progress.lookup_done = 1;
+        return;
+      end
+      payload = layout.payload_offset;
+      if (modbus) begin
+        key_byte = payload + 1;
+      end else begin
+        if (taken.data.size() <= payload + 1)
+          return;
+        if (taken.get16le(payload) == CMD_SEND_UNIT_DATA) begin
+          if (taken.data.size() <= payload + 35)
+            return;
+          key_byte = payload + 36 + taken.get16le(payload + 34) + 5;
+        end else begin
+          key_byte = payload + 13;
+        end
+      end
+      if (taken.data.size() <= key_byte)
+        return;
+      progress.lookup_done = 1;
+      info = '{default: 0};
+      info.cip = cip;
+      if (modbus)
+        info.key = taken.get16(payload);
+      else if (key_byte == payload + 13)
+        info.key = taken.get16le(payload + 12);
+      else
+        info.key = taken.get16le(key_byte - 1);
+      progress.looked_up = 1;
+      progress.hit_way = table_lookup(progress.tag.session, info, progress.direction, now, progress.hit_entry);
+    endfunction
+
+    // The frame's end: decision, pass 2 and the table insert
+    function void end_frame(frame_context progress);
+      frame taken;
+      frame unchanged;
+      int direction;
+      direction = progress.direction;
+      taken = progress.taken;
+      unchanged = taken.copy();
+      current_group = 0;
+      uncertain_mode = 0;
+      if (taken.error)
+        bump(direction, ERROR_FRAMES);
+      if (progress.orphan)
+        return;
+      lost_mode = progress.lost;
+      if (progress.tag.verdict == VERDICT_FORWARD) begin
+        expect_frame(direction, unchanged, 0, -1, 0);
+      end else if (progress.uncertain) begin
         current_group = next_group++;
         uncertain_mode = 1;
         expect_frame(direction, unchanged, 0, -1, 0);
         group_required[current_group] = 0;
-        active_path(direction, taken, tag);
+        if (progress.tag.verdict == VERDICT_DROP)
+          bump(direction, VERDICT_DROPS);
+        else
+          inspect_frame(progress);
         uncertain_mode = 0;
         current_group = 0;
-        return;
-      end
-      if (tag.verdict == VERDICT_DROP && !taken.pass_through) begin
+      end else if (progress.tag.verdict == VERDICT_DROP && !taken.pass_through) begin
         bump(direction, VERDICT_DROPS);
-        return;
-      end
-      if (!taken.active) begin
+      end else if (!progress.inspected) begin
         expect_frame(direction, unchanged, 0, -1, 0);
-        return;
+      end else begin
+        inspect_frame(progress);
       end
-      active_path(direction, taken, tag);
+      lost_mode = 0;
+      run_waiting(progress);
     endfunction
 
-    function void active_path(int direction, frame taken, tag_t tag);
-      if (tag.verdict == VERDICT_DROP) begin
-        bump(direction, VERDICT_DROPS);
+    // A blocked request of the other direction that waited for this frame's pass 2
+    function void run_waiting(frame_context progress);
+      frame_context waiting;
+      waiting = waiting_block[progress.direction];
+      if (waiting == null)
         return;
-      end
-      inspect_frame(direction, taken, tag);
+      waiting_block[progress.direction] = null;
+      if (trace)
+        $display("%0d model: blocked request of session %0d takes its pass 2 after the other direction's frame",
+                 now, waiting.tag.session);
+      lost_mode = waiting.lost;
+      block(waiting);
+      lost_mode = 0;
     endfunction
 
-    function void inspect_frame(int direction, frame taken, tag_t tag);
+    function void inspect_frame(frame_context progress);
       info_t info;
-      longint header_cycle;
-      int session;
-      int other;
-      record_t mine;
-      record_t theirs;
-      bit [31:0] new_seq;
-      bit [31:0] new_ack;
-      bit [15:0] end16;
+      frame taken;
       frame forwarded;
-      int lookup;
+      int direction;
+      int session;
+      longint header_cycle;
+      taken = progress.taken;
+      direction = progress.direction;
+      session = progress.tag.session;
       bump(direction, INSPECTED);
       // A decision that a rail fault or partition reset may have lost counts only at the upper bound
       uncertain_mode = uncertain_mode || lost_mode;
-      info = classify(taken);
-      session = tag.session;
-      other = 1 - direction;
+      info = classify(taken, progress.modbus_enable, progress.cip_enable);
+      progress.info = info;
       settle_deferred(0, session);
       settle_deferred(1, session);
       header_cycle = taken.cycles[taken.cycles.size() - 1];
       if (info.header_byte / 4 < taken.cycles.size())
         header_cycle = taken.cycles[info.header_byte / 4];
+      progress.header_cycle = header_cycle;
 
-      // Translation and advance of nxt, at pass 1, which a malformed segment takes too once its
-      // sequence number and length are known; a fresh record takes any end
-      mine = records[session][direction];
-      theirs = records[session][other];
-      new_seq = info.layout.seq + extend(at_or_after(info.layout.seq[15:0], mine.edge_seq) ? mine.shift : mine.prev);
-      if (at_or_after(info.layout.ack[15:0] - theirs.shift, theirs.edge_seq))
-        new_ack = info.layout.ack - extend(theirs.shift);
-      else
-        new_ack = info.layout.ack - extend(theirs.prev);
-      end16 = info.layout.seq[15:0] + 16'(info.length);
-      if (info.tcp && info.layout.total_length >= 4 * info.layout.ihl + 4 * info.layout.data_offset && !taken.error
-          && (mine == '0 || later(end16, mine.nxt)))
-        records[session][direction].nxt = end16;
-
-      // Malformed
+      // Malformed frames settle nothing; the advance of nxt that pass 1 made stands
       if (info.malformed != WELL_FORMED) begin
         bump(direction, MALFORMED);
         if (info.malformed == REASON_SHORT)
           bump(direction, SHORT);
         if (info.malformed == REASON_FRAGMENT)
           bump(direction, FRAGMENTS);
+        if (taken.error)
+          undo_pass1(progress);
         return;
       end
       if (!info.tcp) begin
         expect_frame(direction, taken.copy(), 0, header_cycle, 0);
         return;
       end
+      if (!progress.pass1_done) begin
+        fail($sformatf("model: well-formed TCP frame of session %0d without pass 1", session));
+        return;
+      end
       forwarded = taken.copy();
-      forwarded.put32(info.layout.tcp_offset + 4, new_seq);
-      forwarded.put32(info.layout.tcp_offset + 8, new_ack);
+      forwarded.put32(info.layout.tcp_offset + 4, progress.new_seq);
+      forwarded.put32(info.layout.tcp_offset + 8, progress.new_ack);
       forwarded.put16(info.layout.tcp_offset + 16,
                       frame_builder::tcp_checksum(forwarded, info.layout.ip_offset, info.layout.tcp_offset,
-                                   info.layout.total_length - 4 * info.layout.ihl));
+                                                  info.layout.total_length - 4 * info.layout.ihl));
 
-      // Requests
-      if (info.request && info.message) begin
-        if (info.function_class == CLASS_WRITE || (info.function_class == CLASS_OTHER && block_other)) begin
-          bump(direction, BLOCKED);
-          if (tag.verdict == VERDICT_ENFORCE) begin
-            if (!taken.error)
-              block(direction, taken, info, session, header_cycle);
+      // Requests of the write class: blocked under ENFORCE, counted under MONITOR
+      if (info.request && info.message
+          && (info.function_class == CLASS_WRITE || (info.function_class == CLASS_OTHER && block_other))) begin
+        bump(direction, BLOCKED);
+        if (progress.tag.verdict == VERDICT_ENFORCE) begin
+          if (taken.error) begin
+            undo_pass1(progress);
             return;
           end
+          progress.blocked = 1;
+          if (must_wait(progress)) begin
+            waiting_block[1 - direction] = progress;
+            if (trace)
+              $display("%0d model: blocked request of session %0d waits for the other direction's frame", now, session);
+            return;
+          end
+          block(progress);
+          return;
         end
-        if (!taken.error)
-          table_insert(session, info, direction, header_cycle);
       end
 
-      // Responses
+      // Data beyond nxt
+      if (progress.after_nxt) begin
+        bump(direction, DEFERRED);
+        if (taken.error)
+          undo_pass1(progress);
+        return;
+      end
+
+      // Responses, looked up at their key word
       if (info.response && info.message) begin
-        lookup = table_lookup(session, info, direction, header_cycle);
-        if (lookup == 2) begin
+        if (!progress.looked_up) begin
+          fail($sformatf("model: response of session %0d reached its end without a lookup", session));
+          return;
+        end
+        if (progress.hit_way == -2) begin
           fail("a response fell inside the expiry window, which the test should avoid");
           return;
         end
-        if (lookup == 0) begin
+        if (progress.hit_way < 0 || !code_matches(progress.hit_entry, info)) begin
           bump(direction, UNSOLICITED);
-          if (drop_unsolicited)
+          if (drop_unsolicited) begin
+            if (taken.error)
+              undo_pass1(progress);
             return;
+          end
         end
       end
 
-      // Forward and settle
-      expect_frame(direction, forwarded, new_seq != info.layout.seq || new_ack != info.layout.ack, header_cycle, 0);
+      // Forward: pass 2 settles, or undoes nxt for a frame with the error flag
+      expect_frame(direction, forwarded, progress.new_seq != info.layout.seq || progress.new_ack != info.layout.ack,
+                   header_cycle, 0);
+      forward_queue[direction][forward_queue[direction].size() - 1].serial = progress.serial;
+      forward_queue[direction][forward_queue[direction].size() - 1].session = session;
+      if (!racing[session] && !uncertain_mode && progress.serial < reply_bound_seen[direction])
+        fail($sformatf("a reply on %s left ahead of a frame of session %0d whose pass 1 came before its allocation",
+                       direction == 0 ? "core_rx" : "mac_tx", session));
       if (racing[session])
         forward_queue[direction][forward_queue[direction].size() - 1].loose = 1;
-      if (!taken.error) begin
-        if (at_or_after(new_ack[15:0], records[session][other].edge_seq))
-          records[session][other].prev = records[session][other].shift;
-        if (info.learn)
-          connection[session] = info.learnt_id;
+      if (taken.error) begin
+        undo_pass1(progress);
+        return;
       end
+      if ((info.layout.flags & TCP_ACK) != 0)
+        acknowledge(session, 1 - direction, info.layout.ack[15:0]);
+      if (info.request && info.message)
+        table_insert(session, info, direction, now);
+      if (info.learn)
+        connection[session] = info.learnt_id;
     endfunction
 
-    function void block(int direction, frame taken, info_t info, int session, longint header_cycle);
+    // Undo of pass 1 for a frame with the error flag, if no other frame has moved nxt since
+    function void undo_pass1(frame_context progress);
+      int session;
+      int direction;
+      session = progress.tag.session;
+      direction = progress.direction;
+      if (!progress.pass1_done || !progress.moved || mover[session][direction] != progress.serial)
+        return;
+      if (progress.earlier == '0 && records[session][direction] == progress.updated)
+        records[session][direction] = '0;
+      else
+        records[session][direction].nxt = progress.earlier.nxt;
+      mover[session][direction] = -1;
+    endfunction
+
+    // Pass 2 update of the record of direction o by an acknowledgment from the other side
+    function void acknowledge(int session, int o, bit [15:0] ack16);
+      record_t record;
+      bit [15:0] target;
+      record = records[session][o];
+      if (record == '0) begin
+        record.edge_seq = ack16;
+        record.nxt = ack16;
+      end else begin
+        target = ack16 - record.shift;
+        if (!settled(record)) begin
+          if (at_or_after(target, record.edge_seq)) begin
+            record.prev = record.shift;
+            record.edge_seq = target;
+          end
+        end else if (later(target, record.edge_seq)) begin
+          record.edge_seq = target;
+        end
+      end
+      records[session][o] = record;
+    endfunction
+
+    // A blocked request's pass 2 waits for the other direction's frame of its session whose pass 1 came first
+    function bit must_wait(frame_context progress);
+      frame_context other;
+      other = contexts[1 - progress.direction];
+      return other != null && !other.ended && !other.orphan && other.inspected && other.pass1_done
+             && other.tag.session == progress.tag.session && other.serial < progress.serial;
+    endfunction
+
+    function void block(frame_context progress);
+      int direction;
       int other;
+      int session;
       int length;
       int reply_length;
       int new_shift;
       int new_other_shift;
+      info_t info;
+      frame taken;
+      bit [15:0] seq16;
       bit [15:0] end16;
       bit [15:0] position;
       bit [31:0] reply_seq;
       record_t mine;
       record_t theirs;
       frame reply;
+      bit busy;
+      info = progress.info;
+      taken = progress.taken;
+      direction = progress.direction;
+      session = progress.tag.session;
       other = 1 - direction;
+      if ((info.layout.flags & TCP_ACK) != 0)
+        acknowledge(session, other, info.layout.ack[15:0]);
       mine = records[session][direction];
       theirs = records[session][other];
-      length = info.length;
+      length = segment_length(info.layout);
       reply_length = reply_payload(info);
-      end16 = info.layout.seq[15:0] + 16'(length);
-      if (settled(mine) && settled(theirs) && later(end16, mine.edge_seq)) begin
+      seq16 = info.layout.seq[15:0];
+      end16 = seq16 + 16'(length);
+      if (settled(mine) && settled(theirs) && seq16 == mine.edge_seq) begin
         new_shift = $signed(mine.shift) - length;
         new_other_shift = $signed(theirs.shift) + reply_length;
         if (new_shift < -32768 || new_other_shift > 32767) begin
           bump(direction, DEFERRED);
           return;
         end
-        position = theirs == '0 ? info.layout.ack[15:0] : theirs.nxt;
-        records[session][direction].prev = mine.shift;
+        position = theirs.nxt;
         records[session][direction].shift = 16'(new_shift);
+        records[session][direction].prev = 16'(new_shift);
         records[session][direction].edge_seq = end16;
         records[session][other].prev = theirs.shift;
         records[session][other].shift = 16'(new_other_shift);
         records[session][other].edge_seq = position;
         reply_seq = nearest(info.layout.ack, position + theirs.shift);
-      end else if (!settled(mine) && !settled(theirs) && end16 == mine.edge_seq) begin
+      end else if (!settled(theirs) && end16 == mine.edge_seq) begin
         reply_seq = nearest(info.layout.ack, theirs.edge_seq + theirs.prev);
       end else begin
+        if (trace)
+          $display("%0d model: blocked request of session %0d at %04x deferred, records %04x %04x %04x %04x and %04x %04x %04x %04x",
+                   now, session, seq16, mine.nxt, mine.shift, mine.edge_seq, mine.prev, theirs.nxt, theirs.shift,
+                   theirs.edge_seq, theirs.prev);
         bump(direction, DEFERRED);
         return;
       end
       reply = build_reply(taken, info, session, reply_seq, info.layout.seq + length);
-      slot_busy = slots_taken(other, header_cycle) >= 2;
+      busy = slots_taken(other, progress.header_cycle) >= 2;
+      slot_busy = busy;
       if (trace)
-        $display("%0d model: reply for session %0d, header word at %0d, %0d slots possibly taken", now, session,
-                 header_cycle, slots_taken(other, header_cycle));
-      if (slot_busy)
+        $display("%0d model: reply for session %0d at %08x, header word at %0d, %0d slots possibly taken", now, session,
+                 reply_seq, progress.header_cycle, slots_taken(other, progress.header_cycle));
+      if (busy)
         counter_high[direction][DEFERRED]++;
       expect_frame(other, reply, 0, -1, 1);
+      slot_busy = 0;
+      reply_queue[other][reply_queue[other].size() - 1].bound = next_serial;
+      reply_queue[other][reply_queue[other].size() - 1].session = session;
       if (config_uncertain) begin
         swap_reply_fields();
         reply_queue[other][reply_queue[other].size() - 1].alternate = build_reply(taken, info, session, reply_seq,
                                                                                   info.layout.seq + length);
         swap_reply_fields();
       end
-      if (slot_busy && records[session][direction] != mine) begin
+      if (busy && (records[session][direction] != mine || records[session][other] != theirs)) begin
         reply_queue[other][reply_queue[other].size() - 1].undo_session = session;
         reply_queue[other][reply_queue[other].size() - 1].undo_direction = direction;
         reply_queue[other][reply_queue[other].size() - 1].undo_records[0] = mine;
         reply_queue[other][reply_queue[other].size() - 1].undo_records[1] = theirs;
       end
-      if (slot_busy)
+      if (busy)
         counter_high[other][REPLIES]++;
       else
         bump(other, REPLIES);
-      slot_busy = 0;
       if (racing[session])
         reply_queue[other][reply_queue[other].size() - 1].loose = 1;
     endfunction

@@ -458,28 +458,29 @@ module enforcer_tb;
     return 0;
   endfunction
 
+  // Inputs in cycle order, rx before tx within a cycle: tags, first words, then the events of each frame
   function automatic void take_inputs();
-    forever begin
-      int direction;
+    while (u_rx_monitor.tags.size() > 0)
+      model.add_tag(RX, u_rx_monitor.tags.pop_front());
+    while (u_tx_monitor.tags.size() > 0)
+      model.add_tag(TX, u_tx_monitor.tags.pop_front());
+    for (int direction = RX; direction <= TX; direction++) begin
       frame taken;
-      while (u_rx_monitor.tags.size() > 0)
-        model.add_tag(RX, u_rx_monitor.tags.pop_front());
-      while (u_tx_monitor.tags.size() > 0)
-        model.add_tag(TX, u_tx_monitor.tags.pop_front());
-      if (u_rx_monitor.done.size() == 0 && u_tx_monitor.done.size() == 0)
-        break;
-      direction = RX;
-      if (u_rx_monitor.done.size() == 0)
-        direction = TX;
-      else if (u_tx_monitor.done.size() > 0)
-        direction = u_tx_monitor.done[0].cycles[$] < u_rx_monitor.done[0].cycles[$] ? TX : RX;
-      taken = direction == RX ? u_rx_monitor.done.pop_front() : u_tx_monitor.done.pop_front();
-      taken.uncertain = track_uncertain && near_edge(taken.cycles[0]);
-      model.lost_mode = lost_start >= 0 && taken.cycles[0] >= lost_start - 64 && (lost_end < 0 || taken.cycles[0] < lost_end);
-      if (model.lost_mode)
-        model.counter_high[direction][LOST_DECISIONS]++;
-      model.take_frame(direction, taken);
-      model.lost_mode = 0;
+      bit lost;
+      forever begin
+        if (track_uncertain && model.contexts[direction] != null && !model.contexts[direction].ended
+            && near_edge(model.contexts[direction].taken.cycles[0]))
+          model.make_uncertain(direction);
+        model.advance(direction);
+        if (direction == RX ? u_rx_monitor.started.size() == 0 : u_tx_monitor.started.size() == 0)
+          break;
+        taken = direction == RX ? u_rx_monitor.started.pop_front() : u_tx_monitor.started.pop_front();
+        taken.uncertain = track_uncertain && near_edge(taken.cycles[0]);
+        lost = lost_start >= 0 && taken.cycles[0] >= lost_start - 64 && (lost_end < 0 || taken.cycles[0] < lost_end);
+        if (lost)
+          model.counter_high[direction][LOST_DECISIONS]++;
+        model.start_frame(direction, taken, lost);
+      end
     end
   endfunction
 

@@ -28,6 +28,7 @@ package frame_pkg;
     bit active;          // inspection active at the first word
     bit pass_through;    // pass-through requested, or a rail fault, at the first word
     bit uncertain;       // inspection changed near the first word
+    bit complete;        // tlast taken
 
     function int words();
       return (data.size() + 3) / 4;

@@ -22,7 +22,7 @@ module ingress_monitor (
   import enforcer_model_pkg::*;
 
   frame current;
-  frame done[$];
+  frame started[$];     // frames whose first word was taken, growing word by word
   tag_t tags[$];
   bit in_frame;
   int tag_count;
@@ -58,6 +58,7 @@ module ingress_monitor (
           current.active = active;
           current.pass_through = pass_through;
           in_frame = 1;
+          started.push_back(current);
           frames_taken++;
           last_first_cycle = cycle;
         end
@@ -69,7 +70,7 @@ module ingress_monitor (
           current.cycles.push_back(cycle);
           if (tlast) begin
             current.error = tuser[2];
-            done.push_back(current);
+            current.complete = 1;
             in_frame = 0;
           end
         end else begin
