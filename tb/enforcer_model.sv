@@ -204,6 +204,7 @@ package enforcer_model_pkg;
     frame_context waiting_block[2];    // a blocked request waiting for this direction's frame
     int next_serial;
     int reply_bound_seen[2];
+    int waits;                         // blocked requests whose pass 2 waited
     tag_t tags[2][$];
     expectation_t forward_queue[2][$];
     expectation_t reply_queue[2][$];
@@ -1181,6 +1182,7 @@ package enforcer_model_pkg;
           progress.blocked = 1;
           if (must_wait(progress)) begin
             waiting_block[1 - direction] = progress;
+            waits++;
             if (trace)
               $display("%0d model: blocked request of session %0d waits for the other direction's frame", now, session);
             return;

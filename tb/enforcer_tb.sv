@@ -396,6 +396,7 @@ module enforcer_tb;
     while (cycle < watchdog_cycles)
       @(posedge clk);
     fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    $display("FIGURE decision_latency_max %0d", latency_max);
     $display("BENCH FAIL watchdog");
     $finish;
   end
@@ -403,6 +404,7 @@ module enforcer_tb;
   // Stop early once the failures pile up
   always @(posedge clk) begin
     if (total_errors() >= 20) begin
+      $display("FIGURE decision_latency_max %0d", latency_max);
       $display("BENCH FAIL test %s: stopped after %0d errors", test_name, total_errors());
       $finish;
     end
@@ -458,6 +460,11 @@ module enforcer_tb;
     return 0;
   endfunction
 
+  // A frame whose decision a rail fault or partition reset may have lost
+  function automatic bit lost_window(longint first);
+    return lost_start >= 0 && first >= lost_start - 64 && (lost_end < 0 || first < lost_end);
+  endfunction
+
   // Inputs in cycle order, rx before tx within a cycle: tags, first words, then the events of each frame
   function automatic void take_inputs();
     while (u_rx_monitor.tags.size() > 0)
@@ -471,12 +478,17 @@ module enforcer_tb;
         if (track_uncertain && model.contexts[direction] != null && !model.contexts[direction].ended
             && near_edge(model.contexts[direction].taken.cycles[0]))
           model.make_uncertain(direction);
+        if (model.contexts[direction] != null && !model.contexts[direction].ended && !model.contexts[direction].lost
+            && lost_window(model.contexts[direction].taken.cycles[0])) begin
+          model.contexts[direction].lost = 1;
+          model.counter_high[direction][LOST_DECISIONS]++;
+        end
         model.advance(direction);
         if (direction == RX ? u_rx_monitor.started.size() == 0 : u_tx_monitor.started.size() == 0)
           break;
         taken = direction == RX ? u_rx_monitor.started.pop_front() : u_tx_monitor.started.pop_front();
         taken.uncertain = track_uncertain && near_edge(taken.cycles[0]);
-        lost = lost_start >= 0 && taken.cycles[0] >= lost_start - 64 && (lost_end < 0 || taken.cycles[0] < lost_end);
+        lost = lost_window(taken.cycles[0]);
         if (lost)
           model.counter_high[direction][LOST_DECISIONS]++;
         model.start_frame(direction, taken, lost);
@@ -550,7 +562,7 @@ module enforcer_tb;
     layout_t layout;
     bit to_client;
     session = session_of(f);
-    if (session < 0 || !client.exists(session))
+    if (session < 0 || !client.exists(session) || f.error)
       return;
     layout = frame_builder::parse(f);
     to_client = f.get32(layout.ip_offset + 16) == client[session].flow.client_ip;
@@ -701,10 +713,22 @@ module enforcer_tb;
         model.compare_counter(direction, index, value, counter_names[index]);
       end
     end
+    u_axil.read(REG_COUNTERS_RX + 12'(4 * FRAMES), value, response);
+    if (value != model.counter_high[RX][FRAMES] && model.counter_low[RX][FRAMES] == model.counter_high[RX][FRAMES])
+      fail($sformatf("rx FRAMES changed from %0d to %0d on a second read", model.counter_high[RX][FRAMES], value));
     for (int direction = 0; direction < 2; direction++) begin
-      for (int index = 0; index < 16; index++)
-        u_axil.write((direction == RX ? REG_COUNTERS_RX : REG_COUNTERS_TX) + 12'(4 * index), 32'h0, response);
+      for (int index = 0; index < 16; index++) begin
+        u_axil.write((direction == RX ? REG_COUNTERS_RX : REG_COUNTERS_TX) + 12'(4 * index),
+                     $urandom() | 32'h1, response);
+        if (response != 2'b00)
+          fail($sformatf("counter write answered %0d", response));
+      end
       model.clear_counters(direction);
+    end
+    for (int direction = 0; direction < 2; direction++) begin
+      u_axil.read((direction == RX ? REG_COUNTERS_RX : REG_COUNTERS_TX) + 12'(4 * FRAMES), value, response);
+      if (value != 0 && inputs_idle())
+        fail($sformatf("%s FRAMES reads %0d after a write of a nonzero value", direction == RX ? "rx" : "tx", value));
     end
   endtask
 
@@ -1000,21 +1024,36 @@ module enforcer_tb;
     check_counters();
   endtask
 
-  // Background traffic: allowed reads, blocked writes on fresh sessions, verdict-only frames
+  // Background traffic: allowed reads, blocked writes on fresh sessions, verdict-only frames. Every inspected
+  // session keeps one verdict and a contiguous stream, since a segment that starts after nxt is dropped.
   int fresh_session;
+  bit [31:0] background_seq[int];
+
+  function automatic bit [31:0] background_next(int session, bit [31:0] base, int length);
+    bit [31:0] seq;
+    if (!background_seq.exists(session))
+      background_seq[session] = base;
+    seq = background_seq[session];
+    background_seq[session] += length;
+    return seq;
+  endfunction
 
   function automatic void background_frame(int index, bit allow_blocked = 1);
     int kind;
+    int session;
     flow_t flow;
+    bytes_t payload;
     kind = $urandom_range(3);
     if (!allow_blocked && kind == 1)
       kind = 0;
     case (kind)
       0: begin
-        flow = frame_builder::make_flow(400 + index % 32, MODBUS_PORT);
-        send(RX, frame_builder::build_tcp(flow, 1, 32'h3000_0100 + 32'(index * 12), 32'h4000_0100,
-                           frame_builder::modbus_read_holding(16'(index), 16'h0001, 16'd1)),
-             9'(400 + index % 32), VERDICT_MONITOR, 2'(index % 4));
+        session = 400 + index % 32;
+        flow = frame_builder::make_flow(session, MODBUS_PORT);
+        payload = frame_builder::modbus_read_holding(16'(index), 16'h0001, 16'd1);
+        send(RX, frame_builder::build_tcp(flow, 1, background_next(session, 32'h3000_0100, payload.size()), 32'h4000_0100,
+                                          payload),
+             9'(session), VERDICT_MONITOR, 2'(index % 4));
       end
       1: begin
         fresh_session = (fresh_session + 1) % 200;
@@ -1033,9 +1072,12 @@ module enforcer_tb;
         send(RX, frame_builder::build_other(index, 16'h0806, 60 + 4 * $urandom_range(8)), 9'(450), VERDICT_FORWARD, 2'(index % 4));
       end
     endcase
-    flow = frame_builder::make_flow(460 + index % 16, 16'd443);
-    send(TX, frame_builder::build_tcp(flow, 0, 32'h7000_0100 + 32'(index * 40), 32'h7100_0100, frame_builder::modbus_read_response(16'(index), 8, index)),
-         9'(460 + index % 16), index % 3 == 0 ? VERDICT_FORWARD : VERDICT_MONITOR, 2'(index % 4));
+    session = index % 3 == 0 ? 476 + index % 4 : 460 + index % 16;
+    flow = frame_builder::make_flow(session, 16'd443);
+    payload = frame_builder::modbus_read_response(16'(index), 8, index);
+    send(TX, frame_builder::build_tcp(flow, 0, background_next(session, 32'h7000_0100, payload.size()), 32'h7100_0100,
+                                      payload),
+         9'(session), index % 3 == 0 ? VERDICT_FORWARD : VERDICT_MONITOR, 2'(index % 4));
   endfunction
 
   task automatic start_background(int count, int pace);
@@ -1067,6 +1109,38 @@ module enforcer_tb;
     bit [31:0] value;
     bit [1:0] response;
     flow_t flow;
+    int strays;
+
+    // rst_n alone in the middle of a quiet frame: its rest is discarded, and the next frame is paired with
+    // its own tag, a DROP, so that a frame paired with a stale tag or the cut frame's rest would show
+    flow = frame_builder::make_flow(304, MODBUS_PORT);
+    send(RX, frame_builder::build_tcp(flow, 1, 32'h1111_0100, 32'h2222_0000, frame_builder::modbus_read_holding(16'h0c01, 16'h1, 16'd1)),
+         9'd304, VERDICT_FORWARD, 2'd1);
+    while (!(u_rx_monitor.in_frame && u_rx_monitor.current.data.size() >= 24))
+      @(posedge clk);
+    #2;
+    service();
+    strays = u_rx_monitor.stray_words;
+    rst_n = 1'b0;
+    model.drop_all_expectations();
+    model.clear_state();
+    model.clear_counters(RX);
+    model.clear_counters(TX);
+    repeat (3) @(posedge clk);
+    #2;
+    rst_n = 1'b1;
+    clearing = 1;
+    clearing_seen_low = 1;
+    repeat (2) @(posedge clk);
+    send(RX, frame_builder::build_tcp(flow, 1, 32'h1111_010c, 32'h2222_0000, frame_builder::modbus_read_holding(16'h0c02, 16'h1, 16'd1)),
+         9'd304, VERDICT_DROP, 2'd2);
+    send(RX, frame_builder::build_tcp(flow, 1, 32'h1111_0118, 32'h2222_0000, frame_builder::modbus_read_holding(16'h0c03, 16'h1, 16'd1)),
+         9'd304, VERDICT_FORWARD, 2'd3);
+    quiesce(20000);
+    if (u_rx_monitor.stray_words == strays)
+      fail("the rest of the frame cut by rst_n was never offered");
+    expect_value("frames on core_rx after the cut frame", model.matched_frames[RX], 1);
+    check_counters();
     // rst_n in mid-frame, with tags taken ahead
     start_background(60, 6);
     repeat (300) @(posedge clk);
@@ -1300,6 +1374,19 @@ module enforcer_tb;
       fail("a write with the error flag was answered");
     client[70].send_next -= 12;
     blocked_write(70, 16'h0702);
+    if (server[70].segments != 1)
+      fail("the write with the error flag reached the server");
+
+    // A read with the error flag is forwarded with it and inserts nothing, so its response is unsolicited
+    open_session(71, MODBUS_PORT, VERDICT_MONITOR);
+    exchange_read(71, 16'h0711);
+    f = client[71].send(frame_builder::modbus_read_holding(16'h0712, 16'h1, 16'h1));
+    f.error = 1;
+    client_send(71, f);
+    quiesce(4000);
+    client[71].send_next -= 12;
+    server_send(71, server[71].send(frame_builder::modbus_read_response(16'h0712, 1, 2)));
+    quiesce(4000);
     f = client[70].send(frame_builder::modbus_read_holding(16'h0703, 16'h1, 16'h1));
     f.error = 1;
     client_send(70, f);
@@ -1346,7 +1433,7 @@ module enforcer_tb;
       @(posedge clk);
     if (mbist_fail !== 1'b1)
       fail("mbist_fail is not 1 after BIST with the domain off");
-    reg_expect(REG_BIST_RESULT, 32'h2000, 32'h2000);
+    reg_expect(REG_BIST_RESULT, 32'h2000, 32'h3800);
     mbist_window = 0;
     #2.1;
     mbist_en = 1'b0;
@@ -1361,60 +1448,259 @@ module enforcer_tb;
     check_counters();
   endtask
 
-  // TCP SESSION THROUGH BLOCKED WRITES
+  // TCP SESSIONS THROUGH BLOCKED WRITES
+  // Words taken per direction and frame number, for the timing of directed races
+  longint first_word_cycle[2][16];
+  longint last_word_cycle[2][16];
+
+  always @(posedge clk) begin
+    if (mac_rx_tvalid && mac_rx_tready && mac_rx_tuser[3])
+      first_word_cycle[RX][mac_rx_tuser[7:4]] <= cycle;
+    if (mac_rx_tvalid && mac_rx_tready && mac_rx_tlast)
+      last_word_cycle[RX][mac_rx_tuser[7:4]] <= cycle;
+    if (core_tx_tvalid && core_tx_tready && core_tx_tuser[3])
+      first_word_cycle[TX][core_tx_tuser[7:4]] <= cycle;
+    if (core_tx_tvalid && core_tx_tready && core_tx_tlast)
+      last_word_cycle[TX][core_tx_tuser[7:4]] <= cycle;
+  end
+
+  function automatic void expect_value(string what, longint got, longint expected);
+    if (got != expected)
+      fail($sformatf("%s is %0h, expected %0h", what, got, expected));
+  endfunction
+
+  // Session of the directed cases: endpoints, verdict ENFORCE, a server that takes segments in order only
+  function automatic void open_directed(int session);
+    open_session(session, MODBUS_PORT, VERDICT_ENFORCE);
+    server[session].drop_beyond = 1;
+  endfunction
+
   task automatic test_tcp();
     int session;
-    frame lost;
-    bit [31:0] lost_seq;
-    bytes_t lost_payload;
-    frame blocked;
-    bit [31:0] blocked_seq;
-    bytes_t blocked_payload;
     int count;
+    int server_count;
+    int waits;
+    bit [31:0] first_seq;
+    bit [31:0] later_seq;
+    bit [31:0] old_ack;
+    bit [31:0] position;
+    bytes_t first_payload;
+    bytes_t later_payload;
+    bytes_t response_payload;
+    frame response;
+    frame write;
     deliver = 1;
+
+    // Blocked writes to an idle server: the second, whose ACK covers the first reply, gets its own reply
     session = 20;
-    open_session(session, MODBUS_PORT, VERDICT_ENFORCE);
-    exchange_read(session, 16'h0100);
+    open_directed(session);
     blocked_write(session, 16'h0101);
-    exchange_read(session, 16'h0102);
+    blocked_write(session, 16'h0102);
+    if (server[session].segments != 0)
+      fail("a blocked write reached the server");
     exchange_read(session, 16'h0103);
 
-    // Lost read, blocked write, old ACK, retransmissions
-    lost_seq = client[session].send_next;
-    lost_payload = frame_builder::modbus_read_holding(16'h0104, 16'h0002, 16'd3);
-    lose_next[session] = 1;
-    client_send(session, client[session].send(lost_payload));
+    // Pipelined blocked writes: B is deferred, no reply acknowledges past B's start until B is answered
+    session = 21;
+    open_directed(session);
+    exchange_read(session, 16'h0200);
+    first_seq = client[session].send_next;
+    first_payload = frame_builder::modbus_write_single(16'h0201, 16'h0021, 16'h1111);
+    later_payload = frame_builder::modbus_write_single(16'h0202, 16'h0022, 16'h2222);
+    count = client[session].segments;
+    client_send(session, client[session].send(first_payload));
+    client_send(session, client[session].send(later_payload));
+    wait_segments(client[session], count + 1);
     quiesce(4000);
-    blocked_seq = client[session].send_next;
-    blocked_payload = frame_builder::modbus_write_single(16'h0105, 16'h0030, 16'h5555);
-    blocked_write(session, 16'h0105);
+    expect_value("replies after two pipelined writes", client[session].segments, count + 1);
+    expect_value("acknowledged client data after the first reply", client[session].send_acked, first_seq + 12);
+    later_seq = client[session].send_next;
+    response_payload = frame_builder::modbus_read_holding(16'h0203, 16'h0010, 16'd2);
+    server_count = server[session].segments;
+    client_send(session, client[session].send(response_payload));
+    wait_segments(server[session], server_count + 1);
     server_send(session, server[session].acknowledge(server[session].receive_next));
     quiesce(4000);
-    // The blocked write is resent while both records are unsettled, so its reply is sent again; once the
-    // lost read's resend has acknowledged that reply, a resent write would be dropped without one.
+    expect_value("acknowledged client data before the deferred write is answered", client[session].send_acked,
+                 first_seq + 12);
     count = client[session].segments;
-    client_send(session, client[session].resend(blocked_seq, blocked_payload, client[session].receive_next));
+    client_send(session, client[session].resend(first_seq + 12, later_payload, client[session].receive_next));
     wait_segments(client[session], count + 1);
-    count = server[session].segments;
-    client_send(session, client[session].resend(lost_seq, lost_payload, client[session].receive_next));
-    wait_segments(server[session], count + 1);
+    expect_value("acknowledged client data after the second reply", client[session].send_acked, first_seq + 24);
+    server_count = server[session].segments;
+    client_send(session, client[session].resend(later_seq, response_payload, client[session].receive_next));
+    wait_segments(server[session], server_count + 1);
     count = client[session].segments;
-    server_send(session, server[session].send(frame_builder::modbus_read_response(16'h0104, 3, 4)));
+    server_send(session, server[session].send(frame_builder::modbus_read_response(16'h0203, 2, 3)));
     wait_segments(client[session], count + 1);
-    exchange_read(session, 16'h0106);
-    blocked_write(session, 16'h0107);
-    exchange_read(session, 16'h0108);
-    blocked_write(session, 16'h0109);
-    exchange_read(session, 16'h010a);
+    expect_value("requests that reached the server", server[session].payloads.size(), 2);
 
-    // Back-to-back writes of one session, forwarded on a monitored session
-    open_session(21, MODBUS_PORT, VERDICT_MONITOR);
-    exchange_read(21, 16'h0200);
-    client_send(21, client[21].send(frame_builder::modbus_write_single(16'h0201, 16'h1, 16'h1)));
-    client_send(21, client[21].send(frame_builder::modbus_write_single(16'h0202, 16'h1, 16'h2)));
+    // Request lost beyond the block: the blocked write behind it is deferred until the server has it
+    session = 22;
+    open_directed(session);
+    exchange_read(session, 16'h0300);
+    first_seq = client[session].send_next;
+    first_payload = frame_builder::modbus_read_holding(16'h0301, 16'h0030, 16'd1);
+    lose_next[session] = 1;
+    client_send(session, client[session].send(first_payload));
+    quiesce(4000);
+    later_seq = client[session].send_next;
+    later_payload = frame_builder::modbus_write_single(16'h0302, 16'h0031, 16'h3333);
+    count = client[session].segments;
+    client_send(session, client[session].send(later_payload));
+    quiesce(4000);
+    expect_value("replies to a write behind a lost request", client[session].segments, count);
+    server_count = server[session].segments;
+    client_send(session, client[session].resend(first_seq, first_payload, client[session].receive_next));
+    wait_segments(server[session], server_count + 1);
+    count = client[session].segments;
+    server_send(session, server[session].send(frame_builder::modbus_read_response(16'h0301, 1, 4)));
+    wait_segments(client[session], count + 1);
+    count = client[session].segments;
+    client_send(session, client[session].resend(later_seq, later_payload, client[session].receive_next));
+    wait_segments(client[session], count + 1);
+    exchange_read(session, 16'h0303);
+
+    // Reply acknowledged only up to its start: the server's record stays unsettled and the reply is sent again
+    session = 23;
+    open_directed(session);
+    exchange_read(session, 16'h0400);
+    later_seq = client[session].send_next;
+    later_payload = frame_builder::modbus_write_single(16'h0401, 16'h0041, 16'h4444);
+    lose_next[session] = 1;
+    client_send(session, client[session].send(later_payload));
+    quiesce(4000);
+    position = client[session].receive_next;
+    client_send(session, client[session].acknowledge(position));
+    quiesce(4000);
+    count = client[session].segments;
+    client_send(session, client[session].resend(later_seq, later_payload, position));
+    wait_segments(client[session], count + 1);
+    expect_value("client stream after the reply sent again", client[session].receive_next, position + 9);
+    exchange_read(session, 16'h0402);
+
+    // Response with the error flag, then a pure ACK beyond it: the reply takes the response's place
+    session = 24;
+    open_directed(session);
+    server_count = server[session].segments;
+    client_send(session, client[session].send(frame_builder::modbus_read_holding(16'h0501, 16'h0050, 16'd2)));
+    wait_segments(server[session], server_count + 1);
+    position = server[session].send_next;
+    response_payload = frame_builder::modbus_read_response(16'h0501, 2, 5);
+    response = server[session].send(response_payload);
+    response.error = 1;
+    server_send(session, response);
+    quiesce(4000);
+    server_send(session, server[session].acknowledge(server[session].receive_next));
+    quiesce(4000);
+    blocked_write(session, 16'h0502);
+    expect_value("client stream after the reply", client[session].receive_next, position + 9);
+    count = client[session].segments;
+    server_send(session, server[session].resend(position, response_payload, server[session].receive_next));
+    wait_segments(client[session], count + 1);
+    expect_value("client stream after the response sent again", client[session].receive_next,
+                 position + 9 + response_payload.size());
+
+    // Blocked write whose tlast comes while a response of its session is in flight, with and without the
+    // error flag on the response: the write's pass 2 waits, and the reply follows the response
+    for (int variant = 0; variant < 2; variant++) begin
+      session = 25 + variant;
+      open_directed(session);
+      exchange_read(session, 16'h0600);
+      server_count = server[session].segments;
+      client_send(session, client[session].send(frame_builder::modbus_read_holding(16'h0601, 16'h0060, 16'd10)));
+      wait_segments(server[session], server_count + 1);
+      quiesce(4000);
+      position = server[session].send_next;
+      response_payload = frame_builder::modbus_read_response(16'h0601, 10, 6);
+      response = server[session].send(response_payload);
+      response.error = variant == 0;
+      write = client[session].send(frame_builder::modbus_write_single(16'h0602, 16'h0061, 16'h6666));
+      waits = model.waits;
+      count = client[session].segments;
+      server_send(session, response, 2);
+      client_send(session, write, 3);
+      wait_segments(client[session], count + (variant == 0 ? 1 : 2));
+      quiesce(4000);
+      if (model.waits == waits)
+        fail($sformatf("session %0d: the blocked write did not meet the response in flight", session));
+      if (variant == 0) begin
+        expect_value("client stream after the reply placed before an errored response", client[session].receive_next,
+                     position + 9);
+        count = client[session].segments;
+        server_send(session, server[session].resend(position, response_payload, server[session].receive_next));
+        wait_segments(client[session], count + 1);
+      end
+      expect_value("client stream after the response and the reply", client[session].receive_next,
+                   position + 9 + response_payload.size());
+      exchange_read(session, 16'h0603);
+    end
+
+    // After a blocked write: an earlier server response sent again and an older server ACK pass before the
+    // client acknowledges the reply, then the client sends an earlier forwarded request again
+    session = 27;
+    open_directed(session);
+    exchange_read(session, 16'h0700);
+    first_seq = client[session].send_next;
+    first_payload = frame_builder::modbus_read_holding(16'h0701, 16'h0070, 16'd2);
+    old_ack = server[session].receive_next;
+    server_count = server[session].segments;
+    client_send(session, client[session].send(first_payload));
+    wait_segments(server[session], server_count + 1);
+    position = server[session].send_next;
+    response_payload = frame_builder::modbus_read_response(16'h0701, 2, 7);
+    count = client[session].segments;
+    server_send(session, server[session].send(response_payload));
+    wait_segments(client[session], count + 1);
+    blocked_write(session, 16'h0702);
+    count = client[session].segments;
+    server_send(session, server[session].resend(position, response_payload, server[session].receive_next));
+    server_send(session, server[session].acknowledge(old_ack));
+    wait_segments(client[session], count + 2);
+    server_count = server[session].segments;
+    client_send(session, client[session].resend(first_seq, first_payload, client[session].receive_next));
+    wait_segments(server[session], server_count + 1);
+    quiesce(4000);
+    if (client[session].duplicates == 0 || server[session].duplicates == 0)
+      fail("the old segments after a blocked write did not reach both endpoints as duplicates");
+    exchange_read(session, 16'h0703);
+
+    // Server response whose first word comes before a blocked write's tlast and whose pass 1 comes after:
+    // it leaves with the new shift
+    session = 28;
+    open_directed(session);
+    exchange_read(session, 16'h0800);
+    server_count = server[session].segments;
+    client_send(session, client[session].send(frame_builder::modbus_read_holding(16'h0801, 16'h0080, 16'd2)));
+    wait_segments(server[session], server_count + 1);
+    quiesce(4000);
+    position = server[session].send_next;
+    response_payload = frame_builder::modbus_read_response(16'h0801, 2, 8);
+    response = server[session].send(response_payload);
+    write = client[session].send(frame_builder::modbus_write_single(16'h0802, 16'h0081, 16'h8888));
+    count = client[session].segments;
+    client_send(session, write, 2);
+    server_send(session, response, 14);
+    wait_segments(client[session], count + 2);
+    quiesce(4000);
+    if (!(first_word_cycle[TX][response.number] < last_word_cycle[RX][write.number]
+          && last_word_cycle[RX][write.number] < first_word_cycle[TX][response.number] + 11))
+      fail($sformatf("response first word at %0d and write tlast at %0d do not overlap as intended",
+                     first_word_cycle[TX][response.number], last_word_cycle[RX][write.number]));
+    expect_value("client stream after the reply and the shifted response", client[session].receive_next,
+                 position + 9 + response_payload.size());
+    exchange_read(session, 16'h0803);
+    check_counters();
+
+    // Back-to-back writes of one monitored session, forwarded
+    open_session(29, MODBUS_PORT, VERDICT_MONITOR);
+    exchange_read(29, 16'h0900);
+    client_send(29, client[29].send(frame_builder::modbus_write_single(16'h0901, 16'h1, 16'h1)));
+    client_send(29, client[29].send(frame_builder::modbus_write_single(16'h0902, 16'h1, 16'h2)));
     quiesce(4000);
 
-    // Server response racing a blocked write's reply
+    // Server response swept 40 cycles either side of a blocked write's reply; arrival order at the record is
+    // only known to within a few cycles, so these sessions are checked by their endpoints
     for (int offset = -40; offset <= 40; offset += 8) begin
       session = 100 + (offset + 40) / 8;
       open_session(session, MODBUS_PORT, VERDICT_ENFORCE);
@@ -1443,6 +1729,15 @@ module enforcer_tb;
   endtask
 
   // PENDING TABLE: RETRANSMISSIONS, EVICTIONS, EXPIRY
+  function automatic longint inserted_at(int session, bit [15:0] key);
+    for (int way = 0; way < NUM_WAYS; way++) begin
+      if (model.table_rows[session][way].valid && model.table_rows[session][way].key == key)
+        return model.table_rows[session][way].inserted;
+    end
+    fail($sformatf("no entry with key %04x in row %0d of the model", key, session));
+    return cycle;
+  endfunction
+
   task automatic test_pending();
     int session;
     frame response;
@@ -1452,6 +1747,38 @@ module enforcer_tb;
     set_ctrl(CTRL_DEFAULT | CTRL_DROP_UNSOLICITED);
     set_age_tick(100);
     deliver = 1;
+
+    // Transaction ID reused after a retransmission: read A (ID 7, code 3) twice, one response, then read B
+    // (ID 7, code 4), whose response must be solicited. Once more with A's first copy carrying the error flag.
+    for (int variant = 0; variant < 2; variant++) begin
+      bit [31:0] first_seq;
+      bytes_t first_payload;
+      bytes_t pdu_data;
+      frame first;
+      session = 33 + variant;
+      open_session(session, MODBUS_PORT, VERDICT_MONITOR);
+      first_seq = client[session].send_next;
+      first_payload = frame_builder::modbus_read_holding(16'h0007, 16'h0010, 16'd1);
+      first = client[session].send(first_payload);
+      first.error = variant == 1;
+      client_send(session, first);
+      quiesce(4000);
+      client_send(session, client[session].resend(first_seq, first_payload, client[session].receive_next));
+      quiesce(4000);
+      count = client[session].segments;
+      server_send(session, server[session].send(frame_builder::modbus_read_response(16'h0007, 1, 7)));
+      wait_segments(client[session], count + 1);
+      pdu_data = '{8'h00, 8'h10, 8'h00, 8'h01};
+      count = server[session].segments;
+      client_send(session, client[session].send(frame_builder::modbus_adu(16'h0007, 8'h01, 8'd4, pdu_data)));
+      wait_segments(server[session], count + 1);
+      pdu_data = '{8'h02, 8'h12, 8'h34};
+      count = client[session].segments;
+      server_send(session, server[session].send(frame_builder::modbus_adu(16'h0007, 8'h01, 8'd4, pdu_data)));
+      wait_segments(client[session], count + 1);
+    end
+    check_counters();
+
     session = 30;
     open_session(session, MODBUS_PORT, VERDICT_MONITOR);
     exchange_read(session, 16'h0001);
@@ -1493,8 +1820,8 @@ module enforcer_tb;
     client_send(32, client[32].send(frame_builder::modbus_read_holding(16'h0a01, 16'h1, 16'd1)));
     client_send(32, client[32].send(frame_builder::modbus_read_holding(16'h0a02, 16'h1, 16'd1)));
     quiesce(4000);
-    inserted_first = u_rx_monitor.last_first_cycle - 17;
-    inserted_second = u_rx_monitor.last_first_cycle + 15;
+    inserted_first = inserted_at(32, 16'h0a01);
+    inserted_second = inserted_at(32, 16'h0a02);
     while (cycle < inserted_first + 29 * AGE_PASS - 140)
       @(posedge clk);
     server_send(32, server[32].send(frame_builder::modbus_read_response(16'h0a01, 1, 1)));

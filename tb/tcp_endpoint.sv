@@ -14,6 +14,9 @@ package tcp_endpoint_pkg;
     byte unsigned received[bit [31:0]];
     int errors;
     int segments;
+    int duplicates;        // segments wholly before receive_next
+    bit drop_beyond;       // discard a segment that starts beyond receive_next, as a stack without reordering
+    int dropped;
     bytes_t payloads[$];   // new data received, one entry a segment
     string last_error;
 
@@ -65,6 +68,23 @@ package tcp_endpoint_pkg;
       end
       seq = layout.seq;
       length = layout.payload_length;
+      segments++;
+      if ($signed(layout.ack - send_next) > 0) begin
+        error($sformatf("ack %08x beyond the data sent (%08x)", layout.ack, send_next));
+        return 0;
+      end
+      if ($signed(layout.ack - send_acked) > 0)
+        send_acked = layout.ack;
+
+      // An old segment sent again may carry any shift, so only its position is checked
+      if (length > 0 && $signed(seq + length - receive_next) <= 0) begin
+        duplicates++;
+        return 1;
+      end
+      if (drop_beyond && length > 0 && $signed(seq - receive_next) > 0) begin
+        dropped++;
+        return 1;
+      end
       for (int index = 0; index < length; index++) begin
         bit [31:0] position;
         position = seq + index;
@@ -83,13 +103,6 @@ package tcp_endpoint_pkg;
         received[seq + index] = f.at(layout.payload_offset + index);
       while (received.exists(receive_next))
         receive_next++;
-      segments++;
-      if ($signed(layout.ack - send_next) > 0) begin
-        error($sformatf("ack %08x beyond the data sent (%08x)", layout.ack, send_next));
-        return 0;
-      end
-      if ($signed(layout.ack - send_acked) > 0)
-        send_acked = layout.ack;
       return 1;
     endfunction
     // Bytes held beyond a hole in the stream
