@@ -24,8 +24,13 @@ BASE := flow/load.tcl flow/settings/common.tcl
 inspect_sdc := $(sort $(wildcard constraints/inspect/*.sdc))
 enforcer_sdc := $(sort $(wildcard constraints/enforcer/*.sdc))
 CORNERS := slow typical fast
+# The top is built on the routed partition's views. PARTITION_STAGE=placed builds it on views of the placed
+# partition instead, which CI uses to reach the top's placement without routing the partition.
+PARTITION_STAGE ?= final
+partition_views := build/inspect$(if $(filter-out final,$(PARTITION_STAGE)),/$(PARTITION_STAGE))
+export PARTITION_VIEWS := $(partition_views)
 inspect_views :=
-enforcer_views := build/inspect/inspect.lef $(foreach corner,$(CORNERS),build/inspect/inspect_$(corner).lib)
+enforcer_views := $(partition_views)/inspect.lef $(foreach corner,$(CORNERS),$(partition_views)/inspect_$(corner).lib)
 inspect_cells :=
 enforcer_cells := build/inspect/final.gds
 
@@ -139,6 +144,16 @@ $(foreach corner,$(CORNERS),build/$(1)/$(1)_$(corner).lib): build/$(1)/$(1).lef
 endef
 $(foreach level,inspect enforcer,$(eval $(call views,$(level))))
 
+# The placed partition's views, for CI.
+build/inspect/placed/abstract.sum: FORCE build/inspect/placed.odb
+	$(call stamp,build/inspect/placed.odb $(BASE) $(inspect_sdc) flow/abstract.tcl)
+
+build/inspect/placed/inspect.lef: build/inspect/placed/abstract.sum
+	$(foreach corner,$(CORNERS),VIEW_STAGE=placed CORNER=$(corner) $(call layout,inspect,flow/abstract.tcl,build/inspect/placed/abstract_$(corner).log);)
+
+$(foreach corner,$(CORNERS),build/inspect/placed/inspect_$(corner).lib): build/inspect/placed/inspect.lef
+	@test -f $@
+
 # HAND-OFF VIEWS
 # GDS, abstract, timing views, netlist, parasitics and constraints of each level.
 handoff_files := $(foreach level,inspect enforcer,build/$(level)/final.gds build/$(level)/final.v build/$(level)/final.spef \
@@ -196,9 +211,9 @@ check-floorplan-case: place
 	grep -q '^FAIL macro: u_inspect does not touch the core.s north edge' build/enforcer/check_floorplan_case.log
 
 # Sign-off runs one at a time.
-early: place build/inspect/inspect_typical.lib build/inspect/inspect_fast.lib
+early: place
 	signoff run signoff/inspect.toml --early build/inspect/placed.def
-	signoff run signoff/enforcer.toml --early build/enforcer/placed.def
+	signoff run signoff/enforcer.toml -D views=$(partition_views) --early build/enforcer/placed.def
 
 lec: place
 	$(call equivalence,inspect)

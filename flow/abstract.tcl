@@ -1,5 +1,13 @@
-set stage_input build/$::env(LEVEL)/final.odb
-set clock_tree_built 1
+# The routed views by default. In CI the top is placed against views of the placed partition, with ideal
+# clocks and estimated wires, which stand in only for constraint and floorplan checks.
+set view_stage final
+if {[info exists ::env(VIEW_STAGE)]} {
+  set view_stage $::env(VIEW_STAGE)
+}
+set stage_input build/$::env(LEVEL)/$view_stage.odb
+if {$view_stage eq "final"} {
+  set clock_tree_built 1
+}
 set views_without_drivers 1
 source flow/load.tcl
 
@@ -8,8 +16,17 @@ source flow/load.tcl
 # abstract keeps the level's own shapes, grown until they merge: an abstract that closes whole layers also
 # covers the pins, and the level above then shorts every wire that reaches one.
 # The abstract comes first, so that it is the oldest of the views.
-if {$corner eq "slow"} {
-  write_abstract_lef $build/$level.lef
+set views $build
+if {$view_stage ne "final"} {
+  set views $build/$view_stage
+  file mkdir $views
 }
-read_spef $build/final.spef
-write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef $views/$level.lef
+}
+if {$view_stage eq "final"} {
+  read_spef $build/final.spef
+} else {
+  estimate_parasitics -placement
+}
+write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib

@@ -25,7 +25,7 @@ if {[info exists stage_input]} {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
   }
   if {$level eq "enforcer"} {
-    read_lef build/inspect/inspect.lef
+    read_lef $partition_views/inspect.lef
   }
   read_verilog $build/synth.v
   link_design $level

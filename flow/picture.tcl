@@ -7,7 +7,7 @@ foreach macro $kit_macros {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 if {$level eq "enforcer"} {
-  read_lef build/inspect/inspect.lef
+  read_lef $partition_views/inspect.lef
 }
 read_def $build/final.def
 gui::set_display_controls "Instances/StdCells/*" visible true

@@ -11,7 +11,7 @@ foreach macro $kit_macros {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 if {$level eq "enforcer"} {
-  read_lef build/inspect/inspect.lef
+  read_lef $partition_views/inspect.lef
 }
 read_def $build/placed.def
 # A case script may change the design before the checks, to show that they fail.
@@ -260,7 +260,8 @@ foreach inst [$block getInsts] {
     dict set flops [$inst getName] 0
   }
 }
-# The loads of a net, through the buffers and inverter pairs that repair puts in: scan inputs and ports.
+# The loads of a net, through the buffers and inverters that repair puts in: scan inputs and ports. A
+# functional fan-out tree that the chain shares can be many levels deep.
 proc reach {net {depth 0}} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -277,7 +278,7 @@ proc reach {net {depth 0}} {
     set master [[$inst getMaster] getName]
     if {$pin eq "SCD"} {
       lappend found [list flop $inst]
-    } elseif {$depth < 8 && [regexp {^sg13g2_(buf|inv|and2)_} $master]} {
+    } elseif {$depth < 64 && [regexp {^sg13g2_(buf|inv|and2)_} $master]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend found {*}[reach [$out getNet] [expr {$depth + 1}]]

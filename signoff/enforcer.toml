@@ -7,6 +7,10 @@ related_clocks = [["clk", "axil_clk"]]
 # A design of this size needs longer than the default time-outs.
 patience = 3
 
+# The partition's views: routed by default, placed in CI (-D views=build/inspect/placed).
+[vars]
+views = "build/inspect"
+
 [files]
 synth = "build/enforcer/synth.v"
 def = "build/enforcer/final.def"
@@ -24,9 +28,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "inspect"
-lef = "build/inspect/inspect.lef"
+lef = "$views/inspect.lef"
 gds = "build/inspect/final.gds"
-lib = { slow = "build/inspect/inspect_slow.lib", typical = "build/inspect/inspect_typical.lib", fast = "build/inspect/inspect_fast.lib" }
+lib = { slow = "$views/inspect_slow.lib", typical = "$views/inspect_typical.lib", fast = "$views/inspect_fast.lib" }
 
 # MODES
 [[mode]]

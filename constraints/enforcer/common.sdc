@@ -30,18 +30,11 @@ set_case_analysis $test_mode_value [get_ports test_mode]
 set_case_analysis $scan_en_value [get_ports scan_en]
 
 # SWITCHED DOMAIN OFF
+# The switched clock is stopped at its always-on clock gate. The clamps are closed as well, but with that
+# clock stopped no path launches behind them, so their enable takes no case analysis of its own.
 if {$sdc_mode eq "off"} {
   set gate_cells [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
-  set clamp_cells [get_cells -hierarchical -filter "full_name =~ *u_iso_clamp*"]
-  set clamp_nets {}
-  foreach pin [get_pins -of_objects $clamp_cells -filter "direction == input"] {
-    dict incr clamp_nets [get_full_name [get_nets -of_objects $pin]]
-  }
-  set clamp_enable [lindex [lsort -stride 2 -index 1 -integer -decreasing $clamp_nets] 0]
-  # The switched clock is stopped at its always-on clock gate.
   set_case_analysis 0 [get_pins -of_objects $gate_cells -filter "direction == input && name == GATE"]
-  # The clamps are closed: their common enable is the one net that reaches every clamp gate.
-  set_case_analysis 0 [get_pins -of_objects [get_nets $clamp_enable] -filter "direction == output"]
 }
 
 # MEMORY BIST

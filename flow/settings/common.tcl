@@ -1,6 +1,11 @@
 # LEVEL
 set level $::env(LEVEL)
 set build build/$level
+# The top reads the partition's views from its routed database, or in CI from its placement.
+set partition_views build/inspect
+if {[info exists ::env(PARTITION_VIEWS)]} {
+  set partition_views $::env(PARTITION_VIEWS)
+}
 # Every stage takes at most eight threads, so that runs repeat and share the machine.
 set thread_count 8
 set_thread_count $thread_count
@@ -33,13 +38,13 @@ set cell_corners {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40
 set macro_corners {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C}
 
 proc corner_libraries {name} {
-  global kit kit_macros cell_corners macro_corners level
+  global kit kit_macros cell_corners macro_corners level partition_views
   set libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $name].lib]
   foreach macro $kit_macros {
     lappend libs $kit/sg13g2_sram/lib/${macro}_[dict get $macro_corners $name].lib
   }
   if {$level eq "enforcer"} {
-    lappend libs build/inspect/inspect_$name.lib
+    lappend libs $partition_views/inspect_$name.lib
   }
   return $libs
 }
