@@ -57,12 +57,13 @@ module mbist_sw
   assign engines_done = narrow_done && wide_done && !narrow_busy && !wide_busy;
 
   // ENGINES
-  // Both engines run side by side. The read registers sit in the units, one cycle after the
-  // macros, so the read latency seen from an engine is two cycles.
+  // Both engines run side by side. Each store registers the BIST port before its macros and
+  // registers the read data at the macros' pins, so a read takes three cycles from an engine
+  // to the data it compares.
   mbist_march #(
     .WIDTH        (32),
     .COUNT        (NUM_WAYS + 1),
-    .READ_LATENCY (2)
+    .READ_LATENCY (3)
   ) u_march_narrow (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -82,7 +83,7 @@ module mbist_sw
   mbist_march #(
     .WIDTH        (64),
     .COUNT        (2),
-    .READ_LATENCY (2)
+    .READ_LATENCY (3)
   ) u_march_wide (
     .clk       (clk),
     .rst_n     (rst_n),
