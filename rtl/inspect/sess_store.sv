@@ -14,12 +14,13 @@ module sess_store
   output logic [15:0] rx_p1_ack_delta,     // signed, added to ack
   output logic [31:0] rx_p1_ack,           // ack in the other sender's numbering
   output logic        rx_p1_changed,       // seq or ack differs from the frame's
+  output logic        rx_p1_gap,           // data that starts after nxt
   output logic [15:0] rx_p1_old_nxt,
   output logic [15:0] rx_p1_new_nxt,
 
   // RX PASS 2: COMMIT AT TLAST
   input  logic        rx_p2_valid,
-  input  logic [1:0]  rx_p2_kind,          // 0 settle, 1 block, 2 undo
+  input  logic [1:0]  rx_p2_kind,          // 0 settle, 1 block, 2 undo, 3 close only
   input  logic [8:0]  rx_p2_session,
   input  logic [31:0] rx_p2_seq,           // block: request seq
   input  logic [31:0] rx_p2_ack,           // settle and block: ack as received
@@ -43,6 +44,7 @@ module sess_store
   output logic [15:0] tx_p1_ack_delta,     // signed, added to ack
   output logic [31:0] tx_p1_ack,           // ack in the other sender's numbering
   output logic        tx_p1_changed,
+  output logic        tx_p1_gap,
   output logic [15:0] tx_p1_old_nxt,
   output logic [15:0] tx_p1_new_nxt,
 
@@ -88,7 +90,8 @@ module sess_store
     PASS_FIRST  = 3'd0,
     PASS_SETTLE = 3'd1,
     PASS_BLOCK  = 3'd2,
-    PASS_UNDO   = 3'd3
+    PASS_UNDO   = 3'd3,
+    PASS_CLOSE  = 3'd4
   } pass_t;
 
   localparam logic [1:0] RESULT_NEW   = 2'd0;
@@ -172,7 +175,8 @@ module sess_store
   // INPUT SLOTS
   // One slot per direction and pass. A direction's pass 2 may arrive while its pass 1 still
   // waits, and the next frame's pass 1 while its pass 2 waits, so the slots are ordered by
-  // their ages; rx goes first within a cycle.
+  // their ages; rx goes first within a cycle. A pass 1 that finds every slot empty and is the
+  // oldest arrival issues in its own cycle, because the decision latency has no cycle to spare.
   job_t       first  [2];
   job_t       second [2];
   logic [2:0] first_age  [2];              // arrivals since this one
@@ -182,6 +186,8 @@ module sess_store
   logic [1:0] second_in;
   logic [1:0] first_take;
   logic [1:0] second_take;
+  logic       slots_empty;
+  logic [1:0] bypass;
 
   assign flush       = clear_start || clear_active;
   assign rx_p1_ready = !first[0].valid && !clear_active && functional;
@@ -190,6 +196,9 @@ module sess_store
   assign tx_p2_ready = !second[1].valid && !clear_active && functional;
   assign first_in    = {tx_p1_valid && tx_p1_ready, rx_p1_valid && rx_p1_ready};
   assign second_in   = {tx_p2_valid && tx_p2_ready, rx_p2_valid && rx_p2_ready};
+  assign slots_empty = !first[0].valid && !first[1].valid && !second[0].valid && !second[1].valid;
+  assign bypass[0]   = first_in[0] && slots_empty && !second_in[0];
+  assign bypass[1]   = first_in[1] && slots_empty && !second_in[0] && !first_in[0] && !second_in[1];
 
   function automatic job_t first_job(input logic dir, input tcp_info_t info);
     job_t j;
@@ -212,7 +221,12 @@ module sess_store
                                       input logic [15:0] old_nxt, input logic [15:0] new_nxt);
     job_t j;
     j.valid     = 1'b1;
-    j.pass      = (kind == 2'd1) ? PASS_BLOCK : ((kind == 2'd2) ? PASS_UNDO : PASS_SETTLE);
+    case (kind)
+      2'd1:    j.pass = PASS_BLOCK;
+      2'd2:    j.pass = PASS_UNDO;
+      2'd3:    j.pass = PASS_CLOSE;
+      default: j.pass = PASS_SETTLE;
+    endcase
     j.dir       = dir;
     j.session   = session;
     j.seq       = seq;
@@ -258,11 +272,11 @@ module sess_store
         first_age[d]  <= older(first_age[d]);
         second_age[d] <= older(second_age[d]);
       end
-      if (first_in[0]) begin
+      if (first_in[0] && !(bypass[0] && first_take[0])) begin
         first[0]     <= first_job(1'b0, rx_p1_info);
         first_age[0] <= 3'(second_in[1]) + 3'(first_in[1]);
       end
-      if (first_in[1]) begin
+      if (first_in[1] && !(bypass[1] && first_take[1])) begin
         first[1]     <= first_job(1'b1, tx_p1_info);
         first_age[1] <= '0;
       end
@@ -297,7 +311,11 @@ module sess_store
   logic [1:0] waits;
   logic [1:0] first_ok;
   logic [1:0] second_ok;
+  job_t       first_next [2];              // slot, else the bypassing arrival
   job_t       issue;
+
+  assign first_next[0] = first[0].valid ? first[0] : (bypass[0] ? first_job(1'b0, rx_p1_info) : '0);
+  assign first_next[1] = first[1].valid ? first[1] : (bypass[1] ? first_job(1'b1, tx_p1_info) : '0);
 
   always_comb begin
     logic [2:0] best_age;
@@ -305,8 +323,8 @@ module sess_store
 
     for (int d = 0; d < 2; d++) begin
       // within a direction the older slot goes first, even when it waits
-      first_ok[d]  = first[d].valid && !(second[d].valid && second_age[d] > first_age[d])
-                     && !(s1.valid && s1.session == first[d].session);
+      first_ok[d]  = first_next[d].valid && !(second[d].valid && second_age[d] > first_age[d])
+                     && !(s1.valid && s1.session == first_next[d].session);
       second_ok[d] = second[d].valid && !(first[d].valid && first_age[d] > second_age[d])
                      && !(second[d].pass == PASS_BLOCK && waits[d])
                      && !(s1.valid && s1.session == second[d].session);
@@ -335,7 +353,7 @@ module sess_store
     end
     for (int d = 0; d < 2; d++) begin
       if (first_take[d]) begin
-        issue = first[d];
+        issue = first_next[d];
       end
       if (second_take[d]) begin
         issue = second[d];
@@ -356,8 +374,8 @@ module sess_store
       for (int d = 0; d < 2; d++) begin
         if (first_take[d]) begin
           open[d]         <= 1'b1;
-          open_session[d] <= first[d].session;
-          waits[d]        <= open[1-d] && (open_session[1-d] == first[d].session);
+          open_session[d] <= first_next[d].session;
+          waits[d]        <= open[1-d] && (open_session[1-d] == first_next[d].session);
         end
         if (second_take[d]) begin
           open[d]    <= 1'b0;
@@ -499,7 +517,6 @@ module sess_store
     logic [15:0] end_nxt;                  // end - nxt_own
     logic        end_at_edge;              // end = edge_own
     logic [15:0] ack_back;                 // ack - shift_other
-    logic [15:0] ack_back_prev;            // ack - prev_other
     logic [15:0] minus_shift;              // -shift_other
     logic [15:0] minus_prev;               // -prev_other
     logic [16:0] removed;                  // shift_own - len, 17 bits signed
@@ -519,7 +536,6 @@ module sess_store
     c1.end_nxt       = s2_end - own.nxt;
     c1.end_at_edge   = s2_end == own.edge_;
     c1.ack_back      = s2.ack[15:0] - other.shift;
-    c1.ack_back_prev = s2.ack[15:0] - other.prev;
     c1.minus_shift   = 16'd0 - other.shift;
     c1.minus_prev    = 16'd0 - other.prev;
     c1.removed       = {own.shift[15], own.shift} - {1'b0, s2.len};
@@ -547,66 +563,94 @@ module sess_store
   end
 
   // UPDATE STAGE
+  // An all-zero record is fresh: the first segment of its sender, or the first acknowledgment
+  // from the other side, sets its edge and nxt, so that a session that began before a clear is
+  // tracked again.
   record_t     new_own;
   record_t     new_other;
   logic [1:0]  new_mask;                   // own, other
   logic [15:0] seq_delta;
   logic [15:0] ack_delta;
+  logic        changed;
+  logic        gap;
   logic [1:0]  result;
-  logic [15:0] reply_place;                // reply seq, low 16 bits
-  logic [15:0] reply_offset;               // reply seq minus the request's ack, signed
+  logic [15:0] offset_new;                 // reply seq minus the request's ack, signed
+  logic [15:0] offset_again;
+  logic [15:0] reply_offset;
   logic [15:0] ack_edge;
   logic        ack_past;
+  logic        own_fresh;
+  logic        other_fresh;
   logic        other_settled;
+  logic        undo_to_fresh;
+
+  assign own_fresh     = (u_own == '0);
+  assign other_fresh   = (u_other == '0);
+  assign offset_new    = u_diff.place_new - s3.ack[15:0];
+  assign offset_again  = u_diff.place_again - s3.ack[15:0];
+  assign undo_to_fresh = (s3.old_nxt == 16'd0) && (u_own.shift == 16'd0) && (u_own.prev == 16'd0)
+                         && (u_own.edge_ == s3.seq[15:0]);
 
   always_comb begin
-    new_own   = u_own;
-    new_other = u_other;
-    new_mask  = '0;
-    result    = RESULT_DEFER;
-    seq_delta = u_diff.seq_edge[15] ? u_own.prev : u_own.shift;
+    new_own      = u_own;
+    new_other    = u_other;
+    new_mask     = '0;
+    result       = RESULT_DEFER;
+    reply_offset = offset_again;
+    gap          = 1'b0;
+    seq_delta    = u_diff.seq_edge[15] ? u_own.prev : u_own.shift;
 
     // the ack lies past the other record's edge, counted with its shift
     ack_edge  = u_diff.ack_back - u_other.edge_;
     ack_past  = s3.ack_flag && !ack_edge[15];
     ack_delta = !s3.ack_flag ? 16'd0 : (ack_past ? u_diff.minus_shift : u_diff.minus_prev);
+    changed   = (seq_delta != 16'd0) || (ack_delta != 16'd0);
 
-    // settling of the other record, for pass 2 of a forwarded frame and of a blocked request
+    // acknowledgment of the other record, for pass 2 of a forwarded frame and of a blocked request
     other_settled = u_diff.other_settled;
-    if ((s3.pass == PASS_SETTLE || s3.pass == PASS_BLOCK) && ack_past) begin
-      if (!u_diff.other_settled) begin
+    if ((s3.pass == PASS_SETTLE || s3.pass == PASS_BLOCK) && s3.ack_flag) begin
+      if (other_fresh) begin
+        new_other.nxt   = u_diff.ack_back;
+        new_other.edge_ = u_diff.ack_back;
+        new_mask[1]     = 1'b1;
+      end else if (ack_past && !u_diff.other_settled) begin
         new_other.prev  = u_other.shift;
         new_other.edge_ = u_diff.ack_back;
         new_mask[1]     = 1'b1;
         other_settled   = 1'b1;
-      end else if (ack_edge != 16'd0) begin
+      end else if (ack_past && ack_edge != 16'd0) begin
         new_other.edge_ = u_diff.ack_back;
         new_mask[1]     = 1'b1;
       end
     end
 
-    reply_place = u_diff.place_again;
     case (s3.pass)
       PASS_FIRST: begin
-        if ((u_diff.seq_nxt[15] || u_diff.seq_nxt == 16'd0)
-            && !u_diff.end_nxt[15] && u_diff.end_nxt != 16'd0) begin
+        if (own_fresh) begin
+          new_own.nxt   = u_end;
+          new_own.edge_ = s3.seq[15:0];
+          new_mask[0]   = 1'b1;
+        end else if ((u_diff.seq_nxt[15] || u_diff.seq_nxt == 16'd0)
+                     && !u_diff.end_nxt[15] && u_diff.end_nxt != 16'd0) begin
           new_own.nxt = u_end;
           new_mask[0] = 1'b1;
         end
+        gap = !own_fresh && (s3.len != 16'd0) && !u_diff.seq_nxt[15] && (u_diff.seq_nxt != 16'd0);
       end
       PASS_BLOCK: begin
+        // the reply goes at the other sender's nxt, which a fresh record has just taken from the ack
         if (other_settled && u_diff.own_settled && u_diff.seq_edge == 16'd0) begin
           if (u_diff.removed[16] != u_diff.removed[15] || u_diff.added[16] != u_diff.added[15]) begin
             result = RESULT_LIMIT;
           end else begin
             result          = RESULT_NEW;
-            reply_place     = u_diff.place_new;
+            reply_offset    = other_fresh ? 16'd0 : offset_new;
             new_own.shift   = u_diff.removed[15:0];
             new_own.prev    = u_diff.removed[15:0];
             new_own.edge_   = u_end;
             new_other.prev  = u_other.shift;
             new_other.shift = u_diff.added[15:0];
-            new_other.edge_ = u_other.nxt;
+            new_other.edge_ = new_other.nxt;
             new_mask        = 2'b11;
           end
         end else if (!other_settled && u_diff.end_at_edge) begin
@@ -614,19 +658,24 @@ module sess_store
         end
       end
       PASS_UNDO: begin
+        // an undo of a fresh record's first segment leaves it fresh again
         if (u_diff.undo_match) begin
           new_own.nxt = s3.old_nxt;
           new_mask[0] = 1'b1;
+          if (undo_to_fresh) begin
+            new_own = '0;
+          end
         end
       end
       default: ;
     endcase
-    reply_offset = reply_place - s3.ack[15:0];
   end
 
   // RESULT STAGE REGISTERS AND WRITE REGISTER
   logic [15:0] r_seq_delta;
   logic [15:0] r_ack_delta;
+  logic        r_changed;
+  logic        r_gap;
   logic [1:0]  r_result;
   logic [15:0] r_reply_offset;
   logic [31:0] r_reply_ack;
@@ -656,6 +705,8 @@ module sess_store
     last_data[1]   <= write_data[1];
     r_seq_delta    <= seq_delta;
     r_ack_delta    <= ack_delta;
+    r_changed      <= changed;
+    r_gap          <= gap;
     r_result       <= result;
     r_reply_offset <= reply_offset;
     r_reply_ack    <= u_reply_ack;
@@ -664,45 +715,41 @@ module sess_store
   end
 
   // RESULTS
+  // Results leave straight from the result registers, to keep the pass-1 path short. The 32-bit
+  // numbers take their upper half from the frame's own number.
   logic [31:0] ack_out;
   logic [31:0] reply_seq;
+  logic        first_done;
+  logic        second_done;
 
-  assign ack_out   = s4.ack + {{16{r_ack_delta[15]}}, r_ack_delta};
-  assign reply_seq = s4.ack + {{16{r_reply_offset[15]}}, r_reply_offset};
+  assign ack_out     = s4.ack + {{16{r_ack_delta[15]}}, r_ack_delta};
+  assign reply_seq   = s4.ack + {{16{r_reply_offset[15]}}, r_reply_offset};
+  assign first_done  = s4.valid && (s4.pass == PASS_FIRST) && !flush;
+  assign second_done = s4.valid && (s4.pass != PASS_FIRST) && !flush;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rx_p1_done <= 1'b0;
-      tx_p1_done <= 1'b0;
-      rx_p2_done <= 1'b0;
-      tx_p2_done <= 1'b0;
-    end else begin
-      rx_p1_done <= s4.valid && !s4.dir && (s4.pass == PASS_FIRST) && !flush;
-      tx_p1_done <= s4.valid && s4.dir && (s4.pass == PASS_FIRST) && !flush;
-      rx_p2_done <= s4.valid && !s4.dir && (s4.pass != PASS_FIRST) && !flush;
-      tx_p2_done <= s4.valid && s4.dir && (s4.pass != PASS_FIRST) && !flush;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    rx_p1_seq_delta <= r_seq_delta;
-    rx_p1_ack_delta <= r_ack_delta;
-    rx_p1_ack       <= ack_out;
-    rx_p1_changed   <= (r_seq_delta != 16'd0) || (r_ack_delta != 16'd0);
-    rx_p1_old_nxt   <= r_old_nxt;
-    rx_p1_new_nxt   <= r_new_nxt;
-    rx_p2_result    <= r_result;
-    rx_p2_reply_seq <= reply_seq;
-    rx_p2_reply_ack <= r_reply_ack;
-    tx_p1_seq_delta <= r_seq_delta;
-    tx_p1_ack_delta <= r_ack_delta;
-    tx_p1_ack       <= ack_out;
-    tx_p1_changed   <= (r_seq_delta != 16'd0) || (r_ack_delta != 16'd0);
-    tx_p1_old_nxt   <= r_old_nxt;
-    tx_p1_new_nxt   <= r_new_nxt;
-    tx_p2_result    <= r_result;
-    tx_p2_reply_seq <= reply_seq;
-    tx_p2_reply_ack <= r_reply_ack;
-  end
+  assign rx_p1_done      = first_done && !s4.dir;
+  assign tx_p1_done      = first_done && s4.dir;
+  assign rx_p2_done      = second_done && !s4.dir;
+  assign tx_p2_done      = second_done && s4.dir;
+  assign rx_p1_seq_delta = r_seq_delta;
+  assign rx_p1_ack_delta = r_ack_delta;
+  assign rx_p1_ack       = ack_out;
+  assign rx_p1_changed   = r_changed;
+  assign rx_p1_gap       = r_gap;
+  assign rx_p1_old_nxt   = r_old_nxt;
+  assign rx_p1_new_nxt   = r_new_nxt;
+  assign rx_p2_result    = r_result;
+  assign rx_p2_reply_seq = reply_seq;
+  assign rx_p2_reply_ack = r_reply_ack;
+  assign tx_p1_seq_delta = r_seq_delta;
+  assign tx_p1_ack_delta = r_ack_delta;
+  assign tx_p1_ack       = ack_out;
+  assign tx_p1_changed   = r_changed;
+  assign tx_p1_gap       = r_gap;
+  assign tx_p1_old_nxt   = r_old_nxt;
+  assign tx_p1_new_nxt   = r_new_nxt;
+  assign tx_p2_result    = r_result;
+  assign tx_p2_reply_seq = reply_seq;
+  assign tx_p2_reply_ack = r_reply_ack;
 
 endmodule

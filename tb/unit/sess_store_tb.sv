@@ -2,7 +2,7 @@
 module sess_store_tb;
   import inspect_pkg::*;
 
-  localparam int SESSIONS_USED = 3;
+  localparam int SESSIONS_USED = 3;      // random frames; directed cases use sessions 10 to 32
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -15,6 +15,7 @@ module sess_store_tb;
   logic [15:0] rx_p1_ack_delta;
   logic [31:0] rx_p1_ack;
   logic        rx_p1_changed;
+  logic        rx_p1_gap;
   logic [15:0] rx_p1_old_nxt;
   logic [15:0] rx_p1_new_nxt;
   logic        rx_p2_valid = 1'b0;
@@ -40,6 +41,7 @@ module sess_store_tb;
   logic [15:0] tx_p1_ack_delta;
   logic [31:0] tx_p1_ack;
   logic        tx_p1_changed;
+  logic        tx_p1_gap;
   logic [15:0] tx_p1_old_nxt;
   logic [15:0] tx_p1_new_nxt;
   logic        tx_p2_valid = 1'b0;
@@ -57,14 +59,14 @@ module sess_store_tb;
   logic [1:0]  tx_p2_result;
   logic [31:0] tx_p2_reply_seq;
   logic [31:0] tx_p2_reply_ack;
-  logic        clear_start = 1'b0;
+  logic        clear_start;
   logic        clear_done;
-  logic        bist_en = 1'b0;
-  logic        bist_men = 1'b0;
-  logic        bist_wen = 1'b0;
-  logic        bist_ren = 1'b0;
-  logic [8:0]  bist_addr = '0;
-  logic [63:0] bist_din = '0;
+  logic        bist_en;
+  logic        bist_men;
+  logic        bist_wen;
+  logic        bist_ren;
+  logic [8:0]  bist_addr;
+  logic [63:0] bist_din;
   logic [127:0] bist_rdata;
 
   always #4 clk = !clk;
@@ -72,6 +74,7 @@ module sess_store_tb;
   sess_store dut (.*);
 
   // REFERENCE RECORDS
+  // The rules of the specification's sections Sequence rewrite and Commit point, one pass at a time.
   typedef struct packed {
     logic [15:0] nxt;
     logic [15:0] shift;
@@ -84,6 +87,7 @@ module sess_store_tb;
     logic [15:0] ack_delta;
     logic [31:0] ack;
     logic        changed;
+    logic        gap;
     logic [15:0] old_nxt;
     logic [15:0] new_nxt;
     logic        block;
@@ -105,7 +109,12 @@ module sess_store_tb;
     logic [15:0] new_nxt;
   } pass_t;
 
-  record_t model [SESSIONS_USED][2];
+  localparam logic [1:0] NEW   = 2'd0;
+  localparam logic [1:0] AGAIN = 2'd1;
+  localparam logic [1:0] DEFER = 2'd2;
+  localparam logic [1:0] LIMIT = 2'd3;
+
+  record_t model [SESSIONS][2];
   expect_t p1_expect [2][$];
   expect_t p2_expect [2][$];
   int      errors;
@@ -113,92 +122,136 @@ module sess_store_tb;
   int      replies_new;
   int      replies_again;
   int      deferred;
+  int      limited;
+  int      gaps;
+  int      fresh_starts;
 
-  function automatic logic negative(input logic [15:0] x);
-    return x[15];
+  function automatic int serial(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] d;
+    d = a - b;
+    return int'($signed(d));
+  endfunction
+
+  function automatic logic settled(input record_t r);
+    return r.prev == r.shift;
+  endfunction
+
+  function automatic logic [31:0] nearest(input logic [31:0] near_to, input logic [15:0] low);
+    logic [15:0] d;
+    d = low - near_to[15:0];
+    return near_to + {{16{d[15]}}, d};
+  endfunction
+
+  // an acknowledgment of stream o, in the receiver's numbering, reaches record o
+  function automatic void take_ack(input int s, input int o, input logic [15:0] ack16);
+    record_t     r;
+    logic [15:0] t;
+    r = model[s][o];
+    t = ack16 - r.shift;
+    if (r == '0) begin
+      r.edge_ = t;
+      r.nxt   = t;
+    end else if (serial(t, r.edge_) >= 0) begin
+      if (!settled(r)) begin
+        r.prev  = r.shift;
+        r.edge_ = t;
+      end else if (serial(t, r.edge_) > 0) begin
+        r.edge_ = t;
+      end
+    end
+    model[s][o] = r;
   endfunction
 
   function automatic expect_t apply(input int d, input pass_t p);
     expect_t     e;
     record_t     own;
     record_t     other;
+    int          s;
+    int          o;
     logic [15:0] seq16;
     logic [15:0] ack16;
     logic [15:0] end16;
-    logic [15:0] ack_edge;
-    logic        past;
-    logic        other_settled;
-    logic [16:0] removed;
-    logic [16:0] added;
     logic [15:0] place;
-    logic [15:0] offset;
+    int          new_shift;
+    int          new_other_shift;
 
-    own   = model[p.session][d];
-    other = model[p.session][1-d];
+    s     = p.session;
+    o     = 1 - d;
+    own   = model[s][d];
+    other = model[s][o];
     seq16 = p.seq[15:0];
     ack16 = p.ack[15:0];
     end16 = seq16 + p.len;
     e = '{default: '0};
 
-    ack_edge = (ack16 - other.shift) - other.edge_;
-    past     = p.ack_flag && !negative(ack_edge);
-
     if (!p.second) begin
-      e.seq_delta = negative(seq16 - own.edge_) ? own.prev : own.shift;
-      e.ack_delta = !p.ack_flag ? 16'd0 : (past ? 16'd0 - other.shift : 16'd0 - other.prev);
-      e.ack       = p.ack + {{16{e.ack_delta[15]}}, e.ack_delta};
-      e.changed   = (e.seq_delta != 16'd0) || (e.ack_delta != 16'd0);
-      e.old_nxt   = own.nxt;
-      if ((negative(seq16 - own.nxt) || seq16 == own.nxt)
-          && !negative(end16 - own.nxt) && end16 != own.nxt) begin
-        own.nxt = end16;
+      // translation on either side of edge, with prev before it
+      e.seq_delta = (serial(seq16, own.edge_) >= 0) ? own.shift : own.prev;
+      if (p.ack_flag) begin
+        e.ack_delta = (serial(ack16 - other.shift, other.edge_) >= 0) ? 16'd0 - other.shift
+                                                                       : 16'd0 - other.prev;
+      end
+      e.ack     = p.ack + {{16{e.ack_delta[15]}}, e.ack_delta};
+      e.changed = (e.seq_delta != 16'd0) || (e.ack_delta != 16'd0);
+      e.old_nxt = own.nxt;
+      if (own == '0) begin
+        own.edge_ = seq16;
+        own.nxt   = end16;
+        fresh_starts++;
+      end else begin
+        e.gap = (p.len != 16'd0) && (serial(seq16, own.nxt) > 0);
+        if (serial(seq16, own.nxt) <= 0 && serial(end16, own.nxt) > 0) begin
+          own.nxt = end16;
+        end
       end
       e.new_nxt = own.nxt;
+      model[s][d] = own;
+    end else if (p.kind == 2'd0) begin
+      if (p.ack_flag) begin
+        take_ack(s, o, ack16);
+      end
+    end else if (p.kind == 2'd1) begin
+      e.block     = 1'b1;
+      e.reply_ack = p.seq + {16'd0, p.len};
+      if (p.ack_flag) begin
+        take_ack(s, o, ack16);
+      end
+      other = model[s][o];
+      if (settled(own) && settled(other) && seq16 == own.edge_) begin
+        new_shift       = int'($signed(own.shift)) - int'(p.len);
+        new_other_shift = int'($signed(other.shift)) + int'(p.reply_len);
+        if (new_shift < -32768 || new_other_shift > 32767) begin
+          e.result = LIMIT;
+        end else begin
+          e.result    = NEW;
+          place       = other.nxt;
+          own.shift   = 16'(new_shift);
+          own.prev    = own.shift;
+          own.edge_   = end16;
+          other.prev  = other.shift;
+          other.shift = 16'(new_other_shift);
+          other.edge_ = place;
+          e.reply_seq = nearest(p.ack, place + other.prev);
+        end
+      end else if (!settled(other) && end16 == own.edge_) begin
+        e.result    = AGAIN;
+        e.reply_seq = nearest(p.ack, other.edge_ + other.prev);
+      end else begin
+        e.result = DEFER;
+      end
+      model[s][d] = own;
+      model[s][o] = other;
     end else if (p.kind == 2'd2) begin
+      // the error flag: nxt goes back unless another frame moved it, and a record that the
+      // frame's own pass 1 made from a fresh one is fresh again
       if (own.nxt == p.new_nxt) begin
         own.nxt = p.old_nxt;
-      end
-    end else begin
-      other_settled = other.prev == other.shift;
-      if (past) begin
-        if (!other_settled) begin
-          other.prev    = other.shift;
-          other.edge_   = ack16 - other.shift;
-          other_settled = 1'b1;
-        end else if (ack_edge != 16'd0) begin
-          other.edge_ = ack16 - other.shift;
+        if (p.old_nxt == 16'd0 && own.shift == 16'd0 && own.prev == 16'd0 && own.edge_ == seq16) begin
+          own = '0;
         end
       end
-      if (p.kind == 2'd1) begin
-        e.block     = 1'b1;
-        e.result    = 2'd2;
-        e.reply_ack = p.seq + {16'd0, p.len};
-        place       = model[p.session][1-d].edge_ + model[p.session][1-d].prev;
-        removed     = {own.shift[15], own.shift} - {1'b0, p.len};
-        added       = {other.shift[15], other.shift} + {9'd0, p.reply_len};
-        if (other_settled && own.prev == own.shift && seq16 == own.edge_) begin
-          if (removed[16] != removed[15] || added[16] != added[15]) begin
-            e.result = 2'd3;
-          end else begin
-            e.result    = 2'd0;
-            place       = other.nxt + other.shift;
-            own.shift   = removed[15:0];
-            own.prev    = removed[15:0];
-            own.edge_   = end16;
-            other.prev  = other.shift;
-            other.shift = added[15:0];
-            other.edge_ = other.nxt;
-          end
-        end else if (!other_settled && end16 == own.edge_) begin
-          e.result = 2'd1;
-        end
-        offset      = place - ack16;
-        e.reply_seq = p.ack + {{16{offset[15]}}, offset};
-      end
+      model[s][d] = own;
     end
-
-    model[p.session][d]   = own;
-    model[p.session][1-d] = other;
     return e;
   endfunction
 
@@ -259,8 +312,15 @@ module sess_store_tb;
   end
 
   // RESULTS
+  // The last results of each direction, for the directed cases.
+  expect_t seen_p1 [2];
+  expect_t seen_p2 [2];
+  int      p1_count [2];
+  int      p2_count [2];
+
   always @(posedge clk) begin
     expect_t e;
+    logic        gap [2];
     logic [15:0] seq_delta [2];
     logic [15:0] ack_delta [2];
     logic [31:0] ack [2];
@@ -279,6 +339,7 @@ module sess_store_tb;
     ack_delta = '{rx_p1_ack_delta, tx_p1_ack_delta};
     ack = '{rx_p1_ack, tx_p1_ack};
     changed = '{rx_p1_changed, tx_p1_changed};
+    gap = '{rx_p1_gap, tx_p1_gap};
     old_nxt = '{rx_p1_old_nxt, tx_p1_old_nxt};
     new_nxt = '{rx_p1_new_nxt, tx_p1_new_nxt};
     result = '{rx_p2_result, tx_p2_result};
@@ -289,12 +350,17 @@ module sess_store_tb;
       if (done1[d]) begin
         e = p1_expect[d].pop_front();
         if (seq_delta[d] !== e.seq_delta || ack_delta[d] !== e.ack_delta || ack[d] !== e.ack
-            || changed[d] !== e.changed || old_nxt[d] !== e.old_nxt || new_nxt[d] !== e.new_nxt) begin
-          $error("dir %0d pass 1: deltas %04x %04x ack %08x nxt %04x>%04x, expected %04x %04x %08x %04x>%04x",
-                 d, seq_delta[d], ack_delta[d], ack[d], old_nxt[d], new_nxt[d],
-                 e.seq_delta, e.ack_delta, e.ack, e.old_nxt, e.new_nxt);
+            || changed[d] !== e.changed || gap[d] !== e.gap || old_nxt[d] !== e.old_nxt
+            || new_nxt[d] !== e.new_nxt) begin
+          $error("dir %0d pass 1: deltas %04x %04x ack %08x gap %0d nxt %04x>%04x, expected %04x %04x %08x %0d %04x>%04x",
+                 d, seq_delta[d], ack_delta[d], ack[d], gap[d], old_nxt[d], new_nxt[d],
+                 e.seq_delta, e.ack_delta, e.ack, e.gap, e.old_nxt, e.new_nxt);
           errors++;
         end
+        gaps += e.gap;
+        seen_p1[d] = '{seq_delta[d], ack_delta[d], ack[d], changed[d], gap[d], old_nxt[d],
+                       new_nxt[d], 1'b0, 2'd0, 32'd0, 32'd0};
+        p1_count[d]++;
         checked++;
       end
       if (done2[d]) begin
@@ -306,10 +372,14 @@ module sess_store_tb;
                    result[d], reply_seq[d], reply_ack[d], e.result, e.reply_seq, e.reply_ack);
             errors++;
           end
-          replies_new   += (e.result == 2'd0);
-          replies_again += (e.result == 2'd1);
-          deferred      += (e.result == 2'd2);
+          replies_new   += (e.result == NEW);
+          replies_again += (e.result == AGAIN);
+          deferred      += (e.result == DEFER);
+          limited       += (e.result == LIMIT);
         end
+        seen_p2[d] = '{16'd0, 16'd0, 32'd0, 1'b0, 1'b0, 16'd0, 16'd0, e.block, result[d],
+                       reply_seq[d], reply_ack[d]};
+        p2_count[d]++;
         checked++;
       end
     end
@@ -321,42 +391,16 @@ module sess_store_tb;
   logic rx_p2_ready_seen;
   logic tx_p2_ready_seen;
 
-  // STIMULUS
-  // Each direction sends pass 1 and then pass 2 of one frame at a time. Numbers are taken
-  // near the model's records so that every branch is reached.
-  function automatic logic [15:0] near(input logic [15:0] a, input logic [15:0] b,
-                                       input logic [15:0] c);
-    case ($urandom_range(5))
-      0:       return a;
-      1:       return b;
-      2:       return c;
-      3:       return a + 16'($urandom_range(24)) - 16'd12;
-      4:       return 16'($urandom);
-      default: return b + 16'($urandom_range(4));
-    endcase
-  endfunction
+  always @(posedge clk) begin
+    rx_p1_ready_seen <= rx_p1_ready;
+    tx_p1_ready_seen <= tx_p1_ready;
+    rx_p2_ready_seen <= rx_p2_ready;
+    tx_p2_ready_seen <= tx_p2_ready;
+  end
 
-  task automatic frame(input int d, input int gap_max);
-    tcp_info_t   info;
-    int          s;
-    record_t     own;
-    record_t     other;
-    logic [1:0]  kind;
-    logic [15:0] old_nxt;
-    logic [15:0] new_nxt;
-
-    s     = $urandom_range(SESSIONS_USED - 1);
-    own   = model[s][d];
-    other = model[s][1-d];
-    info  = '0;
-    info.session  = 9'(s);
-    info.tcp_len  = 16'($urandom_range(3) * 6);
-    info.seq      = {16'h0001, near(own.nxt, own.edge_, own.edge_ - info.tcp_len)};
-    info.ack      = {16'h0002, near(other.nxt + other.shift, other.edge_ + other.shift,
-                                    other.edge_ + other.prev)};
-    info.ack_flag = ($urandom_range(9) != 0);
-
-    repeat ($urandom_range(gap_max)) @(negedge clk);
+  // DRIVERS
+  // A pass is offered at a falling edge and held until the store takes it.
+  task automatic send_p1(input int d, input tcp_info_t info);
     if (d == 0) begin
       rx_p1_valid = 1'b1;
       rx_p1_info  = info;
@@ -368,21 +412,10 @@ module sess_store_tb;
       do @(negedge clk); while (!tx_p1_ready_seen);
       tx_p1_valid = 1'b0;
     end
+  endtask
 
-    // the undo takes the outputs of pass 1, so it waits for them
-    kind = 2'($urandom_range(2));
-    if (kind == 2'd2) begin
-      if (d == 0) begin
-        while (!rx_p1_done) @(negedge clk);
-        old_nxt = rx_p1_old_nxt;
-        new_nxt = rx_p1_new_nxt;
-      end else begin
-        while (!tx_p1_done) @(negedge clk);
-        old_nxt = tx_p1_old_nxt;
-        new_nxt = tx_p1_new_nxt;
-      end
-    end
-    repeat ($urandom_range(gap_max)) @(negedge clk);
+  task automatic send_p2(input int d, input logic [1:0] kind, input tcp_info_t info,
+                         input logic [15:0] old_nxt, input logic [15:0] new_nxt);
     if (d == 0) begin
       rx_p2_valid     = 1'b1;
       rx_p2_kind      = kind;
@@ -412,15 +445,453 @@ module sess_store_tb;
     end
   endtask
 
+  function automatic tcp_info_t segment(input int s, input logic [31:0] seq, input logic [31:0] ack,
+                                        input logic ack_flag, input int len);
+    tcp_info_t info;
+    info          = '0;
+    info.session  = 9'(s);
+    info.seq      = seq;
+    info.ack      = ack;
+    info.ack_flag = ack_flag;
+    info.tcp_len  = 16'(len);
+    return info;
+  endfunction
+
+  // RANDOM FRAMES
+  // Each direction sends pass 1 and then pass 2 of one frame at a time. Numbers are taken
+  // near the model's records so that every branch is reached.
+  function automatic logic [15:0] near(input logic [15:0] a, input logic [15:0] b,
+                                       input logic [15:0] c);
+    case ($urandom_range(5))
+      0:       return a;
+      1:       return b;
+      2:       return c;
+      3:       return a + 16'($urandom_range(24)) - 16'd12;
+      4:       return 16'($urandom);
+      default: return b + 16'($urandom_range(4));
+    endcase
+  endfunction
+
+  task automatic frame(input int d, input int gap_max);
+    tcp_info_t   info;
+    int          s;
+    record_t     own;
+    record_t     other;
+    logic [1:0]  kind;
+    logic [15:0] old_nxt;
+    logic [15:0] new_nxt;
+
+    s     = $urandom_range(SESSIONS_USED - 1);
+    own   = model[s][d];
+    other = model[s][1-d];
+    info  = segment(s, 0, 0, $urandom_range(9) != 0, $urandom_range(3) * 6);
+    info.seq = {16'h0001, near(own.nxt, own.edge_, own.edge_ - info.tcp_len)};
+    info.ack = {16'h0002, near(other.nxt + other.shift, other.edge_ + other.shift,
+                               other.edge_ + other.prev)};
+
+    repeat ($urandom_range(gap_max)) @(negedge clk);
+    send_p1(d, info);
+
+    // the undo takes the outputs of pass 1, so it waits for them
+    kind = 2'($urandom_range(3));
+    old_nxt = '0;
+    new_nxt = '0;
+    if (kind == 2'd2) begin
+      if (d == 0) begin
+        while (!rx_p1_done) @(negedge clk);
+        old_nxt = rx_p1_old_nxt;
+        new_nxt = rx_p1_new_nxt;
+      end else begin
+        while (!tx_p1_done) @(negedge clk);
+        old_nxt = tx_p1_old_nxt;
+        new_nxt = tx_p1_new_nxt;
+      end
+    end
+    repeat ($urandom_range(gap_max)) @(negedge clk);
+    send_p2(d, kind, info, old_nxt, new_nxt);
+  endtask
+
+  // DIRECTED PASSES
+  // One pass at a time, waiting for its result.
+  task automatic pass1(input int d, input tcp_info_t info, output expect_t result);
+    int count;
+    count = p1_count[d];
+    send_p1(d, info);
+    while (p1_count[d] == count) @(negedge clk);
+    result = seen_p1[d];
+  endtask
+
+  task automatic pass2(input int d, input logic [1:0] kind, input tcp_info_t info,
+                       input expect_t first, output expect_t result);
+    int count;
+    count = p2_count[d];
+    send_p2(d, kind, info, first.old_nxt, first.new_nxt);
+    while (p2_count[d] == count) @(negedge clk);
+    result = seen_p2[d];
+  endtask
+
+  // a forwarded frame: pass 1, then a settle at its end
+  task automatic forward(input int d, input tcp_info_t info, output expect_t result);
+    expect_t done;
+    pass1(d, info, result);
+    pass2(d, info.ack_flag ? 2'd0 : 2'd3, info, result, done);
+  endtask
+
+  // a blocked request: pass 1, then the block at its end
+  task automatic block(input int d, input tcp_info_t info, output expect_t result);
+    expect_t first;
+    pass1(d, info, first);
+    pass2(d, 2'd1, info, first, result);
+  endtask
+
+  // a frame with the error flag: pass 1, then the undo or a close
+  task automatic error_frame(input int d, input tcp_info_t info, output expect_t result);
+    expect_t done;
+    pass1(d, info, result);
+    pass2(d, (result.old_nxt != result.new_nxt) ? 2'd2 : 2'd3, info, result, done);
+  endtask
+
+  task automatic expect_p1(input string name, input expect_t got, input logic [15:0] seq_delta,
+                           input logic [15:0] ack_delta);
+    if (got.seq_delta !== seq_delta || got.ack_delta !== ack_delta) begin
+      $error("%s: deltas %04x %04x, expected %04x %04x", name, got.seq_delta, got.ack_delta,
+             seq_delta, ack_delta);
+      errors++;
+    end
+  endtask
+
+  task automatic expect_block(input string name, input expect_t got, input logic [1:0] result,
+                              input logic [31:0] reply_seq);
+    if (got.result !== result || (result <= AGAIN && got.reply_seq !== reply_seq)) begin
+      $error("%s: result %0d reply at %08x, expected %0d at %08x", name, got.result,
+             got.reply_seq, result, reply_seq);
+      errors++;
+    end
+  endtask
+
+  task automatic expect_record(input string name, input int s, input int d, input record_t r);
+    if (model[s][d] !== r) begin
+      $error("%s: record %0d/%0d is %016x, expected %016x", name, s, d, model[s][d], r);
+      errors++;
+    end
+  endtask
+
+  // CLEAR AND RECORD CHECK
+  logic clear_pulse = 1'b0;
+  logic bist_clear_request;
+
+  assign clear_start = clear_pulse || bist_clear_request;
+
+  task automatic clear_all();
+    @(negedge clk);
+    clear_pulse = 1'b1;
+    @(negedge clk);
+    clear_pulse = 1'b0;
+    wait (clear_done);
+    @(negedge clk);
+    for (int s = 0; s < SESSIONS; s++) begin
+      model[s][0] = '0;
+      model[s][1] = '0;
+    end
+  endtask
+
+  // every row of both macros against the model, once the store is idle
+  task automatic check_rows(input string name);
+    logic [63:0] row [2];
+    repeat (8) @(negedge clk);
+    for (int s = 0; s < SESSIONS; s++) begin
+      row[0] = dut.u_sess_rx.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[s];
+      row[1] = dut.u_sess_tx.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[s];
+      for (int d = 0; d < 2; d++) begin
+        if (row[d] !== model[s][d]) begin
+          $error("%s: row %0d of direction %0d holds %016x, expected %016x", name, s, d, row[d],
+                 model[s][d]);
+          errors++;
+        end
+      end
+    end
+  endtask
+
+  // COUNTEREXAMPLES AND CASES
+  // Client on rx (direction 0) at 1000, server on tx (direction 1) at 5000, one session each.
+  localparam logic [31:0] C = 32'h0001_0000;
+  localparam logic [31:0] S = 32'h0002_0000;
+
+  // read R at 988 answered by a response at 5000, so that both records are settled at 1000
+  // and 5011
+  task automatic start_session(input int s);
+    expect_t r;
+    forward(0, segment(s, C + 988, S + 5000, 1'b1, 12), r);
+    if (r.old_nxt !== 16'd0 || r.new_nxt !== 16'd1000 || r.gap) begin
+      $error("fresh record: nxt %04x>%04x gap %0d, expected 0000>1000 0", r.old_nxt, r.new_nxt, r.gap);
+      errors++;
+    end
+    forward(1, segment(s, S + 5000, C + 1000, 1'b1, 11), r);
+    expect_record("fresh record from an ack", s, 1, '{16'd5011, 16'd0, 16'd5000, 16'd0});
+    expect_record("client record acknowledged", s, 0, '{16'd1000, 16'd0, 16'd1000, 16'd0});
+  endtask
+
+  task automatic directed();
+    expect_t r;
+    expect_t q;
+    int      s;
+
+    // fresh records, older segments and acknowledgments after a block
+    s = 10;
+    start_session(s);
+    block(0, segment(s, C + 1000, S + 5011, 1'b1, 12), r);
+    expect_block("first block", r, NEW, S + 5011);
+    // its ack, in the server's numbering, already counts the removed write
+    forward(1, segment(s, S + 5000, C + 1000, 1'b1, 11), r);
+    expect_p1("older server retransmission", r, 16'd0, 16'd12);
+    forward(0, segment(s, C + 1012, S + 5011, 1'b1, 0), r);
+    expect_p1("older client ack", r, 16'hfff4, 16'd0);
+    forward(1, segment(s, S + 5011, C + 1000, 1'b1, 0), r);
+    expect_p1("server segment after the reply", r, 16'd9, 16'd12);
+
+    // 1: back-to-back blocked writes to an idle server, the second acknowledging the reply
+    s = 11;
+    start_session(s);
+    block(0, segment(s, C + 1000, S + 5011, 1'b1, 12), r);
+    expect_block("counterexample 1, write A", r, NEW, S + 5011);
+    block(0, segment(s, C + 1012, S + 5020, 1'b1, 12), r);
+    expect_block("counterexample 1, write B", r, NEW, S + 5020);
+
+    // 2: pipelined blocked writes, B before A's reply; B waits until the server acknowledges
+    // up to it, and no reply acknowledges past 1012 before then
+    s = 12;
+    start_session(s);
+    block(0, segment(s, C + 1000, S + 5011, 1'b1, 12), r);
+    expect_block("counterexample 2, write A", r, NEW, S + 5011);
+    block(0, segment(s, C + 1012, S + 5011, 1'b1, 12), r);
+    expect_block("counterexample 2, write B", r, DEFER, 0);
+    forward(0, segment(s, C + 1024, S + 5020, 1'b1, 12), r);
+    expect_p1("counterexample 2, read C", r, 16'hfff4, 16'hfff7);
+    forward(1, segment(s, S + 5011, C + 1000, 1'b1, 0), r);
+    expect_p1("counterexample 2, server ack", r, 16'd9, 16'd12);
+    block(0, segment(s, C + 1012, S + 5020, 1'b1, 12), r);
+    expect_block("counterexample 2, write B again", r, NEW, S + 5020);
+    if (r.reply_ack !== C + 1024) begin
+      $error("counterexample 2: reply acknowledges %08x", r.reply_ack);
+      errors++;
+    end
+
+    // 3: read A lost beyond the block; B's reply must not acknowledge A
+    s = 13;
+    start_session(s);
+    forward(0, segment(s, C + 1000, S + 5011, 1'b1, 12), r);
+    block(0, segment(s, C + 1012, S + 5011, 1'b1, 12), r);
+    expect_block("counterexample 3, write B", r, DEFER, 0);
+    forward(0, segment(s, C + 1000, S + 5011, 1'b1, 12), r);
+    forward(1, segment(s, S + 5011, C + 1012, 1'b1, 11), r);
+    block(0, segment(s, C + 1012, S + 5022, 1'b1, 12), r);
+    expect_block("counterexample 3, write B again", r, NEW, S + 5022);
+
+    // 4: the client acknowledges 5000 but not the reply; the record stays unsettled and a
+    // retransmission brings the reply again at the same number
+    s = 14;
+    start_session(s);
+    block(0, segment(s, C + 1000, S + 5011, 1'b1, 12), r);
+    forward(0, segment(s, C + 1012, S + 5011, 1'b1, 0), r);
+    expect_record("counterexample 4, unsettled", s, 1, '{16'd5011, 16'd9, 16'd5011, 16'd0});
+    block(0, segment(s, C + 1000, S + 5011, 1'b1, 12), r);
+    expect_block("counterexample 4, write again", r, AGAIN, S + 5011);
+
+    // 5: a response with the error flag, then a pure ack beyond it; the reply goes at the
+    // response's number, and the response sent again moves by the reply
+    s = 15;
+    start_session(s);
+    error_frame(1, segment(s, S + 5011, C + 1000, 1'b1, 12), r);
+    forward(1, segment(s, S + 5023, C + 1000, 1'b1, 0), r);
+    if (r.gap || r.new_nxt !== 16'd5011) begin
+      $error("counterexample 5: pure ack moved nxt to %04x or was a gap", r.new_nxt);
+      errors++;
+    end
+    block(0, segment(s, C + 1000, S + 5011, 1'b1, 12), r);
+    expect_block("counterexample 5, write", r, NEW, S + 5011);
+    forward(1, segment(s, S + 5011, C + 1000, 1'b1, 12), r);
+    expect_p1("counterexample 5, response again", r, 16'd9, 16'd12);
+
+    // 6: a response takes pass 1, then a blocked write of the session ends before it; the
+    // block waits for the response's end, which is an undo, then a settle
+    for (int settle = 0; settle < 2; settle++) begin
+      s = 16 + settle;
+      start_session(s);
+      pass1(1, segment(s, S + 5011, C + 1000, 1'b1, 12), q);
+      pass1(0, segment(s, C + 1000, S + 5011, 1'b1, 12), r);
+      fork
+        begin
+          send_p2(0, 2'd1, segment(s, C + 1000, S + 5011, 1'b1, 12), r.old_nxt, r.new_nxt);
+        end
+        begin
+          repeat (6) @(negedge clk);
+          send_p2(1, settle ? 2'd0 : 2'd2, segment(s, S + 5011, C + 1000, 1'b1, 12), q.old_nxt,
+                  q.new_nxt);
+        end
+      join
+      repeat (12) @(negedge clk);
+      expect_block("counterexample 6, write", seen_p2[0], NEW, settle ? S + 5023 : S + 5011);
+    end
+
+    // a pass 1 of the server right after the block still gets the new shift, through each
+    // forwarding path
+    for (int wait_cycles = 0; wait_cycles < 5; wait_cycles++) begin
+      s = 20 + wait_cycles;
+      start_session(s);
+      pass1(0, segment(s, C + 1000, S + 5011, 1'b1, 12), r);
+      fork
+        send_p2(0, 2'd1, segment(s, C + 1000, S + 5011, 1'b1, 12), r.old_nxt, r.new_nxt);
+        begin
+          repeat (wait_cycles) @(negedge clk);
+          send_p1(1, segment(s, S + 5011, C + 1000, 1'b1, 11));
+        end
+      join
+      repeat (12) @(negedge clk);
+      expect_p1("server pass 1 behind the block", seen_p1[1], 16'd9, 16'd12);
+      send_p2(1, 2'd0, segment(s, S + 5011, C + 1000, 1'b1, 11), '0, '0);
+    end
+
+    // data that starts after nxt, and a pure ack there
+    s = 30;
+    start_session(s);
+    forward(0, segment(s, C + 1012, S + 5011, 1'b1, 12), r);
+    if (!r.gap || r.new_nxt !== 16'd1000) begin
+      $error("data after nxt: gap %0d nxt %04x", r.gap, r.new_nxt);
+      errors++;
+    end
+    forward(0, segment(s, C + 1012, S + 5011, 1'b1, 0), r);
+    if (r.gap) begin
+      $error("pure ack after nxt marked as a gap");
+      errors++;
+    end
+
+    // the error flag changes no record, fresh or not
+    s = 31;
+    error_frame(0, segment(s, C + 1000, S + 5000, 1'b1, 12), r);
+    expect_record("error frame on a fresh record", s, 0, '0);
+    start_session(s);
+    error_frame(0, segment(s, C + 1000, S + 5011, 1'b1, 12), r);
+    expect_record("error frame on a record", s, 0, '{16'd1000, 16'd0, 16'd1000, 16'd0});
+    expect_record("error frame leaves the other record", s, 1, '{16'd5011, 16'd0, 16'd5000, 16'd0});
+
+    // a shift that would leave its range
+    s = 32;
+    start_session(s);
+    model[s][0].shift = 16'h8004;
+    model[s][0].prev  = 16'h8004;
+    dut.u_sess_rx.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[s] = model[s][0];
+    block(0, segment(s, C + 1000, S + 5011, 1'b1, 12), r);
+    expect_block("shift limit", r, LIMIT, 0);
+  endtask
+
+  // MEMORY BIST
+  // The switched BIST runs on both record macros. The 32-bit macros of the other stores are
+  // stood in for by memories with the same three-cycle read path.
+  logic                      bist_start = 1'b0;
+  logic                      bist_done;
+  logic [NUM_WAYS+2:0]       bist_fail;
+  logic                      bist_running;
+  logic                      narrow_en;
+  logic                      narrow_men;
+  logic                      narrow_wen;
+  logic                      narrow_ren;
+  logic [8:0]                narrow_addr;
+  logic [31:0]               narrow_din;
+  logic [NUM_WAYS*32-1:0]    way_rdata;
+  logic [31:0]               conn_rdata;
+  logic                      narrow_men_q;
+  logic                      narrow_wen_q;
+  logic                      narrow_ren_q;
+  logic [8:0]                narrow_addr_q;
+  logic [31:0]               narrow_din_q;
+  logic                      narrow_capture;
+  logic [31:0]               narrow_mem [NUM_WAYS+1][512];
+  logic [31:0]               narrow_dout [NUM_WAYS+1];
+  logic [31:0]               narrow_read [NUM_WAYS+1];
+
   always @(posedge clk) begin
-    rx_p1_ready_seen <= rx_p1_ready;
-    tx_p1_ready_seen <= tx_p1_ready;
-    rx_p2_ready_seen <= rx_p2_ready;
-    tx_p2_ready_seen <= tx_p2_ready;
+    narrow_men_q   <= narrow_en && narrow_men;
+    narrow_wen_q   <= narrow_wen;
+    narrow_ren_q   <= narrow_ren;
+    narrow_addr_q  <= narrow_addr;
+    narrow_din_q   <= narrow_din;
+    narrow_capture <= narrow_men_q && narrow_ren_q;
+    for (int i = 0; i <= NUM_WAYS; i++) begin
+      if (narrow_men_q && narrow_wen_q) begin
+        narrow_mem[i][narrow_addr_q] <= narrow_din_q;
+      end
+      if (narrow_men_q && narrow_ren_q) begin
+        narrow_dout[i] <= narrow_mem[i][narrow_addr_q];
+      end
+      if (narrow_capture) begin
+        narrow_read[i] <= narrow_dout[i];
+      end
+    end
   end
 
+  for (genvar i = 0; i < NUM_WAYS; i++) begin : way_data
+    assign way_rdata[i*32 +: 32] = narrow_read[i];
+  end
+  assign conn_rdata = narrow_read[NUM_WAYS];
+
+  mbist_sw u_mbist (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (bist_start),
+    .done          (bist_done),
+    .fail          (bist_fail),
+    .running       (bist_running),
+    .clear_request (bist_clear_request),
+    .clear_done    (clear_done),
+    .narrow_en     (narrow_en),
+    .narrow_men    (narrow_men),
+    .narrow_wen    (narrow_wen),
+    .narrow_ren    (narrow_ren),
+    .narrow_addr   (narrow_addr),
+    .narrow_din    (narrow_din),
+    .way_rdata     (way_rdata),
+    .conn_rdata    (conn_rdata),
+    .wide_en       (bist_en),
+    .wide_men      (bist_men),
+    .wide_wen      (bist_wen),
+    .wide_ren      (bist_ren),
+    .wide_addr     (bist_addr),
+    .wide_din      (bist_din),
+    .sess_rdata    (bist_rdata)
+  );
+
+  // a cell of u_sess_tx stuck at 0 while the second run lasts
+  logic stuck = 1'b0;
+
+  always @(negedge clk) begin
+    if (stuck) begin
+      dut.u_sess_tx.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[300][17] = 1'b0;
+    end
+  end
+
+  task automatic bist_run(input logic [NUM_WAYS+2:0] expected);
+    @(negedge clk);
+    bist_start = 1'b1;
+    @(negedge clk);
+    wait (!bist_done);
+    wait (bist_done);
+    @(negedge clk);
+    if (bist_fail !== expected) begin
+      $error("BIST fail %b, expected %b", bist_fail, expected);
+      errors++;
+    end
+    bist_start = 1'b0;
+    wait (clear_done);
+    @(negedge clk);
+    for (int s = 0; s < SESSIONS; s++) begin
+      model[s][0] = '0;
+      model[s][1] = '0;
+    end
+  endtask
+
+  // SEQUENCE
   initial begin
-    for (int s = 0; s < SESSIONS_USED; s++) begin
+    for (int s = 0; s < SESSIONS; s++) begin
       model[s][0] = '0;
       model[s][1] = '0;
     end
@@ -431,20 +902,38 @@ module sess_store_tb;
     wait (clear_done);
     @(negedge clk);
 
-    // both directions back to back, then with gaps
+    // both directions back to back, then with gaps, from fresh records each time
     fork
-      for (int i = 0; i < 3000; i++) frame(0, (i < 1500) ? 0 : 4);
-      for (int i = 0; i < 3000; i++) frame(1, (i < 1500) ? 0 : 4);
+      for (int i = 0; i < 2000; i++) frame(0, 0);
+      for (int i = 0; i < 2000; i++) frame(1, 0);
     join
-    repeat (20) @(negedge clk);
+    check_rows("back to back");
+    clear_all();
+    fork
+      for (int i = 0; i < 1000; i++) frame(0, 4);
+      for (int i = 0; i < 1000; i++) frame(1, 4);
+    join
+    check_rows("with gaps");
+
+    clear_all();
+    directed();
+    check_rows("directed cases");
+
+    bist_run('0);
+    check_rows("after BIST");
+    stuck = 1'b1;
+    bist_run({1'b1, {(NUM_WAYS + 2){1'b0}}});
+    stuck = 1'b0;
+    check_rows("after BIST with a fault");
 
     if (p1_expect[0].size() + p1_expect[1].size() + p2_expect[0].size() + p2_expect[1].size() != 0) begin
       $error("results missing");
       errors++;
     end
-    $display("passes %0d new replies %0d again %0d deferred %0d", checked, replies_new,
-             replies_again, deferred);
-    if (errors == 0 && checked == 12000 && replies_new > 20 && replies_again > 5 && deferred > 20) begin
+    $display("passes %0d fresh %0d new replies %0d again %0d deferred %0d limit %0d gaps %0d",
+             checked, fresh_starts, replies_new, replies_again, deferred, limited, gaps);
+    if (errors == 0 && replies_new > 20 && replies_again > 5 && deferred > 20 && limited > 0
+        && gaps > 20 && fresh_starts > 20) begin
       $display("UNIT PASS");
     end else begin
       $error("UNIT FAIL, %0d errors", errors);
