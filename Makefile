@@ -219,12 +219,18 @@ lec: place
 	$(call equivalence,inspect)
 	$(call equivalence,enforcer)
 
-all: place pictures check-floorplan check-floorplan-case early lec
+all: gds views pictures check-floorplan check-floorplan-case early lec
+	$(MAKE) own-checks own-checks-cases
 
-# Both levels from the netlist to GDS, then one whole sign-off run a level, the partition first.
-signoff: gds
-	$(call sign_off,inspect)
-	$(call sign_off,enforcer)
+# Both levels from the netlist to GDS, then one whole sign-off run a level, the partition first, and the own
+# checks on the routed netlists.
+# Every part runs however the others end, and the target fails unless both levels pass.
+signoff: gds views
+	-$(call sign_off,inspect)
+	-$(call sign_off,enforcer)
+	-$(MAKE) own-checks own-checks-cases
+	grep -q '^SIGNOFF PASS' build/inspect/signoff.log
+	grep -q '^SIGNOFF PASS' build/enforcer/signoff.log
 
 ci: check-floorplan check-floorplan-case early lec
 	signoff run signoff/enforcer.toml --only lock,design,bench
