@@ -1610,6 +1610,7 @@ module enforcer_tb;
       server_count = server[session].segments;
       client_send(session, client[session].send(frame_builder::modbus_read_holding(16'h0601, 16'h0060, 16'd10)));
       wait_segments(server[session], server_count + 1);
+      server_send(session, server[session].acknowledge(server[session].receive_next));
       quiesce(4000);
       position = server[session].send_next;
       response_payload = frame_builder::modbus_read_response(16'h0601, 10, 6);
@@ -1673,6 +1674,7 @@ module enforcer_tb;
     server_count = server[session].segments;
     client_send(session, client[session].send(frame_builder::modbus_read_holding(16'h0801, 16'h0080, 16'd2)));
     wait_segments(server[session], server_count + 1);
+    server_send(session, server[session].acknowledge(server[session].receive_next));
     quiesce(4000);
     position = server[session].send_next;
     response_payload = frame_builder::modbus_read_response(16'h0801, 2, 8);
@@ -1699,8 +1701,9 @@ module enforcer_tb;
     client_send(29, client[29].send(frame_builder::modbus_write_single(16'h0902, 16'h1, 16'h2)));
     quiesce(4000);
 
-    // Server response swept 40 cycles either side of a blocked write's reply; arrival order at the record is
-    // only known to within a few cycles, so these sessions are checked by their endpoints
+    // Server response swept 40 cycles either side of a blocked write's reply, once the server has acknowledged
+    // the read before it. Arrival order at the record is only known to within a few cycles, so the numbers
+    // of these sessions are checked by their endpoints.
     for (int offset = -40; offset <= 40; offset += 8) begin
       session = 100 + (offset + 40) / 8;
       open_session(session, MODBUS_PORT, VERDICT_ENFORCE);
@@ -1708,6 +1711,7 @@ module enforcer_tb;
       count = server[session].segments;
       client_send(session, client[session].send(frame_builder::modbus_read_holding(16'h0301, 16'h0001, 16'd1)));
       wait_segments(server[session], count + 1);
+      server_send(session, server[session].acknowledge(server[session].receive_next));
       quiesce(4000);
       model.racing[session] = 1;
       fork
@@ -1897,6 +1901,10 @@ module enforcer_tb;
     client_send(session, client[session].send(frame_builder::cip_encapsulation(CMD_REGISTER_SESSION, 32'h0, 64'h5,
                                                                 '{8'h01, 8'h00, 8'h00, 8'h00})));
     wait_segments(server[session], count + 1);
+    count = client[session].segments;
+    server_send(session, server[session].send(frame_builder::cip_encapsulation(CMD_REGISTER_SESSION, 32'h0004_0005, 64'h5,
+                                                                '{8'h01, 8'h00, 8'h00, 8'h00})));
+    wait_segments(client[session], count + 1);
     quiesce(4000);
     set_ctrl(CTRL_DEFAULT | CTRL_BLOCK_OTHER);
     reg_write(REG_CIP_STATUS, 32'h08);
