@@ -19,6 +19,8 @@ module hdr_parser
 
   input  logic        cfg_modbus_en,
   input  logic        cfg_cip_en,
+  input  logic        cfg_block_other,
+  input  logic        cfg_drop_unsolicited,
 
   // EVENTS, EACH REGISTERED
   output logic        tcp_valid,           // at most one per frame, not after hdr_valid
@@ -97,6 +99,8 @@ module hdr_parser
   logic [3:0]  frame;
   logic        modbus_enable;
   logic        cip_enable;
+  logic        block_other;
+  logic        drop_unsolicited;
 
   // FIELDS
   logic [47:0] eth_dst;
@@ -112,9 +116,6 @@ module hdr_parser
   logic [31:0] seq;
   logic [31:0] ack;
   logic        ack_flag;
-  logic        syn_flag;
-  logic        fin_flag;
-  logic [15:0] checksum;
   logic [15:0] key;
   logic [7:0]  unit_id;
   logic [15:0] encap_command;
@@ -173,7 +174,6 @@ module hdr_parser
   logic        upper_tcp1;
   logic        upper_tcp2;
   logic        upper_tcp3;
-  logic        upper_tcp4;
   logic        lower_tcp0;
   logic        lower_tcp1;
   logic        lower_tcp2;
@@ -202,7 +202,6 @@ module hdr_parser
   assign upper_tcp1       = in_valid && section == SECTION_TCP && row == 4'd1;
   assign upper_tcp2       = in_valid && section == SECTION_TCP && row == 4'd2;
   assign upper_tcp3       = in_valid && section == SECTION_TCP && row == 4'd3;
-  assign upper_tcp4       = in_valid && section == SECTION_TCP && row == 4'd4;
   assign lower_tcp0       = in_valid && lower_section == SECTION_TCP && lower_row == 4'd0;
   assign lower_tcp1       = in_valid && lower_section == SECTION_TCP && lower_row == 4'd1;
   assign lower_tcp2       = in_valid && lower_section == SECTION_TCP && lower_row == 4'd2;
@@ -248,9 +247,17 @@ module hdr_parser
   // TCP ROW 3: DATA OFFSET AND FLAGS
   logic [3:0]  offset_now;
   logic        offset_bad;
+  logic [16:0] tcp_payload_now;
+  logic        flags_present;
+  logic        syn_now;
+  logic        fin_now;
 
-  assign offset_now = lane2[7:4];
-  assign offset_bad = offset_now < 4'd5;
+  assign offset_now      = lane2[7:4];
+  assign offset_bad      = offset_now < 4'd5;
+  assign tcp_payload_now = ip_payload - {11'd0, offset_now, 2'b00};
+  assign flags_present   = !(in_last && !in_keep[3]);
+  assign syn_now         = flags_present && lane3[1];
+  assign fin_now         = flags_present && lane3[0];
 
   // PAYLOAD ROW 0: MESSAGE PRESENT
   logic        message_now;
@@ -300,10 +307,12 @@ module hdr_parser
   assign fire          = in_valid && !done && (stop || in_last);
   assign short_now     = in_last && !stop_complete;
 
-  // TCP EVENT, AT TCP ROW 4 (CHECKSUM)
+  // TCP EVENT, AT THE DATA OFFSET
+  // The acknowledgment number ends in the lower half of this word, so the pass-1 request can
+  // leave with it.
   logic        tcp_fire;
 
-  assign tcp_fire = upper_tcp4 && !tcp_payload[16] && !(in_last && !in_keep[3]);
+  assign tcp_fire = upper_tcp3 && !offset_bad && !tcp_payload_now[16] && !(in_last && !in_keep[2]);
 
   // KEY EVENT
   logic        key_modbus;
@@ -496,7 +505,7 @@ module hdr_parser
         if (fire) begin
           done <= 1'b1;
         end
-        if ((upper_tcp4 && tcp_payload[16]) || modbus_bad || cip_length_bad || address_bad || cpf_bad) begin
+        if ((upper_tcp3 && !offset_bad && tcp_payload_now[16]) || modbus_bad || cip_length_bad || address_bad || cpf_bad) begin
           malformed_seen <= 1'b1;
         end
         if (tcp_fire) begin
@@ -541,6 +550,8 @@ module hdr_parser
       frame         <= '0;
       modbus_enable <= 1'b0;
       cip_enable    <= 1'b0;
+      block_other      <= 1'b0;
+      drop_unsolicited <= 1'b0;
     end else if (in_valid && in_sof) begin
       verdict       <= in_verdict;
       session       <= in_session;
@@ -548,6 +559,8 @@ module hdr_parser
       frame         <= in_frame;
       modbus_enable <= cfg_modbus_en;
       cip_enable    <= cfg_cip_en;
+      block_other      <= cfg_block_other;
+      drop_unsolicited <= cfg_drop_unsolicited;
     end
   end
 
@@ -606,9 +619,6 @@ module hdr_parser
       seq       <= '0;
       ack       <= '0;
       ack_flag  <= 1'b0;
-      syn_flag  <= 1'b0;
-      fin_flag  <= 1'b0;
-      checksum  <= '0;
     end else begin
       if (upper_tcp0) begin
         tcp_src <= {lane2, lane3};
@@ -629,12 +639,7 @@ module hdr_parser
         ack[15:0] <= {lane0, lane1};
       end
       if (upper_tcp3) begin
-        ack_flag <= lane3[4];
-        syn_flag <= lane3[1];
-        fin_flag <= lane3[0];
-      end
-      if (upper_tcp4) begin
-        checksum <= {lane2, lane3};
+        ack_flag <= flags_present && lane3[4];
       end
     end
   end
@@ -803,10 +808,10 @@ module hdr_parser
       encap_fits_28   <= encap_length >= 16'd28;
       encap_fits_32   <= encap_length >= 16'd32;
       if (upper_tcp3) begin
-        tcp_payload <= ip_payload - {11'd0, offset_now, 2'b00};
+        tcp_payload <= tcp_payload_now;
       end
       if (tcp_fire) begin
-        tcp_length <= tcp_payload[15:0] + {15'd0, syn_flag} + {15'd0, fin_flag};
+        tcp_length <= tcp_payload_now[15:0] + {15'd0, syn_now} + {15'd0, fin_now};
         tcp_offset <= {1'b0, ihl, 2'b00} + (vlan ? 7'd18 : 7'd14);
       end
     end
@@ -856,13 +861,14 @@ module hdr_parser
   assign tcp_info.ack_flag   = ack_flag;
   assign tcp_info.tcp_len    = tcp_length;
   assign tcp_info.tcp_offset = tcp_offset;
-  assign tcp_info.checksum   = checksum;
 
   assign key_info.session = session;
   assign key_info.key     = key;
   assign key_info.cip     = proto == PROTO_CIP;
 
   assign hdr.verdict        = verdict;
+  assign hdr.block_other    = block_other;
+  assign hdr.drop_unsolicited = drop_unsolicited;
   assign hdr.session        = session;
   assign hdr.port           = port;
   assign hdr.frame          = frame;

@@ -34,7 +34,6 @@ package inspect_pkg;
     logic        ack_flag;
     logic [15:0] tcp_len;     // payload bytes plus SYN plus FIN
     logic [6:0]  tcp_offset;  // byte offset of the TCP header in the frame
-    logic [15:0] checksum;    // TCP checksum as received
   } tcp_info_t;
 
   // Sent by the parser when a response's table key is known.
@@ -48,6 +47,8 @@ package inspect_pkg;
   typedef struct packed {
     // tag
     logic [1:0]  verdict;
+    logic        block_other;      // CTRL bits taken at the first word
+    logic        drop_unsolicited;
     logic [8:0]  session;
     logic [1:0]  port;
     logic [3:0]  frame;

@@ -10,6 +10,10 @@ module hdr_parser_tb;
     int          length;
     int          last_byte;       // last header byte
     int          fire_word;
+    int          tcp_word;        // word with the TCP data offset
+    int          tcp_cycle;
+    bit          block_other;
+    bit          drop_unsolicited;
     int          last_word;
     bit          short_frame;
     bit          error_flag;
@@ -57,6 +61,8 @@ module hdr_parser_tb;
   logic [8:0]  in_session = '0;
   logic        cfg_modbus_en = 1'b1;
   logic        cfg_cip_en = 1'b1;
+  logic        cfg_block_other = 1'b0;
+  logic        cfg_drop_unsolicited = 1'b0;
   logic        tcp_valid;
   tcp_info_t   tcp_info;
   logic        key_valid;
@@ -81,6 +87,8 @@ module hdr_parser_tb;
     .in_session    (in_session),
     .cfg_modbus_en (cfg_modbus_en),
     .cfg_cip_en    (cfg_cip_en),
+    .cfg_block_other      (cfg_block_other),
+    .cfg_drop_unsolicited (cfg_drop_unsolicited),
     .tcp_valid     (tcp_valid),
     .tcp_info      (tcp_info),
     .key_valid     (key_valid),
@@ -138,6 +146,8 @@ module hdr_parser_tb;
           check(e.id, "session", 64'(hdr.session), 64'(e.hdr.session));
           check(e.id, "port", 64'(hdr.port), 64'(e.hdr.port));
           check(e.id, "frame", 64'(hdr.frame), 64'(e.hdr.frame));
+          check(e.id, "block_other", 64'(hdr.block_other), 64'(e.block_other));
+          check(e.id, "drop_unsolicited", 64'(hdr.drop_unsolicited), 64'(e.drop_unsolicited));
           check(e.id, "short_frame", 64'(hdr.short_frame), 64'(e.short_frame));
           check(e.id, "has_tcp_info", 64'(hdr.has_tcp_info), 64'(e.tcp_expected));
           check(e.id, "has_key", 64'(hdr.has_key), 64'(e.key_expected));
@@ -197,7 +207,7 @@ module hdr_parser_tb;
           check(e.id, "tcp ack_flag", 64'(tcp_info.ack_flag), 64'(e.tcp.ack_flag));
           check(e.id, "tcp_len", 64'(tcp_info.tcp_len), 64'(e.tcp.tcp_len));
           check(e.id, "tcp_offset", 64'(tcp_info.tcp_offset), 64'(e.tcp.tcp_offset));
-          check(e.id, "tcp checksum", 64'(tcp_info.checksum), 64'(e.tcp.checksum));
+          check(e.id, "tcp cycle", 64'(cycle), 64'(e.tcp_cycle + 1));
         end
 
         if (key_valid) begin
@@ -361,16 +371,16 @@ module hdr_parser_tb;
       payload = int'(be16(b, l3 + 2)) - 4 * ihl - 4 * offset;
       if (payload < 0) begin
         e.hdr.malformed = 1'b1;
-      end else if (n >= t + 18) begin
+      end else if (n >= t + 13) begin
         e.tcp_expected    = 1'b1;
+        e.tcp_word        = (t + 12) / 4;
         e.tcp.session     = session;
         e.tcp.seq         = {be16(b, t + 4), be16(b, t + 6)};
         e.tcp.ack         = {be16(b, t + 8), be16(b, t + 10)};
-        flags             = get(b, t + 13);
+        flags             = n >= t + 14 ? get(b, t + 13) : 8'd0;
         e.tcp.ack_flag    = flags[4];
         e.tcp.tcp_len     = 16'(payload + int'(flags[1]) + int'(flags[0]));
         e.tcp.tcp_offset  = 7'(t);
-        e.tcp.checksum    = be16(b, t + 16);
       end
       message = (e.hdr.proto == PROTO_MODBUS || e.hdr.proto == PROTO_CIP) && payload > 0;
       if (!message) begin
@@ -708,12 +718,21 @@ module hdr_parser_tb;
         end
       end
       if (w == 0) begin
-        cfg_modbus_en = modbus_on;
-        cfg_cip_en    = cip_on;
+        cfg_modbus_en        = modbus_on;
+        cfg_cip_en           = cip_on;
+        cfg_block_other      = 1'($urandom);
+        cfg_drop_unsolicited = 1'($urandom);
+        e.block_other        = cfg_block_other;
+        e.drop_unsolicited   = cfg_drop_unsolicited;
         pending.push_back(e);
       end else if ($urandom_range(0, 7) == 0) begin
-        cfg_modbus_en = 1'($urandom);
-        cfg_cip_en    = 1'($urandom);
+        cfg_modbus_en        = 1'($urandom);
+        cfg_cip_en           = 1'($urandom);
+        cfg_block_other      = 1'($urandom);
+        cfg_drop_unsolicited = 1'($urandom);
+      end
+      if (e.tcp_expected && w == e.tcp_word) begin
+        e.tcp_cycle = cycle;
       end
       if (w == e.fire_word) begin
         e.fire_cycle = cycle;
