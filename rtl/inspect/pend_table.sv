@@ -72,12 +72,12 @@ module pend_table
   } kind_t;
 
   typedef struct packed {
+    logic        dir;
     logic        insert;
     logic [8:0]  session;
     logic [15:0] key;
     logic [7:0]  code;
     logic        cip;
-    logic [2:0]  stamp;                    // arrival order across both directions
   } request_t;
 
   typedef struct packed {
@@ -148,78 +148,102 @@ module pend_table
 
   assign clear_done = !clear_active;
 
-  // OPERATION QUEUES, TWO PER DIRECTION
-  request_t   rx_queue [2];
-  request_t   tx_queue [2];
-  logic [1:0] rx_count;
-  logic [1:0] tx_count;
-  logic [2:0] arrival_count;
-  logic [2:0] issue_count;
+  // OPERATION QUEUE
+  // Both directions share one queue in arrival order, rx ahead of tx within a cycle. An
+  // operation that finds nothing ahead of it issues in the cycle it arrives.
+  localparam int DEPTH = 4;
+
+  request_t   queue [DEPTH];
+  logic [2:0] count;
+  request_t   next_queue [DEPTH];
+  logic [2:0] next_count;
+  request_t   rx_request;
+  request_t   tx_request;
+  request_t   oldest;
   logic       rx_accept;
   logic       tx_accept;
-  logic       rx_take;
-  logic       tx_take;
+  logic       waiting;
+  logic       op_take;
   logic       flush;
 
   assign flush       = clear_start || clear_active;
-  assign rx_op_ready = (rx_count != 2'd2) && !clear_active && functional;
-  assign tx_op_ready = (tx_count != 2'd2) && !clear_active && functional;
+  assign rx_op_ready = (count <= 3'(DEPTH - 2)) && !clear_active && functional;
+  assign tx_op_ready = (count <= 3'(DEPTH - 2)) && !clear_active && functional;
   assign rx_accept   = rx_op_valid && rx_op_ready;
   assign tx_accept   = tx_op_valid && tx_op_ready;
+  assign rx_request  = '{1'b0, rx_op_insert, rx_op_session, rx_op_key, rx_op_code, rx_op_cip};
+  assign tx_request  = '{1'b1, tx_op_insert, tx_op_session, tx_op_key, tx_op_code, tx_op_cip};
+  assign waiting     = (count != 3'd0) || rx_accept || tx_accept;
+
+  always_comb begin
+    if (count != 3'd0) begin
+      oldest = queue[0];
+    end else if (rx_accept) begin
+      oldest = rx_request;
+    end else begin
+      oldest = tx_request;
+    end
+  end
+
+  always_comb begin
+    request_t   line [DEPTH + 2];
+    logic [2:0] size;
+
+    for (int i = 0; i < DEPTH; i++) begin
+      line[i] = queue[i];
+    end
+    line[DEPTH]     = '0;
+    line[DEPTH + 1] = '0;
+    size = count;
+    if (rx_accept) begin
+      line[size] = rx_request;
+      size       = size + 3'd1;
+    end
+    if (tx_accept) begin
+      line[size] = tx_request;
+      size       = size + 3'd1;
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      next_queue[i] = op_take ? line[i + 1] : line[i];
+    end
+    next_count = size - {2'd0, op_take};
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_count      <= '0;
-      tx_count      <= '0;
-      arrival_count <= '0;
-      rx_queue[0]   <= '0;
-      rx_queue[1]   <= '0;
-      tx_queue[0]   <= '0;
-      tx_queue[1]   <= '0;
+      count <= '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        queue[i] <= '0;
+      end
     end else if (flush) begin
-      rx_count      <= '0;
-      tx_count      <= '0;
-      arrival_count <= '0;
+      count <= '0;
     end else begin
-      // rx
-      if (rx_take) begin
-        rx_queue[0] <= rx_queue[1];
+      count <= next_count;
+      for (int i = 0; i < DEPTH; i++) begin
+        queue[i] <= next_queue[i];
       end
-      if (rx_accept) begin
-        rx_queue[1'(rx_count - {1'b0, rx_take})] <= '{rx_op_insert, rx_op_session, rx_op_key,
-                                                  rx_op_code, rx_op_cip, arrival_count};
-      end
-      rx_count <= rx_count + {1'b0, rx_accept} - {1'b0, rx_take};
-
-      // tx, after rx in the same cycle
-      if (tx_take) begin
-        tx_queue[0] <= tx_queue[1];
-      end
-      if (tx_accept) begin
-        tx_queue[1'(tx_count - {1'b0, tx_take})] <= '{tx_op_insert, tx_op_session, tx_op_key,
-                                                  tx_op_code, tx_op_cip,
-                                                  arrival_count + {2'b0, rx_accept}};
-      end
-      tx_count <= tx_count + {1'b0, tx_accept} - {1'b0, tx_take};
-
-      arrival_count <= arrival_count + {2'b0, rx_accept} + {2'b0, tx_accept};
     end
   end
 
   // SWEEP PACING
+  // A step may issue 16 cycles after the previous one at the earliest, and only in a cycle
+  // with no operation waiting, unless it has already waited three cycles.
   logic [23:0] tick_count;
   logic [23:0] pass_period;
   logic        pass_start;
   logic        start_pending;
   logic        sweep_active;
   logic [8:0]  sweep_row;
-  logic [3:0]  step_timer;
+  logic [3:0]  step_gap;
   logic        sweep_due;
   logic [1:0]  sweep_wait;
+  logic        sweep_first;
   logic        sweep_take;
 
   assign pass_period = (age_tick < PASS_MIN) ? PASS_MIN : age_tick;
   assign pass_start  = (tick_count >= pass_period - 24'd1);
+  assign sweep_due   = sweep_active && (step_gap == 4'd0);
+  assign sweep_first = sweep_due && (sweep_wait == 2'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -227,111 +251,79 @@ module pend_table
       start_pending <= 1'b0;
       sweep_active  <= 1'b0;
       sweep_row     <= '0;
-      step_timer    <= '0;
-      sweep_due     <= 1'b0;
+      step_gap      <= '0;
       sweep_wait    <= '0;
     end else if (flush) begin
       tick_count    <= '0;
       start_pending <= 1'b0;
       sweep_active  <= 1'b0;
       sweep_row     <= '0;
-      step_timer    <= '0;
-      sweep_due     <= 1'b0;
+      step_gap      <= '0;
       sweep_wait    <= '0;
     end else begin
-      // pass timer
       tick_count <= pass_start ? 24'd0 : tick_count + 24'd1;
-      if (pass_start && sweep_active) begin
-        start_pending <= 1'b1;
+
+      if (step_gap != 4'd0) begin
+        step_gap <= step_gap - 4'd1;
       end
 
-      // one step every 16 cycles at most
       if (sweep_take) begin
-        sweep_due  <= 1'b0;
+        step_gap   <= 4'd15;
         sweep_wait <= '0;
-        step_timer <= '0;
         sweep_row  <= sweep_row + 9'd1;
-        if (sweep_row == 9'd511) begin
-          sweep_active  <= start_pending;
-          start_pending <= 1'b0;
-        end
-      end else begin
-        if (sweep_due && sweep_wait != 2'd3) begin
-          sweep_wait <= sweep_wait + 2'd1;
-        end
-        if (sweep_active && !sweep_due) begin
-          step_timer <= step_timer + 4'd1;
-          if (step_timer == 4'd15) begin
-            sweep_due <= 1'b1;
-          end
-        end
-        if (!sweep_active && (pass_start || start_pending)) begin
-          sweep_active  <= 1'b1;
-          start_pending <= 1'b0;
-          sweep_row     <= '0;
-          step_timer    <= '0;
+      end else if (sweep_due && (sweep_wait != 2'd3)) begin
+        sweep_wait <= sweep_wait + 2'd1;
+      end
+
+      // pass start and end; a start that falls inside a pass waits for its end
+      if (sweep_take && (sweep_row == 9'd511)) begin
+        sweep_active  <= start_pending || pass_start;
+        start_pending <= 1'b0;
+      end else if (pass_start) begin
+        if (sweep_active) begin
+          start_pending <= 1'b1;
+        end else begin
+          sweep_active <= 1'b1;
+          sweep_row    <= '0;
         end
       end
     end
   end
 
-  // ISSUE
-  // No read issues while a way is written, nor behind an operation of the same row issued
-  // in either of the last two cycles, whose write the forwarding could not reach.
-  stage_t     s1;                          // macro outputs
-  stage_t     s2;                          // read registers, compare
-  stage_t     s3;                          // selection
-  stage_t     s4;                          // write data and results
-  logic       write_valid;                 // write register in use this cycle
-  logic       rx_head;
-  logic       tx_head;
-  logic       sweep_first;
-  logic       issue_ok;
+  // ISSUE (T0)
+  // Reads never wait for writes: the write buffer is written in cycles without a read. A read
+  // issues only while the buffer and the operations in T1 and T2 together hold at most one
+  // write, so the two-entry buffer never overflows.
+  stage_t     t1;                          // macro outputs
+  stage_t     t2;                          // read registers, compare and selection
   stage_t     issue;
+  logic [1:0] buffer_count;
+  logic       issue_ok;
 
-  assign rx_head     = (rx_count != 2'd0) && (rx_queue[0].stamp == issue_count);
-  assign tx_head     = (tx_count != 2'd0) && (tx_queue[0].stamp == issue_count);
-  assign sweep_first = sweep_due && (sweep_wait == 2'd3);
-  assign issue_ok    = functional && !clear_active && !write_valid;
-
-  function automatic logic behind(input logic [8:0] row, input stage_t a, input stage_t b);
-    return (a.valid && a.row == row) || (b.valid && b.row == row);
-  endfunction
+  assign issue_ok = functional && !clear_active
+                    && ({1'b0, buffer_count} + {2'd0, t1.valid} + {2'd0, t2.valid} <= 3'd1);
 
   always_comb begin
-    rx_take    = 1'b0;
-    tx_take    = 1'b0;
+    op_take    = 1'b0;
     sweep_take = 1'b0;
     issue      = '0;
 
     if (issue_ok) begin
-      if (sweep_first) begin
-        sweep_take = !behind(sweep_row, s1, s2);
-      end else if (rx_head) begin
-        rx_take = !behind(rx_queue[0].session, s1, s2);
-      end else if (tx_head) begin
-        tx_take = !behind(tx_queue[0].session, s1, s2);
-      end else if (sweep_due) begin
-        sweep_take = !behind(sweep_row, s1, s2);
+      if (sweep_first || (sweep_due && !waiting)) begin
+        sweep_take = 1'b1;
+      end else if (waiting) begin
+        op_take = 1'b1;
       end
     end
 
-    if (rx_take) begin
+    if (op_take) begin
       issue.valid = 1'b1;
-      issue.kind  = rx_queue[0].insert ? KIND_INSERT : KIND_LOOKUP;
-      issue.dir   = 1'b0;
-      issue.row   = rx_queue[0].session;
-      issue.key   = rx_queue[0].key;
-      issue.code  = rx_queue[0].code;
-      issue.cip   = rx_queue[0].cip;
-    end else if (tx_take) begin
-      issue.valid = 1'b1;
-      issue.kind  = tx_queue[0].insert ? KIND_INSERT : KIND_LOOKUP;
-      issue.dir   = 1'b1;
-      issue.row   = tx_queue[0].session;
-      issue.key   = tx_queue[0].key;
-      issue.code  = tx_queue[0].code;
-      issue.cip   = tx_queue[0].cip;
+      issue.kind  = oldest.insert ? KIND_INSERT : KIND_LOOKUP;
+      issue.dir   = oldest.dir;
+      issue.row   = oldest.session;
+      issue.key   = oldest.key;
+      issue.code  = oldest.code;
+      issue.cip   = oldest.cip;
     end else if (sweep_take) begin
       issue.valid = 1'b1;
       issue.kind  = KIND_SWEEP;
@@ -339,26 +331,26 @@ module pend_table
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      issue_count <= '0;
-    end else if (flush) begin
-      issue_count <= '0;
-    end else if (rx_take || tx_take) begin
-      issue_count <= issue_count + 3'd1;
-    end
-  end
+  // WRITE BUFFER
+  logic         buffer_valid [2];
+  logic [8:0]   buffer_row [2];
+  logic [W-1:0] buffer_mask [2];
+  entry_t       buffer_data [2][W];
+  logic         write_now;
+  logic         push;
+  logic [8:0]   push_row;
+  logic [W-1:0] push_mask;
+  entry_t       push_data [W];
+  logic [W-1:0] last_mask;                 // ways written in the previous cycle
+  logic [8:0]   last_row;
+  entry_t       last_data [W];
+
+  assign write_now = buffer_valid[0] && !issue.valid && functional && !clear_active;
 
   // WAYS
-  logic [W-1:0]  write_mask;
-  logic [8:0]    write_row;
-  entry_t        write_data [W];
-  logic [W-1:0]  last_mask;
-  logic [8:0]    last_row;
-  entry_t        last_data [W];
-  logic [31:0]   dout [W];
-  entry_t        read_reg [W];
-  logic          read_capture;
+  logic [31:0] dout [W];
+  entry_t      read_reg [W];
+  logic        read_capture;
 
   for (genvar i = 0; i < W; i++) begin : u_way
     logic        men;
@@ -366,10 +358,10 @@ module pend_table
     logic [8:0]  addr;
     logic [31:0] din;
 
-    assign wen  = clear_write || (write_valid && write_mask[i] && functional);
+    assign wen  = clear_write || (write_now && buffer_mask[0][i]);
     assign men  = wen || issue.valid;
-    assign addr = clear_active ? clear_row : (issue.valid ? issue.row : write_row);
-    assign din  = clear_active ? 32'd0 : write_data[i];
+    assign addr = clear_active ? clear_row : (issue.valid ? issue.row : buffer_row[0]);
+    assign din  = clear_active ? 32'd0 : buffer_data[0][i];
 
     sram_1p_512x32 u_way (
       .clk       (clk),
@@ -387,7 +379,7 @@ module pend_table
       .bist_din  (bist_din_q)
     );
 
-    // read register at the macro, no logic in front of it
+    // read register at the macro, no logic in front of it (T1)
     always_ff @(posedge clk) begin
       if (read_capture) begin
         read_reg[i] <= dout[i];
@@ -400,105 +392,34 @@ module pend_table
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_capture <= 1'b0;
+      t1           <= '0;
+      t2           <= '0;
     end else begin
       read_capture <= issue.valid || (bist_en_q && bist_men_q && bist_ren_q);
+      t1           <= flush ? '0 : issue;
+      t2           <= flush ? '0 : t1;
     end
   end
 
-  // PIPELINE REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s1 <= '0;
-      s2 <= '0;
-    end else if (flush) begin
-      s1 <= '0;
-      s2 <= '0;
-    end else begin
-      s1 <= issue;
-      s2 <= s1;
-    end
-  end
-
-  // COMPARE STAGE
-  // Writes that the macros took after this operation's read are forwarded: last cycle's
-  // write, then this cycle's.
-  entry_t       merged [W];
-  logic [W-1:0] match;                     // response hits a request of the other direction
-  logic [W-1:0] same;                      // request of the same key, protocol and direction
-  logic [W-1:0] free;
-  logic [W-1:0] answered;
-  logic [W/2-1:0] pair_right;              // right way of each pair is older
-  logic         last_hits;
-  logic         write_hits;
-
-  assign last_hits  = (last_mask != '0) && (last_row == s2.row);
-  assign write_hits = write_valid && (write_row == s2.row);
-
-  always_comb begin
-    for (int i = 0; i < W; i++) begin
-      merged[i] = read_reg[i];
-      if (last_hits && last_mask[i]) begin
-        merged[i] = last_data[i];
-      end
-      if (write_hits && write_mask[i]) begin
-        merged[i] = write_data[i];
-      end
-
-      match[i]    = merged[i].valid && (merged[i].key == s2.key) && (merged[i].cip == s2.cip)
-                    && (merged[i].dir != s2.dir);
-      same[i]     = merged[i].valid && (merged[i].key == s2.key) && (merged[i].cip == s2.cip)
-                    && (merged[i].dir == s2.dir);
-      free[i]     = !merged[i].valid;
-      answered[i] = merged[i].valid && (merged[i].age == AGE_ANSWERED);
-    end
-    for (int p = 0; p < W / 2; p++) begin
-      pair_right[p] = merged[2*p+1].age > merged[2*p].age;
-    end
-  end
-
-  // SELECTION STAGE REGISTERS
-  entry_t         c_entry [W];
-  logic [W-1:0]   c_match;
-  logic [W-1:0]   c_same;
-  logic [W-1:0]   c_free;
-  logic [W-1:0]   c_answered;
-  logic [W/2-1:0] c_pair_right;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s3 <= '0;
-    end else if (flush) begin
-      s3 <= '0;
-    end else begin
-      s3 <= s2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    c_match      <= match;
-    c_same       <= same;
-    c_free       <= free;
-    c_answered   <= answered;
-    c_pair_right <= pair_right;
-    for (int i = 0; i < W; i++) begin
-      c_entry[i] <= merged[i];
-    end
-  end
-
-  // SELECTION STAGE
-  // The oldest way is found over three stages: pairs in the compare stage, pairs of pairs
-  // here, and the rest in the result stage.
-  localparam int QUADS = (W + 3) / 4;
-
-  logic [$clog2(W)-1:0] quad_way [QUADS];
-  logic [4:0]           quad_age [QUADS];
-  logic [$clog2(W)-1:0] hit_way;
-  logic [$clog2(W)-1:0] same_way;
-  logic [$clog2(W)-1:0] free_way;
-  logic [$clog2(W)-1:0] answered_way;
-  entry_t               aged [W];
+  // COMPARE AND SELECTION (T2)
+  // Each way's entry is the newest of the read register, the write of the previous cycle and
+  // the buffered writes, which hold the result of the operation one ahead.
+  entry_t               merged [W];
+  logic [W-1:0]         match;             // response hits a request of the other direction
+  logic [W-1:0]         same;              // request of the same key, protocol and direction
+  logic [W-1:0]         free;
+  logic [W-1:0]         answered;
   logic [W-1:0]         aged_change;
   logic [W-1:0]         expiring;
+  entry_t               aged [W];
+  logic [$clog2(W)-1:0] hit_way;
+  logic [$clog2(W)-1:0] victim;
+  logic                 hit;
+  logic                 evict;
+  entry_t               new_entry;
+  logic [W-1:0]         next_mask;
+  logic [3:0]           rx_expire_add;
+  logic [3:0]           tx_expire_add;
 
   function automatic logic [$clog2(W)-1:0] first_set(input logic [W-1:0] bits);
     first_set = '0;
@@ -510,137 +431,84 @@ module pend_table
   endfunction
 
   always_comb begin
-    logic [$clog2(W)-1:0] left;
-    logic [$clog2(W)-1:0] right;
-
-    for (int q = 0; q < QUADS; q++) begin
-      left  = $clog2(W)'(4 * q) + $clog2(W)'(c_pair_right[2*q]);
-      right = left;
-      if (2 * q + 1 < W / 2) begin
-        right = $clog2(W)'(4 * q + 2) + $clog2(W)'(c_pair_right[2*q+1]);
-      end
-      quad_way[q] = left;
-      quad_age[q] = c_entry[left].age;
-      if (c_entry[right].age > c_entry[left].age) begin
-        quad_way[q] = right;
-        quad_age[q] = c_entry[right].age;
-      end
-    end
-
-    hit_way    = first_set(c_match);
-    same_way     = first_set(c_same);
-    free_way     = first_set(c_free);
-    answered_way = first_set(c_answered);
+    logic [4:0] oldest_age;
 
     for (int i = 0; i < W; i++) begin
-      aged[i]        = c_entry[i];
-      aged_change[i] = c_entry[i].valid && (c_entry[i].age != AGE_ANSWERED);
-      expiring[i]    = aged_change[i] && (c_entry[i].age == AGE_EXPIRE - 5'd1);
-      aged[i].age    = c_entry[i].age + 5'd1;
+      merged[i] = read_reg[i];
+      if ((last_row == t2.row) && last_mask[i]) begin
+        merged[i] = last_data[i];
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (buffer_valid[b] && (buffer_row[b] == t2.row) && buffer_mask[b][i]) begin
+          merged[i] = buffer_data[b][i];
+        end
+      end
+
+      match[i]    = merged[i].valid && (merged[i].key == t2.key) && (merged[i].cip == t2.cip)
+                    && (merged[i].dir != t2.dir);
+      same[i]     = merged[i].valid && (merged[i].key == t2.key) && (merged[i].cip == t2.cip)
+                    && (merged[i].dir == t2.dir);
+      free[i]     = !merged[i].valid;
+      answered[i] = merged[i].valid && (merged[i].age == AGE_ANSWERED);
+
+      aged_change[i] = merged[i].valid && (merged[i].age != AGE_ANSWERED);
+      expiring[i]    = aged_change[i] && (merged[i].age == AGE_EXPIRE - 5'd1);
+      aged[i]        = merged[i];
+      aged[i].age    = merged[i].age + 5'd1;
       if (expiring[i]) begin
         aged[i] = '0;
       end
     end
-  end
 
-  // RESULT STAGE REGISTERS
-  localparam logic CHOICE_FIXED  = 1'b0;
-  localparam logic CHOICE_OLDEST = 1'b1;     // an insert evicts the oldest entry
+    hit_way = first_set(match);
+    hit     = (t2.kind == KIND_LOOKUP) && (match != '0);
 
-  logic [$clog2(W)-1:0] r_way;
-  logic                 r_choice;
-  logic [$clog2(W)-1:0] r_quad_way [QUADS];
-  logic [4:0]           r_quad_age [QUADS];
-  logic                 r_hit;
-  logic [W-1:0]         r_aged_change;
-  logic [W-1:0]         r_expiring;
-  logic [W-1:0]         r_expiring_dir;
-  entry_t               r_aged [W];
-  entry_t               r_entry;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s4 <= '0;
-    end else if (flush) begin
-      s4 <= '0;
-    end else begin
-      s4 <= s3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    r_hit    <= (s3.kind == KIND_LOOKUP) && (c_match != '0);
-    r_choice <= CHOICE_OLDEST;
-    r_way    <= hit_way;
-    if (s3.kind == KIND_INSERT) begin
-      if (c_same != '0) begin
-        r_choice <= CHOICE_FIXED;
-        r_way    <= same_way;
-      end else if (c_free != '0) begin
-        r_choice <= CHOICE_FIXED;
-        r_way    <= free_way;
-      end else if (c_answered != '0) begin
-        r_choice <= CHOICE_FIXED;
-        r_way    <= answered_way;
-      end
-    end else begin
-      r_choice <= CHOICE_FIXED;
-    end
-    for (int q = 0; q < QUADS; q++) begin
-      r_quad_way[q] <= quad_way[q];
-      r_quad_age[q] <= quad_age[q];
-    end
-    r_entry       <= c_entry[hit_way];
-    r_aged_change <= aged_change;
-    r_expiring    <= expiring;
-    for (int i = 0; i < W; i++) begin
-      r_expiring_dir[i] <= c_entry[i].dir;
-      r_aged[i]         <= aged[i];
-    end
-  end
-
-  // RESULT STAGE: WRITE REGISTER AND RESULTS
-  entry_t       new_entry;
-  logic [W-1:0] next_mask;
-  logic [3:0]   rx_expire_count;
-  logic [3:0]   tx_expire_count;
-  logic [3:0]   rx_expire_add;
-  logic [3:0]   tx_expire_add;
-
-  logic [$clog2(W)-1:0] victim;
-  logic                 evict;
-
-  always_comb begin
-    logic [4:0] best_age;
-
-    victim   = r_quad_way[0];
-    best_age = r_quad_age[0];
-    for (int q = 1; q < QUADS; q++) begin
-      if (r_quad_age[q] > best_age) begin
-        victim   = r_quad_way[q];
-        best_age = r_quad_age[q];
+    // insert: same key, else free, else answered, else the oldest (lowest way on a tie)
+    victim     = '0;
+    oldest_age = merged[0].age;
+    for (int i = 1; i < W; i++) begin
+      if (merged[i].age > oldest_age) begin
+        victim     = i[$clog2(W)-1:0];
+        oldest_age = merged[i].age;
       end
     end
-    if (r_choice == CHOICE_FIXED) begin
-      victim = r_way;
+    evict = 1'b0;
+    if (same != '0) begin
+      victim = first_set(same);
+    end else if (free != '0) begin
+      victim = first_set(free);
+    end else if (answered != '0) begin
+      victim = first_set(answered);
+    end else begin
+      evict = (t2.kind == KIND_INSERT);
     end
-    evict = (s4.kind == KIND_INSERT) && (r_choice == CHOICE_OLDEST);
 
-    new_entry = '{1'b1, s4.key, s4.code, 5'd0, s4.dir, s4.cip};
+    new_entry = '{1'b1, t2.key, t2.code, 5'd0, t2.dir, t2.cip};
     next_mask = '0;
-    if (s4.valid) begin
-      case (s4.kind)
-        KIND_LOOKUP: next_mask = r_hit ? (W'(1) << r_way) : '0;
+    if (t2.valid) begin
+      case (t2.kind)
+        KIND_LOOKUP: next_mask = hit ? (W'(1) << hit_way) : '0;
         KIND_INSERT: next_mask = W'(1) << victim;
-        default:     next_mask = r_aged_change;
+        default:     next_mask = aged_change;
+      endcase
+    end
+
+    for (int i = 0; i < W; i++) begin
+      case (t2.kind)
+        KIND_LOOKUP: begin
+          push_data[i]     = merged[hit_way];
+          push_data[i].age = AGE_ANSWERED;
+        end
+        KIND_INSERT: push_data[i] = new_entry;
+        default:     push_data[i] = aged[i];
       endcase
     end
 
     rx_expire_add = '0;
     tx_expire_add = '0;
     for (int i = 0; i < W; i++) begin
-      if (s4.valid && s4.kind == KIND_SWEEP && r_expiring[i]) begin
-        if (r_expiring_dir[i]) begin
+      if (t2.valid && (t2.kind == KIND_SWEEP) && expiring[i]) begin
+        if (merged[i].dir) begin
           tx_expire_add = tx_expire_add + 4'd1;
         end else begin
           rx_expire_add = rx_expire_add + 4'd1;
@@ -649,13 +517,102 @@ module pend_table
     end
   end
 
+  assign push      = (next_mask != '0) && !flush;
+  assign push_row  = t2.row;
+  assign push_mask = next_mask;
+
+  // WRITE BUFFER UPDATE (T3)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_valid     <= 1'b0;
-      write_mask      <= '0;
-      write_row       <= '0;
+      buffer_count    <= '0;
+      buffer_valid[0] <= 1'b0;
+      buffer_valid[1] <= 1'b0;
+      buffer_row[0]   <= '0;
+      buffer_row[1]   <= '0;
+      buffer_mask[0]  <= '0;
+      buffer_mask[1]  <= '0;
       last_mask       <= '0;
       last_row        <= '0;
+    end else if (flush) begin
+      buffer_count    <= '0;
+      buffer_valid[0] <= 1'b0;
+      buffer_valid[1] <= 1'b0;
+      buffer_mask[0]  <= '0;
+      buffer_mask[1]  <= '0;
+      last_mask       <= '0;
+    end else begin
+      last_mask <= write_now ? buffer_mask[0] : '0;
+      last_row  <= buffer_row[0];
+      case ({push, write_now})
+        2'b10: begin
+          buffer_count <= buffer_count + 2'd1;
+          if (buffer_valid[0]) begin
+            buffer_valid[1] <= 1'b1;
+            buffer_row[1]   <= push_row;
+            buffer_mask[1]  <= push_mask;
+          end else begin
+            buffer_valid[0] <= 1'b1;
+            buffer_row[0]   <= push_row;
+            buffer_mask[0]  <= push_mask;
+          end
+        end
+        2'b01: begin
+          buffer_count    <= buffer_count - 2'd1;
+          buffer_valid[0] <= buffer_valid[1];
+          buffer_row[0]   <= buffer_row[1];
+          buffer_mask[0]  <= buffer_mask[1];
+          buffer_valid[1] <= 1'b0;
+          buffer_mask[1]  <= '0;
+        end
+        2'b11: begin
+          if (buffer_valid[1]) begin
+            buffer_row[0]  <= buffer_row[1];
+            buffer_mask[0] <= buffer_mask[1];
+            buffer_row[1]  <= push_row;
+            buffer_mask[1] <= push_mask;
+          end else begin
+            buffer_row[0]  <= push_row;
+            buffer_mask[0] <= push_mask;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < W; i++) begin
+      last_data[i] <= buffer_data[0][i];
+      case ({push, write_now})
+        2'b10: begin
+          if (buffer_valid[0]) begin
+            buffer_data[1][i] <= push_data[i];
+          end else begin
+            buffer_data[0][i] <= push_data[i];
+          end
+        end
+        2'b01: buffer_data[0][i] <= buffer_data[1][i];
+        2'b11: begin
+          if (buffer_valid[1]) begin
+            buffer_data[0][i] <= buffer_data[1][i];
+            buffer_data[1][i] <= push_data[i];
+          end else begin
+            buffer_data[0][i] <= push_data[i];
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // RESULTS
+  logic [3:0] rx_expire_count;
+  logic [3:0] tx_expire_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       rx_res_valid    <= 1'b0;
       tx_res_valid    <= 1'b0;
       rx_res_hit      <= 1'b0;
@@ -669,20 +626,12 @@ module pend_table
       rx_expired      <= 1'b0;
       tx_expired      <= 1'b0;
     end else begin
-      // write register, and the write of the last cycle for forwarding
-      write_valid <= (next_mask != '0) && !flush;
-      write_mask  <= flush ? '0 : next_mask;
-      write_row   <= s4.row;
-      last_mask   <= (write_valid && !flush) ? write_mask : '0;
-      last_row    <= write_row;
-
-      // results
-      rx_res_valid <= s4.valid && (s4.kind != KIND_SWEEP) && !s4.dir && !flush;
-      tx_res_valid <= s4.valid && (s4.kind != KIND_SWEEP) && s4.dir && !flush;
-      rx_res_hit   <= r_hit;
-      tx_res_hit   <= r_hit;
-      rx_res_code  <= r_hit ? r_entry.code : 8'd0;
-      tx_res_code  <= r_hit ? r_entry.code : 8'd0;
+      rx_res_valid <= t2.valid && (t2.kind != KIND_SWEEP) && !t2.dir && !flush;
+      tx_res_valid <= t2.valid && (t2.kind != KIND_SWEEP) && t2.dir && !flush;
+      rx_res_hit   <= hit;
+      tx_res_hit   <= hit;
+      rx_res_code  <= hit ? merged[hit_way].code : 8'd0;
+      tx_res_code  <= hit ? merged[hit_way].code : 8'd0;
       rx_res_evict <= evict;
       tx_res_evict <= evict;
 
@@ -691,20 +640,6 @@ module pend_table
       tx_expire_count <= tx_expire_count + tx_expire_add - {3'd0, tx_expire_count != 4'd0};
       rx_expired      <= rx_expire_count != 4'd0;
       tx_expired      <= tx_expire_count != 4'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < W; i++) begin
-      last_data[i] <= write_data[i];
-      case (s4.kind)
-        KIND_LOOKUP: begin
-          write_data[i]     <= r_entry;
-          write_data[i].age <= AGE_ANSWERED;
-        end
-        KIND_INSERT: write_data[i] <= new_entry;
-        default:     write_data[i] <= r_aged[i];
-      endcase
     end
   end
 

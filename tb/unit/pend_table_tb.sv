@@ -87,6 +87,28 @@ module pend_table_tb;
   } op_t;
 
   op_t arrivals [$];
+  int  cycle;
+  int  last_step = -1;
+  bit  idle_phase;
+  int  idle_steps;
+  int  issue_cycles [2][$];
+  int  direct;
+
+  // every result three cycles after its read was issued (T0, T1, T2)
+  always @(posedge clk) begin
+    for (int d = 0; d < 2; d++) begin
+      if (d ? tx_res_valid : rx_res_valid) begin
+        if (issue_cycles[d].size() == 0 || cycle - issue_cycles[d].pop_front() != 3) begin
+          $error("result not three cycles after its issue");
+          errors++;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
 
   function automatic result_t apply(input op_t op);
     result_t r;
@@ -175,12 +197,16 @@ module pend_table_tb;
       arrivals.push_back('{1'b1, tx_op_insert, tx_op_session, tx_op_key, tx_op_code, tx_op_cip});
     end
 
-    if (dut.rx_take || dut.tx_take) begin
+    if (dut.op_take) begin
       op = arrivals.pop_front();
-      if (op.dir != dut.tx_take || op.session != dut.issue.row || op.key != dut.issue.key) begin
+      if (op.dir != dut.issue.dir || op.session != dut.issue.row || op.key != dut.issue.key) begin
         $error("operation issued out of arrival order");
         errors++;
       end
+      if (dut.count == 0) begin
+        direct++;
+      end
+      issue_cycles[op.dir].push_back(cycle);
       if (op.dir) begin
         tx_expect.push_back(apply(op));
       end else begin
@@ -188,6 +214,22 @@ module pend_table_tb;
       end
     end
     if (dut.sweep_take) begin
+      if (last_step >= 0 && cycle - last_step < 16) begin
+        $error("sweep steps %0d cycles apart", cycle - last_step);
+        errors++;
+      end
+      if (idle_phase && last_step >= 0 && cycle - last_step != 16) begin
+        $error("idle sweep steps %0d cycles apart, expected 16", cycle - last_step);
+        errors++;
+      end
+      if (idle_phase) begin
+        idle_steps++;
+      end
+      if (dut.waiting && dut.sweep_wait != 2'd3) begin
+        $error("sweep step ahead of a waiting operation");
+        errors++;
+      end
+      last_step = cycle;
       sweeps++;
       if (dut.sweep_row < SESSIONS_USED) begin
         sweep(dut.sweep_row);
@@ -344,8 +386,14 @@ module pend_table_tb;
     // light traffic during two sweep passes, then none, so that open entries age out
     age_tick = 24'd100;
     random_ops(2 * 8192, 2);
+    idle_phase = 1'b1;
     random_ops(32 * 8192, 0);
+    idle_phase = 1'b0;
     drain();
+    if (idle_steps < 32 * 512 - 1) begin
+      $error("%0d sweep steps in 32 idle passes, expected %0d", idle_steps, 32 * 512);
+      errors++;
+    end
 
     // BIST then clear, the table must read empty
     bist_check();
@@ -360,6 +408,10 @@ module pend_table_tb;
     if (rx_expired_seen != rx_expired_expect || tx_expired_seen != tx_expired_expect) begin
       $error("expired rx %0d tx %0d, expected %0d %0d", rx_expired_seen, tx_expired_seen,
              rx_expired_expect, tx_expired_expect);
+      errors++;
+    end
+    if (direct < 100) begin
+      $error("only %0d operations issued in the cycle they arrived", direct);
       errors++;
     end
     $display("results %0d hits %0d evictions %0d sweep steps %0d expired %0d", results, hits,
