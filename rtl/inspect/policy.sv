@@ -15,10 +15,6 @@ module policy
   input  logic        end_valid,
   input  logic        end_err,
 
-  // CONFIGURATION
-  input  logic        cfg_block_other,
-  input  logic        cfg_drop_unsolicited,
-
   // DECISION
   output logic        dec_valid,
   output logic [1:0]  dec_action,
@@ -33,7 +29,6 @@ module policy
   input  logic        p1_done,
   input  logic [15:0] p1_seq_delta,
   input  logic [15:0] p1_ack_delta,
-  input  logic [31:0] p1_ack,
   input  logic        p1_changed,
   input  logic [15:0] p1_old_nxt,
   input  logic [15:0] p1_new_nxt,
@@ -110,9 +105,27 @@ module policy
   localparam int EVENT_EVICTIONS   = 9;
   localparam int EVENT_DEFERRED    = 11;
 
-  tcp_info_t   frame_tcp;            // tcp event of the frame in progress
+  // FRAME RECORD, TAKEN FROM THE HEADER
+  typedef struct packed {
+    logic        need_p1;                  // the frame took pass 1
+    logic        need_lookup;
+    logic        bad;
+    logic        short_frame;
+    logic        fragment;
+    logic        blocked;
+    logic        monitor_write;
+    logic        insert;                   // a request that enters the table if forwarded
+    logic        drop_unsolicited;
+    logic        cip;
+    logic        connected;
+    logic        slot_ok;
+    logic        slot;
+    logic [7:0]  code;
+    logic [15:0] key;
+    logic [8:0]  session;
+  } record_t;
 
-  // CLASSIFICATION AT THE LAST HEADER WORD
+  tcp_info_t   frame_tcp;                  // tcp event of the frame in progress
   logic [15:0] hdr_tcp_len;
   logic        hdr_payload;
   logic        hdr_bad;
@@ -120,8 +133,7 @@ module policy
   logic        hdr_request;
   logic        hdr_write;
   logic        hdr_blocked;
-  logic        hdr_carries_key;
-  logic        hdr_insert;
+  record_t     hdr_record;
 
   // A payload of one or two bytes cannot hold an ADU or an encapsulation header, so a TCP
   // length above 2 (SYN and FIN add at most 2) marks a frame that carries a request.
@@ -130,110 +142,101 @@ module policy
   assign hdr_bad         = hdr.short_frame || hdr.fragment || hdr.malformed;
   assign hdr_table_proto = (hdr.proto == PROTO_MODBUS) || (hdr.proto == PROTO_CIP);
   assign hdr_request     = hdr_table_proto && hdr.request && hdr_payload && !hdr_bad;
-  assign hdr_write       = (hdr.fclass == CLASS_WRITE) || ((hdr.fclass == CLASS_OTHER) && cfg_block_other);
+  assign hdr_write       = (hdr.fclass == CLASS_WRITE) || ((hdr.fclass == CLASS_OTHER) && hdr.block_other);
   assign hdr_blocked     = hdr_request && hdr_write && (hdr.verdict == VERDICT_ENFORCE);
-  assign hdr_carries_key = (hdr.proto == PROTO_MODBUS) || (hdr.proto == PROTO_CIP);
-  assign hdr_insert      = hdr_request && !hdr_blocked && hdr_carries_key;
 
-  logic        hdr_monitor_write;
+  always_comb begin
+    hdr_record.need_p1          = hdr.has_tcp_info;
+    hdr_record.need_lookup      = hdr.has_key && hdr.response && !hdr.request && hdr_table_proto && !hdr_bad;
+    hdr_record.bad              = hdr_bad;
+    hdr_record.short_frame      = hdr.short_frame;
+    hdr_record.fragment         = hdr.fragment;
+    hdr_record.blocked          = hdr_blocked;
+    hdr_record.monitor_write    = hdr_request && hdr_write && (hdr.verdict == VERDICT_MONITOR);
+    hdr_record.insert           = hdr_request;
+    hdr_record.drop_unsolicited = hdr.drop_unsolicited;
+    hdr_record.cip              = (hdr.proto == PROTO_CIP);
+    hdr_record.connected        = hdr.connected;
+    hdr_record.slot_ok          = rep_slot_free;
+    hdr_record.slot             = rep_free_slot;
+    hdr_record.code             = hdr.code;
+    hdr_record.key              = hdr.key;
+    hdr_record.session          = hdr.session;
+  end
 
-  assign hdr_monitor_write = hdr_request && hdr_write && (hdr.verdict == VERDICT_MONITOR);
+  // RESERVATION OF A REPLY SLOT
+  assign rep_reserve = hdr_valid && hdr_blocked && rep_slot_free;
 
   // FRAME CONTEXT
-  logic        p1_queued;            // pass 1 not yet taken by the store
-  logic        p1_wait;              // pass 1 taken, result outstanding
+  // The frame_record holds one frame from its header until it has both its decision and its end.
+  // A header that arrives before the previous frame has closed waits in a second record.
+  logic        frame_valid;
+  record_t     frame_record;
+  logic        frame_decided;
+  logic        frame_end;
+  logic        frame_err;
+  logic        next_valid;
+  record_t     next;
+  logic        next_end;
+  logic        next_err;
+  logic        load_now;                   // a header goes straight into the free frame_record
+  logic        end_to_next;                // the end belongs to a frame behind the frame_record
+  logic        end_to_current;
+  logic        current_valid;
+  record_t     current;
+
+  assign load_now       = hdr_valid && !frame_valid && !next_valid;
+  assign end_to_next    = end_valid && (next_valid || (hdr_valid && frame_valid));
+  assign end_to_current = end_valid && !end_to_next;
+  assign current_valid  = frame_valid || load_now;
+  assign current        = frame_valid ? frame_record : hdr_record;
+
+  // PASS 1 AND LOOKUP STATE OF THE CURRENT FRAME
+  logic        p1_queued;                  // pass 1 not yet taken by the store
+  logic        p1_wait;                    // pass 1 taken, result outstanding
   logic        p1_have;
   logic        p1_changed_q;
   logic [15:0] seq_delta_q;
   logic [15:0] ack_delta_q;
-  logic [31:0] p1_ack_q;
   logic [15:0] old_nxt_q;
   logic [15:0] new_nxt_q;
   logic        lookup_wait;
   logic        lookup_have;
   logic        lookup_hit_q;
   logic [7:0]  lookup_code_q;
-  logic        hdr_seen;             // last header word seen, no decision yet
-  logic        decided_q;            // decision sent, end not yet seen
-  logic        end_seen;
-  logic        end_err_q;
-  logic        need_p1;
-  logic        need_lookup;
-  logic        bad_q;
-  logic        short_q;
-  logic        fragment_q;
-  logic        blocked_q;
-  logic        monitor_write_q;
-  logic        forward_q;
-  logic [7:0]  code_q;
-  logic        cip_q;
-  logic        connected_q;
-  logic        slot_ok_q;
-  logic        slot_q;
-  logic        learn_q;
-  logic [31:0] learn_id_q;
-  logic        learn_now;
-  logic [31:0] learn_id_now;
-
-  assign learn_now    = end_valid ? (hdr.conn_learn && (hdr.proto == PROTO_CIP)) : learn_q;
-  assign learn_id_now = end_valid ? hdr.conn_id : learn_id_q;
-  logic [8:0]  session_q;
-
-  // OPERATION QUEUES
-  logic        op_pending;
-  logic        op_insert_q;
-  logic [8:0]  op_session_q;
-  logic [15:0] op_key_q;
-  logic [7:0]  op_code_q;
-  logic        op_cip_q;
-  logic [3:0]  op_kinds;             // results outstanding, 1 marks a lookup, oldest in bit 0
+  logic [3:0]  op_kinds;                   // results outstanding, 1 marks a lookup, oldest in bit 0
   logic [2:0]  op_count;
   logic        p2_pending;
-  logic [3:0]  p2_kinds;             // passes outstanding, 1 marks a block, oldest in bit 0
-  logic [2:0]  p2_count;
-  logic        read_pending;
 
-  // BLOCK COMPLETION
-  logic        block_busy;
-  logic        block_slot;
-  logic        block_need_conn;
-  logic        block_conn_have;
-  logic        block_result_have;
-  logic [1:0]  block_result;
-  logic [31:0] block_seq;
-  logic [31:0] block_ack;
-  logic [31:0] block_conn_id;
-
-  // RESULTS OF THIS CYCLE
+  // DECISION
   logic        lookup_now;
   logic        insert_result_now;
-  logic        block_result_now;
   logic        p1_ok;
   logic        lookup_ok;
   logic        decide;
   logic        changed_now;
   logic [15:0] seq_delta_now;
   logic [15:0] ack_delta_now;
-  logic [31:0] p1_ack_now;
   logic [15:0] old_nxt_now;
   logic [15:0] new_nxt_now;
   logic        hit_now;
   logic [7:0]  hit_code_now;
   logic        code_match;
   logic        unsolicited;
+  logic [15:0] seq_past_nxt;
+  logic        deferred;
   logic        forward;
+  logic        forward_q;
 
   assign lookup_now        = res_valid && op_kinds[0];
   assign insert_result_now = res_valid && !op_kinds[0];
-  assign block_result_now  = p2_done && p2_kinds[0];
   assign p1_ok             = !(p1_queued || p1_wait) || (p1_wait && p1_done);
   assign lookup_ok         = !lookup_wait || lookup_now;
-  assign decide            = hdr_seen && p1_ok && lookup_ok;
+  assign decide            = current_valid && !frame_decided && p1_ok && lookup_ok;
 
   assign changed_now   = p1_have ? p1_changed_q : p1_changed;
   assign seq_delta_now = p1_have ? seq_delta_q : p1_seq_delta;
   assign ack_delta_now = p1_have ? ack_delta_q : p1_ack_delta;
-  assign p1_ack_now    = p1_have ? p1_ack_q : p1_ack;
   assign old_nxt_now   = p1_have ? old_nxt_q : p1_old_nxt;
   assign new_nxt_now   = p1_have ? new_nxt_q : p1_new_nxt;
   assign hit_now       = lookup_have ? lookup_hit_q : res_hit;
@@ -242,71 +245,114 @@ module policy
   // Modbus answers with the same code or the code with bit 7 set, CIP with bit 7 set. CIP commands
   // without a service are stored with code 0 and accept any answer.
   always_comb begin
-    if (cip_q) begin
-      code_match = (hit_code_now == 8'h00) || (code_q == (hit_code_now | 8'h80));
+    if (current.cip) begin
+      code_match = (hit_code_now == 8'h00) || (current.code == (hit_code_now | 8'h80));
     end else begin
-      code_match = (code_q == hit_code_now) || (code_q == (hit_code_now | 8'h80));
+      code_match = (current.code == hit_code_now) || (current.code == (hit_code_now | 8'h80));
     end
   end
 
-  assign unsolicited = need_lookup && !(hit_now && code_match);
-  assign forward     = !bad_q && !blocked_q && !(unsolicited && cfg_drop_unsolicited);
+  // A data segment that starts after the sender's nxt is dropped. Its pass 1 left nxt alone,
+  // which tells it from a fresh record's first segment.
+  assign seq_past_nxt = frame_tcp.seq[15:0] - old_nxt_now;
+  assign deferred     = current.need_p1 && !current.bad && !current.blocked && (frame_tcp.tcp_len != 16'd0)
+                        && !seq_past_nxt[15] && (seq_past_nxt != 16'd0) && (old_nxt_now == new_nxt_now);
+  assign unsolicited  = current.need_lookup && !(hit_now && code_match);
+  assign forward      = !current.bad && !current.blocked && !deferred
+                        && !(unsolicited && current.drop_unsolicited);
 
   // CLOSE OF A FRAME
-  // A frame closes once it has both its decision and its end, and hands its pass 2, reply and
-  // learn requests on. Its context is then free for the next frame's events.
+  // Every frame that took pass 1 hands exactly one pass 2 on: a block, an undo after the error
+  // flag, or a settle, which changes nothing unless the frame was forwarded with ACK.
   logic        close;
   logic        close_err;
   logic        close_forward;
   logic        close_good;
-  logic        close_undo;
-  logic        close_settle;
+  logic        close_pass;
   logic        close_block;
   logic        close_release;
   logic        close_deferred;
+  logic        close_insert;
 
-  assign close          = (decide || decided_q) && (end_seen || end_valid);
-  assign close_err      = end_seen ? end_err_q : end_err;
+  assign close          = current_valid && (frame_decided || decide) && (frame_end || end_to_current);
+  assign close_err      = frame_end ? frame_err : end_err;
   assign close_forward  = decide ? forward : forward_q;
   assign close_good     = close && !close_err;
-  assign close_undo     = close && close_err && need_p1 && (old_nxt_now != new_nxt_now);
-  assign close_settle   = close_good && close_forward && need_p1 && frame_tcp.ack_flag;
-  assign close_block    = close_good && blocked_q && slot_ok_q;
-  assign close_release  = close && close_err && blocked_q && slot_ok_q;
-  assign close_deferred = close_good && blocked_q && !slot_ok_q;
+  assign close_pass     = close && current.need_p1;
+  assign close_block    = close_good && current.blocked && current.slot_ok;
+  assign close_release  = close && close_err && current.blocked && current.slot_ok;
+  assign close_deferred = close_good && current.blocked && !current.slot_ok;
+  assign close_insert   = close_good && close_forward && current.insert;
 
-  // REPLY LENGTH
-  logic [7:0] reply_len;
-
-  always_comb begin
-    if (!cip_q) begin
-      reply_len = 8'd9;
-    end else if (connected_q) begin
-      reply_len = 8'd50;
+  // CONTEXT UPDATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_valid   <= 1'b0;
+      frame_decided <= 1'b0;
+      frame_end     <= 1'b0;
+      frame_err     <= 1'b0;
+      next_valid      <= 1'b0;
+      next_end        <= 1'b0;
+      next_err        <= 1'b0;
     end else begin
-      reply_len = 8'd44;
+      if (close) begin
+        frame_decided <= 1'b0;
+        if (next_valid) begin
+          frame_valid <= 1'b1;
+          frame_end   <= next_end || end_to_next;
+          frame_err   <= next_end ? next_err : end_err;
+          next_valid    <= 1'b0;
+        end else if (hdr_valid && frame_valid) begin
+          frame_valid <= 1'b1;
+          frame_end   <= end_to_next;
+          frame_err   <= end_err;
+        end else begin
+          frame_valid <= 1'b0;
+          frame_end   <= 1'b0;
+        end
+      end else begin
+        if (decide) begin
+          frame_decided <= 1'b1;
+        end
+        if (load_now) begin
+          frame_valid <= 1'b1;
+        end
+        if (end_to_current) begin
+          frame_end <= 1'b1;
+          frame_err <= end_err;
+        end
+        if (hdr_valid && frame_valid) begin
+          next_valid <= 1'b1;
+          next_end   <= end_to_next;
+          next_err   <= end_err;
+        end else if (next_valid && end_to_next) begin
+          next_end <= 1'b1;
+          next_err <= end_err;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close && next_valid) begin
+      frame_record <= next;
+    end else if (load_now || (hdr_valid && frame_valid && close)) begin
+      frame_record <= hdr_record;
+    end
+    if (hdr_valid && frame_valid && !close) begin
+      next <= hdr_record;
+    end
+    if (decide) begin
+      forward_q <= forward;
     end
   end
 
   // PASS 1 REQUEST
-  // The tcp event goes to the store in its own cycle when nothing waits, to keep the decision
-  // latency. A pass 2 that waits goes first, so that the store sees the frames in order.
+  // The tcp event goes to the store in its own cycle when nothing waits. A pass 2 that waits
+  // goes first, so that the store sees the frames in order.
   assign p1_valid = (p1_queued || tcp_valid) && !p2_pending;
   assign p1_info  = p1_queued ? frame_tcp : tcp_info;
 
-  // TABLE REQUEST
-  // Lookups bypass the holding register for the same reason; inserts always pass through it.
-  assign op_valid   = op_pending || key_valid;
-  assign op_insert  = op_pending ? op_insert_q : 1'b0;
-  assign op_session = op_pending ? op_session_q : key_info.session;
-  assign op_key     = op_pending ? op_key_q : key_info.key;
-  assign op_code    = op_pending ? op_code_q : 8'd0;
-  assign op_cip     = op_pending ? op_cip_q : key_info.cip;
-
-  // RESERVATION OF A REPLY SLOT
-  assign rep_reserve = hdr_valid && hdr_blocked && rep_slot_free;
-
-  // FRAME CONTEXT UPDATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p1_queued   <= 1'b0;
@@ -314,22 +360,10 @@ module policy
       p1_have     <= 1'b0;
       lookup_wait <= 1'b0;
       lookup_have <= 1'b0;
-      hdr_seen    <= 1'b0;
-      decided_q   <= 1'b0;
-      end_seen    <= 1'b0;
     end else begin
-      // close, then the next frame's events
       if (close) begin
         p1_have     <= 1'b0;
         lookup_have <= 1'b0;
-        decided_q   <= 1'b0;
-        end_seen    <= 1'b0;
-      end else if (decide) begin
-        decided_q <= 1'b1;
-      end
-
-      if (decide) begin
-        hdr_seen <= 1'b0;
       end
 
       if (p1_valid && p1_ready) begin
@@ -352,14 +386,6 @@ module policy
         lookup_wait <= 1'b0;
         lookup_have <= !close;
       end
-
-      if (hdr_valid) begin
-        hdr_seen <= 1'b1;
-      end
-
-      if (end_valid && !close) begin
-        end_seen <= 1'b1;
-      end
     end
   end
 
@@ -372,7 +398,6 @@ module policy
       p1_changed_q <= p1_changed;
       seq_delta_q  <= p1_seq_delta;
       ack_delta_q  <= p1_ack_delta;
-      p1_ack_q     <= p1_ack;
       old_nxt_q    <= p1_old_nxt;
       new_nxt_q    <= p1_new_nxt;
     end
@@ -380,34 +405,6 @@ module policy
     if (lookup_wait && lookup_now) begin
       lookup_hit_q  <= res_hit;
       lookup_code_q <= res_code;
-    end
-
-    // A Forward_Open reply's connection ID follows its service byte, so it is final only at the end.
-    if (end_valid) begin
-      learn_q    <= hdr.conn_learn && (hdr.proto == PROTO_CIP);
-      learn_id_q <= hdr.conn_id;
-      end_err_q <= end_err;
-    end
-
-    if (decide) begin
-      forward_q <= forward;
-    end
-
-    // decision inputs
-    if (hdr_valid) begin
-      need_p1         <= hdr.has_tcp_info;
-      need_lookup     <= hdr.has_key && hdr.response && !hdr.request && hdr_table_proto && !hdr_bad;
-      bad_q           <= hdr_bad;
-      short_q         <= hdr.short_frame;
-      fragment_q      <= hdr.fragment;
-      blocked_q       <= hdr_blocked;
-      monitor_write_q <= hdr_monitor_write;
-      code_q          <= hdr.code;
-      cip_q           <= (hdr.proto == PROTO_CIP);
-      connected_q     <= hdr.connected;
-      slot_ok_q       <= rep_slot_free;
-      slot_q          <= rep_free_slot;
-      session_q       <= hdr.session;
     end
   end
 
@@ -427,7 +424,7 @@ module policy
       dec_ack_delta  <= ack_delta_now;
       if (!forward) begin
         dec_action <= ACTION_DROP;
-      end else if (need_p1 && changed_now) begin
+      end else if (current.need_p1 && changed_now) begin
         dec_action <= ACTION_REWRITE;
       end else begin
         dec_action <= ACTION_FORWARD;
@@ -435,14 +432,30 @@ module policy
     end
   end
 
-  // TABLE OPERATION HOLD
-  logic op_accept;
-  logic op_load_key;
-  logic op_load_insert;
+  // TABLE OPERATIONS
+  // A lookup leaves in the cycle of its key and an insert at its frame's close. An operation
+  // that the table does not take at once waits in one holding register.
+  logic        op_pending;
+  logic        op_insert_q;
+  logic [8:0]  op_session_q;
+  logic [15:0] op_key_q;
+  logic [7:0]  op_code_q;
+  logic        op_cip_q;
+  logic        op_accept;
+  logic        op_hold_insert;
+  logic        op_hold_key;
 
-  assign op_accept      = op_valid && op_ready;
-  assign op_load_key    = key_valid && op_pending;
-  assign op_load_insert = hdr_valid && hdr_insert;
+  assign op_valid   = op_pending || close_insert || key_valid;
+  assign op_insert  = op_pending ? op_insert_q : close_insert;
+  assign op_session = op_pending ? op_session_q : (close_insert ? current.session : key_info.session);
+  assign op_key     = op_pending ? op_key_q : (close_insert ? current.key : key_info.key);
+  assign op_code    = op_pending ? op_code_q : (close_insert ? current.code : 8'd0);
+  assign op_cip     = op_pending ? op_cip_q : (close_insert ? current.cip : key_info.cip);
+  assign op_accept  = op_valid && op_ready;
+
+  // an insert ahead of a lookup in the same cycle keeps its place
+  assign op_hold_insert = close_insert && (op_pending || !op_ready);
+  assign op_hold_key    = key_valid && (op_pending || close_insert || !op_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -450,7 +463,7 @@ module policy
       op_kinds   <= '0;
       op_count   <= '0;
     end else begin
-      if (op_load_insert || op_load_key || (key_valid && !op_ready)) begin
+      if (op_hold_insert || op_hold_key) begin
         op_pending <= 1'b1;
       end else if (op_accept) begin
         op_pending <= 1'b0;
@@ -477,13 +490,13 @@ module policy
   end
 
   always_ff @(posedge clk) begin
-    if (op_load_insert) begin
+    if (op_hold_insert) begin
       op_insert_q  <= 1'b1;
-      op_session_q <= hdr.session;
-      op_key_q     <= hdr.key;
-      op_code_q    <= hdr.code;
-      op_cip_q     <= (hdr.proto == PROTO_CIP);
-    end else if (key_valid) begin
+      op_session_q <= current.session;
+      op_key_q     <= current.key;
+      op_code_q    <= current.code;
+      op_cip_q     <= current.cip;
+    end else if (op_hold_key) begin
       op_insert_q  <= 1'b0;
       op_session_q <= key_info.session;
       op_key_q     <= key_info.key;
@@ -493,10 +506,25 @@ module policy
   end
 
   // PASS 2 HOLD
-  logic p2_accept;
+  logic [7:0] reply_len;
+  logic [3:0] p2_kinds;                    // passes outstanding, 1 marks a block, oldest in bit 0
+  logic [2:0] p2_count;
+  logic       p2_accept;
+  logic       block_result_now;
 
-  assign p2_accept = p2_pending && p2_ready;
-  assign p2_valid  = p2_pending;
+  always_comb begin
+    if (!current.cip) begin
+      reply_len = 8'd9;
+    end else if (current.connected) begin
+      reply_len = 8'd50;
+    end else begin
+      reply_len = 8'd44;
+    end
+  end
+
+  assign p2_accept        = p2_pending && p2_ready;
+  assign p2_valid         = p2_pending;
+  assign block_result_now = p2_done && p2_kinds[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -504,7 +532,7 @@ module policy
       p2_kinds   <= '0;
       p2_count   <= '0;
     end else begin
-      if (close_undo || close_settle || close_block) begin
+      if (close_pass) begin
         p2_pending <= 1'b1;
       end else if (p2_accept) begin
         p2_pending <= 1'b0;
@@ -529,60 +557,71 @@ module policy
     end
   end
 
+  // The store translates the acknowledgment itself, so every pass 2 carries it as received.
   always_ff @(posedge clk) begin
-    if (close_undo || close_settle || close_block) begin
-      p2_session   <= session_q;
+    if (close_pass) begin
+      p2_session   <= current.session;
       p2_seq       <= frame_tcp.seq;
-      p2_ack_flag  <= frame_tcp.ack_flag;
+      p2_ack       <= frame_tcp.ack;
+      p2_ack_flag  <= frame_tcp.ack_flag && close_good && (close_forward || close_block);
       p2_len       <= frame_tcp.tcp_len;
       p2_reply_len <= reply_len;
       p2_old_nxt   <= old_nxt_now;
       p2_new_nxt   <= new_nxt_now;
-      if (close_undo) begin
+      if (close_err) begin
         p2_kind <= PASS_UNDO;
-        p2_ack  <= frame_tcp.ack;
       end else if (close_block) begin
         p2_kind <= PASS_BLOCK;
-        p2_ack  <= frame_tcp.ack;
       end else begin
         p2_kind <= PASS_SETTLE;
-        p2_ack  <= p1_ack_now;
       end
     end
   end
 
   // CONNECTION STORE
+  logic read_pending;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       learn_valid  <= 1'b0;
     end else begin
-      if (close_block && connected_q) begin
+      if (close_block && current.connected) begin
         read_pending <= 1'b1;
       end else if (read_ready) begin
         read_pending <= 1'b0;
       end
-      learn_valid <= close_good && learn_now;
+      learn_valid <= close_good && hdr.conn_learn && (hdr.proto == PROTO_CIP);
     end
   end
 
   assign read_valid = read_pending;
 
+  // A Forward_Open reply's connection ID follows its service byte, so it is final only at the end.
   always_ff @(posedge clk) begin
     if (close_block) begin
-      read_session <= session_q;
+      read_session <= current.session;
     end
     if (close) begin
-      learn_session <= session_q;
-      learn_conn_id <= learn_id_now;
+      learn_session <= current.session;
+      learn_conn_id <= hdr.conn_id;
     end
   end
 
   // BLOCK COMPLETION
   // A blocked request's slot is filled once pass 2 has allocated its numbers and, for a
   // connected request, the connection ID is read. A refused pass releases the slot.
-  logic block_complete;
-  logic block_send;
+  logic        block_busy;
+  logic        block_slot;
+  logic        block_need_conn;
+  logic        block_conn_have;
+  logic        block_result_have;
+  logic [1:0]  block_result;
+  logic [31:0] block_seq;
+  logic [31:0] block_ack;
+  logic [31:0] block_conn_id;
+  logic        block_complete;
+  logic        block_send;
 
   assign block_complete = block_busy && block_result_have && (!block_need_conn || block_conn_have) && !close_release;
   assign block_send     = (block_result == RESULT_NEW) || (block_result == RESULT_AGAIN);
@@ -611,8 +650,8 @@ module policy
 
   always_ff @(posedge clk) begin
     if (close_block) begin
-      block_slot      <= slot_q;
-      block_need_conn <= connected_q;
+      block_slot      <= current.slot;
+      block_need_conn <= current.connected;
     end
     if (block_result_now) begin
       block_result <= p2_result;
@@ -635,7 +674,7 @@ module policy
 
   always_ff @(posedge clk) begin
     if (close_release) begin
-      rep_commit_slot <= slot_q;
+      rep_commit_slot <= current.slot;
       rep_commit_send <= 1'b0;
     end else if (block_complete) begin
       rep_commit_slot    <= block_slot;
@@ -653,17 +692,36 @@ module policy
     end else begin
       events                    <= '0;
       events[EVENT_INSPECTED]   <= decide;
-      events[EVENT_BLOCKED]     <= decide && (blocked_q || monitor_write_q);
-      events[EVENT_MALFORMED]   <= decide && bad_q;
-      events[EVENT_SHORT]       <= decide && short_q;
-      events[EVENT_FRAGMENTS]   <= decide && fragment_q;
-      events[EVENT_UNSOLICITED] <= decide && !bad_q && unsolicited;
+      events[EVENT_BLOCKED]     <= decide && (current.blocked || current.monitor_write);
+      events[EVENT_MALFORMED]   <= decide && current.bad;
+      events[EVENT_SHORT]       <= decide && current.short_frame;
+      events[EVENT_FRAGMENTS]   <= decide && current.fragment;
+      events[EVENT_UNSOLICITED] <= decide && !current.bad && !deferred && unsolicited;
       events[EVENT_EVICTIONS]   <= insert_result_now && res_evict;
-      events[EVENT_DEFERRED]    <= close_deferred || (block_complete && !block_send);
+      events[EVENT_DEFERRED]    <= (decide && deferred) || close_deferred || (block_complete && !block_send);
     end
   end
 
   // FLOW CONTROL
-  assign stall = p1_queued || op_pending || p2_pending || read_pending || (op_count > 3'd2) || (p2_count > 3'd2);
+  // Nothing here waits more than a cycle or two in normal traffic, so the input is held only
+  // when work has waited four cycles, or a second header waits, which would leave no room for
+  // the events of the frame after it.
+  logic       holding;
+  logic [2:0] hold_cycles;
+
+  assign holding = (frame_valid && frame_end && !frame_decided) || p1_queued || op_pending
+                   || p2_pending || read_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_cycles <= '0;
+    end else if (!holding) begin
+      hold_cycles <= '0;
+    end else if (hold_cycles != 3'd7) begin
+      hold_cycles <= hold_cycles + 3'd1;
+    end
+  end
+
+  assign stall = (hold_cycles >= 3'd4) || next_valid || (op_count > 3'd2) || (p2_count > 3'd2);
 
 endmodule
