@@ -19,7 +19,7 @@ module exc_builder
   input  logic [31:0] commit_ack,
   input  logic [31:0] commit_conn_id,
 
-  // CONFIGURATION
+  // CONFIGURATION, TAKEN ONCE FOR EACH REPLY AT ITS RESERVATION
   input  logic [7:0]  cfg_mb_exc_code,
   input  logic [7:0]  cfg_cip_status,
   input  logic [15:0] cfg_tcp_window,
@@ -65,6 +65,8 @@ module exc_builder
   logic [31:0] slot_seq     [2];
   logic [31:0] slot_ack     [2];
   logic [31:0] slot_conn_id [2];
+  logic [7:0]  slot_status  [2];             // MB_EXC_CODE or CIP_STATUS
+  logic [15:0] slot_window  [2];
   logic [15:0] slot_ip_sum  [2];
   logic [15:0] slot_tcp_sum [2];
 
@@ -144,6 +146,8 @@ module exc_builder
       slot_count[free_slot]   <= reserve_hdr.sequence_count;
       slot_port[free_slot]    <= reserve_hdr.port;
       slot_frame[free_slot]   <= reserve_hdr.frame;
+      slot_status[free_slot]  <= (reserve_hdr.proto == PROTO_CIP) ? cfg_cip_status : cfg_mb_exc_code;
+      slot_window[free_slot]  <= cfg_tcp_window;
     end
 
     if (commit_valid && commit_send) begin
@@ -243,7 +247,7 @@ module exc_builder
         tcp_term = {slot_sport[engine_slot], slot_dport[engine_slot]};
         ip_term  = ip_constant;
       end
-      4'd3: tcp_term = {16'h5018, cfg_tcp_window};
+      4'd3: tcp_term = {16'h5018, slot_window[engine_slot]};
       4'd4: tcp_term = tcp_constant;
       4'd5: begin
         if (term_type == TYPE_MODBUS) begin
@@ -263,7 +267,7 @@ module exc_builder
       end
       4'd7: begin
         if (term_type == TYPE_MODBUS) begin
-          tcp_term = {cfg_mb_exc_code, 24'h000000};
+          tcp_term = {slot_status[engine_slot], 24'h000000};
         end else begin
           tcp_term = byte_swap32(slot_context[engine_slot][31:0]);
         end
@@ -275,14 +279,14 @@ module exc_builder
       end
       4'd9: begin
         if (term_type == TYPE_UNCONNECTED) begin
-          tcp_term = {term_service, 8'h00, cfg_cip_status, 8'h00};
+          tcp_term = {term_service, 8'h00, slot_status[engine_slot], 8'h00};
         end else if (term_type == TYPE_CONNECTED) begin
           tcp_term = {byte_swap16(slot_count[engine_slot]), term_service, 8'h00};
         end
       end
       4'd10: begin
         if (term_type == TYPE_CONNECTED) begin
-          tcp_term = {cfg_cip_status, 24'h000000};
+          tcp_term = {slot_status[engine_slot], 24'h000000};
         end
       end
       4'd11: tcp_term = slot_seq[engine_slot];
@@ -428,6 +432,8 @@ module exc_builder
   logic [15:0] out_count;
   logic [31:0] out_conn_id;
   logic [7:0]  out_service;
+  logic [7:0]  out_status;
+  logic [15:0] out_window;
   logic [7:0]  out_total;
   logic [7:0]  out_encap_len;
 
@@ -449,6 +455,8 @@ module exc_builder
   assign out_count     = slot_count[send_slot];
   assign out_conn_id   = slot_conn_id[send_slot];
   assign out_service   = slot_code[send_slot] | 8'h80;
+  assign out_status    = slot_status[send_slot];
+  assign out_window    = slot_window[send_slot];
 
   always_comb begin
     case (out_type)
@@ -486,7 +494,7 @@ module exc_builder
         5'd9:  word_data = bytes4(out_dport[15:8], out_dport[7:0], out_seq[31:24], out_seq[23:16]);
         5'd10: word_data = bytes4(out_seq[15:8], out_seq[7:0], out_ack[31:24], out_ack[23:16]);
         5'd11: word_data = bytes4(out_ack[15:8], out_ack[7:0], 8'h50, 8'h18);
-        5'd12: word_data = bytes4(cfg_tcp_window[15:8], cfg_tcp_window[7:0], out_tcp_sum[15:8], out_tcp_sum[7:0]);
+        5'd12: word_data = bytes4(out_window[15:8], out_window[7:0], out_tcp_sum[15:8], out_tcp_sum[7:0]);
         5'd13: begin
           if (out_type == TYPE_MODBUS) begin
             word_data = bytes4(8'h00, 8'h00, out_key[15:8], out_key[7:0]);
@@ -503,7 +511,7 @@ module exc_builder
         end
         5'd15: begin
           if (out_type == TYPE_MODBUS) begin
-            word_data = bytes4(slot_unit[send_slot], out_service, cfg_mb_exc_code, 8'h00);
+            word_data = bytes4(slot_unit[send_slot], out_service, out_status, 8'h00);
           end else begin
             word_data = bytes4(out_handle[23:16], out_handle[31:24], 8'h00, 8'h00);
           end
@@ -536,10 +544,10 @@ module exc_builder
           if (out_type == TYPE_CONNECTED) begin
             word_data = bytes4(8'h06, 8'h00, out_count[7:0], out_count[15:8]);
           end else begin
-            word_data = bytes4(cfg_cip_status, 8'h00, 8'h00, 8'h00);
+            word_data = bytes4(out_status, 8'h00, 8'h00, 8'h00);
           end
         end
-        5'd25: word_data = bytes4(out_service, 8'h00, cfg_cip_status, 8'h00);
+        5'd25: word_data = bytes4(out_service, 8'h00, out_status, 8'h00);
         default: begin
         end
       endcase
