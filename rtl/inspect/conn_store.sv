@@ -97,7 +97,8 @@ module conn_store (
 
   // LEARN SLOTS
   // A learn has no ready. Learns take the macro before reads, and a direction learns at
-  // most once per frame, so one slot per direction never overflows.
+  // most once per frame, so one slot per direction never overflows. A read waits in the
+  // cycle a learn arrives, so that a reply sees an ID learnt at the same tlast.
   logic        learn_valid [2];
   logic [8:0]  learn_session [2];
   logic [31:0] learn_conn_id [2];
@@ -115,10 +116,9 @@ module conn_store (
         learn_take[0] = 1'b1;
       end else if (learn_valid[1]) begin
         learn_take[1] = 1'b1;
-      end else if (rx_read_valid) begin
-        read_take[0] = 1'b1;
-      end else if (tx_read_valid) begin
-        read_take[1] = 1'b1;
+      end else if (!rx_learn_valid && !tx_learn_valid) begin
+        read_take[0] = rx_read_valid;
+        read_take[1] = tx_read_valid && !rx_read_valid;
       end
     end
   end

@@ -124,9 +124,9 @@ module inspect_tb;
     .cfg_cip_en           (1'b1),
     .cfg_block_other      (cfg_block_other),
     .cfg_drop_unsolicited (cfg_drop_unsolicited),
-    .cfg_mb_exc_code      (8'h01),
+    .cfg_mb_exc_code      (exc_code),
     .cfg_cip_status       (8'h0F),
-    .cfg_tcp_window       (16'h2000),
+    .cfg_tcp_window       (window),
     .cfg_age_tick         (24'h0F4240),
     .clear_done           (clear_done),
     .idle                 (idle),
@@ -302,6 +302,10 @@ module inspect_tb;
     return q;
   endfunction
 
+  // Reply configuration, changed by one test while a reply waits
+  logic [7:0]  exc_code = 8'h01;
+  logic [15:0] window = 16'h2000;
+
   // Expected reply, written from the reply format of the specification.
   function automatic bytes_t reply_frame(input bytes_t request, input int kind, input logic [31:0] seq,
                                          input logic [31:0] ack, input logic [31:0] conn_id);
@@ -323,7 +327,7 @@ module inspect_tb;
       put16(payload, 3);
       payload.push_back(request[pay + 6]);
       payload.push_back(request[pay + 7] | 8'h80);
-      payload.push_back(8'h01);
+      payload.push_back(exc_code);
     end else begin
       int data;
       int service;
@@ -378,7 +382,7 @@ module inspect_tb;
     put32(q, seq);
     put32(q, ack);
     put16(q, 16'h5018);
-    put16(q, 16'h2000);
+    put16(q, window);
     put16(q, 0);
     put16(q, 0);
     foreach (payload[i]) q.push_back(payload[i]);
@@ -715,7 +719,7 @@ module inspect_tb;
     // blocked write on the tx direction, answered on the rx output
     f = tcp_frame(CLIENT_MAC, SERVER_MAC, 0, 0, SERVER_IP, CLIENT_IP + 14, 40014, 502, 700, 900, PSH_ACK,
                   modbus_adu(16'h0777, 3, 16, '{8'h00, 8'h01, 8'h00, 8'h01, 8'h02, 8'h12, 8'h34}), 16'h4000, 5);
-    expect_reply_frame(0, reply_frame(f, 0, 0, 700 + 15, 0), 2, offered[1] % 16);
+    expect_reply_frame(0, reply_frame(f, 0, 900, 700 + 15, 0), 2, offered[1] % 16);
     offer(1, f, 14, VERDICT_ENFORCE, 61, ACTION_D);
     wait_quiet();
     expect_events("tx block", 1, 3, 1);
@@ -739,7 +743,7 @@ module inspect_tb;
     tx_rep_ready = 0;
     for (int i = 0; i < 3; i++) begin
       f = mb_request(20 + i, 1000, 5000, 16'h0400 + i, 5);
-      if (i < 2) expect_reply_frame(1, reply_frame(f, 0, 0, 1012, 0), (20 + i) % 4, offered[0] % 16);
+      if (i < 2) expect_reply_frame(1, reply_frame(f, 0, 5000, 1012, 0), (20 + i) % 4, offered[0] % 16);
       offer(0, f, 20 + i, VERDICT_ENFORCE, 61, ACTION_D);
     end
     repeat (300) @(posedge clk);
@@ -752,12 +756,26 @@ module inspect_tb;
     tx_rep_ready = 1;
     wait_quiet();
 
+    // a CTRL write while a reply waits must not reach it
+    tx_rep_ready = 0;
+    f = mb_request(30, 1000, 5000, 16'h0500, 6);
+    expect_reply_frame(1, reply_frame(f, 0, 5000, 1012, 0), 30 % 4, offered[0] % 16);
+    offer(0, f, 30, VERDICT_ENFORCE, 61, ACTION_D);
+    repeat (60) @(posedge clk);
+    exc_code = 8'h04;
+    window   = 16'h1234;
+    repeat (60) @(posedge clk);
+    tx_rep_ready = 1;
+    wait_quiet();
+    exc_code = 8'h01;
+    window   = 16'h2000;
+
     // sustained mixed traffic on both directions with a slow table
     for (int i = 0; i < 60; i++) begin
       int s;
       s = 100 + (i % 50);
-      offer(0, mb_request(s, 10000 + 12 * i, 20000, 16'h1000 + i, 3), s, VERDICT_ENFORCE, 61, ACTION_F);
-      offer(1, mb_response(s, 20000 + 13 * i, 10000 + 12 * (i + 1), 16'h1000 + i, 3), s, VERDICT_ENFORCE, 61, ACTION_F);
+      offer(0, mb_request(s, 10000 + 12 * (i / 50), 20000 + 13 * (i / 50), 16'h1000 + i, 3), s, VERDICT_ENFORCE, 61, ACTION_F);
+      offer(1, mb_response(s, 20000 + 13 * (i / 50), 10000 + 12 * (i / 50 + 1), 16'h1000 + i, 3), s, VERDICT_ENFORCE, 61, ACTION_F);
       offer(1, tcp_frame(CLIENT_MAC, SERVER_MAC, 0, 0, SERVER_IP, CLIENT_IP + s, 502, 40000 + s, 20000, 10000, ACK,
                          no_payload, 16'h4000, 0), s, VERDICT_ENFORCE, 53, ACTION_F);
     end
