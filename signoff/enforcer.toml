@@ -82,6 +82,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after the first placement"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_wdata[24]", "axil_wdata[25]",
+  "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]"]
+reason = "registers are word-aligned, and no register has bits above 23, so the low address bits, the top data byte and its strobe are not read"
+
 # POWER
 # The feed points are the chip's TopMetal2 taps, which the grid stage writes from the outline into the
 # included file.

@@ -19,8 +19,9 @@ module rst_sync (
     end
   end
 
-  // Scan takes the reset straight from the pin so that the tester controls it. test_mode only opens
-  // an OR gate, so a change of it can release the reset but never pulse it.
-  assign rst_n_out = rst_n_in && (held || test_mode);
+  // Scan takes the reset straight from the pin so that the tester controls it. Outside test mode the pin
+  // reaches the flops only through the two stages, and a change of test_mode can release the reset but never
+  // pulse it, because each term stays high on its own while its input holds the reset released.
+  assign rst_n_out = (held || test_mode) && (rst_n_in || !test_mode);
 
 endmodule
