@@ -149,8 +149,9 @@ module pend_table
   assign clear_done = !clear_active;
 
   // OPERATION QUEUE
-  // Both directions share one queue in arrival order, rx ahead of tx within a cycle. An
-  // operation that finds nothing ahead of it issues in the cycle it arrives.
+  // Both directions share one queue in arrival order, rx ahead of tx within a cycle. Every
+  // operation issues from the queue, at the earliest in the cycle after it arrives, so that the
+  // policy's decision logic does not reach the macros' address pins.
   localparam int DEPTH = 4;
 
   request_t   queue [DEPTH];
@@ -173,17 +174,8 @@ module pend_table
   assign tx_accept   = tx_op_valid && tx_op_ready;
   assign rx_request  = '{1'b0, rx_op_insert, rx_op_session, rx_op_key, rx_op_code, rx_op_cip};
   assign tx_request  = '{1'b1, tx_op_insert, tx_op_session, tx_op_key, tx_op_code, tx_op_cip};
-  assign waiting     = (count != 3'd0) || rx_accept || tx_accept;
-
-  always_comb begin
-    if (count != 3'd0) begin
-      oldest = queue[0];
-    end else if (rx_accept) begin
-      oldest = rx_request;
-    end else begin
-      oldest = tx_request;
-    end
-  end
+  assign waiting     = count != 3'd0;
+  assign oldest      = queue[0];
 
   always_comb begin
     request_t   line [DEPTH + 2];
@@ -350,7 +342,6 @@ module pend_table
   // WAYS
   logic [31:0] dout [W];
   entry_t      read_reg [W];
-  logic        read_capture;
 
   for (genvar i = 0; i < W; i++) begin : u_way
     logic        men;
@@ -379,11 +370,10 @@ module pend_table
       .bist_din  (bist_din_q)
     );
 
-    // read register at the macro, no logic in front of it (T1)
+    // Read register at the macro, with no logic in front of it (T1). It takes the output in every
+    // cycle, and only the cycle after a read uses it.
     always_ff @(posedge clk) begin
-      if (read_capture) begin
-        read_reg[i] <= dout[i];
-      end
+      read_reg[i] <= dout[i];
     end
 
     assign bist_rdata[i*32 +: 32] = read_reg[i];
@@ -391,13 +381,11 @@ module pend_table
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_capture <= 1'b0;
-      t1           <= '0;
-      t2           <= '0;
+      t1 <= '0;
+      t2 <= '0;
     end else begin
-      read_capture <= issue.valid || (bist_en_q && bist_men_q && bist_ren_q);
-      t1           <= flush ? '0 : issue;
-      t2           <= flush ? '0 : t1;
+      t1 <= flush ? '0 : issue;
+      t2 <= flush ? '0 : t1;
     end
   end
 

@@ -394,7 +394,6 @@ module sess_store
   record_t     last_data [2];
   logic [63:0] dout [2];
   record_t     read_reg [2];
-  logic        read_capture;
 
   for (genvar d = 0; d < 2; d++) begin : u_macro_port
     logic        men;
@@ -407,11 +406,10 @@ module sess_store
     assign addr = clear_active ? clear_row : (issue.valid ? issue.session : write_row);
     assign din  = clear_active ? 64'd0 : write_data[d];
 
-    // read register at the macro, no logic in front of it
+    // Read register at the macro, with no logic in front of it. It takes the output in every cycle, and
+    // only the cycle after a read uses it.
     always_ff @(posedge clk) begin
-      if (read_capture) begin
-        read_reg[d] <= dout[d];
-      end
+      read_reg[d] <= dout[d];
     end
   end
 
@@ -448,14 +446,6 @@ module sess_store
   );
 
   assign bist_rdata = {read_reg[1], read_reg[0]};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_capture <= 1'b0;
-    end else begin
-      read_capture <= issue.valid || (bist_en_q && bist_men_q && bist_ren_q);
-    end
-  end
 
   // PIPELINE REGISTERS
   logic [15:0] s1_end;                     // seq + len

@@ -203,7 +203,7 @@ module pend_table_tb;
         $error("operation issued out of arrival order");
         errors++;
       end
-      if (dut.count == 0) begin
+      if (dut.count == 1) begin
         direct++;
       end
       issue_cycles[op.dir].push_back(cycle);
@@ -411,7 +411,7 @@ module pend_table_tb;
       errors++;
     end
     if (direct < 100) begin
-      $error("only %0d operations issued in the cycle they arrived", direct);
+      $error("only %0d operations issued in the cycle after they arrived", direct);
       errors++;
     end
     $display("results %0d hits %0d evictions %0d sweep steps %0d expired %0d", results, hits,
