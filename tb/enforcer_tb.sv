@@ -960,6 +960,8 @@ module enforcer_tb;
     requests = 240;
     answered = 0;
     set_ctrl(CTRL_DEFAULT | CTRL_DROP_UNSOLICITED);
+    // The shortest sweep period keeps a sweep step in every 16 cycles during the burst
+    set_age_tick(100);
     deliver = 1;
     for (int session = 0; session < 64; session++)
       open_session(session, MODBUS_PORT, VERDICT_MONITOR);
@@ -1229,6 +1231,11 @@ module enforcer_tb;
     reg_expect(REG_TCP_WINDOW, 32'h0000_20cd);
     reg_write(REG_TCP_WINDOW, 32'h0000_2000, 4'hf, 2);
     reg_expect(REG_TCP_WINDOW + 12'h2, 32'h0000_2000);
+    reg_write(REG_AGE_TICK, 32'h005a_a5a5, 4'hf, 2);
+    reg_expect(REG_AGE_TICK, 32'h005a_a5a5);
+    reg_write(REG_AGE_TICK, 32'h00a5_5a5a, 4'hf, 1);
+    reg_expect(REG_AGE_TICK, 32'h00a5_5a5a);
+    reg_write(REG_AGE_TICK, 32'h000f_4240);
 
     // Partition reset in mid-traffic
     start_background(60, 6);
@@ -1745,6 +1752,8 @@ module enforcer_tb;
   task automatic test_pending();
     int session;
     frame response;
+    frame again;
+    bit [15:0] keys[4];
     int count;
     longint inserted_first;
     longint inserted_second;
@@ -1806,6 +1815,25 @@ module enforcer_tb;
     void'(client[session].receive(response));
     server_send(session, server[session].send(frame_builder::modbus_adu(16'h0003, 8'h01, 8'h83, '{8'h02})));
     quiesce(4000);
+
+    // Four requests on one row answered from the upper ways down, and the responses to ways 2 and 3 sent
+    // again. The keys differ in bits that a hit on the wrong way would show.
+    open_session(35, MODBUS_PORT, VERDICT_MONITOR);
+    keys = '{16'h0b10, 16'h0b21, 16'h0b42, 16'h0b84};
+    foreach (keys[index])
+      client_send(35, client[35].send(frame_builder::modbus_read_holding(keys[index], 16'h1, 16'd1)));
+    quiesce(4000);
+    count = client[35].segments;
+    response = server[35].send(frame_builder::modbus_read_response(keys[2], 1, 2));
+    server_send(35, response);
+    again = server[35].send(frame_builder::modbus_read_response(keys[3], 1, 3));
+    server_send(35, again);
+    quiesce(4000);
+    server_send(35, response.copy());
+    server_send(35, again.copy());
+    server_send(35, server[35].send(frame_builder::modbus_read_response(keys[0], 1, 0)));
+    server_send(35, server[35].send(frame_builder::modbus_read_response(keys[1], 1, 1)));
+    wait_segments(client[35], count + 6);
 
     // Nine requests on one row: the oldest is evicted
     open_session(31, MODBUS_PORT, VERDICT_MONITOR);
