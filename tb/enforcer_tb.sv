@@ -1950,6 +1950,38 @@ module enforcer_tb;
     client_send(44, client[44].send(frame_builder::modbus_write_single(16'h0001, 16'h1, 16'h2)));
     wait_segments(server[44], count + 1);
     set_ctrl(CTRL_DEFAULT);
+
+    // Clients on the tx side: an unconnected Write Tag, and a connected one after the target's connected
+    // traffic on rx has taught the ID; both are answered on core_rx
+    session = 45;
+    open_session(session, CIP_PORT, VERDICT_ENFORCE, TX);
+    count = server[session].segments;
+    client_send(session, client[session].send(frame_builder::cip_unconnected(32'h0005_0006, 64'h77,
+                                                              frame_builder::cip_request_body(8'h4c, 2, 8))));
+    wait_segments(server[session], count + 1);
+    count = client[session].segments;
+    server_send(session, server[session].send(frame_builder::cip_unconnected(32'h0005_0006, 64'h77,
+                                                              frame_builder::cip_reply_body(8'h4c, 8'h00, reply_data))));
+    wait_segments(client[session], count + 1);
+    count = client[session].segments;
+    client_send(session, client[session].send(frame_builder::cip_unconnected(32'h0005_0006, 64'h78,
+                                                              frame_builder::cip_request_body(8'h4d, 6, 9))));
+    wait_segments(client[session], count + 1);
+    session = 46;
+    open_session(session, CIP_PORT, VERDICT_ENFORCE, TX);
+    count = server[session].segments;
+    client_send(session, client[session].send(frame_builder::cip_connected(32'h0006_0007, 32'h3333_0001, 16'd1,
+                                                            frame_builder::cip_request_body(8'h4c, 2, 10))));
+    wait_segments(server[session], count + 1);
+    count = client[session].segments;
+    server_send(session, server[session].send(frame_builder::cip_connected(32'h0006_0007, 32'h00bb_0066, 16'd1,
+                                                            frame_builder::cip_reply_body(8'h4c, 8'h00, reply_data))));
+    wait_segments(client[session], count + 1);
+    count = client[session].segments;
+    client_send(session, client[session].send(frame_builder::cip_connected(32'h0006_0007, 32'h3333_0001, 16'd2,
+                                                            frame_builder::cip_request_body(8'h4d, 4, 11))));
+    wait_segments(client[session], count + 1);
+    quiesce(4000);
     check_counters();
   endtask
 
