@@ -170,7 +170,6 @@ module conn_store (
   logic [31:0] din;
   logic [31:0] dout;
   logic [31:0] read_reg;
-  logic        read_capture;
   logic [1:0]  read_dir;                   // direction of the read at the macro outputs
 
   assign wen  = clear_write || learn_take[0] || learn_take[1];
@@ -199,11 +198,10 @@ module conn_store (
     .bist_din  (bist_din_q)
   );
 
-  // read register at the macro, no logic in front of it
+  // Read register at the macro, with no logic in front of it. It takes the output in every cycle, and
+  // only the cycle of rx_read_done or tx_read_done uses it.
   always_ff @(posedge clk) begin
-    if (read_capture) begin
-      read_reg <= dout;
-    end
+    read_reg <= dout;
   end
 
   assign bist_rdata      = read_reg;
@@ -212,12 +210,10 @@ module conn_store (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_capture <= 1'b0;
       read_dir     <= '0;
       rx_read_done <= 1'b0;
       tx_read_done <= 1'b0;
     end else begin
-      read_capture <= ren || (bist_en_q && bist_men_q && bist_ren_q);
       read_dir     <= {read_take[1], read_take[0]};
       rx_read_done <= read_dir[0];
       tx_read_done <= read_dir[1];
