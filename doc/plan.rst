@@ -182,10 +182,20 @@ Units
      - 1,700
 
 The cells column gives the total for all instances of a unit. These counts
-are estimates, about 19,800 switched and 12,700 always-on, against
+were estimates, about 19,800 switched and 12,700 always-on, against
 the specification's 19,000 and 12,000. ``NUM_WAYS`` (6 to 10, 8 planned) adds
-or removes about 400 cells per way. If the first synthesis is far from these
-figures, this table is corrected, and nothing is padded or cut.
+or removes about 400 cells per way.
+
+Synthesis gives about twice the estimate, so the planned size is corrected to
+the synthesized one. The partition has 40,700 logic cells (43,000 with buffers
+and ties) and 9,600 registers, and the top level 25,300 logic cells (27,000)
+and 5,600 registers, about 66,000 logic cells in all (synthesis of the RTL of
+the layout run recorded in runs/, figures rounded). Most of the difference is
+in the registers, 15,200 against the 9,600 estimated below, and in the muxes
+and comparators around them, which a register-heavy design brings at about
+three cells a flop. No value of ``NUM_WAYS`` within 6 to 10 comes near 31,000
+(six ways save about 1,000 cells), so the table keeps the eight ways of the
+specification, and nothing is padded or cut.
 
 The storage column gives about 5,400 flops in the partition and 4,200 at the
 top (estimate). The largest shares are the four reply slots (about 480 bits
@@ -271,9 +281,12 @@ Pending table pipeline
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The table takes three kinds of operation: an insert of a forwarded request at
-its last header word, a lookup of a response at the word that completes its
-key, and a sweep step over one row. Operations are served in arrival order,
-rx before tx before a sweep step within one cycle. A sweep step is issued only
+its ``tlast`` without the error flag, a lookup of a response at the word that
+completes its key, and a sweep step over one row. Operations are served in
+arrival order, rx before tx before a sweep step within one cycle. An operation
+waits in a four-entry queue and issues at the earliest in the cycle after it
+arrives, so that no decision logic reaches the macros' address pins. A sweep
+step is issued only
 in a cycle with no operation waiting and at most once every 16 cycles, and a
 sweep pass starts every ``AGE_TICK`` cycles (at least 8,192, the time of one
 pass over 512 rows).
@@ -597,9 +610,7 @@ Limitations
   carries the wrong ID.
 - Record fields are 16 bits. A sender's numbers are rewritten correctly only
   while its stream stays within 32 KiB of ``edge``.
-- A request with the error flag has already been inserted into the pending
-  table at its last header word, and it leaves an entry that ages out. A
-  response that later proves malformed, short or bad has already marked its
+- A response that later proves malformed, short or bad has already marked its
   entry answered, which only stops that entry's ageing.
 - A blocked request that arrives while the session's records are unsettled is
   dropped without a reply (``DEFERRED``) and relies on the client's TCP to

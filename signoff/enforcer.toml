@@ -82,6 +82,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after the first placement"
 
+# DECKS
+# The kit's extra rules run on one core for over an hour at this die size. They run on the partition, and the
+# top takes the main rules, as the release bar does for a design over 10,000 cells.
+[decks]
+extra_rules = false
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
