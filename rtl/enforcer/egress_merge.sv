@@ -23,6 +23,8 @@ module egress_merge (
   input  logic [15:0] head_seq_delta,
   input  logic [15:0] head_ack_delta,
   output logic        head_done,
+  input  logic [4:0]  decided_held,        // inspected frames decided and not yet left, after this edge
+  input  logic        inspected_left,
 
   // REPLIES, CLAMPED
   input  logic        rep_valid,
@@ -31,6 +33,7 @@ module egress_merge (
   input  logic        rep_last,
   input  logic [1:0]  rep_port,
   input  logic [3:0]  rep_frame,
+  input  logic [4:0]  rep_behind,          // with the first word: decisions after the last frame it follows
   output logic        rep_ready,
   input  logic        lose_decisions,      // a reply in progress is cut
 
@@ -290,8 +293,38 @@ module egress_merge (
     end
   end
 
+  // FRAME ORDER OF THE WAITING REPLY
+  // A reply follows every frame whose pass 1 came before its own pass 2. Of the decided frames
+  // still held when its first word arrives, all but the last rep_behind must leave first. Only
+  // one reply can wait at a boundary, since a reply is longer than the reply queue.
+  logic       reply_expect_first;
+  logic [5:0] reply_wait;                  // signed, frames still to leave
+  logic       reply_due;
+
+  assign reply_due = reply_wait[5] || (reply_wait == 6'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reply_expect_first <= 1'b1;
+      reply_wait         <= '0;
+    end else begin
+      if (lose_decisions) begin
+        reply_expect_first <= 1'b1;
+      end else if (rep_valid) begin
+        reply_expect_first <= rep_last;
+      end
+
+      if (rep_valid && reply_expect_first) begin
+        reply_wait <= {1'b0, decided_held} - {1'b0, rep_behind};
+      end else if (inspected_left && !reply_due) begin
+        reply_wait <= reply_wait - 6'd1;
+      end
+    end
+  end
+
   // OUTPUT ARBITRATION
-  // A reply waiting at a frame boundary goes ahead of the next frame.
+  // A reply waiting at a frame boundary goes ahead of the next frame once the frames it follows
+  // have left.
   typedef enum logic [1:0] {
     BOUNDARY,
     IN_FRAME,
@@ -319,9 +352,9 @@ module egress_merge (
   assign head_drop       = head_decided && (head_action == ACTION_DROP);
   assign drop_pop        = (queue_count != 3'd0) && head_drop && (mode != IN_FRAME);
   assign frame_go        = head_ripe && head_decided && !head_drop && space
-                        && ((mode == IN_FRAME) || ((mode == BOUNDARY) && !reply_available && !cut_pending));
+                        && ((mode == IN_FRAME) || ((mode == BOUNDARY) && !(reply_available && reply_due) && !cut_pending));
   assign reply_go        = reply_available && space && !cut_pending && !lose_decisions
-                        && ((mode == IN_REPLY) || (mode == BOUNDARY));
+                        && ((mode == IN_REPLY) || ((mode == BOUNDARY) && reply_due));
   assign cut_go          = cut_pending && space;
   assign pop             = drop_pop || frame_go;
   assign reply_pop       = reply_go;

@@ -145,12 +145,14 @@ module enforcer (
   logic        sw_rx_rep_last;
   logic [1:0]  sw_rx_rep_port;
   logic [3:0]  sw_rx_rep_frame;
+  logic [4:0]  sw_rx_rep_behind;
   logic        sw_tx_rep_valid;
   logic [31:0] sw_tx_rep_data;
   logic [3:0]  sw_tx_rep_keep;
   logic        sw_tx_rep_last;
   logic [1:0]  sw_tx_rep_port;
   logic [3:0]  sw_tx_rep_frame;
+  logic [4:0]  sw_tx_rep_behind;
   logic        sw_clear_done;
   logic        sw_idle;
   logic [15:0] sw_rx_events;
@@ -178,12 +180,14 @@ module enforcer (
   logic        rx_rep_last;
   logic [1:0]  rx_rep_port;
   logic [3:0]  rx_rep_frame;
+  logic [4:0]  rx_rep_behind;
   logic        tx_rep_valid;
   logic [31:0] tx_rep_data;
   logic [3:0]  tx_rep_keep;
   logic        tx_rep_last;
   logic [1:0]  tx_rep_port;
   logic [3:0]  tx_rep_frame;
+  logic [4:0]  tx_rep_behind;
   logic        clear_done;
   logic        partition_idle;
   logic [15:0] rx_partition_events;
@@ -228,7 +232,7 @@ module enforcer (
   logic        fault_clear;
 
   // CLAMPS
-  localparam int CLAMP_WIDTH = 224;
+  localparam int CLAMP_WIDTH = 234;
 
   iso_clamp #(
     .WIDTH (CLAMP_WIDTH)
@@ -237,14 +241,14 @@ module enforcer (
     .partition_out ({sw_rx_in_ready, sw_tx_in_ready,
                      sw_rx_dec_valid, sw_rx_dec_action, sw_rx_dec_tcp_offset, sw_rx_dec_seq_delta, sw_rx_dec_ack_delta,
                      sw_tx_dec_valid, sw_tx_dec_action, sw_tx_dec_tcp_offset, sw_tx_dec_seq_delta, sw_tx_dec_ack_delta,
-                     sw_rx_rep_valid, sw_rx_rep_data, sw_rx_rep_keep, sw_rx_rep_last, sw_rx_rep_port, sw_rx_rep_frame,
-                     sw_tx_rep_valid, sw_tx_rep_data, sw_tx_rep_keep, sw_tx_rep_last, sw_tx_rep_port, sw_tx_rep_frame,
+                     sw_rx_rep_valid, sw_rx_rep_data, sw_rx_rep_keep, sw_rx_rep_last, sw_rx_rep_port, sw_rx_rep_frame, sw_rx_rep_behind,
+                     sw_tx_rep_valid, sw_tx_rep_data, sw_tx_rep_keep, sw_tx_rep_last, sw_tx_rep_port, sw_tx_rep_frame, sw_tx_rep_behind,
                      sw_clear_done, sw_idle, sw_rx_events, sw_tx_events, sw_mbist_done, sw_mbist_fail, sw_scan_out}),
     .clamped       ({rx_in_ready, tx_in_ready,
                      rx_dec_valid, rx_dec_action, rx_dec_tcp_offset, rx_dec_seq_delta, rx_dec_ack_delta,
                      tx_dec_valid, tx_dec_action, tx_dec_tcp_offset, tx_dec_seq_delta, tx_dec_ack_delta,
-                     rx_rep_valid, rx_rep_data, rx_rep_keep, rx_rep_last, rx_rep_port, rx_rep_frame,
-                     tx_rep_valid, tx_rep_data, tx_rep_keep, tx_rep_last, tx_rep_port, tx_rep_frame,
+                     rx_rep_valid, rx_rep_data, rx_rep_keep, rx_rep_last, rx_rep_port, rx_rep_frame, rx_rep_behind,
+                     tx_rep_valid, tx_rep_data, tx_rep_keep, tx_rep_last, tx_rep_port, tx_rep_frame, tx_rep_behind,
                      clear_done, partition_idle, rx_partition_events, tx_partition_events, sw_bist_done, sw_bist_fail,
                      switched_chain_end})
   );
@@ -423,6 +427,8 @@ module enforcer (
   logic [15:0] rx_head_seq_delta;
   logic [15:0] rx_head_ack_delta;
   logic        rx_head_done;
+  logic [4:0]  rx_decided_held;
+  logic        rx_inspected_left;
   logic        rx_empty;
   logic        rx_awaiting;
   logic        sw_rx_rep_ready;
@@ -469,6 +475,8 @@ module enforcer (
     .head_seq_delta    (rx_head_seq_delta),
     .head_ack_delta    (rx_head_ack_delta),
     .head_done         (rx_head_done),
+    .decided_held      (rx_decided_held),
+    .inspected_left    (rx_inspected_left),
     .empty             (rx_empty),
     .awaiting_decision (rx_awaiting),
     .bist_en           (bist_en),
@@ -500,12 +508,15 @@ module enforcer (
     .head_seq_delta (rx_head_seq_delta),
     .head_ack_delta (rx_head_ack_delta),
     .head_done      (rx_head_done),
+    .decided_held   (rx_decided_held),
+    .inspected_left (rx_inspected_left),
     .rep_valid      (rx_rep_valid),
     .rep_data       (rx_rep_data),
     .rep_keep       (rx_rep_keep),
     .rep_last       (rx_rep_last),
     .rep_port       (rx_rep_port),
     .rep_frame      (rx_rep_frame),
+    .rep_behind     (rx_rep_behind),
     .rep_ready      (sw_rx_rep_ready),
     .lose_decisions (lose_decisions),
     .m_tdata        (core_rx_tdata),
@@ -537,6 +548,8 @@ module enforcer (
   logic [15:0] tx_head_seq_delta;
   logic [15:0] tx_head_ack_delta;
   logic        tx_head_done;
+  logic [4:0]  tx_decided_held;
+  logic        tx_inspected_left;
   logic        tx_empty;
   logic        tx_awaiting;
   logic        sw_tx_rep_ready;
@@ -583,6 +596,8 @@ module enforcer (
     .head_seq_delta    (tx_head_seq_delta),
     .head_ack_delta    (tx_head_ack_delta),
     .head_done         (tx_head_done),
+    .decided_held      (tx_decided_held),
+    .inspected_left    (tx_inspected_left),
     .empty             (tx_empty),
     .awaiting_decision (tx_awaiting),
     .bist_en           (bist_en),
@@ -614,12 +629,15 @@ module enforcer (
     .head_seq_delta (tx_head_seq_delta),
     .head_ack_delta (tx_head_ack_delta),
     .head_done      (tx_head_done),
+    .decided_held   (tx_decided_held),
+    .inspected_left (tx_inspected_left),
     .rep_valid      (tx_rep_valid),
     .rep_data       (tx_rep_data),
     .rep_keep       (tx_rep_keep),
     .rep_last       (tx_rep_last),
     .rep_port       (tx_rep_port),
     .rep_frame      (tx_rep_frame),
+    .rep_behind     (tx_rep_behind),
     .rep_ready      (sw_tx_rep_ready),
     .lose_decisions (lose_decisions),
     .m_tdata        (mac_tx_tdata),
@@ -770,6 +788,7 @@ module enforcer (
     .rx_rep_last          (sw_rx_rep_last),
     .rx_rep_port          (sw_rx_rep_port),
     .rx_rep_frame         (sw_rx_rep_frame),
+    .rx_rep_behind        (sw_rx_rep_behind),
     .rx_rep_ready         (sw_rx_rep_ready),
     .tx_rep_valid         (sw_tx_rep_valid),
     .tx_rep_data          (sw_tx_rep_data),
@@ -777,6 +796,7 @@ module enforcer (
     .tx_rep_last          (sw_tx_rep_last),
     .tx_rep_port          (sw_tx_rep_port),
     .tx_rep_frame         (sw_tx_rep_frame),
+    .tx_rep_behind        (sw_tx_rep_behind),
     .tx_rep_ready         (sw_tx_rep_ready),
     .cfg_modbus_en        (cfg_modbus_en),
     .cfg_cip_en           (cfg_cip_en),

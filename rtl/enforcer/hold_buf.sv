@@ -48,6 +48,10 @@ module hold_buf (
   output logic [15:0] head_ack_delta,
   input  logic        head_done,
 
+  // FRAME ORDER FOR REPLIES
+  output logic [4:0]  decided_held,        // inspected frames decided and not yet left, after this edge
+  output logic        inspected_left,      // an inspected frame leaves
+
   // STATUS
   output logic        empty,
   output logic        awaiting_decision,
@@ -134,7 +138,11 @@ module hold_buf (
   logic [3:0]  order_queue[16];
   logic [4:0]  order_write;
   logic [4:0]  order_read;
+  logic [4:0]  order_read_next;
   logic        order_nonempty;
+  logic        order_taken;                // an inspected frame's first word is written
+  logic [4:0]  left_count;                 // inspected frames that have left
+  logic [4:0]  left_count_next;
 
   // DECISION FROM THE CLAMP
   logic [4:0]  decision_word;
@@ -160,6 +168,16 @@ module hold_buf (
   assign head_index     = desc_head[3:0];
   assign decision_desc  = order_queue[order_read[3:0]];
   assign decision_apply = dec_valid && order_nonempty && !lose_decisions;
+  assign order_taken    = write_enable && wr_sof && wr_inspected;
+
+  // Frames lost to a rail fault or reset count as decided.
+  always_comb begin
+    if (lose_decisions) begin
+      order_read_next = order_write + {4'd0, order_taken};
+    end else begin
+      order_read_next = order_read + {4'd0, decision_apply};
+    end
+  end
 
   // DROPPED FRAME SKIP
   // A complete frame decided as dropped takes one issue slot for all its unread words: the slot
@@ -230,6 +248,7 @@ module hold_buf (
       read_index    <= '0;
       order_write   <= '0;
       order_read    <= '0;
+      left_count    <= '0;
       skipping      <= 1'b0;
       skip_span     <= '0;
     end else if (flush) begin
@@ -244,6 +263,7 @@ module hold_buf (
       read_index    <= '0;
       order_write   <= '0;
       order_read    <= '0;
+      left_count    <= '0;
       skipping      <= 1'b0;
     end else begin
       if (skipping) begin
@@ -285,20 +305,17 @@ module hold_buf (
         desc_head <= desc_head + 5'd1;
       end
 
-      if (lose_decisions) begin
-        order_read <= order_write + {4'd0, write_enable && wr_sof && wr_inspected};
-      end else if (decision_apply) begin
-        order_read <= order_read + 5'd1;
-      end
+      order_read <= order_read_next;
+      left_count <= left_count_next;
 
-      if (write_enable && wr_sof && wr_inspected) begin
+      if (order_taken) begin
         order_write <= order_write + 5'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_enable && wr_sof && wr_inspected) begin
+    if (order_taken) begin
       order_queue[order_write[3:0]] <= desc_write[3:0];
     end
   end
@@ -382,6 +399,11 @@ module hold_buf (
     head_seq_delta <= desc_seq_delta[head_index];
     head_ack_delta <= desc_ack_delta[head_index];
   end
+
+// FRAME ORDER FOR REPLIES
+  assign inspected_left  = head_done && desc_inspected[head_index];
+  assign left_count_next = left_count + {4'd0, inspected_left};
+  assign decided_held    = order_read_next - left_count_next;
 
   // STATUS
   assign empty             = (frame_count == 5'd0) && (word_count == 10'd0);

@@ -18,6 +18,10 @@ module exc_builder
   input  logic [31:0] commit_seq,
   input  logic [31:0] commit_ack,
   input  logic [31:0] commit_conn_id,
+  input  logic [4:0]  commit_mark,          // decision index of the last frame that the reply follows
+
+  // FRAME ORDER OF THE OUTPUT DIRECTION
+  input  logic [4:0]  order_count,
 
   // CONFIGURATION, TAKEN ONCE FOR EACH REPLY AT ITS RESERVATION
   input  logic [7:0]  cfg_mb_exc_code,
@@ -31,6 +35,7 @@ module exc_builder
   output logic        rep_last,
   output logic [1:0]  rep_port,
   output logic [3:0]  rep_frame,
+  output logic [4:0]  rep_behind,           // with the first word: decisions made after the marked frame
   input  logic        rep_ready,            // as registered at the partition input
   output logic        idle
 );
@@ -69,6 +74,9 @@ module exc_builder
   logic [15:0] slot_window  [2];
   logic [15:0] slot_ip_sum  [2];
   logic [15:0] slot_tcp_sum [2];
+  logic [4:0]  slot_mark    [2];
+  logic [1:0]  slot_far;                     // sixteen decisions or more after the marked frame
+  logic [4:0]  decision_count;               // order_count of the last cycle
 
   assign slot_free = !busy[0] || !busy[1];
   assign free_slot = busy[0];
@@ -154,6 +162,38 @@ module exc_builder
       slot_seq[commit_slot]     <= commit_seq;
       slot_ack[commit_slot]     <= commit_ack;
       slot_conn_id[commit_slot] <= commit_conn_id;
+      slot_mark[commit_slot]    <= commit_mark;
+    end
+  end
+
+  // FRAME ORDER
+  // The first word waits until the marked frame is decided. Sixteen later decisions mean that the
+  // marked frame has left the hold buffer, which holds 16 frames, so the count stops there
+  // before it can wrap.
+  logic [4:0] decided_after [2];
+  logic [1:0] mark_decided;
+  logic [4:0] behind_now;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      decided_after[s] = decision_count - slot_mark[s];
+      mark_decided[s]  = slot_far[s] || (decided_after[s] != 5'h1F);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_count <= '0;
+      slot_far       <= '0;
+    end else begin
+      decision_count <= order_count;
+      for (int s = 0; s < 2; s++) begin
+        if (commit_valid && commit_send && (commit_slot == 1'(s))) begin
+          slot_far[s] <= 1'b0;
+        end else if (decided_after[s][4] && (decided_after[s] != 5'h1F)) begin
+          slot_far[s] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -381,7 +421,7 @@ module exc_builder
   logic        send_step;
 
   assign send_slot = older;
-  assign sending   = busy[older] && summed[older];
+  assign sending   = busy[older] && summed[older] && ((word != 5'd0) || mark_decided[older]);
   assign send_step = sending && rep_ready;
   assign send_done = send_step && (word == last_word);
 
@@ -570,11 +610,23 @@ module exc_builder
 
   always_ff @(posedge clk) begin
     if (send_step) begin
-      rep_data  <= word_data;
-      rep_last  <= (word == last_word);
-      rep_keep  <= (word == last_word) ? last_keep : 4'b1111;
-      rep_port  <= slot_port[send_slot];
-      rep_frame <= slot_frame[send_slot];
+      rep_data   <= word_data;
+      rep_last   <= (word == last_word);
+      rep_keep   <= (word == last_word) ? last_keep : 4'b1111;
+      rep_port   <= slot_port[send_slot];
+      rep_frame  <= slot_frame[send_slot];
+      rep_behind <= behind_now;
+    end
+  end
+
+  // Decisions of this cycle are counted, since they reach the egress with this word.
+  always_comb begin
+    logic [4:0] after_mark;
+    after_mark = order_count - slot_mark[send_slot];
+    if (slot_far[send_slot] || after_mark[4]) begin
+      behind_now = 5'd16;
+    end else begin
+      behind_now = after_mark;
     end
   end
 

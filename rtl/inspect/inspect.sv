@@ -52,6 +52,7 @@ module inspect
   output logic        rx_rep_last,
   output logic [1:0]  rx_rep_port,
   output logic [3:0]  rx_rep_frame,
+  output logic [4:0]  rx_rep_behind,        // with the first word: rx decisions after the last frame it follows
   input  logic        rx_rep_ready,
 
   // REPLIES FOR THE TX OUTPUT (ANSWERS TO RX REQUESTS)
@@ -61,6 +62,7 @@ module inspect
   output logic        tx_rep_last,
   output logic [1:0]  tx_rep_port,
   output logic [3:0]  tx_rep_frame,
+  output logic [4:0]  tx_rep_behind,
   input  logic        tx_rep_ready,
 
   // CONFIGURATION, QUASI-STATIC
@@ -510,6 +512,7 @@ module inspect
   logic [31:0] tx_reply_commit_seq;
   logic [31:0] tx_reply_commit_ack;
   logic [31:0] tx_reply_commit_conn_id;
+  logic [4:0]  tx_reply_commit_mark;
   logic        rx_reply_slot_free;
   logic        rx_reply_free_slot;
   logic        rx_reply_reserve;
@@ -519,12 +522,19 @@ module inspect
   logic [31:0] rx_reply_commit_seq;
   logic [31:0] rx_reply_commit_ack;
   logic [31:0] rx_reply_commit_conn_id;
+  logic [4:0]  rx_reply_commit_mark;
+  logic [4:0]  rx_order_count;
+  logic [4:0]  rx_order_mark;
+  logic [4:0]  tx_order_count;
+  logic [4:0]  tx_order_mark;
   logic        rx_stall;
   logic        tx_stall;
   logic [15:0] rx_policy_events;
   logic [15:0] tx_policy_events;
 
-  policy u_rx_policy (
+  policy #(
+    .FIRST_IN_CYCLE (1'b1)
+  ) u_rx_policy (
     .clk                  (clk),
     .rst_n                (rst_n),
     .tcp_valid            (rx_tcp_valid),
@@ -592,11 +602,17 @@ module inspect
     .rep_commit_seq       (tx_reply_commit_seq),
     .rep_commit_ack       (tx_reply_commit_ack),
     .rep_commit_conn_id   (tx_reply_commit_conn_id),
+    .rep_commit_mark      (tx_reply_commit_mark),
+    .other_mark           (tx_order_mark),
+    .order_count          (rx_order_count),
+    .order_mark           (rx_order_mark),
     .stall                (rx_stall),
     .events               (rx_policy_events)
   );
 
-  policy u_tx_policy (
+  policy #(
+    .FIRST_IN_CYCLE (1'b0)
+  ) u_tx_policy (
     .clk                  (clk),
     .rst_n                (rst_n),
     .tcp_valid            (tx_tcp_valid),
@@ -664,6 +680,10 @@ module inspect
     .rep_commit_seq       (rx_reply_commit_seq),
     .rep_commit_ack       (rx_reply_commit_ack),
     .rep_commit_conn_id   (rx_reply_commit_conn_id),
+    .rep_commit_mark      (rx_reply_commit_mark),
+    .other_mark           (rx_order_mark),
+    .order_count          (tx_order_count),
+    .order_mark           (tx_order_mark),
     .stall                (tx_stall),
     .events               (tx_policy_events)
   );
@@ -675,6 +695,7 @@ module inspect
   logic        tx_reply_last;
   logic [1:0]  tx_reply_port;
   logic [3:0]  tx_reply_frame;
+  logic [4:0]  tx_reply_behind;
   logic        tx_reply_idle;
   logic        rx_reply_valid;
   logic [31:0] rx_reply_data;
@@ -682,6 +703,7 @@ module inspect
   logic        rx_reply_last;
   logic [1:0]  rx_reply_port;
   logic [3:0]  rx_reply_frame;
+  logic [4:0]  rx_reply_behind;
   logic        rx_reply_idle;
 
   exc_builder u_tx_reply (
@@ -697,6 +719,8 @@ module inspect
     .commit_seq      (tx_reply_commit_seq),
     .commit_ack      (tx_reply_commit_ack),
     .commit_conn_id  (tx_reply_commit_conn_id),
+    .commit_mark     (tx_reply_commit_mark),
+    .order_count     (tx_order_count),
     .cfg_mb_exc_code (mb_exc_code),
     .cfg_cip_status  (cip_status),
     .cfg_tcp_window  (tcp_window),
@@ -706,6 +730,7 @@ module inspect
     .rep_last        (tx_reply_last),
     .rep_port        (tx_reply_port),
     .rep_frame       (tx_reply_frame),
+    .rep_behind      (tx_reply_behind),
     .rep_ready       (tx_rep_ready_q),
     .idle            (tx_reply_idle)
   );
@@ -723,6 +748,8 @@ module inspect
     .commit_seq      (rx_reply_commit_seq),
     .commit_ack      (rx_reply_commit_ack),
     .commit_conn_id  (rx_reply_commit_conn_id),
+    .commit_mark     (rx_reply_commit_mark),
+    .order_count     (rx_order_count),
     .cfg_mb_exc_code (mb_exc_code),
     .cfg_cip_status  (cip_status),
     .cfg_tcp_window  (tcp_window),
@@ -732,6 +759,7 @@ module inspect
     .rep_last        (rx_reply_last),
     .rep_port        (rx_reply_port),
     .rep_frame       (rx_reply_frame),
+    .rep_behind      (rx_reply_behind),
     .rep_ready       (rx_rep_ready_q),
     .idle            (rx_reply_idle)
   );
@@ -858,11 +886,13 @@ module inspect
     rx_rep_last       <= rx_reply_last;
     rx_rep_port       <= rx_reply_port;
     rx_rep_frame      <= rx_reply_frame;
+    rx_rep_behind     <= rx_reply_behind;
     tx_rep_data       <= tx_reply_data;
     tx_rep_keep       <= tx_reply_keep;
     tx_rep_last       <= tx_reply_last;
     tx_rep_port       <= tx_reply_port;
     tx_rep_frame      <= tx_reply_frame;
+    tx_rep_behind     <= tx_reply_behind;
   end
 
   // SCAN

@@ -1,7 +1,9 @@
 // Decision of one direction: session passes, table operations, replies and event pulses per frame.
 module policy
   import inspect_pkg::*;
-(
+#(
+  parameter bit FIRST_IN_CYCLE = 1'b0       // the store takes this direction's passes first within a cycle
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -83,6 +85,12 @@ module policy
   output logic [31:0] rep_commit_seq,
   output logic [31:0] rep_commit_ack,
   output logic [31:0] rep_commit_conn_id,
+  output logic [4:0]  rep_commit_mark,      // the reply leaves after this direction's frame of that decision index
+  input  logic [4:0]  other_mark,           // order_mark of the reverse direction
+
+  // FRAME ORDER FOR THE REPLIES ON THIS DIRECTION'S OUTPUT
+  output logic [4:0]  order_count,          // decisions made, this cycle's included
+  output logic [4:0]  order_mark,           // decision index of the last frame whose pass 1 came first
 
   // STATUS
   output logic        stall,                // a queue holds work that its unit has not taken
@@ -432,6 +440,46 @@ module policy
     end
   end
 
+  // FRAME ORDER
+  // A reply must leave after every frame of its output whose pass 1 the store took before the
+  // reply's pass 2. Frames are counted by decision, and a frame with pass 1 taken is the next
+  // to be decided.
+  logic [4:0] decision_count;
+  logic       p1_open;                     // pass 1 taken, decision not yet made
+  logic [4:0] p1_last;                     // decision index of the last frame with pass 1
+  logic       p1_accept;
+
+  assign p1_accept   = p1_valid && p1_ready;
+  assign order_count = decision_count + {4'd0, decide};
+
+  always_comb begin
+    if ((FIRST_IN_CYCLE && p1_accept) || (p1_open && !decide)) begin
+      order_mark = order_count + 5'd1;
+    end else if (p1_open) begin
+      order_mark = order_count;
+    end else begin
+      order_mark = p1_last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_count <= '0;
+      p1_open        <= 1'b0;
+      p1_last        <= '0;
+    end else begin
+      decision_count <= order_count;
+      if (decide && p1_open) begin
+        p1_last <= order_count;
+      end
+      if (p1_accept) begin
+        p1_open <= 1'b1;
+      end else if (decide) begin
+        p1_open <= 1'b0;
+      end
+    end
+  end
+
   // TABLE OPERATIONS
   // A lookup leaves in the cycle of its key and an insert at its frame's close. An operation
   // that the table does not take at once waits in one holding register.
@@ -620,6 +668,7 @@ module policy
   logic [31:0] block_seq;
   logic [31:0] block_ack;
   logic [31:0] block_conn_id;
+  logic [4:0]  block_mark;
   logic        block_complete;
   logic        block_send;
 
@@ -661,6 +710,9 @@ module policy
     if (read_done) begin
       block_conn_id <= read_conn_id;
     end
+    if (p2_accept && (p2_kind == PASS_BLOCK)) begin
+      block_mark <= other_mark;
+    end
   end
 
   // SLOT COMMIT
@@ -682,6 +734,7 @@ module policy
       rep_commit_seq     <= block_seq;
       rep_commit_ack     <= block_ack;
       rep_commit_conn_id <= block_conn_id;
+      rep_commit_mark    <= block_mark;
     end
   end
 

@@ -52,6 +52,7 @@ module inspect_tb;
   logic        rx_rep_last;
   logic [1:0]  rx_rep_port;
   logic [3:0]  rx_rep_frame;
+  logic [4:0]  rx_rep_behind;
   logic        rx_rep_ready;
   logic        tx_rep_valid;
   logic [31:0] tx_rep_data;
@@ -59,6 +60,7 @@ module inspect_tb;
   logic        tx_rep_last;
   logic [1:0]  tx_rep_port;
   logic [3:0]  tx_rep_frame;
+  logic [4:0]  tx_rep_behind;
   logic        tx_rep_ready;
   logic        cfg_block_other;
   logic        cfg_drop_unsolicited;
@@ -112,6 +114,7 @@ module inspect_tb;
     .rx_rep_last          (rx_rep_last),
     .rx_rep_port          (rx_rep_port),
     .rx_rep_frame         (rx_rep_frame),
+    .rx_rep_behind        (rx_rep_behind),
     .rx_rep_ready         (rx_rep_ready),
     .tx_rep_valid         (tx_rep_valid),
     .tx_rep_data          (tx_rep_data),
@@ -119,6 +122,7 @@ module inspect_tb;
     .tx_rep_last          (tx_rep_last),
     .tx_rep_port          (tx_rep_port),
     .tx_rep_frame         (tx_rep_frame),
+    .tx_rep_behind        (tx_rep_behind),
     .tx_rep_ready         (tx_rep_ready),
     .cfg_modbus_en        (1'b1),
     .cfg_cip_en           (1'b1),
