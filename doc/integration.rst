@@ -120,5 +120,5 @@ Estimated or open
 - Power, IR drop and insertion delay are estimates until the routed runs.
 - The Liberty and LEF views are not yet generated.
 - A clamp gate's input floats while VDD_SW is off, and the kit has no
-  isolation cell with a pull-down, so the off-state current of the 224 clamps
+  isolation cell with a pull-down, so the off-state current of the 234 clamps
   is not characterized.

@@ -171,7 +171,7 @@ Units
    * - ``iso_clamp``
      - 1
      - enforcer
-     - one AND gate per partition output (224)
+     - one AND gate per partition output (234)
      -
      - 400
    * - ``mbist_aon``, resets
@@ -377,8 +377,11 @@ into read registers at the macro's pins and a short word queue, ahead of the
 decision, so a decision only gates the output register. A dropped frame's words
 are skipped by moving the read pointer by its length. Replies arrive through
 the clamps on ``*_rep_*`` with the request's port and frame number. A reply
-waiting at a frame boundary goes out ahead of the next frame, never inside a
-frame.
+leaves after every frame of its output whose pass 1 came before the reply was
+allocated, and never inside a frame. The policy counts its decisions, and the
+reply's first word carries ``*_rep_behind``, the number of decisions made
+since the last such frame, so the egress lets held frames go first until that
+frame has left. Frames whose pass 1 came later follow the reply.
 
 ``exc_builder`` has two reply slots per direction. The policy reserves a slot
 at the last header word of a request that will be blocked, and the slot is
@@ -504,7 +507,7 @@ sequence.
 A clamp gate whose input floats while VDD_SW is off can draw crossover current
 in its input stage. Our partition outputs all come from registers with reset,
 which are held in reset before the rail is cut, so the inputs start at 0 and
-decay slowly. We accept this for 224 gates. A pull-down of the floating node
+decay slowly. We accept this for 234 gates. A pull-down of the floating node
 is the remedy that the literature gives (Advanced circuit interface for
 systems with multiple voltage domains, section II), and the kit has no such
 cell.
@@ -731,7 +734,7 @@ pass over a macro.
      - 16.7
    * - partition, south
      - 409
-     - every ``inspect`` port (185 in, 224 out)
+     - every ``inspect`` port (185 in, 234 out)
      - Metal2, Metal4
      - 937, between the session stores
      - 4.6
