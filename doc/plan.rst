@@ -171,7 +171,7 @@ Units
    * - ``iso_clamp``
      - 1
      - enforcer
-     - one AND gate per partition output (224)
+     - one AND gate per partition output (234)
      -
      - 400
    * - ``mbist_aon``, resets
@@ -182,10 +182,20 @@ Units
      - 1,700
 
 The cells column gives the total for all instances of a unit. These counts
-are estimates, about 19,800 switched and 12,700 always-on, against
+were estimates, about 19,800 switched and 12,700 always-on, against
 the specification's 19,000 and 12,000. ``NUM_WAYS`` (6 to 10, 8 planned) adds
-or removes about 400 cells per way. If the first synthesis is far from these
-figures, this table is corrected, and nothing is padded or cut.
+or removes about 400 cells per way.
+
+Synthesis gives about twice the estimate, so the planned size is corrected to
+the synthesized one. The partition has 40,700 logic cells (43,000 with buffers
+and ties) and 9,600 registers, and the top level 25,300 logic cells (27,000)
+and 5,600 registers, about 66,000 logic cells in all (synthesis of the RTL of
+the layout run recorded in runs/, figures rounded). Most of the difference is
+in the registers, 15,200 against the 9,600 estimated below, and in the muxes
+and comparators around them, which a register-heavy design brings at about
+three cells a flop. No value of ``NUM_WAYS`` within 6 to 10 comes near 31,000
+(six ways save about 1,000 cells), so the table keeps the eight ways of the
+specification, and nothing is padded or cut.
 
 The storage column gives about 5,400 flops in the partition and 4,200 at the
 top (estimate). The largest shares are the four reply slots (about 480 bits
@@ -271,9 +281,12 @@ Pending table pipeline
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The table takes three kinds of operation: an insert of a forwarded request at
-its last header word, a lookup of a response at the word that completes its
-key, and a sweep step over one row. Operations are served in arrival order,
-rx before tx before a sweep step within one cycle. A sweep step is issued only
+its ``tlast`` without the error flag, a lookup of a response at the word that
+completes its key, and a sweep step over one row. Operations are served in
+arrival order, rx before tx before a sweep step within one cycle. An operation
+waits in a four-entry queue and issues at the earliest in the cycle after it
+arrives, so that no decision logic reaches the macros' address pins. A sweep
+step is issued only
 in a cycle with no operation waiting and at most once every 16 cycles, and a
 sweep pass starts every ``AGE_TICK`` cycles (at least 8,192, the time of one
 pass over 512 rows).
@@ -364,8 +377,11 @@ into read registers at the macro's pins and a short word queue, ahead of the
 decision, so a decision only gates the output register. A dropped frame's words
 are skipped by moving the read pointer by its length. Replies arrive through
 the clamps on ``*_rep_*`` with the request's port and frame number. A reply
-waiting at a frame boundary goes out ahead of the next frame, never inside a
-frame.
+leaves after every frame of its output whose pass 1 came before the reply was
+allocated, and never inside a frame. The policy counts its decisions, and the
+reply's first word carries ``*_rep_behind``, the number of decisions made
+since the last such frame, so the egress lets held frames go first until that
+frame has left. Frames whose pass 1 came later follow the reply.
 
 ``exc_builder`` has two reply slots per direction. The policy reserves a slot
 at the last header word of a request that will be blocked, and the slot is
@@ -491,7 +507,7 @@ sequence.
 A clamp gate whose input floats while VDD_SW is off can draw crossover current
 in its input stage. Our partition outputs all come from registers with reset,
 which are held in reset before the rail is cut, so the inputs start at 0 and
-decay slowly. We accept this for 224 gates. A pull-down of the floating node
+decay slowly. We accept this for 234 gates. A pull-down of the floating node
 is the remedy that the literature gives (Advanced circuit interface for
 systems with multiple voltage domains, section II), and the kit has no such
 cell.
@@ -597,9 +613,7 @@ Limitations
   carries the wrong ID.
 - Record fields are 16 bits. A sender's numbers are rewritten correctly only
   while its stream stays within 32 KiB of ``edge``.
-- A request with the error flag has already been inserted into the pending
-  table at its last header word, and it leaves an entry that ages out. A
-  response that later proves malformed, short or bad has already marked its
+- A response that later proves malformed, short or bad has already marked its
   entry answered, which only stops that entry's ageing.
 - A blocked request that arrives while the session's records are unsettled is
   dropped without a reply (``DEFERRED``) and relies on the client's TCP to
@@ -720,7 +734,7 @@ pass over a macro.
      - 16.7
    * - partition, south
      - 409
-     - every ``inspect`` port (185 in, 224 out)
+     - every ``inspect`` port (185 in, 234 out)
      - Metal2, Metal4
      - 937, between the session stores
      - 4.6
