@@ -203,7 +203,7 @@ package enforcer_model_pkg;
     frame_context contexts[2];
     frame_context waiting_block[2];    // a blocked request waiting for this direction's frame
     int next_serial;
-    int reply_bound_seen[2][int];      // by output and session
+    int reply_bound_seen[2];
     int waits;                         // blocked requests whose pass 2 waited
     tag_t tags[2][$];
     expectation_t forward_queue[2][$];
@@ -722,22 +722,19 @@ package enforcer_model_pkg;
       return info.code == entry.code || info.code == (entry.code | 8'h80);
     endfunction
 
-    // A reply leaves after every frame of its session and output whose pass 1 came before its allocation.
-    // Frames of other sessions may be passed: the specification also sends a waiting reply ahead of every
-    // frame not yet started.
+    // A reply leaves after every frame of its output whose pass 1 came before its allocation
     function void check_reply_order(int direction, expectation_t reply);
       if (reply.loose || reply.bound < 0)
         return;
       foreach (forward_queue[direction][index]) begin
         if (!forward_queue[direction][index].optional && !forward_queue[direction][index].loose
-            && forward_queue[direction][index].session == reply.session
             && forward_queue[direction][index].serial >= 0 && forward_queue[direction][index].serial < reply.bound)
           fail($sformatf("reply of session %0d left %s at cycle %0d ahead of a frame of session %0d whose pass 1 came first",
                          reply.session, direction == 0 ? "core_rx" : "mac_tx", now,
                          forward_queue[direction][index].session));
       end
-      if (!reply_bound_seen[direction].exists(reply.session) || reply.bound > reply_bound_seen[direction][reply.session])
-        reply_bound_seen[direction][reply.session] = reply.bound;
+      if (reply.bound > reply_bound_seen[direction])
+        reply_bound_seen[direction] = reply.bound;
     endfunction
 
     // REPLY FRAME
@@ -1228,8 +1225,7 @@ package enforcer_model_pkg;
                    header_cycle, 0);
       forward_queue[direction][forward_queue[direction].size() - 1].serial = progress.serial;
       forward_queue[direction][forward_queue[direction].size() - 1].session = session;
-      if (!racing[session] && !uncertain_mode && reply_bound_seen[direction].exists(session)
-          && progress.serial < reply_bound_seen[direction][session])
+      if (!racing[session] && !uncertain_mode && progress.serial < reply_bound_seen[direction])
         fail($sformatf("a reply on %s left ahead of a frame of session %0d whose pass 1 came before its allocation",
                        direction == 0 ? "core_rx" : "mac_tx", session));
       if (racing[session])
