@@ -371,8 +371,9 @@ first updates record o with its acknowledgment as above. Then:
   retransmission of the last blocked request: it is dropped, its reply is sent
   again with ``seq = edge_o + prev_o``, and no record changes;
 - otherwise the request is dropped without a reply and no record changes
-  (``DEFERRED``). The client's TCP sends it again, and it is answered once the
-  server has acknowledged the bytes before it.
+  beyond that acknowledgment update (``DEFERRED``). The client's TCP sends it
+  again, and it is answered once the server has acknowledged the bytes before
+  it.
 
 Because record d stays settled after a block and the server had acknowledged
 every byte before the request, an older client segment sent again later is
@@ -400,7 +401,8 @@ included. An IPv4 fragment takes no pass. Settling and the effects of a blocked
 request are taken at the frame's ``tlast`` without the error flag, in a second
 pass. Each pass 1 is followed by exactly one pass 2 of the same direction
 (settle, block or undo). A frame with the error flag restores ``nxt`` if no
-other frame has moved it since. A blocked request's pass 2 waits for the pass 2
+other frame has moved it since, and a record that its pass 1 took from fresh
+becomes fresh again. A segment whose data offset is below 5 takes no pass. A blocked request's pass 2 waits for the pass 2
 of the other direction's frame of the same session whose pass 1 came before its
 own.
 
@@ -577,12 +579,15 @@ Index  Name                  Counts
 1      ``INSPECTED``         frames inspected
 2      ``VERDICT_DROPS``     frames dropped by a ``DROP`` verdict
 3      ``BLOCKED``           blocked requests, and under ``MONITOR`` the
-                             requests that ``ENFORCE`` would block
+                             requests that ``ENFORCE`` would block, with
+                             or without the error flag
 4      ``REPLIES``           replies sent (on this direction's output)
 5      ``MALFORMED``         malformed frames (all reasons)
 6      ``SHORT``             frames ending before their last header word
 7      ``FRAGMENTS``         IPv4 fragments
-8      ``UNSOLICITED``       responses that missed the pending table
+8      ``UNSOLICITED``       responses that missed the pending table (a
+                             response dropped because it starts after
+                             ``nxt`` counts as ``DEFERRED`` alone)
 9      ``EVICTIONS``         pending entries replaced while valid
 10     ``EXPIRED``           pending entries expired
 11     ``DEFERRED``          blocked requests dropped without a reply
@@ -621,7 +626,8 @@ Two operations and a sweep step  arrival order, and rx, tx, sweep within one
 on one table row                 cycle, each seeing the earlier ones; a sweep
                                  step that has waited 3 cycles goes before
                                  waiting operations
-A reply and held frames at one   the reply goes out after the frame being sent,
-output                           ahead of frames not yet started
+A reply and held frames at one   the reply goes out after every frame whose
+output                           pass 1 came before the reply was allocated,
+                                 and ahead of the frames whose pass 1 came later
 Tag and frame                    see Pairing tags with frames
 ================================ ==============================================
