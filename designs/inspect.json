@@ -7,7 +7,6 @@
     "rtl/common/rst_sync.sv",
     "rtl/common/sram_1p_512x32.sv",
     "rtl/common/sram_1p_512x64.sv",
-    "rtl/common/sram_2p_512x32.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/inspect/code_classifier.sv",
     "rtl/inspect/conn_store.sv",
@@ -35,6 +34,7 @@
   "bench": {
     "top": "enforcer_tb",
     "files": [
+      "rtl/common/sram_2p_512x32.sv",
       "rtl/enforcer/axil_regs.sv",
       "rtl/enforcer/egress_merge.sv",
       "rtl/enforcer/enforcer.sv",
