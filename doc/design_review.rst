@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the statement of work and the plan. Each finding below is
-a failing case that was worked through the plan step by step. Findings R1 to
-R11 come from the review of the first plan, and S1 to S6 from a later review
-of the same plan. Every fix is in doc/plan.rst or doc/interface.rst, and no
-requirement was eased. No test has run yet, so every status is planned.
+Each finding below is a failing case worked through the plan step by step.
+R1 to R11 come from the design review of the first plan, S1 to S6 from a
+second review of the same plan, and M1 to M7 from our model check
+(doc/model.rst). Every fix is in doc/plan.rst or doc/interface.rst, and no
+requirement was eased. A status of "passes" means that the named run of the
+top-level testbench passes on the RTL of the record in runs/bench.rst, with the
+case written into it as a directed test or an assertion.
 
 Budgets recomputed and found sound: macro areas from the LEF files, the
 utilization of both regions, the table block and the channel between the
@@ -31,8 +32,8 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
      - high
      - Tags are taken in the always-on region, one per frame in every mode, and
        discarded for frames that pass through.
-     - +test=power
-     - planned
+     - test=power
+     - passes
    * - R2
      - A segment with two Modbus ADUs passed as the first one's class, an IP
        fragment holding the MBAP header passed as non-Modbus, and a frame that
@@ -42,8 +43,8 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
      - A payload that is not exactly one ADU or encapsulation message, a
        fragment to port 502 or 44818, and a short frame are malformed, dropped
        and counted. A short frame is decided at ``tlast``.
-     - +test=malformed
-     - planned
+     - test=malformed
+     - passes
    * - R3
      - After ``rst_n`` alone, the input registers took words a few cycles after
        release while the partition was still clearing its 512 rows, so about
@@ -51,8 +52,8 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
      - high
      - Unless pass-through is requested, input ``tready`` and tag ``ready``
        stay low until the partition reports its clear done.
-     - +test=resets
-     - planned
+     - test=resets
+     - passes
    * - R4
      - Entering BIST broke the macros' rule of no access one cycle either side
        of a BIST enable change, the descriptors still described old frames
@@ -62,8 +63,8 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
      - ``pwr_ctrl`` synchronizes ``mbist_en``, stops the inputs, drains, keeps
        the guard cycles, resets the buffers and reruns the clear on exit.
        Switched memories read as untested while off.
-     - +test=bist
-     - planned
+     - test=mbist
+     - passes
    * - R5
      - A scan chain could end on a way read register, which is unknown while
        the domain is off and for 512 cycles after power-up, and the open
@@ -71,8 +72,8 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
      - medium
      - Every ``scan_out`` bit is ANDed with ``test_mode`` in the always-on
        region.
-     - +test=power, scan shift simulation
-     - planned
+     - every run (scan_out outside test mode), ``make scan-shift``
+     - passes
    * - R6
      - After a 12-byte write was dropped and answered with a 9-byte exception,
        the client's next request passed with its old numbers. The server saw
@@ -83,8 +84,8 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
        number and the shift, and the egress rewrites sequence and
        acknowledgment numbers with an incremental checksum update. A
        retransmitted blocked write does not shift twice.
-     - +test=tcp_rewrite
-     - planned
+     - test=tcp
+     - passes
    * - R7
      - A session record read at the first word missed the update of the frame
        ahead, written seven cycles later, and a reply took a sequence number
@@ -93,8 +94,8 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
      - One read-modify-write pipeline over both macros serves both
        directions, forwards every update in flight, and allocates the reply's
        range. It is model-checked with the table pipeline.
-     - +test=tcp_rewrite, model check
-     - planned
+     - test=tcp, model check
+     - passes
    * - R8
      - A CIP error reply to a connected request needs the target-to-originator
        connection ID, which the request does not carry and the plan stored
@@ -103,16 +104,16 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
      - ``conn_store`` (``u_conn``, one more 512x32) keeps the latest ID of
        each session. Several connections on one session is a listed
        limitation.
-     - +test=cip
-     - planned
+     - test=cip
+     - passes
    * - R9
      - The descriptor kept no port number, so a held frame left on no
        particular port, and in the off mode nothing could supply it.
      - high
      - The descriptor carries the port, and a reply carries its request's
        port.
-     - +test=ports
-     - planned
+     - every run (four-port scoreboard), test=mix
+     - passes
    * - R10
      - The top grid could not be drawn on TopMetal1 alone. The north VDD_SW
        bus shut in the north VSS taps and the AON straps crossed it, so the
@@ -123,7 +124,7 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
        Metal5. The partition reaches the north edge, and the north bus is
        also cut where the verdict nets come down.
      - layout sign-off run, floorplan check
-     - planned
+     - grid passes at both levels
    * - R11
      - A minimum Modbus write is 17 words, so the back-to-back workload asked
        the table for an operation every 17 cycles, and a table that needed 17
@@ -132,8 +133,8 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
      - A phase of back-to-back 16-word requests and responses measures inserts
        and matches per 1,000 cycles, and every run reports the longest
        decision latency.
-     - +test=table_rate, +test=workload
-     - planned
+     - test=table_rate, test=workload
+     - passes
    * - S1
      - A forwarded read was lost beyond the block, and a later write was
        blocked. The read's retransmission was shifted back by 12 bytes and
@@ -143,8 +144,8 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
      - Each record also holds ``edge`` and ``prev``, and a number is
        translated by its side of ``edge``. A further blocked request waits,
        unanswered, until the last change is acknowledged.
-     - +test=tcp_rewrite
-     - planned
+     - test=tcp
+     - passes
    * - S2
      - ``rst_n`` alone in the middle of a frame lost the frame state, so the
        remaining words were taken as a new frame with the next tag, and every
@@ -153,8 +154,8 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
      - A start flag and a 4-bit frame number in ``tuser`` and the tags. After
        a reset, words are discarded until a start flag, and tags pair with
        frames by number.
-     - +test=resets
-     - planned
+     - test=resets
+     - passes
    * - S3
      - A server segment read its record at the first word, and a reply
        allocated on the other direction three cycles later moved the shift.
@@ -165,8 +166,8 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
        sequence number and length are known, and its deltas come from that
        pass. The reply is placed at ``nxt`` of the other sender in the same
        pipeline.
-     - +test=tcp_rewrite
-     - planned
+     - test=tcp
+     - passes
    * - S4
      - A read with a bit error arrived as a forbidden write. It was blocked at
        its function code, answered and counted in the shift before its bad
@@ -175,8 +176,8 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
      - Settling, blocked-request effects and replies are committed by pass 2
        only at a ``tlast`` without the error flag, and pass 1's advance is
        undone. The drop keeps its timing.
-     - +test=malformed, +test=tcp_rewrite
-     - planned
+     - test=malformed, test=tcp
+     - passes
    * - S5
      - A response cleared its pending entry and was then lost beyond the
        block. The server's retransmission missed the table and, with
@@ -186,8 +187,8 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
      - A hit marks the entry answered (reserved age 31) instead of clearing
        it. A retransmission hits it again, and inserts reuse answered entries
        after free ones.
-     - +test=review
-     - planned
+     - test=pending
+     - passes
    * - S6
      - The sweep ran in idle cycles with no timer, so an entry expired after
        about 2 ms under load, or sooner when idle, and a device answering in
@@ -195,5 +196,63 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
      - medium
      - A sweep pass starts every ``AGE_TICK`` cycles (at least 8,192), so the
        timeout is 29 to 30 times ``AGE_TICK`` whatever the traffic.
-     - +test=review
-     - planned
+     - test=pending
+     - passes
+   * - M1
+     - Back-to-back blocked writes to an idle server: the second write, whose
+       acknowledgment covers the first reply, was deferred on every
+       retransmission because the server's record never settled.
+     - high
+     - The blocked request's own acknowledgment settles the server's record.
+     - test=tcp
+     - passes
+   * - M2
+     - Pipelined blocked writes: a reply acknowledged past a write that was
+       still deferred.
+     - high
+     - A write is answered only when its ``seq`` equals ``edge_d`` with both
+       records settled, so no reply acknowledges past an unanswered request.
+     - test=tcp
+     - passes
+   * - M3
+     - A read lost beyond the block was acknowledged to the client by the next
+       write's reply.
+     - high
+     - The same rule: the write is deferred until the server has the read.
+     - test=tcp
+     - passes
+   * - M4
+     - An acknowledgment of the reply's first byte settled the server's record
+       before the client had the reply, so a retransmitted write got no reply
+       again.
+     - medium
+     - A record settles only on an acknowledgment at or after ``edge``, and a
+       retransmission of the last blocked request brings its reply again.
+     - test=tcp
+     - passes
+   * - M5
+     - A pure acknowledgment after a server response with the error flag moved
+       ``nxt`` past the missing bytes, and the next reply was placed after the
+       gap.
+     - high
+     - ``nxt`` moves only for a segment that starts at or before it, and a data
+       segment that starts after it is dropped (``DEFERRED``).
+     - test=tcp
+     - passes
+   * - M6
+     - A blocked write's pass 2 overtook a server response in flight on the same
+       session and placed the reply over the response's bytes.
+     - high
+     - A blocked request's pass 2 waits for the other direction's frame whose
+       pass 1 came first, and the reply leaves after that frame.
+     - test=tcp
+     - passes
+   * - M7
+     - A retransmitted or corrupted request left a second entry with its key,
+       and a later request that reused the key had its response matched to
+       the stale entry.
+     - medium
+     - An insert replaces the entry with the same key, and inserts happen at a
+       ``tlast`` without the error flag.
+     - test=pending
+     - passes

@@ -143,8 +143,9 @@ counterexample can be seen again.
 Counterexamples and tests
 -------------------------
 
-Each counterexample below is to be reproduced by the top-level testbench,
-with TCP endpoint models on both sides checking both byte streams. Numbers are
+Each counterexample below is reproduced by the top-level testbench (runs tcp
+and pending), with TCP endpoint models on both sides checking both byte
+streams. Numbers are
 the low 16 bits of the sequence numbers. Sizes are those of minimum Modbus
 frames: a 12-byte request and a 9-byte exception.
 
