@@ -102,8 +102,13 @@ port_budget {scan_in scan_out} $clk_reference [expr {$clk_period / 2}]
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports {pwr_bypass_req pwr_rail_good mbist_en}]
 # A synchronizer resolves any arrival time, so there is no hold relation to check.
 set_false_path -hold -from [get_ports {pwr_bypass_req pwr_rail_good mbist_en}]
-# rst_n and axil_rst_n assert asynchronously and are released through reset synchronizers.
-set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
+# rst_n and axil_rst_n assert asynchronously and are released through reset synchronizers. In shift the
+# synchronizers pass the pins straight to every flop, and the tester holds them like the scan ports.
+if {$sdc_mode eq "shift"} {
+  port_budget {rst_n axil_rst_n} $clk_reference [expr {$clk_period / 2}]
+} else {
+  set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
+}
 # Reset assertion needs no hold check; release is timed at the synchronizers' outputs.
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 
