@@ -1,12 +1,13 @@
 Layout runs
 ===========
 
-Each row is one run of the flow on the RTL of the day, with eight ways. Slack and
-hold are the flow's own figures at the stage reached (slow corner for setup,
-slow and fast for hold), unless the row says sign-off. Overflow is the global
-router's total against its adjusted capacity, and DRC the detailed router's
-markers. Area is the cell and macro area over the level's core. The record of
-the runs that decided something is in ``layout_first.rst``.
+Each row is one run of the flow, with eight ways, on the RTL of the day (runs 3
+to 15) or of the commit named. Slack and hold are the flow's own figures at the
+stage reached (slow corner for setup, slow and fast for hold), unless the row
+says sign-off. Overflow is the global router's total against its adjusted
+capacity, and DRC the detailed router's markers. Area is the cell and macro
+area over the level's core. The records of the runs that decided something are
+``layout_first.rst`` and ``closure.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -93,6 +94,42 @@ the runs that decided something is in ``layout_first.rst``.
      - 430
      - 0
      - 2.110, 56%
+   * - 16
+     - inspect
+     - partition units reworked to the specification (b0cb949)
+     - -0.37 at global route
+     - -10.17
+     - 0.08
+     - not read
+     - stopped
+     - 2.107, 56%
+   * - 17
+     - inspect
+     - read registers without enable, table issue from its queue (62ad5a8)
+     - -0.01
+     - -0.11
+     - 0.08
+     - not read
+     - 0
+     - 2.119, 57%
+   * - 18
+     - inspect
+     - connection store's read register as well (7170a77)
+     - +0.13
+     - 0.00
+     - 0.12
+     - 3535
+     - 0
+     - 2.109, 57%
+   * - 19
+     - inspect
+     - bench passing (044de9e)
+     - +0.13, sign-off +0.249
+     - 0.00
+     - 0.11, sign-off 0.132
+     - 4549
+     - 0
+     - 2.100, 56%
    * - 7
      - enforcer
      - first top level, partition pins on Metal2 and Metal4
@@ -138,6 +175,15 @@ the runs that decided something is in ``layout_first.rst``.
      - 5
      - 0
      - 4.682, 87%
+   * - 19
+     - enforcer
+     - bench passing (044de9e)
+     - +0.15
+     - 0.00
+     - 0.12
+     - 0
+     - 0
+     - 4.676, 87%
 
 The enforcer's area counts the partition as a macro, so its utilization is that
 of the whole die. The always-on band alone was 53.1% at placement.

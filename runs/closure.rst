@@ -1,0 +1,153 @@
+Bench closure and the first partition sign-off
+==============================================
+
+The top-level bench failed all twelve runs on the RTL of the first layouts. We
+brought the partition's units and the bench's reference model to the
+specification, fixed three long paths that the new RTL brought, and made the
+partition's whole sign-off run on the layout of commit 044de9e. The table of
+layout runs is in ``runs.rst``.
+
+Bench
+-----
+
+Each failing run was traced to its first wrong event and held against the
+specification. The faults were on both sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Unit
+     - Fault
+     - Fix
+   * - ``sess_store``
+     - fresh records, the block rule (``seq`` equal to ``edge_d``) and the
+       translation on either side of ``edge`` did not follow the model-checked
+       rules
+     - rewritten to the rules, with a unit bench of its own model; pass 1 now
+       issues in the cycle it arrives (two cycles less)
+   * - ``mbist_sw``
+     - compared each read two cycles after it left, against three in the stores
+     - read latency 3; every memory reported a failure before
+   * - ``hdr_parser``, ``policy``
+     - decision latency 11 to 12 cycles, an input stall twice a frame (table
+       rate 56 per kcycle), pass 2 settled with the rewritten ``ack``, inserts
+       at the header word
+     - pass-1 event at the data-offset word, decision in the header event's
+       cycle, raw ``ack`` in pass 2, inserts at a good ``tlast``
+   * - ``pend_table``
+     - a sweep step every 17 cycles, results five cycles after issue
+     - steps 16 cycles apart, compare and selection in the cycle after the
+       registered read
+   * - ``exc_builder``
+     - configuration sampled apart for the fields and the checksum
+     - taken once per reply
+   * - egress, ``policy``
+     - a reply left ahead of held frames whose pass 1 came first
+     - decisions counted per direction, ``*_rep_behind`` with the reply's first
+       word
+   * - reference model
+     - old session rules, background streams with gaps in their sequence
+       numbers, directed cases where the server had not acknowledged before
+       the block
+     - model rebuilt around the events in input order; directed cases of the
+       model check and the second review added
+
+Figures of the passing bench (sign-off, ``--only design,bench``):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   figures: bench_rx_frames_per_kcycle=58.82 bench_decision_latency_max=6
+            bench_table_inserts_per_kcycle=62.5 bench_table_matches_per_kcycle=62.5
+
+The largest decision latency of any run is 9 cycles (power, resets and mbist),
+when a tx segment's pass 1 shares its cycle with an rx pass 1. Coverage is 96%
+of lines and 96% of branches.
+
+Long paths of the new RTL
+-------------------------
+
+The first layout of the reworked RTL missed by 0.37 ns at global route. Two
+causes:
+
+.. code-block:: text
+
+   u_sess.r_old_nxt[10] -> policy decision -> u_pend.u_way[7].u_macro/A_ADDR[1]
+     8.66 ns of logic, -0.37 ns
+   u_sess.u_sess_tx.u_macro/A_DOUT[1] (6.94) -> a22oi, inv -> u_sess.read_reg[1][1]
+     -0.24 ns
+
+- The table issued an operation in the cycle it arrived, so the session
+  store's result reached the ways' address pins through the policy's decision.
+  Operations now issue from the queue, one cycle later. Responses lose a cycle
+  and still leave within the 10-cycle limit (largest measured 9).
+- The read registers of the session store, the table and the connection store
+  had an enable, which synthesis builds as a mux in front of the flop. They now
+  take the macro output in every cycle, since only the cycle after a read uses
+  them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Before
+     - After
+   * - global route, slow
+     - -0.37 ns
+     - -0.11 ns (repair), read paths of the table
+   * - routed, flow's extraction
+     - -0.01 ns
+     - +0.13 ns
+   * - sign-off, slow, mode on
+     - not run
+     - +0.249 ns
+
+CI and the floorplan check
+--------------------------
+
+In a clean build the floorplan check lost chain 3 after 744 flops and counted
+1,815 scan flops on no chain. Repair had buried the next scan input under a
+functional fan-out tree deeper than the eight levels that the check followed
+(``u_sess.read_capture``). The check now follows 64 levels, and the scan shift
+simulation confirms every chain end to end. CI now places the top against
+views written from the placed partition (``PARTITION_STAGE=placed``), which
+took a clean CI run to 9 minutes.
+
+Partition sign-off
+------------------
+
+Whole run on the layout of commit 044de9e, with the kit's extra DRC rules
+(70 minutes of the run's 75):
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed
+   PASS  drc          3 of 3 items passed, 4170 s
+   PASS  lvs          11 of 11 items passed
+   PASS  rtl          6 of 6 items passed
+   FAIL  design       13 of 14 items passed
+         fail macros: 1 macros of the RTL are missing from "macros": RM_IHPSG13_2P_512x32_c2_bm_bist
+   OPEN  mutants      1 of 2 items passed   (22 of 30 caught, at least 26)
+   OPEN  gatesim      0 of 24 items passed  (seeds 2 and 3: an input ready while rst_n is asserted)
+
+Setup slack is +0.249 ns (slow, mode on), hold +0.132 ns (fast), power 75.4 mW
+on the workload, static drop 0.34% (4.1 mV) against 0.6%, and the clock 1.30 ns
+of insertion with 0.227 ns of skew. bench, coverage, power and ir failed only on
+rows of the open list that no longer applied. The design item failed because
+the partition's file list held the hold buffers' wrapper, which only the
+bench's top level uses; it has moved to the bench's files.
+
+The gate-level runs fail at once from a random start state, because the bench
+sets ``rst_n`` low at time zero. Where the random start is already low there is
+no falling edge, so the asynchronous resets never fire before the first
+sample. The mutant survivors need better tests.
+
+Flat timing in shift mode
+-------------------------
+
+The own flat timing failed in shift mode at the slow corner by 1.05 ns: the
+reset synchronizers pass ``rst_n`` straight to every flop in test mode, and
+the 4 ns bound of the functional modes held a 4.8 ns reset tree. In shift the
+reset pins are now timed like the scan ports, half of the 40 ns cycle, and
+shift passes with +2.89 ns. The functional modes keep the bound.
