@@ -4,7 +4,7 @@ include scripts/checks.mk
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth floorplan place cts groute route gds views pictures check-floorplan check-floorplan-case early lec ci \
+.PHONY: all synth floorplan place cts groute route gds views pictures images check-floorplan check-floorplan-case early lec ci \
   signoff FORCE synth-inspect synth-enforcer floorplan-inspect floorplan-enforcer place-inspect place-enforcer \
   cts-inspect cts-enforcer groute-inspect groute-enforcer route-inspect route-enforcer gds-inspect gds-enforcer
 
@@ -198,6 +198,10 @@ route: route-inspect route-enforcer
 gds: gds-inspect gds-enforcer
 views: build/handoff/manifest
 pictures: build/flow/inspect.png build/flow/enforcer.png
+
+# The README's pictures, from the routed layouts, in 64 colours.
+images: pictures
+	$(foreach level,inspect enforcer,convert build/flow/$(level).png -colors 64 PNG8:doc/images/$(level).png;)
 
 check-floorplan: place
 	$(call check_floorplan,inspect,build/inspect/check_floorplan.log)
