@@ -108,9 +108,9 @@ if {$sdc_mode eq "shift"} {
   port_budget {rst_n axil_rst_n} $clk_reference [expr {$clk_period / 2}]
 } else {
   set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
+  # Reset assertion needs no hold check; release is timed at the synchronizers' outputs.
+  set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 }
-# Reset assertion needs no hold check; release is timed at the synchronizers' outputs.
-set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 
 # ASYNCHRONOUS OUTPUTS
 # pwr_rail_release and pwr_inspect_active come from registers and are synchronized on the board.
