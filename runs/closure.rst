@@ -149,5 +149,9 @@ Flat timing in shift mode
 The own flat timing failed in shift mode at the slow corner by 1.05 ns: the
 reset synchronizers pass ``rst_n`` straight to every flop in test mode, and
 the 4 ns bound of the functional modes held a 4.8 ns reset tree. In shift the
-reset pins are now timed like the scan ports, half of the 40 ns cycle, and
-shift passes with +2.89 ns. The functional modes keep the bound.
+tester changes the reset pins only with the clocks held, so their bound there
+is half the 40 ns cycle, as for the scan ports, and shift passes with +2.89 ns
+(slow) and a worst hold of +0.078 ns (fast). Timing the pins like the scan
+ports instead, with an input delay and hold, failed hold by 0.10 ns on the
+synchronizers' own reset pins, and the sign-off wants an asynchronous input
+with its hold cut to carry a maximum delay. The functional modes keep 4 ns.

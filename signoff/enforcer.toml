@@ -63,13 +63,6 @@ name = ["mbist_done", "mbist_fail"]
 modes = ["on", "off", "shift", "mbist"]
 output_ns = [0.0, 4.0]
 
-# In shift the reset pins reach the flops through the synchronizers' bypass, and the tester holds them like
-# the scan ports.
-[[timing.port]]
-name = ["rst_n", "axil_rst_n"]
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

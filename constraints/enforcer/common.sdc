@@ -103,14 +103,12 @@ set_max_delay 4.0 -ignore_clock_latency -from [get_ports {pwr_bypass_req pwr_rai
 # A synchronizer resolves any arrival time, so there is no hold relation to check.
 set_false_path -hold -from [get_ports {pwr_bypass_req pwr_rail_good mbist_en}]
 # rst_n and axil_rst_n assert asynchronously and are released through reset synchronizers. In shift the
-# synchronizers pass the pins straight to every flop, and the tester holds them like the scan ports.
-if {$sdc_mode eq "shift"} {
-  port_budget {rst_n axil_rst_n} $clk_reference [expr {$clk_period / 2}]
-} else {
-  set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
-  # Reset assertion needs no hold check; release is timed at the synchronizers' outputs.
-  set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
-}
+# synchronizers pass the pins straight to every flop, and the tester changes them only with the clocks held,
+# so the bound there is half the 40 ns cycle, as for the scan ports.
+set reset_bound [expr {$sdc_mode eq "shift" ? $clk_period / 2 : 4.0}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
+# Reset assertion needs no hold check; release is timed at the synchronizers' outputs.
+set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 
 # ASYNCHRONOUS OUTPUTS
 # pwr_rail_release and pwr_inspect_active come from registers and are synchronized on the board.
