@@ -23,8 +23,8 @@ module axil_master (
 
   localparam int TIMEOUT = 400;
 
-  int errors;
-  int accesses;
+  int errors = 0;
+  int accesses = 0;
 
   initial begin
     awaddr = '0;

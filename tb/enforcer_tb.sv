@@ -314,23 +314,23 @@ module enforcer_tb;
   string test_name;
   int seed;
   int errors;
-  bit [3:0] next_number[2];
+  bit [3:0] next_number[2] = '{default: 0};
   longint latency_max;
-  int latency_samples;
+  int latency_samples = 0;
   longint active_edges[$];
   logic last_active;
   logic last_pass_through;
-  bit track_uncertain;
+  bit track_uncertain = 0;
   longint lost_start;
   longint lost_end;
-  bit clearing;
-  bit clearing_seen_low;
-  bit mbist_window;
-  bit deliver;
+  bit clearing = 0;
+  bit clearing_seen_low = 0;
+  bit mbist_window = 0;
+  bit deliver = 0;
   frame delivered[2][$];
   longint output_first[2][$];
   longint watchdog_cycles;
-  int running;   // forked traffic processes still going
+  int running = 0;   // forked traffic processes still going
 
   // Endpoints by session
   tcp_endpoint client[int];
@@ -603,9 +603,9 @@ module enforcer_tb;
   } command_t;
 
   command_t commands[$];
-  int commands_issued;
-  int commands_done;
-  bit [31:0] command_data;
+  int commands_issued = 0;
+  int commands_done = 0;
+  bit [31:0] command_data = 0;
 
   task automatic run_command(command_kind_t kind, bit [11:0] address = 0, bit [31:0] data = 0,
                              bit [3:0] strobe = 4'hf, int order = 0, int limit = 0);
@@ -855,12 +855,21 @@ module enforcer_tb;
 
   // COMMON START
   task automatic start_up();
-    rst_n = 1'b0;
-    axil_rst_n = 1'b0;
-    test_mode = 1'b0;
+    // Power-on reset. The board holds both pins low from power-up and silicon resets on that level, but a
+    // simulated flop resets only on a falling edge, and the synchronized resets and the partition's reset
+    // come from registers that may start low. The pins therefore start released with test_mode high, which
+    // passes rst_n straight to every reset, and fall 100 ps later; test_mode falls while they are held.
+    test_mode = 1'b1;
     scan_en = 1'b0;
     scan_in = '0;
     mbist_en = 1'b0;
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    #0.1;
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    #0.1;
+    test_mode = 1'b0;
     u_core_rx_sink.name = "core_rx";
     u_mac_tx_sink.name = "mac_tx";
     repeat (8) @(posedge clk);
@@ -1028,7 +1037,7 @@ module enforcer_tb;
 
   // Background traffic: allowed reads, blocked writes on fresh sessions, verdict-only frames. Every inspected
   // session keeps one verdict and a contiguous stream, since a segment that starts after nxt is dropped.
-  int fresh_session;
+  int fresh_session = 0;
   bit [31:0] background_seq[int];
 
   function automatic bit [31:0] background_next(int session, bit [31:0] base, int length);
@@ -1457,8 +1466,8 @@ module enforcer_tb;
 
   // TCP SESSIONS THROUGH BLOCKED WRITES
   // Words taken per direction and frame number, for the timing of directed races
-  longint first_word_cycle[2][16];
-  longint last_word_cycle[2][16];
+  longint first_word_cycle[2][16] = '{default: '{default: 0}};
+  longint last_word_cycle[2][16] = '{default: '{default: 0}};
 
   always @(posedge clk) begin
     if (mac_rx_tvalid && mac_rx_tready && mac_rx_tuser[3])

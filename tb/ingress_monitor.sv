@@ -24,12 +24,12 @@ module ingress_monitor (
   frame current;
   frame started[$];     // frames whose first word was taken, growing word by word
   tag_t tags[$];
-  bit in_frame;
-  int tag_count;
-  int epoch;
-  int frames_taken;
-  int stray_words;
-  longint last_first_cycle;
+  bit in_frame = 0;
+  int tag_count = 0;
+  int epoch = 0;
+  int frames_taken = 0;
+  int stray_words = 0;
+  longint last_first_cycle = 0;
 
   always @(negedge rst_n) begin
     epoch++;

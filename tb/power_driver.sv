@@ -10,7 +10,7 @@ module power_driver (
 
   localparam int TIMEOUT = 20000;
 
-  int errors;
+  int errors = 0;
 
   initial begin
     pwr_bypass_req = 1'b0;

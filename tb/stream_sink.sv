@@ -19,18 +19,18 @@ module stream_sink (
   frame current;
   frame done[$];
   longint first_cycle[$];
-  bit in_frame;
+  bit in_frame = 0;
   int ready_percent = 100;   // chance of tready in a cycle
-  bit hold;                  // tready low while set
-  longint clean_total;
-  longint clean_ring[RING];
-  bit stalled;
+  bit hold = 0;              // tready low while set
+  longint clean_total = 0;
+  longint clean_ring[RING] = '{default: 0};
+  bit stalled = 0;
   logic [31:0] stalled_data;
   logic [3:0] stalled_keep;
   logic stalled_last;
   logic [7:0] stalled_user;
-  longint frame_first;
-  int errors;
+  longint frame_first = 0;
+  int errors = 0;
 
   initial begin
     tready = 1'b0;

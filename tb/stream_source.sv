@@ -20,8 +20,8 @@ module stream_source (
   } beat_t;
 
   beat_t beats[$];
-  int idle_percent;     // chance of an idle cycle before a word
-  int words_sent;
+  int idle_percent = 0;     // chance of an idle cycle before a word
+  int words_sent = 0;
 
   initial begin
     tdata = '0;

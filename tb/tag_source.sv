@@ -16,7 +16,7 @@ module tag_source (
   } pending_tag_t;
 
   pending_tag_t queue[$];
-  int taken;
+  int taken = 0;
 
   initial begin
     valid = 1'b0;
