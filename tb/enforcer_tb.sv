@@ -1961,7 +1961,9 @@ module enforcer_tb;
     set_ctrl(CTRL_DEFAULT);
 
     // Clients on the tx side: an unconnected Write Tag, and a connected one after the target's connected
-    // traffic on rx has taught the ID; both are answered on core_rx
+    // traffic on rx has taught the ID; both are answered on core_rx. BLOCK_OTHER is set, so the reads
+    // before them pass only as the read class.
+    set_ctrl(CTRL_DEFAULT | CTRL_BLOCK_OTHER);
     session = 45;
     open_session(session, CIP_PORT, VERDICT_ENFORCE, TX);
     count = server[session].segments;
@@ -1991,6 +1993,7 @@ module enforcer_tb;
                                                             frame_builder::cip_request_body(8'h4d, 4, 11))));
     wait_segments(client[session], count + 1);
     quiesce(4000);
+    set_ctrl(CTRL_DEFAULT);
     check_counters();
   endtask
 
