@@ -1761,8 +1761,10 @@ module enforcer_tb;
   task automatic test_pending();
     int session;
     frame response;
-    frame again;
-    bit [15:0] keys[4];
+    bit [15:0] keys[8];
+    int upper_ways[4] = '{2, 3, 6, 7};
+    int lower_ways[4] = '{0, 1, 4, 5};
+    frame upper_responses[4];
     int count;
     longint inserted_first;
     longint inserted_second;
@@ -1825,24 +1827,26 @@ module enforcer_tb;
     server_send(session, server[session].send(frame_builder::modbus_adu(16'h0003, 8'h01, 8'h83, '{8'h02})));
     quiesce(4000);
 
-    // Four requests on one row answered from the upper ways down, and the responses to ways 2 and 3 sent
-    // again. The keys differ in bits that a hit on the wrong way would show.
+    // Eight requests fill one row. The responses to the ways with bit 1 of their index set come first
+    // and are sent again, then the others. The keys differ in bits that a hit on the wrong way would show.
     open_session(35, MODBUS_PORT, VERDICT_MONITOR);
-    keys = '{16'h0b10, 16'h0b21, 16'h0b42, 16'h0b84};
+    keys = '{16'h0b10, 16'h0b21, 16'h0b42, 16'h0b84, 16'h0c18, 16'h0d28, 16'h0e48, 16'h0f88};
     foreach (keys[index])
       client_send(35, client[35].send(frame_builder::modbus_read_holding(keys[index], 16'h1, 16'd1)));
     quiesce(4000);
     count = client[35].segments;
-    response = server[35].send(frame_builder::modbus_read_response(keys[2], 1, 2));
-    server_send(35, response);
-    again = server[35].send(frame_builder::modbus_read_response(keys[3], 1, 3));
-    server_send(35, again);
+    foreach (upper_ways[index]) begin
+      upper_responses[index] = server[35].send(frame_builder::modbus_read_response(keys[upper_ways[index]], 1,
+                                                                                   upper_ways[index]));
+      server_send(35, upper_responses[index]);
+    end
     quiesce(4000);
-    server_send(35, response.copy());
-    server_send(35, again.copy());
-    server_send(35, server[35].send(frame_builder::modbus_read_response(keys[0], 1, 0)));
-    server_send(35, server[35].send(frame_builder::modbus_read_response(keys[1], 1, 1)));
-    wait_segments(client[35], count + 6);
+    foreach (upper_ways[index])
+      server_send(35, upper_responses[index].copy());
+    foreach (lower_ways[index])
+      server_send(35, server[35].send(frame_builder::modbus_read_response(keys[lower_ways[index]], 1,
+                                                                          lower_ways[index])));
+    wait_segments(client[35], count + 12);
 
     // Nine requests on one row: the oldest is evicted
     open_session(31, MODBUS_PORT, VERDICT_MONITOR);
