@@ -1710,6 +1710,60 @@ module enforcer_tb;
     exchange_read(session, 16'h0803);
     check_counters();
 
+    // Short server segments with the error flag, on a session of other TCP. A minimum-size frame has its
+    // pass 2 three cycles after its pass 1, and the pass 2 restores nxt, so the next segment starts after
+    // nxt and is deferred until the errored data is sent again. The padding moves pass 2 a cycle later.
+    for (int variant = 0; variant < 3; variant++) begin
+      session = 36 + variant;
+      open_session(session, 16'd8080, VERDICT_ENFORCE);
+      server_count = server[session].segments;
+      client_send(session, client[session].send('{8'h01, 8'h02, 8'h03, 8'h04}));
+      wait_segments(server[session], server_count + 1);
+      position = server[session].send_next;
+      first_payload = '{8'h11, 8'h22, 8'h33, 8'h44};
+      later_payload = '{8'h55, 8'h66, 8'h77, 8'h88};
+      response = frame_builder::build_tcp(server[session].flow, 0, position, server[session].receive_next,
+                                          first_payload, .pad_to(60 + 4 * variant));
+      response.error = 1;
+      server[session].send_next += 4;
+      server_send(session, response);
+      quiesce(4000);
+      server_send(session, server[session].send(later_payload));
+      quiesce(4000);
+      expect_value("client stream after a segment beyond the errored one", client[session].receive_next, position);
+      count = client[session].segments;
+      server_send(session, server[session].resend(position, first_payload, server[session].receive_next));
+      server_send(session, server[session].resend(position + 4, later_payload, server[session].receive_next));
+      wait_segments(client[session], count + 2);
+      expect_value("client stream after the errored data sent again", client[session].receive_next, position + 8);
+    end
+
+    // Client ACK on rx and server data on tx of one session, the data started 0 to 14 cycles after the ACK.
+    // Somewhere in the sweep the data's pass 1 reads the server's record while the ACK's update of it is
+    // still on its way to the macro.
+    for (int offset = 0; offset < 15; offset++) begin
+      session = 120 + offset;
+      open_session(session, 16'd8080, VERDICT_ENFORCE);
+      server_count = server[session].segments;
+      client_send(session, client[session].send('{8'h01, 8'h02, 8'h03, 8'h04}));
+      wait_segments(server[session], server_count + 1);
+      count = client[session].segments;
+      server_send(session, server[session].send('{8'h11, 8'h22, 8'h33, 8'h44}));
+      wait_segments(client[session], count + 1);
+      quiesce(4000);
+      model.racing[session] = 1;
+      position = server[session].send_next;
+      fork
+        client_send(session, client[session].acknowledge(client[session].receive_next));
+        begin
+          repeat (offset) @(posedge clk);
+          server_send(session, server[session].send('{8'h55, 8'h66, 8'h77, 8'h88}));
+        end
+      join
+      quiesce(4000);
+      expect_value("client stream after data racing an ACK", client[session].receive_next, position + 4);
+    end
+
     // Back-to-back writes of one monitored session, forwarded
     open_session(29, MODBUS_PORT, VERDICT_MONITOR);
     exchange_read(29, 16'h0900);
