@@ -314,23 +314,23 @@ module enforcer_tb;
   string test_name;
   int seed;
   int errors;
-  bit [3:0] next_number[2];
+  bit [3:0] next_number[2] = '{default: 0};
   longint latency_max;
-  int latency_samples;
+  int latency_samples = 0;
   longint active_edges[$];
   logic last_active;
   logic last_pass_through;
-  bit track_uncertain;
+  bit track_uncertain = 0;
   longint lost_start;
   longint lost_end;
-  bit clearing;
-  bit clearing_seen_low;
-  bit mbist_window;
-  bit deliver;
+  bit clearing = 0;
+  bit clearing_seen_low = 0;
+  bit mbist_window = 0;
+  bit deliver = 0;
   frame delivered[2][$];
   longint output_first[2][$];
   longint watchdog_cycles;
-  int running;   // forked traffic processes still going
+  int running = 0;   // forked traffic processes still going
 
   // Endpoints by session
   tcp_endpoint client[int];
@@ -603,9 +603,9 @@ module enforcer_tb;
   } command_t;
 
   command_t commands[$];
-  int commands_issued;
-  int commands_done;
-  bit [31:0] command_data;
+  int commands_issued = 0;
+  int commands_done = 0;
+  bit [31:0] command_data = 0;
 
   task automatic run_command(command_kind_t kind, bit [11:0] address = 0, bit [31:0] data = 0,
                              bit [3:0] strobe = 4'hf, int order = 0, int limit = 0);
@@ -855,12 +855,21 @@ module enforcer_tb;
 
   // COMMON START
   task automatic start_up();
-    rst_n = 1'b0;
-    axil_rst_n = 1'b0;
-    test_mode = 1'b0;
+    // Power-on reset. The board holds both pins low from power-up and silicon resets on that level, but a
+    // simulated flop resets only on a falling edge, and the synchronized resets and the partition's reset
+    // come from registers that may start low. The pins therefore start released with test_mode high, which
+    // passes rst_n straight to every reset, and fall 100 ps later; test_mode falls while they are held.
+    test_mode = 1'b1;
     scan_en = 1'b0;
     scan_in = '0;
     mbist_en = 1'b0;
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    #0.1;
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    #0.1;
+    test_mode = 1'b0;
     u_core_rx_sink.name = "core_rx";
     u_mac_tx_sink.name = "mac_tx";
     repeat (8) @(posedge clk);
@@ -1028,7 +1037,7 @@ module enforcer_tb;
 
   // Background traffic: allowed reads, blocked writes on fresh sessions, verdict-only frames. Every inspected
   // session keeps one verdict and a contiguous stream, since a segment that starts after nxt is dropped.
-  int fresh_session;
+  int fresh_session = 0;
   bit [31:0] background_seq[int];
 
   function automatic bit [31:0] background_next(int session, bit [31:0] base, int length);
@@ -1457,8 +1466,8 @@ module enforcer_tb;
 
   // TCP SESSIONS THROUGH BLOCKED WRITES
   // Words taken per direction and frame number, for the timing of directed races
-  longint first_word_cycle[2][16];
-  longint last_word_cycle[2][16];
+  longint first_word_cycle[2][16] = '{default: '{default: 0}};
+  longint last_word_cycle[2][16] = '{default: '{default: 0}};
 
   always @(posedge clk) begin
     if (mac_rx_tvalid && mac_rx_tready && mac_rx_tuser[3])
@@ -1701,6 +1710,60 @@ module enforcer_tb;
     exchange_read(session, 16'h0803);
     check_counters();
 
+    // Short server segments with the error flag, on a session of other TCP. A minimum-size frame has its
+    // pass 2 three cycles after its pass 1, and the pass 2 restores nxt, so the next segment starts after
+    // nxt and is deferred until the errored data is sent again. The padding moves pass 2 a cycle later.
+    for (int variant = 0; variant < 3; variant++) begin
+      session = 36 + variant;
+      open_session(session, 16'd8080, VERDICT_ENFORCE);
+      server_count = server[session].segments;
+      client_send(session, client[session].send('{8'h01, 8'h02, 8'h03, 8'h04}));
+      wait_segments(server[session], server_count + 1);
+      position = server[session].send_next;
+      first_payload = '{8'h11, 8'h22, 8'h33, 8'h44};
+      later_payload = '{8'h55, 8'h66, 8'h77, 8'h88};
+      response = frame_builder::build_tcp(server[session].flow, 0, position, server[session].receive_next,
+                                          first_payload, .pad_to(60 + 4 * variant));
+      response.error = 1;
+      server[session].send_next += 4;
+      server_send(session, response);
+      quiesce(4000);
+      server_send(session, server[session].send(later_payload));
+      quiesce(4000);
+      expect_value("client stream after a segment beyond the errored one", client[session].receive_next, position);
+      count = client[session].segments;
+      server_send(session, server[session].resend(position, first_payload, server[session].receive_next));
+      server_send(session, server[session].resend(position + 4, later_payload, server[session].receive_next));
+      wait_segments(client[session], count + 2);
+      expect_value("client stream after the errored data sent again", client[session].receive_next, position + 8);
+    end
+
+    // Client ACK on rx and server data on tx of one session, the data started 0 to 14 cycles after the ACK.
+    // Somewhere in the sweep the data's pass 1 reads the server's record while the ACK's update of it is
+    // still on its way to the macro.
+    for (int offset = 0; offset < 15; offset++) begin
+      session = 120 + offset;
+      open_session(session, 16'd8080, VERDICT_ENFORCE);
+      server_count = server[session].segments;
+      client_send(session, client[session].send('{8'h01, 8'h02, 8'h03, 8'h04}));
+      wait_segments(server[session], server_count + 1);
+      count = client[session].segments;
+      server_send(session, server[session].send('{8'h11, 8'h22, 8'h33, 8'h44}));
+      wait_segments(client[session], count + 1);
+      quiesce(4000);
+      model.racing[session] = 1;
+      position = server[session].send_next;
+      fork
+        client_send(session, client[session].acknowledge(client[session].receive_next));
+        begin
+          repeat (offset) @(posedge clk);
+          server_send(session, server[session].send('{8'h55, 8'h66, 8'h77, 8'h88}));
+        end
+      join
+      quiesce(4000);
+      expect_value("client stream after data racing an ACK", client[session].receive_next, position + 4);
+    end
+
     // Back-to-back writes of one monitored session, forwarded
     open_session(29, MODBUS_PORT, VERDICT_MONITOR);
     exchange_read(29, 16'h0900);
@@ -1752,8 +1815,10 @@ module enforcer_tb;
   task automatic test_pending();
     int session;
     frame response;
-    frame again;
-    bit [15:0] keys[4];
+    bit [15:0] keys[8];
+    int upper_ways[4] = '{2, 3, 6, 7};
+    int lower_ways[4] = '{0, 1, 4, 5};
+    frame upper_responses[4];
     int count;
     longint inserted_first;
     longint inserted_second;
@@ -1816,24 +1881,26 @@ module enforcer_tb;
     server_send(session, server[session].send(frame_builder::modbus_adu(16'h0003, 8'h01, 8'h83, '{8'h02})));
     quiesce(4000);
 
-    // Four requests on one row answered from the upper ways down, and the responses to ways 2 and 3 sent
-    // again. The keys differ in bits that a hit on the wrong way would show.
+    // Eight requests fill one row. The responses to the ways with bit 1 of their index set come first
+    // and are sent again, then the others. The keys differ in bits that a hit on the wrong way would show.
     open_session(35, MODBUS_PORT, VERDICT_MONITOR);
-    keys = '{16'h0b10, 16'h0b21, 16'h0b42, 16'h0b84};
+    keys = '{16'h0b10, 16'h0b21, 16'h0b42, 16'h0b84, 16'h0c18, 16'h0d28, 16'h0e48, 16'h0f88};
     foreach (keys[index])
       client_send(35, client[35].send(frame_builder::modbus_read_holding(keys[index], 16'h1, 16'd1)));
     quiesce(4000);
     count = client[35].segments;
-    response = server[35].send(frame_builder::modbus_read_response(keys[2], 1, 2));
-    server_send(35, response);
-    again = server[35].send(frame_builder::modbus_read_response(keys[3], 1, 3));
-    server_send(35, again);
+    foreach (upper_ways[index]) begin
+      upper_responses[index] = server[35].send(frame_builder::modbus_read_response(keys[upper_ways[index]], 1,
+                                                                                   upper_ways[index]));
+      server_send(35, upper_responses[index]);
+    end
     quiesce(4000);
-    server_send(35, response.copy());
-    server_send(35, again.copy());
-    server_send(35, server[35].send(frame_builder::modbus_read_response(keys[0], 1, 0)));
-    server_send(35, server[35].send(frame_builder::modbus_read_response(keys[1], 1, 1)));
-    wait_segments(client[35], count + 6);
+    foreach (upper_ways[index])
+      server_send(35, upper_responses[index].copy());
+    foreach (lower_ways[index])
+      server_send(35, server[35].send(frame_builder::modbus_read_response(keys[lower_ways[index]], 1,
+                                                                          lower_ways[index])));
+    wait_segments(client[35], count + 12);
 
     // Nine requests on one row: the oldest is evicted
     open_session(31, MODBUS_PORT, VERDICT_MONITOR);
@@ -1952,7 +2019,9 @@ module enforcer_tb;
     set_ctrl(CTRL_DEFAULT);
 
     // Clients on the tx side: an unconnected Write Tag, and a connected one after the target's connected
-    // traffic on rx has taught the ID; both are answered on core_rx
+    // traffic on rx has taught the ID; both are answered on core_rx. BLOCK_OTHER is set, so the reads
+    // before them pass only as the read class.
+    set_ctrl(CTRL_DEFAULT | CTRL_BLOCK_OTHER);
     session = 45;
     open_session(session, CIP_PORT, VERDICT_ENFORCE, TX);
     count = server[session].segments;
@@ -1982,6 +2051,7 @@ module enforcer_tb;
                                                             frame_builder::cip_request_body(8'h4d, 4, 11))));
     wait_segments(client[session], count + 1);
     quiesce(4000);
+    set_ctrl(CTRL_DEFAULT);
     check_counters();
   endtask
 
