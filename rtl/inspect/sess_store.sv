@@ -188,6 +188,7 @@ module sess_store
   logic [1:0] second_take;
   logic       slots_empty;
   logic [1:0] bypass;
+  logic [1:0] second_bypass;
 
   assign flush       = clear_start || clear_active;
   assign rx_p1_ready = !first[0].valid && !clear_active && functional;
@@ -199,6 +200,8 @@ module sess_store
   assign slots_empty = !first[0].valid && !first[1].valid && !second[0].valid && !second[1].valid;
   assign bypass[0]   = first_in[0] && slots_empty && !second_in[0];
   assign bypass[1]   = first_in[1] && slots_empty && !second_in[0] && !first_in[0] && !second_in[1];
+  assign second_bypass[0] = second_in[0] && slots_empty;
+  assign second_bypass[1] = second_in[1] && slots_empty && !second_in[0] && !first_in[0];
 
   function automatic job_t first_job(input logic dir, input tcp_info_t info);
     job_t j;
@@ -280,13 +283,13 @@ module sess_store
         first[1]     <= first_job(1'b1, tx_p1_info);
         first_age[1] <= '0;
       end
-      if (second_in[0]) begin
+      if (second_in[0] && !(second_bypass[0] && second_take[0])) begin
         second[0]     <= second_job(1'b0, rx_p2_kind, rx_p2_session, rx_p2_seq, rx_p2_ack,
                                     rx_p2_ack_flag, rx_p2_len, rx_p2_reply_len,
                                     rx_p2_old_nxt, rx_p2_new_nxt);
         second_age[0] <= 3'(first_in[0]) + 3'(second_in[1]) + 3'(first_in[1]);
       end
-      if (second_in[1]) begin
+      if (second_in[1] && !(second_bypass[1] && second_take[1])) begin
         second[1]     <= second_job(1'b1, tx_p2_kind, tx_p2_session, tx_p2_seq, tx_p2_ack,
                                     tx_p2_ack_flag, tx_p2_len, tx_p2_reply_len,
                                     tx_p2_old_nxt, tx_p2_new_nxt);
@@ -298,24 +301,34 @@ module sess_store
 
   // ISSUE
   // Passes issue oldest first. A pass waits behind a pass of the same session issued in the
-  // last cycle, and none issues while the macros are written. A blocked request's pass 2
+  // last cycle, and none issues while the write buffer has no room for the update in S3.
+  // Reads never wait for writes otherwise. A blocked request's pass 2
   // waits for the pass 2 of the other direction's frame of the same session whose pass 1
   // came first, so that the reply is placed after that frame's bytes.
   job_t       s1;                          // macro outputs
   job_t       s2;                          // read registers, compare
   job_t       s3;                          // updates
   job_t       s4;                          // results
-  logic       write_valid;
+  logic       buffer_room;
   logic [1:0] open;                        // pass 1 issued, pass 2 not yet
   logic [8:0] open_session [2];
   logic [1:0] waits;
   logic [1:0] first_ok;
   logic [1:0] second_ok;
   job_t       first_next [2];              // slot, else the bypassing arrival
+  job_t       second_next [2];
   job_t       issue;
 
   assign first_next[0] = first[0].valid ? first[0] : (bypass[0] ? first_job(1'b0, rx_p1_info) : '0);
   assign first_next[1] = first[1].valid ? first[1] : (bypass[1] ? first_job(1'b1, tx_p1_info) : '0);
+  assign second_next[0] = second[0].valid ? second[0] :
+                          (second_bypass[0] ? second_job(1'b0, rx_p2_kind, rx_p2_session, rx_p2_seq, rx_p2_ack,
+                                                         rx_p2_ack_flag, rx_p2_len, rx_p2_reply_len,
+                                                         rx_p2_old_nxt, rx_p2_new_nxt) : '0);
+  assign second_next[1] = second[1].valid ? second[1] :
+                          (second_bypass[1] ? second_job(1'b1, tx_p2_kind, tx_p2_session, tx_p2_seq, tx_p2_ack,
+                                                         tx_p2_ack_flag, tx_p2_len, tx_p2_reply_len,
+                                                         tx_p2_old_nxt, tx_p2_new_nxt) : '0);
 
   always_comb begin
     logic [2:0] best_age;
@@ -325,9 +338,9 @@ module sess_store
       // within a direction the older slot goes first, even when it waits
       first_ok[d]  = first_next[d].valid && !(second[d].valid && second_age[d] > first_age[d])
                      && !(s1.valid && s1.session == first_next[d].session);
-      second_ok[d] = second[d].valid && !(first[d].valid && first_age[d] > second_age[d])
-                     && !(second[d].pass == PASS_BLOCK && waits[d])
-                     && !(s1.valid && s1.session == second[d].session);
+      second_ok[d] = second_next[d].valid && !(first[d].valid && first_age[d] > second_age[d])
+                     && !(second_next[d].pass == PASS_BLOCK && waits[d])
+                     && !(s1.valid && s1.session == second_next[d].session);
     end
 
     first_take  = '0;
@@ -335,7 +348,7 @@ module sess_store
     issue       = '0;
     found       = 1'b0;
     best_age    = '0;
-    if (functional && !clear_active && !write_valid) begin
+    if (functional && !clear_active && buffer_room) begin
       for (int d = 0; d < 2; d++) begin
         if (second_ok[d] && (!found || second_age[d] > best_age)) begin
           found       = 1'b1;
@@ -356,7 +369,7 @@ module sess_store
         issue = first_next[d];
       end
       if (second_take[d]) begin
-        issue = second[d];
+        issue = second_next[d];
       end
     end
   end
@@ -386,9 +399,13 @@ module sess_store
   end
 
   // MACROS
-  logic [1:0]  write_mask;
-  logic [8:0]  write_row;
-  record_t     write_data [2];
+  // Updates wait in a two-entry write buffer, entry 0 the oldest, and the oldest is written in a
+  // cycle without a read.
+  logic [1:0]  buffer_valid;
+  logic [1:0]  buffer_mask [2];
+  logic [8:0]  buffer_row [2];
+  record_t     buffer_data [2][2];         // entry, macro
+  logic        write_now;
   logic [1:0]  last_mask;
   logic [8:0]  last_row;
   record_t     last_data [2];
@@ -401,10 +418,10 @@ module sess_store
     logic [8:0]  addr;
     logic [63:0] din;
 
-    assign wen  = clear_write || (write_valid && write_mask[d] && functional);
+    assign wen  = clear_write || (write_now && buffer_mask[0][d]);
     assign men  = wen || issue.valid;
-    assign addr = clear_active ? clear_row : (issue.valid ? issue.session : write_row);
-    assign din  = clear_active ? 64'd0 : write_data[d];
+    assign addr = clear_active ? clear_row : (issue.valid ? issue.session : buffer_row[0]);
+    assign din  = clear_active ? 64'd0 : buffer_data[0][d];
 
     // Read register at the macro, with no logic in front of it. It takes the output in every cycle, and
     // only the cycle after a read uses it.
@@ -480,8 +497,8 @@ module sess_store
   end
 
   // COMPARE STAGE
-  // Writes that the macros took after this pass's read are forwarded: last cycle's write,
-  // then this cycle's. Own is the pass's direction, other the opposite one.
+  // Updates that the macros took after this pass's read are forwarded: last cycle's write,
+  // then the buffer's entries, newest last. Own is the pass's direction, other the opposite one.
   record_t     merged [2];
   record_t     own;
   record_t     other;
@@ -492,8 +509,11 @@ module sess_store
       if (last_mask[d] && last_row == s2.session) begin
         merged[d] = last_data[d];
       end
-      if (write_valid && write_mask[d] && write_row == s2.session) begin
-        merged[d] = write_data[d];
+      if (buffer_valid[0] && buffer_mask[0][d] && buffer_row[0] == s2.session) begin
+        merged[d] = buffer_data[0][d];
+      end
+      if (buffer_valid[1] && buffer_mask[1][d] && buffer_row[1] == s2.session) begin
+        merged[d] = buffer_data[1][d];
       end
     end
     own   = s2.dir ? merged[1] : merged[0];
@@ -672,27 +692,77 @@ module sess_store
   logic [15:0] r_old_nxt;
   logic [15:0] r_new_nxt;
 
+  // WRITE BUFFER
+  // A pass issues only while the buffer, after this cycle, has room for the update in S3: with a
+  // read there is no write, so the entries and S3 together must not exceed two.
+  logic [1:0]  next_valid;
+  logic [1:0]  next_mask [2];
+  logic [8:0]  next_row [2];
+  record_t     next_data [2][2];
+  logic        enqueue;
+  logic [1:0]  enqueue_mask;
+
+  assign buffer_room  = {1'b0, buffer_valid[0]} + {1'b0, buffer_valid[1]} + {1'b0, s3.valid} <= 2'd2;
+  assign write_now    = buffer_valid[0] && !issue.valid && functional && !clear_active;
+  assign enqueue      = s3.valid && (new_mask != '0);
+  assign enqueue_mask = s3.dir ? {new_mask[0], new_mask[1]} : new_mask;
+
+  always_comb begin
+    next_valid = buffer_valid;
+    next_mask  = buffer_mask;
+    next_row   = buffer_row;
+    next_data  = buffer_data;
+    if (write_now) begin
+      next_valid   = {1'b0, buffer_valid[1]};
+      next_mask[0] = buffer_mask[1];
+      next_row[0]  = buffer_row[1];
+      next_data[0] = buffer_data[1];
+    end
+    if (enqueue) begin
+      if (next_valid[0]) begin
+        next_valid[1]   = 1'b1;
+        next_mask[1]    = enqueue_mask;
+        next_row[1]     = s3.session;
+        next_data[1][0] = s3.dir ? new_other : new_own;
+        next_data[1][1] = s3.dir ? new_own : new_other;
+      end else begin
+        next_valid[0]   = 1'b1;
+        next_mask[0]    = enqueue_mask;
+        next_row[0]     = s3.session;
+        next_data[0][0] = s3.dir ? new_other : new_own;
+        next_data[0][1] = s3.dir ? new_own : new_other;
+      end
+    end
+  end
+
+  buffer_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    enqueue && !flush |-> !(buffer_valid == 2'b11 && !write_now));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_valid <= 1'b0;
-      write_mask  <= '0;
-      write_row   <= '0;
-      last_mask   <= '0;
-      last_row    <= '0;
+      buffer_valid   <= '0;
+      buffer_mask[0] <= '0;
+      buffer_mask[1] <= '0;
+      buffer_row[0]  <= '0;
+      buffer_row[1]  <= '0;
+      last_mask      <= '0;
+      last_row       <= '0;
     end else begin
-      write_valid <= s3.valid && (new_mask != '0) && !flush;
-      write_mask  <= (s3.valid && !flush) ? (s3.dir ? {new_mask[0], new_mask[1]} : new_mask) : '0;
-      write_row   <= s3.session;
-      last_mask   <= (write_valid && !flush) ? write_mask : '0;
-      last_row    <= write_row;
+      buffer_valid   <= flush ? '0 : next_valid;
+      buffer_mask[0] <= next_mask[0];
+      buffer_mask[1] <= next_mask[1];
+      buffer_row[0]  <= next_row[0];
+      buffer_row[1]  <= next_row[1];
+      last_mask      <= (write_now && !flush) ? buffer_mask[0] : '0;
+      last_row       <= buffer_row[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    write_data[0]  <= s3.dir ? new_other : new_own;
-    write_data[1]  <= s3.dir ? new_own : new_other;
-    last_data[0]   <= write_data[0];
-    last_data[1]   <= write_data[1];
+    buffer_data[0] <= next_data[0];
+    buffer_data[1] <= next_data[1];
+    last_data[0]   <= buffer_data[0][0];
+    last_data[1]   <= buffer_data[0][1];
     r_seq_delta    <= seq_delta;
     r_ack_delta    <= ack_delta;
     r_changed      <= changed;
