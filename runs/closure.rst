@@ -155,3 +155,23 @@ is half the 40 ns cycle, as for the scan ports, and shift passes with +2.89 ns
 ports instead, with an input delay and hold, failed hold by 0.10 ns on the
 synchronizers' own reset pins, and the sign-off wants an asynchronous input
 with its hold cut to carry a maximum delay. The functional modes keep 4 ns.
+
+Decision latency behind a pass 2
+--------------------------------
+
+A cycle-by-cycle sweep added to the tcp run (server data against a client
+acknowledgment of the same session) found a segment decided in 11 cycles. A
+probe on the session store showed the order of events:
+
+.. code-block:: text
+
+   57724 ns  rx pass 2 (acknowledgment) and tx pass 1 (data) arrive, session 125
+   57732 ns  rx pass 2 issues from its slot (pass 2 had no bypass)
+   57740 ns  tx pass 1 waits behind the same session in S1
+   57748 ns  tx pass 1 issues, three cycles after it arrived
+
+A pass 2 that finds the slots empty now issues in the cycle it arrives, as a
+pass 1 does, which saves one cycle. Updates also no longer block reads: they
+wait in a two-entry write buffer that is written in cycles without a read and
+forwarded to the compare stage, as the plan describes. The sweep now passes
+with 10 cycles, the largest of the twelve runs.
