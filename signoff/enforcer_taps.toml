@@ -1,5 +1,5 @@
 # Written by flow/enforcer/grid.tcl from the outline: the TopMetal2 taps of the chip on the TopMetal1 grid.
 [power]
-sources.VDD_SW = [["TopMetal1", 357.00, 1943.26], ["TopMetal1", 1071.00, 1943.26], ["TopMetal1", 1785.00, 1943.26], ["TopMetal1", 2499.00, 1943.26]]
-sources.VDD_AON = [["TopMetal1", 357.00, 11.00], ["TopMetal1", 1071.00, 11.00], ["TopMetal1", 1785.00, 11.00], ["TopMetal1", 2499.00, 11.00]]
-sources.VSS = [["TopMetal1", 714.00, 1943.26], ["TopMetal1", 2142.00, 1943.26], ["TopMetal1", 714.00, 11.00], ["TopMetal1", 2142.00, 11.00]]
+sources.VDD_SW = [["TopMetal1", 358.26, 1950.82], ["TopMetal1", 1074.78, 1950.82], ["TopMetal1", 1791.30, 1950.82], ["TopMetal1", 2507.82, 1950.82]]
+sources.VDD_AON = [["TopMetal1", 358.26, 11.00], ["TopMetal1", 1074.78, 11.00], ["TopMetal1", 1791.30, 11.00], ["TopMetal1", 2507.82, 11.00]]
+sources.VSS = [["TopMetal1", 716.52, 1950.82], ["TopMetal1", 2149.56, 1950.82], ["TopMetal1", 716.52, 11.00], ["TopMetal1", 2149.56, 11.00]]
