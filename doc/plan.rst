@@ -187,11 +187,11 @@ the specification's 19,000 and 12,000. ``NUM_WAYS`` (6 to 10, 8 planned) adds
 or removes about 400 cells per way.
 
 Synthesis gives about twice the estimate, so the planned size is corrected to
-the synthesized one. The partition has 40,700 logic cells (43,000 with buffers
-and ties) and 9,600 registers, and the top level 25,300 logic cells (27,000)
-and 5,600 registers, about 66,000 logic cells in all (synthesis of the RTL of
-the layout run recorded in runs/, figures rounded). Most of the difference is
-in the registers, 15,200 against the 9,600 estimated below, and in the muxes
+the synthesized one. The partition has 42,400 logic cells (45,000 with buffers
+and ties) and 9,900 registers, and the top level 25,800 logic cells (27,200)
+and 5,600 registers, about 68,000 logic cells in all (the sign-off runs of the
+layout of commit 322d7f6, figures rounded). Most of the difference is in the
+registers, 15,500 against the 9,600 estimated below, and in the muxes
 and comparators around them, which a register-heavy design brings at about
 three cells a flop. No value of ``NUM_WAYS`` within 6 to 10 comes near 31,000
 (six ways save about 1,000 cells), so the table keeps the eight ways of the
