@@ -83,8 +83,8 @@ stage = "layout"
 reason = "the chains are stitched by location after the first placement"
 
 # DECKS
-# The kit's extra rules run on one core for over an hour at this die size. They run on the partition, and the
-# top takes the main rules, as the release bar does for a design over 10,000 cells.
+# The kit's extra rules run on one core for over an hour at this die size. The runs take the main rules, as
+# the release bar does for a design over 10,000 cells.
 [decks]
 extra_rules = false
 

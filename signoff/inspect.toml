@@ -52,8 +52,8 @@ stage = "layout"
 reason = "the chains are stitched by location after the first placement"
 
 # DECKS
-# The kit's extra rules take over an hour on one core at this size. They passed on this layout's GDS (record
-# in runs/closure.rst); later runs take the main rules, as the release bar does for over 10,000 cells.
+# The kit's extra rules take over an hour on one core at this size. They passed on the layout of commit
+# 044de9e (runs/closure.rst); runs take the main rules, as the release bar does for over 10,000 cells.
 [decks]
 extra_rules = false
 

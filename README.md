@@ -8,60 +8,87 @@ forbidden writes with an exception reply. The inspection logic (`inspect`) is a
 hardened partition on the switched rail VDD_SW, and the always-on top level
 (`enforcer`) forwards frames unchanged while that rail is off.
 
-![top level, placed](doc/images/enforcer.png)
+![top level, routed](doc/images/enforcer.png)
 
-The design is **not signed off**. Both levels are routed to GDS; the partition's
-whole sign-off run passes timing, DRC, LVS, routing, grid and antenna but fails
-the bench and the checks that need it. What is open is in `signoff/pending` and
-below.
+The design is **not signed off**. Both levels are routed to GDS and their whole
+sign-off runs pass timing in every mode and corner, DRC, LVS, routing, grid,
+antenna, IR drop, power, the bench, coverage and the RTL and equivalence
+checks. What fails is the mutant bar of both levels (24 and 25 of 30 caught,
+26 needed) and, at the top, the items listed under Open. Every open item is in
+`signoff/pending`.
+
+RTL freeze: the RTL is frozen at commit 322d7f6. A later RTL change needs a
+reason from a sign-off report, a review finding or a failing test, and is
+recorded in `runs/`.
 
 ## Targets and results
 
-Figures come from commit 3c34b90 and the runs named (see `runs/`).
+Figures come from the layout of commit 322d7f6 and the runs named: the
+partition's whole sign-off run with `--record` (`runs/signoff.csv`), the top's
+whole run, and the own checks on the same layout (records in `runs/`).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| clk / axil_clk | 8.0 / 16.0 ns | setup slack +0.32 ns (inspect), +0.60 ns (enforcer), slow corner, mode on | signoff run inspect (whole), enforcer --only slack,electrical |
-| hold | 50 ps uncertainty | +0.136 ns (inspect), +0.138 ns (enforcer), fast corner | same runs |
-| flat timing, 4 modes, slow and fast | no negative slack | pass, worst setup +0.108 ns (shift), hold +0.128 ns | `make flat-timing` |
-| insertion delay / skew | 3.0 / 0.6 ns | clk 1.885 / 0.390 ns, axil_clk 1.662 / 0.032 ns, slow | `make clock-tree` |
-| DRC, LVS (inspect) | no marker | pass | signoff run inspect |
-| router markers | 0 | 0 (inspect) | signoff run inspect |
-| flat utilization | 52% start | 56.3% | `make flat-utilization` |
-| cells | inspect 38,000, top 24,000 (1.5x allowed) | 38,556 and about 26,300 logic cells | synthesis |
-| rx frames per kcycle | at least 47.6 | 53.92 (run fails its other checks) | bench +test=workload |
-| table inserts / matches per kcycle | at least 62.5 | 56.25 / 54.69, missed | bench +test=table_rate |
-| decision latency | at most 10 cycles | 10 to 12, missed | bench |
-| IR drop | 1.0% top, 0.6% partition | not measured | needs the workload |
-| scan shift, every chain | pass | pass | `make scan-shift` |
-| four-state netlist with the domain unknown while off | no always-on output unknown | pass | `make xsim` |
+| clk / axil_clk | 8.0 / 16.0 ns | setup slack +0.447 ns (inspect), +0.43 ns (enforcer), slow corner, every mode | sign-off runs, both levels |
+| hold | 50 ps uncertainty | +0.124 ns (inspect), +0.13 ns (enforcer), fast corner | sign-off runs |
+| flat timing, 4 modes, slow and fast | no negative slack | pass, worst setup +0.411 ns, worst hold +0.040 ns (shift, fast) | `make flat-timing` |
+| insertion delay / skew | 3.0 / 0.6 ns | clk 2.274 / 0.492 ns, axil_clk 1.790 / 0.032 ns, slow corner | `make clock-tree` |
+| DRC, LVS | no marker | pass at both levels with the kit's main rules; its extra rules passed on the partition's layout of commit 044de9e and were not run on this one | sign-off runs |
+| router markers | 0 | 0 at both levels | sign-off runs |
+| IR drop | 0.6% partition, 1.0% top | 0.32% (3.8 mV) partition, 0.54% top (run on 044de9e) | sign-off runs |
+| power, peak workload | reported | 77.1 mW partition, 125.6 mW whole block (run on 044de9e) | sign-off runs |
+| flat utilization | 52% start | 56.7% | `make flat-utilization` |
+| cells | inspect 38,000, top 24,000 (1.5 times allowed) | 42,363 and 25,766 logic cells | sign-off size |
+| rx frames per kcycle | at least 47.6 | 58.82 | bench test=workload |
+| table inserts / matches per kcycle | at least 62.5 | 62.50 / 62.50 | bench test=table_rate |
+| decision latency | at most 10 cycles | 6 in the workload, 10 at most (tcp run) | bench, every run |
+| coverage, lines / branches | 90% | 96.0% / 95.4% | sign-off coverage |
+| mutants, all / control | 85% / 70% | partition 80% / 85%, top 83% / 75%, missed on "all" | sign-off mutants |
+| scan shift, every chain | pass | pass, 4 partition and 4 top chains | `make scan-shift` |
+| four-state netlist, domain unknown while off | no always-on output unknown | pass | `make xsim` |
 
 ## Use
 
-    make            # synthesis to GDS of both levels, views and own checks
+    make            # synthesis to GDS of both levels, views, pictures, own checks
+    make signoff    # the above, then one whole sign-off run a level
     make model      # the protocol model check (outside CI; needs rumur)
-    make signoff    # every level, then the sign-off command and own checks
+    make images     # the README's pictures from the routed layouts
     bash .ci/run    # the CI test command
 
 The `signoff` command is the project's sign-off tool and must be installed.
 Synthesis, layout, simulation and equivalence run through `tools/`; its
-README gives the tools and versions.
+README gives the tools, versions and which tool runs each step. The build
+folder is `build/`; a link to a folder outside the checkout serves as well.
+
+CI (`.ci/run`) synthesizes both levels, places the partition and the top (the
+top against views of the placed partition), runs the floorplan check and its
+bad case, the early sign-off of both levels, equivalence of both placed
+netlists, and the bench with coverage and mutants on both levels. The mutant
+bars are listed misses in `.ci/known_misses`.
 
 ## Open
 
-- The top-level bench fails all twelve runs. The causes found are inside the
-  partition: the session store's pass rules and fresh records, the decision
-  latency (the session pass takes 7 cycles against a budget of about 5), a
-  policy stall that throttles the input twice per frame (table rate), a sweep
-  step every 17 cycles, the BIST read latency (engine 2, stores 3), and reply
-  fields sampled apart from their checksum. The always-on faults found were
-  fixed.
-- Coverage, mutants, gate simulation, power and IR drop wait for the bench.
-- The top's whole sign-off run has not been made.
-- NUM_WAYS stays at 8. With about 65,000 cells in all against the planned
-  31,000, the sizing rule points at 6 ways; the change is not made, and the
-  planned size in the specification is not corrected yet.
-- RTL is not frozen.
+- Mutants: the partition's draw catches 24 of 30 and the top's 25 of 30, with
+  26 needed. Some survivors look equivalent (a register loaded before every
+  use, a selection copy that only one way reads); others need a test that the
+  bench lacks, among them a failing memory for each BIST result bit, which the
+  bench cannot cause from the ports.
+- Top-level `rtl` check: its random runs differ behind the hold buffers'
+  descriptor arrays, which the check reads as memories. The equivalence run
+  proves the placed netlist equal to the RTL from reset. Not resolved.
+- Top-level `levels` fails while the partition's run is not a pass.
+- The partition's unit bench `tb/unit/enforcer_unit_tb.sv` fails (372 errors,
+  a reply and frame-order cascade from cycle 995), and `tb/unit/inspect_tb.sv`
+  reports two acknowledgment-only decisions at 8 cycles against its own limit
+  of 7. Neither is in CI; the top-level bench covers both levels.
+- The session store's gap output and its close-only pass 2 are not used by the
+  policy, which derives deferral itself.
+- The kit's extra DRC rules take over an hour a level. They passed on the
+  partition's layout of commit 044de9e and were not run on the current layouts
+  or at the top; the sign-off runs take the main rules, as the release bar does
+  above 10,000 cells.
+- A reply lost beyond the block is not sent again (a limitation in the
+  specification).
 
 ## Documents
 
