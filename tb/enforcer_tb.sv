@@ -1121,6 +1121,7 @@ module enforcer_tb;
     bit [1:0] response;
     flow_t flow;
     int strays;
+    int matched;
 
     // rst_n alone in the middle of a quiet frame: its rest is discarded, and the next frame is paired with
     // its own tag, a DROP, so that a frame paired with a stale tag or the cut frame's rest would show
@@ -1269,6 +1270,39 @@ module enforcer_tb;
     flow = frame_builder::make_flow(302, MODBUS_PORT);
     send(RX, frame_builder::build_tcp(flow, 1, 32'h1111_0100, 32'h2222_0000, frame_builder::modbus_write_single(16'h0baf, 16'h0001, 16'h0002)),
          9'd302, VERDICT_ENFORCE, 2'd3);
+    check_counters();
+
+    // rst_n with only the last word of a frame left: that word alone is discarded, and the next frame, its
+    // tag in hand and the buffers empty, is taken from the next cycle on
+    flow = frame_builder::make_flow(305, MODBUS_PORT);
+    send(RX, frame_builder::build_tcp(flow, 1, 32'h1111_0100, 32'h2222_0000, frame_builder::modbus_read_holding(16'h0c11, 16'h1, 16'd1)),
+         9'd305, VERDICT_FORWARD, 2'd1);
+    do begin
+      @(posedge clk);
+      #2;
+    end while (!(u_rx_monitor.in_frame && u_mac_rx_source.pending_words() == 1));
+    service();
+    strays = u_rx_monitor.stray_words;
+    rst_n = 1'b0;
+    model.drop_all_expectations();
+    model.clear_state();
+    model.clear_counters(RX);
+    model.clear_counters(TX);
+    repeat (3) @(posedge clk);
+    #2;
+    rst_n = 1'b1;
+    clearing = 1;
+    clearing_seen_low = 1;
+    matched = model.matched_frames[RX];
+    send(RX, frame_builder::build_tcp(flow, 1, 32'h1111_010c, 32'h2222_0000, frame_builder::modbus_read_holding(16'h0c12, 16'h1, 16'd1)),
+         9'd305, VERDICT_FORWARD, 2'd2);
+    quiesce(20000);
+    if (u_rx_monitor.stray_words != strays + 1)
+      fail($sformatf("%0d words taken without a frame start after rst_n, expected 1", u_rx_monitor.stray_words - strays));
+    else if (u_rx_monitor.last_first_cycle != u_rx_monitor.last_stray_cycle + 1)
+      fail($sformatf("the first word after the discarded word was taken %0d cycles after it, with its tag in hand",
+                     u_rx_monitor.last_first_cycle - u_rx_monitor.last_stray_cycle));
+    expect_value("frames on core_rx after the cut frame's last word", model.matched_frames[RX] - matched, 1);
     check_counters();
   endtask
 

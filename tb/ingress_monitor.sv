@@ -30,6 +30,7 @@ module ingress_monitor (
   int frames_taken = 0;
   int stray_words = 0;
   longint last_first_cycle = 0;
+  longint last_stray_cycle = 0;
 
   always @(negedge rst_n) begin
     epoch++;
@@ -75,6 +76,7 @@ module ingress_monitor (
           end
         end else begin
           stray_words++;
+          last_stray_cycle = cycle;
         end
       end
     end
