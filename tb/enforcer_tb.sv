@@ -2052,7 +2052,65 @@ module enforcer_tb;
     wait_segments(client[session], count + 1);
     quiesce(4000);
     set_ctrl(CTRL_DEFAULT);
+    cip_class_sweep(47);
+    reply_slots_full(48);
     check_counters();
+  endtask
+
+  // The read class of the CIP service table passes under BLOCK_OTHER and is answered by the target; each
+  // read service's neighbour with bit 3 flipped is of the write or other class and is blocked with a reply
+  task automatic cip_class_sweep(int session);
+    bit [7:0] reads[7] = '{8'h01, 8'h03, 8'h0e, 8'h4c, 8'h52, 8'h54, 8'h5b};
+    bytes_t reply_data;
+    int count;
+    reply_data = '{8'hc3, 8'h00, 8'h2a, 8'h00};
+    set_ctrl(CTRL_DEFAULT | CTRL_BLOCK_OTHER);
+    open_session(session, CIP_PORT, VERDICT_ENFORCE);
+    foreach (reads[index]) begin
+      count = server[session].segments;
+      client_send(session, client[session].send(frame_builder::cip_unconnected(32'h0007_0008, 64'h0100 + 64'(index),
+                                                                frame_builder::cip_request_body(reads[index], 2, 20 + index))));
+      wait_segments(server[session], count + 1);
+      count = client[session].segments;
+      server_send(session, server[session].send(frame_builder::cip_unconnected(32'h0007_0008, 64'h0100 + 64'(index),
+                                                                frame_builder::cip_reply_body(reads[index], 8'h00, reply_data))));
+      wait_segments(client[session], count + 1);
+      count = client[session].segments;
+      client_send(session, client[session].send(frame_builder::cip_unconnected(32'h0007_0008, 64'h0200 + 64'(index),
+                                                                frame_builder::cip_request_body(reads[index] ^ 8'h08, 2, 40 + index))));
+      wait_segments(client[session], count + 1);
+    end
+    quiesce(4000);
+    set_ctrl(CTRL_DEFAULT);
+  endtask
+
+  // Three blocked requests from clients on the tx side while core_rx holds tready low: the first two take
+  // both reply slots, the third finds none and is dropped without a reply, counted as DEFERRED
+  task automatic reply_slots_full(int first);
+    bit [31:0] deferred_start;
+    bit [31:0] deferred_end;
+    int count[3];
+    for (int index = 0; index < 3; index++) begin
+      open_session(first + index, MODBUS_PORT, VERDICT_ENFORCE, TX);
+      exchange_read(first + index, 16'h0300 + 16'(index));
+    end
+    quiesce(4000);
+    reg_read(REG_COUNTERS_TX + 12'(4 * DEFERRED), deferred_start);
+    u_core_rx_sink.ready_percent = 0;
+    for (int index = 0; index < 3; index++) begin
+      count[index] = client[first + index].segments;
+      client_send(first + index, client[first + index].send(frame_builder::modbus_write_single(16'h0310 + 16'(index),
+                                                                                              16'h0020, 16'h0005)));
+    end
+    wait_inputs_idle(4000);
+    repeat (200) @(posedge clk);
+    reg_read(REG_COUNTERS_TX + 12'(4 * DEFERRED), deferred_end);
+    u_core_rx_sink.ready_percent = 100;
+    wait_segments(client[first], count[0] + 1);
+    wait_segments(client[first + 1], count[1] + 1);
+    quiesce(4000);
+    expect_value("tx DEFERRED rise with both reply slots held", deferred_end - deferred_start, 1);
+    expect_value("replies to the third blocked request", client[first + 2].segments - count[2], 0);
   endtask
 
   // RANDOM MIX OF SESSIONS WITH OUT-OF-ORDER RESPONSES
