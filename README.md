@@ -12,10 +12,11 @@ hardened partition on the switched rail VDD_SW, and the always-on top level
 
 The design is **not signed off**. Both levels are routed to GDS and their whole
 sign-off runs pass timing in every mode and corner, DRC, LVS, routing, grid,
-antenna, IR drop, power, the bench, coverage and the RTL and equivalence
-checks. What fails is the mutant bar of both levels (24 and 25 of 30 caught,
-26 needed) and, at the top, the items listed under Open. Every open item is in
-`signoff/pending`.
+antenna, IR drop, power, the bench, coverage, gate simulation and the
+equivalence checks. The top's `rtl` check is open, and its `levels` check waits
+for a passing whole run of the partition. The mutant bars of both levels pass
+with the current bench in runs of their own. Every open item is in
+`signoff/pending` and below.
 
 RTL freeze: the RTL is frozen at commit 322d7f6. A later RTL change needs a
 reason from a sign-off report, a review finding or a failing test, and is
@@ -24,26 +25,26 @@ recorded in `runs/`.
 ## Targets and results
 
 Figures come from the layout of commit 322d7f6 and the runs named: the
-partition's whole sign-off run with `--record` (`runs/signoff.csv`), the top's
-whole run, and the own checks on the same layout (records in `runs/`).
+whole sign-off run of each level with `--record` (`runs/signoff.csv`, written
+by the sign-off command), and the own checks on the same layout (records in `runs/`).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| clk / axil_clk | 8.0 / 16.0 ns | setup slack +0.447 ns (inspect), +0.43 ns (enforcer), slow corner, every mode | sign-off runs, both levels |
-| hold | 50 ps uncertainty | +0.124 ns (inspect), +0.13 ns (enforcer), fast corner | sign-off runs |
+| clk / axil_clk | 8.0 / 16.0 ns | setup slack +0.447 ns (inspect), +0.417 ns (enforcer), slow corner, every mode | sign-off runs, both levels |
+| hold | 50 ps uncertainty | +0.124 ns (inspect), +0.136 ns (enforcer), fast corner | sign-off runs |
 | flat timing, 4 modes, slow and fast | no negative slack | pass, worst setup +0.411 ns, worst hold +0.040 ns (shift, fast) | `make flat-timing` |
 | insertion delay / skew | 3.0 / 0.6 ns | clk 2.274 / 0.492 ns, axil_clk 1.790 / 0.032 ns, slow corner | `make clock-tree` |
 | DRC, LVS | no marker | pass at both levels with the kit's main rules; its extra rules passed on the partition's layout of commit 044de9e and were not run on this one | sign-off runs |
 | router markers | 0 | 0 at both levels | sign-off runs |
-| IR drop | 0.6% partition, 1.0% top | 0.32% (3.8 mV) partition, 0.54% top (run on 044de9e) | sign-off runs |
-| power, peak workload | reported | 77.1 mW partition, 125.6 mW whole block (run on 044de9e) | sign-off runs |
+| IR drop | 0.6% partition, 1.0% top | 0.32% (3.8 mV) partition, 0.54% (6.5 mV) top | sign-off runs |
+| power, peak workload | reported | 77.1 mW partition, 127.5 mW whole block | sign-off runs |
 | flat utilization | 52% start | 56.7% | `make flat-utilization` |
 | cells | inspect 38,000, top 24,000 (1.5 times allowed) | 42,363 and 25,766 logic cells | sign-off size |
 | rx frames per kcycle | at least 47.6 | 58.82 | bench test=workload |
 | table inserts / matches per kcycle | at least 62.5 | 62.50 / 62.50 | bench test=table_rate |
 | decision latency | at most 10 cycles | 6 in the workload, 10 at most (tcp run) | bench, every run |
 | coverage, lines / branches | 90% | 96.0% / 95.4% | sign-off coverage |
-| mutants, all / control | 85% / 70% | partition 80% / 85%, top 83% / 75%, missed on "all" | sign-off mutants |
+| mutants, all / control | 85% / 70% | partition 86.7% / 85%, top 90% / 75% | sign-off `--only design,bench,coverage,mutants` on commit 9898a76 |
 | scan shift, every chain | pass | pass, 4 partition and 4 top chains | `make scan-shift` |
 | four-state netlist, domain unknown while off | no always-on output unknown | pass | `make xsim` |
 
@@ -63,20 +64,17 @@ folder is `build/`; a link to a folder outside the checkout serves as well.
 CI (`.ci/run`) synthesizes both levels, places the partition and the top (the
 top against views of the placed partition), runs the floorplan check and its
 bad case, the early sign-off of both levels, equivalence of both placed
-netlists, and the bench with coverage and mutants on both levels. The mutant
-bars are listed misses in `.ci/known_misses`.
+netlists, and the bench with coverage and mutants on both levels.
+`.ci/known_misses` lists no miss.
 
 ## Open
 
-- Mutants: the partition's draw catches 24 of 30 and the top's 25 of 30, with
-  26 needed. Some survivors look equivalent (a register loaded before every
-  use, a selection copy that only one way reads); others need a test that the
-  bench lacks, among them a failing memory for each BIST result bit, which the
-  bench cannot cause from the ports.
 - Top-level `rtl` check: its random runs differ behind the hold buffers'
   descriptor arrays, which the check reads as memories. The equivalence run
   proves the placed netlist equal to the RTL from reset. Not resolved.
-- Top-level `levels` fails while the partition's run is not a pass.
+- Top-level `levels`: the partition's last whole run failed only on rows of the
+  open list that no longer applied, and its mutants passed afterwards in a run
+  of their own. Its whole run has not been made again.
 - The partition's unit bench `tb/unit/enforcer_unit_tb.sv` fails (372 errors,
   a reply and frame-order cascade from cycle 995), and `tb/unit/inspect_tb.sv`
   reports two acknowledgment-only decisions at 8 cycles against its own limit
