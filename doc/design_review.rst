@@ -6,8 +6,8 @@ R1 to R11 come from the design review of the first plan, S1 to S6 from a
 second review of the same plan, and M1 to M7 from our model check
 (doc/model.rst). Every fix is in doc/plan.rst or doc/interface.rst, and no
 requirement was eased. A status of "passes" means that the named run of the
-top-level testbench passes on the RTL of the record in runs/bench.rst, with the
-case written into it as a directed test or an assertion.
+top-level testbench passes on the RTL frozen at commit 322d7f6 (runs/closure.rst),
+with the case written into it as a directed test or an assertion.
 
 Budgets recomputed and found sound: macro areas from the LEF files, the
 utilization of both regions, the table block and the channel between the

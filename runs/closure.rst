@@ -175,3 +175,66 @@ pass 1 does, which saves one cycle. Updates also no longer block reads: they
 wait in a two-entry write buffer that is written in cycles without a read and
 forwarded to the compare stage, as the plan describes. The sweep now passes
 with 10 cycles, the largest of the twelve runs.
+
+Mutants
+-------
+
+The first draws caught 22 of 30 (partition) and 23 of 30 (top), against 26.
+Tests were added for the survivors that a legal stimulus can reach, each seen
+to fail on its mutant:
+
+- a power-on reset in the bench that reaches every asynchronous reset from any
+  start state (the gate-level runs from random states had all failed at cycle
+  0, and now pass);
+- tx CIP clients under ``BLOCK_OTHER``, every read-class CIP service and its
+  neighbour with bit 3 flipped;
+- a tx blocked request that finds both reply slots held, dropped and counted as
+  ``DEFERRED``;
+- all eight ways of one row answered, with responses sent again;
+- ``rst_n`` asserted with only a frame's last word left, where the next frame
+  must be taken in the following cycle.
+
+With the merged bench (commit 9898a76), runs of ``--only
+design,bench,coverage,mutants``:
+
+.. code-block:: text
+
+   inspect   mutants 86.7% all (26 of 30), 85% control; lines 96.0%, branches 95.4%
+   enforcer  mutants 90.0% all (27 of 30), 75% control; lines 96.2%, branches 95.7%
+
+Survivors left: ``mbist_fail[7]`` stuck at 0 (needs a failing memory, which
+the bench cannot cause from the ports), a register loaded before every use,
+a selection copy that only one way reads, ``op_pending`` of the tx policy (needs
+the table's queue to back up), a one-cycle delay of a frame's close, and a
+second-slot bit of the session store.
+
+Whole runs on the frozen RTL
+----------------------------
+
+Layout of commit 322d7f6, both levels with ``--record``:
+
+.. code-block:: text
+
+   inspect   26 passed; failed: gatesim, record (rows of the open list that no
+             longer applied); open: mutants (24 of 30 with the bench of the time)
+             setup +0.447 ns, hold +0.124 ns, 77.1 mW, drop 0.32%
+   enforcer  26 passed; failed: gatesim (a row that no longer applied);
+             open: mutants, rtl, levels
+             setup +0.417 ns, hold +0.136 ns, 127.5 mW, drop 0.54%
+
+The top's ``rtl`` check fails its random runs behind the hold buffers'
+descriptor arrays (``u_rx_egress.queue_aged`` from cycle 13), which its reader
+takes as memories. Equivalence of the placed netlist with the RTL, from reset,
+passes (``make lec``). It stays open.
+
+The own checks on the same layout pass: flat timing in every mode at both
+corners (worst setup +0.411 ns, worst hold +0.040 ns in shift at the fast
+corner), clock tree (clk 2.274 ns insertion and 0.492 ns skew at the slow
+corner), flat utilization 56.7%, scan shift through all eight chains and the
+four-state netlist run. Each also failed on its bad input.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 322d7f6. A later RTL change needs a reason from a
+sign-off report, a review finding or a failing test, and a record here.

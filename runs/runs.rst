@@ -130,6 +130,15 @@ area over the level's core. The records of the runs that decided something are
      - 4549
      - 0
      - 2.100, 56%
+   * - 20
+     - inspect
+     - write buffer and pass-2 bypass in the session store (322d7f6), frozen RTL
+     - +0.12, sign-off +0.447
+     - 0.00
+     - 0.12, sign-off 0.124
+     - 5241
+     - 0
+     - 2.140, 57%
    * - 7
      - enforcer
      - first top level, partition pins on Metal2 and Metal4
@@ -184,6 +193,15 @@ area over the level's core. The records of the runs that decided something are
      - 0
      - 0
      - 4.676, 87%
+   * - 20
+     - enforcer
+     - frozen RTL (322d7f6)
+     - +0.13, sign-off +0.417
+     - 0.00
+     - 0.12, sign-off 0.136
+     - 4
+     - 0
+     - 4.704, 87%
 
 The enforcer's area counts the partition as a macro, so its utilization is that
 of the whole die. The always-on band alone was 53.1% at placement.
