@@ -111,8 +111,11 @@ In a clean build the floorplan check lost chain 3 after 744 flops and counted
 functional fan-out tree deeper than the eight levels that the check followed
 (``u_sess.read_capture``). The check now follows 64 levels, and the scan shift
 simulation confirms every chain end to end. CI now places the top against
-views written from the placed partition (``PARTITION_STAGE=placed``), which
-took a clean CI run to 9 minutes.
+views written from the placed partition (``PARTITION_STAGE=placed``). In a
+clean clone with an empty HOME, the steps before the bench (floorplan check and
+its bad case, early sign-off, equivalence of both levels) passed in about 11
+minutes. The bench steps with coverage and mutants took about 11 and 19 minutes
+a level in runs of their own (``-j 4``, with other runs beside them).
 
 Partition sign-off
 ------------------
