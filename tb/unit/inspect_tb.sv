@@ -774,12 +774,13 @@ module inspect_tb;
     exc_code = 8'h01;
     window   = 16'h2000;
 
-    // sustained mixed traffic on both directions with a slow table
+    // sustained mixed traffic on both directions with a slow table; every stream stays contiguous,
+    // since a segment that starts after nxt is dropped (requests 12 bytes, responses 11)
     for (int i = 0; i < 60; i++) begin
       int s;
       s = 100 + (i % 50);
-      offer(0, mb_request(s, 10000 + 12 * (i / 50), 20000 + 13 * (i / 50), 16'h1000 + i, 3), s, VERDICT_ENFORCE, 61, ACTION_F);
-      offer(1, mb_response(s, 20000 + 13 * (i / 50), 10000 + 12 * (i / 50 + 1), 16'h1000 + i, 3), s, VERDICT_ENFORCE, 61, ACTION_F);
+      offer(0, mb_request(s, 10000 + 12 * (i / 50), 20000 + 11 * (i / 50), 16'h1000 + i, 3), s, VERDICT_ENFORCE, 61, ACTION_F);
+      offer(1, mb_response(s, 20000 + 11 * (i / 50), 10000 + 12 * (i / 50 + 1), 16'h1000 + i, 3), s, VERDICT_ENFORCE, 61, ACTION_F);
       offer(1, tcp_frame(CLIENT_MAC, SERVER_MAC, 0, 0, SERVER_IP, CLIENT_IP + s, 502, 40000 + s, 20000, 10000, ACK,
                          no_payload, 16'h4000, 0), s, VERDICT_ENFORCE, 53, ACTION_F);
     end
