@@ -75,10 +75,12 @@ netlists, and the bench with coverage and mutants on both levels.
 - Top-level `levels`: the partition's last whole run failed only on rows of the
   open list that no longer applied, and its mutants passed afterwards in a run
   of their own. Its whole run has not been made again.
-- The partition's unit bench `tb/unit/enforcer_unit_tb.sv` fails (372 errors,
-  a reply and frame-order cascade from cycle 995), and `tb/unit/inspect_tb.sv`
-  reports two acknowledgment-only decisions at 8 cycles against its own limit
-  of 7. Neither is in CI; the top-level bench covers both levels.
+- Unit benches, not in CI (the top-level bench covers both levels):
+  `tb/unit/enforcer_unit_tb.sv` fails (a reply and frame-order cascade from
+  cycle 995, last run before the RTL freeze), and `tb/unit/inspect_tb.sv`
+  (`inspect_tb.f`) fails on one tx reply to a connected CIP request whose
+  connection ID and checksum bytes differ from its expectation, not yet
+  traced to the bench or the RTL. The other unit benches pass.
 - The session store's gap output and its close-only pass 2 are not used by the
   policy, which derives deferral itself.
 - The kit's extra DRC rules take over an hour a level. They passed on the
