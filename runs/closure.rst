@@ -112,10 +112,10 @@ functional fan-out tree deeper than the eight levels that the check followed
 (``u_sess.read_capture``). The check now follows 64 levels, and the scan shift
 simulation confirms every chain end to end. CI now places the top against
 views written from the placed partition (``PARTITION_STAGE=placed``). In a
-clean clone with an empty HOME, the steps before the bench (floorplan check and
-its bad case, early sign-off, equivalence of both levels) passed in about 11
-minutes. The bench steps with coverage and mutants took about 11 and 19 minutes
-a level in runs of their own (``-j 4``, with other runs beside them).
+clean clone of commit a28a602 with an empty HOME and a bare environment, the
+whole CI run passed all six steps (floorplan check and its bad case, early
+sign-off, equivalence of both levels, and the bench with coverage and mutants
+on each level) in 25 minutes.
 
 Partition sign-off
 ------------------

@@ -64,8 +64,8 @@ folder is `build/`; a link to a folder outside the checkout serves as well.
 CI (`.ci/run`) synthesizes both levels, places the partition and the top (the
 top against views of the placed partition), runs the floorplan check and its
 bad case, the early sign-off of both levels, equivalence of both placed
-netlists, and the bench with coverage and mutants on both levels.
-`.ci/known_misses` lists no miss.
+netlists, and the bench with coverage and mutants on both levels, in about 25
+minutes (a clean clone of commit a28a602). `.ci/known_misses` lists no miss.
 
 ## Open
 
