@@ -80,3 +80,12 @@ min = 62.5                         # one match every 16 cycles
 [[goal]]
 figure = "bench_decision_latency_max"
 max = 10.0                         # cycles from the last header word at the pins
+
+# OUTLINE
+# A 1.5:1 die at 52% starting utilization. The frozen RTL synthesizes to about 2.80 mm2 of cells, with their
+# scan flops, and macros, so the core is about 5.39 mm2 and the die, with its supply and pin margins, about
+# 5.60 mm2. The bounds are 51% and 53.5% of the same content.
+[[goal]]
+figure = "die_area_um2"
+min = 5450000
+max = 5710000
