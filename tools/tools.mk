@@ -11,8 +11,12 @@ synthesize = TMPDIR=/tmp $(GATESYN) tools/synth.tcl $(1) build/$(1)/synth.v cons
   || { tail -20 build/$(1)/synth.log; exit 1; }
 
 # LAYOUT
+# The layout tool's own commands, which the stages source at their hooks.
+TOOL_HOOKS := tools/hooks/constraints.tcl tools/hooks/port_buffers.tcl tools/hooks/routed_repair.tcl
+LAYOUT_HOOKS := POST_SDC_TCL=tools/hooks/constraints.tcl PRE_BUFFER_PORTS_TCL=tools/hooks/port_buffers.tcl \
+  POST_DETAIL_ROUTE_TCL=tools/hooks/routed_repair.tcl
 # $(call layout,LEVEL,SCRIPT,LOG): one stage of the flow in a fresh session.
-layout = LEVEL=$(1) $(LAYPNR) -exit $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+layout = LEVEL=$(1) $(LAYOUT_HOOKS) $(LAYPNR) -exit $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 
 # PICTURE
 picture = LEVEL=$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > build/$(1)/picture.log 2>&1 \

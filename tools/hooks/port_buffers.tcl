@@ -1,0 +1,2 @@
+# Later repairs keep the port buffers.
+set_opt_config -keep_port_buffers 1
