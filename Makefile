@@ -20,7 +20,7 @@ enforcer_blackbox := inspect
 
 # FLOW INPUTS
 # Each stage depends on the settings of its own step alone.
-BASE := flow/load.tcl flow/settings/common.tcl
+BASE := flow/load.tcl flow/settings/common.tcl $(TOOL_HOOKS)
 inspect_sdc := $(sort $(wildcard constraints/inspect/*.sdc))
 enforcer_sdc := $(sort $(wildcard constraints/enforcer/*.sdc))
 CORNERS := slow typical fast

@@ -5,8 +5,8 @@ set_routing_layers -signal Metal2-$top_routing_layer
 estimate_parasitics -placement
 
 # PORT BUFFERS
-# Every port that switches gets a buffer of its own, and later repairs keep it.
-set_opt_config -keep_port_buffers 1
+# Every port that switches gets a buffer of its own.
+source_hook PRE_BUFFER_PORTS_TCL
 buffer_ports
 
 # The scan outputs are constant here behind their test_mode gates, so they are buffered by hand.

@@ -9,11 +9,7 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 detailed_route -output_drc $build/route_drc.rpt -top_routing_layer $top_routing_layer -or_seed $route_seed -verbose 1
 
 # REPAIR ON EXTRACTED WIRES
-# Long nets that the global routes underrated break the capacitance and slew limits once extracted. Each
-# round repairs them and timing, routes the change and extracts again.
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-  -design_args [list -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin] \
-  -route_args [list -top_routing_layer $top_routing_layer -output_drc $build/route_drc.rpt]
+source_hook POST_DETAIL_ROUTE_TCL
 check_antennas
 
 # FILL

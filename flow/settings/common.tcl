@@ -10,6 +10,14 @@ if {[info exists ::env(PARTITION_VIEWS)]} {
 set thread_count 8
 set_thread_count $thread_count
 
+# HOOKS
+# The layout tool's own commands come in through hooks that the make include names.
+proc source_hook {name} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    uplevel #0 [list source $::env($name)]
+  }
+}
+
 # KIT
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
