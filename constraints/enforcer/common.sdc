@@ -32,9 +32,14 @@ set_case_analysis $scan_en_value [get_ports scan_en]
 # SWITCHED DOMAIN OFF
 # The switched clock is stopped at its always-on clock gate. The clamps are closed as well, but with that
 # clock stopped no path launches behind them, so their enable takes no case analysis of its own.
+# The gate is found by its instance, so that any other clock gate stays timed, and a netlist without it stops
+# the constraints.
 if {$sdc_mode eq "off"} {
-  set gate_cells [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
-  set_case_analysis 0 [get_pins -of_objects $gate_cells -filter "direction == input && name == GATE"]
+  set switched_gate [get_cells -quiet u_pwr_ctrl.u_clk_gate.u_cell]
+  if {[llength $switched_gate] != 1 || [get_property $switched_gate ref_name] ne "sg13g2_slgcp_1"} {
+    error "off mode: the switched domain's clock gate u_pwr_ctrl.u_clk_gate.u_cell is not in the design"
+  }
+  set_case_analysis 0 [get_pins -of_objects $switched_gate -filter "name == GATE"]
 }
 
 # MEMORY BIST
