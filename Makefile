@@ -113,10 +113,28 @@ build/%/groute.odb: build/%/groute.sum
 build/%/route.sum: FORCE build/%/groute.odb
 	$(call stamp,build/$*/groute.odb $(BASE) $($*_sdc) flow/settings/route.tcl flow/droute.tcl)
 
-# The database is written first, and the DEF, netlist and parasitics follow it in the same session.
-build/%/final.odb: build/%/route.sum
+build/%/routed.odb: build/%/route.sum
 	$(call layout,$*,flow/droute.tcl,build/$*/route.log)
 	grep -E '^(tns|wns|worst|Design area)|DRT-0199|violations' build/$*/route.log
+
+# LAST REPAIRS AND OUTPUTS
+# Each of the sign-off's modes in turn, on extracted wires at both corners. A mode that finds nothing to repair
+# leaves the database as it is. The database is written first, and the DEF, netlist and parasitics follow it
+# in the same session.
+inspect_modes := on shift mbist
+enforcer_modes := on off shift mbist
+
+build/%/eco.sum: FORCE build/%/routed.odb
+	$(call stamp,build/$*/routed.odb $(BASE) $($*_sdc) flow/settings/route.tcl flow/eco.tcl flow/final.tcl,$($*_modes))
+
+build/%/final.odb: build/%/eco.sum
+	cp build/$*/routed.odb build/$*/eco.odb
+	$(foreach mode,$($*_modes),rm -f build/$*/eco_next.odb; \
+	  ECO_MODE=$(mode) ECO_INPUT=build/$*/eco.odb ECO_OUTPUT=build/$*/eco_next.odb \
+	  $(call layout,$*,flow/eco.tcl,build/$*/eco_$(mode).log); \
+	  grep '^eco' build/$*/eco_$(mode).log; if test -f build/$*/eco_next.odb; then mv build/$*/eco_next.odb build/$*/eco.odb; fi;)
+	$(call layout,$*,flow/final.tcl,build/$*/final.log)
+	grep -E '^(tns|wns|worst|Design area)' build/$*/final.log
 
 build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb
 	@test -f $@
@@ -224,17 +242,19 @@ lec: place
 	$(call equivalence,enforcer)
 
 all: gds views pictures check-floorplan check-floorplan-case early lec
-	$(MAKE) own-checks own-checks-cases
+	$(MAKE) $(OWN_CHECKS)
 
 # Both levels from the netlist to GDS, then one whole sign-off run a level, the partition first, and the own
-# checks on the routed netlists.
-# Every part runs however the others end, and the target fails unless both levels pass.
+# checks on the floorplans and the routed netlists. Every part runs however the others end, and the target
+# fails unless both levels pass and every own check passes.
+OWN_CHECKS := check-outline check-outline-case own-checks own-checks-cases
 signoff: gds views
 	-$(call sign_off,inspect)
 	-$(call sign_off,enforcer)
-	-$(MAKE) own-checks own-checks-cases
-	grep -q '^SIGNOFF PASS' build/inspect/signoff.log
-	grep -q '^SIGNOFF PASS' build/enforcer/signoff.log
+	@status=0; $(MAKE) -k $(OWN_CHECKS) || { echo "signoff: an own check failed"; status=1; }; \
+	  grep -q '^SIGNOFF PASS' build/inspect/signoff.log || status=1; \
+	  grep -q '^SIGNOFF PASS' build/enforcer/signoff.log || status=1; \
+	  exit $$status
 
 ci: check-floorplan check-floorplan-case early lec
 	signoff run signoff/enforcer.toml --only lock,design,bench

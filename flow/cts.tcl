@@ -4,6 +4,18 @@ source flow/load.tcl
 set_routing_layers -signal Metal2-$top_routing_layer
 estimate_parasitics -placement
 
+# CLAMP INPUTS
+# Each output of the partition reaches its clamp with no always-on cell between them. While the domain is off
+# such a cell would take a floating input and draw crossover current, so later repairs buffer after the clamp.
+if {$level eq "enforcer"} {
+  set clamp_inputs [get_nets u_iso_clamp.partition_out*]
+  if {[llength $clamp_inputs] == 0} {
+    error "clamps: no nets from the partition's outputs to their clamps"
+  }
+  set_dont_touch $clamp_inputs
+  puts "clamps: [llength $clamp_inputs] nets from the partition to its clamps kept free of buffers"
+}
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own.
 source_hook PRE_BUFFER_PORTS_TCL

@@ -19,22 +19,5 @@ global_connect
 check_placement
 detailed_route -check_only -output_drc $build/route_drc.rpt
 
-# OUTPUTS
-# The database and the DEF are written before extraction, which drops the router's patches.
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
-
-# REPORTS
-extract_parasitics -for_timing
-write_spef $build/final.spef
-report_design_area
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 5 -format full
-report_checks -path_delay min -group_path_count 3 -format full
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_clock_skew
-report_clock_latency
+# The last stage times every mode on this database and writes the outputs.
+write_db $build/routed.odb

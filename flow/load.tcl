@@ -36,8 +36,13 @@ if {[info exists stage_input]} {
 if {[info exists clock_tree_built]} {
   set ::clock_tree_built $clock_tree_built
 }
-read_sdc constraints/$level/on.sdc
-# The layout times scan_en free, so that the shift paths from one flop to the next get hold repair too.
-unset_case_analysis [get_ports scan_en]
+# The stages time the on mode with scan_en free, so that the shift paths from one flop to the next get hold
+# repair too. The last stage times each of the sign-off's modes as it stands.
+if {[info exists timing_mode]} {
+  read_sdc constraints/$level/$timing_mode.sdc
+} else {
+  read_sdc constraints/$level/on.sdc
+  unset_case_analysis [get_ports scan_en]
+}
 source $platform/setRC.tcl
 source_hook POST_SDC_TCL

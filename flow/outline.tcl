@@ -44,13 +44,24 @@ proc snap {value step} {
 }
 
 # TOP CORE AND PARTITION
-# The top core holds both levels at the starting utilization. The partition takes its full width along the
-# north edge, and the height that its own content needs at the same utilization.
+# The die, not the core, is 1.5:1. The core holds both levels at the starting utilization, and the die adds
+# the supply margins at the north and south and the pin margins at the west and east. The partition takes
+# the core's full width along the north edge, and the height that its own content needs at the same
+# utilization, so the always-on band takes the rest.
 lassign [netlist_area build/inspect/synth.v] switched_cells switched_macros
 lassign [netlist_area build/enforcer/synth.v] aon_cells aon_macros
 set switched_area [expr {($switched_cells + $switched_macros) / 1e6}]
 set aon_area [expr {($aon_cells + $aon_macros) / 1e6}]
-set core_width [expr {sqrt(($switched_area + $aon_area) / $utilization * $aspect_ratio) * 1000.0}]
+lassign $top_core_space bottom_margin top_margin left_margin right_margin
+set margin_width [expr {$left_margin + $right_margin}]
+set margin_height [expr {$bottom_margin + $top_margin}]
+
+# (aspect * H - margin_width) * (H - margin_height) = content / utilization, for the die's height H
+set core_area [expr {($switched_area + $aon_area) / $utilization * 1e6}]
+set b [expr {-($aspect_ratio * $margin_height + $margin_width)}]
+set c [expr {$margin_width * $margin_height - $core_area}]
+set die_height [expr {(-$b + sqrt($b * $b - 4 * $aspect_ratio * $c)) / (2 * $aspect_ratio)}]
+set core_width [expr {$aspect_ratio * $die_height - $margin_width}]
 
 # The north row of the table block sets the least width: its Metal5 straps reach the rest of the grid over a
 # Metal4 strap beyond each end.
@@ -65,8 +76,23 @@ if {$core_width < $least_width} {
   puts "outline: core width raised from [format %.1f $core_width] to [format %.1f $least_width] um by the table row"
   set core_width $least_width
 }
-set core_width [snap [expr {$core_width + $site_width}] $site_width]
-set partition_height [snap [expr {$switched_area / $utilization / $core_width * 1e6 + $row_height}] $row_height]
-set band_height [snap [expr {$aon_area / $utilization / $core_width * 1e6 + $row_height}] $row_height]
-puts [format "outline: switched %.3f mm2, always-on %.3f mm2, core %.1f x %.1f um, partition %.1f um tall, band %.1f um" \
+
+# The heights round up to whole rows and the width to whole sites, so the width follows the rounded height
+# until the die stays within a site of 1.5:1.
+for {set round 0} {$round < 10} {incr round} {
+  set core_width [snap [expr {$core_width + $site_width / 2}] $site_width]
+  set partition_height [snap [expr {$switched_area / $utilization / $core_width * 1e6 + $row_height}] $row_height]
+  set band_height [snap [expr {$aon_area / $utilization / $core_width * 1e6 + $row_height}] $row_height]
+  set die_height [expr {$partition_height + $band_height + $margin_height}]
+  set width [expr {max($least_width, $aspect_ratio * $die_height - $margin_width)}]
+  if {abs($width - $core_width) < $site_width} {
+    break
+  }
+  set core_width $width
+}
+set die_width [expr {$core_width + $margin_width}]
+puts [format "outline: switched %.3f mm2, always-on %.3f mm2, core %.2f x %.2f um, partition %.2f um tall, band %.2f um" \
   $switched_area $aon_area $core_width [expr {$partition_height + $band_height}] $partition_height $band_height]
+puts [format "outline: die %.2f x %.2f um, %.4f:1, %.3f mm2, starting utilization %.2f%%" $die_width $die_height \
+  [expr {$die_width / $die_height}] [expr {$die_width * $die_height / 1e6}] \
+  [expr {100 * ($switched_area + $aon_area) * 1e6 / ($core_width * ($partition_height + $band_height))}]]

@@ -1,6 +1,6 @@
 include tools/simulate.mk
 
-.PHONY: own-checks own-checks-cases scan-shift xsim flat-timing clock-tree flat-utilization \
+.PHONY: check-outline check-outline-case own-checks own-checks-cases scan-shift xsim flat-timing clock-tree flat-utilization \
   scan-shift-case xsim-case flat-timing-case clock-tree-case flat-utilization-case
 
 # FILES
@@ -86,6 +86,20 @@ flat-utilization:
 flat-utilization-case:
 	! { $(call check_layout,CHECK_CASES=tests/cases/utilization_small_core.tcl,flat_utilization.tcl,build/checks/flat_utilization_case.log); }
 	grep -q '^FAIL utilization' build/checks/flat_utilization_case.log
+
+# OUTLINE
+# The starting utilization of both floorplans and the top's aspect ratio, the partition first.
+outline_check = mkdir -p build/checks; LEVEL=inspect $(3) $(LAYPNR) -exit scripts/outline_check.tcl > build/checks/$(1)_inspect.log 2>&1 \
+  && LEVEL=enforcer PARTITION_LOG=build/checks/$(1)_inspect.log $(2) $(LAYPNR) -exit scripts/outline_check.tcl \
+  > build/checks/$(1)_enforcer.log 2>&1; status=$$?; grep -hE '^(outline_check|FAIL)' build/checks/$(1)_*.log; test $$status -eq 0
+
+check-outline: build/inspect/floorplan.odb build/enforcer/floorplan.odb
+	$(call outline_check,outline)
+
+# The run must fail on the die of a core solved for 1.5:1.
+check-outline-case: build/inspect/floorplan.odb build/enforcer/floorplan.odb
+	! { $(call outline_check,outline_case,CHECK_CASES=tests/cases/outline_core_solved.tcl); }
+	grep -q '^FAIL aspect' build/checks/outline_case_enforcer.log
 
 own-checks: scan-shift xsim flat-timing clock-tree flat-utilization
 
