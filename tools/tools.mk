@@ -44,5 +44,5 @@ stream = $(PYTHON_EXE) flow/stream.py --def build/$(1)/final.def --top $(1) --ma
 
 # SIGN-OFF
 # $(call sign_off,LEVEL): one whole run, with its own output folder and log.
-sign_off = signoff run signoff/$(1).toml > build/$(1)/signoff.log 2>&1; status=$$?; tail -5 build/$(1)/signoff.log; \
+sign_off = signoff run signoff/$(1).toml $(SIGNOFF_ARGS) > build/$(1)/signoff.log 2>&1; status=$$?; tail -5 build/$(1)/signoff.log; \
   test $$status -eq 0
