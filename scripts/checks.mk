@@ -90,3 +90,21 @@ flat-utilization-case:
 own-checks: scan-shift xsim flat-timing clock-tree flat-utilization
 
 own-checks-cases: scan-shift-case xsim-case flat-timing-case clock-tree-case flat-utilization-case
+
+.PHONY: upf-check upf-check-case
+
+# POWER INTENT
+# $(call upf_check,UPF,LOG): every name of UPF looked up in the top's netlist and layout, then the file read
+# by the router's own UPF reader.
+upf_check = mkdir -p build/checks; CHECK_UPF=$(1) CHECK_NETLISTS="$(CHECK_NETLISTS)" CHECK_DEF="$(CHECK_DEF)" \
+  $(LAYPNR) -exit scripts/upf_check.tcl > $(2) 2>&1; status=$$?; grep -E '^(upf_check|FAIL|\[ERROR)' $(2); \
+  test $$status -eq 0
+
+upf-check:
+	$(call upf_check,upf/enforcer.upf,build/checks/upf_check.log)
+
+# The run must fail on a domain element that names no instance.
+upf-check-case:
+	! { $(call upf_check,tests/cases/upf_wrong_element.upf,build/checks/upf_check_case.log); }
+	grep -q '^FAIL element u_inspector of PD_SW: no such instance' build/checks/upf_check_case.log
+
