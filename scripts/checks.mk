@@ -91,7 +91,7 @@ own-checks: scan-shift xsim flat-timing clock-tree flat-utilization
 
 own-checks-cases: scan-shift-case xsim-case flat-timing-case clock-tree-case flat-utilization-case
 
-.PHONY: upf-check upf-check-case
+.PHONY: upf-check upf-check-case clamp-off
 
 # POWER INTENT
 # $(call upf_check,UPF,LOG): every name of UPF looked up in the top's netlist and layout, then the file read
@@ -108,3 +108,8 @@ upf-check-case:
 	! { $(call upf_check,tests/cases/upf_wrong_element.upf,build/checks/upf_check_case.log); }
 	grep -q '^FAIL element u_inspector of PD_SW: no such instance' build/checks/upf_check_case.log
 
+# CLAMPS WHILE THE DOMAIN IS OFF
+# Every path from a partition output to its clamp, swept at the three corners with the clamp closed.
+clamp-off:
+	python3 scripts/clamp_off.py --top $(word 1,$(CHECK_NETLISTS)) --partition $(word 2,$(CHECK_NETLISTS)) \
+	  --out build/checks/clamp_off
