@@ -70,6 +70,47 @@ The block's static IR-drop budget is 1.6% at its peak power (2% at 1.25
 times), measured from these taps. The chip's own drop to the taps is outside
 it. The peak power is expected at 60 to 90 mW (estimate).
 
+Clamps while VDD_SW is off
+--------------------------
+
+Every output of ``inspect`` meets a gate of ``u_iso_clamp`` whose other input
+is the clamp enable, which is 0 while VDD_SW is off. In the routed netlist the
+gates are ``sg13g2_and2_1`` and ``sg13g2_and2_2``, and one was remapped to a
+``sg13g2_nand2_2`` that clamps to 1 ahead of an inverting stage. With the
+enable at 0, one transistor of the gate's series NMOS stack is off and the
+PMOS beside it is on, so the gate's inner node stays at the rail and the
+floating input passes no current, on either input pin.
+
+We swept the floating net from 0 to 1.2 V on the kit's transistor netlists
+with the enable at 0 (``make clamp-off``). Every output stayed at its clamped
+level. The figures for 234 add every net at its worst voltage, so they are a
+bound.
+
+======== ============== ========== ========== ============ ============
+Corner   Supply         Clamp gate 234 gates  Worst path   234 paths
+======== ============== ========== ========== ============ ============
+slow     1.08 V, 125 C  0.98 nA    0.23 uA    29.9 uA      0.70 mA
+typical  1.2 V, 25 C    0.17 nA    0.04 uA    45.9 uA      1.44 mA
+fast     1.32 V, -40 C  0.31 nA    0.07 uA    146 uA       3.95 mA
+======== ============== ========== ========== ============ ============
+
+The paths are those of the layout at RTL freeze. There 74 outputs pass one to
+three buffers or delay cells of the always-on region before their clamp (57
+from hold repair, 13 from wire-length repair and 4 from timing repair), and the
+first of these conducts through its input inverter while its input sits near
+mid-rail. The clamp gates alone stay at the leakage figures above. Until the
+layout keeps the clamp first on every output, the chip should budget the
+path figures for the off state.
+
+The names in the UPF are checked against the routed top by ``make
+upf-check``, the logic in its netlist and the supplies in its DEF and the
+partition's LEF. It fails at present. The isolation signal
+``u_pwr_ctrl/clamp_open`` is a pin of the RTL hierarchy that the flattened
+netlist does not keep (its net there is ``u_iso_clamp.open``), and the UPF
+readers on hand take only a subset of IEEE 1801. OpenROAD's stops at
+``create_power_domain -include_scope`` and the router's at
+``set_isolation -instance``, so no installed tool reads the file in full.
+
 Pins
 ----
 
@@ -119,6 +160,6 @@ Estimated or open
   are fixed at RTL freeze, after the first synthesis.
 - Power, IR drop and insertion delay are estimates until the routed runs.
 - The Liberty and LEF views are not yet generated.
-- A clamp gate's input floats while VDD_SW is off, and the kit has no
-  isolation cell with a pull-down, so the off-state current of the 234 clamps
-  is not characterized.
+- The off-state current of the clamp paths comes from DC sweeps of the
+  cells alone, without the partition's output drivers or the wires, and no
+  transient of the rail's fall was simulated.

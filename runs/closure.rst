@@ -241,3 +241,72 @@ RTL freeze
 
 The RTL is frozen at commit 322d7f6. A later RTL change needs a reason from a
 sign-off report, a review finding or a failing test, and a record here.
+
+Power intent and the clamps while off
+-------------------------------------
+
+Both checks ran on the frozen layout's netlist and DEF (the reference copies of
+the RTL freeze).
+
+``make upf-check`` looks every name of ``upf/enforcer.upf`` up in the routed
+top and then reads the file with the router's UPF reader, which records names
+without looking them up. Domains, supply ports, supply nets, the partition's
+rails and the power states all resolve. Two faults remain:
+
+.. code-block:: text
+
+   FAIL isolation sw_outputs signal u_pwr_ctrl/clamp_open: no such pin or net
+   upf_check: isolation sw_outputs instance u_iso_clamp: flattened, 468 nets and cells
+   upf_check: isolation sw_outputs instance u_iso_clamp port clamped: nets u_iso_clamp.clamped[*], 233 bits
+   FAIL read_upf: stopped with STA-0562
+
+Synthesis flattens ``u_pwr_ctrl``, and the enable's net keeps the name
+``u_iso_clamp.open``. The router's reader stops at ``set_isolation
+-instance``, an IEEE 1801 option outside its subset, and OpenROAD's stops
+sooner, at ``create_power_domain -include_scope``. A trial copy in the build folder with
+``-isolation_signal u_iso_clamp/open`` and without ``-instance`` passed with no
+faults, so naming the enable by the clamp's pin would resolve at both the RTL
+and the netlist. Dropping ``-instance`` is left open, because it is the line
+that ties the strategy to the clamps of the RTL. ``make upf-check-case``
+failed as it must, on a copy whose PD_SW element is ``u_inspector``.
+
+``make clamp-off`` traced all 234 outputs of ``u_inspect`` to their clamp and
+swept each path in SPICE with the enable at 0. The clamp gates are cut off on
+either input pin, and 74 paths are not:
+
+.. code-block:: text
+
+   corner fast 1.32 V
+     count    peak uA  at V  out min  out max  path
+        65    0.00019  0.00   0.0000   0.0000  and2_1 at A
+         1  146.05036  0.69   0.0000   0.0000  buf_4 and2_1 at A
+        21   55.07674  0.67   0.0000   0.0000  buf_1 and2_2 at A
+        22    0.00019  0.00   0.0000   0.0000  and2_1 at B
+         4   37.10629  0.64   0.0000   0.0000  dlygate4sd2_1 and2_1 at A
+     worst output 146.05036 uA, all 234 3954.19 uA; clamp gate alone 0.00031 uA, x234 0.0734 uA
+
+The cells ahead of the clamps came from hold repair (57), wire-length repair
+(13) and timing repair (4), since the nets from the partition's pins to the
+clamps were free to take buffers. We propose to set those 234 nets
+(``u_iso_clamp.partition_out*``, which ``get_nets`` finds) dont-touch in the
+top's flow before ``repair_design``, so that every buffer goes after its clamp.
+The clamps must then sit by the partition's pins to meet the wire-length limit.
+This was not run through the layout. Its figures are those of the clamp gates
+alone.
+
+======== ====================== ======================
+Corner   Now, 234 paths (bound) Clamp first, 234 gates
+======== ====================== ======================
+slow     0.70 mA                0.23 uA
+typical  1.44 mA                0.04 uA
+fast     3.95 mA                0.07 uA
+======== ====================== ======================
+
+Every path held its clamped level over the whole sweep at every corner (0 V,
+and the rail at the one NAND gate, which an inverter follows).
+
+The check failed as it must with the enable held open (``--open``), on all 25
+kinds of path at every corner. Not checked: the partition's output drivers with
+their rail at 0, wire leakage, the antenna diodes on these nets, and the fall of
+the rail in time. The plan expects crossover current in the clamp's input stage.
+These cells show none, and the current is drawn by the cells before the clamps.
