@@ -28,13 +28,13 @@ add_pst_state inspecting -pst enforcer_states -state {on on ground}
 add_pst_state pass_through -pst enforcer_states -state {on off ground}
 
 # CLAMPS
-# Every output of PD_SW is ANDed with clamp_open by a gate of u_iso_clamp in PD_AON, so a closed clamp
-# gives 0. These gates are part of the RTL and stand in for isolation cells, of which none are inserted.
+# Every output of PD_SW is ANDed with the enable u_iso_clamp/open by a gate of u_iso_clamp in PD_AON, so a
+# closed clamp gives 0. These gates are part of the RTL and stand in for isolation cells, so none are to be
+# inserted.
 set_isolation sw_outputs -domain PD_SW -applies_to outputs \
   -isolation_power_net VDD_AON -isolation_ground_net VSS \
   -clamp_value 0 -location parent \
-  -isolation_signal u_pwr_ctrl/clamp_open -isolation_sense low \
-  -instance {{u_iso_clamp clamped}}
+  -isolation_signal u_iso_clamp/open -isolation_sense low
 
 # INPUTS OF PD_SW
 # The switched domain's inputs come from PD_AON and need no clamp.
