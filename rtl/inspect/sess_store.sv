@@ -14,13 +14,12 @@ module sess_store
   output logic [15:0] rx_p1_ack_delta,     // signed, added to ack
   output logic [31:0] rx_p1_ack,           // ack in the other sender's numbering
   output logic        rx_p1_changed,       // seq or ack differs from the frame's
-  output logic        rx_p1_gap,           // data that starts after nxt
   output logic [15:0] rx_p1_old_nxt,
   output logic [15:0] rx_p1_new_nxt,
 
   // RX PASS 2: COMMIT AT TLAST
   input  logic        rx_p2_valid,
-  input  logic [1:0]  rx_p2_kind,          // 0 settle, 1 block, 2 undo, 3 close only
+  input  logic [1:0]  rx_p2_kind,          // 0 settle, 1 block, 2 undo
   input  logic [8:0]  rx_p2_session,
   input  logic [31:0] rx_p2_seq,           // block: request seq
   input  logic [31:0] rx_p2_ack,           // settle and block: ack as received
@@ -44,7 +43,6 @@ module sess_store
   output logic [15:0] tx_p1_ack_delta,     // signed, added to ack
   output logic [31:0] tx_p1_ack,           // ack in the other sender's numbering
   output logic        tx_p1_changed,
-  output logic        tx_p1_gap,
   output logic [15:0] tx_p1_old_nxt,
   output logic [15:0] tx_p1_new_nxt,
 
@@ -86,12 +84,11 @@ module sess_store
     logic [15:0] prev;
   } record_t;
 
-  typedef enum logic [2:0] {
-    PASS_FIRST  = 3'd0,
-    PASS_SETTLE = 3'd1,
-    PASS_BLOCK  = 3'd2,
-    PASS_UNDO   = 3'd3,
-    PASS_CLOSE  = 3'd4
+  typedef enum logic [1:0] {
+    PASS_FIRST  = 2'd0,
+    PASS_SETTLE = 2'd1,
+    PASS_BLOCK  = 2'd2,
+    PASS_UNDO   = 2'd3
   } pass_t;
 
   localparam logic [1:0] RESULT_NEW   = 2'd0;
@@ -227,7 +224,6 @@ module sess_store
     case (kind)
       2'd1:    j.pass = PASS_BLOCK;
       2'd2:    j.pass = PASS_UNDO;
-      2'd3:    j.pass = PASS_CLOSE;
       default: j.pass = PASS_SETTLE;
     endcase
     j.dir       = dir;
@@ -582,7 +578,6 @@ module sess_store
   logic [15:0] seq_delta;
   logic [15:0] ack_delta;
   logic        changed;
-  logic        gap;
   logic [1:0]  result;
   logic [15:0] offset_new;                 // reply seq minus the request's ack, signed
   logic [15:0] offset_again;
@@ -607,7 +602,6 @@ module sess_store
     new_mask     = '0;
     result       = RESULT_DEFER;
     reply_offset = offset_again;
-    gap          = 1'b0;
     seq_delta    = u_diff.seq_edge[15] ? u_own.prev : u_own.shift;
 
     // the ack lies past the other record's edge, counted with its shift
@@ -645,7 +639,6 @@ module sess_store
           new_own.nxt = u_end;
           new_mask[0] = 1'b1;
         end
-        gap = !own_fresh && (s3.len != 16'd0) && !u_diff.seq_nxt[15] && (u_diff.seq_nxt != 16'd0);
       end
       PASS_BLOCK: begin
         // the reply goes at the other sender's nxt, which a fresh record has just taken from the ack
@@ -685,7 +678,6 @@ module sess_store
   logic [15:0] r_seq_delta;
   logic [15:0] r_ack_delta;
   logic        r_changed;
-  logic        r_gap;
   logic [1:0]  r_result;
   logic [15:0] r_reply_offset;
   logic [31:0] r_reply_ack;
@@ -766,7 +758,6 @@ module sess_store
     r_seq_delta    <= seq_delta;
     r_ack_delta    <= ack_delta;
     r_changed      <= changed;
-    r_gap          <= gap;
     r_result       <= result;
     r_reply_offset <= reply_offset;
     r_reply_ack    <= u_reply_ack;
@@ -795,7 +786,6 @@ module sess_store
   assign rx_p1_ack_delta = r_ack_delta;
   assign rx_p1_ack       = ack_out;
   assign rx_p1_changed   = r_changed;
-  assign rx_p1_gap       = r_gap;
   assign rx_p1_old_nxt   = r_old_nxt;
   assign rx_p1_new_nxt   = r_new_nxt;
   assign rx_p2_result    = r_result;
@@ -805,7 +795,6 @@ module sess_store
   assign tx_p1_ack_delta = r_ack_delta;
   assign tx_p1_ack       = ack_out;
   assign tx_p1_changed   = r_changed;
-  assign tx_p1_gap       = r_gap;
   assign tx_p1_old_nxt   = r_old_nxt;
   assign tx_p1_new_nxt   = r_new_nxt;
   assign tx_p2_result    = r_result;

@@ -15,7 +15,6 @@ module sess_store_tb;
   logic [15:0] rx_p1_ack_delta;
   logic [31:0] rx_p1_ack;
   logic        rx_p1_changed;
-  logic        rx_p1_gap;
   logic [15:0] rx_p1_old_nxt;
   logic [15:0] rx_p1_new_nxt;
   logic        rx_p2_valid = 1'b0;
@@ -41,7 +40,6 @@ module sess_store_tb;
   logic [15:0] tx_p1_ack_delta;
   logic [31:0] tx_p1_ack;
   logic        tx_p1_changed;
-  logic        tx_p1_gap;
   logic [15:0] tx_p1_old_nxt;
   logic [15:0] tx_p1_new_nxt;
   logic        tx_p2_valid = 1'b0;
@@ -87,7 +85,6 @@ module sess_store_tb;
     logic [15:0] ack_delta;
     logic [31:0] ack;
     logic        changed;
-    logic        gap;
     logic [15:0] old_nxt;
     logic [15:0] new_nxt;
     logic        block;
@@ -123,7 +120,7 @@ module sess_store_tb;
   int      replies_again;
   int      deferred;
   int      limited;
-  int      gaps;
+  int      after_nxt;
   int      fresh_starts;
 
   function automatic int serial(input logic [15:0] a, input logic [15:0] b);
@@ -199,7 +196,7 @@ module sess_store_tb;
         own.nxt   = end16;
         fresh_starts++;
       end else begin
-        e.gap = (p.len != 16'd0) && (serial(seq16, own.nxt) > 0);
+        after_nxt += (p.len != 16'd0) && (serial(seq16, own.nxt) > 0);
         if (serial(seq16, own.nxt) <= 0 && serial(end16, own.nxt) > 0) begin
           own.nxt = end16;
         end
@@ -320,7 +317,6 @@ module sess_store_tb;
 
   always @(posedge clk) begin
     expect_t e;
-    logic        gap [2];
     logic [15:0] seq_delta [2];
     logic [15:0] ack_delta [2];
     logic [31:0] ack [2];
@@ -339,7 +335,6 @@ module sess_store_tb;
     ack_delta = '{rx_p1_ack_delta, tx_p1_ack_delta};
     ack = '{rx_p1_ack, tx_p1_ack};
     changed = '{rx_p1_changed, tx_p1_changed};
-    gap = '{rx_p1_gap, tx_p1_gap};
     old_nxt = '{rx_p1_old_nxt, tx_p1_old_nxt};
     new_nxt = '{rx_p1_new_nxt, tx_p1_new_nxt};
     result = '{rx_p2_result, tx_p2_result};
@@ -350,16 +345,14 @@ module sess_store_tb;
       if (done1[d]) begin
         e = p1_expect[d].pop_front();
         if (seq_delta[d] !== e.seq_delta || ack_delta[d] !== e.ack_delta || ack[d] !== e.ack
-            || changed[d] !== e.changed || gap[d] !== e.gap || old_nxt[d] !== e.old_nxt
-            || new_nxt[d] !== e.new_nxt) begin
-          $error("dir %0d pass 1: deltas %04x %04x ack %08x gap %0d nxt %04x>%04x, expected %04x %04x %08x %0d %04x>%04x",
-                 d, seq_delta[d], ack_delta[d], ack[d], gap[d], old_nxt[d], new_nxt[d],
-                 e.seq_delta, e.ack_delta, e.ack, e.gap, e.old_nxt, e.new_nxt);
+            || changed[d] !== e.changed || old_nxt[d] !== e.old_nxt || new_nxt[d] !== e.new_nxt) begin
+          $error("dir %0d pass 1: deltas %04x %04x ack %08x nxt %04x>%04x, expected %04x %04x %08x %04x>%04x",
+                 d, seq_delta[d], ack_delta[d], ack[d], old_nxt[d], new_nxt[d],
+                 e.seq_delta, e.ack_delta, e.ack, e.old_nxt, e.new_nxt);
           errors++;
         end
-        gaps += e.gap;
-        seen_p1[d] = '{seq_delta[d], ack_delta[d], ack[d], changed[d], gap[d], old_nxt[d],
-                       new_nxt[d], 1'b0, 2'd0, 32'd0, 32'd0};
+        seen_p1[d] = '{seq_delta[d], ack_delta[d], ack[d], changed[d], old_nxt[d], new_nxt[d],
+                       1'b0, 2'd0, 32'd0, 32'd0};
         p1_count[d]++;
         checked++;
       end
@@ -377,7 +370,7 @@ module sess_store_tb;
           deferred      += (e.result == DEFER);
           limited       += (e.result == LIMIT);
         end
-        seen_p2[d] = '{16'd0, 16'd0, 32'd0, 1'b0, 1'b0, 16'd0, 16'd0, e.block, result[d],
+        seen_p2[d] = '{16'd0, 16'd0, 32'd0, 1'b0, 16'd0, 16'd0, e.block, result[d],
                        reply_seq[d], reply_ack[d]};
         p2_count[d]++;
         checked++;
@@ -493,7 +486,7 @@ module sess_store_tb;
     send_p1(d, info);
 
     // the undo takes the outputs of pass 1, so it waits for them
-    kind = 2'($urandom_range(3));
+    kind = 2'($urandom_range(2));
     old_nxt = '0;
     new_nxt = '0;
     if (kind == 2'd2) begin
@@ -534,7 +527,7 @@ module sess_store_tb;
   task automatic forward(input int d, input tcp_info_t info, output expect_t result);
     expect_t done;
     pass1(d, info, result);
-    pass2(d, info.ack_flag ? 2'd0 : 2'd3, info, result, done);
+    pass2(d, 2'd0, info, result, done);
   endtask
 
   // a blocked request: pass 1, then the block at its end
@@ -544,11 +537,11 @@ module sess_store_tb;
     pass2(d, 2'd1, info, first, result);
   endtask
 
-  // a frame with the error flag: pass 1, then the undo or a close
+  // a frame with the error flag: pass 1, then the undo
   task automatic error_frame(input int d, input tcp_info_t info, output expect_t result);
     expect_t done;
     pass1(d, info, result);
-    pass2(d, (result.old_nxt != result.new_nxt) ? 2'd2 : 2'd3, info, result, done);
+    pass2(d, 2'd2, info, result, done);
   endtask
 
   task automatic expect_p1(input string name, input expect_t got, input logic [15:0] seq_delta,
@@ -622,8 +615,8 @@ module sess_store_tb;
   task automatic start_session(input int s);
     expect_t r;
     forward(0, segment(s, C + 988, S + 5000, 1'b1, 12), r);
-    if (r.old_nxt !== 16'd0 || r.new_nxt !== 16'd1000 || r.gap) begin
-      $error("fresh record: nxt %04x>%04x gap %0d, expected 0000>1000 0", r.old_nxt, r.new_nxt, r.gap);
+    if (r.old_nxt !== 16'd0 || r.new_nxt !== 16'd1000) begin
+      $error("fresh record: nxt %04x>%04x, expected 0000>1000", r.old_nxt, r.new_nxt);
       errors++;
     end
     forward(1, segment(s, S + 5000, C + 1000, 1'b1, 11), r);
@@ -703,8 +696,8 @@ module sess_store_tb;
     start_session(s);
     error_frame(1, segment(s, S + 5011, C + 1000, 1'b1, 12), r);
     forward(1, segment(s, S + 5023, C + 1000, 1'b1, 0), r);
-    if (r.gap || r.new_nxt !== 16'd5011) begin
-      $error("counterexample 5: pure ack moved nxt to %04x or was a gap", r.new_nxt);
+    if (r.new_nxt !== 16'd5011) begin
+      $error("counterexample 5: pure ack moved nxt to %04x", r.new_nxt);
       errors++;
     end
     block(0, segment(s, C + 1000, S + 5011, 1'b1, 12), r);
@@ -751,17 +744,17 @@ module sess_store_tb;
       send_p2(1, 2'd0, segment(s, S + 5011, C + 1000, 1'b1, 11), '0, '0);
     end
 
-    // data that starts after nxt, and a pure ack there
+    // data that starts after nxt, and a pure ack there, leave nxt where it was
     s = 30;
     start_session(s);
     forward(0, segment(s, C + 1012, S + 5011, 1'b1, 12), r);
-    if (!r.gap || r.new_nxt !== 16'd1000) begin
-      $error("data after nxt: gap %0d nxt %04x", r.gap, r.new_nxt);
+    if (r.old_nxt !== 16'd1000 || r.new_nxt !== 16'd1000) begin
+      $error("data after nxt: nxt %04x>%04x", r.old_nxt, r.new_nxt);
       errors++;
     end
     forward(0, segment(s, C + 1012, S + 5011, 1'b1, 0), r);
-    if (r.gap) begin
-      $error("pure ack after nxt marked as a gap");
+    if (r.old_nxt !== 16'd1000 || r.new_nxt !== 16'd1000) begin
+      $error("pure ack after nxt: nxt %04x>%04x", r.old_nxt, r.new_nxt);
       errors++;
     end
 
@@ -930,10 +923,10 @@ module sess_store_tb;
       $error("results missing");
       errors++;
     end
-    $display("passes %0d fresh %0d new replies %0d again %0d deferred %0d limit %0d gaps %0d",
-             checked, fresh_starts, replies_new, replies_again, deferred, limited, gaps);
+    $display("passes %0d fresh %0d new replies %0d again %0d deferred %0d limit %0d after nxt %0d",
+             checked, fresh_starts, replies_new, replies_again, deferred, limited, after_nxt);
     if (errors == 0 && replies_new > 20 && replies_again > 5 && deferred > 20 && limited > 0
-        && gaps > 20 && fresh_starts > 20) begin
+        && after_nxt > 20 && fresh_starts > 20) begin
       $display("UNIT PASS");
     end else begin
       $error("UNIT FAIL, %0d errors", errors);
