@@ -250,7 +250,6 @@ module inspect
   logic        rx_p1_done;
   logic [15:0] rx_p1_seq_delta;
   logic [15:0] rx_p1_ack_delta;
-  logic [31:0] rx_p1_ack;
   logic        rx_p1_changed;
   logic [15:0] rx_p1_old_nxt;
   logic [15:0] rx_p1_new_nxt;
@@ -275,7 +274,6 @@ module inspect
   logic        tx_p1_done;
   logic [15:0] tx_p1_seq_delta;
   logic [15:0] tx_p1_ack_delta;
-  logic [31:0] tx_p1_ack;
   logic        tx_p1_changed;
   logic [15:0] tx_p1_old_nxt;
   logic [15:0] tx_p1_new_nxt;
@@ -313,7 +311,6 @@ module inspect
     .rx_p1_done      (rx_p1_done),
     .rx_p1_seq_delta (rx_p1_seq_delta),
     .rx_p1_ack_delta (rx_p1_ack_delta),
-    .rx_p1_ack       (rx_p1_ack),
     .rx_p1_changed   (rx_p1_changed),
     .rx_p1_old_nxt   (rx_p1_old_nxt),
     .rx_p1_new_nxt   (rx_p1_new_nxt),
@@ -338,7 +335,6 @@ module inspect
     .tx_p1_done      (tx_p1_done),
     .tx_p1_seq_delta (tx_p1_seq_delta),
     .tx_p1_ack_delta (tx_p1_ack_delta),
-    .tx_p1_ack       (tx_p1_ack),
     .tx_p1_changed   (tx_p1_changed),
     .tx_p1_old_nxt   (tx_p1_old_nxt),
     .tx_p1_new_nxt   (tx_p1_new_nxt),

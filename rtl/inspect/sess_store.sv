@@ -12,7 +12,6 @@ module sess_store
   output logic        rx_p1_done,          // one per pass, in order
   output logic [15:0] rx_p1_seq_delta,     // signed, added to seq
   output logic [15:0] rx_p1_ack_delta,     // signed, added to ack
-  output logic [31:0] rx_p1_ack,           // ack in the other sender's numbering
   output logic        rx_p1_changed,       // seq or ack differs from the frame's
   output logic [15:0] rx_p1_old_nxt,
   output logic [15:0] rx_p1_new_nxt,
@@ -41,7 +40,6 @@ module sess_store
   output logic        tx_p1_done,
   output logic [15:0] tx_p1_seq_delta,     // signed, added to seq
   output logic [15:0] tx_p1_ack_delta,     // signed, added to ack
-  output logic [31:0] tx_p1_ack,           // ack in the other sender's numbering
   output logic        tx_p1_changed,
   output logic [15:0] tx_p1_old_nxt,
   output logic [15:0] tx_p1_new_nxt,
@@ -766,14 +764,12 @@ module sess_store
   end
 
   // RESULTS
-  // Results leave straight from the result registers, to keep the pass-1 path short. The 32-bit
-  // numbers take their upper half from the frame's own number.
-  logic [31:0] ack_out;
+  // Results leave straight from the result registers, to keep the pass-1 path short. The reply's
+  // sequence number takes its upper half from the request's acknowledgment number.
   logic [31:0] reply_seq;
   logic        first_done;
   logic        second_done;
 
-  assign ack_out     = s4.ack + {{16{r_ack_delta[15]}}, r_ack_delta};
   assign reply_seq   = s4.ack + {{16{r_reply_offset[15]}}, r_reply_offset};
   assign first_done  = s4.valid && (s4.pass == PASS_FIRST) && !flush;
   assign second_done = s4.valid && (s4.pass != PASS_FIRST) && !flush;
@@ -784,7 +780,6 @@ module sess_store
   assign tx_p2_done      = second_done && s4.dir;
   assign rx_p1_seq_delta = r_seq_delta;
   assign rx_p1_ack_delta = r_ack_delta;
-  assign rx_p1_ack       = ack_out;
   assign rx_p1_changed   = r_changed;
   assign rx_p1_old_nxt   = r_old_nxt;
   assign rx_p1_new_nxt   = r_new_nxt;
@@ -793,7 +788,6 @@ module sess_store
   assign rx_p2_reply_ack = r_reply_ack;
   assign tx_p1_seq_delta = r_seq_delta;
   assign tx_p1_ack_delta = r_ack_delta;
-  assign tx_p1_ack       = ack_out;
   assign tx_p1_changed   = r_changed;
   assign tx_p1_old_nxt   = r_old_nxt;
   assign tx_p1_new_nxt   = r_new_nxt;

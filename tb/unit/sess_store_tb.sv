@@ -13,7 +13,6 @@ module sess_store_tb;
   logic        rx_p1_done;
   logic [15:0] rx_p1_seq_delta;
   logic [15:0] rx_p1_ack_delta;
-  logic [31:0] rx_p1_ack;
   logic        rx_p1_changed;
   logic [15:0] rx_p1_old_nxt;
   logic [15:0] rx_p1_new_nxt;
@@ -38,7 +37,6 @@ module sess_store_tb;
   logic        tx_p1_done;
   logic [15:0] tx_p1_seq_delta;
   logic [15:0] tx_p1_ack_delta;
-  logic [31:0] tx_p1_ack;
   logic        tx_p1_changed;
   logic [15:0] tx_p1_old_nxt;
   logic [15:0] tx_p1_new_nxt;
@@ -83,7 +81,6 @@ module sess_store_tb;
   typedef struct {
     logic [15:0] seq_delta;
     logic [15:0] ack_delta;
-    logic [31:0] ack;
     logic        changed;
     logic [15:0] old_nxt;
     logic [15:0] new_nxt;
@@ -188,7 +185,6 @@ module sess_store_tb;
         e.ack_delta = (serial(ack16 - other.shift, other.edge_) >= 0) ? 16'd0 - other.shift
                                                                        : 16'd0 - other.prev;
       end
-      e.ack     = p.ack + {{16{e.ack_delta[15]}}, e.ack_delta};
       e.changed = (e.seq_delta != 16'd0) || (e.ack_delta != 16'd0);
       e.old_nxt = own.nxt;
       if (own == '0) begin
@@ -319,7 +315,6 @@ module sess_store_tb;
     expect_t e;
     logic [15:0] seq_delta [2];
     logic [15:0] ack_delta [2];
-    logic [31:0] ack [2];
     logic        changed [2];
     logic [15:0] old_nxt [2];
     logic [15:0] new_nxt [2];
@@ -333,7 +328,6 @@ module sess_store_tb;
     done2 = '{rx_p2_done, tx_p2_done};
     seq_delta = '{rx_p1_seq_delta, tx_p1_seq_delta};
     ack_delta = '{rx_p1_ack_delta, tx_p1_ack_delta};
-    ack = '{rx_p1_ack, tx_p1_ack};
     changed = '{rx_p1_changed, tx_p1_changed};
     old_nxt = '{rx_p1_old_nxt, tx_p1_old_nxt};
     new_nxt = '{rx_p1_new_nxt, tx_p1_new_nxt};
@@ -344,15 +338,15 @@ module sess_store_tb;
     for (int d = 0; d < 2; d++) begin
       if (done1[d]) begin
         e = p1_expect[d].pop_front();
-        if (seq_delta[d] !== e.seq_delta || ack_delta[d] !== e.ack_delta || ack[d] !== e.ack
-            || changed[d] !== e.changed || old_nxt[d] !== e.old_nxt || new_nxt[d] !== e.new_nxt) begin
-          $error("dir %0d pass 1: deltas %04x %04x ack %08x nxt %04x>%04x, expected %04x %04x %08x %04x>%04x",
-                 d, seq_delta[d], ack_delta[d], ack[d], old_nxt[d], new_nxt[d],
-                 e.seq_delta, e.ack_delta, e.ack, e.old_nxt, e.new_nxt);
+        if (seq_delta[d] !== e.seq_delta || ack_delta[d] !== e.ack_delta || changed[d] !== e.changed
+            || old_nxt[d] !== e.old_nxt || new_nxt[d] !== e.new_nxt) begin
+          $error("dir %0d pass 1: deltas %04x %04x nxt %04x>%04x, expected %04x %04x %04x>%04x",
+                 d, seq_delta[d], ack_delta[d], old_nxt[d], new_nxt[d],
+                 e.seq_delta, e.ack_delta, e.old_nxt, e.new_nxt);
           errors++;
         end
-        seen_p1[d] = '{seq_delta[d], ack_delta[d], ack[d], changed[d], old_nxt[d], new_nxt[d],
-                       1'b0, 2'd0, 32'd0, 32'd0};
+        seen_p1[d] = '{seq_delta[d], ack_delta[d], changed[d], old_nxt[d], new_nxt[d], 1'b0, 2'd0,
+                       32'd0, 32'd0};
         p1_count[d]++;
         checked++;
       end
@@ -370,8 +364,8 @@ module sess_store_tb;
           deferred      += (e.result == DEFER);
           limited       += (e.result == LIMIT);
         end
-        seen_p2[d] = '{16'd0, 16'd0, 32'd0, 1'b0, 16'd0, 16'd0, e.block, result[d],
-                       reply_seq[d], reply_ack[d]};
+        seen_p2[d] = '{16'd0, 16'd0, 1'b0, 16'd0, 16'd0, e.block, result[d], reply_seq[d],
+                       reply_ack[d]};
         p2_count[d]++;
         checked++;
       end
