@@ -242,9 +242,11 @@ Session store pipeline
 
 A frame of an inspected TCP session brings two passes. Pass 1 is taken at the
 TCP header. It reads both records of the session, returns the deltas and
-advances ``nxt``. Pass 2 is taken at ``tlast``. It settles a record, applies
-a blocked request (with the reply's sequence range allocated at ``nxt`` of the
-other sender), or undoes the ``nxt`` advance of a frame with the error flag.
+advances ``nxt``. It returns ``nxt`` as read and as written, and the policy
+drops a data segment that starts after the old ``nxt`` when the two are equal.
+Pass 2 is taken at ``tlast``. It settles a record, applies a blocked request
+(with the reply's sequence range allocated at ``nxt`` of the other sender), or
+undoes the ``nxt`` advance of a frame with the error flag.
 The rules are those of doc/interface.rst, sections Sequence rewrite and
 Commit point.
 
@@ -400,10 +402,11 @@ Decisions. The parser flags ``SHORT``, ``FRAGMENT`` and ``MALFORMED`` in the
 header record. Lengths are compared against the IP total length as the words
 pass, so every flag is known at the last header word, or at ``tlast`` for a
 frame that ends early. The policy drops a flagged frame without a reply and
-counts it. Such a frame gets no pass 2, so it settles and blocks nothing, and
-the advance of ``nxt`` that its pass 1 made stands. A short frame is decided at ``tlast``, so every
-inspected frame gets exactly one decision and the direction never waits on a
-frame that ends early.
+counts it. Its pass 2 is a settle that carries no acknowledgment, so it
+changes no record and the advance of ``nxt`` that its pass 1 made stands. With
+the error flag it is an undo instead. A short frame is decided at ``tlast``, so
+every inspected frame gets exactly one decision and the direction never waits
+on a frame that ends early.
 
 Memories
 --------

@@ -241,3 +241,68 @@ RTL freeze
 
 The RTL is frozen at commit 322d7f6. A later RTL change needs a reason from a
 sign-off report, a review finding or a failing test, and a record here.
+
+Unused session store outputs
+----------------------------
+
+The session store had outputs that the policy never read: a gap flag per
+direction (``rx_p1_gap``, ``tx_p1_gap``), the acknowledgment already translated
+(``rx_p1_ack``, ``tx_p1_ack``) and a fourth pass-2 kind that only closed a
+frame. We held them against the specification before deciding.
+
+- Decisions (rule 3) and Sequence rewrite drop a data segment that starts after
+  ``nxt``. The policy already decides this from the ``nxt`` values that pass 1
+  returns (the old one, and the new one, which stays equal when the segment
+  starts after it), so the gap flag added nothing.
+- Commit point follows every pass 1 with one pass 2, a settle, a block or an
+  undo. The policy sends a settle without the acknowledgment where a frame
+  changes no record, so no frame needs a close-only pass.
+- The policy rewrites the acknowledgment with ``p1_ack_delta``.
+
+All three were removed, and the pass code in the store's slots and pipeline
+shrinks from three bits to two. The plan's note on malformed frames said they
+get no pass 2, which the policy never did. It now says that their pass 2 is a
+settle that changes nothing, or an undo with the error flag. The unit bench
+checks ``nxt`` where it checked the gap flag, and closes frames with a settle
+or an undo as the policy does. It still fails when pass 1 is made to advance
+``nxt`` past a gap.
+
+Synthesis of the partition (``make synth-inspect``, same script at four
+threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Before
+     - After
+     - Change
+   * - cells
+     - 44,975
+     - 44,829
+     - -146
+   * - registers
+     - 9,852
+     - 9,844
+     - -8
+   * - area (um2)
+     - 1,817,196
+     - 1,819,246
+     - +2,050
+   * - worst slack, before repair (ns)
+     - -0.905
+     - -1.478
+     - -0.573
+
+Synthesis had already removed the gap and acknowledgment logic as unloaded, so
+the register saving is the pass code bit in eight places. The rest of the
+change is not in the session store. With the hierarchy kept, ``sess_store``
+falls by 1,054 um2, while the unchanged modules move by -1,254 to +153 um2. The worst path before repair moved to the ``AGE_TICK`` compare of
+``u_pend``, which the change does not touch. The layout was not run on this
+change.
+
+Both benches pass on the final RTL (``--only bench``): the top with 16 of 16
+items and the partition with 15 of 15, with the same figures as before
+(``bench_rx_frames_per_kcycle=58.82 bench_decision_latency_max=6``). The unit
+bench passes with seeds 1 to 5.
