@@ -97,8 +97,9 @@ module conn_store (
 
   // LEARN SLOTS
   // A learn has no ready. Learns take the macro before reads, and a direction learns at
-  // most once per frame, so one slot per direction never overflows. A read waits in the
-  // cycle a learn arrives, so that a reply sees an ID learnt at the same tlast.
+  // most once per frame, so one slot per direction never overflows. Of a learn and a read
+  // that arrive in one cycle, rx goes first, as at the session records: a tx read waits for
+  // an rx learn, and an rx read goes ahead of a tx learn.
   logic        learn_valid [2];
   logic [8:0]  learn_session [2];
   logic [31:0] learn_conn_id [2];
@@ -116,9 +117,9 @@ module conn_store (
         learn_take[0] = 1'b1;
       end else if (learn_valid[1]) begin
         learn_take[1] = 1'b1;
-      end else if (!rx_learn_valid && !tx_learn_valid) begin
+      end else begin
         read_take[0] = rx_read_valid;
-        read_take[1] = tx_read_valid && !rx_read_valid;
+        read_take[1] = tx_read_valid && !rx_read_valid && !rx_learn_valid;
       end
     end
   end

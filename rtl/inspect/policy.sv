@@ -639,19 +639,22 @@ module policy
       end else if (read_ready) begin
         read_pending <= 1'b0;
       end
-      learn_valid <= close_good && hdr.conn_learn && (hdr.proto == PROTO_CIP);
+      learn_valid <= end_valid && !end_err && hdr.conn_learn && (hdr.proto == PROTO_CIP);
     end
   end
 
   assign read_valid = read_pending;
 
   // A Forward_Open reply's connection ID follows its service byte, so it is final only at the end.
+  // The learn is taken from the parser in the cycle of end_valid, not at the close: a late decision
+  // would let a blocked request of the other direction read the old ID, and the next frame's first
+  // word clears the parser's fields.
   always_ff @(posedge clk) begin
     if (close_block) begin
       read_session <= current.session;
     end
-    if (close) begin
-      learn_session <= current.session;
+    if (end_valid) begin
+      learn_session <= hdr.session;
       learn_conn_id <= hdr.conn_id;
     end
   end
