@@ -2256,6 +2256,60 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // CONNECTION ID FROM TARGET TRAFFIC RACING A BLOCKED CONNECTED WRITE
+  // The target's connected frame brings a new T-to-O ID while the client's connected write is on its way,
+  // the two started up to 4 cycles apart, with the client on either side. The reply must carry the ID
+  // learnt by every target frame whose tlast came first, rx first within a cycle, even though the target's
+  // frame may be decided after the write. +target_bytes=N lengthens the target's data.
+  task automatic test_cip_learn_race();
+    int session;
+    int count;
+    int target_bytes;
+    bytes_t reply_data;
+    deliver = 1;
+    if (!$value$plusargs("target_bytes=%d", target_bytes))
+      target_bytes = 4;
+    reply_data = '{8'hc3, 8'h00, 8'h2a, 8'h00};
+    for (int i = 4; i < target_bytes; i++)
+      reply_data.push_back(8'(i));
+    for (int side = RX; side <= TX; side++) begin
+      for (int offset = -4; offset <= 4; offset++) begin
+        session = 60 + 20 * side + offset;
+        open_session(session, CIP_PORT, VERDICT_ENFORCE, side);
+        count = server[session].segments;
+        client_send(session, client[session].send(frame_builder::cip_connected(32'h0007_0000 + session, 32'h4444_0001,
+                                                                16'd1, frame_builder::cip_request_body(8'h4c, 2, 1))));
+        wait_segments(server[session], count + 1);
+        count = client[session].segments;
+        server_send(session, server[session].send(frame_builder::cip_connected(32'h0007_0000 + session,
+                                                                32'h00aa_0000 + session, 16'd1,
+                                                                frame_builder::cip_reply_body(8'h4c, 8'h00, reply_data))));
+        wait_segments(client[session], count + 1);
+        quiesce(4000);
+        model.racing[session] = 1;
+        count = client[session].segments;
+        fork
+          begin
+            if (offset < 0)
+              repeat (-offset) @(posedge clk);
+            client_send(session, client[session].send(frame_builder::cip_connected(32'h0007_0000 + session, 32'h4444_0001,
+                                                                    16'd2, frame_builder::cip_request_body(8'h4d, 4, 2))));
+          end
+          begin
+            if (offset > 0)
+              repeat (offset) @(posedge clk);
+            server_send(session, server[session].send(frame_builder::cip_connected(32'h0007_0000 + session,
+                                                                    32'h00bb_0000 + session, 16'd7,
+                                                                    frame_builder::cip_reply_body(8'h4c, 8'h00, reply_data))));
+          end
+        join
+        wait_segments(client[session], count + 2);
+        quiesce(4000);
+      end
+    end
+    check_counters();
+  endtask
+
   initial begin
     errors = 0;
     latency_max = 0;
@@ -2282,6 +2336,7 @@ module enforcer_tb;
       "tcp": test_tcp();
       "pending": test_pending();
       "cip": test_cip();
+      "cip_learn_race": test_cip_learn_race();
       "mix": test_mix();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
