@@ -90,3 +90,26 @@ flat-utilization-case:
 own-checks: scan-shift xsim flat-timing clock-tree flat-utilization
 
 own-checks-cases: scan-shift-case xsim-case flat-timing-case clock-tree-case flat-utilization-case
+
+# UNIT BENCHES
+# Every bench tb/unit/NAME.sv runs from tb/unit/NAME.f with NAME as its top. A bench passes only when its
+# last verdict line ends in PASS, since a watchdog ends some benches with a clean exit.
+UNIT_BENCHES ?= $(sort $(basename $(notdir $(wildcard tb/unit/*_tb.sv))))
+
+.PHONY: unit-benches unit-benches-case
+
+# $(call unit_bench,NAME,LOG,PLUSARGS): one unit bench.
+unit_bench = $(call simulate_bench,tb/unit/$(1).f $(3),$(1),$(2)); status=$$?; \
+  verdict=$$(grep -E '\b(PASS|FAIL)\b' $(2) | tail -n 1); echo "$$verdict"; \
+  test $$status -eq 0 && echo "$$verdict" | grep -Eq '\bPASS$$'
+
+unit-benches:
+	@mkdir -p build/unit; failed=0; for bench in $(UNIT_BENCHES); do printf '%s: ' $$bench; \
+	  { $(call unit_bench,$$bench,build/unit/$$bench.log); } || { failed=1; echo "FAIL $$bench (build/unit/$$bench.log)"; }; \
+	  done; test $$failed -eq 0
+
+# The run must fail when the partition bench is told that a session memory has a stuck bit it does not have.
+unit-benches-case:
+	@mkdir -p build/unit
+	! { $(call unit_bench,inspect_tb,build/unit/inspect_tb_case.log,+sess_stuck); }
+	grep -q 'stuck bit in u_sess_tx not reported alone' build/unit/inspect_tb_case.log
