@@ -241,3 +241,73 @@ RTL freeze
 
 The RTL is frozen at commit 322d7f6. A later RTL change needs a reason from a
 sign-off report, a review finding or a failing test, and a record here.
+
+Unit benches after the freeze
+-----------------------------
+
+Both failing unit benches were traced to their first wrong event and held
+against the interface specification.
+
+The partition bench (``tb/unit/inspect_tb.sv``) sends a target's SendUnitData
+on tx and a blocked connected write on rx of one session, both starting in
+the same cycle. The target's frame ended two cycles before the write, but its
+decision waited behind the write's table and record passes, and the policy
+took the connection ID at the frame's close:
+
+.. code-block:: text
+
+   1254  tx tlast (target, ID 00ff0102)      1256  rx tlast (blocked write)
+   1258  rx close, block                     1259  connection store read, session 10
+   1259  tx close                            1260  learn 00ff0102
+   reply bytes 90-92: 00 00 00, expected 02 01 ff; TCP checksum bytes 50-51 follow
+
+Exception replies in the specification say that the ID is learnt at a good
+``tlast``, and the commit point puts a block's effects at its own ``tlast``,
+so the RTL was wrong. The policy now learns from the parser in the cycle of
+``end_valid``. The connection store had let every read wait for a learn of
+the same cycle; it now follows the order of passes within a cycle, rx first.
+
+The always-on bench (``tb/unit/enforcer_unit_tb.sv``) predicts replies that
+start ``A5 00 {port, frame} E5`` and rewrites of ``seq + session``, the rule
+of a stand-in partition that was never written. Run on the real partition,
+its first wrong event was the first real reply at cycle 995 (``mac_tx
+unexpected frame``), and 372 errors followed. The bench was wrong. The
+stand-in is now ``tb/unit/inspect_stand_in.sv``, which decides 5 cycles after
+word 15, about as late as the partition.
+
+The top-level bench had no run in which target traffic races a blocked
+connected write. The new run ``+test=cip_learn_race`` starts the two up to 4
+cycles apart either way, with the client on each side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Frozen RTL
+     - Fixed RTL
+   * - ``inspect_tb``
+     - 1 error (reply 3 on tx)
+     - pass
+   * - ``enforcer_unit_tb``
+     - 372 errors
+     - pass, on the stand-in
+   * - other unit benches
+     - pass
+     - pass
+   * - ``cip_learn_race``
+     - fails at offsets -1 to +1 (rx), -1 to +2 (tx)
+     - pass
+   * - top-level bench, twelve runs
+     - pass, in the simulator
+     - pass, in the simulator and the sign-off bench (16 of 16 items)
+
+``make unit-benches`` runs all six unit benches in 3 seconds, and
+``make unit-benches-case`` must fail. A case is still open: when the target's
+frame starts first and ends after the write (``+target_bytes=44``), the
+write's pass 2 waits for the target's, and the reference model then expects
+the new ID. The RTL reads the store at the write's close and gives the old
+one, before and after this fix. Reading at the block's pass 2 instead mends
+that case but lets a later target frame's ID reach a write that did not wait,
+so it needs a learn that a pending read can hold back. The fix did not go
+through layout, and the bench's coverage and mutants were not run again.
