@@ -314,70 +314,120 @@ module hold_buf (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (order_taken) begin
-      order_queue[order_write[3:0]] <= desc_write[3:0];
-    end
-  end
+  // DESCRIPTOR ENTRIES
+  // Each entry is its own set of registers with its own write enables, not an array written by
+  // index, so that every bit keeps a register of the same name in the netlist.
+  for (genvar entry = 0; entry < 16; entry++) begin : desc_entry
+    logic        take_first;             // the frame's first word is written
+    logic        take_last;              // the frame's last word is written
+    logic        take_decision;
+    logic        take_loss;
+    logic        complete;
+    logic        inspected;
+    logic        decided;
+    logic        lost;
+    logic [1:0]  action;
+    logic [1:0]  port;
+    logic [3:0]  frame;
+    logic [8:0]  last_index;
+    logic [3:0]  keep;
+    logic        err;
+    logic [4:0]  word;
+    logic [15:0] seq_delta;
+    logic [15:0] ack_delta;
 
-  // DESCRIPTOR FLAGS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 16; i++) begin
-        desc_complete[i]  <= 1'b0;
-        desc_inspected[i] <= 1'b0;
-        desc_decided[i]   <= 1'b0;
-        desc_lost[i]      <= 1'b0;
-        desc_action[i]    <= '0;
-      end
-    end else begin
-      if (write_enable && wr_sof) begin
-        desc_complete[write_desc]  <= 1'b0;
-        desc_inspected[write_desc] <= wr_inspected;
-        desc_decided[write_desc]   <= !wr_inspected;
-        desc_lost[write_desc]      <= 1'b0;
-        desc_action[write_desc]    <= '0;
-      end
+    assign take_first    = write_enable && wr_sof && (write_desc == 4'(entry));
+    assign take_last     = write_enable && wr_last && (write_desc == 4'(entry));
+    assign take_decision = decision_apply && (decision_desc == 4'(entry));
+    assign take_loss     = lose_decisions && inspected && !decided;
 
-      if (write_enable && wr_last) begin
-        desc_complete[write_desc] <= 1'b1;
-      end
+    // Flags
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        complete  <= 1'b0;
+        inspected <= 1'b0;
+        decided   <= 1'b0;
+        lost      <= 1'b0;
+        action    <= '0;
+      end else begin
+        if (take_last) begin
+          complete <= 1'b1;
+        end else if (take_first) begin
+          complete <= 1'b0;
+        end
 
-      if (decision_apply) begin
-        desc_decided[decision_desc] <= 1'b1;
-        desc_action[decision_desc]  <= dec_action;
-      end
+        if (take_first) begin
+          inspected <= wr_inspected;
+        end
 
-      if (lose_decisions) begin
-        for (int i = 0; i < 16; i++) begin
-          if (desc_inspected[i] && !desc_decided[i]) begin
-            desc_decided[i] <= 1'b1;
-            desc_lost[i]    <= 1'b1;
-            desc_action[i]  <= ACTION_DROP;
-          end
+        if (take_loss || take_decision) begin
+          decided <= 1'b1;
+        end else if (take_first) begin
+          decided <= !wr_inspected;
+        end
+
+        if (take_loss) begin
+          lost <= 1'b1;
+        end else if (take_first) begin
+          lost <= 1'b0;
+        end
+
+        if (take_loss) begin
+          action <= ACTION_DROP;
+        end else if (take_decision) begin
+          action <= dec_action;
+        end else if (take_first) begin
+          action <= '0;
         end
       end
     end
+
+    // Fields
+    always_ff @(posedge clk) begin
+      if (take_first) begin
+        port  <= wr_port;
+        frame <= wr_frame;
+      end
+
+      if (take_last) begin
+        last_index <= word_index;
+        keep       <= wr_keep;
+        err        <= wr_err;
+      end
+
+      if (take_decision) begin
+        word      <= decision_word;
+        seq_delta <= dec_seq_delta;
+        ack_delta <= dec_ack_delta;
+      end
+    end
+
+    assign desc_complete[entry]   = complete;
+    assign desc_inspected[entry]  = inspected;
+    assign desc_decided[entry]    = decided;
+    assign desc_lost[entry]       = lost;
+    assign desc_action[entry]     = action;
+    assign desc_port[entry]       = port;
+    assign desc_frame[entry]      = frame;
+    assign desc_last_index[entry] = last_index;
+    assign desc_keep[entry]       = keep;
+    assign desc_err[entry]        = err;
+    assign desc_word[entry]       = word;
+    assign desc_seq_delta[entry]  = seq_delta;
+    assign desc_ack_delta[entry]  = ack_delta;
   end
 
-  // DESCRIPTOR FIELDS
-  always_ff @(posedge clk) begin
-    if (write_enable && wr_sof) begin
-      desc_port[write_desc]  <= wr_port;
-      desc_frame[write_desc] <= wr_frame;
+  // DECISION ORDER ENTRIES
+  for (genvar slot = 0; slot < 16; slot++) begin : order_entry
+    logic [3:0] desc;
+
+    always_ff @(posedge clk) begin
+      if (order_taken && (order_write[3:0] == 4'(slot))) begin
+        desc <= desc_write[3:0];
+      end
     end
 
-    if (write_enable && wr_last) begin
-      desc_last_index[write_desc] <= word_index;
-      desc_keep[write_desc]       <= wr_keep;
-      desc_err[write_desc]        <= wr_err;
-    end
-
-    if (decision_apply) begin
-      desc_word[decision_desc]      <= decision_word;
-      desc_seq_delta[decision_desc] <= dec_seq_delta;
-      desc_ack_delta[decision_desc] <= dec_ack_delta;
-    end
+    assign order_queue[slot] = desc;
   end
 
   // HEAD FRAME
