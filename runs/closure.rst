@@ -241,3 +241,56 @@ RTL freeze
 
 The RTL is frozen at commit 322d7f6. A later RTL change needs a reason from a
 sign-off report, a review finding or a failing test, and a record here.
+
+Hold buffers in the top's rtl check
+-----------------------------------
+
+The top's ``rtl`` check had every register of ``u_hold_rx`` and ``u_hold_tx``
+listed as retimed, and its random runs still differed. We ran the check on the
+frozen RTL without that entry, on the frozen layout and on a fresh synthesis
+(written out as an unplaced DEF), and both failed the same way. The check's
+reader took the hold buffers' descriptor arrays apart from the netlist. It
+flattened the reset action array into one vector (``u_hold_rx.desc_action[0]``
+to ``[31]``), where synthesis names each entry and bit
+(``u_hold_rx.desc_action[3][1]``), and it built the arrays written by index as
+memories. The 64 action bits found no partner, and neither did 52 registers of
+the same name on both sides that read the descriptors (``desc_head``,
+``desc_read``, ``left_count``, ``issued_roles`` and the egress's ``mode``,
+``queue_count`` and ``queue_read``). With the retimed entry none of the hold
+buffers' registers is compared, and what they feed rests on the random runs,
+which differed in the egress queue behind them.
+
+.. code-block:: text
+
+   frozen layout, no entry:  fail registers: 1560 of 5472 registers' next states differ from the RTL
+                             note: 116 registers of the RTL have no partner: u_hold_tx.desc_action[1], ...
+   synthesis, with entry:    fail random: 58 differences from the RTL in 64 random runs of 20000 cycles:
+                             u_rx_egress.queue_aged[0] in cycle 15, ...
+
+The descriptors and the decision order queue are now written as one set of
+registers per entry, in generate loops, each with its own write enables and
+the same reset and priority as before. The reader then pairs every register,
+and the check passes without the retimed entry, which is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - ``rtl``, no retimed entry (synthesized netlist)
+     - fail: 1563 of 5475 next states differ, 112 registers without partner
+     - pass: 5573 of 5573 next states, 141 of 141 outputs and 809 of 809
+       macro inputs proved, no random runs
+   * - equivalence with the new RTL, from reset
+     - netlist of the frozen RTL: equivalent
+     - netlist of the new RTL: equivalent
+   * - synthesis (cells, registers, area in µm²)
+     - 27211, 5581, 767604
+     - 27184, 5581, 768498
+   * - top-level testbench
+     - passed at the freeze, not run again
+     - 12 of 12 runs pass, figures as recorded
+
+The new RTL has not been laid out, so the check has not yet run on a final
+netlist of it. It must pass there before the item leaves the open list.

@@ -95,13 +95,6 @@ names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]",
   "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]"]
 reason = "registers are word-aligned, and no register has bits above 23, so the low address bits, the top data byte and its strobe are not read"
 
-# RTL CHECK
-# The check's reader takes the hold buffers' descriptor arrays as memories, so their registers find no
-# partner in the netlist; the equivalence run (make lec) proves the netlist equal to the RTL.
-[[retimed]]
-registers = ["u_hold_rx.*", "u_hold_tx.*"]
-reason = "descriptor arrays read as memories by the check; proved equal to the RTL by the equivalence run"
-
 # POWER
 # The feed points are the chip's TopMetal2 taps, which the grid stage writes from the outline into the
 # included file.
