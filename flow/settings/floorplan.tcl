@@ -7,8 +7,10 @@ set top_core_space {30.24 30.24 9.6 9.6} ;# bottom top left right; the supply bu
 set table_gap 20.0                 ;# between macros of the north row
 # Every wire between the channel and the logic below crosses the south row upright on Metal2 and Metal4,
 # which the macros block, so the row is split into two halves with a passage below the channel's middle.
-set table_passage 300.0
-set table_channel 120.0            ;# between the two rows, for the way read registers and the hit select
+# The pending table's read registers, last-data and write-buffer registers and the hit select fill the
+# channel and the passage's mouth. At 120 and 300 um they overflowed Metal3 there by half again.
+set table_passage 420.0
+set table_channel 220.0            ;# between the two rows, for the way read registers and the hit select
 
 # KEEP-OUTS
 set macro_halo 10.0                ;# no cells within this distance of a macro

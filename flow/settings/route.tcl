@@ -3,7 +3,8 @@ set analysis_corners {slow fast}
 
 # GLOBAL ROUTING
 # Metal2 carries most pin access beside the rails and the SRAM pins, so it keeps the most room in hand.
-set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Metal3 carries the table channel's wires along the channel, and at 0.5 it ran short in the passage's mouth.
+set layer_adjustments {Metal2 0.65 Metal3 0.40 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10              ;# percent kept below the antenna ratios
 
