@@ -2335,7 +2335,10 @@ module enforcer_tb;
       "mbist": test_mbist();
       "tcp": test_tcp();
       "pending": test_pending();
-      "cip": test_cip();
+      "cip": begin
+        test_cip();
+        test_cip_learn_race();
+      end
       "cip_learn_race": test_cip_learn_race();
       "mix": test_mix();
       default: fail($sformatf("unknown test %s", test_name));
