@@ -19,7 +19,7 @@ LAYOUT_HOOKS := POST_SDC_TCL=tools/hooks/constraints.tcl PRE_BUFFER_PORTS_TCL=to
 layout = LEVEL=$(1) $(LAYOUT_HOOKS) $(LAYPNR) -exit $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 
 # PICTURE
-picture = LEVEL=$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > build/$(1)/picture.log 2>&1 \
+picture = LEVEL=$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit flow/picture.tcl > build/$(1)/picture.log 2>&1 \
   || { tail -20 build/$(1)/picture.log; exit 1; }
 
 # EQUIVALENCE
