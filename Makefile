@@ -169,7 +169,8 @@ build/handoff/manifest: $(handoff_files) $(inspect_sdc) $(enforcer_sdc) upf/enfo
 	cd build/handoff && find . -type f ! -name manifest | sort | xargs sha256sum > manifest
 
 # PICTURES
-build/flow/%.png: build/%/final.def flow/picture.tcl
+build/flow/%_floorplan.png build/flow/%_routed.png build/flow/%_marks.mvg: build/%/final.def \
+  $$(filter %.lef,$$($$*_views)) flow/picture.tcl
 	@mkdir -p build/flow
 	$(call picture,$*)
 
@@ -197,11 +198,14 @@ groute: groute-inspect groute-enforcer
 route: route-inspect route-enforcer
 gds: gds-inspect gds-enforcer
 views: build/handoff/manifest
-pictures: build/flow/inspect.png build/flow/enforcer.png
+pictures: $(foreach level,inspect enforcer,build/flow/$(level)_floorplan.png build/flow/$(level)_routed.png)
 
-# The README's pictures, from the routed layouts, in 64 colours.
+# The README's pictures, from the routed layouts, 640 pixels wide in 64 colours, with the pins and the partition
+# drawn over them.
 images: pictures
-	$(foreach level,inspect enforcer,convert build/flow/$(level).png -colors 64 PNG8:doc/images/$(level).png;)
+	$(foreach level,inspect enforcer,$(foreach view,floorplan routed,convert build/flow/$(level)_$(view).png \
+	  -resize 640x -draw "$$(cat build/flow/$(level)_marks.mvg)" -colors 64 \
+	  PNG8:doc/images/$(level)$(if $(filter routed,$(view)),_routed).png;))
 
 check-floorplan: place
 	$(call check_floorplan,inspect,build/inspect/check_floorplan.log)
