@@ -47,7 +47,7 @@ endef
 
 # SYNTHESIS
 build/%/synth.sum: FORCE
-	$(call stamp,$($*_rtl) $($*_sdc) tools/synth.tcl tools/tools.mk,$($*_resets) $($*_blackbox))
+	$(call stamp,$($*_rtl) $($*_sdc) tools/synth.tcl tools/synth.mk,$($*_resets) $($*_blackbox))
 
 build/%/synth.v: build/%/synth.sum
 	printf '%s\n' $($*_rtl) > build/$*/rtl.f
