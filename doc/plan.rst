@@ -628,28 +628,28 @@ Floorplan
 Outline
 ~~~~~~~
 
-The starting utilization counts cells, with scan flops, and macros over the
-core. The instances are 1.319 mm2 of macros (LEF) and 0.84 mm2 of cells
-(estimate), 2.159 mm2 in all, so the core needs 2.159 / 0.52 = 4.152 mm2. The
-die adds 30.24 um (8 rows) at the north and south for the supply buses, and
-9.6 um at the west and east for the pins. We solve for a die of exactly 1.5:1:
+The starting utilization counts the synthesized cells, each flop at the size of
+its scan twin, and the macros over the core. The die adds 30.24 um (8 rows) at
+the north and south for the supply buses and 9.6 um at the west and east for
+the pins. We solve for the die, not the core, at exactly 1.5:1. With the die's
+height H, (1.5 H - 19.2)(H - 60.48) is the content over 0.52, and the heights
+of the partition and the band then round up to whole rows and the width to
+whole sites (``flow/outline.tcl``). On the netlists of the final RTL:
 
 ========================= ===================== ==========================================
 Item                      Size (um)             Derivation
 ========================= ===================== ==========================================
-die                       2,545.44 x 1,697.22   1.500:1 (estimate)
-core                      2,526.24 x 1,636.74   5,263 sites by 433 rows, 52.2% utilization
-partition ``inspect``     2,526.24 x 1,141.56   302 rows, 1.505 mm2 content, 52.2%
-always-on band            2,526.24 x 495.18     131 rows, 0.653 mm2 content, 52.2%
+die                       2,903.04 x 1,935.36   1.500:1, 5.618 mm2
+core                      2,883.84 x 1,874.88   2.813 mm2 content, 52.0% utilization
+partition ``inspect``     2,883.84 x 1,307.88   346 rows, 1.963 mm2 content, 52.0%
+always-on band            2,883.84 x 567.00     150 rows, 0.850 mm2 content, 52.0%
 ========================= ===================== ==========================================
 
 The partition spans the full core width at the north and touches the north
 core edge, and no always-on cell lies north of it. Its height is what its own
-content needs at 52%: (1.018 + 0.487) / 0.52 / 2,526.24 um = 1,145 um. We take
-302 rows, the nearest count that keeps the die at 1.5:1 with the band's 131.
-With the plan's earlier cell estimate of 0.66 mm2 the core would be about
-2,390 x 1,590 um, and the cells estimated here would fill it to 57%. The first synthesis fixes the figures, and the outline joins the limits
-at RTL freeze.
+content needs at 52%, plus one row. ``make check-outline`` measures the
+starting utilization of both floorplans against 52% within one point and the
+die against 1.5:1 within 0.5%.
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -658,10 +658,12 @@ Every macro has a 10 um halo, and the partition a 5 um halo at the top level.
 
 - The table block sits at the north centre of ``inspect``. Ways 0 and 1,
   ``u_conn``, and ways 2 and 3 form a row at the north edge (R0, pins facing
-  south), 5 x 416.64 + 4 x 20 = 2,163.2 um wide, which leaves 181.5 um at each
-  side. Ways 4 to 7 lie below them (MX, pins facing north), 1,726.6 um wide,
-  leaving 399.8 um at each side. The channel between the rows is at least
-  120 um (32 rows), and the block is about 503 um tall.
+  south), 5 x 416.64 + 4 x 20 = 2,163.2 um wide, which leaves 360.3 um at each
+  side. Ways 4 to 7 lie below them (MX, pins facing north) in two halves with
+  a 420 um passage below the channel's middle, 2,126.6 um wide in all. The
+  channel between the rows is 220 um. At 120 um with a 300 um passage the
+  channel's registers and hit select overflowed Metal3 in the channel and the
+  passage's mouth by half again (runs/runs.rst, runs 21 to 24).
 - The channel holds the 256 way read registers at the pins, the compare, the
   hit select and the ways' March engine, about 40,000 um2 of cells in 209,000
   um2, 19% (estimate). It is sized for wires, not cells. Metal3 and Metal5

@@ -13,7 +13,11 @@ proc place_diode {net x y} {
   set block [ord::get_db_block]
   set name "partition_diode_[llength [$block getInsts]]"
   set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_cell] $name]
+  # A diode draws no current from a floating net, so it may join the nets kept free of buffers.
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
 }
