@@ -260,5 +260,15 @@ signoff: gds views
 	  grep -q '^SIGNOFF PASS' build/enforcer/signoff.log || status=1; \
 	  exit $$status
 
+# EXTRA DESIGN RULES
+# The kit's extra rules on one core take over an hour a level, so the whole runs leave them out. This runs the
+# drc check alone with them, on a copy of the level's configuration that differs in that setting only.
+drc-extra-%: build/%/final.gds
+	mkdir -p build/drc_extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$*.toml > build/drc_extra/$*.toml
+	grep -q '^extra_rules = true$$' build/drc_extra/$*.toml
+	signoff run build/drc_extra/$*.toml --only drc --out build/drc_extra/$* > build/drc_extra/$*.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|SIGNOFF)' build/drc_extra/$*.log; test $$status -eq 0
+
 ci: check-floorplan check-floorplan-case early lec
 	signoff run signoff/enforcer.toml --only lock,design,bench
