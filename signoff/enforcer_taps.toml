@@ -1,5 +1,5 @@
 # Written by flow/enforcer/grid.tcl from the outline: the TopMetal2 taps of the chip on the TopMetal1 grid.
 [power]
-sources.VDD_SW = [["TopMetal1", 358.26, 1950.82], ["TopMetal1", 1074.78, 1950.82], ["TopMetal1", 1791.30, 1950.82], ["TopMetal1", 2507.82, 1950.82]]
-sources.VDD_AON = [["TopMetal1", 358.26, 11.00], ["TopMetal1", 1074.78, 11.00], ["TopMetal1", 1791.30, 11.00], ["TopMetal1", 2507.82, 11.00]]
-sources.VSS = [["TopMetal1", 716.52, 1950.82], ["TopMetal1", 2149.56, 1950.82], ["TopMetal1", 716.52, 11.00], ["TopMetal1", 2149.56, 11.00]]
+sources.VDD_SW = [["TopMetal1", 362.88, 1924.36], ["TopMetal1", 1088.64, 1924.36], ["TopMetal1", 1814.40, 1924.36], ["TopMetal1", 2540.16, 1924.36]]
+sources.VDD_AON = [["TopMetal1", 362.88, 11.00], ["TopMetal1", 1088.64, 11.00], ["TopMetal1", 1814.40, 11.00], ["TopMetal1", 2540.16, 11.00]]
+sources.VSS = [["TopMetal1", 725.76, 1924.36], ["TopMetal1", 2177.28, 1924.36], ["TopMetal1", 725.76, 11.00], ["TopMetal1", 2177.28, 11.00]]
