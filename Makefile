@@ -155,18 +155,96 @@ $(foreach corner,$(CORNERS),build/inspect/placed/inspect_$(corner).lib): build/i
 	@test -f $@
 
 # HAND-OFF VIEWS
-# GDS, abstract, timing views, netlist, parasitics and constraints of each level.
-handoff_files := $(foreach level,inspect enforcer,build/$(level)/final.gds build/$(level)/final.v build/$(level)/final.spef \
-  build/$(level)/$(level).lef $(foreach corner,$(CORNERS),build/$(level)/$(level)_$(corner).lib))
+# One folder for the chip: each level's GDS, abstract, Liberty and netlist, its parasitics at every corner,
+# its constraints in every mode, the UPF and a manifest of checksums.
+HANDOFF := build/handoff
+inspect_modes := on shift mbist
+enforcer_modes := on off shift mbist
+handoff_copy = @mkdir -p $(@D); cp $< $@
 
-build/handoff/manifest: $(handoff_files) $(inspect_sdc) $(enforcer_sdc) upf/enforcer.upf
-	@mkdir -p build/handoff/constraints
-	$(foreach level,inspect enforcer,cp build/$(level)/final.gds build/handoff/$(level).gds; \
-	  cp build/$(level)/final.v build/handoff/$(level).v; cp build/$(level)/final.spef build/handoff/$(level).spef; \
-	  cp build/$(level)/$(level).lef $(foreach corner,$(CORNERS),build/$(level)/$(level)_$(corner).lib) build/handoff/;)
-	cp -r constraints/inspect constraints/enforcer build/handoff/constraints/
-	cp upf/enforcer.upf build/handoff/
-	cd build/handoff && find . -type f ! -name manifest | sort | xargs sha256sum > manifest
+# The flow extracts the typical corner alone. The slow and the fast corner take its capacitance 12% up and
+# down, and its resistance as it stands, which is how the sign-off derives its extraction corners on this kit.
+# The kit's minimum and maximum rule files are no such bounds: on the top level they gave 2.2 and 2.8 times
+# the typical wire capacitance.
+slow_capacitance := 1.12
+fast_capacitance := 0.88
+
+# The constraints are written back by the timer, in a session a mode with every corner loaded, so that they
+# are plain numbers and source nothing. Their port budgets then name the reference register that the
+# sign-off's helper chose.
+define handoff
+$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1).lef: build/$(1)/$(1).lef
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1)_%.lib: build/$(1)/$(1)_%.lib
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1).v: build/$(1)/final.v
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1)_typical.spef: build/$(1)/final.spef
+	$$(handoff_copy)
+
+$(HANDOFF)/$(1)/$(1)_slow.spef: build/$(1)/final.spef scripts/views_spef.tcl
+	@mkdir -p $$(@D)
+	tclsh scripts/views_spef.tcl $$< $(slow_capacitance) $$@
+
+$(HANDOFF)/$(1)/$(1)_fast.spef: build/$(1)/final.spef scripts/views_spef.tcl
+	@mkdir -p $$(@D)
+	tclsh scripts/views_spef.tcl $$< $(fast_capacitance) $$@
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)/%.sdc $$($(1)_sdc) build/$(1)/final.v $$($(1)_views) \
+  $(foreach corner,$(CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) flow/settings/common.tcl scripts/views_sdc.tcl
+	LEVEL=$(1) VIEWS_MODE=$$* VIEWS_SPEF=$(HANDOFF)/$(1)/$(1)_CORNER.spef VIEWS_SDC=$$@ $$(OPENROAD) -exit \
+	  scripts/views_sdc.tcl > build/$(1)/views_$$*.log 2>&1 || { tail -20 build/$(1)/views_$$*.log; exit 1; }
+endef
+$(foreach level,inspect enforcer,$(eval $(call handoff,$(level))))
+
+$(HANDOFF)/enforcer/enforcer.upf: upf/enforcer.upf
+	$(handoff_copy)
+
+handoff_files := $(foreach level,inspect enforcer,$(addprefix $(HANDOFF)/$(level)/$(level),.gds .lef .v \
+  $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$($(level)_modes),_$(mode).sdc))) \
+  $(HANDOFF)/enforcer/enforcer.upf
+
+# Files that are no view, such as those of an older layout of the folder, are removed first.
+$(HANDOFF)/manifest: $(handoff_files)
+	cd $(HANDOFF) && find . -type f ! -name manifest $(foreach file,$(handoff_files),! -path ./$(patsubst $(HANDOFF)/%,%,$(file))) \
+	  -print -delete && find . -type d -empty -delete
+	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(handoff_files)) > manifest
+	ls -l $(HANDOFF)/*/
+
+# READ-BACK
+# A fresh timing session a mode, on the folder alone and the kit's cell and SRAM Liberty, must find each
+# level's worst setup and hold slack within 2% of the period of those of the sign-off run whose report it is
+# given.
+VIEWS_REPORT ?= build/signoff/enforcer/report.json
+VIEWS_PARTITION_REPORT ?= build/signoff/inspect/report.json
+
+# $(call readback,FOLDER,LEVEL,REPORT,LOGS): the manifest, then every mode of LEVEL against the run of REPORT.
+readback = status=0; (cd $(1) && sha256sum --check --quiet manifest) || status=1; \
+  for mode in $($(2)_modes); do log=$(4)_$(2)_$$mode.log; \
+  VIEWS=$(1) VIEWS_LEVEL=$(2) VIEWS_MODE=$$mode VIEWS_REPORT=$(3) sta -no_splash -exit scripts/views_readback.tcl \
+  > $$log 2>&1 || status=1; grep -E '^(views_readback|FAIL)' $$log || tail -5 $$log; done; test $$status -eq 0
+
+.PHONY: views-readback views-readback-case
+
+views-readback: $(HANDOFF)/manifest
+	@mkdir -p build/checks
+	$(call readback,$(HANDOFF),enforcer,$(VIEWS_REPORT),build/checks/views_readback)
+	$(call readback,$(HANDOFF),inspect,$(VIEWS_PARTITION_REPORT),build/checks/views_readback)
+
+# The read-back must fail on a copy of the folder that lacks the files listed in the case.
+views-readback-case: $(HANDOFF)/manifest
+	rm -rf build/checks/views_case
+	@mkdir -p build/checks
+	cp -al $(HANDOFF) build/checks/views_case
+	cd build/checks/views_case && rm $$(cat $(CURDIR)/tests/cases/views_missing_file.txt)
+	! { $(call readback,build/checks/views_case,enforcer,$(VIEWS_REPORT),build/checks/views_case); }
+	grep -q '^FAIL missing: build/checks/views_case/enforcer/enforcer_fast.spef' build/checks/views_case_enforcer_on.log
 
 # PICTURES
 build/flow/%.png: build/%/final.def flow/picture.tcl
