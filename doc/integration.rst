@@ -26,6 +26,40 @@ UPF          domains PD_AON and PD_SW, supply ports VDD_AON, VDD_SW and VSS,
              power states, and the clamps on every ``inspect`` output
 ============ ================================================================
 
+Hand-off views
+--------------
+
+``make views`` gathers the views of both levels in one folder,
+``build/handoff``, with a ``manifest`` of SHA-256 checksums. Each level has a
+folder of its own (``LEVEL`` is ``inspect`` or ``enforcer``).
+
+======================== ======================================================
+File                     Contents
+======================== ======================================================
+``LEVEL.gds``            layout, the top's with the partition merged
+``LEVEL.lef``            abstract
+``LEVEL_CORNER.lib``     timing model at the slow, typical and fast corner
+``LEVEL.v``              routed netlist
+``LEVEL_CORNER.spef``    parasitics at the slow, typical and fast corner
+``LEVEL_MODE.sdc``       constraints of each mode: on, shift and mbist, and off
+                         at the top
+``enforcer.upf``         domains, supplies, power states and clamps
+======================== ======================================================
+
+The typical parasitics are the flow's own extraction. The slow and fast files
+carry the same network with its capacitance 12% higher and lower, as the
+sign-off derives its extraction corners. The constraints were written back by
+the timer after it read the project's own files, so they hold plain numbers and
+source nothing. Each port budget counts from a named register near the mean
+clock arrival of this layout, so the constraints belong to this netlist alone.
+
+``make views-readback`` times each level from the folder and the kit's cell
+and SRAM Liberty alone, a session a mode with all three corners. It fails on a
+file that is missing or differs from the manifest, and unless the worst setup
+and hold slack of every mode lie within 2% of the period (0.16 ns) of the
+sign-off run whose report it is given (``VIEWS_REPORT`` for the top,
+``VIEWS_PARTITION_REPORT`` for the partition).
+
 Clocks and resets
 -----------------
 

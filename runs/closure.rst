@@ -241,3 +241,60 @@ RTL freeze
 
 The RTL is frozen at commit 322d7f6. A later RTL change needs a reason from a
 sign-off report, a review finding or a failing test, and a record here.
+
+Hand-off views
+--------------
+
+``make views`` now builds ``build/handoff`` with a folder for each level and a
+manifest of checksums (doc/integration.rst, section Hand-off views). We built
+it from the outputs of the layout of commit 322d7f6, the same files that the
+whole sign-off runs above read, with the flow's stages taken as done.
+
+Two views needed more than a copy:
+
+- The flow extracts one corner, the typical one (``final.spef``). The kit's
+  minimum and maximum rule files gave 702 and 888 pF of wire capacitance on
+  the top level in a trial extraction, against 322 pF typical, so they bound
+  nothing.
+  The slow and fast files now carry the flow's extraction with its
+  capacitance 12% higher and lower and its resistance unchanged, which is how
+  the sign-off derives its own extraction corners on this kit.
+- The project's constraints source the sign-off's helper for the port budgets.
+  The views step reads each mode's file in a session of its own, with the
+  routed netlist and all three corners loaded, and writes it back. The
+  written files hold plain numbers and a named reference register for each
+  budget, and source nothing.
+
+The read-back timed each level from the folder alone, with the kit's cell and
+SRAM Liberty, against the sign-off reports of that layout. The tolerance is
+0.16 ns.
+
+.. code-block:: text
+
+   views_readback: enforcer mode on: worst setup 0.411 ns, sign-off 0.417 ns, difference -0.005 ns
+   views_readback: enforcer mode on: worst hold 0.139 ns, sign-off 0.148 ns, difference -0.009 ns
+
+========= ====== ============= ============= ============ ============
+Level     Mode   Setup (ns)    Sign-off      Hold (ns)    Sign-off
+========= ====== ============= ============= ============ ============
+enforcer  on     0.411         0.417         0.139        0.148
+enforcer  off    0.411         0.417         0.139        0.148
+enforcer  shift  2.764         2.763         0.139        0.136
+enforcer  mbist  0.411         0.417         0.139        0.148
+inspect   on     0.448         0.447         0.126        0.124
+inspect   shift  32.448        32.447        0.126        0.124
+inspect   mbist  0.448         0.447         0.126        0.124
+========= ====== ============= ============= ============ ============
+
+Every mode passed, the largest difference being 9 ps. With a copy of the
+folder that lacks ``enforcer/enforcer_fast.spef``
+(``make views-readback-case``), the manifest check and every mode's session
+failed with ``FAIL missing``, as they must.
+
+``make views`` took 3 minutes 16 seconds with two jobs. Most of it is the
+seven constraint sessions (about 35 s a mode at the top and 70 s in the
+partition). The read-back took 4 minutes 32 seconds.
+
+Not checked: the folder was not built by a whole flow run from a clean
+checkout, the written constraints were not run through the sign-off, and
+neither the GDS nor the abstract was read back.
