@@ -286,7 +286,12 @@ inspect   shift  32.448        32.447        0.126        0.124
 inspect   mbist  0.448         0.447         0.126        0.124
 ========= ====== ============= ============= ============ ============
 
-Every mode passed, the largest difference being 9 ps. With a copy of the
+Every mode passed, the largest difference being 9 ps. A run of the sign-off's
+slack group alone on the same layout (``--only slack``, 3 minutes 11 seconds)
+gave the same figures, and the top's read-back against its report passed in
+the same way. Against a copy of the report whose slow setup slack in mode on
+was raised to 0.70 ns, the read-back failed with ``FAIL setup`` (0.289 ns
+over). With a copy of the
 folder that lacks ``enforcer/enforcer_fast.spef``
 (``make views-readback-case``), the manifest check and every mode's session
 failed with ``FAIL missing``, as they must.

@@ -42,7 +42,9 @@ if {$failures} {
 # SIGN-OFF FIGURES
 # The worst slack of the mode over the corners that the sign-off run timed, and its tolerance, 2% of the
 # first clock's period.
-set figures [dict get [json::json2dict [read [open $report]]] figures]
+set channel [open $report]
+set figures [dict get [json::json2dict [read $channel]] figures]
+close $channel
 set period [dict get $figures period_ns]
 set tolerance [expr {0.02 * $period}]
 foreach check {setup hold} {
