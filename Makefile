@@ -176,8 +176,6 @@ $(foreach corner,$(CORNERS),build/inspect/placed/inspect_$(corner).lib): build/i
 # One folder for the chip: each level's GDS, abstract, Liberty and netlist, its parasitics at every corner,
 # its constraints in every mode, the UPF and a manifest of checksums.
 HANDOFF := build/handoff
-inspect_modes := on shift mbist
-enforcer_modes := on off shift mbist
 handoff_copy = @mkdir -p $(@D); cp $< $@
 
 # The flow extracts the typical corner alone. The slow and the fast corner take its capacitance 12% up and
@@ -329,7 +327,8 @@ all: gds views pictures check-floorplan check-floorplan-case early lec
 # Both levels from the netlist to GDS, then one whole sign-off run a level, the partition first, and the own
 # checks on the floorplans and the routed netlists. Every part runs however the others end, and the target
 # fails unless both levels pass and every own check passes.
-OWN_CHECKS := check-outline check-outline-case own-checks own-checks-cases
+OWN_CHECKS := check-outline check-outline-case own-checks own-checks-cases unit-benches unit-benches-case \
+  upf-check upf-check-case clamp-off views-readback views-readback-case
 signoff: gds views
 	-$(call sign_off,inspect)
 	-$(call sign_off,enforcer)
