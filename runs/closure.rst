@@ -560,3 +560,87 @@ partition). The read-back took 4 minutes 32 seconds.
 Not checked: the folder was not built by a whole flow run from a clean
 checkout, the written constraints were not run through the sign-off, and
 neither the GDS nor the abstract was read back.
+
+Outline solved for the die
+--------------------------
+
+``flow/outline.tcl`` solved the core for 1.5:1 and then added the supply and pin
+margins, so the die of commit 322d7f6 was 2,866.08 x 1,961.82 um, 1.461:1. It
+now solves the die's height from (1.5 H - 19.2)(H - 60.48) = content / 0.52 and
+lets the width follow the rounded row heights.
+
+========================= ========================== ==========================
+Figure                    322d7f6                    now
+========================= ========================== ==========================
+die                       2,866.08 x 1,961.82 um     2,903.04 x 1,935.36 um
+aspect                    1.461:1                    1.5000:1
+die area                  5.623 mm2                  5.618 mm2
+starting utilization      52.0% of the core          52.02% of the core
+========================= ========================== ==========================
+
+``make check-outline`` reads both floorplans, counts the synthesized cells at
+their scan twins' size and the macros, and fails beyond one point of 52% or
+0.5% of 1.5:1. On the die of the old solution (``check-outline-case``) it fails
+with ``FAIL aspect: 1.4609:1 is more than 0.5% off 1.5:1``. The routed
+utilization stays a figure of ``make flat-utilization``.
+
+Congestion in the table channel
+-------------------------------
+
+The partition's global-route overflow had risen from 447 (run 9) to 5,241 (run
+20) with the pending table's write buffer and last-data registers, and the
+congestion report put almost all of it in the channel between the table rows
+and the mouth of the passage below it (the tightest area at (1252.8, 1022.4),
+130% of what detailed routing can fill), on Metal3 and Metal2, on nets of
+``u_pend``'s read, last-data and buffer registers. We widened the channel and
+the passage and gave Metal3 back a tenth of its tracks, judging each step at
+global route (runs/runs.rst, runs 21 to 24):
+
+============================== ========== =========== ==================
+Floorplan                      Overflow   After repair Slack at groute
+============================== ========== =========== ==================
+channel 120, passage 300 um    3,980      not read     +0.08 ns
+channel 180, passage 300 um    700        not read     +0.24 ns
+channel 220, passage 420 um    93         not read     +0.18 ns
+same, Metal3 at 0.4, new RTL   4          8            +0.23 ns
+============================== ========== =========== ==================
+
+The last row's residue is 4 tracks over the adjusted capacity on 4 gcell edges,
+all with free tracks (GRT-9010), so detailed routing started with no edge short
+of real tracks, though not at zero adjusted overflow. It ended with no marker.
+The top level reached zero overflow.
+
+Last stage on the routed database
+---------------------------------
+
+The flow repaired timing in the on mode alone. ``flow/eco.tcl`` now takes the
+routed database through each sign-off mode in turn, in a session of its own
+with both corners and the mode's own constraints on extracted wires. It
+repairs setup, hold, slew, capacitance and antennas with incremental routing
+where anything remains, and otherwise leaves the database as it is. On the
+first run it found nothing in the partition and repaired two misses at the top:
+
+=========== ========================================== ============================
+Level, mode Before                                     After
+=========== ========================================== ============================
+enforcer    shift: hold -0.009 ns                      hold +0.124 ns
+enforcer    mbist: setup -0.060 ns                     setup +0.323 ns
+=========== ========================================== ============================
+
+Clamp inputs and the layout tool's commands
+-------------------------------------------
+
+The routed top of 322d7f6 had 74 partition outputs passing one to three
+always-on buffers or delay cells before their clamp, from hold, wire-length
+and timing repair. The clock-tree stage now marks the 234 nets from the
+partition's pins to the clamps as not to be touched, so later repairs buffer
+after the clamp, and the partition's diodes may still join them. The layout
+tool's own commands (its sign-off aim, kept port buffers and repair on
+extracted wires) moved from ``flow/`` to hooks in ``tools/``.
+
+In the off mode the constraints held the GATE pin of every clock gate of the
+kit's type at 0. They now find the switched domain's gate by its instance,
+``u_pwr_ctrl.u_clk_gate.u_cell``, and stop with an error when it is missing.
+With the instance renamed in a copy of the netlist the timer stopped with
+``off mode: the switched domain's clock gate u_pwr_ctrl.u_clk_gate.u_cell is
+not in the design``, and on the real netlist no path passed the gate's output.

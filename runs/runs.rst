@@ -2,7 +2,8 @@ Layout runs
 ===========
 
 Each row is one run of the flow, with eight ways, on the RTL of the day (runs 3
-to 15) or of the commit named. Slack and hold are the flow's own figures at the
+to 15 and 21 to 26) or of the commit named. Stage is the last stage that the
+run reached. Slack and hold are the flow's own figures at the
 stage reached (slow corner for setup, slow and fast for hold), unless the row
 says sign-off. Overflow is the global router's total against its adjusted
 capacity, and DRC the detailed router's markers. Area is the cell and macro
@@ -11,10 +12,11 @@ area over the level's core. The records of the runs that decided something are
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 10 22 9 9 8 9 6 13
+   :widths: 5 9 11 20 9 8 8 8 6 12
 
    * - Run
      - Level
+     - Stage
      - Change
      - WNS (ns)
      - TNS (ns)
@@ -24,6 +26,7 @@ area over the level's core. The records of the runs that decided something are
      - Area (mm2)
    * - 3
      - inspect
+     - global route
      - first tree and global route, south row with 20 um gaps
      - -0.27
      - -0.59
@@ -33,6 +36,7 @@ area over the level's core. The records of the runs that decided something are
      - 2.040, 54%
    * - 4
      - inspect
+     - global route
      - south row with 60 um gaps
      - 0.00
      - 0.00
@@ -42,6 +46,7 @@ area over the level's core. The records of the runs that decided something are
      - 2.049, 55%
    * - 5
      - inspect
+     - detailed route
      - south row in two halves, 300 um passage
      - 0.00 (+0.33)
      - 0.00
@@ -51,6 +56,7 @@ area over the level's core. The records of the runs that decided something are
      - 2.046, 54%
    * - 6
      - inspect
+     - detailed route
      - pins clear of the Metal4 straps
      - 0.00 (+0.34)
      - 0.00
@@ -60,6 +66,7 @@ area over the level's core. The records of the runs that decided something are
      - 2.039, 54%
    * - 8
      - inspect
+     - detailed route
      - every partition pin on Metal2
      - -0.08
      - -0.10
@@ -69,6 +76,7 @@ area over the level's core. The records of the runs that decided something are
      - 2.056, 55%
    * - 9
      - inspect
+     - sign-off
      - setup margin 0.3 ns at global route
      - +0.34, sign-off +0.069
      - 0.00
@@ -78,6 +86,7 @@ area over the level's core. The records of the runs that decided something are
      - 2.056, 55%
    * - 12
      - inspect
+     - sign-off
      - sign-off aim, port buffers, repair on extracted wires
      - +0.17, sign-off +0.295
      - 0.00
@@ -87,6 +96,7 @@ area over the level's core. The records of the runs that decided something are
      - 2.099, 56%
    * - 15
      - inspect
+     - detailed route
      - aim with the quiet-stage factor, scan outputs buffered
      - +0.15
      - 0.00
@@ -96,6 +106,7 @@ area over the level's core. The records of the runs that decided something are
      - 2.110, 56%
    * - 16
      - inspect
+     - detailed route, stopped
      - partition units reworked to the specification (b0cb949)
      - -0.37 at global route
      - -10.17
@@ -105,6 +116,7 @@ area over the level's core. The records of the runs that decided something are
      - 2.107, 56%
    * - 17
      - inspect
+     - detailed route
      - read registers without enable, table issue from its queue (62ad5a8)
      - -0.01
      - -0.11
@@ -114,6 +126,7 @@ area over the level's core. The records of the runs that decided something are
      - 2.119, 57%
    * - 18
      - inspect
+     - detailed route
      - connection store's read register as well (7170a77)
      - +0.13
      - 0.00
@@ -123,6 +136,7 @@ area over the level's core. The records of the runs that decided something are
      - 2.109, 57%
    * - 19
      - inspect
+     - sign-off
      - bench passing (044de9e)
      - +0.13, sign-off +0.249
      - 0.00
@@ -132,6 +146,7 @@ area over the level's core. The records of the runs that decided something are
      - 2.100, 56%
    * - 20
      - inspect
+     - sign-off
      - write buffer and pass-2 bypass in the session store (322d7f6), frozen RTL
      - +0.12, sign-off +0.447
      - 0.00
@@ -141,6 +156,7 @@ area over the level's core. The records of the runs that decided something are
      - 2.140, 57%
    * - 7
      - enforcer
+     - detailed route, stopped
      - first top level, partition pins on Metal2 and Metal4
      - 0.00 (+0.09 at global route)
      - 0.00
@@ -150,6 +166,7 @@ area over the level's core. The records of the runs that decided something are
      - 4.652, 86%
    * - 9
      - enforcer
+     - detailed route
      - partition pins on Metal2 alone
      - +0.49
      - 0.00
@@ -159,6 +176,7 @@ area over the level's core. The records of the runs that decided something are
      - 4.655, 86%
    * - 11
      - enforcer
+     - detailed route
      - abstract with grown shapes, layers closed over the partition
      - +0.60
      - 0.00
@@ -168,6 +186,7 @@ area over the level's core. The records of the runs that decided something are
      - 4.649, 86%
    * - 14
      - enforcer
+     - sign-off
      - sign-off aim on ports as given
      - -0.62, sign-off +0.597
      - -69.8
@@ -177,6 +196,7 @@ area over the level's core. The records of the runs that decided something are
      - 4.696, 87%
    * - 15
      - enforcer
+     - detailed route
      - aim with the quiet-stage factor, scan outputs buffered
      - +0.08
      - 0.00
@@ -186,6 +206,7 @@ area over the level's core. The records of the runs that decided something are
      - 4.682, 87%
    * - 19
      - enforcer
+     - detailed route
      - bench passing (044de9e)
      - +0.15
      - 0.00
@@ -195,6 +216,7 @@ area over the level's core. The records of the runs that decided something are
      - 4.676, 87%
    * - 20
      - enforcer
+     - sign-off
      - frozen RTL (322d7f6)
      - +0.13, sign-off +0.417
      - 0.00
@@ -202,6 +224,66 @@ area over the level's core. The records of the runs that decided something are
      - 4
      - 0
      - 4.704, 87%
+   * - 21
+     - inspect
+     - global route
+     - die solved for 1.5:1, 2,903 x 1,935 um; channel 120 um, passage 300 um (RTL of 322d7f6)
+     - +0.08
+     - 0.00
+     - 0.09
+     - 3980
+     - not run
+     - 2.047, 54% at placement
+   * - 22
+     - inspect
+     - global route
+     - channel 180 um
+     - +0.24
+     - 0.00
+     - 0.10
+     - 700
+     - not run
+     - 2.044, 54% at placement
+   * - 23
+     - inspect
+     - global route
+     - channel 220 um, passage 420 um; channel 200 um, passage 400 um in a second run
+     - +0.18; +0.24
+     - 0.00
+     - 0.10
+     - 93; 112
+     - not run
+     - not read
+   * - 24
+     - inspect
+     - global route
+     - RTL of the closure fixes, Metal3 adjustment 0.4; 220/420 um against 200/400 um
+     - +0.23 against +0.08
+     - 0.00
+     - 0.10
+     - 4 (8 after repair) against 2 (15)
+     - not run
+     - 2.129, 56%
+   * - 25
+     - inspect
+     - detailed route
+     - run 24 at 220/420 um to GDS; last stage found nothing to repair in on, shift and mbist
+     - +0.14
+     - 0.00
+     - 0.11
+     - 4
+     - 0
+     - 2.143, 57%
+   * - 26
+     - enforcer
+     - detailed route
+     - new outline on run 25; clamp inputs kept free of buffers; last stage repaired shift hold (-0.009 ns) and mbist setup (-0.060 ns)
+     - +0.25
+     - 0.00
+     - 0.12
+     - 0
+     - 0
+     - 4.715, 87%
 
 The enforcer's area counts the partition as a macro, so its utilization is that
 of the whole die. The always-on band alone was 53.1% at placement.
