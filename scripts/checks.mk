@@ -24,10 +24,11 @@ scan_shift = tclsh scripts/scan_shift.tcl build/checks/scan_$(1) "$(2)" "$(3)" "
   $(call simulate,build/checks/scan_$(1)/files.f,scan_shift_tb,build/checks/scan_$(1).log); status=$$?; \
   grep '^scan_shift' build/checks/scan_$(1).log; test $$status -eq 0
 
-# $(call xsim,NAME,CASES): the top with the partition and the SRAM models, its domain off for a while.
+# $(call xsim,NAME,CASES): the top with the partition and the SRAM models, the whole switched domain
+# unknown while it is off.
 xsim = tclsh scripts/xsim.tcl build/checks/$(1) "$(CHECK_NETLISTS)" "$(2)" && \
   $(call simulate,build/checks/$(1)/files.f,xsim_tb,build/checks/$(1).log); status=$$?; \
-  grep '^xsim' build/checks/$(1).log | head -30; test $$status -eq 0
+  grep '^xsim' build/checks/$(1).log | head -40; test $$status -eq 0
 
 # SCAN SHIFT
 # The partition alone, then the top with the partition's netlist inside it.
@@ -44,10 +45,13 @@ scan-shift-case:
 xsim:
 	$(call xsim,xsim)
 
-# The run must fail when the board cuts the rail before the clamps close.
+# The run must fail when the board cuts the rail before the clamps close, and when the SRAMs are left
+# unknown after the clear.
 xsim-case:
 	! { $(call xsim,xsim_case,tests/cases/xsim_early_cut.f); }
 	grep -q '^xsim: FAIL in cycle [0-9]*: .* is ' build/checks/xsim_case.log
+	! { $(call xsim,xsim_no_clear,tests/cases/xsim_no_clear.f); }
+	grep -q '^xsim: FAIL in cycle [0-9]*: ' build/checks/xsim_no_clear.log
 
 # FLAT TIMING
 # Every mode at the slow and the fast corner, each in a session of its own.

@@ -10,6 +10,8 @@ module xsim_tb;
   localparam int HANDSHAKE_CYCLES = 20000;  // longest wait for a ready, the 512-row clear included
   localparam int QUIET_CYCLES = 100;        // outputs idle this long end a phase
   localparam int REPORTED_UNKNOWNS = 20;
+  localparam int STOP_UNKNOWNS = 200;       // the run ends here, because unknown state makes it slow
+  localparam int LISTED_FLOPS = 8;
 
   // CLOCKS AND RESETS
   // axil_clk toggles at each rising clk edge, so its rising edges fall on every other one of clk's.
@@ -63,23 +65,23 @@ module xsim_tb;
   logic [8:0]  vd_tx_session;
   logic [1:0]  vd_tx_verdict;
   logic [3:0]  vd_tx_frame;
-  logic [11:0] axil_awaddr = '0;
-  logic        axil_awvalid = 1'b0;
+  logic [11:0] axil_awaddr;
+  logic        axil_awvalid;
   logic        axil_awready;
-  logic [31:0] axil_wdata = '0;
-  logic [3:0]  axil_wstrb = '0;
-  logic        axil_wvalid = 1'b0;
+  logic [31:0] axil_wdata;
+  logic [3:0]  axil_wstrb;
+  logic        axil_wvalid;
   logic        axil_wready;
   logic [1:0]  axil_bresp;
   logic        axil_bvalid;
-  logic        axil_bready = 1'b1;
-  logic [11:0] axil_araddr = '0;
-  logic        axil_arvalid = 1'b0;
+  logic        axil_bready;
+  logic [11:0] axil_araddr;
+  logic        axil_arvalid;
   logic        axil_arready;
   logic [31:0] axil_rdata;
   logic [1:0]  axil_rresp;
   logic        axil_rvalid;
-  logic        axil_rready = 1'b1;
+  logic        axil_rready;
   logic        pwr_bypass_req = 1'b0;
   logic        pwr_rail_good = 1'b1;
   logic        pwr_rail_release;
@@ -93,6 +95,27 @@ module xsim_tb;
   logic        mbist_fail;
 
   enforcer dut (.*);
+
+  axil_master axil (
+    .axil_clk (axil_clk),
+    .awaddr   (axil_awaddr),
+    .awvalid  (axil_awvalid),
+    .awready  (axil_awready),
+    .wdata    (axil_wdata),
+    .wstrb    (axil_wstrb),
+    .wvalid   (axil_wvalid),
+    .wready   (axil_wready),
+    .bresp    (axil_bresp),
+    .bvalid   (axil_bvalid),
+    .bready   (axil_bready),
+    .araddr   (axil_araddr),
+    .arvalid  (axil_arvalid),
+    .arready  (axil_arready),
+    .rdata    (axil_rdata),
+    .rresp    (axil_rresp),
+    .rvalid   (axil_rvalid),
+    .rready   (axil_rready)
+  );
 
   `include "domain.svh"
 
@@ -159,6 +182,9 @@ module xsim_tb;
         $display("xsim: FAIL in cycle %0d: %s is %h", cycle, name, value);
       end
       unknowns++;
+      if (unknowns == STOP_UNKNOWNS) begin
+        $fatal(1, "xsim: FAIL in cycle %0d: stopped after %0d unknown output samples", cycle, unknowns);
+      end
     end
   endfunction
 
@@ -276,8 +302,8 @@ module xsim_tb;
   endtask
 
   // FRAMES
-  // The sequence number's low half is 0, the edge of a cleared record, so that a blocked write on a fresh
-  // session is answered at once.
+  // The blocked writes outside the session use a sequence number whose low half is 0, the edge of a
+  // cleared record, so that a blocked write on a fresh session is answered at once.
   function automatic frame modbus_request(int index, bit [7:0] code, bit [15:0] transaction, bit [1:0] port);
     flow_t flow;
     frame f;
@@ -300,52 +326,103 @@ module xsim_tb;
     return f;
   endfunction
 
-  // CHECKS
-  function automatic bit same(frame a, frame b);
-    return a.data == b.data && a.port == b.port && a.number == b.number && a.error == b.error;
+  // Copy of a sent segment with new sequence and acknowledgment numbers
+  function automatic frame renumbered(frame f, bit [31:0] seq, bit [31:0] ack);
+    frame copy;
+    layout_t layout;
+    copy = f.copy();
+    layout = frame_builder::parse(copy);
+    copy.put32(layout.tcp_offset + 4, seq);
+    copy.put32(layout.tcp_offset + 8, ack);
+    copy.put16(layout.tcp_offset + 16, frame_builder::tcp_checksum(copy, layout.ip_offset, layout.tcp_offset,
+                                                                   layout.total_length - 4 * layout.ihl));
+    return copy;
   endfunction
 
-  // Each expected frame must leave unchanged on its output side, in order, and nothing else may leave
-  // there but the expected replies.
-  function automatic void expect_outputs(string phase, frame forwarded [2][$], frame requests [$]);
+  // CHECKS
+  // A rewritten segment may carry either form of a zero checksum, so its checksum is only required to
+  // be valid. A reply with numbers must carry exactly those.
+  typedef struct {
+    frame f;
+    bit rewritten;
+  } expected_t;
+
+  typedef struct {
+    frame request;
+    bit numbered;
+    bit [31:0] seq;
+    bit [31:0] ack;
+  } blocked_t;
+
+  function automatic bit same(expected_t expected, frame got);
+    layout_t layout;
+    int checksum;
+    checksum = -10;
+    if (expected.rewritten) begin
+      layout = frame_builder::parse(expected.f);
+      checksum = layout.tcp_offset + 16;
+      if (!frame_builder::tcp_checksum_valid(got, frame_builder::parse(got))) begin
+        return 0;
+      end
+    end
+    if (got.data.size() != expected.f.data.size() || got.port != expected.f.port
+        || got.number != expected.f.number || got.error != expected.f.error) begin
+      return 0;
+    end
+    foreach (got.data[index]) begin
+      if (index != checksum && index != checksum + 1 && got.data[index] != expected.f.data[index]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic bit answers(frame reply, blocked_t blocked);
+    layout_t request;
+    layout_t layout;
+    request = frame_builder::parse(blocked.request);
+    layout = frame_builder::parse(reply);
+    if (!layout.tcp || reply.port != blocked.request.port || reply.number != blocked.request.number
+        || layout.source_port != request.destination_port
+        || reply.get16(layout.payload_offset) != blocked.request.get16(request.payload_offset)
+        || reply.at(layout.payload_offset + 7) != 8'h86) begin
+      return 0;
+    end
+    return !blocked.numbered || (layout.seq == blocked.seq && layout.ack == blocked.ack
+                                 && frame_builder::tcp_checksum_valid(reply, layout));
+  endfunction
+
+  // Each expected frame must leave on its output side, in order, and nothing else may leave there but
+  // the expected replies.
+  function automatic void expect_outputs(string phase, ref expected_t forwarded [2][$], ref blocked_t blocked [$]);
     for (int side = 0; side < 2; side++) begin
       frame others [$];
       int next;
       next = 0;
       for (int index = 0; index < received[side].size(); index++) begin
-        frame f;
-        f = received[side][index];
-        if (next < forwarded[side].size() && same(f, forwarded[side][next])) begin
+        if (next < forwarded[side].size() && same(forwarded[side][next], received[side][index])) begin
           next++;
         end else begin
-          others.push_back(f);
+          others.push_back(received[side][index]);
         end
       end
       if (next != forwarded[side].size()) begin
-        fail($sformatf("%s: output side %0d passed %0d of %0d frames unchanged", phase, side, next,
-                       forwarded[side].size()));
+        fail($sformatf("%s: output side %0d passed %0d of %0d frames as expected, next missing: %s", phase, side,
+                       next, forwarded[side].size(), forwarded[side][next].f.describe()));
       end
       if (side == 1) begin
-        foreach (requests[index]) begin
+        foreach (blocked[index]) begin
           bit found;
-          layout_t request;
-          request = frame_builder::parse(requests[index]);
           found = 0;
           foreach (others[other]) begin
-            layout_t reply;
-            reply = frame_builder::parse(others[other]);
-            if (!found && reply.tcp && others[other].port == requests[index].port &&
-                others[other].number == requests[index].number &&
-                reply.source_port == request.destination_port &&
-                others[other].get16(reply.payload_offset) == requests[index].get16(request.payload_offset) &&
-                others[other].at(reply.payload_offset + 7) == 8'h86) begin
+            if (!found && answers(others[other], blocked[index])) begin
               found = 1;
               others.delete(other);
             end
           end
           if (!found) begin
             fail($sformatf("%s: no exception reply to the blocked write on port %0d, frame %0d, among %0d frames",
-                           phase, requests[index].port, requests[index].number, others.size()));
+                           phase, blocked[index].request.port, blocked[index].request.number, others.size()));
           end
         end
       end
@@ -354,7 +431,9 @@ module xsim_tb;
                        others[index].describe()));
       end
       received[side].delete();
+      forwarded[side].delete();
     end
+    blocked.delete();
   endfunction
 
   task automatic wait_quiet();
@@ -379,10 +458,56 @@ module xsim_tb;
     end
   endtask
 
+  // REGISTERS
+  // An access ends after an axil_clk edge, so the bench steps on to the falling clk edge that the stream
+  // inputs change at.
+  localparam bit [11:0] CTRL = 12'h004;
+  localparam bit [11:0] RX_UNSOLICITED = 12'h120;
+  localparam bit [11:0] TX_UNSOLICITED = 12'h1a0;
+  localparam bit [11:0] RX_DEFERRED = 12'h12c;
+  localparam bit [11:0] TX_DEFERRED = 12'h1ac;
+
+  task automatic write_register(bit [11:0] address, bit [31:0] data);
+    bit [1:0] response;
+    axil.write(address, data, response);
+    @(negedge clk);
+    if (response != 2'b00) begin
+      fail($sformatf("write of %03x answered with %b", address, response));
+    end
+  endtask
+
+  task automatic read_register(bit [11:0] address, output bit [31:0] data);
+    bit [1:0] response;
+    axil.read(address, data, response);
+    @(negedge clk);
+    if (response != 2'b00) begin
+      fail($sformatf("read of %03x answered with %b", address, response));
+    end
+  endtask
+
+  // DOMAIN STATE
+  // With the domain off every flop, SRAM word and output of the partition must read unknown.
+  function automatic void expect_domain_unknown(string when);
+    int flops;
+    int words;
+    int outputs;
+    flops = unknown_flops();
+    words = unknown_words();
+    outputs = unknown_outputs();
+    $display("xsim: %s: %0d of %0d flops, %0d of %0d SRAM words and %0d of %0d outputs of the partition unknown",
+             when, flops, PARTITION_FLOPS, words, PARTITION_WORDS, outputs, PARTITION_OUTPUTS);
+    if (flops == 0 || flops < PARTITION_FLOPS || words == 0 || words < PARTITION_WORDS
+        || outputs < PARTITION_OUTPUTS) begin
+      fail($sformatf("%s: the switched domain is not wholly unknown", when));
+    end
+  endfunction
+
   // POWER
   // The domain is off from the release until the rail is good again. With +cut_at_request the board cuts
-  // the rail as soon as it asks for pass-through, before the handshake allows it.
+  // the rail as soon as it asks for pass-through, before the handshake allows it. With +skip_clear the
+  // SRAMs are made unknown again once the clear is done, as if it had never run.
   bit cut_at_request;
+  bit skip_clear;
   bit domain_off = 0;
 
   task automatic power_down();
@@ -397,9 +522,7 @@ module xsim_tb;
       domain_off = 1;
     end
     @(negedge clk);
-    if (!domain_unknown()) begin
-      fail("the partition's outputs are not unknown with the domain off");
-    end
+    expect_domain_unknown("domain off");
     repeat (20) @(negedge clk);
     pwr_rail_good = 1'b0;
   endtask
@@ -408,19 +531,35 @@ module xsim_tb;
     pwr_bypass_req = 1'b0;
     wait_for("pwr_rail_release", 1'b0);
     repeat (30) @(negedge clk);
+    expect_domain_unknown("end of the off period");
     pwr_rail_good = 1'b1;
     restore_domain();
     domain_off = 0;
+    #1;
+    $display("xsim: rail good: %0d flops without a reset left unknown, %0d SRAM words unknown", unknown_flops(),
+             unknown_words());
     wait_for("pwr_inspect_active", 1'b1);
+    $display("xsim: clear done in cycle %0d: %0d flops and %0d SRAM words still unknown", cycle, unknown_flops(),
+             unknown_words());
+    if (skip_clear) begin
+      clear_memories();
+    end
   endtask
 
   // SEQUENCE
   initial begin
-    frame forwarded [2][$];
-    frame requests [$];
+    expected_t forwarded [2][$];
+    blocked_t blocked [$];
     frame f;
+    flow_t flow;
+    bit [31:0] client;
+    bit [31:0] server;
+    bit [31:0] unsolicited_before [2];
+    bit [31:0] unsolicited_after [2];
+    bit [31:0] deferred [2];
 
     cut_at_request = $test$plusargs("cut_at_request");
+    skip_clear = $test$plusargs("skip_clear");
     repeat (10) @(negedge clk);
     rst_n = 1'b1;
     axil_rst_n = 1'b1;
@@ -430,18 +569,15 @@ module xsim_tb;
     // ACTIVE AFTER RESET
     f = other_frame(1, 2'd0);
     send(0, f, 9'd10, FORWARD);
-    forwarded[0].push_back(f);
+    forwarded[0].push_back('{f, 0});
     f = modbus_request(1, 8'd6, 16'h0101, 2'd1);
     send(0, f, 9'd1, ENFORCE);
-    requests.push_back(f);
+    blocked.push_back('{f, 0, 0, 0});
     f = other_frame(2, 2'd2);
     send(1, f, 9'd11, FORWARD);
-    forwarded[1].push_back(f);
+    forwarded[1].push_back('{f, 0});
     wait_quiet();
-    expect_outputs("active after reset", forwarded, requests);
-    forwarded[0].delete();
-    forwarded[1].delete();
-    requests.delete();
+    expect_outputs("active after reset", forwarded, blocked);
 
     // POWER-DOWN WITH A FRAME IN FLIGHT
     // An inspected read is on its way in when pass-through is requested: it still gets its decision.
@@ -453,48 +589,112 @@ module xsim_tb;
         power_down();
       end
     join
-    forwarded[0].push_back(f);
+    forwarded[0].push_back('{f, 0});
 
     // DOMAIN OFF
     // Pass-through: every frame leaves unchanged, blocked writes and DROP verdicts included.
     f = modbus_request(2, 8'd6, 16'h0202, 2'd1);
     send(0, f, 9'd2, ENFORCE);
-    forwarded[0].push_back(f);
+    forwarded[0].push_back('{f, 0});
     f = other_frame(3, 2'd2);
     send(0, f, 9'd12, DROP);
-    forwarded[0].push_back(f);
+    forwarded[0].push_back('{f, 0});
     f = modbus_request(5, 8'd6, 16'h0505, 2'd0);
     send(1, f, 9'd5, ENFORCE);
-    forwarded[1].push_back(f);
+    forwarded[1].push_back('{f, 0});
     repeat (200) @(negedge clk);
     wait_quiet();
-    expect_outputs("domain off", forwarded, requests);
-    forwarded[0].delete();
-    forwarded[1].delete();
+    expect_outputs("domain off", forwarded, blocked);
 
     // POWER-UP
     // Enforcement resumes: the same kind of write is blocked and answered again.
     power_up();
     f = modbus_request(3, 8'd6, 16'h0303, 2'd1);
     send(0, f, 9'd3, ENFORCE);
-    requests.push_back(f);
+    blocked.push_back('{f, 0, 0, 0});
     f = other_frame(4, 2'd0);
     send(0, f, 9'd13, FORWARD);
-    forwarded[0].push_back(f);
+    forwarded[0].push_back('{f, 0});
     f = other_frame(5, 2'd3);
     send(1, f, 9'd14, FORWARD);
-    forwarded[1].push_back(f);
+    forwarded[1].push_back('{f, 0});
     wait_quiet();
-    expect_outputs("after power-up", forwarded, requests);
+    expect_outputs("after power-up", forwarded, blocked);
+
+    // SESSION OPENED AFTER POWER-UP
+    // Both records of session 7 start fresh from the clear. The blocked write takes its 12 bytes out of
+    // the client's stream and the reply puts 9 into the server's, so the read that follows leaves with
+    // its numbers moved back by those amounts, and the server's answer forward by them.
+    flow = frame_builder::make_flow(7, MODBUS_PORT);
+    client = 32'h3000_1234;
+    server = 32'h4000_5678;
+    f = frame_builder::build_tcp(flow, 1, client - 1, 0, {}, TCP_SYN);
+    f.port = 2'd2;
+    send(0, f, 9'd7, ENFORCE);
+    forwarded[0].push_back('{f, 1});
+    wait_quiet();
+    f = frame_builder::build_tcp(flow, 0, server - 1, client, {}, TCP_SYN | TCP_ACK);
+    f.port = 2'd2;
+    send(1, f, 9'd7, ENFORCE);
+    forwarded[1].push_back('{f, 1});
+    wait_quiet();
+    f = frame_builder::build_tcp(flow, 1, client, server, {}, TCP_ACK);
+    f.port = 2'd2;
+    send(0, f, 9'd7, ENFORCE);
+    forwarded[0].push_back('{f, 1});
+    wait_quiet();
+    f = frame_builder::build_tcp(flow, 1, client, server, frame_builder::modbus_write_single(16'h0706, 16'h0020, 16'h5555));
+    f.port = 2'd2;
+    send(0, f, 9'd7, ENFORCE);
+    blocked.push_back('{f, 1, server, client + 12});
+    wait_quiet();
+    expect_outputs("session opened after power-up", forwarded, blocked);
+
+    f = frame_builder::build_tcp(flow, 1, client + 12, server + 9, frame_builder::modbus_read_holding(16'h0707, 16'h0020, 16'd2));
+    f.port = 2'd2;
+    send(0, f, 9'd7, ENFORCE);
+    forwarded[0].push_back('{renumbered(f, client, server), 1});
+    wait_quiet();
+
+    // RESPONSE MATCHED IN THE PENDING TABLE
+    // Unsolicited responses are dropped from here on, so the answer leaves only if it hits the read's entry.
+    write_register(CTRL, 32'h0000_000b);
+    read_register(RX_UNSOLICITED, unsolicited_before[0]);
+    read_register(TX_UNSOLICITED, unsolicited_before[1]);
+    f = frame_builder::build_tcp(flow, 0, server, client + 12, frame_builder::modbus_read_response(16'h0707, 2, 7));
+    f.port = 2'd2;
+    send(1, f, 9'd7, ENFORCE);
+    forwarded[1].push_back('{renumbered(f, server + 9, client + 24), 1});
+    wait_quiet();
+    expect_outputs("session traffic after power-up", forwarded, blocked);
+    read_register(RX_UNSOLICITED, unsolicited_after[0]);
+    read_register(TX_UNSOLICITED, unsolicited_after[1]);
+    read_register(RX_DEFERRED, deferred[0]);
+    read_register(TX_DEFERRED, deferred[1]);
+    $display("xsim: UNSOLICITED rx %0d to %0d, tx %0d to %0d across the response, DEFERRED rx %0d, tx %0d",
+             unsolicited_before[0], unsolicited_after[0], unsolicited_before[1], unsolicited_after[1], deferred[0],
+             deferred[1]);
+    if (unsolicited_after[0] != unsolicited_before[0] || unsolicited_after[1] != unsolicited_before[1]) begin
+      fail("the response missed the pending table");
+    end
+    if (deferred[0] != 0 || deferred[1] != 0) begin
+      fail("a request was deferred");
+    end
 
     // RESULT
+    $display("xsim: end in cycle %0d: %0d flops and %0d SRAM words of the partition unknown", cycle,
+             unknown_flops(), unknown_words());
+    report_unknown_flops(LISTED_FLOPS);
     if (unknowns != 0) begin
       fail($sformatf("%0d unknown output samples", unknowns));
+    end
+    if (axil.errors != 0) begin
+      fail($sformatf("%0d register accesses timed out", axil.errors));
     end
     if (errors != 0) begin
       $error("xsim: %0d failures", errors);
     end else begin
-      $display("xsim: PASS, no unknown output in %0d cycles, frames unchanged while off, enforcement resumed",
+      $display("xsim: PASS, no unknown output in %0d cycles, frames unchanged while off, enforcement, rewrite and pending table correct after power-up",
                cycle);
     end
     $finish;
