@@ -241,3 +241,69 @@ RTL freeze
 
 The RTL is frozen at commit 322d7f6. A later RTL change needs a reason from a
 sign-off report, a review finding or a failing test, and a record here.
+
+Switched domain unknown while off
+---------------------------------
+
+The four-state netlist run used to force only the partition's outputs unknown
+while the domain was off. Every register and SRAM word inside the partition
+kept its value, so power-up was never tested from an unknown state. The run now
+holds the whole switched domain unknown from the rail release until the rail
+is good again:
+
+- every flop of the partition, found through the kit's cell models under
+  ``dut.u_inspect``, with its state net forced unknown and its notifier toggled;
+- every word and the output register of the 11 SRAMs, written unknown at the
+  cut and again just before power-up;
+- the partition's 33 outputs.
+
+At power-up the notifiers are toggled again before the forces are released. A
+flop whose reset is asserted then comes up at its reset value, and every other
+flop comes up unknown, as on silicon. The run counts the unknown state twice
+while the domain is off and fails if a count is zero or below the netlist's.
+After the clear it opens a session on port 2 (SYN, SYN-ACK, ACK), blocks a
+write on it, and checks the reply's numbers (seq = the server's number, ack =
+the write's end). It then checks the read that follows, which must leave with
+seq and ack moved back by 12 and 9 bytes, and the server's answer, which must
+leave moved forward by them. With ``DROP_UNSOLICITED`` set, the answer must
+leave and ``UNSOLICITED`` must not count, so it hit the pending table.
+
+On the reference layout (``CHECK_NETLISTS`` set to the final netlists of both
+levels in the reference folder), ``make xsim`` passes in 2 min 16 s:
+
+.. code-block:: text
+
+   xsim: partition of 9852 flops, 11 SRAMs of 5632 words and 33 outputs, all made unknown while the domain is off
+   xsim: domain off: 9852 of 9852 flops, 5632 of 5632 SRAM words and 33 of 33 outputs of the partition unknown
+   xsim: end of the off period: 9852 of 9852 flops, 5632 of 5632 SRAM words and 33 of 33 outputs of the partition unknown
+   xsim: rail good: 6438 flops without a reset left unknown, 5632 SRAM words unknown
+   xsim: clear done in cycle 1682: 5951 flops and 0 SRAM words still unknown
+   xsim: UNSOLICITED rx 0 to 0, tx 0 to 0 across the response, DEFERRED rx 0, tx 0
+   xsim: end in cycle 2763: 3434 flops and 0 SRAM words of the partition unknown
+   xsim: PASS, no unknown output in 2763 cycles, frames unchanged while off, enforcement, rewrite and pending table correct after power-up
+
+No state was used before it was cleared. The clear writes every SRAM word. The
+3434 flops still unknown at the end are data registers without a reset that
+are loaded before use: unused reply slots (``u_rx_reply`` has built no reply
+since power-up), the stores' write buffers, and operation fields of the
+policies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected
+     - Result
+   * - ``xsim_early_cut.f``, rail cut at the bypass request
+     - unknown output
+     - fails in cycle 724 (``mac_rx_tready`` unknown)
+   * - ``xsim_no_clear.f``, SRAMs unknown again after the clear
+     - unknown output
+     - fails in cycle 1716 (``mac_tx_tvalid`` unknown at the first reply)
+
+Both cases run under ``make xsim-case``. A failing run now stops after 200
+unknown output samples. Before, the early cut ran for 17 minutes until its
+handshake timed out. A run with no forces at all, built only by hand, failed
+on the counts ("the switched domain is not wholly unknown"). The run covers
+Modbus/TCP on the rx side only. CIP, a blocked request on the tx side, and
+memory BIST after power-up are not exercised from the unknown state.
