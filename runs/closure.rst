@@ -269,7 +269,8 @@ leave moved forward by them. With ``DROP_UNSOLICITED`` set, the answer must
 leave and ``UNSOLICITED`` must not count, so it hit the pending table.
 
 On the reference layout (``CHECK_NETLISTS`` set to the final netlists of both
-levels in the reference folder), ``make xsim`` passes in 2 min 16 s:
+levels in the reference folder), ``make xsim`` passes in 2 to 3 minutes,
+depending on the machine's load:
 
 .. code-block:: text
 
@@ -300,10 +301,18 @@ policies.
    * - ``xsim_no_clear.f``, SRAMs unknown again after the clear
      - unknown output
      - fails in cycle 1716 (``mac_tx_tvalid`` unknown at the first reply)
+   * - ``xsim_reset_lost.f``, every flop unknown again as the partition
+       leaves reset
+     - unknown output
+     - fails in cycle 1170 (``pwr_inspect_active`` unknown as the clamps
+       open)
 
-Both cases run under ``make xsim-case``. A failing run now stops after 200
-unknown output samples. Before, the early cut ran for 17 minutes until its
-handshake timed out. A run with no forces at all, built only by hand, failed
-on the counts ("the switched domain is not wholly unknown"). The run covers
-Modbus/TCP on the rx side only. CIP, a blocked request on the tx side, and
-memory BIST after power-up are not exercised from the unknown state.
+All three run under ``make xsim-case`` (4 minutes), and each fails as
+expected. A failing run now stops after 200 unknown output samples. Before,
+the early cut ran for 17 minutes until its handshake timed out. A run with no
+forces at all, built only by hand, failed on the counts ("the switched domain
+is not wholly unknown").
+
+The run covers Modbus/TCP on the rx side only. CIP, a blocked request on the
+tx side, and memory BIST after power-up are not exercised from the unknown
+state.

@@ -45,13 +45,15 @@ scan-shift-case:
 xsim:
 	$(call xsim,xsim)
 
-# The run must fail when the board cuts the rail before the clamps close, and when the SRAMs are left
-# unknown after the clear.
+# The run must fail when the board cuts the rail before the clamps close, when the SRAMs are left
+# unknown after the clear, and when the flops come up unknown after the partition's reset.
 xsim-case:
 	! { $(call xsim,xsim_case,tests/cases/xsim_early_cut.f); }
 	grep -q '^xsim: FAIL in cycle [0-9]*: .* is ' build/checks/xsim_case.log
 	! { $(call xsim,xsim_no_clear,tests/cases/xsim_no_clear.f); }
-	grep -q '^xsim: FAIL in cycle [0-9]*: ' build/checks/xsim_no_clear.log
+	grep -q '^xsim: FAIL in cycle [0-9]*: .* is ' build/checks/xsim_no_clear.log
+	! { $(call xsim,xsim_reset_lost,tests/cases/xsim_reset_lost.f); }
+	grep -q '^xsim: FAIL in cycle [0-9]*: .* is ' build/checks/xsim_reset_lost.log
 
 # FLAT TIMING
 # Every mode at the slow and the fast corner, each in a session of its own.

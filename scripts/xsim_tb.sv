@@ -505,9 +505,11 @@ module xsim_tb;
   // POWER
   // The domain is off from the release until the rail is good again. With +cut_at_request the board cuts
   // the rail as soon as it asks for pass-through, before the handshake allows it. With +skip_clear the
-  // SRAMs are made unknown again once the clear is done, as if it had never run.
+  // SRAMs are made unknown again once the clear is done, as if it had never run. With +reset_lost every
+  // flop is made unknown again as the partition leaves reset, as if the rail had come up after it.
   bit cut_at_request;
   bit skip_clear;
+  bit reset_lost;
   bit domain_off = 0;
 
   task automatic power_down();
@@ -535,6 +537,14 @@ module xsim_tb;
     pwr_rail_good = 1'b1;
     restore_domain();
     domain_off = 0;
+    if (reset_lost) begin
+      fork
+        begin
+          @(posedge dut.u_inspect.rst_n);
+          toggle_notifiers();
+        end
+      join_none
+    end
     #1;
     $display("xsim: rail good: %0d flops without a reset left unknown, %0d SRAM words unknown", unknown_flops(),
              unknown_words());
@@ -560,6 +570,7 @@ module xsim_tb;
 
     cut_at_request = $test$plusargs("cut_at_request");
     skip_clear = $test$plusargs("skip_clear");
+    reset_lost = $test$plusargs("reset_lost");
     repeat (10) @(negedge clk);
     rst_n = 1'b1;
     axil_rst_n = 1'b1;
