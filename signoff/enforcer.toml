@@ -108,3 +108,14 @@ reason = "descriptor arrays read as memories by the check; proved equal to the R
 [power]
 mode = "on"
 workload = "+test=workload"
+
+# MORE BENCH RUNS
+# The design's bench holds the twelve runs allowed. These runs add the memory fault hooks, which reach the
+# macros' models and so stay out of the design's own bench.
+[[extra_bench]]
+top = "enforcer_tb"
+files = ["tb/frame_pkg.sv", "tb/frame_builder.sv", "tb/tcp_endpoint.sv", "tb/enforcer_model.sv", "tb/stream_source.sv",
+  "tb/tag_source.sv", "tb/ingress_monitor.sv", "tb/stream_sink.sv", "tb/axil_master.sv", "tb/power_driver.sv",
+  "tb/sram_fault.sv", "tb/enforcer_tb.sv"]
+plusargs = ["+test=mbist_faults", "+test=mbist_faults_off", "+test=hold_full", "+test=defer_rx", "+test=table_ways",
+  "+test=ack_race"]

@@ -69,3 +69,16 @@ reason = "the partition's port list carries test_mode, but its reset bypass and 
 [power]
 mode = "on"
 workload = "+test=workload"
+
+# MORE BENCH RUNS
+# The design's bench holds the twelve runs allowed. These runs add the memory fault hooks, which reach the
+# macros' models and so stay out of the design's own bench.
+[[extra_bench]]
+top = "enforcer_tb"
+files = ["rtl/common/sram_2p_512x32.sv", "rtl/enforcer/axil_regs.sv", "rtl/enforcer/egress_merge.sv",
+  "rtl/enforcer/enforcer.sv", "rtl/enforcer/hold_buf.sv", "rtl/enforcer/iso_clamp.sv", "rtl/enforcer/mbist_aon.sv",
+  "rtl/enforcer/pwr_ctrl.sv", "rtl/enforcer/stream_in.sv", "tb/frame_pkg.sv", "tb/frame_builder.sv",
+  "tb/tcp_endpoint.sv", "tb/enforcer_model.sv", "tb/stream_source.sv", "tb/tag_source.sv", "tb/ingress_monitor.sv",
+  "tb/stream_sink.sv", "tb/axil_master.sv", "tb/power_driver.sv", "tb/sram_fault.sv", "tb/enforcer_tb.sv"]
+plusargs = ["+test=mbist_faults", "+test=mbist_faults_off", "+test=hold_full", "+test=defer_rx", "+test=table_ways",
+  "+test=ack_race"]

@@ -1498,6 +1498,97 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // MEMORY FAULTS
+  // A stuck bit is planted in one memory at a time by the hooks of tb/sram_fault.sv, which match
+  // fault_memory against their instance names. Bits of BIST_RESULT follow memory_names.
+  string fault_memory = "";
+  int fault_address;
+  int fault_bit;
+  bit fault_value;
+  string memory_names[13] = '{"u_way[0]", "u_way[1]", "u_way[2]", "u_way[3]", "u_way[4]", "u_way[5]", "u_way[6]",
+                              "u_way[7]", "u_conn", "u_sess_rx", "u_sess_tx", "u_hold_rx", "u_hold_tx"};
+
+  task automatic bist_with_fault(int memory, bit domain_on);
+    bit [31:0] expected;
+    bit [31:0] result;
+    string domain;
+    int width;
+    domain = domain_on ? "on" : "off";
+    width = (memory == 9 || memory == 10) ? 64 : 32;
+    fault_address = (memory * 67 + 13) % 512;
+    fault_bit = (memory * 11 + 5) % width;
+    fault_value = memory % 2;
+    fault_memory = memory_names[memory];
+
+    // Switched memories are untested while the domain is off
+    if (domain_on)
+      expected = 32'(1 << memory);
+    else
+      expected = memory >= 11 ? 32'h2000 | 32'(1 << memory) : 32'h2000;
+
+    #1.3;
+    mbist_en = 1'b1;
+    repeat (40) @(posedge clk);
+    mbist_window = 1;
+    while (mbist_done !== 1'b1 && cycle < watchdog_cycles)
+      @(posedge clk);
+    if (mbist_fail !== 1'b1)
+      fail($sformatf("mbist_fail is not 1 with bit %0d of word %0d of %s stuck at %0d, domain %s", fault_bit,
+                     fault_address, fault_memory, fault_value, domain));
+    reg_expect(REG_STATUS, 32'h30, 32'h39);
+    reg_read(REG_BIST_RESULT, result);
+    $display("bist: %s word %0d bit %0d stuck at %0d, domain %s: mbist_fail %b, BIST_RESULT %04x", fault_memory,
+             fault_address, fault_bit, fault_value, domain, mbist_fail, result[13:0]);
+    if (result[13:0] != expected[13:0])
+      fail($sformatf("BIST_RESULT reads %04x, expected %04x", result[13:0], expected[13:0]));
+    fault_memory = "";
+
+    // Inspection stays off while mbist_en holds the inputs, the clear after the test included
+    repeat (1200) begin
+      @(posedge clk);
+      if (pwr_inspect_active !== 1'b0) begin
+        fail("pwr_inspect_active is 1 after BIST, with mbist_en still high");
+        break;
+      end
+    end
+    model.clear_state();
+    mbist_window = 0;
+    #2.1;
+    mbist_en = 1'b0;
+    repeat (10) @(posedge clk);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+      fail("mbist_done or mbist_fail still set after mbist_en fell");
+    if (domain_on)
+      wait_active(1'b1, 4000);
+  endtask
+
+  task automatic test_mbist_faults(bit domain_on);
+    if (!domain_on) begin
+      track_uncertain = 1;
+      u_power.power_down();
+    end
+
+    // Frames in flight when the first run starts
+    start_background(12, 6);
+    repeat (200) @(posedge clk);
+    for (int memory = 0; memory < 13; memory++) begin
+      bist_with_fault(memory, domain_on);
+      wait_running();
+      quiesce(20000);
+    end
+
+    // Traffic after the last run
+    if (!domain_on) begin
+      u_power.power_up();
+      model.clear_state();
+      track_uncertain = 0;
+    end
+    for (int index = 0; index < 12; index++)
+      background_frame(8000 + index);
+    quiesce(20000);
+    check_counters();
+  endtask
+
   // TCP SESSIONS THROUGH BLOCKED WRITES
   // Words taken per direction and frame number, for the timing of directed races
   longint first_word_cycle[2][16] = '{default: '{default: 0}};
@@ -1967,6 +2058,146 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // FULL HOLD BUFFERS
+  // Both outputs stop until the inputs stall on full buffers, with a first word waiting at each input
+  task automatic test_hold_full();
+    int stalled;
+    deliver = 1;
+    u_core_rx_sink.hold = 1;
+    u_mac_tx_sink.hold = 1;
+    for (int index = 0; index < 24; index++)
+      background_frame(9000 + index, 0);
+    stalled = 0;
+    while (stalled < 200 && cycle < watchdog_cycles) begin
+      @(posedge clk);
+      if (mac_rx_tready === 1'b0 && core_tx_tready === 1'b0)
+        stalled++;
+      else
+        stalled = 0;
+    end
+    if (inputs_idle())
+      fail("the inputs took every frame with both outputs stopped");
+    u_core_rx_sink.hold = 0;
+    u_mac_tx_sink.hold = 0;
+    wait_inputs_idle(20000);
+    quiesce(20000);
+
+    // Traffic with the outputs ready again
+    for (int index = 0; index < 8; index++)
+      background_frame(9100 + index, 0);
+    quiesce(20000);
+    check_counters();
+  endtask
+
+  // RX SEGMENT BEYOND NXT
+  // Server on the mac_rx side: an errored segment restores nxt, so the next one starts beyond it and is
+  // dropped as DEFERRED until the errored data is sent again
+  task automatic test_defer_rx();
+    int session;
+    int count;
+    int server_count;
+    bit [31:0] position;
+    bytes_t first_payload;
+    bytes_t later_payload;
+    frame response;
+    deliver = 1;
+    for (int variant = 0; variant < 3; variant++) begin
+      session = 46 + variant;
+      open_session(session, 16'd8080, VERDICT_ENFORCE, TX);
+      server_count = server[session].segments;
+      client_send(session, client[session].send('{8'h01, 8'h02, 8'h03, 8'h04}));
+      wait_segments(server[session], server_count + 1);
+      position = server[session].send_next;
+      first_payload = '{8'h11, 8'h22, 8'h33, 8'h44};
+      later_payload = '{8'h55, 8'h66, 8'h77, 8'h88};
+      response = frame_builder::build_tcp(server[session].flow, 0, position, server[session].receive_next,
+                                          first_payload, .pad_to(60 + 4 * variant));
+      response.error = 1;
+      server[session].send_next += 4;
+      server_send(session, response);
+      quiesce(4000);
+      server_send(session, server[session].send(later_payload));
+      quiesce(4000);
+      expect_value("client stream after a segment beyond the errored one", client[session].receive_next, position);
+      count = client[session].segments;
+      server_send(session, server[session].resend(position, first_payload, server[session].receive_next));
+      server_send(session, server[session].resend(position + 4, later_payload, server[session].receive_next));
+      wait_segments(client[session], count + 2);
+      expect_value("client stream after the errored data sent again", client[session].receive_next, position + 8);
+    end
+    check_counters();
+  endtask
+
+  // ANSWERED ENTRIES HIT AGAIN
+  // A second response with a transaction ID already answered is new data, not a retransmission, so it
+  // looks the row up again and must hit the answered entry. The keys fill the ways in order, and ways with
+  // bit 1 of their index set hold another function code, so a hit that reads the wrong way shows.
+  task automatic test_table_ways();
+    bit [15:0] keys[8];
+    bit [7:0] code;
+    bytes_t request_data;
+    bytes_t response_data;
+    int count;
+    set_ctrl(CTRL_DEFAULT | CTRL_DROP_UNSOLICITED);
+    deliver = 1;
+    open_session(52, MODBUS_PORT, VERDICT_MONITOR);
+    open_session(53, MODBUS_PORT, VERDICT_MONITOR, TX);
+    keys = '{16'h0b10, 16'h0b21, 16'h0b42, 16'h0b84, 16'h0c18, 16'h0d28, 16'h0e48, 16'h0f88};
+    for (int session = 52; session < 54; session++) begin
+      foreach (keys[way]) begin
+        code = way[1] ? 8'd11 : 8'd7;
+        client_send(session, client[session].send(frame_builder::modbus_adu(keys[way], 8'h01, code, request_data)));
+      end
+      quiesce(4000);
+      count = client[session].segments;
+      for (int way = 7; way >= 0; way--) begin
+        code = way[1] ? 8'd11 : 8'd7;
+        response_data = way[1] ? '{8'h00, 8'h00, 8'h00, 8'(way)} : '{8'(way)};
+        for (int copy = 0; copy < 2; copy++) begin
+          server_send(session, server[session].send(frame_builder::modbus_adu(keys[way], 8'h01, code, response_data)));
+          quiesce(4000);
+        end
+      end
+      wait_segments(client[session], count + 16);
+    end
+    check_counters();
+  endtask
+
+  // SERVER ACK RACING A CLIENT ACK
+  // The server's response acknowledges the read, and a bare client ACK starts 0 to 20 cycles after it, so
+  // that somewhere in the sweep the response's pass 2 waits behind a pass of the same session. The blocked
+  // write that follows starts exactly at the server's acknowledgment and must be answered. Clients on
+  // both sides, so that either direction's pass 2 waits.
+  task automatic test_ack_race();
+    int session;
+    int count;
+    deliver = 1;
+    for (int direction = RX; direction <= TX; direction++) begin
+      for (int offset = 0; offset <= 20; offset++) begin
+        session = 160 + 32 * direction + offset;
+        open_session(session, MODBUS_PORT, VERDICT_ENFORCE, direction);
+        exchange_read(session, 16'h0500);
+        count = server[session].segments;
+        client_send(session, client[session].send(frame_builder::modbus_read_holding(16'h0501, 16'h0001, 16'd1)));
+        wait_segments(server[session], count + 1);
+        quiesce(4000);
+        fork
+          server_send(session, server[session].send(frame_builder::modbus_read_response(16'h0501, 1, 3)));
+          begin
+            repeat (offset) @(posedge clk);
+            client_send(session, client[session].acknowledge(client[session].receive_next));
+          end
+        join
+        quiesce(4000);
+        count = client[session].segments;
+        client_send(session, client[session].send(frame_builder::modbus_write_single(16'h0502, 16'h0001, 16'h0002)));
+        wait_segments(client[session], count + 1);
+        exchange_read(session, 16'h0503);
+      end
+    end
+    check_counters();
+  endtask
+
   // ETHERNET/IP AND CIP
   task automatic test_cip();
     int session;
@@ -2279,6 +2510,12 @@ module enforcer_tb;
       "power": test_power();
       "malformed": test_malformed();
       "mbist": test_mbist();
+      "mbist_faults": test_mbist_faults(1);
+      "mbist_faults_off": test_mbist_faults(0);
+      "hold_full": test_hold_full();
+      "defer_rx": test_defer_rx();
+      "table_ways": test_table_ways();
+      "ack_race": test_ack_race();
       "tcp": test_tcp();
       "pending": test_pending();
       "cip": test_cip();
