@@ -241,3 +241,103 @@ RTL freeze
 
 The RTL is frozen at commit 322d7f6. A later RTL change needs a reason from a
 sign-off report, a review finding or a failing test, and a record here.
+
+Memory faults and mutant survivors
+----------------------------------
+
+No run had a failing memory, so the mutant that holds ``mbist_fail[7]`` of
+the partition at 0 survived. The extra bench (``[[extra_bench]]`` in both
+configurations, since the design's bench is at its twelve runs) adds
+``tb/sram_fault.sv``, which binds a hook to each of the three SRAM macro
+models. The hook finds its memory by instance name and forces one bit of one
+word at every falling clock edge, so the RTL is untouched and the same bench
+works on the flattened netlists of the mutant runs.
+
+``mbist_faults`` and ``mbist_faults_off`` plant a fault in each of the 13
+memories in turn (bit 11m+5 of word 67m+13 of memory m, stuck at m mod 2),
+run BIST and check ``mbist_fail``, ``STATUS`` and ``BIST_RESULT``:
+
+================== ============================== ==============================
+Memory             Domain on                      Domain off
+================== ============================== ==============================
+``u_way[0..7]``    fail 1, ``BIST_RESULT`` bit m  fail 1, ``0x2000``
+``u_conn``         fail 1, ``0x0100``             fail 1, ``0x2000``
+``u_sess_rx``      fail 1, ``0x0200``             fail 1, ``0x2000``
+``u_sess_tx``      fail 1, ``0x0400``             fail 1, ``0x2000``
+``u_hold_rx``      fail 1, ``0x0800``             fail 1, ``0x2800``
+``u_hold_tx``      fail 1, ``0x1000``             fail 1, ``0x3000``
+================== ============================== ==============================
+
+Every memory was reported alone, and with the domain off only the hold
+buffers were tested, as the interface specifies. Without the hooks the same
+run fails at the first memory (``mbist_fail 0, BIST_RESULT 0000``).
+
+The other new runs answer survivors that legal traffic reaches: both hold
+buffers filled with a first word waiting (``hold_full``), an rx segment
+beyond ``nxt`` (``defer_rx``), and a server ACK racing a bare client ACK
+ahead of a blocked write, with clients on both sides (``ack_race``). The BIST
+runs also hold ``mbist_en`` for 1,200 cycles after ``mbist_done`` and check
+that ``pwr_inspect_active`` stays low. ``table_ways`` answers each way twice
+with new data and two function codes.
+
+Mutants, with ``--only mutants`` on the RTL of commit 181b323:
+
+========== ================= ================= =================== ===================
+Level      all, before       all, after        control, before     control, after
+========== ================= ================= =================== ===================
+inspect    26 of 30 (86.7%)  27 of 30 (90.0%)  17 of 20 (85%)      17 of 20 (85%)
+enforcer   26 of 30 (86.7%)  27 of 30 (90.0%)  15 of 20 (75%)      19 of 20 (95%)
+========== ================= ================= =================== ===================
+
+Caught now: ``mbist_fail[7]`` and the inverted ``B_STOP`` term of
+``inspect_active`` (``mbist_faults``), the hold buffer's descriptor flags and
+the input register's ``head_load`` (``hold_full``), the rx policy's deferral
+(``defer_rx``) and a second-slot ack bit of the session store (``ack_race``).
+
+Survivors left:
+
+- ``op_pending`` of the tx policy. The queue takes both directions while at
+  most two operations wait, and it issues one every two or three cycles, while
+  each policy hands on at most one operation per frame. In a trial run with
+  clients on both sides at the shortest sweep period, a probe on the table saw
+  no cycle with an operation held, so the queue never reaches three.
+- ``hit_way[1]`` in the write-back select. We traced the mutated copy to way 6
+  of the write buffer's second slot, so it shows only for a hit on way 6
+  while the first slot still holds another write. ``table_ways`` did not set
+  that up.
+- ``total_length`` and ``out_connected`` of the tx parser without reset. Both
+  are loaded in every frame before they are read.
+- The bypass synchronizer's first stage without reset. It follows its input
+  while ``rst_n`` is low, so only the latency after reset changes, which the
+  specification leaves free.
+- ``clear_wait`` in the partition's BIST sequencer (two mutants). The partition
+  then ends its BIST before its own clear, but the top level resets and clears
+  it again, so only the run time changes.
+- A frame's close one cycle late after its end (``end_to_current``). It shows
+  only if an operation on the same row arrives in that cycle.
+- ``older`` in the tx reply engine's pick. The second reply's checksums wait
+  until the first reply has left, which delays it without changing order or
+  content.
+- ``modbus_message`` in ``code_modbus``. A frame that is not Modbus overwrites
+  the code at later words, or is dropped as short or malformed.
+
+The extra bench counts for coverage and mutants only, and not at a release,
+which takes the design's bench alone (86.7% and 75% at the top, 86.7% and 85%
+in the partition). Moving ``mbist_faults`` into the design's ``mbist`` run
+would need ``tb/sram_fault.sv`` in its bench files.
+
+With the new runs, ``--only bench,coverage`` at the top passes: the twelve
+runs of the design's bench, and 96.3% of lines and 95.7% of branches with the
+six extra runs, all of which pass (96.2% and 95.7% by the design's bench).
+
+While checking the BIST we saw that ``mbist_done`` rises one cycle after the
+partition reset for the repeated clear, about 520 cycles before the clear is
+done (``STATUS`` bit 1 reads 0 at ``mbist_done``). The interface asks for the
+clear first. Traffic is not harmed, because the inputs wait for the clear.
+
+The runs took 17 to 20 minutes with three of them sharing the machine: bench and
+coverage 17:06, partition mutants 17:33, top mutants 19:37. Without that
+sharing, the runs before the change took 10:00 and 13:57 for the mutants. The
+extra bench adds a second build to the coverage and mutant checks, finished
+about 5 minutes after the first under that load, and about 5 s of simulation
+per pass.
