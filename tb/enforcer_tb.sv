@@ -1457,7 +1457,8 @@ module enforcer_tb;
       @(posedge clk);
     if (mbist_fail !== 1'b0)
       fail("memory BIST failed with the domain on");
-    reg_expect(REG_STATUS, 32'h10, 32'h38);
+    // The clear is rerun before mbist_done rises, so it reads done at once.
+    reg_expect(REG_STATUS, 32'h12, 32'h3a);
     reg_expect(REG_BIST_RESULT, 32'h0, 32'h3fff);
     model.clear_state();
     mbist_window = 0;
