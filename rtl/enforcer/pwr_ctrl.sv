@@ -351,7 +351,8 @@ module pwr_ctrl (
         end
 
         B_CLEAR: begin
-          if ((state == P_ACTIVE) || !domain_on) begin
+          // The rerun of the clear takes the partition out of ACTIVE in the cycle after this one.
+          if ((!reclear && (state == P_ACTIVE)) || !domain_on) begin
             bist_state <= B_DONE;
             mbist_done <= 1'b1;
             mbist_fail <= (|aon_fail_q) || (|sw_fail_q) || !sw_tested;
