@@ -256,3 +256,77 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
        ``tlast`` without the error flag.
      - test=pending
      - passes
+   * - C1
+     - The outline solved the core for 1.5:1 and then added the margins, so
+       the die was 1.461:1.
+     - medium
+     - The die's height is solved with the margins in the equation, and the
+       width follows the rounded rows (plan, Outline).
+     - make check-outline
+     - passes
+   * - C2
+     - The top's check against the RTL read the hold buffers' descriptor
+       arrays as memories and paired none of their registers, so none was
+       proved.
+     - medium
+     - Each descriptor entry and decision-order slot is a register of its own
+       with its own write enable; nothing is listed as retimed.
+     - sign-off rtl, top
+     - see the README
+   * - C3
+     - A target's frame that taught a new connection ID and closed in the same
+       cycle as a blocked connected write, or one cycle either side, left the
+       reply with the old ID.
+     - medium
+     - The policy takes the learn in the close cycle, and the connection store
+       orders a learn before a read of the same cycle, rx first.
+     - test=cip, inspect_tb
+     - passes; a target frame that starts first and closes after the write
+       still gives the old ID (README, Open)
+   * - C4
+     - The session store's gap output, its acknowledgment outputs and its
+       close-only pass 2 served nothing.
+     - low
+     - Removed from the RTL and the plan.
+     - sess_store_tb, bench
+     - passes
+   * - C5
+     - ``mbist_done`` rose one cycle after the rerun of the clear began, about
+       520 cycles before the clear was done.
+     - low
+     - The BIST sequencer waits for the partition to leave and re-enter the
+       active state.
+     - test=mbist
+     - passes
+   * - C6
+     - Hold, wire-length and timing repair put always-on buffers between 74
+       partition outputs and their clamps, and their inputs float while the
+       domain is off.
+     - high
+     - The 234 nets from the partition to the clamps are kept free of buffers
+       from the clock-tree stage on.
+     - make clamp-off
+     - see the README
+   * - C7
+     - The off mode's constraints stopped every clock gate of the kit's type,
+       so an always-on gate added later would go untimed.
+     - low
+     - The switched domain's gate is found by its instance, and the
+       constraints stop without it.
+     - sign-off sdc, off mode
+     - passes
+   * - C8
+     - The partition's table channel overflowed global routing by 5,241
+       tracks.
+     - medium
+     - Channel 220 um, passage 420 um, Metal3 adjustment 0.4.
+     - runs 21 to 25
+     - 4 tracks over the adjusted capacity, none over the real one
+   * - C9
+     - Timing was repaired in the on mode alone, and the top missed hold in
+       shift and setup in mbist after routing.
+     - medium
+     - A last stage times every mode at both corners on extracted wires and
+       repairs what remains.
+     - run 26
+     - passes

@@ -20,15 +20,15 @@ inspect,bench_decision_latency_max,6
 inspect,bench_rx_frames_per_kcycle,58.82
 inspect,bench_table_inserts_per_kcycle,62.5
 inspect,bench_table_matches_per_kcycle,62.5
-inspect,cell_area_um2,1.1228e+06
-inspect,core_area_um2,3.77718e+06
-inspect,die_area_um2,3.77718e+06
+inspect,cell_area_um2,1.1252e+06
+inspect,core_area_um2,3.77172e+06
+inspect,die_area_um2,3.77172e+06
 inspect,excepted_endpoints,0
 inspect,exceptions,3
-inspect,hold_slack_ns,0.124474
+inspect,hold_slack_ns,0.141462
 inspect,period_ns,8
-inspect,power_mw,77.0617
-inspect,setup_slack_ns,0.44744
-inspect,synth_cells,44964
-inspect,timed_endpoints,73242
-inspect,wire_length_um,4.94473e+06
+inspect,power_mw,76.9086
+inspect,setup_slack_ns,0.186711
+inspect,synth_cells,44662
+inspect,timed_endpoints,73170
+inspect,wire_length_um,4.50741e+06
