@@ -6,14 +6,45 @@ estimate_parasitics -placement
 
 # CLAMP INPUTS
 # Each output of the partition reaches its clamp with no always-on cell between them. While the domain is off
-# such a cell would take a floating input and draw crossover current, so later repairs buffer after the clamp.
+# such a cell would take a floating input and draw crossover current. Timing-driven placement may already
+# have put buffers there, so they are taken out, and the nets are kept from later repairs, which then buffer
+# after the clamp.
 if {$level eq "enforcer"} {
-  set clamp_inputs [get_nets u_iso_clamp.partition_out*]
-  if {[llength $clamp_inputs] == 0} {
-    error "clamps: no nets from the partition's outputs to their clamps"
+  set partition [[ord::get_db_block] findInst u_inspect]
+  set clamp_buffers {}
+  set clamp_nets {}
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    lappend clamp_nets [$net getName]
+    while {$net ne "NULL"} {
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ne $partition} {
+          lappend loads $load
+        }
+      }
+      set inst [[lindex $loads 0] getInst]
+      if {[llength $loads] != 1 || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        break
+      }
+      lappend clamp_buffers [$inst getName]
+      set net [[$inst findITerm X] getNet]
+    }
   }
-  set_dont_touch $clamp_inputs
-  puts "clamps: [llength $clamp_inputs] nets from the partition to its clamps kept free of buffers"
+  if {[llength $clamp_buffers]} {
+    remove_buffers {*}$clamp_buffers
+  }
+  set kept 0
+  foreach iterm [$partition getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "clamps: [llength $clamp_buffers] buffers taken out, $kept nets from the partition to its clamps kept free of buffers"
 }
 
 # PORT BUFFERS
