@@ -2,44 +2,333 @@ Integration notes
 =================
 
 The block is delivered as one hard macro, ``enforcer``, with the switched
-partition ``inspect`` inside it. The chip sees two supply domains, two clocks,
-two resets, a board power handshake and the ports of doc/interface.rst. This
-note lists what the chip team receives and what the chip must provide. Sizes
-and budgets are derived in doc/plan.rst.
+partition ``inspect`` merged inside it. The chip sees two supply domains on
+three supply nets, two clocks, two resets, a board power handshake and the
+ports given in the Enforcement engine interface. These notes give what the
+chip team needs to place, feed, clock and test the macro, and what the chip
+must provide. The sizes and budgets are derived in the Enforcement engine
+plan.
 
-Views
+Unless a row says otherwise, the figures come from the layout of commit
+2843e02 and the runs named beside them: its flow logs, its whole sign-off run
+of each level (``build/signoff/LEVEL/report.json``) and the project's own
+checks run by ``make signoff`` on the same layout.
+
+Outline
+-------
+
+The die is 2,903.04 x 1,935.36 um (5.618 mm2), a 1.5000:1 rectangle with its
+origin at the south-west corner. The core is inset 9.60 um at the west and
+east for the pins and 30.24 um at the north and south for the supply buses.
+The partition ``inspect`` spans the whole core width along the north edge
+(2,883.84 x 1,307.88 um, lower left corner at 9.60, 597.24 um), and the
+always-on band below it is 567.00 um tall. The starting utilization is 52.02%.
+These figures are the ``outline`` lines of the floorplan log and the die area
+of ``final.def``, and the LEF gives the same size.
+
+Pins
+----
+
+Coordinates are pin centres in um, along the edge from the south-west corner.
+The verdict pins are placed one by one at a fixed pitch. The other edges are
+given a range, within which the pin placer sets each pin near its register,
+at least two routing tracks from its neighbour, so their spacing is uneven
+and the LEF gives every position. The pins on Metal2 to Metal5 are 0.20 um
+wide and reach 0.72 um into the die. The verdict pins are 1.64 um squares.
+
+===== ===== ======================== ======================== ================ ==================
+Edge  Pins  Ports                    Layers (pins)            Span (um)        Pitch (um)
+===== ===== ======================== ======================== ================ ==================
+west  94    ``mac_rx_*``,            Metal3 (72), Metal5 (22) y 260.40 to      0.84 at least
+            ``mac_tx_*``                                      501.48
+east  94    ``core_rx_*``,           Metal3 (73), Metal5 (21) y 340.20 to      0.84 at least
+            ``core_tx_*``                                     491.40
+north 34    ``vd_rx_*``, ``vd_tx_*`` TopMetal1 (34)           x 1,343.16 to    6.56, uniform
+                                                              1,559.64
+south 135   AXI4-Lite 106, clocks    Metal2 (107),            x 705.60 to      0.96 at least
+            and resets 4, handshake  Metal4 (28)              2,197.44
+            4, test 21
+===== ===== ======================== ======================== ================ ==================
+
+Source: the PINS section of the layout's ``final.def``, counted by edge and
+layer. The stream pins lie above the hold buffers and the south pins between
+them, because no signal layer below Metal5 may cross a macro. The verdict
+pins are centred at W/2 (1,451.52 um), where the north supply bus leaves a
+gap, and their nets run south on TopMetal1 over the partition.
+
+External delays are 3.0 ns (west), 3.6 ns (east), 4.4 ns (north) and 7.0 ns
+(south, on ``axil_clk``), counted from the mean clock arrival at the block's
+registers. The scan and BIST ports have 4.0 ns outside, against ``clk``.
+Inputs are driven as by an ``sg13g2_buf_4``, and outputs see 20 fF.
+``scan_out`` is 0 whenever ``test_mode`` is 0.
+
+Clocks and resets
+-----------------
+
+``clk`` is the ports' byte clock at 125 MHz. ``axil_clk`` is ``clk`` divided
+by two in the chip's clock generator. Its rising edges must arrive aligned
+with those of ``clk`` at the block's pins, because the block times the two as
+one synchronous system, and any offset between them is taken from the setup
+uncertainty of the paths between the AXI4-Lite slave and the counters. In
+scan shift both ports take the tester's 25 MHz clock in phase.
+
+The insertion delay is the latest arrival at a register or macro clock pin
+from the clock port, and the skew is the latest less the earliest, on the
+routed netlists of both levels with their extracted parasitics. The switched
+branch of ``clk`` is every sink behind the clock gate, the partition's
+included. The limits are 3.0 ns and 0.6 ns.
+
+The figures of this layout come from ``make clock-tree``, one session a corner
+on both routed netlists and their parasitics, which has not yet been run on
+this layout.
+
+``rst_n`` (``clk`` domain) and ``axil_rst_n`` (AXI4-Lite domain) are active
+low, assert asynchronously and are released inside the block through
+synchronizers. Each may be asserted alone (Enforcement engine interface,
+section Resets). After ``rst_n`` the stream inputs and tag readies stay low
+while the partition clears its 512 rows, unless pass-through is requested.
+
+Modes
 -----
 
-============ ================================================================
-View         Contents
-============ ================================================================
-GDS          layout of ``enforcer`` with ``inspect`` merged, Metal1 to
-             TopMetal1
-LEF          abstract with pins, supply landings on TopMetal1, obstructions on
-             Metal1 to TopMetal1, TopMetal2 left free
-Liberty      timing model per corner (slow 1.08 V 125 C, fast 1.32 V -40 C),
-             in modes on and off
-netlist      Verilog of the routed block, hierarchical at ``u_inspect``
-SPEF         parasitics of the routed block
-SDC          constraints per mode (on, off, shift, mbist)
-UPF          domains PD_AON and PD_SW, supply ports VDD_AON, VDD_SW and VSS,
-             power states, and the clamps on every ``inspect`` output
-============ ================================================================
+The block has four modes, each with its own constraints in the hand-off
+views. The ports below set them, and they are static while the mode lasts,
+apart from the handshake.
+
+====== ================================= ============================================
+Mode   Set by                            Block
+====== ================================= ============================================
+on     ``test_mode`` = 0, ``mbist_en`` = VDD_SW on, clamps open, frames inspected
+       0, ``pwr_bypass_req`` = 0,        (``pwr_inspect_active`` = 1 once the clear
+       ``pwr_rail_good`` = 1             is done)
+off    ``pwr_bypass_req`` = 1            clamps closed, switched clock stopped,
+                                         partition in reset, every frame forwarded
+                                         unchanged; ``pwr_rail_release`` = 1, after
+                                         which VDD_SW may be cut
+shift  ``test_mode`` = 1, ``scan_en`` =  clamps open, switched clock running, the
+       1, both clocks 40 ns in phase     partition's reset follows ``rst_n``
+mbist  ``mbist_en`` = 1 (``test_mode``   inputs stopped at a frame boundary, macros on
+       = 0)                              their BIST ports; result on ``mbist_done``
+                                         and ``mbist_fail``
+====== ================================= ============================================
+
+``test_mode`` forces the clock gates open and selects the scan path, and must
+be 0 in every mode but scan. ``mbist_en`` and the handshake inputs are
+asynchronous and pass synchronizers.
+
+Power
+-----
+
+VDD_SW feeds ``inspect`` alone and may be cut. VDD_AON and VSS stay on. Both
+rails are 1.2 V, and VSS is one net at both levels. The UPF names the domains
+PD_AON and PD_SW.
+
+Each rail enters at four TopMetal2 taps that the chip provides. They land on
+14 x 14 um TopMetal1 pads of the block, centred 11.00 um inside the north or
+south edge, which are the supply pins of the LEF. W is the die width,
+2,903.04 um.
+
+======== ======= ====================================== =========
+Rail     Edge    Tap centres x (um)                     y (um)
+======== ======= ====================================== =========
+VDD_SW   north   362.88, 1,088.64, 1,814.40, 2,540.16   1,924.36
+                 (W/8, 3W/8, 5W/8, 7W/8)
+VDD_AON  south   362.88, 1,088.64, 1,814.40, 2,540.16   11.00
+                 (W/8, 3W/8, 5W/8, 7W/8)
+VSS      north   725.76, 2,177.28 (W/4, 3W/4)           1,924.36
+VSS      south   725.76, 2,177.28 (W/4, 3W/4)           11.00
+======== ======= ====================================== =========
+
+Source: ``signoff/enforcer_taps.toml``, written by the top level's grid stage
+from the outline, and the supply pins of ``final.def``, which agree. The
+sign-off run feeds the grid at these points for its IR-drop analysis.
+
+The supply current below is the power of the peak workload (the bench's
+``+test=workload``, four ports of minimum-size Modbus writes, half of them
+blocked) at the typical corner, divided by 1.2 V. VDD_SW carries the
+partition's power alone, VDD_AON the rest of the block, and VSS returns both.
+The IR drop is static, from ideal supplies at the taps for the top and at
+the partition's Metal5 supply pins for ``inspect``, and the drops of the two
+levels add.
+
+======== =========== ========== ============ ======== ==========================
+Rail     Feeds       Power (mW) Current (mA) IR drop  Source
+                                             (limit)
+======== =========== ========== ============ ======== ==========================
+VDD_SW   ``inspect`` 76.91      64.1         0.060%   sign-off run of
+                                             (0.6%)   ``inspect``
+VDD_AON  top level   not yet    not yet      not yet  sign-off run of
+                     measured   measured     measured ``enforcer``
+VSS      both        not yet    not yet      0.346%   both runs
+                     measured   measured     inside
+                                             (0.6%)
+======== =========== ========== ============ ======== ==========================
+
+The partition's figures are those of ``build/signoff/inspect/report.json``
+(checks power and ir). The top's figures and its drop from the taps come
+from the whole sign-off run of ``enforcer``.
+
+The specification allows 2% at 1.25 times the peak power, which is 1.6% at
+the peak power. The top takes 1.0% of it and ``inspect`` 0.6%, measured from
+the taps and from the partition's supply pins. The chip's own drop up to the
+taps is outside this budget.
+
+Power sequence
+--------------
+
+The board must cut VDD_SW only while ``pwr_rail_release`` is 1, and must report
+``pwr_rail_good`` truthfully, because a fall of ``pwr_rail_good`` while the
+domain is on closes the clamps at once and loses the frames waiting for a
+decision. The four handshake ports are asynchronous.
+
+- Power-down: the board raises ``pwr_bypass_req``. The block stops inspecting
+  new frames, finishes those waiting, closes the clamps, stops the switched
+  clock, holds the partition in reset and raises ``pwr_rail_release``. The
+  board may then cut VDD_SW.
+- Power-up: the board lowers ``pwr_bypass_req`` and the block lowers
+  ``pwr_rail_release`` at once. Once the board reports ``pwr_rail_good`` = 1,
+  the block starts the clock, releases the reset, opens the clamps and clears
+  the partition's rows, and then raises ``pwr_inspect_active``.
+- Rail fault: a fall of ``pwr_rail_good`` while the domain is on closes the
+  clamps at once. The block then acts as in pass-through until the board
+  requests bypass and inspection again.
+
+Frames are forwarded unchanged throughout, and tags are taken in every state.
+The states and their conditions are given in the Enforcement engine
+interface, sections Board power handshake and Power sequence.
+
+Scan
+----
+
+Every chain stays within one domain and one clock. ``scan_in[3:0]`` feed the
+always-on chains and ``scan_in[7:4]`` the partition's. Each chain ends at its
+``scan_out`` bit through an AND gate with ``test_mode`` in the always-on
+region. The first stages of synchronizers are kept out of the chains.
+
+=================== ======== ========== ====== ==========================
+``scan_in`` and     Domain   Clock      Flops  Shift clocks
+``scan_out`` bit
+=================== ======== ========== ====== ==========================
+0                   PD_AON   axil_clk   160    not yet measured
+1                   PD_AON   clk        1,806  not yet measured
+2                   PD_AON   clk        1,806  not yet measured
+3                   PD_AON   clk        1,804  not yet measured
+4                   PD_SW    clk        2,457  not yet measured
+5                   PD_SW    clk        2,457  not yet measured
+6                   PD_SW    clk        2,457  not yet measured
+7                   PD_SW    clk        2,456  not yet measured
+=================== ======== ========== ====== ==========================
+
+The flop counts are the ``scan`` lines of each level's placement log, where
+the chains are stitched. The top holds 5,576 scan flops and keeps 5
+synchronizer stages plain, the partition 9,827 and 17. The shift clocks from
+``scan_in`` to ``scan_out`` are measured by ``make scan-shift`` on the routed
+netlists, which has not yet been run on this layout.
+
+Memory BIST
+-----------
+
+A rising ``mbist_en`` stops the inputs at a frame boundary, lets both hold
+buffers drain and runs a March C- test of every memory whose domain is on:
+the eleven macros of ``inspect`` when it is active, and the two hold buffers
+always. The block then reruns the partition's clear and raises ``mbist_done``.
+``mbist_fail`` is 1 if a memory failed or if the switched memories were not
+tested because VDD_SW was off. ``BIST_RESULT`` gives the result per macro.
+A falling ``mbist_en`` clears both outputs and resumes traffic (Enforcement
+engine interface, section Memory BIST).
+
+The length of a BIST run has not been measured on this layout. The plan
+estimates about 5,200 cycles for the March C- pass over 512 addresses, plus
+the clear, and the partition's unit bench (``make unit-benches``) measures the
+memory test and clear of ``inspect``.
+
+Clamps while VDD_SW is off
+--------------------------
+
+Every output of ``inspect`` meets a gate of ``u_iso_clamp`` whose other input
+is the clamp enable, which is 0 while VDD_SW is off. In the routed netlist the
+234 gates are 183 ``sg13g2_and2_1`` and 51 ``sg13g2_and2_2``, and every output
+reaches its gate with no always-on cell between them. The clock-tree stage
+marks the 234 nets as not to be touched, so later repairs buffer after the
+clamp (``clamps:`` line of the clock-tree log), and only the partition's
+antenna diodes, which draw no current, may join them. With the enable at 0,
+one transistor of the gate's series NMOS stack is off and the PMOS beside it
+is on, so the gate's inner node stays at the rail and the floating input
+passes no current, on either input pin.
+
+We swept the floating net from 0 to 1.2 V on the kit's transistor netlists
+with the enable at 0 (``make clamp-off``). Every output stayed at its clamped
+level. The figures for 234 add every net at its worst voltage, so they are a
+bound.
+
+The figures below are of the layout of commit 322d7f6, and ``make clamp-off``
+has not yet been run on this one.
+
+======== ============== ========== ========== ============ ============
+Corner   Supply         Clamp gate 234 gates  Worst path   234 paths
+======== ============== ========== ========== ============ ============
+slow     1.08 V, 125 C  0.98 nA    0.23 uA    29.9 uA      0.70 mA
+typical  1.2 V, 25 C    0.17 nA    0.04 uA    45.9 uA      1.44 mA
+fast     1.32 V, -40 C  0.31 nA    0.07 uA    146 uA       3.95 mA
+======== ============== ========== ========== ============ ============
+
+In that layout 74 outputs passed one to three buffers or delay cells of the
+always-on region before their clamp, and the first of these conducted through
+its input inverter while its input sat near mid-rail. The path columns are
+those paths. In this layout every path is a clamp gate alone, so the gate
+columns apply to it.
+
+The names in the UPF are checked against the routed top by ``make
+upf-check``, the logic in its netlist and the supplies in its DEF and the
+partition's LEF, and the file is then read by the router's own UPF reader.
+It has not yet been run on this layout.
+
+Frame and tag contract
+----------------------
+
+- The MACs and the switch core mark each frame's first word with the start
+  flag (``tuser[3]``) and every word of a frame with its frame number
+  (``tuser[7:4]``), one more than the previous frame of that direction,
+  modulo 16 (Enforcement engine interface, section Streams).
+- The rule engine sends exactly one tag per frame, in frame order, with the
+  frame's number, no later than the frame's first word (sections Verdict tags
+  and Pairing tags with frames).
+- Tags are taken in every mode, also while VDD_SW is off, so the rule engine
+  never needs to know the block's power state.
+- Output frames keep the port, frame number and flags they arrived with. A
+  reply carries the port and frame number of its request, so the MAC and the
+  switch core may see a frame number twice.
+
+What the chip provides
+----------------------
+
+- The twelve TopMetal2 taps above, and no other use of TopMetal2 over the
+  block's supply pads.
+- ``axil_clk`` from the clock generator's divider, edge-aligned with ``clk``
+  at the pins.
+- The board handshake wired to the VDD_SW switch and its monitor.
 
 Hand-off views
 --------------
 
 ``make views`` gathers the views of both levels in one folder,
 ``build/handoff``, with a ``manifest`` of SHA-256 checksums. Each level has a
-folder of its own (``LEVEL`` is ``inspect`` or ``enforcer``).
+folder of its own (``LEVEL`` is ``inspect`` or ``enforcer``). The chip needs
+the ``enforcer`` folder alone. The partition's folder serves to time the
+macro flat.
 
 ======================== ======================================================
 File                     Contents
 ======================== ======================================================
-``LEVEL.gds``            layout, the top's with the partition merged
-``LEVEL.lef``            abstract
-``LEVEL_CORNER.lib``     timing model at the slow, typical and fast corner
-``LEVEL.v``              routed netlist
+``LEVEL.gds``            layout on Metal1 to TopMetal1, the top's with the
+                         partition merged
+``LEVEL.lef``            abstract with the signal pins, the supply pads on
+                         TopMetal1 and obstructions on Metal1 to TopMetal1,
+                         leaving TopMetal2 free
+``LEVEL_CORNER.lib``     timing model at the slow (1.08 V, 125 C), typical and
+                         fast (1.32 V, -40 C) corner
+``LEVEL.v``              routed netlist, the top's hierarchical at
+                         ``u_inspect``
 ``LEVEL_CORNER.spef``    parasitics at the slow, typical and fast corner
 ``LEVEL_MODE.sdc``       constraints of each mode: on, shift and mbist, and off
                          at the top
@@ -60,140 +349,44 @@ and hold slack of every mode lie within 2% of the period (0.16 ns) of the
 sign-off run whose report it is given (``VIEWS_REPORT`` for the top,
 ``VIEWS_PARTITION_REPORT`` for the partition).
 
-Clocks and resets
------------------
+The read-back has not yet been run on the views of this layout.
 
-``clk`` is the ports' byte clock at 125 MHz. ``axil_clk`` is ``clk`` divided
-by two in the chip's clock generator. Its rising edges must arrive aligned
-with ``clk``'s at the block's pins, because the block times the two as one
-synchronous system, and any offset between them is taken from the setup
-uncertainty of the paths between the AXI4-Lite slave and the counters. In
-scan shift both ports take the tester's 25 MHz clock in phase. The block's
-insertion delay is at most 3.0 ns in both domains, like its neighbours'.
+Limitations
+-----------
 
-``rst_n`` (``clk`` domain) and ``axil_rst_n`` (AXI4-Lite domain) are active
-low, assert asynchronously and are released inside the block through
-synchronizers. Each may be asserted alone (doc/interface.rst, section Resets).
-After ``rst_n`` the stream inputs and tag readies stay low for about 520
-cycles while the partition clears, unless pass-through is requested.
+These follow from the design and hold for every layout. The functional ones
+are argued in the Enforcement engine plan, section Limitations.
 
-Power
------
+- Session records are lost when VDD_SW is cut. A session whose record had a
+  nonzero shift breaks at the next power cycle, because its later segments
+  are no longer rewritten.
+- After a power-up the partition clears its rows before inspection resumes,
+  and frames pass uninspected meanwhile. After ``rst_n`` the inputs wait for
+  the same clear.
+- A blocked request that finds the session's records unsettled, or both reply
+  slots of its direction taken, is dropped without a reply (``DEFERRED``) and
+  relies on the client's TCP to send it again. A reply lost between the block
+  and the client is not sent again.
+- A sender's numbers are rewritten correctly only while its stream stays
+  within 32 KiB of the record's edge, and a session with several CIP
+  connections keeps only the latest T-to-O connection ID.
+- The power figures come from a simulation without cell delays, so glitch
+  power is left out.
+- The IR drop is static, from ideal supplies at the taps. No dynamic drop was
+  analysed.
+- The slow and fast parasitics scale the typical extraction's capacitance by
+  1.12 and 0.88, because the kit's extraction rules are nominal only.
+- The off-state current of the clamps comes from DC sweeps of the cells alone,
+  without the partition's output drivers or the wires, and no transient of
+  the rail's fall was simulated. The kit has no cell that pulls a floating
+  node down.
+- No test patterns are delivered. The chains are proved by a shift simulation
+  alone, and the constraints have no mode for scan capture (``test_mode`` 1,
+  ``scan_en`` 0).
 
-VDD_SW feeds ``inspect`` only and may be cut. VDD_AON and VSS stay on. Both
-rails are 1.2 V. The board must cut VDD_SW only while ``pwr_rail_release`` is
-1, and must report ``pwr_rail_good`` truthfully, because a fall of
-``pwr_rail_good`` while the domain is on closes the clamps at once and loses
-the frames waiting for a decision. The four handshake ports are asynchronous
-(doc/interface.rst, sections Board power handshake and Power sequence).
+Not signed off
+--------------
 
-Each rail enters at four TopMetal2 taps that the chip provides, landing on the
-block's TopMetal1 pads at the die edge. W is the die width, about 2,545 um
-(estimate).
-
-======== ======= ========================================================
-Rail     Edge    Tap centres
-======== ======= ========================================================
-VDD_SW   north   W/8, 3W/8, 5W/8, 7W/8
-VDD_AON  south   W/8, 3W/8, 5W/8, 7W/8
-VSS      north   W/4, 3W/4
-VSS      south   W/4, 3W/4
-======== ======= ========================================================
-
-The block's static IR-drop budget is 1.6% at its peak power (2% at 1.25
-times), measured from these taps. The chip's own drop to the taps is outside
-it. The peak power is expected at 60 to 90 mW (estimate).
-
-Clamps while VDD_SW is off
---------------------------
-
-Every output of ``inspect`` meets a gate of ``u_iso_clamp`` whose other input
-is the clamp enable, which is 0 while VDD_SW is off. In the routed netlist the
-gates are ``sg13g2_and2_1`` and ``sg13g2_and2_2``, and one was remapped to a
-``sg13g2_nand2_2`` that clamps to 1 ahead of an inverting stage. With the
-enable at 0, one transistor of the gate's series NMOS stack is off and the
-PMOS beside it is on, so the gate's inner node stays at the rail and the
-floating input passes no current, on either input pin.
-
-We swept the floating net from 0 to 1.2 V on the kit's transistor netlists
-with the enable at 0 (``make clamp-off``). Every output stayed at its clamped
-level. The figures for 234 add every net at its worst voltage, so they are a
-bound.
-
-======== ============== ========== ========== ============ ============
-Corner   Supply         Clamp gate 234 gates  Worst path   234 paths
-======== ============== ========== ========== ============ ============
-slow     1.08 V, 125 C  0.98 nA    0.23 uA    29.9 uA      0.70 mA
-typical  1.2 V, 25 C    0.17 nA    0.04 uA    45.9 uA      1.44 mA
-fast     1.32 V, -40 C  0.31 nA    0.07 uA    146 uA       3.95 mA
-======== ============== ========== ========== ============ ============
-
-The paths are those of the layout at RTL freeze. There 74 outputs pass one to
-three buffers or delay cells of the always-on region before their clamp (57
-from hold repair, 13 from wire-length repair and 4 from timing repair), and the
-first of these conducts through its input inverter while its input sits near
-mid-rail. The clamp gates alone stay at the leakage figures above. Until the
-layout keeps the clamp first on every output, the chip should budget the
-path figures for the off state.
-
-The names in the UPF are checked against the routed top by ``make
-upf-check``, the logic in its netlist and the supplies in its DEF and the
-partition's LEF. It fails at present. The isolation signal
-``u_pwr_ctrl/clamp_open`` is a pin of the RTL hierarchy that the flattened
-netlist does not keep (its net there is ``u_iso_clamp.open``), and the UPF
-readers on hand take only a subset of IEEE 1801. OpenROAD's stops at
-``create_power_domain -include_scope`` and the router's at
-``set_isolation -instance``, so no installed tool reads the file in full.
-
-Pins
-----
-
-============ ===== ==================================================
-Edge         Pins  Ports
-============ ===== ==================================================
-west         94    ``mac_rx_*``, ``mac_tx_*``
-east         94    ``core_rx_*``, ``core_tx_*``
-north        34    ``vd_rx_*``, ``vd_tx_*``, on TopMetal1 at W/2
-south        135   ``axil_*``, clocks, resets, ``pwr_*``, test
-============ ===== ==================================================
-
-External delays are 3.0 ns (west), 3.6 ns (east), 4.4 ns (north) and 7.0 ns
-(south, on ``axil_clk``), counted from the mean clock arrival at the block's
-registers. Inputs are driven as by an ``sg13g2_buf_4``, and outputs see 20 fF.
-``scan_out`` is 0 whenever ``test_mode`` is 0.
-
-Frame and tag contract
-----------------------
-
-- The MACs and the switch core mark each frame's first word with the start
-  flag (``tuser[3]``) and every word of a frame with its frame number
-  (``tuser[7:4]``), one more than the previous frame of that direction,
-  modulo 16 (doc/interface.rst, section Streams).
-- The rule engine sends exactly one tag per frame, in frame order, with the
-  frame's number, no later than the frame's first word (sections Verdict tags
-  and Pairing tags with frames).
-- Tags are taken in every mode, also while VDD_SW is off, so the rule engine
-  never needs to know the block's power state.
-- Output frames keep the port, frame number and flags they arrived with. A
-  reply carries the port and frame number of its request, so the MAC and the
-  switch core may see a frame number twice.
-
-What the chip provides
-----------------------
-
-- The eight TopMetal2 taps above, and no other use of TopMetal2 over the
-  block's supply landings.
-- ``axil_clk`` from the clock generator's divider, edge-aligned with ``clk``
-  at the pins.
-- The board handshake wired to the VDD_SW switch and its monitor.
-
-Estimated or open
------------------
-
-- The outline, pin spans and tap positions rest on estimated cell areas and
-  are fixed at RTL freeze, after the first synthesis.
-- Power, IR drop and insertion delay are estimates until the routed runs.
-- The Liberty and LEF views are not yet generated.
-- The off-state current of the clamp paths comes from DC sweeps of the
-  cells alone, without the partition's output drivers or the wires, and no
-  transient of the rail's fall was simulated.
+The partition's whole sign-off run on this layout gave SIGNOFF PASS
+(``build/signoff/inspect/report.json``). The top's whole run has not yet
+finished, so the top level is not signed off.
