@@ -4,15 +4,14 @@ Integration notes
 The block is delivered as one hard macro, ``enforcer``, with the switched
 partition ``inspect`` merged inside it. The chip sees two supply domains on
 three supply nets, two clocks, two resets, a board power handshake and the
-ports given in the Enforcement engine interface. These notes give what the
-chip team needs to place, feed, clock and test the macro, and what the chip
-must provide. The sizes and budgets are derived in the Enforcement engine
-plan.
+ports given in the Enforcement engine interface. The sizes and budgets are
+derived in the Enforcement engine plan.
 
-Unless a row says otherwise, the figures come from the layout of commit
-2843e02 and the runs named beside them: its flow logs, its whole sign-off run
-of each level (``build/signoff/LEVEL/report.json``) and the project's own
-checks run by ``make signoff`` on the same layout.
+The figures are those of the layout of commit a24fdd3, built from a clean
+checkout by ``make signoff``, and each names the run that gave it: a stage
+log of the flow, a whole sign-off run (``build/signoff/LEVEL/report.json``)
+or one of the project's own checks. The partition's layout of that build is
+the same, in DEF and netlist, as the one its last whole sign-off run judged.
 
 Outline
 -------
@@ -22,7 +21,7 @@ origin at the south-west corner. The core is inset 9.60 um at the west and
 east for the pins and 30.24 um at the north and south for the supply buses.
 The partition ``inspect`` spans the whole core width along the north edge
 (2,883.84 x 1,307.88 um, lower left corner at 9.60, 597.24 um), and the
-always-on band below it is 567.00 um tall. The starting utilization is 52.02%.
+always-on band below it is 567.00 um tall. The starting utilization is 52.01%.
 These figures are the ``outline`` lines of the floorplan log and the die area
 of ``final.def``, and the LEF gives the same size.
 
@@ -39,20 +38,22 @@ wide and reach 0.72 um into the die. The verdict pins are 1.64 um squares.
 ===== ===== ======================== ======================== ================ ==================
 Edge  Pins  Ports                    Layers (pins)            Span (um)        Pitch (um)
 ===== ===== ======================== ======================== ================ ==================
-west  94    ``mac_rx_*``,            Metal3 (72), Metal5 (22) y 260.40 to      0.84 at least
-            ``mac_tx_*``                                      501.48
-east  94    ``core_rx_*``,           Metal3 (73), Metal5 (21) y 340.20 to      0.84 at least
-            ``core_tx_*``                                     491.40
+west  94    ``mac_rx_*``,            Metal3 (65), Metal5 (29) y 260.40 to      0.84 at least
+            ``mac_tx_*``                                      479.64
+east  94    ``core_rx_*``,           Metal3 (66), Metal5 (28) y 260.40 to      0.84 at least
+            ``core_tx_*``                                     458.64
 north 34    ``vd_rx_*``, ``vd_tx_*`` TopMetal1 (34)           x 1,343.16 to    6.56, uniform
                                                               1,559.64
-south 135   AXI4-Lite 106, clocks    Metal2 (107),            x 705.60 to      0.96 at least
-            and resets 4, handshake  Metal4 (28)              2,197.44
+south 135   AXI4-Lite 106, clocks    Metal2 (99),             x 705.60 to      0.96 at least
+            and resets 4, handshake  Metal4 (36)              2,197.44
             4, test 21
 ===== ===== ======================== ======================== ================ ==================
 
-Source: the PINS section of the layout's ``final.def``, counted by edge and
-layer. The stream pins lie above the hold buffers and the south pins between
-them, because no signal layer below Metal5 may cross a macro. The verdict
+Source: the PINS section of the top level's routed ``final.def``, counted by
+edge and layer. The ranges open to the pin placer are y 260.01 to 597.24 um
+at the west and east and x 705.09 to 2,197.95 um at the south. The stream
+pins lie above the hold buffers and the south pins between them, because no
+signal layer below Metal5 may cross a macro. The verdict
 pins are centred at W/2 (1,451.52 um), where the north supply bus leaves a
 gap, and their nets run south on TopMetal1 over the partition.
 
@@ -78,15 +79,20 @@ routed netlists of both levels with their extracted parasitics. The switched
 branch of ``clk`` is every sink behind the clock gate, the partition's
 included. The limits are 3.0 ns and 0.6 ns.
 
-The figures of this layout come from ``make clock-tree``, one session a corner
-on both routed netlists and their parasitics, which has not yet been run on
-this layout.
+These figures are not yet measured on this layout. ``make clock-tree`` gives
+them, for ``clk`` as a whole, its always-on and switched branches and
+``axil_clk`` at the slow, typical and fast corner, one session a corner on
+both routed netlists and their parasitics. ``make signoff`` runs it after the
+whole sign-off runs of both levels.
 
 ``rst_n`` (``clk`` domain) and ``axil_rst_n`` (AXI4-Lite domain) are active
 low, assert asynchronously and are released inside the block through
 synchronizers. Each may be asserted alone (Enforcement engine interface,
 section Resets). After ``rst_n`` the stream inputs and tag readies stay low
 while the partition clears its 512 rows, unless pass-through is requested.
+The clear takes 516 ``clk`` cycles from the release of the partition's reset
+in the partition's unit bench (``make unit-benches``, ``inspect_tb``, on the
+RTL of this commit).
 
 Modes
 -----
@@ -103,8 +109,8 @@ on     ``test_mode`` = 0, ``mbist_en`` = VDD_SW on, clamps open, frames inspecte
        ``pwr_rail_good`` = 1             is done)
 off    ``pwr_bypass_req`` = 1            clamps closed, switched clock stopped,
                                          partition in reset, every frame forwarded
-                                         unchanged; ``pwr_rail_release`` = 1, after
-                                         which VDD_SW may be cut
+                                         unchanged, and ``pwr_rail_release`` = 1,
+                                         after which VDD_SW may be cut
 shift  ``test_mode`` = 1, ``scan_en`` =  clamps open, switched clock running, the
        1, both clocks 40 ns in phase     partition's reset follows ``rst_n``
 mbist  ``mbist_en`` = 1 (``test_mode``   inputs stopped at a frame boundary, macros on
@@ -157,6 +163,7 @@ Rail     Feeds       Power (mW) Current (mA) IR drop  Source
 ======== =========== ========== ============ ======== ==========================
 VDD_SW   ``inspect`` 76.91      64.1         0.060%   sign-off run of
                                              (0.6%)   ``inspect``
+                                             inside
 VDD_AON  top level   not yet    not yet      not yet  sign-off run of
                      measured   measured     measured ``enforcer``
 VSS      both        not yet    not yet      0.346%   both runs
@@ -164,9 +171,12 @@ VSS      both        not yet    not yet      0.346%   both runs
                                              (0.6%)
 ======== =========== ========== ============ ======== ==========================
 
-The partition's figures are those of ``build/signoff/inspect/report.json``
-(checks power and ir). The top's figures and its drop from the taps come
-from the whole sign-off run of ``enforcer``.
+The partition's figures come from its whole sign-off run (SIGNOFF PASS,
+checks power and ir of ``build/signoff/inspect/report.json``, power also in
+``runs/signoff.csv``). Its drops are 0.72 mV on VDD_SW and 4.15 mV on VSS.
+The top's power, and so the currents of VDD_AON and VSS, and the top's drop
+from the taps to the partition's pins are not yet measured on this layout.
+The whole sign-off run of ``enforcer`` gives them (checks power and ir).
 
 The specification allows 2% at 1.25 times the peak power, which is 1.6% at
 the peak power. The top takes 1.0% of it and ``inspect`` 0.6%, measured from
@@ -221,9 +231,11 @@ region. The first stages of synchronizers are kept out of the chains.
 
 The flop counts are the ``scan`` lines of each level's placement log, where
 the chains are stitched. The top holds 5,576 scan flops and keeps 5
-synchronizer stages plain, the partition 9,827 and 17. The shift clocks from
-``scan_in`` to ``scan_out`` are measured by ``make scan-shift`` on the routed
-netlists, which has not yet been run on this layout.
+synchronizer stages plain, the partition 9,827 and 17. The longest chain,
+2,457 flops, takes about 98 us to load at 25 MHz. The shift clocks from
+``scan_in`` to ``scan_out`` are not yet measured on this layout. ``make
+scan-shift`` gives them, shifting through every chain of the routed netlists
+of the partition alone and of the top with the partition inside.
 
 Memory BIST
 -----------
@@ -237,21 +249,26 @@ tested because VDD_SW was off. ``BIST_RESULT`` gives the result per macro.
 A falling ``mbist_en`` clears both outputs and resumes traffic (Enforcement
 engine interface, section Memory BIST).
 
-The length of a BIST run has not been measured on this layout. The plan
-estimates about 5,200 cycles for the March C- pass over 512 addresses, plus
-the clear, and the partition's unit bench (``make unit-benches``) measures the
-memory test and clear of ``inspect``.
+In the partition's unit bench (``make unit-benches``, ``inspect_tb``, on the
+RTL of this commit) the memory test and the clear that follows it take 5,646
+``clk`` cycles (45 us) from the start of BIST to its done flag. The length of
+a whole run at the top, from ``mbist_en`` to ``mbist_done`` with the
+synchronizer and the drain of the hold buffers, is not measured. The
+top-level bench's ``+test=mbist`` run exercises it but prints no figure for
+it.
 
 Clamps while VDD_SW is off
 --------------------------
 
 Every output of ``inspect`` meets a gate of ``u_iso_clamp`` whose other input
 is the clamp enable, which is 0 while VDD_SW is off. In the routed netlist the
-234 gates are 183 ``sg13g2_and2_1`` and 51 ``sg13g2_and2_2``, and every output
-reaches its gate with no always-on cell between them. The clock-tree stage
-marks the 234 nets as not to be touched, so later repairs buffer after the
-clamp (``clamps:`` line of the clock-tree log), and only the partition's
-antenna diodes, which draw no current, may join them. With the enable at 0,
+234 gates are 145 ``sg13g2_and2_1`` and 89 ``sg13g2_and2_2``, and every output
+reaches its gate with no always-on cell between them (traced from each
+partition output with the path search of ``make clamp-off``). The clock-tree
+stage takes out the buffers that placement put on these nets (10 in this
+layout) and then marks the 234 nets as not to be touched, so later repairs
+buffer after the clamp (``clamps:`` line of the clock-tree log). Only the
+partition's antenna diodes, which draw no current, may join them. With the enable at 0,
 one transistor of the gate's series NMOS stack is off and the PMOS beside it
 is on, so the gate's inner node stays at the rail and the floating input
 passes no current, on either input pin.
@@ -261,8 +278,8 @@ with the enable at 0 (``make clamp-off``). Every output stayed at its clamped
 level. The figures for 234 add every net at its worst voltage, so they are a
 bound.
 
-The figures below are of the layout of commit 322d7f6, and ``make clamp-off``
-has not yet been run on this one.
+The figures below are of the layout of commit 322d7f6. ``make clamp-off`` has
+not yet been run on this one.
 
 ======== ============== ========== ========== ============ ============
 Corner   Supply         Clamp gate 234 gates  Worst path   234 paths
@@ -275,13 +292,17 @@ fast     1.32 V, -40 C  0.31 nA    0.07 uA    146 uA       3.95 mA
 In that layout 74 outputs passed one to three buffers or delay cells of the
 always-on region before their clamp, and the first of these conducted through
 its input inverter while its input sat near mid-rail. The path columns are
-those paths. In this layout every path is a clamp gate alone, so the gate
-columns apply to it.
+those paths. In this layout every path is a clamp gate alone, on the same
+two cells and pins that the gate columns were swept on, so the chip should
+budget the gate columns (0.23 uA for all 234 at the slow corner) for the off
+state. A run of ``make clamp-off`` on this layout will confirm them.
 
 The names in the UPF are checked against the routed top by ``make
 upf-check``, the logic in its netlist and the supplies in its DEF and the
 partition's LEF, and the file is then read by the router's own UPF reader.
-It has not yet been run on this layout.
+It has not yet been run on this layout. On the routed netlist of the RTL freeze
+(commit 322d7f6) it passed with 22 commands and 0 faults, and the reader took
+both domains and the isolation of the partition's outputs.
 
 Frame and tag contract
 ----------------------
@@ -349,7 +370,8 @@ and hold slack of every mode lie within 2% of the period (0.16 ns) of the
 sign-off run whose report it is given (``VIEWS_REPORT`` for the top,
 ``VIEWS_PARTITION_REPORT`` for the partition).
 
-The read-back has not yet been run on the views of this layout.
+The read-back has not yet been run on the views of this layout, because it
+needs the top's sign-off report.
 
 Limitations
 -----------
@@ -387,6 +409,22 @@ are argued in the Enforcement engine plan, section Limitations.
 Not signed off
 --------------
 
-The partition's whole sign-off run on this layout gave SIGNOFF PASS
-(``build/signoff/inspect/report.json``). The top's whole run has not yet
-finished, so the top level is not signed off.
+The block is not signed off. It is signed off when one run of ``make
+signoff`` gives SIGNOFF PASS at both levels and every own check passes.
+
+- The partition's whole sign-off run gave SIGNOFF PASS on its layout, which
+  this build leaves unchanged, with setup slack +0.187 ns at the slow corner
+  and hold slack +0.141 ns at the fast corner
+  (``build/signoff/inspect/report.json``, ``runs/signoff.csv``). The drc check
+  with the kit's extra rules passed on it as well (``make
+  drc-extra-inspect``).
+- The top level's whole sign-off run on this layout has not finished. Until
+  it does, the macro's timing in every mode and corner, its DRC and LVS, its
+  power and the drop from the taps are not signed off, and nor is the
+  hierarchy (the ``levels`` check).
+- The own checks have not yet run on this layout: clock tree, flat timing
+  across both levels, scan shift, the four-state run with the domain off,
+  clamps while off, the UPF check and the read-back of the views. The drc
+  check with the kit's extra rules has not finished on the top.
+- Density is not checked, and the kit's SRAM macros are checked at their
+  edges only, in DRC and LVS.
