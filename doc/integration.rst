@@ -268,10 +268,10 @@ partition output with the path search of ``make clamp-off``). The clock-tree
 stage takes out the buffers that placement put on these nets (10 in this
 layout) and then marks the 234 nets as not to be touched, so later repairs
 buffer after the clamp (``clamps:`` line of the clock-tree log). Only the
-partition's antenna diodes, which draw no current, may join them. With the enable at 0,
-one transistor of the gate's series NMOS stack is off and the PMOS beside it
-is on, so the gate's inner node stays at the rail and the floating input
-passes no current, on either input pin.
+partition's antenna diodes, which draw no current, may join them. With the
+enable at 0, one transistor of the gate's series NMOS stack is off and the
+PMOS beside it is on, so the gate's inner node stays at the rail and the
+floating input passes no current, on either input pin.
 
 We swept the floating net from 0 to 1.2 V on the kit's transistor netlists
 with the enable at 0 (``make clamp-off``). Every output stayed at its clamped
