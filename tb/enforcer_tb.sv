@@ -2484,6 +2484,22 @@ module enforcer_tb;
     end
     start_background(60, 40);
     wait_running();
+
+    // Latency is sampled only where no backpressure lies between the last header word and the first word
+    // out, which a run under backpressure may never see. It ends with a round of four sessions at full speed.
+    if (backpressure > 0) begin
+      int rounds;
+      u_core_rx_sink.ready_percent = 100;
+      u_mac_tx_sink.ready_percent = 100;
+      u_mac_rx_source.idle_percent = 0;
+      u_core_tx_source.idle_percent = 0;
+      rounds = 0;
+      foreach (client[session]) begin
+        if (rounds++ == 4)
+          break;
+        mix_session(session, 1);
+      end
+    end
     quiesce(20000);
     check_counters();
   endtask
