@@ -4,10 +4,12 @@ Design review
 Each finding below is a failing case worked through the plan step by step.
 R1 to R11 come from the design review of the first plan, S1 to S6 from a
 second review of the same plan, and M1 to M7 from our model check
-(doc/model.rst). Every fix is in doc/plan.rst or doc/interface.rst, and no
-requirement was eased. A status of "passes" means that the named run of the
-top-level testbench passes on the RTL frozen at commit 322d7f6 (runs/closure.rst),
-with the case written into it as a directed test or an assertion.
+(doc/model.rst), and C1 to C9 from a reading of the routed layout and the RTL
+after the freeze. Every fix is in doc/plan.rst or doc/interface.rst, and no
+requirement was eased. A status of "passes" means that the named run passes
+in the release run of commit b677dc2 (runs/release_1.0.rst), with the case
+written into the testbench as a directed test or an assertion where it is a
+bench run.
 
 Budgets recomputed and found sound: macro areas from the LEF files, the
 utilization of both regions, the table block and the channel between the
@@ -272,7 +274,7 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
      - Each descriptor entry and decision-order slot is a register of its own
        with its own write enable; nothing is listed as retimed.
      - sign-off rtl, top
-     - see the README
+     - passes
    * - C3
      - A target's frame that taught a new connection ID and closed in the same
        cycle as a blocked connected write, or one cycle either side, left the
@@ -306,7 +308,7 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
      - The 234 nets from the partition to the clamps are kept free of buffers
        from the clock-tree stage on.
      - make clamp-off
-     - see the README
+     - passes
    * - C7
      - The off mode's constraints stopped every clock gate of the kit's type,
        so an always-on gate added later would go untimed.

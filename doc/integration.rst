@@ -79,11 +79,21 @@ routed netlists of both levels with their extracted parasitics. The switched
 branch of ``clk`` is every sink behind the clock gate, the partition's
 included. The limits are 3.0 ns and 0.6 ns.
 
-These figures are not yet measured on this layout. ``make clock-tree`` gives
-them, for ``clk`` as a whole, its always-on and switched branches and
-``axil_clk`` at the slow, typical and fast corner, one session a corner on
-both routed netlists and their parasitics. ``make signoff`` runs it after the
-whole sign-off runs of both levels.
+``make clock-tree`` measured them on the routed netlists of commit a24fdd3,
+whose layout the release commit keeps (``make signoff`` of that commit, one
+session a corner):
+
+=============== ======== =================== =================== ===================
+Clock           Sinks    Slow (ns)           Typical (ns)        Fast (ns)
+                         insertion / skew    insertion / skew    insertion / skew
+=============== ======== =================== =================== ===================
+``clk``         15,279   1.980 / 0.400       1.263 / 0.236       0.873 / 0.162
+always-on       5,424    1.980 / 0.254       1.253 / 0.162       0.840 / 0.108
+switched        9,855    1.936 / 0.355       1.263 / 0.236       0.873 / 0.162
+``axil_clk``    161      1.704 / 0.018       1.070 / 0.011       0.719 / 0.008
+=============== ======== =================== =================== ===================
+
+The sink counts include the macros' clock pins (15 for ``clk``).
 
 ``rst_n`` (``clk`` domain) and ``axil_rst_n`` (AXI4-Lite domain) are active
 low, assert asynchronously and are released inside the block through
@@ -164,19 +174,24 @@ Rail     Feeds       Power (mW) Current (mA) IR drop  Source
 VDD_SW   ``inspect`` 76.91      64.1         0.060%   sign-off run of
                                              (0.6%)   ``inspect``
                                              inside
-VDD_AON  top level   not yet    not yet      not yet  sign-off run of
-                     measured   measured     measured ``enforcer``
-VSS      both        not yet    not yet      0.346%   both runs
-                     measured   measured     inside
-                                             (0.6%)
+VDD_AON  top level   50.22      41.9         0.171%   sign-off run of
+                                             (1.0%)   ``enforcer``
+VSS      both        127.13     105.9        0.512%   both runs
+                                             top,
+                                             0.346%
+                                             inside
 ======== =========== ========== ============ ======== ==========================
 
 The partition's figures come from its whole sign-off run (SIGNOFF PASS,
 checks power and ir of ``build/signoff/inspect/report.json``, power also in
 ``runs/signoff.csv``). Its drops are 0.72 mV on VDD_SW and 4.15 mV on VSS.
-The top's power, and so the currents of VDD_AON and VSS, and the top's drop
-from the taps to the partition's pins are not yet measured on this layout.
-The whole sign-off run of ``enforcer`` gives them (checks power and ir).
+The top's figures come from its whole sign-off run of commit a24fdd3 (checks
+power and ir): 127.13 mW in all at the typical corner on the workload run, of
+which the partition takes 76.91 mW, and drops of 2.05 mV on VDD_AON, 1.1 mV on
+VDD_SW from the taps to the partition's pins and 6.15 mV on VSS. The drops of
+the two levels add to 0.152% on VDD_SW and 0.858% on VSS at the peak power,
+so 1.07% at 1.25 times that power, within the 2% that the statement of work
+allows. Currents are power over 1.2 V.
 
 The specification allows 2% at 1.25 times the peak power, which is 1.6% at
 the peak power. The top takes 1.0% of it and ``inspect`` 0.6%, measured from
@@ -219,23 +234,22 @@ region. The first stages of synchronizers are kept out of the chains.
 ``scan_in`` and     Domain   Clock      Flops  Shift clocks
 ``scan_out`` bit
 =================== ======== ========== ====== ==========================
-0                   PD_AON   axil_clk   160    not yet measured
-1                   PD_AON   clk        1,806  not yet measured
-2                   PD_AON   clk        1,806  not yet measured
-3                   PD_AON   clk        1,804  not yet measured
-4                   PD_SW    clk        2,457  not yet measured
-5                   PD_SW    clk        2,457  not yet measured
-6                   PD_SW    clk        2,457  not yet measured
-7                   PD_SW    clk        2,456  not yet measured
+0                   PD_AON   axil_clk   160    160
+1                   PD_AON   clk        1,806  1,806
+2                   PD_AON   clk        1,806  1,806
+3                   PD_AON   clk        1,804  1,804
+4                   PD_SW    clk        2,457  2,457
+5                   PD_SW    clk        2,457  2,457
+6                   PD_SW    clk        2,457  2,457
+7                   PD_SW    clk        2,456  2,456
 =================== ======== ========== ====== ==========================
 
 The flop counts are the ``scan`` lines of each level's placement log, where
 the chains are stitched. The top holds 5,576 scan flops and keeps 5
 synchronizer stages plain, the partition 9,827 and 17. The longest chain,
-2,457 flops, takes about 98 us to load at 25 MHz. The shift clocks from
-``scan_in`` to ``scan_out`` are not yet measured on this layout. ``make
-scan-shift`` gives them, shifting through every chain of the routed netlists
-of the partition alone and of the top with the partition inside.
+2,457 flops, takes about 98 us to load at 25 MHz. ``make scan-shift`` shifted 128 bits through every chain of the routed
+netlists of commit a24fdd3, the partition alone and the top with the
+partition inside, and each came out after exactly the stitched length.
 
 Memory BIST
 -----------
@@ -278,31 +292,32 @@ with the enable at 0 (``make clamp-off``). Every output stayed at its clamped
 level. The figures for 234 add every net at its worst voltage, so they are a
 bound.
 
-The figures below are of the layout of commit 322d7f6. ``make clamp-off`` has
-not yet been run on this one.
+``make clamp-off`` on the routed netlists of commit a24fdd3 found every one of
+the 234 outputs going straight into its clamp gate (``and2_1`` or ``and2_2``,
+on pin A or B), and every output stayed at 0 at all three corners:
 
-======== ============== ========== ========== ============ ============
-Corner   Supply         Clamp gate 234 gates  Worst path   234 paths
-======== ============== ========== ========== ============ ============
-slow     1.08 V, 125 C  0.98 nA    0.23 uA    29.9 uA      0.70 mA
-typical  1.2 V, 25 C    0.17 nA    0.04 uA    45.9 uA      1.44 mA
-fast     1.32 V, -40 C  0.31 nA    0.07 uA    146 uA       3.95 mA
-======== ============== ========== ========== ============ ============
+======== ============== ================ ==================
+Corner   Supply         Worst gate       All 234 (bound)
+======== ============== ================ ==================
+slow     1.08 V, 125 C  0.98 nA          0.16 uA
+typical  1.2 V, 25 C    0.16 nA          0.03 uA
+fast     1.32 V, -40 C  0.31 nA          0.06 uA
+======== ============== ================ ==================
 
-In that layout 74 outputs passed one to three buffers or delay cells of the
-always-on region before their clamp, and the first of these conducted through
-its input inverter while its input sat near mid-rail. The path columns are
-those paths. In this layout every path is a clamp gate alone, on the same
-two cells and pins that the gate columns were swept on, so the chip should
-budget the gate columns (0.23 uA for all 234 at the slow corner) for the off
-state. A run of ``make clamp-off`` on this layout will confirm them.
+On the layout of commit 322d7f6, 74 outputs passed one to three buffers or
+delay cells before their clamp, put there by hold, wire-length and timing
+repair and by timing-driven placement, and the first of these conducted while
+its input sat near mid-rail (up to 146 uA for one path at the fast corner, 3.95
+mA for all 234). The clock-tree stage now takes such buffers out and keeps the
+nets from later repairs.
 
 The names in the UPF are checked against the routed top by ``make
 upf-check``, the logic in its netlist and the supplies in its DEF and the
-partition's LEF, and the file is then read by the router's own UPF reader.
-It has not yet been run on this layout. On the routed netlist of the RTL freeze
-(commit 322d7f6) it passed with 22 commands and 0 faults, and the reader took
-both domains and the isolation of the partition's outputs.
+partition's LEF, and the file is then read by the router's own UPF reader. On
+the routed top of commit a24fdd3 it passed with 22 commands and 0 faults, and
+the reader took both domains and the isolation of the partition's outputs.
+OpenROAD's own reader stops at ``create_power_domain -include_scope``, so the
+router's reader is the only one on hand that reads the whole file.
 
 Frame and tag contract
 ----------------------
@@ -370,8 +385,9 @@ and hold slack of every mode lie within 2% of the period (0.16 ns) of the
 sign-off run whose report it is given (``VIEWS_REPORT`` for the top,
 ``VIEWS_PARTITION_REPORT`` for the partition).
 
-The read-back has not yet been run on the views of this layout, because it
-needs the top's sign-off report.
+On the views of commit a24fdd3 the read-back passed in every mode of both
+levels. At the top it read setup +0.457 ns and hold +0.140 ns in the on, off
+and mbist modes against the sign-off's +0.469 and +0.143 ns.
 
 Limitations
 -----------
@@ -406,25 +422,18 @@ are argued in the Enforcement engine plan, section Limitations.
   alone, and the constraints have no mode for scan capture (``test_mode`` 1,
   ``scan_en`` 0).
 
-Not signed off
---------------
+Signed off
+----------
 
-The block is not signed off. It is signed off when one run of ``make
-signoff`` gives SIGNOFF PASS at both levels and every own check passes.
+Release 1.0 (commit b677dc2) is signed off. Its release run gave SIGNOFF PASS
+at both levels under the release bars, the partition first, and every own
+check passed in the same run (runs, Release 1.0). The partition's setup slack
+is +0.187 ns at the slow corner and its hold slack +0.141 ns at the fast
+corner; the top's are +0.469 ns and +0.143 ns.
 
-- The partition's whole sign-off run gave SIGNOFF PASS on its layout, which
-  this build leaves unchanged, with setup slack +0.187 ns at the slow corner
-  and hold slack +0.141 ns at the fast corner
-  (``build/signoff/inspect/report.json``, ``runs/signoff.csv``). The drc check
-  with the kit's extra rules passed on it as well (``make
-  drc-extra-inspect``).
-- The top level's whole sign-off run on this layout has not finished. Until
-  it does, the macro's timing in every mode and corner, its DRC and LVS, its
-  power and the drop from the taps are not signed off, and nor is the
-  hierarchy (the ``levels`` check).
-- The own checks have not yet run on this layout: clock tree, flat timing
-  across both levels, scan shift, the four-state run with the domain off,
-  clamps while off, the UPF check and the read-back of the views. The drc
-  check with the kit's extra rules has not finished on the top.
+What the sign-off does not cover:
+
+- The kit's extra DRC rules passed on the partition. On the top they had not
+  finished when this note was written.
 - Density is not checked, and the kit's SRAM macros are checked at their
   edges only, in DRC and LVS.

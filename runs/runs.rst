@@ -8,7 +8,7 @@ stage reached (slow corner for setup, slow and fast for hold), unless the row
 says sign-off. Overflow is the global router's total against its adjusted
 capacity, and DRC the detailed router's markers. Area is the cell and macro
 area over the level's core. The records of the runs that decided something are
-``layout_first.rst`` and ``closure.rst``.
+``layout_first.rst``, ``closure.rst`` and ``release_1.0.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -284,6 +284,46 @@ area over the level's core. The records of the runs that decided something are
      - 0
      - 0
      - 4.715, 87%
+   * - 27
+     - inspect
+     - sign-off
+     - clean checkout of a24fdd3 (clamp buffers taken out), empty build folder
+     - +0.187 sign-off
+     - 0.00
+     - 0.141 sign-off
+     - 4
+     - 0
+     - 2.143, 57%
+   * - 28
+     - enforcer
+     - sign-off
+     - same run; the whole sign-off run failed only in gatesim (no latency sample in one backpressure run of the synthesized netlist)
+     - +0.469 sign-off
+     - 0.00
+     - 0.143 sign-off
+     - 0
+     - 0
+     - 4.702, 87%
+   * - 29
+     - inspect
+     - sign-off
+     - release run of b677dc2 on the layout of run 27, release bars: SIGNOFF PASS
+     - +0.187 sign-off
+     - 0.00
+     - 0.141 sign-off
+     - 4
+     - 0
+     - 2.143, 57%
+   * - 30
+     - enforcer
+     - sign-off
+     - same release run: SIGNOFF PASS, every own check passed
+     - +0.469 sign-off
+     - 0.00
+     - 0.143 sign-off
+     - 0
+     - 0
+     - 4.702, 87%
 
 The enforcer's area counts the partition as a macro, so its utilization is that
 of the whole die. The always-on band alone was 53.1% at placement.

@@ -3,19 +3,19 @@ enforcer,bench_decision_latency_max,6
 enforcer,bench_rx_frames_per_kcycle,58.82
 enforcer,bench_table_inserts_per_kcycle,62.5
 enforcer,bench_table_matches_per_kcycle,62.5
-enforcer,cell_area_um2,625197
-enforcer,core_area_um2,1.60342e+06
-enforcer,die_area_um2,5.62273e+06
+enforcer,cell_area_um2,629299
+enforcer,core_area_um2,1.60243e+06
+enforcer,die_area_um2,5.61843e+06
 enforcer,excepted_endpoints,4572
 enforcer,exceptions,10
-enforcer,hold_slack_ns,0.135695
+enforcer,hold_slack_ns,0.142777
 enforcer,max_delays_ns,24
 enforcer,period_ns,8
-enforcer,power_mw,127.466
-enforcer,setup_slack_ns,0.416801
-enforcer,synth_cells,27208
+enforcer,power_mw,127.132
+enforcer,setup_slack_ns,0.468897
+enforcer,synth_cells,27215
 enforcer,timed_endpoints,55491
-enforcer,wire_length_um,2.17578e+06
+enforcer,wire_length_um,2.18117e+06
 inspect,bench_decision_latency_max,6
 inspect,bench_rx_frames_per_kcycle,58.82
 inspect,bench_table_inserts_per_kcycle,62.5

@@ -8,51 +8,102 @@ forbidden writes with an exception reply. The inspection logic (`inspect`) is a
 hardened partition on the switched rail VDD_SW, and the always-on top level
 (`enforcer`) forwards frames unchanged while that rail is off.
 
-![top level, routed](doc/images/enforcer.png)
+![top level, floorplan view: the partition inspect across the north, the hold buffers' SRAMs at the south corners, cells and pins](doc/images/enforcer.png)
 
-The design is **not signed off**. Both levels are routed to GDS and their whole
-sign-off runs pass timing in every mode and corner, DRC, LVS, routing, grid,
-antenna, IR drop, power, the bench, coverage, gate simulation and the
-equivalence checks. The top's `rtl` check is open, and its `levels` check waits
-for a passing whole run of the partition. The mutant bars of both levels pass
-with the current bench in runs of their own. Every open item is in
-`signoff/pending` and below.
-
-RTL freeze: the RTL is frozen at commit 322d7f6. A later RTL change needs a
-reason from a sign-off report, a review finding or a failing test, and is
-recorded in `runs/`.
+**Release 1.0 is commit b677dc2, and it is signed off.** In a clean checkout
+of that commit, `make signoff SIGNOFF_ARGS="--release -j 12"` gave
+`SIGNOFF PASS inspect` and `SIGNOFF PASS enforcer` under the release bars, with
+`signoff/pending` empty, and every own check passed in the same run
+(`runs/release_1.0.rst`). The kit's extra DRC rules, which the release bar
+leaves out above 10,000 cells, passed on the partition and had not finished on
+the top when this was written.
 
 ## Targets and results
 
-Figures come from the layout of commit 322d7f6 and the runs named: the
-whole sign-off run of each level with `--record` (`runs/signoff.csv`, written
-by the sign-off command), and the own checks on the same layout (records in `runs/`).
+Figures come from the release run of commit b677dc2 (layout of commit a24fdd3,
+which b677dc2 keeps): the whole sign-off runs of both levels with the release
+bars, their recorded figures in `runs/signoff.csv`, and the own checks of the
+same run.
 
-| Target | Limit | Result | Source |
+| Target | Limit | Result | Run |
 |---|---|---|---|
-| clk / axil_clk | 8.0 / 16.0 ns | setup slack +0.447 ns (inspect), +0.417 ns (enforcer), slow corner, every mode | sign-off runs, both levels |
-| hold | 50 ps uncertainty | +0.124 ns (inspect), +0.136 ns (enforcer), fast corner | sign-off runs |
-| flat timing, 4 modes, slow and fast | no negative slack | pass, worst setup +0.411 ns, worst hold +0.040 ns (shift, fast) | `make flat-timing` |
-| insertion delay / skew | 3.0 / 0.6 ns | clk 2.274 / 0.492 ns, axil_clk 1.790 / 0.032 ns, slow corner | `make clock-tree` |
-| DRC, LVS | no marker | pass at both levels with the kit's main rules; its extra rules passed on the partition's layout of commit 044de9e and were not run on this one | sign-off runs |
-| router markers | 0 | 0 at both levels | sign-off runs |
-| IR drop | 0.6% partition, 1.0% top | 0.32% (3.8 mV) partition, 0.54% (6.5 mV) top | sign-off runs |
-| power, peak workload | reported | 77.1 mW partition, 127.5 mW whole block | sign-off runs |
-| flat utilization | 52% start | 56.7% | `make flat-utilization` |
-| cells | inspect 38,000, top 24,000 (1.5 times allowed) | 42,363 and 25,766 logic cells | sign-off size |
+| clk / axil_clk, every mode | 8.0 / 16.0 ns, slow corner | setup slack +0.187 ns (inspect), +0.469 ns (enforcer) | whole sign-off runs, both levels |
+| scan shift | 25 MHz (40 ns) | setup slack +32.187 ns (inspect), +3.008 ns (enforcer); 8 chains shift their stitched lengths | sign-off runs; `make scan-shift` |
+| hold | fast corner | +0.141 ns (inspect), +0.143 ns (enforcer) | sign-off runs |
+| uncertainty | 0.25 ns setup, 0.05 ns hold | in the constraints of every mode, judged by the sign-off's sdc check | sign-off runs |
+| port budgets | mac 3.0, core 3.6, vd 4.4, axil 7.0 ns | met in every mode and corner | sign-off slack check, top |
+| flat timing across both levels | no negative slack | worst setup +0.289 ns, worst hold +0.136 ns (on, fast) | `make flat-timing` |
+| insertion delay / skew, clk | 3.0 / 0.6 ns | 1.980 / 0.400 ns (always-on 1.980 / 0.254, switched 1.936 / 0.355), slow corner | `make clock-tree` |
+| insertion delay / skew, axil_clk | 3.0 / 0.6 ns | 1.704 / 0.018 ns, slow corner | `make clock-tree` |
+| outline | 1.5:1, 52% starting utilization | die 2,903.04 x 1,935.36 um (5.618 mm2), 1.5000:1, 52.01% (top), 52.05% (partition) | `make check-outline` |
+| routed utilization | reported | 56.8% of the core | `make flat-utilization` |
+| routing layers | Metal1 to TopMetal1, TopMetal2 left to the chip | pass | sign-off routing check |
+| static IR drop, levels added | 2% at 1.25 x peak power | 0.858% on VSS at peak (0.346% partition, 0.512% top), 1.07% at 1.25 x | sign-off ir checks |
+| power, peak workload | reported | 76.9 mW partition, 127.1 mW block, typical corner | sign-off power checks |
+| modes | on, off, shift, mbist | each timed at the slow and fast corner | sign-off runs, `make flat-timing` |
 | rx frames per kcycle | at least 47.6 | 58.82 | bench test=workload |
 | table inserts / matches per kcycle | at least 62.5 | 62.50 / 62.50 | bench test=table_rate |
 | decision latency | at most 10 cycles | 6 in the workload, 10 at most (tcp run) | bench, every run |
-| coverage, lines / branches | 90% | 96.0% / 95.4% | sign-off coverage |
-| mutants, all / control | 85% / 70% | partition 86.7% / 85%, top 90% / 75% | sign-off `--only design,bench,coverage,mutants` on commit 9898a76 |
-| scan shift, every chain | pass | pass, 4 partition and 4 top chains | `make scan-shift` |
-| four-state netlist, domain unknown while off | no always-on output unknown | pass | `make xsim` |
+| cells | inspect 38,000, top 24,000 (1.5 times allowed) | 42,390 and 25,438 logic cells | sign-off size check |
+| SRAMs | 12 in the statement of work | 13: 8 table ways, the connection store and 2 session stores in the partition, 2 hold buffers at the top | doc/plan.rst |
+| DRC, LVS | no marker | pass at both levels with the kit's main rules; extra rules pass on the partition, top not finished | sign-off runs, `make drc-extra-inspect` |
+| four-state acceptance | no always-on output unknown after reset | pass, with every flop, SRAM word and output of the partition unknown while off | `make xsim` |
+| coverage, lines / branches | 90% | 96.0% / 95.6% (partition run), 96.3% / 95.8% (top run), design bench alone | sign-off coverage |
+| mutants, all / control | 26 of 30 / 14 of 20 | partition 96.7% / 85%, top 86.7% / 80% by the design's bench alone | sign-off mutants |
+
+## Closed and open
+
+Closed in the closure of the layout (records in `runs/closure.rst`):
+
+- The die is solved for 1.5:1 with its margins, and `make check-outline`
+  measures both floorplans against 52% and the aspect.
+- The top's `rtl` check proves every register, with nothing listed as retimed,
+  after the hold buffers' descriptor arrays became registers per entry.
+- Both unit benches pass and run in `make` and CI. The partition bench found a
+  race between a target's new connection ID and a blocked connected write,
+  fixed in the policy and the connection store and now raced in the top's cip
+  run. `mbist_done` now waits for the rerun of the clear.
+- The session store's unused gap output, acknowledgment outputs and
+  close-only pass 2 are removed.
+- The four-state run makes every flop, SRAM word and output of the partition
+  unknown while the domain is off, on the final netlists.
+- BIST reports a stuck bit planted in each of the 13 memories, with the domain
+  on and off (extra bench runs).
+- The layout tool's own commands stand in `tools/hooks`, the off mode finds
+  the switched clock gate by its instance, the table channel's congestion is
+  gone, and a last stage times every mode at both corners and repairs what
+  remains.
+- The partition's outputs reach their clamps with no buffer between, so the
+  clamps draw 0.16 uA in all while VDD_SW is off.
+
+Open and listed:
+
+- The kit's extra DRC rules on the top: running when this was written.
+- A target frame that starts before a blocked connected write and closes after
+  it still leaves the reply with the older connection ID
+  (`+test=cip_learn_race +target_bytes=44` fails; not in the bench's runs).
+- The partition's global route left 4 tracks over the adjusted capacity on 4
+  gcell edges (none over the real capacity) before detailed routing, which
+  ended with no marker.
+- The memory-fault and four further mutant runs need hooks in the kit's SRAM
+  models, so they stand as an extra bench, which the release bars do not
+  count. By the design's bench alone the top kills 86.7% / 80% of its mutants.
+  Survivors and their reasons are in `runs/closure.rst`.
+- The slow and fast parasitics of the hand-off scale the typical extraction,
+  as the sign-off does. No scan patterns or capture-mode constraints are
+  delivered.
+- Cells exceed the plan's estimate (42,390 and 25,438 logic cells against
+  19,000 and 12,000) within the size bars, and the design has 13 SRAMs against
+  the 12 of the statement of work (doc/plan.rst).
+- A reply lost beyond the block is not sent again (a limitation in the
+  specification).
 
 ## Use
 
     make            # synthesis to GDS of both levels, views, pictures, own checks
-    make signoff    # the above, then one whole sign-off run a level
-    make model      # the protocol model check (outside CI; needs rumur)
+    make signoff    # the above, then one whole sign-off run a level and every own check
+    make views      # the hand-off folder build/handoff with its manifest
+    make drc-extra-inspect drc-extra-enforcer   # the kit's extra DRC rules, about 1.5 hours a level
     make images     # the README's pictures from the routed layouts
     bash .ci/run    # the CI test command
 
@@ -62,36 +113,17 @@ README gives the tools, versions and which tool runs each step. The build
 folder is `build/`; a link to a folder outside the checkout serves as well.
 
 CI (`.ci/run`) synthesizes both levels, places the partition and the top (the
-top against views of the placed partition), runs the floorplan check and its
-bad case, the early sign-off of both levels, equivalence of both placed
-netlists, and the bench with coverage and mutants on both levels, in about 25
-minutes (a clean clone of commit a28a602). `.ci/known_misses` lists no miss.
-
-## Open
-
-- Top-level `rtl` check: its random runs differ behind the hold buffers'
-  descriptor arrays, which the check reads as memories. The equivalence run
-  proves the placed netlist equal to the RTL from reset. Not resolved.
-- Top-level `levels`: the partition's last whole run failed only on rows of the
-  open list that no longer applied, and its mutants passed afterwards in a run
-  of their own. Its whole run has not been made again.
-- Unit benches, not in CI (the top-level bench covers both levels):
-  `tb/unit/enforcer_unit_tb.sv` fails (a reply and frame-order cascade from
-  cycle 995, last run before the RTL freeze), and `tb/unit/inspect_tb.sv`
-  (`inspect_tb.f`) fails on one tx reply to a connected CIP request whose
-  connection ID and checksum bytes differ from its expectation, not yet
-  traced to the bench or the RTL. The other unit benches pass.
-- The session store's gap output and its close-only pass 2 are not used by the
-  policy, which derives deferral itself.
-- The kit's extra DRC rules take over an hour a level. They passed on the
-  partition's layout of commit 044de9e and were not run on the current layouts
-  or at the top; the sign-off runs take the main rules, as the release bar does
-  above 10,000 cells.
-- A reply lost beyond the block is not sent again (a limitation in the
-  specification).
+top against views of the placed partition), runs the unit benches, the
+floorplan and outline checks with their bad cases, the early sign-off of both
+levels, equivalence of both placed netlists, and the bench with coverage and
+mutants on both levels. `.ci/known_misses` lists no miss. CI was not run on the release commit itself.
 
 ## Documents
 
 `doc/interface.rst` (ports, registers, behaviour), `doc/plan.rst`
-(specification, floorplan and clocking), `doc/model.rst` (model check),
-`doc/design_review.rst`, `doc/integration.rst`.
+(specification, floorplan and clocking), `doc/integration.rst` (what the chip
+team receives), `doc/design_review.rst`, `doc/model.rst` (model check), and the
+run records in `runs/`.
+
+Pictures of the floorplan and routed views of both levels are in `doc/images/`
+(`make images`).
