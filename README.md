@@ -15,8 +15,8 @@ of that commit, `make signoff SIGNOFF_ARGS="--release -j 12"` gave
 `SIGNOFF PASS inspect` and `SIGNOFF PASS enforcer` under the release bars, with
 `signoff/pending` empty, and every own check passed in the same run
 (`runs/release_1.0.rst`). The kit's extra DRC rules, which the release bar
-leaves out above 10,000 cells, passed on the partition and had not finished on
-the top when this was written.
+leaves out above 10,000 cells, passed on the partition and failed on the top
+in one rule, inside the kit's SRAM macros (below).
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ same run.
 | decision latency | at most 10 cycles | 6 in the workload, 10 at most (tcp run) | bench, every run |
 | cells | inspect 38,000, top 24,000 (1.5 times allowed) | 42,390 and 25,438 logic cells | sign-off size check |
 | SRAMs | 12 in the statement of work | 13: 8 table ways, the connection store and 2 session stores in the partition, 2 hold buffers at the top | doc/plan.rst |
-| DRC, LVS | no marker | pass at both levels with the kit's main rules; extra rules pass on the partition, top not finished | sign-off runs, `make drc-extra-inspect` |
+| DRC, LVS | no marker | pass at both levels with the kit's main rules; extra rules pass on the partition, fail on the top inside the partition's SRAM macros (Open) | sign-off runs, `make drc-extra-inspect` |
 | four-state acceptance | no always-on output unknown after reset | pass, with every flop, SRAM word and output of the partition unknown while off | `make xsim` |
 | coverage, lines / branches | 90% | 96.0% / 95.6% (partition run), 96.3% / 95.8% (top run), design bench alone | sign-off coverage |
 | mutants, all / control | 26 of 30 / 14 of 20 | partition 96.7% / 85%, top 86.7% / 80% by the design's bench alone | sign-off mutants |
@@ -78,7 +78,13 @@ Closed in the closure of the layout (records in `runs/closure.rst`):
 
 Open and listed:
 
-- The kit's extra DRC rules on the top: running when this was written.
+- The kit's extra DRC rules on the top (`make drc-extra-enforcer`, 9,516 s)
+  failed in one rule: 6,656 markers of `metal1_pin_Offgrid` (all features on a
+  5 nm grid). They lie in clusters of about 144 at the positions of the 11 SRAM
+  macros inside the partition, so they come from the kit's macro layouts. The
+  partition's own run takes those macros as black boxes and passed; the top's
+  run black-boxes only its own two macros and reads the partition's GDS whole.
+  Not resolved.
 - A target frame that starts before a blocked connected write and closes after
   it still leaves the reply with the older connection ID
   (`+test=cip_learn_race +target_bytes=44` fails; not in the bench's runs).
