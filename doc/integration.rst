@@ -433,7 +433,9 @@ corner; the top's are +0.469 ns and +0.143 ns.
 
 What the sign-off does not cover:
 
-- The kit's extra DRC rules passed on the partition. On the top they had not
-  finished when this note was written.
+- The kit's extra DRC rules passed on the partition. On the top they failed in
+  one rule (``metal1_pin_Offgrid``, 6,656 markers) at the positions of the
+  partition's SRAM macros, which the partition's run takes as black boxes
+  (runs, Release 1.0).
 - Density is not checked, and the kit's SRAM macros are checked at their
   edges only, in DRC and LVS.

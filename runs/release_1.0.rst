@@ -2,20 +2,20 @@ Release 1.0
 ===========
 
 The release run was made on commit b677dc2 in a clean checkout. Its build
-folder had been filled from empty by make signoff of commit a24fdd3, whose
+folder had been filled from empty by ``make signoff`` of commit a24fdd3, whose
 layout b677dc2 keeps, since the two differ only in the testbench. On b677dc2,
-make signoff SIGNOFF_ARGS="--release -j 12" then ran the whole sign-off of
+``make signoff SIGNOFF_ARGS="--release -j 12"`` then ran the whole sign-off of
 each level with the release bars, the partition first, and every own check. It
 ended with exit status 0 at 02:41 after 53 minutes. The figures that the
-release compares with were recorded by the --record runs of a24fdd3
-(runs/signoff.csv), since the sign-off command refuses --record in a
+release compares with were recorded by the ``--record`` runs of a24fdd3
+(``runs/signoff.csv``), since the sign-off command refuses ``--record`` in a
 release run.
 
 The run of a24fdd3 had passed the partition whole and failed the top only in
 gatesim. One backpressure run of the top's synthesized netlist drew no output
 window free of backpressure after a header word, so the bench measured no
-decision latency and failed (BENCH FAIL no forwarded inspected frame was
-measured for decision latency (cycle 11656)). The random draws of the
+decision latency and failed (``BENCH FAIL no forwarded inspected frame was
+measured for decision latency (cycle 11656)``). The random draws of the
 gate-level runs differ from the RTL's, which had sampled in the same run. The
 mix runs under backpressure now end with a round of four sessions at full
 speed (commit b677dc2), which passed with four seeds in the simulator on each
@@ -121,11 +121,25 @@ hand-off views read back (top within 0.012 ns of the sign-off's setup slack and
 Not part of the run
 -------------------
 
-- The kit's extra DRC rules passed on the partition (make
-  drc-extra-inspect, 3 of 3 items, 4,993 s) on the GDS of commit 2843e02,
-  whose DEF equals the release's; the two GDS files differ only in their
-  structure dates. On the top (make drc-extra-enforcer, started on the
-  release GDS) the run had not finished when this record was written.
-- CI was not run on the release commit; its new steps (unit benches and the
+- The kit's extra DRC rules passed on the partition (``make
+  drc-extra-inspect``, 3 of 3 items, 4,993 s) on an earlier build of the same
+  layout, whose DEF equals the release's byte for byte; the two GDS files
+  differ only in their structure dates.
+- On the top (``make drc-extra-enforcer`` on the release GDS, 9,516 s) the
+  extra rules failed in one rule:
+
+  ::
+
+      FAIL  drc          3 of 4 items passed, 9516 s
+              fail rule/metal1_pin_Offgrid: 6656 of '3.1 metal1_pin_Offgrid: metal1_pin layer is
+              Offgrid (All features are on a drawing grid of 5 nm)' at (2487.09, 1747.98) in enforcer ...
+              note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+
+  The markers fall in clusters of about 144 at the positions of the 11 SRAM
+  macros of the partition (for example the north row at y 1,700 um), so they
+  lie in the kit's macro layouts, which the partition's own run takes as black
+  boxes. The cause was read from the marker positions only and is not
+  resolved.
+- CI was not run on the release commit. Its new steps (unit benches and the
   outline check with its bad case) passed in a clean clone of commit 4deefe3
   with the partition's placed views.
