@@ -11,7 +11,8 @@ hardened partition on the switched rail VDD_SW, and the always-on top level
 ![top level, floorplan view: the partition inspect across the north, the hold buffers' SRAMs at the south corners, cells and pins](doc/images/enforcer.png)
 
 **Release 1.0 is commit b677dc2, and it is signed off.** In a clean checkout
-of that commit, `make signoff SIGNOFF_ARGS="--release -j 12"` gave
+whose build folder the same target had filled from empty on commit a24fdd3
+(which differs only in the testbench), `make signoff SIGNOFF_ARGS="--release -j 12"` on b677dc2 gave
 `SIGNOFF PASS inspect` and `SIGNOFF PASS enforcer` under the release bars, with
 `signoff/pending` empty, and every own check passed in the same run
 (`runs/release_1.0.rst`). The kit's extra DRC rules, which the release bar
