@@ -13,6 +13,10 @@ LAYOUT_HOOKS := POST_SDC_TCL=tools/hooks/constraints.tcl PRE_BUFFER_PORTS_TCL=to
 # $(call layout,LEVEL,SCRIPT,LOG): one stage of the flow in a fresh session.
 layout = LEVEL=$(1) $(LAYOUT_HOOKS) $(LAYPNR) -exit $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 
+# $(call route_clear,LOG): fails unless the stage's last route is in the log and the router reports no gcell
+# over its adjusted capacity from there on, and prints any such line.
+route_clear = grep -q '^groute: final route' $(1) && ! { sed -n '/^groute: final route/,$$p' $(1) | grep 'GRT-9010'; }
+
 # PICTURE
 picture = LEVEL=$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit flow/picture.tcl > build/$(1)/picture.log 2>&1 \
   || { tail -20 build/$(1)/picture.log; exit 1; }
