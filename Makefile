@@ -108,6 +108,7 @@ build/%/groute.sum: FORCE build/%/cts.odb
 build/%/groute.odb: build/%/groute.sum
 	$(call layout,$*,flow/groute.tcl,build/$*/groute.log)
 	grep -E '^(antennas|tns|wns|worst|Design area)|GRT-0096|overflow' build/$*/groute.log
+	$(call route_clear,build/$*/groute.log)
 
 # DETAILED ROUTING
 build/%/route.sum: FORCE build/%/groute.odb

@@ -61,9 +61,23 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING REPAIR
+# The repair's buffers and sizes move thousands of nets. Routed again incrementally, with the other nets kept,
+# they left 218 to 405 tracks over the adjusted capacity, and the router's passes ended at 4 to 8 on gcells
+# under the Metal5 straps. Every net is therefore routed again from scratch, timed on those routes and
+# repaired once more, which changes sizes rather than nets, before an incremental route of what moved.
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+global_route
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+# Detailed routing starts from these routes, and only where no gcell is over its adjusted capacity: the make
+# rule fails on an overflow that the router reports after this line.
+puts "groute: final route"
 global_route -start_incremental
 global_route -end_incremental
 

@@ -4,7 +4,9 @@ set analysis_corners {slow fast}
 # GLOBAL ROUTING
 # Metal2 carries most pin access beside the rails and the SRAM pins, so it keeps the most room in hand.
 # Metal3 carries the table channel's wires along the channel, and at 0.5 it ran short in the passage's mouth.
-set layer_adjustments {Metal2 0.65 Metal3 0.40 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# At 0.40 the last gcells over the adjusted capacity were all horizontal, under the partition's Metal5 straps
+# (4 um every 15 um, which its supply drop needs), where Metal3 is most of the room left: hence 0.30.
+set layer_adjustments {Metal2 0.65 Metal3 0.30 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10              ;# percent kept below the antenna ratios
 
