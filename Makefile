@@ -329,7 +329,7 @@ all: gds views pictures check-floorplan check-floorplan-case early lec
 # checks on the floorplans and the routed netlists. Every part runs however the others end, and the target
 # fails unless both levels pass and every own check passes.
 OWN_CHECKS := check-outline check-outline-case own-checks own-checks-cases unit-benches unit-benches-case \
-  upf-check upf-check-case clamp-off views-readback views-readback-case
+  upf-check upf-check-case clamp-off views-readback views-readback-case grid-check grid-check-case
 signoff: gds views
 	-$(call sign_off,inspect)
 	-$(call sign_off,enforcer)
@@ -340,11 +340,13 @@ signoff: gds views
 
 # EXTRA DESIGN RULES
 # The kit's extra rules on one core take over an hour a level, so the whole runs leave them out. This runs the
-# drc check alone with them, on a copy of the level's configuration that differs in that setting only.
+# drc check alone with them, on a copy of the level's configuration that differs in that setting and in its
+# name, LEVEL-extra, which signoff/pending may name alone.
 drc-extra-%: build/%/final.gds
 	mkdir -p build/drc_extra
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$*.toml > build/drc_extra/$*.toml
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1a name = "$*-extra"' signoff/$*.toml > build/drc_extra/$*.toml
 	grep -q '^extra_rules = true$$' build/drc_extra/$*.toml
+	grep -q '^name = "$*-extra"$$' build/drc_extra/$*.toml
 	signoff run build/drc_extra/$*.toml --only drc --out build/drc_extra/$* > build/drc_extra/$*.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|SIGNOFF)' build/drc_extra/$*.log; test $$status -eq 0
 

@@ -111,7 +111,28 @@ own-checks: scan-shift xsim flat-timing clock-tree flat-utilization
 
 own-checks-cases: scan-shift-case xsim-case flat-timing-case clock-tree-case flat-utilization-case
 
-.PHONY: upf-check upf-check-case clamp-off
+.PHONY: upf-check upf-check-case clamp-off grid-check grid-check-case
+
+# DRAWING GRID
+# Every shape and placement of both levels' GDS on the kit's 5 nm grid. At the top it stands in for the kit's
+# off-grid rules, whose sign-off run checks inside the kit's SRAM macros that the partition's layout holds;
+# the own shapes of those macros' cells are counted, not judged.
+grid_check = $(PYTHON_EXE) scripts/grid_check.py --gds $(1) \
+  --kit-gds $(foreach macro,$(kit_srams),$(kit_ref)/sg13g2_sram/gds/$(macro).gds) > $(2) 2>&1; status=$$?; \
+  grep -E '^(grid_check|FAIL|kit drawing)' $(2); test $$status -eq 0
+
+grid-check: build/inspect/final.gds build/enforcer/final.gds
+	mkdir -p build/checks
+	$(call grid_check,build/inspect/final.gds,build/checks/grid_inspect.log)
+	$(call grid_check,build/enforcer/final.gds,build/checks/grid_enforcer.log)
+
+# The check must fail on a Metal2 box 1 nm off the grid and on an instance moved by 1 nm.
+grid-check-case: build/inspect/final.gds
+	mkdir -p build/checks
+	$(PYTHON_EXE) tests/cases/grid_off.py build/inspect/final.gds build/checks/grid_case.gds
+	! { $(call grid_check,build/checks/grid_case.gds,build/checks/grid_case.log); }
+	grep -q '^FAIL off grid: inspect on 10/0 at (1.001, 1.000)' build/checks/grid_case.log
+	grep -q '^FAIL placement: ' build/checks/grid_case.log
 
 # POWER INTENT
 # $(call upf_check,UPF,LOG): every name of UPF looked up in the top's netlist and layout, then the file read
