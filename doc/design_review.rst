@@ -4,7 +4,7 @@ Design review
 Each finding below is a failing case worked through the plan step by step.
 R1 to R11 come from the design review of the first plan, S1 to S6 from a
 second review of the same plan, and M1 to M7 from our model check
-(doc/model.rst), and C1 to C9 from a reading of the routed layout and the RTL
+(doc/model.rst), and C1 to C10 from a reading of the routed layout and the RTL
 after the freeze. Every fix is in doc/plan.rst or doc/interface.rst, and no
 requirement was eased. A status of "passes" means that the named run passes
 in the release run of commit b677dc2 (runs/release_1.0.rst), with the case
@@ -321,9 +321,13 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
      - The partition's table channel overflowed global routing by 5,241
        tracks.
      - medium
-     - Channel 220 um, passage 420 um, Metal3 adjustment 0.4.
-     - runs 21 to 25
-     - 4 tracks over the adjusted capacity, none over the real one
+     - Channel 220 um and passage 420 um took it to 4 tracks. The last ones
+       lay under the partition's Metal5 straps: Metal3 adjustment 0.3, and
+       after timing repair every net is routed again, timed and repaired once
+       more. The global-route stage fails on any gcell over its adjusted
+       capacity.
+     - runs 21 to 25 and 31 to 38
+     - passes: both levels start detailed routing with none over
    * - C9
      - Timing was repaired in the on mode alone, and the top missed hold in
        shift and setup in mbist after routing.
@@ -332,3 +336,13 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
        repairs what remains.
      - run 26
      - passes
+   * - C10
+     - The kit's extra rules flagged 6,656 Metal1 pin vertices off the 5 nm
+       grid in the top's GDS.
+     - low
+     - None in the design: every marker is a vertex of the kit's cell
+       RM_IHPSG13_1P_BLDRV inside the partition's SRAM macros, which the
+       kit's own DRC runner flags on each macro alone. A grid check of both
+       levels' GDS judges every own shape and placement.
+     - make grid-check, make drc-extra-enforcer
+     - grid check passes; the top's extra-rules run stays open (README, Open)

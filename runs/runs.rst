@@ -324,6 +324,86 @@ area over the level's core. The records of the runs that decided something are
      - 0
      - 0
      - 4.702, 87%
+   * - 31
+     - inspect
+     - global route
+     - run 27's tree; Metal3 adjustment 0.35 instead of 0.40
+     - +0.23
+     - 0.00
+     - 0.10
+     - 2 (4 after repair)
+     -
+     - 2.143, 57%
+   * - 32
+     - inspect
+     - global route
+     - run 27's tree; Metal3 0.30
+     - +0.23
+     - 0.00
+     - 0.10
+     - 1 (3 after repair)
+     -
+     - 2.143, 57%
+   * - 33
+     - inspect
+     - global route
+     - routability-driven placement, with the route adjustments set for the placer; worse, dropped
+     - +0.29
+     - 0.00
+     - 0.10
+     - 33 (49 after repair)
+     -
+     -
+   * - 34
+     - inspect
+     - global route
+     - one site of padding each side of every cell (Metal3 0.30 and 0.40); the cells spread into the channels, worse, stopped
+     - -0.08 to +0.07
+     -
+     -
+     - 29 to 33 (first route)
+     -
+     -
+   * - 35
+     - inspect
+     - global route
+     - run 27's tree; Metal3 0.30, every net routed again after the repair
+     - -0.07
+     - 0.15
+     - 0.07
+     - 0
+     -
+     - 2.143, 57%
+   * - 36
+     - inspect
+     - detailed route
+     - as run 35, then timed and repaired again on those routes (sizes only) and an incremental route: adopted
+     - +0.21 (global route)
+     - 0.00
+     - 0.10
+     - 0
+     - 0
+     - 2.14, 57%
+   * - 37
+     - inspect
+     - final
+     - make on commit 1d6368a: run 36's flow through ECO (nothing to repair in any mode) and GDS
+     - +0.11
+     - 0.00
+     - 0.10
+     - 0
+     - 0
+     - 2.137, 57%
+   * - 38
+     - enforcer
+     - final
+     - same make, on run 37's views; ECO repaired shift-mode hold (-0.018 to +0.114 ns)
+     - +0.14
+     - 0.00
+     - 0.11
+     - 0
+     - 0
+     - 4.718, 87%
 
 The enforcer's area counts the partition as a macro, so its utilization is that
 of the whole die. The always-on band alone was 53.1% at placement.
