@@ -78,8 +78,7 @@ detailed_placement
 # Detailed routing starts from these routes, and only where no gcell is over its adjusted capacity: the make
 # rule fails on an overflow that the router reports after this line.
 puts "groute: final route"
-global_route -start_incremental
-global_route -end_incremental
+global_route
 
 # ANTENNAS
 repair_antennas $antenna_cell -ratio_margin $antenna_margin

@@ -1,11 +1,83 @@
 set stage_input build/$::env(LEVEL)/grid.odb
 source flow/load.tcl
 source flow/settings/place.tcl
+source flow/settings/floorplan.tcl
 source flow/scan.tcl
 set_routing_layers -signal Metal2-$top_routing_layer
 
 # FIRST PLACEMENT
 global_placement -density $place_density -random_seed $place_seed -skip_io
+
+# READ REGISTERS AT THEIR MACROS
+# An SRAM's access takes about 7 ns of the 8 ns cycle at the slow corner, so the register that takes a data
+# output must stand at that output. Left to the placer, the table's and session stores' read registers went
+# up to 1.8 mm towards their loads, and the sign-off read the longest of those wires 0.2 ns slower than the
+# flow's extraction did. Each register whose D a data output drives, through buffers at most, goes beside its
+# pin, outside the keep-out, and stays there while the rest is placed again; its loads get the cycle.
+proc output_registers {net depth} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "D" && [$master isSequential]} {
+      lappend registers $inst
+    } elseif {$depth < 2 && [llength [$inst getITerms]] <= 4 && [regexp {_(buf|inv)_} [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend registers {*}[output_registers [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set read_registers {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock] || ![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+    continue
+  }
+  set listed 0
+  foreach pattern $read_register_macros {
+    if {[string match $pattern [$macro getName]]} {
+      set listed 1
+    }
+  }
+  if {!$listed} {
+    continue
+  }
+  set box [$macro getBBox]
+  set offset [expr {round(($macro_halo + $read_register_gap) * $units)}]
+  foreach iterm [$macro getITerms] {
+    if {![string match {*_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    # Outputs on the macro's lower edge take registers below it, on the upper edge above it.
+    set below [expr {$y < ([$box yMin] + [$box yMax]) / 2}]
+    foreach register [output_registers [$iterm getNet] 0] {
+      set width [[$register getMaster] getWidth]
+      set height [[$register getMaster] getHeight]
+      set register_y [expr {$below ? [$box yMin] - $offset - $height : [$box yMax] + $offset}]
+      $register setLocation [expr {$x - $width / 2}] $register_y
+      $register setPlacementStatus PLACED
+      lappend read_registers $register
+    }
+  }
+}
+detailed_placement
+foreach register $read_registers {
+  $register setPlacementStatus FIRM
+}
+puts "read registers: [llength $read_registers] beside their macros' outputs"
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl
@@ -15,6 +87,9 @@ global_placement -density $place_density -random_seed $place_seed -incremental -
 
 # LEGALIZATION
 detailed_placement
+foreach register $read_registers {
+  $register setPlacementStatus PLACED
+}
 
 # REPORTS
 estimate_parasitics -placement
