@@ -404,6 +404,56 @@ area over the level's core. The records of the runs that decided something are
      - 0
      - 0
      - 4.718, 87%
+   * - 39
+     - inspect
+     - sign-off
+     - record run of commit 6fcc56f (layout of run 37) in a clean checkout, empty build folder: SIGNOFF PASS; worst path the tx session store's read over a 323 fF wire to a register 1.3 mm away; the views read back 0.202 ns better than sign-off, so make signoff failed that own check
+     - +0.020 sign-off
+     - 0.00
+     - 0.127 sign-off
+     - 0
+     - 0
+     - 2.137, 57%
+   * - 40
+     - enforcer
+     - sign-off
+     - same run, on run 38's layout: SIGNOFF PASS, levels and goals included
+     - +0.519 sign-off
+     - 0.00
+     - 0.138 sign-off
+     - 0
+     - 0
+     - 4.718, 87%
+   * - 41
+     - inspect
+     - global route
+     - read registers of all 11 SRAMs placed beside their data outputs: the channel's edges crowded, 4 over after the last route (0.8% of the die over what detailed routing can fill); the stage failed, dropped
+     - +0.05 (global route)
+     - 0.00
+     - 0.10
+     - 4
+     -
+     -
+   * - 42
+     - inspect
+     - final
+     - read registers of the session and connection stores only; last route a full one: adopted (commit 1117b43), ECO finds nothing to repair; registers within 42 um of their outputs
+     - +0.13
+     - 0.00
+     - 0.11
+     - 0
+     - 0
+     - 2.156, 57%
+   * - 43
+     - enforcer
+     - final
+     - same make, on run 42's views; ECO repaired mbist setup (-0.284 to +0.272 ns) and shift hold (-0.020 to +0.125 ns)
+     - +0.20
+     - 0.00
+     - 0.13
+     - 0
+     - 0
+     - 4.707, 87%
 
 The enforcer's area counts the partition as a macro, so its utilization is that
 of the whole die. The always-on band alone was 53.1% at placement.
