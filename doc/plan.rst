@@ -807,6 +807,15 @@ hold at the read registers is safe. Hold into the macros' inputs is checked at
 the fast corner with 0.1 ns of extra margin. These figures rest on the kit's
 Liberty for the macros and are estimates until the extracted run.
 
+In the layout, the read registers of the session stores and the connection
+store are put beside their data outputs, outside the halo, after the first
+placement, and kept there while the rest is placed again. Left to the placer,
+the tx session store's had gone up to 1.8 mm away, and sign-off read that
+wire 0.2 ns slower than the flow's extraction (runs/runs.rst, runs 39 and 42).
+The ways' read registers are left to the placer in the table channel, with the
+compare and hit select that they feed; in run 42 they lie up to 0.9 mm from
+their pins, with at least 0.25 ns of slack in the flow.
+
 Clock tree
 ----------
 

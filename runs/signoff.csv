@@ -3,32 +3,32 @@ enforcer,bench_decision_latency_max,6
 enforcer,bench_rx_frames_per_kcycle,58.82
 enforcer,bench_table_inserts_per_kcycle,62.5
 enforcer,bench_table_matches_per_kcycle,62.5
-enforcer,cell_area_um2,629299
+enforcer,cell_area_um2,634000
 enforcer,core_area_um2,1.60243e+06
 enforcer,die_area_um2,5.61843e+06
 enforcer,excepted_endpoints,4572
 enforcer,exceptions,10
-enforcer,hold_slack_ns,0.142777
+enforcer,hold_slack_ns,0.142707
 enforcer,max_delays_ns,24
 enforcer,period_ns,8
-enforcer,power_mw,127.132
-enforcer,setup_slack_ns,0.468897
+enforcer,power_mw,127.288
+enforcer,setup_slack_ns,0.576087
 enforcer,synth_cells,27215
 enforcer,timed_endpoints,55491
-enforcer,wire_length_um,2.18117e+06
+enforcer,wire_length_um,2.20547e+06
 inspect,bench_decision_latency_max,6
 inspect,bench_rx_frames_per_kcycle,58.82
 inspect,bench_table_inserts_per_kcycle,62.5
 inspect,bench_table_matches_per_kcycle,62.5
-inspect,cell_area_um2,1.1252e+06
+inspect,cell_area_um2,1.13832e+06
 inspect,core_area_um2,3.77172e+06
 inspect,die_area_um2,3.77172e+06
 inspect,excepted_endpoints,0
 inspect,exceptions,3
-inspect,hold_slack_ns,0.141462
+inspect,hold_slack_ns,0.142465
 inspect,period_ns,8
-inspect,power_mw,76.9086
-inspect,setup_slack_ns,0.186711
+inspect,power_mw,76.7044
+inspect,setup_slack_ns,0.396355
 inspect,synth_cells,44662
 inspect,timed_endpoints,73170
-inspect,wire_length_um,4.50741e+06
+inspect,wire_length_um,4.60242e+06
