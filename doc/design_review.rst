@@ -3,7 +3,7 @@ Design review
 
 Each finding below is a failing case worked through the plan step by step.
 R1 to R11 come from the design review of the first plan, S1 to S6 from a
-second review of the same plan, and M1 to M7 from our model check
+second review of the same plan, and M1 to M7 from the model check
 (doc/model.rst), and C1 to C10 from a reading of the routed layout and the RTL
 after the freeze. Every fix is in doc/plan.rst or doc/interface.rst, and no
 requirement was eased. A status of "passes" means that the named run passes

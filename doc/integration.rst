@@ -287,7 +287,7 @@ enable at 0, one transistor of the gate's series NMOS stack is off and the
 PMOS beside it is on, so the gate's inner node stays at the rail and the
 floating input passes no current, on either input pin.
 
-We swept the floating net from 0 to 1.2 V on the kit's transistor netlists
+The check sweeps the floating net from 0 to 1.2 V on the kit's transistor netlists
 with the enable at 0 (``make clamp-off``). Every output stayed at its clamped
 level. The figures for 234 add every net at its worst voltage, so they are a
 bound.

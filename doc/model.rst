@@ -3,7 +3,7 @@ Protocol and pipeline models
 
 The session store and the pending table keep state that frames of both
 directions read and write, and the block rewrites TCP numbers on the strength
-of it. We checked that protocol with two explicit-state models in Murphi
+of it. That protocol was checked with two explicit-state models in Murphi
 before the RTL of both units was written. ``make -f model/model.mk model``
 generates each verifier with Rumur, compiles it and runs it into
 ``build/model/``. It is not part of CI.

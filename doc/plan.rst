@@ -3,7 +3,7 @@ Enforcement engine plan
 
 The enforcement engine (``enforcer``) sits between the four port MACs on the
 west edge and the switch core on the east edge. Every frame arrives with a
-verdict tag from the chip's rule engine. We hold the frame in an always-on
+verdict tag from the chip's rule engine. The block holds the frame in an always-on
 buffer, pass it to the inspection partition (``inspect``) when its tag asks for
 inspection and the partition is powered, and then release, rewrite or drop it
 on the partition's decision. A blocked request is answered in the reverse
@@ -16,8 +16,8 @@ AND gates in the always-on region clamp every partition output.
 
 What is seen at the ports and registers is specified in doc/interface.rst and
 is not repeated here. This note covers how the block does it, its budgets and
-its layout. Every figure marked as an estimate rests on the kit's data and our
-own arithmetic, not on a run.
+its layout. Every figure marked as an estimate rests on the kit's data and
+arithmetic, not on a run.
 
 Design
 ------
@@ -25,7 +25,7 @@ Design
 Directions and frame flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We call the two directions rx (``mac_rx`` to ``core_rx``) and tx (``core_tx``
+The two directions are rx (``mac_rx`` to ``core_rx``) and tx (``core_tx``
 to ``mac_tx``). Each carries one 32-bit word per cycle at 125 MHz, which is the
 4 Gb/s of the four ports together. Frames on the streams carry no FCS, so a
 minimum frame is 60 bytes or 15 words.
@@ -508,9 +508,9 @@ declared as the isolation of every ``inspect`` output with the enable from
 sequence.
 
 A clamp gate whose input floats while VDD_SW is off can draw crossover current
-in its input stage. Our partition outputs all come from registers with reset,
+in its input stage. The partition's outputs all come from registers with reset,
 which are held in reset before the rail is cut, so the inputs start at 0 and
-decay slowly. We accept this for 234 gates. A pull-down of the floating node
+decay slowly. This is accepted for 234 gates. A pull-down of the floating node
 is the remedy that the literature gives (Advanced circuit interface for
 systems with multiple voltage domains, section II), and the kit has no such
 cell.
@@ -631,7 +631,7 @@ Outline
 The starting utilization counts the synthesized cells, each flop at the size of
 its scan twin, and the macros over the core. The die adds 30.24 um (8 rows) at
 the north and south for the supply buses and 9.6 um at the west and east for
-the pins. We solve for the die, not the core, at exactly 1.5:1. With the die's
+the pins. The die, not the core, is solved for at exactly 1.5:1. With the die's
 height H, (1.5 H - 19.2)(H - 60.48) is the content over 0.52, and the heights
 of the partition and the band then round up to whole rows and the width to
 whole sites (``flow/outline.tcl``). On the netlists of the final RTL:
@@ -820,7 +820,7 @@ Clock tree
 ----------
 
 Insertion delay must stay within 3.0 ns at every corner and skew within 0.6 ns
-in both domains. We split it as follows (estimate until the first tree):
+in both domains. It is split as follows (estimate until the first tree):
 
 - 1.0 ns from the ``clk`` pin to the partition's clock pin, through the
   clock gate, about 500 um north of the clock pin at the south centre.
@@ -835,7 +835,7 @@ in both domains. We split it as follows (estimate until the first tree):
 Power grid and IR drop
 ----------------------
 
-Each rail enters at four TopMetal2 taps of the chip, which land on our
+Each rail enters at four TopMetal2 taps of the chip, which land on the block's
 TopMetal1. W is the die width.
 
 - VDD_SW at W/8, 3W/8, 5W/8 and 7W/8 on the north edge (318, 955, 1,591 and
@@ -859,7 +859,7 @@ TopMetal1. W is the die width.
 The limit is 2% at 1.25 times the peak workload's power. Static drop is
 linear in current, so that is 1.6% at the peak power, which is what the
 sign-off run measures. On 1.2 V that is 19.2 mV. The drops of the two levels
-add, so we share the 1.6% as 1.0% (12.0 mV) at the top, from the taps to the
+add, so the 1.6% is shared as 1.0% (12.0 mV) at the top, from the taps to the
 partition's pins, and 0.6% (7.2 mV) inside ``inspect``, because the top's current crosses the whole die on TopMetal1
 while the partition spreads it over at most a quarter of the width.
 
@@ -888,7 +888,7 @@ The peak workload is four ports of minimum-size Modbus writes, half of them
 blocked. The SRAM share follows from the typical Liberty's access energies
 (512x32 read 36.0 pJ and write 42.3 pJ, 512x64 68.9 and 80.0 pJ): about 12 mW
 in the hold buffers, 7 mW in the session stores and 2 mW in the ways, 21 mW in
-all (estimate). With cells and clock trees we expect 60 to 90 mW (estimate),
+all (estimate). With cells and clock trees 60 to 90 mW are expected (estimate),
 which the power run replaces.
 
 Throughput

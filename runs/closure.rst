@@ -1,7 +1,7 @@
 Bench closure and the first partition sign-off
 ==============================================
 
-The top-level bench failed all twelve runs on the RTL of the first layouts. We
+The top-level bench failed all twelve runs on the RTL of the first layouts. The closure
 brought the partition's units and the bench's reference model to the
 specification, fixed three long paths that the new RTL brought, and made the
 partition's whole sign-off run on the layout of commit 044de9e. The table of
@@ -287,7 +287,7 @@ either input pin, and 74 paths are not:
 
 The cells ahead of the clamps came from hold repair (57), wire-length repair
 (13) and timing repair (4), since the nets from the partition's pins to the
-clamps were free to take buffers. We propose to set those 234 nets
+clamps were free to take buffers. The fix sets those 234 nets
 (``u_iso_clamp.partition_out*``, which ``get_nets`` finds) dont-touch in the
 top's flow before ``repair_design``, so that every buffer goes after its clamp.
 The clamps must then sit by the partition's pins to meet the wire-length limit.
@@ -317,7 +317,7 @@ Unused session store outputs
 The session store had outputs that the policy never read: a gap flag per
 direction (``rx_p1_gap``, ``tx_p1_gap``), the acknowledgment already translated
 (``rx_p1_ack``, ``tx_p1_ack``) and a fourth pass-2 kind that only closed a
-frame. We held them against the specification before deciding.
+frame. They were held against the specification before deciding.
 
 - Decisions (rule 3) and Sequence rewrite drop a data segment that starts after
   ``nxt``. The policy already decides this from the ``nxt`` values that pass 1
@@ -450,7 +450,7 @@ Hold buffers in the top's rtl check
 -----------------------------------
 
 The top's ``rtl`` check had every register of ``u_hold_rx`` and ``u_hold_tx``
-listed as retimed, and its random runs still differed. We ran the check on the
+listed as retimed, and its random runs still differed. The check was run on the
 frozen RTL without that entry, on the frozen layout and on a fresh synthesis
 (written out as an unplaced DEF), and both failed the same way. The check's
 reader took the hold buffers' descriptor arrays apart from the netlist. It
@@ -503,8 +503,8 @@ Hand-off views
 --------------
 
 ``make views`` now builds ``build/handoff`` with a folder for each level and a
-manifest of checksums (doc/integration.rst, section Hand-off views). We built
-it from the outputs of the layout of commit 322d7f6, the same files that the
+manifest of checksums (doc/integration.rst, section Hand-off views). It was built
+from the outputs of the layout of commit 322d7f6, the same files that the
 whole sign-off runs above read, with the flow's stages taken as done.
 
 Two views needed more than a copy:
@@ -592,21 +592,21 @@ The partition's global-route overflow had risen from 447 (run 9) to 5,241 (run
 congestion report put almost all of it in the channel between the table rows
 and the mouth of the passage below it (the tightest area at (1252.8, 1022.4),
 130% of what detailed routing can fill), on Metal3 and Metal2, on nets of
-``u_pend``'s read, last-data and buffer registers. We widened the channel and
-the passage and gave Metal3 back a tenth of its tracks, judging each step at
+``u_pend``'s read, last-data and buffer registers. The channel and
+the passage were widened and Metal3 got back a tenth of its tracks, each step judged at
 global route (runs/runs.rst, runs 21 to 24):
 
-============================== ========== =========== ==================
+============================== ========== ============ ==================
 Floorplan                      Overflow   After repair Slack at groute
-============================== ========== =========== ==================
+============================== ========== ============ ==================
 channel 120, passage 300 um    3,980      not read     +0.08 ns
 channel 180, passage 300 um    700        not read     +0.24 ns
 channel 220, passage 420 um    93         not read     +0.18 ns
 same, Metal3 at 0.4, new RTL   4          8            +0.23 ns
-============================== ========== =========== ==================
+============================== ========== ============ ==================
 
 The last row's residue is 4 tracks over the adjusted capacity on 4 gcell edges,
-all with free tracks (GRT-9010), so detailed routing started with no edge short
+all with free tracks (the router's report), so detailed routing started with no edge short
 of real tracks, though not at zero adjusted overflow. It ended with no marker.
 The top level reached zero overflow.
 
@@ -779,7 +779,7 @@ Survivors left:
   each policy hands on at most one operation per frame. In a trial run with
   clients on both sides at the shortest sweep period, a probe on the table saw
   no cycle with an operation held, so the queue never reaches three.
-- ``hit_way[1]`` in the write-back select. We traced the mutated copy to way 6
+- ``hit_way[1]`` in the write-back select. The mutated copy was traced to way 6
   of the write buffer's second slot, so it shows only for a hit on way 6
   while the first slot still holds another write. ``table_ways`` did not set
   that up.
@@ -808,7 +808,7 @@ With the new runs, ``--only bench,coverage`` at the top passes: the twelve
 runs of the design's bench, and 96.3% of lines and 95.7% of branches with the
 six extra runs, all of which pass (96.2% and 95.7% by the design's bench).
 
-While checking the BIST we saw that ``mbist_done`` rises one cycle after the
+A check of the BIST showed that ``mbist_done`` rises one cycle after the
 partition reset for the repeated clear, about 520 cycles before the clear is
 done (``STATUS`` bit 1 reads 0 at ``mbist_done``). The interface asks for the
 clear first. Traffic is not harmed, because the inputs wait for the clear.

@@ -1,7 +1,7 @@
 First routed layouts
 ====================
 
-We took both levels from placement to GDS for the first time, with eight ways.
+Both levels went from placement to GDS for the first time, with eight ways.
 The table of figures is in ``runs.rst``. Four changes decided the layout.
 
 Table block
@@ -22,7 +22,7 @@ worse (4,222), since the placer filled them with cells. Splitting the south
 row into two halves with a 300 um passage below the middle of the channel
 brought the overflow to 256 and the slack at global route from -0.27 ns to
 +0.33 ns. The remaining overflow lies on gcell edges that still have free
-tracks (GRT-9010), and detailed routing closed with no marker.
+tracks (the router's report), and detailed routing closed with no marker.
 
 The plan still gives the south row as one row with 20 um gaps. It should
 describe the passage.
@@ -56,8 +56,8 @@ sign-off. The worst sign-off path ran through a repair buffer
    ...
    0.0694  slack (MET)
 
-Sign-off also found 78 inputs that reach logic with no buffer. We then read
-timing in the flow as the sign-off does (``set_signoff_aim``), buffered the
+Sign-off also found 78 inputs that reach logic with no buffer. The flow then read
+timing as the sign-off does (a hook in ``tools/hooks``), buffered the
 ports, and repaired limits and timing on extracted wires after detailed
 routing. Sign-off then read +0.295 ns of setup and 0.125 ns of hold, and the
 electrical check passed.
