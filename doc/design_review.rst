@@ -7,7 +7,8 @@ second review of the same plan, and M1 to M7 from the model check
 (doc/model.rst), and C1 to C10 from a reading of the routed layout and the RTL
 after the freeze. Every fix is in doc/plan.rst or doc/interface.rst, and no
 requirement was eased. A status of "passes" means that the named run passes
-in the release run of commit b677dc2 (runs/release_1.0.rst), with the case
+in the ``make signoff`` of commit 1117b43 from an empty build folder
+(runs/release_1.1.rst), with the case
 written into the testbench as a directed test or an assertion where it is a
 bench run.
 
@@ -326,7 +327,7 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
        after timing repair every net is routed again, timed and repaired once
        more. The global-route stage fails on any gcell over its adjusted
        capacity.
-     - runs 21 to 25 and 31 to 38
+     - runs 21 to 25 and 31 to 43
      - passes: both levels start detailed routing with none over
    * - C9
      - Timing was repaired in the on mode alone, and the top missed hold in

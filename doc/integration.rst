@@ -7,11 +7,11 @@ three supply nets, two clocks, two resets, a board power handshake and the
 ports given in the Enforcement engine interface. The sizes and budgets are
 derived in the Enforcement engine plan.
 
-The figures are those of the layout of commit a24fdd3, built from a clean
-checkout by ``make signoff``, and each names the run that gave it: a stage
-log of the flow, a whole sign-off run (``build/signoff/LEVEL/report.json``)
-or one of the project's own checks. The partition's layout of that build is
-the same, in DEF and netlist, as the one its last whole sign-off run judged.
+The figures are those of the layout of commit 1117b43, built from an empty
+build folder in a clean checkout by ``make signoff``, which release 1.1
+(commit 5719343) keeps. Each names the run that gave it: a stage log of the
+flow, a whole sign-off run (``build/signoff/LEVEL/report.json``) or one of the
+project's own checks of that ``make signoff``.
 
 Outline
 -------
@@ -79,18 +79,17 @@ routed netlists of both levels with their extracted parasitics. The switched
 branch of ``clk`` is every sink behind the clock gate, the partition's
 included. The limits are 3.0 ns and 0.6 ns.
 
-``make clock-tree`` measured them on the routed netlists of commit a24fdd3,
-whose layout the release commit keeps (``make signoff`` of that commit, one
-session a corner):
+``make clock-tree`` measured them on the routed netlists of commit 1117b43
+(``make signoff`` of that commit, one session a corner):
 
 =============== ======== =================== =================== ===================
 Clock           Sinks    Slow (ns)           Typical (ns)        Fast (ns)
                          insertion / skew    insertion / skew    insertion / skew
 =============== ======== =================== =================== ===================
-``clk``         15,279   1.980 / 0.400       1.263 / 0.236       0.873 / 0.162
-always-on       5,424    1.980 / 0.254       1.253 / 0.162       0.840 / 0.108
-switched        9,855    1.936 / 0.355       1.263 / 0.236       0.873 / 0.162
-``axil_clk``    161      1.704 / 0.018       1.070 / 0.011       0.719 / 0.008
+``clk``         15,279   1.967 / 0.417       1.244 / 0.241       0.824 / 0.133
+always-on       5,424    1.967 / 0.284       1.244 / 0.180       0.824 / 0.111
+switched        9,855    1.857 / 0.306       1.193 / 0.189       0.810 / 0.119
+``axil_clk``    161      1.558 / 0.013       0.981 / 0.008       0.668 / 0.006
 =============== ======== =================== =================== ===================
 
 The sink counts include the macros' clock pins (15 for ``clk``).
@@ -171,24 +170,24 @@ levels add.
 Rail     Feeds       Power (mW) Current (mA) IR drop  Source
                                              (limit)
 ======== =========== ========== ============ ======== ==========================
-VDD_SW   ``inspect`` 76.91      64.1         0.060%   sign-off run of
+VDD_SW   ``inspect`` 76.70      63.9         0.060%   sign-off run of
                                              (0.6%)   ``inspect``
                                              inside
-VDD_AON  top level   50.22      41.9         0.171%   sign-off run of
+VDD_AON  top level   50.58      42.2         0.157%   sign-off run of
                                              (1.0%)   ``enforcer``
-VSS      both        127.13     105.9        0.512%   both runs
+VSS      both        127.29     106.1        0.510%   both runs
                                              top,
-                                             0.346%
+                                             0.348%
                                              inside
 ======== =========== ========== ============ ======== ==========================
 
 The partition's figures come from its whole sign-off run (SIGNOFF PASS,
 checks power and ir of ``build/signoff/inspect/report.json``, power also in
-``runs/signoff.csv``). Its drops are 0.72 mV on VDD_SW and 4.15 mV on VSS.
-The top's figures come from its whole sign-off run of commit a24fdd3 (checks
-power and ir): 127.13 mW in all at the typical corner on the workload run, of
-which the partition takes 76.91 mW, and drops of 2.05 mV on VDD_AON, 1.1 mV on
-VDD_SW from the taps to the partition's pins and 6.15 mV on VSS. The drops of
+``runs/signoff.csv``). Its drops are 0.72 mV on VDD_SW and 4.18 mV on VSS.
+The top's figures come from its whole sign-off run of commit 1117b43 (checks
+power and ir): 127.29 mW in all at the typical corner on the workload run, of
+which the partition takes 76.70 mW, and drops of 1.89 mV on VDD_AON, 1.1 mV on
+VDD_SW from the taps to the partition's pins and 6.12 mV on VSS. The drops of
 the two levels add to 0.152% on VDD_SW and 0.858% on VSS at the peak power,
 so 1.07% at 1.25 times that power, within the 2% that the statement of work
 allows. Currents are power over 1.2 V.
@@ -248,7 +247,7 @@ The flop counts are the ``scan`` lines of each level's placement log, where
 the chains are stitched. The top holds 5,576 scan flops and keeps 5
 synchronizer stages plain, the partition 9,827 and 17. The longest chain,
 2,457 flops, takes about 98 us to load at 25 MHz. ``make scan-shift`` shifted 128 bits through every chain of the routed
-netlists of commit a24fdd3, the partition alone and the top with the
+netlists of commit 1117b43, the partition alone and the top with the
 partition inside, and each came out after exactly the stitched length.
 
 Memory BIST
@@ -292,14 +291,14 @@ with the enable at 0 (``make clamp-off``). Every output stayed at its clamped
 level. The figures for 234 add every net at its worst voltage, so they are a
 bound.
 
-``make clamp-off`` on the routed netlists of commit a24fdd3 found every one of
+``make clamp-off`` on the routed netlists of commit 1117b43 found every one of
 the 234 outputs going straight into its clamp gate (``and2_1`` or ``and2_2``,
 on pin A or B), and every output stayed at 0 at all three corners:
 
 ======== ============== ================ ==================
 Corner   Supply         Worst gate       All 234 (bound)
 ======== ============== ================ ==================
-slow     1.08 V, 125 C  0.98 nA          0.16 uA
+slow     1.08 V, 125 C  0.98 nA          0.17 uA
 typical  1.2 V, 25 C    0.16 nA          0.03 uA
 fast     1.32 V, -40 C  0.31 nA          0.06 uA
 ======== ============== ================ ==================
@@ -314,7 +313,7 @@ nets from later repairs.
 The names in the UPF are checked against the routed top by ``make
 upf-check``, the logic in its netlist and the supplies in its DEF and the
 partition's LEF, and the file is then read by the router's own UPF reader. On
-the routed top of commit a24fdd3 it passed with 22 commands and 0 faults, and
+the routed top of commit 1117b43 it passed with 22 commands and 0 faults, and
 the reader took both domains and the isolation of the partition's outputs.
 OpenROAD's own reader stops at ``create_power_domain -include_scope``, so the
 router's reader is the only one on hand that reads the whole file.
@@ -385,9 +384,12 @@ and hold slack of every mode lie within 2% of the period (0.16 ns) of the
 sign-off run whose report it is given (``VIEWS_REPORT`` for the top,
 ``VIEWS_PARTITION_REPORT`` for the partition).
 
-On the views of commit a24fdd3 the read-back passed in every mode of both
-levels. At the top it read setup +0.457 ns and hold +0.140 ns in the on, off
-and mbist modes against the sign-off's +0.469 and +0.143 ns.
+On the views of commit 1117b43 the read-back passed in every mode of both
+levels. At the top it read setup +0.560 ns and hold +0.141 ns in the on, off
+and mbist modes against the sign-off's +0.576 and +0.143 ns, and in the
+partition +0.388 and +0.132 ns against +0.396 and +0.142 ns. On the views of
+commit 6fcc56f, whose tx session store had its read registers 1.3 mm away, the
+partition read +0.222 ns against the sign-off's +0.020 ns and failed.
 
 Limitations
 -----------
@@ -425,17 +427,23 @@ are argued in the Enforcement engine plan, section Limitations.
 Signed off
 ----------
 
-Release 1.0 (commit b677dc2) is signed off. Its release run gave SIGNOFF PASS
-at both levels under the release bars, the partition first, and every own
-check passed in the same run (runs, Release 1.0). The partition's setup slack
-is +0.187 ns at the slow corner and its hold slack +0.141 ns at the fast
-corner; the top's are +0.469 ns and +0.143 ns.
+Release 1.1 (commit 5719343) keeps the layout of commit 1117b43, whose
+``make signoff`` from an empty build folder gave SIGNOFF PASS at both levels,
+the partition first, and passed every own check (runs, Release 1.1). The
+partition's setup slack is +0.396 ns at the slow corner and its hold slack
++0.142 ns at the fast corner; the top's are +0.576 ns and +0.143 ns.
 
 What the sign-off does not cover:
 
-- The kit's extra DRC rules passed on the partition. On the top they failed in
-  one rule (``metal1_pin_Offgrid``, 6,656 markers) at the positions of the
-  partition's SRAM macros, which the partition's run takes as black boxes
-  (runs, Release 1.0).
+- The kit's extra DRC rules pass on the partition. On the top they fail in one
+  rule, ``metal1_pin_Offgrid``: every marker is a vertex of the kit's cell
+  ``RM_IHPSG13_1P_BLDRV`` inside the partition's SRAM macros, drawn 1 nm off
+  the 5 nm grid, which the kit's own DRC runner flags on each macro alone. The
+  sign-off command checks inside the kit's macros nested in the partition at
+  the top, though it takes them as black boxes in the partition's run. Every
+  shape and placement of the block's own drawing is on the grid
+  (``make grid-check``; runs, Release 1.1).
+- Antennas on nets across the partition's edge are not judged by the sign-off.
+  A stricter form of the kit's antenna deck found none in the top's GDS.
 - Density is not checked, and the kit's SRAM macros are checked at their
   edges only, in DRC and LVS.
