@@ -10,6 +10,8 @@ include tools/synth.mk
 TOOL_HOOKS := tools/hooks/constraints.tcl tools/hooks/port_buffers.tcl tools/hooks/routed_repair.tcl
 LAYOUT_HOOKS := POST_SDC_TCL=tools/hooks/constraints.tcl PRE_BUFFER_PORTS_TCL=tools/hooks/port_buffers.tcl \
   POST_DETAIL_ROUTE_TCL=tools/hooks/routed_repair.tcl
+# $(layout_session) SCRIPT: a fresh session of the layout tool that runs SCRIPT and ends, for the checks.
+layout_session = $(LAYPNR) -exit
 # $(call layout,LEVEL,SCRIPT,LOG): one stage of the flow in a fresh session.
 layout = LEVEL=$(1) $(LAYOUT_HOOKS) $(LAYPNR) -exit $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 
