@@ -17,7 +17,7 @@ CHECK_TREE_CORNERS := slow typical fast
 
 # $(call check_layout,SETTINGS,SCRIPT,LOG): one timing or layout check in a session of its own.
 check_layout = mkdir -p build/checks; $(1) CHECK_NETLISTS="$(CHECK_NETLISTS)" CHECK_SPEF="$(CHECK_SPEF)" \
-  CHECK_DEF="$(CHECK_DEF)" $(LAYPNR) -exit scripts/$(2) > $(3) 2>&1
+  CHECK_DEF="$(CHECK_DEF)" $(layout_session) scripts/$(2) > $(3) 2>&1
 
 # $(call scan_shift,NAME,RECORDS,NETLISTS,CASES): the chains of NETLISTS against their stitching records.
 scan_shift = tclsh scripts/scan_shift.tcl build/checks/scan_$(1) "$(2)" "$(3)" "$(4)" && \
@@ -95,8 +95,8 @@ flat-utilization-case:
 
 # OUTLINE
 # The starting utilization of both floorplans and the top's aspect ratio, the partition first.
-outline_check = mkdir -p build/checks; LEVEL=inspect $(3) $(LAYPNR) -exit scripts/outline_check.tcl > build/checks/$(1)_inspect.log 2>&1 \
-  && LEVEL=enforcer PARTITION_LOG=build/checks/$(1)_inspect.log $(2) $(LAYPNR) -exit scripts/outline_check.tcl \
+outline_check = mkdir -p build/checks; LEVEL=inspect $(3) $(layout_session) scripts/outline_check.tcl > build/checks/$(1)_inspect.log 2>&1 \
+  && LEVEL=enforcer PARTITION_LOG=build/checks/$(1)_inspect.log $(2) $(layout_session) scripts/outline_check.tcl \
   > build/checks/$(1)_enforcer.log 2>&1; status=$$?; grep -hE '^(outline_check|FAIL)' build/checks/$(1)_*.log; test $$status -eq 0
 
 check-outline: build/inspect/floorplan.odb build/enforcer/floorplan.odb
@@ -138,7 +138,7 @@ grid-check-case: build/inspect/final.gds
 # $(call upf_check,UPF,LOG): every name of UPF looked up in the top's netlist and layout, then the file read
 # by the router's own UPF reader.
 upf_check = mkdir -p build/checks; CHECK_UPF=$(1) CHECK_NETLISTS="$(CHECK_NETLISTS)" CHECK_DEF="$(CHECK_DEF)" \
-  $(LAYPNR) -exit scripts/upf_check.tcl > $(2) 2>&1; status=$$?; grep -E '^(upf_check|FAIL|\[ERROR)' $(2); \
+  $(layout_session) scripts/upf_check.tcl > $(2) 2>&1; status=$$?; grep -E '^(upf_check|FAIL|\[ERROR)' $(2); \
   test $$status -eq 0
 
 upf-check:
