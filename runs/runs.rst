@@ -454,6 +454,86 @@ area over the level's core. The records of the runs that decided something are
      - 0
      - 0
      - 4.707, 87%
+   * - 44
+     - inspect
+     - extra DRC
+     - the kit's extra rules on the partition's GDS of commit 6fcc56f (drc alone, the kit's SRAMs as black boxes): pass, 5,083 s
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - 45
+     - enforcer
+     - antenna
+     - a stricter form of the kit's antenna deck (a diode protects a gate only where the layer checked already joins them) on the top's GDS of 6fcc56f and of 1117b43: no marker in 32 rules, 75 and 73 minutes
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - 46
+     - enforcer
+     - extra DRC
+     - the kit's extra rules on the top's GDS of 1117b43, started at 08:16 (a first start at 06:45 was stopped at 07:59 with the processes of another run); not finished when this record was written
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 47
+     - inspect
+     - extra DRC
+     - the kit's extra rules on the partition's GDS of 1117b43, started at 08:16 (first start stopped likewise); see runs/release_1.1.rst
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 48
+     - inspect
+     - sign-off
+     - record run of 1117b43 in a clean checkout, empty build folder (make signoff, --record): SIGNOFF PASS, 28 passed; worst path the way 7 read
+     - +0.396 sign-off
+     - 0.00
+     - 0.142 sign-off
+     - 0
+     - 0
+     - 2.156, 57%
+   * - 49
+     - enforcer
+     - sign-off
+     - same run: SIGNOFF PASS, 30 passed, levels and goals included; every own check passed, views read back within 0.025 ns
+     - +0.576 sign-off
+     - 0.00
+     - 0.143 sign-off
+     - 0
+     - 0
+     - 4.707, 87%
+   * - 50
+     - inspect
+     - sign-off
+     - release run of 5719343 on the build of run 48: SIGNOFF PASS, 29 passed, lock and record included
+     - +0.396 sign-off
+     - 0.00
+     - 0.142 sign-off
+     - 0
+     - 0
+     - 2.156, 57%
+   * - 51
+     - enforcer
+     - sign-off
+     - same release run: SIGNOFF PASS, 31 passed, levels, goals and record included; every own check passed
+     - +0.576 sign-off
+     - 0.00
+     - 0.143 sign-off
+     - 0
+     - 0
+     - 4.707, 87%
 
 The enforcer's area counts the partition as a macro, so its utilization is that
 of the whole die. The always-on band alone was 53.1% at placement.
