@@ -178,3 +178,12 @@ alone (``enforcer-extra``), with a reason that starts with ``tool:``, and
 levels' GDS on the grid, the kit's SRAM cells' own shapes counted and not
 judged. It fails on a Metal2 box and on an instance moved by 1 nm
 (``make grid-check-case``).
+
+CI
+--
+
+``bash .ci/run`` in a clean clone of commit 9e958f8 (after the release commit,
+which changes only records, documents and the own checks' way of starting the
+layout tool), with an empty HOME: 10 of 10 steps passed in 22 minutes 53
+seconds, while the extra-rules runs shared the machine. The two bench steps now
+run beside the layout steps.

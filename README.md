@@ -152,6 +152,8 @@ top against views of the placed partition), runs the unit benches, the
 floorplan and outline checks with their bad cases, the early sign-off of both
 levels, equivalence of both placed netlists, and the bench with coverage and
 mutants on both levels; the two bench steps run beside the others. `.ci/known_misses` lists no miss.
+In a clean clone of commit 9e958f8 with an empty HOME, `bash .ci/run` passed all
+10 steps in 23 minutes, beside other runs on the same machine.
 
 ## Documents
 
