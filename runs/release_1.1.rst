@@ -179,6 +179,13 @@ levels' GDS on the grid, the kit's SRAM cells' own shapes counted and not
 judged. It fails on a Metal2 box and on an instance moved by 1 nm
 (``make grid-check-case``).
 
+On the layout of 1117b43 the partition's run with the extra rules passed
+(3 of 3 items, 4,475 s; its note names both kit macros as black boxes). The
+top's run was started at 08:16 and takes about 2.6 hours; it had not finished
+when this record was written. A first start of both runs at 06:45 was stopped
+at 07:59, when the processes of a mistaken start of the release run were
+killed by a pattern that caught them too.
+
 CI
 --
 

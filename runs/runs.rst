@@ -487,12 +487,12 @@ area over the level's core. The records of the runs that decided something are
    * - 47
      - inspect
      - extra DRC
-     - the kit's extra rules on the partition's GDS of 1117b43, started at 08:16 (first start stopped likewise); see runs/release_1.1.rst
+     - the kit's extra rules on the partition's GDS of 1117b43, started at 08:16 (first start stopped likewise): pass, 4,475 s, the kit's SRAMs as black boxes
      -
      -
      -
      -
-     -
+     - 0
      -
    * - 48
      - inspect

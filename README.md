@@ -55,7 +55,7 @@ the own checks of the same `make signoff`.
 | decision latency | at most 10 cycles | 6 in the workload, 10 at most (tcp run) | bench, every run |
 | cells | inspect 38,000, top 24,000 (1.5 times allowed) | 42,390 and 25,438 logic cells | sign-off size check |
 | SRAMs | 12 in the statement of work | 13: 8 table ways, the connection store and 2 session stores in the partition, 2 hold buffers at the top | doc/plan.rst |
-| DRC, LVS | no marker | pass at both levels with the kit's main rules; the kit's extra rules: see Open | sign-off runs, `make drc-extra-inspect drc-extra-enforcer` |
+| DRC, LVS | no marker | pass at both levels with the kit's main rules; the kit's extra rules pass on the partition, the top: see Open | sign-off runs, `make drc-extra-inspect drc-extra-enforcer` |
 | drawing grid | 5 nm | every own shape and placement of both levels' GDS on the grid | `make grid-check` |
 | antennas across the partition's edge | ratio within the kit's limits | no marker in the top's GDS from a stricter form of the kit's antenna deck, in which a diode protects a gate only where the layer checked already joins them | run 45 in `runs/runs.rst` |
 | four-state acceptance | no always-on output unknown after reset | pass, with every flop, SRAM word and output of the partition unknown while off | `make xsim` |
@@ -111,8 +111,8 @@ Open and listed:
   macros as black boxes, but at the top it checks inside those nested in the
   partition, so the item stands in `signoff/pending` as a `tool:` row of that
   run (named `enforcer-extra`), and `make grid-check` stands in for the rule.
-  The partition's own run with the extra rules passed on the layout of commit
-  6fcc56f (run 44); its run on this layout is run 47.
+  The partition's own run with the extra rules passes on this layout (run 47,
+  4,475 s), with the kit's SRAMs as black boxes.
 - A target frame that starts before a blocked connected write and closes after
   it still leaves the reply with the older connection ID
   (`+test=cip_learn_race +target_bytes=44` fails; not in the bench's runs).
