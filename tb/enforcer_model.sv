@@ -7,6 +7,7 @@ package enforcer_model_pkg;
   // SIZES
   localparam int NUM_WAYS = 8;
   localparam int SESSIONS = 512;
+  localparam int CONN_WINDOW = 32;   // cycles after a connected request's commit in which a learn is free
   localparam int AGE_PASS = 8192;
 
   // VERDICTS
@@ -88,6 +89,9 @@ package enforcer_model_pkg;
     int serial;             // pass 1 of a forwarded inspected frame, else -1
     int bound;              // a reply leaves after every frame whose pass 1 is below this
     int session;
+    int reply_id;           // a reply's number, else -1
+    frame conn_alternate0;  // a connected reply with the ID of a learn in its free window
+    frame conn_alternate1;
   } expectation_t;
 
   typedef struct {
@@ -219,6 +223,12 @@ package enforcer_model_pkg;
     bit slot_busy;              // the reply being expected found both reply slots possibly taken
     longint reply_left[2][$];   // cycle of the last word of each reply seen on an output
     bit racing[SESSIONS];
+    // Free window of a connected reply: a learn of its session whose good tlast comes up to
+    // CONN_WINDOW cycles after the request's commit may or may not be in the reply
+    int next_reply_id;
+    int window_reply[SESSIONS];
+    int window_direction[SESSIONS];
+    longint window_end[SESSIONS];
     int errors;
     int matched_frames[2];
     int matched_replies[2];
@@ -245,6 +255,7 @@ package enforcer_model_pkg;
         mover[session][0] = -1;
         mover[session][1] = -1;
         connection[session] = 0;
+        window_reply[session] = -1;
         for (int way = 0; way < NUM_WAYS; way++)
           table_rows[session][way] = '{default: 0};
       end
@@ -295,6 +306,9 @@ package enforcer_model_pkg;
       item.serial = -1;
       item.bound = -1;
       item.session = -1;
+      item.reply_id = reply ? next_reply_id++ : -1;
+      item.conn_alternate0 = null;
+      item.conn_alternate1 = null;
       if (lost_mode && !reply)
         counter_high[direction][LOST_DECISIONS]++;
       if (reply)
@@ -368,6 +382,8 @@ package enforcer_model_pkg;
       foreach (queue[index]) begin
         if (same_frame(queue[index].expected, got, queue[index].recompute, queue[index].loose)
             || same_frame(queue[index].alternate, got, queue[index].recompute, queue[index].loose)
+            || same_frame(queue[index].conn_alternate0, got, 1, queue[index].loose)
+            || same_frame(queue[index].conn_alternate1, got, 1, queue[index].loose)
             || (queue[index].cuttable && cut_frame(queue[index].expected, got))) begin
           found = index;
           break;
@@ -1238,8 +1254,36 @@ package enforcer_model_pkg;
         acknowledge(session, 1 - direction, info.layout.ack[15:0]);
       if (info.request && info.message)
         table_insert(session, info, direction, now);
-      if (info.learn)
+      if (info.learn) begin
         connection[session] = info.learnt_id;
+        learn_in_window(session, info.learnt_id);
+      end
+    endfunction
+
+    // A learn in the free window of a connected reply of its session adds a reply with its ID to
+    // those that may come: the expected one with the ID patched, its TCP checksum checked afresh
+    function void learn_in_window(int session, bit [31:0] id);
+      int direction;
+      frame patched;
+      if (window_reply[session] < 0 || now > window_end[session])
+        return;
+      direction = window_direction[session];
+      foreach (reply_queue[direction][index]) begin
+        if (reply_queue[direction][index].reply_id == window_reply[session]) begin
+          patched = reply_queue[direction][index].expected.copy();
+          patched.put32(patched.data.size() - 14, {id[7:0], id[15:8], id[23:16], id[31:24]});
+          if (reply_queue[direction][index].conn_alternate0 == null)
+            reply_queue[direction][index].conn_alternate0 = patched;
+          else if (reply_queue[direction][index].conn_alternate1 == null)
+            reply_queue[direction][index].conn_alternate1 = patched;
+          else
+            fail($sformatf("model: a third learn of session %0d within one reply's free window", session));
+          if (trace)
+            $display("%0d model: learn of session %0d in the free window of its reply, %08x allowed too", now,
+                     session, id);
+          return;
+        end
+      end
     endfunction
 
     // Undo of pass 1 for a frame with the error flag, if no other frame has moved nxt since
@@ -1373,6 +1417,11 @@ package enforcer_model_pkg;
         bump(other, REPLIES);
       if (racing[session])
         reply_queue[other][reply_queue[other].size() - 1].loose = 1;
+      if (info.connected) begin
+        window_reply[session] = reply_queue[other][reply_queue[other].size() - 1].reply_id;
+        window_direction[session] = other;
+        window_end[session] = now + CONN_WINDOW;
+      end
     endfunction
 
     // COUNTERS

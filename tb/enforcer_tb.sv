@@ -2506,23 +2506,35 @@ module enforcer_tb;
 
   // CONNECTION ID FROM TARGET TRAFFIC RACING A BLOCKED CONNECTED WRITE
   // The target's connected frame brings a new T-to-O ID while the client's connected write is on its way,
-  // the two started up to 4 cycles apart, with the client on either side. The reply must carry the ID
-  // learnt by every target frame whose tlast came first, rx first within a cycle, even though the target's
-  // frame may be decided after the write. +target_bytes=N lengthens the target's data.
+  // the two started up to 4 cycles apart, with the client on either side, once with the target's data as
+  // long as the write's (4 bytes) and once 40 bytes longer, so that the target frame ends after the write
+  // in every order of their first words. The reply must carry the ID that the interface's rules for a
+  // connected reply give: every target frame that ended no later than the write, or that the write's
+  // pass 2 waited for, and any target frame in the free window after the write's commit. +target_bytes=N
+  // runs one length alone.
   task automatic test_cip_learn_race();
+    int lengths[$];
+    int target_bytes;
+    if ($value$plusargs("target_bytes=%d", target_bytes))
+      lengths.push_back(target_bytes);
+    else
+      lengths = '{4, 44};
+    foreach (lengths[index])
+      cip_learn_race(lengths[index], 60 + 48 * index);
+    check_counters();
+  endtask
+
+  task automatic cip_learn_race(int target_bytes, int first_session);
     int session;
     int count;
-    int target_bytes;
     bytes_t reply_data;
     deliver = 1;
-    if (!$value$plusargs("target_bytes=%d", target_bytes))
-      target_bytes = 4;
     reply_data = '{8'hc3, 8'h00, 8'h2a, 8'h00};
     for (int i = 4; i < target_bytes; i++)
       reply_data.push_back(8'(i));
     for (int side = RX; side <= TX; side++) begin
       for (int offset = -4; offset <= 4; offset++) begin
-        session = 60 + 20 * side + offset;
+        session = first_session + 4 + 20 * side + offset;
         open_session(session, CIP_PORT, VERDICT_ENFORCE, side);
         count = server[session].segments;
         client_send(session, client[session].send(frame_builder::cip_connected(32'h0007_0000 + session, 32'h4444_0001,
@@ -2555,7 +2567,6 @@ module enforcer_tb;
         quiesce(4000);
       end
     end
-    check_counters();
   endtask
 
   initial begin

@@ -627,14 +627,18 @@ module policy
   end
 
   // CONNECTION STORE
+  // A connected request's ID is read once its pass 2 is done, and so after the pass 2 of the other
+  // direction's frame that it waited for, whose learn has by then reached the store's learn slot.
+  // Learns take the store before reads, so no learn waits for this read.
   logic read_pending;
+  logic block_need_conn;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       learn_valid  <= 1'b0;
     end else begin
-      if (close_block && current.connected) begin
+      if (block_result_now && block_need_conn) begin
         read_pending <= 1'b1;
       end else if (read_ready) begin
         read_pending <= 1'b0;
@@ -664,7 +668,6 @@ module policy
   // connected request, the connection ID is read. A refused pass releases the slot.
   logic        block_busy;
   logic        block_slot;
-  logic        block_need_conn;
   logic        block_conn_have;
   logic        block_result_have;
   logic [1:0]  block_result;
