@@ -205,7 +205,7 @@ package enforcer_model_pkg;
     bit [31:0] connection[SESSIONS];
     entry_t table_rows[SESSIONS][NUM_WAYS];
     frame_context contexts[2];
-    frame_context waiting_block[2];    // a blocked request waiting for this direction's frame
+    frame_context waiting_block[2][$]; // blocked requests waiting for this direction's frame, oldest first
     int next_serial;
     int reply_bound_seen[2];
     int waits;                         // blocked requests whose pass 2 waited
@@ -340,7 +340,7 @@ package enforcer_model_pkg;
         reply_queue[direction].delete();
         tags[direction].delete();
         contexts[direction] = null;
-        waiting_block[direction] = null;
+        waiting_block[direction].delete();
       end
     endfunction
 
@@ -1126,16 +1126,15 @@ package enforcer_model_pkg;
     // A blocked request of the other direction that waited for this frame's pass 2
     function void run_waiting(frame_context progress);
       frame_context waiting;
-      waiting = waiting_block[progress.direction];
-      if (waiting == null)
-        return;
-      waiting_block[progress.direction] = null;
-      if (trace)
-        $display("%0d model: blocked request of session %0d takes its pass 2 after the other direction's frame",
-                 now, waiting.tag.session);
-      lost_mode = waiting.lost;
-      block(waiting);
-      lost_mode = 0;
+      while (waiting_block[progress.direction].size() > 0) begin
+        waiting = waiting_block[progress.direction].pop_front();
+        if (trace)
+          $display("%0d model: blocked request of session %0d takes its pass 2 after the other direction's frame",
+                   now, waiting.tag.session);
+        lost_mode = waiting.lost;
+        block(waiting);
+        lost_mode = 0;
+      end
     endfunction
 
     function void inspect_frame(frame_context progress);
@@ -1197,7 +1196,7 @@ package enforcer_model_pkg;
           end
           progress.blocked = 1;
           if (must_wait(progress)) begin
-            waiting_block[1 - direction] = progress;
+            waiting_block[1 - direction].push_back(progress);
             waits++;
             if (trace)
               $display("%0d model: blocked request of session %0d waits for the other direction's frame", now, session);

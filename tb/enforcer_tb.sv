@@ -2569,6 +2569,73 @@ module enforcer_tb;
     end
   endtask
 
+  // TWO BLOCKED REQUESTS OF ONE DIRECTION WHILE THE FIRST WAITS FOR A LONG TARGET FRAME
+  // The target's connected frame (1,000 bytes of data, a new ID) takes pass 1 first. The client's connected
+  // write follows 4 cycles later, so that its pass 2 waits for the target frame's, and a second blocked
+  // request of the same direction follows it at once: a connected write of the same session, one of another
+  // CIP session (kind 1), or a Modbus write (kind 2). Each gets its own reply with its own session's ID,
+  // and the reply slots come free again. The bench runs kind 0; +test=block_pair_other runs kinds 1 and 2.
+  task automatic test_block_pair(int first_kind, int last_kind);
+    int session;
+    int other;
+    int count;
+    int other_count;
+    bytes_t long_data;
+    bytes_t reply_data;
+    deliver = 1;
+    reply_data = '{8'hc3, 8'h00, 8'h2a, 8'h00};
+    long_data = '{8'hc3, 8'h00, 8'h2a, 8'h00};
+    for (int i = 4; i < 1000; i++)
+      long_data.push_back(8'(i));
+    for (int side = RX; side <= TX; side++) begin
+      for (int kind = first_kind; kind <= last_kind; kind++) begin
+        session = 200 + 8 * (3 * side + kind);
+        other = session + 1;
+        open_session(session, CIP_PORT, VERDICT_ENFORCE, side);
+        if (kind != 0)
+          open_session(other, kind == 2 ? MODBUS_PORT : CIP_PORT, VERDICT_ENFORCE, side);
+        for (int pass = 0; pass < (kind == 1 ? 2 : 1); pass++) begin
+          int learner;
+          learner = pass == 0 ? session : other;
+          count = server[learner].segments;
+          client_send(learner, client[learner].send(frame_builder::cip_connected(32'h0007_0000 + learner,
+                                                                  32'h4444_0001, 16'd1,
+                                                                  frame_builder::cip_request_body(8'h4c, 2, 1))));
+          wait_segments(server[learner], count + 1);
+          count = client[learner].segments;
+          server_send(learner, server[learner].send(frame_builder::cip_connected(32'h0007_0000 + learner,
+                                                                  32'h00aa_0000 + learner, 16'd1,
+                                                                  frame_builder::cip_reply_body(8'h4c, 8'h00, reply_data))));
+          wait_segments(client[learner], count + 1);
+        end
+        quiesce(4000);
+        model.racing[session] = 1;
+        model.racing[other] = 1;
+        count = client[session].segments;
+        other_count = kind != 0 ? client[other].segments : 0;
+        server_send(session, server[session].send(frame_builder::cip_connected(32'h0007_0000 + session,
+                                                                32'h00cc_0000 + session, 16'd7,
+                                                                frame_builder::cip_reply_body(8'h4c, 8'h00, long_data))));
+        repeat (4) @(posedge clk);
+        client_send(session, client[session].send(frame_builder::cip_connected(32'h0007_0000 + session, 32'h4444_0001,
+                                                                16'd2, frame_builder::cip_request_body(8'h4d, 4, 2))));
+        case (kind)
+          0: client_send(session, client[session].send(frame_builder::cip_connected(32'h0007_0000 + session,
+                                                                   32'h4444_0001, 16'd3,
+                                                                   frame_builder::cip_request_body(8'h4d, 4, 3))));
+          1: client_send(other, client[other].send(frame_builder::cip_connected(32'h0007_0000 + other, 32'h4444_0001,
+                                                                 16'd2, frame_builder::cip_request_body(8'h4d, 4, 2))));
+          default: client_send(other, client[other].send(frame_builder::modbus_write_single(16'd9, 16'h0020, 16'd5)));
+        endcase
+        wait_segments(client[session], count + 2);
+        if (kind != 0)
+          wait_segments(client[other], other_count + 1);
+        quiesce(4000);
+      end
+    end
+    check_counters();
+  endtask
+
   initial begin
     errors = 0;
     latency_max = 0;
@@ -2603,8 +2670,11 @@ module enforcer_tb;
       "cip": begin
         test_cip();
         test_cip_learn_race();
+        test_block_pair(0, 0);
       end
       "cip_learn_race": test_cip_learn_race();
+      "block_pair": test_block_pair(0, 0);
+      "block_pair_other": test_block_pair(1, 2);
       "mix": test_mix();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

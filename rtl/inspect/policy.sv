@@ -273,6 +273,7 @@ module policy
   // Every frame that took pass 1 hands exactly one pass 2 on: a block, an undo after the error
   // flag, or a settle, which changes nothing unless the frame was forwarded with ACK.
   logic        close;
+  logic        block_busy;
   logic        close_err;
   logic        close_forward;
   logic        close_good;
@@ -282,7 +283,13 @@ module policy
   logic        close_deferred;
   logic        close_insert;
 
-  assign close          = current_valid && (frame_decided || decide) && (frame_end || end_to_current);
+  // A blocked frame closes once the block before it is complete, since the block registers below hold one
+  // request at a time. That block has by then had its pass 2, since this frame's pass 1 issued after it,
+  // and waits at most for its connection ID.
+  logic        close_hold;
+
+  assign close_hold     = current.blocked && current.slot_ok && block_busy;
+  assign close          = current_valid && (frame_decided || decide) && (frame_end || end_to_current) && !close_hold;
   assign close_err      = frame_end ? frame_err : end_err;
   assign close_forward  = decide ? forward : forward_q;
   assign close_good     = close && !close_err;
@@ -666,7 +673,6 @@ module policy
   // BLOCK COMPLETION
   // A blocked request's slot is filled once pass 2 has allocated its numbers and, for a
   // connected request, the connection ID is read. A refused pass releases the slot.
-  logic        block_busy;
   logic        block_slot;
   logic        block_conn_have;
   logic        block_result_have;
