@@ -229,6 +229,9 @@ package enforcer_model_pkg;
     int window_reply[SESSIONS];
     int window_direction[SESSIONS];
     longint window_end[SESSIONS];
+    bit [31:0] previous_connection[SESSIONS];   // the ID before the last learn, and the learn's cycle
+    longint learn_cycle[SESSIONS];
+    bit waited_block;                           // block() runs for a request whose pass 2 waited
     int errors;
     int matched_frames[2];
     int matched_replies[2];
@@ -256,6 +259,7 @@ package enforcer_model_pkg;
         mover[session][1] = -1;
         connection[session] = 0;
         window_reply[session] = -1;
+        learn_cycle[session] = -1;
         for (int way = 0; way < NUM_WAYS; way++)
           table_rows[session][way] = '{default: 0};
       end
@@ -1132,7 +1136,9 @@ package enforcer_model_pkg;
           $display("%0d model: blocked request of session %0d takes its pass 2 after the other direction's frame",
                    now, waiting.tag.session);
         lost_mode = waiting.lost;
+        waited_block = 1;
         block(waiting);
+        waited_block = 0;
         lost_mode = 0;
       end
     endfunction
@@ -1254,6 +1260,8 @@ package enforcer_model_pkg;
       if (info.request && info.message)
         table_insert(session, info, direction, now);
       if (info.learn) begin
+        previous_connection[session] = connection[session];
+        learn_cycle[session] = now;
         connection[session] = info.learnt_id;
         learn_in_window(session, info.learnt_id);
       end
@@ -1416,6 +1424,15 @@ package enforcer_model_pkg;
         bump(other, REPLIES);
       if (racing[session])
         reply_queue[other][reply_queue[other].size() - 1].loose = 1;
+      // A learn whose tlast came in the request's own cycle is free too, unless the request waited for it
+      if (info.connected && !waited_block && learn_cycle[session] == now) begin
+        frame patched;
+        bit [31:0] id;
+        id = previous_connection[session];
+        patched = reply_queue[other][reply_queue[other].size() - 1].expected.copy();
+        patched.put32(patched.data.size() - 14, {id[7:0], id[15:8], id[23:16], id[31:24]});
+        reply_queue[other][reply_queue[other].size() - 1].conn_alternate1 = patched;
+      end
       if (info.connected) begin
         window_reply[session] = reply_queue[other][reply_queue[other].size() - 1].reply_id;
         window_direction[session] = other;

@@ -265,6 +265,7 @@ module inspect
   logic [15:0] rx_p2_new_nxt;
   logic        rx_p2_ready;
   logic        rx_p2_done;
+  logic        rx_p2_waits;
   logic [1:0]  rx_p2_result;
   logic [31:0] rx_p2_reply_seq;
   logic [31:0] rx_p2_reply_ack;
@@ -289,6 +290,7 @@ module inspect
   logic [15:0] tx_p2_new_nxt;
   logic        tx_p2_ready;
   logic        tx_p2_done;
+  logic        tx_p2_waits;
   logic [1:0]  tx_p2_result;
   logic [31:0] tx_p2_reply_seq;
   logic [31:0] tx_p2_reply_ack;
@@ -326,6 +328,7 @@ module inspect
     .rx_p2_new_nxt   (rx_p2_new_nxt),
     .rx_p2_ready     (rx_p2_ready),
     .rx_p2_done      (rx_p2_done),
+    .rx_p2_waits     (rx_p2_waits),
     .rx_p2_result    (rx_p2_result),
     .rx_p2_reply_seq (rx_p2_reply_seq),
     .rx_p2_reply_ack (rx_p2_reply_ack),
@@ -350,6 +353,7 @@ module inspect
     .tx_p2_new_nxt   (tx_p2_new_nxt),
     .tx_p2_ready     (tx_p2_ready),
     .tx_p2_done      (tx_p2_done),
+    .tx_p2_waits     (tx_p2_waits),
     .tx_p2_result    (tx_p2_result),
     .tx_p2_reply_seq (tx_p2_reply_seq),
     .tx_p2_reply_ack (tx_p2_reply_ack),
@@ -567,6 +571,9 @@ module inspect
     .p2_new_nxt           (rx_p2_new_nxt),
     .p2_ready             (rx_p2_ready),
     .p2_done              (rx_p2_done),
+    .p2_waits             (rx_p2_waits),
+    .other_learn_valid    (tx_learn_valid),
+    .other_learn_session  (tx_learn_session),
     .p2_result            (rx_p2_result),
     .p2_reply_seq         (rx_p2_reply_seq),
     .p2_reply_ack         (rx_p2_reply_ack),
@@ -645,6 +652,9 @@ module inspect
     .p2_new_nxt           (tx_p2_new_nxt),
     .p2_ready             (tx_p2_ready),
     .p2_done              (tx_p2_done),
+    .p2_waits             (tx_p2_waits),
+    .other_learn_valid    (rx_learn_valid),
+    .other_learn_session  (rx_learn_session),
     .p2_result            (tx_p2_result),
     .p2_reply_seq         (tx_p2_reply_seq),
     .p2_reply_ack         (tx_p2_reply_ack),

@@ -74,6 +74,9 @@ module policy
   input  logic        read_ready,
   input  logic        read_done,
   input  logic [31:0] read_conn_id,
+  input  logic        other_learn_valid,     // learn of the reverse direction's policy
+  input  logic [8:0]  other_learn_session,
+  input  logic        p2_waits,              // this direction's last pass 1 waits for the other's pass 2
 
   // REPLY BUILDER OF THE REVERSE DIRECTION
   input  logic        rep_slot_free,
@@ -273,7 +276,6 @@ module policy
   // Every frame that took pass 1 hands exactly one pass 2 on: a block, an undo after the error
   // flag, or a settle, which changes nothing unless the frame was forwarded with ACK.
   logic        close;
-  logic        block_busy;
   logic        close_err;
   logic        close_forward;
   logic        close_good;
@@ -283,13 +285,7 @@ module policy
   logic        close_deferred;
   logic        close_insert;
 
-  // A blocked frame closes once the block before it is complete, since the block registers below hold one
-  // request at a time. That block has by then had its pass 2, since this frame's pass 1 issued after it,
-  // and waits at most for its connection ID.
-  logic        close_hold;
-
-  assign close_hold     = current.blocked && current.slot_ok && block_busy;
-  assign close          = current_valid && (frame_decided || decide) && (frame_end || end_to_current) && !close_hold;
+  assign close          = current_valid && (frame_decided || decide) && (frame_end || end_to_current);
   assign close_err      = frame_end ? frame_err : end_err;
   assign close_forward  = decide ? forward : forward_q;
   assign close_good     = close && !close_err;
@@ -634,18 +630,19 @@ module policy
   end
 
   // CONNECTION STORE
-  // A connected request's ID is read once its pass 2 is done, and so after the pass 2 of the other
-  // direction's frame that it waited for, whose learn has by then reached the store's learn slot.
-  // Learns take the store before reads, so no learn waits for this read.
+  // A connected request's ID is read at its close. Where its pass 2 waits for the other direction's frame
+  // of its session, a learn of that frame reads it again: the learn comes at that frame's end, before its
+  // pass 2 and so before the request's, and the store takes learns ahead of reads. The read again ends
+  // before the request's pass 2 result, so the block completes as early as it would without it.
   logic read_pending;
-  logic block_need_conn;
+  logic read_again;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       learn_valid  <= 1'b0;
     end else begin
-      if (block_result_now && block_need_conn) begin
+      if ((close_block && current.connected) || read_again) begin
         read_pending <= 1'b1;
       end else if (read_ready) begin
         read_pending <= 1'b0;
@@ -673,7 +670,9 @@ module policy
   // BLOCK COMPLETION
   // A blocked request's slot is filled once pass 2 has allocated its numbers and, for a
   // connected request, the connection ID is read. A refused pass releases the slot.
+  logic        block_busy;
   logic        block_slot;
+  logic        block_need_conn;
   logic        block_conn_have;
   logic        block_result_have;
   logic [1:0]  block_result;
@@ -685,6 +684,8 @@ module policy
   logic        block_send;
 
   assign block_complete = block_busy && block_result_have && (!block_need_conn || block_conn_have) && !close_release;
+  assign read_again     = block_busy && block_need_conn && !block_result_have && p2_waits && other_learn_valid
+                          && (other_learn_session == read_session);
   assign block_send     = (block_result == RESULT_NEW) || (block_result == RESULT_AGAIN);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -705,6 +706,9 @@ module policy
       end
       if (read_done) begin
         block_conn_have <= 1'b1;
+      end
+      if (read_again) begin
+        block_conn_have <= 1'b0;
       end
     end
   end

@@ -29,6 +29,7 @@ module sess_store
   input  logic [15:0] rx_p2_new_nxt,       // undo
   output logic        rx_p2_ready,
   output logic        rx_p2_done,          // one per pass, in order
+  output logic        rx_p2_waits,         // rx's last pass 1 waits for tx's pass 2 of its session
   output logic [1:0]  rx_p2_result,        // block: 0 new reply, 1 reply again, 2 deferred, 3 shift limit
   output logic [31:0] rx_p2_reply_seq,
   output logic [31:0] rx_p2_reply_ack,
@@ -57,6 +58,7 @@ module sess_store
   input  logic [15:0] tx_p2_new_nxt,
   output logic        tx_p2_ready,
   output logic        tx_p2_done,
+  output logic        tx_p2_waits,
   output logic [1:0]  tx_p2_result,
   output logic [31:0] tx_p2_reply_seq,
   output logic [31:0] tx_p2_reply_ack,
@@ -777,6 +779,8 @@ module sess_store
   assign rx_p1_done      = first_done && !s4.dir;
   assign tx_p1_done      = first_done && s4.dir;
   assign rx_p2_done      = second_done && !s4.dir;
+  assign rx_p2_waits     = waits[0];
+  assign tx_p2_waits     = waits[1];
   assign tx_p2_done      = second_done && s4.dir;
   assign rx_p1_seq_delta = r_seq_delta;
   assign rx_p1_ack_delta = r_ack_delta;
