@@ -310,7 +310,11 @@ package enforcer_model_pkg;
       item.serial = -1;
       item.bound = -1;
       item.session = -1;
-      item.reply_id = reply ? next_reply_id++ : -1;
+      item.reply_id = -1;
+      if (reply) begin
+        item.reply_id = next_reply_id;
+        next_reply_id++;
+      end
       item.conn_alternate0 = null;
       item.conn_alternate1 = null;
       if (lost_mode && !reply)
