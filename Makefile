@@ -105,10 +105,12 @@ build/%/cts.odb: build/%/cts.sum
 build/%/groute.sum: FORCE build/%/cts.odb
 	$(call stamp,build/$*/cts.odb $(BASE) $($*_sdc) flow/settings/route.tcl flow/groute.tcl)
 
+# ROUTE_CLEAR=0 lets the full flow's comparison run go on past gcells over capacity, and prints them.
+ROUTE_CLEAR ?= 1
 build/%/groute.odb: build/%/groute.sum
 	$(call layout,$*,flow/groute.tcl,build/$*/groute.log)
 	grep -E '^(antennas|tns|wns|worst|Design area)|GRT-0096|overflow' build/$*/groute.log
-	$(call route_clear,build/$*/groute.log)
+	$(if $(filter 1,$(ROUTE_CLEAR)),$(call route_clear,build/$*/groute.log),-sed -n '/^groute: final route/,$$p' build/$*/groute.log | grep GRT-9010)
 
 # DETAILED ROUTING
 build/%/route.sum: FORCE build/%/groute.odb
@@ -118,6 +120,90 @@ build/%/routed.odb: build/%/route.sum
 	$(call layout,$*,flow/droute.tcl,build/$*/route.log)
 	grep -E '^(tns|wns|worst|Design area)|DRT-0199|violations' build/$*/route.log
 
+# RELEASE 1.1 AND THE FUNCTIONAL ECO
+# LAYOUT_FLOW=eco (the default) builds the partition's layout as a functional ECO on release 1.1's routed
+# database, and takes the top's as it stands; LAYOUT_FLOW=full builds both from the netlist (make full-flow).
+LAYOUT_FLOW ?= eco
+START_COMMIT := 5719343
+START_TREE := build/start/src
+
+# The start: release 1.1's files from the history, built by its own Makefile in a folder of its own. Every
+# stage runs on a pinned thread count, so the databases equal the release's.
+build/start/commit.sum: FORCE
+	@mkdir -p $(@D)
+	@git rev-parse $(START_COMMIT)^{tree} > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(START_TREE)/Makefile: build/start/commit.sum
+	rm -rf $(START_TREE)
+	mkdir -p $(START_TREE)
+	git archive $(START_COMMIT) | tar -x -C $(START_TREE)
+
+build/start/built: $(START_TREE)/Makefile
+	$(MAKE) -C $(START_TREE) PARTITION_STAGE=final build/inspect/final.spef build/enforcer/final.spef \
+	  > build/start/make.log 2>&1 || { tail -20 build/start/make.log; exit 1; }
+	sha256sum $(foreach level,inspect enforcer,$(START_TREE)/build/$(level)/final.def) | tee $@
+
+# The change: each netlist as JSON, and the netlist change that takes the start's routed netlist to the
+# resynthesized RTL, from scripts/eco_diff.py. The scan ports are the layout's and stay out of the compare.
+eco_liberty := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+eco_macro_liberty := $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+  RM_IHPSG13_2P_512x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+# $(call netlist_json,NETLIST,TOP,JSON): a netlist with the kit's cells as black boxes, as Yosys JSON.
+netlist_json = yosys -q -p "$(foreach lib,$(eco_liberty) $(eco_macro_liberty),read_liberty -lib $(lib);) \
+  read_verilog $(1); hierarchy -top $(2); write_json $(3)"
+eco_compare = python3 scripts/eco_diff.py --liberty $(eco_liberty) --hold scan_en=0 --ignore-port scan_out
+
+build/inspect/eco_change.sum: FORCE build/inspect/synth.v build/start/built
+	$(call stamp,build/inspect/synth.v $(START_TREE)/build/inspect/final.v scripts/eco_diff.py)
+
+build/inspect/eco_change.tcl: build/inspect/eco_change.sum
+	$(call netlist_json,$(START_TREE)/build/inspect/final.v,inspect,build/inspect/eco_start.json)
+	$(call netlist_json,build/inspect/synth.v,inspect,build/inspect/eco_new.json)
+	$(eco_compare) --start build/inspect/eco_start.json --new build/inspect/eco_new.json \
+	  --tcl $@ --report build/inspect/eco_change.rpt
+
+# The ECO's layout stage: the change placed and routed on the start's database.
+build/inspect/functional_eco.sum: FORCE build/inspect/eco_change.tcl
+	$(call stamp,build/inspect/eco_change.tcl $(START_TREE)/build/inspect/final.odb $(BASE) $(inspect_sdc) \
+	  flow/settings/route.tcl flow/functional_eco.tcl)
+
+ifeq ($(LAYOUT_FLOW),eco)
+build/inspect/routed.odb: build/inspect/functional_eco.sum
+	ECO_START=$(START_TREE)/build/inspect/final.odb ECO_CHANGE=build/inspect/eco_change.tcl ECO_OUTPUT=$@ \
+	  $(call layout,inspect,flow/functional_eco.tcl,build/inspect/functional_eco.log)
+	grep -E '^eco (change|place|route|timing)' build/inspect/functional_eco.log
+
+build/enforcer/routed.odb: build/start/built
+	cp $(START_TREE)/build/enforcer/final.odb $@
+endif
+
+# The ECO's netlist against the resynthesized RTL at every register, macro and output, by simulation of
+# both from the same random values; the case must find the start's netlist different.
+.PHONY: eco-compare eco-compare-case
+eco-compare: build/inspect/final.v build/inspect/synth.v
+	$(call netlist_json,build/inspect/final.v,inspect,build/inspect/eco_final.json)
+	$(call netlist_json,build/inspect/synth.v,inspect,build/inspect/eco_new.json)
+	$(eco_compare) --start build/inspect/eco_final.json --new build/inspect/eco_new.json --expect-equal \
+	  --report build/checks/eco_compare.rpt
+
+eco-compare-case: build/inspect/eco_change.tcl
+	@mkdir -p build/checks
+	! $(eco_compare) --start build/inspect/eco_start.json --new build/inspect/eco_new.json --expect-equal \
+	  --report build/checks/eco_compare_case.rpt
+	grep -q '^changed u_rx_policy.read_pending' build/checks/eco_compare_case.rpt
+
+# The full flow from the netlist, in a copy of the tracked files with a build folder of its own, for the
+# comparison with the ECO. It goes on to GDS past gcells over capacity (ROUTE_CLEAR=0), which the release
+# flow would stop at, and its log shows them.
+.PHONY: full-flow
+full-flow:
+	mkdir -p build/full/src
+	git ls-files -z | xargs -0 cp --parents -t build/full/src
+	$(MAKE) -C build/full/src LAYOUT_FLOW=full PARTITION_STAGE=final ROUTE_CLEAR=0 gds > build/full/make.log 2>&1 \
+	  || { tail -20 build/full/make.log; exit 1; }
+	grep -E 'GRT-9010|^(tns|wns|worst|Design area)' build/full/make.log build/full/src/build/*/final.log
+
 # LAST REPAIRS AND OUTPUTS
 # Each of the sign-off's modes in turn, on extracted wires at both corners. A mode that finds nothing to repair
 # leaves the database as it is. The database is written first, and the DEF, netlist and parasitics follow it
@@ -125,13 +211,17 @@ build/%/routed.odb: build/%/route.sum
 inspect_modes := on shift mbist
 enforcer_modes := on off shift mbist
 
-build/%/eco.sum: FORCE build/%/routed.odb
-	$(call stamp,build/$*/routed.odb $(BASE) $($*_sdc) flow/settings/route.tcl flow/eco.tcl flow/final.tcl,$($*_modes))
+# After a functional ECO the repairs keep the start's cells where they are. The top's stage follows the
+# partition's views.
+eco_keep_placement := $(if $(filter eco,$(LAYOUT_FLOW)),1,0)
+
+build/%/eco.sum: FORCE build/%/routed.odb $$($$*_views)
+	$(call stamp,build/$*/routed.odb $($*_views) $(BASE) $($*_sdc) flow/settings/route.tcl flow/eco.tcl flow/final.tcl,$($*_modes) $(eco_keep_placement))
 
 build/%/final.odb: build/%/eco.sum
 	cp build/$*/routed.odb build/$*/eco.odb
 	$(foreach mode,$($*_modes),rm -f build/$*/eco_next.odb; \
-	  ECO_MODE=$(mode) ECO_INPUT=build/$*/eco.odb ECO_OUTPUT=build/$*/eco_next.odb \
+	  ECO_KEEP_PLACEMENT=$(eco_keep_placement) ECO_MODE=$(mode) ECO_INPUT=build/$*/eco.odb ECO_OUTPUT=build/$*/eco_next.odb \
 	  $(call layout,$*,flow/eco.tcl,build/$*/eco_$(mode).log); \
 	  grep '^eco' build/$*/eco_$(mode).log; if test -f build/$*/eco_next.odb; then mv build/$*/eco_next.odb build/$*/eco.odb; fi;)
 	$(call layout,$*,flow/final.tcl,build/$*/final.log)

@@ -32,12 +32,46 @@ if {![eco_report before]} {
 
 # REPAIR
 # Fill comes out so that repairs can place, and the changed nets are routed again from their global routes.
+# After a functional ECO (ECO_KEEP_PLACEMENT=1) the cells of the start keep their masters and places: the
+# repair may resize the ECO's own cells (names eco12_*) and add buffers, and the legalizer moves those alone.
+# Hold repair only adds buffers, and only on the ECO's own nets, so that it mends the paths that the ECO
+# made and leaves the start's paths as they were signed off.
+set keep_placement [expr {[info exists ::env(ECO_KEEP_PLACEMENT)] && $::env(ECO_KEEP_PLACEMENT)}]
 remove_fillers
+set kept {}
+if {$keep_placement} {
+  set start_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match eco12_* [$inst getName]]} {
+      lappend start_cells [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend kept $inst
+      }
+    }
+  }
+  set_dont_touch [get_cells $start_cells]
+}
 global_route -start_incremental
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
 repair_timing -setup -setup_margin $routed_setup_margin
+if {$keep_placement} {
+  set start_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match eco12_* [$net getName]] && [$net getSigType] eq "SIGNAL"} {
+      lappend start_nets [$net getName]
+    }
+  }
+  set_dont_touch [get_nets $start_nets]
+}
 repair_timing -hold -hold_margin $hold_margin
+if {$keep_placement} {
+  unset_dont_touch [get_nets $start_nets]
+}
 detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_route -output_drc $build/eco_drc.rpt -top_routing_layer $top_routing_layer -or_seed $route_seed -verbose 1

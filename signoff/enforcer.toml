@@ -16,6 +16,13 @@ synth = "build/enforcer/synth.v"
 def = "build/enforcer/final.def"
 gds = "build/enforcer/final.gds"
 
+# FUNCTIONAL ECO
+# Release 1.2 changes the partition alone: the top is release 1.1's routed layout, rebuilt by make from
+# commit 5719343, with the partition's new views and GDS.
+[frozen]
+start = "build/start/src/build/enforcer/final.v"
+keep = ["ports", "netlist", "clock_tree"]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -9,6 +9,17 @@ synth = "build/inspect/synth.v"
 def = "build/inspect/final.def"
 gds = "build/inspect/final.gds"
 
+# FUNCTIONAL ECO
+# Release 1.2 is release 1.1's routed layout with a functional ECO (flow/functional_eco.tcl). The start is
+# release 1.1's database, which make rebuilds from commit 5719343. The ECO removes four gates in front of the
+# registers whose next state the change alters; fill cells make room for its gates, and the router and the
+# last repairs may add buffers and fill of their own.
+[frozen]
+start = "build/start/src/build/inspect/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_069552_", "_069042_", "_069549_", "_068985_"]
+reason = "the gates in front of the read_pending and block_conn_have registers of both policy units, which the ECO replaces (build/inspect/eco_change.rpt lists them)"
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
