@@ -4,8 +4,10 @@ Design review
 Each finding below is a failing case worked through the plan step by step.
 R1 to R11 come from the design review of the first plan, S1 to S6 from a
 second review of the same plan, and M1 to M7 from the model check
-(doc/model.rst), and C1 to C10 from a reading of the routed layout and the RTL
-after the freeze. Every fix is in doc/plan.rst or doc/interface.rst, and no
+(doc/model.rst), C1 to C10 from a reading of the routed layout and the RTL
+after the freeze, and R12-1 to R12-9 from a review of release 1.2's change to
+the connection store's read, worked from the requirements, doc/interface.rst,
+doc/plan.rst and the planned change alone. Every fix is in doc/plan.rst or doc/interface.rst, and no
 requirement was eased. A status of "passes" means that the named run passes
 in the ``make signoff`` of commit 1117b43 from an empty build folder
 (runs/release_1.1.rst), with the case
@@ -347,3 +349,87 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
        levels' GDS judges every own shape and placement.
      - make grid-check, make drc-extra-enforcer
      - grid check passes; the top's extra-rules run stays open (README, Open)
+   * - R12-1
+     - The first form of the change read the connection ID after the
+       write's pass 2, which kept the block open for the read's cycles
+       after its pass 2. A second blocked write of the same direction,
+       whose pass 1 had waited behind the first one's pass 2, could close in
+       those cycles and take the block registers: the first write's slot was
+       never committed and its reply never sent.
+     - high
+     - The store is read at the close, as in release 1.1, and again only
+       after the learn of the frame that the write's pass 2 waits for; that
+       read ends by the pass 2 result, so the block completes when it did in
+       1.1 (doc/plan.rst, Connection store).
+     - test=cip (block_pair, both sides); block_pair fails on the first form
+       (the first reply never comes)
+     - passes
+   * - R12-2
+     - A write whose pass 2 is refused (deferred) still reads its ID, and the
+       ID might come back after its slot is free and be taken by the next
+       write.
+     - low
+     - None needed: the block completes only once its read is done and its
+       pass 2 result is in, and a refused block then frees its slot.
+     - read of the RTL (policy unit, block completion)
+     - fine by reading; no directed test
+   * - R12-3
+     - A slot filled later than the pass 2 might let a frame whose pass 1
+       follows the write's pass 2 be counted ahead of the reply.
+     - low
+     - None needed: the count of frames ahead of the reply is taken when the
+       session store accepts the write's pass 2, and the slot is filled when
+       it was in release 1.1.
+     - read of the RTL (block_mark at the pass 2's acceptance)
+     - fine by reading; no directed test
+   * - R12-4
+     - The drain before power-down might close the clamps while a reply's
+       read is pending.
+     - medium
+     - None needed: the partition is idle only with both reply slots free,
+       and a slot is taken from its request's last header word until its
+       reply leaves.
+     - test=power; read of the RTL (idle)
+     - passes; no run puts the bypass request inside a read
+   * - R12-5
+     - The text did not say what a partition reset or power-up does to the
+       stored IDs or to a learn on its way.
+     - medium
+     - The interface states that the reset and the clear set every ID to 0
+       and that a learn not yet in the store is lost.
+     - none: no run resets the partition during a learn
+     - text fixed; untested
+   * - R12-6
+     - The 32-cycle free window had no derivation, and its reason misused the
+       decision latency, which is defined for forwarded frames.
+     - medium
+     - The reason now names the write's close and its two reads, and
+       doc/plan.rst has the cycle table; the model accepts a learn in the
+       window and fails a reply that takes a learn after it.
+     - test=cip (cip_learn_race at 4 and 44 bytes, 14 learns in the window)
+     - passes; the largest read delay after C is not reported by the bench
+   * - R12-7
+     - C was undefined where the write waits for a frame that does not
+       learn, and the first sentence contradicted the free row.
+     - medium
+     - C is the later of the write's tlast and that of the frame that it
+       waits for, learning or not; the first sentence refers to the table.
+     - text
+     - text fixed
+   * - R12-8
+     - Two learns of one session in one cycle (both ports 44818) had no
+       stated outcome.
+     - medium
+     - The interface states rx first, so the tx frame's ID stands, as the
+       store takes its learn slots.
+     - none: no run has both ports 44818
+     - text fixed; untested
+   * - R12-9
+     - Which dropped target frames learn is not stated. The store learns at
+       every good tlast of a frame that carries an ID, whatever its
+       decision, while the reference model learns at forwarded frames
+       alone.
+     - low
+     - Open: the interface and the model are to state one rule.
+     - none: no run drops a learning frame
+     - open

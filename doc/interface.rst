@@ -462,33 +462,39 @@ the latest ID.
 Connection ID of a connected reply
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A connected reply carries the latest ID that the session learnt before its
-request's commit. In this section the write is the blocked connected request and
-a target frame is a learning frame of the same session from the other side; the
-rules are the same in both directions, with the client on either side. A learn
-takes effect at the target frame's good ``tlast``; a target frame that ends
-with the error flag learns nothing. The write's commit, C, is the later of its
-own ``tlast`` and, where its pass 2 waits (see Commit point), the ``tlast`` of
-the target frame that it waits for. For every order of the two frames' first
-words, last words and passes:
+A connected reply carries the session's ID that the table below gives. In this
+section the write is the blocked connected request and a target frame is a
+learning frame of the same session from the other side; the rules are the same
+in both directions, with the client on either side. A learn takes effect at the
+target frame's good ``tlast``; a target frame that ends with the error flag
+learns nothing. C is the later of the write's own ``tlast`` and, where its
+pass 2 waits (see Commit point), the ``tlast`` of the frame that it waits for,
+whether or not that frame learns. For every order of the frames' first words,
+last words and passes:
 
 =================================================== ============================
 Target frame                                        Its ID in the reply
 =================================================== ============================
-good ``tlast`` in the cycle of the write's          yes, whatever the order of
-``tlast`` or earlier                                their first words and passes
+good ``tlast`` in a cycle before the write's       yes, whatever the order of
+``tlast``                                           their first words and passes
 pass 1 before the write's pass 1, good ``tlast``    yes: the write's pass 2 waits
-after the write's ``tlast``                         for this frame's pass 2
-pass 1 after the write's pass 1, or no pass, good   free: either this ID or the
-``tlast`` 1 to 32 cycles after C                    one in force before it
+at or after the write's ``tlast``                   for this frame's pass 2
+pass 1 after the write's pass 1, good ``tlast`` 0   free: either this ID or the
+to 32 cycles after C                                one in force before it
 good ``tlast`` more than 32 cycles after C          no
 ``tlast`` with the error flag                       no
 =================================================== ============================
 
 Where several target frames take effect, the reply carries the ID of the last
 one that it takes; within the free window that may be any of them, or the ID in
-force at C. The 32 cycles cover the write's decision (up to the decision
-latency after its ``tlast``), its pass 2 and the store's read.
+force at C. Where both ports of a session are 44818, so that frames of both
+directions learn, two learns in one cycle are taken rx first, and the tx
+frame's ID stands. The store is read at the write's close, which follows its
+decision, and again after the learn of the frame that its pass 2 waits for;
+the 32 cycles hold the close and the read, which waits behind at most one
+learn of each direction. The partition's reset and its clear after
+power-up set every session's ID to 0, and a learn that has not reached the
+store when the reset comes is lost.
 
 Buffering and flow control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

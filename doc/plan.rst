@@ -394,6 +394,35 @@ slot and is counted as ``DEFERRED``. The builder sums the fixed IP and TCP
 fields from the slot, so each checksum is ready before the reply's first word
 leaves.
 
+Connection store
+~~~~~~~~~~~~~~~~
+
+``u_conn`` holds one learn slot per direction and takes learns before reads, rx
+before tx, so a read never holds a learn back. A learn is registered in the
+cycle after its frame's good ``tlast`` and reaches the macro one or two cycles
+later. A connected blocked request reads its session's ID at its close (its
+decision with ``tlast`` seen, at most 6 cycles after its last header word),
+and the ID is back 3 to 5 cycles later. Where its pass 2 waits for the other
+direction's frame of its session (doc/interface.rst, Commit point), the learn
+of that frame, which comes before that frame's pass 2, reads the ID again:
+
+===== ================================== ==================================
+Cycle Waited-for frame                   Blocked request
+===== ================================== ==================================
+e     end of frame (``end_valid``)       pass 2 waits in the session store
+e+1   learn registered; pass 2 may issue read again requested
+e+2   learn in the slot, takes the macro pass 2 may issue from here
+e+3                                      read takes the macro (e+5 at most
+                                         behind two learns and a read)
+e+6                                      pass 2 result at the earliest
+e+7                                      ID back at the latest; block done
+===== ================================== ==================================
+
+The block is therefore complete in the cycle after its pass 2 result, as
+before, and the next blocked request of the direction, whose pass 1 issues
+after this pass 2, closes no earlier. The free window of doc/interface.rst
+(32 cycles after C) holds the close, the first read and this read.
+
 Malformed frames
 ~~~~~~~~~~~~~~~~
 
