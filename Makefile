@@ -175,6 +175,7 @@ build/inspect/routed.odb: build/inspect/functional_eco.sum
 	grep -E '^eco (change|place|route|timing)' build/inspect/functional_eco.log
 
 build/enforcer/routed.odb: build/start/built
+	@mkdir -p $(@D)
 	cp $(START_TREE)/build/enforcer/final.odb $@
 endif
 
