@@ -1128,8 +1128,13 @@ module enforcer_tb;
     flow = frame_builder::make_flow(304, MODBUS_PORT);
     send(RX, frame_builder::build_tcp(flow, 1, 32'h1111_0100, 32'h2222_0000, frame_builder::modbus_read_holding(16'h0c01, 16'h1, 16'd1)),
          9'd304, VERDICT_FORWARD, 2'd1);
-    while (!(u_rx_monitor.in_frame && u_rx_monitor.current.data.size() >= 24))
+    // The frame is looked at only once the monitor holds one, as a compiler may evaluate both operands
+    forever begin
+      if (u_rx_monitor.in_frame && u_rx_monitor.current != null)
+        if (u_rx_monitor.current.data.size() >= 24)
+          break;
       @(posedge clk);
+    end
     #2;
     service();
     strays = u_rx_monitor.stray_words;

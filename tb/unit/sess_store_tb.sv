@@ -28,6 +28,7 @@ module sess_store_tb;
   logic [15:0] rx_p2_new_nxt;
   logic        rx_p2_ready;
   logic        rx_p2_done;
+  logic        rx_p2_waits;               // read by the policy units alone, not checked here
   logic [1:0]  rx_p2_result;
   logic [31:0] rx_p2_reply_seq;
   logic [31:0] rx_p2_reply_ack;
@@ -52,6 +53,7 @@ module sess_store_tb;
   logic [15:0] tx_p2_new_nxt;
   logic        tx_p2_ready;
   logic        tx_p2_done;
+  logic        tx_p2_waits;
   logic [1:0]  tx_p2_result;
   logic [31:0] tx_p2_reply_seq;
   logic [31:0] tx_p2_reply_ack;
