@@ -8,7 +8,10 @@ stage reached (slow corner for setup, slow and fast for hold), unless the row
 says sign-off. Overflow is the global router's total against its adjusted
 capacity, and DRC the detailed router's markers. Area is the cell and macro
 area over the level's core. The records of the runs that decided something are
-``layout_first.rst``, ``closure.rst`` and ``release_1.0.rst``.
+``layout_first.rst``, ``closure.rst``, ``release_1.0.rst``, ``release_1.1.rst``
+and ``release_1.2.rst``. From run 52 on, slack and hold are those of the final
+stage's report (the on mode's constraints with ``scan_en`` free), unless the row
+says sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -534,6 +537,76 @@ area over the level's core. The records of the runs that decided something are
      - 0
      - 0
      - 4.707, 87%
+   * - 52
+     - both
+     - final
+     - release 1.1 rebuilt from commit 5719343 by make (build/start), 6 min 36 s: DEF, netlist and parasitics of both levels byte for byte those of the 1.1 record build
+     - +0.13
+     - 0.00
+     - 0.11
+     - 0
+     - 0
+     - 2.156, 57%
+   * - 53
+     - inspect
+     - final
+     - functional ECO, RTL of 7ce993c (ID read after pass 2): 4 gates added, 4 removed; a reused net went over the fanout limit and the last repair, with every cell held, added 299 hold buffers; the change now counts every load it adds
+     - +0.13
+     - 0.00
+     - 0.12
+     - 0
+     - 0
+     - 2.156, 57%
+   * - 54
+     - inspect
+     - final
+     - functional ECO, RTL of d10b1aa (close held behind a busy block): 422 registers changed, 1,099 gates added and 895 removed, -5.15 ns after the change; with a cut at one function 805 and 666, and -0.32 ns after the repair; the close hold was given up for a read again after the waited-for frame's learn
+     - -0.32
+     - -16.9
+     - 0.12
+     - 0
+     - 0
+     - 2.158, 57%
+   * - 55
+     - inspect
+     - change only
+     - functional ECO, RTL of 6d1b54f, compare 256 patterns wide: no point changed, since the read again needs six conditions and a 9-bit match at once; 65,536 patterns find the 4 changed registers (36 gates added, 4 removed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 56
+     - inspect
+     - detailed route
+     - the same, the ECO's gates sized on placement parasitics before routing: 215 + 525 buffers on start nets, -0.77 ns; given up
+     - -0.77
+     - n/a
+     - 0.11
+     - 0
+     - 0
+     - n/a
+   * - 57
+     - inspect
+     - final
+     - the same, the gates placed by a few rounds at the middle of their pins; hold -0.03 ns on the ECO's paths, mended by 9 hold buffers on the ECO's own nets (307 when the repair could buffer start nets too); [frozen] passes: 45 cells added, 4 removed, 0 resized, 0 moved, 176 nets routed again
+     - +0.13
+     - 0.00
+     - 0.11
+     - 0
+     - 0
+     - 2.156, 57%
+   * - 58
+     - both
+     - GDS
+     - full flow from the RTL of 3f8e447 (make full-flow), for comparison: the partition's global route leaves 23 gcell edges over the adjusted capacity by 25 tracks, which the release flow stops at (run with ROUTE_CLEAR=0); 64,253 partition cells against the ECO's 65,492; top +0.34 ns
+     - +0.34
+     - 0.00
+     - 0.11
+     - 25
+     - 0
+     - 2.158, 57%
 
 The enforcer's area counts the partition as a macro, so its utilization is that
 of the whole die. The always-on band alone was 53.1% at placement.
