@@ -421,7 +421,9 @@ all: gds views pictures check-floorplan check-floorplan-case early lec
 # fails unless both levels pass and every own check passes.
 OWN_CHECKS := check-outline check-outline-case own-checks own-checks-cases unit-benches unit-benches-case \
   upf-check upf-check-case clamp-off views-readback views-readback-case grid-check grid-check-case
-signoff: gds views
+# Synthesis of both levels is named, since after a functional ECO the top's layout needs no netlist of its
+# own, but the sign-off compares the layout with it.
+signoff: gds views synth
 	-$(call sign_off,inspect)
 	-$(call sign_off,enforcer)
 	@status=0; $(MAKE) -k $(OWN_CHECKS) || { echo "signoff: an own check failed"; status=1; }; \
