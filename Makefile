@@ -128,7 +128,9 @@ START_COMMIT := 5719343
 START_TREE := build/start/src
 
 # The start: release 1.1's files from the history, built by its own Makefile in a folder of its own. Every
-# stage runs on a pinned thread count, so the databases equal the release's.
+# stage runs on a pinned thread count, so the databases equal the release's. The files take the time of their
+# extraction (tar -m), not the commit's, or every later make would find them older than the commit's stamp and
+# extract them again.
 build/start/commit.sum: FORCE
 	@mkdir -p $(@D)
 	@git rev-parse $(START_COMMIT)^{tree} > $@.new
@@ -137,7 +139,7 @@ build/start/commit.sum: FORCE
 $(START_TREE)/Makefile: build/start/commit.sum
 	rm -rf $(START_TREE)
 	mkdir -p $(START_TREE)
-	git archive $(START_COMMIT) | tar -x -C $(START_TREE)
+	git archive $(START_COMMIT) | tar -x -m -C $(START_TREE)
 
 build/start/built: $(START_TREE)/Makefile
 	$(MAKE) -C $(START_TREE) PARTITION_STAGE=final build/inspect/final.spef build/enforcer/final.spef \
