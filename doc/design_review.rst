@@ -10,7 +10,8 @@ the connection store's read, worked from the requirements, doc/interface.rst,
 doc/plan.rst and the planned change alone. Every fix is in doc/plan.rst or doc/interface.rst, and no
 requirement was eased. A status of "passes" means that the named run passes
 in the ``make signoff`` of commit 1117b43 from an empty build folder
-(runs/release_1.1.rst), with the case
+(runs/release_1.1.rst), and for R12-1 to R12-9 in the release runs of release
+1.2 (runs/release_1.2.rst), with the case
 written into the testbench as a directed test or an assertion where it is a
 bench run.
 

@@ -7,9 +7,18 @@ three supply nets, two clocks, two resets, a board power handshake and the
 ports given in the Enforcement engine interface. The sizes and budgets are
 derived in the Enforcement engine plan.
 
-The figures are those of the layout of commit 1117b43, built from an empty
-build folder in a clean checkout by ``make signoff``, which release 1.1
-(commit 5719343) keeps. Each names the run that gave it: a stage log of the
+Release 1.2 (tag ``release-1.2``) is release 1.1's layout with a functional ECO in
+the partition: 36 gates and 9 hold buffers added and 4 gates removed, no
+register added, no start cell moved, and the partition's ports, pins, pin
+order, outline, placement and clock tree unchanged (the sign-off's ``frozen``
+check). The top's layout is release 1.1's byte for byte. What the chip takes
+anew is the partition's GDS, netlist, parasitics and Liberty views, the top's
+GDS (which holds the partition) and the top's Liberty views. Figures marked
+1.2 come from ``make signoff SIGNOFF_ARGS="--release -j 12"`` of commit
+6e87260 from an empty build folder (runs, Release 1.2); the others are those of
+the layout of commit 1117b43, which release 1.1 keeps and which the ECO leaves
+as they were: outline, pins, power grid, clock tree, scan chains and the top's
+timing views' structure. Each names the run that gave it: a stage log of the
 flow, a whole sign-off run (``build/signoff/LEVEL/report.json``) or one of the
 project's own checks of that ``make signoff``.
 
@@ -244,7 +253,9 @@ region. The first stages of synchronizers are kept out of the chains.
 =================== ======== ========== ====== ==========================
 
 The flop counts are the ``scan`` lines of each level's placement log, where
-the chains are stitched. The top holds 5,576 scan flops and keeps 5
+the chains are stitched. Release 1.2's ECO adds no register, so the chains and
+their lengths are release 1.1's (its ``make scan-shift`` reads the chain
+records of the rebuilt release 1.1). The top holds 5,576 scan flops and keeps 5
 synchronizer stages plain, the partition 9,827 and 17. The longest chain,
 2,457 flops, takes about 98 us to load at 25 MHz. ``make scan-shift`` shifted 128 bits through every chain of the routed
 netlists of commit 1117b43, the partition alone and the top with the
@@ -426,6 +437,15 @@ are argued in the Enforcement engine plan, section Limitations.
 
 Signed off
 ----------
+
+Release 1.2's partition passed its whole sign-off run under the release bars in
+``make signoff`` of commit 6e87260 from an empty build folder, and its top its
+whole run on the same build (runs, Release 1.2): setup +0.396 ns and hold
++0.142 ns in the partition, +0.576 ns and +0.143 ns at the top, the same as
+release 1.1 to the picosecond. The hand-off views read back within 0.025 ns of
+these runs in every mode (``make views-readback``). Power in the peak workload
+is 76.71 mW in the partition and 127.3 mW in the block (typical corner), IR drop
+0.348% in the partition and 0.510% at the top, as before.
 
 Release 1.1 (commit 5719343) keeps the layout of commit 1117b43, whose
 ``make signoff`` from an empty build folder gave SIGNOFF PASS at both levels,

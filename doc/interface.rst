@@ -475,7 +475,7 @@ last words and passes:
 =================================================== ============================
 Target frame                                        Its ID in the reply
 =================================================== ============================
-good ``tlast`` in a cycle before the write's       yes, whatever the order of
+good ``tlast`` in a cycle before the write's        yes, whatever the order of
 ``tlast``                                           their first words and passes
 pass 1 before the write's pass 1, good ``tlast``    yes: the write's pass 2 waits
 at or after the write's ``tlast``                   for this frame's pass 2

@@ -607,6 +607,46 @@ says sign-off.
      - 25
      - 0
      - 2.158, 57%
+   * - 59
+     - inspect
+     - sign-off
+     - record run of 483b315 from an empty build folder: every check passed but coverage, which a null frame in the bench's coverage build stopped (fixed in 0240ee0); its figures went into runs/signoff.csv; the top's run was stopped to free the machine
+     - +0.396 sign-off
+     - 0.00
+     - 0.142 sign-off
+     - 0
+     - 0
+     - 2.157, 57%
+   * - 60
+     - inspect
+     - sign-off
+     - release run of 6e87260 from an empty build folder (make signoff): SIGNOFF PASS, 30 passed, frozen (45 added, 4 removed, 0 moved, 176 nets), equiv, rtl, coverage, mutants, lock and record included
+     - +0.396 sign-off
+     - 0.00
+     - 0.142 sign-off
+     - 0
+     - 0
+     - 2.157, 57%
+   * - 61
+     - enforcer
+     - sign-off
+     - same build, after the top's netlist was made (88e3299): SIGNOFF PASS under the release bars, 32 passed, frozen, equiv, rtl, levels and record included; every own check passed after a5430b6, views read back within 0.025 ns
+     - +0.576 sign-off
+     - 0.00
+     - 0.143 sign-off
+     - 0
+     - 0
+     - 4.707, 87%
+   * - 62
+     - enforcer
+     - extra DRC
+     - make drc-extra-enforcer on release 1.2's layout, 9,480 s: 3 of 4 items pass; metal1_pin_Offgrid 6,656 markers in the kit's SRAM cells, the tool: row of signoff/pending
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,656
+     - n/a
 
 The enforcer's area counts the partition as a macro, so its utilization is that
 of the whole die. The always-on band alone was 53.1% at placement.

@@ -1,0 +1,304 @@
+Release 1.2
+===========
+
+Release 1.2 is the commit tagged ``release-1.2``; its design, flow and sign-off
+files are those of commit a5430b6. It changes one behaviour of the partition: a
+connected exception reply now carries the T-to-O connection ID of the target
+frame that the blocked write's pass 2 waited for (doc/interface.rst, Connection
+ID of a connected reply). The change reaches the layout as a functional ECO on
+release 1.1's routed partition; the top's layout is release 1.1's.
+
+The fix
+-------
+
+Release 1.1 read the connection store once, at the blocked write's close. A
+target frame whose pass 1 came before the write's and whose ``tlast`` came
+after it learns its ID only at that ``tlast``, after the read, so the reply
+carried the older ID, while the interface's commit order (the write's pass 2
+waits for the target frame's) asks for the new one. In release 1.2 the policy
+unit reads the store again when the other direction's policy learns an ID for
+the write's session while the write's pass 2 waits for that direction's frame
+(the session store's ``waits`` bit, now an output). The learn comes at that
+frame's end, before its pass 2 and so before the write's, and the store takes
+learns ahead of reads, so the second read returns the new ID. It ends by the
+write's pass 2 result, so the block completes in the cycle it did in release
+1.1 (doc/plan.rst, Connection store).
+
+A first form of the fix, which read the store only after the write's pass 2,
+was reviewed against the requirements, the interface and the plan alone, and
+the review found that it kept the block open for the read's cycles, in which a
+second blocked write of the same direction could close and take the block
+registers (doc/design_review.rst, R12-1). ``test=block_pair`` shows it: on that
+form the first reply never comes. Holding the second write's close instead
+mended it, but the close enables about 420 registers of each policy unit, and
+its ECO took 805 gates and left -0.32 ns (runs 54). The form released adds
+gates in front of four registers alone.
+
+Bench
+-----
+
+``test=cip`` runs the directed CIP cases, ``cip_learn_race`` at every offset
+from -4 to +4 cycles with the client on each side, once with the target's data
+as long as the write's (4 bytes) and once 40 bytes longer, so that the target
+frame ends after the write in every order of first words, and ``block_pair``
+(two blocked writes of one direction while the first waits for a 1,000-byte
+target frame, both sides). The reference model frees a learn within 32 cycles
+of the write's commit C as the interface does, and fails a reply that takes a
+learn after it. In the simulator, the twelve runs of the design's bench and
+both race lengths pass; ``+test=cip_learn_race`` on release 1.1's RTL fails at
+session 108, offset -4 (the 44-byte target frame), as it did.
+``+test=block_pair_other`` (the second write on another session, or a Modbus
+write) fails: the model expects the second reply first, since its pass 2 need
+not wait, and the RTL sends the first reply first, since a direction's passes
+issue in order. The interface does not order two replies of one output, so the
+text and the model are to settle it first; the run stays in CI as a listed miss
+(``make bench-open``).
+
+Coverage and mutants ran again on the new RTL in the release run's partition
+sign-off: lines 96.0%, branches 95.7% (96.0% / 95.6% at release 1.1), and 27
+of 30 mutants caught (90.0%), 17 of 20 control mutants (85%). The survivors are
+``clear_wait`` of the partition's BIST sequencer (two mutants), the close one
+cycle late after a frame's end (``end_to_current``), ``out_connected`` of the
+tx parser without reset, ``older`` in the tx reply engine's pick and
+``modbus_message`` in ``code_modbus``. Each is among the survivors that
+``runs/closure.rst`` (Memory faults and mutant survivors) gives with its
+reason; none is new to the changed logic. Release 1.1 caught 28 of 30; the
+mutants are drawn anew from each RTL. At the top, in its release run: lines 96.3%, branches 95.9% (96.3% / 95.9% at
+release 1.1), 26 of 30 mutants (86.7%) and 16 of 20 control mutants (80%)
+caught, against 27 and 19 at release 1.1. The survivors are ``hit_way[1]`` in
+the table's write-back select, ``mbist_fail[7]`` stuck at 0, ``op_pending`` of
+the tx policy, ``total_length`` of the tx parser and the bypass synchronizer's
+first stage without reset, the inverted ``B_STOP`` term of ``inspect_active``,
+the rx policy's inverted deferral term and ``head_load`` stuck at 1. The first
+five are among the survivors that ``runs/closure.rst`` gives with their
+reasons; the last four are caught by the extra bench runs (``mbist_faults``,
+``defer_rx``, ``hold_full``), which the release bars do not count, as
+``runs/closure.rst`` records. None lies in the changed logic.
+
+The ECO
+-------
+
+``make`` rebuilds release 1.1 from commit 5719343's own files in
+``build/start/src`` with its own Makefile (6 min 36 s on this machine, run 52).
+Its DEF, netlist and parasitics of both levels are byte for byte those of the
+build that release 1.1's record and release runs judged, whose figures
+``runs/signoff.csv`` at 5719343 holds (setup +0.396 / +0.576 ns, hold +0.142 /
++0.143 ns, 44,662 synthesized cells and 4.602 m of wire in the partition);
+the comparison is by checksum, and no sign-off run was made on the rebuilt
+start alone.
+
+``scripts/eco_diff.py`` simulates the start's routed netlist and the
+resynthesized one together, 65,536 random patterns wide, from the same values
+on every register, macro output and input port, in the functional mode
+(``scan_en`` 0). Of 21,890 compare points four differ: the ``read_pending`` and
+``block_conn_have`` registers of both policy units. Their new logic is taken
+from the resynthesized netlist gate by gate, except where a net of the start
+already carries a gate's function with a load to spare under the fanout limit
+of 8: 36 gates are added, and the 4 gates that then drive nothing are removed.
+At 256 patterns wide no point differed, since the second read needs six
+conditions and a 9-bit session match at once (run 55); the sign-off's
+``equiv`` proves the result.
+
+``flow/functional_eco.tcl`` reads the start's database, applies the change,
+places each added gate at the middle of the pins it connects to, clears the
+fill cells within a few sites and a row of it, and legalizes the added gates
+with every start cell held (``FIRM``); it then fills again, routes the 102 nets
+that the change touched (the router keeps every other wire but may move one to
+make way) and writes the database. The last stage's repair then runs in every
+mode at both corners with the start's cells held: it found hold -0.029 ns on
+the ECO's own paths in the on mode and added 9 hold buffers on the ECO's nets;
+the shift and mbist modes needed nothing. No register is added, so the scan
+chains, their lengths and the clock tree are release 1.1's. The top is release
+1.1's database as it stands; its last stage in every mode found nothing to
+repair with the new partition views, and ``make top-unchanged`` finds its DEF
+equal to release 1.1's byte for byte.
+
+Before and after, from the sign-off runs' ``report.json`` (release 1.1: the
+figures of ``runs/signoff.csv`` at 5719343; release 1.2: the release run of
+6e87260 for the partition, its release run on the same build after the top's netlist was made (below) for the top):
+
+=========================== ================== ================== ==================
+Figure                      release 1.1        release 1.2        run
+=========================== ================== ================== ==================
+cells added / removed       n/a                45 / 4             partition ``frozen``
+cells resized / moved       n/a                0 / 0              partition ``frozen``
+nets routed again           n/a                176                partition ``frozen``
+top: cells added / removed  n/a                0 / 0              top ``frozen``
+placed cells, partition     65,440             65,481             ``placement``
+synthesized cells           44,662             45,052             ``size``
+wire, partition             4.602 m            4.611 m            ``routing``
+setup slack, partition      +0.396 ns          +0.396 ns          ``slack``, slow
+hold slack, partition       +0.142 ns          +0.142 ns          ``slack``, fast
+setup slack, top            +0.576 ns          +0.576 ns          ``slack``, slow
+hold slack, top             +0.143 ns          +0.143 ns          ``slack``, fast
+power, partition            76.70 mW           76.71 mW           ``power``, typical
+power, block                127.3 mW           127.3 mW           ``power``, typical
+decision latency            6, at most 10      6, at most 10      bench figures
+=========================== ================== ================== ==================
+
+The partition's worst setup path is still the table way's read path of release
+1.1 (0.396 ns); the ECO's paths are not among the worst.
+
+Sign-off lines, partition (release run of 6e87260)
+--------------------------------------------------
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 16 s
+    PASS  placement    3 of 3 items passed, 72 s
+    PASS  structure    7 of 7 items passed, 89 s
+    PASS  antenna      1 of 1 items passed, 166 s
+    PASS  grid         7 of 7 items passed, 228 s
+    PASS  crossings    4 of 4 items passed, 236 s
+    PASS  frozen       7 of 7 items passed, 590 s
+    PASS  equiv        6 of 6 items passed, 598 s
+    PASS  bench        15 of 15 items passed, 801 s
+    PASS  macros       11 of 11 items passed, 878 s
+    PASS  coverage     3 of 3 items passed, 1021 s
+    PASS  parasitics   3 of 3 items passed, 1051 s
+    PASS  electrical   28 of 28 items passed, 1051 s
+    PASS  slack        63 of 63 items passed, 1064 s
+    PASS  corners      15 of 15 items passed, 1064 s
+    PASS  routing      6 of 6 items passed, 1242 s
+    PASS  power        3 of 3 items passed, 1442 s
+    PASS  gatesim      24 of 24 items passed, 1557 s
+    PASS  exceptions   3 of 3 items passed, 1558 s
+    PASS  constrained  26 of 26 items passed, 1560 s
+    PASS  clocks       15 of 15 items passed, 1560 s
+    PASS  sdc          29 of 29 items passed, 1564 s
+    PASS  rtl          6 of 6 items passed, 1734 s
+    PASS  mutants      2 of 2 items passed, 1771 s
+    PASS  ir           2 of 2 items passed, 1795 s
+    PASS  drc          3 of 3 items passed, 1890 s
+    PASS  lvs          11 of 11 items passed, 2081 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS inspect: 30 passed; not applicable: rebuilt, levels, goals, faults
+
+Sign-off lines, top (release run on the same build)
+---------------------------------------------------
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  size         2 of 2 items passed, 16 s
+    PASS  placement    3 of 3 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 63 s
+    PASS  antenna      1 of 1 items passed, 73 s
+    PASS  grid         9 of 9 items passed, 78 s
+    PASS  frozen       3 of 3 items passed, 178 s
+    PASS  equiv        6 of 6 items passed, 223 s
+    PASS  parasitics   3 of 3 items passed, 237 s
+    PASS  crossings    8 of 8 items passed, 239 s
+    PASS  electrical   37 of 37 items passed, 246 s
+    PASS  slack        90 of 90 items passed, 254 s
+    PASS  corners      18 of 18 items passed, 258 s
+    PASS  macros       11 of 11 items passed, 297 s
+    PASS  routing      6 of 6 items passed, 800 s
+    PASS  bench        16 of 16 items passed, 1024 s
+    PASS  rtl          6 of 6 items passed, 1035 s
+    PASS  coverage     3 of 3 items passed, 1069 s
+    PASS  gatesim      24 of 24 items passed, 1122 s
+    PASS  exceptions   3 of 3 items passed, 1134 s
+    PASS  constrained  33 of 33 items passed, 1134 s
+    PASS  clocks       32 of 32 items passed, 1134 s
+    PASS  sdc          39 of 39 items passed, 1135 s
+    PASS  power        4 of 4 items passed, 1144 s
+    PASS  ir           3 of 3 items passed, 1226 s
+    PASS  drc          3 of 3 items passed, 1227 s
+    PASS  lvs          11 of 11 items passed, 1280 s
+    PASS  mutants      2 of 2 items passed, 1332 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS enforcer: 32 passed; not applicable: rebuilt, faults
+
+The release run
+---------------
+
+One ``make signoff SIGNOFF_ARGS="--release -j 12"`` on commit 6e87260, in a
+clean checkout beside the specification's folder and with an empty build
+folder, began at 14:42. It rebuilt release 1.1, synthesized the new RTL, made
+the ECO and both levels' views, and gave ``SIGNOFF PASS inspect`` (30 passed,
+lines above) at 15:43. The top's run then stopped at its gate simulation:
+``build/enforcer/synth.v`` did not exist, since the ECO's top takes release
+1.1's layout and nothing in ``make signoff`` named the top's synthesis. Commit
+88e3299 adds synthesis to ``make signoff``; its top netlist, made in the same
+build, equals release 1.1's byte for byte. The top's whole run under the
+release bars on that build (15:56 to 16:22) gave ``SIGNOFF PASS enforcer`` (32
+passed), ``levels`` taking the partition's pass on the same GDS and RTL.
+
+The own checks ran after it on the same build. A first try lost the rebuilt
+release 1.1: ``tar`` had given its files the commit's time, older than the
+commit's stamp, so the next ``make`` removed and extracted them again; commit
+a5430b6 extracts them with the time of extraction (``tar -m``), and the start,
+rebuilt once more, has the same checksums. Then every own check passed (16:16 to 16:31):
+``check-outline`` and its case, the unit benches and their case, ``upf-check``,
+``clamp-off``, ``grid-check``, ``scan-shift`` (8 chains, with the chain records
+of the rebuilt release 1.1), ``xsim`` on the ECO's final netlists of both levels
+(no unknown output in 2,763 cycles), ``flat-timing`` (worst setup +0.415 ns,
+hold +0.132 ns), ``clock-tree`` (clk 1.967 / 0.416 ns slow), ``flat-utilization``
+(57.2%), ``top-unchanged``, ``eco-compare`` (0 of 21,890 points differ), each
+case failing on its bad input, and ``views-readback`` within 0.025 ns of the
+two sign-off runs with its case.
+
+So the release was not signed off by one ``make signoff`` from an empty folder
+on one commit, as intended: the partition's whole run and the layout come from
+such a run of 6e87260, the top's whole run and the own checks from the same
+build after two Makefile fixes that change no design file. A complete run of the
+final commit from an empty folder remains to be made.
+
+ECO or full flow
+----------------
+
+``make full-flow`` builds both levels from the new RTL in a copy of the tracked
+files (run 58). The partition's global route leaves 23 gcell edges over the
+adjusted capacity by 25 tracks, at which the release flow stops; the run went
+on past it only to give the figures below, and was not signed off.
+
+========================== ===================== =====================
+Partition, flow figures    ECO (release 1.2)     full flow, run 58
+========================== ===================== =====================
+cells other than fill      65,492                64,253
+global route               start's, none over    23 edges over, 25 tracks
+setup / hold, final stage  +0.13 / +0.11 ns      +0.34 / +0.11 ns
+start cells moved          0                     every cell placed anew
+top level                  release 1.1's layout  placed and routed anew
+========================== ===================== =====================
+
+The ECO keeps the signed-off floorplan, placement, clock tree and routing and
+closes at sign-off; the full flow would need its congestion closed again and a
+new sign-off of both levels.
+
+Top level, extra design rules
+-----------------------------
+
+``make drc-extra-enforcer`` on the release 1.2 layout (the top's GDS with the
+ECO's partition), in the background beside the other runs, 9,480 s:
+
+::
+
+    OPEN  drc          3 of 4 items passed, 9480 s
+            fail rule/metal1_pin_Offgrid: 6656 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid
+            (All features are on a drawing grid of 5 nm)' at (2487.09, 1747.98) in enforcer, ... [open: tool: ...]
+            note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Every other rule of the kit's extra deck passes on the top. The one rule that
+fails finds the same 6,656 markers as on the layout of release 1.0, all on
+vertices of the kit's cell ``RM_IHPSG13_1P_BLDRV`` inside the SRAM macros that
+the partition's GDS holds. The ``tool:`` row of ``signoff/pending`` keeps to
+that one rule of the extra-rules run alone; it could not be removed, since the
+markers lie in the kit's own drawing. ``make grid-check`` stands in for the
+block's own shapes.
+
+CI
+--
+
+In a clean clone of commit 6e87260 with an empty HOME, ``bash .ci/run`` passed
+10 steps and failed the listed miss ``bench-open`` (``block_pair_other``),
+exit status 0, in 35 minutes beside the release run. A run of 483b315 before
+it had failed ``unit-benches``: the session store's unit bench did not compile
+with the store's two new outputs (fixed in 0240ee0).

@@ -10,28 +10,38 @@ hardened partition on the switched rail VDD_SW, and the always-on top level
 
 ![top level, floorplan view: the partition inspect across the north, the hold buffers' SRAMs at the south corners, cells and pins](doc/images/enforcer.png)
 
-**Release 1.1 is commit 5719343.** In a clean checkout with an empty build
-folder, `make signoff SIGNOFF_ARGS="--record -j 12"` on commit 1117b43 gave
-`SIGNOFF PASS inspect` (28 passed) and `SIGNOFF PASS enforcer` (30 passed,
-`levels` and `goals` included), and every own check passed, exit status 0
-(`runs/release_1.1.rst`). Commit 5719343 adds only the figures that run
-recorded and the plan's text. On it, in the same checkout, `make signoff
-SIGNOFF_ARGS="--release -j 12"` gave `SIGNOFF PASS inspect` (29 passed) and
-`SIGNOFF PASS enforcer` (31 passed) under the release bars, with `lock` and
-`record` passing, and every own check passed again, exit status 0.
-The whole runs' names have no row in `signoff/pending`. The one row there
-belongs to the run of the kit's extra DRC rules on the top, where the sign-off
-command checks inside the kit's SRAM macros nested in the partition (below).
+**Release 1.2 is the commit tagged `release-1.2`**, whose design, flow and
+sign-off files are those of commit a5430b6; the commits after it add records
+only. It fixes the T-to-O connection ID of a connected exception reply when a
+target frame and a blocked connected write meet (doc/interface.rst, Connection
+ID of a connected reply), and carries the fix into release 1.1's signed-off
+layout as a functional ECO: `make` rebuilds release 1.1 from its commit,
+derives the netlist change from the resynthesized RTL, and places and routes
+it without moving a cell of the start; the top's layout stays release 1.1's.
 
-Release 1.0 (commit b677dc2, `runs/release_1.0.rst`) is superseded: its
-partition started detailed routing with 8 gcell edges one track over the
-global router's adjusted capacity, and its record counted the first route's 4.
+In a clean checkout with an empty build folder, `make signoff
+SIGNOFF_ARGS="--release -j 12"` on commit 6e87260 rebuilt release 1.1, made
+the ECO and both levels' views, and gave `SIGNOFF PASS inspect` (30 passed,
+`frozen`, `equiv`, `rtl`, `lock` and `record` included). It then stopped at the
+top's gate simulation for want of the top's netlist, which nothing in `make
+signoff` named once the top took release 1.1's layout. On the same build, after
+commit 88e3299 added synthesis to `make signoff` (the top's netlist equals
+release 1.1's byte for byte), the top's whole run under the release bars gave
+`SIGNOFF PASS enforcer` (32 passed, `frozen`, `equiv`, `rtl`, `levels`, `lock`
+and `record` included), and every own check passed after commit a5430b6 fixed
+the times of the rebuilt start's files (`runs/release_1.2.rst`). A single run
+of the final commit from an empty build folder has not been made (Open). The
+whole runs' names have no row in `signoff/pending`.
+
+Release 1.1 (commit 5719343, `runs/release_1.1.rst`) is superseded by the
+fix; release 1.0 (commit b677dc2) by release 1.1.
 
 ## Targets and results
 
-Figures come from the run of commit 1117b43 from an empty build folder: the
-whole sign-off runs of both levels, their figures in `runs/signoff.csv`, and
-the own checks of the same `make signoff`.
+Figures come from the release runs of release 1.2 (`runs/release_1.2.rst`):
+the partition's whole run in `make signoff` of commit 6e87260 from an empty
+build folder, the top's whole run and the own checks on the same build. Where
+a figure is release 1.1's, the row says so.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -41,7 +51,7 @@ the own checks of the same `make signoff`.
 | uncertainty | 0.25 ns setup, 0.05 ns hold | in the constraints of every mode, judged by the sign-off's sdc check | sign-off runs |
 | port budgets | mac 3.0, core 3.6, vd 4.4, axil 7.0 ns | met in every mode and corner | sign-off slack check, top |
 | flat timing across both levels | no negative slack | worst setup +0.415 ns (on and mbist, slow), worst hold +0.132 ns (on, fast) | `make flat-timing` |
-| insertion delay / skew, clk | 3.0 / 0.6 ns | 1.967 / 0.417 ns (always-on 1.967 / 0.284, switched 1.857 / 0.306), slow corner | `make clock-tree` |
+| insertion delay / skew, clk | 3.0 / 0.6 ns | 1.967 / 0.416 ns (always-on 1.967 / 0.284, switched 1.857 / 0.306), slow corner | `make clock-tree` |
 | insertion delay / skew, axil_clk | 3.0 / 0.6 ns | 1.558 / 0.013 ns, slow corner | `make clock-tree` |
 | outline | 1.5:1, 52% starting utilization | die 2,903.04 x 1,935.36 um (5.618 mm2), 1.5000:1, 52.01% (top), 52.05% (partition) | `make check-outline` |
 | routed utilization | reported | 57.2% of the core | `make flat-utilization` |
@@ -53,17 +63,35 @@ the own checks of the same `make signoff`.
 | rx frames per kcycle | at least 47.6 | 58.82 | bench test=workload |
 | table inserts / matches per kcycle | at least 62.5 | 62.50 / 62.50 | bench test=table_rate |
 | decision latency | at most 10 cycles | 6 in the workload, 10 at most (tcp run) | bench, every run |
-| cells | inspect 38,000, top 24,000 (1.5 times allowed) | 42,390 and 25,438 logic cells | sign-off size check |
+| cells | inspect 38,000, top 24,000 (1.5 times allowed) | 42,834 and 25,438 logic cells | sign-off size check |
 | SRAMs | 12 in the statement of work | 13: 8 table ways, the connection store and 2 session stores in the partition, 2 hold buffers at the top | doc/plan.rst |
-| DRC, LVS | no marker | pass at both levels with the kit's main rules; the kit's extra rules pass on the partition, the top: see Open | sign-off runs, `make drc-extra-inspect drc-extra-enforcer` |
+| DRC, LVS | no marker | pass at both levels with the kit's main rules; the kit's extra rules pass on the partition (release 1.1's layout) and on the top in all rules but one (this layout): see Open | sign-off runs, `make drc-extra-inspect drc-extra-enforcer` |
 | drawing grid | 5 nm | every own shape and placement of both levels' GDS on the grid | `make grid-check` |
 | antennas across the partition's edge | ratio within the kit's limits | no marker in the top's GDS from a stricter form of the kit's antenna deck, in which a diode protects a gate only where the layer checked already joins them | run 45 in `runs/runs.rst` |
 | four-state acceptance | no always-on output unknown after reset | pass, with every flop, SRAM word and output of the partition unknown while off | `make xsim` |
 | clamps while VDD_SW is off | reported | 0.17 uA for all 234 at the slow corner | `make clamp-off` |
-| coverage, lines / branches | 90% | 96.1% / 95.7% (partition run), 96.3% / 95.9% (top run), design bench alone | sign-off coverage |
-| mutants, all / control | 26 of 30 / 14 of 20 | partition 93.3% / 85%, top 90% / 95% by the design's bench alone | sign-off mutants |
+| coverage, lines / branches | 90% | 96.0% / 95.7% (partition run), 96.3% / 95.9% (top run), design bench alone | sign-off coverage |
+| mutants, all / control | 26 of 30 / 14 of 20 | partition 90% / 85%, top 86.7% / 80% by the design's bench alone | sign-off mutants |
+| ECO against release 1.1 | ports, pins, outline, placement, clock tree kept | partition: 45 cells added, 4 removed, 0 resized, 0 moved, 176 nets routed again; top: netlist unchanged, DEF equal byte for byte | sign-off frozen; `make top-unchanged` |
+| ECO netlist | equal to the new RTL | proved against the resynthesized RTL (`equiv`) and the RTL (`rtl`) at both levels; 0 of 21,890 points differ by simulation | sign-off; `make eco-compare` |
 
 ## Closed and open
+
+Closed in release 1.2 (`runs/release_1.2.rst`):
+
+- A target frame that starts before a blocked connected write and ends after
+  it now gives the write's reply the target's new connection ID: the store is
+  read again after the learn of the frame that the write's pass 2 waits for.
+  `cip_learn_race` runs at both target lengths and every offset, with the
+  client on either side, in the design's bench (`test=cip`), and fails on
+  release 1.1's RTL.
+- A review of the first form of the fix found that it let a second blocked
+  write take the first one's block registers (R12-1 in
+  `doc/design_review.rst`); `block_pair` shows it and passes on the release.
+- The ECO: 36 gates and 9 hold buffers added, 4 gates removed, none resized or
+  moved, 176 nets routed again (the sign-off's `frozen` figures). The
+  sign-off's `equiv` proves the ECO netlist equal to the resynthesized RTL,
+  and `rtl` to the RTL.
 
 Closed in the closure of the layout (records in `runs/closure.rst` and
 `runs/release_1.1.rst`):
@@ -99,34 +127,61 @@ Closed in the closure of the layout (records in `runs/closure.rst` and
 
 Open and listed:
 
+- One `make signoff` of the final commit from an empty build folder, which
+  would show in one run what the runs above show in three steps on one build.
 - The kit's extra DRC rules on the top (`make drc-extra-enforcer`) fail in
-  one rule, `metal1_pin_Offgrid`: 6,656 markers on the layout of release 1.0.
-  The run on this layout (run 46 in `runs/runs.rst`, about 2.6 hours) had not
-  finished when this README was written. Every marker is a vertex of the
-  kit's cell `RM_IHPSG13_1P_BLDRV`, drawn 1 nm off the 5 nm grid, inside the
-  11 SRAM macros that the partition's GDS holds. The kit's own DRC runner flags
-  the same vertices on each macro alone (512 on
+  one rule, `metal1_pin_Offgrid`, with 6,656 markers on release 1.2's layout
+  (9,480 s; every other rule of the extra deck passes), as on release 1.0's.
+  Every marker is a vertex of the kit's cell `RM_IHPSG13_1P_BLDRV`, drawn 1 nm
+  off the 5 nm grid, inside the 11 SRAM macros that the partition's GDS holds.
+  The kit's own DRC runner flags the same vertices on each macro alone (512 on
   `RM_IHPSG13_1P_512x32_c2_bm_bist`, 1,024 on
   `RM_IHPSG13_1P_512x64_c2_bm_bist`). The sign-off command takes the kit's
   macros as black boxes, but at the top it checks inside those nested in the
   partition, so the item stands in `signoff/pending` as a `tool:` row of that
   run (named `enforcer-extra`), and `make grid-check` stands in for the rule.
-  The partition's own run with the extra rules passes on this layout (run 47,
-  4,475 s), with the kit's SRAMs as black boxes.
-- A target frame that starts before a blocked connected write and closes after
-  it still leaves the reply with the older connection ID
-  (`+test=cip_learn_race +target_bytes=44` fails; not in the bench's runs).
+  The partition's own run with the extra rules passed on release 1.1's layout
+  (4,475 s) and was not run again on the ECO's.
+- `+test=block_pair_other` fails: with a second blocked request of another
+  session behind a connected write that waits for a long target frame, the
+  reference model expects the second reply first (its pass 2 need not wait)
+  and the RTL sends the first reply first (a direction's passes issue in
+  order). The interface does not order two replies of one output yet; the run
+  stays in CI as a listed miss (`make bench-open`, `.ci/known_misses`).
+- Review findings left open or untested (doc/design_review.rst): which
+  dropped target frames learn an ID is stated by neither the interface nor the
+  model in one rule (R12-9); no run resets the partition during a learn
+  (R12-5) or has both ports 44818 (R12-8); the bench does not report the
+  largest read delay after the commit point (R12-6).
+- At the top, the sign-off's `frozen` compares ports, netlist and clock tree
+  with release 1.1's netlist. It refuses a start layout that equals the final
+  one, which the unchanged top's DEF is, so placement and base layers are not
+  judged by it; `make top-unchanged` finds the DEF equal to release 1.1's byte
+  for byte and stands in.
+- The ECO's netlist change is found by simulation, 65,536 random patterns
+  wide, so a rare function could be taken for another; the sign-off's `equiv`
+  proves the result. A change that alters an enable of many registers (such as
+  a frame's close) gives a large ECO, since the change is rebuilt in front of
+  each register (run 54).
+- The rebuilt release 1.1 is compared with the release's build by checksum of
+  its DEF, netlist and parasitics; no sign-off run was made on it alone.
+- `runs/signoff.csv` holds the partition's figures recorded on the ECO's layout
+  and the top's and coverage figures of release 1.1; the release run's
+  `record` check found them all within its bars.
 - The memory-fault and four further mutant runs need hooks in the kit's SRAM
   models, so they stand as an extra bench, which the release bars do not
-  count. By the design's bench alone the top kills 90% / 95% of its mutants.
-  Survivors and their reasons are in `runs/closure.rst`.
+  count. By the design's bench alone the top kills 86.7% / 80% of its
+  mutants in release 1.2's run (90% / 95% at release 1.1; the mutants are
+  drawn anew from each RTL). Every survivor of both levels is among those that
+  `runs/closure.rst` gives with a reason or that the extra bench catches
+  (`runs/release_1.2.rst`).
 - The table ways' read registers are left to the placer in the table channel,
   up to 0.9 mm from their pins; their read paths have 0.396 ns of slack at
   sign-off (the partition's worst).
 - The slow and fast parasitics of the hand-off scale the typical extraction,
   as the sign-off does. No scan patterns or capture-mode constraints are
   delivered.
-- Cells exceed the plan's estimate (42,390 and 25,438 logic cells against
+- Cells exceed the plan's estimate (42,834 and 25,438 logic cells against
   19,000 and 12,000) within the size bars, and the design has 13 SRAMs against
   the 12 of the statement of work (doc/plan.rst).
 - A reply lost beyond the block is not sent again (a limitation in the
@@ -136,12 +191,16 @@ Open and listed:
 
     make            # synthesis to GDS of both levels, views, pictures, own checks
     make signoff    # the above, then one whole sign-off run a level and every own check
+    make full-flow  # both levels from the RTL to GDS without the ECO, for comparison
     make views      # the hand-off folder build/handoff with its manifest
     make drc-extra-inspect drc-extra-enforcer   # the kit's extra DRC rules, about 1.5 hours a level
     make grid-check # every shape and placement of both levels' GDS on the 5 nm grid
     make images     # the README's pictures from the routed layouts
     bash .ci/run    # the CI test command
 
+`make` builds the partition as a functional ECO on release 1.1 (`LAYOUT_FLOW=eco`, the default),
+and needs the repository's history, from which it rebuilds release 1.1 in
+`build/start/src`; `LAYOUT_FLOW=full` builds both levels from the RTL.
 The `signoff` command is the project's sign-off tool and must be installed.
 Synthesis, layout, simulation and equivalence run through `tools/`; its
 README gives the tools, versions and which tool runs each step. The build
@@ -151,9 +210,13 @@ CI (`.ci/run`) synthesizes both levels, places the partition and the top (the
 top against views of the placed partition), runs the unit benches, the
 floorplan and outline checks with their bad cases, the early sign-off of both
 levels, equivalence of both placed netlists, and the bench with coverage and
-mutants on both levels; the two bench steps run beside the others. `.ci/known_misses` lists no miss.
-In a clean clone of commit 9e958f8 with an empty HOME, `bash .ci/run` passed all
-10 steps in 23 minutes, beside other runs on the same machine.
+mutants on both levels, and the bench's open runs; the two bench steps run
+beside the others. `.ci/known_misses` lists one miss, `bench-open`
+(`block_pair_other`, above). In a clean clone of commit 6e87260 with an empty
+HOME, `bash .ci/run` passed 10 steps and failed the listed one, exit status 0,
+in 35 minutes, beside the release run on the same machine. CI builds neither
+release 1.1 nor the ECO; `make full-flow` builds both levels from the RTL for
+comparison.
 
 ## Documents
 
