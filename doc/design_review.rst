@@ -5,12 +5,13 @@ Each finding below is a failing case worked through the plan step by step.
 R1 to R11 come from the design review of the first plan, S1 to S6 from a
 second review of the same plan, and M1 to M7 from the model check
 (doc/model.rst), C1 to C10 from a reading of the routed layout and the RTL
-after the freeze, and R12-1 to R12-9 from a review of release 1.2's change to
+after the freeze, R12-1 to R12-9 from a review of release 1.2's change to
 the connection store's read, worked from the requirements, doc/interface.rst,
-doc/plan.rst and the planned change alone. Every fix is in doc/plan.rst or doc/interface.rst, and no
+doc/plan.rst and the planned change alone, and R12-10 and R12-11 from the
+bench runs that order two requests behind a waiting blocked write. Every fix is in doc/plan.rst or doc/interface.rst, and no
 requirement was eased. A status of "passes" means that the named run passes
 in the ``make signoff`` of commit 1117b43 from an empty build folder
-(runs/release_1.1.rst), and for R12-1 to R12-9 in the release runs of release
+(runs/release_1.1.rst), and for R12-1 to R12-11 in the release run of release
 1.2 (runs/release_1.2.rst), with the case
 written into the testbench as a directed test or an assertion where it is a
 bench run.
@@ -434,3 +435,38 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
      - Open: the interface and the model are to state one rule.
      - none: no run drops a learning frame
      - open
+   * - R12-10
+     - Two replies of one output had no stated order. With a connected write
+       waiting for a long target frame and a second blocked request of
+       another session (or a Modbus write) behind it, the reference model
+       sent the second reply first, since that request need not wait, and
+       the RTL the first, since a direction takes its passes in order
+       (``test=block_pair_other`` failed).
+     - medium
+     - The interface states that a direction takes its passes in the order
+       of its frames, and that replies of one output leave in the order of
+       their requests at the input. The model holds every later frame of the
+       direction, and its passes, behind the waiting request; the test
+       asserts that the second request was held. The model takes a held
+       frame's learn when it is let go, not at its ``tlast``; no run holds a
+       learning frame.
+     - test=cip (block_pair, kinds 0 to 2, both sides); fails with the hold
+       taken out of the model
+     - passes
+   * - R12-11
+     - A forwarded frame whose pass 1 comes while a blocked request of its
+       direction waits for the other direction's frame waits with it, so
+       its first word leaves when that frame has ended: 234 cycles after its
+       last header word behind a 1,000-byte target frame, against the 10
+       cycles of Decision latency. The hold keeps the frame's translation
+       right, since the write's bytes leave the stream at its pass 2. It was
+       so in release 1.1.
+     - high
+     - Not fixed in release 1.2. A fix would take the blocked request's own
+       direction's record update at its close and leave only the reply's
+       placement to wait, so that later frames of the direction need not
+       wait; it changes the session store's issue and the policy's pass 2,
+       and needs its own review and ECO.
+     - test=block_pair_read (a connected read of the write's session behind
+       it, both sides)
+     - fails: listed miss

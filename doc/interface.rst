@@ -404,7 +404,8 @@ pass. Each pass 1 is followed by exactly one pass 2 of the same direction
 other frame has moved it since, and a record that its pass 1 took from fresh
 becomes fresh again. A segment whose data offset is below 5 takes no pass. A blocked request's pass 2 waits for the pass 2
 of the other direction's frame of the same session whose pass 1 came before its
-own.
+own. A direction takes its passes in the order of its frames, so while such a
+pass 2 waits, the passes of the later frames of its direction wait behind it.
 
 The pending table's insert is taken at ``tlast`` without the error flag, and a
 response's lookup at the word that completes its key, one or two words before
@@ -441,7 +442,10 @@ CIP           encapsulation header with the request's command, session handle an
 
 Replies are 63 bytes for Modbus, 98 bytes for unconnected and 104 bytes for
 connected CIP (4 bytes more with a VLAN tag). A reply leaves after every frame
-of its output whose pass 1 was taken before the reply was allocated. A reply
+of its output whose pass 1 was taken before the reply was allocated. Two
+replies of one output leave in the order of their requests at the input, since
+their passes 2 come in that order: a reply whose request's pass 2 waits behind
+another blocked request's leaves after that request's reply. A reply
 that is being sent when a rail fault or a partition reset cuts it off ends at
 once with a word that carries ``tlast`` and the error flag. That closing word
 holds at least one byte, and its bytes are not specified.

@@ -47,12 +47,20 @@ of the write's commit C as the interface does, and fails a reply that takes a
 learn after it. In the simulator, the twelve runs of the design's bench and
 both race lengths pass; ``+test=cip_learn_race`` on release 1.1's RTL fails at
 session 108, offset -4 (the 44-byte target frame), as it did.
-``+test=block_pair_other`` (the second write on another session, or a Modbus
-write) fails: the model expects the second reply first, since its pass 2 need
-not wait, and the RTL sends the first reply first, since a direction's passes
-issue in order. The interface does not order two replies of one output, so the
-text and the model are to settle it first; the run stays in CI as a listed miss
-(``make bench-open``).
+``block_pair_other`` (the second request on another session, or a Modbus
+write) failed at first: the model sent the second reply first, since its pass 2
+need not wait, and the RTL the first, since a direction takes its passes in
+order. The interface did not order two replies of one output; it now states
+the RTL's order, and the model holds a direction's later frames and their
+passes behind a waiting blocked request (doc/design_review.rst, R12-10). The
+run then passes, and ``test=cip`` runs its kinds with the first; with the hold
+taken out of the model, the test's assertion that the second request was held
+fails. A fourth kind, ``+test=block_pair_read`` (a forwarded connected read of
+the write's session behind it), fails: the read leaves 234 cycles after its last
+header word, against the 10 cycles of the interface's decision latency, since
+its pass 1 waits with the write's pass 2 for the target frame's end. Release
+1.1's RTL gives the same 234 cycles. It is not fixed in release 1.2 (R12-11) and
+stays in CI as a listed miss (``make bench-open``).
 
 Coverage and mutants ran again on the new RTL in the release run's partition
 sign-off: lines 96.0%, branches 95.7% (96.0% / 95.6% at release 1.1), and 27

@@ -183,7 +183,7 @@ unit-benches-case:
 # OPEN RUNS OF THE DESIGN'S BENCH
 # Runs that fail and stay open, each with its reason in the README; the target fails while any of them fails,
 # and CI lists it among its known misses. The file list is the design's, with the kit's SRAM and cell models.
-OPEN_RUNS := block_pair_other
+OPEN_RUNS := block_pair_read
 kit_models := $(addprefix $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   RM_IHPSG13_2P_512x32_c2_bm_bist.v) $(addprefix $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v \

@@ -206,9 +206,11 @@ package enforcer_model_pkg;
     entry_t table_rows[SESSIONS][NUM_WAYS];
     frame_context contexts[2];
     frame_context waiting_block[2][$]; // blocked requests waiting for this direction's frame, oldest first
+    frame_context held_frames[2][$];   // ended frames of this direction behind a waiting blocked request of it
     int next_serial;
     int reply_bound_seen[2];
     int waits;                         // blocked requests whose pass 2 waited
+    int held_behind;                   // frames whose passes waited behind a blocked request of their direction
     tag_t tags[2][$];
     expectation_t forward_queue[2][$];
     expectation_t reply_queue[2][$];
@@ -349,6 +351,7 @@ package enforcer_model_pkg;
         tags[direction].delete();
         contexts[direction] = null;
         waiting_block[direction].delete();
+        held_frames[direction].delete();
       end
     endfunction
 
@@ -954,12 +957,31 @@ package enforcer_model_pkg;
       progress.inspected = progress.tag.verdict != VERDICT_DROP;
     endfunction
 
+    // A direction takes its passes in the order of its frames: while a blocked request of it waits for the
+    // other direction's frame, a later frame's passes wait behind it, and frames after a held one keep their order
+    function bit direction_held(int direction);
+      return waiting_block[1 - direction].size() > 0 || held_frames[direction].size() > 0;
+    endfunction
+
     // Words taken since the last call: pass 1, the response's lookup and the frame's end
     function void advance(int direction);
       frame_context progress;
       progress = contexts[direction];
       if (progress == null || progress.ended)
         return;
+      // A frame that takes no pass goes on unless a held frame is ahead of it
+      if (direction_held(direction) && !progress.pass1_done
+          && (held_frames[direction].size() > 0 || (progress.inspected && pass1_state(progress) != 0))) begin
+        if (progress.taken.complete) begin
+          progress.ended = 1;
+          held_frames[direction].push_back(progress);
+          held_behind++;
+          if (trace)
+            $display("%0d model: %s frame %0d ends behind a waiting blocked request of its direction", now,
+                     direction == 0 ? "rx" : "tx", progress.taken.number);
+        end
+        return;
+      end
       if (progress.inspected && !progress.pass1_done && !progress.pass1_refused)
         try_pass1(progress);
       if (progress.inspected && progress.pass1_done && !progress.lookup_done)
@@ -972,6 +994,27 @@ package enforcer_model_pkg;
 
     function bit [15:0] segment_length(layout_t layout);
       return 16'(layout.payload_length + ((layout.flags & TCP_SYN) != 0) + ((layout.flags & TCP_FIN) != 0));
+    endfunction
+
+    // Whether a frame takes pass 1: -1 not known yet, 0 refused, 1 taken once the bytes are in
+    function int pass1_state(frame_context progress);
+      layout_t layout;
+      frame taken;
+      taken = progress.taken;
+      layout = frame_builder::parse(taken);
+      if (taken.data.size() <= layout.ip_offset)
+        return taken.complete ? 0 : -1;
+      if (!layout.ipv4 || (taken.at(layout.ip_offset) & 8'h0f) < 5)
+        return 0;
+      if (taken.data.size() <= layout.ip_offset + 9)
+        return taken.complete ? 0 : -1;
+      if (layout.fragment || !layout.tcp)
+        return 0;
+      if (taken.data.size() <= layout.tcp_offset + 12)
+        return taken.complete ? 0 : -1;
+      if (layout.data_offset < 5 || layout.total_length < 4 * layout.ihl + 4 * layout.data_offset)
+        return 0;
+      return 1;
     endfunction
 
     // Pass 1 once the data offset byte is in and the IP total length covers both headers
@@ -1145,6 +1188,26 @@ package enforcer_model_pkg;
         waited_block = 0;
         lost_mode = 0;
       end
+      release_held(1 - progress.direction);
+    endfunction
+
+    // Frames held behind a blocked request of their direction take their passes in order once it has taken its
+    // pass 2, until one of them waits in turn; then the frame in progress goes on. A held frame's learn, which the
+    // interface times at its tlast, is taken here too: no run holds a learning frame.
+    function void release_held(int direction);
+      frame_context held;
+      while (held_frames[direction].size() > 0 && waiting_block[1 - direction].size() == 0) begin
+        held = held_frames[direction].pop_front();
+        if (trace)
+          $display("%0d model: %s frame %0d takes its passes after the waiting blocked request", now,
+                   direction == 0 ? "rx" : "tx", held.taken.number);
+        if (held.inspected && !held.pass1_done && !held.pass1_refused)
+          try_pass1(held);
+        if (held.inspected && held.pass1_done && !held.lookup_done)
+          try_lookup(held);
+        end_frame(held);
+      end
+      advance(direction);
     endfunction
 
     function void inspect_frame(frame_context progress);

@@ -2576,15 +2576,22 @@ module enforcer_tb;
 
   // TWO BLOCKED REQUESTS OF ONE DIRECTION WHILE THE FIRST WAITS FOR A LONG TARGET FRAME
   // The target's connected frame (1,000 bytes of data, a new ID) takes pass 1 first. The client's connected
-  // write follows 4 cycles later, so that its pass 2 waits for the target frame's, and a second blocked
-  // request of the same direction follows it at once: a connected write of the same session, one of another
-  // CIP session (kind 1), or a Modbus write (kind 2). Each gets its own reply with its own session's ID,
-  // and the reply slots come free again. The bench runs kind 0; +test=block_pair_other runs kinds 1 and 2.
+  // write follows 4 cycles later, so that its pass 2 waits for the target frame's, and a second request of
+  // the same direction follows it at once: a blocked connected write of the same session (kind 0), one of
+  // another CIP session (kind 1), a blocked Modbus write (kind 2), or a forwarded connected read of the same
+  // session (kind 3). Each blocked request gets its own reply with its own session's ID, and the reply slots
+  // come free again. A direction takes its passes in order, so the second request's passes follow the first
+  // one's pass 2: its reply leaves after the first reply, and the read is translated with the first write's
+  // bytes removed (the model holds the second frame behind the first, which the test asserts). test=cip runs
+  // kinds 0 to 2; +test=block_pair runs kind 0, +test=block_pair_other kinds 1 and 2, and +test=block_pair_read
+  // kind 3, whose read leaves after the target frame's end, beyond the decision latency of 10 cycles.
   task automatic test_block_pair(int first_kind, int last_kind);
     int session;
     int other;
     int count;
     int other_count;
+    int held;
+    int server_count;
     bytes_t long_data;
     bytes_t reply_data;
     deliver = 1;
@@ -2594,10 +2601,10 @@ module enforcer_tb;
       long_data.push_back(8'(i));
     for (int side = RX; side <= TX; side++) begin
       for (int kind = first_kind; kind <= last_kind; kind++) begin
-        session = 200 + 8 * (3 * side + kind);
+        session = 200 + 8 * (4 * side + kind);
         other = session + 1;
         open_session(session, CIP_PORT, VERDICT_ENFORCE, side);
-        if (kind != 0)
+        if (kind == 1 || kind == 2)
           open_session(other, kind == 2 ? MODBUS_PORT : CIP_PORT, VERDICT_ENFORCE, side);
         for (int pass = 0; pass < (kind == 1 ? 2 : 1); pass++) begin
           int learner;
@@ -2617,25 +2624,35 @@ module enforcer_tb;
         model.racing[session] = 1;
         model.racing[other] = 1;
         count = client[session].segments;
-        other_count = kind != 0 ? client[other].segments : 0;
+        other_count = kind == 1 || kind == 2 ? client[other].segments : 0;
         server_send(session, server[session].send(frame_builder::cip_connected(32'h0007_0000 + session,
                                                                 32'h00cc_0000 + session, 16'd7,
                                                                 frame_builder::cip_reply_body(8'h4c, 8'h00, long_data))));
         repeat (4) @(posedge clk);
         client_send(session, client[session].send(frame_builder::cip_connected(32'h0007_0000 + session, 32'h4444_0001,
                                                                 16'd2, frame_builder::cip_request_body(8'h4d, 4, 2))));
+        held = model.held_behind;
+        server_count = server[session].segments;
         case (kind)
           0: client_send(session, client[session].send(frame_builder::cip_connected(32'h0007_0000 + session,
                                                                    32'h4444_0001, 16'd3,
                                                                    frame_builder::cip_request_body(8'h4d, 4, 3))));
           1: client_send(other, client[other].send(frame_builder::cip_connected(32'h0007_0000 + other, 32'h4444_0001,
                                                                  16'd2, frame_builder::cip_request_body(8'h4d, 4, 2))));
-          default: client_send(other, client[other].send(frame_builder::modbus_write_single(16'd9, 16'h0020, 16'd5)));
+          2: client_send(other, client[other].send(frame_builder::modbus_write_single(16'd9, 16'h0020, 16'd5)));
+          default: client_send(session, client[session].send(frame_builder::cip_connected(32'h0007_0000 + session,
+                                                                         32'h4444_0001, 16'd3,
+                                                                         frame_builder::cip_request_body(8'h4c, 2, 3))));
         endcase
         wait_segments(client[session], count + 2);
-        if (kind != 0)
+        if (kind == 1 || kind == 2)
           wait_segments(client[other], other_count + 1);
+        if (kind == 3)
+          wait_segments(server[session], server_count + 1);
         quiesce(4000);
+        if (model.held_behind == held)
+          fail($sformatf("block_pair kind %0d side %0d: the second request's passes were not held behind the first",
+                         kind, side));
       end
     end
     check_counters();
@@ -2675,11 +2692,12 @@ module enforcer_tb;
       "cip": begin
         test_cip();
         test_cip_learn_race();
-        test_block_pair(0, 0);
+        test_block_pair(0, 2);
       end
       "cip_learn_race": test_cip_learn_race();
       "block_pair": test_block_pair(0, 0);
       "block_pair_other": test_block_pair(1, 2);
+      "block_pair_read": test_block_pair(3, 3);
       "mix": test_mix();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

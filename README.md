@@ -62,7 +62,7 @@ a figure is release 1.1's, the row says so.
 | modes | on, off, shift, mbist | each timed at the slow and fast corner | sign-off runs, `make flat-timing` |
 | rx frames per kcycle | at least 47.6 | 58.82 | bench test=workload |
 | table inserts / matches per kcycle | at least 62.5 | 62.50 / 62.50 | bench test=table_rate |
-| decision latency | at most 10 cycles | 6 in the workload, 10 at most (tcp run) | bench, every run |
+| decision latency | at most 10 cycles | 6 in the workload, 10 at most in the design's runs (tcp); **not met** behind a waiting blocked write: 234 in `block_pair_read` (Open) | bench, every run |
 | cells | inspect 38,000, top 24,000 (1.5 times allowed) | 42,834 and 25,438 logic cells | sign-off size check |
 | SRAMs | 12 in the statement of work | 13: 8 table ways, the connection store and 2 session stores in the partition, 2 hold buffers at the top | doc/plan.rst |
 | DRC, LVS | no marker | pass at both levels with the kit's main rules; the kit's extra rules pass on the partition (release 1.1's layout) and on the top in all rules but one (this layout): see Open | sign-off runs, `make drc-extra-inspect drc-extra-enforcer` |
@@ -88,6 +88,11 @@ Closed in release 1.2 (`runs/release_1.2.rst`):
 - A review of the first form of the fix found that it let a second blocked
   write take the first one's block registers (R12-1 in
   `doc/design_review.rst`); `block_pair` shows it and passes on the release.
+- Two replies of one output leave in the order of their requests, since a
+  direction takes its passes in order; the interface now says so, and the
+  reference model holds a direction's later frames behind a waiting blocked
+  request (R12-10). `block_pair_other`, which failed on the model's earlier
+  order, passes, and its cases run in `test=cip`.
 - The ECO: 36 gates and 9 hold buffers added, 4 gates removed, none resized or
   moved, 176 nets routed again (the sign-off's `frozen` figures). The
   sign-off's `equiv` proves the ECO netlist equal to the resynthesized RTL,
@@ -142,12 +147,16 @@ Open and listed:
   run (named `enforcer-extra`), and `make grid-check` stands in for the rule.
   The partition's own run with the extra rules passed on release 1.1's layout
   (4,475 s) and was not run again on the ECO's.
-- `+test=block_pair_other` fails: with a second blocked request of another
-  session behind a connected write that waits for a long target frame, the
-  reference model expects the second reply first (its pass 2 need not wait)
-  and the RTL sends the first reply first (a direction's passes issue in
-  order). The interface does not order two replies of one output yet; the run
-  stays in CI as a listed miss (`make bench-open`, `.ci/known_misses`).
+- Decision latency behind a waiting blocked write (R12-11 in
+  `doc/design_review.rst`): a direction takes its passes in order, so a
+  forwarded frame whose pass 1 comes while a blocked request of its direction
+  waits for the other direction's frame leaves only after that frame has
+  ended. `+test=block_pair_read` (a connected read behind a write that waits
+  for a 1,000-byte target frame) measures 234 cycles against the limit of 10.
+  Release 1.1's RTL gives the same figure. Not fixed: the fix moves the
+  write's own record update to its close and changes the session store's
+  issue, which needs its own review and ECO. The run stays in CI as a listed
+  miss (`make bench-open`, `.ci/known_misses`).
 - Review findings left open or untested (doc/design_review.rst): which
   dropped target frames learn an ID is stated by neither the interface nor the
   model in one rule (R12-9); no run resets the partition during a learn
@@ -212,7 +221,7 @@ floorplan and outline checks with their bad cases, the early sign-off of both
 levels, equivalence of both placed netlists, and the bench with coverage and
 mutants on both levels, and the bench's open runs; the two bench steps run
 beside the others. `.ci/known_misses` lists one miss, `bench-open`
-(`block_pair_other`, above). In a clean clone of commit 6e87260 with an empty
+(`block_pair_read`, above). In a clean clone of commit 6e87260 with an empty
 HOME, `bash .ci/run` passed 10 steps and failed the listed one, exit status 0,
 in 35 minutes, beside the release run on the same machine. CI builds neither
 release 1.1 nor the ECO; `make full-flow` builds both levels from the RTL for
