@@ -6,7 +6,7 @@ include scripts/checks.mk
 .SECONDARY:
 .PHONY: all synth floorplan place cts groute route gds views pictures images check-floorplan check-floorplan-case early lec ci \
   signoff FORCE synth-inspect synth-enforcer floorplan-inspect floorplan-enforcer place-inspect place-enforcer \
-  cts-inspect cts-enforcer groute-inspect groute-enforcer route-inspect route-enforcer gds-inspect gds-enforcer
+  cts-inspect cts-enforcer groute-inspect groute-enforcer route-inspect route-enforcer gds-inspect gds-enforcer frozen-layout-enforcer
 
 # SOURCES
 PACKAGE := rtl/inspect/inspect_pkg.sv
@@ -444,6 +444,22 @@ drc-extra-%: build/%/final.gds
 	grep -q '^name = "$*-extra"$$' build/drc_extra/$*.toml
 	signoff run build/drc_extra/$*.toml --only drc --out build/drc_extra/$* > build/drc_extra/$*.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|SIGNOFF)' build/drc_extra/$*.log; test $$status -eq 0
+
+# THE TOP'S FROZEN LAYOUT
+# The top's [frozen] with placement and base layers as well, against release 1.1's DEF, on a copy of its
+# configuration named enforcer-frozen. The sign-off refuses a start equal to the final layout, which the
+# unchanged top's is, so this run stays open in signoff/pending under its own name, and make top-unchanged
+# stands in; the whole run's [frozen] keeps ports, netlist and clock tree against release 1.1's netlist.
+frozen-layout-enforcer: build/enforcer/final.def build/start/built
+	mkdir -p build/frozen_layout
+	sed -e 's|^start = .*|start = "build/start/src/build/enforcer/final.def"|' \
+	  -e 's|^keep = .*|keep = ["ports", "netlist", "clock_tree", "placement", "base_layers"]|' \
+	  -e '1a name = "enforcer-frozen"' signoff/enforcer.toml > build/frozen_layout/enforcer.toml
+	grep -q '^keep = \["ports", "netlist", "clock_tree", "placement", "base_layers"\]$$' build/frozen_layout/enforcer.toml
+	grep -q '^name = "enforcer-frozen"$$' build/frozen_layout/enforcer.toml
+	signoff run build/frozen_layout/enforcer.toml --only frozen --out build/frozen_layout/enforcer \
+	  > build/frozen_layout/enforcer.log 2>&1; status=$$?; \
+	  grep -E -A1 '^(PASS|FAIL|ERROR|OPEN|SIGNOFF)' build/frozen_layout/enforcer.log; test $$status -eq 0
 
 ci: check-floorplan check-floorplan-case early lec
 	signoff run signoff/enforcer.toml --only lock,design,bench

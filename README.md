@@ -164,9 +164,12 @@ Open and listed:
   largest read delay after the commit point (R12-6).
 - At the top, the sign-off's `frozen` compares ports, netlist and clock tree
   with release 1.1's netlist. It refuses a start layout that equals the final
-  one, which the unchanged top's DEF is, so placement and base layers are not
-  judged by it; `make top-unchanged` finds the DEF equal to release 1.1's byte
-  for byte and stands in.
+  one ("frozen.start is the final layout itself"), which the unchanged top's
+  DEF is, so placement and base layers are not judged by it: `make
+  frozen-layout-enforcer` runs `frozen` with them on a copy of the
+  configuration named `enforcer-frozen`, which stays open in
+  `signoff/pending` as a `tool:` row, and `make top-unchanged` finds the DEF
+  equal to release 1.1's byte for byte and stands in.
 - The ECO's netlist change is found by simulation, 65,536 random patterns
   wide, so a rare function could be taken for another; the sign-off's `equiv`
   proves the result. A change that alters an enable of many registers (such as
