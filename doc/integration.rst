@@ -15,7 +15,7 @@ check). The top's layout is release 1.1's byte for byte. What the chip takes
 anew is the partition's GDS, netlist, parasitics and Liberty views, the top's
 GDS (which holds the partition) and the top's Liberty views. Figures marked
 1.2 come from ``make signoff SIGNOFF_ARGS="--release -j 12"`` of commit
-6e87260 from an empty build folder (runs, Release 1.2); the others are those of
+63e5de0 from an empty build folder (run 65; runs, Release 1.2); the others are those of
 the layout of commit 1117b43, which release 1.1 keeps and which the ECO leaves
 as they were: outline, pins, power grid, clock tree, scan chains and the top's
 timing views' structure. Each names the run that gave it: a stage log of the
@@ -431,6 +431,12 @@ are argued in the Enforcement engine plan, section Limitations.
   without the partition's output drivers or the wires, and no transient of
   the rail's fall was simulated. The kit has no cell that pulls a floating
   node down.
+- A direction takes its passes in order. A forwarded frame whose pass 1 comes
+  while a blocked request of its direction waits for the other direction's
+  frame of the same session leaves only after that frame has ended: 234
+  cycles after its last header word behind a 1,000-byte frame
+  (``+test=block_pair_read``), against the 10 cycles of the interface's
+  decision latency. Not fixed in release 1.2 (design review, R12-11).
 - No test patterns are delivered. The chains are proved by a shift simulation
   alone, and the constraints have no mode for scan capture (``test_mode`` 1,
   ``scan_en`` 0).
@@ -438,9 +444,10 @@ are argued in the Enforcement engine plan, section Limitations.
 Signed off
 ----------
 
-Release 1.2's partition passed its whole sign-off run under the release bars in
-``make signoff`` of commit 6e87260 from an empty build folder, and its top its
-whole run on the same build (runs, Release 1.2): setup +0.396 ns and hold
+Release 1.2 passed its whole sign-off runs under the release bars, the
+partition's and then the top's, and every own check, in one ``make signoff``
+of commit 63e5de0 from an empty build folder (run 65; runs, Release 1.2):
+setup +0.396 ns and hold
 +0.142 ns in the partition, +0.576 ns and +0.143 ns at the top, the same as
 release 1.1 to the picosecond. The hand-off views read back within 0.025 ns of
 these runs in every mode (``make views-readback``). Power in the peak workload

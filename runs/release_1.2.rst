@@ -1,8 +1,9 @@
 Release 1.2
 ===========
 
-Release 1.2 is the commit tagged ``release-1.2``; its design, flow and sign-off
-files are those of commit a5430b6. It changes one behaviour of the partition: a
+Release 1.2 is the commit tagged ``release-1.2``; its design, flow, bench and
+sign-off files are those of commit 63e5de0, whose ``make signoff`` from an
+empty build folder signed off both levels (run 65, below). It changes one behaviour of the partition: a
 connected exception reply now carries the T-to-O connection ID of the target
 frame that the blocked write's pass 2 waited for (doc/interface.rst, Connection
 ID of a connected reply). The change reaches the layout as a functional ECO on
@@ -62,8 +63,8 @@ its pass 1 waits with the write's pass 2 for the target frame's end. Release
 1.1's RTL gives the same 234 cycles. It is not fixed in release 1.2 (R12-11) and
 stays in CI as a listed miss (``make bench-open``).
 
-Coverage and mutants ran again on the new RTL in the release run's partition
-sign-off: lines 96.0%, branches 95.7% (96.0% / 95.6% at release 1.1), and 27
+Coverage and mutants ran again on the new RTL and bench in the partition's
+sign-off of the release run (run 65): lines 96.0%, branches 95.7% (96.0% / 95.6% at release 1.1), and 27
 of 30 mutants caught (90.0%), 17 of 20 control mutants (85%). The survivors are
 ``clear_wait`` of the partition's BIST sequencer (two mutants), the close one
 cycle late after a frame's end (``end_to_current``), ``out_connected`` of the
@@ -71,8 +72,8 @@ tx parser without reset, ``older`` in the tx reply engine's pick and
 ``modbus_message`` in ``code_modbus``. Each is among the survivors that
 ``runs/closure.rst`` (Memory faults and mutant survivors) gives with its
 reason; none is new to the changed logic. Release 1.1 caught 28 of 30; the
-mutants are drawn anew from each RTL. At the top, in its release run: lines 96.3%, branches 95.9% (96.3% / 95.9% at
-release 1.1), 26 of 30 mutants (86.7%) and 16 of 20 control mutants (80%)
+mutants are drawn anew from each RTL. At the top, in the same release run:
+lines 96.3%, branches 95.9% (96.3% / 95.9% at release 1.1), 26 of 30 mutants (86.7%) and 16 of 20 control mutants (80%)
 caught, against 27 and 19 at release 1.1. The survivors are ``hit_way[1]`` in
 the table's write-back select, ``mbist_fail[7]`` stuck at 0, ``op_pending`` of
 the tx policy, ``total_length`` of the tx parser and the bypass synchronizer's
@@ -81,7 +82,9 @@ the rx policy's inverted deferral term and ``head_load`` stuck at 1. The first
 five are among the survivors that ``runs/closure.rst`` gives with their
 reasons; the last four are caught by the extra bench runs (``mbist_faults``,
 ``defer_rx``, ``hold_full``), which the release bars do not count, as
-``runs/closure.rst`` records. None lies in the changed logic.
+``runs/closure.rst`` records. None lies in the changed logic. The survivors at
+both levels are those of the release run of 6e87260, before the ordered-reply
+cases joined ``test=cip``.
 
 The ECO
 -------
@@ -122,8 +125,8 @@ repair with the new partition views, and ``make top-unchanged`` finds its DEF
 equal to release 1.1's byte for byte.
 
 Before and after, from the sign-off runs' ``report.json`` (release 1.1: the
-figures of ``runs/signoff.csv`` at 5719343; release 1.2: the release run of
-6e87260 for the partition, its release run on the same build after the top's netlist was made (below) for the top):
+figures of ``runs/signoff.csv`` at 5719343; release 1.2: the two whole runs
+of the release run of 63e5de0, run 65):
 
 =========================== ================== ================== ==================
 Figure                      release 1.1        release 1.2        run
@@ -145,79 +148,83 @@ decision latency            6, at most 10      6, at most 10      bench figures
 =========================== ================== ================== ==================
 
 The partition's worst setup path is still the table way's read path of release
-1.1 (0.396 ns); the ECO's paths are not among the worst.
+1.1 (0.396 ns); the ECO's paths are not among the worst. The decision latency
+is that of the design's twelve runs; behind a blocked write that waits for the
+other direction's long frame a forwarded frame leaves 234 cycles after its
+last header word in ``+test=block_pair_read``, which is not met (Bench, above;
+doc/design_review.rst, R12-11), in release 1.1 as in 1.2.
 
-Sign-off lines, partition (release run of 6e87260)
---------------------------------------------------
+Sign-off lines, partition (release run of 63e5de0, run 65)
+----------------------------------------------------------
 
 ::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 3 s
-    PASS  size         2 of 2 items passed, 16 s
-    PASS  placement    3 of 3 items passed, 72 s
-    PASS  structure    7 of 7 items passed, 89 s
-    PASS  antenna      1 of 1 items passed, 166 s
-    PASS  grid         7 of 7 items passed, 228 s
-    PASS  crossings    4 of 4 items passed, 236 s
-    PASS  frozen       7 of 7 items passed, 590 s
-    PASS  equiv        6 of 6 items passed, 598 s
-    PASS  bench        15 of 15 items passed, 801 s
-    PASS  macros       11 of 11 items passed, 878 s
-    PASS  coverage     3 of 3 items passed, 1021 s
-    PASS  parasitics   3 of 3 items passed, 1051 s
-    PASS  electrical   28 of 28 items passed, 1051 s
-    PASS  slack        63 of 63 items passed, 1064 s
-    PASS  corners      15 of 15 items passed, 1064 s
-    PASS  routing      6 of 6 items passed, 1242 s
-    PASS  power        3 of 3 items passed, 1442 s
-    PASS  gatesim      24 of 24 items passed, 1557 s
-    PASS  exceptions   3 of 3 items passed, 1558 s
-    PASS  constrained  26 of 26 items passed, 1560 s
-    PASS  clocks       15 of 15 items passed, 1560 s
-    PASS  sdc          29 of 29 items passed, 1564 s
-    PASS  rtl          6 of 6 items passed, 1734 s
-    PASS  mutants      2 of 2 items passed, 1771 s
-    PASS  ir           2 of 2 items passed, 1795 s
-    PASS  drc          3 of 3 items passed, 1890 s
-    PASS  lvs          11 of 11 items passed, 2081 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 23 s
+    PASS  placement    3 of 3 items passed, 115 s
+    PASS  structure    7 of 7 items passed, 128 s
+    PASS  antenna      1 of 1 items passed, 217 s
+    PASS  equiv        6 of 6 items passed, 561 s
+    PASS  grid         7 of 7 items passed, 609 s
+    PASS  bench        15 of 15 items passed, 682 s
+    PASS  frozen       7 of 7 items passed, 686 s
+    PASS  parasitics   3 of 3 items passed, 894 s
+    PASS  electrical   28 of 28 items passed, 896 s
+    PASS  slack        63 of 63 items passed, 928 s
+    PASS  corners      15 of 15 items passed, 933 s
+    PASS  crossings    4 of 4 items passed, 1173 s
+    PASS  coverage     3 of 3 items passed, 1181 s
+    PASS  exceptions   3 of 3 items passed, 1407 s
+    PASS  constrained  26 of 26 items passed, 1409 s
+    PASS  clocks       15 of 15 items passed, 1409 s
+    PASS  sdc          29 of 29 items passed, 1410 s
+    PASS  routing      6 of 6 items passed, 1446 s
+    PASS  macros       11 of 11 items passed, 1646 s
+    PASS  gatesim      24 of 24 items passed, 1683 s
+    PASS  power        3 of 3 items passed, 1778 s
+    PASS  rtl          6 of 6 items passed, 1852 s
+    PASS  mutants      2 of 2 items passed, 1893 s
+    PASS  ir           2 of 2 items passed, 1972 s
+    PASS  drc          3 of 3 items passed, 2023 s
+    PASS  lvs          11 of 11 items passed, 2065 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS inspect: 30 passed; not applicable: rebuilt, levels, goals, faults
 
-Sign-off lines, top (release run on the same build)
----------------------------------------------------
+Sign-off lines, top (release run of 63e5de0, run 65)
+----------------------------------------------------
 
 ::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 5 s
-    PASS  size         2 of 2 items passed, 16 s
-    PASS  placement    3 of 3 items passed, 32 s
-    PASS  structure    7 of 7 items passed, 63 s
-    PASS  antenna      1 of 1 items passed, 73 s
-    PASS  grid         9 of 9 items passed, 78 s
-    PASS  frozen       3 of 3 items passed, 178 s
-    PASS  equiv        6 of 6 items passed, 223 s
-    PASS  parasitics   3 of 3 items passed, 237 s
-    PASS  crossings    8 of 8 items passed, 239 s
-    PASS  electrical   37 of 37 items passed, 246 s
-    PASS  slack        90 of 90 items passed, 254 s
-    PASS  corners      18 of 18 items passed, 258 s
-    PASS  macros       11 of 11 items passed, 297 s
-    PASS  routing      6 of 6 items passed, 800 s
-    PASS  bench        16 of 16 items passed, 1024 s
-    PASS  rtl          6 of 6 items passed, 1035 s
-    PASS  coverage     3 of 3 items passed, 1069 s
-    PASS  gatesim      24 of 24 items passed, 1122 s
-    PASS  exceptions   3 of 3 items passed, 1134 s
-    PASS  constrained  33 of 33 items passed, 1134 s
-    PASS  clocks       32 of 32 items passed, 1134 s
-    PASS  sdc          39 of 39 items passed, 1135 s
-    PASS  power        4 of 4 items passed, 1144 s
-    PASS  ir           3 of 3 items passed, 1226 s
-    PASS  drc          3 of 3 items passed, 1227 s
-    PASS  lvs          11 of 11 items passed, 1280 s
-    PASS  mutants      2 of 2 items passed, 1332 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 10 s
+    PASS  placement    3 of 3 items passed, 30 s
+    PASS  structure    7 of 7 items passed, 50 s
+    PASS  antenna      1 of 1 items passed, 74 s
+    PASS  frozen       3 of 3 items passed, 129 s
+    PASS  crossings    8 of 8 items passed, 189 s
+    PASS  parasitics   3 of 3 items passed, 190 s
+    PASS  electrical   37 of 37 items passed, 193 s
+    PASS  slack        90 of 90 items passed, 202 s
+    PASS  corners      18 of 18 items passed, 204 s
+    PASS  equiv        6 of 6 items passed, 279 s
+    PASS  grid         9 of 9 items passed, 673 s
+    PASS  routing      6 of 6 items passed, 868 s
+    PASS  exceptions   3 of 3 items passed, 998 s
+    PASS  clocks       32 of 32 items passed, 999 s
+    PASS  constrained  33 of 33 items passed, 999 s
+    PASS  sdc          39 of 39 items passed, 1000 s
+    PASS  coverage     3 of 3 items passed, 1034 s
+    PASS  macros       11 of 11 items passed, 1068 s
+    PASS  bench        16 of 16 items passed, 1078 s
+    PASS  rtl          6 of 6 items passed, 1098 s
+    PASS  power        4 of 4 items passed, 1122 s
+    PASS  gatesim      24 of 24 items passed, 1132 s
+    PASS  lvs          11 of 11 items passed, 1180 s
+    PASS  ir           3 of 3 items passed, 1236 s
+    PASS  drc          3 of 3 items passed, 1359 s
+    PASS  mutants      2 of 2 items passed, 1364 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        6 of 6 items passed, 0 s
     PASS  record       19 of 19 items passed, 0 s
@@ -226,37 +233,49 @@ Sign-off lines, top (release run on the same build)
 The release run
 ---------------
 
-One ``make signoff SIGNOFF_ARGS="--release -j 12"`` on commit 6e87260, in a
-clean checkout beside the specification's folder and with an empty build
-folder, began at 14:42. It rebuilt release 1.1, synthesized the new RTL, made
-the ECO and both levels' views, and gave ``SIGNOFF PASS inspect`` (30 passed,
-lines above) at 15:43. The top's run then stopped at its gate simulation:
-``build/enforcer/synth.v`` did not exist, since the ECO's top takes release
-1.1's layout and nothing in ``make signoff`` named the top's synthesis. Commit
-88e3299 adds synthesis to ``make signoff``; its top netlist, made in the same
-build, equals release 1.1's byte for byte. The top's whole run under the
-release bars on that build (15:56 to 16:22) gave ``SIGNOFF PASS enforcer`` (32
-passed), ``levels`` taking the partition's pass on the same GDS and RTL.
+One ``make signoff SIGNOFF_ARGS="--release -j 12"`` of commit 63e5de0, in a
+clean clone beside the specification's folder and with an empty build folder,
+ran from 18:05 to 19:41 (1 h 35 min 39 s, 8.0 GB at most; run 65). In that one
+command it:
 
-The own checks ran after it on the same build. A first try lost the rebuilt
-release 1.1: ``tar`` had given its files the commit's time, older than the
-commit's stamp, so the next ``make`` removed and extracted them again; commit
-a5430b6 extracts them with the time of extraction (``tar -m``), and the start,
-rebuilt once more, has the same checksums. Then every own check passed (16:16 to 16:31):
-``check-outline`` and its case, the unit benches and their case, ``upf-check``,
-``clamp-off``, ``grid-check``, ``scan-shift`` (8 chains, with the chain records
-of the rebuilt release 1.1), ``xsim`` on the ECO's final netlists of both levels
-(no unknown output in 2,763 cycles), ``flat-timing`` (worst setup +0.415 ns,
-hold +0.132 ns), ``clock-tree`` (clk 1.967 / 0.416 ns slow), ``flat-utilization``
-(57.2%), ``top-unchanged``, ``eco-compare`` (0 of 21,890 points differ), each
-case failing on its bad input, and ``views-readback`` within 0.025 ns of the
-two sign-off runs with its case.
+- rebuilt release 1.1 from commit 5719343 in ``build/start/src`` (done at
+  18:14), synthesized the new RTL, found the 4 changed registers of 21,890
+  compare points, made the ECO and the last stage's repair, and streamed both
+  levels' GDS (18:19) and views;
+- gave ``SIGNOFF PASS inspect`` (30 passed, lines above, 2,065 s) and then
+  ``SIGNOFF PASS enforcer`` (32 passed, 1,364 s), with ``frozen``, ``equiv``,
+  ``rtl``, ``lock`` and ``record`` passing at both levels and ``levels`` at the
+  top;
+- passed every own check, each case failing on its bad input:
+  ``check-outline`` (die 2,903.04 x 1,935.36 um, 1.5000:1, 51.96%),
+  the unit benches, ``upf-check``, ``clamp-off`` (234 outputs), ``grid-check``
+  (0 own vertices and placements off the grid), ``scan-shift`` (8 chains of
+  160 to 2,457 flops at the top, 4 in the partition), ``xsim`` on the ECO's
+  final netlists of both levels (no unknown output in 2,763 cycles),
+  ``flat-timing`` (worst setup +0.415 ns, hold +0.132 ns, every mode and
+  corner), ``clock-tree`` (clk 1.967 / 0.416 ns, axil_clk 1.558 / 0.013 ns,
+  slow), ``flat-utilization`` (57.2%), ``top-unchanged``, ``eco-compare`` (0
+  of 21,890 points differ) and ``views-readback`` (within 0.025 ns of the two
+  sign-off runs in every mode);
+- ended with exit status 0.
 
-So the release was not signed off by one ``make signoff`` from an empty folder
-on one commit, as intended: the partition's whole run and the layout come from
-such a run of 6e87260, the top's whole run and the own checks from the same
-build after two Makefile fixes that change no design file. A complete run of the
-final commit from an empty folder remains to be made.
+The same command on commit 69e9b91 (the same design, flow and layout; the
+bench before the order of two replies was settled) had passed the same way
+from an empty build folder in 83 minutes, 16:57 to 18:20 (run 63).
+
+``make frozen-layout-enforcer`` ran after it on the same build (run 64): the
+top's ``frozen`` with placement and base layers against release 1.1's DEF stops
+with "frozen.start is the final layout itself", since the top's DEF is release
+1.1's byte for byte; it stays open under its ``tool:`` row, and
+``top-unchanged`` passed in the release run.
+
+Before these runs the release was recorded from three steps on one build of
+commit 6e87260: the partition's whole run in ``make signoff``, which then
+stopped at the top's gate simulation for want of the top's netlist (fixed in
+88e3299), the top's whole run, and the own checks after a5430b6 fixed the
+extracted start's file times (runs 60 and 61). The tag ``release-1.2`` was
+first set on the records of those steps (commit 69e9b91) and now marks the
+records of run 65.
 
 ECO or full flow
 ----------------
@@ -300,13 +319,17 @@ vertices of the kit's cell ``RM_IHPSG13_1P_BLDRV`` inside the SRAM macros that
 the partition's GDS holds. The ``tool:`` row of ``signoff/pending`` keeps to
 that one rule of the extra-rules run alone; it could not be removed, since the
 markers lie in the kit's own drawing. ``make grid-check`` stands in for the
-block's own shapes.
+block's own shapes. The run used the sign-off command's version 1.6d, the one
+installed on this machine, as the whole runs did; the release run of 63e5de0
+made the same top GDS, so the run was not repeated on it.
 
 CI
 --
 
-In a clean clone of commit 6e87260 with an empty HOME, ``bash .ci/run`` passed
-10 steps and failed the listed miss ``bench-open`` (``block_pair_other``),
-exit status 0, in 35 minutes beside the release run. A run of 483b315 before
-it had failed ``unit-benches``: the session store's unit bench did not compile
-with the store's two new outputs (fixed in 0240ee0).
+In a clean clone of commit 63e5de0 with an empty HOME, ``bash .ci/run`` passed
+10 steps and failed the listed miss ``bench-open`` (``block_pair_read``), exit
+status 0, in 32 minutes (18:21 to 18:52) beside the release run (run 66). On
+commit 6e87260 it had passed the same 10 steps, with ``block_pair_other`` the
+listed miss then, in 35 minutes. A run of 483b315 before that had failed
+``unit-benches``: the session store's unit bench did not compile with the
+store's two new outputs (fixed in 0240ee0).

@@ -647,6 +647,46 @@ says sign-off.
      - n/a
      - 6,656
      - n/a
+   * - 63
+     - both
+     - sign-off
+     - make signoff SIGNOFF_ARGS="--release -j 12" of commit 69e9b91 from an empty build folder in a clean clone, 83 min: release 1.1 rebuilt, the ECO, views, SIGNOFF PASS inspect (30 passed) and SIGNOFF PASS enforcer (32 passed), every own check passed, exit 0; frozen 45 added, 4 removed, 0 resized, 0 moved, 176 nets
+     - +0.396 / +0.576 sign-off
+     - 0.00
+     - 0.142 / 0.143 sign-off
+     - 0
+     - 0
+     - 2.157, 57%
+   * - 64
+     - enforcer
+     - sign-off, frozen
+     - make frozen-layout-enforcer on the build of run 65: frozen with placement and base layers against release 1.1's DEF stops with "frozen.start is the final layout itself" (the top's DEF is release 1.1's); open under its tool: row of signoff/pending, make top-unchanged stands in
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 65
+     - both
+     - sign-off
+     - release run: make signoff SIGNOFF_ARGS="--release -j 12" of commit 63e5de0 from an empty build folder in a clean clone, 96 min: release 1.1 rebuilt, the ECO, views, SIGNOFF PASS inspect (30 passed) and SIGNOFF PASS enforcer (32 passed), every own check passed, exit 0; frozen 45 added, 4 removed, 0 resized, 0 moved, 176 nets; coverage 96.0/95.7% and 96.3/95.9%, mutants 90/85% and 86.7/80%
+     - +0.396 / +0.576 sign-off
+     - 0.00
+     - 0.142 / 0.143 sign-off
+     - 0
+     - 0
+     - 2.157, 57%
+   * - 66
+     - both
+     - CI
+     - bash .ci/run on commit 63e5de0 in a clean clone, empty HOME, 32 min beside run 65: 10 steps passed, the listed miss bench-open (block_pair_read) failed, exit 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The enforcer's area counts the partition as a macro, so its utilization is that
 of the whole die. The always-on band alone was 53.1% at placement.

@@ -10,38 +10,36 @@ hardened partition on the switched rail VDD_SW, and the always-on top level
 
 ![top level, floorplan view: the partition inspect across the north, the hold buffers' SRAMs at the south corners, cells and pins](doc/images/enforcer.png)
 
-**Release 1.2 is the commit tagged `release-1.2`**, whose design, flow and
-sign-off files are those of commit a5430b6; the commits after it add records
-only. It fixes the T-to-O connection ID of a connected exception reply when a
-target frame and a blocked connected write meet (doc/interface.rst, Connection
-ID of a connected reply), and carries the fix into release 1.1's signed-off
-layout as a functional ECO: `make` rebuilds release 1.1 from its commit,
-derives the netlist change from the resynthesized RTL, and places and routes
-it without moving a cell of the start; the top's layout stays release 1.1's.
+**Release 1.2 is the commit tagged `release-1.2`**, whose design, flow, bench
+and sign-off files are those of commit 63e5de0; the commits after it add
+records only. It fixes the T-to-O connection ID of a connected exception reply
+when a target frame and a blocked connected write meet (doc/interface.rst,
+Connection ID of a connected reply), and carries the fix into release 1.1's
+signed-off layout as a functional ECO: `make` rebuilds release 1.1 from its
+commit, derives the netlist change from the resynthesized RTL, and places and
+routes it without moving a cell of the start; the top's layout stays release
+1.1's.
 
-In a clean checkout with an empty build folder, `make signoff
-SIGNOFF_ARGS="--release -j 12"` on commit 6e87260 rebuilt release 1.1, made
-the ECO and both levels' views, and gave `SIGNOFF PASS inspect` (30 passed,
-`frozen`, `equiv`, `rtl`, `lock` and `record` included). It then stopped at the
-top's gate simulation for want of the top's netlist, which nothing in `make
-signoff` named once the top took release 1.1's layout. On the same build, after
-commit 88e3299 added synthesis to `make signoff` (the top's netlist equals
-release 1.1's byte for byte), the top's whole run under the release bars gave
-`SIGNOFF PASS enforcer` (32 passed, `frozen`, `equiv`, `rtl`, `levels`, `lock`
-and `record` included), and every own check passed after commit a5430b6 fixed
-the times of the rebuilt start's files (`runs/release_1.2.rst`). A single run
-of the final commit from an empty build folder has not been made (Open). The
-whole runs' names have no row in `signoff/pending`.
+In a clean checkout beside the specification's folder, with an empty build
+folder, one `make signoff SIGNOFF_ARGS="--release -j 12"` of commit 63e5de0
+rebuilt release 1.1, made the ECO and both levels' views, gave `SIGNOFF PASS
+inspect` (30 passed) and then `SIGNOFF PASS enforcer` (32 passed), with
+`frozen`, `equiv`, `rtl`, `lock` and `record` passing at both levels and
+`levels` at the top, and passed every own check, exit status 0, in 96
+minutes (run 65, `runs/release_1.2.rst`). The same command on commit 69e9b91,
+whose design and layout are the same and whose bench came before the order of
+replies was settled, had passed the same way in 83 minutes (run 63). The whole
+runs' names have no row in `signoff/pending`.
 
 Release 1.1 (commit 5719343, `runs/release_1.1.rst`) is superseded by the
 fix; release 1.0 (commit b677dc2) by release 1.1.
 
 ## Targets and results
 
-Figures come from the release runs of release 1.2 (`runs/release_1.2.rst`):
-the partition's whole run in `make signoff` of commit 6e87260 from an empty
-build folder, the top's whole run and the own checks on the same build. Where
-a figure is release 1.1's, the row says so.
+Figures come from release 1.2's release run (`runs/release_1.2.rst`, run 65):
+`make signoff` of commit 63e5de0 from an empty build folder, its two whole
+sign-off runs and its own checks. Where a figure is release 1.1's, the row says
+so.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -97,6 +95,9 @@ Closed in release 1.2 (`runs/release_1.2.rst`):
   moved, 176 nets routed again (the sign-off's `frozen` figures). The
   sign-off's `equiv` proves the ECO netlist equal to the resynthesized RTL,
   and `rtl` to the RTL.
+- One `make signoff` from an empty build folder on one commit (63e5de0)
+  builds release 1.1, the ECO and the views, signs off both levels under the
+  release bars and passes every own check (run 65).
 
 Closed in the closure of the layout (records in `runs/closure.rst` and
 `runs/release_1.1.rst`):
@@ -132,11 +133,10 @@ Closed in the closure of the layout (records in `runs/closure.rst` and
 
 Open and listed:
 
-- One `make signoff` of the final commit from an empty build folder, which
-  would show in one run what the runs above show in three steps on one build.
 - The kit's extra DRC rules on the top (`make drc-extra-enforcer`) fail in
   one rule, `metal1_pin_Offgrid`, with 6,656 markers on release 1.2's layout
-  (9,480 s; every other rule of the extra deck passes), as on release 1.0's.
+  (9,480 s, run 62, with the sign-off command's version 1.6d, the one on this
+  machine; every other rule of the extra deck passes), as on release 1.0's.
   Every marker is a vertex of the kit's cell `RM_IHPSG13_1P_BLDRV`, drawn 1 nm
   off the 5 nm grid, inside the 11 SRAM macros that the partition's GDS holds.
   The kit's own DRC runner flags the same vertices on each macro alone (512 on
@@ -205,7 +205,8 @@ Open and listed:
     make signoff    # the above, then one whole sign-off run a level and every own check
     make full-flow  # both levels from the RTL to GDS without the ECO, for comparison
     make views      # the hand-off folder build/handoff with its manifest
-    make drc-extra-inspect drc-extra-enforcer   # the kit's extra DRC rules, about 1.5 hours a level
+    make drc-extra-inspect drc-extra-enforcer   # the kit's extra DRC rules, 1.2 and 2.6 hours
+    make frozen-layout-enforcer   # the top's frozen check with placement and base layers (open, tool: row)
     make grid-check # every shape and placement of both levels' GDS on the 5 nm grid
     make images     # the README's pictures from the routed layouts
     bash .ci/run    # the CI test command
@@ -224,9 +225,9 @@ floorplan and outline checks with their bad cases, the early sign-off of both
 levels, equivalence of both placed netlists, and the bench with coverage and
 mutants on both levels, and the bench's open runs; the two bench steps run
 beside the others. `.ci/known_misses` lists one miss, `bench-open`
-(`block_pair_read`, above). In a clean clone of commit 6e87260 with an empty
+(`block_pair_read`, above). In a clean clone of commit 63e5de0 with an empty
 HOME, `bash .ci/run` passed 10 steps and failed the listed one, exit status 0,
-in 35 minutes, beside the release run on the same machine. CI builds neither
+in 32 minutes, beside the release run on the same machine (run 66). CI builds neither
 release 1.1 nor the ECO; `make full-flow` builds both levels from the RTL for
 comparison.
 
