@@ -8,11 +8,13 @@ second review of the same plan, and M1 to M7 from the model check
 after the freeze, R12-1 to R12-9 from a review of release 1.2's change to
 the connection store's read, worked from the requirements, doc/interface.rst,
 doc/plan.rst and the planned change alone, and R12-10 and R12-11 from the
-bench runs that order two requests behind a waiting blocked write. Every fix is in doc/plan.rst or doc/interface.rst, and no
-requirement was eased. A status of "passes" means that the named run passes
+bench runs that order two requests behind a waiting blocked write. Every fix
+made is in doc/plan.rst or doc/interface.rst, and no requirement was eased;
+R12-9 and R12-11 are open, and R12-11 misses the decision latency. A status of "passes" means that the named run passes
 in the ``make signoff`` of commit 1117b43 from an empty build folder
-(runs/release_1.1.rst), and for R12-1 to R12-11 in the release run of release
-1.2 (runs/release_1.2.rst), with the case
+(runs/release_1.1.rst), and for R12-1 to R12-11 in release 1.2's release run,
+``make signoff`` of commit 63e5de0 from an empty build folder (run 65,
+runs/release_1.2.rst), with the case
 written into the testbench as a directed test or an assertion where it is a
 bench run.
 
