@@ -320,8 +320,11 @@ the partition's GDS holds. The ``tool:`` row of ``signoff/pending`` keeps to
 that one rule of the extra-rules run alone; it could not be removed, since the
 markers lie in the kit's own drawing. ``make grid-check`` stands in for the
 block's own shapes. The run used the sign-off command's version 1.6d, the one
-installed on this machine, as the whole runs did; the release run of 63e5de0
-made the same top GDS, so the run was not repeated on it.
+installed on this machine, as the whole runs did. It was not repeated on the
+release run's build: both levels' GDS of run 65 equal those that run 62 read,
+record by record, apart from the dates of the library and its structures (a
+one-off comparison by a short script, not kept, which found a GDS with one
+flipped byte different).
 
 CI
 --
