@@ -359,14 +359,22 @@ Record updates of a segment with TCP length ``L`` (payload plus SYN and FIN):
   takes ``t`` into ``edge_o`` if ``t`` is later.
 
 A blocked request of direction d (client d, server o), at its commit point,
-first updates record o with its acknowledgment as above. Then:
+first updates record o with its acknowledgment as above. It is then decided
+from the records as they stand. The acknowledgment of a frame of o whose
+pass 1 has been taken but whose pass 2 has not yet come is not counted, since
+that frame may still end with the error flag. Then:
 
 - if both records are settled and ``seq`` equals ``edge_d`` (the server has
   acknowledged every byte before the request): ``shift_d`` falls by ``L``,
   ``prev_d`` takes the new ``shift_d``, and ``edge_d`` becomes ``seq + L``. The
   reply is inserted at ``P = nxt_o``: ``prev_o`` takes ``shift_o``, ``shift_o``
   grows by the reply's payload length, and ``edge_o`` becomes ``P``. The reply is
-  sent with ``seq = P + prev_o`` and ``ack = seq + L``;
+  sent with ``seq = P + prev_o`` and ``ack = seq + L``. ``P`` counts the bytes
+  of every frame of o whose pass 1 came before the request's pass 2, a frame
+  still in progress included. If that frame ends with the error flag, its
+  undo returns ``nxt_o`` alone, and the server's copy of its bytes sent again
+  lies before ``edge_o``, takes ``prev_o`` and so reaches the client ahead of
+  the reply;
 - if record o is unsettled and the request ends exactly at ``edge_d``, it is a
   retransmission of the last blocked request: it is dropped, its reply is sent
   again with ``seq = edge_o + prev_o``, and no record changes;
@@ -402,10 +410,16 @@ request are taken at the frame's ``tlast`` without the error flag, in a second
 pass. Each pass 1 is followed by exactly one pass 2 of the same direction
 (settle, block or undo). A frame with the error flag restores ``nxt`` if no
 other frame has moved it since, and a record that its pass 1 took from fresh
-becomes fresh again. A segment whose data offset is below 5 takes no pass. A blocked request's pass 2 waits for the pass 2
-of the other direction's frame of the same session whose pass 1 came before its
-own. A direction takes its passes in the order of its frames, so while such a
-pass 2 waits, the passes of the later frames of its direction wait behind it.
+becomes fresh again if no other pass has changed it since. A segment whose
+data offset is below 5 takes no pass. A direction takes its passes in the
+order of its frames, and no pass waits for the other direction, so the later
+frames of a direction are decided within the decision latency whatever a
+blocked request ahead of them does. A blocked request whose pass 1 came while
+the other direction's frame of the same session had taken pass 1 but not pass 2
+(the frame that it waits for) takes its pass 2 at its own ``tlast`` like any
+other request, and only its reply waits: the reply is filled in and held in its
+slot, and leaves once that frame's pass 2 has been taken (Exception replies).
+Later frames of the direction take the shift that the block left.
 
 The pending table's insert is taken at ``tlast`` without the error flag, and a
 response's lookup at the word that completes its key, one or two words before
@@ -441,11 +455,15 @@ CIP           encapsulation header with the request's command, session handle an
 ============= ===================================================================
 
 Replies are 63 bytes for Modbus, 98 bytes for unconnected and 104 bytes for
-connected CIP (4 bytes more with a VLAN tag). A reply leaves after every frame
-of its output whose pass 1 was taken before the reply was allocated. Two
-replies of one output leave in the order of their requests at the input, since
-their passes 2 come in that order: a reply whose request's pass 2 waits behind
-another blocked request's leaves after that request's reply. A reply
+connected CIP (4 bytes more with a VLAN tag). A reply is allocated at its
+request's pass 2, and leaves after every frame of its output whose pass 1 was
+taken before that. A reply whose request waits for a frame of the other
+direction (Commit point) leaves once that frame's pass 2 has been taken. Frames
+of its output whose pass 1 comes later carry numbers after the reply's bytes,
+and may leave before it while it waits, so that the client holds them as
+out-of-order data until the reply arrives. Two replies of one output leave in
+the order of their requests at the input, so a reply behind a waiting reply
+waits with it, whatever its session. A reply
 that is being sent when a rail fault or a partition reset cuts it off ends at
 once with a word that carries ``tlast`` and the error flag. That closing word
 holds at least one byte, and its bytes are not specified.
@@ -461,7 +479,11 @@ The T-to-O connection ID of a session is learnt, at a good ``tlast``, from
 every Forward_Open reply (service 0xD4, general status 0, additional status
 size 0, in an unconnected data item long enough to hold the ID) and every
 SendUnitData frame sent by the target (the source of port 44818). A session with several CIP connections at once keeps only
-the latest ID.
+the latest ID. Every inspected frame that is not malformed (``SHORT``,
+``FRAGMENT`` or ``MALFORMED``) learns, whatever its decision: a target frame
+dropped as unsolicited or because it starts after ``nxt`` learns too. The
+learn is taken at ``tlast``, before the decision of a short frame is known, and
+a frame dropped for its sequence number is sent again with the same ID.
 
 Connection ID of a connected reply
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -472,7 +494,7 @@ learning frame of the same session from the other side; the rules are the same
 in both directions, with the client on either side. A learn takes effect at the
 target frame's good ``tlast``; a target frame that ends with the error flag
 learns nothing. C is the later of the write's own ``tlast`` and, where its
-pass 2 waits (see Commit point), the ``tlast`` of the frame that it waits for,
+reply waits (see Commit point), the ``tlast`` of the frame that it waits for,
 whether or not that frame learns. For every order of the frames' first words,
 last words and passes:
 
@@ -481,7 +503,7 @@ Target frame                                        Its ID in the reply
 =================================================== ============================
 good ``tlast`` in a cycle before the write's        yes, whatever the order of
 ``tlast``                                           their first words and passes
-pass 1 before the write's pass 1, good ``tlast``    yes: the write's pass 2 waits
+pass 1 before the write's pass 1, good ``tlast``    yes: the write's reply waits
 at or after the write's ``tlast``                   for this frame's pass 2
 pass 1 after the write's pass 1, good ``tlast`` 0   free: either this ID or the
 to 32 cycles after C                                one in force before it
@@ -494,7 +516,8 @@ one that it takes; within the free window that may be any of them, or the ID in
 force at C. Where both ports of a session are 44818, so that frames of both
 directions learn, two learns in one cycle are taken rx first, and the tx
 frame's ID stands. The store is read at the write's close, which follows its
-decision, and again after the learn of the frame that its pass 2 waits for;
+decision. A learn of the frame that the reply waits for reads it again while
+the reply is being filled in, and is written into the reply once it is held;
 the 32 cycles hold the close and the read, which waits behind at most one
 learn of each direction. The partition's reset and its clear after
 power-up set every session's ID to 0, and a learn that has not reached the
@@ -668,7 +691,9 @@ on one table row                 cycle, each seeing the earlier ones; a sweep
                                  step that has waited 3 cycles goes before
                                  waiting operations
 A reply and held frames at one   the reply goes out after every frame whose
-output                           pass 1 came before the reply was allocated,
-                                 and ahead of the frames whose pass 1 came later
+output                           pass 1 came before the reply was allocated;
+                                 once it is ready, ahead of the frames whose
+                                 pass 1 came later (a waiting reply may be
+                                 overtaken, see Exception replies)
 Tag and frame                    see Pairing tags with frames
 ================================ ==============================================
