@@ -19,6 +19,12 @@ module exc_builder
   input  logic [31:0] commit_ack,
   input  logic [31:0] commit_conn_id,
   input  logic [4:0]  commit_mark,          // decision index of the last frame that the reply follows
+  input  logic        commit_hold,          // the reply waits for the other direction's pass 2
+
+  // HELD REPLIES
+  input  logic        hold_waits,           // the requests' direction still waits for that pass
+  input  logic        hold_learn_valid,     // learn of the reply's own direction, the waited-for frame's
+  input  logic [31:0] hold_learn_id,
 
   // FRAME ORDER OF THE OUTPUT DIRECTION
   input  logic [4:0]  order_count,
@@ -47,6 +53,7 @@ module exc_builder
   // SLOT STORAGE
   logic [1:0]  busy;
   logic [1:0]  committed;
+  logic [1:0]  held;                         // committed, waits for the other direction's pass 2
   logic [1:0]  summed;
   logic        older;                        // slot reserved first among the busy ones
   logic [1:0]  slot_type    [2];
@@ -94,9 +101,14 @@ module exc_builder
     if (!rst_n) begin
       busy      <= '0;
       committed <= '0;
+      held      <= '0;
       summed    <= '0;
       older     <= 1'b0;
     end else begin
+      if (!hold_waits) begin
+        held <= '0;
+      end
+
       if (reserve) begin
         busy[free_slot]      <= 1'b1;
         committed[free_slot] <= 1'b0;
@@ -108,6 +120,7 @@ module exc_builder
 
       if (commit_valid && commit_send) begin
         committed[commit_slot] <= 1'b1;
+        held[commit_slot]      <= commit_hold && hold_waits;
       end
 
       if (sum_store) begin
@@ -163,6 +176,15 @@ module exc_builder
       slot_ack[commit_slot]     <= commit_ack;
       slot_conn_id[commit_slot] <= commit_conn_id;
       slot_mark[commit_slot]    <= commit_mark;
+    end
+
+    // Only the waited-for frame of the request's session can end in the other direction while a
+    // reply is held, so its learn is the session's.
+    for (int s = 0; s < 2; s++) begin
+      if (hold_learn_valid && hold_waits
+          && (held[s] || (commit_valid && commit_send && commit_hold && (commit_slot == 1'(s))))) begin
+        slot_conn_id[s] <= hold_learn_id;
+      end
     end
   end
 
@@ -238,7 +260,8 @@ module exc_builder
   end
 
   assign engine_start   = (engine_state == ENGINE_IDLE) && busy[engine_pick] && !summed[engine_pick] && !reserve;
-  assign engine_advance = (engine_state == ENGINE_TERMS) && ((engine_step != STEP_SEQ) || committed[engine_slot]);
+  assign engine_advance = (engine_state == ENGINE_TERMS)
+                          && ((engine_step != STEP_SEQ) || (committed[engine_slot] && !held[engine_slot]));
   assign engine_abort   = (engine_state != ENGINE_IDLE) && release_now && (commit_slot == engine_slot);
   assign sum_store      = (engine_state == ENGINE_STORE) && !engine_abort;
 

@@ -266,6 +266,8 @@ module inspect
   logic        rx_p2_ready;
   logic        rx_p2_done;
   logic        rx_p2_waits;
+  logic        rx_p2_block_waits;
+  logic        rx_p2_waited;
   logic [1:0]  rx_p2_result;
   logic [31:0] rx_p2_reply_seq;
   logic [31:0] rx_p2_reply_ack;
@@ -291,6 +293,8 @@ module inspect
   logic        tx_p2_ready;
   logic        tx_p2_done;
   logic        tx_p2_waits;
+  logic        tx_p2_block_waits;
+  logic        tx_p2_waited;
   logic [1:0]  tx_p2_result;
   logic [31:0] tx_p2_reply_seq;
   logic [31:0] tx_p2_reply_ack;
@@ -329,6 +333,8 @@ module inspect
     .rx_p2_ready     (rx_p2_ready),
     .rx_p2_done      (rx_p2_done),
     .rx_p2_waits     (rx_p2_waits),
+    .rx_p2_block_waits (rx_p2_block_waits),
+    .rx_p2_waited    (rx_p2_waited),
     .rx_p2_result    (rx_p2_result),
     .rx_p2_reply_seq (rx_p2_reply_seq),
     .rx_p2_reply_ack (rx_p2_reply_ack),
@@ -354,6 +360,8 @@ module inspect
     .tx_p2_ready     (tx_p2_ready),
     .tx_p2_done      (tx_p2_done),
     .tx_p2_waits     (tx_p2_waits),
+    .tx_p2_block_waits (tx_p2_block_waits),
+    .tx_p2_waited    (tx_p2_waited),
     .tx_p2_result    (tx_p2_result),
     .tx_p2_reply_seq (tx_p2_reply_seq),
     .tx_p2_reply_ack (tx_p2_reply_ack),
@@ -513,6 +521,7 @@ module inspect
   logic [31:0] tx_reply_commit_ack;
   logic [31:0] tx_reply_commit_conn_id;
   logic [4:0]  tx_reply_commit_mark;
+  logic        tx_reply_commit_hold;
   logic        rx_reply_slot_free;
   logic        rx_reply_free_slot;
   logic        rx_reply_reserve;
@@ -523,6 +532,7 @@ module inspect
   logic [31:0] rx_reply_commit_ack;
   logic [31:0] rx_reply_commit_conn_id;
   logic [4:0]  rx_reply_commit_mark;
+  logic        rx_reply_commit_hold;
   logic [4:0]  rx_order_count;
   logic [4:0]  rx_order_mark;
   logic [4:0]  tx_order_count;
@@ -572,6 +582,8 @@ module inspect
     .p2_ready             (rx_p2_ready),
     .p2_done              (rx_p2_done),
     .p2_waits             (rx_p2_waits),
+    .p2_block_waits       (rx_p2_block_waits),
+    .p2_waited            (rx_p2_waited),
     .other_learn_valid    (tx_learn_valid),
     .other_learn_session  (tx_learn_session),
     .p2_result            (rx_p2_result),
@@ -606,6 +618,7 @@ module inspect
     .rep_commit_ack       (tx_reply_commit_ack),
     .rep_commit_conn_id   (tx_reply_commit_conn_id),
     .rep_commit_mark      (tx_reply_commit_mark),
+    .rep_commit_hold      (tx_reply_commit_hold),
     .other_mark           (tx_order_mark),
     .order_count          (rx_order_count),
     .order_mark           (rx_order_mark),
@@ -653,6 +666,8 @@ module inspect
     .p2_ready             (tx_p2_ready),
     .p2_done              (tx_p2_done),
     .p2_waits             (tx_p2_waits),
+    .p2_block_waits       (tx_p2_block_waits),
+    .p2_waited            (tx_p2_waited),
     .other_learn_valid    (rx_learn_valid),
     .other_learn_session  (rx_learn_session),
     .p2_result            (tx_p2_result),
@@ -687,6 +702,7 @@ module inspect
     .rep_commit_ack       (rx_reply_commit_ack),
     .rep_commit_conn_id   (rx_reply_commit_conn_id),
     .rep_commit_mark      (rx_reply_commit_mark),
+    .rep_commit_hold      (rx_reply_commit_hold),
     .other_mark           (rx_order_mark),
     .order_count          (tx_order_count),
     .order_mark           (tx_order_mark),
@@ -726,6 +742,10 @@ module inspect
     .commit_ack      (tx_reply_commit_ack),
     .commit_conn_id  (tx_reply_commit_conn_id),
     .commit_mark     (tx_reply_commit_mark),
+    .commit_hold     (tx_reply_commit_hold),
+    .hold_waits      (rx_p2_block_waits),
+    .hold_learn_valid (tx_learn_valid),
+    .hold_learn_id   (tx_learn_conn_id),
     .order_count     (tx_order_count),
     .cfg_mb_exc_code (mb_exc_code),
     .cfg_cip_status  (cip_status),
@@ -755,6 +775,10 @@ module inspect
     .commit_ack      (rx_reply_commit_ack),
     .commit_conn_id  (rx_reply_commit_conn_id),
     .commit_mark     (rx_reply_commit_mark),
+    .commit_hold     (rx_reply_commit_hold),
+    .hold_waits      (tx_p2_block_waits),
+    .hold_learn_valid (rx_learn_valid),
+    .hold_learn_id   (rx_learn_conn_id),
     .order_count     (rx_order_count),
     .cfg_mb_exc_code (mb_exc_code),
     .cfg_cip_status  (cip_status),

@@ -76,7 +76,9 @@ module policy
   input  logic [31:0] read_conn_id,
   input  logic        other_learn_valid,     // learn of the reverse direction's policy
   input  logic [8:0]  other_learn_session,
-  input  logic        p2_waits,              // this direction's last pass 1 waits for the other's pass 2
+  input  logic        p2_waits,              // this direction's last pass 1 or block waits for the other's pass 2
+  input  logic        p2_block_waits,        // a block of this direction was taken before that pass 2
+  input  logic        p2_waited,             // with the pass 2 result: this block was
 
   // REPLY BUILDER OF THE REVERSE DIRECTION
   input  logic        rep_slot_free,
@@ -89,6 +91,7 @@ module policy
   output logic [31:0] rep_commit_ack,
   output logic [31:0] rep_commit_conn_id,
   output logic [4:0]  rep_commit_mark,      // the reply leaves after this direction's frame of that decision index
+  output logic        rep_commit_hold,      // the reply waits for the other direction's pass 2
   input  logic [4:0]  other_mark,           // order_mark of the reverse direction
 
   // FRAME ORDER FOR THE REPLIES ON THIS DIRECTION'S OUTPUT
@@ -630,10 +633,10 @@ module policy
   end
 
   // CONNECTION STORE
-  // A connected request's ID is read at its close. Where its pass 2 waits for the other direction's frame
-  // of its session, a learn of that frame reads it again: the learn comes at that frame's end, before its
-  // pass 2 and so before the request's, and the store takes learns ahead of reads. The read again ends
-  // before the request's pass 2 result, so the block completes as early as it would without it.
+  // A connected request's ID is read at its close. Where it waits for the other direction's frame of its
+  // session, a learn of that frame before the block completes reads it again: the learn comes at that
+  // frame's end, before its pass 2, and the store takes learns ahead of reads. A learn after the block
+  // completes goes to the held reply slot instead.
   logic read_pending;
   logic read_again;
 
@@ -647,7 +650,7 @@ module policy
       end else if (read_ready) begin
         read_pending <= 1'b0;
       end
-      learn_valid <= end_valid && !end_err && hdr.conn_learn && (hdr.proto == PROTO_CIP);
+      learn_valid <= end_valid && !end_err && !hdr_bad && hdr.conn_learn && (hdr.proto == PROTO_CIP);
     end
   end
 
@@ -669,7 +672,9 @@ module policy
 
   // BLOCK COMPLETION
   // A blocked request's slot is filled once pass 2 has allocated its numbers and, for a
-  // connected request, the connection ID is read. A refused pass releases the slot.
+  // connected request, the connection ID is read. A refused pass releases the slot. A block
+  // taken while its direction waited for the other's pass 2 fills its slot held, and the slot
+  // is let go once that pass is taken.
   logic        block_busy;
   logic        block_slot;
   logic        block_need_conn;
@@ -682,17 +687,21 @@ module policy
   logic [4:0]  block_mark;
   logic        block_complete;
   logic        block_send;
+  logic        block_hold;
 
-  assign block_complete = block_busy && block_result_have && (!block_need_conn || block_conn_have) && !close_release;
-  assign read_again     = block_busy && block_need_conn && !block_result_have && p2_waits && other_learn_valid
+  assign block_complete = block_busy && block_result_have && (!block_need_conn || block_conn_have) && !close_release
+                          && !read_again;
+  assign read_again     = block_busy && block_need_conn && p2_waits && other_learn_valid
                           && (other_learn_session == read_session);
   assign block_send     = (block_result == RESULT_NEW) || (block_result == RESULT_AGAIN);
+  assign rep_commit_hold = block_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_busy        <= 1'b0;
       block_result_have <= 1'b0;
       block_conn_have   <= 1'b0;
+      block_hold        <= 1'b0;
     end else begin
       if (close_block) begin
         block_busy        <= 1'b1;
@@ -703,6 +712,11 @@ module policy
       end
       if (block_result_now) begin
         block_result_have <= 1'b1;
+      end
+      if (block_result_now) begin
+        block_hold <= p2_waited && p2_block_waits;
+      end else if (!p2_block_waits) begin
+        block_hold <= 1'b0;
       end
       if (read_done) begin
         block_conn_have <= 1'b1;

@@ -29,7 +29,9 @@ module sess_store
   input  logic [15:0] rx_p2_new_nxt,       // undo
   output logic        rx_p2_ready,
   output logic        rx_p2_done,          // one per pass, in order
-  output logic        rx_p2_waits,         // rx's last pass 1 waits for tx's pass 2 of its session
+  output logic        rx_p2_waits,         // rx's last pass 1 or a block of rx waits for tx's pass 2 of its session
+  output logic        rx_p2_block_waits,   // a block of rx was taken before that pass 2
+  output logic        rx_p2_waited,        // with the result: this block was taken before it
   output logic [1:0]  rx_p2_result,        // block: 0 new reply, 1 reply again, 2 deferred, 3 shift limit
   output logic [31:0] rx_p2_reply_seq,
   output logic [31:0] rx_p2_reply_ack,
@@ -59,6 +61,8 @@ module sess_store
   output logic        tx_p2_ready,
   output logic        tx_p2_done,
   output logic        tx_p2_waits,
+  output logic        tx_p2_block_waits,
+  output logic        tx_p2_waited,
   output logic [1:0]  tx_p2_result,
   output logic [31:0] tx_p2_reply_seq,
   output logic [31:0] tx_p2_reply_ack,
@@ -298,9 +302,9 @@ module sess_store
   // ISSUE
   // Passes issue oldest first. A pass waits behind a pass of the same session issued in the
   // last cycle, and none issues while the write buffer has no room for the update in S3.
-  // Reads never wait for writes otherwise. A blocked request's pass 2
-  // waits for the pass 2 of the other direction's frame of the same session whose pass 1
-  // came first, so that the reply is placed after that frame's bytes.
+  // Reads never wait for writes otherwise. A blocked request's pass 2 issues in its turn even
+  // while the other direction's frame of its session, whose pass 1 came first, has yet to take
+  // its pass 2; only its reply waits for that pass, so later frames of the direction go on.
   job_t       s1;                          // macro outputs
   job_t       s2;                          // read registers, compare
   job_t       s3;                          // updates
@@ -309,6 +313,7 @@ module sess_store
   logic [1:0] open;                        // pass 1 issued, pass 2 not yet
   logic [8:0] open_session [2];
   logic [1:0] waits;
+  logic [1:0] block_waits;                 // a block issued while its direction waits
   logic [1:0] first_ok;
   logic [1:0] second_ok;
   job_t       first_next [2];              // slot, else the bypassing arrival
@@ -335,7 +340,6 @@ module sess_store
       first_ok[d]  = first_next[d].valid && !(second[d].valid && second_age[d] > first_age[d])
                      && !(s1.valid && s1.session == first_next[d].session);
       second_ok[d] = second_next[d].valid && !(first[d].valid && first_age[d] > second_age[d])
-                     && !(second_next[d].pass == PASS_BLOCK && waits[d])
                      && !(s1.valid && s1.session == second_next[d].session);
     end
 
@@ -374,11 +378,13 @@ module sess_store
     if (!rst_n) begin
       open            <= '0;
       waits           <= '0;
+      block_waits     <= '0;
       open_session[0] <= '0;
       open_session[1] <= '0;
     end else if (flush) begin
-      open  <= '0;
-      waits <= '0;
+      open        <= '0;
+      waits       <= '0;
+      block_waits <= '0;
     end else begin
       for (int d = 0; d < 2; d++) begin
         if (first_take[d]) begin
@@ -386,9 +392,13 @@ module sess_store
           open_session[d] <= first_next[d].session;
           waits[d]        <= open[1-d] && (open_session[1-d] == first_next[d].session);
         end
+        if (second_take[d] && second_next[d].pass == PASS_BLOCK && waits[d]) begin
+          block_waits[d] <= 1'b1;
+        end
         if (second_take[d]) begin
-          open[d]    <= 1'b0;
-          waits[1-d] <= 1'b0;
+          open[d]          <= 1'b0;
+          waits[1-d]       <= 1'b0;
+          block_waits[1-d] <= 1'b0;
         end
       end
     end
@@ -482,6 +492,26 @@ module sess_store
       s2 <= s1;
       s3 <= s2;
       s4 <= s3;
+    end
+  end
+
+  // whether a block issued while its direction waits
+  logic s1_waited;
+  logic s2_waited;
+  logic s3_waited;
+  logic s4_waited;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_waited <= 1'b0;
+      s2_waited <= 1'b0;
+      s3_waited <= 1'b0;
+      s4_waited <= 1'b0;
+    end else begin
+      s1_waited <= issue.valid && (issue.pass == PASS_BLOCK) && waits[issue.dir];
+      s2_waited <= s1_waited;
+      s3_waited <= s2_waited;
+      s4_waited <= s3_waited;
     end
   end
 
@@ -779,8 +809,12 @@ module sess_store
   assign rx_p1_done      = first_done && !s4.dir;
   assign tx_p1_done      = first_done && s4.dir;
   assign rx_p2_done      = second_done && !s4.dir;
-  assign rx_p2_waits     = waits[0];
-  assign tx_p2_waits     = waits[1];
+  assign rx_p2_waits       = waits[0] || block_waits[0];
+  assign tx_p2_waits       = waits[1] || block_waits[1];
+  assign rx_p2_block_waits = block_waits[0];
+  assign tx_p2_block_waits = block_waits[1];
+  assign rx_p2_waited      = s4_waited;
+  assign tx_p2_waited      = s4_waited;
   assign tx_p2_done      = second_done && s4.dir;
   assign rx_p1_seq_delta = r_seq_delta;
   assign rx_p1_ack_delta = r_ack_delta;
