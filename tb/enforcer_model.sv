@@ -92,6 +92,8 @@ package enforcer_model_pkg;
     int reply_id;           // a reply's number, else -1
     frame conn_alternate0;  // a connected reply with the ID of a learn in its free window
     frame conn_alternate1;
+    int conn_delay0;        // that learn's cycle after the reply's C
+    int conn_delay1;
   } expectation_t;
 
   typedef struct {
@@ -182,6 +184,7 @@ package enforcer_model_pkg;
     longint header_cycle;
     bit blocked;
     bit ended;
+    int held_reply = -1;    // reply that waits for the other direction's frame, by number
   endclass
 
   class enforcer_model;
@@ -205,12 +208,10 @@ package enforcer_model_pkg;
     bit [31:0] connection[SESSIONS];
     entry_t table_rows[SESSIONS][NUM_WAYS];
     frame_context contexts[2];
-    frame_context waiting_block[2][$]; // blocked requests waiting for this direction's frame, oldest first
-    frame_context held_frames[2][$];   // ended frames of this direction behind a waiting blocked request of it
+    frame_context waiting_block[2][$]; // blocked requests whose replies wait for this direction's frame, oldest first
     int next_serial;
     int reply_bound_seen[2];
-    int waits;                         // blocked requests whose pass 2 waited
-    int held_behind;                   // frames whose passes waited behind a blocked request of their direction
+    int waits;                         // blocked requests whose replies waited
     tag_t tags[2][$];
     expectation_t forward_queue[2][$];
     expectation_t reply_queue[2][$];
@@ -231,9 +232,13 @@ package enforcer_model_pkg;
     int window_reply[SESSIONS];
     int window_direction[SESSIONS];
     longint window_end[SESSIONS];
+    longint window_start[SESSIONS];             // C of that reply
+    int dropped_learns;                         // learns of frames that the block dropped
+    longint last_learn_cycle[2];
     bit [31:0] previous_connection[SESSIONS];   // the ID before the last learn, and the learn's cycle
     longint learn_cycle[SESSIONS];
-    bit waited_block;                           // block() runs for a request whose pass 2 waited
+    bit waited_block;                           // block() runs for a request whose reply waits
+    int conn_delay_max;                         // latest learn taken by a reply, cycles after its C
     int errors;
     int matched_frames[2];
     int matched_replies[2];
@@ -319,6 +324,8 @@ package enforcer_model_pkg;
       end
       item.conn_alternate0 = null;
       item.conn_alternate1 = null;
+      item.conn_delay0 = 0;
+      item.conn_delay1 = 0;
       if (lost_mode && !reply)
         counter_high[direction][LOST_DECISIONS]++;
       if (reply)
@@ -351,7 +358,6 @@ package enforcer_model_pkg;
         tags[direction].delete();
         contexts[direction] = null;
         waiting_block[direction].delete();
-        held_frames[direction].delete();
       end
     endfunction
 
@@ -393,10 +399,20 @@ package enforcer_model_pkg;
       foreach (queue[index]) begin
         if (same_frame(queue[index].expected, got, queue[index].recompute, queue[index].loose)
             || same_frame(queue[index].alternate, got, queue[index].recompute, queue[index].loose)
-            || same_frame(queue[index].conn_alternate0, got, 1, queue[index].loose)
-            || same_frame(queue[index].conn_alternate1, got, 1, queue[index].loose)
             || (queue[index].cuttable && cut_frame(queue[index].expected, got))) begin
           found = index;
+          break;
+        end
+        if (same_frame(queue[index].conn_alternate0, got, 1, queue[index].loose)) begin
+          found = index;
+          if (queue[index].conn_delay0 > conn_delay_max)
+            conn_delay_max = queue[index].conn_delay0;
+          break;
+        end
+        if (same_frame(queue[index].conn_alternate1, got, 1, queue[index].loose)) begin
+          found = index;
+          if (queue[index].conn_delay1 > conn_delay_max)
+            conn_delay_max = queue[index].conn_delay1;
           break;
         end
         if (!queue[index].optional)
@@ -618,7 +634,7 @@ package enforcer_model_pkg;
             info.function_class = cip_class(info.code);
             if (info.connected)
               info.key = f.get16le(second + 4);
-            if (info.response && info.connected) begin
+            if (layout.source_port == CIP_PORT && info.connected) begin
               info.learn = 1;
               info.learnt_id = f.get32le(item + 4);
             end
@@ -957,31 +973,12 @@ package enforcer_model_pkg;
       progress.inspected = progress.tag.verdict != VERDICT_DROP;
     endfunction
 
-    // A direction takes its passes in the order of its frames: while a blocked request of it waits for the
-    // other direction's frame, a later frame's passes wait behind it, and frames after a held one keep their order
-    function bit direction_held(int direction);
-      return waiting_block[1 - direction].size() > 0 || held_frames[direction].size() > 0;
-    endfunction
-
     // Words taken since the last call: pass 1, the response's lookup and the frame's end
     function void advance(int direction);
       frame_context progress;
       progress = contexts[direction];
       if (progress == null || progress.ended)
         return;
-      // A frame that takes no pass goes on unless a held frame is ahead of it
-      if (direction_held(direction) && !progress.pass1_done
-          && (held_frames[direction].size() > 0 || (progress.inspected && pass1_state(progress) != 0))) begin
-        if (progress.taken.complete) begin
-          progress.ended = 1;
-          held_frames[direction].push_back(progress);
-          held_behind++;
-          if (trace)
-            $display("%0d model: %s frame %0d ends behind a waiting blocked request of its direction", now,
-                     direction == 0 ? "rx" : "tx", progress.taken.number);
-        end
-        return;
-      end
       if (progress.inspected && !progress.pass1_done && !progress.pass1_refused)
         try_pass1(progress);
       if (progress.inspected && progress.pass1_done && !progress.lookup_done)
@@ -994,27 +991,6 @@ package enforcer_model_pkg;
 
     function bit [15:0] segment_length(layout_t layout);
       return 16'(layout.payload_length + ((layout.flags & TCP_SYN) != 0) + ((layout.flags & TCP_FIN) != 0));
-    endfunction
-
-    // Whether a frame takes pass 1: -1 not known yet, 0 refused, 1 taken once the bytes are in
-    function int pass1_state(frame_context progress);
-      layout_t layout;
-      frame taken;
-      taken = progress.taken;
-      layout = frame_builder::parse(taken);
-      if (taken.data.size() <= layout.ip_offset)
-        return taken.complete ? 0 : -1;
-      if (!layout.ipv4 || (taken.at(layout.ip_offset) & 8'h0f) < 5)
-        return 0;
-      if (taken.data.size() <= layout.ip_offset + 9)
-        return taken.complete ? 0 : -1;
-      if (layout.fragment || !layout.tcp)
-        return 0;
-      if (taken.data.size() <= layout.tcp_offset + 12)
-        return taken.complete ? 0 : -1;
-      if (layout.data_offset < 5 || layout.total_length < 4 * layout.ihl + 4 * layout.data_offset)
-        return 0;
-      return 1;
     endfunction
 
     // Pass 1 once the data offset byte is in and the IP total length covers both headers
@@ -1174,40 +1150,46 @@ package enforcer_model_pkg;
       run_waiting(progress);
     endfunction
 
-    // A blocked request of the other direction that waited for this frame's pass 2
+    // Replies of the other direction's blocked requests that waited for this frame: a connected one takes the
+    // ID in force now, after this frame's learn, and its free window runs from here (C)
     function void run_waiting(frame_context progress);
       frame_context waiting;
-      while (waiting_block[progress.direction].size() > 0) begin
-        waiting = waiting_block[progress.direction].pop_front();
+      int other;
+      int session;
+      bit found;
+      other = progress.direction;
+      while (waiting_block[other].size() > 0) begin
+        waiting = waiting_block[other].pop_front();
+        session = waiting.tag.session;
         if (trace)
-          $display("%0d model: blocked request of session %0d takes its pass 2 after the other direction's frame",
-                   now, waiting.tag.session);
-        lost_mode = waiting.lost;
-        waited_block = 1;
-        block(waiting);
-        waited_block = 0;
-        lost_mode = 0;
+          $display("%0d model: reply for session %0d goes on after the other direction's frame", now, session);
+        if (waiting.held_reply < 0 || !waiting.info.connected)
+          continue;
+        found = 0;
+        foreach (reply_queue[other][index]) begin
+          if (reply_queue[other][index].reply_id == waiting.held_reply) begin
+            bit [31:0] id;
+            id = connection[session];
+            reply_queue[other][index].expected.put32(reply_queue[other][index].expected.data.size() - 14,
+                                                     {id[7:0], id[15:8], id[23:16], id[31:24]});
+            if (reply_queue[other][index].alternate != null)
+              reply_queue[other][index].alternate.put32(reply_queue[other][index].alternate.data.size() - 14,
+                                                        {id[7:0], id[15:8], id[23:16], id[31:24]});
+            reply_queue[other][index].conn_alternate0 = null;
+            reply_queue[other][index].conn_alternate1 = null;
+            reply_queue[other][index].recompute = 1;
+            found = 1;
+          end
+        end
+        if (!found) begin
+          fail($sformatf("model: the held reply of session %0d left before the frame that it waits for ended", session));
+          continue;
+        end
+        window_reply[session] = waiting.held_reply;
+        window_direction[session] = other;
+        window_end[session] = now + CONN_WINDOW;
+        window_start[session] = now;
       end
-      release_held(1 - progress.direction);
-    endfunction
-
-    // Frames held behind a blocked request of their direction take their passes in order once it has taken its
-    // pass 2, until one of them waits in turn; then the frame in progress goes on. A held frame's learn, which the
-    // interface times at its tlast, is taken here too: no run holds a learning frame.
-    function void release_held(int direction);
-      frame_context held;
-      while (held_frames[direction].size() > 0 && waiting_block[1 - direction].size() == 0) begin
-        held = held_frames[direction].pop_front();
-        if (trace)
-          $display("%0d model: %s frame %0d takes its passes after the waiting blocked request", now,
-                   direction == 0 ? "rx" : "tx", held.taken.number);
-        if (held.inspected && !held.pass1_done && !held.pass1_refused)
-          try_pass1(held);
-        if (held.inspected && held.pass1_done && !held.lookup_done)
-          try_lookup(held);
-        end_frame(held);
-      end
-      advance(direction);
     endfunction
 
     function void inspect_frame(frame_context progress);
@@ -1251,6 +1233,14 @@ package enforcer_model_pkg;
         fail($sformatf("model: well-formed TCP frame of session %0d without pass 1", session));
         return;
       end
+      // A target frame learns at a good tlast whatever its decision
+      if (info.learn && !taken.error) begin
+        last_learn_cycle[direction] = now;
+        previous_connection[session] = connection[session];
+        learn_cycle[session] = now;
+        connection[session] = info.learnt_id;
+        learn_in_window(session, info.learnt_id);
+      end
       forwarded = taken.copy();
       forwarded.put32(info.layout.tcp_offset + 4, progress.new_seq);
       forwarded.put32(info.layout.tcp_offset + 8, progress.new_ack);
@@ -1268,14 +1258,15 @@ package enforcer_model_pkg;
             return;
           end
           progress.blocked = 1;
-          if (must_wait(progress)) begin
+          waited_block = must_wait(progress);
+          block(progress);
+          if (waited_block) begin
             waiting_block[1 - direction].push_back(progress);
             waits++;
             if (trace)
-              $display("%0d model: blocked request of session %0d waits for the other direction's frame", now, session);
-            return;
+              $display("%0d model: reply of session %0d waits for the other direction's frame", now, session);
           end
-          block(progress);
+          waited_block = 0;
           return;
         end
       end
@@ -1283,6 +1274,8 @@ package enforcer_model_pkg;
       // Data beyond nxt
       if (progress.after_nxt) begin
         bump(direction, DEFERRED);
+        if (info.learn && !taken.error)
+          dropped_learns++;
         if (taken.error)
           undo_pass1(progress);
         return;
@@ -1301,6 +1294,8 @@ package enforcer_model_pkg;
         if (progress.hit_way < 0 || !code_matches(progress.hit_entry, info)) begin
           bump(direction, UNSOLICITED);
           if (drop_unsolicited) begin
+            if (info.learn && !taken.error)
+              dropped_learns++;
             if (taken.error)
               undo_pass1(progress);
             return;
@@ -1326,12 +1321,6 @@ package enforcer_model_pkg;
         acknowledge(session, 1 - direction, info.layout.ack[15:0]);
       if (info.request && info.message)
         table_insert(session, info, direction, now);
-      if (info.learn) begin
-        previous_connection[session] = connection[session];
-        learn_cycle[session] = now;
-        connection[session] = info.learnt_id;
-        learn_in_window(session, info.learnt_id);
-      end
     endfunction
 
     // A learn in the free window of a connected reply of its session adds a reply with its ID to
@@ -1346,10 +1335,13 @@ package enforcer_model_pkg;
         if (reply_queue[direction][index].reply_id == window_reply[session]) begin
           patched = reply_queue[direction][index].expected.copy();
           patched.put32(patched.data.size() - 14, {id[7:0], id[15:8], id[23:16], id[31:24]});
-          if (reply_queue[direction][index].conn_alternate0 == null)
+          if (reply_queue[direction][index].conn_alternate0 == null) begin
             reply_queue[direction][index].conn_alternate0 = patched;
-          else if (reply_queue[direction][index].conn_alternate1 == null)
+            reply_queue[direction][index].conn_delay0 = int'(now - window_start[session]);
+          end else if (reply_queue[direction][index].conn_alternate1 == null) begin
             reply_queue[direction][index].conn_alternate1 = patched;
+            reply_queue[direction][index].conn_delay1 = int'(now - window_start[session]);
+          end
           else
             fail($sformatf("model: a third learn of session %0d within one reply's free window", session));
           if (trace)
@@ -1472,6 +1464,7 @@ package enforcer_model_pkg;
       expect_frame(other, reply, 0, -1, 1);
       slot_busy = 0;
       reply_queue[other][reply_queue[other].size() - 1].bound = next_serial;
+      progress.held_reply = reply_queue[other][reply_queue[other].size() - 1].reply_id;
       reply_queue[other][reply_queue[other].size() - 1].session = session;
       if (config_uncertain) begin
         swap_reply_fields();
@@ -1504,6 +1497,7 @@ package enforcer_model_pkg;
         window_reply[session] = reply_queue[other][reply_queue[other].size() - 1].reply_id;
         window_direction[session] = other;
         window_end[session] = now + CONN_WINDOW;
+        window_start[session] = now;
       end
     endfunction
 

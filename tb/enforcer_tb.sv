@@ -375,6 +375,9 @@ module enforcer_tb;
     model.final_check();
     report_endpoints();
     $display("FIGURE decision_latency_max %0d", latency_max);
+    $display("FIGURE conn_read_delay_max %0d", model.conn_delay_max);
+    if (model.conn_delay_max > 32)
+      fail($sformatf("a connected reply took a learn %0d cycles after its commit point", model.conn_delay_max));
     if (latency_samples == 0)
       fail("no forwarded inspected frame was measured for decision latency");
     if (total_errors() == 0) begin
@@ -1749,7 +1752,9 @@ module enforcer_tb;
                  position + 9 + response_payload.size());
 
     // Blocked write whose tlast comes while a response of its session is in flight, with and without the
-    // error flag on the response: the write's pass 2 waits, and the reply follows the response
+    // error flag on the response: the write is decided at its own close, its reply is placed after the
+    // response's bytes and waits for the response's end. With the error flag the client holds the reply
+    // beyond the gap until the server sends the response again.
     for (int variant = 0; variant < 2; variant++) begin
       session = 25 + variant;
       open_directed(session);
@@ -1773,8 +1778,8 @@ module enforcer_tb;
       if (model.waits == waits)
         fail($sformatf("session %0d: the blocked write did not meet the response in flight", session));
       if (variant == 0) begin
-        expect_value("client stream after the reply placed before an errored response", client[session].receive_next,
-                     position + 9);
+        expect_value("client stream after the reply placed beyond an errored response", client[session].receive_next,
+                     position);
         count = client[session].segments;
         server_send(session, server[session].resend(position, response_payload, server[session].receive_next));
         wait_segments(client[session], count + 1);
@@ -2574,17 +2579,111 @@ module enforcer_tb;
     end
   endtask
 
-  // TWO BLOCKED REQUESTS OF ONE DIRECTION WHILE THE FIRST WAITS FOR A LONG TARGET FRAME
+  // LEARNS APART FROM THE DECISION
+  // A target frame that starts after nxt is dropped and still learns its ID; with both ports 44818 two learns
+  // of one session in one cycle are taken rx first, so the tx frame's ID stands; rst_n one cycle after a
+  // learning frame's tlast leaves the session's ID at 0. A blocked connected write after each shows the ID.
+  task automatic test_cip_learns();
+    int session;
+    int count;
+    int dropped;
+    bytes_t reply_data;
+    frame client_frame;
+    frame server_frame;
+    deliver = 1;
+    reply_data = '{8'hc3, 8'h00, 8'h2a, 8'h00};
+
+    // Dropped target frame
+    session = 400;
+    open_session(session, CIP_PORT, VERDICT_ENFORCE);
+    count = server[session].segments;
+    client_send(session, client[session].send(frame_builder::cip_connected(32'h0005_0400, 32'h4444_0400, 16'd1,
+                                                            frame_builder::cip_request_body(8'h4c, 2, 1))));
+    wait_segments(server[session], count + 1);
+    count = client[session].segments;
+    server_send(session, server[session].send(frame_builder::cip_connected(32'h0005_0400, 32'h00dd_0001, 16'd1,
+                                                            frame_builder::cip_reply_body(8'h4c, 8'h00, reply_data))));
+    wait_segments(client[session], count + 1);
+    quiesce(4000);
+    dropped = model.dropped_learns;
+    server_send(session, server[session].resend(server[session].send_next + 32'd64,
+                                                frame_builder::cip_connected(32'h0005_0400, 32'h00dd_0002, 16'd2,
+                                                  frame_builder::cip_reply_body(8'h4c, 8'h00, reply_data)),
+                                                server[session].receive_next));
+    quiesce(4000);
+    if (model.dropped_learns == dropped)
+      fail("learns: the target frame after nxt was not dropped");
+    count = client[session].segments;
+    client_send(session, client[session].send(frame_builder::cip_connected(32'h0005_0400, 32'h4444_0400, 16'd3,
+                                                            frame_builder::cip_request_body(8'h4d, 4, 3))));
+    wait_segments(client[session], count + 1);
+    quiesce(4000);
+
+    // Both ports 44818: every frame is a request, and a connected frame of either side learns
+    session = 402;
+    open_session(session, CIP_PORT, VERDICT_ENFORCE);
+    client[session].flow.client_port = CIP_PORT;
+    server[session].flow.client_port = CIP_PORT;
+    client_frame = client[session].send(frame_builder::cip_connected(32'h0005_0402, 32'h00ee_0001, 16'd1,
+                                                    frame_builder::cip_request_body(8'h4c, 2, 1)));
+    server_frame = server[session].send(frame_builder::cip_connected(32'h0005_0402, 32'h00ee_0002, 16'd1,
+                                                    frame_builder::cip_request_body(8'h4c, 2, 1)));
+    if (client_frame.data.size() != server_frame.data.size())
+      fail("learns: the two frames differ in length");
+    count = server[session].segments;
+    client_send(session, client_frame);
+    server_send(session, server_frame);
+    wait_segments(server[session], count + 1);
+    quiesce(4000);
+    if (model.last_learn_cycle[RX] != model.last_learn_cycle[TX])
+      fail($sformatf("learns: the two learns came in cycles %0d and %0d", model.last_learn_cycle[RX],
+                     model.last_learn_cycle[TX]));
+    server_send(session, server[session].acknowledge(server[session].receive_next));
+    quiesce(4000);
+    count = client[session].segments;
+    client_send(session, client[session].send(frame_builder::cip_connected(32'h0005_0402, 32'h4444_0402, 16'd2,
+                                                            frame_builder::cip_request_body(8'h4d, 4, 2))));
+    wait_segments(client[session], count + 1);
+    quiesce(4000);
+
+    // rst_n one cycle after a learning frame's tlast
+    session = 404;
+    open_session(session, CIP_PORT, VERDICT_ENFORCE);
+    server_send(session, server[session].send(frame_builder::cip_connected(32'h0005_0404, 32'h00ab_0404, 16'd1,
+                                                            frame_builder::cip_reply_body(8'h4c, 8'h00, reply_data))));
+    do
+      @(posedge clk);
+    while (!(core_tx_tvalid && core_tx_tready && core_tx_tlast));
+    #2;
+    service();
+    rst_n = 1'b0;
+    model.drop_all_expectations();
+    model.clear_state();
+    model.clear_counters(RX);
+    model.clear_counters(TX);
+    repeat (3) @(posedge clk);
+    #2;
+    rst_n = 1'b1;
+    clearing = 1;
+    clearing_seen_low = 1;
+    wait_running();
+    count = client[session].segments;
+    client_send(session, client[session].send(frame_builder::cip_connected(32'h0005_0404, 32'h4444_0404, 16'd2,
+                                                            frame_builder::cip_request_body(8'h4d, 4, 2))));
+    wait_segments(client[session], count + 1);
+    quiesce(4000);
+    check_counters();
+  endtask
+
+  // A SECOND REQUEST BEHIND A BLOCKED WRITE WHOSE REPLY WAITS FOR A LONG TARGET FRAME
   // The target's connected frame (1,000 bytes of data, a new ID) takes pass 1 first. The client's connected
-  // write follows 4 cycles later, so that its pass 2 waits for the target frame's, and a second request of
-  // the same direction follows it at once: a blocked connected write of the same session (kind 0), one of
-  // another CIP session (kind 1), a blocked Modbus write (kind 2), or a forwarded connected read of the same
-  // session (kind 3). Each blocked request gets its own reply with its own session's ID, and the reply slots
-  // come free again. A direction takes its passes in order, so the second request's passes follow the first
-  // one's pass 2: its reply leaves after the first reply, and the read is translated with the first write's
-  // bytes removed (the model holds the second frame behind the first, which the test asserts). test=cip runs
-  // kinds 0 to 2; +test=block_pair runs kind 0, +test=block_pair_other kinds 1 and 2, and +test=block_pair_read
-  // kind 3, whose read leaves after the target frame's end, beyond the decision latency of 10 cycles.
+  // write follows 4 cycles later, so that its reply waits for the target frame's pass 2 and takes its ID, and a
+  // second request of the same direction follows it at once: a blocked connected write of the same session
+  // (kind 0), one of another CIP session (kind 1), a blocked Modbus write (kind 2), or a forwarded connected
+  // read of the same session (kind 3). The second request's passes follow the write's at once: a reply leaves
+  // after the first reply, and the read is translated with the write's bytes removed and leaves within the
+  // decision latency, long before the target frame ends. test=cip runs every kind; +test=block_pair runs
+  // kind 0, +test=block_pair_other kinds 1 and 2, and +test=block_pair_read kind 3.
   task automatic test_block_pair(int first_kind, int last_kind);
     int session;
     int other;
@@ -2631,7 +2730,7 @@ module enforcer_tb;
         repeat (4) @(posedge clk);
         client_send(session, client[session].send(frame_builder::cip_connected(32'h0007_0000 + session, 32'h4444_0001,
                                                                 16'd2, frame_builder::cip_request_body(8'h4d, 4, 2))));
-        held = model.held_behind;
+        held = model.waits;
         server_count = server[session].segments;
         case (kind)
           0: client_send(session, client[session].send(frame_builder::cip_connected(32'h0007_0000 + session,
@@ -2650,8 +2749,8 @@ module enforcer_tb;
         if (kind == 3)
           wait_segments(server[session], server_count + 1);
         quiesce(4000);
-        if (model.held_behind == held)
-          fail($sformatf("block_pair kind %0d side %0d: the second request's passes were not held behind the first",
+        if (model.waits == held)
+          fail($sformatf("block_pair kind %0d side %0d: the write's reply did not wait for the target frame",
                          kind, side));
       end
     end
@@ -2692,8 +2791,10 @@ module enforcer_tb;
       "cip": begin
         test_cip();
         test_cip_learn_race();
-        test_block_pair(0, 2);
+        test_block_pair(0, 3);
+        test_cip_learns();
       end
+      "cip_learns": test_cip_learns();
       "cip_learn_race": test_cip_learn_race();
       "block_pair": test_block_pair(0, 0);
       "block_pair_other": test_block_pair(1, 2);
