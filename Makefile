@@ -120,17 +120,19 @@ build/%/routed.odb: build/%/route.sum
 	$(call layout,$*,flow/droute.tcl,build/$*/route.log)
 	grep -E '^(tns|wns|worst|Design area)|DRT-0199|violations' build/$*/route.log
 
-# RELEASE 1.1 AND THE FUNCTIONAL ECO
-# LAYOUT_FLOW=eco (the default) builds the partition's layout as a functional ECO on release 1.1's routed
+# RELEASE 1.2 AND THE FUNCTIONAL ECO
+# LAYOUT_FLOW=eco (the default) builds the partition's layout as a functional ECO on release 1.2's routed
 # database, and takes the top's as it stands; LAYOUT_FLOW=full builds both from the netlist (make full-flow).
 LAYOUT_FLOW ?= eco
-START_COMMIT := 5719343
+START_COMMIT := 63e5de0
 START_TREE := build/start/src
 
-# The start: release 1.1's files from the history, built by its own Makefile in a folder of its own. Every
-# stage runs on a pinned thread count, so the databases equal the release's. The files take the time of their
+# The start: release 1.2's files from the history, built by its own Makefile in a folder of its own, which
+# in turn builds release 1.1 from its own commit. Every stage runs on a pinned thread count, so the databases
+# equal the release's, and flow/release_1.2.sha256 holds their checksums. The files take the time of their
 # extraction (tar -m), not the commit's, or every later make would find them older than the commit's stamp and
-# extract them again.
+# extract them again. The nested builds find the history through GIT_DIR, since the build folder may lie
+# outside the repository.
 build/start/commit.sum: FORCE
 	@mkdir -p $(@D)
 	@git rev-parse $(START_COMMIT)^{tree} > $@.new
@@ -141,10 +143,25 @@ $(START_TREE)/Makefile: build/start/commit.sum
 	mkdir -p $(START_TREE)
 	git archive $(START_COMMIT) | tar -x -m -C $(START_TREE)
 
-build/start/built: $(START_TREE)/Makefile
-	$(MAKE) -C $(START_TREE) PARTITION_STAGE=final build/inspect/final.spef build/enforcer/final.spef \
-	  > build/start/make.log 2>&1 || { tail -20 build/start/make.log; exit 1; }
-	sha256sum $(foreach level,inspect enforcer,$(START_TREE)/build/$(level)/final.def) | tee $@
+build/start/built: $(START_TREE)/Makefile flow/release_1.2.sha256
+	GIT_DIR=$$(git rev-parse --absolute-git-dir) $(MAKE) -C $(START_TREE) PARTITION_STAGE=final \
+	  build/inspect/final.spef build/enforcer/final.spef > build/start/make.log 2>&1 \
+	  || { tail -20 build/start/make.log; exit 1; }
+	cd $(START_TREE) && sha256sum --check $(CURDIR)/flow/release_1.2.sha256 > $(CURDIR)/$@.new 2>&1; \
+	  status=$$?; cat $(CURDIR)/$@.new; test $$status -eq 0
+	mv $@.new $@
+
+# +test=block_pair_read, which passes within test=cip, must fail on release 1.2's RTL with this bench: the read
+# behind a blocked write waiting for a long target frame leaves long after its decision latency there.
+.PHONY: bench-release-1.2-case
+bench-release-1.2-case: $(START_TREE)/Makefile
+	@mkdir -p build/checks
+	{ echo +define+FUNCTIONAL; printf '%s\n' $(kit_models); python3 -c 'import json; \
+	  print("\n".join("$(START_TREE)/" + f for f in json.load(open("$(START_TREE)/design.json"))["files"])); \
+	  print("\n".join(json.load(open("design.json"))["bench"]["files"]))'; } > build/checks/release_1.2.f
+	! { $(call simulate_bench,build/checks/release_1.2.f +test=block_pair_read,enforcer_tb,build/checks/release_1.2_case.log); \
+	  grep -q '^BENCH PASS' build/checks/release_1.2_case.log; }
+	grep -m1 '^BENCH FAIL decision latency' build/checks/release_1.2_case.log
 
 # The change: each netlist as JSON, and the netlist change that takes the start's routed netlist to the
 # resynthesized RTL, from scripts/eco_diff.py. The scan ports are the layout's and stay out of the compare.
@@ -155,6 +172,10 @@ eco_macro_liberty := $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_
 netlist_json = yosys -q -p "$(foreach lib,$(eco_liberty) $(eco_macro_liberty),read_liberty -lib $(lib);) \
   read_verilog $(1); hierarchy -top $(2); write_json $(3)"
 eco_compare = python3 scripts/eco_diff.py --liberty $(eco_liberty) --hold scan_en=0 --ignore-port scan_out
+# The session store's wait flags lose one term each: the block's pass 2 no longer waits for them.
+eco_ties := --tie-candidates u_sess.waits
+# Release 1.2's partition is itself an ECO on release 1.1, so its scan chains are those of 1.1's placement.
+eco_record := $(START_TREE)/build/start/src/build/inspect/place.log
 
 build/inspect/eco_change.sum: FORCE build/inspect/synth.v build/start/built
 	$(call stamp,build/inspect/synth.v $(START_TREE)/build/inspect/final.v scripts/eco_diff.py)
@@ -162,19 +183,39 @@ build/inspect/eco_change.sum: FORCE build/inspect/synth.v build/start/built
 build/inspect/eco_change.tcl: build/inspect/eco_change.sum
 	$(call netlist_json,$(START_TREE)/build/inspect/final.v,inspect,build/inspect/eco_start.json)
 	$(call netlist_json,build/inspect/synth.v,inspect,build/inspect/eco_new.json)
-	$(eco_compare) --start build/inspect/eco_start.json --new build/inspect/eco_new.json \
+	$(eco_compare) --start build/inspect/eco_start.json --new build/inspect/eco_new.json $(eco_ties) \
 	  --tcl $@ --report build/inspect/eco_change.rpt
+
+# The partition's [frozen] exceptions, from the change's report: make frozen-except writes them into
+# signoff/inspect.toml, and make frozen-except-check fails while the file lists others.
+.PHONY: frozen-except frozen-except-check
+frozen-except: build/inspect/eco_change.tcl
+	python3 scripts/frozen_except.py build/inspect/eco_change.rpt signoff/inspect.toml
+
+frozen-except-check: build/inspect/eco_change.tcl
+	python3 scripts/frozen_except.py build/inspect/eco_change.rpt signoff/inspect.toml --check
+
+# The check must fail on a configuration that lacks one of the removed cells.
+.PHONY: frozen-except-check-case
+frozen-except-check-case: build/inspect/eco_change.tcl
+	@mkdir -p build/checks
+	awk 'BEGIN { dropped = 0 } /^  "_/ && !dropped { dropped = 1; next } { print }' signoff/inspect.toml \
+	  > build/checks/frozen_except_case.toml
+	! python3 scripts/frozen_except.py build/inspect/eco_change.rpt build/checks/frozen_except_case.toml --check \
+	  > build/checks/frozen_except_case.log
+	grep -q '^FAIL frozen_except' build/checks/frozen_except_case.log
 
 # The ECO's layout stage: the change placed and routed on the start's database.
 build/inspect/functional_eco.sum: FORCE build/inspect/eco_change.tcl
-	$(call stamp,build/inspect/eco_change.tcl $(START_TREE)/build/inspect/final.odb $(BASE) $(inspect_sdc) \
-	  flow/settings/route.tcl flow/functional_eco.tcl)
+	$(call stamp,build/inspect/eco_change.tcl $(START_TREE)/build/inspect/final.odb $(eco_record) $(BASE) $(inspect_sdc) \
+	  flow/settings/route.tcl flow/settings/scan.tcl flow/functional_eco.tcl)
 
 ifeq ($(LAYOUT_FLOW),eco)
 build/inspect/routed.odb: build/inspect/functional_eco.sum
-	ECO_START=$(START_TREE)/build/inspect/final.odb ECO_CHANGE=build/inspect/eco_change.tcl ECO_OUTPUT=$@ \
+	ECO_START=$(START_TREE)/build/inspect/final.odb ECO_CHANGE=build/inspect/eco_change.tcl ECO_RECORD=$(eco_record) \
+	  ECO_OUTPUT=$@ \
 	  $(call layout,inspect,flow/functional_eco.tcl,build/inspect/functional_eco.log)
-	grep -E '^eco (change|place|route|timing)' build/inspect/functional_eco.log
+	grep -E '^(eco (change|place|scan|route|timing)|scan: chain)' build/inspect/functional_eco.log
 
 build/enforcer/routed.odb: build/start/built
 	@mkdir -p $(@D)
@@ -213,18 +254,22 @@ full-flow:
 # in the same session.
 inspect_modes := on shift mbist
 enforcer_modes := on off shift mbist
+# The repair rounds: every mode, then after a functional ECO the on mode once more, since the first round's
+# routing leaves a few of the ECO's paths within 50 ps of the clock (runs/release_1.3.rst).
+inspect_rounds := $(inspect_modes) $(if $(filter eco,$(LAYOUT_FLOW)),on2)
+enforcer_rounds := $(enforcer_modes)
 
 # After a functional ECO the repairs keep the start's cells where they are. The top's stage follows the
 # partition's views.
 eco_keep_placement := $(if $(filter eco,$(LAYOUT_FLOW)),1,0)
 
 build/%/eco.sum: FORCE build/%/routed.odb $$($$*_views)
-	$(call stamp,build/$*/routed.odb $($*_views) $(BASE) $($*_sdc) flow/settings/route.tcl flow/eco.tcl flow/final.tcl,$($*_modes) $(eco_keep_placement))
+	$(call stamp,build/$*/routed.odb $($*_views) $(BASE) $($*_sdc) flow/settings/route.tcl flow/eco.tcl flow/final.tcl,$($*_rounds) $(eco_keep_placement))
 
 build/%/final.odb: build/%/eco.sum
 	cp build/$*/routed.odb build/$*/eco.odb
-	$(foreach mode,$($*_modes),rm -f build/$*/eco_next.odb; \
-	  ECO_KEEP_PLACEMENT=$(eco_keep_placement) ECO_MODE=$(mode) ECO_INPUT=build/$*/eco.odb ECO_OUTPUT=build/$*/eco_next.odb \
+	$(foreach mode,$($*_rounds),rm -f build/$*/eco_next.odb; \
+	  ECO_KEEP_PLACEMENT=$(eco_keep_placement) ECO_MODE=$(patsubst %2,%,$(mode)) ECO_INPUT=build/$*/eco.odb ECO_OUTPUT=build/$*/eco_next.odb \
 	  $(call layout,$*,flow/eco.tcl,build/$*/eco_$(mode).log); \
 	  grep '^eco' build/$*/eco_$(mode).log; if test -f build/$*/eco_next.odb; then mv build/$*/eco_next.odb build/$*/eco.odb; fi;)
 	$(call layout,$*,flow/final.tcl,build/$*/final.log)

@@ -33,7 +33,7 @@ if {![eco_report before]} {
 # REPAIR
 # Fill comes out so that repairs can place, and the changed nets are routed again from their global routes.
 # After a functional ECO (ECO_KEEP_PLACEMENT=1) the cells of the start keep their masters and places: the
-# repair may resize the ECO's own cells (names eco12_*) and add buffers, and the legalizer moves those alone.
+# repair may resize the ECO's own cells (names eco13_*) and add buffers, and the legalizer moves those alone.
 # Hold repair only adds buffers, and only on the ECO's own nets, so that it mends the paths that the ECO
 # made and leaves the start's paths as they were signed off.
 set keep_placement [expr {[info exists ::env(ECO_KEEP_PLACEMENT)] && $::env(ECO_KEEP_PLACEMENT)}]
@@ -42,7 +42,7 @@ set kept {}
 if {$keep_placement} {
   set start_cells {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match eco12_* [$inst getName]]} {
+    if {![string match eco13_* [$inst getName]]} {
       lappend start_cells [$inst getName]
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus FIRM
@@ -58,7 +58,7 @@ repair_timing -setup -setup_margin $routed_setup_margin
 if {$keep_placement} {
   set start_nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if {![string match eco12_* [$net getName]] && [$net getSigType] eq "SIGNAL"} {
+    if {![string match eco13_* [$net getName]] && [$net getSigType] eq "SIGNAL"} {
       lappend start_nets [$net getName]
     }
   }

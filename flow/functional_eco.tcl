@@ -1,8 +1,10 @@
 # FUNCTIONAL ECO
 # Starts from a signed-off routed database and applies a netlist change written by scripts/eco_diff.py:
-# cells removed, cells added, pins connected. The added cells are placed in the room of fill cells next to
-# the logic they connect, without moving any cell of the start; only the nets that the change touches are
-# routed again. Inputs: ECO_START (database), ECO_CHANGE (Tcl change file), ECO_OUTPUT (database).
+# registers and cells added, cells removed, pins connected or tied. The added cells are placed in the room of
+# fill cells next to the logic they connect, without moving any cell of the start; an added register takes
+# the clock of the start's nearest register on its branch of the tree and joins that register's scan chain
+# just ahead of it. Only the nets that the change touches are routed again. Inputs: ECO_START (database),
+# ECO_CHANGE (Tcl change file), ECO_RECORD (the start's scan chain record), ECO_OUTPUT (database).
 set stage_input $::env(ECO_START)
 set clock_tree_built 1
 source flow/settings/route.tcl
@@ -10,9 +12,18 @@ source flow/load.tcl
 set_routing_layers -signal Metal2-$top_routing_layer
 set_extraction_rules_file $platform/rcx_patterns.rules
 source $::env(ECO_CHANGE)
+source flow/settings/scan.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+
+# The start's last repair left its own cells and nets marked dont_touch; the change must edit them.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 
 proc eco_fail {message} {
   puts "FAIL eco: $message"
@@ -50,9 +61,11 @@ proc touch {net} {
 
 # REFERENCES
 # {pin INSTANCE PIN}: the net on a pin of the start; {port NAME INDEX}: the net of a port bit;
-# {net NAME}: a net of the change, made on first use.
+# {net NAME}: a net of the change, made on first use; {tie VALUE}: a tie cell of its own.
+set tie_count 0
+set added {}
 proc reference_net {reference} {
-  global block
+  global block db added tie_count
   lassign $reference kind first second
   switch $kind {
     pin {
@@ -77,6 +90,14 @@ proc reference_net {reference} {
         set net [odb::dbNet_create $block $first]
       }
     }
+    tie {
+      incr tie_count
+      set master [$db findMaster [expr {$first ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
+      set inst [odb::dbInst_create $block $master eco13_tie$tie_count]
+      lappend added $inst
+      set net [odb::dbNet_create $block eco13_tie${tie_count}_net]
+      [$inst findITerm [expr {$first ? "L_HI" : "L_LO"}]] connect $net
+    }
     default {
       eco_fail "unknown reference $reference"
     }
@@ -94,7 +115,19 @@ foreach item $eco_removed {
   odb::dbInst_destroy $inst
   incr removed
 }
-set added {}
+set registers {}
+foreach item $eco_registers {
+  lassign $item name master_name root
+  if {![dict exists $scan_twins $master_name]} {
+    eco_fail "register $name: no scan flop for $master_name"
+  }
+  set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master_name]] $name]
+  if {$inst eq "NULL"} {
+    eco_fail "register $name could not be made"
+  }
+  lappend added $inst
+  lappend registers [list $inst $root]
+}
 foreach item $eco_added {
   lassign $item name master_name
   set master [$db findMaster $master_name]
@@ -133,7 +166,8 @@ foreach name [dict keys $touched] {
   }
 }
 global_connect
-puts "eco change: [llength $added] cells added, $removed removed, [llength $eco_reconnect] pins reconnected, $nets_removed nets removed"
+puts "eco change: [llength $added] cells added ([llength $registers] registers, $tie_count ties), $removed removed,\
+  [llength $eco_reconnect] pins reconnected, $nets_removed nets removed"
 
 # PLACEMENT
 # Each added cell goes to the middle of the start cells that it connects to, then of the added ones; the
@@ -255,6 +289,119 @@ foreach inst $added {
   puts "eco place: [$inst getName] [[$inst getMaster] getName] at [$inst getLocation]"
 }
 puts "eco place: $fill_removed fill cells made room, no start cell moved"
+
+# CLOCK AND SCAN OF THE ADDED REGISTERS
+# The branch of a clock net: through the tree's buffers and inverters back to a clock gate or an input port.
+proc branch_root {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# The chain of a scan input: back through flops, buffers, inverters and lockup latches to its scan_in bit.
+proc chain_of {net} {
+  for {set depth 0} {$depth < 20000 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+        return $index
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return -1
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    switch -glob $master {
+      sg13g2_sdf* { set net [[$inst findITerm SCD] getNet] }
+      sg13g2_dllrq* { set net [[$inst findITerm D] getNet] }
+      sg13g2_buf_* - sg13g2_inv_* - sg13g2_dlygate* { set net [[$inst findITerm A] getNet] }
+      default { return -1 }
+    }
+  }
+  return -1
+}
+
+set branch_flops [dict create]
+set register_insts [lmap item $registers { lindex $item 0 }]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [lsearch -exact $register_insts $inst] < 0} {
+    dict lappend branch_flops [branch_root [[$inst findITerm CLK] getNet]] $inst
+  }
+}
+set chain_added [dict create]
+foreach item $registers {
+  lassign $item inst root
+  if {![dict exists $branch_flops $root]} {
+    eco_fail "register [$inst getName]: no register of the start on clock branch $root"
+  }
+  lassign [$inst getLocation] x y
+  set nearest NULL
+  set best 0
+  foreach flop [dict get $branch_flops $root] {
+    lassign [$flop getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$nearest eq "NULL" || $distance < $best} {
+      set nearest $flop
+      set best $distance
+    }
+  }
+  set clock [[$nearest findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $clock
+  touch $clock
+  set enable [[$nearest findITerm SCE] getNet]
+  [$inst findITerm SCE] connect $enable
+  touch $enable
+  set ahead [[$nearest findITerm SCD] getNet]
+  set chain [chain_of $ahead]
+  if {$chain < 0} {
+    eco_fail "register [$inst getName]: the scan input of [$nearest getName] leads to no scan_in"
+  }
+  set output [[$inst findITerm Q] getNet]
+  [$nearest findITerm SCD] disconnect
+  [$nearest findITerm SCD] connect $output
+  [$inst findITerm SCD] connect $ahead
+  touch $ahead
+  touch $output
+  dict incr chain_added $chain
+  puts "eco scan: [$inst getName] on $root, clock net [$clock getName], in chain $chain ahead of [$nearest getName]"
+}
+
+# The chains' lengths: the start's record with the added registers.
+set record [open $::env(ECO_RECORD)]
+foreach line [split [read $record] "\n"] {
+  if {[regexp {^scan: chain (\d+) on (\S+), (\d+) flops} $line -> index clock length]} {
+    if {[dict exists $chain_added $index]} {
+      incr length [dict get $chain_added $index]
+    }
+    puts "scan: chain $index on $clock, $length flops"
+  }
+}
+close $record
 
 # ROUTING
 # The touched nets lose their wires and are routed again; the router keeps every other wire.

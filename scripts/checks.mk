@@ -10,8 +10,10 @@ CHECK_STAGE ?= final
 CHECK_NETLISTS ?= build/enforcer/$(CHECK_STAGE).v build/inspect/$(CHECK_STAGE).v
 CHECK_SPEF ?= build/enforcer/$(CHECK_STAGE).spef build/inspect/$(CHECK_STAGE).spef
 CHECK_DEF ?= build/enforcer/$(CHECK_STAGE).def
-# The scan chains' records: those of the layout's own placement, which after a functional ECO is the start's.
-CHECK_RECORDS ?= $(addprefix $(if $(filter eco,$(LAYOUT_FLOW)),$(START_TREE)/)build/,enforcer/place.log inspect/place.log)
+# The scan chains' records: those of the layout's own placement. After a functional ECO the top's is release
+# 1.1's, and the partition's is the ECO's, which adds its registers to release 1.1's chains.
+CHECK_RECORDS ?= $(if $(filter eco,$(LAYOUT_FLOW)),$(START_TREE)/build/start/src/build/enforcer/place.log \
+  build/inspect/functional_eco.log,build/enforcer/place.log build/inspect/place.log)
 CHECK_MODES := on off shift mbist
 CHECK_TIMING_CORNERS := slow fast
 CHECK_TREE_CORNERS := slow typical fast
@@ -108,10 +110,10 @@ check-outline-case: build/inspect/floorplan.odb build/enforcer/floorplan.odb
 	! { $(call outline_check,outline_case,CHECK_CASES=tests/cases/outline_core_solved.tcl); }
 	grep -q '^FAIL aspect' build/checks/outline_case_enforcer.log
 
-own-checks: scan-shift xsim flat-timing clock-tree flat-utilization top-unchanged eco-compare
+own-checks: scan-shift xsim flat-timing clock-tree flat-utilization top-unchanged eco-compare frozen-except-check
 
 own-checks-cases: scan-shift-case xsim-case flat-timing-case clock-tree-case flat-utilization-case \
-  top-unchanged-case eco-compare-case
+  top-unchanged-case eco-compare-case frozen-except-check-case
 
 .PHONY: upf-check upf-check-case clamp-off grid-check grid-check-case
 
@@ -180,24 +182,11 @@ unit-benches-case:
 	! { $(call unit_bench,inspect_tb,build/unit/inspect_tb_case.log,+sess_stuck); }
 	grep -q 'stuck bit in u_sess_tx not reported alone' build/unit/inspect_tb_case.log
 
-# OPEN RUNS OF THE DESIGN'S BENCH
-# Runs that fail and stay open, each with its reason in the README; the target fails while any of them fails,
-# and CI lists it among its known misses. The file list is the design's, with the kit's SRAM and cell models.
-OPEN_RUNS := block_pair_read
+# The kit's models that a bench of the design's RTL reads.
 kit_models := $(addprefix $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   RM_IHPSG13_2P_512x32_c2_bm_bist.v) $(addprefix $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v \
   sg13g2_stdcell.v)
-
-.PHONY: bench-open
-bench-open:
-	@mkdir -p build/checks
-	{ echo +define+FUNCTIONAL; printf '%s\n' $(kit_models); python3 -c 'import json; d = json.load(open("design.json")); \
-	  print("\n".join(d["files"] + d["bench"]["files"]))'; } > build/checks/open_runs.f
-	@failed=0; for run in $(OPEN_RUNS); do printf '%s: ' $$run; \
-	  { $(call simulate_bench,build/checks/open_runs.f +test=$$run,enforcer_tb,build/checks/open_$$run.log); \
-	    grep -E '^BENCH (PASS|FAIL)' build/checks/open_$$run.log | tail -1; } ; \
-	  grep -q '^BENCH PASS' build/checks/open_$$run.log || failed=1; done; test $$failed -eq 0
 
 # THE TOP AS RELEASED
 # Release 1.2 leaves the top's layout as release 1.1 built it: its DEF must equal the start's byte for byte,

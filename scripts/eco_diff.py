@@ -16,9 +16,12 @@ signature over 65,536 random patterns, in the functional mode given by --hold, a
 (eco12_*). The start's logic that then drives nothing is removed. The change is written as a Tcl file for the
 layout session, and the report lists every point, added gate and removed cell.
 
+A flip-flop of the new netlist that the start lacks is added under its own name, its inputs built like any
+changed point. Its clock is named by the root of its clock net in the new netlist (an input port or a clock
+gate), since the layout connects it to the leaf of the start's tree nearest to it, and the layout also puts
+it into a scan chain. Any other state cell or macro that the start lacks stops the script.
+
 --expect-equal: exit 1 unless no point differs (the check on the ECO's own result).
-A register that the start lacks, or a changed point in front of which the new netlist has a register that
-the start lacks, stops the script: this ECO stage adds no register.
 """
 import argparse
 import json
@@ -309,6 +312,7 @@ def main():
     parser.add_argument("--max-fanout", type=int, default=8)
     parser.add_argument("--cut-candidates", type=int, default=6)
     parser.add_argument("--cut-limit", type=int, default=4)
+    parser.add_argument("--tie-candidates", action="append", default=[])
     parser.add_argument("--verbose", action="store_true")
     arguments = parser.parse_args()
 
@@ -336,10 +340,14 @@ def main():
     start_state = {name for name in start.cells if start.kind(name) != "logic"}
     new_state = {name for name in new.cells if new.kind(name) != "logic"}
     missing = sorted(new_state - start_state)
-    if missing:
-        print(f"FAIL register: {len(missing)} state cells of the new netlist are not in the start, such as {missing[:5]}")
-        print("eco_diff: this stage adds no register")
-        return 1
+    added_registers = []
+    for name in missing:
+        pins = {pin.split("[")[0] for pin, bit, direction in new.pin_bits(name)}
+        if new.kind(name) != "state" or not pins & CLOCK_PINS or not {"D", "Q"} <= pins:
+            print(f"FAIL register: state cell {name} ({new.cells[name]['type']}) of the new netlist is not in the "
+                  f"start and is no flip-flop")
+            return 1
+        added_registers.append(name)
     dropped = sorted(name for name in start_state - new_state if start.kind(name) == "state")
     lines.append(f"state cells: {len(new_state)} in the new netlist, {len(start_state)} in the start, "
                  f"{len(dropped)} in the start alone")
@@ -352,6 +360,8 @@ def main():
     compared = 0
     for key, bit in sorted(new_points.items()):
         if key[0] == "port" and key[1].split("[")[0] in ignored:
+            continue
+        if key[0] in added_registers:
             continue
         if key not in start_points:
             print(f"FAIL point: {key[0]}/{key[1]} of the new netlist is not in the start")
@@ -419,11 +429,53 @@ def main():
         for key, bit in new_points.items():
             if key[0] == "port" and key[1].split("[")[0] in ignored:
                 continue
+            if key[0] in added_registers:
+                continue
             if new_sim.value(bit) != sim.value(start_points[key]):
                 points.append(key)
         return points
 
     forced = {}
+
+    # TIES
+    # A term that the change takes out of the logic: each load pin of the outputs of the start's registers
+    # named by --tie-candidates (a name prefix) is held at 0, then at 1, and kept so where fewer points
+    # then differ.
+    ties = []           # (instance, pin, value, start bit)
+    fresh = [1 << 40]
+    for prefix in arguments.tie_candidates:
+        for name in sorted(start.cells):
+            if not name.startswith(prefix) or start.kind(name) == "logic":
+                continue
+            for pin, bit, direction in list(start.pin_bits(name)):
+                if direction != "output" or not isinstance(bit, int):
+                    continue
+                for load, load_pin in list(start.loads.get(bit, [])):
+                    if start.kind(load) != "logic" or "[" in load_pin:
+                        continue
+                    for value in (0, 1):
+                        fresh[0] += 1
+                        start.cells[load]["connections"][load_pin] = [fresh[0]]
+                        trial = dict(forced)
+                        trial[fresh[0]] = MASK if value else 0
+                        remaining = changed_points(trial)
+                        if len(remaining) < len(changed):
+                            forced = trial
+                            start.loads[bit].remove((load, load_pin))
+                            start.loads[fresh[0]] = [(load, load_pin)]
+                            ties.append((load, load_pin, value, bit))
+                            lines.append(f"tie {load}/{load_pin} (from {name}/{pin}) to {value}: {len(changed)} "
+                                         f"changed points before, {len(remaining)} after")
+                            print(f"eco_diff: tie {load}/{load_pin} to {value}: {len(changed)} changed points "
+                                  f"before, {len(remaining)} after")
+                            changed = remaining
+                            break
+                        start.cells[load]["connections"][load_pin] = [bit]
+    if ties:
+        start_sim = Simulator(start, boundary, holds, forced)
+        start_values = signatures(start, start_sim)
+        start_set = set(start_values.values())
+
     cuts = []           # (start root bit, new root bit)
     while changed and len(cuts) < arguments.cut_limit:
         best = None
@@ -454,6 +506,10 @@ def main():
               f"{len(best[2])} after")
         changed = best[2]
 
+    lines.append(f"changed points to build: {len(changed)}")
+    for key in changed:
+        lines.append(f"to build {key[0]}/{key[1]}")
+
     # The start's nets behind a cut carry other functions afterwards and may not be taken.
     behind = set()
     for root, _ in cuts:
@@ -474,24 +530,41 @@ def main():
     # more than the kit's fanout limit.
     # Every load that the change adds to a net of the start counts against that limit.
     start_signatures = {}
+    over_limit = []
     cut_roots = {root for root, _ in cuts}
     load_total = {}
     for bit, source in sorted(start.driver.items(), key=lambda item: str(item[1])):
         loads = len(start.loads.get(bit, []))
         if bit in cut_roots:
             loads = 0       # its loads move to the new net
-        if loads + 1 > arguments.max_fanout or bit in behind:
+        if bit in behind:
             continue
         load_total[bit] = loads
         start_signatures.setdefault(start_sim.value(bit), []).append((bit, source))
     for candidates in start_signatures.values():
         candidates.sort(key=lambda item: (load_total[item[0]], str(item[1])))
 
+    # A net of the start at the fanout limit is taken too where no other carries the function, rather than
+    # its whole cone built again; the last stage's repair buffers it.
     def reuse(signature):
-        for bit, source in start_signatures.get(signature, []):
+        candidates = start_signatures.get(signature, [])
+        for bit, source in candidates:
             if load_total[bit] + 1 <= arguments.max_fanout:
                 return bit, source
+        if candidates:
+            bit, source = min(candidates, key=lambda item: (load_total[item[0]], str(item[1])))
+            over_limit.append(start.names.get(bit, bit))
+            return bit, source
         return None
+
+    # A register or port of the start whose nets are all at the fanout limit gives its least loaded net one
+    # load more; the last stage's repair buffers it.
+    boundary_nets = {}
+    for bit, source in sorted(start.driver.items(), key=lambda item: str(item[1])):
+        if bit in behind or bit in cut_roots:
+            continue
+        if source[0] == "port" or start.kind(source[1]) != "logic":
+            boundary_nets.setdefault(start_sim.value(bit), []).append((bit, source))
 
     # THE CHANGE
     added = []          # (name, master)
@@ -499,10 +572,24 @@ def main():
     made = {}           # new bit -> reference
     counter = [0]
 
+    register_outputs = {}
+    register_outputs_made = []
+    for name in added_registers:
+        for pin, pin_bit, direction in new.pin_bits(name):
+            if direction == "output" and isinstance(pin_bit, int):
+                register_outputs[pin_bit] = (name, pin)
+
     def realize(bit):
         """Reference to a net that carries the function of the new netlist's bit."""
         if bit in made:
             return made[bit]
+        if bit in register_outputs:
+            name, pin = register_outputs[bit]
+            reference = ("net", f"eco13_q{len(register_outputs_made)}")
+            register_outputs_made.append(bit)
+            made[bit] = reference
+            connections.append((name, pin, reference))
+            return reference
         signature = new_sim.value(bit)
         found = reuse(signature)
         if found is not None:
@@ -510,13 +597,19 @@ def main():
             load_total[start_bit] += 1
             return ("port", source[1], source[2]) if source[0] == "port" else ("pin", source[1], source[2])
         source = new.driver.get(bit)
+        if (source is None or source[0] != "cell" or new.kind(source[1]) != "logic") and signature in boundary_nets:
+            start_bit, start_source = min(boundary_nets[signature],
+                                          key=lambda item: (len(start.loads.get(item[0], [])), str(item[1])))
+            over_limit.append(start.names.get(start_bit, start_bit))
+            return (("port", start_source[1], start_source[2]) if start_source[0] == "port"
+                    else ("pin", start_source[1], start_source[2]))
         if source is None or source[0] != "cell" or new.kind(source[1]) != "logic":
             raise SystemExit(f"FAIL cone: no net of the start carries new net {new.names.get(bit, bit)} "
                              f"of {source}; this stage adds no register")
         cell = new.cells[source[1]]
         counter[0] += 1
-        name = f"eco12_{counter[0]}"
-        net = f"eco12_n{counter[0]}"
+        name = f"eco13_{counter[0]}"
+        net = f"eco13_n{counter[0]}"
         added.append((name, cell["type"], source[1]))
         reference = ("net", net)
         made[bit] = reference
@@ -530,7 +623,42 @@ def main():
             connections.append((name, pin, realize(pin_bit)))
         return reference
 
+    # ADDED REGISTERS
+    # The clock root: through buffers and inverters back to an input port or a clock gate.
+    def clock_root(netlist, bit):
+        for _ in range(64):
+            source = netlist.driver.get(bit)
+            if source is None:
+                return None
+            if source[0] == "port":
+                return source[1]
+            inputs = [b for p, b, d in netlist.pin_bits(source[1]) if d != "output"]
+            if netlist.kind(source[1]) != "logic" or len(inputs) != 1:
+                return source[1]
+            bit = inputs[0]
+        return None
+
+    registers = []
+    for name in added_registers:
+        root = None
+        for pin, pin_bit, direction in new.pin_bits(name):
+            base = pin.split("[")[0]
+            if base in CLOCK_PINS:
+                root = clock_root(new, pin_bit)
+            elif direction != "output" and base not in SCAN_PINS:
+                if pin_bit in ("0", "1"):
+                    raise SystemExit(f"FAIL register: constant input {pin} of {name}")
+                connections.append((name, pin, realize(pin_bit)))
+        if root is None:
+            raise SystemExit(f"FAIL register: no clock root for {name}")
+        registers.append((name, new.cells[name]["type"], root))
+        for pin, pin_bit, direction in new.pin_bits(name):
+            if direction == "output" and isinstance(pin_bit, int):
+                realize(pin_bit)
+
     reconnect = []
+    for load, load_pin, value, bit in ties:
+        reconnect.append((load, load_pin, ("tie", value)))
     for root, new_root in cuts:
         reference = realize(new_root)
         for name, pin in start.loads.get(root, []):
@@ -550,11 +678,12 @@ def main():
                     load_count[bit] = load_count.get(bit, 0) + 1
     removed = []
     worklist = []
+    tied = {(load, load_pin): bit for load, load_pin, value, bit in ties}
     for instance, pin, reference in reconnect:
-        bit = start_points.get((instance, pin))
+        bit = tied.get((instance, pin), start_points.get((instance, pin)))
         if bit is None:
             bit = next(b for p, b, d in start.pin_bits(instance) if p == pin)
-        load_count[bit] -= 1
+        load_count[bit] = load_count.get(bit, 0) - (0 if (instance, pin) in tied else 1)
         worklist.append(bit)
     removed_names = set()
     while worklist:
@@ -574,6 +703,15 @@ def main():
                 load_count[b] -= 1
                 worklist.append(b)
 
+    # A cell behind a cut that drives nothing afterwards goes, and its reconnections with it.
+    reconnect = [item for item in reconnect if item[0] not in removed_names]
+
+    lines.append(f"nets of the start given a load over the fanout limit: {len(over_limit)}")
+    for name in over_limit:
+        lines.append(f"over the fanout limit: {name}")
+    lines.append(f"added registers: {len(registers)}")
+    for name, master, root in registers:
+        lines.append(f"register {name} {master} on {root}")
     lines.append(f"added cells: {len(added)}")
     for name, master, origin in added:
         lines.append(f"added {name} {master} (new netlist {origin})")
@@ -582,7 +720,8 @@ def main():
         lines.append(f"removed {name} {master}")
     for instance, pin, reference in reconnect:
         lines.append(f"reconnected {instance}/{pin} to {' '.join(str(item) for item in reference)}")
-    print(f"eco_diff: {len(added)} cells added, {len(removed)} removed, {len(reconnect)} pins reconnected")
+    print(f"eco_diff: {len(registers)} registers and {len(added)} cells added, {len(removed)} removed, "
+          f"{len(reconnect)} pins reconnected")
 
     if arguments.report:
         open(arguments.report, "w").write("\n".join(lines) + "\n")
@@ -591,6 +730,10 @@ def main():
             return "{" + " ".join(str(item) for item in reference) + "}"
         with open(arguments.tcl, "w") as out:
             out.write("# Generated by scripts/eco_diff.py: the functional ECO's netlist change. Do not edit.\n")
+            out.write("set eco_registers {\n")
+            for name, master, root in registers:
+                out.write(f"  {{{{{name}}} {master} {{{root}}}}}\n")
+            out.write("}\n")
             out.write("set eco_added {\n")
             for name, master, origin in added:
                 out.write(f"  {{{name} {master}}}\n")
@@ -599,7 +742,7 @@ def main():
                 out.write(f"  {{{name}}}\n")
             out.write("}\nset eco_connections {\n")
             for instance, pin, reference in connections:
-                out.write(f"  {{{instance} {pin} {tcl_reference(reference)}}}\n")
+                out.write(f"  {{{{{instance}}} {pin} {tcl_reference(reference)}}}\n")
             out.write("}\nset eco_reconnect {\n")
             for instance, pin, reference in reconnect:
                 out.write(f"  {{{{{instance}}} {pin} {tcl_reference(reference)}}}\n")
