@@ -17,9 +17,9 @@ def = "build/enforcer/final.def"
 gds = "build/enforcer/final.gds"
 
 # FUNCTIONAL ECO
-# Release 1.2 changes the partition alone: the top is release 1.1's routed layout, rebuilt by make from
-# commit 5719343, with the partition's new views and GDS. The sign-off refuses a start layout equal to the
-# final one, which the top's DEF is, so the start is release 1.1's netlist; placement and base layers are judged
+# Release 1.3 changes the partition alone: the top is release 1.2's routed layout (release 1.1's), rebuilt by
+# make from commit 63e5de0, with the partition's new views and GDS. The sign-off refuses a start layout equal to
+# the final one, which the top's DEF is, so the start is release 1.2's netlist; placement and base layers are judged
 # by make frozen-layout-enforcer (open in signoff/pending as a tool: row) and make top-unchanged.
 [frozen]
 start = "build/start/src/build/enforcer/final.v"
