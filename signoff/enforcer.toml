@@ -119,5 +119,4 @@ top = "enforcer_tb"
 files = ["tb/frame_pkg.sv", "tb/frame_builder.sv", "tb/tcp_endpoint.sv", "tb/enforcer_model.sv", "tb/stream_source.sv",
   "tb/tag_source.sv", "tb/ingress_monitor.sv", "tb/stream_sink.sv", "tb/axil_master.sv", "tb/power_driver.sv",
   "tb/sram_fault.sv", "tb/enforcer_tb.sv"]
-plusargs = ["+test=mbist_faults", "+test=mbist_faults_off", "+test=hold_full", "+test=defer_rx", "+test=table_ways",
-  "+test=ack_race"]
+plusargs = ["+test=mbist_faults", "+test=mbist_faults_off"]

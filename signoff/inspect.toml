@@ -620,5 +620,4 @@ files = ["rtl/common/sram_2p_512x32.sv", "rtl/enforcer/axil_regs.sv", "rtl/enfor
   "rtl/enforcer/pwr_ctrl.sv", "rtl/enforcer/stream_in.sv", "tb/frame_pkg.sv", "tb/frame_builder.sv",
   "tb/tcp_endpoint.sv", "tb/enforcer_model.sv", "tb/stream_source.sv", "tb/tag_source.sv", "tb/ingress_monitor.sv",
   "tb/stream_sink.sv", "tb/axil_master.sv", "tb/power_driver.sv", "tb/sram_fault.sv", "tb/enforcer_tb.sv"]
-plusargs = ["+test=mbist_faults", "+test=mbist_faults_off", "+test=hold_full", "+test=defer_rx", "+test=table_ways",
-  "+test=ack_race"]
+plusargs = ["+test=mbist_faults", "+test=mbist_faults_off"]

@@ -1507,6 +1507,42 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // INSPECTION WHILE MBIST_EN HOLDS
+  // Frames that start after mbist_en rises, before the inputs stop, are inspected. Once mbist_done is up,
+  // inspection stays off and the inputs stopped until mbist_en falls.
+  task automatic test_bist_hold();
+    start_background(40, 4);
+    repeat (200) @(posedge clk);
+    #2.7;
+    mbist_en = 1'b1;
+    while (mbist_done !== 1'b1 && cycle < watchdog_cycles) begin
+      @(posedge clk);
+      if (((mac_rx_tvalid && mac_rx_tready && mac_rx_tuser[3]) || (core_tx_tvalid && core_tx_tready && core_tx_tuser[3]))
+          && pwr_inspect_active !== 1'b1)
+        fail("a frame started after mbist_en rose with pwr_inspect_active low");
+    end
+    mbist_window = 1;
+    reg_expect(REG_STATUS, 32'h12, 32'h1b);
+    repeat (1000) begin
+      @(posedge clk);
+      if (pwr_inspect_active !== 1'b0) begin
+        fail("pwr_inspect_active is 1 after BIST, with mbist_en still high");
+        break;
+      end
+    end
+    model.clear_state();
+    mbist_window = 0;
+    #2.1;
+    mbist_en = 1'b0;
+    wait_active(1'b1, 4000);
+    wait_running();
+    quiesce(20000);
+    for (int index = 0; index < 12; index++)
+      background_frame(7100 + index);
+    quiesce(20000);
+    check_counters();
+  endtask
+
   // MEMORY FAULTS
   // A stuck bit is planted in one memory at a time by the hooks of tb/sram_fault.sv, which match
   // fault_memory against their instance names. Bits of BIST_RESULT follow memory_names.
@@ -2066,6 +2102,48 @@ module enforcer_tb;
     server_send(32, response);
     quiesce(4000);
     void'(client[32].receive(response));
+    check_counters();
+  endtask
+
+  // INSERT AND LOOKUP OF ONE ROW IN ONE CYCLE
+  // A read padded to 160 bytes is decided long before its tlast, which inserts it. The response from the
+  // other input completes its key 4 cycles before to 4 cycles after that tlast, with the client on either
+  // side. Within one cycle rx goes first, so the response hits at the same cycle only when the request is
+  // on rx, and one cycle later when it is on tx. A miss is dropped as unsolicited.
+  task automatic test_insert_race();
+    int session;
+    bytes_t request_data;
+    frame request;
+    frame response;
+    longint key_cycle;
+    longint offset_seen;
+    bit [1:0] boundary_seen;
+    set_ctrl(CTRL_DEFAULT | CTRL_DROP_UNSOLICITED);
+    deliver = 1;
+    boundary_seen = 0;
+    for (int direction = RX; direction <= TX; direction++) begin
+      for (int offset = -4; offset <= 4; offset++) begin
+        session = 64 + 9 * direction + offset + 4;
+        open_session(session, MODBUS_PORT, VERDICT_MONITOR, direction);
+        quiesce(4000);
+        request_data = frame_builder::modbus_read_holding(16'(16'h0c00 + session), 16'h0010, 16'd1);
+        request = frame_builder::build_tcp(client[session].flow, 1, client[session].send_next,
+                                           client[session].receive_next, request_data, .pad_to(160));
+        client[session].send_next += request_data.size();
+        response = server[session].send(frame_builder::modbus_read_response(16'(16'h0c00 + session), 1, offset + 4));
+
+        // A gap of 27 cycles puts the response's key word (word 13) in the cycle of the request's tlast (word 39)
+        client_send(session, request);
+        server_send(session, response, 27 + offset);
+        quiesce(4000);
+        key_cycle = first_word_cycle[1 - direction][response.number] + 13;
+        offset_seen = key_cycle - last_word_cycle[direction][request.number];
+        if (offset_seen == (direction == RX ? 0 : 1))
+          boundary_seen[direction] = 1;
+      end
+    end
+    if (boundary_seen != 2'b11)
+      fail($sformatf("the insert race missed the cycle where order decides the hit (%b)", boundary_seen));
     check_counters();
   endtask
 
@@ -2778,16 +2856,31 @@ module enforcer_tb;
       "table_rate": test_table_rate();
       "resets": test_resets();
       "power": test_power();
-      "malformed": test_malformed();
-      "mbist": test_mbist();
+      "malformed": begin
+        test_malformed();
+        test_hold_full();
+      end
+      "mbist": begin
+        test_mbist();
+        test_bist_hold();
+      end
+      "bist_hold": test_bist_hold();
       "mbist_faults": test_mbist_faults(1);
       "mbist_faults_off": test_mbist_faults(0);
       "hold_full": test_hold_full();
       "defer_rx": test_defer_rx();
       "table_ways": test_table_ways();
       "ack_race": test_ack_race();
-      "tcp": test_tcp();
-      "pending": test_pending();
+      "tcp": begin
+        test_tcp();
+        test_defer_rx();
+        test_ack_race();
+      end
+      "pending": begin
+        test_pending();
+        test_table_ways();
+        test_insert_race();
+      end
       "cip": begin
         test_cip();
         test_cip_learn_race();
@@ -2795,6 +2888,7 @@ module enforcer_tb;
         test_cip_learns();
       end
       "cip_learns": test_cip_learns();
+      "insert_race": test_insert_race();
       "cip_learn_race": test_cip_learn_race();
       "block_pair": test_block_pair(0, 0);
       "block_pair_other": test_block_pair(1, 2);
