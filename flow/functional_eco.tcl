@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
 set touched [dict create]
 proc touch {net} {
   global touched
-  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
     dict set touched [$net getName] 1
   }
 }
@@ -121,7 +121,10 @@ foreach item $eco_registers {
   if {![dict exists $scan_twins $master_name]} {
     eco_fail "register $name: no scan flop for $master_name"
   }
-  set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master_name]] $name]
+  # Bus brackets in a register's name are escaped, as in the start's own names, or the netlist and the
+  # parasitics name it differently.
+  set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master_name]] \
+    [string map {[ \\[ ] \\]} $name]]
   if {$inst eq "NULL"} {
     eco_fail "register $name could not be made"
   }

@@ -11,10 +11,15 @@ non-clock inputs of those cells and the output ports, whose value differs is a c
 
 For each changed point the change is built from the new netlist's logic in front of it, gate by gate from
 the point backwards. A gate is taken only where no net of the start netlist already carries its function (by
-signature over 65,536 random patterns, in the functional mode given by --hold, and with a load to spare under
---max-fanout); the new gates take fresh names
-(eco12_*). The start's logic that then drives nothing is removed. The change is written as a Tcl file for the
-layout session, and the report lists every point, added gate and removed cell.
+signature over three sets of 65,536 random patterns, one of them uniform and two biased, in the functional
+mode given by --hold, preferring a net with a load to spare under --max-fanout); the new gates take fresh
+names (eco13_*). The start's logic that then drives nothing is removed. The change is then applied to the
+start's netlist in memory and simulated again, also from values it was not built on, and the script fails
+unless that gives the new netlist at every point. The change is written as a Tcl file for the layout session,
+and the report lists every point, added gate and removed cell.
+
+--tie-candidates PREFIX: load pins of the outputs of the start's registers so named are tried held at 0 and
+at 1, for a term that the change takes out of the logic.
 
 A flip-flop of the new netlist that the start lacks is added under its own name, its inputs built like any
 changed point. Its clock is named by the root of its clock net in the new netlist (an input port or a clock
@@ -29,7 +34,11 @@ import random
 import re
 import sys
 
-WIDTH = 65536
+# Three sets of 65,536 patterns: one uniform, one with each bit 1 at 1/8, one at 7/8. The biased sets make a
+# function that needs several valid bits and a wide equality at once (a learn of the waited-for session, say)
+# true in many patterns, so that it is not taken for a constant or for a neighbour of its.
+SEGMENT = 65536
+WIDTH = 3 * SEGMENT
 MASK = (1 << WIDTH) - 1
 CLOCK_PINS = {"CLK", "CK", "CLKIN"}
 SCAN_PINS = {"SCD", "SCE"}
@@ -162,7 +171,7 @@ def evaluate(tree, values):
 # NETLIST
 class Netlist:
     def __init__(self, path, library):
-        data = json.load(open(path))
+        data = json.load(open(path)) if isinstance(path, str) else path
         tops = [name for name, module in data["modules"].items()
                 if module.get("attributes", {}).get("top") or not module.get("attributes", {}).get("blackbox")]
         modules = [name for name in tops if data["modules"][name].get("cells")]
@@ -327,9 +336,13 @@ def main():
     generator = random.Random(12)
     boundary_values = {}
 
-    def boundary(key):
+    def boundary(key, generator=generator, boundary_values=boundary_values):
         if key not in boundary_values:
-            boundary_values[key] = generator.getrandbits(WIDTH)
+            words = [generator.getrandbits(SEGMENT) for _ in range(7)]
+            uniform = words[0]
+            low = words[1] & words[2] & words[3]
+            high = words[4] | words[5] | words[6]
+            boundary_values[key] = uniform | (low << SEGMENT) | (high << (2 * SEGMENT))
         return boundary_values[key]
 
     start_sim = Simulator(start, boundary, holds)
@@ -723,8 +736,77 @@ def main():
     print(f"eco_diff: {len(registers)} registers and {len(added)} cells added, {len(removed)} removed, "
           f"{len(reconnect)} pins reconnected")
 
+    # THE CHANGE APPLIED
+    # Applied to the start's netlist as the layout applies it, the change must give the new netlist's value at
+    # every compare point.
+    data = json.load(open(arguments.start))
+    module = data["modules"][start.top]
+    cells = module["cells"]
+    used = [bit for cell in cells.values() for bits in cell["connections"].values() for bit in bits
+            if isinstance(bit, int)]
+    next_bit = [max(used) + 1]
+    net_bits = {}
+
+    def pin_bit(instance, pin):
+        match = re.match(r"(.+)\[(\d+)\]$", pin)
+        if pin in cells[instance]["connections"]:
+            return cells[instance]["connections"][pin][0]
+        return cells[instance]["connections"][match.group(1)][int(match.group(2))]
+
+    def bit_of(reference):
+        if reference[0] == "net":
+            if reference[1] not in net_bits:
+                net_bits[reference[1]] = next_bit[0]
+                next_bit[0] += 1
+            return net_bits[reference[1]]
+        if reference[0] == "pin":
+            return pin_bit(reference[1], reference[2])
+        if reference[0] == "port":
+            return module["ports"][reference[1]]["bits"][int(reference[2])]
+        return "1" if reference[1] else "0"
+
+    edits = [(instance, pin, bit_of(reference)) for instance, pin, reference in connections + reconnect]
+    for name, master in removed:
+        del cells[name]
+    for name, master, _ in added + registers:
+        cell = library[master]
+        directions = {pin: "output" for pin in cell["outputs"]}
+        directions.update({pin: "input" for pin in cell["inputs"]})
+        cells[name] = {"type": master, "connections": {}, "port_directions": directions}
+    for instance, pin, bit in edits:
+        match = re.match(r"(.+)\[(\d+)\]$", pin)
+        if pin in cells[instance]["connections"] or not match:
+            cells[instance]["connections"][pin] = [bit]
+        else:
+            cells[instance]["connections"][match.group(1)][int(match.group(2))] = bit
+    patched = Netlist(data, library)
+    # and again from values that the change was not built on
+    other_generator = random.Random(13)
+    other_values = {}
+
+    def other_boundary(key):
+        return boundary(key, other_generator, other_values)
+    patched_points = compare_points(patched)
+    wrong = []
+    for first, second in ((new_sim, Simulator(patched, boundary, holds)),
+                          (Simulator(new, other_boundary, holds), Simulator(patched, other_boundary, holds))):
+        for key, bit in sorted(new_points.items()):
+            if key[0] == "port" and key[1].split("[")[0] in ignored:
+                continue
+            if key in wrong:
+                continue
+            if key not in patched_points or first.value(bit) != second.value(patched_points[key]):
+                wrong.append(key)
+    lines.append(f"points that the change applied to the start leaves different: {len(wrong)}")
+    for key in wrong:
+        lines.append(f"wrong {key[0]}/{key[1]}")
+    print(f"eco_diff: the change applied to the start leaves {len(wrong)} points different")
+
     if arguments.report:
         open(arguments.report, "w").write("\n".join(lines) + "\n")
+    if wrong:
+        print("FAIL change: applied to the start it does not give the new netlist")
+        return 1
     if arguments.tcl:
         def tcl_reference(reference):
             return "{" + " ".join(str(item) for item in reference) + "}"

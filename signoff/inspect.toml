@@ -24,6 +24,11 @@ except = [
   "_039358_",
   "_039359_",
   "_039360_",
+  "_039626_",
+  "_039633_",
+  "_039634_",
+  "_039635_",
+  "_039636_",
   "_039637_",
   "_039638_",
   "_039639_",
@@ -165,6 +170,7 @@ except = [
   "_045394_",
   "_045395_",
   "_045396_",
+  "_045400_",
   "_045401_",
   "_045402_",
   "_045403_",
@@ -175,22 +181,35 @@ except = [
   "_045408_",
   "_045409_",
   "_045410_",
+  "_045411_",
+  "_045412_",
+  "_045416_",
   "_045417_",
   "_045418_",
+  "_045419_",
+  "_045420_",
   "_045421_",
   "_045422_",
   "_045423_",
   "_045424_",
   "_045425_",
   "_045426_",
+  "_045427_",
+  "_045428_",
   "_045429_",
   "_045430_",
+  "_045433_",
   "_045435_",
   "_045436_",
+  "_045437_",
+  "_045438_",
+  "_045439_",
   "_045440_",
   "_045441_",
   "_045442_",
   "_045443_",
+  "_045444_",
+  "_045445_",
   "_045446_",
   "_045447_",
   "_045451_",
@@ -230,12 +249,20 @@ except = [
   "_045487_",
   "_045488_",
   "_045489_",
+  "_045490_",
+  "_045491_",
   "_045492_",
   "_045493_",
   "_045494_",
   "_045495_",
+  "_045496_",
+  "_045497_",
+  "_045498_",
+  "_045499_",
   "_045500_",
   "_045501_",
+  "_045502_",
+  "_045503_",
   "_045504_",
   "_045505_",
   "_045506_",
@@ -246,8 +273,12 @@ except = [
   "_045512_",
   "_045513_",
   "_045514_",
+  "_045515_",
+  "_045516_",
   "_045517_",
   "_045518_",
+  "_045519_",
+  "_045520_",
   "_045521_",
   "_045522_",
   "_045523_",
@@ -268,11 +299,17 @@ except = [
   "_045538_",
   "_045539_",
   "_045540_",
+  "_045564_",
+  "_045565_",
   "_045566_",
   "_046163_",
   "_046164_",
+  "_046165_",
+  "_046166_",
   "_046167_",
   "_046168_",
+  "_046169_",
+  "_046170_",
   "_046172_",
   "_046173_",
   "_046174_",
@@ -281,8 +318,14 @@ except = [
   "_046177_",
   "_046178_",
   "_046179_",
+  "_046180_",
+  "_046181_",
+  "_046182_",
+  "_046183_",
   "_046184_",
   "_046185_",
+  "_046186_",
+  "_046187_",
   "_046188_",
   "_046189_",
   "_046190_",
@@ -469,6 +512,8 @@ except = [
   "_068558_",
   "_069006_",
   "_069008_",
+  "_069009_",
+  "_069010_",
   "_069044_",
   "_069509_",
   "_069551_",
@@ -499,6 +544,7 @@ except = [
   "eco12_35",
   "eco12_36",
   "fanout28233",
+  "fanout28641",
   "fanout28648",
   "hold29502",
   "hold33181",
@@ -508,6 +554,7 @@ except = [
   "hold33787",
   "hold33793",
   "hold33828",
+  "hold33841",
   "hold35161",
   "hold35162",
   "hold35163",
@@ -517,8 +564,21 @@ except = [
   "hold35167",
   "hold35168",
   "hold35169",
+  "rebuffer10506",
+  "rebuffer10507",
   "rebuffer10508",
+  "rebuffer10510",
+  "rebuffer10511",
+  "rebuffer10512",
+  "rebuffer10513",
+  "rebuffer10514",
+  "rebuffer10515",
+  "rebuffer10516",
+  "rebuffer10517",
+  "rebuffer10518",
   "rebuffer10519",
+  "rebuffer10520",
+  "rebuffer10521",
   "rebuffer10522",
   "rebuffer10526",
   "rebuffer10527",
@@ -531,9 +591,22 @@ except = [
   "rebuffer10541",
   "rebuffer11062",
   "rebuffer12104",
+  "rebuffer12105",
+  "rebuffer12106",
+  "rebuffer14352",
+  "rebuffer15353",
+  "rebuffer15383",
+  "rebuffer15384",
+  "rebuffer15385",
+  "rebuffer15386",
+  "rebuffer15387",
   "rebuffer4245",
   "rebuffer5283",
   "rebuffer7664",
+  "remap20633",
+  "remap20634",
+  "remap20635",
+  "remap20636",
   "u_rx_policy.block_hold$_DFFE_PN0P_",
   "u_rx_reply.held\\[0\\]$_DFFE_PN0P_",
   "u_rx_reply.held\\[1\\]$_DFFE_PN0P_",
