@@ -7,10 +7,12 @@ second review of the same plan, and M1 to M7 from the model check
 (doc/model.rst), C1 to C10 from a reading of the routed layout and the RTL
 after the freeze, R12-1 to R12-9 from a review of release 1.2's change to
 the connection store's read, worked from the requirements, doc/interface.rst,
-doc/plan.rst and the planned change alone, and R12-10 and R12-11 from the
-bench runs that order two requests behind a waiting blocked write. Every fix
-made is in doc/plan.rst or doc/interface.rst, and no requirement was eased;
-R12-9 and R12-11 are open, and R12-11 misses the decision latency. A status of "passes" means that the named run passes
+doc/plan.rst and the planned change alone, R12-10 and R12-11 from the
+bench runs that order two requests behind a waiting blocked write, and R13-1
+to R13-10 from a review of release 1.3's change (a blocked request no longer
+holds its direction), worked the same way. Every fix made is in doc/plan.rst
+or doc/interface.rst, and no requirement was eased; R13-1, R13-3 and R13-7
+are open. A status of "passes" means that the named run passes
 in the ``make signoff`` of commit 1117b43 from an empty build folder
 (runs/release_1.1.rst), and for R12-1 to R12-11 in release 1.2's release run,
 ``make signoff`` of commit 63e5de0 from an empty build folder (run 65,
@@ -401,8 +403,9 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
      - medium
      - The interface states that the reset and the clear set every ID to 0
        and that a learn not yet in the store is lost.
-     - none: no run resets the partition during a learn
-     - text fixed; untested
+     - test=cip (cip_learns: rst_n one cycle after a learning frame's
+       ``tlast``, then a blocked connected write whose reply carries ID 0)
+     - passes
    * - R12-6
      - The 32-cycle free window had no derivation, and its reason misused the
        decision latency, which is defined for forwarded frames.
@@ -410,8 +413,10 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
      - The reason now names the write's close and its two reads, and
        doc/plan.rst has the cycle table; the model accepts a learn in the
        window and fails a reply that takes a learn after it.
-     - test=cip (cip_learn_race at 4 and 44 bytes, 14 learns in the window)
-     - passes; the largest read delay after C is not reported by the bench
+     - test=cip (cip_learn_race at 4 and 44 bytes, 14 learns in the window);
+       every run prints ``conn_read_delay_max``, the latest learn after C that
+       a reply carried, and fails above 32
+     - passes; 0 in every run (no reply took a learn after its C)
    * - R12-7
      - C was undefined where the write waits for a frame that does not
        learn, and the first sentence contradicted the free row.
@@ -426,17 +431,24 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
      - medium
      - The interface states rx first, so the tx frame's ID stands, as the
        store takes its learn slots.
-     - none: no run has both ports 44818
-     - text fixed; untested
+     - test=cip (cip_learns: both ports 44818, one connected frame from each
+       side ending in the same cycle, then a blocked connected write)
+     - passes
    * - R12-9
      - Which dropped target frames learn is not stated. The store learns at
        every good tlast of a frame that carries an ID, whatever its
        decision, while the reference model learns at forwarded frames
        alone.
      - low
-     - Open: the interface and the model are to state one rule.
-     - none: no run drops a learning frame
-     - open
+     - The interface states that every inspected frame that is not malformed
+       learns at a good ``tlast``, whatever its decision. The RTL no longer
+       learns from a malformed frame, and the model learns ahead of the drop
+       decisions, from frames of source port 44818 whether request or
+       response.
+     - test=cip (cip_learns: a target frame that starts after ``nxt`` is
+       dropped, and the next blocked connected write carries its ID); fails
+       with the model learning at forwarded frames alone
+     - passes
    * - R12-10
      - Two replies of one output had no stated order. With a connected write
        waiting for a long target frame and a second blocked request of
@@ -464,11 +476,122 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
        right, since the write's bytes leave the stream at its pass 2. It was
        so in release 1.1.
      - high
-     - Not fixed in release 1.2. A fix would take the blocked request's own
-       direction's record update at its close and leave only the reply's
-       placement to wait, so that later frames of the direction need not
-       wait; it changes the session store's issue and the policy's pass 2,
-       and needs its own review and ECO.
-     - test=block_pair_read (a connected read of the write's session behind
-       it, both sides)
-     - fails: listed miss
+     - Fixed in release 1.3: no pass waits in the session store. The blocked
+       request is decided and both records are updated at its own close, and
+       only its reply waits for the other direction's pass 2, held in its
+       slot (doc/interface.rst, Commit point and Exception replies).
+     - test=cip (block_pair kind 3, both sides; +test=block_pair_read alone);
+       make bench-release-1.2-case shows the run failing on release 1.2's
+       RTL (234 cycles)
+     - passes: decision latency 9 cycles
+   * - R13-1
+     - A client pipelines R0, then a blocked write W, then a read R, and the
+       server's acknowledgment of R0 rides on its response F, whose pass 1
+       came before W's. W is decided at its close without F's
+       acknowledgment, so ``edge_d`` still lies before W and W is deferred,
+       where release 1.2 waited for F and answered it. W's advance of
+       ``nxt`` stands, so R is forwarded with a 12-byte gap before it; once W
+       is sent again and answered, R's copy sent again lands 12 bytes lower,
+       and a stack that held the first copy takes R twice. The gap itself is
+       older: any deferred block with a segment right behind it (test=tcp,
+       session 21) forwards that segment so.
+     - high
+     - Open. A refused block's pass 2 would return ``nxt_d`` as an undo does,
+       so that R is deferred too. That form was built: its ECO took 1,780
+       cells and left -0.42 ns at the repair, against 812 cells and closed
+       timing without it (runs/release_1.3.rst), so release 1.3 leaves it
+       out. It needs the store's update stage restructured, with its own
+       review and layout.
+     - none: no run pipelines a read behind a write that waits for a
+       response carrying the acknowledgment it needs
+     - open
+   * - R13-2
+     - A hold flag kept per direction would hold, and write a learn of the
+       waited-for frame into, the reply of another session's blocked request
+       committed while the flag is set.
+     - high
+     - The hold is the block's own: the session store returns with each
+       pass 2 result whether that block issued while its direction waited,
+       and only such a slot is held. A learn of the other direction while a
+       slot is held can only be the waited-for frame's, of the same session.
+     - test=cip (block_pair kind 1, another CIP session behind the waiting
+       write, both sides)
+     - passes
+   * - R13-3
+     - With both ports of a session 502 or 44818, blocked requests of both
+       directions: the first decided places its reply after the other's
+       bytes, which never reach its peer, so the other record never settles
+       and the other request is deferred every time it is sent again.
+     - medium
+     - Open; release 1.2 behaves the same. A block could be deferred while
+       the other direction has a request of the session between its passes.
+     - none
+     - open
+   * - R13-4
+     - A waited-for frame that ends with the error flag, after its pass 1 took
+       its record from fresh, might return that record to fresh after the
+       reply's insertion and lose it.
+     - medium
+     - None needed in the RTL: the undo returns a record to fresh only if its
+       shift and ``prev`` are 0 and its edge is the frame's own number, which
+       the insertion changes; the interface now says "if no other pass has
+       changed it since". The model keeps a record that changed since.
+     - read of the RTL (undo_to_fresh); test=tcp (session 25, a response with
+       the error flag in flight, the reply placed beyond it)
+     - passes
+   * - R13-5
+     - The hold could fall in the cycle in which the waited-for frame's learn
+       is written, and the reply leave with the old ID, or the ID be summed
+       before it changes.
+     - medium
+     - None needed: the learn is registered at e+1 and the other direction's
+       pass 2 issues at e+1 at the earliest, so the hold falls at e+2; the
+       engine waits at the sequence number of a held slot, and the ID is
+       summed two steps later.
+     - test=cip (block_pair, every kind, both sides); with the slot's learn
+       write taken out, block_pair fails on the reply's ID
+     - passes
+   * - R13-6
+     - An unsolicited Forward_Open reply dropped under
+       ``DROP_UNSOLICITED`` installs an ID that the originator never saw.
+     - low
+     - Accepted and stated: a frame learns whatever its decision, since the
+       learn is taken at ``tlast``, before a short frame's decision is known.
+     - test=cip (cip_learns, a frame dropped after ``nxt``)
+     - stated
+   * - R13-7
+     - The client's duplicate acknowledgment of the reply's start, sent when
+       a later frame of its session overtakes a waiting reply, settles the
+       server's record before the reply is acknowledged.
+     - low
+     - Open; release 1.2 behaves the same where such an acknowledgment
+       arrives. Settling could require the acknowledgment on the after side
+       of ``edge_o``.
+     - none
+     - open
+   * - R13-8
+     - A reset while a reply is held, after later frames of its direction
+       have left with the block's shift.
+     - low
+     - None needed: the session then breaks as the plan's limitation on a
+       record with a nonzero shift states; the drain before power-down counts
+       a held slot as busy, since a slot is busy until its reply leaves.
+     - test=power (drain), read of the RTL (idle)
+     - passes; no run resets while a reply is held
+   * - R13-9
+     - A reply can now be allocated before the waited-for frame is decided,
+       so ``*_rep_behind`` might have no decided frame to count from.
+     - low
+     - None needed: the mark counts a frame whose pass 1 is taken and whose
+       decision is not, as the next decision, and the first word waits until
+       that frame is decided.
+     - test=cip (block_pair, every kind)
+     - passes
+   * - R13-10
+     - A held reply holds back later replies of any session, since slots are
+       sent in reservation order, so more blocked requests find both slots
+       full under load.
+     - low
+     - Accepted and stated in the interface (Exception replies).
+     - test=cip (block_pair kinds 1 and 2)
+     - stated

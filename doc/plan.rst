@@ -383,12 +383,20 @@ leaves after every frame of its output whose pass 1 came before the reply was
 allocated, and never inside a frame. The policy counts its decisions, and the
 reply's first word carries ``*_rep_behind``, the number of decisions made
 since the last such frame, so the egress lets held frames go first until that
-frame has left. Frames whose pass 1 came later follow the reply.
+frame has left. Frames whose pass 1 came later follow a reply that is ready; a
+held reply (below) is not offered yet, so they may pass it.
 
 ``exc_builder`` has two reply slots per direction. The policy reserves a slot
 at the last header word of a request that will be blocked, and the slot is
 filled once pass 2 has allocated the reply's numbers and, for a connected CIP
-request, ``u_conn`` has been read. A blocked request that finds both slots
+request, ``u_conn`` has been read. A block whose pass 2 issued while its
+direction waited for the other direction's pass 2 (the store returns this bit
+with the result) fills its slot held. The checksum engine stops at the
+sequence number of a held slot, and the hold falls when the other direction's
+pass 2 issues; a learn of the other direction while the slot is held is
+written into the slot's ID, which is summed after the sequence number. Slots
+are summed and sent in the order they were reserved, so a reply behind a held
+one waits with it. A blocked request that finds both slots
 taken, or whose pass 2 refuses (unsettled records, shift range), releases its
 slot and is counted as ``DEFERRED``. The builder sums the fixed IP and TCP
 fields from the slot, so each checksum is ready before the reply's first word
@@ -402,25 +410,25 @@ before tx, so a read never holds a learn back. A learn is registered in the
 cycle after its frame's good ``tlast`` and reaches the macro one or two cycles
 later. A connected blocked request reads its session's ID at its close (its
 decision with ``tlast`` seen, at most 6 cycles after its last header word),
-and the ID is back 3 to 5 cycles later. Where its pass 2 waits for the other
-direction's frame of its session (doc/interface.rst, Commit point), the learn
-of that frame, which comes before that frame's pass 2, reads the ID again:
+and the ID is back 3 to 5 cycles later. Where the request waits for the other
+direction's frame of its session (doc/interface.rst, Commit point), its pass 2
+issues at its close all the same, and the frame's learn reaches the reply in
+one of two ways. Before the block is complete it reads the ID again; once the
+slot is filled and held, the learn is written into the slot:
 
 ===== ================================== ==================================
-Cycle Waited-for frame                   Blocked request
+Cycle Waited-for frame                   Blocked request, slot filled
 ===== ================================== ==================================
-e     end of frame (``end_valid``)       pass 2 waits in the session store
-e+1   learn registered; pass 2 may issue read again requested
-e+2   learn in the slot, takes the macro pass 2 may issue from here
-e+3                                      read takes the macro (e+5 at most
-                                         behind two learns and a read)
-e+6                                      pass 2 result at the earliest
-e+7                                      ID back at the latest; block done
+e     end of frame (``end_valid``)       slot held
+e+1   learn registered; its pass 2 may   the learn is written into the
+      issue                              held slot
+e+2   hold falls at the earliest         the engine passes the sequence
+                                         number from here
 ===== ================================== ==================================
 
-The block is therefore complete in the cycle after its pass 2 result, as
-before, and the next blocked request of the direction, whose pass 1 issues
-after this pass 2, closes no earlier. The free window of doc/interface.rst
+Before the slot is filled, the learn at e+1 asks for a read again, which takes
+the macro behind the learn and is back by e+7; the block completes after it,
+never in a cycle that asks for one. The free window of doc/interface.rst
 (32 cycles after C) holds the close, the first read and this read.
 
 Malformed frames
@@ -649,7 +657,16 @@ Limitations
   entry answered, which only stops that entry's ageing.
 - A blocked request that arrives while the session's records are unsettled is
   dropped without a reply (``DEFERRED``) and relies on the client's TCP to
-  send it again.
+  send it again. Its advance of ``nxt`` stands, so a segment that the client
+  sent right behind it is forwarded with a gap before it. A stack that holds
+  out-of-order data then takes that segment twice once the request has been
+  sent again and answered (doc/design_review.rst, R13-1).
+- A blocked request is decided without the acknowledgment of a frame of the
+  other direction still in progress. A client that pipelines a request behind
+  one whose response is still arriving sees it deferred where release 1.2
+  answered it.
+- With both ports of a session 502 or 44818, blocked requests of both
+  directions can defer each other for good (R13-3).
 
 Floorplan
 ---------

@@ -8,8 +8,8 @@ stage reached (slow corner for setup, slow and fast for hold), unless the row
 says sign-off. Overflow is the global router's total against its adjusted
 capacity, and DRC the detailed router's markers. Area is the cell and macro
 area over the level's core. The records of the runs that decided something are
-``layout_first.rst``, ``closure.rst``, ``release_1.0.rst``, ``release_1.1.rst``
-and ``release_1.2.rst``. From run 52 on, slack and hold are those of the final
+``layout_first.rst``, ``closure.rst``, ``release_1.0.rst``, ``release_1.1.rst``,
+``release_1.2.rst`` and ``release_1.3.rst``. From run 52 on, slack and hold are those of the final
 stage's report (the on mode's constraints with ``scan_en`` free), unless the row
 says sign-off.
 
@@ -686,6 +686,37 @@ says sign-off.
      - n/a
      - n/a
      - n/a
+     - n/a
+
+   * - 67
+     - both
+     - start
+     - make of commit 63e5de0's own files in build/start/src (it rebuilds release 1.1 from 5719343 in its own build folder), pinned to eight threads, 6 min: the DEF, netlist and parasitics of both levels checksummed into flow/release_1.2.sha256; the ECO's own figures equal those release 1.2 records (36 gates added, 4 removed, 102 nets routed, hold -0.029 ns mended by 9 buffers) and the top's DEF equals release 1.1's
+     - +0.13
+     - 0.00
+     - 0.11
+     - 0
+     - 0
+     - 2.157, 57%
+   * - 68
+     - inspect
+     - final
+     - functional ECO of the first release 1.3 RTL (a refused block returns nxt) on run 67: 12 registers, 2 ties and 1,748 cells added, 1,351 removed; -8.97 ns before the repair, -0.42 ns (on) and -0.35 ns (mbist) after it, on the paths from the store's update stage through the rebuilt result logic to the write buffer; the form was dropped (design review, R13-1)
+     - -0.41
+     - n/a
+     - 0.09
+     - 0
+     - 0
+     - n/a
+   * - 69
+     - inspect
+     - final
+     - functional ECO of the RTL without the nxt return: 12 registers (each on the nearest clock leaf of its branch and spliced into a scan chain), 2 ties and 798 cells added, 513 removed, 278 pins reconnected; -4.51 ns before the repair, -0.064 ns after the on mode's round, +0.095 ns after the mbist round, which a second on round found clean; frozen (own --out): 1,409 added, 513 removed, 0 resized, 0 moved, 3,043 nets routed again
+     - -0.05 (scan_en free)
+     - -0.12
+     - 0.10
+     - 0
+     - 0
      - n/a
 
 The enforcer's area counts the partition as a macro, so its utilization is that
