@@ -16,19 +16,20 @@ enforcer,setup_slack_ns,0.576087
 enforcer,synth_cells,27215
 enforcer,timed_endpoints,55491
 enforcer,wire_length_um,2.20547e+06
+inspect,bench_conn_read_delay_max,0
 inspect,bench_decision_latency_max,6
 inspect,bench_rx_frames_per_kcycle,58.82
 inspect,bench_table_inserts_per_kcycle,62.5
 inspect,bench_table_matches_per_kcycle,62.5
-inspect,cell_area_um2,1.1388e+06
+inspect,cell_area_um2,1.14816e+06
 inspect,core_area_um2,3.77172e+06
 inspect,die_area_um2,3.77172e+06
 inspect,excepted_endpoints,0
 inspect,exceptions,3
-inspect,hold_slack_ns,0.142465
+inspect,hold_slack_ns,0.141727
 inspect,period_ns,8
-inspect,power_mw,76.7109
-inspect,setup_slack_ns,0.396356
-inspect,synth_cells,45052
-inspect,timed_endpoints,73170
-inspect,wire_length_um,4.61079e+06
+inspect,power_mw,76.8707
+inspect,setup_slack_ns,0.397054
+inspect,synth_cells,45350
+inspect,timed_endpoints,73278
+inspect,wire_length_um,4.76906e+06

@@ -10,29 +10,27 @@ hardened partition on the switched rail VDD_SW, and the always-on top level
 
 ![top level, floorplan view: the partition inspect across the north, the hold buffers' SRAMs at the south corners, cells and pins](doc/images/enforcer.png)
 
-**Release 1.2 is the commit tagged `release-1.2`**, whose design, flow, bench
-and sign-off files are those of commit 63e5de0; the commits after it add
-records only. It fixes the T-to-O connection ID of a connected exception reply
-when a target frame and a blocked connected write meet (doc/interface.rst,
-Connection ID of a connected reply), and carries the fix into release 1.1's
-signed-off layout as a functional ECO: `make` rebuilds release 1.1 from its
-commit, derives the netlist change from the resynthesized RTL, and places and
-routes it without moving a cell of the start; the top's layout stays release
-1.1's.
+**Release 1.3 is in progress and not signed off.** It removes the decision
+latency miss behind a waiting blocked request (R12-11): a blocked request is
+now decided at its own close and only its reply waits for the other
+direction's frame (doc/interface.rst, Commit point). The change is a
+functional ECO on release 1.2's routed partition, which `make` rebuilds from
+commit 63e5de0. On the build of commit 24f2801 the partition's whole sign-off
+run passed (SIGNOFF PASS inspect, 29 passed, run 70, `runs/release_1.3.rst`);
+the top's run, the release bars and a `make signoff` from an empty build folder
+were not made. The bench passes every run with the decision latency at most 10
+cycles (9 in `block_pair_read`). Open for 1.3: R13-1, R13-3 and R13-7 of the
+design review, the top's sign-off, the unit bench `sess_store_tb` (a listed
+miss in CI), the extra DRC rules on the new partition.
 
-In a clean checkout beside the specification's folder, with an empty build
-folder, one `make signoff SIGNOFF_ARGS="--release -j 12"` of commit 63e5de0
-rebuilt release 1.1, made the ECO and both levels' views, gave `SIGNOFF PASS
-inspect` (30 passed) and then `SIGNOFF PASS enforcer` (32 passed), with
-`frozen`, `equiv`, `rtl`, `lock` and `record` passing at both levels and
-`levels` at the top, and passed every own check, exit status 0, in 96
-minutes (run 65, `runs/release_1.2.rst`). The same command on commit 69e9b91,
-whose design and layout are the same and whose bench came before the order of
-replies was settled, had passed the same way in 83 minutes (run 63). The whole
-runs' names have no row in `signoff/pending`.
+**Release 1.2 is commit 63e5de0** (its records follow in f87969b; a clone lists
+no tags). One `make signoff SIGNOFF_ARGS="--release -j 12"` of 63e5de0 from an
+empty build folder gave `SIGNOFF PASS inspect` (30 passed) and `SIGNOFF PASS
+enforcer` (32 passed) and passed every own check in 96 minutes (run 65,
+`runs/release_1.2.rst`). The figures below are release 1.2's unless a row
+says otherwise.
 
-Release 1.1 (commit 5719343, `runs/release_1.1.rst`) is superseded by the
-fix; release 1.0 (commit b677dc2) by release 1.1.
+Release 1.1 is commit 5719343 (`runs/release_1.1.rst`) and release 1.0 commit b677dc2.
 
 ## Targets and results
 
@@ -60,7 +58,7 @@ so.
 | modes | on, off, shift, mbist | each timed at the slow and fast corner | sign-off runs, `make flat-timing` |
 | rx frames per kcycle | at least 47.6 | 58.82 | bench test=workload |
 | table inserts / matches per kcycle | at least 62.5 | 62.50 / 62.50 | bench test=table_rate |
-| decision latency | at most 10 cycles | 6 in the workload, 10 at most in the design's runs (tcp); **not met** behind a waiting blocked write: 234 in `block_pair_read` (Open) | bench, every run |
+| decision latency | at most 10 cycles | release 1.3 RTL (24f2801): met in every run of the bench, 10 at most (tcp), 9 in `block_pair_read`; release 1.2: 234 in `block_pair_read` | bench, every run, simulator |
 | cells | inspect 38,000, top 24,000 (1.5 times allowed) | 42,834 and 25,438 logic cells | sign-off size check |
 | SRAMs | 12 in the statement of work | 13: 8 table ways, the connection store and 2 session stores in the partition, 2 hold buffers at the top | doc/plan.rst |
 | DRC, LVS | no marker | pass at both levels with the kit's main rules; the kit's extra rules pass on the partition (release 1.1's layout) and on the top in all rules but one (this layout): see Open | sign-off runs, `make drc-extra-inspect drc-extra-enforcer` |
