@@ -719,5 +719,26 @@ says sign-off.
      - 0
      - n/a
 
+   * - 70
+     - inspect
+     - sign-off
+     - signoff run signoff/inspect.toml --record -j 10 on the build of 24f2801 (ECO of release 1.3 on release 1.2): SIGNOFF PASS, 29 passed; frozen 1,485 added, 586 removed, 0 resized, 0 moved, 3,294 nets; equiv passes; runs/signoff.csv written
+     - +0.397 sign-off
+     - 0.00
+     - 0.142 sign-off
+     - 0
+     - 0
+     - n/a
+   * - 71
+     - both
+     - CI
+     - bash .ci/run on 24f2801 in a clean clone, empty HOME, beside run 70: 10 steps passed, unit-benches failed on sess_store_tb (now a listed miss), exit 1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
 The enforcer's area counts the partition as a macro, so its utilization is that
 of the whole die. The always-on band alone was 53.1% at placement.
