@@ -6,7 +6,14 @@ Release 1.3 is not released yet. Its design, flow and bench are those of commit
 that build gave Not done
 --------
 
-- The top's whole sign-off run on this build, ``signoff run --release`` of
+- The top's whole sign-off run was started at the end of the session on this
+  build and was not seen to finish; its slack check had already failed 2 of
+  90 items, not examined::
+
+    fail min_period/on/slow_1p08V_125C: -0.12853 ns (at least 0), u_inspect/clk; 1 of 1 endpoints miss, by 0.1285 ns in all
+            fail min_period/mbist/slow_1p08V_125C: -0.12853 ns (at least 0), u_inspect/clk; 1 of 1 endpoints miss, by 0.1285 ns in all
+
+- ``signoff run --release`` of
   both levels and one ``make signoff`` from an empty build folder were not
   made, so release 1.3 is not signed off. The top's layout is release 1.2's
   byte for byte, and its last stage found nothing to repair with the new
@@ -179,7 +186,14 @@ build of 24f2801, folder build/signoff/inspect)::
     Not done
 --------
 
-- The top's whole sign-off run on this build, ``signoff run --release`` of
+- The top's whole sign-off run was started at the end of the session on this
+  build and was not seen to finish; its slack check had already failed 2 of
+  90 items, not examined::
+
+    fail min_period/on/slow_1p08V_125C: -0.12853 ns (at least 0), u_inspect/clk; 1 of 1 endpoints miss, by 0.1285 ns in all
+            fail min_period/mbist/slow_1p08V_125C: -0.12853 ns (at least 0), u_inspect/clk; 1 of 1 endpoints miss, by 0.1285 ns in all
+
+- ``signoff run --release`` of
   both levels and one ``make signoff`` from an empty build folder were not
   made, so release 1.3 is not signed off. The top's layout is release 1.2's
   byte for byte, and its last stage found nothing to repair with the new
@@ -205,7 +219,14 @@ sign-off, and release 1.2's comparison run of the full flow (run 58) had left
 Not done
 --------
 
-- The top's whole sign-off run on this build, ``signoff run --release`` of
+- The top's whole sign-off run was started at the end of the session on this
+  build and was not seen to finish; its slack check had already failed 2 of
+  90 items, not examined::
+
+    fail min_period/on/slow_1p08V_125C: -0.12853 ns (at least 0), u_inspect/clk; 1 of 1 endpoints miss, by 0.1285 ns in all
+            fail min_period/mbist/slow_1p08V_125C: -0.12853 ns (at least 0), u_inspect/clk; 1 of 1 endpoints miss, by 0.1285 ns in all
+
+- ``signoff run --release`` of
   both levels and one ``make signoff`` from an empty build folder were not
   made, so release 1.3 is not signed off. The top's layout is release 1.2's
   byte for byte, and its last stage found nothing to repair with the new
