@@ -29,6 +29,8 @@ module sess_store_tb;
   logic        rx_p2_ready;
   logic        rx_p2_done;
   logic        rx_p2_waits;               // read by the policy units alone, not checked here
+  logic        rx_p2_block_waits;         // read by the policy units alone, not checked here
+  logic        rx_p2_waited;
   logic [1:0]  rx_p2_result;
   logic [31:0] rx_p2_reply_seq;
   logic [31:0] rx_p2_reply_ack;
@@ -54,6 +56,8 @@ module sess_store_tb;
   logic        tx_p2_ready;
   logic        tx_p2_done;
   logic        tx_p2_waits;
+  logic        tx_p2_block_waits;
+  logic        tx_p2_waited;
   logic [1:0]  tx_p2_result;
   logic [31:0] tx_p2_reply_seq;
   logic [31:0] tx_p2_reply_ack;
@@ -118,6 +122,7 @@ module sess_store_tb;
   int      replies_new;
   int      replies_again;
   int      deferred;
+  int      waited_blocks;
   int      limited;
   int      after_nxt;
   int      fresh_starts;
@@ -251,10 +256,12 @@ module sess_store_tb;
   endfunction
 
   // ISSUE ORDER
-  // The model takes each pass when the store issues it. A blocked request's pass 2 must not
-  // issue while the other direction's frame of the same session, whose pass 1 issued first,
-  // has not had its pass 2.
+  // The model takes each pass when the store issues it. No pass waits for the other direction
+  // (Commit point): a blocked request's pass 2 is taken like any other, and the store marks it
+  // as waited when the other direction's frame of the same session had taken pass 1 before the
+  // request's pass 1 and has not yet taken its pass 2. Only the reply of such a block waits.
   pass_t waiting_first [2][$];
+  logic  waited_expect [2][$];
   pass_t waiting_second [2][$];
   int    issue_index;
   int    open_index [2];
@@ -294,11 +301,9 @@ module sess_store_tb;
       end
       if (dut.second_take[d]) begin
         p = waiting_second[d].pop_front();
-        if (p.kind == 2'd1 && open_index[1-d] >= 0 && open_session[1-d] == p.session
-            && open_index[1-d] < first_index[d]) begin
-          $error("blocked pass 2 overtook the other direction's frame");
-          errors++;
-        end
+        waited_expect[d].push_back(p.kind == 2'd1 && open_index[1-d] >= 0
+                                   && open_session[1-d] == p.session
+                                   && open_index[1-d] < first_index[d]);
         p2_expect[d].push_back(apply(d, p));
         open_index[d] = -1;
         issue_index++;
@@ -310,6 +315,7 @@ module sess_store_tb;
   // The last results of each direction, for the directed cases.
   expect_t seen_p1 [2];
   expect_t seen_p2 [2];
+  logic    seen_p2_waited [2];
   int      p1_count [2];
   int      p2_count [2];
 
@@ -325,6 +331,8 @@ module sess_store_tb;
     logic [1:0]  result [2];
     logic [31:0] reply_seq [2];
     logic [31:0] reply_ack [2];
+    logic        waited [2];
+    logic        waited_e;
 
     done1 = '{rx_p1_done, tx_p1_done};
     done2 = '{rx_p2_done, tx_p2_done};
@@ -336,6 +344,7 @@ module sess_store_tb;
     result = '{rx_p2_result, tx_p2_result};
     reply_seq = '{rx_p2_reply_seq, tx_p2_reply_seq};
     reply_ack = '{rx_p2_reply_ack, tx_p2_reply_ack};
+    waited = '{rx_p2_waited, tx_p2_waited};
 
     for (int d = 0; d < 2; d++) begin
       if (done1[d]) begin
@@ -354,6 +363,12 @@ module sess_store_tb;
       end
       if (done2[d]) begin
         e = p2_expect[d].pop_front();
+        waited_e = waited_expect[d].pop_front();
+        if (e.block && waited[d] !== waited_e) begin
+          $error("dir %0d block: waited %b, expected %b", d, waited[d], waited_e);
+          errors++;
+        end
+        waited_blocks += (e.block && waited_e);
         if (e.block) begin
           if (result[d] !== e.result || reply_ack[d] !== e.reply_ack
               || (e.result <= 2'd1 && reply_seq[d] !== e.reply_seq)) begin
@@ -366,6 +381,7 @@ module sess_store_tb;
           deferred      += (e.result == DEFER);
           limited       += (e.result == LIMIT);
         end
+        seen_p2_waited[d] = waited[d];
         seen_p2[d] = '{16'd0, 16'd0, 1'b0, 16'd0, 16'd0, e.block, result[d], reply_seq[d],
                        reply_ack[d]};
         p2_count[d]++;
@@ -702,7 +718,8 @@ module sess_store_tb;
     expect_p1("counterexample 5, response again", r, 16'd9, 16'd12);
 
     // 6: a response takes pass 1, then a blocked write of the session ends before it; the
-    // block waits for the response's end, which is an undo, then a settle
+    // block takes its pass 2 at once and is marked as waited, and its reply is placed after the
+    // response's bytes (P = nxt_o), whether the response then ends in an undo or a settle
     for (int settle = 0; settle < 2; settle++) begin
       s = 16 + settle;
       start_session(s);
@@ -719,7 +736,11 @@ module sess_store_tb;
         end
       join
       repeat (12) @(negedge clk);
-      expect_block("counterexample 6, write", seen_p2[0], NEW, settle ? S + 5023 : S + 5011);
+      expect_block("counterexample 6, write", seen_p2[0], NEW, S + 5023);
+      if (!seen_p2_waited[0]) begin
+        $error("counterexample 6: the block is not marked as waited");
+        errors++;
+      end
     end
 
     // a pass 1 of the server right after the block still gets the new shift, through each
@@ -919,9 +940,10 @@ module sess_store_tb;
       $error("results missing");
       errors++;
     end
-    $display("passes %0d fresh %0d new replies %0d again %0d deferred %0d limit %0d after nxt %0d",
-             checked, fresh_starts, replies_new, replies_again, deferred, limited, after_nxt);
-    if (errors == 0 && replies_new > 20 && replies_again > 5 && deferred > 20 && limited > 0
+    $display("passes %0d fresh %0d new replies %0d again %0d deferred %0d limit %0d after nxt %0d waited %0d",
+             checked, fresh_starts, replies_new, replies_again, deferred, limited, after_nxt,
+             waited_blocks);
+    if (errors == 0 && waited_blocks > 0 && replies_new > 20 && replies_again > 5 && deferred > 20 && limited > 0
         && after_nxt > 20 && fresh_starts > 20) begin
       $display("UNIT PASS");
     end else begin
