@@ -255,8 +255,10 @@ full-flow:
 inspect_modes := on shift mbist
 enforcer_modes := on off shift mbist
 # The repair rounds: every mode, then after a functional ECO the on mode once more, since the first round's
-# routing leaves a few of the ECO's paths within 50 ps of the clock (runs/release_1.3.rst).
-inspect_rounds := $(inspect_modes) $(if $(filter eco,$(LAYOUT_FLOW)),on2)
+# routing leaves a few of the ECO's paths within 50 ps of the clock, and last the on mode with scan_en free,
+# as the views are written: the ECO's paths missed that timing by 0.13 ns, which set the views' minimum
+# period above the clock's (runs/release_1.3.rst).
+inspect_rounds := $(inspect_modes) $(if $(filter eco,$(LAYOUT_FLOW)),on2 free)
 enforcer_rounds := $(enforcer_modes)
 
 # After a functional ECO the repairs keep the start's cells where they are. The top's stage follows the
@@ -288,10 +290,11 @@ build/%/final.gds: build/%/gds.sum
 
 # VIEWS
 # The abstract and each corner's Liberty of a level, the latter from a session of its own: the partition's
-# for the top, and the top's for the chip.
+# for the top, and the top's for the chip. The top's views time through the partition's, so they are written
+# again when the partition's views change, even where the top's own layout does not.
 define views
-build/$(1)/abstract.sum: FORCE build/$(1)/final.odb build/$(1)/final.spef
-	$$(call stamp,build/$(1)/final.odb build/$(1)/final.spef $$(BASE) $$($(1)_sdc) flow/abstract.tcl)
+build/$(1)/abstract.sum: FORCE build/$(1)/final.odb build/$(1)/final.spef $$($(1)_views)
+	$$(call stamp,build/$(1)/final.odb build/$(1)/final.spef $$($(1)_views) $$(BASE) $$($(1)_sdc) flow/abstract.tcl)
 
 build/$(1)/$(1).lef: build/$(1)/abstract.sum
 	$(foreach corner,$(CORNERS),CORNER=$(corner) $$(call layout,$(1),flow/abstract.tcl,build/$(1)/abstract_$(corner).log);)

@@ -1,5 +1,11 @@
 set stage_input $::env(ECO_INPUT)
-set timing_mode $::env(ECO_MODE)
+# A round named free times the on mode with scan_en free, as the last stage and the level's timing views do
+# (flow/load.tcl): the views' minimum period at the clock pin comes from that timing, and the level above
+# holds its clock against it.
+set eco_mode $::env(ECO_MODE)
+if {$eco_mode ne "free"} {
+  set timing_mode $eco_mode
+}
 set clock_tree_built 1
 source flow/settings/route.tcl
 source flow/load.tcl
@@ -9,7 +15,7 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 # TIMING ON EXTRACTED WIRES
 # Slack and the design rules at both corners in the mode's own constraints.
 proc eco_report {when} {
-  global timing_mode
+  global eco_mode
   extract_parasitics -for_timing
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
@@ -21,12 +27,12 @@ proc eco_report {when} {
     error "eco: no count of antenna violations"
   }
   puts [format "eco %s %s: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance, %d fanout, %d antenna violations" \
-    $timing_mode $when $setup $hold $slews $capacitances $fanouts $antennas]
+    $eco_mode $when $setup $hold $slews $capacitances $fanouts $antennas]
   expr {$setup < 0 || $hold < 0 || $slews || $capacitances || $fanouts || $antennas}
 }
 
 if {![eco_report before]} {
-  puts "eco $timing_mode: nothing to repair, the database is left as it is"
+  puts "eco $eco_mode: nothing to repair, the database is left as it is"
   exit 0
 }
 
@@ -51,6 +57,21 @@ if {$keep_placement} {
     }
   }
   set_dont_touch [get_cells $start_cells]
+}
+# The free round after a functional ECO first buffers the ECO's drivers that have no larger size and drive a
+# long net: eco13_5 (sg13g2_o21ai_1, 0.07 pF, 1.0 ns slew) took 2.0 ns on the worst path, and repair_timing
+# left it as it was (runs/release_1.3.rst, run 72). The buffer goes after the driver, where the tool places it.
+set hand_buffers {eco13_5/Y}
+if {$keep_placement && $eco_mode eq "free"} {
+  foreach pin_name $hand_buffers {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      error "eco: no pin $pin_name to buffer"
+    }
+    set net [get_name [get_nets -of_objects $pin]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name eco13_free_buf -net_name eco13_free_net
+    puts "eco free: buffered $pin_name ($net)"
+  }
 }
 global_route -start_incremental
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
@@ -81,6 +102,6 @@ check_placement
 detailed_route -check_only -output_drc $build/eco_drc.rpt
 
 if {[eco_report after]} {
-  puts "eco $timing_mode: violations remain after the repair"
+  puts "eco $eco_mode: violations remain after the repair"
 }
 write_db $::env(ECO_OUTPUT)
