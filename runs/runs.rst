@@ -739,6 +739,86 @@ says sign-off.
      - n/a
      - n/a
      - n/a
+   * - 72
+     - inspect
+     - ECO, free round
+     - the top's slack failed min_period at u_inspect/clk (-0.129 ns): the partition's slow view carries a minimum period of 8.129 ns from the flow's timing with scan_en free, where three of the ECO's paths missed (eco13_5, an o21ai_1 with no larger size, 2.0 ns into a 0.07 pF net). A repair round in that timing alone reached -0.051 ns, with high effort too; with eco13_5 buffered first, +0.046 ns, and the view's minimum period 7.950 ns (540c62f)
+     - +0.046 (scan_en free)
+     - 0.00
+     - 0.093
+     - 0
+     - 0
+     - n/a
+   * - 73
+     - enforcer
+     - sign-off, slack only
+     - signoff run signoff/enforcer.toml --only slack (own --out) on the views of run 72: 90 of 90 items pass, setup +0.576 ns, hold +0.143 ns
+     - +0.576 sign-off
+     - 0.00
+     - 0.143 sign-off
+     - n/a
+     - n/a
+     - n/a
+   * - 74
+     - both
+     - own checks
+     - make own-checks on the build of 540c62f: scan-shift (chains 4 to 7 of 2,457, 2,468, 2,458 and 2,456 flops shift their lengths), xsim, flat-timing (worst setup +0.415 ns, hold +0.132 ns), clock-tree (switched branch 9,867 sinks, 1.872 / 0.315 ns slow), flat-utilization, top-unchanged, eco-compare (0 of 21,914 points differ), frozen-except-check: all pass. The partition's whole run on the same build passed its first 19 checks and was stopped for the release run
+     - +0.415 flat
+     - 0.00
+     - 0.132 flat
+     - n/a
+     - n/a
+     - n/a
+   * - 75
+     - both
+     - CI
+     - bash .ci/run on 540c62f in a clean clone with an empty HOME, beside the release run: 11 steps passed, 0 failed (unit benches with sess_store_tb, the bench with coverage and mutants at both levels, block_pair_read inside test=cip), no listed miss, exit 0, 1,383 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 76
+     - inspect
+     - extra DRC
+     - make drc-extra-inspect on the build of 540c62f (its DEF equal by checksum to the release run's): the kit's extra rules, drc 3 of 3 items passed, 2,514 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - 77
+     - both
+     - release run
+     - make signoff SIGNOFF_ARGS="--release -j 12" of 540c62f in a clean clone beside the specification's folder, empty build folder (a first try in a clone elsewhere read no lock and was stopped): release 1.2 rebuilt and matched by checksum in 6 minutes, the ECO as in run 72, SIGNOFF PASS inspect (30 passed), every own check passed, but SIGNOFF FAIL enforcer (31 passed): record found bench_conn_read_delay_max missing from runs/signoff.csv for the top; exit 2 after 3,641 s
+     - +0.397 / +0.576 sign-off
+     - 0.00
+     - 0.142 / 0.143 sign-off
+     - 0
+     - 0
+     - n/a
+   * - 78
+     - enforcer
+     - sign-off, record
+     - signoff run signoff/enforcer.toml --record -j 10 (own --out) on run 77's build: SIGNOFF PASS enforcer (31 passed), 18 figures written to runs/signoff.csv (adds bench_conn_read_delay_max 0, power 127.29 to 127.45 mW)
+     - +0.576 sign-off
+     - 0.00
+     - 0.143 sign-off
+     - n/a
+     - 0
+     - n/a
+   * - 79
+     - enforcer
+     - frozen layout
+     - make frozen-layout-enforcer tried again on release 1.3's top: the same stop ("frozen.start is the final layout itself"), the tool: row stays open
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The enforcer's area counts the partition as a macro, so its utilization is that
 of the whole die. The always-on band alone was 53.1% at placement.

@@ -1,4 +1,5 @@
 name,figure,value
+enforcer,bench_conn_read_delay_max,0
 enforcer,bench_decision_latency_max,6
 enforcer,bench_rx_frames_per_kcycle,58.82
 enforcer,bench_table_inserts_per_kcycle,62.5
@@ -11,7 +12,7 @@ enforcer,exceptions,10
 enforcer,hold_slack_ns,0.142707
 enforcer,max_delays_ns,24
 enforcer,period_ns,8
-enforcer,power_mw,127.288
+enforcer,power_mw,127.455
 enforcer,setup_slack_ns,0.576087
 enforcer,synth_cells,27215
 enforcer,timed_endpoints,55491
