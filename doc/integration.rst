@@ -7,19 +7,21 @@ three supply nets, two clocks, two resets, a board power handshake and the
 ports given in the Enforcement engine interface. The sizes and budgets are
 derived in the Enforcement engine plan.
 
-Release 1.2 (tag ``release-1.2``) is release 1.1's layout with a functional ECO in
-the partition: 36 gates and 9 hold buffers added and 4 gates removed, no
-register added, no start cell moved, and the partition's ports, pins, pin
-order, outline, placement and clock tree unchanged (the sign-off's ``frozen``
-check). The top's layout is release 1.1's byte for byte. What the chip takes
-anew is the partition's GDS, netlist, parasitics and Liberty views, the top's
-GDS (which holds the partition) and the top's Liberty views. Figures marked
-1.2 come from ``make signoff SIGNOFF_ARGS="--release -j 12"`` of commit
-63e5de0 from an empty build folder (run 65; runs, Release 1.2); the others are those of
-the layout of commit 1117b43, which release 1.1 keeps and which the ECO leaves
-as they were: outline, pins, power grid, clock tree, scan chains and the top's
-timing views' structure. Each names the run that gave it: a stage log of the
-flow, a whole sign-off run (``build/signoff/LEVEL/report.json``) or one of the
+Release 1.3 (commit 590d124) is release 1.2's layout with a second
+functional ECO in the partition: 834 gates, 12 registers and 2 ties of the
+change and the repair's buffers, 1,511 cells in all, added and 586 gates
+removed, no start cell resized or moved, and the partition's ports, pins, pin
+order, outline, placement and clock tree unchanged but for the 12 registers
+(the sign-off's ``frozen`` check). Release 1.2 was release 1.1's layout with a
+first ECO of 45 cells. The top's layout is release 1.1's byte for byte. What
+the chip takes anew is the partition's GDS, netlist, parasitics and Liberty
+views, the top's GDS (which holds the partition) and the top's Liberty views.
+Figures come from ``make signoff SIGNOFF_ARGS="--release -j 12"`` of commit
+590d124 from an empty build folder (run 80; runs, Release 1.3) unless they
+name another run; those of the floorplan and the power grid come from the
+layout of commit 1117b43, which release 1.1 keeps and the ECOs leave as they
+were. Each names the run that gave it: a stage log of the flow,
+a whole sign-off run (``build/signoff/LEVEL/report.json``) or one of the
 project's own checks of that ``make signoff``.
 
 Outline
@@ -88,16 +90,17 @@ routed netlists of both levels with their extracted parasitics. The switched
 branch of ``clk`` is every sink behind the clock gate, the partition's
 included. The limits are 3.0 ns and 0.6 ns.
 
-``make clock-tree`` measured them on the routed netlists of commit 1117b43
-(``make signoff`` of that commit, one session a corner):
+``make clock-tree`` measured them on the routed netlists of release 1.3 (run
+80, one session a corner). The ECO's 12 registers hang on the switched
+branch's existing leaf nets:
 
 =============== ======== =================== =================== ===================
 Clock           Sinks    Slow (ns)           Typical (ns)        Fast (ns)
                          insertion / skew    insertion / skew    insertion / skew
 =============== ======== =================== =================== ===================
-``clk``         15,279   1.967 / 0.417       1.244 / 0.241       0.824 / 0.133
+``clk``         15,291   1.967 / 0.410       1.244 / 0.237       0.824 / 0.130
 always-on       5,424    1.967 / 0.284       1.244 / 0.180       0.824 / 0.111
-switched        9,855    1.857 / 0.306       1.193 / 0.189       0.810 / 0.119
+switched        9,867    1.872 / 0.315       1.207 / 0.199       0.822 / 0.128
 ``axil_clk``    161      1.558 / 0.013       0.981 / 0.008       0.668 / 0.006
 =============== ======== =================== =================== ===================
 
@@ -179,12 +182,12 @@ levels add.
 Rail     Feeds       Power (mW) Current (mA) IR drop  Source
                                              (limit)
 ======== =========== ========== ============ ======== ==========================
-VDD_SW   ``inspect`` 76.70      63.9         0.060%   sign-off run of
+VDD_SW   ``inspect`` 76.87      64.1         0.060%   sign-off run of
                                              (0.6%)   ``inspect``
                                              inside
 VDD_AON  top level   50.58      42.2         0.157%   sign-off run of
                                              (1.0%)   ``enforcer``
-VSS      both        127.29     106.1        0.510%   both runs
+VSS      both        127.45     106.2        0.510%   both runs
                                              top,
                                              0.348%
                                              inside
@@ -193,9 +196,9 @@ VSS      both        127.29     106.1        0.510%   both runs
 The partition's figures come from its whole sign-off run (SIGNOFF PASS,
 checks power and ir of ``build/signoff/inspect/report.json``, power also in
 ``runs/signoff.csv``). Its drops are 0.72 mV on VDD_SW and 4.18 mV on VSS.
-The top's figures come from its whole sign-off run of commit 1117b43 (checks
-power and ir): 127.29 mW in all at the typical corner on the workload run, of
-which the partition takes 76.70 mW, and drops of 1.89 mV on VDD_AON, 1.1 mV on
+The top's figures come from its whole sign-off run in run 80 (checks power
+and ir): 127.45 mW in all at the typical corner on the workload run, of which
+the partition takes 76.87 mW, and drops of 1.89 mV on VDD_AON, 1.1 mV on
 VDD_SW from the taps to the partition's pins and 6.12 mV on VSS. The drops of
 the two levels add to 0.152% on VDD_SW and 0.858% on VSS at the peak power,
 so 1.07% at 1.25 times that power, within the 2% that the statement of work
@@ -247,19 +250,20 @@ region. The first stages of synchronizers are kept out of the chains.
 2                   PD_AON   clk        1,806  1,806
 3                   PD_AON   clk        1,804  1,804
 4                   PD_SW    clk        2,457  2,457
-5                   PD_SW    clk        2,457  2,457
-6                   PD_SW    clk        2,457  2,457
+5                   PD_SW    clk        2,468  2,468
+6                   PD_SW    clk        2,458  2,458
 7                   PD_SW    clk        2,456  2,456
 =================== ======== ========== ====== ==========================
 
 The flop counts are the ``scan`` lines of each level's placement log, where
-the chains are stitched. Release 1.2's ECO adds no register, so the chains and
-their lengths are release 1.1's (its ``make scan-shift`` reads the chain
-records of the rebuilt release 1.1). The top holds 5,576 scan flops and keeps 5
-synchronizer stages plain, the partition 9,827 and 17. The longest chain,
-2,457 flops, takes about 98 us to load at 25 MHz. ``make scan-shift`` shifted 128 bits through every chain of the routed
-netlists of commit 1117b43, the partition alone and the top with the
-partition inside, and each came out after exactly the stitched length.
+the chains are stitched, with release 1.3's ECO counted: it splices each of
+its 12 registers into the chain of its nearest register on the same clock
+branch, just ahead of it (the ECO's log, lines ``scan: chain``). The top holds
+5,576 scan flops and keeps 5 synchronizer stages plain, the partition 9,839 and
+17. The longest chain, 2,468 flops, takes about 99 us to load at 25 MHz.
+``make scan-shift`` shifted 128 bits through every chain of release 1.3's
+routed netlists (run 80), the partition alone and the top with the partition
+inside, and each came out after exactly the stitched length.
 
 Memory BIST
 -----------
@@ -302,7 +306,7 @@ with the enable at 0 (``make clamp-off``). Every output stayed at its clamped
 level. The figures for 234 add every net at its worst voltage, so they are a
 bound.
 
-``make clamp-off`` on the routed netlists of commit 1117b43 found every one of
+``make clamp-off`` on release 1.3's routed netlists (run 80) found every one of
 the 234 outputs going straight into its clamp gate (``and2_1`` or ``and2_2``,
 on pin A or B), and every output stayed at 0 at all three corners:
 
@@ -324,7 +328,7 @@ nets from later repairs.
 The names in the UPF are checked against the routed top by ``make
 upf-check``, the logic in its netlist and the supplies in its DEF and the
 partition's LEF, and the file is then read by the router's own UPF reader. On
-the routed top of commit 1117b43 it passed with 22 commands and 0 faults, and
+release 1.3's routed top (run 80) it passed with 22 commands and 0 faults, and
 the reader took both domains and the isolation of the partition's outputs.
 OpenROAD's own reader stops at ``create_power_domain -include_scope``, so the
 router's reader is the only one on hand that reads the whole file.
@@ -395,10 +399,10 @@ and hold slack of every mode lie within 2% of the period (0.16 ns) of the
 sign-off run whose report it is given (``VIEWS_REPORT`` for the top,
 ``VIEWS_PARTITION_REPORT`` for the partition).
 
-On the views of commit 1117b43 the read-back passed in every mode of both
+On release 1.3's views (run 80) the read-back passed in every mode of both
 levels. At the top it read setup +0.560 ns and hold +0.141 ns in the on, off
 and mbist modes against the sign-off's +0.576 and +0.143 ns, and in the
-partition +0.388 and +0.132 ns against +0.396 and +0.142 ns. On the views of
+partition +0.389 and +0.132 ns against +0.397 and +0.142 ns. On the views of
 commit 6fcc56f, whose tx session store had its read registers 1.3 mm away, the
 partition read +0.222 ns against the sign-off's +0.020 ns and failed.
 
@@ -431,12 +435,14 @@ are argued in the Enforcement engine plan, section Limitations.
   without the partition's output drivers or the wires, and no transient of
   the rail's fall was simulated. The kit has no cell that pulls a floating
   node down.
-- A direction takes its passes in order. A forwarded frame whose pass 1 comes
-  while a blocked request of its direction waits for the other direction's
-  frame of the same session leaves only after that frame has ended: 234
-  cycles after its last header word behind a 1,000-byte frame
-  (``+test=block_pair_read``), against the 10 cycles of the interface's
-  decision latency. Not fixed in release 1.2 (design review, R12-11).
+- A blocked request that waits for the other direction's frame is decided at
+  its own close, and only its reply waits; the direction's later frames may
+  leave before the reply and carry numbers after its bytes, so the client
+  holds them as out-of-order data until the reply arrives (Enforcement engine
+  interface, Exception replies). A pipelined blocked write that the waited-for
+  frame's acknowledgment would have made answerable is deferred, and the
+  segment behind it is let through with a gap in the server's stream, which
+  the server's TCP repairs by asking again (design review, R13-1; open).
 - No test patterns are delivered. The chains are proved by a shift simulation
   alone, and the constraints have no mode for scan capture (``test_mode`` 1,
   ``scan_en`` 0).
@@ -444,15 +450,17 @@ are argued in the Enforcement engine plan, section Limitations.
 Signed off
 ----------
 
-Release 1.2 passed its whole sign-off runs under the release bars, the
+Release 1.3 passed its whole sign-off runs under the release bars, the
 partition's and then the top's, and every own check, in one ``make signoff``
-of commit 63e5de0 from an empty build folder (run 65; runs, Release 1.2):
-setup +0.396 ns and hold
-+0.142 ns in the partition, +0.576 ns and +0.143 ns at the top, the same as
-release 1.1 to the picosecond. The hand-off views read back within 0.025 ns of
-these runs in every mode (``make views-readback``). Power in the peak workload
-is 76.71 mW in the partition and 127.3 mW in the block (typical corner), IR drop
-0.348% in the partition and 0.510% at the top, as before.
+of commit 590d124 from an empty build folder (run 80; runs, Release 1.3):
+setup +0.397 ns and hold +0.142 ns in the partition, +0.576 ns and +0.143 ns
+at the top. The hand-off views read back within 0.025 ns of these runs in
+every mode (``make views-readback``). Power in the peak workload is 76.87 mW
+in the partition and 127.45 mW in the block (typical corner), IR drop 0.349%
+in the partition and 0.510% at the top.
+
+Release 1.2 (commit 63e5de0) passed the same way (run 65; runs, Release 1.2),
+with +0.396 and +0.142 ns in the partition and the top's figures as now.
 
 Release 1.1 (commit 5719343) keeps the layout of commit 1117b43, whose
 ``make signoff`` from an empty build folder gave SIGNOFF PASS at both levels,

@@ -1,36 +1,18 @@
 Release 1.3
 ===========
 
-Release 1.3 is not released yet. Its design, flow and bench are those of commit
-24f2801 with the records that follow it; the partition's whole sign-off run on
-that build gave Not done
---------
+Release 1.3 is commit 590d124. One ``make signoff SIGNOFF_ARGS="--release -j 12"``
+of that commit from an empty build folder gave SIGNOFF PASS inspect (30
+passed) and SIGNOFF PASS enforcer (32 passed) and passed every own check (run
+80, below). Its design, flow and bench are those of commit 540c62f; the commit
+adds the top's recorded figures (run 78).
 
-- The top's whole sign-off run was started at the end of the session on this
-  build and was not seen to finish; its slack check had already failed 2 of
-  90 items, not examined::
-
-    fail min_period/on/slow_1p08V_125C: -0.12853 ns (at least 0), u_inspect/clk; 1 of 1 endpoints miss, by 0.1285 ns in all
-            fail min_period/mbist/slow_1p08V_125C: -0.12853 ns (at least 0), u_inspect/clk; 1 of 1 endpoints miss, by 0.1285 ns in all
-
-- ``signoff run --release`` of
-  both levels and one ``make signoff`` from an empty build folder were not
-  made, so release 1.3 is not signed off. The top's layout is release 1.2's
-  byte for byte, and its last stage found nothing to repair with the new
-  partition views (setup +0.272 ns, hold +0.125 ns in the flow).
-- ``make xsim``, ``make scan-shift`` and ``make clock-tree`` were not run on the
-  new netlists; the chain record gives chains 4 to 7 of 2,459, 2,465, 2,459
-  and 2,456 flops.
-- CI on 24f2801 (empty HOME): 10 steps passed and ``unit-benches`` failed, on
-  ``sess_store_tb``, the session store's unit bench, which still expects a
-  blocked pass 2 to wait; it is now a listed miss. PASS (run 70, below), and the top's whole run, the
-``make signoff`` from an empty build folder and ``signoff run --release`` of
-both levels were not made in this session. The change one behaviour
-of the partition: a blocked request no longer holds the later frames of its
-direction while its reply waits for the other direction's frame, so that those
-frames meet the decision latency (doc/design_review.rst, R12-11). The change
-reaches the layout as a functional ECO on release 1.2's routed partition
-(commit 63e5de0); the top's layout is release 1.2's, which is release 1.1's.
+The change alters one behaviour of the partition: a blocked request no longer
+holds the later frames of its direction while its reply waits for the other
+direction's frame, so that those frames meet the decision latency
+(doc/design_review.rst, R12-11). The change reaches the layout as a functional
+ECO on release 1.2's routed partition (commit 63e5de0); the top's layout is
+release 1.2's, which is release 1.1's.
 
 The change
 ----------
@@ -104,6 +86,14 @@ slot's learn write taken out of the reply builder, ``+test=block_pair`` fails
 on the reply's ID; with the model learning at forwarded frames alone,
 ``+test=cip_learns`` fails at the dropped target frame.
 
+The session store's unit bench follows the new rule (commit cd6e8cd): no pass
+waits for the other direction, and the bench checks the store's waited bit of
+every block against the rule (69 waited blocks in its run); counterexample 6
+expects the reply after the response's bytes whether the response settles or
+is undone. It passes, and fails with 39 errors when rx's waited bit is forced
+low in a copy of the bench. CI's list of known misses is empty (runs 75 and
+81).
+
 Mutants and coverage ran again on the new RTL and bench in run 70: 96.7% of
 all mutants and 85.0% of the control mutants caught in the partition by the
 design's bench alone. Release 1.2's survivors: ``end_to_current`` is now killed
@@ -123,7 +113,11 @@ which only the extra run ``mbist_faults`` plants (it kills it); ``clear_wait``
 synchronizer's first stage without reset change only times that the interface
 leaves free (BIST duration, a second reply's start, the cycle after reset);
 ``op_pending`` of the tx policy needs an insert held behind a waiting block,
-which release 1.3 no longer has. The top's mutants were not run again.
+which release 1.3 no longer has. The top's mutants ran again in the release
+run (run 80): 86.7% of all and 90% of the control mutants caught by the
+design's bench alone, the survivors being ``hit_way[1]``, ``op_pending``,
+``total_length`` and the bypass synchronizer's first stage, each treated
+above. The partition's figures in run 80 are those of run 70.
 
 The ECO
 -------
@@ -162,48 +156,113 @@ gates, 12 registers and 2 ties, and removes 513; the repair took the on mode
 from -4.51 to -0.064 ns, the mbist round to +0.095 ns, and a second on round
 found nothing left.
 
+The top's first whole run on that layout failed its slack check in two items,
+``min_period`` at ``u_inspect/clk`` in the on and mbist modes at the slow
+corner (-0.129 ns). The partition's slow Liberty view carried a minimum period
+of 8.129 ns at its clock pin: the views are written from the flow's own timing
+of the on mode with scan_en free, and there three of the ECO's paths missed by
+up to 0.129 ns, while the repair rounds had timed each mode with scan_en held
+(+0.053 ns) and the partition's sign-off read them with 0.7 ns to spare. The
+worst went through ``eco13_5``, an ``sg13g2_o21ai_1`` (the kit has no larger
+o21ai) that took 2.0 ns into 0.07 pF. A last repair round in that timing
+alone (``free``) reached -0.051 ns, at high effort too; with ``eco13_5``'s net
+buffered first, +0.046 ns, and the view's minimum period fell to 7.950 ns
+(run 72, commit 540c62f). The top's slack then passed 90 of 90 items (run 73),
+and the top's views are now written again whenever the partition's change.
+
 =========================== ================== ================== =====================
 Figure                      release 1.2        release 1.3        run
 =========================== ================== ================== =====================
-cells added / removed       45 / 4             1,485 / 586        run 70, ``frozen``
-cells resized / moved       0 / 0              0 / 0              run 70, ``frozen``
-nets routed again           176                3,294              run 70, ``frozen``
-setup slack, partition      +0.396 ns          +0.397 ns          run 70
-hold slack, partition       +0.142 ns          +0.142 ns          run 70
-power, partition            76.71 mW           76.87 mW           run 70
-IR drop, partition          0.348%             0.349%             run 70
-wire, partition             4.611 m            4.769 m            run 70
-decision latency, worst     234 (block_pair_   10 (tcp); 9 in     bench, simulator
-                            read)              block_pair_read
+cells added / removed       45 / 4             1,511 / 586        run 80, ``frozen``
+cells resized / moved       0 / 0              0 / 0              run 80, ``frozen``
+nets routed again           176                3,332              run 80, ``frozen``
+setup slack, partition      +0.396 ns          +0.397 ns          run 80
+hold slack, partition       +0.142 ns          +0.142 ns          run 80
+setup / hold slack, top     +0.576 / +0.143    +0.576 / +0.143    run 80
+power, partition / block    76.71 / 127.3 mW   76.87 / 127.5 mW   run 80
+IR drop, partition          0.348%             0.349%             run 80
+wire, partition             4.611 m            4.769 m            run 80
+decision latency, worst     234 in             10 (tcp); 9 in     bench, simulator
+                            block_pair_read    block_pair_read
 =========================== ================== ================== =====================
 
-Excerpt of run 70 (``signoff run signoff/inspect.toml --record -j 10`` on the
-build of 24f2801, folder build/signoff/inspect)::
+Release 1.2's figures are those of its release run (run 65). The cells added
+are the ECO's 834 gates, 12 registers and 2 ties and the buffers of the repair
+rounds; 586 gates of the start are removed, and no start cell is resized or
+moved.
 
-    PASS  frozen       7 of 7 items passed, 206 s
-    PASS  equiv        6 of 6 items passed, 809 s
-    PASS  slack        63 of 63 items passed, 977 s
-    Not done
---------
+The release run
+---------------
 
-- The top's whole sign-off run was started at the end of the session on this
-  build and was not seen to finish; its slack check had already failed 2 of
-  90 items, not examined::
+One ``make signoff SIGNOFF_ARGS="--release -j 12"`` of commit 590d124, in a
+clean clone beside the specification's folder and with an empty build folder,
+ran from 05:11 to 06:15 (1 h 4 min 16 s; run 80). In that one command it:
 
-    fail min_period/on/slow_1p08V_125C: -0.12853 ns (at least 0), u_inspect/clk; 1 of 1 endpoints miss, by 0.1285 ns in all
-            fail min_period/mbist/slow_1p08V_125C: -0.12853 ns (at least 0), u_inspect/clk; 1 of 1 endpoints miss, by 0.1285 ns in all
+- rebuilt release 1.2 from commit 63e5de0 in ``build/start/src`` (which
+  rebuilt release 1.1 in turn) and matched its DEF, netlist and parasitics at
+  both levels against ``flow/release_1.2.sha256``;
+- synthesized the new RTL, found 1,099 of 21,890 compare points changed (463
+  after the ties and the cut), made the ECO (834 gates, 12 registers and 2 ties
+  added, 586 gates removed, 296 pins reconnected), ran the repair rounds (on
+  -4.318 to -0.017 ns, mbist to +0.053 ns, on again clean, free -0.129 to
+  +0.046 ns with ``eco13_5`` buffered), and wrote both levels' GDS and views;
+- gave ``SIGNOFF PASS inspect`` (30 passed) and then ``SIGNOFF PASS
+  enforcer`` (32 passed), with ``frozen``, ``equiv``, ``rtl``, ``lock`` and
+  ``record`` passing at both levels and ``levels`` at the top;
+- passed every own check, each case failing on its bad input:
+  ``check-outline`` (1.5000:1; 52.03% in the partition and 52.00% at the top
+  with the new cells), the unit benches, ``upf-check`` (22 commands, 0
+  faults), ``clamp-off`` (234 outputs, 0.17 uA at the slow corner),
+  ``grid-check`` (0 own vertices and placements off the grid at both levels),
+  ``scan-shift`` (chains 4 to 7 of 2,457, 2,468, 2,458 and 2,456 flops in the
+  partition, 8 chains at the top, each out after exactly its length),
+  ``xsim`` on the ECO's final netlists (no unknown output in 2,763 cycles),
+  ``flat-timing`` (worst setup +0.415 ns, hold +0.132 ns, every mode and
+  corner), ``clock-tree`` (clk 1.967 / 0.410 ns, switched branch 9,867 sinks
+  at 1.872 / 0.315 ns, axil_clk 1.558 / 0.013 ns, slow), ``flat-utilization``
+  (57.4%), ``top-unchanged``, ``eco-compare`` (0 of 21,914 points differ),
+  ``frozen-except-check`` (586 removed cells and 12 added registers) and
+  ``views-readback`` (within 0.025 ns of the two sign-off runs in every mode);
+- ended with exit status 0.
 
-- ``signoff run --release`` of
-  both levels and one ``make signoff`` from an empty build folder were not
-  made, so release 1.3 is not signed off. The top's layout is release 1.2's
-  byte for byte, and its last stage found nothing to repair with the new
-  partition views (setup +0.272 ns, hold +0.125 ns in the flow).
-- ``make xsim``, ``make scan-shift`` and ``make clock-tree`` were not run on the
-  new netlists; the chain record gives chains 4 to 7 of 2,459, 2,465, 2,459
-  and 2,456 flops.
-- CI on 24f2801 (empty HOME): 10 steps passed and ``unit-benches`` failed, on
-  ``sess_store_tb``, the session store's unit bench, which still expects a
-  blocked pass 2 to wait; it is now a listed miss. PASS inspect: 29 passed; not applicable: rebuilt, levels, goals, faults, record
+The partition's DEF equals by checksum that of the build on which the extra
+rules ran (run 76). CI on the same commit in a clean
+clone with an empty HOME passed all 11 steps in 1,370 s (run 81).
+
+The run before it (run 77, commit 540c62f) gave the same layouts, SIGNOFF PASS
+inspect (30 passed) and every own check, but failed the top's ``record``:
+``bench_conn_read_delay_max``, new in this release, had been recorded for the
+partition (run 70) and not for the top. A ``--record`` run of the top on that
+build (run 78, SIGNOFF PASS enforcer, 31 passed) wrote it, with the top's power
+of 127.45 mW against release 1.1's 127.29 mW, and the release run was made
+again on the commit that holds the record.
+
+Excerpts of the release run (folders build/signoff/inspect and
+build/signoff/enforcer)::
+
+    PASS  frozen       7 of 7 items passed, 292 s
+            note: placement: frozen.except allows 586 changes
+            note: clock_tree: frozen.except allows 12 changes
+    PASS  equiv        6 of 6 items passed, 464 s
+    PASS  slack        63 of 63 items passed, 584 s
+    PASS  rtl          6 of 6 items passed, 1165 s
+    PASS  mutants      2 of 2 items passed, 1198 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... power_mw=76.871 period_ns=8 setup_slack_ns=0.39705 hold_slack_ns=0.14173 ...
+    SIGNOFF PASS inspect: 30 passed; not applicable: rebuilt, levels, goals, faults
+
+    PASS  frozen       3 of 3 items passed, 77 s
+    PASS  equiv        6 of 6 items passed, 201 s
+    PASS  slack        90 of 90 items passed, 237 s
+    PASS  rtl          6 of 6 items passed, 656 s
+    PASS  mutants      2 of 2 items passed, 1230 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... power_mw=127.45 period_ns=8 setup_slack_ns=0.57609 hold_slack_ns=0.14271 ...
+    SIGNOFF PASS enforcer: 32 passed; not applicable: rebuilt, faults
+
+The ``frozen`` figures of the partition's run: 1,511 cells added, 586 removed,
+0 resized, 0 moved, 3,332 nets routed again.
 
 An earlier whole run on the first build of this form failed ``equiv`` and
 ``rtl`` (19 registers of the tx policy's reply commit), ``gatesim`` (tcp),
@@ -216,30 +275,26 @@ A full run of the flow from the new RTL was not made: the ECO closed at the
 sign-off, and release 1.2's comparison run of the full flow (run 58) had left
 23 gcell edges over capacity at the partition's global route.
 
-Not done
---------
-
-- The top's whole sign-off run was started at the end of the session on this
-  build and was not seen to finish; its slack check had already failed 2 of
-  90 items, not examined::
-
-    fail min_period/on/slow_1p08V_125C: -0.12853 ns (at least 0), u_inspect/clk; 1 of 1 endpoints miss, by 0.1285 ns in all
-            fail min_period/mbist/slow_1p08V_125C: -0.12853 ns (at least 0), u_inspect/clk; 1 of 1 endpoints miss, by 0.1285 ns in all
-
-- ``signoff run --release`` of
-  both levels and one ``make signoff`` from an empty build folder were not
-  made, so release 1.3 is not signed off. The top's layout is release 1.2's
-  byte for byte, and its last stage found nothing to repair with the new
-  partition views (setup +0.272 ns, hold +0.125 ns in the flow).
-- ``make xsim``, ``make scan-shift`` and ``make clock-tree`` were not run on the
-  new netlists; the chain record gives chains 4 to 7 of 2,459, 2,465, 2,459
-  and 2,456 flops.
-- CI on 24f2801 (empty HOME): 10 steps passed and ``unit-benches`` failed, on
-  ``sess_store_tb``, the session store's unit bench, which still expects a
-  blocked pass 2 to wait; it is now a listed miss.
-
 Extra rules
 -----------
 
-The kit's extra DRC rules were started on the first layout of this form and
-stopped when that layout was replaced; they were not run on the final one.
+``make drc-extra-inspect`` ran the kit's extra DRC rules on the partition's
+release 1.3 layout (the build of 540c62f, whose DEF equals the release run's
+by checksum): drc 3 of 3 items passed in 2,514 s (run 76). The top's run with
+the extra rules was started again on release 1.3's GDS, whose top differs from
+release 1.2's only in the partition: the run had not ended when these records were written (run 82).
+
+Not done and open
+-----------------
+
+- R13-1 (high): a pipelined blocked write that the waited-for frame's
+  acknowledgment would have made answerable is deferred, and its advance of
+  ``nxt`` lets the segment behind it through with a gap. The fix that returns
+  ``nxt`` for a refused block cost 1,748 ECO gates and -0.42 ns (run 68) and
+  is not in this release. R13-3 and R13-7 stay open.
+- A full run of the flow from the new RTL was not made (above); so the table
+  ways' read registers stay where the placer put them.
+- The stricter antenna deck across the partition's edge was not run again on
+  release 1.3's GDS (last run on release 1.1's top, run 45).
+- ``make frozen-layout-enforcer`` stops as before on a start equal to the
+  final layout (run 79); ``make top-unchanged`` stands in.

@@ -819,6 +819,36 @@ says sign-off.
      - n/a
      - n/a
      - n/a
+   * - 80
+     - both
+     - release run
+     - make signoff SIGNOFF_ARGS="--release -j 12" of 590d124 in a clean clone beside the specification's folder, empty build folder: release 1.2 rebuilt and matched by checksum, the ECO and repair rounds as in run 72, SIGNOFF PASS inspect (30 passed), SIGNOFF PASS enforcer (32 passed), every own check passed, exit 0 in 3,856 s; frozen 1,511 added, 586 removed, 0 resized, 0 moved, 3,332 nets; power 76.87 / 127.45 mW
+     - +0.397 / +0.576 sign-off
+     - 0.00
+     - 0.142 / 0.143 sign-off
+     - 0
+     - 0
+     - n/a
+   * - 81
+     - both
+     - CI
+     - bash .ci/run on 590d124 in a clean clone with an empty HOME and no tool variables set, beside run 80: 11 steps passed, 0 failed, exit 0, 1,370 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 82
+     - enforcer
+     - extra DRC
+     - make drc-extra-enforcer on release 1.3's top GDS (the tool: row enforcer-extra tried again), started during run 77 on the build of 540c62f, whose layouts run 80 repeats: not ended when this row was written
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The enforcer's area counts the partition as a macro, so its utilization is that
 of the whole die. The always-on band alone was 53.1% at placement.

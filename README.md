@@ -10,68 +10,94 @@ hardened partition on the switched rail VDD_SW, and the always-on top level
 
 ![top level, floorplan view: the partition inspect across the north, the hold buffers' SRAMs at the south corners, cells and pins](doc/images/enforcer.png)
 
-**Release 1.3 is in progress and not signed off.** It removes the decision
-latency miss behind a waiting blocked request (R12-11): a blocked request is
-now decided at its own close and only its reply waits for the other
-direction's frame (doc/interface.rst, Commit point). The change is a
-functional ECO on release 1.2's routed partition, which `make` rebuilds from
-commit 63e5de0. On the build of commit 24f2801 the partition's whole sign-off
-run passed (SIGNOFF PASS inspect, 29 passed, run 70, `runs/release_1.3.rst`);
-the top's run, the release bars and a `make signoff` from an empty build folder
-were not made. The bench passes every run with the decision latency at most 10
-cycles (9 in `block_pair_read`). Open for 1.3: R13-1, R13-3 and R13-7 of the
-design review, the top's sign-off, the unit bench `sess_store_tb` (a listed
-miss in CI), the extra DRC rules on the new partition.
+**Release 1.3 is commit 590d124** (its records follow it; a clone lists no
+tags). It removes the decision latency miss behind a waiting blocked request
+(R12-11): a blocked request is now decided at its own close and only its reply
+waits for the other direction's frame (doc/interface.rst, Commit point). The
+change is a functional ECO on release 1.2's routed partition, which `make`
+rebuilds from commit 63e5de0. One `make signoff SIGNOFF_ARGS="--release -j 12"`
+of 590d124 from an empty build folder gave `SIGNOFF PASS inspect` (30 passed)
+and `SIGNOFF PASS enforcer` (32 passed) and passed every own check in
+64 minutes (run 80, `runs/release_1.3.rst`). The figures below are
+release 1.3's from that run unless a row says otherwise.
 
-**Release 1.2 is commit 63e5de0** (its records follow in f87969b; a clone lists
-no tags). One `make signoff SIGNOFF_ARGS="--release -j 12"` of 63e5de0 from an
-empty build folder gave `SIGNOFF PASS inspect` (30 passed) and `SIGNOFF PASS
-enforcer` (32 passed) and passed every own check in 96 minutes (run 65,
-`runs/release_1.2.rst`). The figures below are release 1.2's unless a row
-says otherwise.
-
-Release 1.1 is commit 5719343 (`runs/release_1.1.rst`) and release 1.0 commit b677dc2.
+Release 1.2 is commit 63e5de0 (records f87969b, `runs/release_1.2.rst`),
+release 1.1 commit 5719343 (`runs/release_1.1.rst`) and release 1.0 commit
+b677dc2.
 
 ## Targets and results
 
-Figures come from release 1.2's release run (`runs/release_1.2.rst`, run 65):
-`make signoff` of commit 63e5de0 from an empty build folder, its two whole
-sign-off runs and its own checks. Where a figure is release 1.1's, the row says
-so.
+Figures come from release 1.3's release run (`runs/release_1.3.rst`, run 80):
+`make signoff` of commit 590d124 from an empty build folder, its two whole
+sign-off runs and its own checks. Where a figure is an earlier release's, the
+row says so.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| clk / axil_clk, every mode | 8.0 / 16.0 ns, slow corner | setup slack +0.396 ns (inspect), +0.576 ns (enforcer) | whole sign-off runs, both levels |
-| scan shift | 25 MHz (40 ns) | setup slack +32.396 ns (inspect), +2.936 ns (enforcer); 8 chains shift their stitched lengths | sign-off runs; `make scan-shift` |
+| clk / axil_clk, every mode | 8.0 / 16.0 ns, slow corner | setup slack +0.397 ns (inspect), +0.576 ns (enforcer) | whole sign-off runs, both levels |
+| scan shift | 25 MHz (40 ns) | setup slack +32.397 ns (inspect), +2.936 ns (enforcer); 8 chains shift their stitched lengths | sign-off runs; `make scan-shift` |
 | hold | fast corner | +0.142 ns (inspect), +0.143 ns (enforcer) | sign-off runs |
 | uncertainty | 0.25 ns setup, 0.05 ns hold | in the constraints of every mode, judged by the sign-off's sdc check | sign-off runs |
 | port budgets | mac 3.0, core 3.6, vd 4.4, axil 7.0 ns | met in every mode and corner | sign-off slack check, top |
-| flat timing across both levels | no negative slack | worst setup +0.415 ns (on and mbist, slow), worst hold +0.132 ns (on, fast) | `make flat-timing` |
-| insertion delay / skew, clk | 3.0 / 0.6 ns | 1.967 / 0.416 ns (always-on 1.967 / 0.284, switched 1.857 / 0.306), slow corner | `make clock-tree` |
+| flat timing across both levels | no negative slack | worst setup +0.415 ns, worst hold +0.132 ns | `make flat-timing` |
+| insertion delay / skew, clk | 3.0 / 0.6 ns | 1.967 / 0.410 ns (always-on 1.967 / 0.284, switched 1.872 / 0.315), slow corner | `make clock-tree` |
 | insertion delay / skew, axil_clk | 3.0 / 0.6 ns | 1.558 / 0.013 ns, slow corner | `make clock-tree` |
-| outline | 1.5:1, 52% starting utilization | die 2,903.04 x 1,935.36 um (5.618 mm2), 1.5000:1, 52.01% (top), 52.05% (partition) | `make check-outline` |
-| routed utilization | reported | 57.2% of the core | `make flat-utilization` |
-| global route before detailed routing | no gcell over the adjusted capacity | none at either level; the stage fails otherwise | flow, global-route stage |
+| outline | 1.5:1, 52% starting utilization | die 2,903.04 x 1,935.36 um (5.618 mm2), 1.5000:1, 52.00% (top), 52.03% (partition) with release 1.3's cells, release 1.1's floorplan | `make check-outline` |
+| routed utilization | reported | 57.4% of the core | `make flat-utilization` |
+| global route before detailed routing | no gcell over the adjusted capacity | none at either level in release 1.1's layout; the stage fails otherwise | flow, global-route stage |
 | routing layers | Metal1 to TopMetal1, TopMetal2 left to the chip | pass | sign-off routing check |
-| static IR drop, levels added | 2% at 1.25 x peak power | 0.858% on VSS at peak (0.348% partition, 0.510% top), 1.07% at 1.25 x | sign-off ir checks |
-| power, peak workload | reported | 76.7 mW partition, 127.3 mW block, typical corner | sign-off power checks |
+| static IR drop, levels added | 2% at 1.25 x peak power | 0.859% on VSS at peak (0.349% partition, 0.510% top), 1.07% at 1.25 x | sign-off ir checks |
+| power, peak workload | reported | 76.87 mW partition, 127.5 mW block, typical corner | sign-off power checks |
 | modes | on, off, shift, mbist | each timed at the slow and fast corner | sign-off runs, `make flat-timing` |
 | rx frames per kcycle | at least 47.6 | 58.82 | bench test=workload |
 | table inserts / matches per kcycle | at least 62.5 | 62.50 / 62.50 | bench test=table_rate |
-| decision latency | at most 10 cycles | release 1.3 RTL (24f2801): met in every run of the bench, 10 at most (tcp), 9 in `block_pair_read`; release 1.2: 234 in `block_pair_read` | bench, every run, simulator |
-| cells | inspect 38,000, top 24,000 (1.5 times allowed) | 42,834 and 25,438 logic cells | sign-off size check |
+| decision latency | at most 10 cycles | met in every run of the bench on release 1.3's RTL: 10 at most (test=tcp), 9 in `block_pair_read` inside test=cip (simulator, commit 24f2801's RTL, which 590d124 keeps; the bench prints `decision_latency_max` in every run, and the sign-off's bench figure `bench_decision_latency_max` reads 6); release 1.2: 234 in `block_pair_read` | bench, every run; `make bench-release-1.2-case` |
+| cells | inspect 38,000, top 24,000 (1.5 times allowed) | 43,115 and 25,438 logic cells | sign-off size check |
 | SRAMs | 12 in the statement of work | 13: 8 table ways, the connection store and 2 session stores in the partition, 2 hold buffers at the top | doc/plan.rst |
-| DRC, LVS | no marker | pass at both levels with the kit's main rules; the kit's extra rules pass on the partition (release 1.1's layout) and on the top in all rules but one (this layout): see Open | sign-off runs, `make drc-extra-inspect drc-extra-enforcer` |
+| DRC, LVS | no marker | pass at both levels with the kit's main rules; the kit's extra rules pass on release 1.3's partition (run 76) and on the top in all rules but one (release 1.2's layout, which the top keeps): see Open | sign-off runs, `make drc-extra-inspect drc-extra-enforcer` |
 | drawing grid | 5 nm | every own shape and placement of both levels' GDS on the grid | `make grid-check` |
-| antennas across the partition's edge | ratio within the kit's limits | no marker in the top's GDS from a stricter form of the kit's antenna deck, in which a diode protects a gate only where the layer checked already joins them | run 45 in `runs/runs.rst` |
-| four-state acceptance | no always-on output unknown after reset | pass, with every flop, SRAM word and output of the partition unknown while off | `make xsim` |
+| antennas across the partition's edge | ratio within the kit's limits | no marker in the top's GDS from a stricter form of the kit's antenna deck, in which a diode protects a gate only where the layer checked already joins them (release 1.1's top, run 45 in `runs/runs.rst`); not run again on release 1.2's or 1.3's GDS | run 45 |
+| four-state acceptance | no always-on output unknown after reset | pass on the ECO's final netlists, with every flop, SRAM word and output of the partition unknown while off | `make xsim` |
 | clamps while VDD_SW is off | reported | 0.17 uA for all 234 at the slow corner | `make clamp-off` |
-| coverage, lines / branches | 90% | 96.0% / 95.7% (partition run), 96.3% / 95.9% (top run), design bench alone | sign-off coverage |
-| mutants, all / control | 26 of 30 / 14 of 20 | partition 90% / 85%, top 86.7% / 80% by the design's bench alone | sign-off mutants |
-| ECO against release 1.1 | ports, pins, outline, placement, clock tree kept | partition: 45 cells added, 4 removed, 0 resized, 0 moved, 176 nets routed again; top: netlist unchanged, DEF equal byte for byte | sign-off frozen; `make top-unchanged` |
-| ECO netlist | equal to the new RTL | proved against the resynthesized RTL (`equiv`) and the RTL (`rtl`) at both levels; 0 of 21,890 points differ by simulation | sign-off; `make eco-compare` |
+| coverage, lines / branches | 90% | 96.2% / 95.7% (partition run), 96.4% / 96.0% (top run), design bench alone | sign-off coverage |
+| mutants, all / control | 26 of 30 / 14 of 20 | partition 96.7% / 85%, top 86.7% / 90% by the design's bench alone | sign-off mutants |
+| ECO against release 1.2 | ports, pins, outline, placement, clock tree kept | partition: 1,511 cells added (12 registers), 586 removed, 0 resized, 0 moved, 3,332 nets routed again; top: netlist unchanged, DEF equal byte for byte | sign-off frozen; `make top-unchanged` |
+| ECO netlist | equal to the new RTL | proved against the resynthesized RTL (`equiv`) and the RTL (`rtl`) at both levels; 0 of 21,914 points differ by simulation | sign-off; `make eco-compare` |
 
 ## Closed and open
+
+Closed in release 1.3 (`runs/release_1.3.rst`):
+
+- Decision latency behind a waiting blocked request (R12-11): no pass waits in
+  the session store. A blocked request takes its pass 2 at its own close,
+  decided from the records as they stand, and only its reply waits, held in
+  its slot until the other direction's frame has taken its pass 2, with that
+  frame's learn written into it. `block_pair_read` (a connected read behind a
+  write that waits for a 1,000-byte target frame) runs in test=cip and
+  measures 9 cycles; on release 1.2's RTL it measures 234
+  (`make bench-release-1.2-case`, in CI). Every run of the bench prints
+  `decision_latency_max`, 10 at most.
+- R12-9: every inspected frame that is not malformed learns its connection
+  ID at a good `tlast`, whatever its decision, in the interface, the model and
+  the RTL; `cip_learns` drops a learning target frame. R12-5, R12-6 and R12-8
+  have runs (a partition reset one cycle after a learn, both ports 44818 in
+  one cycle, `conn_read_delay_max` printed and held to 32 cycles).
+- A review of the change before the RTL found R13-1 to R13-10
+  (doc/design_review.rst); R13-2 shaped the design (the hold is the block's
+  own bit).
+- Release 1.2's mutant survivors: four are killed by new or moved runs of the
+  design's bench, four are argued equivalent at the ports, and the rest are
+  listed with their reasons (`runs/release_1.3.rst`).
+- The ECO adds 12 registers, each placed legally on the nearest clock leaf of
+  its branch and spliced into a scan chain of its domain (chains 4 to 7 now
+  2,457, 2,468, 2,458 and 2,456 flops; `make scan-shift` passes). A last
+  repair round in the timing that the views are written from closed the ECO's
+  paths there (-0.129 to +0.046 ns), which had set the partition view's
+  minimum period above the clock and failed the top's slack (run 72).
+- The session store's unit bench follows the new rule and checks the store's
+  waited bit of every block; CI has no listed miss (run 75).
+- `make` rebuilds release 1.2 from commit 63e5de0 (and release 1.1 inside it),
+  checked against `flow/release_1.2.sha256`.
 
 Closed in release 1.2 (`runs/release_1.2.rst`):
 
@@ -143,55 +169,49 @@ Open and listed:
   macros as black boxes, but at the top it checks inside those nested in the
   partition, so the item stands in `signoff/pending` as a `tool:` row of that
   run (named `enforcer-extra`), and `make grid-check` stands in for the rule.
-  The partition's own run with the extra rules passed on release 1.1's layout
-  (4,475 s) and was not run again on the ECO's.
-- Decision latency behind a waiting blocked write (R12-11 in
-  `doc/design_review.rst`): a direction takes its passes in order, so a
-  forwarded frame whose pass 1 comes while a blocked request of its direction
-  waits for the other direction's frame leaves only after that frame has
-  ended. `+test=block_pair_read` (a connected read behind a write that waits
-  for a 1,000-byte target frame) measures 234 cycles against the limit of 10.
-  Release 1.1's RTL gives the same figure. Not fixed: the fix moves the
-  write's own record update to its close and changes the session store's
-  issue, which needs its own review and ECO. The run stays in CI as a listed
-  miss (`make bench-open`, `.ci/known_misses`).
-- Review findings left open or untested (doc/design_review.rst): which
-  dropped target frames learn an ID is stated by neither the interface nor the
-  model in one rule (R12-9); no run resets the partition during a learn
-  (R12-5) or has both ports 44818 (R12-8); the bench does not report the
-  largest read delay after the commit point (R12-6).
+  The partition's own run with the extra rules passes on release 1.3's layout
+  (2,514 s, run 76). The top's run was started again on release 1.3's GDS,
+  whose top differs from release 1.2's only in the partition: the run had not ended when these records were written (run 82).
+- R13-1 (doc/design_review.rst, high): a pipelined blocked write that the
+  waited-for frame's acknowledgment would have made answerable is deferred,
+  and its advance of `nxt` lets the segment behind it through with a gap. The
+  fix (a refused block returns `nxt`) was built and laid out as an ECO: 1,748
+  gates added and 1,351 removed, -0.42 ns after repair (run 68), so it is not
+  in release 1.3. R13-3 and R13-7 stay open as before the change.
 - At the top, the sign-off's `frozen` compares ports, netlist and clock tree
-  with release 1.1's netlist. It refuses a start layout that equals the final
+  with release 1.2's netlist, which is release 1.1's. It refuses a start layout that equals the final
   one ("frozen.start is the final layout itself"), which the unchanged top's
   DEF is, so placement and base layers are not judged by it: `make
   frozen-layout-enforcer` runs `frozen` with them on a copy of the
   configuration named `enforcer-frozen`, which stays open in
   `signoff/pending` as a `tool:` row, and `make top-unchanged` finds the DEF
-  equal to release 1.1's byte for byte and stands in.
-- The ECO's netlist change is found by simulation, 65,536 random patterns
-  wide, so a rare function could be taken for another; the sign-off's `equiv`
-  proves the result. A change that alters an enable of many registers (such as
+  equal to release 1.2's (and 1.1's) byte for byte and stands in. Tried again on release 1.3 (run 79): the same stop.
+- The ECO's netlist change is found by simulation on three pattern sets of
+  65,536 patterns (one uniform, two biased), and applied to the start's
+  netlist in memory and simulated again before it is written, so a rare
+  function could still be taken for another; the sign-off's `equiv` proves
+  the result. A change that alters an enable of many registers (such as
   a frame's close) gives a large ECO, since the change is rebuilt in front of
   each register (run 54).
-- The rebuilt release 1.1 is compared with the release's build by checksum of
-  its DEF, netlist and parasitics; no sign-off run was made on it alone.
-- `runs/signoff.csv` holds the partition's figures recorded on the ECO's layout
-  and the top's and coverage figures of release 1.1; the release run's
-  `record` check found them all within its bars.
+- The rebuilt release 1.2 (and release 1.1 inside it) is compared with the
+  release's build by checksum of its DEF, netlist and parasitics; no sign-off
+  run was made on it alone.
+- `runs/signoff.csv` holds the partition's figures recorded on release 1.3's
+  ECO (run 70) and the top's and coverage figures of release 1.1; the release
+  run's `record` check found them all within its bars.
 - The memory-fault and four further mutant runs need hooks in the kit's SRAM
   models, so they stand as an extra bench, which the release bars do not
-  count. By the design's bench alone the top kills 86.7% / 80% of its
-  mutants in release 1.2's run (90% / 95% at release 1.1; the mutants are
-  drawn anew from each RTL). Every survivor of both levels is among those that
-  `runs/closure.rst` gives with a reason or that the extra bench catches
-  (`runs/release_1.2.rst`).
+  count. By the design's bench alone the partition kills 96.7% / 85% and the
+  top 86.7% / 90% of their mutants in release 1.3's run (the mutants are drawn
+  anew from each RTL). Each survivor is killed by a run, argued equivalent at
+  the ports, or listed with its reason in `runs/release_1.3.rst`.
 - The table ways' read registers are left to the placer in the table channel,
-  up to 0.9 mm from their pins; their read paths have 0.396 ns of slack at
+  up to 0.9 mm from their pins; their read paths have 0.397 ns of slack at
   sign-off (the partition's worst).
 - The slow and fast parasitics of the hand-off scale the typical extraction,
   as the sign-off does. No scan patterns or capture-mode constraints are
   delivered.
-- Cells exceed the plan's estimate (42,834 and 25,438 logic cells against
+- Cells exceed the plan's estimate (43,115 and 25,438 logic cells against
   19,000 and 12,000) within the size bars, and the design has 13 SRAMs against
   the 12 of the statement of work (doc/plan.rst).
 - A reply lost beyond the block is not sent again (a limitation in the
@@ -203,15 +223,17 @@ Open and listed:
     make signoff    # the above, then one whole sign-off run a level and every own check
     make full-flow  # both levels from the RTL to GDS without the ECO, for comparison
     make views      # the hand-off folder build/handoff with its manifest
-    make drc-extra-inspect drc-extra-enforcer   # the kit's extra DRC rules, 1.2 and 2.6 hours
+    make drc-extra-inspect drc-extra-enforcer   # the kit's extra DRC rules, about 0.7 and 2.6 hours
     make frozen-layout-enforcer   # the top's frozen check with placement and base layers (open, tool: row)
     make grid-check # every shape and placement of both levels' GDS on the 5 nm grid
     make images     # the README's pictures from the routed layouts
     bash .ci/run    # the CI test command
 
-`make` builds the partition as a functional ECO on release 1.1 (`LAYOUT_FLOW=eco`, the default),
-and needs the repository's history, from which it rebuilds release 1.1 in
-`build/start/src`; `LAYOUT_FLOW=full` builds both levels from the RTL.
+`make` builds the partition as a functional ECO on release 1.2 (`LAYOUT_FLOW=eco`, the default),
+and needs the repository's history, from which it rebuilds release 1.2 from
+commit 63e5de0 in `build/start/src` (that build rebuilds release 1.1 in turn)
+and checks it against `flow/release_1.2.sha256`; `LAYOUT_FLOW=full` builds
+both levels from the RTL.
 The `signoff` command is the project's sign-off tool and must be installed.
 Synthesis, layout, simulation and equivalence run through `tools/`; its
 README gives the tools, versions and which tool runs each step. The build
@@ -220,13 +242,14 @@ folder is `build/`; a link to a folder outside the checkout serves as well.
 CI (`.ci/run`) synthesizes both levels, places the partition and the top (the
 top against views of the placed partition), runs the unit benches, the
 floorplan and outline checks with their bad cases, the early sign-off of both
-levels, equivalence of both placed netlists, and the bench with coverage and
-mutants on both levels, and the bench's open runs; the two bench steps run
-beside the others. `.ci/known_misses` lists one miss, `bench-open`
-(`block_pair_read`, above). In a clean clone of commit 63e5de0 with an empty
-HOME, `bash .ci/run` passed 10 steps and failed the listed one, exit status 0,
-in 32 minutes, beside the release run on the same machine (run 66). CI builds neither
-release 1.1 nor the ECO; `make full-flow` builds both levels from the RTL for
+levels, equivalence of both placed netlists, the bench with coverage and
+mutants on both levels (`block_pair_read` inside test=cip), and
+`make bench-release-1.2-case`, which must find release 1.2's RTL 234 cycles
+late in `block_pair_read`; the two bench steps run beside the others.
+`.ci/known_misses` is empty. In a clean clone of commit 590d124 with an empty
+HOME, `bash .ci/run` passed all 11 steps, exit status 0, in 23 minutes,
+beside the release run on the same machine (run 81; run 75 on 540c62f alike). CI builds neither
+release 1.2 nor the ECO; `make full-flow` builds both levels from the RTL for
 comparison.
 
 ## Documents
