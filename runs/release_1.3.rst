@@ -162,13 +162,14 @@ corner (-0.129 ns). The partition's slow Liberty view carried a minimum period
 of 8.129 ns at its clock pin: the views are written from the flow's own timing
 of the on mode with scan_en free, and there three of the ECO's paths missed by
 up to 0.129 ns, while the repair rounds had timed each mode with scan_en held
-(+0.053 ns) and the partition's sign-off read them with 0.7 ns to spare. The
+(+0.053 ns); the sign-off's own timing, with its own extraction and delay
+calculation, read the path through ``eco13_5`` at +1.84 ns. The
 worst went through ``eco13_5``, an ``sg13g2_o21ai_1`` (the kit has no larger
 o21ai) that took 2.0 ns into 0.07 pF. A last repair round in that timing
 alone (``free``) reached -0.051 ns, at high effort too; with ``eco13_5``'s net
 buffered first, +0.046 ns, and the view's minimum period fell to 7.950 ns
 (run 72, commit 540c62f). The top's slack then passed 90 of 90 items (run 73),
-and the top's views are now written again whenever the partition's change.
+and the top's views are now written again whenever the partition's views change.
 
 =========================== ================== ================== =====================
 Figure                      release 1.2        release 1.3        run
