@@ -470,7 +470,8 @@ partition's setup slack is +0.396 ns at the slow corner and its hold slack
 
 What the sign-off does not cover:
 
-- The kit's extra DRC rules pass on the partition. On the top they fail in one
+- The kit's extra DRC rules pass on the partition (release 1.3's layout, run
+  76). On the top (run 82) they fail in one
   rule, ``metal1_pin_Offgrid``: every marker is a vertex of the kit's cell
   ``RM_IHPSG13_1P_BLDRV`` inside the partition's SRAM macros, drawn 1 nm off
   the 5 nm grid, which the kit's own DRC runner flags on each macro alone. The
@@ -479,6 +480,7 @@ What the sign-off does not cover:
   shape and placement of the block's own drawing is on the grid
   (``make grid-check``; runs, Release 1.1).
 - Antennas on nets across the partition's edge are not judged by the sign-off.
-  A stricter form of the kit's antenna deck found none in the top's GDS.
+  A stricter form of the kit's antenna deck found none in the top's GDS
+  (release 1.3's, run 83).
 - Density is not checked, and the kit's SRAM macros are checked at their
   edges only, in DRC and LVS.

@@ -283,7 +283,12 @@ Extra rules
 release 1.3 layout (the build of 540c62f, whose DEF equals the release run's
 by checksum): drc 3 of 3 items passed in 2,514 s (run 76). The top's run with
 the extra rules was started again on release 1.3's GDS, whose top differs from
-release 1.2's only in the partition: the run had not ended when these records were written (run 82).
+release 1.2's only in the partition: as on release 1.2's layout, one rule,
+``metal1_pin_Offgrid``, fails with 6,656 markers on vertices of the kit's
+SRAM macros inside the partition, and every other rule passes (5,581 s, run
+82); the ``tool:`` row ``enforcer-extra`` stays open and ``make grid-check``
+stands in. The stricter form of the kit's antenna deck found no marker in the
+top's GDS (run 83).
 
 Not done and open
 -----------------
@@ -295,7 +300,7 @@ Not done and open
   is not in this release. R13-3 and R13-7 stay open.
 - A full run of the flow from the new RTL was not made (above); so the table
   ways' read registers stay where the placer put them.
-- The stricter antenna deck across the partition's edge was not run again on
-  release 1.3's GDS (last run on release 1.1's top, run 45).
+- The kit's extra rules at the top: ``metal1_pin_Offgrid`` inside the kit's
+  SRAM macros, a ``tool:`` row (run 82).
 - ``make frozen-layout-enforcer`` stops as before on a start equal to the
   final layout (run 79); ``make top-unchanged`` stands in.

@@ -842,12 +842,22 @@ says sign-off.
    * - 82
      - enforcer
      - extra DRC
-     - make drc-extra-enforcer on release 1.3's top GDS (the tool: row enforcer-extra tried again), started during run 77 on the build of 540c62f, whose layouts run 80 repeats: not ended when this row was written
+     - make drc-extra-enforcer on release 1.3's top GDS (the tool: row enforcer-extra tried again), on the build of 540c62f, whose layouts run 80 repeats: drc open in one rule, metal1_pin_Offgrid, 6,656 markers, the same vertices of the kit's SRAM macros as on release 1.2's layout (run 62); every other rule passes; 5,581 s. The tool: row stays open
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
+     - n/a
+   * - 83
+     - enforcer
+     - antenna
+     - the stricter form of the kit's antenna deck (as in run 45) on release 1.3's top GDS (run 80's build): 31 rule categories, no marker, 1,880 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
      - n/a
 
 The enforcer's area counts the partition as a macro, so its utilization is that

@@ -56,7 +56,7 @@ row says so.
 | SRAMs | 12 in the statement of work | 13: 8 table ways, the connection store and 2 session stores in the partition, 2 hold buffers at the top | doc/plan.rst |
 | DRC, LVS | no marker | pass at both levels with the kit's main rules; the kit's extra rules pass on release 1.3's partition (run 76) and on the top in all rules but one (release 1.2's layout, which the top keeps): see Open | sign-off runs, `make drc-extra-inspect drc-extra-enforcer` |
 | drawing grid | 5 nm | every own shape and placement of both levels' GDS on the grid | `make grid-check` |
-| antennas across the partition's edge | ratio within the kit's limits | no marker in the top's GDS from a stricter form of the kit's antenna deck, in which a diode protects a gate only where the layer checked already joins them (release 1.1's top, run 45 in `runs/runs.rst`); not run again on release 1.2's or 1.3's GDS | run 45 |
+| antennas across the partition's edge | ratio within the kit's limits | no marker in the top's GDS from a stricter form of the kit's antenna deck, in which a diode protects a gate only where the layer checked already joins them on release 1.3's top GDS (31 rule categories, run 83), as on release 1.1's (run 45 in `runs/runs.rst`) | runs 83 and 45 |
 | four-state acceptance | no always-on output unknown after reset | pass on the ECO's final netlists, with every flop, SRAM word and output of the partition unknown while off | `make xsim` |
 | clamps while VDD_SW is off | reported | 0.17 uA for all 234 at the slow corner | `make clamp-off` |
 | coverage, lines / branches | 90% | 96.2% / 95.7% (partition run), 96.4% / 96.0% (top run), design bench alone | sign-off coverage |
@@ -171,7 +171,9 @@ Open and listed:
   run (named `enforcer-extra`), and `make grid-check` stands in for the rule.
   The partition's own run with the extra rules passes on release 1.3's layout
   (2,514 s, run 76). The top's run was started again on release 1.3's GDS,
-  whose top differs from release 1.2's only in the partition: the run had not ended when these records were written (run 82).
+  whose top differs from release 1.2's only in the partition: the same one
+  rule fails with the same 6,656 markers, every other rule passes (5,581 s,
+  run 82).
 - R13-1 (doc/design_review.rst, high): a pipelined blocked write that the
   waited-for frame's acknowledgment would have made answerable is deferred,
   and its advance of `nxt` lets the segment behind it through with a gap. The
