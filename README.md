@@ -51,7 +51,7 @@ row says so.
 | modes | on, off, shift, mbist | each timed at the slow and fast corner | sign-off runs, `make flat-timing` |
 | rx frames per kcycle | at least 47.6 | 58.82 | bench test=workload |
 | table inserts / matches per kcycle | at least 62.5 | 62.50 / 62.50 | bench test=table_rate |
-| decision latency | at most 10 cycles | met in every run of the bench on release 1.3's RTL: 10 at most (test=tcp), 9 in `block_pair_read` inside test=cip (simulator, commit 24f2801's RTL, which 590d124 keeps; the bench prints `decision_latency_max` in every run, and the sign-off's bench figure `bench_decision_latency_max` reads 6); release 1.2: 234 in `block_pair_read` | bench, every run; `make bench-release-1.2-case` |
+| decision latency | at most 10 cycles | met in every run of the bench on release 1.3's RTL: 10 at most (test=tcp), 9 in `block_pair_read` inside test=cip (simulator, commit 24f2801's RTL, which 590d124 keeps; the bench prints `decision_latency_max` in every run, and the sign-off's bench figure `bench_decision_latency_max` reads 6). Every run fails above 10 cycles, and all 12 runs of the design's bench pass in both sign-off runs of run 80; release 1.2: 234 in `block_pair_read` | bench, every run; run 80; `make bench-release-1.2-case` |
 | cells | inspect 38,000, top 24,000 (1.5 times allowed) | 43,115 and 25,438 logic cells | sign-off size check |
 | SRAMs | 12 in the statement of work | 13: 8 table ways, the connection store and 2 session stores in the partition, 2 hold buffers at the top | doc/plan.rst |
 | DRC, LVS | no marker | pass at both levels with the kit's main rules; the kit's extra rules pass on release 1.3's partition (run 76) and on the top in all rules but one (release 1.2's layout, which the top keeps): see Open | sign-off runs, `make drc-extra-inspect drc-extra-enforcer` |
