@@ -200,7 +200,7 @@ release_files = rm -rf build/checks/release_$(1) && mkdir -p build/checks/releas
 release_fails = ! { $(call simulate_bench,build/checks/release_$(1)/files.f +test=$(2),enforcer_tb,build/checks/release_$(1)/$(2).log); \
   grep -q '^BENCH PASS' build/checks/release_$(1)/$(2).log; } && grep -m1 '$(3)' build/checks/release_$(1)/$(2).log
 
-.PHONY: bench-release-1.2-case bench-release-1.3-case
+.PHONY: bench-release-1.2-case bench-release-1.3-case bench-release-1.4-case bench-release-1.4-one
 
 # +test=block_pair_read, which passes within test=cip, must fail on release 1.2's RTL with this bench: the read
 # behind a blocked write waiting for a long target frame leaves long after its decision latency there.
@@ -214,6 +214,23 @@ bench-release-1.3-case:
 	$(call release_files,1.3,590d124)
 	$(call release_fails,1.3,deferred_read,^BENCH FAIL stream:)
 	$(call release_fails,1.3,tcp,^BENCH FAIL stream:)
+
+# Each line of tests/cases/release_1.4_fails.txt names a run of today's bench and the first line that it must
+# print on release 1.4's RTL, where the run must fail. make bench-release-1.4-one TEST=NAME runs one of them.
+release_1.4_cases := tests/cases/release_1.4_fails.txt
+
+bench-release-1.4-case:
+	$(call release_files,1.4,ad9b074)
+	@status=0; while read -r test pattern; do case "$$test" in ''|'#'*) continue;; esac; echo "$$test:"; \
+	  log=build/checks/release_1.4/$$test.log; \
+	  { ! { $(call simulate_bench,build/checks/release_1.4/files.f +test=$$test,enforcer_tb,$$log); grep -q '^BENCH PASS' $$log; } \
+	  && grep -m1 -- "$$pattern" $$log; } || { echo "FAIL $$test did not fail as listed"; status=1; }; \
+	  done < $(release_1.4_cases); test $$status -eq 0
+
+bench-release-1.4-one:
+	test -f build/checks/release_1.4/files.f || { $(call release_files,1.4,ad9b074); }
+	$(call simulate_bench,build/checks/release_1.4/files.f +test=$(TEST),enforcer_tb,build/checks/release_1.4/$(TEST).log); \
+	  grep -E '^BENCH' build/checks/release_1.4/$(TEST).log | head -3
 
 # BENCH RUNS OUTSIDE THE SIGN-OFF'S LIST
 # Blocked requests of both directions of a session whose ports are both 502: the stream check finds the second
