@@ -6,7 +6,7 @@ include scripts/checks.mk
 .SECONDARY:
 .PHONY: all synth floorplan place cts groute route gds views pictures images check-floorplan check-floorplan-case early lec ci \
   signoff FORCE synth-inspect synth-enforcer floorplan-inspect floorplan-enforcer place-inspect place-enforcer \
-  cts-inspect cts-enforcer groute-inspect groute-enforcer route-inspect route-enforcer gds-inspect gds-enforcer frozen-layout-enforcer
+  cts-inspect cts-enforcer groute-inspect groute-enforcer route-inspect route-enforcer gds-inspect gds-enforcer
 
 # SOURCES
 PACKAGE := rtl/inspect/inspect_pkg.sv
@@ -55,16 +55,15 @@ build/%/synth.v: build/%/synth.sum
 	grep -E '^(cells|registers|area) ' build/$*/synth.log
 
 # FLOORPLAN
-# The partition takes release 1.3's floorplan. The top's outline follows from both netlists, and in CI from the
-# placed partition's abstract.
+# Both levels take release 1.3's floorplan.
 inspect_floorplan := build/inspect/synth.v build/inspect/start_floorplan.def
-enforcer_floorplan := build/inspect/synth.v build/enforcer/synth.v flow/outline.tcl
+enforcer_floorplan := build/enforcer/synth.v build/enforcer/start_floorplan.def
 build/%/floorplan.sum: FORCE $$($$*_floorplan) $$($$*_views)
 	$(call stamp,$($*_floorplan) $($*_views) $(BASE) flow/$*/floorplan.tcl flow/settings/floorplan.tcl \
 	  flow/settings/scan.tcl flow/settings/grid.tcl $($*_sdc))
 
 build/%/floorplan.odb: build/%/floorplan.sum
-	START_FLOORPLAN=build/inspect/start_floorplan.def $(call layout,$*,flow/$*/floorplan.tcl,build/$*/floorplan.log)
+	START_FLOORPLAN=build/$*/start_floorplan.def $(call layout,$*,flow/$*/floorplan.tcl,build/$*/floorplan.log)
 	grep '^outline' build/$*/floorplan.log
 
 # SCAN FLOPS
@@ -105,21 +104,8 @@ build/%/cts.odb: build/%/cts.sum
 	grep -E '^(tns|wns|worst|Design area)' build/$*/cts.log
 
 # GLOBAL ROUTING AND ANTENNAS
-# The partition's routing keeps clear of the top's wires inside its outline, since the top keeps release 1.3's
-# layout: those wires come from the start's top database.
-inspect_route_inputs := build/inspect/top_landing.txt
-enforcer_route_inputs :=
-
-build/inspect/top_landing.sum: FORCE build/start/built
-	$(call stamp,$(START_TREE)/build/enforcer/final.odb flow/settings/common.tcl $(TOOL_HOOKS) flow/top_landing.tcl)
-
-build/inspect/top_landing.txt: build/inspect/top_landing.sum
-	START_TOP=$(START_TREE)/build/enforcer/final.odb TOP_LANDING=$@ \
-	  $(call layout,enforcer,flow/top_landing.tcl,build/inspect/top_landing.log)
-	grep '^top landing' build/inspect/top_landing.log
-
-build/%/groute.sum: FORCE build/%/cts.odb $$($$*_route_inputs)
-	$(call stamp,build/$*/cts.odb $($*_route_inputs) $(BASE) $($*_sdc) flow/settings/route.tcl flow/groute.tcl)
+build/%/groute.sum: FORCE build/%/cts.odb
+	$(call stamp,build/$*/cts.odb $(BASE) $($*_sdc) flow/settings/route.tcl flow/groute.tcl)
 
 build/%/groute.odb: build/%/groute.sum
 	$(call layout,$*,flow/groute.tcl,build/$*/groute.log)
@@ -135,7 +121,7 @@ build/%/routed.odb: build/%/route.sum
 	grep -E '^(tns|wns|worst|Design area)|DRT-0199|violations' build/$*/route.log
 
 # RELEASE 1.3, THE START
-# The partition is laid out by the flow on release 1.3's floorplan, and the top keeps release 1.3's layout.
+# Both levels are laid out by the flow on release 1.3's floorplan.
 START_COMMIT := 590d124
 START_TREE := build/start/src
 
@@ -163,20 +149,15 @@ build/start/built: $(START_TREE)/Makefile flow/release_1.3.sha256
 	  status=$$?; cat $(CURDIR)/$@.new; test $$status -eq 0
 	mv $@.new $@
 
-# The partition's floorplan as release 1.3 has it: its die, rows, tracks, pins, macros and keep-outs, without
-# cells, wires or supply, which the floorplan stage reads.
-build/inspect/start_floorplan.sum: FORCE build/start/built
-	$(call stamp,$(START_TREE)/build/inspect/final.odb $(BASE) flow/start_floorplan.tcl)
+# Each level's floorplan as release 1.3 has it: its die, rows, tracks, pins, macros and keep-outs, and at the
+# top the layers closed over the partition, without cells, wires or supply, which the floorplan stage reads.
+build/%/start_floorplan.sum: FORCE build/start/built
+	$(call stamp,$(START_TREE)/build/$*/final.odb $(BASE) flow/start_floorplan.tcl)
 
-build/inspect/start_floorplan.def: build/inspect/start_floorplan.sum
-	START_LAYOUT=$(START_TREE)/build/inspect/final.odb START_FLOORPLAN=$@ \
-	  $(call layout,inspect,flow/start_floorplan.tcl,build/inspect/start_floorplan.log)
-	grep '^start floorplan' build/inspect/start_floorplan.log
-
-# The top's layout is release 1.3's.
-build/enforcer/routed.odb: build/start/built
-	@mkdir -p $(@D)
-	cp $(START_TREE)/build/enforcer/final.odb $@
+build/%/start_floorplan.def: build/%/start_floorplan.sum
+	START_LAYOUT=$(START_TREE)/build/$*/final.odb START_FLOORPLAN=$@ \
+	  $(call layout,$*,flow/start_floorplan.tcl,build/$*/start_floorplan.log)
+	grep '^start floorplan' build/$*/start_floorplan.log
 
 # LAST REPAIRS AND OUTPUTS
 # Each of the sign-off's modes in turn, on extracted wires at both corners. A mode that finds nothing to repair
@@ -395,9 +376,7 @@ all: gds views pictures check-floorplan check-floorplan-case early lec
 # fails unless both levels pass and every own check passes.
 OWN_CHECKS := check-outline check-outline-case own-checks own-checks-cases unit-benches unit-benches-case \
   upf-check upf-check-case clamp-off views-readback views-readback-case grid-check grid-check-case
-# Synthesis of both levels is named, since the top's layout is release 1.3's and needs no netlist of its own,
-# but the sign-off compares the layout with it.
-signoff: gds views synth
+signoff: gds views
 	-$(call sign_off,inspect)
 	-$(call sign_off,enforcer)
 	@status=0; $(MAKE) -k $(OWN_CHECKS) || { echo "signoff: an own check failed"; status=1; }; \
@@ -416,22 +395,6 @@ drc-extra-%: build/%/final.gds
 	grep -q '^name = "$*-extra"$$' build/drc_extra/$*.toml
 	signoff run build/drc_extra/$*.toml --only drc --out build/drc_extra/$* > build/drc_extra/$*.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|SIGNOFF)' build/drc_extra/$*.log; test $$status -eq 0
-
-# THE TOP'S FROZEN LAYOUT
-# The top's [frozen] with placement and base layers as well, against release 1.3's DEF, on a copy of its
-# configuration named enforcer-frozen. The sign-off refuses a start equal to the final layout, which the
-# unchanged top's is, so this run stays open in signoff/pending under its own name, and make top-unchanged
-# stands in; the whole run's [frozen] keeps ports, netlist and clock tree against release 1.3's netlist.
-frozen-layout-enforcer: build/enforcer/final.def build/start/built
-	mkdir -p build/frozen_layout
-	sed -e 's|^start = .*|start = "build/start/src/build/enforcer/final.def"|' \
-	  -e 's|^keep = .*|keep = ["ports", "netlist", "clock_tree", "placement", "base_layers"]|' \
-	  -e '1a name = "enforcer-frozen"' signoff/enforcer.toml > build/frozen_layout/enforcer.toml
-	grep -q '^keep = \["ports", "netlist", "clock_tree", "placement", "base_layers"\]$$' build/frozen_layout/enforcer.toml
-	grep -q '^name = "enforcer-frozen"$$' build/frozen_layout/enforcer.toml
-	signoff run build/frozen_layout/enforcer.toml --only frozen --out build/frozen_layout/enforcer \
-	  > build/frozen_layout/enforcer.log 2>&1; status=$$?; \
-	  grep -E -A1 '^(PASS|FAIL|ERROR|OPEN|SIGNOFF)' build/frozen_layout/enforcer.log; test $$status -eq 0
 
 ci: check-floorplan check-floorplan-case early lec
 	signoff run signoff/enforcer.toml --only lock,design,bench

@@ -5,17 +5,6 @@ source flow/load.tcl
 set_routing_layers -signal Metal2-$top_routing_layer
 set_extraction_rules_file $platform/rcx_patterns.rules
 
-# The obstructions that kept the partition's routing clear of the top's wires have served, and its abstract
-# must not state them, since the top's wires stand there.
-if {$level eq "inspect"} {
-  set block [ord::get_db_block]
-  set obstructions [$block getObstructions]
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-  }
-  puts "final: [llength $obstructions] obstructions of the top's wires removed"
-}
-
 # OUTPUTS
 # The database and the DEF are written before extraction, which drops the router's patches.
 write_db $build/final.odb

@@ -5,20 +5,6 @@ source flow/load.tcl
 set_routing_layers -signal Metal2-$top_routing_layer
 set block [ord::get_db_block]
 
-# THE TOP'S WIRES
-# Inside the partition's outline the top's wires land on its pins; the partition routes round them.
-if {$level eq "inspect"} {
-  set landing [open $build/top_landing.txt]
-  set obstructions 0
-  while {[gets $landing line] >= 0} {
-    lassign $line layer x1 y1 x2 y2
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
-    incr obstructions
-  }
-  close $landing
-  puts "top landing: $obstructions obstructions of the top's wires"
-}
-
 # PARTITION ANTENNAS
 # The partition's abstract states no antenna areas, so the router can't see what its pins add. A diode sits
 # beside each of its inputs and beside each gate that one of its outputs drives.

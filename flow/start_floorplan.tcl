@@ -8,6 +8,9 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 set removed 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -16,7 +19,6 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  $net setDoNotTouch 0
   if {[$net isSpecial]} {
     odb::dbNet_destroy $net
   } elseif {[$net getWire] ne "NULL"} {

@@ -10,9 +10,8 @@ CHECK_STAGE ?= final
 CHECK_NETLISTS ?= build/enforcer/$(CHECK_STAGE).v build/inspect/$(CHECK_STAGE).v
 CHECK_SPEF ?= build/enforcer/$(CHECK_STAGE).spef build/inspect/$(CHECK_STAGE).spef
 CHECK_DEF ?= build/enforcer/$(CHECK_STAGE).def
-# The scan chains' records: those of the layout's own placement. The top's layout is release 1.3's, which is
-# release 1.1's, so its record is that of release 1.1's placement, two builds down in the start's folder.
-CHECK_RECORDS ?= $(START_TREE)/build/start/src/build/start/src/build/enforcer/place.log build/inspect/place.log
+# The scan chains' records: those of each level's own placement.
+CHECK_RECORDS ?= build/enforcer/place.log build/inspect/place.log
 CHECK_MODES := on off shift mbist
 CHECK_TIMING_CORNERS := slow fast
 CHECK_TREE_CORNERS := slow typical fast
@@ -109,10 +108,10 @@ check-outline-case: build/inspect/floorplan.odb build/enforcer/floorplan.odb
 	! { $(call outline_check,outline_case,CHECK_CASES=tests/cases/outline_core_solved.tcl); }
 	grep -q '^FAIL aspect' build/checks/outline_case_enforcer.log
 
-own-checks: scan-shift xsim flat-timing clock-tree flat-utilization top-unchanged floorplan-start
+own-checks: scan-shift xsim flat-timing clock-tree flat-utilization floorplan-start
 
 own-checks-cases: scan-shift-case xsim-case flat-timing-case clock-tree-case flat-utilization-case \
-  top-unchanged-case floorplan-start-case
+  floorplan-start-case
 
 .PHONY: upf-check upf-check-case clamp-off grid-check grid-check-case
 
@@ -256,35 +255,21 @@ worst-paths: build/inspect/final.odb build/start/built
 	  $(layout_session) scripts/worst_paths.tcl > build/checks/worst_paths.log 2>&1
 	grep '^worst' build/checks/worst_paths_1.3.log build/checks/worst_paths.log
 
-# THE TOP AS RELEASED
-# The top's layout is release 1.3's, which is release 1.1's: its DEF must equal the start's byte for byte, every
-# cell, place, wire, via and fill. The sign-off's [frozen] compares ports, netlist and clock tree at the top,
-# against release 1.3's netlist, since it refuses a start layout that equals the final one. The case must find
-# a copy of the DEF with one cell moved by a site different.
-.PHONY: top-unchanged top-unchanged-case
-top-unchanged: build/enforcer/final.def build/start/built
-	cmp build/start/src/build/enforcer/final.def build/enforcer/final.def
-	@echo "top-unchanged: the top's DEF equals release 1.3's"
-
-top-unchanged-case: build/enforcer/final.def build/start/built
-	@mkdir -p build/checks
-	python3 tests/cases/move_one_cell.py build/enforcer/final.def build/checks/top_moved.def
-	! cmp -s build/start/src/build/enforcer/final.def build/checks/top_moved.def
-
-# THE PARTITION'S FLOORPLAN
-# The partition is laid out again on release 1.3's floorplan: every macro must stand at its place and
-# orientation there, and the supply grid must equal release 1.3's shape for shape. The case moves one session
-# store by a row.
+# RELEASE 1.3'S FLOORPLAN
+# Both levels are laid out again on release 1.3's floorplan: every macro (at the top, the partition and the hold
+# buffers) must stand at its place and orientation there, and the supply grid must equal release 1.3's shape
+# for shape. The case moves one session store of the partition by a row.
 .PHONY: floorplan-start floorplan-start-case
-floorplan_start = python3 scripts/floorplan_start.py --reference build/start/src/build/inspect/final.def --layout $(1) \
-  > $(2) 2>&1; status=$$?; grep -E '^(floorplan_start|FAIL)' $(2); test $$status -eq 0
+floorplan_start = python3 scripts/floorplan_start.py --reference build/start/src/build/$(3)/final.def --layout $(1) \
+  --masters '$(4)' > $(2) 2>&1; status=$$?; grep -E '^(floorplan_start|FAIL)' $(2); test $$status -eq 0
 
-floorplan-start: build/inspect/final.def build/start/built
+floorplan-start: build/inspect/final.def build/enforcer/final.def build/start/built
 	@mkdir -p build/checks
-	$(call floorplan_start,build/inspect/final.def,build/checks/floorplan_start.log)
+	$(call floorplan_start,build/inspect/final.def,build/checks/floorplan_start_inspect.log,inspect,^RM_IHPSG13_)
+	$(call floorplan_start,build/enforcer/final.def,build/checks/floorplan_start_enforcer.log,enforcer,^(RM_IHPSG13_|inspect$$))
 
 floorplan-start-case: build/inspect/final.def build/start/built
 	@mkdir -p build/checks
 	python3 tests/cases/move_one_macro.py build/inspect/final.def build/checks/macro_moved.def u_sess.u_sess_rx.u_macro
-	! { $(call floorplan_start,build/checks/macro_moved.def,build/checks/floorplan_start_case.log); }
+	! { $(call floorplan_start,build/checks/macro_moved.def,build/checks/floorplan_start_case.log,inspect,^RM_IHPSG13_); }
 	grep -q '^FAIL macro u_sess.u_sess_rx.u_macro: at ( 420 3780 ), not ( 420 0 )' build/checks/floorplan_start_case.log

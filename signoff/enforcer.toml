@@ -16,14 +16,14 @@ synth = "build/enforcer/synth.v"
 def = "build/enforcer/final.def"
 gds = "build/enforcer/final.gds"
 
-# RELEASE 1.3'S LAYOUT
-# The top is release 1.3's routed layout (release 1.1's), rebuilt by make from commit 590d124, with the
-# partition's new views and GDS. The sign-off refuses a start layout equal to the final one, which the top's
-# DEF is, so the start is release 1.3's netlist; placement and base layers are judged by make
-# frozen-layout-enforcer (open in signoff/pending as a tool: row) and make top-unchanged.
+# RELEASE 1.3'S FLOORPLAN
+# The top is laid out again from its RTL on release 1.3's floorplan, which make rebuilds from commit 590d124.
+# Its cells, clock tree and wires are new, so the start keeps the top's edge as the chip sees it: ports, pin
+# shapes, pin order and outline. make floorplan-start holds the partition, the hold buffers and the supply grid
+# to the release's.
 [frozen]
-start = "build/start/src/build/enforcer/final.v"
-keep = ["ports", "netlist", "clock_tree"]
+start = "build/start/src/build/enforcer/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # MACROS
 [[macro]]
