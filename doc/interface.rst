@@ -263,8 +263,7 @@ acknowledgments included) is rewritten as described under Sequence rewrite.
 
 A frame with the error flag on its last word is forwarded or dropped as
 decided, with the error flag passed on, but it settles no record, allocates no
-reply and inserts no pending entry. A response's lookup stands (see Commit
-point).
+reply, inserts no pending entry and marks none answered.
 
 Decision latency
 ~~~~~~~~~~~~~~~~
@@ -296,13 +295,17 @@ without the error flag: into the way that holds an entry with the same key,
 protocol and direction, else into a free way, else into an answered entry, else
 into the entry with the highest age (an eviction, counted). The lowest such way
 is taken. Replacing an entry of the same key is not an eviction.
-A response hits an entry of the same session with the same key and protocol,
-of the opposite direction, that is not expired, and marks it answered. The
-response then counts as solicited only if its code matches the entry's: the
-same Modbus function code, or that code with bit 7 set (an exception); for CIP
-the request's service with bit 7 set, or any response to a command that
-carries no service. Any other response is unsolicited. A
-retransmitted response hits the answered entry again.
+A response's lookup hits an entry of the same session with the same key and
+protocol, of the opposite direction, that is not expired. The response then
+counts as solicited only if its code matches the entry's: the same Modbus
+function code, or that code with bit 7 set (an exception); for CIP the
+request's service with bit 7 set, or any response to a command that carries no
+service. Any other response is unsolicited. The lookup changes no entry. At
+the ``tlast`` without the error flag of a forwarded response that hit, the
+entry that its key then matches is marked answered. A response that is dropped
+or ends with the error flag leaves its entry as it was, so the entry ages on,
+is not reused as an answered one, and a good copy of the response sent later
+hits it. A retransmitted response hits the answered entry again.
 
 Ageing: a sweep pass starts every ``AGE_TICK`` cycles and steps through the
 512 rows, adding one to the age of every valid entry that is not answered. An
@@ -313,8 +316,9 @@ reserved age 31, does not age, and stays until an insert reuses it.
 
 Order: the table takes operations in the order they arrive; of two that arrive
 in one cycle, rx goes first, then tx, then a sweep step. Every operation sees
-the effects of all earlier ones on its row. The table sustains one operation
-per direction and one sweep step every 16 cycles.
+the effects of all earlier ones on its row. The table sustains two operations
+per direction (a response's lookup and its answer) and one sweep step every 16
+cycles.
 
 Sequence rewrite
 ~~~~~~~~~~~~~~~~
@@ -467,10 +471,10 @@ Later frames of the direction take the shift that the block left, or, where
 the block was deferred, find ``nxt`` taken back and are dropped if they carry
 data.
 
-The pending table's insert is taken at ``tlast`` without the error flag, and a
-response's lookup at the word that completes its key, one or two words before
-its last header word. A response that later proves malformed, short or bad may
-therefore already have marked its entry answered.
+The pending table's insert and a response's answer are taken at ``tlast``
+without the error flag, and a response's lookup at the word that completes its
+key, one or two words before its last header word. The lookup only reads, so a
+response that later proves malformed, short or bad changes no entry.
 
 Exception replies
 ~~~~~~~~~~~~~~~~~

@@ -111,7 +111,7 @@ Units
    * - ``pend_table``
      - 1
      - inspect
-     - insert, lookup over all ways, age sweep
+     - insert, lookup over all ways, answer, age sweep
      - ``u_way[0..7]`` (512x32), about 700 flops
      - 4,000
    * - ``policy``
@@ -298,10 +298,17 @@ path keeps its four cycles from issue to result (see Decision latency).
 Pending table pipeline
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The table takes three kinds of operation: an insert of a forwarded request at
-its ``tlast`` without the error flag, a lookup of a response at the word that
-completes its key, and a sweep step over one row. Operations are served in
-arrival order, rx before tx before a sweep step within one cycle. An operation
+The table takes four kinds of operation:
+
+- an insert of a forwarded request, at its ``tlast`` without the error flag;
+- a lookup of a response, at the word that completes its key, which only
+  reads the row;
+- the answer of a forwarded response that hit, at its ``tlast`` without the
+  error flag, which marks the entry that its key matches answered;
+- a sweep step over one row.
+
+Operations are served in arrival order, rx before tx before a sweep step
+within one cycle. An operation
 waits in a four-entry queue and issues at the earliest in the cycle after it
 arrives, so that no decision logic reaches the macros' address pins. A sweep
 step is issued only
@@ -319,9 +326,10 @@ T1    NUM_WAYS x 32 bits enter the way read registers at the macros'
 T2    each way's entry is taken from the newest of the read register,
       the T2 result of the operation one ahead and the write buffer.
       Then come the key compare of every way (valid, key, protocol,
-      opposite direction, not expired) and the hit select, for an insert
-      the choice of way (free, else answered, else oldest, counted as an
-      eviction), and for a sweep step the new ages and expiries. The
+      opposite direction, not expired) and the hit select, for an answer
+      the hit entry with age 31, for an insert the choice of way (free,
+      else answered, else oldest, counted as an eviction), and for a
+      sweep step the new ages and expiries. The
       result and the new entries with their way mask are registered.
 T3    the changed ways of the row are written together (each way has
       its own write enable) in the first cycle without a read. A
@@ -332,7 +340,7 @@ The result goes to the policy at the end of T2, one per operation and in
 order. The compare and hit select take exactly the cycle after the registered
 read, as the specification fixes. As in the session store, reads never wait
 for writes, and an operation waits at most one cycle. The table could take an
-operation every cycle, so the specification's rate of one operation per
+operation every cycle, so the specification's rate of two operations per
 direction and one sweep step every 16 cycles holds with a wide margin.
 
 The key precedes the last header word by at least one word in both
@@ -672,8 +680,6 @@ Limitations
   carries the wrong ID.
 - Record fields are 16 bits. A sender's numbers are rewritten correctly only
   while its stream stays within 32 KiB of ``edge``.
-- A response that later proves malformed, short or bad has already marked its
-  entry answered, which only stops that entry's ageing.
 - A blocked request that arrives while the session's records are unsettled is
   dropped without a reply (``DEFERRED``) and relies on the client's TCP to
   send it again. It takes back its advance of ``nxt``, so the data segments

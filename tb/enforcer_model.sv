@@ -748,7 +748,6 @@ package enforcer_model_pkg;
         if (entry.valid && entry.key == info.key && entry.cip == info.cip && entry.direction != direction[0]) begin
           if (age_state(entry, at) == 1)
             return -2;
-          table_rows[session][way].answered = 1;
           hit = entry;
           if (trace)
             $display("%0d model: lookup session %0d key %04x hits way %0d", now, session, info.key, way);
@@ -758,6 +757,23 @@ package enforcer_model_pkg;
       if (trace)
         $display("%0d model: lookup session %0d key %04x misses", now, session, info.key);
       return -1;
+    endfunction
+
+    // A forwarded response marks the entry that its key matches at its good tlast
+    function void table_answer(int session, info_t info, int direction, longint at);
+      age_row(session, at);
+      for (int way = 0; way < NUM_WAYS; way++) begin
+        entry_t entry;
+        entry = table_rows[session][way];
+        if (entry.valid && entry.key == info.key && entry.cip == info.cip && entry.direction != direction[0]) begin
+          if (age_state(entry, at) == 1)
+            fail("a response ended inside the expiry window, which the test should avoid");
+          table_rows[session][way].answered = 1;
+          if (trace)
+            $display("%0d model: response session %0d key %04x marks way %0d answered", now, session, info.key, way);
+          return;
+        end
+      end
     endfunction
 
     function bit code_matches(entry_t entry, info_t info);
@@ -1332,6 +1348,8 @@ package enforcer_model_pkg;
         acknowledge(session, 1 - direction, info.layout.ack[15:0]);
       if (info.request && info.message)
         table_insert(session, info, direction, now);
+      else if (info.response && info.message && progress.hit_way >= 0)
+        table_answer(session, info, direction, now);
     endfunction
 
     // A learn in the free window of a connected reply of its session adds a reply with its ID to

@@ -383,6 +383,7 @@ module inspect
   // PENDING TABLE
   logic        rx_op_valid;
   logic        rx_op_insert;
+  logic        rx_op_answer;
   logic [8:0]  rx_op_session;
   logic [15:0] rx_op_key;
   logic [7:0]  rx_op_code;
@@ -394,6 +395,7 @@ module inspect
   logic        rx_res_evict;
   logic        tx_op_valid;
   logic        tx_op_insert;
+  logic        tx_op_answer;
   logic [8:0]  tx_op_session;
   logic [15:0] tx_op_key;
   logic [7:0]  tx_op_code;
@@ -419,6 +421,7 @@ module inspect
     .rst_n           (rst_n),
     .rx_op_valid     (rx_op_valid),
     .rx_op_insert    (rx_op_insert),
+    .rx_op_answer    (rx_op_answer),
     .rx_op_session   (rx_op_session),
     .rx_op_key       (rx_op_key),
     .rx_op_code      (rx_op_code),
@@ -430,6 +433,7 @@ module inspect
     .rx_res_evict    (rx_res_evict),
     .tx_op_valid     (tx_op_valid),
     .tx_op_insert    (tx_op_insert),
+    .tx_op_answer    (tx_op_answer),
     .tx_op_session   (tx_op_session),
     .tx_op_key       (tx_op_key),
     .tx_op_code      (tx_op_code),
@@ -596,6 +600,7 @@ module inspect
     .p2_reply_ack         (rx_p2_reply_ack),
     .op_valid             (rx_op_valid),
     .op_insert            (rx_op_insert),
+    .op_answer            (rx_op_answer),
     .op_session           (rx_op_session),
     .op_key               (rx_op_key),
     .op_code              (rx_op_code),
@@ -681,6 +686,7 @@ module inspect
     .p2_reply_ack         (tx_p2_reply_ack),
     .op_valid             (tx_op_valid),
     .op_insert            (tx_op_insert),
+    .op_answer            (tx_op_answer),
     .op_session           (tx_op_session),
     .op_key               (tx_op_key),
     .op_code              (tx_op_code),

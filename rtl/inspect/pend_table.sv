@@ -8,6 +8,7 @@ module pend_table
   // RX OPERATIONS
   input  logic        rx_op_valid,
   input  logic        rx_op_insert,        // 1 inserts a request, 0 looks up a response
+  input  logic        rx_op_answer,        // with insert 0, marks the entry of a forwarded response answered
   input  logic [8:0]  rx_op_session,
   input  logic [15:0] rx_op_key,
   input  logic [7:0]  rx_op_code,
@@ -21,6 +22,7 @@ module pend_table
   // TX OPERATIONS
   input  logic        tx_op_valid,
   input  logic        tx_op_insert,
+  input  logic        tx_op_answer,
   input  logic [8:0]  tx_op_session,
   input  logic [15:0] tx_op_key,
   input  logic [7:0]  tx_op_code,
@@ -68,12 +70,14 @@ module pend_table
   typedef enum logic [1:0] {
     KIND_LOOKUP = 2'd0,
     KIND_INSERT = 2'd1,
-    KIND_SWEEP  = 2'd2
+    KIND_SWEEP  = 2'd2,
+    KIND_ANSWER = 2'd3
   } kind_t;
 
   typedef struct packed {
     logic        dir;
     logic        insert;
+    logic        answer;
     logic [8:0]  session;
     logic [15:0] key;
     logic [7:0]  code;
@@ -172,8 +176,8 @@ module pend_table
   assign tx_op_ready = (count <= 3'(DEPTH - 2)) && !clear_active && functional;
   assign rx_accept   = rx_op_valid && rx_op_ready;
   assign tx_accept   = tx_op_valid && tx_op_ready;
-  assign rx_request  = '{1'b0, rx_op_insert, rx_op_session, rx_op_key, rx_op_code, rx_op_cip};
-  assign tx_request  = '{1'b1, tx_op_insert, tx_op_session, tx_op_key, tx_op_code, tx_op_cip};
+  assign rx_request  = '{1'b0, rx_op_insert, rx_op_answer, rx_op_session, rx_op_key, rx_op_code, rx_op_cip};
+  assign tx_request  = '{1'b1, tx_op_insert, tx_op_answer, tx_op_session, tx_op_key, tx_op_code, tx_op_cip};
   assign waiting     = count != 3'd0;
   assign oldest      = queue[0];
 
@@ -310,7 +314,7 @@ module pend_table
 
     if (op_take) begin
       issue.valid = 1'b1;
-      issue.kind  = oldest.insert ? KIND_INSERT : KIND_LOOKUP;
+      issue.kind  = oldest.insert ? KIND_INSERT : (oldest.answer ? KIND_ANSWER : KIND_LOOKUP);
       issue.dir   = oldest.dir;
       issue.row   = oldest.session;
       issue.key   = oldest.key;
@@ -403,6 +407,7 @@ module pend_table
   logic [$clog2(W)-1:0] hit_way;
   logic [$clog2(W)-1:0] victim;
   logic                 hit;
+  logic                 found;
   logic                 evict;
   entry_t               new_entry;
   logic [W-1:0]         next_mask;
@@ -449,7 +454,8 @@ module pend_table
     end
 
     hit_way = first_set(match);
-    hit     = (t2.kind == KIND_LOOKUP) && (match != '0);
+    found   = match != '0;
+    hit     = (t2.kind == KIND_LOOKUP) && found;
 
     // insert: same key, else free, else answered, else the oldest (lowest way on a tie)
     victim     = '0;
@@ -475,7 +481,8 @@ module pend_table
     next_mask = '0;
     if (t2.valid) begin
       case (t2.kind)
-        KIND_LOOKUP: next_mask = hit ? (W'(1) << hit_way) : '0;
+        KIND_LOOKUP: next_mask = '0;
+        KIND_ANSWER: next_mask = found ? (W'(1) << hit_way) : '0;
         KIND_INSERT: next_mask = W'(1) << victim;
         default:     next_mask = aged_change;
       endcase
@@ -483,12 +490,12 @@ module pend_table
 
     for (int i = 0; i < W; i++) begin
       case (t2.kind)
-        KIND_LOOKUP: begin
+        KIND_INSERT: push_data[i] = new_entry;
+        KIND_SWEEP:  push_data[i] = aged[i];
+        default: begin
           push_data[i]     = merged[hit_way];
           push_data[i].age = AGE_ANSWERED;
         end
-        KIND_INSERT: push_data[i] = new_entry;
-        default:     push_data[i] = aged[i];
       endcase
     end
 

@@ -56,6 +56,7 @@ module policy
   // PENDING TABLE
   output logic        op_valid,
   output logic        op_insert,
+  output logic        op_answer,
   output logic [8:0]  op_session,
   output logic [15:0] op_key,
   output logic [7:0]  op_code,
@@ -495,29 +496,46 @@ module policy
   end
 
   // TABLE OPERATIONS
-  // A lookup leaves in the cycle of its key and an insert at its frame's close. An operation
-  // that the table does not take at once waits in one holding register.
+  // A lookup leaves in the cycle of its key. An insert, or the answer of a forwarded response that
+  // hit, leaves at its frame's close, once the error flag is known. An operation that the table
+  // does not take at once waits in one holding register.
+  logic        hit_q;
+  logic        close_hit;
+  logic        close_answer;
+  logic        close_op;
   logic        op_pending;
   logic        op_insert_q;
+  logic        op_answer_q;
   logic [8:0]  op_session_q;
   logic [15:0] op_key_q;
   logic [7:0]  op_code_q;
   logic        op_cip_q;
   logic        op_accept;
-  logic        op_hold_insert;
+  logic        op_hold_close;
   logic        op_hold_key;
 
-  assign op_valid   = op_pending || close_insert || key_valid;
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      hit_q <= hit_now;
+    end
+  end
+
+  assign close_hit    = decide ? hit_now : hit_q;
+  assign close_answer = close_good && close_forward && current.need_lookup && close_hit;
+  assign close_op     = close_insert || close_answer;
+
+  assign op_valid   = op_pending || close_op || key_valid;
   assign op_insert  = op_pending ? op_insert_q : close_insert;
-  assign op_session = op_pending ? op_session_q : (close_insert ? current.session : key_info.session);
-  assign op_key     = op_pending ? op_key_q : (close_insert ? current.key : key_info.key);
-  assign op_code    = op_pending ? op_code_q : (close_insert ? current.code : 8'd0);
-  assign op_cip     = op_pending ? op_cip_q : (close_insert ? current.cip : key_info.cip);
+  assign op_answer  = op_pending ? op_answer_q : close_answer;
+  assign op_session = op_pending ? op_session_q : (close_op ? current.session : key_info.session);
+  assign op_key     = op_pending ? op_key_q : (close_op ? current.key : key_info.key);
+  assign op_code    = op_pending ? op_code_q : (close_op ? current.code : 8'd0);
+  assign op_cip     = op_pending ? op_cip_q : (close_op ? current.cip : key_info.cip);
   assign op_accept  = op_valid && op_ready;
 
-  // an insert ahead of a lookup in the same cycle keeps its place
-  assign op_hold_insert = close_insert && (op_pending || !op_ready);
-  assign op_hold_key    = key_valid && (op_pending || close_insert || !op_ready);
+  // an operation at a close ahead of a lookup in the same cycle keeps its place
+  assign op_hold_close = close_op && (op_pending || !op_ready);
+  assign op_hold_key   = key_valid && (op_pending || close_op || !op_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -525,7 +543,7 @@ module policy
       op_kinds   <= '0;
       op_count   <= '0;
     end else begin
-      if (op_hold_insert || op_hold_key) begin
+      if (op_hold_close || op_hold_key) begin
         op_pending <= 1'b1;
       end else if (op_accept) begin
         op_pending <= 1'b0;
@@ -534,7 +552,7 @@ module policy
       // in-flight kinds, pushed at acceptance and popped by results
       case ({op_accept, res_valid})
         2'b10: begin
-          op_kinds[op_count[1:0]] <= !op_insert;
+          op_kinds[op_count[1:0]] <= !op_insert && !op_answer;
           op_count                <= op_count + 3'd1;
         end
         2'b01: begin
@@ -543,7 +561,7 @@ module policy
         end
         2'b11: begin
           op_kinds                       <= {1'b0, op_kinds[3:1]};
-          op_kinds[op_count[1:0] - 2'd1] <= !op_insert;
+          op_kinds[op_count[1:0] - 2'd1] <= !op_insert && !op_answer;
         end
         default: begin
         end
@@ -552,14 +570,16 @@ module policy
   end
 
   always_ff @(posedge clk) begin
-    if (op_hold_insert) begin
-      op_insert_q  <= 1'b1;
+    if (op_hold_close) begin
+      op_insert_q  <= close_insert;
+      op_answer_q  <= close_answer;
       op_session_q <= current.session;
       op_key_q     <= current.key;
       op_code_q    <= current.code;
       op_cip_q     <= current.cip;
     end else if (op_hold_key) begin
       op_insert_q  <= 1'b0;
+      op_answer_q  <= 1'b0;
       op_session_q <= key_info.session;
       op_key_q     <= key_info.key;
       op_code_q    <= 8'd0;

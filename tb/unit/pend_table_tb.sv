@@ -11,6 +11,7 @@ module pend_table_tb;
 
   logic        rx_op_valid = 1'b0;
   logic        rx_op_insert;
+  logic        rx_op_answer;
   logic [8:0]  rx_op_session;
   logic [15:0] rx_op_key;
   logic [7:0]  rx_op_code;
@@ -22,6 +23,7 @@ module pend_table_tb;
   logic        rx_res_evict;
   logic        tx_op_valid = 1'b0;
   logic        tx_op_insert;
+  logic        tx_op_answer;
   logic [8:0]  tx_op_session;
   logic [15:0] tx_op_key;
   logic [7:0]  tx_op_code;
@@ -75,11 +77,13 @@ module pend_table_tb;
   int      results;
   int      hits;
   int      evictions;
+  int      answers;
   int      sweeps;
 
   typedef struct {
     logic        dir;
     logic        insert;
+    logic        answer;
     logic [8:0]  session;
     logic [15:0] key;
     logic [7:0]  code;
@@ -119,16 +123,20 @@ module pend_table_tb;
     r.code  = 8'd0;
     r.evict = 1'b0;
     if (!op.insert) begin
+      way = -1;
       for (int i = W - 1; i >= 0; i--) begin
         if (model[op.session][i].valid && model[op.session][i].key == op.key
             && model[op.session][i].cip == op.cip && model[op.session][i].dir != op.dir) begin
           way = i;
-          r.hit = 1'b1;
         end
       end
-      if (r.hit) begin
-        r.code = model[op.session][way].code;
+      // a lookup only reads, and the answer of a forwarded response marks the entry
+      if (way >= 0 && op.answer) begin
         model[op.session][way].age = 5'd31;
+        answers++;
+      end else if (way >= 0) begin
+        r.hit  = 1'b1;
+        r.code = model[op.session][way].code;
       end
       return r;
     end
@@ -191,10 +199,10 @@ module pend_table_tb;
     op_t op;
 
     if (rst_n && rx_op_valid && rx_op_ready) begin
-      arrivals.push_back('{1'b0, rx_op_insert, rx_op_session, rx_op_key, rx_op_code, rx_op_cip});
+      arrivals.push_back('{1'b0, rx_op_insert, rx_op_answer, rx_op_session, rx_op_key, rx_op_code, rx_op_cip});
     end
     if (rst_n && tx_op_valid && tx_op_ready) begin
-      arrivals.push_back('{1'b1, tx_op_insert, tx_op_session, tx_op_key, tx_op_code, tx_op_cip});
+      arrivals.push_back('{1'b1, tx_op_insert, tx_op_answer, tx_op_session, tx_op_key, tx_op_code, tx_op_cip});
     end
 
     if (dut.op_take) begin
@@ -278,12 +286,14 @@ module pend_table_tb;
       @(negedge clk);
       rx_op_valid   = ($urandom_range(99) < percent);
       rx_op_insert  = $urandom_range(1);
+      rx_op_answer  = !rx_op_insert && $urandom_range(1);
       rx_op_session = 9'($urandom_range(SESSIONS_USED - 1));
       rx_op_key     = 16'($urandom_range(KEYS_USED - 1));
       rx_op_code    = 8'($urandom);
       rx_op_cip     = $urandom_range(1);
       tx_op_valid   = ($urandom_range(99) < percent);
       tx_op_insert  = $urandom_range(1);
+      tx_op_answer  = !tx_op_insert && $urandom_range(1);
       tx_op_session = 9'($urandom_range(SESSIONS_USED - 1));
       tx_op_key     = 16'($urandom_range(KEYS_USED - 1));
       tx_op_code    = 8'($urandom);
@@ -303,12 +313,14 @@ module pend_table_tb;
       end
       rx_op_valid   = 1'b1;
       rx_op_insert  = (c % 2 == 0);
+      rx_op_answer  = (c % 4 == 1);
       rx_op_session = 9'd1;
       rx_op_key     = 16'd2;
       rx_op_code    = 8'(c);
       rx_op_cip     = 1'b0;
       tx_op_valid   = 1'b1;
       tx_op_insert  = (c % 2 == 1);
+      tx_op_answer  = (c % 4 == 2);
       tx_op_session = 9'd1;
       tx_op_key     = 16'd2;
       tx_op_code    = 8'(c + 16);
@@ -414,9 +426,9 @@ module pend_table_tb;
       $error("only %0d operations issued in the cycle after they arrived", direct);
       errors++;
     end
-    $display("results %0d hits %0d evictions %0d sweep steps %0d expired %0d", results, hits,
-             evictions, sweeps, rx_expired_seen + tx_expired_seen);
-    if (errors == 0 && results > 1000 && hits > 100 && evictions > 10 && sweeps > 16000
+    $display("results %0d hits %0d answers %0d evictions %0d sweep steps %0d expired %0d", results, hits,
+             answers, evictions, sweeps, rx_expired_seen + tx_expired_seen);
+    if (errors == 0 && results > 1000 && hits > 100 && answers > 100 && evictions > 10 && sweeps > 16000
         && rx_expired_seen > 0 && tx_expired_seen > 0) begin
       $display("UNIT PASS");
     end else begin
