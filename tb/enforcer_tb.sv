@@ -2578,6 +2578,63 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // BAD RESPONSE KEEPS ITS ENTRY
+  // Eight answered reads fill a row, and read 9 takes way 0. Its response first arrives bad: with the error
+  // flag, cut short after its key, or with a wrong MBAP length. Read 10 follows and must take another
+  // answered way, so the good copy of response 9, sent three times, hits and is forwarded. Clients on both
+  // sides.
+  task automatic test_bad_response();
+    int session;
+    int count;
+    bit [31:0] position;
+    bytes_t good_payload;
+    bytes_t bad_payload;
+    frame bad;
+    set_ctrl(CTRL_DEFAULT | CTRL_DROP_UNSOLICITED);
+    set_age_tick(24'hff_ffff);
+    deliver = 1;
+    for (int side = RX; side <= TX; side++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        session = 100 + 3 * side + kind;
+        open_session(session, MODBUS_PORT, VERDICT_MONITOR, side);
+        for (int key = 1; key <= 8; key++)
+          exchange_read(session, 16'(key));
+        count = server[session].segments;
+        client_send(session, client[session].send(frame_builder::modbus_read_holding(16'd9, 16'h0010, 16'd2)));
+        wait_segments(server[session], count + 1);
+
+        position = server[session].send_next;
+        good_payload = frame_builder::modbus_read_response(16'd9, 2, 9);
+        bad_payload = good_payload;
+        if (kind == 2)
+          bad_payload[5] = bad_payload[5] + 1;
+        bad = server[session].send(bad_payload);
+        if (kind == 0)
+          bad.error = 1;
+        if (kind == 1)
+          bad.data = bad.data[0:57];
+        server_send(session, bad);
+        quiesce(4000);
+
+        count = server[session].segments;
+        client_send(session, client[session].send(frame_builder::modbus_read_holding(16'd10, 16'h0010, 16'd2)));
+        wait_segments(server[session], count + 1);
+        count = client[session].segments;
+        for (int copy = 0; copy < 3; copy++)
+          server_send(session, server[session].resend(position, good_payload, server[session].receive_next));
+        quiesce(4000);
+        expect_value($sformatf("copies of response 9 after a bad one (kind %0d side %0d)", kind, side),
+                     client[session].segments - count, 3);
+        expect_value("client stream after response 9", client[session].receive_next, position + good_payload.size());
+        count = client[session].segments;
+        server_send(session, server[session].send(frame_builder::modbus_read_response(16'd10, 2, 10)));
+        wait_segments(client[session], count + 1);
+        exchange_read(session, 16'd11);
+      end
+    end
+    check_counters();
+  endtask
+
   // FULL HOLD BUFFERS
   // Both outputs stop until the inputs stall on full buffers, with a first word waiting at each input
   task automatic test_hold_full();
@@ -3527,6 +3584,7 @@ module enforcer_tb;
         test_pending();
         test_table_ways();
         test_insert_race();
+        test_bad_response();
       end
       "cip": begin
         test_cip();
@@ -3540,6 +3598,7 @@ module enforcer_tb;
       "both_ports": test_both_ports();
       "cip_learns": test_cip_learns();
       "insert_race": test_insert_race();
+      "bad_response": test_bad_response();
       "cip_learn_race": test_cip_learn_race();
       "cip_learn_err": test_cip_learn_err();
       "block_pair": test_block_pair(0, 0);
