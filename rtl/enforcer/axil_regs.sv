@@ -1,7 +1,8 @@
 // AXI4-Lite slave with the configuration registers on axil_clk and the event counters on clk.
 module axil_regs (
   input  logic        axil_clk,
-  input  logic        axil_rst_n,          // synchronized
+  input  logic        axil_rst_n,          // synchronized, asserted at once
+  input  logic        axil_cfg_rst_n,      // synchronized on both edges
   input  logic        clk,
   input  logic        rst_n,               // synchronized
 
@@ -58,10 +59,11 @@ module axil_regs (
   localparam logic [9:0] ADDR_AGE_TICK    = 10'h007;
   localparam logic [9:0] ADDR_BIST_RESULT = 10'h008;
 
-  // The slave takes no transfer while either clock domain is in reset.
-  logic slave_rst_n;
+  // Either reset drops the readies at once, so no transfer is taken while it lasts. A held transfer or
+  // response waits for its handshake unless axil_rst_n comes.
+  logic ready_rst_n;
 
-  assign slave_rst_n = axil_rst_n && rst_n;
+  assign ready_rst_n = axil_rst_n && rst_n;
 
   // Counters sit at 0x100 to 0x13C and 0x180 to 0x1BC.
   function automatic logic is_counter(input logic [3:0] block, input logic gap);
@@ -86,46 +88,64 @@ module axil_regs (
   logic        w_held;
   logic [31:0] w_data;
   logic [3:0]  w_strobe;
+  logic        b_pending;                  // axil_bvalid outside reset
   logic        write_now;
   logic        aw_held_next;
   logic        w_held_next;
-  logic        bvalid_next;
+  logic        b_pending_next;
 
-  assign write_now    = aw_held && w_held && !axil_bvalid;
-  assign aw_held_next = (aw_held || (axil_awvalid && axil_awready)) && !write_now;
-  assign w_held_next  = (w_held || (axil_wvalid && axil_wready)) && !write_now;
-  assign bvalid_next  = (axil_bvalid && !axil_bready) || write_now;
+  assign write_now      = aw_held && w_held && !b_pending;
+  assign aw_held_next   = (aw_held || (axil_awvalid && axil_awready)) && !write_now;
+  assign w_held_next    = (w_held || (axil_wvalid && axil_wready)) && !write_now;
+  assign b_pending_next = (b_pending && !axil_bready) || write_now;
 
-  always_ff @(posedge axil_clk or negedge slave_rst_n) begin
-    if (!slave_rst_n) begin
-      aw_held      <= 1'b0;
-      aw_address   <= '0;
-      w_held       <= 1'b0;
-      w_data       <= '0;
-      w_strobe     <= '0;
-      axil_awready <= 1'b0;
-      axil_wready  <= 1'b0;
-      axil_bvalid  <= 1'b0;
-      axil_bresp   <= OKAY;
+  // The held write decides each write of the configuration registers, so it takes their reset and changes
+  // only at a clock edge. Address and data load while nothing is held, not on the ready, which a reset
+  // can drop at any time.
+  always_ff @(posedge axil_clk or negedge axil_cfg_rst_n) begin
+    if (!axil_cfg_rst_n) begin
+      aw_held    <= 1'b0;
+      aw_address <= '0;
+      w_held     <= 1'b0;
+      w_data     <= '0;
+      w_strobe   <= '0;
+      b_pending  <= 1'b0;
     end else begin
-      aw_held      <= aw_held_next;
-      w_held       <= w_held_next;
-      axil_bvalid  <= bvalid_next;
-      axil_awready <= !aw_held_next && !bvalid_next;
-      axil_wready  <= !w_held_next && !bvalid_next;
+      aw_held   <= aw_held_next;
+      w_held    <= w_held_next;
+      b_pending <= b_pending_next;
 
-      if (axil_awvalid && axil_awready) begin
+      if (!aw_held) begin
         aw_address <= axil_awaddr[11:2];
       end
 
-      if (axil_wvalid && axil_wready) begin
+      if (!w_held) begin
         w_data   <= axil_wdata;
         w_strobe <= axil_wstrb;
       end
+    end
+  end
+
+  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
+    if (!axil_rst_n) begin
+      axil_bvalid <= 1'b0;
+      axil_bresp  <= OKAY;
+    end else begin
+      axil_bvalid <= b_pending_next;
 
       if (write_now) begin
         axil_bresp <= is_mapped(aw_address) ? OKAY : SLVERR;
       end
+    end
+  end
+
+  always_ff @(posedge axil_clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      axil_awready <= 1'b0;
+      axil_wready  <= 1'b0;
+    end else begin
+      axil_awready <= !aw_held_next && !b_pending_next;
+      axil_wready  <= !w_held_next && !b_pending_next;
     end
   end
 
@@ -150,8 +170,8 @@ module axil_regs (
 
   assign write_value = merge(write_old, w_data, w_strobe);
 
-  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
-    if (!axil_rst_n) begin
+  always_ff @(posedge axil_clk or negedge axil_cfg_rst_n) begin
+    if (!axil_cfg_rst_n) begin
       ctrl            <= 5'b0_0011;
       cfg_mb_exc_code <= 8'h01;
       cfg_cip_status  <= 8'h0F;
@@ -264,20 +284,18 @@ module axil_regs (
     endcase
   end
 
-  always_ff @(posedge axil_clk or negedge slave_rst_n) begin
-    if (!slave_rst_n) begin
-      ar_held      <= 1'b0;
-      ar_address   <= '0;
-      axil_arready <= 1'b0;
-      axil_rvalid  <= 1'b0;
-      axil_rdata   <= '0;
-      axil_rresp   <= OKAY;
+  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
+    if (!axil_rst_n) begin
+      ar_held     <= 1'b0;
+      ar_address  <= '0;
+      axil_rvalid <= 1'b0;
+      axil_rdata  <= '0;
+      axil_rresp  <= OKAY;
     end else begin
-      ar_held      <= ar_held_next;
-      axil_rvalid  <= rvalid_next;
-      axil_arready <= !ar_held_next && !rvalid_next;
+      ar_held     <= ar_held_next;
+      axil_rvalid <= rvalid_next;
 
-      if (axil_arvalid && axil_arready) begin
+      if (!ar_held) begin
         ar_address <= axil_araddr[11:2];
       end
 
@@ -285,6 +303,14 @@ module axil_regs (
         axil_rdata <= read_value;
         axil_rresp <= is_mapped(ar_address) ? OKAY : SLVERR;
       end
+    end
+  end
+
+  always_ff @(posedge axil_clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      axil_arready <= 1'b0;
+    end else begin
+      axil_arready <= !ar_held_next && !rvalid_next;
     end
   end
 

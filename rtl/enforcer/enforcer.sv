@@ -87,22 +87,28 @@ module enforcer (
   // RESETS AND SYNCHRONIZERS
   logic clk_rst_n;
   logic axil_sync_rst_n;
+  logic axil_cfg_rst_n;
   logic bypass_request;
   logic rail_good;
   logic bist_request;
 
   rst_sync u_rst_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (clk_rst_n)
+    .clk           (clk),
+    .rst_n_in      (rst_n),
+    .test_mode     (test_mode),
+    .rst_n_out     (clk_rst_n),
+    .rst_n_clocked ()
   );
 
-  rst_sync u_axil_rst_sync (
-    .clk       (axil_clk),
-    .rst_n_in  (axil_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (axil_sync_rst_n)
+  // The configuration registers feed the clk domain, so their reset changes only at an axil_clk edge.
+  rst_sync #(
+    .CLOCKED (1'b1)
+  ) u_axil_rst_sync (
+    .clk           (axil_clk),
+    .rst_n_in      (axil_rst_n),
+    .test_mode     (test_mode),
+    .rst_n_out     (axil_sync_rst_n),
+    .rst_n_clocked (axil_cfg_rst_n)
   );
 
   sync_2ff u_sync_bypass (
@@ -710,6 +716,7 @@ module enforcer (
   axil_regs u_axil_regs (
     .axil_clk             (axil_clk),
     .axil_rst_n           (axil_sync_rst_n),
+    .axil_cfg_rst_n       (axil_cfg_rst_n),
     .clk                  (clk),
     .rst_n                (clk_rst_n),
     .axil_awaddr          (axil_awaddr),
