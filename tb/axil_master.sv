@@ -150,4 +150,109 @@ module axil_master (
     rready = 1'b0;
     accesses++;
   endtask
+
+  // SPLIT ACCESSES
+  // A request alone, and its response taken once the master has held its ready low for a number of cycles,
+  // so that a reset can meet either part
+  task automatic write_request(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe = 4'hf);
+    bit address_done;
+    bit data_done;
+    int cycles;
+    address_done = 0;
+    data_done = 0;
+    cycles = 0;
+    @(posedge axil_clk);
+    #1;
+    awaddr = address;
+    awvalid = 1'b1;
+    wdata = data;
+    wstrb = strobe;
+    wvalid = 1'b1;
+    while (!(address_done && data_done)) begin
+      @(posedge axil_clk);
+      if (awvalid && awready)
+        address_done = 1;
+      if (wvalid && wready)
+        data_done = 1;
+      #1;
+      if (address_done)
+        awvalid = 1'b0;
+      if (data_done)
+        wvalid = 1'b0;
+      if (++cycles > TIMEOUT) begin
+        timeout($sformatf("write of %03x", address));
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic write_response(input int hold, output bit [1:0] response);
+    int cycles;
+    cycles = 0;
+    repeat (hold) @(posedge axil_clk);
+    #1;
+    bready = 1'b1;
+    forever begin
+      @(posedge axil_clk);
+      if (bvalid) begin
+        response = bresp;
+        break;
+      end
+      if (++cycles > TIMEOUT) begin
+        timeout("held write response");
+        response = 2'b11;
+        break;
+      end
+    end
+    #1;
+    bready = 1'b0;
+    accesses++;
+  endtask
+
+  task automatic read_request(input bit [11:0] address);
+    int cycles;
+    cycles = 0;
+    @(posedge axil_clk);
+    #1;
+    araddr = address;
+    arvalid = 1'b1;
+    forever begin
+      @(posedge axil_clk);
+      if (arready)
+        break;
+      if (++cycles > TIMEOUT) begin
+        timeout($sformatf("read of %03x", address));
+        break;
+      end
+    end
+    #1;
+    arvalid = 1'b0;
+  endtask
+
+  task automatic read_response(input int hold, output bit [31:0] data, output bit [1:0] response);
+    int cycles;
+    cycles = 0;
+    repeat (hold) @(posedge axil_clk);
+    #1;
+    rready = 1'b1;
+    forever begin
+      @(posedge axil_clk);
+      if (rvalid) begin
+        data = rdata;
+        response = rresp;
+        break;
+      end
+      if (++cycles > TIMEOUT) begin
+        timeout("held read data");
+        data = 0;
+        response = 2'b11;
+        break;
+      end
+    end
+    #1;
+    rready = 1'b0;
+    accesses++;
+  endtask
 endmodule

@@ -1684,6 +1684,200 @@ module enforcer_tb;
     end
   endtask
 
+  // CONFIGURATION RESET AT AXIL_CLK EDGES
+  // rst_n alone for a number of clk cycles, with the bench's view of the lost traffic
+  task automatic pulse_rst_n(int cycles);
+    service();
+    rst_n = 1'b0;
+    model.drop_all_expectations();
+    clear_records();
+    model.clear_counters(RX);
+    model.clear_counters(TX);
+    repeat (cycles) @(posedge clk);
+    #2;
+    rst_n = 1'b1;
+    clearing = 1;
+    clearing_seen_low = 1;
+  endtask
+
+  // pwr_rail_release must stay low while the domain is on and no bypass is requested
+  bit watch_release = 0;
+
+  always @(posedge clk) begin
+    if (watch_release && pwr_rail_release !== 1'b0) begin
+      fail("pwr_rail_release rose with no bypass request");
+      watch_release = 0;
+    end
+  end
+
+  // axil_rst_n falls at three points of one axil_clk cycle while CTRL.INSPECT_RESET holds the partition in
+  // reset. CTRL changes only at an axil_clk edge, so the power sequence leaves PRESET in the same cycle for
+  // every point, and inspection resumes at the same time after that edge.
+  task automatic test_axil_reset_edges();
+    real offsets[3] = '{0.1, 7.9, 15.9};
+    longint resumed[3];
+    realtime start;
+    bit [31:0] value;
+    bit [1:0] response;
+    int session;
+
+    deliver = 1;
+    quiesce(4000);
+    watch_release = 1;
+    for (int index = 0; index < 3; index++) begin
+      reg_write(REG_MB_EXC_CODE, 32'h04);
+      reg_write(REG_CIP_STATUS, 32'h08);
+      reg_write(REG_TCP_WINDOW, 32'h1234);
+      reg_write(REG_AGE_TICK, 32'h0001_0000);
+      clearing = 1;
+      clearing_seen_low = 0;
+      reg_write(REG_CTRL, CTRL_DEFAULT | CTRL_BLOCK_OTHER | CTRL_INSPECT_RESET);
+      wait_active(1'b0, 100);
+      repeat (8) @(posedge axil_clk);
+      start = $realtime;
+      #(offsets[index]);
+      axil_rst_n = 1'b0;
+      repeat (3) @(posedge axil_clk);
+      #2;
+      axil_rst_n = 1'b1;
+      model.set_defaults();
+      wait_active(1'b1, 4000);
+      resumed[index] = longint'(($realtime - start) / period_ns);
+      clear_records();
+      $display("axil_rst_n %0.1f ns after an axil_clk edge: inspection resumed %0d clk cycles after that edge",
+               offsets[index], resumed[index]);
+      if (resumed[index] != resumed[0])
+        fail($sformatf("axil_rst_n %0.1f ns after an axil_clk edge: inspection resumed %0d clk cycles after that edge, %0d for %0.1f ns",
+                       offsets[index], resumed[index], resumed[0], offsets[0]));
+      reg_expect(REG_STATUS, 32'h3, 32'h7f);
+      reg_expect(REG_CTRL, CTRL_DEFAULT);
+      reg_expect(REG_MB_EXC_CODE, 32'h01);
+      reg_expect(REG_CIP_STATUS, 32'h0f);
+      reg_expect(REG_TCP_WINDOW, 32'h2000);
+      reg_expect(REG_AGE_TICK, 32'h000f_4240);
+    end
+    watch_release = 0;
+
+    // A counter clear whose write completes 4 ns before axil_rst_n falls is carried out whole
+    session = 330;
+    open_session(session, MODBUS_PORT, VERDICT_ENFORCE);
+    exchange_read(session, 16'h0e00);
+    quiesce(4000);
+    u_axil.read(REG_COUNTERS_RX + 12'(4 * FRAMES), value, response);
+    if (value == 0)
+      fail("the counter clear under axil_rst_n: rx FRAMES is 0 before the clear");
+    u_axil.write_request(REG_COUNTERS_RX + 12'(4 * FRAMES), 32'h1);
+    if (axil_bvalid !== 1'b1)
+      @(posedge axil_bvalid);
+    #4;
+    axil_rst_n = 1'b0;
+    repeat (3) @(posedge axil_clk);
+    #2;
+    axil_rst_n = 1'b1;
+    model.counter_low[RX][FRAMES] = 0;
+    model.counter_high[RX][FRAMES] = 0;
+    u_axil.read(REG_COUNTERS_RX + 12'(4 * FRAMES), value, response);
+    if (value != 0)
+      fail($sformatf("rx FRAMES reads %0d after a clear that completed before axil_rst_n fell", value));
+    check_counters();
+  endtask
+
+  // HELD AXI4-LITE RESPONSES ACROSS RST_N
+  // rst_n alone drops the readies only: a response waits for its handshake, a write whose last cycle meets
+  // the fall is carried out whole, and a request offered during the reset is taken after it.
+  bit watch_rvalid = 0;
+  bit watch_bvalid = 0;
+
+  always @(posedge axil_clk) begin
+    if (watch_rvalid && axil_rvalid !== 1'b1) begin
+      fail("rvalid fell before its handshake");
+      watch_rvalid = 0;
+    end
+    if (watch_bvalid && axil_bvalid !== 1'b1) begin
+      fail("bvalid fell before its handshake");
+      watch_bvalid = 0;
+    end
+  end
+
+  task automatic test_axil_held_response();
+    real offsets[2] = '{7.9, 15.9};
+    bit [11:0] addresses[2] = '{REG_CIP_STATUS, REG_TCP_WINDOW};
+    bit [31:0] written[2] = '{32'h0000_00a5, 32'h0000_5a5a};
+    bit [31:0] value;
+    bit [1:0] response;
+
+    // read of ID held across rst_n, rready 80 clk cycles after rvalid
+    deliver = 1;
+    quiesce(4000);
+    u_axil.read_request(REG_ID);
+    if (axil_rvalid !== 1'b1)
+      @(posedge axil_rvalid);
+    @(posedge clk);
+    #1;
+    watch_rvalid = 1;
+    fork
+      u_axil.read_response(40, value, response);
+      begin
+        repeat (4) @(posedge clk);
+        #2;
+        pulse_rst_n(8);
+      end
+    join
+    watch_rvalid = 0;
+    if (value != ID_VALUE || response != 2'b00)
+      fail($sformatf("read of ID held across rst_n returned %08x, response %0d", value, response));
+    wait_active(1'b1, 4000);
+
+    // write of MB_EXC_CODE held across rst_n, bready 80 clk cycles after bvalid, with a read offered in reset
+    u_axil.write_request(REG_MB_EXC_CODE, 32'h05);
+    if (axil_bvalid !== 1'b1)
+      @(posedge axil_bvalid);
+    @(posedge clk);
+    #1;
+    watch_bvalid = 1;
+    fork
+      u_axil.write_response(40, response);
+      begin
+        repeat (4) @(posedge clk);
+        #2;
+        fork
+          pulse_rst_n(8);
+          begin
+            repeat (2) @(posedge clk);
+            u_axil.read(REG_CTRL, value, response);
+            if (value != CTRL_DEFAULT || response != 2'b00)
+              fail($sformatf("read of CTRL offered during rst_n returned %08x, response %0d", value, response));
+          end
+        join
+      end
+    join
+    watch_bvalid = 0;
+    if (response != 2'b00)
+      fail($sformatf("write of MB_EXC_CODE held across rst_n answered %0d", response));
+    model.exception_code = 8'h05;
+    reg_expect(REG_MB_EXC_CODE, 32'h05);
+    wait_active(1'b1, 4000);
+
+    // rst_n falls in the cycle in which a write reaches its register
+    for (int index = 0; index < 2; index++) begin
+      u_axil.write_request(addresses[index], written[index]);
+      #(offsets[index] - 1.0);
+      pulse_rst_n(8);
+      u_axil.write_response(0, response);
+      if (response != 2'b00)
+        fail($sformatf("write of %03x whose last cycle met rst_n answered %0d", addresses[index], response));
+      reg_expect(addresses[index], written[index]);
+      wait_active(1'b1, 4000);
+    end
+    set_reply_field(REG_MB_EXC_CODE, 32'h01);
+    set_reply_field(REG_CIP_STATUS, 32'h0f);
+    set_reply_field(REG_TCP_WINDOW, 32'h2000);
+    open_session(331, MODBUS_PORT, VERDICT_ENFORCE);
+    exchange_read(331, 16'h0e10);
+    quiesce(20000);
+    check_counters();
+  endtask
+
   // POWER SEQUENCES WITH TAGS ON EVERY FRAME
   task automatic test_power();
     bit [31:0] value;
@@ -3499,6 +3693,8 @@ module enforcer_tb;
       "resets_power": begin
         test_resets();
         test_held_reply_reset();
+        test_axil_reset_edges();
+        test_axil_held_response();
         test_power();
       end
       "malformed": begin
@@ -3547,6 +3743,8 @@ module enforcer_tb;
       "block_pair_read": test_block_pair(3, 3);
       "held_reply_ack": test_held_reply_ack();
       "held_reply_reset": test_held_reply_reset();
+      "axil_reset_edges": test_axil_reset_edges();
+      "axil_held_response": test_axil_held_response();
       "mix": test_mix();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
