@@ -629,7 +629,8 @@ partition reset   (asserted by ``CTRL.INSPECT_RESET`` or the power sequence)
 
 No port accepts a transfer while the logic behind it is in reset: stream inputs
 and tags while the ``clk`` domain is in reset or (outside pass-through) until the
-clear is done; the AXI4-Lite slave while either domain is in reset.
+clear is done; the AXI4-Lite slave while either domain is in reset. A response that
+the slave holds when ``rst_n`` comes waits for its handshake.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -543,7 +543,10 @@ What each reset does alone is given in doc/interface.rst, section Resets. The
 configuration registers take ``axil_rst_n`` through its synchronizer on both
 edges, so they change only at an ``axil_clk`` edge, which the clk domain sees
 as a timed path. The slave's handshake registers assert at once, so no
-AXI4-Lite transfer is taken during the reset.
+AXI4-Lite transfer is taken during the reset. The held write, which decides
+each write of the configuration registers, takes their reset. ``rst_n``
+resets only the slave's readies, so a held transfer or response waits for its
+handshake across it.
 
 After ``rst_n`` the input stages discard words until a word with the start
 flag, and the tag queues start empty, so the pairing rules realign tags and

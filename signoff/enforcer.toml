@@ -82,7 +82,7 @@ reason = "board handshake and BIST request, asynchronous at the pins"
 scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
 modes = ["on", "off", "mbist"]
-reason = "asserted asynchronously, released through reset synchronizers"
+reason = "rst_n asserts at once in the clk domain and at the AXI4-Lite readies, and axil_rst_n at once at the AXI4-Lite handshake. The configuration registers, which the clk domain reads, take axil_rst_n through two stages on both edges. Both are released through their synchronizers."
 
 # SCAN
 [[inserted]]
