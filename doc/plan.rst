@@ -385,6 +385,11 @@ other direction's pass: exactly the limit, which ``decision_latency_max`` of
 test=tcp reads. The restructured update stage keeps that depth, so any further
 stage on the pass-1 path would break the limit.
 
+A response that is dropped whatever its lookup gives, because it is malformed
+or its registered pass 1 result puts it past ``nxt``, is decided without the
+result, which is discarded when it comes. The frame behind it then waits for no
+table result but its own.
+
 The clamp is one AND gate in the cycle from the partition output register to
 the always-on decision register. Boundary cells cost delay on every crossing
 path (Advanced circuit interface for systems with multiple voltage domains,

@@ -317,6 +317,8 @@ module enforcer_tb;
   bit [3:0] next_number[2] = '{default: 0};
   longint latency_max;
   int latency_samples = 0;
+  int latency_count[2] = '{default: 0};      // measured frames by output
+  bit [3:0] latency_number[2];              // frame number of the last one measured
   longint active_edges[$];
   logic last_active;
   logic last_pass_through;
@@ -529,6 +531,8 @@ module enforcer_tb;
                                 : u_mac_tx_sink.clean_between(header_cycle + 1, first);
         if (clean) begin
           latency_samples++;
+          latency_count[direction]++;
+          latency_number[direction] = got.number;
           if (first - header_cycle > latency_max)
             latency_max = first - header_cycle;
           if (first - header_cycle > LATENCY_LIMIT)
@@ -3475,6 +3479,87 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // DECISION LATENCY BEHIND A RESPONSE DROPPED AT ITS TLAST
+  // Responses whose drop does not depend on their lookup: CIP cut after its key, Modbus with a wrong MBAP
+  // length, and data past nxt of an established session. An inspected frame that is not IPv4 follows each
+  // at once on an idle output, and must be measured for decision latency. Both directions.
+  function automatic void expect_measured(string what, int direction, int count_before, frame behind);
+    if (latency_count[direction] == count_before || latency_number[direction] != behind.number)
+      fail($sformatf("%s: the frame behind was not measured for decision latency", what));
+  endfunction
+
+  task automatic test_drop_latency();
+    int session;
+    int direction;
+    int count_before;
+    int count;
+    bit [31:0] held_seq;
+    bit [31:0] dropped_seq;
+    bytes_t payload;
+    bytes_t held_payload;
+    bytes_t dropped_payload;
+    frame response;
+    frame behind;
+    deliver = 1;
+    for (int side = 0; side < 2; side++) begin
+      direction = side == 0 ? RX : TX;
+      for (int kind = 0; kind < 3; kind++) begin
+        session = 480 + 8 * side + kind;
+        open_session(session, kind == 0 ? CIP_PORT : MODBUS_PORT, VERDICT_ENFORCE, 1 - direction);
+        if (kind != 0)
+          exchange_read(session, 16'h0900 + 16'(session));
+        for (int length = 0; length < 9; length++) begin
+          case (kind)
+            0: begin
+              payload = frame_builder::cip_unconnected(32'h2233, 64'h0a0b + 64'(length),
+                                                       frame_builder::cip_reply_body(8'h4c, 8'h00, '{8'h01, 8'h02}));
+              payload = payload[0:13 + length];
+              response = frame_builder::build_tcp(server[session].flow, 0, server[session].send_next,
+                                                  server[session].receive_next, payload);
+            end
+            1: begin
+              payload = frame_builder::modbus_read_response(16'h0a00 + 16'(length), 4, length);
+              payload[5] = payload[5] + 8'd1;
+              payload = payload[0:7 + length];
+              response = frame_builder::build_tcp(server[session].flow, 0, server[session].send_next,
+                                                  server[session].receive_next, payload);
+            end
+            default: begin
+              count = server[session].segments;
+              client_send(session, client[session].send(frame_builder::modbus_read_holding(16'h0b00 + 16'(2 * length),
+                                                                                            16'h0010, 16'd1)));
+              client_send(session, client[session].send(frame_builder::modbus_read_holding(16'h0b01 + 16'(2 * length),
+                                                                                            16'h0010, 16'd1)));
+              wait_segments(server[session], count + 2);
+              held_seq = server[session].send_next;
+              held_payload = frame_builder::modbus_read_response(16'h0b00 + 16'(2 * length), 1, length);
+              void'(server[session].send(held_payload));
+              dropped_seq = server[session].send_next;
+              dropped_payload = frame_builder::modbus_adu(16'h0b01 + 16'(2 * length), 8'h01, 8'h83, '{8'h02});
+              dropped_payload = length == 0 ? dropped_payload
+                                : frame_builder::modbus_read_response(16'h0b01 + 16'(2 * length), length, length);
+              response = server[session].send(dropped_payload);
+            end
+          endcase
+          behind = frame_builder::build_other(length, 16'h0806, 60);
+          count_before = latency_count[direction];
+          server_send(session, response);
+          send(direction, behind, 9'(483 + 8 * side), VERDICT_ENFORCE, 2'(length % 4));
+          quiesce(4000);
+          expect_measured($sformatf("drop_latency side %0d kind %0d length %0d", side, kind, length), direction,
+                          count_before, behind);
+          if (kind == 2) begin
+            count = client[session].segments;
+            server_send(session, server[session].resend(held_seq, held_payload, server[session].receive_next));
+            server_send(session, server[session].resend(dropped_seq, dropped_payload, server[session].receive_next));
+            wait_segments(client[session], count + 2);
+          end
+        end
+      end
+    end
+    check_counters();
+  endtask
+
   initial begin
     errors = 0;
     latency_max = 0;
@@ -3522,6 +3607,7 @@ module enforcer_tb;
         test_ack_race();
         test_deferred_read(0, 0);
         test_held_reply_ack();
+        test_drop_latency();
       end
       "pending": begin
         test_pending();
@@ -3548,6 +3634,7 @@ module enforcer_tb;
       "held_reply_ack": test_held_reply_ack();
       "held_reply_reset": test_held_reply_reset();
       "mix": test_mix();
+      "drop_latency": test_drop_latency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -124,6 +124,7 @@ module policy
   // FRAME RECORD, TAKEN FROM THE HEADER
   typedef struct packed {
     logic        need_p1;                  // the frame took pass 1
+    logic        keyed;                    // the frame sent a lookup
     logic        need_lookup;
     logic        bad;
     logic        short_frame;
@@ -163,6 +164,7 @@ module policy
 
   always_comb begin
     hdr_record.need_p1          = hdr.has_tcp_info;
+    hdr_record.keyed            = hdr.has_key;
     hdr_record.need_lookup      = hdr.has_key && hdr.response && !hdr.request && hdr_table_proto && !hdr_bad;
     hdr_record.bad              = hdr_bad;
     hdr_record.short_frame      = hdr.short_frame;
@@ -217,16 +219,21 @@ module policy
   logic [15:0] old_nxt_q;
   logic [15:0] new_nxt_q;
   logic        stale_q;
+  logic        past_nxt_q;
   logic        lookup_wait;
   logic        lookup_have;
   logic        lookup_hit_q;
   logic [7:0]  lookup_code_q;
   logic [3:0]  op_kinds;                   // results outstanding, 1 marks a lookup, oldest in bit 0
   logic [2:0]  op_count;
+  logic [1:0]  stale_lookups;              // results still due for frames already closed
   logic        p2_pending;
 
   // DECISION
   logic        lookup_now;
+  logic        lookup_own;
+  logic        lookup_needed;
+  logic        lookup_left;                // a closing frame leaves its lookup outstanding
   logic        insert_result_now;
   logic        p1_ok;
   logic        lookup_ok;
@@ -242,14 +249,19 @@ module policy
   logic        code_match;
   logic        unsolicited;
   logic [15:0] seq_past_nxt;
+  logic        past_nxt_now;
   logic        deferred;
   logic        forward;
   logic        forward_q;
 
+  // A response dropped whatever its lookup gives, malformed or past nxt, is decided without waiting
+  // for the result, which is then discarded. Past nxt counts from the registered pass 1 result only.
   assign lookup_now        = res_valid && op_kinds[0];
+  assign lookup_own        = lookup_now && (stale_lookups == 2'd0);
+  assign lookup_needed     = current.need_lookup && !(p1_have && past_nxt_q);
   assign insert_result_now = res_valid && !op_kinds[0];
   assign p1_ok             = !(p1_queued || p1_wait) || (p1_wait && p1_done);
-  assign lookup_ok         = !lookup_wait || lookup_now;
+  assign lookup_ok         = !lookup_wait || lookup_own || !lookup_needed;
   assign decide            = current_valid && !frame_decided && p1_ok && lookup_ok;
 
   assign changed_now   = p1_have ? p1_changed_q : p1_changed;
@@ -275,9 +287,10 @@ module policy
   // which tells it from a fresh record's first segment. So is acknowledged data that the store
   // can no longer place, because the shift changed after it.
   assign seq_past_nxt = frame_tcp.seq[15:0] - old_nxt_now;
-  assign deferred     = current.need_p1 && !current.bad && !current.blocked && (frame_tcp.tcp_len != 16'd0)
+  assign past_nxt_now = (frame_tcp.tcp_len != 16'd0)
                         && ((!seq_past_nxt[15] && (seq_past_nxt != 16'd0) && (old_nxt_now == new_nxt_now))
                             || stale_now);
+  assign deferred     = current.need_p1 && !current.bad && !current.blocked && past_nxt_now;
   assign unsolicited  = current.need_lookup && !(hit_now && code_match);
   assign forward      = !current.bad && !current.blocked && !deferred
                         && !(unsolicited && current.drop_unsolicited);
@@ -374,13 +387,16 @@ module policy
   assign p1_valid = (p1_queued || tcp_valid) && !p2_pending;
   assign p1_info  = p1_queued ? frame_tcp : tcp_info;
 
+  assign lookup_left = close && current.keyed && !lookup_have && lookup_wait && !lookup_own;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p1_queued   <= 1'b0;
-      p1_wait     <= 1'b0;
-      p1_have     <= 1'b0;
-      lookup_wait <= 1'b0;
-      lookup_have <= 1'b0;
+      p1_queued     <= 1'b0;
+      p1_wait       <= 1'b0;
+      p1_have       <= 1'b0;
+      lookup_wait   <= 1'b0;
+      lookup_have   <= 1'b0;
+      stale_lookups <= '0;
     end else begin
       if (close) begin
         p1_have     <= 1'b0;
@@ -403,10 +419,14 @@ module policy
         lookup_wait <= 1'b1;
       end
 
-      if (lookup_wait && lookup_now) begin
+      if (lookup_wait && lookup_own) begin
         lookup_wait <= 1'b0;
         lookup_have <= !close;
+      end else if (lookup_left && !key_valid) begin
+        lookup_wait <= 1'b0;
       end
+
+      stale_lookups <= stale_lookups + {1'b0, lookup_left} - {1'b0, lookup_now && !lookup_own};
     end
   end
 
@@ -422,9 +442,10 @@ module policy
       old_nxt_q    <= p1_old_nxt;
       new_nxt_q    <= p1_new_nxt;
       stale_q      <= p1_stale;
+      past_nxt_q   <= past_nxt_now;
     end
 
-    if (lookup_wait && lookup_now) begin
+    if (lookup_wait && lookup_own) begin
       lookup_hit_q  <= res_hit;
       lookup_code_q <= res_code;
     end
