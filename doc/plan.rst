@@ -400,11 +400,13 @@ Egress and replies
 
 ``egress_merge`` reads the head frame's words from port B of the hold buffer
 into read registers at the macro's pins and a short word queue, ahead of the
-decision, so a decision only gates the output register. A dropped frame's words
-are skipped by moving the read pointer by its length. Replies arrive through
-the clamps on ``*_rep_*`` with the request's port and frame number. A reply
-leaves after every frame of its output whose pass 1 came before the reply was
-allocated, and never inside a frame. The policy counts its decisions, and the
+decision, so a decision only gates the output register. A dropped frame's
+unread words are skipped in one read slot, whose marker word with ``tlast`` the
+egress drops, and the read pointer moves past them in the same cycle. Each
+dropped frame queued ahead of a frame therefore costs it one cycle. Replies
+arrive through the clamps on ``*_rep_*`` with the request's port and frame
+number. A reply leaves after every frame of its output whose pass 1 came
+before the reply was allocated, and never inside a frame. The policy counts its decisions, and the
 reply's first word carries ``*_rep_behind``, the number of decisions made
 since the last such frame, so the egress lets held frames go first until that
 frame has left. Frames whose pass 1 came later follow a reply that is ready; a

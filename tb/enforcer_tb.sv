@@ -3560,6 +3560,86 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // DECISION LATENCY WITH DROPPED FRAMES QUEUED AHEAD
+  // With core_rx stopped, mac_rx takes a 40-word forwarded frame, 6 to 8 blocked writes and a pure ACK of an
+  // inspected session. core_rx is let go in a sweep of cycles around the one at which the long frame's last
+  // word leaves just before the ACK's last header word, and stays ready. The bench measures the ACK where
+  // core_rx is idle and ready from that header word on. For each count of writes, at least one run must have
+  // the ACK measured with the long frame's last word out at most 3 cycles before the ACK's last header word.
+  task automatic test_drops_queued();
+    int taken;
+    int header_word;
+    int release_at;
+    int measured;
+    int count_before;
+    longint header_at;
+    longint last_out_at;
+    int replies[8];
+    bit [31:0] write_seq[8];
+    bytes_t write_payload[8];
+    frame long_frame;
+    frame ack;
+    deliver = 1;
+    for (int index = 0; index < 8; index++)
+      open_directed(496 + index);
+    open_directed(504);
+    exchange_read(504, 16'h0c00);
+    for (int writes = 6; writes <= 8; writes++) begin
+      measured = 0;
+      for (int shift = -6; shift <= 3; shift++) begin
+        u_core_rx_sink.hold = 1;
+        long_frame = frame_builder::build_other(writes, 16'h0806, 160);
+        send(RX, long_frame, 9'd450, VERDICT_FORWARD, 2'd0);
+        for (int index = 0; index < writes; index++) begin
+          replies[index] = client[496 + index].segments;
+          write_seq[index] = client[496 + index].send_next;
+          write_payload[index] = frame_builder::modbus_write_single(16'h0c10 + 16'(index), 16'h0020, 16'(shift));
+          client_send(496 + index, client[496 + index].send(write_payload[index]));
+        end
+        ack = client[504].acknowledge(client[504].receive_next);
+        client_send(504, ack);
+        // The ACK's last header word is its word 13, and the long frame needs about 42 cycles to leave
+        header_word = 40 + 17 * writes + 14;
+        release_at = header_word - 42 + shift;
+        taken = 0;
+        while (taken < release_at) begin
+          @(posedge clk);
+          if (mac_rx_tvalid === 1'b1 && mac_rx_tready === 1'b1)
+            taken++;
+        end
+        count_before = latency_count[RX];
+        u_core_rx_sink.hold = 0;
+        header_at = -1;
+        last_out_at = -1;
+        while ((header_at < 0 || last_out_at < 0) && cycle < watchdog_cycles) begin
+          @(posedge clk);
+          if (mac_rx_tvalid === 1'b1 && mac_rx_tready === 1'b1) begin
+            taken++;
+            if (taken == header_word)
+              header_at = cycle;
+          end
+          if (last_out_at < 0 && core_rx_tvalid === 1'b1 && core_rx_tready === 1'b1 && core_rx_tlast === 1'b1)
+            last_out_at = cycle;
+        end
+        quiesce(4000);
+        if (latency_count[RX] != count_before && latency_number[RX] == ack.number && last_out_at <= header_at
+            && header_at - last_out_at < 4)
+          measured++;
+        // A write deferred without a reply is sent again by its client
+        for (int index = 0; index < writes; index++) begin
+          if (client[496 + index].segments == replies[index]) begin
+            client_send(496 + index, client[496 + index].resend(write_seq[index], write_payload[index],
+                                                                client[496 + index].receive_next));
+            wait_segments(client[496 + index], replies[index] + 1);
+          end
+        end
+      end
+      if (measured == 0)
+        fail($sformatf("drops_queued: the ACK behind %0d blocked writes was never measured", writes));
+    end
+    check_counters();
+  endtask
+
   initial begin
     errors = 0;
     latency_max = 0;
@@ -3589,6 +3669,7 @@ module enforcer_tb;
       "malformed": begin
         test_malformed();
         test_hold_full();
+        test_drops_queued();
       end
       "mbist": begin
         test_mbist();
@@ -3635,6 +3716,7 @@ module enforcer_tb;
       "held_reply_reset": test_held_reply_reset();
       "mix": test_mix();
       "drop_latency": test_drop_latency();
+      "drops_queued": test_drops_queued();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

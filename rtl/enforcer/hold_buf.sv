@@ -111,7 +111,7 @@ module hold_buf (
 
   // DESCRIPTORS
   logic        desc_complete  [16];
-  logic [8:0]  desc_last_index[16];
+  logic [8:0]  desc_last_pointer[16];   // SRAM address of the last word
   logic [3:0]  desc_keep      [16];
   logic        desc_err       [16];
   logic [1:0]  desc_port      [16];
@@ -181,18 +181,22 @@ module hold_buf (
 
   // DROPPED FRAME SKIP
   // A complete frame decided as dropped takes one issue slot for all its unread words: the slot
-  // carries a single marker word with tlast, which the egress drops, and the next cycle moves the
-  // read pointer past those words. Frames behind a dropped one then leave without waiting for its
-  // words to be read one by one.
+  // carries a single marker word with tlast, which the egress drops, and the read pointer moves to
+  // the word after the frame's last at once. Frames behind a dropped one then leave without waiting
+  // for its words to be read one by one.
+  // The word count takes the skipped words off a cycle later. In that cycle a word is ready only if
+  // a frame has started behind the skipped one, so the next read can follow at once.
   logic       skipping;
   logic [8:0] skip_span;               // unread words of the skipped frame, less one
+  logic       frame_behind;            // a frame started behind the skipped one
 
   assign skip_issue = read_issue && desc_complete[desc_read] && desc_decided[desc_read]
                    && (desc_action[desc_read] == ACTION_DROP);
 
-  assign word_room  = (word_count != 10'd512) && !bist_hold;
-  assign frame_room = frame_count != 5'd16;
-  assign read_ready = (word_count != 10'd0) && !bist_hold && !flush && !skipping;
+  assign frame_behind = desc_read != desc_write[3:0];
+  assign word_room    = (word_count != 10'd512) && !bist_hold;
+  assign frame_room   = frame_count != 5'd16;
+  assign read_ready   = (skipping ? frame_behind : (word_count != 10'd0)) && !bist_hold && !flush;
 
   // READ ISSUE AND WORD ROLES
   logic [8:0]  relative_index;
@@ -206,7 +210,7 @@ module hold_buf (
 
   assign relative_index = read_index - {4'd0, desc_word[desc_read]};
   assign rewrite_frame  = desc_decided[desc_read] && (desc_action[desc_read] == ACTION_REWRITE);
-  assign issue_last     = desc_complete[desc_read] && (read_index == desc_last_index[desc_read]);
+  assign issue_last     = desc_complete[desc_read] && (read_pointer == desc_last_pointer[desc_read]);
   assign issue_roles[0] = rewrite_frame && (relative_index == 9'd1);
   assign issue_roles[1] = rewrite_frame && (relative_index == 9'd2);
   assign issue_roles[2] = rewrite_frame && (relative_index == 9'd3);
@@ -267,7 +271,7 @@ module hold_buf (
       skipping      <= 1'b0;
     end else begin
       if (skipping) begin
-        word_count <= word_count + {9'd0, write_enable} - {1'b0, skip_span} - 10'd1;
+        word_count <= word_count + {9'd0, write_enable} - {1'b0, skip_span} - 10'd1 - {9'd0, read_enable};
       end else begin
         word_count <= word_count + {9'd0, write_enable} - {9'd0, read_enable};
       end
@@ -283,11 +287,11 @@ module hold_buf (
 
       skipping <= skip_issue;
       if (skip_issue) begin
-        skip_span <= desc_last_index[desc_read] - read_index;
+        skip_span <= desc_last_pointer[desc_read] - read_pointer;
       end
 
-      if (skipping) begin
-        read_pointer <= read_pointer + skip_span + 9'd1;
+      if (skip_issue) begin
+        read_pointer <= desc_last_pointer[desc_read] + 9'd1;
       end else if (read_enable) begin
         read_pointer <= read_pointer + 9'd1;
       end
@@ -329,7 +333,7 @@ module hold_buf (
     logic [1:0]  action;
     logic [1:0]  port;
     logic [3:0]  frame;
-    logic [8:0]  last_index;
+    logic [8:0]  last_pointer;
     logic [3:0]  keep;
     logic        err;
     logic [4:0]  word;
@@ -390,9 +394,9 @@ module hold_buf (
       end
 
       if (take_last) begin
-        last_index <= word_index;
-        keep       <= wr_keep;
-        err        <= wr_err;
+        last_pointer <= write_pointer;
+        keep         <= wr_keep;
+        err          <= wr_err;
       end
 
       if (take_decision) begin
@@ -409,7 +413,7 @@ module hold_buf (
     assign desc_action[entry]     = action;
     assign desc_port[entry]       = port;
     assign desc_frame[entry]      = frame;
-    assign desc_last_index[entry] = last_index;
+    assign desc_last_pointer[entry] = last_pointer;
     assign desc_keep[entry]       = keep;
     assign desc_err[entry]        = err;
     assign desc_word[entry]       = word;
