@@ -393,6 +393,11 @@ other direction's pass: exactly the limit, which ``decision_latency_max`` of
 test=tcp reads. The restructured update stage keeps that depth, so any further
 stage on the pass-1 path would break the limit.
 
+A response that is dropped whatever its lookup gives, because it is malformed
+or its registered pass 1 result puts it past ``nxt``, is decided without the
+result, which is discarded when it comes. The frame behind it then waits for no
+table result but its own.
+
 The clamp is one AND gate in the cycle from the partition output register to
 the always-on decision register. Boundary cells cost delay on every crossing
 path (Advanced circuit interface for systems with multiple voltage domains,
@@ -403,11 +408,13 @@ Egress and replies
 
 ``egress_merge`` reads the head frame's words from port B of the hold buffer
 into read registers at the macro's pins and a short word queue, ahead of the
-decision, so a decision only gates the output register. A dropped frame's words
-are skipped by moving the read pointer by its length. Replies arrive through
-the clamps on ``*_rep_*`` with the request's port and frame number. A reply
-leaves after every frame of its output whose pass 1 came before the reply was
-allocated, and never inside a frame. The policy counts its decisions, and the
+decision, so a decision only gates the output register. A dropped frame's
+unread words are skipped in one read slot, whose marker word with ``tlast`` the
+egress drops, and the read pointer moves past them in the same cycle. Each
+dropped frame queued ahead of a frame therefore costs it one cycle. Replies
+arrive through the clamps on ``*_rep_*`` with the request's port and frame
+number. A reply leaves after every frame of its output whose pass 1 came
+before the reply was allocated, and never inside a frame. The policy counts its decisions, and the
 reply's first word carries ``*_rep_behind``, the number of decisions made
 since the last such frame, so the egress lets held frames go first until that
 frame has left. Frames whose pass 1 came later follow a reply that is ready; a

@@ -317,6 +317,8 @@ module enforcer_tb;
   bit [3:0] next_number[2] = '{default: 0};
   longint latency_max;
   int latency_samples = 0;
+  int latency_count[2] = '{default: 0};      // measured frames by output
+  bit [3:0] latency_number[2];              // frame number of the last one measured
   longint active_edges[$];
   logic last_active;
   logic last_pass_through;
@@ -529,6 +531,8 @@ module enforcer_tb;
                                 : u_mac_tx_sink.clean_between(header_cycle + 1, first);
         if (clean) begin
           latency_samples++;
+          latency_count[direction]++;
+          latency_number[direction] = got.number;
           if (first - header_cycle > latency_max)
             latency_max = first - header_cycle;
           if (first - header_cycle > LATENCY_LIMIT)
@@ -3726,6 +3730,167 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // DECISION LATENCY BEHIND A RESPONSE DROPPED AT ITS TLAST
+  // Responses whose drop does not depend on their lookup: CIP cut after its key, Modbus with a wrong MBAP
+  // length, and data past nxt of an established session. An inspected frame that is not IPv4 follows each
+  // at once on an idle output, and must be measured for decision latency. Both directions.
+  function automatic void expect_measured(string what, int direction, int count_before, frame behind);
+    if (latency_count[direction] == count_before || latency_number[direction] != behind.number)
+      fail($sformatf("%s: the frame behind was not measured for decision latency", what));
+  endfunction
+
+  task automatic test_drop_latency();
+    int session;
+    int direction;
+    int count_before;
+    int count;
+    bit [31:0] held_seq;
+    bit [31:0] dropped_seq;
+    bytes_t payload;
+    bytes_t held_payload;
+    bytes_t dropped_payload;
+    frame response;
+    frame behind;
+    deliver = 1;
+    for (int side = 0; side < 2; side++) begin
+      direction = side == 0 ? RX : TX;
+      for (int kind = 0; kind < 3; kind++) begin
+        session = 480 + 8 * side + kind;
+        open_session(session, kind == 0 ? CIP_PORT : MODBUS_PORT, VERDICT_ENFORCE, 1 - direction);
+        if (kind != 0)
+          exchange_read(session, 16'h0900 + 16'(session));
+        for (int length = 0; length < 9; length++) begin
+          case (kind)
+            0: begin
+              payload = frame_builder::cip_unconnected(32'h2233, 64'h0a0b + 64'(length),
+                                                       frame_builder::cip_reply_body(8'h4c, 8'h00, '{8'h01, 8'h02}));
+              payload = payload[0:13 + length];
+              response = frame_builder::build_tcp(server[session].flow, 0, server[session].send_next,
+                                                  server[session].receive_next, payload);
+            end
+            1: begin
+              payload = frame_builder::modbus_read_response(16'h0a00 + 16'(length), 4, length);
+              payload[5] = payload[5] + 8'd1;
+              payload = payload[0:7 + length];
+              response = frame_builder::build_tcp(server[session].flow, 0, server[session].send_next,
+                                                  server[session].receive_next, payload);
+            end
+            default: begin
+              count = server[session].segments;
+              client_send(session, client[session].send(frame_builder::modbus_read_holding(16'h0b00 + 16'(2 * length),
+                                                                                            16'h0010, 16'd1)));
+              client_send(session, client[session].send(frame_builder::modbus_read_holding(16'h0b01 + 16'(2 * length),
+                                                                                            16'h0010, 16'd1)));
+              wait_segments(server[session], count + 2);
+              held_seq = server[session].send_next;
+              held_payload = frame_builder::modbus_read_response(16'h0b00 + 16'(2 * length), 1, length);
+              void'(server[session].send(held_payload));
+              dropped_seq = server[session].send_next;
+              dropped_payload = frame_builder::modbus_adu(16'h0b01 + 16'(2 * length), 8'h01, 8'h83, '{8'h02});
+              dropped_payload = length == 0 ? dropped_payload
+                                : frame_builder::modbus_read_response(16'h0b01 + 16'(2 * length), length, length);
+              response = server[session].send(dropped_payload);
+            end
+          endcase
+          behind = frame_builder::build_other(length, 16'h0806, 60);
+          count_before = latency_count[direction];
+          server_send(session, response);
+          send(direction, behind, 9'(483 + 8 * side), VERDICT_ENFORCE, 2'(length % 4));
+          quiesce(4000);
+          expect_measured($sformatf("drop_latency side %0d kind %0d length %0d", side, kind, length), direction,
+                          count_before, behind);
+          if (kind == 2) begin
+            count = client[session].segments;
+            server_send(session, server[session].resend(held_seq, held_payload, server[session].receive_next));
+            server_send(session, server[session].resend(dropped_seq, dropped_payload, server[session].receive_next));
+            wait_segments(client[session], count + 2);
+          end
+        end
+      end
+    end
+    check_counters();
+  endtask
+
+  // DECISION LATENCY WITH DROPPED FRAMES QUEUED AHEAD
+  // With core_rx stopped, mac_rx takes a 40-word forwarded frame, 6 to 8 blocked writes and a pure ACK of an
+  // inspected session. core_rx is let go in a sweep of cycles around the one at which the long frame's last
+  // word leaves just before the ACK's last header word, and stays ready. The bench measures the ACK where
+  // core_rx is idle and ready from that header word on. For each count of writes, at least one run must have
+  // the ACK measured with the long frame's last word out at most 3 cycles before the ACK's last header word.
+  task automatic test_drops_queued();
+    int taken;
+    int header_word;
+    int release_at;
+    int measured;
+    int count_before;
+    longint header_at;
+    longint last_out_at;
+    int replies[8];
+    bit [31:0] write_seq[8];
+    bytes_t write_payload[8];
+    frame long_frame;
+    frame ack;
+    deliver = 1;
+    for (int index = 0; index < 8; index++)
+      open_directed(496 + index);
+    open_directed(504);
+    exchange_read(504, 16'h0c00);
+    for (int writes = 6; writes <= 8; writes++) begin
+      measured = 0;
+      for (int shift = -6; shift <= 3; shift++) begin
+        u_core_rx_sink.hold = 1;
+        long_frame = frame_builder::build_other(writes, 16'h0806, 160);
+        send(RX, long_frame, 9'd450, VERDICT_FORWARD, 2'd0);
+        for (int index = 0; index < writes; index++) begin
+          replies[index] = client[496 + index].segments;
+          write_seq[index] = client[496 + index].send_next;
+          write_payload[index] = frame_builder::modbus_write_single(16'h0c10 + 16'(index), 16'h0020, 16'(shift));
+          client_send(496 + index, client[496 + index].send(write_payload[index]));
+        end
+        ack = client[504].acknowledge(client[504].receive_next);
+        client_send(504, ack);
+        // The ACK's last header word is its word 13, and the long frame needs about 42 cycles to leave
+        header_word = 40 + 17 * writes + 14;
+        release_at = header_word - 42 + shift;
+        taken = 0;
+        while (taken < release_at) begin
+          @(posedge clk);
+          if (mac_rx_tvalid === 1'b1 && mac_rx_tready === 1'b1)
+            taken++;
+        end
+        count_before = latency_count[RX];
+        u_core_rx_sink.hold = 0;
+        header_at = -1;
+        last_out_at = -1;
+        while ((header_at < 0 || last_out_at < 0) && cycle < watchdog_cycles) begin
+          @(posedge clk);
+          if (mac_rx_tvalid === 1'b1 && mac_rx_tready === 1'b1) begin
+            taken++;
+            if (taken == header_word)
+              header_at = cycle;
+          end
+          if (last_out_at < 0 && core_rx_tvalid === 1'b1 && core_rx_tready === 1'b1 && core_rx_tlast === 1'b1)
+            last_out_at = cycle;
+        end
+        quiesce(4000);
+        if (latency_count[RX] != count_before && latency_number[RX] == ack.number && last_out_at <= header_at
+            && header_at - last_out_at < 4)
+          measured++;
+        // A write deferred without a reply is sent again by its client
+        for (int index = 0; index < writes; index++) begin
+          if (client[496 + index].segments == replies[index]) begin
+            client_send(496 + index, client[496 + index].resend(write_seq[index], write_payload[index],
+                                                                client[496 + index].receive_next));
+            wait_segments(client[496 + index], replies[index] + 1);
+          end
+        end
+      end
+      if (measured == 0)
+        fail($sformatf("drops_queued: the ACK behind %0d blocked writes was never measured", writes));
+    end
+    check_counters();
+  endtask
+
   initial begin
     errors = 0;
     latency_max = 0;
@@ -3757,6 +3922,7 @@ module enforcer_tb;
       "malformed": begin
         test_malformed();
         test_hold_full();
+        test_drops_queued();
       end
       "mbist": begin
         test_mbist();
@@ -3775,6 +3941,7 @@ module enforcer_tb;
         test_ack_race();
         test_deferred_read(0, 0);
         test_held_reply_ack();
+        test_drop_latency();
       end
       "pending": begin
         test_pending();
@@ -3805,6 +3972,8 @@ module enforcer_tb;
       "axil_reset_edges": test_axil_reset_edges();
       "axil_held_response": test_axil_held_response();
       "mix": test_mix();
+      "drop_latency": test_drop_latency();
+      "drops_queued": test_drops_queued();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
