@@ -101,8 +101,10 @@ Signal             Width Description
 ================== ===== =====================================================
 
 The rule engine sends exactly one tag per frame, in frame order, no later than
-the frame's first word. The block takes the tag of a frame in the same cycle
-as the frame's first word, or earlier.
+the frame's first word. While the block holds no tag, a tag offered in the
+cycle of its frame's first word is taken in that cycle, and the word one cycle
+later. A frame whose tag was lost is held until the next tag comes, so the rule
+engine sends each tag without waiting for its frame's first word to be taken.
 
 ======= ============ ==============================================================
 Verdict Name         Action
@@ -136,8 +138,9 @@ Pairing tags with frames
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block holds a frame's first word (``mac_rx_tready`` or ``core_tx_tready``
-low) until it has a tag for it. At the first word it compares the tag's frame
-number with the word's:
+low) until it holds a tag. With a stale tag in hand it may take the first word
+and the next, and holds them in its input register until the frame's own tag
+comes. At the first word it compares the tag's frame number with the word's:
 
 - equal: the tag belongs to the frame;
 - tag ahead by 1 to 7 (modulo 16): the frame's tag was lost, so the frame is
@@ -145,7 +148,7 @@ number with the word's:
 - otherwise the tag is stale; it is discarded and counted (``STALE_TAGS``), and
   the next tag is compared.
 
-After any reset the block discards words until a word with the start flag, so
+After ``rst_n`` the block discards words until a word with the start flag, so
 the rest of a frame cut by the reset is never forwarded. In normal operation
 no frame or tag is discarded. Tags are taken in every mode, including
 pass-through, so tags and frames stay paired across power cycles.
@@ -154,11 +157,16 @@ Inspection
 ~~~~~~~~~~
 
 A frame is inspected when its verdict is ``ENFORCE`` or ``MONITOR`` and the
-switched domain is active (``pwr_inspect_active`` = 1 when its first word is
-taken). Only inspected frames are passed to the switched domain, and each gets
+switched domain is active (``pwr_inspect_active`` = 1 in the cycle in which its
+first word leaves the input register). Whether a frame is inspected, forwarded
+in pass-through or handled by its verdict is decided in that cycle, which is the
+one after the word is taken, or later while the word waits for room or for its
+tag. Only inspected frames are passed to the switched domain, and each gets
 exactly one decision. A frame with verdict ``FORWARD`` or ``DROP`` is handled by its verdict
 alone, in every mode except pass-through. In pass-through every frame is forwarded unchanged,
-``DROP`` verdicts included. The sequence rewrite assumes that every frame of a
+``DROP`` verdicts included. Pass-through lasts while ``pwr_bypass_req``, after
+its two-stage synchronizer, is 1, and from a rail fault until the bypass
+request. The sequence rewrite assumes that every frame of a
 session gets the same verdict: a ``FORWARD`` frame of an inspected session is
 neither rewritten nor held back by a gap.
 
@@ -274,7 +282,8 @@ leaves the block at most 10 cycles after its last header word was taken at
 the input. Both instants are rising edges of ``clk`` at which a transfer
 completes: the edge that takes the last header word at the input, and the edge
 that takes the first word at the output. The testbench reports the largest such delay as
-``decision_latency_max``.
+``decision_latency_max``. Frames that are not inspected have no figure of their
+own, and leave in order behind the frames ahead of them.
 
 Pending table
 ~~~~~~~~~~~~~
@@ -302,12 +311,17 @@ response then counts as solicited only if its code matches the entry's: the
 same Modbus function code, or that code with bit 7 set (an exception); for CIP
 the request's service with bit 7 set, or any response to a command that
 carries no service. Any other response is unsolicited. A
-retransmitted response hits the answered entry again.
+retransmitted response hits the answered entry again. A segment without payload
+is neither inserted nor looked up. Whether a response that is already known to
+be malformed when its key completes is looked up is free.
 
 Ageing: a sweep pass starts every ``AGE_TICK`` cycles and steps through the
 512 rows, adding one to the age of every valid entry that is not answered. An
 entry whose age reaches 30 is expired and freed (counted). The response timeout
-is therefore between 29 and 30 times ``AGE_TICK`` cycles. ``AGE_TICK`` below
+is therefore between 29 and 30 times ``AGE_TICK`` cycles. After a write of
+``AGE_TICK`` the next pass starts at most ``AGE_TICK`` cycles later, or when the
+pass in progress ends if that is later, and the timeout holds for entries
+inserted after that pass has started. ``AGE_TICK`` below
 8192 is treated as 8192, the time of one pass. An answered entry holds the
 reserved age 31, does not age, and stays until an insert reuses it.
 
@@ -449,7 +463,10 @@ The record read, the translation and the advance of ``nxt`` for a frame are
 one indivisible pass, taken once the frame's TCP sequence number and length
 are known. Pass 1 is taken by every inspected TCP segment whose data offset
 byte is received and whose IP total length covers both headers, malformed ones
-included. An IPv4 fragment takes no pass. Settling and the effects of a blocked
+included. It is taken once the word that holds the data offset has entered the
+hold buffer, so while the buffer is full it waits with that word in the input
+register, and a reply allocated meanwhile may leave ahead of the frame. An
+IPv4 fragment takes no pass. Settling and the effects of a blocked
 request are taken at the frame's ``tlast`` without the error flag, in a second
 pass. Each pass 1 is followed by exactly one pass 2 of the same direction
 (settle, block or undo). A frame with the error flag restores ``nxt`` if no
@@ -515,8 +532,10 @@ once with a word that carries ``tlast`` and the error flag. That closing word
 holds at least one byte, and its bytes are not specified.
 
 ``MB_EXC_CODE``, ``CIP_STATUS`` and ``TCP_WINDOW`` are taken once for each
-reply, and all its fields and checksums use those values. The block holds up to two replies
-per direction. A reply holds its slot from its request's last header word until
+reply, at its request's last header word, and all its fields and checksums use
+those values. The block holds up to two replies per output (those of requests
+from ``mac_rx`` leave on ``mac_tx``). A reply holds its slot from its request's
+last header word until
 its last word leaves the block, and a slot may free up to 8 cycles earlier. A
 blocked request that finds both slots full is deferred (Sequence rewrite): it is
 dropped without a reply, record o does not change, and ``nxt`` of its own
@@ -573,8 +592,10 @@ store when the reset comes is lost.
 Buffering and flow control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each direction holds up to 16 frames or 512 words, whichever fills first.
-When it is full, the input ``tready`` falls. The order of frames is kept.
+Each direction's hold buffer holds up to 16 frames or 512 words, whichever
+fills first, and up to 7 more words wait in the output stage and 2 in the input
+register. When they are full, the input ``tready`` falls. The order of frames
+is kept.
 Replies are inserted only between frames. A frame never waits longer than its
 header plus the decision latency for its own decision, so frames leave at the
 input rate whenever the output is ready.
@@ -597,10 +618,15 @@ Event                        Behaviour
                              is 1, the clock starts, the partition leaves reset,
                              the clamps open and the partition clears its 512
                              rows; then ``pwr_inspect_active`` rises
-``pwr_rail_good`` falls      clamps close at once; frames waiting for a decision
-while active                 are dropped and counted (``LOST_DECISIONS``); the
+``pwr_rail_good`` falls      a rail fault from 2 cycles after the power-up begins
+                             (``pwr_bypass_req`` low with the rail good) until
+                             ``pwr_rail_release`` rises, give or take the 2
+                             cycles of the synchronizers at either end. The
+                             clamps close at once; frames waiting for a decision
+                             are dropped and counted (``LOST_DECISIONS``); the
                              block then acts as in pass-through until the board
-                             requests bypass and inspection again
+                             requests bypass and inspection again. A fall before
+                             that leaves the sequence waiting for the rail
 ============================ ===================================================
 
 While the domain is off or clearing, frames that would be inspected are
@@ -624,7 +650,9 @@ Reset             Effect
 partition reset   (asserted by ``CTRL.INSPECT_RESET`` or the power sequence)
                   clears the records and the pending table; frames waiting for a
                   decision are dropped and counted as ``LOST_DECISIONS``; inputs
-                  wait as after ``rst_n``
+                  wait as after ``rst_n``. It cuts no frame. A frame that it
+                  meets part way in is dropped whole if it waits for a decision,
+                  and otherwise handled whole as decided
 ================= ==============================================================
 
 No port accepts a transfer while the logic behind it is in reset: stream inputs
@@ -661,7 +689,7 @@ Offset       Name               Type Description
                                      done, [5] BIST fail, [6] rail fault
                                      (sticky, cleared by writing 1 to
                                      ``FAULT_CLEAR``)
-0x00C        ``FAULT_CLEAR``    WO   [0] clears the rail fault
+0x00C        ``FAULT_CLEAR``    WO   [0] clears the rail fault, reads 0
 0x010        ``MB_EXC_CODE``    RW   [7:0] Modbus exception code (0x01)
 0x014        ``CIP_STATUS``     RW   [7:0] CIP general status (0x0F)
 0x018        ``TCP_WINDOW``     RW   [15:0] reply window (0x2000)
@@ -670,10 +698,13 @@ Offset       Name               Type Description
 0x020        ``BIST_RESULT``    RO   [7:0] ``u_way``, [8] ``u_conn``, [9]
                                      ``u_sess_rx``, [10] ``u_sess_tx``, [11]
                                      ``u_hold_rx``, [12] ``u_hold_tx``, [13]
-                                     switched memories untested
+                                     switched memories untested (all 0 after
+                                     ``rst_n`` until a BIST ends)
 0x100-0x13C  rx counters        WC   16 counters, see below
 0x180-0x1BC  tx counters        WC   16 counters
 ============ ================== ==== ==========================================
+
+Unused bits read 0.
 
 With ``MODBUS_EN`` = 0 (or ``CIP_EN`` = 0) frames of that protocol are
 forwarded as other TCP, with the sequence rewrite. Writes to ``CTRL`` take
@@ -712,7 +743,10 @@ Index  Name                  Counts
 ====== ===================== ===========================================
 
 Counters 9 and 10 count entries inserted by requests of the counter's
-direction. Counter 4 counts replies leaving on this direction's output. A
+direction. A frame decided in the 12 cycles before a rail fault or partition
+reset may be counted as ``LOST_DECISIONS`` instead of by its decision, and its
+reply is then cut or not sent. Counter 4 counts replies leaving on this
+direction's output. A
 clear takes effect in the first ``clk`` cycle after the ``axil_clk`` edge that
 completes the write. A read returns the counter as it stood at the ``axil_clk``
 edge after the read address was taken.
