@@ -3475,6 +3475,93 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // CONNECTED REPLY THAT WAITS FOR A LATE TARGET FRAME
+  // A Forward_Open reply teaches the T-to-O ID 0xAAAA0002. The target's SendUnitData with the ID 0xBBBB0002
+  // and a 200-byte message takes pass 1 long before the client's connected write, and its tlast comes 0 to 4
+  // cycles after the write's, with the client on either side. The write's reply waits for that frame's pass 2
+  // and carries its ID.
+  task automatic test_held_conn_id();
+    int session;
+    int count;
+    int payload_count;
+    int gap;
+    int seen;
+    longint write_last;
+    longint target_last;
+    bit [31:0] id;
+    bytes_t long_data;
+    bytes_t reply;
+    frame target;
+    frame write;
+    deliver = 1;
+    long_data = '{8'hc3, 8'h00, 8'h2a, 8'h00};
+    for (int i = 4; i < 200; i++)
+      long_data.push_back(8'(i));
+    for (int side = RX; side <= TX; side++) begin
+      for (int delay = 0; delay <= 4; delay++) begin
+        session = 420 + 8 * side + delay;
+        open_session(session, CIP_PORT, VERDICT_ENFORCE, side);
+        count = server[session].segments;
+        client_send(session, client[session].send(frame_builder::cip_unconnected(32'h0008_0000 + session, 64'h0a0b,
+                                                                  frame_builder::cip_request_body(8'h54, 30, 3))));
+        wait_segments(server[session], count + 1);
+        count = client[session].segments;
+        server_send(session, server[session].send(frame_builder::cip_unconnected(32'h0008_0000 + session, 64'h0a0b,
+                    frame_builder::cip_reply_body(8'h54, 8'h00,
+                                                  frame_builder::forward_open_reply_data(32'h5555_0001, 32'haaaa_0002)))));
+        wait_segments(client[session], count + 1);
+        quiesce(4000);
+
+        // both first words leave their sources in one cycle, the write's after the gap
+        count = client[session].segments;
+        payload_count = client[session].payloads.size();
+        target = server[session].send(frame_builder::cip_connected(32'h0008_0000 + session, 32'hbbbb_0002, 16'd7,
+                                                                   frame_builder::cip_reply_body(8'h4c, 8'h00, long_data)));
+        write = client[session].send(frame_builder::cip_connected(32'h0008_0000 + session, 32'h5555_0001, 16'd2,
+                                                                  frame_builder::cip_request_body(8'h4d, 4, 2)));
+        gap = target.words() - write.words() - delay + 1;
+        @(posedge clk);
+        #1;
+        server_send(session, target);
+        client_send(session, write, gap);
+        write_last = -1;
+        target_last = -1;
+        while (write_last < 0 || target_last < 0) begin
+          @(posedge clk);
+          if (mac_rx_tvalid && mac_rx_tready && mac_rx_tlast) begin
+            if (side == RX)
+              write_last = cycle;
+            else
+              target_last = cycle;
+          end
+          if (core_tx_tvalid && core_tx_tready && core_tx_tlast) begin
+            if (side == RX)
+              target_last = cycle;
+            else
+              write_last = cycle;
+          end
+        end
+        wait_segments(client[session], count + 2);
+        quiesce(4000);
+        expect_value($sformatf("held conn id: side %0d, cycles from the write's tlast to the target's", side),
+                     target_last - write_last, delay);
+        seen = 0;
+        for (int index = payload_count; index < client[session].payloads.size(); index++) begin
+          reply = client[session].payloads[index];
+          if (reply.size() != 50)
+            continue;
+          seen++;
+          id = {reply[39], reply[38], reply[37], reply[36]};
+          if (id != 32'hbbbb_0002)
+            fail($sformatf("held conn id: side %0d, target tlast %0d cycles after the write's: reply carries %08x, expected bbbb0002",
+                           side, delay, id));
+        end
+        expect_value($sformatf("held conn id: side %0d, delay %0d, replies", side, delay), seen, 1);
+      end
+    end
+    check_counters();
+  endtask
+
   initial begin
     errors = 0;
     latency_max = 0;
@@ -3535,6 +3622,7 @@ module enforcer_tb;
         test_block_pair(0, 3);
         test_deferred_read(1, 1);
         test_cip_learns();
+        test_held_conn_id();
       end
       "deferred_read": test_deferred_read(0, 1);
       "both_ports": test_both_ports();
@@ -3547,6 +3635,7 @@ module enforcer_tb;
       "block_pair_read": test_block_pair(3, 3);
       "held_reply_ack": test_held_reply_ack();
       "held_reply_reset": test_held_reply_reset();
+      "held_conn_id": test_held_conn_id();
       "mix": test_mix();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

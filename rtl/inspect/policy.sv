@@ -651,13 +651,19 @@ module policy
   // A connected request's ID is read at its close. Where it waits for the other direction's frame of its
   // session, a learn of that frame before the block completes reads it again: the learn comes at that
   // frame's end, before its pass 2, and the store takes learns ahead of reads. A learn after the block
-  // completes goes to the held reply slot instead.
-  logic read_pending;
-  logic read_again;
+  // completes goes to the held reply slot instead. Only the result of the last read issued is taken,
+  // since a read issued before the learn may still be in flight.
+  logic       read_pending;
+  logic       read_again;
+  logic [1:0] reads_out;                   // reads issued, results outstanding
+  logic       read_last;                   // read_done of the last read issued
+
+  assign read_last = read_done && (reads_out == 2'd1) && !read_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
+      reads_out    <= '0;
       learn_valid  <= 1'b0;
     end else begin
       if ((close_block && current.connected) || read_again) begin
@@ -665,6 +671,7 @@ module policy
       end else if (read_ready) begin
         read_pending <= 1'b0;
       end
+      reads_out   <= reads_out + {1'b0, read_pending && read_ready} - {1'b0, read_done};
       learn_valid <= end_valid && !end_err && !hdr_bad && hdr.conn_learn && (hdr.proto == PROTO_CIP);
     end
   end
@@ -733,7 +740,7 @@ module policy
       end else if (!p2_block_waits) begin
         block_hold <= 1'b0;
       end
-      if (read_done) begin
+      if (read_last) begin
         block_conn_have <= 1'b1;
       end
       if (read_again) begin
@@ -752,7 +759,7 @@ module policy
       block_seq    <= p2_reply_seq;
       block_ack    <= p2_reply_ack;
     end
-    if (read_done) begin
+    if (read_last) begin
       block_conn_id <= read_conn_id;
     end
     if (p2_accept && (p2_kind == PASS_BLOCK)) begin
