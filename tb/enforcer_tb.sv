@@ -3562,6 +3562,79 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // BLOCKED REQUEST WITH THE ERROR FLAG AHEAD OF ANOTHER BLOCKED REQUEST
+  // (a) A blocked Modbus write of 62 to 64 bytes, whose function code is in its last word, ends with the error
+  // flag, and a blocked write of another session follows 0 to 11 idle cycles later; its reply carries its own
+  // checksums. (b) A blocked write, a blocked write of another session with the error flag whose tlast comes
+  // 17 to 23 cycles after the first's, then a blocked write of a third session once the first reply is out:
+  // both replies leave. Both sides.
+  task automatic test_errored_block();
+    int errored;
+    int session;
+    int third;
+    int count;
+    bytes_t pdu_data;
+    bytes_t adu;
+    frame f;
+    deliver = 1;
+    for (int side = RX; side <= TX; side++) begin
+      errored = 200 + 60 * side;
+      open_session(errored, MODBUS_PORT, VERDICT_ENFORCE, side);
+      exchange_read(errored, 16'h0b00);
+
+      // (a)
+      for (int length = 62; length <= 64; length++) begin
+        pdu_data.delete();
+        for (int index = 0; index < length - 62; index++)
+          pdu_data.push_back(8'(index + 1));
+        for (int idle = 0; idle <= 11; idle++) begin
+          session = errored + 1 + 12 * (length - 62) + idle;
+          open_session(session, MODBUS_PORT, VERDICT_ENFORCE, side);
+          exchange_read(session, 16'h0b10);
+          quiesce(4000);
+          count = client[session].segments;
+          adu = frame_builder::modbus_adu(16'h0b20, 8'h01, 8'd6, pdu_data);
+          f = client[errored].send(adu);
+          if (f.data.size() != length)
+            fail($sformatf("errored block: the write is %0d bytes, expected %0d", f.data.size(), length));
+          f.error = 1;
+          client_send(errored, f);
+          client[errored].send_next -= adu.size();
+          client_send(session, client[session].send(frame_builder::modbus_write_single(16'h0b21, 16'h0020, 16'h0007)),
+                      idle);
+          wait_segments(client[session], count + 1);
+          quiesce(4000);
+          expect_value($sformatf("errored block: side %0d, %0d bytes, %0d idle cycles, replies", side, length, idle),
+                       client[session].segments - count, 1);
+        end
+      end
+
+      // (b)
+      for (int apart = 17; apart <= 23; apart++) begin
+        session = errored + 40 + 2 * (apart - 17);
+        third = session + 1;
+        open_session(session, MODBUS_PORT, VERDICT_ENFORCE, side);
+        open_session(third, MODBUS_PORT, VERDICT_ENFORCE, side);
+        exchange_read(session, 16'h0b30);
+        exchange_read(third, 16'h0b31);
+        quiesce(4000);
+        count = client[session].segments;
+        adu = frame_builder::modbus_write_single(16'h0b32, 16'h0020, 16'h0008);
+        client_send(session, client[session].send(adu));
+        f = client[errored].send(adu);
+        f.error = 1;
+        client_send(errored, f, apart - f.words());
+        client[errored].send_next -= adu.size();
+        wait_segments(client[session], count + 1);
+        count = client[third].segments;
+        client_send(third, client[third].send(frame_builder::modbus_write_single(16'h0b33, 16'h0020, 16'h0009)));
+        wait_segments(client[third], count + 1);
+        quiesce(4000);
+      end
+    end
+    check_counters();
+  endtask
+
   initial begin
     errors = 0;
     latency_max = 0;
@@ -3591,6 +3664,7 @@ module enforcer_tb;
       "malformed": begin
         test_malformed();
         test_hold_full();
+        test_errored_block();
       end
       "mbist": begin
         test_mbist();
@@ -3636,6 +3710,7 @@ module enforcer_tb;
       "held_reply_ack": test_held_reply_ack();
       "held_reply_reset": test_held_reply_reset();
       "held_conn_id": test_held_conn_id();
+      "errored_block": test_errored_block();
       "mix": test_mix();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -259,7 +259,9 @@ module exc_builder
     end
   end
 
-  assign engine_start   = (engine_state == ENGINE_IDLE) && busy[engine_pick] && !summed[engine_pick] && !reserve;
+  // A slot whose release arrives now is not started, since engine_abort covers only a running engine.
+  assign engine_start   = (engine_state == ENGINE_IDLE) && busy[engine_pick] && !summed[engine_pick] && !reserve
+                          && !(release_now && (commit_slot == engine_pick));
   assign engine_advance = (engine_state == ENGINE_TERMS)
                           && ((engine_step != STEP_SEQ) || (committed[engine_slot] && !held[engine_slot]));
   assign engine_abort   = (engine_state != ENGINE_IDLE) && release_now && (commit_slot == engine_slot);
