@@ -3635,6 +3635,108 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // TWO READY REPLIES AND A LATER FRAME AFTER A ONE-CYCLE STALL OF THE OUTPUT
+  // The output is stopped, two blocked writes of its reverse input are answered (replies A and B, on ports 1
+  // and 2, neither waits), and a frame F of the output's own input (port 3) takes pass 1 hundreds of cycles
+  // later. The output then resumes and is not ready for one cycle when A has 1 to 15 words left, or never.
+  // A and B must leave in that order ahead of F. Both sides.
+  task automatic test_reply_stall();
+    int first;
+    int count[3];
+    int order[$];
+    int words;
+    int cycles;
+    int left;
+    bit stalled;
+    bit ready_view;
+    bit valid_view;
+    bit last_view;
+    bit [7:0] user_view;
+    deliver = 1;
+    for (int side = RX; side <= TX; side++) begin
+      first = 441 + 4 * side;
+      for (int index = 0; index < 3; index++) begin
+        open_session(first + index, MODBUS_PORT, VERDICT_ENFORCE, side);
+        exchange_read(first + index, 16'h0e00);
+      end
+      for (left = 0; left <= 15; left++) begin
+        quiesce(4000);
+        for (int index = 0; index < 3; index++)
+          count[index] = client[first + index].segments;
+        if (side == RX)
+          u_mac_tx_sink.hold = 1;
+        else
+          u_core_rx_sink.hold = 1;
+        repeat (4) @(posedge clk);
+        client_send(first, client[first].send(frame_builder::modbus_write_single(16'h0e10, 16'h0020, 16'(left))));
+        client_send(first + 1, client[first + 1].send(frame_builder::modbus_write_single(16'h0e11, 16'h0020, 16'(left))));
+        wait_inputs_idle(4000);
+        repeat (300) @(posedge clk);
+        server_send(first + 2, server[first + 2].acknowledge(server[first + 2].receive_next));
+        wait_inputs_idle(4000);
+        repeat (100) @(posedge clk);
+
+        // resume, then one cycle without tready once A has left words to go
+        @(posedge clk);
+        #1;
+        if (side == RX)
+          u_mac_tx_sink.hold = 0;
+        else
+          u_core_rx_sink.hold = 0;
+        order.delete();
+        words = 0;
+        cycles = 0;
+        stalled = 0;
+        while (order.size() < 3 && cycles < 2000) begin
+          @(posedge clk);
+          #1;
+          cycles++;
+          if (side == RX) begin
+            u_mac_tx_sink.hold = 0;
+            valid_view = mac_tx_tvalid;
+            ready_view = mac_tx_tready;
+            last_view = mac_tx_tlast;
+            user_view = mac_tx_tuser;
+          end else begin
+            u_core_rx_sink.hold = 0;
+            valid_view = core_rx_tvalid;
+            ready_view = core_rx_tready;
+            last_view = core_rx_tlast;
+            user_view = core_rx_tuser;
+          end
+          if (valid_view && ready_view) begin
+            if (user_view[3])
+              order.push_back(user_view[1:0]);
+            if (order.size() == 1)
+              words++;
+            if (order.size() == 1 && left > 0 && !stalled && words == 16 - left) begin
+              stalled = 1;
+              if (side == RX)
+                u_mac_tx_sink.hold = 1;
+              else
+                u_core_rx_sink.hold = 1;
+            end
+          end
+        end
+        wait_segments(client[first], count[0] + 1);
+        wait_segments(client[first + 1], count[1] + 1);
+        wait_segments(client[first + 2], count[2] + 1);
+        quiesce(4000);
+        if (order.size() != 3 || order[0] != 1 || order[1] != 2 || order[2] != 3) begin
+          string ports;
+          ports = "";
+          foreach (order[index])
+            ports = {ports, $sformatf(" %0d", order[index])};
+          fail($sformatf("reply stall: side %0d, stall with %0d words of A left: ports in the order%s, expected 1 2 3 (A, B, F)",
+                         side, left, ports));
+        end
+        client_send(first, client[first].acknowledge(client[first].receive_next));
+        client_send(first + 1, client[first + 1].acknowledge(client[first + 1].receive_next));
+      end
+    end
+    check_counters();
+  endtask
+
   initial begin
     errors = 0;
     latency_max = 0;
@@ -3683,6 +3785,7 @@ module enforcer_tb;
         test_ack_race();
         test_deferred_read(0, 0);
         test_held_reply_ack();
+        test_reply_stall();
       end
       "pending": begin
         test_pending();
@@ -3711,6 +3814,7 @@ module enforcer_tb;
       "held_reply_reset": test_held_reply_reset();
       "held_conn_id": test_held_conn_id();
       "errored_block": test_errored_block();
+      "reply_stall": test_reply_stall();
       "mix": test_mix();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -322,9 +322,26 @@ module egress_merge (
     end
   end
 
+  // REPLY WORDS ON THEIR WAY
+  // The partition sends the next reply right behind a reply's last word unless rep_ready holds it
+  // back. A word that rep_ready lets go reaches the queue 4 cycles after rep_ready rose, so the
+  // queue can run empty at that boundary while the next reply is on its way.
+  logic [3:0] ready_history;               // rep_ready of the last 4 cycles
+  logic       reply_coming;
+
+  assign reply_coming = !(&ready_history);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_history <= '1;
+    end else begin
+      ready_history <= {ready_history[2:0], rep_ready};
+    end
+  end
+
   // OUTPUT ARBITRATION
   // A reply waiting at a frame boundary goes ahead of the next frame once the frames it follows
-  // have left.
+  // have left. A frame does not start while a reply may be on its way to the empty queue.
   typedef enum logic [1:0] {
     BOUNDARY,
     IN_FRAME,
@@ -352,7 +369,8 @@ module egress_merge (
   assign head_drop       = head_decided && (head_action == ACTION_DROP);
   assign drop_pop        = (queue_count != 3'd0) && head_drop && (mode != IN_FRAME);
   assign frame_go        = head_ripe && head_decided && !head_drop && space
-                        && ((mode == IN_FRAME) || ((mode == BOUNDARY) && !(reply_available && reply_due) && !cut_pending));
+                        && ((mode == IN_FRAME)
+                            || ((mode == BOUNDARY) && !(reply_available ? reply_due : reply_coming) && !cut_pending));
   assign reply_go        = reply_available && space && !cut_pending && !lose_decisions
                         && ((mode == IN_REPLY) || ((mode == BOUNDARY) && reply_due));
   assign cut_go          = cut_pending && space;
