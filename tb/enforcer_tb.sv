@@ -3891,6 +3891,268 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // CONNECTED REPLY THAT WAITS FOR A LATE TARGET FRAME
+  // A Forward_Open reply teaches the T-to-O ID 0xAAAA0002. The target's SendUnitData with the ID 0xBBBB0002
+  // and a 200-byte message takes pass 1 long before the client's connected write, and its tlast comes 0 to 4
+  // cycles after the write's, with the client on either side. The write's reply waits for that frame's pass 2
+  // and carries its ID.
+  task automatic test_held_conn_id();
+    int session;
+    int count;
+    int payload_count;
+    int gap;
+    int seen;
+    longint write_last;
+    longint target_last;
+    bit [31:0] id;
+    bytes_t long_data;
+    bytes_t reply;
+    frame target;
+    frame write;
+    deliver = 1;
+    long_data = '{8'hc3, 8'h00, 8'h2a, 8'h00};
+    for (int i = 4; i < 200; i++)
+      long_data.push_back(8'(i));
+    for (int side = RX; side <= TX; side++) begin
+      for (int delay = 0; delay <= 4; delay++) begin
+        session = 420 + 8 * side + delay;
+        open_session(session, CIP_PORT, VERDICT_ENFORCE, side);
+        count = server[session].segments;
+        client_send(session, client[session].send(frame_builder::cip_unconnected(32'h0008_0000 + session, 64'h0a0b,
+                                                                  frame_builder::cip_request_body(8'h54, 30, 3))));
+        wait_segments(server[session], count + 1);
+        count = client[session].segments;
+        server_send(session, server[session].send(frame_builder::cip_unconnected(32'h0008_0000 + session, 64'h0a0b,
+                    frame_builder::cip_reply_body(8'h54, 8'h00,
+                                                  frame_builder::forward_open_reply_data(32'h5555_0001, 32'haaaa_0002)))));
+        wait_segments(client[session], count + 1);
+        quiesce(4000);
+
+        // both first words leave their sources in one cycle, the write's after the gap
+        count = client[session].segments;
+        payload_count = client[session].payloads.size();
+        target = server[session].send(frame_builder::cip_connected(32'h0008_0000 + session, 32'hbbbb_0002, 16'd7,
+                                                                   frame_builder::cip_reply_body(8'h4c, 8'h00, long_data)));
+        write = client[session].send(frame_builder::cip_connected(32'h0008_0000 + session, 32'h5555_0001, 16'd2,
+                                                                  frame_builder::cip_request_body(8'h4d, 4, 2)));
+        gap = target.words() - write.words() - delay + 1;
+        @(posedge clk);
+        #1;
+        server_send(session, target);
+        client_send(session, write, gap);
+        write_last = -1;
+        target_last = -1;
+        while (write_last < 0 || target_last < 0) begin
+          @(posedge clk);
+          if (mac_rx_tvalid && mac_rx_tready && mac_rx_tlast) begin
+            if (side == RX)
+              write_last = cycle;
+            else
+              target_last = cycle;
+          end
+          if (core_tx_tvalid && core_tx_tready && core_tx_tlast) begin
+            if (side == RX)
+              target_last = cycle;
+            else
+              write_last = cycle;
+          end
+        end
+        wait_segments(client[session], count + 2);
+        quiesce(4000);
+        expect_value($sformatf("held conn id: side %0d, cycles from the write's tlast to the target's", side),
+                     target_last - write_last, delay);
+        seen = 0;
+        for (int index = payload_count; index < client[session].payloads.size(); index++) begin
+          reply = client[session].payloads[index];
+          if (reply.size() != 50)
+            continue;
+          seen++;
+          id = {reply[39], reply[38], reply[37], reply[36]};
+          if (id != 32'hbbbb_0002)
+            fail($sformatf("held conn id: side %0d, target tlast %0d cycles after the write's: reply carries %08x, expected bbbb0002",
+                           side, delay, id));
+        end
+        expect_value($sformatf("held conn id: side %0d, delay %0d, replies", side, delay), seen, 1);
+      end
+    end
+    check_counters();
+  endtask
+
+  // BLOCKED REQUEST WITH THE ERROR FLAG AHEAD OF ANOTHER BLOCKED REQUEST
+  // (a) A blocked Modbus write of 62 to 64 bytes, whose function code is in its last word, ends with the error
+  // flag, and a blocked write of another session follows 0 to 11 idle cycles later; its reply carries its own
+  // checksums. (b) A blocked write, a blocked write of another session with the error flag whose tlast comes
+  // 17 to 23 cycles after the first's, then a blocked write of a third session once the first reply is out:
+  // both replies leave. Both sides.
+  task automatic test_errored_block();
+    int errored;
+    int session;
+    int third;
+    int count;
+    bytes_t pdu_data;
+    bytes_t adu;
+    frame f;
+    deliver = 1;
+    for (int side = RX; side <= TX; side++) begin
+      errored = 200 + 60 * side;
+      open_session(errored, MODBUS_PORT, VERDICT_ENFORCE, side);
+      exchange_read(errored, 16'h0b00);
+
+      // (a)
+      for (int length = 62; length <= 64; length++) begin
+        pdu_data.delete();
+        for (int index = 0; index < length - 62; index++)
+          pdu_data.push_back(8'(index + 1));
+        for (int idle = 0; idle <= 11; idle++) begin
+          session = errored + 1 + 12 * (length - 62) + idle;
+          open_session(session, MODBUS_PORT, VERDICT_ENFORCE, side);
+          exchange_read(session, 16'h0b10);
+          quiesce(4000);
+          count = client[session].segments;
+          adu = frame_builder::modbus_adu(16'h0b20, 8'h01, 8'd6, pdu_data);
+          f = client[errored].send(adu);
+          if (f.data.size() != length)
+            fail($sformatf("errored block: the write is %0d bytes, expected %0d", f.data.size(), length));
+          f.error = 1;
+          client_send(errored, f);
+          client[errored].send_next -= adu.size();
+          client_send(session, client[session].send(frame_builder::modbus_write_single(16'h0b21, 16'h0020, 16'h0007)),
+                      idle);
+          wait_segments(client[session], count + 1);
+          quiesce(4000);
+          expect_value($sformatf("errored block: side %0d, %0d bytes, %0d idle cycles, replies", side, length, idle),
+                       client[session].segments - count, 1);
+        end
+      end
+
+      // (b)
+      for (int apart = 17; apart <= 23; apart++) begin
+        session = errored + 40 + 2 * (apart - 17);
+        third = session + 1;
+        open_session(session, MODBUS_PORT, VERDICT_ENFORCE, side);
+        open_session(third, MODBUS_PORT, VERDICT_ENFORCE, side);
+        exchange_read(session, 16'h0b30);
+        exchange_read(third, 16'h0b31);
+        quiesce(4000);
+        count = client[session].segments;
+        adu = frame_builder::modbus_write_single(16'h0b32, 16'h0020, 16'h0008);
+        client_send(session, client[session].send(adu));
+        f = client[errored].send(adu);
+        f.error = 1;
+        client_send(errored, f, apart - f.words());
+        client[errored].send_next -= adu.size();
+        wait_segments(client[session], count + 1);
+        count = client[third].segments;
+        client_send(third, client[third].send(frame_builder::modbus_write_single(16'h0b33, 16'h0020, 16'h0009)));
+        wait_segments(client[third], count + 1);
+        quiesce(4000);
+      end
+    end
+    check_counters();
+  endtask
+
+  // TWO READY REPLIES AND A LATER FRAME AFTER A ONE-CYCLE STALL OF THE OUTPUT
+  // The output is stopped, two blocked writes of its reverse input are answered (replies A and B, on ports 1
+  // and 2, neither waits), and a frame F of the output's own input (port 3) takes pass 1 hundreds of cycles
+  // later. The output then resumes and is not ready for one cycle when A has 1 to 15 words left, or never.
+  // A and B must leave in that order ahead of F. Both sides.
+  task automatic test_reply_stall();
+    int first;
+    int count[3];
+    int order[$];
+    int words;
+    int cycles;
+    int left;
+    bit stalled;
+    bit ready_view;
+    bit valid_view;
+    bit last_view;
+    bit [7:0] user_view;
+    deliver = 1;
+    for (int side = RX; side <= TX; side++) begin
+      first = 441 + 4 * side;
+      for (int index = 0; index < 3; index++) begin
+        open_session(first + index, MODBUS_PORT, VERDICT_ENFORCE, side);
+        exchange_read(first + index, 16'h0e00);
+      end
+      for (left = 0; left <= 15; left++) begin
+        quiesce(4000);
+        for (int index = 0; index < 3; index++)
+          count[index] = client[first + index].segments;
+        if (side == RX)
+          u_mac_tx_sink.hold = 1;
+        else
+          u_core_rx_sink.hold = 1;
+        repeat (4) @(posedge clk);
+        client_send(first, client[first].send(frame_builder::modbus_write_single(16'h0e10, 16'h0020, 16'(left))));
+        client_send(first + 1, client[first + 1].send(frame_builder::modbus_write_single(16'h0e11, 16'h0020, 16'(left))));
+        wait_inputs_idle(4000);
+        repeat (300) @(posedge clk);
+        server_send(first + 2, server[first + 2].acknowledge(server[first + 2].receive_next));
+        wait_inputs_idle(4000);
+        repeat (100) @(posedge clk);
+
+        // resume, then one cycle without tready once A has left words to go
+        @(posedge clk);
+        #1;
+        if (side == RX)
+          u_mac_tx_sink.hold = 0;
+        else
+          u_core_rx_sink.hold = 0;
+        order.delete();
+        words = 0;
+        cycles = 0;
+        stalled = 0;
+        while (order.size() < 3 && cycles < 2000) begin
+          @(posedge clk);
+          #1;
+          cycles++;
+          if (side == RX) begin
+            u_mac_tx_sink.hold = 0;
+            valid_view = mac_tx_tvalid;
+            ready_view = mac_tx_tready;
+            last_view = mac_tx_tlast;
+            user_view = mac_tx_tuser;
+          end else begin
+            u_core_rx_sink.hold = 0;
+            valid_view = core_rx_tvalid;
+            ready_view = core_rx_tready;
+            last_view = core_rx_tlast;
+            user_view = core_rx_tuser;
+          end
+          if (valid_view && ready_view) begin
+            if (user_view[3])
+              order.push_back(user_view[1:0]);
+            if (order.size() == 1)
+              words++;
+            if (order.size() == 1 && left > 0 && !stalled && words == 16 - left) begin
+              stalled = 1;
+              if (side == RX)
+                u_mac_tx_sink.hold = 1;
+              else
+                u_core_rx_sink.hold = 1;
+            end
+          end
+        end
+        wait_segments(client[first], count[0] + 1);
+        wait_segments(client[first + 1], count[1] + 1);
+        wait_segments(client[first + 2], count[2] + 1);
+        quiesce(4000);
+        if (order.size() != 3 || order[0] != 1 || order[1] != 2 || order[2] != 3) begin
+          string ports;
+          ports = "";
+          foreach (order[index])
+            ports = {ports, $sformatf(" %0d", order[index])};
+          fail($sformatf("reply stall: side %0d, stall with %0d words of A left: ports in the order%s, expected 1 2 3 (A, B, F)",
+                         side, left, ports));
+        end
+        client_send(first, client[first].acknowledge(client[first].receive_next));
+        client_send(first + 1, client[first + 1].acknowledge(client[first + 1].receive_next));
+      end
+    end
+    check_counters();
+  endtask
+
   initial begin
     errors = 0;
     latency_max = 0;
@@ -3923,6 +4185,7 @@ module enforcer_tb;
         test_malformed();
         test_hold_full();
         test_drops_queued();
+        test_errored_block();
       end
       "mbist": begin
         test_mbist();
@@ -3942,6 +4205,7 @@ module enforcer_tb;
         test_deferred_read(0, 0);
         test_held_reply_ack();
         test_drop_latency();
+        test_reply_stall();
       end
       "pending": begin
         test_pending();
@@ -3956,6 +4220,7 @@ module enforcer_tb;
         test_block_pair(0, 3);
         test_deferred_read(1, 1);
         test_cip_learns();
+        test_held_conn_id();
       end
       "deferred_read": test_deferred_read(0, 1);
       "both_ports": test_both_ports();
@@ -3971,6 +4236,9 @@ module enforcer_tb;
       "held_reply_reset": test_held_reply_reset();
       "axil_reset_edges": test_axil_reset_edges();
       "axil_held_response": test_axil_held_response();
+      "held_conn_id": test_held_conn_id();
+      "errored_block": test_errored_block();
+      "reply_stall": test_reply_stall();
       "mix": test_mix();
       "drop_latency": test_drop_latency();
       "drops_queued": test_drops_queued();
