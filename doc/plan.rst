@@ -587,6 +587,8 @@ WAIT_RAIL   closed   off     asserted  no       ``pwr_rail_good`` is 1 (to CLOCK
 CLOCK       closed   on      asserted  no       3 cycles
 RELEASE     closed   on      released  no       3 cycles
 CLEAR       open     on      released  no       the partition reports its 512 rows cleared
+                                                (to ACTIVE, or to DRAIN if bypass is
+                                                requested)
 ACTIVE      open     on      released  yes      bypass requested (to DRAIN), or a partition
                                                 reset or a rerun of the clear after BIST
                                                 (to PRESET)

@@ -2062,6 +2062,50 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // BYPASS REQUESTED DURING THE CLEAR
+  // The board withdraws bypass with the rail good and requests it again 60, 200 or 400 cycles later, while
+  // the partition clears its rows. The domain then powers down again without pwr_inspect_active rising.
+  task automatic test_bypass_in_clear();
+    int delays[3] = '{60, 200, 400};
+    foreach (delays[index]) begin
+      int cycles;
+      track_uncertain = 1;
+      start_background(30, 6);
+      repeat (100) @(posedge clk);
+      u_power.request_bypass(1'b1);
+      u_power.wait_release(1'b1, "pwr_rail_release never rose");
+      repeat (50) @(posedge clk);
+      u_power.request_bypass(1'b0);
+      u_power.wait_release(1'b0, "pwr_rail_release never fell");
+      repeat (delays[index]) @(posedge clk);
+      if (pwr_inspect_active !== 1'b0)
+        fail($sformatf("pwr_inspect_active is 1 %0d cycles after pwr_rail_release fell, before the clear is done",
+                       delays[index]));
+      u_power.request_bypass(1'b1);
+      cycles = 0;
+      while (pwr_rail_release !== 1'b1 && cycles < 2000) begin
+        @(posedge clk);
+        cycles++;
+        if (pwr_inspect_active !== 1'b0) begin
+          fail($sformatf("pwr_inspect_active rose with bypass requested %0d cycles into the clear", delays[index]));
+          break;
+        end
+      end
+      u_power.wait_release(1'b1, "pwr_rail_release never rose for bypass requested during the clear");
+      repeat (50) @(posedge clk);
+      u_power.request_bypass(1'b0);
+      u_power.wait_active(1'b1, "pwr_inspect_active never rose after bypass was withdrawn");
+      clear_records();
+      wait_running();
+      quiesce(20000);
+      track_uncertain = 0;
+      for (int frame_index = 0; frame_index < 8; frame_index++)
+        background_frame(7300 + 10 * index + frame_index);
+      quiesce(20000);
+      check_counters();
+    end
+  endtask
+
   // TCP SESSIONS THROUGH BLOCKED WRITES
   // Words taken per direction and frame number, for the timing of directed races
   longint first_word_cycle[2][16] = '{default: '{default: 0}};
@@ -3500,6 +3544,7 @@ module enforcer_tb;
         test_resets();
         test_held_reply_reset();
         test_power();
+        test_bypass_in_clear();
       end
       "malformed": begin
         test_malformed();
@@ -3512,6 +3557,7 @@ module enforcer_tb;
       "bist_hold": test_bist_hold();
       "mbist_faults": test_mbist_faults(1);
       "mbist_faults_off": test_mbist_faults(0);
+      "bypass_in_clear": test_bypass_in_clear();
       "hold_full": test_hold_full();
       "defer_rx": test_defer_rx();
       "table_ways": test_table_ways();

@@ -132,6 +132,8 @@ module pwr_ctrl (
       P_CLEAR: begin
         if (inspect_reset) begin
           state_next = P_PRESET;
+        end else if (clear_done && bypass_request && !bist_busy) begin
+          state_next = P_DRAIN;
         end else if (clear_done) begin
           state_next = P_ACTIVE;
         end

@@ -867,6 +867,27 @@ module enforcer_unit_tb;
     wait_active();
     $display("TEST bist_off: errors %0d", errors);
 
+    // BYPASS REQUESTED AGAIN DURING THE CLEAR: INSPECTION STAYS OFF
+    @(negedge clk);
+    pwr_bypass_req = 1'b1;
+    wait (pwr_rail_release);
+    @(negedge clk);
+    pwr_bypass_req = 1'b0;
+    wait (!pwr_rail_release);
+    repeat (100) @(negedge clk);
+    pwr_bypass_req = 1'b1;
+    ready_low = 0;
+    while (!pwr_rail_release && ready_low < 5000) begin
+      @(negedge clk);
+      if (pwr_inspect_active) fail("pwr_inspect_active is 1 with bypass requested during the clear");
+      ready_low++;
+    end
+    if (!pwr_rail_release) fail("rail release never rose for bypass requested during the clear");
+    @(negedge clk);
+    pwr_bypass_req = 1'b0;
+    wait_active();
+    $display("TEST bypass_in_clear: errors %0d", errors);
+
     // SCAN OUTPUTS FOLLOW THE CHAINS ONLY IN TEST MODE
     @(negedge clk);
     scan_in = 8'hA5;
