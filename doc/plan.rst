@@ -620,7 +620,8 @@ State         Work
 ============= ========================================================================
 IDLE          ``mbist_en`` (synchronized) rises in ACTIVE, OFF or FAULT
 STOP          input ``tready`` and tag ``ready`` fall, the buffers drain and every
-              waiting frame gets its decision
+              waiting frame gets its decision. The buffers are judged from the fourth
+              cycle on, when a first word taken at the last ready edge has reached one
 GUARD         BIST enables change with no macro access in the cycle before
 LAUNCH        the engines start: ``mbist_aon`` always, ``mbist_sw`` only in ACTIVE
 RUN           March C- over 512 addresses, 10 operations each, about 5,200 cycles

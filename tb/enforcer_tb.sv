@@ -2062,6 +2062,68 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // FRAMES OFFERED AS MBIST_EN RISES
+  // Each input holds its tag, and a 200-byte frame arrives at both inputs 0 to 5 cycles after mbist_en rises.
+  // Each frame must leave whole, either before BIST or after it.
+  task automatic test_bist_frame_start();
+    for (int domain_on = 1; domain_on >= 0; domain_on--) begin
+      if (domain_on == 0) begin
+        track_uncertain = 1;
+        u_power.power_down();
+      end
+      for (int offset = 0; offset <= 5; offset++) begin
+        frame frames[2];
+        int matched_before[2];
+        int cycles;
+        for (int direction = RX; direction <= TX; direction++) begin
+          bytes_t payload;
+          flow_t flow;
+          int session;
+          session = 340 + 10 * direction + offset;
+          flow = frame_builder::make_flow(session, 16'd443);
+          for (int index = 0; index < 146; index++)
+            payload.push_back(8'(index * 3 + offset));
+          frames[direction] = frame_builder::build_tcp(flow, direction == RX,
+                                                       background_next(session, 32'h6600_0100, payload.size()),
+                                                       32'h6700_0100, payload);
+          frames[direction].port = 2'(offset);
+          frames[direction].number = next_number[direction];
+          next_number[direction]++;
+          matched_before[direction] = model.matched_frames[direction];
+          if (direction == RX)
+            u_vd_rx_source.push(9'(session), VERDICT_MONITOR, frames[direction].number);
+          else
+            u_vd_tx_source.push(9'(session), VERDICT_MONITOR, frames[direction].number);
+        end
+        repeat (20) @(posedge clk);
+        #1.3;
+        mbist_en = 1'b1;
+        repeat (offset) @(posedge clk);
+        u_mac_rx_source.push(frames[RX]);
+        u_core_tx_source.push(frames[TX]);
+        while (mbist_done !== 1'b1 && cycle < watchdog_cycles)
+          @(posedge clk);
+        #2.1;
+        mbist_en = 1'b0;
+        cycles = 0;
+        while ((model.matched_frames[RX] == matched_before[RX] || model.matched_frames[TX] == matched_before[TX]) && cycles < 3000) begin
+          @(posedge clk);
+          cycles++;
+        end
+        if (model.matched_frames[RX] == matched_before[RX] || model.matched_frames[TX] == matched_before[TX])
+          fail($sformatf("a 200-byte frame offered %0d cycles after mbist_en rose, domain %s, never left whole",
+                         offset, domain_on ? "on" : "off"));
+        quiesce(20000);
+      end
+      if (domain_on == 0) begin
+        u_power.power_up();
+        clear_records();
+        track_uncertain = 0;
+      end
+    end
+    check_counters();
+  endtask
+
   // BYPASS REQUESTED DURING THE CLEAR
   // The board withdraws bypass with the rail good and requests it again 60, 200 or 400 cycles later, while
   // the partition clears its rows. The domain then powers down again without pwr_inspect_active rising.
@@ -3553,10 +3615,12 @@ module enforcer_tb;
       "mbist": begin
         test_mbist();
         test_bist_hold();
+        test_bist_frame_start();
       end
       "bist_hold": test_bist_hold();
       "mbist_faults": test_mbist_faults(1);
       "mbist_faults_off": test_mbist_faults(0);
+      "bist_frame_start": test_bist_frame_start();
       "bypass_in_clear": test_bypass_in_clear();
       "hold_full": test_hold_full();
       "defer_rx": test_defer_rx();

@@ -287,6 +287,7 @@ module pwr_ctrl (
   logic        sw_tested;
   logic [1:0]  aon_fail_q;
   logic [10:0] sw_fail_q;
+  logic [1:0]  stop_wait;
   logic        drained;
 
   assign drained = buffers_empty && !awaiting_decision && (partition_idle || (state != P_ACTIVE));
@@ -303,6 +304,7 @@ module pwr_ctrl (
       sw_tested      <= 1'b0;
       aon_fail_q     <= '0;
       sw_fail_q      <= '0;
+      stop_wait      <= '0;
       mbist_done     <= 1'b0;
       mbist_fail     <= 1'b0;
     end else begin
@@ -316,11 +318,16 @@ module pwr_ctrl (
           if (bist_request && ((state == P_ACTIVE) || (state == P_OFF) || (state == P_FAULT))) begin
             bist_state <= B_STOP;
             bist_stop  <= 1'b1;
+            stop_wait  <= '0;
           end
         end
 
+        // The input readies fall two cycles after bist_stop, and a first word taken at the last ready
+        // edge reaches a buffer one cycle later, so the buffers are judged from the fourth cycle on.
         B_STOP: begin
-          if (drained) begin
+          if (stop_wait != 2'd3) begin
+            stop_wait <= stop_wait + 2'd1;
+          end else if (drained) begin
             bist_state <= B_GUARD;
             bist_hold  <= 1'b1;
           end
