@@ -637,7 +637,8 @@ Memory BIST
 A rising ``mbist_en`` stops the inputs, lets both buffers drain, runs a March
 C- test of every memory whose domain is on, then resets the buffer pointers,
 reruns the clear and raises ``mbist_done``. ``mbist_fail`` is 1 if any memory
-failed, or if the switched domain was off (its memories are then untested).
+failed, or if the switched domain was off, lost its rail during the test or was
+reset while its memories were tested (they are then untested).
 ``mbist_en`` falling clears both outputs and resumes traffic. The inputs stop
 at a frame boundary, so no frame is cut, and frames taken before they stop are
 inspected as usual (``pwr_inspect_active`` stays 1 until then).

@@ -634,7 +634,9 @@ DONE          ``mbist_done`` is 1, and ``mbist_fail`` is 1 on any fault or when 
 ============= ========================================================================
 
 Power requests wait while BIST runs. A rail fault during BIST sends the power
-sequence to FAULT at once, and the switched results then read as untested.
+sequence to FAULT at once, and the switched results then read as untested. A
+partition reset while the engines run (LAUNCH or RUN) leaves them untested as
+well.
 
 Modes and levels
 ----------------

@@ -2062,6 +2062,99 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // RAIL FAULT DURING MEMORY BIST
+  // With the inputs idle, the faults meet the stop, the engines' launch, the test and the rerun of the
+  // clear. The test still ends, with the switched memories untested. Once mbist_en falls, traffic passes as
+  // after any rail fault, and a bypass cycle brings inspection back.
+  task automatic test_bist_rail_fault();
+    int delays[5] = '{3, 5, 1500, 5400, 5700};
+    foreach (delays[index]) begin
+      int cycles;
+      start_background(20, 6);
+      wait_running();
+      quiesce(20000);
+      #1.3;
+      mbist_en = 1'b1;
+      repeat (delays[index]) @(posedge clk);
+      service();
+      track_uncertain = 1;
+      lost_start = cycle;
+      lost_end = cycle + 40;
+      model.make_pending_optional(RX, 1, 1, RX);
+      model.make_pending_optional(TX, 1, 1, TX);
+      rail_fault_view = 1'b1;
+      u_power.rail_failure();
+      cycles = 0;
+      while (mbist_done !== 1'b1 && cycles < 20000) begin
+        @(posedge clk);
+        cycles++;
+        if (cycles == 200)
+          mbist_window = 1;
+      end
+      mbist_window = 0;
+      if (mbist_done !== 1'b1)
+        fail($sformatf("mbist_done did not rise within 20000 cycles of a rail fault %0d cycles into BIST",
+                       delays[index]));
+      if (mbist_fail !== 1'b1)
+        fail($sformatf("mbist_fail is not 1 after a rail fault %0d cycles into BIST", delays[index]));
+      reg_expect(REG_BIST_RESULT, 32'h2000, 32'h3fff);
+      reg_expect(REG_STATUS, 32'h74, 32'h7f);
+      #2.1;
+      mbist_en = 1'b0;
+      repeat (10) @(posedge clk);
+      if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+        fail("mbist_done or mbist_fail still set after mbist_en fell");
+
+      // Pass-through until the board cycles bypass
+      wait_running();
+      start_background(20, 6);
+      wait_running();
+      quiesce(20000);
+      u_power.request_bypass(1'b1);
+      u_power.wait_release(1'b1, "pwr_rail_release never rose after a rail fault during BIST");
+      repeat (50) @(posedge clk);
+      u_power.power_up();
+      clear_records();
+      reg_write(REG_FAULT_CLEAR, 32'h1);
+      reg_expect(REG_STATUS, 32'h03, 32'h7f);
+      lost_start = -1;
+      track_uncertain = 0;
+      for (int frame_index = 0; frame_index < 8; frame_index++)
+        background_frame(7200 + 10 * index + frame_index);
+      quiesce(20000);
+      check_counters();
+    end
+
+    // A partition reset while the engines run leaves the switched memories untested as well
+    start_background(20, 6);
+    wait_running();
+    quiesce(20000);
+    #1.3;
+    mbist_en = 1'b1;
+    repeat (1500) @(posedge clk);
+    reg_write(REG_CTRL, CTRL_DEFAULT | CTRL_INSPECT_RESET);
+    repeat (4) @(posedge axil_clk);
+    reg_write(REG_CTRL, CTRL_DEFAULT);
+    repeat (20000) begin
+      if (mbist_done === 1'b1)
+        break;
+      @(posedge clk);
+    end
+    if (mbist_done !== 1'b1)
+      fail("mbist_done did not rise within 20000 cycles of a partition reset 1500 cycles into BIST");
+    if (mbist_fail !== 1'b1)
+      fail("mbist_fail is not 1 after a partition reset 1500 cycles into BIST");
+    reg_expect(REG_BIST_RESULT, 32'h2000, 32'h3fff);
+    clear_records();
+    #2.1;
+    mbist_en = 1'b0;
+    wait_active(1'b1, 4000);
+    for (int frame_index = 0; frame_index < 8; frame_index++)
+      background_frame(7260 + frame_index);
+    quiesce(20000);
+    check_counters();
+  endtask
+
   // FRAMES OFFERED AS MBIST_EN RISES
   // Each input holds its tag, and a 200-byte frame arrives at both inputs 0 to 5 cycles after mbist_en rises.
   // Each frame must leave whole, either before BIST or after it.
@@ -3616,10 +3709,12 @@ module enforcer_tb;
         test_mbist();
         test_bist_hold();
         test_bist_frame_start();
+        test_bist_rail_fault();
       end
       "bist_hold": test_bist_hold();
       "mbist_faults": test_mbist_faults(1);
       "mbist_faults_off": test_mbist_faults(0);
+      "bist_rail_fault": test_bist_rail_fault();
       "bist_frame_start": test_bist_frame_start();
       "bypass_in_clear": test_bypass_in_clear();
       "hold_full": test_hold_full();

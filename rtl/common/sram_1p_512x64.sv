@@ -1,6 +1,7 @@
 // Single-port 512x64 SRAM with its BIST port, A_DLY tied as the datasheet asks.
 module sram_1p_512x64 (
   input  logic        clk,
+  input  logic        rst_n,               // reset of the logic around the macro, for the guard
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -38,12 +39,14 @@ module sram_1p_512x64 (
   );
 
   // BIST_EN GUARD
-  // The macro takes no access in the cycle before or after a change of A_BIST_EN.
+  // The macro takes no access in the cycle before or after a change of A_BIST_EN. The guard rests while
+  // the logic around the macro is in reset, as it is through every power cycle, because the reset drops
+  // A_BIST_EN at once and the clear rewrites every row after it.
   logic access;
 
   assign access = bist_en ? bist_men : men;
 
-  guard_bist_en: assert property (@(posedge clk)
+  guard_bist_en: assert property (@(posedge clk) disable iff (!rst_n)
     (!$isunknown($past(bist_en)) && $changed(bist_en)) |-> (!access && !$past(access)));
 
 endmodule

@@ -289,8 +289,15 @@ module pwr_ctrl (
   logic [10:0] sw_fail_q;
   logic [1:0]  stop_wait;
   logic        drained;
+  logic        switched_lost;
+  logic        sw_valid;
 
   assign drained = buffers_empty && !awaiting_decision && (partition_idle || (state != P_ACTIVE));
+
+  // The engines need the partition in ACTIVE, and a rail fault before DONE voids what they found.
+  assign switched_lost = ((bist_state == B_LAUNCH) || (bist_state == B_RUN)) ? (state != P_ACTIVE)
+                       : ((bist_state == B_FLUSH) || (bist_state == B_CLEAR)) && (state == P_FAULT);
+  assign sw_valid      = sw_tested && !switched_lost;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -345,10 +352,10 @@ module pwr_ctrl (
         end
 
         B_RUN: begin
-          if (!aon_bist_busy && aon_bist_done && (!sw_tested || sw_bist_done)) begin
+          if (!aon_bist_busy && aon_bist_done && (!sw_valid || sw_bist_done)) begin
             bist_state   <= B_FLUSH;
             aon_fail_q   <= aon_bist_fail;
-            sw_fail_q    <= sw_tested ? sw_bist_fail : 11'd0;
+            sw_fail_q    <= sw_valid ? sw_bist_fail : 11'd0;
             buffer_flush <= 1'b1;
           end
         end
@@ -364,7 +371,7 @@ module pwr_ctrl (
           if ((!reclear && (state == P_ACTIVE)) || !domain_on) begin
             bist_state <= B_DONE;
             mbist_done <= 1'b1;
-            mbist_fail <= (|aon_fail_q) || (|sw_fail_q) || !sw_tested;
+            mbist_fail <= (|aon_fail_q) || (|sw_fail_q) || !sw_valid;
           end
         end
 
@@ -381,6 +388,11 @@ module pwr_ctrl (
           bist_state <= B_IDLE;
         end
       endcase
+
+      if (switched_lost) begin
+        sw_tested <= 1'b0;
+        sw_fail_q <= '0;
+      end
     end
   end
 

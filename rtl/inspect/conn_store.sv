@@ -185,6 +185,7 @@ module conn_store (
 
   sram_1p_512x32 u_conn (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (men),
     .wen       (wen),
     .ren       (ren),

@@ -356,6 +356,7 @@ module pend_table
 
     sram_1p_512x32 u_way (
       .clk       (clk),
+      .rst_n     (rst_n),
       .men       (men),
       .wen       (wen),
       .ren       (issue.valid),

@@ -443,6 +443,7 @@ module sess_store
 
   sram_1p_512x64 u_sess_rx (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (u_macro_port[0].men),
     .wen       (u_macro_port[0].wen),
     .ren       (issue.valid),
@@ -459,6 +460,7 @@ module sess_store
 
   sram_1p_512x64 u_sess_tx (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (u_macro_port[1].men),
     .wen       (u_macro_port[1].wen),
     .ren       (issue.valid),

@@ -867,6 +867,36 @@ module enforcer_unit_tb;
     wait_active();
     $display("TEST bist_off: errors %0d", errors);
 
+    // RAIL FAILURE DURING MEMORY BIST: THE TEST ENDS WITH THE SWITCHED MEMORIES UNTESTED
+    @(negedge clk);
+    mbist_en = 1'b1;
+    repeat (1500) @(negedge clk);
+    pwr_rail_good = 1'b0;
+    ready_low = 0;
+    while (!mbist_done && ready_low < 20000) begin
+      @(negedge clk);
+      ready_low++;
+    end
+    if (!mbist_done) fail("mbist_done never rose after a rail failure during BIST");
+    if (!mbist_fail) fail("mbist_fail not set after a rail failure during BIST");
+    expect_register(12'h020, 32'h0000_2000, "BIST_RESULT after a rail failure during BIST");
+    @(negedge clk);
+    mbist_en = 1'b0;
+    axil_write(12'h00C, 32'h1, response);
+    @(negedge clk);
+    pwr_bypass_req = 1'b1;
+    pass_model = 1'b1;
+    mixed_traffic(6, 13);
+    wait (pwr_rail_release);
+    settle();
+    @(negedge clk);
+    pwr_bypass_req = 1'b0;
+    pass_model = 1'b0;
+    pwr_rail_good  = 1'b1;
+    wait_active();
+    expect_register(12'h008, 32'h0000_0003, "STATUS after BIST with a rail failure");
+    $display("TEST bist_rail_failure: errors %0d", errors);
+
     // BYPASS REQUESTED AGAIN DURING THE CLEAR: INSPECTION STAYS OFF
     @(negedge clk);
     pwr_bypass_req = 1'b1;
