@@ -605,6 +605,8 @@ WAIT_RAIL   closed   off     asserted  no       ``pwr_rail_good`` is 1 (to CLOCK
 CLOCK       closed   on      asserted  no       3 cycles
 RELEASE     closed   on      released  no       3 cycles
 CLEAR       open     on      released  no       the partition reports its 512 rows cleared
+                                                (to ACTIVE, or to DRAIN if bypass is
+                                                requested)
 ACTIVE      open     on      released  yes      bypass requested (to DRAIN), or a partition
                                                 reset or a rerun of the clear after BIST
                                                 (to PRESET)
@@ -636,7 +638,8 @@ State         Work
 ============= ========================================================================
 IDLE          ``mbist_en`` (synchronized) rises in ACTIVE, OFF or FAULT
 STOP          input ``tready`` and tag ``ready`` fall, the buffers drain and every
-              waiting frame gets its decision
+              waiting frame gets its decision. The buffers are judged from the fourth
+              cycle on, when a first word taken at the last ready edge has reached one
 GUARD         BIST enables change with no macro access in the cycle before
 LAUNCH        the engines start: ``mbist_aon`` always, ``mbist_sw`` only in ACTIVE
 RUN           March C- over 512 addresses, 10 operations each, about 5,200 cycles
@@ -649,7 +652,9 @@ DONE          ``mbist_done`` is 1, and ``mbist_fail`` is 1 on any fault or when 
 ============= ========================================================================
 
 Power requests wait while BIST runs. A rail fault during BIST sends the power
-sequence to FAULT at once, and the switched results then read as untested.
+sequence to FAULT at once, and the switched results then read as untested. A
+partition reset while the engines run (LAUNCH or RUN) leaves them untested as
+well.
 
 Modes and levels
 ----------------

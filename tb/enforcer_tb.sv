@@ -2260,6 +2260,205 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // RAIL FAULT DURING MEMORY BIST
+  // With the inputs idle, the faults meet the stop, the engines' launch, the test and the rerun of the
+  // clear. The test still ends, with the switched memories untested. Once mbist_en falls, traffic passes as
+  // after any rail fault, and a bypass cycle brings inspection back.
+  task automatic test_bist_rail_fault();
+    int delays[5] = '{3, 5, 1500, 5400, 5700};
+    foreach (delays[index]) begin
+      int cycles;
+      start_background(20, 6);
+      wait_running();
+      quiesce(20000);
+      #1.3;
+      mbist_en = 1'b1;
+      repeat (delays[index]) @(posedge clk);
+      service();
+      track_uncertain = 1;
+      lost_start = cycle;
+      lost_end = cycle + 40;
+      model.make_pending_optional(RX, 1, 1, RX);
+      model.make_pending_optional(TX, 1, 1, TX);
+      rail_fault_view = 1'b1;
+      u_power.rail_failure();
+      cycles = 0;
+      while (mbist_done !== 1'b1 && cycles < 20000) begin
+        @(posedge clk);
+        cycles++;
+        if (cycles == 200)
+          mbist_window = 1;
+      end
+      mbist_window = 0;
+      if (mbist_done !== 1'b1)
+        fail($sformatf("mbist_done did not rise within 20000 cycles of a rail fault %0d cycles into BIST",
+                       delays[index]));
+      if (mbist_fail !== 1'b1)
+        fail($sformatf("mbist_fail is not 1 after a rail fault %0d cycles into BIST", delays[index]));
+      reg_expect(REG_BIST_RESULT, 32'h2000, 32'h3fff);
+      reg_expect(REG_STATUS, 32'h74, 32'h7f);
+      #2.1;
+      mbist_en = 1'b0;
+      repeat (10) @(posedge clk);
+      if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+        fail("mbist_done or mbist_fail still set after mbist_en fell");
+
+      // Pass-through until the board cycles bypass
+      wait_running();
+      start_background(20, 6);
+      wait_running();
+      quiesce(20000);
+      u_power.request_bypass(1'b1);
+      u_power.wait_release(1'b1, "pwr_rail_release never rose after a rail fault during BIST");
+      repeat (50) @(posedge clk);
+      u_power.power_up();
+      clear_records();
+      reg_write(REG_FAULT_CLEAR, 32'h1);
+      reg_expect(REG_STATUS, 32'h03, 32'h7f);
+      lost_start = -1;
+      track_uncertain = 0;
+      for (int frame_index = 0; frame_index < 8; frame_index++)
+        background_frame(7200 + 10 * index + frame_index);
+      quiesce(20000);
+      check_counters();
+    end
+
+    // A partition reset while the engines run leaves the switched memories untested as well
+    start_background(20, 6);
+    wait_running();
+    quiesce(20000);
+    #1.3;
+    mbist_en = 1'b1;
+    repeat (1500) @(posedge clk);
+    reg_write(REG_CTRL, CTRL_DEFAULT | CTRL_INSPECT_RESET);
+    repeat (4) @(posedge axil_clk);
+    reg_write(REG_CTRL, CTRL_DEFAULT);
+    repeat (20000) begin
+      if (mbist_done === 1'b1)
+        break;
+      @(posedge clk);
+    end
+    if (mbist_done !== 1'b1)
+      fail("mbist_done did not rise within 20000 cycles of a partition reset 1500 cycles into BIST");
+    if (mbist_fail !== 1'b1)
+      fail("mbist_fail is not 1 after a partition reset 1500 cycles into BIST");
+    reg_expect(REG_BIST_RESULT, 32'h2000, 32'h3fff);
+    clear_records();
+    #2.1;
+    mbist_en = 1'b0;
+    wait_active(1'b1, 4000);
+    for (int frame_index = 0; frame_index < 8; frame_index++)
+      background_frame(7260 + frame_index);
+    quiesce(20000);
+    check_counters();
+  endtask
+
+  // FRAMES OFFERED AS MBIST_EN RISES
+  // Each input holds its tag, and a 200-byte frame arrives at both inputs 0 to 5 cycles after mbist_en rises.
+  // Each frame must leave whole, either before BIST or after it.
+  task automatic test_bist_frame_start();
+    for (int domain_on = 1; domain_on >= 0; domain_on--) begin
+      if (domain_on == 0) begin
+        track_uncertain = 1;
+        u_power.power_down();
+      end
+      for (int offset = 0; offset <= 5; offset++) begin
+        frame frames[2];
+        int matched_before[2];
+        int cycles;
+        for (int direction = RX; direction <= TX; direction++) begin
+          bytes_t payload;
+          flow_t flow;
+          int session;
+          session = 340 + 10 * direction + offset;
+          flow = frame_builder::make_flow(session, 16'd443);
+          for (int index = 0; index < 146; index++)
+            payload.push_back(8'(index * 3 + offset));
+          frames[direction] = frame_builder::build_tcp(flow, direction == RX,
+                                                       background_next(session, 32'h6600_0100, payload.size()),
+                                                       32'h6700_0100, payload);
+          frames[direction].port = 2'(offset);
+          frames[direction].number = next_number[direction];
+          next_number[direction]++;
+          matched_before[direction] = model.matched_frames[direction];
+          if (direction == RX)
+            u_vd_rx_source.push(9'(session), VERDICT_MONITOR, frames[direction].number);
+          else
+            u_vd_tx_source.push(9'(session), VERDICT_MONITOR, frames[direction].number);
+        end
+        repeat (20) @(posedge clk);
+        #1.3;
+        mbist_en = 1'b1;
+        repeat (offset) @(posedge clk);
+        u_mac_rx_source.push(frames[RX]);
+        u_core_tx_source.push(frames[TX]);
+        while (mbist_done !== 1'b1 && cycle < watchdog_cycles)
+          @(posedge clk);
+        #2.1;
+        mbist_en = 1'b0;
+        cycles = 0;
+        while ((model.matched_frames[RX] == matched_before[RX] || model.matched_frames[TX] == matched_before[TX]) && cycles < 3000) begin
+          @(posedge clk);
+          cycles++;
+        end
+        if (model.matched_frames[RX] == matched_before[RX] || model.matched_frames[TX] == matched_before[TX])
+          fail($sformatf("a 200-byte frame offered %0d cycles after mbist_en rose, domain %s, never left whole",
+                         offset, domain_on ? "on" : "off"));
+        quiesce(20000);
+      end
+      if (domain_on == 0) begin
+        u_power.power_up();
+        clear_records();
+        track_uncertain = 0;
+      end
+    end
+    check_counters();
+  endtask
+
+  // BYPASS REQUESTED DURING THE CLEAR
+  // The board withdraws bypass with the rail good and requests it again 60, 200 or 400 cycles later, while
+  // the partition clears its rows. The domain then powers down again without pwr_inspect_active rising.
+  task automatic test_bypass_in_clear();
+    int delays[3] = '{60, 200, 400};
+    foreach (delays[index]) begin
+      int cycles;
+      track_uncertain = 1;
+      start_background(30, 6);
+      repeat (100) @(posedge clk);
+      u_power.request_bypass(1'b1);
+      u_power.wait_release(1'b1, "pwr_rail_release never rose");
+      repeat (50) @(posedge clk);
+      u_power.request_bypass(1'b0);
+      u_power.wait_release(1'b0, "pwr_rail_release never fell");
+      repeat (delays[index]) @(posedge clk);
+      if (pwr_inspect_active !== 1'b0)
+        fail($sformatf("pwr_inspect_active is 1 %0d cycles after pwr_rail_release fell, before the clear is done",
+                       delays[index]));
+      u_power.request_bypass(1'b1);
+      cycles = 0;
+      while (pwr_rail_release !== 1'b1 && cycles < 2000) begin
+        @(posedge clk);
+        cycles++;
+        if (pwr_inspect_active !== 1'b0) begin
+          fail($sformatf("pwr_inspect_active rose with bypass requested %0d cycles into the clear", delays[index]));
+          break;
+        end
+      end
+      u_power.wait_release(1'b1, "pwr_rail_release never rose for bypass requested during the clear");
+      repeat (50) @(posedge clk);
+      u_power.request_bypass(1'b0);
+      u_power.wait_active(1'b1, "pwr_inspect_active never rose after bypass was withdrawn");
+      clear_records();
+      wait_running();
+      quiesce(20000);
+      track_uncertain = 0;
+      for (int frame_index = 0; frame_index < 8; frame_index++)
+        background_frame(7300 + 10 * index + frame_index);
+      quiesce(20000);
+      check_counters();
+    end
+  endtask
+
   // TCP SESSIONS THROUGH BLOCKED WRITES
   // Words taken per direction and frame number, for the timing of directed races
   longint first_word_cycle[2][16] = '{default: '{default: 0}};
@@ -4180,6 +4379,7 @@ module enforcer_tb;
         test_axil_reset_edges();
         test_axil_held_response();
         test_power();
+        test_bypass_in_clear();
       end
       "malformed": begin
         test_malformed();
@@ -4190,10 +4390,15 @@ module enforcer_tb;
       "mbist": begin
         test_mbist();
         test_bist_hold();
+        test_bist_frame_start();
+        test_bist_rail_fault();
       end
       "bist_hold": test_bist_hold();
       "mbist_faults": test_mbist_faults(1);
       "mbist_faults_off": test_mbist_faults(0);
+      "bist_rail_fault": test_bist_rail_fault();
+      "bist_frame_start": test_bist_frame_start();
+      "bypass_in_clear": test_bypass_in_clear();
       "hold_full": test_hold_full();
       "defer_rx": test_defer_rx();
       "table_ways": test_table_ways();
