@@ -364,7 +364,10 @@ Record updates of a segment with TCP length ``L`` (payload plus SYN and FIN):
 - at pass 2, for a forwarded segment with ACK: let ``t = ack - shift_o``. If
   ``t`` is at or after ``edge_o``, an unsettled record o becomes settled
   (``prev_o`` takes ``shift_o``) and ``edge_o`` takes ``t``; a settled record o
-  takes ``t`` into ``edge_o`` if ``t`` is later.
+  takes ``t`` into ``edge_o`` if ``t`` is later. If ``t`` is after ``nxt_o``,
+  ``nxt_o`` takes ``t`` as well. The receiver then holds bytes that the block
+  never saw, such as those sent before a clear, and the sender goes on from
+  there.
 
 A blocked request of direction d (client d, server o), at its commit point,
 first updates record o with its acknowledgment as above. It is then decided

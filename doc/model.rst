@@ -221,6 +221,12 @@ What the models leave out
   run with faults has two requests and the run with three has none.
 - A client that merges segments when it sends them again (design review
   R14-1).
+- The clear. Both records start at the first numbers of their streams, so no
+  record is ever fresh and no acknowledgment lies past ``nxt``. The model
+  holds the rule that such an acknowledgment moves ``nxt``, which its runs
+  never reach. The take-back of a record that pass 1 took from fresh, and
+  acknowledgments past ``nxt`` after a clear, are covered by the store's unit
+  testbench and by runs tcp and resets_power.
 - Loss before the block, reordering on a link, window limits, the shift limit,
   the 32-bit extension of numbers, the comparison of response codes, and
   CIP.

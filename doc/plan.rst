@@ -263,7 +263,7 @@ S2    each record is taken from the newest of the read register, the
       write made in the last cycle and the write buffer. Every sum and
       difference of the pass follows here: the serial-number
       differences against ``nxt`` and ``edge``, the acknowledgment
-      translated and compared with ``edge`` of the other record, the
+      translated and compared with ``edge`` and ``nxt`` of the other record, the
       reply's offsets from the request's acknowledgment and the new
       shifts with their range checks. Their results and sign bits are
       registered with both records.
@@ -666,7 +666,9 @@ Limitations
 
 - Session records are lost at power-down. A session whose record had a
   nonzero shift breaks at the next power cycle, because its later segments
-  are no longer rewritten.
+  are no longer rewritten. A session without a shift is tracked again from
+  its next data segments and acknowledgments, since an acknowledgment past a
+  record's ``nxt`` moves ``nxt``.
 - A session that carries several CIP connections at once keeps only the
   latest T-to-O connection ID, so a reply to a request on an older connection
   carries the wrong ID.

@@ -241,6 +241,10 @@ begin
       rec[d].edge := translated;
     end;
   end;
+  -- an acknowledgment past nxt moves nxt, for bytes that the block never saw
+  if sd(sub(a, rec[d].shift), rec[d].nxt) > 0 then
+    rec[d].nxt := sub(a, rec[d].shift);
+  end;
 end;
 
 -- PENDING TABLE

@@ -1405,7 +1405,8 @@ package enforcer_model_pkg;
       mover[session][direction] = -1;
     endfunction
 
-    // Pass 2 update of the record of direction o by an acknowledgment from the other side
+    // Pass 2 update of the record of direction o by an acknowledgment from the other side. An acknowledgment
+    // past nxt moves nxt too.
     function void acknowledge(int session, int o, bit [15:0] ack16);
       record_t record;
       bit [15:0] target;
@@ -1422,6 +1423,10 @@ package enforcer_model_pkg;
           end
         end else if (later(target, record.edge_seq)) begin
           record.edge_seq = target;
+        end
+        if (later(target, record.nxt)) begin
+          record.nxt = target;
+          mover[session][o] = -1;
         end
       end
       records[session][o] = record;

@@ -3475,6 +3475,66 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // LAGGING ACK AFTER A CLEAR
+  // A session without a shift goes on after a clear. The client's first read after it still acknowledges
+  // the start of the server's last response, so the server's record starts there, and the client's pure
+  // ACK past the response must bring the record's nxt to the server's next answer, which the server sends
+  // three times. Cleared by CTRL.INSPECT_RESET and by a power cycle, clients on both sides.
+  task automatic test_clear_ack();
+    int session;
+    int count;
+    int server_count;
+    bit [31:0] position;
+    bit [31:0] old_ack;
+    bytes_t request;
+    bytes_t answer;
+    deliver = 1;
+    for (int variant = 0; variant < 4; variant++) begin
+      session = 450 + variant;
+      open_session(session, MODBUS_PORT, VERDICT_ENFORCE, variant % 2);
+      server[session].drop_beyond = 1;
+      server_count = server[session].segments;
+      client_send(session, client[session].send(frame_builder::modbus_read_holding(16'h0e01, 16'h0010, 16'd1)));
+      wait_segments(server[session], server_count + 1);
+      old_ack = server[session].send_next;
+      count = client[session].segments;
+      server_send(session, server[session].send(frame_builder::modbus_read_response(16'h0e01, 1, 14)));
+      wait_segments(client[session], count + 1);
+      quiesce(4000);
+      if (variant < 2) begin
+        clearing = 1;
+        clearing_seen_low = 0;
+        reg_write(REG_CTRL, CTRL_DEFAULT | CTRL_INSPECT_RESET);
+        wait_active(1'b0, 100);
+        repeat (4) @(posedge axil_clk);
+        reg_write(REG_CTRL, CTRL_DEFAULT);
+        wait_active(1'b1, 4000);
+      end else begin
+        u_power.power_down();
+        repeat (100) @(posedge clk);
+        u_power.power_up();
+      end
+      clear_records();
+      request = frame_builder::modbus_read_holding(16'h0e02, 16'h0011, 16'd1);
+      server_count = server[session].segments;
+      client_send(session, client[session].resend(client[session].send_next, request, old_ack));
+      client[session].send_next += request.size();
+      wait_segments(server[session], server_count + 1);
+      client_send(session, client[session].acknowledge(client[session].receive_next));
+      quiesce(4000);
+      position = server[session].send_next;
+      answer = frame_builder::modbus_read_response(16'h0e02, 1, 15);
+      server_send(session, server[session].send(answer));
+      for (int copy = 0; copy < 2; copy++)
+        server_send(session, server[session].resend(position, answer, server[session].receive_next));
+      quiesce(4000);
+      expect_value("client stream after an answer behind a clear", client[session].receive_next,
+                   position + answer.size());
+      exchange_read(session, 16'h0e03);
+    end
+    check_counters();
+  endtask
+
   initial begin
     errors = 0;
     latency_max = 0;
@@ -3500,6 +3560,7 @@ module enforcer_tb;
         test_resets();
         test_held_reply_reset();
         test_power();
+        test_clear_ack();
       end
       "malformed": begin
         test_malformed();
@@ -3548,6 +3609,7 @@ module enforcer_tb;
       "held_reply_ack": test_held_reply_ack();
       "held_reply_reset": test_held_reply_reset();
       "mix": test_mix();
+      "clear_ack": test_clear_ack();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

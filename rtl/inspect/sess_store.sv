@@ -561,6 +561,7 @@ module sess_store
     logic [15:0] ack_back;                 // ack - shift_other
     logic        ack_past;                 // with ACK, ack_back at or after edge_other
     logic        ack_moves;                // ack_back differs from edge_other
+    logic        ack_past_nxt;             // with ACK, ack_back after nxt_other
     logic [15:0] minus_shift;              // -shift_other
     logic [15:0] minus_prev;               // -prev_other
     logic [15:0] removed;                  // shift_own - len
@@ -584,6 +585,7 @@ module sess_store
   logic [15:0] seq_nxt;
   logic [15:0] end_nxt;
   logic [15:0] ack_edge;
+  logic [15:0] ack_nxt;
   logic [15:0] end_edge;
   logic [16:0] removed_wide;
   logic [16:0] added_wide;
@@ -593,6 +595,7 @@ module sess_store
     seq_nxt      = s2.seq[15:0] - own.nxt;
     end_nxt      = s2_end - own.nxt;
     ack_edge     = s2.ack[15:0] - other.shift - other.edge_;
+    ack_nxt      = s2.ack[15:0] - other.shift - other.nxt;
     end_edge     = s2_end - own.edge_;
     removed_wide = {own.shift[15], own.shift} - {1'b0, s2.len};
     added_wide   = {other.shift[15], other.shift} + {9'd0, s2.reply_len};
@@ -604,6 +607,7 @@ module sess_store
     c1.ack_back        = s2.ack[15:0] - other.shift;
     c1.ack_past        = s2.ack_flag && !ack_edge[15];
     c1.ack_moves       = ack_edge != 16'd0;
+    c1.ack_past_nxt    = s2.ack_flag && !ack_nxt[15] && ack_nxt != 16'd0;
     c1.minus_shift     = 16'd0 - other.shift;
     c1.minus_prev      = 16'd0 - other.prev;
     c1.removed         = removed_wide[15:0];
@@ -641,7 +645,8 @@ module sess_store
   // UPDATE STAGE
   // An all-zero record is fresh: the first data segment of its sender, or the first acknowledgment
   // from the other side, sets its edge and nxt, so that a session that began before a clear is
-  // tracked again.
+  // tracked again. An acknowledgment past nxt moves nxt too, since the receiver holds bytes that
+  // the store never saw, such as those sent before a clear.
   record_t     new_own;
   record_t     new_other;
   logic [1:0]  new_mask;                   // own, other
@@ -684,6 +689,10 @@ module sess_store
         new_other.edge_ = u_diff.ack_back;
         new_mask[1]     = 1'b1;
       end
+      if (!u_diff.other_fresh && u_diff.ack_past_nxt) begin
+        new_other.nxt = u_diff.ack_back;
+        new_mask[1]   = 1'b1;
+      end
     end
 
     // a block is answered, answered again, or deferred
@@ -715,9 +724,9 @@ module sess_store
         end
       end
       PASS_BLOCK: begin
-        // the reply goes at the other sender's nxt, which a fresh record has just taken from the ack
+        // the reply goes at the other sender's nxt, which may have just taken the ack
         if (result == RESULT_NEW) begin
-          reply_offset    = u_diff.other_fresh ? 16'd0 : u_diff.offset_new;
+          reply_offset    = (u_diff.other_fresh || u_diff.ack_past_nxt) ? 16'd0 : u_diff.offset_new;
           new_own.shift   = u_diff.removed;
           new_own.prev    = u_diff.removed;
           new_own.edge_   = u_end;

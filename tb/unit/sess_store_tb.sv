@@ -2,7 +2,7 @@
 module sess_store_tb;
   import inspect_pkg::*;
 
-  localparam int SESSIONS_USED = 3;      // random frames; directed cases use sessions 10 to 32
+  localparam int SESSIONS_USED = 3;      // random frames; directed cases use sessions 10 to 35
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -147,7 +147,8 @@ module sess_store_tb;
     return near_to + {{16{d[15]}}, d};
   endfunction
 
-  // an acknowledgment of stream o, in the receiver's numbering, reaches record o
+  // an acknowledgment of stream o, in the receiver's numbering, reaches record o, and one past
+  // nxt moves nxt too
   function automatic void take_ack(input int s, input int o, input logic [15:0] ack16);
     record_t     r;
     logic [15:0] t;
@@ -163,6 +164,9 @@ module sess_store_tb;
       end else if (serial(t, r.edge_) > 0) begin
         r.edge_ = t;
       end
+    end
+    if (r != '0 && serial(t, r.nxt) > 0) begin
+      r.nxt = t;
     end
     model[s][o] = r;
   endfunction
@@ -814,6 +818,26 @@ module sess_store_tb;
     error_frame(0, segment(s, C + 1000, S + 5011, 1'b1, 12), r);
     expect_record("error frame on a record", s, 0, '{16'd1000, 16'd0, 16'd1000, 16'd0});
     expect_record("error frame leaves the other record", s, 1, '{16'd5011, 16'd0, 16'd5000, 16'd0});
+
+    // after a clear: the server's record starts at a lagging ack, and a later ack past its nxt
+    // moves nxt, so that the server's next segment starts at nxt
+    s = 34;
+    forward(0, segment(s, C + 1012, S + 5000, 1'b1, 12), r);
+    forward(0, segment(s, C + 1024, S + 5011, 1'b1, 0), r);
+    expect_record("ack past nxt", s, 1, '{16'd5011, 16'd0, 16'd5011, 16'd0});
+    forward(1, segment(s, S + 5011, C + 1024, 1'b1, 11), r);
+    if (r.old_nxt !== 16'd5011 || r.new_nxt !== 16'd5022) begin
+      $error("server segment after an ack past nxt: nxt %04x>%04x", r.old_nxt, r.new_nxt);
+      errors++;
+    end
+
+    // a blocked write whose ack lies past the server's nxt: the reply goes at the ack
+    s = 35;
+    forward(0, segment(s, C + 1000, S + 5000, 1'b1, 12), r);
+    forward(1, segment(s, S + 5000, C + 1012, 1'b1, 0), r);
+    block(0, segment(s, C + 1012, S + 5011, 1'b1, 12), r);
+    expect_block("block with an ack past nxt", r, NEW, S + 5011);
+    expect_record("block with an ack past nxt, server", s, 1, '{16'd5011, 16'd9, 16'd5011, 16'd0});
 
     // a shift that would leave its range
     s = 32;
