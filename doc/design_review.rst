@@ -546,10 +546,9 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
        its record from fresh, might return that record to fresh after the
        reply's insertion and lose it.
      - medium
-     - None needed in the RTL: the undo returns a record to fresh only if its
-       shift and ``prev`` are 0 and its edge is the frame's own number, which
-       the insertion changes; the interface now says "if no other pass has
-       changed it since". The model keeps a record that changed since.
+     - None needed in the RTL: the undo returns ``nxt`` alone, to the frame's
+       own number where its pass 1 took the record from fresh, and leaves the
+       insertion's shift and edge.
      - read of the RTL (undo_to_fresh); test=tcp (session 25, a response with
        the error flag in flight, the reply placed beyond it)
      - passes
@@ -680,11 +679,10 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
        sender after a clear returns its record to fresh, and the segment
        behind it then takes the record past the gap.
      - low
-     - Accepted and stated with the plan's limitation on records lost at a
-       clear: the sequence number of a frame with the error flag cannot be
-       trusted to hold a position.
-     - none
-     - stated
+     - The undo keeps the frame's place: ``nxt`` returns to its ``seq``, so
+       the segment behind it is dropped until the write is sent again.
+     - test=tcp (first_write_err)
+     - passes
    * - R14-7
      - A blocked write sent right behind an allowed write of the same session
        is always deferred, since the server's acknowledgment of that write

@@ -397,9 +397,11 @@ A deferred request takes back its own advance of ``nxt_d``, so that no later
 segment of the direction is forwarded past the gap that the drop leaves. If no
 other frame has moved ``nxt_d`` since the request's pass 1, ``nxt_d`` returns to
 its value before that pass, as an undo does. Where that pass took record d from
-fresh, ``nxt_d`` takes the request's ``seq`` instead and ``edge_d`` stays at
-``seq``, so the record keeps the position of the dropped request (a ``seq``
-whose low 16 bits are 0 leaves the record fresh). Every later data segment of
+fresh, ``nxt_d`` takes the request's ``seq`` instead, so the record keeps the
+position of the dropped request even where an acknowledgment has moved
+``edge_d`` since (a ``seq`` whose low 16 bits are 0 can leave the record
+fresh). Whether the pass took the record from fresh is known from that pass
+itself, not from the record at pass 2. Every later data segment of
 the direction then starts after ``nxt_d`` and is dropped as ``DEFERRED`` until
 the client's TCP sends the request again. This holds for each way in which a
 blocked request can be deferred: unsettled records, a shift out of range (below)
@@ -410,7 +412,8 @@ which changes record o not at all.
 Every other data segment that the block drops at a ``tlast`` without the error
 flag takes back its advance of ``nxt`` by the same rule, and updates no record
 with its acknowledgment: a malformed frame and a response dropped as
-unsolicited. A frame with the error flag is undone instead (Commit point).
+unsolicited. A frame with the error flag takes back its advance in the same
+way (Commit point).
 
 A client stack that sends a deferred request again merged with the segments
 behind it into one segment sends a payload that is not exactly one ADU or
@@ -455,9 +458,12 @@ byte is received and whose IP total length covers both headers, malformed ones
 included. An IPv4 fragment takes no pass. Settling and the effects of a blocked
 request are taken at the frame's ``tlast`` without the error flag, in a second
 pass. Each pass 1 is followed by exactly one pass 2 of the same direction
-(settle, block or undo). A frame with the error flag restores ``nxt`` if no
-other frame has moved it since, and a record that its pass 1 took from fresh
-becomes fresh again if no other pass has changed it since. A segment whose
+(settle, block or undo). A frame with the error flag takes back its advance of
+``nxt`` as a dropped segment does (Sequence rewrite): if no other frame has
+moved ``nxt`` since, it returns to its value before pass 1, or to the frame's
+``seq`` where pass 1 took the record from fresh. The record thus keeps the
+place of the lost bytes, and the segments behind them are dropped until the
+sender sends them again. A segment whose
 data offset is below 5 takes no pass. A direction takes its passes in the
 order of its frames, and no pass waits for the other direction, so the later
 frames of a direction are decided within the decision latency whatever a

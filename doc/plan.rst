@@ -242,8 +242,10 @@ Session store pipeline
 
 A frame of an inspected TCP session brings two passes. Pass 1 is taken at the
 TCP header. It reads both records of the session, returns the deltas and
-advances ``nxt``. It returns ``nxt`` as read and as written, and the policy
-drops a data segment that starts after the old ``nxt`` when the two are equal.
+advances ``nxt``. It returns ``nxt`` as written and the point to which a
+take-back returns it: ``nxt`` as read, or the segment's ``seq`` where the pass
+takes the record from fresh. The policy drops a data segment that starts after
+that point when the two are equal.
 Pass 2 is taken at ``tlast``. It settles a record, applies a blocked request
 (with the reply's sequence range allocated at ``nxt`` of the other sender), or
 undoes the ``nxt`` advance of a frame with the error flag.

@@ -1363,19 +1363,9 @@ package enforcer_model_pkg;
       end
     endfunction
 
-    // Undo of pass 1 for a frame with the error flag, if no other frame has moved nxt since
+    // A frame with the error flag takes back its advance of nxt as a dropped segment does
     function void undo_pass1(frame_context progress);
-      int session;
-      int direction;
-      session = progress.tag.session;
-      direction = progress.direction;
-      if (!progress.pass1_done || !progress.moved || mover[session][direction] != progress.serial)
-        return;
-      if (progress.earlier == '0 && records[session][direction] == progress.updated)
-        records[session][direction] = '0;
-      else
-        records[session][direction].nxt = progress.earlier.nxt;
-      mover[session][direction] = -1;
+      take_back_nxt(progress);
     endfunction
 
     // A dropped data segment, a deferred blocked request among them, takes back its advance of nxt if no

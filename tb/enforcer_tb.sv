@@ -3475,6 +3475,55 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // ERRORED FIRST WRITE OF A FRESH RECORD
+  // The client's first segment is a blocked write with the error flag, and a read follows at once. The undo
+  // keeps the write's place, so the read is dropped until the write, sent again, has been answered. The
+  // client then sends the write and the read again three times. Clients on both sides.
+  task automatic test_first_write_err();
+    int session;
+    int count;
+    int server_count;
+    bit [31:0] first_seq;
+    bytes_t write_payload;
+    bytes_t read_payload;
+    frame write;
+    deliver = 1;
+    for (int side = RX; side <= TX; side++) begin
+      session = 448 + side;
+      open_session(session, MODBUS_PORT, VERDICT_ENFORCE, side);
+      server[session].drop_beyond = 1;
+      // both streams start here, and a pure ACK leaves the client's record fresh
+      client_send(session, client[session].acknowledge(client[session].receive_next));
+      quiesce(4000);
+      first_seq = client[session].send_next;
+      write_payload = frame_builder::modbus_write_single(16'h0f01, 16'h0040, 16'h0f0f);
+      read_payload = frame_builder::modbus_read_holding(16'h0f02, 16'h0010, 16'd1);
+      write = client[session].send(write_payload);
+      write.error = 1;
+      server_count = server[session].segments;
+      client_send(session, write);
+      client_send(session, client[session].send(read_payload));
+      quiesce(4000);
+      expect_value("segments behind an errored first write that reached the server", server[session].segments,
+                   server_count);
+      for (int round = 0; round < 3; round++) begin
+        client_send(session, client[session].resend(first_seq, write_payload, client[session].receive_next));
+        client_send(session, client[session].resend(first_seq + 12, read_payload, client[session].receive_next));
+        quiesce(4000);
+      end
+      expect_value("acknowledged client data after the write sent again", client[session].send_acked,
+                   first_seq + 12);
+      expect_value("requests that reached the server", server[session].payloads.size(), 1);
+      count = client[session].segments;
+      server_send(session, server[session].send(frame_builder::modbus_read_response(16'h0f02, 1, 15)));
+      wait_segments(client[session], count + 1);
+      expect_value("acknowledged client data after the read's response", client[session].send_acked,
+                   first_seq + 24);
+      exchange_read(session, 16'h0f03);
+    end
+    check_counters();
+  endtask
+
   // LAGGING ACK AFTER A CLEAR
   // A session without a shift goes on after a clear. The client's first read after it still acknowledges
   // the start of the server's last response, so the server's record starts there, and the client's pure
@@ -3535,6 +3584,95 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // ACK BETWEEN THE PASSES OF A FRESH RECORD'S FIRST SEGMENT
+  // The server's response acknowledges 29 client bytes at S, and from 8 cycles before to 20 cycles after its
+  // first word the client's segment at S brings those bytes, which are not one ADU. Where the segment's first
+  // word follows the response's by 6 to 15 cycles, the response's pass 2 moves the client's record between
+  // the segment's two passes. The segment's take-back returns nxt to S, and the client's read at S, sent
+  // three times, reaches the server. In the second variant, under DROP_UNSOLICITED, an unsolicited response
+  // of another connection on the same session index takes the segment's place, and a pure ACK of a third
+  // one the response's, which moves the window to -4 to 5 cycles.
+  task automatic test_fresh_ack();
+    localparam bit [31:0] CLIENT_START = 32'h7d03_28a4;
+    localparam bit [31:0] SERVER_START = 32'h3b72_e4ed;
+    int session;
+    int offset;
+    int seen[int];
+    bytes_t coils;
+    bytes_t segment_payload;
+    bytes_t read_payload;
+    bytes_t empty;
+    flow_t flow;
+    frame response;
+    frame segment;
+    deliver = 1;
+    coils.push_back(8'd41);
+    for (int index = 0; index < 41; index++)
+      coils.push_back(8'(index));
+    read_payload = frame_builder::modbus_read_holding(16'h1102, 16'h0010, 16'd1);
+    for (int variant = 0; variant < 2; variant++) begin
+      if (variant == 1)
+        set_ctrl(CTRL_DEFAULT | CTRL_DROP_UNSOLICITED);
+      for (int delay = -8; delay <= 20; delay++) begin
+        session = 462 + 29 * variant + delay;
+        open_session(session, MODBUS_PORT, VERDICT_ENFORCE);
+        server[session].drop_beyond = 1;
+        client[session].send_next = CLIENT_START;
+        client[session].send_acked = CLIENT_START;
+        client[session].receive_next = SERVER_START;
+        server[session].send_next = SERVER_START;
+        server[session].send_acked = SERVER_START;
+        server[session].receive_next = CLIENT_START;
+
+        // both streams start here, and a pure ACK leaves the client's record fresh
+        client_send(session, client[session].acknowledge(SERVER_START));
+        quiesce(4000);
+        if (variant == 0) begin
+          segment_payload = frame_builder::modbus_read_holding(16'h1101, 16'h0010, 16'd1);
+          while (segment_payload.size() < 29)
+            segment_payload.push_back(8'h5a);
+          segment = client[session].send(segment_payload);
+          response = frame_builder::build_tcp(server[session].flow, 0, SERVER_START, CLIENT_START + 29,
+                                              frame_builder::modbus_adu(16'h1100, 8'h01, 8'd1, coils));
+          server[session].send_next += 50;
+        end else begin
+          flow = frame_builder::make_flow(session, MODBUS_PORT);
+          flow.client_ip = 32'h0a03_0000 | 32'(session);
+          segment = frame_builder::build_tcp(flow, 0, CLIENT_START, 32'h0123_4567,
+                                             frame_builder::modbus_read_response(16'h1101, 10, 17));
+          flow.client_ip = 32'h0a04_0000 | 32'(session);
+          response = frame_builder::build_tcp(flow, 0, SERVER_START, CLIENT_START + 29, empty, TCP_ACK);
+        end
+        fork
+          begin
+            repeat (-delay) @(posedge clk);
+            server_send(session, response);
+          end
+          begin
+            repeat (delay) @(posedge clk);
+            client_send(session, segment);
+          end
+        join
+        quiesce(4000);
+        offset = int'(first_word_cycle[RX][segment.number] - first_word_cycle[TX][response.number]);
+        seen[offset] = 1;
+        $display("fresh ack: session %0d, segment %0d cycles behind the ACK", session, offset);
+        for (int copy = 0; copy < 3; copy++)
+          client_send(session, client[session].resend(CLIENT_START, read_payload, client[session].receive_next));
+        quiesce(4000);
+        expect_value($sformatf("requests at S that reached the server, %0d cycles behind the ACK", offset),
+                     server[session].payloads.size(), 1);
+      end
+      for (int measured = -5; measured <= 16; measured++) begin
+        if (!seen.exists(measured))
+          fail($sformatf("fresh ack: no segment started %0d cycles after the ACK's first word", measured));
+      end
+      seen.delete();
+    end
+    set_ctrl(CTRL_DEFAULT);
+    check_counters();
+  endtask
+
   initial begin
     errors = 0;
     latency_max = 0;
@@ -3583,6 +3721,8 @@ module enforcer_tb;
         test_ack_race();
         test_deferred_read(0, 0);
         test_held_reply_ack();
+        test_first_write_err();
+        test_fresh_ack();
       end
       "pending": begin
         test_pending();
@@ -3609,7 +3749,9 @@ module enforcer_tb;
       "held_reply_ack": test_held_reply_ack();
       "held_reply_reset": test_held_reply_reset();
       "mix": test_mix();
+      "first_write_err": test_first_write_err();
       "clear_ack": test_clear_ack();
+      "fresh_ack": test_fresh_ack();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -13,7 +13,7 @@ module sess_store
   output logic [15:0] rx_p1_seq_delta,     // signed, added to seq
   output logic [15:0] rx_p1_ack_delta,     // signed, added to ack
   output logic        rx_p1_changed,       // seq or ack differs from the frame's
-  output logic [15:0] rx_p1_old_nxt,
+  output logic [15:0] rx_p1_old_nxt,       // where a take-back returns nxt
   output logic [15:0] rx_p1_new_nxt,
   output logic        rx_p1_stale,         // data that the receiver has acknowledged, from before a shift change
 
@@ -26,7 +26,7 @@ module sess_store
   input  logic        rx_p2_ack_flag,
   input  logic [15:0] rx_p2_len,           // block: TCP length of the request
   input  logic [7:0]  rx_p2_reply_len,     // block: reply payload bytes
-  input  logic [15:0] rx_p2_old_nxt,       // undo and block: nxt before and after pass 1
+  input  logic [15:0] rx_p2_old_nxt,       // undo and block: pass 1's take-back point and nxt
   input  logic [15:0] rx_p2_new_nxt,
   output logic        rx_p2_ready,
   output logic        rx_p2_done,          // one per pass, in order
@@ -577,7 +577,6 @@ module sess_store
     logic        end_before_edge;          // seq + len before edge_own
     logic        own_shifted;              // shift_own not 0
     logic        undo_match;               // nxt_own still as pass 1 wrote it
-    logic        from_fresh;               // pass 1 took the own record from fresh
   } first_diff_t;
 
   first_diff_t c1;
@@ -623,8 +622,6 @@ module sess_store
     c1.end_before_edge = end_edge[15];
     c1.own_shifted     = own.shift != 16'd0;
     c1.undo_match      = own.nxt == s2.new_nxt;
-    c1.from_fresh      = (s2.old_nxt == 16'd0) && (own.shift == 16'd0) && (own.prev == 16'd0)
-                         && c1.seq_at_edge;
   end
 
   // UPDATE STAGE REGISTERS
@@ -658,6 +655,7 @@ module sess_store
   logic        other_settled;
   logic        deferred;
   logic        stale;
+  logic [15:0] back_nxt;
 
   always_comb begin
     new_own      = u_own;
@@ -668,6 +666,10 @@ module sess_store
     seq_delta    = u_diff.seq_before_edge ? u_own.prev : u_own.shift;
     ack_delta    = !s3.ack_flag ? 16'd0 : (u_diff.ack_past ? u_diff.minus_shift : u_diff.minus_prev);
     changed      = (seq_delta != 16'd0) || (ack_delta != 16'd0);
+
+    // A pass 1 that takes a fresh record hands on the segment's seq as the place to take nxt back to,
+    // so that its pass 2 keeps the position whatever has changed the record in between.
+    back_nxt = (u_diff.own_fresh && u_diff.carries_data) ? s3.seq[15:0] : u_own.nxt;
 
     // Data before edge of a settled record has been acknowledged, and where the shift has changed its old
     // place is no longer known, so the policy drops it.
@@ -736,20 +738,16 @@ module sess_store
           new_mask        = 2'b11;
         end
         // A deferred block takes back its advance of nxt, so that the data behind it is dropped and sent
-        // again after it. A record that its pass 1 took from fresh keeps the request's position.
+        // again after it.
         if (deferred && u_diff.undo_match) begin
-          new_own.nxt = u_diff.from_fresh ? s3.seq[15:0] : s3.old_nxt;
+          new_own.nxt = s3.old_nxt;
           new_mask[0] = 1'b1;
         end
       end
       PASS_UNDO: begin
-        // an undo of a fresh record's first segment leaves it fresh again
         if (u_diff.undo_match) begin
           new_own.nxt = s3.old_nxt;
           new_mask[0] = 1'b1;
-          if (u_diff.from_fresh) begin
-            new_own = '0;
-          end
         end
       end
       default: ;
@@ -844,7 +842,7 @@ module sess_store
     r_result       <= result;
     r_reply_offset <= reply_offset;
     r_reply_ack    <= u_reply_ack;
-    r_old_nxt      <= u_own.nxt;
+    r_old_nxt      <= back_nxt;
     r_new_nxt      <= new_own.nxt;
     r_stale        <= stale;
   end

@@ -2,7 +2,7 @@
 module sess_store_tb;
   import inspect_pkg::*;
 
-  localparam int SESSIONS_USED = 3;      // random frames; directed cases use sessions 10 to 35
+  localparam int SESSIONS_USED = 3;      // random frames; directed cases use sessions 10 to 36
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -171,15 +171,11 @@ module sess_store_tb;
     model[s][o] = r;
   endfunction
 
-  // A deferred block takes back the advance of nxt of its pass 1 unless another frame moved nxt since;
-  // a record that pass 1 took from fresh keeps the request's position.
+  // A take-back returns nxt to where pass 1 said unless another frame moved nxt since: its value
+  // before pass 1, or the segment's seq where pass 1 took the record from fresh.
   function automatic record_t taken_back(input record_t own, input pass_t p);
     if (own.nxt == p.new_nxt) begin
-      if (p.old_nxt == 16'd0 && own.shift == 16'd0 && own.prev == 16'd0 && own.edge_ == p.seq[15:0]) begin
-        own.nxt = p.seq[15:0];
-      end else begin
-        own.nxt = p.old_nxt;
-      end
+      own.nxt = p.old_nxt;
     end
     return own;
   endfunction
@@ -214,7 +210,7 @@ module sess_store_tb;
                                                                        : 16'd0 - other.prev;
       end
       e.changed = (e.seq_delta != 16'd0) || (e.ack_delta != 16'd0);
-      e.old_nxt = own.nxt;
+      e.old_nxt = (own == '0 && p.len != 16'd0) ? seq16 : own.nxt;
       // acknowledged data from before the last change of a settled record's shift
       e.stale   = (p.len != 16'd0) && settled(own) && (own.shift != 16'd0) && (serial(end16, own.edge_) < 0);
       stale_seen += e.stale;
@@ -272,15 +268,8 @@ module sess_store_tb;
       model[s][d] = own;
       model[s][o] = other;
     end else if (p.kind == 2'd2) begin
-      // the error flag: nxt goes back unless another frame moved it, and a record that the
-      // frame's own pass 1 made from a fresh one is fresh again
-      if (own.nxt == p.new_nxt) begin
-        own.nxt = p.old_nxt;
-        if (p.old_nxt == 16'd0 && own.shift == 16'd0 && own.prev == 16'd0 && own.edge_ == seq16) begin
-          own = '0;
-        end
-      end
-      model[s][d] = own;
+      // the error flag, or a drop at tlast
+      model[s][d] = taken_back(own, p);
     end else begin
       // a block refused for want of a reply slot takes back nxt and leaves the other record alone
       model[s][d] = taken_back(own, p);
@@ -662,8 +651,8 @@ module sess_store_tb;
   task automatic start_session(input int s);
     expect_t r;
     forward(0, segment(s, C + 988, S + 5000, 1'b1, 12), r);
-    if (r.old_nxt !== 16'd0 || r.new_nxt !== 16'd1000) begin
-      $error("fresh record: nxt %04x>%04x, expected 0000>1000", r.old_nxt, r.new_nxt);
+    if (r.old_nxt !== 16'd988 || r.new_nxt !== 16'd1000) begin
+      $error("fresh record: nxt %04x>%04x, expected 988>1000", r.old_nxt, r.new_nxt);
       errors++;
     end
     forward(1, segment(s, S + 5000, C + 1000, 1'b1, 11), r);
@@ -810,10 +799,17 @@ module sess_store_tb;
       errors++;
     end
 
-    // the error flag changes no record, fresh or not
-    s = 31;
+    // the error flag takes back nxt; a fresh record keeps the frame's place, so data behind it
+    // starts after nxt
+    s = 33;
     error_frame(0, segment(s, C + 1000, S + 5000, 1'b1, 12), r);
-    expect_record("error frame on a fresh record", s, 0, '0);
+    expect_record("error frame on a fresh record", s, 0, '{16'd1000, 16'd0, 16'd1000, 16'd0});
+    forward(0, segment(s, C + 1012, S + 5000, 1'b1, 12), r);
+    if (r.old_nxt !== 16'd1000 || r.new_nxt !== 16'd1000) begin
+      $error("segment behind an errored first segment: nxt %04x>%04x", r.old_nxt, r.new_nxt);
+      errors++;
+    end
+    s = 31;
     start_session(s);
     error_frame(0, segment(s, C + 1000, S + 5011, 1'b1, 12), r);
     expect_record("error frame on a record", s, 0, '{16'd1000, 16'd0, 16'd1000, 16'd0});
@@ -838,6 +834,19 @@ module sess_store_tb;
     block(0, segment(s, C + 1012, S + 5011, 1'b1, 12), r);
     expect_block("block with an ack past nxt", r, NEW, S + 5011);
     expect_record("block with an ack past nxt, server", s, 1, '{16'd5011, 16'd9, 16'd5011, 16'd0});
+
+    // an ack moves a fresh record's edge between the passes of its first segment, which is then
+    // dropped at tlast: nxt still returns to the segment's seq
+    s = 36;
+    pass1(0, segment(s, C + 1000, S + 5000, 1'b1, 29), q);
+    forward(1, segment(s, S + 5000, C + 1029, 1'b1, 50), r);
+    pass2(0, 2'd2, segment(s, C + 1000, S + 5000, 1'b1, 29), q, r);
+    expect_record("take-back after an ack", s, 0, '{16'd1000, 16'd0, 16'd1029, 16'd0});
+    forward(0, segment(s, C + 1000, S + 5050, 1'b1, 12), r);
+    if (r.old_nxt !== 16'd1000 || r.new_nxt !== 16'd1012) begin
+      $error("segment at seq after a take-back: nxt %04x>%04x", r.old_nxt, r.new_nxt);
+      errors++;
+    end
 
     // a shift that would leave its range
     s = 32;
