@@ -242,8 +242,10 @@ Session store pipeline
 
 A frame of an inspected TCP session brings two passes. Pass 1 is taken at the
 TCP header. It reads both records of the session, returns the deltas and
-advances ``nxt``. It returns ``nxt`` as read and as written, and the policy
-drops a data segment that starts after the old ``nxt`` when the two are equal.
+advances ``nxt``. It returns ``nxt`` as written and the point to which a
+take-back returns it: ``nxt`` as read, or the segment's ``seq`` where the pass
+takes the record from fresh. The policy drops a data segment that starts after
+that point when the two are equal.
 Pass 2 is taken at ``tlast``. It settles a record, applies a blocked request
 (with the reply's sequence range allocated at ``nxt`` of the other sender), or
 undoes the ``nxt`` advance of a frame with the error flag.
@@ -263,7 +265,7 @@ S2    each record is taken from the newest of the read register, the
       write made in the last cycle and the write buffer. Every sum and
       difference of the pass follows here: the serial-number
       differences against ``nxt`` and ``edge``, the acknowledgment
-      translated and compared with ``edge`` of the other record, the
+      translated and compared with ``edge`` and ``nxt`` of the other record, the
       reply's offsets from the request's acknowledgment and the new
       shifts with their range checks. Their results and sign bits are
       registered with both records.
@@ -689,7 +691,9 @@ Limitations
 
 - Session records are lost at power-down. A session whose record had a
   nonzero shift breaks at the next power cycle, because its later segments
-  are no longer rewritten.
+  are no longer rewritten. A session without a shift is tracked again from
+  its next data segments and acknowledgments, since an acknowledgment past a
+  record's ``nxt`` moves ``nxt``.
 - A session that carries several CIP connections at once keeps only the
   latest T-to-O connection ID, so a reply to a request on an older connection
   carries the wrong ID.

@@ -1381,19 +1381,9 @@ package enforcer_model_pkg;
       end
     endfunction
 
-    // Undo of pass 1 for a frame with the error flag, if no other frame has moved nxt since
+    // A frame with the error flag takes back its advance of nxt as a dropped segment does
     function void undo_pass1(frame_context progress);
-      int session;
-      int direction;
-      session = progress.tag.session;
-      direction = progress.direction;
-      if (!progress.pass1_done || !progress.moved || mover[session][direction] != progress.serial)
-        return;
-      if (progress.earlier == '0 && records[session][direction] == progress.updated)
-        records[session][direction] = '0;
-      else
-        records[session][direction].nxt = progress.earlier.nxt;
-      mover[session][direction] = -1;
+      take_back_nxt(progress);
     endfunction
 
     // A dropped data segment, a deferred blocked request among them, takes back its advance of nxt if no
@@ -1423,7 +1413,8 @@ package enforcer_model_pkg;
       mover[session][direction] = -1;
     endfunction
 
-    // Pass 2 update of the record of direction o by an acknowledgment from the other side
+    // Pass 2 update of the record of direction o by an acknowledgment from the other side. An acknowledgment
+    // past nxt moves nxt too.
     function void acknowledge(int session, int o, bit [15:0] ack16);
       record_t record;
       bit [15:0] target;
@@ -1440,6 +1431,10 @@ package enforcer_model_pkg;
           end
         end else if (later(target, record.edge_seq)) begin
           record.edge_seq = target;
+        end
+        if (later(target, record.nxt)) begin
+          record.nxt = target;
+          mover[session][o] = -1;
         end
       end
       records[session][o] = record;

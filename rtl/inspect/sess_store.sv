@@ -13,7 +13,7 @@ module sess_store
   output logic [15:0] rx_p1_seq_delta,     // signed, added to seq
   output logic [15:0] rx_p1_ack_delta,     // signed, added to ack
   output logic        rx_p1_changed,       // seq or ack differs from the frame's
-  output logic [15:0] rx_p1_old_nxt,
+  output logic [15:0] rx_p1_old_nxt,       // where a take-back returns nxt
   output logic [15:0] rx_p1_new_nxt,
   output logic        rx_p1_stale,         // data that the receiver has acknowledged, from before a shift change
 
@@ -26,7 +26,7 @@ module sess_store
   input  logic        rx_p2_ack_flag,
   input  logic [15:0] rx_p2_len,           // block: TCP length of the request
   input  logic [7:0]  rx_p2_reply_len,     // block: reply payload bytes
-  input  logic [15:0] rx_p2_old_nxt,       // undo and block: nxt before and after pass 1
+  input  logic [15:0] rx_p2_old_nxt,       // undo and block: pass 1's take-back point and nxt
   input  logic [15:0] rx_p2_new_nxt,
   output logic        rx_p2_ready,
   output logic        rx_p2_done,          // one per pass, in order
@@ -563,6 +563,7 @@ module sess_store
     logic [15:0] ack_back;                 // ack - shift_other
     logic        ack_past;                 // with ACK, ack_back at or after edge_other
     logic        ack_moves;                // ack_back differs from edge_other
+    logic        ack_past_nxt;             // with ACK, ack_back after nxt_other
     logic [15:0] minus_shift;              // -shift_other
     logic [15:0] minus_prev;               // -prev_other
     logic [15:0] removed;                  // shift_own - len
@@ -578,7 +579,6 @@ module sess_store
     logic        end_before_edge;          // seq + len before edge_own
     logic        own_shifted;              // shift_own not 0
     logic        undo_match;               // nxt_own still as pass 1 wrote it
-    logic        from_fresh;               // pass 1 took the own record from fresh
   } first_diff_t;
 
   first_diff_t c1;
@@ -586,6 +586,7 @@ module sess_store
   logic [15:0] seq_nxt;
   logic [15:0] end_nxt;
   logic [15:0] ack_edge;
+  logic [15:0] ack_nxt;
   logic [15:0] end_edge;
   logic [16:0] removed_wide;
   logic [16:0] added_wide;
@@ -595,6 +596,7 @@ module sess_store
     seq_nxt      = s2.seq[15:0] - own.nxt;
     end_nxt      = s2_end - own.nxt;
     ack_edge     = s2.ack[15:0] - other.shift - other.edge_;
+    ack_nxt      = s2.ack[15:0] - other.shift - other.nxt;
     end_edge     = s2_end - own.edge_;
     removed_wide = {own.shift[15], own.shift} - {1'b0, s2.len};
     added_wide   = {other.shift[15], other.shift} + {9'd0, s2.reply_len};
@@ -606,6 +608,7 @@ module sess_store
     c1.ack_back        = s2.ack[15:0] - other.shift;
     c1.ack_past        = s2.ack_flag && !ack_edge[15];
     c1.ack_moves       = ack_edge != 16'd0;
+    c1.ack_past_nxt    = s2.ack_flag && !ack_nxt[15] && ack_nxt != 16'd0;
     c1.minus_shift     = 16'd0 - other.shift;
     c1.minus_prev      = 16'd0 - other.prev;
     c1.removed         = removed_wide[15:0];
@@ -621,8 +624,6 @@ module sess_store
     c1.end_before_edge = end_edge[15];
     c1.own_shifted     = own.shift != 16'd0;
     c1.undo_match      = own.nxt == s2.new_nxt;
-    c1.from_fresh      = (s2.old_nxt == 16'd0) && (own.shift == 16'd0) && (own.prev == 16'd0)
-                         && c1.seq_at_edge;
   end
 
   // UPDATE STAGE REGISTERS
@@ -643,7 +644,8 @@ module sess_store
   // UPDATE STAGE
   // An all-zero record is fresh: the first data segment of its sender, or the first acknowledgment
   // from the other side, sets its edge and nxt, so that a session that began before a clear is
-  // tracked again.
+  // tracked again. An acknowledgment past nxt moves nxt too, since the receiver holds bytes that
+  // the store never saw, such as those sent before a clear.
   record_t     new_own;
   record_t     new_other;
   logic [1:0]  new_mask;                   // own, other
@@ -655,6 +657,7 @@ module sess_store
   logic        other_settled;
   logic        deferred;
   logic        stale;
+  logic [15:0] back_nxt;
 
   always_comb begin
     new_own      = u_own;
@@ -665,6 +668,10 @@ module sess_store
     seq_delta    = u_diff.seq_before_edge ? u_own.prev : u_own.shift;
     ack_delta    = !s3.ack_flag ? 16'd0 : (u_diff.ack_past ? u_diff.minus_shift : u_diff.minus_prev);
     changed      = (seq_delta != 16'd0) || (ack_delta != 16'd0);
+
+    // A pass 1 that takes a fresh record hands on the segment's seq as the place to take nxt back to,
+    // so that its pass 2 keeps the position whatever has changed the record in between.
+    back_nxt = (u_diff.own_fresh && u_diff.carries_data) ? s3.seq[15:0] : u_own.nxt;
 
     // Data before edge of a settled record has been acknowledged, and where the shift has changed its old
     // place is no longer known, so the policy drops it.
@@ -685,6 +692,10 @@ module sess_store
       end else if (u_diff.ack_past && u_diff.ack_moves) begin
         new_other.edge_ = u_diff.ack_back;
         new_mask[1]     = 1'b1;
+      end
+      if (!u_diff.other_fresh && u_diff.ack_past_nxt) begin
+        new_other.nxt = u_diff.ack_back;
+        new_mask[1]   = 1'b1;
       end
     end
 
@@ -717,9 +728,9 @@ module sess_store
         end
       end
       PASS_BLOCK: begin
-        // the reply goes at the other sender's nxt, which a fresh record has just taken from the ack
+        // the reply goes at the other sender's nxt, which may have just taken the ack
         if (result == RESULT_NEW) begin
-          reply_offset    = u_diff.other_fresh ? 16'd0 : u_diff.offset_new;
+          reply_offset    = (u_diff.other_fresh || u_diff.ack_past_nxt) ? 16'd0 : u_diff.offset_new;
           new_own.shift   = u_diff.removed;
           new_own.prev    = u_diff.removed;
           new_own.edge_   = u_end;
@@ -729,20 +740,16 @@ module sess_store
           new_mask        = 2'b11;
         end
         // A deferred block takes back its advance of nxt, so that the data behind it is dropped and sent
-        // again after it. A record that its pass 1 took from fresh keeps the request's position.
+        // again after it.
         if (deferred && u_diff.undo_match) begin
-          new_own.nxt = u_diff.from_fresh ? s3.seq[15:0] : s3.old_nxt;
+          new_own.nxt = s3.old_nxt;
           new_mask[0] = 1'b1;
         end
       end
       PASS_UNDO: begin
-        // an undo of a fresh record's first segment leaves it fresh again
         if (u_diff.undo_match) begin
           new_own.nxt = s3.old_nxt;
           new_mask[0] = 1'b1;
-          if (u_diff.from_fresh) begin
-            new_own = '0;
-          end
         end
       end
       default: ;
@@ -837,7 +844,7 @@ module sess_store
     r_result       <= result;
     r_reply_offset <= reply_offset;
     r_reply_ack    <= u_reply_ack;
-    r_old_nxt      <= u_own.nxt;
+    r_old_nxt      <= back_nxt;
     r_new_nxt      <= new_own.nxt;
     r_stale        <= stale;
   end
