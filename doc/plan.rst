@@ -475,9 +475,9 @@ Decisions. The parser flags ``SHORT``, ``FRAGMENT`` and ``MALFORMED`` in the
 header record. Lengths are compared against the IP total length as the words
 pass, so every flag is known at the last header word, or at ``tlast`` for a
 frame that ends early. The policy drops a flagged frame without a reply and
-counts it. Its pass 2 is a settle that carries no acknowledgment, so it
-changes no record and the advance of ``nxt`` that its pass 1 made stands. With
-the error flag it is an undo instead. A short frame is decided at ``tlast``, so
+counts it. Its pass 2 takes back the advance of ``nxt`` that its pass 1 made,
+as for every data segment dropped at its ``tlast``, and updates no record. A
+short frame is decided at ``tlast``, so
 every inspected frame gets exactly one decision and the direction never waits
 on a frame that ends early.
 

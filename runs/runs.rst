@@ -1119,6 +1119,56 @@ says sign-off.
      - n/a
      - 0
      - n/a
+   * - 110
+     - both
+     - start
+     - make build/start/built on a new machine: release 1.3 rebuilt from commit 590d124 by its own Makefile (nesting releases 1.2 and 1.1), pinned threads, 12 minutes; all six checksums of flow/release_1.3.sha256 equal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 111
+     - enforcer
+     - global route
+     - the top by the full flow on release 1.3's floorplan (read from its database) with release 1.4's RTL, on the placed partition's views as CI has them: global route 5 edges over the adjusted capacity by 7 tracks (stage failed), worst setup path scan_in[0] to u_axil_rst_sync.held, the scan data of the axil_clk synchronizer; the top is judged on the routed partition's views alone, and CI places it on these
+     - -5.95
+     - -4318.20
+     - -0.03
+     - 7
+     - not run
+     - n/a
+   * - 112
+     - enforcer
+     - GDS
+     - as run 111 on the routed partition's views (release 1.4's RTL at both levels, the partition without the old top's landing obstructions): global route clean, 0 markers, every repair round finds nothing to repair; make floorplan-start fails at the top: the Metal4 straps stop at 582.34 um and the Metal5 strap at 587.74 um is missing, because the DEF reader takes the core from the rows, which stop below the partition; the floorplan stage now sets the core to the die less its margins, as release 1.1's script did
+     - +0.14
+     - 0.00
+     - 0.11
+     - 0
+     - 0
+     - n/a
+   * - 113
+     - enforcer
+     - GDS
+     - as run 112 with the core set (commit 73aad03): make floorplan-start passes at both levels (3 and 11 macros at release 1.3's places, supply wiring equal); signoff run --only with 16 layout, timing and logic checks: all pass, frozen 4 of 4 (ports, pins, pin order, outline against release 1.3), routing 6 of 6; lvs 11 of 12, the twelfth item needing the partition's whole run as before
+     - +0.559 sign-off
+     - 0.00
+     - 0.145 sign-off
+     - 0
+     - 0
+     - n/a
+   * - 114
+     - inspect
+     - GDS
+     - the partition with the pending table's answer operation (commit ad3617e), then with the reset and AXI4-Lite repairs too (849f1b3), the global-route check bypassed to see the rest: 8 and 9 gcell edges over the adjusted capacity by 8 and 10 tracks, by the rx reply builder's slots (x 1,008 to 1,022 um, y 187 to 216 um) and in the table channel (x 800 to 813 and 1,224 to 1,231 um, y 878 to 914 um); slack met at global route (+0.20 / +0.08 ns)
+     - +0.11
+     - 0.00
+     - 0.11
+     - 10
+     - 0
+     - n/a
 
 The enforcer's area counts the partition as a macro, so its utilization is that
 of the whole die. The always-on band alone was 53.1% at placement.

@@ -245,8 +245,8 @@ module stream_in (
   end
 
   // READY OUTPUTS FROM THE NEXT STATE
-  // A first word is taken only with a tag in hand that no held first word has claimed, so the
-  // frame's tag is always taken in the same cycle as its first word or earlier.
+  // A first word is taken only with a tag in hand that no held first word has claimed. After a stale tag
+  // the first word and the next wait in the input and skid registers for the frame's own tag.
   logic head_valid_next;
   logic skid_valid_next;
   logic head_claim_next;
