@@ -1169,6 +1169,56 @@ says sign-off.
      - 10
      - 0
      - n/a
+   * - 115
+     - inspect
+     - global route
+     - the partition on the repaired RTL of every unit (commit of the sequence-rewrite merge), release 1.4's settings, check bypassed: 20 gcell edges over the adjusted capacity by 21 tracks, upright in the south row's gap between ways 4 and 5 (x 792 to 820 um, capacity 17 to 18), at the passage's west corner and in the logic below way 6; the nets in the gap are buffered wires between the channel and the logic below
+     - +0.18
+     - 0.00
+     - 0.06
+     - 21
+     - not run
+     - n/a
+   * - 116
+     - inspect
+     - global route
+     - density held at 50% in a 60 um band above the south row (read registers and write data): 13 edges by 14, setup -0.38 ns; and Metal2 lowered to 0.30 in the two 20 um gaps by a region adjustment: the gaps' capacity fell from 17 to 15 (a region adjustment only takes capacity away), 19 edges by 23; both dropped
+     - -0.38
+     - n/a
+     - 0.05
+     - 23
+     - not run
+     - n/a
+   * - 117
+     - inspect
+     - global route
+     - Metal2 0.60: 11 edges; with placement density 0.57 as well: 3 edges by 3; Metal2 0.60, Metal3 0.20 and density 0.57: 2 edges; density 0.55 instead: 9 edges; the last global route without timing (-critical_nets_percentage 0): 1 edge, but setup -0.41 to -0.55 ns on its routes; the channel above the passage held at 50%: 1,161 edges, the table's logic crowding west of the passage; all dropped
+     - n/a
+     - n/a
+     - n/a
+     - 1 to 1,963
+     - not run
+     - n/a
+   * - 118
+     - inspect
+     - detailed route
+     - Metal2 0.55, Metal3 0.20, density 0.57: 1 edge by 1 track; density 0.60 instead: 9 edges; either routed with 0 markers in about a minute, checks bypassed
+     - +0.31
+     - 0.00
+     - 0.06
+     - 1
+     - 0
+     - n/a
+   * - 119
+     - inspect
+     - detailed route
+     - Metal2 0.55, Metal3 0.15, density 0.57 (adopted, commit of this row): no gcell over the adjusted capacity at any global route of the stage, 0 markers; with placement seed 2 and the same settings 2 edges by 1 track each remain, so the margin is a track
+     - +0.43
+     - 0.00
+     - 0.07
+     - 0
+     - 0
+     - n/a
 
 The enforcer's area counts the partition as a macro, so its utilization is that
 of the whole die. The always-on band alone was 53.1% at placement.

@@ -1,5 +1,6 @@
 # GLOBAL PLACEMENT
-set place_density 0.60             ;# target density of the placer; the starting utilization is 52%
+set place_density 0.57             ;# target density of the placer; the starting utilization is 52%, and the
+                                   ;# channel's wires need the room that the last few points leave
 set place_seed 1
 set report_paths 5
 set mouth_density 50.0            ;# percent, the upper half of the table passage and the stores' inner corners
