@@ -410,8 +410,13 @@ Egress and replies
 into read registers at the macro's pins and a short word queue, ahead of the
 decision, so a decision only gates the output register. A dropped frame's
 unread words are skipped in one read slot, whose marker word with ``tlast`` the
-egress drops, and the read pointer moves past them in the same cycle. Each
-dropped frame queued ahead of a frame therefore costs it one cycle. Replies
+egress drops, and the read pointer moves past them in the same cycle. The slot
+also covers the next frame if that one is complete and dropped, and both
+frames leave the buffer with the marker. Queued dropped frames therefore cost
+a frame behind them one cycle per pair, so the 15 that the buffer can hold
+ahead of it cost at most 8. A frame counted in ``LOST_DECISIONS`` is never
+the second of a pair, because the egress counts one such frame per marker.
+Replies
 arrive through the clamps on ``*_rep_*`` with the request's port and frame
 number. A reply leaves after every frame of its output whose pass 1 came
 before the reply was allocated, and never inside a frame. The policy counts its decisions, and the

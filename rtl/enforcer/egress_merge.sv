@@ -24,7 +24,7 @@ module egress_merge (
   input  logic [15:0] head_ack_delta,
   output logic        head_done,
   input  logic [4:0]  decided_held,        // inspected frames decided and not yet left, after this edge
-  input  logic        inspected_left,
+  input  logic [1:0]  inspected_left,      // inspected frames that leave
 
   // REPLIES, CLAMPED
   input  logic        rep_valid,
@@ -316,8 +316,8 @@ module egress_merge (
 
       if (rep_valid && reply_expect_first) begin
         reply_wait <= {1'b0, decided_held} - {1'b0, rep_behind};
-      end else if (inspected_left && !reply_due) begin
-        reply_wait <= reply_wait - 6'd1;
+      end else if (!reply_due) begin
+        reply_wait <= reply_wait - {4'd0, inspected_left};
       end
     end
   end

@@ -434,7 +434,7 @@ module enforcer (
   logic [15:0] rx_head_ack_delta;
   logic        rx_head_done;
   logic [4:0]  rx_decided_held;
-  logic        rx_inspected_left;
+  logic [1:0]  rx_inspected_left;
   logic        rx_empty;
   logic        rx_awaiting;
   logic        sw_rx_rep_ready;
@@ -555,7 +555,7 @@ module enforcer (
   logic [15:0] tx_head_ack_delta;
   logic        tx_head_done;
   logic [4:0]  tx_decided_held;
-  logic        tx_inspected_left;
+  logic [1:0]  tx_inspected_left;
   logic        tx_empty;
   logic        tx_awaiting;
   logic        sw_tx_rep_ready;

@@ -50,7 +50,7 @@ module hold_buf (
 
   // FRAME ORDER FOR REPLIES
   output logic [4:0]  decided_held,        // inspected frames decided and not yet left, after this edge
-  output logic        inspected_left,      // an inspected frame leaves
+  output logic [1:0]  inspected_left,      // inspected frames that leave
 
   // STATUS
   output logic        empty,
@@ -119,6 +119,7 @@ module hold_buf (
   logic        desc_inspected [16];
   logic        desc_decided   [16];
   logic        desc_lost      [16];
+  logic        desc_paired    [16];    // its marker also covers the next frame
   logic [1:0]  desc_action    [16];
   logic [4:0]  desc_word      [16];    // word holding the TCP header's first byte (offset is 2 mod 4)
   logic [15:0] desc_seq_delta [16];
@@ -182,16 +183,29 @@ module hold_buf (
   // DROPPED FRAME SKIP
   // A complete frame decided as dropped takes one issue slot for all its unread words: the slot
   // carries a single marker word with tlast, which the egress drops, and the read pointer moves to
-  // the word after the frame's last at once. Frames behind a dropped one then leave without waiting
-  // for its words to be read one by one.
+  // the word after the frame's last at once. Where the next frame is also complete and dropped, the
+  // same slot and marker cover it too, so queued drops cost half a cycle each. A lost frame is never
+  // the second, since the egress counts one lost frame per marker.
   // The word count takes the skipped words off a cycle later. In that cycle a word is ready only if
-  // a frame has started behind the skipped one, so the next read can follow at once.
+  // a frame has started behind the skipped ones, so the next read can follow at once.
   logic       skipping;
-  logic [8:0] skip_span;               // unread words of the skipped frame, less one
-  logic       frame_behind;            // a frame started behind the skipped one
+  logic [8:0] skip_span;               // unread words of the skipped frames, less one
+  logic       frame_behind;            // a frame started behind the skipped ones
+  logic [3:0] second_desc;
+  logic       second_started;
+  logic       pair_ready;              // the next frame joins a skip of this one
+  logic       skip_pair;
+  logic [8:0] skip_last;               // last word of the skipped frames
+
+  assign second_desc    = desc_read + 4'd1;
+  assign second_started = second_desc != desc_write[3:0];
+  assign pair_ready     = second_started && desc_complete[second_desc] && desc_decided[second_desc]
+                       && (desc_action[second_desc] == ACTION_DROP) && !desc_lost[second_desc];
+  assign skip_last      = pair_ready ? desc_last_pointer[second_desc] : desc_last_pointer[desc_read];
 
   assign skip_issue = read_issue && desc_complete[desc_read] && desc_decided[desc_read]
                    && (desc_action[desc_read] == ACTION_DROP);
+  assign skip_pair  = skip_issue && pair_ready;
 
   assign frame_behind = desc_read != desc_write[3:0];
   assign word_room    = (word_count != 10'd512) && !bist_hold;
@@ -287,17 +301,20 @@ module hold_buf (
 
       skipping <= skip_issue;
       if (skip_issue) begin
-        skip_span <= desc_last_pointer[desc_read] - read_pointer;
+        skip_span <= skip_last - read_pointer;
       end
 
       if (skip_issue) begin
-        read_pointer <= desc_last_pointer[desc_read] + 9'd1;
+        read_pointer <= skip_last + 9'd1;
       end else if (read_enable) begin
         read_pointer <= read_pointer + 9'd1;
       end
 
       if (read_issue) begin
-        if (issue_last || skip_issue) begin
+        if (skip_pair) begin
+          read_index <= '0;
+          desc_read  <= desc_read + 4'd2;
+        end else if (issue_last || skip_issue) begin
           read_index <= '0;
           desc_read  <= desc_read + 4'd1;
         end else begin
@@ -306,7 +323,7 @@ module hold_buf (
       end
 
       if (head_done) begin
-        desc_head <= desc_head + 5'd1;
+        desc_head <= desc_head + (desc_paired[head_index] ? 5'd2 : 5'd1);
       end
 
       order_read <= order_read_next;
@@ -326,7 +343,9 @@ module hold_buf (
     logic        take_last;              // the frame's last word is written
     logic        take_decision;
     logic        take_loss;
+    logic        take_pair;
     logic        complete;
+    logic        paired;
     logic        inspected;
     logic        decided;
     logic        lost;
@@ -344,11 +363,13 @@ module hold_buf (
     assign take_last     = write_enable && wr_last && (write_desc == 4'(entry));
     assign take_decision = decision_apply && (decision_desc == 4'(entry));
     assign take_loss     = lose_decisions && inspected && !decided;
+    assign take_pair     = skip_pair && (desc_read == 4'(entry));
 
     // Flags
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         complete  <= 1'b0;
+        paired    <= 1'b0;
         inspected <= 1'b0;
         decided   <= 1'b0;
         lost      <= 1'b0;
@@ -358,6 +379,12 @@ module hold_buf (
           complete <= 1'b1;
         end else if (take_first) begin
           complete <= 1'b0;
+        end
+
+        if (take_pair) begin
+          paired <= 1'b1;
+        end else if (take_first) begin
+          paired <= 1'b0;
         end
 
         if (take_first) begin
@@ -410,6 +437,7 @@ module hold_buf (
     assign desc_inspected[entry]  = inspected;
     assign desc_decided[entry]    = decided;
     assign desc_lost[entry]       = lost;
+    assign desc_paired[entry]     = paired;
     assign desc_action[entry]     = action;
     assign desc_port[entry]       = port;
     assign desc_frame[entry]      = frame;
@@ -454,10 +482,18 @@ module hold_buf (
     head_ack_delta <= desc_ack_delta[head_index];
   end
 
-// FRAME ORDER FOR REPLIES
-  assign inspected_left  = head_done && desc_inspected[head_index];
-  assign left_count_next = left_count + {4'd0, inspected_left};
-  assign decided_held    = order_read_next - left_count_next;
+  // FRAME ORDER FOR REPLIES
+  // A paired marker's two frames leave together.
+  logic [3:0] head_second;
+  logic       head_inspected;
+  logic       second_inspected;
+
+  assign head_second      = head_index + 4'd1;
+  assign head_inspected   = head_done && desc_inspected[head_index];
+  assign second_inspected = head_done && desc_paired[head_index] && desc_inspected[head_second];
+  assign inspected_left   = {1'b0, head_inspected} + {1'b0, second_inspected};
+  assign left_count_next  = left_count + {3'd0, inspected_left};
+  assign decided_held     = order_read_next - left_count_next;
 
   // STATUS
   assign empty             = (frame_count == 5'd0) && (word_count == 10'd0);
