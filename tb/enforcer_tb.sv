@@ -3812,12 +3812,19 @@ module enforcer_tb;
   endtask
 
   // DECISION LATENCY WITH DROPPED FRAMES QUEUED AHEAD
-  // With core_rx stopped, mac_rx takes a 40-word forwarded frame, 6 to 8 blocked writes and a pure ACK of an
-  // inspected session. core_rx is let go in a sweep of cycles around the one at which the long frame's last
-  // word leaves just before the ACK's last header word, and stays ready. The bench measures the ACK where
-  // core_rx is idle and ready from that header word on. For each count of writes, at least one run must have
-  // the ACK measured with the long frame's last word out at most 3 cycles before the ACK's last header word.
+  // With the output stopped, the input takes a 40-word forwarded frame, 1 to 15 blocked writes and a pure ACK
+  // of an inspected session, on both directions. The output is let go in a sweep of cycles around the one at
+  // which the long frame's last word leaves just before the ACK's last header word, and stays ready. The
+  // bench measures the ACK where the output is idle and ready from that header word on. For each count of
+  // writes, at least one run must have the ACK measured with the long frame's last word out at most 3 cycles
+  // before the ACK's last header word. With 15 writes the buffer's 16 frames hold the ACK at the input until
+  // the long frame's last word has left the buffer, so there the ACK only needs to be measured.
   task automatic test_drops_queued();
+    int first;
+    int ack_session;
+    int reply_session;
+    int reply_count;
+    int direction;
     int taken;
     int header_word;
     int release_at;
@@ -3825,68 +3832,128 @@ module enforcer_tb;
     int count_before;
     longint header_at;
     longint last_out_at;
-    int replies[8];
-    bit [31:0] write_seq[8];
-    bytes_t write_payload[8];
+    int replies[15];
+    bit [31:0] write_seq[15];
+    bytes_t write_payload[15];
     frame long_frame;
     frame ack;
     deliver = 1;
-    for (int index = 0; index < 8; index++)
-      open_directed(496 + index);
-    open_directed(504);
-    exchange_read(504, 16'h0c00);
-    for (int writes = 6; writes <= 8; writes++) begin
-      measured = 0;
-      for (int shift = -6; shift <= 3; shift++) begin
+    for (int side = RX; side <= TX; side++) begin
+      first = side == RX ? 496 : 480;
+      ack_session = first + 15;
+      direction = side;
+      for (int index = 0; index <= 15; index++) begin
+        open_session(first + index, MODBUS_PORT, VERDICT_ENFORCE, side);
+        server[first + index].drop_beyond = 1;
+      end
+      exchange_read(ack_session, 16'h0c00);
+      for (int writes = 1; writes <= 15; writes++) begin
+        measured = 0;
+        for (int shift = -6; shift <= 3; shift++) begin
+          if (side == RX)
+            u_core_rx_sink.hold = 1;
+          else
+            u_mac_tx_sink.hold = 1;
+          long_frame = frame_builder::build_other(writes, 16'h0806, 160);
+          send(direction, long_frame, 9'd450, VERDICT_FORWARD, 2'd0);
+          for (int index = 0; index < writes; index++) begin
+            replies[index] = client[first + index].segments;
+            write_seq[index] = client[first + index].send_next;
+            write_payload[index] = frame_builder::modbus_write_single(16'h0c10 + 16'(index), 16'h0020, 16'(shift));
+            // Spaced so that each write finds a reply slot free; the last comes right behind its predecessor
+            // so that no gap falls within the sweep
+            client_send(first + index, client[first + index].send(write_payload[index]),
+                        index == 0 || index == writes - 1 ? 0 : 40);
+          end
+          ack = client[ack_session].acknowledge(client[ack_session].receive_next);
+          client_send(ack_session, ack);
+          // The ACK's last header word is its word 13, and the long frame needs about 42 cycles to leave
+          header_word = 40 + 17 * writes + 14;
+          release_at = header_word - 42 + shift;
+          taken = 0;
+          while (taken < release_at) begin
+            @(posedge clk);
+            if (side == RX ? mac_rx_tvalid === 1'b1 && mac_rx_tready === 1'b1
+                           : core_tx_tvalid === 1'b1 && core_tx_tready === 1'b1)
+              taken++;
+          end
+          count_before = latency_count[direction];
+          if (side == RX)
+            u_core_rx_sink.hold = 0;
+          else
+            u_mac_tx_sink.hold = 0;
+          header_at = -1;
+          last_out_at = -1;
+          while ((header_at < 0 || last_out_at < 0) && cycle < watchdog_cycles) begin
+            @(posedge clk);
+            if (side == RX ? mac_rx_tvalid === 1'b1 && mac_rx_tready === 1'b1
+                           : core_tx_tvalid === 1'b1 && core_tx_tready === 1'b1) begin
+              taken++;
+              if (taken == header_word)
+                header_at = cycle;
+            end
+            if (last_out_at < 0 && (side == RX ? core_rx_tvalid === 1'b1 && core_rx_tready === 1'b1
+                                                 && core_rx_tlast === 1'b1
+                                               : mac_tx_tvalid === 1'b1 && mac_tx_tready === 1'b1
+                                                 && mac_tx_tlast === 1'b1))
+              last_out_at = cycle;
+          end
+          quiesce(4000);
+          if (latency_count[direction] != count_before && latency_number[direction] == ack.number
+              && last_out_at <= header_at && (header_at - last_out_at < 4 || writes == 15))
+            measured++;
+          // A write deferred without a reply is sent again by its client
+          for (int index = 0; index < writes; index++) begin
+            if (client[first + index].segments == replies[index]) begin
+              client_send(first + index, client[first + index].resend(write_seq[index], write_payload[index],
+                                                                      client[first + index].receive_next));
+              wait_segments(client[first + index], replies[index] + 1);
+            end
+          end
+        end
+        if (measured == 0)
+          fail($sformatf("drops_queued: the ACK behind %0d blocked writes on side %0d was never measured",
+                         writes, side));
+      end
+
+      // Reply behind pairs of drops: the long frame, 6 blocked writes and the ACK are held, and the other
+      // direction's blocked write comes after the ACK's pass 1. Its reply on this output waits until the three
+      // pairs and the ACK have left, and must then leave.
+      reply_session = side == RX ? 448 : 449;
+      open_session(reply_session, MODBUS_PORT, VERDICT_ENFORCE, 1 - side);
+      server[reply_session].drop_beyond = 1;
+      if (side == RX)
         u_core_rx_sink.hold = 1;
-        long_frame = frame_builder::build_other(writes, 16'h0806, 160);
-        send(RX, long_frame, 9'd450, VERDICT_FORWARD, 2'd0);
-        for (int index = 0; index < writes; index++) begin
-          replies[index] = client[496 + index].segments;
-          write_seq[index] = client[496 + index].send_next;
-          write_payload[index] = frame_builder::modbus_write_single(16'h0c10 + 16'(index), 16'h0020, 16'(shift));
-          client_send(496 + index, client[496 + index].send(write_payload[index]));
-        end
-        ack = client[504].acknowledge(client[504].receive_next);
-        client_send(504, ack);
-        // The ACK's last header word is its word 13, and the long frame needs about 42 cycles to leave
-        header_word = 40 + 17 * writes + 14;
-        release_at = header_word - 42 + shift;
-        taken = 0;
-        while (taken < release_at) begin
-          @(posedge clk);
-          if (mac_rx_tvalid === 1'b1 && mac_rx_tready === 1'b1)
-            taken++;
-        end
-        count_before = latency_count[RX];
+      else
+        u_mac_tx_sink.hold = 1;
+      send(direction, frame_builder::build_other(20, 16'h0806, 160), 9'd450, VERDICT_FORWARD, 2'd0);
+      for (int index = 0; index < 6; index++) begin
+        replies[index] = client[first + index].segments;
+        write_seq[index] = client[first + index].send_next;
+        write_payload[index] = frame_builder::modbus_write_single(16'h0c30 + 16'(index), 16'h0020, 16'd7);
+        client_send(first + index, client[first + index].send(write_payload[index]), index == 0 ? 0 : 40);
+      end
+      ack = client[ack_session].acknowledge(client[ack_session].receive_next);
+      client_send(ack_session, ack);
+      wait_inputs_idle(4000);
+      repeat (20) @(posedge clk);
+      reply_count = client[reply_session].segments;
+      client_send(reply_session, client[reply_session].send(frame_builder::modbus_write_single(16'h0c40, 16'h0020,
+                                                                                              16'd8)));
+      repeat (200) @(posedge clk);
+      if (side == RX)
         u_core_rx_sink.hold = 0;
-        header_at = -1;
-        last_out_at = -1;
-        while ((header_at < 0 || last_out_at < 0) && cycle < watchdog_cycles) begin
-          @(posedge clk);
-          if (mac_rx_tvalid === 1'b1 && mac_rx_tready === 1'b1) begin
-            taken++;
-            if (taken == header_word)
-              header_at = cycle;
-          end
-          if (last_out_at < 0 && core_rx_tvalid === 1'b1 && core_rx_tready === 1'b1 && core_rx_tlast === 1'b1)
-            last_out_at = cycle;
-        end
-        quiesce(4000);
-        if (latency_count[RX] != count_before && latency_number[RX] == ack.number && last_out_at <= header_at
-            && header_at - last_out_at < 4)
-          measured++;
-        // A write deferred without a reply is sent again by its client
-        for (int index = 0; index < writes; index++) begin
-          if (client[496 + index].segments == replies[index]) begin
-            client_send(496 + index, client[496 + index].resend(write_seq[index], write_payload[index],
-                                                                client[496 + index].receive_next));
-            wait_segments(client[496 + index], replies[index] + 1);
-          end
+      else
+        u_mac_tx_sink.hold = 0;
+      wait_segments(client[reply_session], reply_count + 1);
+      quiesce(4000);
+      for (int index = 0; index < 6; index++) begin
+        if (client[first + index].segments == replies[index]) begin
+          client_send(first + index, client[first + index].resend(write_seq[index], write_payload[index],
+                                                                  client[first + index].receive_next));
+          wait_segments(client[first + index], replies[index] + 1);
         end
       end
-      if (measured == 0)
-        fail($sformatf("drops_queued: the ACK behind %0d blocked writes was never measured", writes));
     end
     check_counters();
   endtask
