@@ -188,20 +188,27 @@ module hold_buf (
   // the second, since the egress counts one lost frame per marker.
   // The word count takes the skipped words off a cycle later. In that cycle a word is ready only if
   // a frame has started behind the skipped ones, so the next read can follow at once.
+  // The next descriptor's index is a register of its own, and both spans are formed at once, so the
+  // pair test only selects between them.
   logic       skipping;
   logic [8:0] skip_span;               // unread words of the skipped frames, less one
   logic       frame_behind;            // a frame started behind the skipped ones
-  logic [3:0] second_desc;
+  logic [3:0] second_desc;             // desc_read plus one
   logic       second_started;
   logic       pair_ready;              // the next frame joins a skip of this one
   logic       skip_pair;
-  logic [8:0] skip_last;               // last word of the skipped frames
+  logic [8:0] single_span;
+  logic [8:0] pair_span;
+  logic [8:0] single_next;             // read pointer after a skip
+  logic [8:0] pair_next;
 
-  assign second_desc    = desc_read + 4'd1;
   assign second_started = second_desc != desc_write[3:0];
   assign pair_ready     = second_started && desc_complete[second_desc] && desc_decided[second_desc]
                        && (desc_action[second_desc] == ACTION_DROP) && !desc_lost[second_desc];
-  assign skip_last      = pair_ready ? desc_last_pointer[second_desc] : desc_last_pointer[desc_read];
+  assign single_span    = desc_last_pointer[desc_read] - read_pointer;
+  assign pair_span      = desc_last_pointer[second_desc] - read_pointer;
+  assign single_next    = desc_last_pointer[desc_read] + 9'd1;
+  assign pair_next      = desc_last_pointer[second_desc] + 9'd1;
 
   assign skip_issue = read_issue && desc_complete[desc_read] && desc_decided[desc_read]
                    && (desc_action[desc_read] == ACTION_DROP);
@@ -252,6 +259,21 @@ module hold_buf (
     end
   end
 
+  // WORD COUNT
+  // The read issue arrives late, so it only selects between two counts.
+  logic [9:0] count_held;              // next count without a read
+  logic [9:0] count_read;
+
+  always_comb begin
+    if (skipping) begin
+      count_held = word_count + {9'd0, write_enable} - {1'b0, skip_span} - 10'd1;
+    end else begin
+      count_held = word_count + {9'd0, write_enable};
+    end
+  end
+
+  assign count_read = count_held - 10'd1;
+
   // POINTER UPDATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,6 +283,7 @@ module hold_buf (
       desc_write    <= '0;
       desc_head     <= '0;
       desc_read     <= '0;
+      second_desc   <= 4'd1;
       current_desc  <= '0;
       write_index   <= '0;
       read_index    <= '0;
@@ -276,6 +299,7 @@ module hold_buf (
       desc_write    <= '0;
       desc_head     <= '0;
       desc_read     <= '0;
+      second_desc   <= 4'd1;
       current_desc  <= '0;
       write_index   <= '0;
       read_index    <= '0;
@@ -284,11 +308,7 @@ module hold_buf (
       left_count    <= '0;
       skipping      <= 1'b0;
     end else begin
-      if (skipping) begin
-        word_count <= word_count + {9'd0, write_enable} - {1'b0, skip_span} - 10'd1 - {9'd0, read_enable};
-      end else begin
-        word_count <= word_count + {9'd0, write_enable} - {9'd0, read_enable};
-      end
+      word_count <= read_enable ? count_read : count_held;
 
       if (write_enable) begin
         write_pointer <= write_pointer + 9'd1;
@@ -301,22 +321,24 @@ module hold_buf (
 
       skipping <= skip_issue;
       if (skip_issue) begin
-        skip_span <= skip_last - read_pointer;
+        skip_span <= pair_ready ? pair_span : single_span;
       end
 
       if (skip_issue) begin
-        read_pointer <= skip_last + 9'd1;
+        read_pointer <= pair_ready ? pair_next : single_next;
       end else if (read_enable) begin
         read_pointer <= read_pointer + 9'd1;
       end
 
       if (read_issue) begin
         if (skip_pair) begin
-          read_index <= '0;
-          desc_read  <= desc_read + 4'd2;
+          read_index  <= '0;
+          desc_read   <= desc_read + 4'd2;
+          second_desc <= second_desc + 4'd2;
         end else if (issue_last || skip_issue) begin
-          read_index <= '0;
-          desc_read  <= desc_read + 4'd1;
+          read_index  <= '0;
+          desc_read   <= second_desc;
+          second_desc <= second_desc + 4'd1;
         end else begin
           read_index <= read_index + 9'd1;
         end
