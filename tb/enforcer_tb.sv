@@ -1786,6 +1786,71 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // SHORT AXIL_RST_N PULSES
+  // A 4 ns pulse between two axil_clk edges or across one returns the slave and the configuration
+  // registers to their reset values and drops a held write response. A write offered at the first edge
+  // after the pulse is carried out.
+  task automatic test_axil_short_reset();
+    real offsets[2] = '{4.0, 14.0};
+    bit [1:0] response;
+    int high;
+
+    deliver = 1;
+    quiesce(4000);
+    foreach (offsets[index]) begin
+      set_reply_field(REG_MB_EXC_CODE, 32'h04);
+      set_reply_field(REG_CIP_STATUS, 32'h08);
+      set_reply_field(REG_TCP_WINDOW, 32'h1234);
+      set_age_tick(32'h0001_0000);
+      set_ctrl(CTRL_DEFAULT | CTRL_BLOCK_OTHER);
+      @(posedge axil_clk);
+      #(offsets[index]);
+      axil_rst_n = 1'b0;
+      #4;
+      axil_rst_n = 1'b1;
+      model.set_defaults();
+      u_axil.write(REG_MB_EXC_CODE, 32'h06, response);
+      if (response != 2'b00)
+        fail($sformatf("write at the first axil_clk edge after a 4 ns axil_rst_n pulse %0.1f ns after an edge: response %0d",
+                       offsets[index], response));
+      model.exception_code = 8'h06;
+      reg_expect(REG_MB_EXC_CODE, 32'h06);
+      reg_expect(REG_CTRL, CTRL_DEFAULT);
+      reg_expect(REG_CIP_STATUS, 32'h0f);
+      reg_expect(REG_TCP_WINDOW, 32'h2000);
+      reg_expect(REG_AGE_TICK, 32'h000f_4240);
+
+      // write response held across the pulse
+      u_axil.write_request(REG_CIP_STATUS, 32'h08);
+      if (axil_bvalid !== 1'b1)
+        @(posedge axil_bvalid);
+      @(posedge axil_clk);
+      #(offsets[index]);
+      axil_rst_n = 1'b0;
+      #4;
+      axil_rst_n = 1'b1;
+      model.set_defaults();
+      high = 0;
+      repeat (8) begin
+        @(posedge axil_clk);
+        if (axil_bvalid !== 1'b0)
+          high++;
+      end
+      if (high != 0)
+        fail($sformatf("bvalid high in %0d of 8 axil_clk cycles after a 4 ns axil_rst_n pulse %0.1f ns after an edge",
+                       high, offsets[index]));
+      reg_expect(REG_CIP_STATUS, 32'h0f);
+      reg_expect(REG_MB_EXC_CODE, 32'h01);
+    end
+
+    // frames handled with the reset values
+    open_session(392, MODBUS_PORT, VERDICT_ENFORCE);
+    exchange_read(392, 16'h0f00);
+    blocked_write(392, 16'h0f01);
+    quiesce(4000);
+    check_counters();
+  endtask
+
   // HELD AXI4-LITE RESPONSES ACROSS RST_N
   // rst_n alone drops the readies only: a response waits for its handshake, a write whose last cycle meets
   // the fall is carried out whole, and a request offered during the reset is taken after it.
@@ -4576,6 +4641,7 @@ module enforcer_tb;
         test_held_reply_reset();
         test_axil_reset_edges();
         test_axil_held_response();
+        test_axil_short_reset();
         test_power();
         test_bypass_in_clear();
         test_clear_ack();
@@ -4642,6 +4708,7 @@ module enforcer_tb;
       "held_reply_reset": test_held_reply_reset();
       "axil_reset_edges": test_axil_reset_edges();
       "axil_held_response": test_axil_held_response();
+      "axil_short_reset": test_axil_short_reset();
       "held_conn_id": test_held_conn_id();
       "errored_block": test_errored_block();
       "reply_stall": test_reply_stall();

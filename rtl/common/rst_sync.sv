@@ -25,14 +25,16 @@ module rst_sync #(
   end
 
   // CLOCKED COPY
-  // Both edges of the pin pass two stages, so the copy changes only at a clock edge. rst_n_out is released
-  // with the copy or later, so that no register on rst_n_out runs while those on the copy are still held.
+  // The copy samples held, not the pin, because held stays low from any fall of the pin until two edges
+  // after its rise, so a pulse between two edges still reaches the copy. The two stages absorb the
+  // asynchronous fall of held, so the copy changes only at a clock edge. rst_n_out is released with the
+  // copy, so that no register on rst_n_out runs while those on the copy are still held.
   if (CLOCKED) begin : g_clocked
     logic sample;
     logic sampled;
 
     always_ff @(posedge clk) begin
-      sample  <= rst_n_in;
+      sample  <= held;
       sampled <= sample;
     end
 

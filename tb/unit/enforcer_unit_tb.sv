@@ -763,6 +763,15 @@ module enforcer_unit_tb;
     settle();
     $display("TEST axil_rst_n: errors %0d", errors);
 
+    // AXIL_RST_N PULSE BETWEEN TWO EDGES
+    axil_write(12'h010, 32'h0000_0004, response);
+    axil_step();
+    axil_rst_n = 1'b0;
+    #4;
+    axil_rst_n = 1'b1;
+    expect_register(12'h010, 32'h0000_0001, "MB_EXC_CODE after a 4 ns axil_rst_n pulse");
+    $display("TEST axil_rst_n pulse: errors %0d", errors);
+
     // INSPECT_RESET WITH FRAMES WAITING
     mixed_traffic(4, 5);
     wait (rx_word == 16);
