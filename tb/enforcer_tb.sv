@@ -2198,6 +2198,52 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // PARTITION RESET BEFORE THE ENGINES START
+  // CTRL.INSPECT_RESET written 0 to 8 clk cycles before mbist_en rises meets BIST before its engines start,
+  // so no memory is under test when the reset comes. BIST ends with every memory tested and mbist_fail 0.
+  task automatic test_bist_reset_in_stop();
+    bit [1:0] response;
+    for (int offset = 0; offset <= 8; offset++) begin
+      int cycles;
+      deliver = 1;
+      quiesce(20000);
+      fork
+        u_axil.write_request(REG_CTRL, CTRL_DEFAULT | CTRL_INSPECT_RESET);
+        begin
+          repeat (offset) @(posedge clk);
+          #1.3;
+          mbist_en = 1'b1;
+        end
+      join
+      u_axil.write_response(0, response);
+      repeat (400) @(posedge clk);
+      reg_write(REG_CTRL, CTRL_DEFAULT);
+      cycles = 0;
+      while (mbist_done !== 1'b1 && cycles < 20000) begin
+        @(posedge clk);
+        cycles++;
+      end
+      if (mbist_done !== 1'b1)
+        fail($sformatf("mbist_done did not rise within 20000 cycles of a partition reset written %0d cycles before mbist_en rose",
+                       offset));
+      else if (mbist_fail !== 1'b0)
+        fail($sformatf("mbist_fail is 1 after a partition reset written %0d cycles before mbist_en rose, before any memory was tested",
+                       offset));
+      reg_expect(REG_BIST_RESULT, 32'h0, 32'h3fff);
+      clear_records();
+      #2.1;
+      mbist_en = 1'b0;
+      wait_active(1'b1, 4000);
+    end
+
+    // traffic resumes
+    open_session(394, MODBUS_PORT, VERDICT_ENFORCE);
+    exchange_read(394, 16'h0f10);
+    blocked_write(394, 16'h0f11);
+    quiesce(20000);
+    check_counters();
+  endtask
+
   // INSPECTION WHILE MBIST_EN HOLDS
   // Frames that start after mbist_en rises, before the inputs stop, are inspected. Once mbist_done is up,
   // inspection stays off and the inputs stopped until mbist_en falls.
@@ -4657,6 +4703,7 @@ module enforcer_tb;
         test_bist_hold();
         test_bist_frame_start();
         test_bist_rail_fault();
+        test_bist_reset_in_stop();
       end
       "bist_hold": test_bist_hold();
       "mbist_faults": test_mbist_faults(1);
@@ -4709,6 +4756,7 @@ module enforcer_tb;
       "axil_reset_edges": test_axil_reset_edges();
       "axil_held_response": test_axil_held_response();
       "axil_short_reset": test_axil_short_reset();
+      "bist_reset_in_stop": test_bist_reset_in_stop();
       "held_conn_id": test_held_conn_id();
       "errored_block": test_errored_block();
       "reply_stall": test_reply_stall();

@@ -291,8 +291,10 @@ module pwr_ctrl (
   logic        drained;
   logic        switched_lost;
   logic        sw_valid;
+  logic        settled;
 
   assign drained = buffers_empty && !awaiting_decision && (partition_idle || (state != P_ACTIVE));
+  assign settled = (state_next == P_ACTIVE) || (state_next == P_OFF) || (state_next == P_FAULT);
 
   // The engines need the partition in ACTIVE, and a rail fault before DONE voids what they found.
   assign switched_lost = ((bist_state == B_LAUNCH) || (bist_state == B_RUN)) ? (state != P_ACTIVE)
@@ -331,10 +333,12 @@ module pwr_ctrl (
 
         // The input readies fall two cycles after bist_stop, and a first word taken at the last ready
         // edge reaches a buffer one cycle later, so the buffers are judged from the fourth cycle on.
+        // A partition reset that comes before GUARD is waited out with its clear, so it never counts
+        // as a reset of memories under test.
         B_STOP: begin
           if (stop_wait != 2'd3) begin
             stop_wait <= stop_wait + 2'd1;
-          end else if (drained) begin
+          end else if (drained && settled) begin
             bist_state <= B_GUARD;
             bist_hold  <= 1'b1;
           end
