@@ -1786,6 +1786,71 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // SHORT AXIL_RST_N PULSES
+  // A 4 ns pulse between two axil_clk edges or across one returns the slave and the configuration
+  // registers to their reset values and drops a held write response. A write offered at the first edge
+  // after the pulse is carried out.
+  task automatic test_axil_short_reset();
+    real offsets[2] = '{4.0, 14.0};
+    bit [1:0] response;
+    int high;
+
+    deliver = 1;
+    quiesce(4000);
+    foreach (offsets[index]) begin
+      set_reply_field(REG_MB_EXC_CODE, 32'h04);
+      set_reply_field(REG_CIP_STATUS, 32'h08);
+      set_reply_field(REG_TCP_WINDOW, 32'h1234);
+      set_age_tick(32'h0001_0000);
+      set_ctrl(CTRL_DEFAULT | CTRL_BLOCK_OTHER);
+      @(posedge axil_clk);
+      #(offsets[index]);
+      axil_rst_n = 1'b0;
+      #4;
+      axil_rst_n = 1'b1;
+      model.set_defaults();
+      u_axil.write(REG_MB_EXC_CODE, 32'h06, response);
+      if (response != 2'b00)
+        fail($sformatf("write at the first axil_clk edge after a 4 ns axil_rst_n pulse %0.1f ns after an edge: response %0d",
+                       offsets[index], response));
+      model.exception_code = 8'h06;
+      reg_expect(REG_MB_EXC_CODE, 32'h06);
+      reg_expect(REG_CTRL, CTRL_DEFAULT);
+      reg_expect(REG_CIP_STATUS, 32'h0f);
+      reg_expect(REG_TCP_WINDOW, 32'h2000);
+      reg_expect(REG_AGE_TICK, 32'h000f_4240);
+
+      // write response held across the pulse
+      u_axil.write_request(REG_CIP_STATUS, 32'h08);
+      if (axil_bvalid !== 1'b1)
+        @(posedge axil_bvalid);
+      @(posedge axil_clk);
+      #(offsets[index]);
+      axil_rst_n = 1'b0;
+      #4;
+      axil_rst_n = 1'b1;
+      model.set_defaults();
+      high = 0;
+      repeat (8) begin
+        @(posedge axil_clk);
+        if (axil_bvalid !== 1'b0)
+          high++;
+      end
+      if (high != 0)
+        fail($sformatf("bvalid high in %0d of 8 axil_clk cycles after a 4 ns axil_rst_n pulse %0.1f ns after an edge",
+                       high, offsets[index]));
+      reg_expect(REG_CIP_STATUS, 32'h0f);
+      reg_expect(REG_MB_EXC_CODE, 32'h01);
+    end
+
+    // frames handled with the reset values
+    open_session(392, MODBUS_PORT, VERDICT_ENFORCE);
+    exchange_read(392, 16'h0f00);
+    blocked_write(392, 16'h0f01);
+    quiesce(4000);
+    check_counters();
+  endtask
+
   // HELD AXI4-LITE RESPONSES ACROSS RST_N
   // rst_n alone drops the readies only: a response waits for its handshake, a write whose last cycle meets
   // the fall is carried out whole, and a request offered during the reset is taken after it.
@@ -2129,6 +2194,52 @@ module enforcer_tb;
     track_uncertain = 0;
     for (int index = 0; index < 12; index++)
       background_frame(7000 + index);
+    quiesce(20000);
+    check_counters();
+  endtask
+
+  // PARTITION RESET BEFORE THE ENGINES START
+  // CTRL.INSPECT_RESET written 0 to 8 clk cycles before mbist_en rises meets BIST before its engines start,
+  // so no memory is under test when the reset comes. BIST ends with every memory tested and mbist_fail 0.
+  task automatic test_bist_reset_in_stop();
+    bit [1:0] response;
+    for (int offset = 0; offset <= 8; offset++) begin
+      int cycles;
+      deliver = 1;
+      quiesce(20000);
+      fork
+        u_axil.write_request(REG_CTRL, CTRL_DEFAULT | CTRL_INSPECT_RESET);
+        begin
+          repeat (offset) @(posedge clk);
+          #1.3;
+          mbist_en = 1'b1;
+        end
+      join
+      u_axil.write_response(0, response);
+      repeat (400) @(posedge clk);
+      reg_write(REG_CTRL, CTRL_DEFAULT);
+      cycles = 0;
+      while (mbist_done !== 1'b1 && cycles < 20000) begin
+        @(posedge clk);
+        cycles++;
+      end
+      if (mbist_done !== 1'b1)
+        fail($sformatf("mbist_done did not rise within 20000 cycles of a partition reset written %0d cycles before mbist_en rose",
+                       offset));
+      else if (mbist_fail !== 1'b0)
+        fail($sformatf("mbist_fail is 1 after a partition reset written %0d cycles before mbist_en rose, before any memory was tested",
+                       offset));
+      reg_expect(REG_BIST_RESULT, 32'h0, 32'h3fff);
+      clear_records();
+      #2.1;
+      mbist_en = 1'b0;
+      wait_active(1'b1, 4000);
+    end
+
+    // traffic resumes
+    open_session(394, MODBUS_PORT, VERDICT_ENFORCE);
+    exchange_read(394, 16'h0f10);
+    blocked_write(394, 16'h0f11);
     quiesce(20000);
     check_counters();
   endtask
@@ -4643,6 +4754,7 @@ module enforcer_tb;
         test_held_reply_reset();
         test_axil_reset_edges();
         test_axil_held_response();
+        test_axil_short_reset();
         test_power();
         test_bypass_in_clear();
         test_clear_ack();
@@ -4658,6 +4770,7 @@ module enforcer_tb;
         test_bist_hold();
         test_bist_frame_start();
         test_bist_rail_fault();
+        test_bist_reset_in_stop();
       end
       "bist_hold": test_bist_hold();
       "mbist_faults": test_mbist_faults(1);
@@ -4709,6 +4822,8 @@ module enforcer_tb;
       "held_reply_reset": test_held_reply_reset();
       "axil_reset_edges": test_axil_reset_edges();
       "axil_held_response": test_axil_held_response();
+      "axil_short_reset": test_axil_short_reset();
+      "bist_reset_in_stop": test_bist_reset_in_stop();
       "held_conn_id": test_held_conn_id();
       "errored_block": test_errored_block();
       "reply_stall": test_reply_stall();
