@@ -15,7 +15,11 @@ of release 1.4's change (a dropped request takes back its advance of ``nxt``,
 and the session store forms every sum before its update stage), worked from
 the requirements, doc/interface.rst, doc/plan.rst and the planned change alone,
 before the RTL was written, and R14-9 and R14-10 from the TCP stream check's
-runs on release 1.3's RTL (``make bench-release-1.3-case``). Every fix made is in doc/plan.rst
+runs on release 1.3's RTL (``make bench-release-1.3-case``). R15-1 and R15-2
+come from a review of release 1.5's change (fourteen repairs at the ports,
+runs/release_1.5.rst), worked from the requirements, doc/interface.rst,
+doc/plan.rst and the change, after its RTL was written, with a probe run of
+the bench for each. Every fix made is in doc/plan.rst
 or doc/interface.rst, and no requirement was eased; R13-3, R14-1 and R14-2
 are open, and R14-9 for unsettled records. A status of "passes" means that the named run passes
 in the ``make signoff`` of commit 1117b43 from an empty build folder
@@ -26,7 +30,8 @@ R13 rows in release 1.3's release run, ``make signoff`` of commit 590d124
 from an empty build folder (run 80, runs/release_1.3.rst), and for R13-1,
 R13-7, R13-8 and the R14 rows in release 1.4's runs, ``make signoff`` of
 commit faca68c (run 104) and its release run of commit ad9b074 from an empty
-build folder (run 107, runs/release_1.4.rst; both signed off), with the case
+build folder (run 107, runs/release_1.4.rst; both signed off), and for the
+R15 rows and R14-6 in release 1.5's record run (RUNREC), with the case
 written into the testbench as a directed test or an assertion where it is a
 bench run.
 
@@ -205,10 +210,12 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
        unsolicited responses dropped, was discarded each time, so the
        connection hung.
      - medium
-     - A hit marks the entry answered (reserved age 31) instead of clearing
-       it. A retransmission hits it again, and inserts reuse answered entries
-       after free ones.
-     - test=pending
+     - A forwarded response that hit marks the entry answered (reserved age
+       31) at its ``tlast`` without the error flag, instead of clearing it. A
+       retransmission hits it again, inserts reuse answered entries after free
+       ones, and a response that is dropped or ends with the error flag leaves
+       its entry as it was.
+     - test=pending (bad_response)
      - passes
    * - S6
      - The sweep ran in idle cycles with no timer, so an entry expired after
@@ -735,3 +742,27 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
        that nothing after it is delivered.
      - test=pending
      - passes; stated
+   * - R15-1
+     - An ``axil_rst_n`` pulse between two ``axil_clk`` edges reset the
+       AXI4-Lite slave at once but never reached the configuration
+       registers' clocked reset, which sampled the pin, so the registers
+       kept their values and a held write response came back after the
+       reset.
+     - medium
+     - The clocked copy follows the synchronizer's asynchronously asserted
+       output, so every pulse reaches it at the next edge, and the slave
+       leaves reset with the registers (plan, Clocks and resets).
+     - test=resets_power (axil_short_reset, pulses between and across
+       edges, a held write response); enforcer_unit_tb
+     - passes
+   * - R15-2
+     - ``CTRL.INSPECT_RESET`` written within about four cycles of
+       ``mbist_en`` rising took the power sequence to PRESET before BIST's
+       GUARD state, so the switched memories were left untested and
+       ``mbist_fail`` rose with the domain on and no memory under test.
+     - low
+     - BIST's stop state waits out a partition reset and its clear (plan,
+       Memory BIST).
+     - test=mbist (bist_reset_in_stop, the reset 0 to 8 cycles before
+       ``mbist_en``)
+     - passes

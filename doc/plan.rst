@@ -564,7 +564,10 @@ register of ``pwr_ctrl`` (``rst_n`` directly in scan), released synchronously.
 What each reset does alone is given in doc/interface.rst, section Resets. The
 configuration registers take ``axil_rst_n`` through its synchronizer on both
 edges, so they change only at an ``axil_clk`` edge, which the clk domain sees
-as a timed path. The slave's handshake registers assert at once, so no
+as a timed path. Their copy of the reset follows the synchronizer's output
+through two more stages, so a pulse shorter than a cycle reaches them too, and
+the slave leaves reset with them, at the fourth ``axil_clk`` edge after the
+pin rises. The slave's handshake registers assert at once, so no
 AXI4-Lite transfer is taken during the reset. The held write, which decides
 each write of the configuration registers, takes their reset. ``rst_n``
 resets only the slave's readies, so a held transfer or response waits for its
@@ -646,7 +649,8 @@ State         Work
 IDLE          ``mbist_en`` (synchronized) rises in ACTIVE, OFF or FAULT
 STOP          input ``tready`` and tag ``ready`` fall, the buffers drain and every
               waiting frame gets its decision. The buffers are judged from the fourth
-              cycle on, when a first word taken at the last ready edge has reached one
+              cycle on, when a first word taken at the last ready edge has reached one.
+              A partition reset and its clear are waited out
 GUARD         BIST enables change with no macro access in the cycle before
 LAUNCH        the engines start: ``mbist_aon`` always, ``mbist_sw`` only in ACTIVE
 RUN           March C- over 512 addresses, 10 operations each, about 5,200 cycles
