@@ -208,11 +208,13 @@ bench-release-1.2-case:
 	$(call release_fails,1.2,block_pair_read,^BENCH FAIL decision latency)
 
 # Release 1.3 forwards a segment right behind a deferred blocked request with a gap before it, so the stream
-# check must fail on +test=deferred_read and on test=tcp there.
+# check must fail on +test=deferred_read, and test=tcp must find the read behind session 21's deferred write
+# reaching the server. test=tcp stops at 20 errors there, before its stream check, since the run's later
+# tests fail on release 1.3 as well.
 bench-release-1.3-case:
 	$(call release_files,1.3,590d124)
 	$(call release_fails,1.3,deferred_read,^BENCH FAIL stream:)
-	$(call release_fails,1.3,tcp,^BENCH FAIL stream:)
+	$(call release_fails,1.3,tcp,^BENCH FAIL segments behind the deferred write that reached the server)
 
 # Each line of tests/cases/release_1.4_fails.txt names a run of today's bench and the first line that it must
 # print on release 1.4's RTL, where the run must fail. make bench-release-1.4-one TEST=NAME runs one of them.
