@@ -1219,6 +1219,36 @@ says sign-off.
      - 0
      - 0
      - n/a
+   * - 120
+     - both
+     - sign-off
+     - make signoff SIGNOFF_ARGS="--record -j 12" of commit d77ab6a in a clean clone beside the specification's folder, empty build folder, from 09:56: release 1.3 rebuilt and matched by checksum, both levels laid out by the full flow (partition: no gcell over the adjusted capacity, 0 markers; top: 0 markers), GDS and views by 10:09; the partition's whole sign-off run passed its first 24 checks (lvs at 3,176 s) and was then killed by the kernel for memory at 11:19, with the kit's extra rules on the top, the stricter antenna deck and a CI run beside it (about 48 GB in all); the top's run and the others were stopped, and the extra-rules run gave no verdict
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+   * - 121
+     - enforcer
+     - antenna
+     - the stricter form of the kit's antenna deck (as in runs 45, 83 and 109) on run 120's top GDS, the first top routed anew since release 1.1: 31 rule categories, no marker, 2,135 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - 122
+     - both
+     - CI
+     - bash .ci/run on commit d77ab6a in a clean clone with an empty HOME, beside run 120: unit benches, their case, bench-release-1.2-case, bench-release-1.4-case, the floorplan and outline checks with their cases and early passed; bench-release-1.3-case failed, since test=tcp on release 1.3's RTL now stops at 20 errors before its stream check (commit 8841c4f requires session 21's directed check there); stopped with run 120 before lec and the bench steps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The enforcer's area counts the partition as a macro, so its utilization is that
 of the whole die. The always-on band alone was 53.1% at placement.
