@@ -497,6 +497,13 @@ Later frames of the direction take the shift that the block left, or, where
 the block was deferred, find ``nxt`` taken back and are dropped if they carry
 data.
 
+Between the two directions, passes follow the order in which the words that
+bring them enter the hold buffers: the word that holds the data offset for
+pass 1 and ``tlast`` for pass 2. Passes whose words enter within 4 cycles of
+each other are taken in either order. A pass 2 is taken once its frame is
+decided, so it can wait for the frame's own pass 1 or its pending-table lookup,
+and 4 cycles cover that wait under full table load.
+
 The pending table's insert and a response's answer are taken at ``tlast``
 without the error flag, and a response's lookup at the word that completes its
 key, one or two words before its last header word. The lookup only reads, so a
@@ -539,7 +546,12 @@ of its output whose pass 1 comes later carry numbers after the reply's bytes,
 and may leave before it while it waits, so that the client holds them as
 out-of-order data until the reply arrives. Two replies of one output leave in
 the order of their requests at the input, so a reply behind a waiting reply
-waits with it, whatever its session. A reply
+waits with it, whatever its session. A reply that waits for no frame, and is
+not behind one that does, goes ahead of every frame of its output whose first
+word is taken after the reply's allocation and whose pass 1 comes more than
+64 cycles after the allocation. Against a frame whose pass 1 comes after the
+allocation, the order is free where that pass comes within 64 cycles of it or
+the frame's first word was taken before it. A reply
 that is being sent when a rail fault or a partition reset cuts it off ends at
 once with a word that carries ``tlast`` and the error flag. That closing word
 holds at least one byte, and its bytes are not specified.
@@ -776,20 +788,22 @@ AXI4-Lite write and an event on  event counted after the clear (reads 1)
 one counter in one cycle
 AXI4-Lite read and an event      read returns the value before the event
 Write of ``CTRL`` during a frame applies from the next frame's first word
-Both directions on one session   passes are taken in arrival order at the
-record                           record; one that starts in the same cycle
-                                 goes rx first, then tx; each pass sees the
-                                 effects of every earlier one, except that a
-                                 blocked request's pass 2 waits as stated
-                                 under Commit point
+Both directions on one session   passes are taken in the order in which
+record                           their words enter the hold buffers, and in
+                                 either order within 4 cycles (Commit point);
+                                 each pass sees the effects of every earlier
+                                 one, except as stated for a blocked request
+                                 under Sequence rewrite
 Two operations and a sweep step  arrival order, and rx, tx, sweep within one
 on one table row                 cycle, each seeing the earlier ones; a sweep
                                  step that has waited 3 cycles goes before
                                  waiting operations
 A reply and held frames at one   the reply goes out after every frame whose
-output                           pass 1 came before the reply was allocated;
-                                 once it is ready, ahead of the frames whose
-                                 pass 1 came later (a waiting reply may be
-                                 overtaken, see Exception replies)
+output                           pass 1 came before the reply was allocated,
+                                 and ahead of those whose first word is taken
+                                 after it and whose pass 1 comes more than 64
+                                 cycles after it (a waiting reply, and one
+                                 behind it, may be overtaken, see Exception
+                                 replies)
 Tag and frame                    see Pairing tags with frames
 ================================ ==============================================
