@@ -7,27 +7,27 @@ three supply nets, two clocks, two resets, a board power handshake and the
 ports given in the Enforcement engine interface. The sizes and budgets are
 derived in the Enforcement engine plan.
 
-Release 1.4 lays the partition out again from its RTL by the full flow, on
-release 1.3's floorplan. The outline, the switched region, the pins, the macro
-placement and the power grid are read from release 1.3's database, which
-``make`` rebuilds from commit 590d124 and checks against
-``flow/release_1.3.sha256``. That build rebuilds release 1.2 from commit
-63e5de0, which in turn rebuilds release 1.1 from commit 5719343. Release 1.3
-was a second functional ECO on release 1.2's layout, and release 1.2 a first
-ECO on release 1.1's. The top keeps release 1.3's layout, which is release
-1.1's byte for byte, with the new partition's views and GDS inside it. What the
-chip takes anew is the partition's GDS, netlist, parasitics, abstract and
-Liberty views, and the top's GDS (which holds the partition), abstract and
-Liberty views.
+Release 1.5 lays both levels out again from their RTL by the full flow, on
+release 1.3's floorplan. ``make`` rebuilds release 1.3 from commit 590d124 and
+checks it against ``flow/release_1.3.sha256``. That build rebuilds release 1.2
+from commit 63e5de0, which in turn rebuilds release 1.1 from commit 5719343.
+Release 1.3 was a second functional ECO on release 1.2's layout, and release
+1.2 a first ECO on release 1.1's, so the floorplan is release 1.1's. Each
+level's floorplan stage reads the die, the rows and tracks, the pins and the
+macros with their places, orientations and keep-outs from release 1.3's
+database. At the top the macros are the partition and the two hold buffers,
+and the layers closed over the partition come with them. The grid stage
+builds the supply grid again. The cells, clock trees and wires of both levels
+are new, so the chip takes every view anew. The outline, the pins and the
+supply pads that the chip sees are release 1.3's.
 
-The figures of release 1.4 come from run 104, ``make signoff
-SIGNOFF_ARGS="--record -j 12"`` on commit faca68c, which holds the layout of
-run 103 (runs, Release 1.4). Each names the part of that run that gave it,
-either a whole sign-off run (``build/signoff/LEVEL/report.json``) or one of
-the project's own checks. The floorplan and the power grid are those of the
+The figures of release 1.5 come from run 120, ``make signoff
+SIGNOFF_ARGS="--record -j 12"`` on commit d77ab6a (runs, Release 1.5). Each
+names the part of that run that gave it: a log of the flow, a routed DEF, a
+whole sign-off run (``build/signoff/LEVEL/report.json``) or one of the
+project's own checks. The floorplan and the power grid are those of the
 layout of commit 1117b43, which release 1.1 made and every later release
-keeps. The release run of commit ad9b074 from an empty build folder (run 107)
-rebuilt the same layout byte for byte and signed off both levels.
+keeps.
 
 Outline
 -------
@@ -38,24 +38,28 @@ east for the pins and 30.24 um at the north and south for the supply buses.
 The partition ``inspect`` spans the whole core width along the north edge
 (2,883.84 x 1,307.88 um, lower left corner at 9.60, 597.24 um), and the
 always-on band below it is 567.00 um tall. These figures are the ``outline``
-lines of the floorplan log and the die area of ``final.def``, and the LEF gives
-the same size. With release 1.4's netlists the starting utilization is 51.95%
-in the partition and 51.94% over the whole core, and the die measures
-2,903.04 x 1,935.36 um at 1.5000:1 (``make check-outline``, run 104).
+lines of the floorplan logs and the die area of ``final.def`` in run 120, and
+the LEF gives the same size. The starting utilization with release 1.5's
+netlists (``make check-outline``) is not measured in run 120.
 
-In run 104 the partition's sign-off found its ports, pins, pin order and
-outline unchanged against release 1.3 (check ``frozen``), and ``make
-floorplan-start`` found all 11 macros at release 1.3's places and orientations
-and the 44,579 lines of supply wiring equal.
+The sign-off's check ``frozen`` holds the ports, pins, pin order and outline
+of each level to release 1.3's. In run 120 the partition's sign-off found them
+unchanged (4 of 4 items, ``build/inspect/signoff.log``), and the top's is not
+measured in run 120. The comparison of ``make floorplan-start``, run alone on
+run 120's routed DEFs, found the partition's 11 macros and the top's 3 (the
+partition and the hold buffers) at release 1.3's places and orientations, and
+the supply wiring of each level equal to release 1.3's (44,579 and 22,126
+lines).
 
 Pins
 ----
 
 Coordinates are pin centres in um, along the edge from the south-west corner.
-The verdict pins are placed one by one at a fixed pitch. The other edges are
-given a range, within which the pin placer sets each pin near its register,
-at least two routing tracks from its neighbour, so their spacing is uneven
-and the LEF gives every position. The pins on Metal2 to Metal5 are 0.20 um
+The pins are release 1.3's, which release 1.1's floorplan placed. The verdict
+pins were placed one by one at a fixed pitch. On the other edges the pin
+placer was given a range, within which it set each pin near its register, at
+least two routing tracks from its neighbour, so their spacing is uneven and
+the LEF gives every position. The pins on Metal2 to Metal5 are 0.20 um
 wide and reach 0.72 um into the die. The verdict pins are 1.64 um squares.
 
 ===== ===== ======================== ======================== ================ ==================
@@ -72,20 +76,14 @@ south 135   AXI4-Lite 106, clocks    Metal2 (99),             x 705.60 to      0
             4, test 21
 ===== ===== ======================== ======================== ================ ==================
 
-Source: the PINS section of the top level's routed ``final.def``, counted by
-edge and layer. The ranges open to the pin placer are y 260.01 to 597.24 um
-at the west and east and x 705.09 to 2,197.95 um at the south. The stream
-pins lie above the hold buffers and the south pins between them, because no
-signal layer below Metal5 may cross a macro. The verdict
-pins are centred at W/2 (1,451.52 um), where the north supply bus leaves a
-gap, and their nets run south on TopMetal1 over the partition.
-The top's DEF, pins included, equals release 1.3's byte for byte (``make
-top-unchanged``, run 104).
-
-At 13 of the partition's pins a jog of the top's own wire runs beside the pin.
-Over these pins the partition keeps the cut layers beside the pin's layer
-clear, so that no via pad of the partition stands within spacing of the jog
-(run 103).
+Source: the PINS section of the top level's routed ``final.def`` of run 120,
+counted by edge and layer. The section equals release 1.3's line for line.
+The ranges open to the pin placer were y 260.01 to 597.24 um at the west and
+east and x 705.09 to 2,197.95 um at the south. The stream pins lie above the
+hold buffers and the south pins between them, because no signal layer below
+Metal5 may cross a macro. The verdict pins are centred at W/2 (1,451.52 um),
+where the north supply bus leaves a gap, and their nets run south on
+TopMetal1 over the partition.
 
 External delays are 3.0 ns (west), 3.6 ns (east), 4.4 ns (north) and 7.0 ns
 (south, on ``axil_clk``), counted from the mean clock arrival at the block's
@@ -109,29 +107,33 @@ routed netlists of both levels with their extracted parasitics. The switched
 branch of ``clk`` is every sink behind the clock gate, the partition's
 included. The limits are 3.0 ns and 0.6 ns.
 
-``make clock-tree`` measured them on the routed netlists of both levels in
-run 104, one session a corner:
-
-=============== ======== =================== =================== ===================
-Clock           Sinks    Slow (ns)           Typical (ns)        Fast (ns)
-                         insertion / skew    insertion / skew    insertion / skew
-=============== ======== =================== =================== ===================
-``clk``         15,263   2.009 / 0.326       1.286 / 0.221       0.869 / 0.157
-always-on       5,424    1.967 / 0.284       1.244 / 0.180       0.824 / 0.111
-switched        9,839    2.009 / 0.234       1.286 / 0.148       0.869 / 0.099
-``axil_clk``    161      1.558 / 0.013       0.981 / 0.008       0.668 / 0.006
-=============== ======== =================== =================== ===================
-
-The sink counts include the macros' clock pins (15 for ``clk``).
+``make clock-tree`` measures them on the routed netlists of both levels, one
+session a corner. They are not measured in run 120.
 
 ``rst_n`` (``clk`` domain) and ``axil_rst_n`` (AXI4-Lite domain) are active
 low, assert asynchronously and are released inside the block through
 synchronizers. Each may be asserted alone (Enforcement engine interface,
-section Resets). After ``rst_n`` the stream inputs and tag readies stay low
-while the partition clears its 512 rows, unless pass-through is requested.
-The clear takes 516 ``clk`` cycles from the release of the partition's reset
-in the partition's unit bench (``make unit-benches``, ``inspect_tb``, run
-104).
+section Resets). The chip must allow for the following:
+
+- ``axil_rst_n`` drops the AXI4-Lite slave's readies and valids at once, so a
+  response that the slave holds is lost. The configuration registers take
+  ``axil_rst_n`` through its synchronizer and change only at an ``axil_clk``
+  edge, because the ``clk`` domain reads them on timed paths. A pulse
+  shorter than an ``axil_clk`` cycle reaches them too, but ``axil_clk`` must
+  run for a reset to reach them and for it to end.
+- The slave and the configuration registers leave reset together, at the
+  fourth ``axil_clk`` edge after ``axil_rst_n`` rises. A transfer offered
+  before then waits and is taken after it. The registers then hold their
+  reset values, and frames are handled with them until software writes them
+  again.
+- ``rst_n`` alone resets the ``clk`` domain and drops the slave's readies for
+  its length. The configuration registers keep their values, and an
+  ``rvalid`` or ``bvalid`` that is raised stays until its handshake, which
+  the master may complete during the reset.
+- After ``rst_n`` the stream inputs and tag readies stay low while the
+  partition clears its 512 rows, unless pass-through is requested. The
+  length of the clear in the partition's unit bench (``make unit-benches``,
+  ``inspect_tb``) is not measured in run 120.
 
 Modes
 -----
@@ -185,44 +187,18 @@ VSS      south   725.76, 2,177.28 (W/4, 3W/4)           11.00
 ======== ======= ====================================== =========
 
 Source: ``signoff/enforcer_taps.toml``, written by the top level's grid stage
-from the outline, and the supply pins of ``final.def``, which agree. The
-sign-off run feeds the grid at these points for its IR-drop analysis.
+from the outline, and the supply pins of run 120's ``final.def``, which agree.
+The sign-off run feeds the grid at these points for its IR-drop analysis.
 
-The supply current below is the power of the peak workload (the bench's
+The supply current is the power of the peak workload (the bench's
 ``+test=workload``, four ports of minimum-size Modbus writes, half of them
 blocked) at the typical corner, divided by 1.2 V. The partition's sign-off run
 gives the power of VDD_SW. The top's run gives the power of the whole block,
 the partition's included, and VDD_AON carries the rest. VSS returns both. The
 IR drop is static, from ideal supplies at the taps for the top and at the
 partition's Metal5 supply pins for ``inspect``, and the drops of the two levels
-add.
-
-======== =========== ========== ============ ======== ==========================
-Rail     Feeds       Power (mW) Current (mA) IR drop  Source
-                                             (limit)
-======== =========== ========== ============ ======== ==========================
-VDD_SW   ``inspect`` 83.89      69.9         0.058%   sign-off run of
-                                             (0.6%)   ``inspect``
-                                             inside
-VDD_AON  top level   50.58      42.2         0.157%   sign-off run of
-                                             (1.0%)   ``enforcer``, less the
-                                                      partition's power
-VSS      both        134.48     112.1        0.519%   both runs
-                                             top,
-                                             0.366%
-                                             inside
-======== =========== ========== ============ ======== ==========================
-
-All figures are run 104's. The partition's come from its whole sign-off run
-(SIGNOFF PASS, checks power and ir of ``build/signoff/inspect/report.json``),
-83.89 mW at the typical corner on the workload run and drops of 0.694 mV on
-VDD_SW and 4.39 mV on VSS. The top's come from its whole sign-off run (checks
-power and ir of ``build/signoff/enforcer/report.json``). It gives 134.48 mW
-for the block, in which the partition counts with the 83.89 mW of its own run,
-so VDD_AON carries 50.58 mW. Its drops are 1.89 mV on VDD_AON, 1.20 mV on
-VDD_SW from the taps to the partition's pins and 6.23 mV on VSS. The drops of
-the two levels add to 0.158% on VDD_SW and 0.885% on VSS at the peak power,
-so 1.11% at 1.25 times that power, within the specification's 2%.
+add. The power and the IR drop of release 1.5 (checks power and ir of
+``build/signoff/LEVEL/report.json``) are not measured in run 120.
 
 The specification allows 2% at 1.25 times the peak power, which is 1.6% at
 the peak power. The top takes 1.0% of it and ``inspect`` 0.6%, measured from
@@ -265,26 +241,25 @@ region. The first stages of synchronizers are kept out of the chains.
 ``scan_in`` and     Domain   Clock      Flops  Shift clocks
 ``scan_out`` bit
 =================== ======== ========== ====== ==========================
-0                   PD_AON   axil_clk   160    160
-1                   PD_AON   clk        1,806  1,806
-2                   PD_AON   clk        1,806  1,806
-3                   PD_AON   clk        1,804  1,804
-4                   PD_SW    clk        2,453  2,453
-5                   PD_SW    clk        2,453  2,453
-6                   PD_SW    clk        2,453  2,453
-7                   PD_SW    clk        2,452  2,452
+0                   PD_AON   axil_clk   163    163
+1                   PD_AON   clk        1,816  1,816
+2                   PD_AON   clk        1,816  1,816
+3                   PD_AON   clk        1,816  1,816
+4                   PD_SW    clk        2,459  2,459
+5                   PD_SW    clk        2,459  2,459
+6                   PD_SW    clk        2,459  2,459
+7                   PD_SW    clk        2,456  2,456
 =================== ======== ========== ====== ==========================
 
-The flop counts are the ``scan`` lines of each level's placement log, where
-the chains are stitched. The top's are those of release 1.1's placement, which
-the top keeps. The top holds 5,576 scan flops and keeps 5 synchronizer stages
-plain. The partition's four chains hold 9,811 of its 9,828 registers (the
-registers figure of its sign-off run), and 17 registers stay out of them. The longest
-chain, 2,453 flops, takes about 98 us to load at 25 MHz. In run 104 ``make
-scan-shift`` shifted 128 bits through every chain of the routed netlists, the
-partition alone and the top with the partition inside, and each came out after
-exactly the stitched length (``build/checks/scan_inspect.log`` and
-``scan_enforcer.log``).
+The flop counts are the ``scan`` lines of each level's placement log in run
+120, where the chains are stitched. The top holds 5,611 scan flops and keeps
+5 synchronizer stages plain. The partition's four chains hold 9,833 flops,
+and its scan stage keeps 17 first stages of synchronizers plain (``scan``
+line of its scan log). The longest chain, 2,459 flops, takes about
+98 us to load at 25 MHz. ``make scan-shift`` shifts 128 bits through every
+chain of the routed netlists, the partition alone and the top with the
+partition inside, and requires each to come out after exactly the stitched
+length. It is not measured in run 120.
 
 Memory BIST
 -----------
@@ -293,52 +268,39 @@ A rising ``mbist_en`` stops the inputs at a frame boundary, lets both hold
 buffers drain and runs a March C- test of every memory whose domain is on:
 the eleven macros of ``inspect`` when it is active, and the two hold buffers
 always. The block then reruns the partition's clear and raises ``mbist_done``.
-``mbist_fail`` is 1 if a memory failed or if the switched memories were not
-tested because VDD_SW was off. ``BIST_RESULT`` gives the result per macro.
-A falling ``mbist_en`` clears both outputs and resumes traffic (Enforcement
-engine interface, section Memory BIST).
+``mbist_fail`` is 1 if a memory failed or if the switched memories were left
+untested, because VDD_SW was off, lost its rail during the test or the
+partition was reset while they were tested. ``BIST_RESULT`` gives the result
+per macro. A falling ``mbist_en`` clears both outputs and resumes traffic
+(Enforcement engine interface, section Memory BIST).
 
-In the partition's unit bench (``make unit-benches``, ``inspect_tb``, run 104)
-the memory test and the clear that follows it take 5,646 ``clk`` cycles
-(45 us) from the start of BIST to its done flag. The length of
-a whole run at the top, from ``mbist_en`` to ``mbist_done`` with the
-synchronizer and the drain of the hold buffers, is not measured. The
-top-level bench's ``+test=mbist`` run exercises it but prints no figure for
-it.
+The length of the memory test and the clear that follows it in the
+partition's unit bench (``make unit-benches``, ``inspect_tb``) is not measured
+in run 120. The length of a whole run at the top, from ``mbist_en`` to
+``mbist_done`` with the synchronizer and the drain of the hold buffers, is not
+measured either. The top-level bench's ``+test=mbist`` run exercises it but
+prints no figure for it.
 
 Clamps while VDD_SW is off
 --------------------------
 
 Every output of ``inspect`` meets a gate of ``u_iso_clamp`` whose other input
-is the clamp enable, which is 0 while VDD_SW is off. In the routed netlist the
-234 gates are 136 ``sg13g2_and2_1`` and 98 ``sg13g2_and2_2``, and every output
-reaches its gate with no always-on cell between them (traced from each
-partition output with the path search of ``make clamp-off``, run 104). The clock-tree
-stage takes out the buffers that placement put on these nets (10 in the top's
-layout, which is release 1.1's) and then marks the 234 nets as not to be touched, so later repairs
-buffer after the clamp (``clamps:`` line of the clock-tree log). Only the
-partition's antenna diodes, which draw no current, may join them. With the
-enable at 0, one transistor of the gate's series NMOS stack is off and the
-PMOS beside it is on, so the gate's inner node stays at the rail and the
-floating input passes no current, on either input pin.
+is the clamp enable, which is 0 while VDD_SW is off. ``make clamp-off``
+traces each partition output with a path search and requires it to reach
+its gate, an ``sg13g2_and2_1`` or ``sg13g2_and2_2``, with no always-on cell
+between them. The clock-tree stage takes out the buffers that placement put
+on these nets (16 in run 120, ``clamps:`` line of the top's clock-tree log)
+and then marks the 234 nets as not to be touched, so later repairs buffer
+after the clamp. Only the partition's antenna diodes, which draw no current,
+may join them. With the enable at 0, one transistor of the gate's series NMOS
+stack is off and the PMOS beside it is on, so the gate's inner node stays at
+the rail and the floating input passes no current, on either input pin.
 
-The check sweeps the floating net from 0 to 1.2 V on the kit's transistor netlists
-with the enable at 0 (``make clamp-off``). Every output stayed at its clamped
-level. The figures for 234 add every net at its worst voltage, so they are a
-bound.
-
-In run 104 ``make clamp-off`` found every one of the 234 outputs going straight
-into its clamp gate (112 into pin A of an ``and2_1``, 24 into pin B of one, and
-98 into pin A of an ``and2_2``), and every output stayed at 0 at all three
-corners (``build/checks/clamp_off/summary.txt``):
-
-======== ============== ================ ==================
-Corner   Supply         Worst gate       All 234 (bound)
-======== ============== ================ ==================
-slow     1.08 V, 125 C  0.98 nA          0.17 uA
-typical  1.2 V, 25 C    0.16 nA          0.03 uA
-fast     1.32 V, -40 C  0.31 nA          0.06 uA
-======== ============== ================ ==================
+The check sweeps the floating net from 0 to 1.2 V on the kit's transistor
+netlists with the enable at 0, at the slow, typical and fast corners, and
+requires every output to stay at its clamped level. Its figures for all 234
+outputs add every net at its worst voltage, so they are a bound. ``make
+clamp-off`` is not measured in run 120.
 
 On the layout of commit 322d7f6, 74 outputs passed one to three buffers or
 delay cells before their clamp, put there by hold, wire-length and timing
@@ -350,10 +312,9 @@ nets from later repairs.
 The names in the UPF are checked against the routed top by ``make
 upf-check``, the logic in its netlist and the supplies in its DEF and the
 partition's LEF, and the file is then read by the router's own UPF reader.
-On the routed top of run 104 it passed with 22 commands and 0 faults, and the
-reader took both domains and the isolation of the partition's outputs.
-OpenROAD's own reader stops at ``create_power_domain -include_scope``,
-so the router's reader is the only one on hand that reads the whole file.
+It is not measured on the routed top of run 120. OpenROAD's own reader stops
+at ``create_power_domain -include_scope``, so the router's reader is the only
+one on hand that reads the whole file.
 
 Frame and tag contract
 ----------------------
@@ -428,14 +389,9 @@ and hold slack of every mode lie within 2% of the period (0.16 ns) of the
 sign-off run whose report it is given (``VIEWS_REPORT`` for the top,
 ``VIEWS_PARTITION_REPORT`` for the partition).
 
-On the views of run 104 the read-back passed in every mode of both levels. At
-the top it read setup +0.560 ns and hold +0.141 ns in the on, off and mbist
-modes against the sign-off's +0.576 and +0.143 ns, and +2.911 ns against
-+2.936 ns for setup in shift. In the partition it read +0.524 and +0.124 ns in
-the on and mbist modes against +0.538 and +0.135 ns. The largest difference
-is 0.025 ns. On the views of commit 6fcc56f, whose tx session store had its
-read registers 1.3 mm away, the partition read +0.222 ns against the
-sign-off's +0.020 ns and failed.
+The read-back is not measured on the views of run 120. On the views of
+commit 6fcc56f, whose tx session store had its read registers 1.3 mm away,
+the partition read +0.222 ns against the sign-off's +0.020 ns and failed.
 
 Limitations
 -----------
@@ -485,51 +441,44 @@ are argued in the Enforcement engine plan, section Limitations.
   alone, and the constraints have no mode for scan capture (``test_mode`` 1,
   ``scan_en`` 0).
 
-Signed off
-----------
+Sign-off
+--------
 
-Release 1.4's layout passed both whole sign-off runs and every own check in
-run 104, ``make signoff SIGNOFF_ARGS="--record -j 12"`` on commit faca68c,
-which ended with exit status 0. The partition gave ``SIGNOFF PASS inspect``
-with 29 checks passed, ``frozen`` among them (ports, pins, pin order and
-outline unchanged against release 1.3), at setup +0.538 ns at the slow corner
-and hold +0.135 ns at the fast corner. The top gave ``SIGNOFF PASS enforcer``
-with 31 checks passed, at setup +0.576 ns and hold +0.143 ns. Power in the
-peak workload is 83.89 mW in the partition and 134.48 mW in the block
-(typical corner), and the IR drop of the two levels adds to 0.885% on VSS at
-that power.
+The flow of run 120, ``make signoff SIGNOFF_ARGS="--record -j 12"`` on commit
+d77ab6a, built both levels' layouts and hand-off views. Neither level has a
+sign-off verdict from run 120, and its own checks (the outline, the scan
+shift, the four-state run, flat timing across both levels, the clock tree,
+the routed utilization, ``make floorplan-start``, the unit benches, the UPF
+names, the clamps, the views read-back and the drawing grid) are not measured
+in run 120. Only the comparison of ``make floorplan-start`` was run alone on
+its routed DEFs (section Outline). Release 1.5 is therefore not signed off.
 
-The own checks of run 104 all passed. They are the outline, the scan shift,
-the four-state run (``make xsim``), flat timing across both levels (worst
-setup +0.534 ns, worst hold +0.125 ns over every mode and corner), the clock
-tree, the routed utilization (57.5% of the core), ``make top-unchanged``,
-``make floorplan-start``, the unit benches, the UPF names, the clamps, the
-views read-back and the drawing grid, and every failing case that goes with
-them failed as it must.
-
-Release 1.3 (commit 590d124) passed its whole sign-off runs at both levels and
-every own check in one ``make signoff`` from an empty build folder (run 80;
-runs, Release 1.3). Release 1.2 (commit 63e5de0) passed the same way (run 65;
-runs, Release 1.2). Release 1.1 (commit 5719343) keeps the layout of commit
-1117b43, whose ``make signoff`` from an empty build folder gave SIGNOFF PASS
-at both levels and passed every own check (runs, Release 1.1).
+Release 1.4 (commit ad9b074), whose top was release 1.3's layout, passed its
+whole sign-off runs at both levels and every own check in one ``make
+signoff`` from an empty build folder (run 107; runs, Release 1.4). Release 1.3
+(commit 590d124) passed the same way (run 80; runs, Release 1.3), and so did
+release 1.2 (commit 63e5de0, run 65; runs, Release 1.2). Release 1.1 (commit
+5719343) keeps the layout of commit 1117b43, whose ``make signoff`` from an
+empty build folder gave SIGNOFF PASS at both levels and passed every own
+check (runs, Release 1.1).
 
 What the sign-off does not cover:
 
-- The kit's extra DRC rules are not part of the whole runs. They pass on
-  release 1.4's partition (``make drc-extra-inspect``, run 105). The top's
-  run was not repeated, since the top's GDS differs from release 1.3's only in
-  the partition. On release 1.3's top they failed in one rule, ``metal1_pin_Offgrid``, whose markers all lie
-  on vertices of the kit's cell ``RM_IHPSG13_1P_BLDRV`` inside the
-  partition's SRAM macros, drawn 1 nm off the 5 nm grid (run 82). The kit's
-  own DRC runner flags the same vertices on each macro alone. The sign-off
+- The kit's extra DRC rules are not part of the whole runs, and they have not
+  been run on release 1.5's layout (``make drc-extra-inspect`` and ``make
+  drc-extra-enforcer``). On release 1.3's top they failed in one rule,
+  ``metal1_pin_Offgrid``, whose markers all lie on vertices of the kit's cell
+  ``RM_IHPSG13_1P_BLDRV`` inside the partition's SRAM macros, drawn 1 nm off
+  the 5 nm grid (run 82). The kit's own DRC runner flags the same vertices on
+  each macro alone. The sign-off
   command checks inside the kit's macros nested in the partition at the top,
-  though it takes them as black boxes in the partition's run. Every shape
-  and placement of the block's own drawing in both levels' GDS is on the
-  grid (``make grid-check``, run 104).
+  though it takes them as black boxes in the partition's run. ``make
+  grid-check`` holds every shape and placement of the block's own drawing in
+  both levels' GDS to the grid, and it is not measured in run 120.
 - Antennas on nets across the partition's edge are not judged by the
   sign-off. The stricter form of the kit's antenna deck that stands in for it
   (a diode protects a gate only where the layer checked already joins them)
-  found no marker on release 1.4's top GDS (run 109, 1,863 s).
+  found no marker on the top GDS of releases 1.1, 1.3 and 1.4 (runs 45, 83
+  and 109). It has not been run on release 1.5's top, which is laid out anew.
 - Density is not checked, and the kit's SRAM macros are checked at their
   edges only, in DRC and LVS.
