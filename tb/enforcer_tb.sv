@@ -4728,7 +4728,62 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // TEST DISPATCH
+  // Every test task has one call site, since the simulator that the sign-off uses copies a task into each
+  // place that calls it. A run is a list of steps, each a task's name and its arguments.
+  task automatic run_step(string text);
+    string name;
+    int first;
+    int second;
+    void'($sscanf(text, "%s %d %d", name, first, second));
+    case (name)
+      "workload": test_workload();
+      "table_rate": test_table_rate();
+      "resets": test_resets();
+      "power": test_power();
+      "held_reply_reset": test_held_reply_reset();
+      "axil_reset_edges": test_axil_reset_edges();
+      "axil_held_response": test_axil_held_response();
+      "axil_short_reset": test_axil_short_reset();
+      "bypass_in_clear": test_bypass_in_clear();
+      "clear_ack": test_clear_ack();
+      "malformed": test_malformed();
+      "hold_full": test_hold_full();
+      "drops_queued": test_drops_queued();
+      "errored_block": test_errored_block();
+      "mbist": test_mbist();
+      "bist_hold": test_bist_hold();
+      "bist_frame_start": test_bist_frame_start();
+      "bist_rail_fault": test_bist_rail_fault();
+      "bist_reset_in_stop": test_bist_reset_in_stop();
+      "mbist_faults": test_mbist_faults(first);
+      "defer_rx": test_defer_rx();
+      "table_ways": test_table_ways();
+      "ack_race": test_ack_race();
+      "tcp": test_tcp();
+      "deferred_read": test_deferred_read(first, second);
+      "held_reply_ack": test_held_reply_ack();
+      "drop_latency": test_drop_latency();
+      "reply_stall": test_reply_stall();
+      "first_write_err": test_first_write_err();
+      "fresh_ack": test_fresh_ack();
+      "pending": test_pending();
+      "insert_race": test_insert_race();
+      "bad_response": test_bad_response();
+      "cip": test_cip();
+      "cip_learn_race": test_cip_learn_race();
+      "cip_learn_err": test_cip_learn_err();
+      "block_pair": test_block_pair(first, second);
+      "cip_learns": test_cip_learns();
+      "held_conn_id": test_held_conn_id();
+      "both_ports": test_both_ports();
+      "mix": test_mix();
+      default: fail($sformatf("unknown test step %s", text));
+    endcase
+  endtask
+
   initial begin
+    string steps[$];
     errors = 0;
     latency_max = 0;
     lost_start = -1;
@@ -4745,96 +4800,55 @@ module enforcer_tb;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     start_up();
     case (test_name)
-      "workload": test_workload();
-      "table_rate": test_table_rate();
-      "resets": test_resets();
-      "power": test_power();
-      "resets_power": begin
-        test_resets();
-        test_held_reply_reset();
-        test_axil_reset_edges();
-        test_axil_held_response();
-        test_axil_short_reset();
-        test_power();
-        test_bypass_in_clear();
-        test_clear_ack();
-      end
-      "malformed": begin
-        test_malformed();
-        test_hold_full();
-        test_drops_queued();
-        test_errored_block();
-      end
-      "mbist": begin
-        test_mbist();
-        test_bist_hold();
-        test_bist_frame_start();
-        test_bist_rail_fault();
-        test_bist_reset_in_stop();
-      end
-      "bist_hold": test_bist_hold();
-      "mbist_faults": test_mbist_faults(1);
-      "mbist_faults_off": test_mbist_faults(0);
-      "bist_rail_fault": test_bist_rail_fault();
-      "bist_frame_start": test_bist_frame_start();
-      "bypass_in_clear": test_bypass_in_clear();
-      "hold_full": test_hold_full();
-      "defer_rx": test_defer_rx();
-      "table_ways": test_table_ways();
-      "ack_race": test_ack_race();
-      "tcp": begin
-        test_tcp();
-        test_defer_rx();
-        test_ack_race();
-        test_deferred_read(0, 0);
-        test_held_reply_ack();
-        test_drop_latency();
-        test_reply_stall();
-        test_first_write_err();
-        test_fresh_ack();
-      end
-      "pending": begin
-        test_pending();
-        test_table_ways();
-        test_insert_race();
-        test_bad_response();
-      end
-      "cip": begin
-        test_cip();
-        test_cip_learn_race();
-        test_cip_learn_err();
-        test_block_pair(0, 3);
-        test_deferred_read(1, 1);
-        test_cip_learns();
-        test_held_conn_id();
-      end
-      "deferred_read": test_deferred_read(0, 1);
-      "both_ports": test_both_ports();
-      "cip_learns": test_cip_learns();
-      "insert_race": test_insert_race();
-      "bad_response": test_bad_response();
-      "cip_learn_race": test_cip_learn_race();
-      "cip_learn_err": test_cip_learn_err();
-      "block_pair": test_block_pair(0, 0);
-      "block_pair_other": test_block_pair(1, 2);
-      "block_pair_read": test_block_pair(3, 3);
-      "held_reply_ack": test_held_reply_ack();
-      "held_reply_reset": test_held_reply_reset();
-      "axil_reset_edges": test_axil_reset_edges();
-      "axil_held_response": test_axil_held_response();
-      "axil_short_reset": test_axil_short_reset();
-      "bist_reset_in_stop": test_bist_reset_in_stop();
-      "held_conn_id": test_held_conn_id();
-      "errored_block": test_errored_block();
-      "reply_stall": test_reply_stall();
-      "mix": test_mix();
-      "first_write_err": test_first_write_err();
-      "clear_ack": test_clear_ack();
-      "fresh_ack": test_fresh_ack();
-      "drop_latency": test_drop_latency();
-      "drops_queued": test_drops_queued();
+      "workload": steps = '{"workload"};
+      "table_rate": steps = '{"table_rate"};
+      "resets": steps = '{"resets"};
+      "power": steps = '{"power"};
+      "resets_power": steps = '{"resets", "held_reply_reset", "axil_reset_edges", "axil_held_response", "axil_short_reset", "power", "bypass_in_clear", "clear_ack"};
+      "malformed": steps = '{"malformed", "hold_full", "drops_queued", "errored_block"};
+      "mbist": steps = '{"mbist", "bist_hold", "bist_frame_start", "bist_rail_fault", "bist_reset_in_stop"};
+      "bist_hold": steps = '{"bist_hold"};
+      "mbist_faults": steps = '{"mbist_faults 1"};
+      "mbist_faults_off": steps = '{"mbist_faults 0"};
+      "bist_rail_fault": steps = '{"bist_rail_fault"};
+      "bist_frame_start": steps = '{"bist_frame_start"};
+      "bypass_in_clear": steps = '{"bypass_in_clear"};
+      "hold_full": steps = '{"hold_full"};
+      "defer_rx": steps = '{"defer_rx"};
+      "table_ways": steps = '{"table_ways"};
+      "ack_race": steps = '{"ack_race"};
+      "tcp": steps = '{"tcp", "defer_rx", "ack_race", "deferred_read 0 0", "held_reply_ack", "drop_latency", "reply_stall", "first_write_err", "fresh_ack"};
+      "pending": steps = '{"pending", "table_ways", "insert_race", "bad_response"};
+      "cip": steps = '{"cip", "cip_learn_race", "cip_learn_err", "block_pair 0 3", "deferred_read 1 1", "cip_learns", "held_conn_id"};
+      "deferred_read": steps = '{"deferred_read 0 1"};
+      "both_ports": steps = '{"both_ports"};
+      "cip_learns": steps = '{"cip_learns"};
+      "insert_race": steps = '{"insert_race"};
+      "bad_response": steps = '{"bad_response"};
+      "cip_learn_race": steps = '{"cip_learn_race"};
+      "cip_learn_err": steps = '{"cip_learn_err"};
+      "block_pair": steps = '{"block_pair 0 0"};
+      "block_pair_other": steps = '{"block_pair 1 2"};
+      "block_pair_read": steps = '{"block_pair 3 3"};
+      "held_reply_ack": steps = '{"held_reply_ack"};
+      "held_reply_reset": steps = '{"held_reply_reset"};
+      "axil_reset_edges": steps = '{"axil_reset_edges"};
+      "axil_held_response": steps = '{"axil_held_response"};
+      "axil_short_reset": steps = '{"axil_short_reset"};
+      "bist_reset_in_stop": steps = '{"bist_reset_in_stop"};
+      "held_conn_id": steps = '{"held_conn_id"};
+      "errored_block": steps = '{"errored_block"};
+      "reply_stall": steps = '{"reply_stall"};
+      "mix": steps = '{"mix"};
+      "first_write_err": steps = '{"first_write_err"};
+      "clear_ack": steps = '{"clear_ack"};
+      "fresh_ack": steps = '{"fresh_ack"};
+      "drop_latency": steps = '{"drop_latency"};
+      "drops_queued": steps = '{"drops_queued"};
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    foreach (steps[index])
+      run_step(steps[index]);
     finish_run();
   end
 endmodule
