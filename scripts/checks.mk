@@ -77,7 +77,7 @@ clock-tree:
 	  $(call check_layout,CHECK_CORNER=$$corner,clock_tree.tcl,$$log) || status=1; \
 	  grep -E '^(clock_tree|FAIL)' $$log || tail -5 $$log; done; test $$status -eq 0
 
-# The run must fail when a buffer behind the clock gate is 1.5 ns slow.
+# The run must fail when the switched clock's gate is 1.5 ns slow.
 clock-tree-case:
 	! { $(call check_layout,CHECK_CASES=tests/cases/clock_tree_slow_buffer.tcl,clock_tree.tcl,build/checks/clock_tree_case.log); }
 	grep -E '^(clock_tree|FAIL)' build/checks/clock_tree_case.log
