@@ -19,9 +19,10 @@ runs on release 1.3's RTL (``make bench-release-1.3-case``). R15-1 and R15-2
 come from a review of release 1.5's change (fourteen repairs at the ports,
 runs/release_1.5.rst), worked from the requirements, doc/interface.rst,
 doc/plan.rst and the change, after its RTL was written, with a probe run of
-the bench for each. Every fix made is in doc/plan.rst
-or doc/interface.rst, and no requirement was eased; R13-3, R14-1 and R14-2
-are open, and R14-9 for unsettled records. A status of "passes" means that the named run passes
+the bench for each, and R15-3 from the probe sweeps that bound the order of the
+two directions' passes (runs/runs.rst, run 124). Every fix made is in doc/plan.rst
+or doc/interface.rst, and no requirement was eased; R13-3, R14-1, R14-2
+and R15-3 are open, and R14-9 for unsettled records. A status of "passes" means that the named run passes
 in the ``make signoff`` of commit 1117b43 from an empty build folder
 (runs/release_1.1.rst), for R12-1 to R12-4, R12-7 and R12-10 in release 1.2's
 release run, ``make signoff`` of commit 63e5de0 from an empty build folder (run
@@ -31,7 +32,9 @@ from an empty build folder (run 80, runs/release_1.3.rst), and for R13-1,
 R13-7, R13-8 and the R14 rows in release 1.4's runs, ``make signoff`` of
 commit faca68c (run 104) and its release run of commit ad9b074 from an empty
 build folder (run 107, runs/release_1.4.rst; both signed off), and for the
-R15 rows and R14-6 in release 1.5's record run (RUNREC), with the case
+R15 rows and R14-6 in the bench's runs on release 1.5's RTL, in the
+simulator and in the sign-off's simulator (run 125; release 1.5's whole
+sign-off did not end, runs/release_1.5.rst), with the case
 written into the testbench as a directed test or an assertion where it is a
 bench run.
 
@@ -766,3 +769,15 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
      - test=mbist (bist_reset_in_stop, the reset 0 to 8 cycles before
        ``mbist_en``)
      - passes
+   * - R15-3
+     - A pure acknowledgment on rx cut short at its data-offset word, and a
+       full pure acknowledgment of the same session entering tx one cycle
+       later: the tx pass 1 waits behind both rx passes of the session, three
+       cycles in all, and the tx frame leaves 11 cycles after its last header
+       word, one over Decision latency.
+     - medium
+     - Open. A pass waits behind a pass of its own session issued in the cycle
+       before; the cut frame's pass 2 follows its pass 1 at once, so the wait
+       applies twice.
+     - probe sweep of run 124 (not in the design's bench)
+     - open

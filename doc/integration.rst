@@ -21,11 +21,13 @@ builds the supply grid again. The cells, clock trees and wires of both levels
 are new, so the chip takes every view anew. The outline, the pins and the
 supply pads that the chip sees are release 1.3's.
 
-The figures of release 1.5 come from run 120, ``make signoff
-SIGNOFF_ARGS="--record -j 12"`` on commit d77ab6a (runs, Release 1.5). Each
-names the part of that run that gave it: a log of the flow, a routed DEF, a
-whole sign-off run (``build/signoff/LEVEL/report.json``) or one of the
-project's own checks. The floorplan and the power grid are those of the
+The layout of release 1.5 is run 120, ``make signoff
+SIGNOFF_ARGS="--record -j 12"`` on commit d77ab6a from an empty build folder
+(runs, Release 1.5). Neither of its whole sign-off runs ended, so the
+figures below come from the flow's logs and routed DEFs of run 120, from the
+sign-off checks that build no bench, run on that layout a level at a time
+(run 126, ``build/partial/LEVEL/report.json``), and from the project's own
+checks on it (run 127). Each names its source. The floorplan and the power grid are those of the
 layout of commit 1117b43, which release 1.1 made and every later release
 keeps.
 
@@ -39,14 +41,13 @@ The partition ``inspect`` spans the whole core width along the north edge
 (2,883.84 x 1,307.88 um, lower left corner at 9.60, 597.24 um), and the
 always-on band below it is 567.00 um tall. These figures are the ``outline``
 lines of the floorplan logs and the die area of ``final.def`` in run 120, and
-the LEF gives the same size. The starting utilization with release 1.5's
-netlists (``make check-outline``) is not measured in run 120.
+the LEF gives the same size. With release 1.5's netlists the starting
+utilization is 51.94% in the partition and 52.13% over the whole core, at
+1.5000:1 (``make check-outline``, run 127).
 
 The sign-off's check ``frozen`` holds the ports, pins, pin order and outline
-of each level to release 1.3's. In run 120 the partition's sign-off found them
-unchanged (4 of 4 items, ``build/inspect/signoff.log``), and the top's is not
-measured in run 120. The comparison of ``make floorplan-start``, run alone on
-run 120's routed DEFs, found the partition's 11 macros and the top's 3 (the
+of each level to release 1.3's. In run 126 it found them unchanged at both
+levels (4 of 4 items each). ``make floorplan-start`` (run 127) found the partition's 11 macros and the top's 3 (the
 partition and the hold buffers) at release 1.3's places and orientations, and
 the supply wiring of each level equal to release 1.3's (44,579 and 22,126
 lines).
@@ -107,8 +108,21 @@ routed netlists of both levels with their extracted parasitics. The switched
 branch of ``clk`` is every sink behind the clock gate, the partition's
 included. The limits are 3.0 ns and 0.6 ns.
 
-``make clock-tree`` measures them on the routed netlists of both levels, one
-session a corner. They are not measured in run 120.
+``make clock-tree`` measured them on the routed netlists of both levels in
+run 127, one session a corner:
+
+=============== ======== =================== =================== ===================
+Clock           Sinks    Slow (ns)           Typical (ns)        Fast (ns)
+                         insertion / skew    insertion / skew    insertion / skew
+=============== ======== =================== =================== ===================
+``clk``         15,317   1.719 / 0.257       1.102 / 0.154       0.755 / 0.115
+always-on       5,456    1.706 / 0.224       1.096 / 0.144       0.735 / 0.095
+switched        9,861    1.719 / 0.257       1.102 / 0.154       0.755 / 0.105
+``axil_clk``    164      1.579 / 0.026       0.993 / 0.014       0.668 / 0.010
+=============== ======== =================== =================== ===================
+
+The sink counts include the macros' clock pins (15 for ``clk``). The switched
+clock's gate drives the partition's clock pin with no buffer between.
 
 ``rst_n`` (``clk`` domain) and ``axil_rst_n`` (AXI4-Lite domain) are active
 low, assert asynchronously and are released inside the block through
@@ -132,8 +146,9 @@ section Resets). The chip must allow for the following:
   the master may complete during the reset.
 - After ``rst_n`` the stream inputs and tag readies stay low while the
   partition clears its 512 rows, unless pass-through is requested. The
-  length of the clear in the partition's unit bench (``make unit-benches``,
-  ``inspect_tb``) is not measured in run 120.
+  clear takes 516 ``clk`` cycles from the release of the partition's reset
+  in the partition's unit bench (``make unit-benches``, ``inspect_tb``, run
+  127).
 
 Modes
 -----
@@ -197,8 +212,11 @@ gives the power of VDD_SW. The top's run gives the power of the whole block,
 the partition's included, and VDD_AON carries the rest. VSS returns both. The
 IR drop is static, from ideal supplies at the taps for the top and at the
 partition's Metal5 supply pins for ``inspect``, and the drops of the two levels
-add. The power and the IR drop of release 1.5 (checks power and ir of
-``build/signoff/LEVEL/report.json``) are not measured in run 120.
+add. The power and the IR drop of release 1.5 need the bench's workload run
+in the sign-off, which did not end, so they were not measured on its layout.
+Release 1.4 gave 83.89 mW in the partition and 134.48 mW for the block at the
+typical corner, and the drops of the two levels added to 0.885% on VSS at that
+power, 1.11% at 1.25 times it (run 104).
 
 The specification allows 2% at 1.25 times the peak power, which is 1.6% at
 the peak power. The top takes 1.0% of it and ``inspect`` 0.6%, measured from
@@ -259,7 +277,8 @@ line of its scan log). The longest chain, 2,459 flops, takes about
 98 us to load at 25 MHz. ``make scan-shift`` shifts 128 bits through every
 chain of the routed netlists, the partition alone and the top with the
 partition inside, and requires each to come out after exactly the stitched
-length. It is not measured in run 120.
+length. In run 127 every chain did (``build/checks/scan_inspect.log`` and
+``scan_enforcer.log``).
 
 Memory BIST
 -----------
@@ -274,9 +293,9 @@ partition was reset while they were tested. ``BIST_RESULT`` gives the result
 per macro. A falling ``mbist_en`` clears both outputs and resumes traffic
 (Enforcement engine interface, section Memory BIST).
 
-The length of the memory test and the clear that follows it in the
-partition's unit bench (``make unit-benches``, ``inspect_tb``) is not measured
-in run 120. The length of a whole run at the top, from ``mbist_en`` to
+In the partition's unit bench (``make unit-benches``, ``inspect_tb``, run
+127) the memory test and the clear that follows it take 5,646 ``clk`` cycles
+(45 us) from the start of BIST to its done flag. The length of a whole run at the top, from ``mbist_en`` to
 ``mbist_done`` with the synchronizer and the drain of the hold buffers, is not
 measured either. The top-level bench's ``+test=mbist`` run exercises it but
 prints no figure for it.
@@ -299,8 +318,10 @@ the rail and the floating input passes no current, on either input pin.
 The check sweeps the floating net from 0 to 1.2 V on the kit's transistor
 netlists with the enable at 0, at the slow, typical and fast corners, and
 requires every output to stay at its clamped level. Its figures for all 234
-outputs add every net at its worst voltage, so they are a bound. ``make
-clamp-off`` is not measured in run 120.
+outputs add every net at its worst voltage, so they are a bound. In run 127
+``make clamp-off`` found every output at its clamped level at all three
+corners, 0.16 uA for all 234 at the slow corner (1.08 V, 125 C), 0.03 uA at
+the typical and 0.05 uA at the fast corner (``build/checks/clamp_off``).
 
 On the layout of commit 322d7f6, 74 outputs passed one to three buffers or
 delay cells before their clamp, put there by hold, wire-length and timing
@@ -312,7 +333,8 @@ nets from later repairs.
 The names in the UPF are checked against the routed top by ``make
 upf-check``, the logic in its netlist and the supplies in its DEF and the
 partition's LEF, and the file is then read by the router's own UPF reader.
-It is not measured on the routed top of run 120. OpenROAD's own reader stops
+On the routed top of run 120 it passed with 22 commands and 0 faults (run
+127). OpenROAD's own reader stops
 at ``create_power_domain -include_scope``, so the router's reader is the only
 one on hand that reads the whole file.
 
@@ -389,7 +411,7 @@ and hold slack of every mode lie within 2% of the period (0.16 ns) of the
 sign-off run whose report it is given (``VIEWS_REPORT`` for the top,
 ``VIEWS_PARTITION_REPORT`` for the partition).
 
-The read-back is not measured on the views of run 120. On the views of
+On the views of run 120 the read-back passed in every mode of both levels against run 126's reports. At the top it read setup +0.522 ns and hold +0.131 ns in the on, off and mbist modes against +0.533 and +0.137 ns, and +2.893 ns against +2.875 ns for setup in shift. In the partition it read +0.707 and +0.132 ns against +0.724 and +0.131 ns. The largest difference is 0.018 ns. On the views of
 commit 6fcc56f, whose tx session store had its read registers 1.3 mm away,
 the partition read +0.222 ns against the sign-off's +0.020 ns and failed.
 
@@ -444,14 +466,21 @@ are argued in the Enforcement engine plan, section Limitations.
 Sign-off
 --------
 
-The flow of run 120, ``make signoff SIGNOFF_ARGS="--record -j 12"`` on commit
-d77ab6a, built both levels' layouts and hand-off views. Neither level has a
-sign-off verdict from run 120, and its own checks (the outline, the scan
-shift, the four-state run, flat timing across both levels, the clock tree,
-the routed utilization, ``make floorplan-start``, the unit benches, the UPF
-names, the clamps, the views read-back and the drawing grid) are not measured
-in run 120. Only the comparison of ``make floorplan-start`` was run alone on
-its routed DEFs (section Outline). Release 1.5 is therefore not signed off.
+Release 1.5 is not signed off. The flow of run 120, ``make signoff
+SIGNOFF_ARGS="--record -j 12"`` on commit d77ab6a, built both levels' layouts
+and hand-off views from an empty build folder, but neither whole sign-off run
+ended: the first was killed for memory with other runs beside it, and the
+second (run 123) was stopped after the bench's build had taken 81 minutes.
+On run 120's layout the partition passed every check that builds no bench,
+21 in all, with setup +0.724 ns at the slow corner and hold +0.131 ns at the
+fast corner, drc and lvs among them (run 126); the top passed 19 such checks, setup +0.533 ns and hold +0.137 ns among them, and failed two items, each for want of the partition's whole run: lvs, and drc's rule ``metal1_pin_Offgrid``, which then checks inside the partition and finds the 6,656 off-grid vertices of the kit's SRAM cells (section below). The
+own checks passed (run 127): the outline, the scan shift, the four-state run
+(``make xsim``), flat timing across both levels (worst setup +0.519 ns, worst
+hold +0.131 ns over every mode and corner), the clock tree, the routed
+utilization (56.9% of the core), ``make floorplan-start``, the unit benches,
+the UPF names, the clamps and the drawing grid, and every failing case that
+goes with them failed as it must. The bench, coverage, mutants, gate-level
+runs, power, IR drop and the ``rtl`` check were not judged on this layout.
 
 Release 1.4 (commit ad9b074), whose top was release 1.3's layout, passed its
 whole sign-off runs at both levels and every own check in one ``make
@@ -464,9 +493,10 @@ check (runs, Release 1.1).
 
 What the sign-off does not cover:
 
-- The kit's extra DRC rules are not part of the whole runs, and they have not
-  been run on release 1.5's layout (``make drc-extra-inspect`` and ``make
-  drc-extra-enforcer``). On release 1.3's top they failed in one rule,
+- The kit's extra DRC rules are not part of the whole runs. On release 1.5's
+  top they were started beside run 120 and stopped with it for memory, with no
+  verdict, and they were not run on release 1.5's partition (``make
+  drc-extra-inspect`` and ``make drc-extra-enforcer``). On release 1.3's top they failed in one rule,
   ``metal1_pin_Offgrid``, whose markers all lie on vertices of the kit's cell
   ``RM_IHPSG13_1P_BLDRV`` inside the partition's SRAM macros, drawn 1 nm off
   the 5 nm grid (run 82). The kit's own DRC runner flags the same vertices on
@@ -474,11 +504,12 @@ What the sign-off does not cover:
   command checks inside the kit's macros nested in the partition at the top,
   though it takes them as black boxes in the partition's run. ``make
   grid-check`` holds every shape and placement of the block's own drawing in
-  both levels' GDS to the grid, and it is not measured in run 120.
+  both levels' GDS to the grid, and it passed on run 120's GDS (run 127).
 - Antennas on nets across the partition's edge are not judged by the
   sign-off. The stricter form of the kit's antenna deck that stands in for it
   (a diode protects a gate only where the layer checked already joins them)
   found no marker on the top GDS of releases 1.1, 1.3 and 1.4 (runs 45, 83
-  and 109). It has not been run on release 1.5's top, which is laid out anew.
+  and 109), and none in 31 rule categories on release 1.5's new top (run 121,
+  2,135 s).
 - Density is not checked, and the kit's SRAM macros are checked at their
   edges only, in DRC and LVS.

@@ -9,7 +9,7 @@ says sign-off. Overflow is the global router's total against its adjusted
 capacity, and DRC the detailed router's markers. Area is the cell and macro
 area over the level's core. The records of the runs that decided something are
 ``layout_first.rst``, ``closure.rst``, ``release_1.0.rst``, ``release_1.1.rst``,
-``release_1.2.rst``, ``release_1.3.rst`` and ``release_1.4.rst``. From run 52 on, slack and hold are those of the final
+``release_1.2.rst``, ``release_1.3.rst``, ``release_1.4.rst`` and ``release_1.5.rst``. From run 52 on, slack and hold are those of the final
 stage's report (the on mode's constraints with ``scan_en`` free), unless the row
 says sign-off.
 
@@ -1243,6 +1243,56 @@ says sign-off.
      - both
      - CI
      - bash .ci/run on commit d77ab6a in a clean clone with an empty HOME, beside run 120: unit benches, their case, bench-release-1.2-case, bench-release-1.4-case, the floorplan and outline checks with their cases and early passed; bench-release-1.3-case failed, since test=tcp on release 1.3's RTL now stops at 20 errors before its stream check (commit 8841c4f requires session 21's directed check there); stopped with run 120 before lec and the bench steps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 123
+     - both
+     - sign-off
+     - make signoff SIGNOFF_ARGS="--record -j 12" again in run 120's clone and build folder, on commit 8841c4f (run 120's commit with the bench-release-1.3-case repair, which no stage reads): every stage up to date by its stamps, so the layout is run 120's; the partition's whole sign-off run passed 14 checks (lock, design, size, placement, structure, antenna, crossings, equiv, grid, parasitics, electrical, corners, slack 63 of 63, frozen 4 of 4), but the bench's build took 81 minutes (11:30 to 12:51): the bench's main process had become one coroutine of 277,750 lines of C++, since the simulator copies a task into every place that calls it and the new tests were called from their groups and from single-test entries; with coverage, mutants, gate-level runs and the top's run still to build, the run could not end within the session, and it was stopped at 12:54
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+   * - 124
+     - both
+     - bench
+     - probe sweeps in the simulator on commit 8841c4f's RTL: passes of the two directions on one record, 6,008 passes with cut frames at offsets -12 to +12 and 2,400 a run under full table load with AGE_TICK at its floor: every pass issued 3 to 10 cycles after its word entered the input, the order against the hold buffers' entry inverted by 4 cycles at most; a reply against a later frame of its output, about 460,000 pairs with stalls of 1 to 10 cycles: a frame went ahead of a ready reply only when its pass 1 came 18 cycles or less after the reply's allocation (doc/interface.rst states 4 and 64); a directed check of the latter fails on release 1.4 (77 cycles) and passes here, but came after the record run and is not in the bench; a cut pure acknowledgment followed one cycle later by one of the same session on the other input left 11 cycles after its last header word (R15-3, open)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 125
+     - both
+     - bench
+     - the bench's tests dispatched from one call site each (commit d9c8952): the main process is 162,986 lines (release 1.4's bench: 187,201), the simulator's translation 29 s against 184 s; all twelve runs pass in the simulator with the same decision latencies, and every listed case of bench-release-1.2, 1.3 and 1.4 fails as listed; signoff run --only design,bench of the top on that commit: design 14 of 14 and bench 16 of 16 (all twelve runs in the sign-off's simulator), 762 s with the build, against the 81 minutes of run 123's build alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 126
+     - both
+     - sign-off, partial
+     - signoff run --only with every check that builds no bench (lock, size, equiv, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions) on run 120's layout, each level in its own folder: the partition passed all 21 (setup +0.724 ns, hold +0.131 ns, drc 0, lvs, frozen 4 of 4); the top passed 19 checks that build no bench, setup +0.533 ns and hold +0.137 ns among them, with lvs at 11 of 12 items (the twelfth needs the partition's whole run) and drc at 3 of 4: the fourth, rule metal1_pin_Offgrid, found the 6,656 vertices of the kit's cell RM_IHPSG13_1P_BLDRV inside the partition's SRAM macros that the tool: row enforcer-extra names, since without the partition's whole run the top's drc checks inside the partition
+     - +0.724 sign-off
+     - 0.00
+     - 0.131 sign-off
+     - 0
+     - 0
+     - 1.117, 57%
+   * - 127
+     - both
+     - own checks
+     - make -k of the own checks and their cases in run 120's clone: outline 51.94% (partition) and 52.13% (top) at 1.5000:1, both scan netlists shift 128 bits through every chain after exactly its stitched length, the four-state run passes, flat timing worst setup +0.519 ns and hold +0.131 ns over every mode and corner, clock tree clk 1.719 / 0.257 ns and axil_clk 1.579 / 0.026 ns slow, routed utilization 56.9%, floorplan-start, the unit benches, the UPF names (22 commands, 0 faults), clamps 0.16 uA for all 234 at the slow corner and the drawing grid all pass, and every case fails as it must but clock-tree-case, whose fault looked for a buffer behind the switched clock's gate that the new top does not have (commit 32779de puts it on the gate's own arc: 3.025 ns over 3.0 ns); views-readback on run 126's reports passes in every mode of both levels within 0.018 ns (top +0.522 / +0.131 ns against +0.533 / +0.137 ns, partition +0.707 / +0.132 ns against +0.724 / +0.131 ns), and its case fails as it must
      - n/a
      - n/a
      - n/a
