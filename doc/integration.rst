@@ -21,15 +21,15 @@ builds the supply grid again. The cells, clock trees and wires of both levels
 are new, so the chip takes every view anew. The outline, the pins and the
 supply pads that the chip sees are release 1.3's.
 
-The layout of release 1.5 is run 120, ``make signoff
+The layout of release 1.5 is that of run 120, ``make signoff
 SIGNOFF_ARGS="--record -j 12"`` on commit d77ab6a from an empty build folder
-(runs, Release 1.5). Neither of its whole sign-off runs ended, so the
-figures below come from the flow's logs and routed DEFs of run 120, from the
-sign-off checks that build no bench, run on that layout a level at a time
-(run 126, ``build/partial/LEVEL/report.json``), and from the project's own
-checks on it (run 127). Each names its source. The floorplan and the power grid are those of the
-layout of commit 1117b43, which release 1.1 made and every later release
-keeps.
+(runs, Release 1.5). Neither whole sign-off run of that layout ended (runs 120
+and 123), so the figures below come from the flow's logs and routed DEFs of
+run 120, from the sign-off checks that build no bench, run on that layout a
+level at a time (run 126, ``build/partial/LEVEL/report.json``), and from the
+project's own checks on it (run 127). Each names its source. The floorplan
+and the power grid are those of the layout of commit 1117b43, which release
+1.1 made and every later release keeps.
 
 Outline
 -------
@@ -42,15 +42,16 @@ The partition ``inspect`` spans the whole core width along the north edge
 always-on band below it is 567.00 um tall. These figures are the ``outline``
 lines of the floorplan logs and the die area of ``final.def`` in run 120, and
 the LEF gives the same size. With release 1.5's netlists the starting
-utilization is 51.94% in the partition and 52.13% over the whole core, at
-1.5000:1 (``make check-outline``, run 127).
+utilization is 51.94% in the partition and 52.13% over the whole core, and
+the die measures 2,903.04 x 1,935.36 um at 1.5000:1 (``make check-outline``,
+run 127).
 
 The sign-off's check ``frozen`` holds the ports, pins, pin order and outline
 of each level to release 1.3's. In run 126 it found them unchanged at both
-levels (4 of 4 items each). ``make floorplan-start`` (run 127) found the partition's 11 macros and the top's 3 (the
-partition and the hold buffers) at release 1.3's places and orientations, and
-the supply wiring of each level equal to release 1.3's (44,579 and 22,126
-lines).
+levels (4 of 4 items each). ``make floorplan-start`` found the partition's 11
+macros and the top's 3 (the partition and the hold buffers) at release 1.3's
+places and orientations, and the supply wiring of each level equal to release
+1.3's (44,579 and 22,126 lines, run 127).
 
 Pins
 ----
@@ -212,8 +213,9 @@ gives the power of VDD_SW. The top's run gives the power of the whole block,
 the partition's included, and VDD_AON carries the rest. VSS returns both. The
 IR drop is static, from ideal supplies at the taps for the top and at the
 partition's Metal5 supply pins for ``inspect``, and the drops of the two levels
-add. The power and the IR drop of release 1.5 need the bench's workload run
-in the sign-off, which did not end, so they were not measured on its layout.
+add. The checks power and ir take their activity from the bench's workload
+run, which only a whole sign-off run builds, and run 126 lists them as not
+run, so the power and the IR drop of release 1.5's layout are not measured.
 Release 1.4 gave 83.89 mW in the partition and 134.48 mW for the block at the
 typical corner, and the drops of the two levels added to 0.885% on VSS at that
 power, 1.11% at 1.25 times it (run 104).
@@ -270,15 +272,16 @@ region. The first stages of synchronizers are kept out of the chains.
 =================== ======== ========== ====== ==========================
 
 The flop counts are the ``scan`` lines of each level's placement log in run
-120, where the chains are stitched. The top holds 5,611 scan flops and keeps
-5 synchronizer stages plain. The partition's four chains hold 9,833 flops,
-and its scan stage keeps 17 first stages of synchronizers plain (``scan``
-line of its scan log). The longest chain, 2,459 flops, takes about
-98 us to load at 25 MHz. ``make scan-shift`` shifts 128 bits through every
-chain of the routed netlists, the partition alone and the top with the
-partition inside, and requires each to come out after exactly the stitched
-length. In run 127 every chain did (``build/checks/scan_inspect.log`` and
-``scan_enforcer.log``).
+120, where the chains are stitched. The top's chains hold 5,611 of its 5,616
+registers, and 5 synchronizer stages stay plain. The partition's four chains
+hold 9,833 of its 9,850 registers, and its scan stage keeps the 17 first
+stages of synchronizers out of them (``scan`` line of its scan log). The
+register counts are the ``registers`` figures of run 126. The longest chain,
+2,459 flops, takes about 98 us to load at 25 MHz. ``make scan-shift`` shifts
+128 bits through every chain of the routed netlists, the partition alone and
+the top with the partition inside, and requires each to come out after exactly
+the stitched length. In run 127 every chain did
+(``build/checks/scan_inspect.log`` and ``scan_enforcer.log``).
 
 Memory BIST
 -----------
@@ -295,33 +298,45 @@ per macro. A falling ``mbist_en`` clears both outputs and resumes traffic
 
 In the partition's unit bench (``make unit-benches``, ``inspect_tb``, run
 127) the memory test and the clear that follows it take 5,646 ``clk`` cycles
-(45 us) from the start of BIST to its done flag. The length of a whole run at the top, from ``mbist_en`` to
-``mbist_done`` with the synchronizer and the drain of the hold buffers, is not
-measured either. The top-level bench's ``+test=mbist`` run exercises it but
-prints no figure for it.
+(45 us) from the start of BIST to its done flag. The length of a whole run at
+the top, from ``mbist_en`` to ``mbist_done`` with the synchronizer and the
+drain of the hold buffers, is not measured. The top-level bench's
+``+test=mbist`` run exercises it but prints no figure for it.
 
 Clamps while VDD_SW is off
 --------------------------
 
 Every output of ``inspect`` meets a gate of ``u_iso_clamp`` whose other input
-is the clamp enable, which is 0 while VDD_SW is off. ``make clamp-off``
-traces each partition output with a path search and requires it to reach
-its gate, an ``sg13g2_and2_1`` or ``sg13g2_and2_2``, with no always-on cell
-between them. The clock-tree stage takes out the buffers that placement put
-on these nets (16 in run 120, ``clamps:`` line of the top's clock-tree log)
-and then marks the 234 nets as not to be touched, so later repairs buffer
-after the clamp. Only the partition's antenna diodes, which draw no current,
-may join them. With the enable at 0, one transistor of the gate's series NMOS
-stack is off and the PMOS beside it is on, so the gate's inner node stays at
-the rail and the floating input passes no current, on either input pin.
+is the clamp enable, which is 0 while VDD_SW is off. In the routed netlist the
+234 gates are 167 ``sg13g2_and2_1`` and 67 ``sg13g2_and2_2``, and every output
+reaches its gate with no always-on cell between them (traced from each
+partition output with the path search of ``make clamp-off``, run 127). The
+clock-tree stage takes out the buffers that placement put on these nets (16 in
+run 120, ``clamps:`` line of the top's clock-tree log) and then marks the 234
+nets as not to be touched, so later repairs buffer after the clamp. Only the
+partition's antenna diodes, which draw no current, may join them. With the
+enable at 0, one transistor of the gate's series NMOS stack is off and the
+PMOS beside it is on, so the gate's inner node stays at the rail and the
+floating input passes no current, on either input pin.
 
 The check sweeps the floating net from 0 to 1.2 V on the kit's transistor
 netlists with the enable at 0, at the slow, typical and fast corners, and
 requires every output to stay at its clamped level. Its figures for all 234
-outputs add every net at its worst voltage, so they are a bound. In run 127
-``make clamp-off`` found every output at its clamped level at all three
-corners, 0.16 uA for all 234 at the slow corner (1.08 V, 125 C), 0.03 uA at
-the typical and 0.05 uA at the fast corner (``build/checks/clamp_off``).
+outputs add every net at its worst voltage, so they are a bound.
+
+In run 127 ``make clamp-off`` found every one of the 234 outputs going
+straight into its clamp gate (144 into pin A of an ``and2_1``, 23 into pin B
+of one, 66 into pin A of an ``and2_2`` and 1 into pin B of one), and every
+output stayed at 0 at all three corners
+(``build/checks/clamp_off/summary.txt``):
+
+======== ============== ================ ==================
+Corner   Supply         Worst gate       All 234 (bound)
+======== ============== ================ ==================
+slow     1.08 V, 125 C  0.98 nA          0.16 uA
+typical  1.2 V, 25 C    0.17 nA          0.03 uA
+fast     1.32 V, -40 C  0.31 nA          0.05 uA
+======== ============== ================ ==================
 
 On the layout of commit 322d7f6, 74 outputs passed one to three buffers or
 delay cells before their clamp, put there by hold, wire-length and timing
@@ -333,10 +348,10 @@ nets from later repairs.
 The names in the UPF are checked against the routed top by ``make
 upf-check``, the logic in its netlist and the supplies in its DEF and the
 partition's LEF, and the file is then read by the router's own UPF reader.
-On the routed top of run 120 it passed with 22 commands and 0 faults (run
-127). OpenROAD's own reader stops
-at ``create_power_domain -include_scope``, so the router's reader is the only
-one on hand that reads the whole file.
+On the routed top of run 120 it passed with 22 commands and 0 faults, and the
+reader took both domains and the isolation of the partition's outputs (run
+127). OpenROAD's own reader stops at ``create_power_domain -include_scope``,
+so the router's reader is the only one on hand that reads the whole file.
 
 Frame and tag contract
 ----------------------
@@ -411,9 +426,14 @@ and hold slack of every mode lie within 2% of the period (0.16 ns) of the
 sign-off run whose report it is given (``VIEWS_REPORT`` for the top,
 ``VIEWS_PARTITION_REPORT`` for the partition).
 
-On the views of run 120 the read-back passed in every mode of both levels against run 126's reports. At the top it read setup +0.522 ns and hold +0.131 ns in the on, off and mbist modes against +0.533 and +0.137 ns, and +2.893 ns against +2.875 ns for setup in shift. In the partition it read +0.707 and +0.132 ns against +0.724 and +0.131 ns. The largest difference is 0.018 ns. On the views of
-commit 6fcc56f, whose tx session store had its read registers 1.3 mm away,
-the partition read +0.222 ns against the sign-off's +0.020 ns and failed.
+On the views of run 120 the read-back passed in every mode of both levels
+against run 126's reports (run 127). At the top it read setup +0.522 ns and
+hold +0.131 ns in the on, off and mbist modes against +0.533 and +0.137 ns,
+and +2.893 ns against +2.875 ns for setup in shift. In the partition it read
++0.707 and +0.132 ns in the on and mbist modes against +0.724 and +0.131 ns.
+The largest difference is 0.018 ns. On the views of commit 6fcc56f, whose tx
+session store had its read registers 1.3 mm away, the partition read
++0.222 ns against the sign-off's +0.020 ns and failed.
 
 Limitations
 -----------
@@ -466,21 +486,38 @@ are argued in the Enforcement engine plan, section Limitations.
 Sign-off
 --------
 
-Release 1.5 is not signed off. The flow of run 120, ``make signoff
-SIGNOFF_ARGS="--record -j 12"`` on commit d77ab6a, built both levels' layouts
-and hand-off views from an empty build folder, but neither whole sign-off run
-ended: the first was killed for memory with other runs beside it, and the
-second (run 123) was stopped after the bench's build had taken 81 minutes.
-On run 120's layout the partition passed every check that builds no bench,
-21 in all, with setup +0.724 ns at the slow corner and hold +0.131 ns at the
-fast corner, drc and lvs among them (run 126); the top passed 19 such checks, setup +0.533 ns and hold +0.137 ns among them, and failed two items, each for want of the partition's whole run: lvs, and drc's rule ``metal1_pin_Offgrid``, which then checks inside the partition and finds the 6,656 off-grid vertices of the kit's SRAM cells (section below). The
-own checks passed (run 127): the outline, the scan shift, the four-state run
-(``make xsim``), flat timing across both levels (worst setup +0.519 ns, worst
-hold +0.131 ns over every mode and corner), the clock tree, the routed
-utilization (56.9% of the core), ``make floorplan-start``, the unit benches,
-the UPF names, the clamps and the drawing grid, and every failing case that
-goes with them failed as it must. The bench, coverage, mutants, gate-level
-runs, power, IR drop and the ``rtl`` check were not judged on this layout.
+Release 1.5 is not signed off, because neither whole sign-off run of run
+120's layout ended (runs 120 and 123). The sign-off's checks that build no
+bench were run on that layout a level at a time (run 126):
+
+- The partition gave ``SIGNOFF PARTIAL inspect`` with all 21 of them passed,
+  ``frozen``, ``drc`` and ``lvs`` among them, at setup +0.724 ns at the slow
+  corner and hold +0.131 ns at the fast corner.
+- The top gave ``SIGNOFF FAIL enforcer`` with 19 passed, at setup +0.533 ns
+  and hold +0.137 ns. Its ``lvs`` passed 11 of 12 items, the twelfth ending
+  in ``error inside/inspect: nothing shows that this macro is clean``, which
+  only the partition's whole run can show. Its ``drc`` passed 3 of 4 items
+  and failed rule ``metal1_pin_Offgrid`` at 6,656 vertices. Without the
+  partition's whole run the top's drc checks inside the partition, and every
+  one of these vertices lies inside the partition's single-port SRAM macros,
+  where the kit's cell ``RM_IHPSG13_1P_BLDRV`` is drawn off the grid (see
+  below).
+
+Run 126 lists as not run the checks design, bench, coverage, mutants,
+gatesim, rtl, power, ir, rebuilt, levels, goals, faults and record, so none of
+them was judged on this layout. The bench's twelve runs pass in the
+sign-off's own simulator on the layout's RTL with the bench of commit d9c8952
+(run 125, ``design`` and ``bench`` of the top alone).
+
+The own checks passed on run 120's layout (run 127): the outline, the scan
+shift, the four-state run (``make xsim``), flat timing across both levels
+(worst setup +0.519 ns, worst hold +0.131 ns over every mode at both
+corners), the clock tree, the routed utilization (56.9% of the core), ``make
+floorplan-start``, the unit benches, the UPF names, the clamps, the views
+read-back and the drawing grid. Every failing case that goes with them failed
+as it must. ``make clock-tree-case`` did so once commit 32779de had put its
+fault on the switched clock gate's own arc (3.025 ns over 3.0 ns), because
+the new top has no buffer behind that gate for the fault to slow.
 
 Release 1.4 (commit ad9b074), whose top was release 1.3's layout, passed its
 whole sign-off runs at both levels and every own check in one ``make
@@ -493,18 +530,18 @@ check (runs, Release 1.1).
 
 What the sign-off does not cover:
 
-- The kit's extra DRC rules are not part of the whole runs. On release 1.5's
-  top they were started beside run 120 and stopped with it for memory, with no
-  verdict, and they were not run on release 1.5's partition (``make
-  drc-extra-inspect`` and ``make drc-extra-enforcer``). On release 1.3's top they failed in one rule,
-  ``metal1_pin_Offgrid``, whose markers all lie on vertices of the kit's cell
-  ``RM_IHPSG13_1P_BLDRV`` inside the partition's SRAM macros, drawn 1 nm off
-  the 5 nm grid (run 82). The kit's own DRC runner flags the same vertices on
-  each macro alone. The sign-off
-  command checks inside the kit's macros nested in the partition at the top,
-  though it takes them as black boxes in the partition's run. ``make
-  grid-check`` holds every shape and placement of the block's own drawing in
-  both levels' GDS to the grid, and it passed on run 120's GDS (run 127).
+- The kit's extra DRC rules are not part of the whole runs. Their run on
+  release 1.5's top (``make drc-extra-enforcer``) was started beside run 120
+  and stopped for memory without a verdict, and they have not been run on
+  release 1.5's partition (``make drc-extra-inspect``). On release 1.3's top
+  they failed in one rule, ``metal1_pin_Offgrid``, whose markers all lie on
+  vertices of the kit's cell ``RM_IHPSG13_1P_BLDRV`` inside the partition's
+  SRAM macros, drawn 1 nm off the 5 nm grid (run 82). The kit's own DRC
+  runner flags the same vertices on each macro alone. The sign-off command
+  checks inside the kit's macros nested in the partition at the top, though
+  it takes them as black boxes in the partition's run. ``make grid-check``
+  holds every shape and placement of the block's own drawing in both levels'
+  GDS to the grid, and it passed on run 120's GDS (run 127).
 - Antennas on nets across the partition's edge are not judged by the
   sign-off. The stricter form of the kit's antenna deck that stands in for it
   (a diode protects a gate only where the layer checked already joins them)
