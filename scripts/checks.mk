@@ -216,22 +216,36 @@ bench-release-1.3-case:
 	$(call release_fails,1.3,deferred_read,^BENCH FAIL stream:)
 	$(call release_fails,1.3,tcp,^BENCH FAIL segments behind the deferred write that reached the server)
 
-# Each line of tests/cases/release_1.4_fails.txt names a run of today's bench and the first line that it must
-# print on release 1.4's RTL, where the run must fail. make bench-release-1.4-one TEST=NAME runs one of them.
-release_1.4_cases := tests/cases/release_1.4_fails.txt
+# Each line of tests/cases/release_NAME_fails.txt names a run of today's bench and the first line that it must
+# print on that release's RTL, where the run must fail. make bench-release-NAME-one TEST=TEST runs one of them.
+# $(call release_cases,NAME): every run of the list.
+release_cases = @status=0; while read -r test pattern; do case "$$test" in ''|'\#'*) continue;; esac; echo "$$test:"; \
+  log=build/checks/release_$(1)/$$test.log; \
+  { ! { $(call simulate_bench,build/checks/release_$(1)/files.f +test=$$test,enforcer_tb,$$log); grep -q '^BENCH PASS' $$log; } \
+  && grep -m1 -- "$$pattern" $$log; } || { echo "FAIL $$test did not fail as listed"; status=1; }; \
+  done < tests/cases/release_$(1)_fails.txt; test $$status -eq 0
+
+# $(call release_one,NAME,COMMIT): one run of today's bench, TEST, on the release's RTL.
+release_one = test -f build/checks/release_$(1)/files.f || { $(call release_files,$(1),$(2)); }; \
+  $(call simulate_bench,build/checks/release_$(1)/files.f +test=$(TEST),enforcer_tb,build/checks/release_$(1)/$(TEST).log); \
+  grep -E '^BENCH' build/checks/release_$(1)/$(TEST).log | head -3
+
+.PHONY: bench-release-1.5-case bench-release-1.5-one
 
 bench-release-1.4-case:
 	$(call release_files,1.4,ad9b074)
-	@status=0; while read -r test pattern; do case "$$test" in ''|'#'*) continue;; esac; echo "$$test:"; \
-	  log=build/checks/release_1.4/$$test.log; \
-	  { ! { $(call simulate_bench,build/checks/release_1.4/files.f +test=$$test,enforcer_tb,$$log); grep -q '^BENCH PASS' $$log; } \
-	  && grep -m1 -- "$$pattern" $$log; } || { echo "FAIL $$test did not fail as listed"; status=1; }; \
-	  done < $(release_1.4_cases); test $$status -eq 0
+	$(call release_cases,1.4)
 
 bench-release-1.4-one:
-	test -f build/checks/release_1.4/files.f || { $(call release_files,1.4,ad9b074); }
-	$(call simulate_bench,build/checks/release_1.4/files.f +test=$(TEST),enforcer_tb,build/checks/release_1.4/$(TEST).log); \
-	  grep -E '^BENCH' build/checks/release_1.4/$(TEST).log | head -3
+	$(call release_one,1.4,ad9b074)
+
+# Release 1.5's RTL, commit 32779de, with today's bench.
+bench-release-1.5-case:
+	$(call release_files,1.5,32779de)
+	$(call release_cases,1.5)
+
+bench-release-1.5-one:
+	$(call release_one,1.5,32779de)
 
 # BENCH RUNS OUTSIDE THE SIGN-OFF'S LIST
 # Blocked requests of both directions of a session whose ports are both 502: the stream check finds the second

@@ -4728,6 +4728,119 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // DECISION LATENCY BEHIND A CUT PURE ACK OF THE SAME SESSION
+  // Two pure ACKs of one session with 16 bytes of IP options, so that the word with the data offset is word 15
+  // and the last header word is word 17, one on each input. One is cut to 64 bytes, ending on its data-offset
+  // word, so its two passes come together; the other is whole and forwarded. The sources' gaps are swept so
+  // that the whole ACK's data-offset word enters from 4 cycles before to 6 cycles after the cut one's tlast,
+  // as measured at the inputs, and the whole ACK must be measured within the decision latency every time.
+  // Client on either input, the cut ACK from either end. Then a response and a pure ACK right behind a cut ACK
+  // on the same input (below).
+  task automatic test_cut_ack();
+    int session;
+    int cut_direction;
+    int whole_direction;
+    int count_before;
+    int measured;
+    int seen[int];
+    bytes_t empty;
+    frame cut;
+    frame whole;
+    deliver = 1;
+    for (int side = RX; side <= TX; side++) begin
+      for (int cut_by_client = 0; cut_by_client < 2; cut_by_client++) begin
+        session = 500 + 2 * side + cut_by_client;
+        open_session(session, MODBUS_PORT, VERDICT_ENFORCE, side);
+        exchange_read(session, 16'h0f00 + 16'(session));
+        quiesce(4000);
+        cut_direction = cut_by_client ? side : 1 - side;
+        whole_direction = 1 - cut_direction;
+        for (int gap = -6; gap <= 8; gap++) begin
+          if (cut_by_client) begin
+            cut = frame_builder::build_tcp(client[session].flow, 1, client[session].send_next,
+                                           client[session].receive_next, empty, TCP_ACK, 4);
+            whole = frame_builder::build_tcp(server[session].flow, 0, server[session].send_next,
+                                             server[session].receive_next, empty, TCP_ACK, 4);
+          end else begin
+            cut = frame_builder::build_tcp(server[session].flow, 0, server[session].send_next,
+                                           server[session].receive_next, empty, TCP_ACK, 4);
+            whole = frame_builder::build_tcp(client[session].flow, 1, client[session].send_next,
+                                             client[session].receive_next, empty, TCP_ACK, 4);
+          end
+          cut.data = cut.data[0:63];
+          count_before = latency_count[whole_direction];
+          @(posedge clk);
+          #1;
+          send(cut_direction, cut, 9'(session), VERDICT_ENFORCE, session[1:0], gap < 0 ? -gap : 0);
+          send(whole_direction, whole, 9'(session), VERDICT_ENFORCE, session[1:0], gap > 0 ? gap : 0);
+          quiesce(4000);
+          expect_value("cut ack: words of the cut ACK",
+                       last_word_cycle[cut_direction][cut.number] - first_word_cycle[cut_direction][cut.number], 15);
+          expect_value("cut ack: words of the whole ACK",
+                       last_word_cycle[whole_direction][whole.number] - first_word_cycle[whole_direction][whole.number], 17);
+          measured = int'(last_word_cycle[whole_direction][whole.number] - 2 - last_word_cycle[cut_direction][cut.number]);
+          seen[measured] = 1;
+          expect_measured($sformatf("cut ack: side %0d, cut by client %0d, data-offset word %0d cycles after the cut tlast",
+                                    side, cut_by_client, measured), whole_direction, count_before, whole);
+        end
+        for (int offset = -4; offset <= 6; offset++) begin
+          if (!seen.exists(offset))
+            fail($sformatf("cut ack: side %0d, cut by client %0d: no whole ACK with its data-offset word %0d cycles after the cut tlast",
+                           side, cut_by_client, offset));
+        end
+        seen.delete();
+      end
+    end
+
+    // The frame right behind a cut ACK on the same input is decided on its own pass 1 result: a response under
+    // DROP_UNSOLICITED finds its request and is forwarded, and a pure ACK of a session shifted by a blocked write
+    // carries its own acknowledgment delta.
+    set_ctrl(CTRL_DEFAULT | CTRL_DROP_UNSOLICITED);
+    for (int side = RX; side <= TX; side++) begin
+      int cutter;
+      int responder;
+      int shifted;
+      int count;
+      cutter = 504 + side;
+      responder = 506 + side;
+      shifted = 508 + side;
+      open_session(cutter, MODBUS_PORT, VERDICT_ENFORCE, side);
+      open_session(responder, MODBUS_PORT, VERDICT_ENFORCE, 1 - side);
+      open_session(shifted, MODBUS_PORT, VERDICT_ENFORCE, 1 - side);
+      exchange_read(cutter, 16'h0f10);
+      exchange_read(responder, 16'h0f11);
+      blocked_write(shifted, 16'h0f12);
+      count = server[shifted].segments;
+      client_send(shifted, client[shifted].send(frame_builder::modbus_read_holding(16'h0f13, 16'h0010, 16'd1)));
+      wait_segments(server[shifted], count + 1);
+      count = server[responder].segments;
+      client_send(responder, client[responder].send(frame_builder::modbus_read_holding(16'h0f14, 16'h0010, 16'd1)));
+      wait_segments(server[responder], count + 1);
+      quiesce(4000);
+
+      cut = frame_builder::build_tcp(client[cutter].flow, 1, client[cutter].send_next, client[cutter].receive_next,
+                                     empty, TCP_ACK, 4);
+      cut.data = cut.data[0:63];
+      count = client[responder].segments;
+      client_send(cutter, cut);
+      server_send(responder, server[responder].send(frame_builder::modbus_read_response(16'h0f14, 1, 9)));
+      wait_segments(client[responder], count + 1);
+      quiesce(4000);
+
+      cut = frame_builder::build_tcp(client[cutter].flow, 1, client[cutter].send_next, client[cutter].receive_next,
+                                     empty, TCP_ACK, 4);
+      cut.data = cut.data[0:63];
+      count = client[shifted].segments;
+      client_send(cutter, cut);
+      server_send(shifted, server[shifted].acknowledge(server[shifted].receive_next));
+      wait_segments(client[shifted], count + 1);
+      quiesce(4000);
+      exchange_read(shifted, 16'h0f15);
+    end
+    set_ctrl(CTRL_DEFAULT);
+    check_counters();
+  endtask
+
   // TEST DISPATCH
   // Every test task has one call site, since the simulator that the sign-off uses copies a task into each
   // place that calls it. A run is a list of steps, each a task's name and its arguments.
@@ -4767,6 +4880,7 @@ module enforcer_tb;
       "reply_stall": test_reply_stall();
       "first_write_err": test_first_write_err();
       "fresh_ack": test_fresh_ack();
+      "cut_ack": test_cut_ack();
       "pending": test_pending();
       "insert_race": test_insert_race();
       "bad_response": test_bad_response();
@@ -4817,7 +4931,7 @@ module enforcer_tb;
       "defer_rx": steps = '{"defer_rx"};
       "table_ways": steps = '{"table_ways"};
       "ack_race": steps = '{"ack_race"};
-      "tcp": steps = '{"tcp", "defer_rx", "ack_race", "deferred_read 0 0", "held_reply_ack", "drop_latency", "reply_stall", "first_write_err", "fresh_ack"};
+      "tcp": steps = '{"tcp", "defer_rx", "ack_race", "deferred_read 0 0", "held_reply_ack", "drop_latency", "reply_stall", "first_write_err", "fresh_ack", "cut_ack"};
       "pending": steps = '{"pending", "table_ways", "insert_race", "bad_response"};
       "cip": steps = '{"cip", "cip_learn_race", "cip_learn_err", "block_pair 0 3", "deferred_read 1 1", "cip_learns", "held_conn_id"};
       "deferred_read": steps = '{"deferred_read 0 1"};
@@ -4843,6 +4957,7 @@ module enforcer_tb;
       "first_write_err": steps = '{"first_write_err"};
       "clear_ack": steps = '{"clear_ack"};
       "fresh_ack": steps = '{"fresh_ack"};
+      "cut_ack": steps = '{"cut_ack"};
       "drop_latency": steps = '{"drop_latency"};
       "drops_queued": steps = '{"drops_queued"};
       default: fail($sformatf("unknown test %s", test_name));

@@ -261,7 +261,10 @@ module policy
   assign lookup_own        = lookup_now && (stale_lookups == 2'd0);
   assign lookup_needed     = current.need_lookup && !(p1_have && past_nxt_q);
   assign insert_result_now = res_valid && !op_kinds[0];
-  assign p1_ok             = !(p1_queued || p1_wait) || (p1_wait && p1_done);
+  // A frame cut at the word with the data offset has its tcp event in the cycle of its header, and
+  // waits for that pass 1 result like any other frame: decided before it, the frame would leave the
+  // result to the frame behind, and would hand its pass 2 to the store right behind its pass 1.
+  assign p1_ok             = !(p1_queued || p1_wait || tcp_valid) || (p1_wait && p1_done);
   assign lookup_ok         = !lookup_wait || lookup_own || !lookup_needed;
   assign decide            = current_valid && !frame_decided && p1_ok && lookup_ok;
 
