@@ -43,6 +43,18 @@ if {$level eq "inspect"} {
   [odb::dbBlockage_create $block {*}$mouth] setMaxDensity $mouth_density
   puts "mouth: [lmap value $mouth { expr {$value / double($units)} }] um at $mouth_density% density"
 
+  # The wires that turn from the channel into the passage pass the two ways' top corners, where a gcell keeps
+  # only the tracks beside the macro. At full density the channel's cells above each corner left those
+  # gcells a track short, so a square above each corner is held at the mouth's density as well.
+  set corner [expr {round($passage_corner * $units)}]
+  lassign $passage passage_west passage_bottom passage_east passage_middle
+  set passage_top [expr {2 * $passage_middle - $passage_bottom}]
+  foreach corner_x [list $passage_west $passage_east] {
+    set region [list [expr {$corner_x - $corner}] $passage_top [expr {$corner_x + $corner}] [expr {$passage_top + $corner}]]
+    [odb::dbBlockage_create $block {*}$region] setMaxDensity $mouth_density
+    puts "passage corner: [lmap value $region { expr {$value / double($units)} }] um at $mouth_density% density"
+  }
+
   # The session stores' read registers run along their north edges, and their wires turn at the inner end of
   # each row, towards the store's logic between the two macros. At full density that corner overflowed by a
   # track, so it is held at the mouth's density as well.
@@ -61,7 +73,12 @@ if {$level eq "inspect"} {
 }
 
 # FIRST PLACEMENT
-global_placement -density $place_density -random_seed $place_seed -skip_io
+# Routability-driven: the placer routes globally as it spreads, and swells the cells where the routes crowd.
+# Placed for wire length alone, the logic below the south row drew the configuration inputs' buffers under
+# way 5, and their wires to the table's registers in the channel overflowed the 20 um gap between ways 4 and 5
+# by up to three tracks (19 gcell edges at the global route). Every port is fixed, so the ports' option of
+# the wire-length-only placement, which also turns these aims off, is not given.
+global_placement -density $place_density -random_seed $place_seed -routability_driven
 
 # READ REGISTERS AT THEIR MACROS
 # An SRAM's access takes about 7 ns of the 8 ns cycle at the slow corner, so the register that takes a data

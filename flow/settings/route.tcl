@@ -6,8 +6,9 @@ set analysis_corners {slow fast}
 # Metal3 carries the table channel's wires along the channel, and under the partition's Metal5 straps (4 um
 # every 15 um, which its supply drop needs) it is most of the room left. The adjustments buy the detailed
 # router time, and it routes either level in about a minute, so the global router keeps most of the real
-# tracks for the partition's crowded places: the south row's 20 um gaps between ways and the channel.
-set layer_adjustments {Metal2 0.55 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# tracks for the partition's crowded places: the south row's 20 um gaps between ways, the passage's corners
+# and the channel, where single gcell edges stood a track over at the adjustments of 0.55 and 0.15.
+set layer_adjustments {Metal2 0.50 Metal3 0.10 Metal4 0.10 Metal5 0.10 TopMetal1 0.10}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10              ;# percent kept below the antenna ratios
 
