@@ -19,10 +19,11 @@ runs on release 1.3's RTL (``make bench-release-1.3-case``). R15-1 and R15-2
 come from a review of release 1.5's change (fourteen repairs at the ports,
 runs/release_1.5.rst), worked from the requirements, doc/interface.rst,
 doc/plan.rst and the change, after its RTL was written, with a probe run of
-the bench for each, and R15-3 from the probe sweeps that bound the order of the
-two directions' passes (runs/runs.rst, run 124). Every fix made is in doc/plan.rst
-or doc/interface.rst, and no requirement was eased; R13-3, R14-1, R14-2
-and R15-3 are open, and R14-9 for unsettled records. A status of "passes" means that the named run passes
+the bench for each, R15-3 from the probe sweeps that bound the order of the
+two directions' passes (runs/runs.rst, run 124), and R15-4 from the bench's
+directed run of R15-3. Every fix made is in doc/plan.rst
+or doc/interface.rst, and no requirement was eased; R13-3, R14-1 and R14-2
+are open, and R14-9 for unsettled records. A status of "passes" means that the named run passes
 in the ``make signoff`` of commit 1117b43 from an empty build folder
 (runs/release_1.1.rst), for R12-1 to R12-4, R12-7 and R12-10 in release 1.2's
 release run, ``make signoff`` of commit 63e5de0 from an empty build folder (run
@@ -772,12 +773,31 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
    * - R15-3
      - A pure acknowledgment on rx cut short at its data-offset word, and a
        full pure acknowledgment of the same session entering tx one cycle
-       later: the tx pass 1 waits behind both rx passes of the session, three
-       cycles in all, and the tx frame leaves 11 cycles after its last header
+       later: the tx pass 1 waited behind both rx passes of the session, three
+       cycles in all, and the tx frame left 11 cycles after its last header
        word, one over Decision latency.
      - medium
-     - Open. A pass waits behind a pass of its own session issued in the cycle
-       before; the cut frame's pass 2 follows its pass 1 at once, so the wait
-       applies twice.
-     - probe sweep of run 124 (not in the design's bench)
-     - open
+     - The policy decided a frame cut at its data-offset word in the cycle of
+       its tcp event, before its pass 1 result, so its pass 2 reached the store
+       with its pass 1, and a pass waits behind a pass of its own session issued
+       in the cycle before. The decision now waits for the frame's own pass 1
+       result, as for every other frame, so a frame's pass 2 follows its pass 1
+       by the store's depth and a pass 1 meets at most one pass of its session
+       from the other direction (plan, Malformed frames).
+     - test=tcp (cut_ack: the two ACKs 4 cycles apart either way, client on
+       either input, the cut one from either end); fails on release 1.5's
+       first RTL, commit 32779de (``make bench-release-1.5-case``)
+     - passes
+   * - R15-4
+     - The same cut frame's pass 1 result came after its close and stayed as
+       the registered result of the next frame of its input: a response of
+       another session skipped its table lookup as if past ``nxt`` (counted
+       ``UNSOLICITED``, and dropped under ``DROP_UNSOLICITED``), and a pure
+       acknowledgment decided in the cycle of its own result took the cut
+       frame's deltas.
+     - high
+     - Mended with R15-3: no frame is closed before its pass 1 result.
+     - test=tcp (cut_ack: a response under ``DROP_UNSOLICITED`` and a pure
+       acknowledgment of a shifted session right behind a cut ACK on either
+       input; the counters after the sweep)
+     - passes

@@ -196,7 +196,8 @@ verdict ``FORWARD`` or ``DROP``             first word
 =========================================== ==================================
 
 A frame whose ``tlast`` comes before its last header word is decided at
-``tlast``, and is ``SHORT`` even where a missing byte, such as the TCP data
+``tlast``, or, where it took pass 1 (Commit point), once that pass's result is
+back, and is ``SHORT`` even where a missing byte, such as the TCP data
 offset, would have decided which word that is.
 
 Malformed frames

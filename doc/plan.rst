@@ -482,9 +482,14 @@ pass, so every flag is known at the last header word, or at ``tlast`` for a
 frame that ends early. The policy drops a flagged frame without a reply and
 counts it. Its pass 2 takes back the advance of ``nxt`` that its pass 1 made,
 as for every data segment dropped at its ``tlast``, and updates no record. A
-short frame is decided at ``tlast``, so
-every inspected frame gets exactly one decision and the direction never waits
-on a frame that ends early.
+short frame is decided at ``tlast``, or, where it took pass 1, once that pass's
+result is back: a frame that ends on the word with the data offset has its
+pass 1 asked for in the cycle of its ``tlast``, and waits for the result like
+any other frame. No frame closes before its own pass 1 result, so the result
+never passes to the frame behind, and a frame's pass 2 follows its pass 1 by
+the store's depth, so a pass 1 of the other direction waits behind at most one
+pass of its session (Decision latency). Every inspected frame gets exactly one
+decision, and the direction never waits on a frame that ends early.
 
 Memories
 --------
