@@ -25,6 +25,7 @@ module axil_master (
 
   int errors = 0;
   int accesses = 0;
+  bit change_after_handshake = 0;   // write(): address and data buses change once their handshakes are done
 
   initial begin
     awaddr = '0;
@@ -74,6 +75,12 @@ module axil_master (
         awvalid = 1'b0;
       if (data_done)
         wvalid = 1'b0;
+      if (change_after_handshake && address_done)
+        awaddr = ~address;
+      if (change_after_handshake && data_done) begin
+        wdata = ~data;
+        wstrb = ~strobe;
+      end
       if (order == 1 && address_done && !data_done && !wvalid) begin
         wdata = data;
         wstrb = strobe;

@@ -1496,6 +1496,13 @@ module enforcer_tb;
     reg_expect(REG_AGE_TICK, 32'h005a_a5a5);
     reg_write(REG_AGE_TICK, 32'h00a5_5a5a, 4'hf, 1);
     reg_expect(REG_AGE_TICK, 32'h00a5_5a5a);
+    // an address or data bus that changes once its handshake is done changes nothing
+    u_axil.change_after_handshake = 1;
+    reg_write(REG_AGE_TICK, 32'h0012_3456, 4'hf, 1);
+    reg_expect(REG_AGE_TICK, 32'h0012_3456);
+    reg_write(REG_AGE_TICK, 32'h0065_4321, 4'hf, 2);
+    reg_expect(REG_AGE_TICK, 32'h0065_4321);
+    u_axil.change_after_handshake = 0;
     reg_write(REG_AGE_TICK, 32'h000f_4240);
 
     // Partition reset in mid-traffic
