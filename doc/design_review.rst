@@ -33,9 +33,8 @@ from an empty build folder (run 80, runs/release_1.3.rst), and for R13-1,
 R13-7, R13-8 and the R14 rows in release 1.4's runs, ``make signoff`` of
 commit faca68c (run 104) and its release run of commit ad9b074 from an empty
 build folder (run 107, runs/release_1.4.rst; both signed off), and for the
-R15 rows and R14-6 in the bench's runs on release 1.5's RTL, in the
-simulator and in the sign-off's simulator (run 125; release 1.5's whole
-sign-off did not end, runs/release_1.5.rst), with the case
+R15 rows and R14-6 in release 1.5's record run, ``make signoff`` of commit
+f581c68 from an empty build folder (run 132, runs/release_1.5.rst), with the case
 written into the testbench as a directed test or an assertion where it is a
 bench run.
 

@@ -21,15 +21,12 @@ builds the supply grid again. The cells, clock trees and wires of both levels
 are new, so the chip takes every view anew. The outline, the pins and the
 supply pads that the chip sees are release 1.3's.
 
-The layout of release 1.5 is that of run 120, ``make signoff
-SIGNOFF_ARGS="--record -j 12"`` on commit d77ab6a from an empty build folder
-(runs, Release 1.5). Neither whole sign-off run of that layout ended (runs 120
-and 123), so the figures below come from the flow's logs and routed DEFs of
-run 120, from the sign-off checks that build no bench, run on that layout a
-level at a time (run 126, ``build/partial/LEVEL/report.json``), and from the
-project's own checks on it (run 127). Each names its source. The floorplan
-and the power grid are those of the layout of commit 1117b43, which release
-1.1 made and every later release keeps.
+The layout of release 1.5 is that of run 132, ``make signoff`` on commit
+f581c68 from an empty build folder (runs, Release 1.5). The figures below come
+from that run: the flow's logs and routed DEFs, the whole sign-off run of each
+level (``build/signoff/LEVEL/report.json``) and the project's own checks. Each
+names its source. The floorplan and the power grid are those of the layout of
+commit 1117b43, which release 1.1 made and every later release keeps.
 
 Outline
 -------
@@ -40,18 +37,18 @@ east for the pins and 30.24 um at the north and south for the supply buses.
 The partition ``inspect`` spans the whole core width along the north edge
 (2,883.84 x 1,307.88 um, lower left corner at 9.60, 597.24 um), and the
 always-on band below it is 567.00 um tall. These figures are the ``outline``
-lines of the floorplan logs and the die area of ``final.def`` in run 120, and
+lines of the floorplan logs and the die area of ``final.def`` in run 132, and
 the LEF gives the same size. With release 1.5's netlists the starting
-utilization is 51.94% in the partition and 52.13% over the whole core, and
+utilization is 52.15% in the partition and 52.27% over the whole core, and
 the die measures 2,903.04 x 1,935.36 um at 1.5000:1 (``make check-outline``,
-run 127).
+run 132).
 
 The sign-off's check ``frozen`` holds the ports, pins, pin order and outline
-of each level to release 1.3's. In run 126 it found them unchanged at both
+of each level to release 1.3's. In run 132 it found them unchanged at both
 levels (4 of 4 items each). ``make floorplan-start`` found the partition's 11
 macros and the top's 3 (the partition and the hold buffers) at release 1.3's
 places and orientations, and the supply wiring of each level equal to release
-1.3's (44,579 and 22,126 lines, run 127).
+1.3's (44,579 and 22,126 lines, run 132).
 
 Pins
 ----
@@ -78,7 +75,7 @@ south 135   AXI4-Lite 106, clocks    Metal2 (99),             x 705.60 to      0
             4, test 21
 ===== ===== ======================== ======================== ================ ==================
 
-Source: the PINS section of the top level's routed ``final.def`` of run 120,
+Source: the PINS section of the top level's routed ``final.def`` of run 132,
 counted by edge and layer. The section equals release 1.3's line for line.
 The ranges open to the pin placer were y 260.01 to 597.24 um at the west and
 east and x 705.09 to 2,197.95 um at the south. The stream pins lie above the
@@ -110,16 +107,16 @@ branch of ``clk`` is every sink behind the clock gate, the partition's
 included. The limits are 3.0 ns and 0.6 ns.
 
 ``make clock-tree`` measured them on the routed netlists of both levels in
-run 127, one session a corner:
+run 132, one session a corner:
 
 =============== ======== =================== =================== ===================
 Clock           Sinks    Slow (ns)           Typical (ns)        Fast (ns)
                          insertion / skew    insertion / skew    insertion / skew
 =============== ======== =================== =================== ===================
-``clk``         15,317   1.719 / 0.257       1.102 / 0.154       0.755 / 0.115
-always-on       5,456    1.706 / 0.224       1.096 / 0.144       0.735 / 0.095
-switched        9,861    1.719 / 0.257       1.102 / 0.154       0.755 / 0.105
-``axil_clk``    164      1.579 / 0.026       0.993 / 0.014       0.668 / 0.010
+``clk``         15,317   2.013 / 0.299       1.275 / 0.181       0.854 / 0.119
+always-on       5,456    2.013 / 0.231       1.275 / 0.147       0.854 / 0.097
+switched        9,861    1.927 / 0.213       1.239 / 0.146       0.833 / 0.098
+``axil_clk``    164      1.618 / 0.014       1.016 / 0.010       0.679 / 0.007
 =============== ======== =================== =================== ===================
 
 The sink counts include the macros' clock pins (15 for ``clk``). The switched
@@ -149,7 +146,7 @@ section Resets). The chip must allow for the following:
   partition clears its 512 rows, unless pass-through is requested. The
   clear takes 516 ``clk`` cycles from the release of the partition's reset
   in the partition's unit bench (``make unit-benches``, ``inspect_tb``, run
-  127).
+  132).
 
 Modes
 -----
@@ -203,7 +200,7 @@ VSS      south   725.76, 2,177.28 (W/4, 3W/4)           11.00
 ======== ======= ====================================== =========
 
 Source: ``signoff/enforcer_taps.toml``, written by the top level's grid stage
-from the outline, and the supply pins of run 120's ``final.def``, which agree.
+from the outline, and the supply pins of run 132's ``final.def``, which agree.
 The sign-off run feeds the grid at these points for its IR-drop analysis.
 
 The supply current is the power of the peak workload (the bench's
@@ -213,12 +210,12 @@ gives the power of VDD_SW. The top's run gives the power of the whole block,
 the partition's included, and VDD_AON carries the rest. VSS returns both. The
 IR drop is static, from ideal supplies at the taps for the top and at the
 partition's Metal5 supply pins for ``inspect``, and the drops of the two levels
-add. The checks power and ir take their activity from the bench's workload
-run, which only a whole sign-off run builds, and run 126 lists them as not
-run, so the power and the IR drop of release 1.5's layout are not measured.
-Release 1.4 gave 83.89 mW in the partition and 134.48 mW for the block at the
-typical corner, and the drops of the two levels added to 0.885% on VSS at that
-power, 1.11% at 1.25 times it (run 104).
+add. In run 132 the partition took 95.63 mW and the block 146.37 mW at the
+typical corner (release 1.4: 83.89 and 134.48 mW), so VDD_SW carries about
+80 mA and VDD_AON about 42 mA. The worst drops were 0.416% on VSS and 0.074%
+on VDD_SW in the partition, and 0.538% on VSS, 0.157% on VDD_AON and 0.114%
+on VDD_SW at the top. On VSS the two levels add to 0.954% at that power, and
+1.19% at 1.25 times it, scaled in proportion.
 
 The specification allows 2% at 1.25 times the peak power, which is 1.6% at
 the peak power. The top takes 1.0% of it and ``inspect`` 0.6%, measured from
@@ -272,15 +269,15 @@ region. The first stages of synchronizers are kept out of the chains.
 =================== ======== ========== ====== ==========================
 
 The flop counts are the ``scan`` lines of each level's placement log in run
-120, where the chains are stitched. The top's chains hold 5,611 of its 5,616
+132, where the chains are stitched. The top's chains hold 5,611 of its 5,616
 registers, and 5 synchronizer stages stay plain. The partition's four chains
 hold 9,833 of its 9,850 registers, and its scan stage keeps the 17 first
 stages of synchronizers out of them (``scan`` line of its scan log). The
-register counts are the ``registers`` figures of run 126. The longest chain,
+register counts are the ``registers`` figures of run 132. The longest chain,
 2,459 flops, takes about 98 us to load at 25 MHz. ``make scan-shift`` shifts
 128 bits through every chain of the routed netlists, the partition alone and
 the top with the partition inside, and requires each to come out after exactly
-the stitched length. In run 127 every chain did
+the stitched length. In run 132 every chain did
 (``build/checks/scan_inspect.log`` and ``scan_enforcer.log``).
 
 Memory BIST
@@ -297,7 +294,7 @@ per macro. A falling ``mbist_en`` clears both outputs and resumes traffic
 (Enforcement engine interface, section Memory BIST).
 
 In the partition's unit bench (``make unit-benches``, ``inspect_tb``, run
-127) the memory test and the clear that follows it take 5,646 ``clk`` cycles
+132) the memory test and the clear that follows it take 5,646 ``clk`` cycles
 (45 us) from the start of BIST to its done flag. The length of a whole run at
 the top, from ``mbist_en`` to ``mbist_done`` with the synchronizer and the
 drain of the hold buffers, is not measured. The top-level bench's
@@ -308,11 +305,11 @@ Clamps while VDD_SW is off
 
 Every output of ``inspect`` meets a gate of ``u_iso_clamp`` whose other input
 is the clamp enable, which is 0 while VDD_SW is off. In the routed netlist the
-234 gates are 167 ``sg13g2_and2_1`` and 67 ``sg13g2_and2_2``, and every output
+234 gates are 138 ``sg13g2_and2_1`` and 96 ``sg13g2_and2_2``, and every output
 reaches its gate with no always-on cell between them (traced from each
-partition output with the path search of ``make clamp-off``, run 127). The
-clock-tree stage takes out the buffers that placement put on these nets (16 in
-run 120, ``clamps:`` line of the top's clock-tree log) and then marks the 234
+partition output with the path search of ``make clamp-off``, run 132). The
+clock-tree stage takes out the buffers that placement put on these nets (none
+in run 132, ``clamps:`` line of the top's clock-tree log) and then marks the 234
 nets as not to be touched, so later repairs buffer after the clamp. Only the
 partition's antenna diodes, which draw no current, may join them. With the
 enable at 0, one transistor of the gate's series NMOS stack is off and the
@@ -324,18 +321,18 @@ netlists with the enable at 0, at the slow, typical and fast corners, and
 requires every output to stay at its clamped level. Its figures for all 234
 outputs add every net at its worst voltage, so they are a bound.
 
-In run 127 ``make clamp-off`` found every one of the 234 outputs going
-straight into its clamp gate (144 into pin A of an ``and2_1``, 23 into pin B
-of one, 66 into pin A of an ``and2_2`` and 1 into pin B of one), and every
-output stayed at 0 at all three corners
+In run 132 ``make clamp-off`` found every one of the 234 outputs going
+straight into its clamp gate (114 into pin A of an ``and2_1``, 24 into pin B
+of one and 96 into pin A of an ``and2_2``), and every output stayed at 0 at
+all three corners
 (``build/checks/clamp_off/summary.txt``):
 
 ======== ============== ================ ==================
 Corner   Supply         Worst gate       All 234 (bound)
 ======== ============== ================ ==================
-slow     1.08 V, 125 C  0.98 nA          0.16 uA
-typical  1.2 V, 25 C    0.17 nA          0.03 uA
-fast     1.32 V, -40 C  0.31 nA          0.05 uA
+slow     1.08 V, 125 C  0.98 nA          0.17 uA
+typical  1.2 V, 25 C    0.16 nA          0.03 uA
+fast     1.32 V, -40 C  0.31 nA          0.06 uA
 ======== ============== ================ ==================
 
 On the layout of commit 322d7f6, 74 outputs passed one to three buffers or
@@ -348,9 +345,8 @@ nets from later repairs.
 The names in the UPF are checked against the routed top by ``make
 upf-check``, the logic in its netlist and the supplies in its DEF and the
 partition's LEF, and the file is then read by the router's own UPF reader.
-On the routed top of run 120 it passed with 22 commands and 0 faults, and the
-reader took both domains and the isolation of the partition's outputs (run
-127). OpenROAD's own reader stops at ``create_power_domain -include_scope``,
+On the routed top of run 132 it passed with 22 commands and 0 faults, and the
+reader took both domains and the isolation of the partition's outputs. OpenROAD's own reader stops at ``create_power_domain -include_scope``,
 so the router's reader is the only one on hand that reads the whole file.
 
 Frame and tag contract
@@ -426,12 +422,12 @@ and hold slack of every mode lie within 2% of the period (0.16 ns) of the
 sign-off run whose report it is given (``VIEWS_REPORT`` for the top,
 ``VIEWS_PARTITION_REPORT`` for the partition).
 
-On the views of run 120 the read-back passed in every mode of both levels
-against run 126's reports (run 127). At the top it read setup +0.522 ns and
-hold +0.131 ns in the on, off and mbist modes against +0.533 and +0.137 ns,
-and +2.893 ns against +2.875 ns for setup in shift. In the partition it read
-+0.707 and +0.132 ns in the on and mbist modes against +0.724 and +0.131 ns.
-The largest difference is 0.018 ns. On the views of commit 6fcc56f, whose tx
+On the views of run 132 the read-back passed in every mode of both levels
+against that run's sign-off reports. At the top it read setup +0.368 ns and
+hold +0.130 ns in the on, off and mbist modes against +0.371 and +0.131 ns,
+and +3.041 ns against +3.052 ns for setup in shift. In the partition it read
++0.423 and +0.129 ns in the on and mbist modes against +0.440 and +0.139 ns.
+The largest difference is 0.017 ns. On the views of commit 6fcc56f, whose tx
 session store had its read registers 1.3 mm away, the partition read
 +0.222 ns against the sign-off's +0.020 ns and failed.
 
@@ -486,38 +482,33 @@ are argued in the Enforcement engine plan, section Limitations.
 Sign-off
 --------
 
-Release 1.5 is not signed off, because neither whole sign-off run of run
-120's layout ended (runs 120 and 123). The sign-off's checks that build no
-bench were run on that layout a level at a time (run 126):
+Release 1.5 passed its whole sign-off runs at both levels and every own check
+in run 132, ``make signoff SIGNOFF_ARGS="--record -j 12"`` of commit f581c68,
+whose layout was built from an empty build folder:
 
-- The partition gave ``SIGNOFF PARTIAL inspect`` with all 21 of them passed,
-  ``frozen``, ``drc`` and ``lvs`` among them, at setup +0.724 ns at the slow
-  corner and hold +0.131 ns at the fast corner.
-- The top gave ``SIGNOFF FAIL enforcer`` with 19 passed, at setup +0.533 ns
-  and hold +0.137 ns. Its ``lvs`` passed 11 of 12 items, the twelfth ending
-  in ``error inside/inspect: nothing shows that this macro is clean``, which
-  only the partition's whole run can show. Its ``drc`` passed 3 of 4 items
-  and failed rule ``metal1_pin_Offgrid`` at 6,656 vertices. Without the
-  partition's whole run the top's drc checks inside the partition, and every
-  one of these vertices lies inside the partition's single-port SRAM macros,
-  where the kit's cell ``RM_IHPSG13_1P_BLDRV`` is drawn off the grid (see
-  below).
+- ``SIGNOFF PASS inspect`` with 29 checks passed, at setup +0.440 ns at the
+  slow corner and hold +0.139 ns at the fast corner, lines and branches
+  covered 96.3% and 95.7% and mutants caught 96.7% and 85% (all and control)
+  by the design's bench alone, 95.63 mW on the workload.
+- ``SIGNOFF PASS enforcer`` with 31 checks passed, at setup +0.371 ns and hold
+  +0.131 ns, lines and branches 96.5% and 96.0%, mutants 83.3% and 95% by the
+  design's bench alone (86.7% with the extra bench of planted memory faults),
+  146.37 mW. Its ``drc`` and ``lvs`` take the partition as a black box that
+  the partition's own run shows clean.
 
-Run 126 lists as not run the checks design, bench, coverage, mutants,
-gatesim, rtl, power, ir, rebuilt, levels, goals, faults and record, so none of
-them was judged on this layout. The bench's twelve runs pass in the
-sign-off's own simulator on the layout's RTL with the bench of commit d9c8952
-(run 125, ``design`` and ``bench`` of the top alone).
+The release run of commit 09c47ed (run 133), in a build folder that began
+empty, gave ``SIGNOFF PASS inspect`` (30 checks) and ``SIGNOFF PASS
+enforcer`` (32 checks) against the release bars, with both ``record``
+checks within 2% of the figures above, and every own check passed. By the
+design's bench alone the top's mutants reached 86.7%, with the check of
+commit 29d5e89.
 
-The own checks passed on run 120's layout (run 127): the outline, the scan
-shift, the four-state run (``make xsim``), flat timing across both levels
-(worst setup +0.519 ns, worst hold +0.131 ns over every mode at both
-corners), the clock tree, the routed utilization (56.9% of the core), ``make
-floorplan-start``, the unit benches, the UPF names, the clamps, the views
-read-back and the drawing grid. Every failing case that goes with them failed
-as it must. ``make clock-tree-case`` did so once commit 32779de had put its
-fault on the switched clock gate's own arc (3.025 ns over 3.0 ns), because
-the new top has no buffer behind that gate for the fault to slow.
+The own checks passed on run 132's layout: the outline, the scan shift, the
+four-state run (``make xsim``), flat timing across both levels (worst setup
++0.376 ns, worst hold +0.116 ns over every mode at both corners), the clock
+tree, the routed utilization (58.3% of the core), ``make floorplan-start``,
+the unit benches, the UPF names, the clamps, the views read-back and the
+drawing grid. Every failing case that goes with them failed as it must.
 
 Release 1.4 (commit ad9b074), whose top was release 1.3's layout, passed its
 whole sign-off runs at both levels and every own check in one ``make
@@ -530,10 +521,10 @@ check (runs, Release 1.1).
 
 What the sign-off does not cover:
 
-- The kit's extra DRC rules are not part of the whole runs. Their run on
-  release 1.5's top (``make drc-extra-enforcer``) was started beside run 120
-  and stopped for memory without a verdict, and they have not been run on
-  release 1.5's partition (``make drc-extra-inspect``). On release 1.3's top
+- The kit's extra DRC rules are not part of the whole runs. Their run on an
+  earlier layout of release 1.5's top (``make drc-extra-enforcer``, run 120)
+  was stopped for memory without a verdict, and they have not been run on
+  release 1.5's final layout at either level. On release 1.3's top
   they failed in one rule, ``metal1_pin_Offgrid``, whose markers all lie on
   vertices of the kit's cell ``RM_IHPSG13_1P_BLDRV`` inside the partition's
   SRAM macros, drawn 1 nm off the 5 nm grid (run 82). The kit's own DRC
@@ -541,12 +532,12 @@ What the sign-off does not cover:
   checks inside the kit's macros nested in the partition at the top, though
   it takes them as black boxes in the partition's run. ``make grid-check``
   holds every shape and placement of the block's own drawing in both levels'
-  GDS to the grid, and it passed on run 120's GDS (run 127).
+  GDS to the grid, and it passed on run 132's GDS.
 - Antennas on nets across the partition's edge are not judged by the
   sign-off. The stricter form of the kit's antenna deck that stands in for it
   (a diode protects a gate only where the layer checked already joins them)
   found no marker on the top GDS of releases 1.1, 1.3 and 1.4 (runs 45, 83
-  and 109), and none in 31 rule categories on release 1.5's new top (run 121,
-  2,135 s).
+  and 109), and none in 31 rule categories on release 1.5's top, run 132's
+  GDS (run 134, 1,593 s).
 - Density is not checked, and the kit's SRAM macros are checked at their
   edges only, in DRC and LVS.

@@ -8,14 +8,16 @@ longer release 1.3's layout: its RTL changes too, so it is placed, clock-tree
 built and routed anew, with its die, pins, partition and hold buffers where the
 chip has them.
 
-Release 1.5 is not signed off. ``make signoff SIGNOFF_ARGS="--record -j 12"``
-laid both levels out from an empty build folder (run 120), and the
-partition's layout, timing and logic checks passed, but neither whole sign-off
-run ended: the first was killed for memory with other runs beside it (run
-120), and the second was stopped after the bench's build had taken 81 minutes
-(run 123). The bench now builds from less than release 1.4's code (run 125).
-The checks that do not build the bench were run on run 120's layout at both
-levels (run 126), with the own checks (run 127). What each gave is below.
+Release 1.5 also mends R15-3 and R15-4, found after its first layout run
+(below). Its first layout (run 120, commit d77ab6a) never finished a whole
+sign-off run: the first was killed for memory with other runs beside it, and
+the second was stopped after the bench's build had taken 81 minutes (run 123);
+the bench now builds from less than release 1.4's code (run 125). The layout
+of the mended RTL, run 132 of commit f581c68 from an empty build folder,
+signed off at both levels with every own check passing, and its figures are
+in ``runs/signoff.csv``. Release 1.5 is commit 09c47ed, which adds one bench
+check (commit 29d5e89) and the record; its release run passed at both levels
+(run 133).
 
 The faults and their repairs
 ----------------------------
@@ -88,6 +90,34 @@ with the error flag only stops its entry's ageing. The message model
 (doc/model.rst) takes the acknowledgment rule; it never meets the case, since
 it has no clear, and has no fresh records, so the take-back rule is outside it.
 
+The cut frame (R15-3 and R15-4)
+-------------------------------
+
+A probe sweep after release 1.5's first layout run found R15-3: a pure
+acknowledgment cut at its data-offset word on one input and a whole one of the
+same session on the other input, one cycle later, left the second 11 cycles
+after its last header word. The policy decided a frame cut at that word in the
+cycle of its tcp event, before its pass 1 result, so the frame's pass 2
+reached the session store together with its pass 1, and the other input's
+pass 1 waited behind both. The bench's directed run of the case
+(``cut_ack``, in test=tcp) found a second effect of the same cause (R15-4): the
+cut frame's pass 1 result came after its close and stood as the registered
+result of the next frame of that input, which then skipped its table lookup
+(a good response counted ``UNSOLICITED``, and dropped under
+``DROP_UNSOLICITED``), or, decided in the cycle of its own result, took the
+cut frame's deltas. The policy now waits for a frame's own pass 1 result in
+that cycle too, so every frame that takes pass 1 is decided on it, and its
+pass 2 follows by the store's depth.
+
+``cut_ack`` sweeps the two ACKs from 5 cycles before to 7 after each other,
+client on either input and either end cut, and then sends a response under
+``DROP_UNSOLICITED`` and a pure ACK of a shifted session right behind a cut ACK
+on either input. It fails on commit 32779de's RTL and passes on this one
+(``make bench-release-1.5-case``, a CI step, with
+``tests/cases/release_1.5_fails.txt``)::
+
+    cut_ack              BENCH FAIL decision latency 11 cycles on mac_tx (last header word at 3479, first word out at 3490)
+
 Review
 ------
 
@@ -135,8 +165,9 @@ On release 1.4's RTL every listed run fails with its listed line
     fresh_ack            BENCH FAIL traffic did not drain within 4000 cycles (3 and 0 frames outstanding, 0 and 0 words unsent)
     bist_reset_in_stop   BENCH FAIL mbist_done did not rise within 20000 cycles of a partition reset written 0 cycles before mbist_en rose
 
-On this release's RTL every run of the sign-off's list passes, with the
-longest decision latency of each (simulator, seed 1):
+On this release's RTL (commit 29d5e89's bench) every run of the sign-off's
+list passes, with the longest decision latency of each (simulator, seed 1),
+and in the sign-off's own simulator in run 132 (commit f581c68's bench):
 
 ============================ ======================== ==========
 Run                          ``decision_latency_max`` Result
@@ -203,72 +234,140 @@ The partition's global routes then end with no edge over, and detailed routing
 with 0 markers. The margin is thin: with placement seed 2 and the same
 settings two edges remain over by one track each.
 
-Run 120 laid both levels out from an empty build folder. Synthesis gives
-44,908 cells in the partition (42,453 logic cells and 9,850 registers at
-sign-off), against 44,705 in release 1.4. The partition ends with setup
-+0.724 ns and hold +0.131 ns at sign-off (run 126), against +0.538 and
-+0.135 ns in release 1.4, and 56.6% utilization; the top with +0.533 ns and +0.137 ns.
-Flat timing across both levels gives +0.519 ns and +0.131 ns over every mode
-and corner (run 127).
+Run 120 laid release 1.5's first RTL out from an empty build folder:
+44,908 cells in the partition at synthesis, setup +0.724 ns and hold +0.131 ns
+at the partition and +0.533 and +0.137 ns at the top in the checks that build
+no bench (run 126), with the own checks passing (run 127). Neither whole
+sign-off run of that layout ended.
+
+The mended RTL moved the partition's placement, and the record run of commit
+bfe85d7 stopped at the partition's global route with 19 gcell edges over the
+adjusted capacity by 22 tracks (run 129): 13 upright on Metal2 in the 20 um
+gap between ways 4 and 5, the rest at the passage's top corners and way 4's
+west end. Most of the wires through the gap ran from the configuration
+inputs' buffers under way 5 to the table's registers in the channel. The
+trials of run 130, each from the same clock-tree database and judged at the
+stage's three global routes, showed that more room alone did not clear it
+(Metal2 at 0.45 left 13 edges, 0.35 with Metal4 at 0 left 8), that region
+cuts could not give the gaps full capacity without taking more elsewhere (a
+region's cut takes more than the same layer adjustment and compounds where
+regions meet), and that more rip-up rounds, a density cap at the gaps' ends
+and a final route without timing did not help (the last lost 1.5 ns). The
+first placement had been for wire length alone, because the option for
+unfixed ports (``-skip_io``) also turns off the placer's routing aim, and every
+port is fixed. Routability-driven, it left two edges, a track each, at the
+passage's two top corners; squares of 30 um above those corners at the
+mouth's 50% density left three single edges in the channel, and adjustments
+of 0.50 on Metal2 and 0.10 above left none in any of the three routes. With
+placement seed 2 the same settings leave none too, and one edge without the
+corner squares. The partition then routes with 0 markers, and the sign-off's
+slack check on the trial build read +0.440 / +0.139 ns at the partition and
++0.371 / +0.131 ns at the top (run 131).
+
+Run 132 laid the mended RTL out from an empty build folder with those
+settings (commit f581c68): 44,974 cells in the partition at synthesis (42,143
+without buffers and ties at sign-off, 9,850 registers) and 28,064 at the top;
+no gcell over the adjusted capacity in any global route of either level, 0
+markers after detailed routing at both. The top's ECO stage repaired the mbist
+mode's setup (-0.648 to +0.016 ns in the flow's own timing) and the shift
+mode's hold (-0.065 to +0.101 ns). Routed utilization is 58.3% of the core,
+against 56.9% in run 120; the routability-driven placement swells cells where
+routes crowd (8.0% more placed area in the partition's placement log).
 
 ======================== ======================= =========================
-Figure                   Release 1.4 (run 104)   Release 1.5 (runs 126, 127)
+Figure                   Release 1.4 (run 104)   Release 1.5 (run 132)
 ======================== ======================= =========================
-partition setup / hold   +0.538 / +0.135 ns      +0.724 / +0.131 ns
-top setup / hold         +0.576 / +0.143 ns      +0.533 / +0.137 ns
-flat setup / hold        +0.534 / +0.125 ns      +0.519 / +0.131 ns
-clk insertion / skew     2.009 / 0.326 ns        1.719 / 0.257 ns
-axil_clk insertion/skew  1.558 / 0.013 ns        1.579 / 0.026 ns
-routed utilization       57.5%                   56.9%
-starting utilization     51.95% / 51.94%         51.94% / 52.13%
-clamps, slow corner      0.17 uA                 0.16 uA
+partition setup / hold   +0.538 / +0.135 ns      +0.440 / +0.139 ns
+top setup / hold         +0.576 / +0.143 ns      +0.371 / +0.131 ns
+flat setup / hold        +0.534 / +0.125 ns      +0.376 / +0.116 ns
+clk insertion / skew     2.009 / 0.326 ns        2.013 / 0.299 ns
+axil_clk insertion/skew  1.558 / 0.013 ns        1.618 / 0.014 ns
+routed utilization       57.5%                   58.3%
+starting utilization     51.95% / 51.94%         52.15% / 52.27%
+power, workload          83.89 / 134.48 mW       95.63 / 146.37 mW
+IR drop on VSS, added    0.885%                  0.954%
+clamps, slow corner      0.17 uA                 0.17 uA
 ======================== ======================= =========================
 
-The top's new clock tree is shorter than release 1.1's: the switched clock's
-gate now drives the partition's clock pin with no buffer between.
+The figures are partition / top where two are given. The top's clock tree
+drives the partition's clock pin straight from the switched clock's gate.
 
 Sign-off
 --------
 
-Neither whole sign-off run ended (runs 120 and 123), so release 1.5 is not
-signed off. On run 120's layout, every check that builds no bench passed at
-the partition (21 checks, run 126): placement, macros, grid, routing,
-antenna, drc and lvs, equivalence of the final netlist to the synthesized one,
-structure, crossings, ``frozen`` (ports, pins, pin order and outline against
-release 1.3), and setup and hold in every mode at both corners with the
-constraint checks. At the top the same checks passed but two: lvs passed 11 of its 12 items, the twelfth needing the partition's whole run, and drc 3 of 4, its rule ``metal1_pin_Offgrid`` finding the 6,656 vertices of the kit's cell ``RM_IHPSG13_1P_BLDRV`` inside the partition's SRAM macros that the ``tool:`` row ``enforcer-extra`` names: without the partition's whole run, the top's drc checks inside the partition. The own checks passed (run 127), the views read-back among them on run 126's reports (within 0.018 ns in every mode of both levels).
-The bench, coverage, mutants, gate-level runs, power, IR drop, ``rtl``,
-``levels``, ``goals`` and ``record`` were not judged on this layout. The bench
-itself passes in the sign-off's simulator with the repaired RTL (run 125).
+Run 132 is ``make signoff SIGNOFF_ARGS="--record -j 12"`` of commit f581c68 in
+a clean clone beside the specification's folder. Its first call, with
+``--record --release``, laid both levels out from an empty build folder and
+ran the own checks, but the sign-off refused the pair of options (a release
+compares figures with a record that is written in a run of its own); the
+second call, in the same folder, found every stage up to date by its stamps
+and ran the two whole sign-off runs and the own checks:
 
 ::
 
-    PASS  slack        63 of 63 items passed
-    PASS  frozen       4 of 4 items passed
-    figures: synth_cells=44908 ... setup_slack_ns=0.72401 hold_slack_ns=0.13091
-    SIGNOFF PARTIAL inspect (not signed off): 21 passed; not run: design, bench,
-      coverage, mutants, gatesim, rtl, power, ir, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS inspect: 29 passed; not applicable: rebuilt, levels, goals, faults, record
+    figures: ... synth_cells=44974 ... power_mw=95.627 period_ns=8 setup_slack_ns=0.44042 hold_slack_ns=0.13945
+    SIGNOFF PASS enforcer: 31 passed; not applicable: rebuilt, faults, record
+    figures: ... synth_cells=28064 ... power_mw=146.37 period_ns=8 setup_slack_ns=0.3708 hold_slack_ns=0.13072
+
+Coverage by the design's bench alone: lines 96.3% and branches 95.7% in the
+partition, 96.5% and 96.0% at the top. Mutants by the design's bench alone:
+96.7% (all) and 85% (control) in the partition, 83.3% and 95% at the top,
+where the planted memory faults' extra bench caught one more (86.7%). The top's
+survivor 8 (the held write address loaded from ``awaddr`` in every cycle) was
+new: the bench's master had kept the address on the bus until the write
+ended. Commit 29d5e89 lets it change both buses once their handshakes are
+done, as an AXI4-Lite master may, and the check fails on that mutant and on
+the same mutant of the held data, both made by hand in the simulator. The
+other survivors are listed in the README.
+
+Every own check passed: outline, scan shift (every chain after exactly its
+stitched length), the four-state run, flat timing (+0.376 / +0.116 ns over
+every mode and corner), the clock tree, utilization, floorplan-start, unit
+benches, UPF names (22 commands, 0 faults), clamps (0.17 uA for all 234 at
+the slow corner), views read-back (within 0.017 ns in every mode of both
+levels) and the drawing grid, each with its failing case. The stricter form
+of the kit's antenna deck, which stands in for the antennas of nets across the
+partition's edge, found no marker in 31 rule categories on run 132's top GDS
+(run 134).
+
+The release run
+---------------
+
+Run 133 is ``make signoff SIGNOFF_ARGS="--release -j 12"`` of commit 09c47ed
+in a clean clone beside the specification's folder. Its build folder began
+empty: the first step, ``make gds views`` at commit f581c68 (16:05 to 16:22,
+beside run 132's sign-off), built release 1.3 and both levels, whose routed
+DEFs are byte-identical to run 132's; the clone then took commits 29d5e89 and
+09c47ed, which change no input of a layout stage, and ``make signoff`` found
+every stage up to date by its stamps and ran the two sign-off runs and the own
+checks, from 17:21 to 18:34:
+
+::
+
+    SIGNOFF PASS inspect: 30 passed; not applicable: rebuilt, levels, goals, faults
+    SIGNOFF PASS enforcer: 32 passed; not applicable: rebuilt, faults
+
+Both ``record`` checks passed (19 and 20 figures within 2% of
+``runs/signoff.csv``). The release bars count the design's bench alone:
+coverage 96.3% / 95.7% (partition) and 96.5% / 96.0% (top); mutants 96.7% /
+85% and 86.7% / 95%, the top's survivor 8 of run 132 now caught by the check
+of commit 29d5e89 and its survivor 13 (``mbist_fail[7]``), which the extra
+bench of planted memory faults kills, not counted. Every own check passed.
 
 Not done and open
 -----------------
 
-- The release run (``make signoff SIGNOFF_ARGS="--release -j 12"`` from an
-  empty build folder) was not made for this release; the record run is the
-  sign-off of record.
-- R15-3 (a cut pure acknowledgment followed one cycle later by one of the same
-  session on the other input: 11 cycles of decision latency), found by a
-  probe sweep after the record run, is open; no run of the design's bench
-  sends that pair.
-- A directed check of the reply order against later frames (``late_frame``,
-  which fails on release 1.4) was written after the record run and is not in
-  the bench; the rule rests on the probe sweeps of run 124.
+- The kit's extra DRC rules were not run on run 132's layout at either level;
+  the ``tool:`` row ``enforcer-extra`` stands as on release 1.4's top, whose
+  markers lie inside the kit's SRAM cells.
+- The directed check of the reply order against later frames
+  (``late_frame``) was lost with its branch and is not in the bench; the rule
+  rests on the probe sweeps of run 124.
 - The reference model may predict a deferral where the RTL answers, in a form
   of ``drops_queued`` with three or more blocked writes back to back; the
   committed test spaces its writes, and the model's case is not traced.
-- The kit's extra DRC rules on the new top were started beside run 120 and
-  stopped with it for memory, without a verdict; the ``tool:`` row
-  ``enforcer-extra`` stands as on release 1.4's top, whose markers lie inside
-  the kit's SRAM cells. They were not run on the new partition either.
-- The partition's global route has a margin of about a track (run 119).
+- The partition's survivor 29 (``slot_ok`` of the second frame record) has no
+  test: no run of the bench puts a blocked request's header into that record.
 - R13-3, R14-1, R14-2 and R14-9 for unsettled records stay open
   (doc/design_review.rst).
