@@ -232,8 +232,9 @@ mutants on both levels, and `make bench-release-1.2-case`,
 `bench-release-1.5-case`, each of which must find that release's RTL failing
 its listed runs; the two bench steps run beside the others.
 `.ci/known_misses` lists `bench-both-ports` (R13-3 and R14-2, open).
-On commit 09c47ed (run 135) CI passed every make step but the listed miss
-`bench-both-ports`; its bench steps are reported in run 135.
+CI ran whole on commit 09c47ed in a clean clone with an empty HOME (run 135):
+14 steps passed, the bench with coverage and mutants at both levels among
+them, and `bench-both-ports` failed as listed, in 2,424 s.
 
 ## Documents
 
