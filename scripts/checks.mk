@@ -247,6 +247,15 @@ bench-release-1.5-case:
 bench-release-1.5-one:
 	$(call release_one,1.5,32779de)
 
+# Release 1.5 as signed off, commit 09c47ed, with today's bench.
+.PHONY: bench-release-1.5-signed-case bench-release-1.5-signed-one
+bench-release-1.5-signed-case:
+	$(call release_files,1.5_signed,09c47ed)
+	$(call release_cases,1.5_signed)
+
+bench-release-1.5-signed-one:
+	$(call release_one,1.5_signed,09c47ed)
+
 # BENCH RUNS OUTSIDE THE SIGN-OFF'S LIST
 # Blocked requests of both directions of a session whose ports are both 502: the stream check finds the second
 # never answered (design review R13-3 and R14-2, open). The run stays out of the sign-off's bench list, which

@@ -4848,6 +4848,67 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // DECISION LATENCY BEHIND A FRAME DROPPED WHATEVER ITS PASS 1 GIVES
+  // Right behind a dropped frame that took pass 1, on the same input and after 0 to 3 idle cycles, comes an
+  // 80-byte frame of EtherType 0x88B5 under MONITOR, whose last header word is word 3; it must be measured within
+  // the decision latency. The dropped frames: a pure ACK of an inspected session with 16 bytes of IP options
+  // (data offset in word 15, last header word 17) cut to end on word 15 or on word 16 (SHORT), and a Modbus
+  // write that ends on its function code (blocked, answered). The cut ACKs also with a whole pure ACK of their
+  // session from the other end entering the other input in the same cycle. Client on either input.
+  task automatic test_cut_behind();
+    int session;
+    int count_before;
+    int count;
+    bytes_t empty;
+    frame dropped;
+    frame other;
+    frame behind;
+    deliver = 1;
+    for (int side = RX; side <= TX; side++) begin
+      session = 510 + side;
+      open_session(session, MODBUS_PORT, VERDICT_ENFORCE, side);
+      exchange_read(session, 16'h0f20 + 16'(side));
+      quiesce(4000);
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int with_other = 0; with_other < (kind == 2 ? 1 : 2); with_other++) begin
+          for (int gap = 0; gap <= 3; gap++) begin
+            count = client[session].segments;
+            if (kind < 2) begin
+              dropped = frame_builder::build_tcp(client[session].flow, 1, client[session].send_next,
+                                                 client[session].receive_next, empty, TCP_ACK, 4);
+              dropped.data = dropped.data[0:63 + 4 * kind];
+            end else begin
+              dropped = client[session].send(frame_builder::modbus_adu(16'h0f30 + 16'(8 * with_other + gap), 8'h01,
+                                                                       8'd6, empty));
+            end
+            other = frame_builder::build_tcp(server[session].flow, 0, server[session].send_next,
+                                             server[session].receive_next, empty, TCP_ACK, 4);
+            behind = frame_builder::build_other(gap, 16'h88b5, 80);
+            count_before = latency_count[side];
+            @(posedge clk);
+            #1;
+            client_send(session, dropped);
+            send(side, behind, 9'(session), VERDICT_MONITOR, 2'(gap), gap);
+            if (with_other)
+              server_send(session, other);
+            quiesce(4000);
+            expect_value("cut behind: words of the dropped frame",
+                         last_word_cycle[side][dropped.number] - first_word_cycle[side][dropped.number],
+                         kind == 2 ? 15 : 15 + kind);
+            expect_value("cut behind: idle cycles before the frame behind",
+                         first_word_cycle[side][behind.number] - last_word_cycle[side][dropped.number], gap + 1);
+            expect_measured($sformatf("cut behind: side %0d, kind %0d, other ACK %0d, gap %0d", side, kind, with_other,
+                                      gap), side, count_before, behind);
+            if (kind == 2)
+              wait_segments(client[session], count + 1);
+          end
+        end
+      end
+      exchange_read(session, 16'h0f40 + 16'(side));
+    end
+    check_counters();
+  endtask
+
   // TEST DISPATCH
   // Every test task has one call site, since the simulator that the sign-off uses copies a task into each
   // place that calls it. A run is a list of steps, each a task's name and its arguments.
@@ -4888,6 +4949,7 @@ module enforcer_tb;
       "first_write_err": test_first_write_err();
       "fresh_ack": test_fresh_ack();
       "cut_ack": test_cut_ack();
+      "cut_behind": test_cut_behind();
       "pending": test_pending();
       "insert_race": test_insert_race();
       "bad_response": test_bad_response();
@@ -4938,7 +5000,7 @@ module enforcer_tb;
       "defer_rx": steps = '{"defer_rx"};
       "table_ways": steps = '{"table_ways"};
       "ack_race": steps = '{"ack_race"};
-      "tcp": steps = '{"tcp", "defer_rx", "ack_race", "deferred_read 0 0", "held_reply_ack", "drop_latency", "reply_stall", "first_write_err", "fresh_ack", "cut_ack"};
+      "tcp": steps = '{"tcp", "defer_rx", "ack_race", "deferred_read 0 0", "held_reply_ack", "drop_latency", "reply_stall", "first_write_err", "fresh_ack", "cut_ack", "cut_behind"};
       "pending": steps = '{"pending", "table_ways", "insert_race", "bad_response"};
       "cip": steps = '{"cip", "cip_learn_race", "cip_learn_err", "block_pair 0 3", "deferred_read 1 1", "cip_learns", "held_conn_id"};
       "deferred_read": steps = '{"deferred_read 0 1"};
@@ -4965,6 +5027,7 @@ module enforcer_tb;
       "clear_ack": steps = '{"clear_ack"};
       "fresh_ack": steps = '{"fresh_ack"};
       "cut_ack": steps = '{"cut_ack"};
+      "cut_behind": steps = '{"cut_behind"};
       "drop_latency": steps = '{"drop_latency"};
       "drops_queued": steps = '{"drops_queued"};
       default: fail($sformatf("unknown test %s", test_name));

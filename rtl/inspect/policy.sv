@@ -214,6 +214,8 @@ module policy
   logic        p1_queued;                  // pass 1 not yet taken by the store
   logic        p1_wait;                    // pass 1 taken, result outstanding
   logic        p1_have;
+  logic        p1_late;                    // the pass 1 outstanding is of a frame decided before its result
+  logic        p1_orphan;                  // ... and closed before it: the result goes to that frame's pass 2
   logic        p1_changed_q;
   logic [15:0] seq_delta_q;
   logic [15:0] ack_delta_q;
@@ -236,7 +238,10 @@ module policy
   logic        lookup_needed;
   logic        lookup_left;                // a closing frame leaves its lookup outstanding
   logic        insert_result_now;
+  logic        p1_own_out;                 // the current frame's pass 1 asked for, its result not registered
   logic        p1_ok;
+  logic        drop_early;
+  logic        late_now;
   logic        lookup_ok;
   logic        decide;
   logic        changed_now;
@@ -261,12 +266,17 @@ module policy
   assign lookup_own        = lookup_now && (stale_lookups == 2'd0);
   assign lookup_needed     = current.need_lookup && !(p1_have && past_nxt_q);
   assign insert_result_now = res_valid && !op_kinds[0];
-  // A frame cut at the word with the data offset has its tcp event in the cycle of its header, and
-  // waits for that pass 1 result like any other frame: decided before it, the frame would leave the
-  // result to the frame behind, and would hand its pass 2 to the store right behind its pass 1.
-  assign p1_ok             = !(p1_queued || p1_wait || tcp_valid) || (p1_wait && p1_done);
+  // A frame is decided on its own pass 1 result, but a flagged or blocked frame, dropped whatever the
+  // result gives, is decided without it: the frame behind then waits for no result but its own. A frame
+  // cut at the word with the data offset has its tcp event in the cycle of its header, so it is decided
+  // before the store has taken its pass 1. Its result is never taken for the frame behind, and its
+  // pass 2 waits for it (PASS 2 HOLD), so that pass 2 follows pass 1 by the store's depth.
+  assign p1_own_out        = (p1_queued || p1_wait) && !p1_orphan;
+  assign p1_ok             = !(p1_own_out || tcp_valid) || (p1_wait && p1_done && !p1_orphan);
+  assign drop_early        = current.bad || current.blocked;
   assign lookup_ok         = !lookup_wait || lookup_own || !lookup_needed;
-  assign decide            = current_valid && !frame_decided && p1_ok && lookup_ok;
+  assign decide            = current_valid && !frame_decided && (p1_ok || drop_early) && lookup_ok;
+  assign late_now          = p1_late || (decide && current.need_p1 && !p1_ok);
 
   assign changed_now   = p1_have ? p1_changed_q : p1_changed;
   assign seq_delta_now = p1_have ? seq_delta_q : p1_seq_delta;
@@ -311,6 +321,8 @@ module policy
   logic        close_release;
   logic        close_deferred;
   logic        close_insert;
+  logic        close_orphan;               // closes before its pass 1 result
+  tcp_info_t   close_tcp;
 
   assign close          = current_valid && (frame_decided || decide) && (frame_end || end_to_current);
   assign close_err      = frame_end ? frame_err : end_err;
@@ -321,6 +333,8 @@ module policy
   assign close_release  = close && close_err && current.blocked && current.slot_ok;
   assign close_deferred = close_good && current.blocked && !current.slot_ok;
   assign close_insert   = close_good && close_forward && current.insert;
+  assign close_orphan   = close && late_now && !(p1_wait && p1_done);
+  assign close_tcp      = (tcp_valid && load_now) ? tcp_info : frame_tcp;
 
   // CONTEXT UPDATE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -388,7 +402,7 @@ module policy
   // PASS 1 REQUEST
   // The tcp event goes to the store in its own cycle when nothing waits. A pass 2 that waits
   // goes first, so that the store sees the frames in order.
-  assign p1_valid = (p1_queued || tcp_valid) && !p2_pending;
+  assign p1_valid = (p1_queued || tcp_valid) && (!p2_pending || p2_hold);
   assign p1_info  = p1_queued ? frame_tcp : tcp_info;
 
   assign lookup_left = close && current.keyed && !lookup_have && lookup_wait && !lookup_own;
@@ -398,6 +412,8 @@ module policy
       p1_queued     <= 1'b0;
       p1_wait       <= 1'b0;
       p1_have       <= 1'b0;
+      p1_late       <= 1'b0;
+      p1_orphan     <= 1'b0;
       lookup_wait   <= 1'b0;
       lookup_have   <= 1'b0;
       stale_lookups <= '0;
@@ -415,8 +431,13 @@ module policy
       end
 
       if (p1_wait && p1_done) begin
-        p1_wait <= 1'b0;
-        p1_have <= !close;
+        p1_wait   <= 1'b0;
+        p1_have   <= !close && !p1_orphan;
+        p1_late   <= 1'b0;
+        p1_orphan <= 1'b0;
+      end else begin
+        p1_late   <= late_now && !close;
+        p1_orphan <= p1_orphan || close_orphan;
       end
 
       if (key_valid) begin
@@ -488,7 +509,8 @@ module policy
   logic [4:0] p1_last;                     // decision index of the last frame with pass 1
   logic       p1_accept;
 
-  assign p1_accept   = p1_valid && p1_ready;
+  // The pass 1 of a frame decided before the store took it is not counted: the frame is dropped.
+  assign p1_accept   = p1_valid && p1_ready && !late_now && !p1_orphan;
   assign order_count = decision_count + {4'd0, decide};
 
   always_comb begin
@@ -621,6 +643,7 @@ module policy
   logic [3:0] p2_kinds;                    // passes outstanding, 1 marks a block, oldest in bit 0
   logic [2:0] p2_count;
   logic       p2_accept;
+  logic       p2_hold;                     // the pass 2 waits for its frame's pass 1 result
   logic       block_result_now;
 
   always_comb begin
@@ -633,13 +656,14 @@ module policy
     end
   end
 
-  assign p2_accept        = p2_pending && p2_ready;
-  assign p2_valid         = p2_pending;
+  assign p2_accept        = p2_valid && p2_ready;
+  assign p2_valid         = p2_pending && !p2_hold;
   assign block_result_now = p2_done && p2_kinds[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       p2_pending <= 1'b0;
+      p2_hold    <= 1'b0;
       p2_kinds   <= '0;
       p2_count   <= '0;
     end else begin
@@ -647,6 +671,11 @@ module policy
         p2_pending <= 1'b1;
       end else if (p2_accept) begin
         p2_pending <= 1'b0;
+      end
+      if (close_orphan) begin
+        p2_hold <= 1'b1;
+      end else if (p1_wait && p1_done) begin
+        p2_hold <= 1'b0;
       end
 
       case ({p2_accept, p2_done})
@@ -668,14 +697,15 @@ module policy
     end
   end
 
-  // The store translates the acknowledgment itself, so every pass 2 carries it as received.
+  // The store translates the acknowledgment itself, so every pass 2 carries it as received. A pass 2 that
+  // waits takes the nxt values of its pass 1 result when that comes.
   always_ff @(posedge clk) begin
     if (close_pass) begin
       p2_session   <= current.session;
-      p2_seq       <= frame_tcp.seq;
-      p2_ack       <= frame_tcp.ack;
-      p2_ack_flag  <= frame_tcp.ack_flag && close_good && (close_forward || close_block);
-      p2_len       <= frame_tcp.tcp_len;
+      p2_seq       <= close_tcp.seq;
+      p2_ack       <= close_tcp.ack;
+      p2_ack_flag  <= close_tcp.ack_flag && close_good && (close_forward || close_block);
+      p2_len       <= close_tcp.tcp_len;
       p2_reply_len <= reply_len;
       p2_old_nxt   <= old_nxt_now;
       p2_new_nxt   <= new_nxt_now;
@@ -688,8 +718,15 @@ module policy
       end else begin
         p2_kind <= PASS_SETTLE;
       end
+    end else if (p2_hold && p1_wait && p1_done) begin
+      p2_old_nxt <= p1_old_nxt;
+      p2_new_nxt <= p1_new_nxt;
     end
   end
+
+  // A frame's tcp event comes long after the frame before it has ended, so a pass 1 result that waits for a
+  // closed frame is back before the next tcp event and the next close; every run of the bench checks it.
+  late_result_first: assert property (@(posedge clk) disable iff (!rst_n) !(p1_orphan && (tcp_valid || close_pass)));
 
   // CONNECTION STORE
   // A connected request's ID is read at its close. Where it waits for the other direction's frame of its
@@ -859,7 +896,7 @@ module policy
   logic [2:0] hold_cycles;
 
   assign holding = (frame_valid && frame_end && !frame_decided) || p1_queued || op_pending
-                   || p2_pending || read_pending;
+                   || p2_valid || read_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
