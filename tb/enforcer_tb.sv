@@ -4853,8 +4853,10 @@ module enforcer_tb;
   // 80-byte frame of EtherType 0x88B5 under MONITOR, whose last header word is word 3; it must be measured within
   // the decision latency. The dropped frames: a pure ACK of an inspected session with 16 bytes of IP options
   // (data offset in word 15, last header word 17) cut to end on word 15 or on word 16 (SHORT), and a Modbus
-  // write that ends on its function code (blocked, answered). The cut ACKs also with a whole pure ACK of their
-  // session from the other end entering the other input in the same cycle. Client on either input.
+  // write that ends on its function code (blocked, answered). Each also with a whole pure ACK of its session
+  // from the other end entering the other input in the same cycle: the write's pass 2 and the ACK's pass 1 may
+  // then be taken in either order (interface, Commit point), so the bench takes the session as racing there.
+  // Client on either input.
   task automatic test_cut_behind();
     int session;
     int count_before;
@@ -4870,7 +4872,7 @@ module enforcer_tb;
       exchange_read(session, 16'h0f20 + 16'(side));
       quiesce(4000);
       for (int kind = 0; kind < 3; kind++) begin
-        for (int with_other = 0; with_other < (kind == 2 ? 1 : 2); with_other++) begin
+        for (int with_other = 0; with_other < 2; with_other++) begin
           for (int gap = 0; gap <= 3; gap++) begin
             count = client[session].segments;
             if (kind < 2) begin
@@ -4889,9 +4891,12 @@ module enforcer_tb;
             #1;
             client_send(session, dropped);
             send(side, behind, 9'(session), VERDICT_MONITOR, 2'(gap), gap);
-            if (with_other)
+            if (with_other) begin
+              model.racing[session] = kind == 2;
               server_send(session, other);
+            end
             quiesce(4000);
+            model.racing[session] = 0;
             expect_value("cut behind: words of the dropped frame",
                          last_word_cycle[side][dropped.number] - first_word_cycle[side][dropped.number],
                          kind == 2 ? 15 : 15 + kind);
