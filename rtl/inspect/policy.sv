@@ -276,7 +276,9 @@ module policy
   assign drop_early        = current.bad || current.blocked;
   assign lookup_ok         = !lookup_wait || lookup_own || !lookup_needed;
   assign decide            = current_valid && !frame_decided && (p1_ok || drop_early) && lookup_ok;
-  assign late_now          = p1_late || (decide && current.need_p1 && !p1_ok);
+  // A flagged or blocked frame needs no lookup, so the terms of its early decision leave out the lookup
+  // result and stay off that path, which the table's write buffer ends.
+  assign late_now          = p1_late || (current_valid && !frame_decided && drop_early && current.need_p1 && !p1_ok);
 
   assign changed_now   = p1_have ? p1_changed_q : p1_changed;
   assign seq_delta_now = p1_have ? seq_delta_q : p1_seq_delta;
@@ -333,7 +335,8 @@ module policy
   assign close_release  = close && close_err && current.blocked && current.slot_ok;
   assign close_deferred = close_good && current.blocked && !current.slot_ok;
   assign close_insert   = close_good && close_forward && current.insert;
-  assign close_orphan   = close && late_now && !(p1_wait && p1_done);
+  // close && late_now, as late_now holds only while the current frame is decided or being decided
+  assign close_orphan   = current_valid && late_now && (frame_end || end_to_current) && !(p1_wait && p1_done);
   assign close_tcp      = (tcp_valid && load_now) ? tcp_info : frame_tcp;
 
   // CONTEXT UPDATE
