@@ -4914,6 +4914,58 @@ module enforcer_tb;
     check_counters();
   endtask
 
+  // A REQUEST CUT AT ITS DATA-OFFSET WORD
+  // A read request with 16 bytes of IP options (data offset in word 15) cut to end on that word: SHORT, dropped,
+  // and closed before its pass 1 result. That pass 1 moved nxt past the request's payload, so its pass 2, which
+  // waits for the result, must take nxt back: the next request, right behind it after 0 to 3 idle cycles, then
+  // starts past nxt and is dropped too. The client sends both again, and the server must get each once, in
+  // order, and answer them. Client on either input.
+  task automatic test_cut_data();
+    int session;
+    int count;
+    bit [31:0] first_seq;
+    bit [15:0] transaction;
+    bytes_t first;
+    bytes_t second;
+    frame cut;
+    frame behind;
+    deliver = 1;
+    for (int side = RX; side <= TX; side++) begin
+      session = 454 + side;
+      open_session(session, MODBUS_PORT, VERDICT_ENFORCE, side);
+      exchange_read(session, 16'h0f50 + 16'(side));
+      quiesce(4000);
+      for (int gap = 0; gap <= 3; gap++) begin
+        transaction = 16'h0f60 + 16'(8 * side + 2 * gap);
+        first = frame_builder::modbus_read_holding(transaction, 16'h0010, 16'd1);
+        second = frame_builder::modbus_read_holding(transaction + 16'd1, 16'h0010, 16'd1);
+        first_seq = client[session].send_next;
+        cut = frame_builder::build_tcp(client[session].flow, 1, first_seq, client[session].receive_next, first,
+                                       TCP_ACK | TCP_PSH, 4);
+        cut.data = cut.data[0:63];
+        client[session].send_next += first.size();
+        behind = client[session].send(second);
+        count = server[session].segments;
+        client_send(session, cut);
+        client_send(session, behind, gap);
+        quiesce(4000);
+        expect_value($sformatf("cut data: side %0d, gap %0d: segments that reached the server", side, gap),
+                     server[session].segments - count, 0);
+        client_send(session, client[session].resend(first_seq, first, client[session].receive_next));
+        client_send(session, client[session].resend(first_seq + 32'(first.size()), second,
+                                                    client[session].receive_next));
+        wait_segments(server[session], count + 2);
+        count = client[session].segments;
+        server_send(session, server[session].send(frame_builder::modbus_read_response(transaction, 1, 3)));
+        server_send(session, server[session].send(frame_builder::modbus_read_response(transaction + 16'd1, 1, 4)));
+        wait_segments(client[session], count + 2);
+        quiesce(4000);
+      end
+      exchange_read(session, 16'h0f58 + 16'(side));
+    end
+    check_counters();
+  endtask
+
   // TEST DISPATCH
   // Every test task has one call site, since the simulator that the sign-off uses copies a task into each
   // place that calls it. A run is a list of steps, each a task's name and its arguments.
@@ -4955,6 +5007,7 @@ module enforcer_tb;
       "fresh_ack": test_fresh_ack();
       "cut_ack": test_cut_ack();
       "cut_behind": test_cut_behind();
+      "cut_data": test_cut_data();
       "pending": test_pending();
       "insert_race": test_insert_race();
       "bad_response": test_bad_response();
@@ -5005,7 +5058,7 @@ module enforcer_tb;
       "defer_rx": steps = '{"defer_rx"};
       "table_ways": steps = '{"table_ways"};
       "ack_race": steps = '{"ack_race"};
-      "tcp": steps = '{"tcp", "defer_rx", "ack_race", "deferred_read 0 0", "held_reply_ack", "drop_latency", "reply_stall", "first_write_err", "fresh_ack", "cut_ack", "cut_behind"};
+      "tcp": steps = '{"tcp", "defer_rx", "ack_race", "deferred_read 0 0", "held_reply_ack", "drop_latency", "reply_stall", "first_write_err", "fresh_ack", "cut_ack", "cut_behind", "cut_data"};
       "pending": steps = '{"pending", "table_ways", "insert_race", "bad_response"};
       "cip": steps = '{"cip", "cip_learn_race", "cip_learn_err", "block_pair 0 3", "deferred_read 1 1", "cip_learns", "held_conn_id"};
       "deferred_read": steps = '{"deferred_read 0 1"};
@@ -5033,6 +5086,7 @@ module enforcer_tb;
       "fresh_ack": steps = '{"fresh_ack"};
       "cut_ack": steps = '{"cut_ack"};
       "cut_behind": steps = '{"cut_behind"};
+      "cut_data": steps = '{"cut_data"};
       "drop_latency": steps = '{"drop_latency"};
       "drops_queued": steps = '{"drops_queued"};
       default: fail($sformatf("unknown test %s", test_name));
