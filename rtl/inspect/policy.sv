@@ -404,7 +404,8 @@ module policy
 
   // PASS 1 REQUEST
   // The tcp event goes to the store in its own cycle when nothing waits. A pass 2 that waits
-  // goes first, so that the store sees the frames in order.
+  // goes first, so that the store sees the frames in order, unless it waits for the result of its
+  // own frame's pass 1, which then goes ahead of it.
   assign p1_valid = (p1_queued || tcp_valid) && (!p2_pending || p2_hold);
   assign p1_info  = p1_queued ? frame_tcp : tcp_info;
 
