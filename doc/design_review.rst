@@ -20,9 +20,10 @@ come from a review of release 1.5's change (fourteen repairs at the ports,
 runs/release_1.5.rst), worked from the requirements, doc/interface.rst,
 doc/plan.rst and the change, after its RTL was written, with a probe run of
 the bench for each, R15-3 from the probe sweeps that bound the order of the
-two directions' passes (runs/runs.rst, run 124), and R15-4 from the bench's
-directed run of R15-3. Every fix made is in doc/plan.rst
-or doc/interface.rst, and no requirement was eased; R13-3, R14-1 and R14-2
+two directions' passes (runs/runs.rst, run 124), R15-4 from the bench's
+directed run of R15-3, and R15-5 from a bench run of a frame right behind a
+frame cut at its data-offset word, on release 1.5's signed-off RTL. Every fix
+made is in doc/plan.rst or doc/interface.rst, and no requirement was eased; R13-3, R14-1 and R14-2
 are open, and R14-9 for unsettled records. A status of "passes" means that the named run passes
 in the ``make signoff`` of commit 1117b43 from an empty build folder
 (runs/release_1.1.rst), for R12-1 to R12-4, R12-7 and R12-10 in release 1.2's
@@ -33,8 +34,10 @@ from an empty build folder (run 80, runs/release_1.3.rst), and for R13-1,
 R13-7, R13-8 and the R14 rows in release 1.4's runs, ``make signoff`` of
 commit faca68c (run 104) and its release run of commit ad9b074 from an empty
 build folder (run 107, runs/release_1.4.rst; both signed off), and for the
-R15 rows and R14-6 in release 1.5's record run, ``make signoff`` of commit
-f581c68 from an empty build folder (run 132, runs/release_1.5.rst), with the case
+R15-1, R15-2 and R14-6 in release 1.5's record run, ``make signoff`` of commit
+f581c68 from an empty build folder (run 132, runs/release_1.5.rst), and for
+R15-3 to R15-5 in release 1.6's record run, ``make signoff`` of commit aea642c
+from an empty build folder (run 138, runs/release_1.6.rst), with the case
 written into the testbench as a directed test or an assertion where it is a
 bench run.
 
@@ -776,13 +779,13 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
        cycles in all, and the tx frame left 11 cycles after its last header
        word, one over Decision latency.
      - medium
-     - The policy decided a frame cut at its data-offset word in the cycle of
-       its tcp event, before its pass 1 result, so its pass 2 reached the store
-       with its pass 1, and a pass waits behind a pass of its own session issued
-       in the cycle before. The decision now waits for the frame's own pass 1
-       result, as for every other frame, so a frame's pass 2 follows its pass 1
-       by the store's depth and a pass 1 meets at most one pass of its session
-       from the other direction (plan, Malformed frames).
+     - The policy decided and closed a frame cut at its data-offset word in the
+       cycle of its tcp event, before its pass 1 result, and its pass 2 reached
+       the store with its pass 1; a pass waits behind a pass of its own session
+       issued in the cycle before. A pass 2 now waits in the policy for its
+       frame's pass 1 result, so it follows its pass 1 by the store's depth and
+       a pass 1 meets at most one pass of its session from the other direction
+       (plan, Malformed frames).
      - test=tcp (cut_ack: the two ACKs 4 cycles apart either way, client on
        either input, the cut one from either end); fails on release 1.5's
        first RTL, commit 32779de (``make bench-release-1.5-case``)
@@ -795,8 +798,31 @@ worst with the 5% derate against 7.42 ns) and the scaling of the IR-drop limit.
        acknowledgment decided in the cycle of its own result took the cut
        frame's deltas.
      - high
-     - Mended with R15-3: no frame is closed before its pass 1 result.
+     - A pass 1 result that comes after its frame has closed only gives that
+       frame's waiting pass 2 its ``nxt`` values, and is never registered for
+       the frame behind (plan, Malformed frames).
      - test=tcp (cut_ack: a response under ``DROP_UNSOLICITED`` and a pure
        acknowledgment of a shifted session right behind a cut ACK on either
        input; the counters after the sweep)
+     - passes
+   * - R15-5
+     - R15-3's first mend held the cut frame's decision until its pass 1
+       result was back. The egress skips a dropped frame only once its
+       decision has come, so an 80-byte 0x88B5 frame under MONITOR right
+       behind the cut frame on the same input left 12 cycles after its last
+       header word, and 14 where a whole acknowledgment of the session on the
+       other input made the cut frame's pass 1 wait in the store. A frame cut
+       one word after its data-offset word waited for its result the same way
+       (11 cycles on commit 32779de).
+     - medium
+     - A flagged frame or a blocked request, dropped whatever its pass 1
+       result gives, is decided without that result, and its pass 2 waits for
+       it (plan, Malformed frames and Decision latency). An assertion in the
+       policy states that such a result is back before the next tcp event and
+       the next close.
+     - test=tcp (cut_behind: a pure ACK cut on its data-offset word or one
+       word later, or a Modbus write that ends on its function code, then the
+       0x88B5 frame after 0 to 3 idle cycles, with and without a whole ACK on
+       the other input, client on either input); fails on release 1.5's
+       signed-off RTL, commit 09c47ed (``make bench-release-1.5-signed-case``)
      - passes

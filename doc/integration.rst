@@ -7,10 +7,11 @@ three supply nets, two clocks, two resets, a board power handshake and the
 ports given in the Enforcement engine interface. The sizes and budgets are
 derived in the Enforcement engine plan.
 
-Release 1.5 lays both levels out again from their RTL by the full flow, on
-release 1.3's floorplan. ``make`` rebuilds release 1.3 from commit 590d124 and
-checks it against ``flow/release_1.3.sha256``. That build rebuilds release 1.2
-from commit 63e5de0, which in turn rebuilds release 1.1 from commit 5719343.
+Release 1.6 lays both levels out again from their RTL by the full flow, on
+release 1.3's floorplan, as release 1.5 did. ``make`` rebuilds release 1.3
+from commit 590d124 and checks it against ``flow/release_1.3.sha256``. That
+build rebuilds release 1.2 from commit 63e5de0, which in turn rebuilds release
+1.1 from commit 5719343.
 Release 1.3 was a second functional ECO on release 1.2's layout, and release
 1.2 a first ECO on release 1.1's, so the floorplan is release 1.1's. Each
 level's floorplan stage reads the die, the rows and tracks, the pins and the
@@ -21,8 +22,8 @@ builds the supply grid again. The cells, clock trees and wires of both levels
 are new, so the chip takes every view anew. The outline, the pins and the
 supply pads that the chip sees are release 1.3's.
 
-The layout of release 1.5 is that of run 132, ``make signoff`` on commit
-f581c68 from an empty build folder (runs, Release 1.5). The figures below come
+The layout of release 1.6 is that of run 138, ``make signoff`` on commit
+aea642c from an empty build folder (runs, Release 1.6). The figures below come
 from that run: the flow's logs and routed DEFs, the whole sign-off run of each
 level (``build/signoff/LEVEL/report.json``) and the project's own checks. Each
 names its source. The floorplan and the power grid are those of the layout of
@@ -37,18 +38,18 @@ east for the pins and 30.24 um at the north and south for the supply buses.
 The partition ``inspect`` spans the whole core width along the north edge
 (2,883.84 x 1,307.88 um, lower left corner at 9.60, 597.24 um), and the
 always-on band below it is 567.00 um tall. These figures are the ``outline``
-lines of the floorplan logs and the die area of ``final.def`` in run 132, and
-the LEF gives the same size. With release 1.5's netlists the starting
-utilization is 52.15% in the partition and 52.27% over the whole core, and
+lines of the floorplan logs and the die area of ``final.def`` in run 138, and
+the LEF gives the same size. With release 1.6's netlists the starting
+utilization is 52.10% in the partition and 52.24% over the whole core, and
 the die measures 2,903.04 x 1,935.36 um at 1.5000:1 (``make check-outline``,
-run 132).
+run 138).
 
 The sign-off's check ``frozen`` holds the ports, pins, pin order and outline
-of each level to release 1.3's. In run 132 it found them unchanged at both
+of each level to release 1.3's. In run 138 it found them unchanged at both
 levels (4 of 4 items each). ``make floorplan-start`` found the partition's 11
 macros and the top's 3 (the partition and the hold buffers) at release 1.3's
 places and orientations, and the supply wiring of each level equal to release
-1.3's (44,579 and 22,126 lines, run 132).
+1.3's (44,579 and 22,126 lines, run 138).
 
 Pins
 ----
@@ -75,7 +76,7 @@ south 135   AXI4-Lite 106, clocks    Metal2 (99),             x 705.60 to      0
             4, test 21
 ===== ===== ======================== ======================== ================ ==================
 
-Source: the PINS section of the top level's routed ``final.def`` of run 132,
+Source: the PINS section of the top level's routed ``final.def`` of run 138,
 counted by edge and layer. The section equals release 1.3's line for line.
 The ranges open to the pin placer were y 260.01 to 597.24 um at the west and
 east and x 705.09 to 2,197.95 um at the south. The stream pins lie above the
@@ -107,16 +108,16 @@ branch of ``clk`` is every sink behind the clock gate, the partition's
 included. The limits are 3.0 ns and 0.6 ns.
 
 ``make clock-tree`` measured them on the routed netlists of both levels in
-run 132, one session a corner:
+run 138, one session a corner:
 
 =============== ======== =================== =================== ===================
 Clock           Sinks    Slow (ns)           Typical (ns)        Fast (ns)
                          insertion / skew    insertion / skew    insertion / skew
 =============== ======== =================== =================== ===================
-``clk``         15,317   2.013 / 0.299       1.275 / 0.181       0.854 / 0.119
-always-on       5,456    2.013 / 0.231       1.275 / 0.147       0.854 / 0.097
-switched        9,861    1.927 / 0.213       1.239 / 0.146       0.833 / 0.098
-``axil_clk``    164      1.618 / 0.014       1.016 / 0.010       0.679 / 0.007
+``clk``         15,323   2.021 / 0.364       1.292 / 0.236       0.871 / 0.162
+always-on       5,456    2.021 / 0.364       1.292 / 0.236       0.871 / 0.162
+switched        9,867    1.848 / 0.110       1.192 / 0.070       0.809 / 0.051
+``axil_clk``    164      1.567 / 0.015       0.979 / 0.010       0.656 / 0.007
 =============== ======== =================== =================== ===================
 
 The sink counts include the macros' clock pins (15 for ``clk``). The switched
@@ -200,7 +201,7 @@ VSS      south   725.76, 2,177.28 (W/4, 3W/4)           11.00
 ======== ======= ====================================== =========
 
 Source: ``signoff/enforcer_taps.toml``, written by the top level's grid stage
-from the outline, and the supply pins of run 132's ``final.def``, which agree.
+from the outline, and the supply pins of run 138's ``final.def``, which agree.
 The sign-off run feeds the grid at these points for its IR-drop analysis.
 
 The supply current is the power of the peak workload (the bench's
@@ -210,12 +211,12 @@ gives the power of VDD_SW. The top's run gives the power of the whole block,
 the partition's included, and VDD_AON carries the rest. VSS returns both. The
 IR drop is static, from ideal supplies at the taps for the top and at the
 partition's Metal5 supply pins for ``inspect``, and the drops of the two levels
-add. In run 132 the partition took 95.63 mW and the block 146.37 mW at the
-typical corner (release 1.4: 83.89 and 134.48 mW), so VDD_SW carries about
-80 mA and VDD_AON about 42 mA. The worst drops were 0.416% on VSS and 0.074%
-on VDD_SW in the partition, and 0.538% on VSS, 0.157% on VDD_AON and 0.114%
-on VDD_SW at the top. On VSS the two levels add to 0.954% at that power, and
-1.19% at 1.25 times it, scaled in proportion.
+add. In run 138 the partition took 76.04 mW and the block 126.57 mW at the
+typical corner (release 1.5: 95.63 and 146.37 mW), so VDD_SW carries about
+63 mA and VDD_AON about 42 mA. The worst drops were 0.310% on VSS and 0.059%
+on VDD_SW in the partition, and 0.516% on VSS, 0.150% on VDD_AON and 0.091%
+on VDD_SW at the top. On VSS the two levels add to 0.826% at that power, and
+1.03% at 1.25 times it, scaled in proportion.
 
 The specification allows 2% at 1.25 times the peak power, which is 1.6% at
 the peak power. The top takes 1.0% of it and ``inspect`` 0.6%, measured from
@@ -262,22 +263,22 @@ region. The first stages of synchronizers are kept out of the chains.
 1                   PD_AON   clk        1,816  1,816
 2                   PD_AON   clk        1,816  1,816
 3                   PD_AON   clk        1,816  1,816
-4                   PD_SW    clk        2,459  2,459
-5                   PD_SW    clk        2,459  2,459
-6                   PD_SW    clk        2,459  2,459
-7                   PD_SW    clk        2,456  2,456
+4                   PD_SW    clk        2,460  2,460
+5                   PD_SW    clk        2,460  2,460
+6                   PD_SW    clk        2,460  2,460
+7                   PD_SW    clk        2,459  2,459
 =================== ======== ========== ====== ==========================
 
 The flop counts are the ``scan`` lines of each level's placement log in run
-132, where the chains are stitched. The top's chains hold 5,611 of its 5,616
+138, where the chains are stitched. The top's chains hold 5,611 of its 5,616
 registers, and 5 synchronizer stages stay plain. The partition's four chains
-hold 9,833 of its 9,850 registers, and its scan stage keeps the 17 first
+hold 9,839 of its 9,856 registers, and its scan stage keeps the 17 first
 stages of synchronizers out of them (``scan`` line of its scan log). The
-register counts are the ``registers`` figures of run 132. The longest chain,
-2,459 flops, takes about 98 us to load at 25 MHz. ``make scan-shift`` shifts
+register counts are the ``registers`` figures of run 138. The longest chain,
+2,460 flops, takes about 98 us to load at 25 MHz. ``make scan-shift`` shifts
 128 bits through every chain of the routed netlists, the partition alone and
 the top with the partition inside, and requires each to come out after exactly
-the stitched length. In run 132 every chain did
+the stitched length. In run 138 every chain did
 (``build/checks/scan_inspect.log`` and ``scan_enforcer.log``).
 
 Memory BIST
@@ -294,7 +295,7 @@ per macro. A falling ``mbist_en`` clears both outputs and resumes traffic
 (Enforcement engine interface, section Memory BIST).
 
 In the partition's unit bench (``make unit-benches``, ``inspect_tb``, run
-132) the memory test and the clear that follows it take 5,646 ``clk`` cycles
+138) the memory test and the clear that follows it take 5,646 ``clk`` cycles
 (45 us) from the start of BIST to its done flag. The length of a whole run at
 the top, from ``mbist_en`` to ``mbist_done`` with the synchronizer and the
 drain of the hold buffers, is not measured. The top-level bench's
@@ -305,11 +306,11 @@ Clamps while VDD_SW is off
 
 Every output of ``inspect`` meets a gate of ``u_iso_clamp`` whose other input
 is the clamp enable, which is 0 while VDD_SW is off. In the routed netlist the
-234 gates are 138 ``sg13g2_and2_1`` and 96 ``sg13g2_and2_2``, and every output
+234 gates are 155 ``sg13g2_and2_1`` and 79 ``sg13g2_and2_2``, and every output
 reaches its gate with no always-on cell between them (traced from each
-partition output with the path search of ``make clamp-off``, run 132). The
+partition output with the path search of ``make clamp-off``, run 138). The
 clock-tree stage takes out the buffers that placement put on these nets (none
-in run 132, ``clamps:`` line of the top's clock-tree log) and then marks the 234
+in run 138, ``clamps:`` line of the top's clock-tree log) and then marks the 234
 nets as not to be touched, so later repairs buffer after the clamp. Only the
 partition's antenna diodes, which draw no current, may join them. With the
 enable at 0, one transistor of the gate's series NMOS stack is off and the
@@ -321,18 +322,18 @@ netlists with the enable at 0, at the slow, typical and fast corners, and
 requires every output to stay at its clamped level. Its figures for all 234
 outputs add every net at its worst voltage, so they are a bound.
 
-In run 132 ``make clamp-off`` found every one of the 234 outputs going
-straight into its clamp gate (114 into pin A of an ``and2_1``, 24 into pin B
-of one and 96 into pin A of an ``and2_2``), and every output stayed at 0 at
+In run 138 ``make clamp-off`` found every one of the 234 outputs going
+straight into its clamp gate (131 into pin A of an ``and2_1``, 24 into pin B
+of one and 79 into pin A of an ``and2_2``), and every output stayed at 0 at
 all three corners
 (``build/checks/clamp_off/summary.txt``):
 
 ======== ============== ================ ==================
 Corner   Supply         Worst gate       All 234 (bound)
 ======== ============== ================ ==================
-slow     1.08 V, 125 C  0.98 nA          0.17 uA
+slow     1.08 V, 125 C  0.98 nA          0.16 uA
 typical  1.2 V, 25 C    0.16 nA          0.03 uA
-fast     1.32 V, -40 C  0.31 nA          0.06 uA
+fast     1.32 V, -40 C  0.31 nA          0.05 uA
 ======== ============== ================ ==================
 
 On the layout of commit 322d7f6, 74 outputs passed one to three buffers or
@@ -345,7 +346,7 @@ nets from later repairs.
 The names in the UPF are checked against the routed top by ``make
 upf-check``, the logic in its netlist and the supplies in its DEF and the
 partition's LEF, and the file is then read by the router's own UPF reader.
-On the routed top of run 132 it passed with 22 commands and 0 faults, and the
+On the routed top of run 138 it passed with 22 commands and 0 faults, and the
 reader took both domains and the isolation of the partition's outputs. OpenROAD's own reader stops at ``create_power_domain -include_scope``,
 so the router's reader is the only one on hand that reads the whole file.
 
@@ -422,12 +423,12 @@ and hold slack of every mode lie within 2% of the period (0.16 ns) of the
 sign-off run whose report it is given (``VIEWS_REPORT`` for the top,
 ``VIEWS_PARTITION_REPORT`` for the partition).
 
-On the views of run 132 the read-back passed in every mode of both levels
-against that run's sign-off reports. At the top it read setup +0.368 ns and
-hold +0.130 ns in the on, off and mbist modes against +0.371 and +0.131 ns,
-and +3.041 ns against +3.052 ns for setup in shift. In the partition it read
-+0.423 and +0.129 ns in the on and mbist modes against +0.440 and +0.139 ns.
-The largest difference is 0.017 ns. On the views of commit 6fcc56f, whose tx
+On the views of run 138 the read-back passed in every mode of both levels
+against that run's sign-off reports. At the top it read setup +0.379 ns and
+hold +0.143 ns in the on, off and mbist modes against +0.368 and +0.149 ns,
+and +3.110 ns against +3.109 ns for setup in shift. In the partition it read
++0.488 and +0.121 ns in the on and mbist modes against +0.540 and +0.143 ns.
+The largest difference is 0.052 ns. On the views of commit 6fcc56f, whose tx
 session store had its read registers 1.3 mm away, the partition read
 +0.222 ns against the sign-off's +0.020 ns and failed.
 
@@ -482,34 +483,36 @@ are argued in the Enforcement engine plan, section Limitations.
 Sign-off
 --------
 
-Release 1.5 passed its whole sign-off runs at both levels and every own check
-in run 132, ``make signoff SIGNOFF_ARGS="--record -j 12"`` of commit f581c68,
+Release 1.6 passed its whole sign-off runs at both levels and every own check
+in run 138, ``make signoff SIGNOFF_ARGS="--record -j 12"`` of commit aea642c,
 whose layout was built from an empty build folder:
 
-- ``SIGNOFF PASS inspect`` with 29 checks passed, at setup +0.440 ns at the
-  slow corner and hold +0.139 ns at the fast corner, lines and branches
-  covered 96.3% and 95.7% and mutants caught 96.7% and 85% (all and control)
-  by the design's bench alone, 95.63 mW on the workload.
-- ``SIGNOFF PASS enforcer`` with 31 checks passed, at setup +0.371 ns and hold
-  +0.131 ns, lines and branches 96.5% and 96.0%, mutants 83.3% and 95% by the
-  design's bench alone (86.7% with the extra bench of planted memory faults),
-  146.37 mW. Its ``drc`` and ``lvs`` take the partition as a black box that
-  the partition's own run shows clean.
+- ``SIGNOFF PASS inspect`` with 29 checks passed, at setup +0.540 ns at the
+  slow corner and hold +0.143 ns at the fast corner, lines and branches
+  covered 96.4% and 95.8% and mutants caught 96.7% and 85% (all and control)
+  by the design's bench alone, 76.04 mW on the workload.
+- ``SIGNOFF PASS enforcer`` with 31 checks passed, at setup +0.368 ns and hold
+  +0.149 ns, lines and branches 96.6% and 96.1%, mutants 86.7% and 90% by the
+  design's bench alone, 126.57 mW. Its ``drc`` and ``lvs`` take the partition
+  as a black box that the partition's own run shows clean.
 
-The release run of commit 09c47ed (run 133), in a build folder that began
+The release run of commit ebcbcd5 (run 142), in a build folder that began
 empty, gave ``SIGNOFF PASS inspect`` (30 checks) and ``SIGNOFF PASS
 enforcer`` (32 checks) against the release bars, with both ``record``
-checks within 2% of the figures above, and every own check passed. By the
-design's bench alone the top's mutants reached 86.7%, with the check of
-commit 29d5e89.
+checks within 2% of the figures above, and every own check passed. Its
+routed DEFs are byte-identical to run 138's. By the design's bench alone the
+top's mutants reached 86.7% and 95% with the test of commit db02b79.
 
-The own checks passed on run 132's layout: the outline, the scan shift, the
+The own checks passed on run 138's layout: the outline, the scan shift, the
 four-state run (``make xsim``), flat timing across both levels (worst setup
-+0.376 ns, worst hold +0.116 ns over every mode at both corners), the clock
-tree, the routed utilization (58.3% of the core), ``make floorplan-start``,
++0.388 ns, worst hold +0.121 ns over every mode at both corners), the clock
+tree, the routed utilization (57.6% of the core), ``make floorplan-start``,
 the unit benches, the UPF names, the clamps, the views read-back and the
 drawing grid. Every failing case that goes with them failed as it must.
 
+Release 1.5 (commit 09c47ed) passed its whole sign-off runs at both levels
+and every own check in run 132 from an empty build folder, and its release
+run passed as well (run 133; runs, Release 1.5).
 Release 1.4 (commit ad9b074), whose top was release 1.3's layout, passed its
 whole sign-off runs at both levels and every own check in one ``make
 signoff`` from an empty build folder (run 107; runs, Release 1.4). Release 1.3
@@ -521,10 +524,12 @@ check (runs, Release 1.1).
 
 What the sign-off does not cover:
 
-- The kit's extra DRC rules are not part of the whole runs. Their run on an
-  earlier layout of release 1.5's top (``make drc-extra-enforcer``, run 120)
-  was stopped for memory without a verdict, and they have not been run on
-  release 1.5's final layout at either level. On release 1.3's top
+- The kit's extra DRC rules are not part of the whole runs. On release 1.6's
+  partition they passed, its SRAMs taken as black boxes (``make
+  drc-extra-inspect``, run 141). Their run on an earlier layout of release
+  1.5's top (``make drc-extra-enforcer``, run 120) was stopped for memory
+  without a verdict, and they have not been run on release 1.5's or 1.6's
+  final top. On release 1.3's top
   they failed in one rule, ``metal1_pin_Offgrid``, whose markers all lie on
   vertices of the kit's cell ``RM_IHPSG13_1P_BLDRV`` inside the partition's
   SRAM macros, drawn 1 nm off the 5 nm grid (run 82). The kit's own DRC
@@ -532,12 +537,12 @@ What the sign-off does not cover:
   checks inside the kit's macros nested in the partition at the top, though
   it takes them as black boxes in the partition's run. ``make grid-check``
   holds every shape and placement of the block's own drawing in both levels'
-  GDS to the grid, and it passed on run 132's GDS.
+  GDS to the grid, and it passed on run 138's GDS.
 - Antennas on nets across the partition's edge are not judged by the
   sign-off. The stricter form of the kit's antenna deck that stands in for it
   (a diode protects a gate only where the layer checked already joins them)
   found no marker on the top GDS of releases 1.1, 1.3 and 1.4 (runs 45, 83
-  and 109), and none in 31 rule categories on release 1.5's top, run 132's
-  GDS (run 134, 1,593 s).
+  and 109), none in 31 rule categories on release 1.5's top (run 134), and
+  none in 31 on release 1.6's top, run 138's GDS (run 140, 1,412 s).
 - Density is not checked, and the kit's SRAM macros are checked at their
   edges only, in DRC and LVS.

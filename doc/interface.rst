@@ -196,9 +196,9 @@ verdict ``FORWARD`` or ``DROP``             first word
 =========================================== ==================================
 
 A frame whose ``tlast`` comes before its last header word is decided at
-``tlast``, or, where it took pass 1 (Commit point), once that pass's result is
-back, and is ``SHORT`` even where a missing byte, such as the TCP data
-offset, would have decided which word that is.
+``tlast``, whatever its pass 1 (Commit point) gives, and is ``SHORT`` even
+where a missing byte, such as the TCP data offset, would have decided which
+word that is. Where it took pass 1, its pass 2 follows that pass's result.
 
 Malformed frames
 ~~~~~~~~~~~~~~~~
@@ -502,8 +502,9 @@ Between the two directions, passes follow the order in which the words that
 bring them enter the hold buffers: the word that holds the data offset for
 pass 1 and ``tlast`` for pass 2. Passes whose words enter within 4 cycles of
 each other are taken in either order. A pass 2 is taken once its frame is
-decided, so it can wait for the frame's own pass 1 or its pending-table lookup,
-and 4 cycles cover that wait under full table load.
+decided and its pass 1 result is back, so it can wait for the frame's own pass
+1 or its pending-table lookup, and 4 cycles cover that wait under full table
+load.
 
 The pending table's insert and a response's answer are taken at ``tlast``
 without the error flag, and a response's lookup at the word that completes its

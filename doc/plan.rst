@@ -397,8 +397,9 @@ stage on the pass-1 path would break the limit.
 
 A response that is dropped whatever its lookup gives, because it is malformed
 or its registered pass 1 result puts it past ``nxt``, is decided without the
-result, which is discarded when it comes. The frame behind it then waits for no
-table result but its own.
+result, which is discarded when it comes. A flagged frame or a blocked request
+is likewise decided without its pass 1 result (Malformed frames). The frame
+behind then waits for no table or session result but its own.
 
 The clamp is one AND gate in the cycle from the partition output register to
 the always-on decision register. Boundary cells cost delay on every crossing
@@ -421,7 +422,8 @@ the second of a pair, because the egress counts one such frame per marker.
 Replies
 arrive through the clamps on ``*_rep_*`` with the request's port and frame
 number. A reply leaves after every frame of its output whose pass 1 came
-before the reply was allocated, and never inside a frame. The policy counts its decisions, and the
+before the reply was allocated, and never inside a frame; a frame decided
+before the store took its pass 1 is dropped and does not count there. The policy counts its decisions, and the
 reply's first word carries ``*_rep_behind``, the number of decisions made
 since the last such frame, so the egress lets held frames go first until that
 frame has left. Frames whose pass 1 came later follow a reply that is ready; a
@@ -482,14 +484,19 @@ pass, so every flag is known at the last header word, or at ``tlast`` for a
 frame that ends early. The policy drops a flagged frame without a reply and
 counts it. Its pass 2 takes back the advance of ``nxt`` that its pass 1 made,
 as for every data segment dropped at its ``tlast``, and updates no record. A
-short frame is decided at ``tlast``, or, where it took pass 1, once that pass's
-result is back: a frame that ends on the word with the data offset has its
-pass 1 asked for in the cycle of its ``tlast``, and waits for the result like
-any other frame. No frame closes before its own pass 1 result, so the result
-never passes to the frame behind, and a frame's pass 2 follows its pass 1 by
+flagged frame, like a blocked request, is dropped whatever its pass 1 result
+gives, so it is decided without that result: a short frame at ``tlast``, any
+other at its last header word. A frame that ends on the word with the data
+offset has its pass 1 asked for in the cycle of its ``tlast``, and one that ends
+a word or two later may still wait for the result, so such a frame closes
+before its result. Its pass 2 then waits in the policy's pass 2 register and
+takes the ``nxt`` values of the result when it comes: it follows its pass 1 by
 the store's depth, so a pass 1 of the other direction waits behind at most one
-pass of its session (Decision latency). Every inspected frame gets exactly one
-decision, and the direction never waits on a frame that ends early.
+pass of its session (Decision latency), and the result is never registered for
+the frame behind, which is decided on its own result alone. The egress skips
+the dropped frame once its decision is made, so the frame behind leaves within
+the decision latency. Every inspected frame gets exactly one decision, and the
+direction never waits on a frame that ends early.
 
 Memories
 --------
